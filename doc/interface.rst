@@ -1,0 +1,209 @@
+=========================
+Receive image interfaces
+=========================
+
+Registers
+=========
+
+Registers are 32 bits wide at 32-bit word addresses. They are reached through register write and read entries of control datagrams (see the specification, control datagrams). Reserved bits read as zero and ignore writes. A read of an unmapped address returns 0xDEADBEEF and sets status 2 for that entry. A write to a read-only or unmapped address is ignored and sets status 2.
+
+Settings marked *committed* are written into the spare set and take effect at the sync of the ping named by the commit register. Reading them returns the spare value. Other settings take effect at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D424553
+     - identification
+   * - 0x0001
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     - image version
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ping enable. Bits 7:4 link restart for boards A to D, self-clearing
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     -
+     - bits 3:0 link locked, bits 7:4 link in use, bit 8 ping running, bit 9 PLL A locked, bit 10 PLL B locked
+   * - 0x0004
+     - ``PING_NUMBER``
+     - RO
+     - 0
+     - number of the current ping
+   * - 0x0005
+     - ``COMMIT``
+     - RW
+     - 0
+     - write: number of the ping that the spare set is for. Read: bit 31 committed and not yet taken, bit 30 spare written since the last swap, bits 29:0 the ping number written
+   * - 0x0006
+     - ``ALIGN_LATENCY``
+     - RW
+     - 8
+     - alignment latency ``L`` in samples, 4 to 24. A write restarts every link
+   * - 0x0008 + k
+     - ``LINK_DELAY[k]``
+     - RW
+     - 0
+     - board k input delay taps: bits 6:0 lane 0, bits 14:8 lane 1. Loaded into DELAYF when the link restarts
+   * - 0x0010
+     - ``PING_PERIOD``
+     - RW, committed
+     - 14,400
+     - ping period in output periods, a multiple of 4
+   * - 0x0011
+     - ``WINDOW``
+     - RW, committed
+     - 14,000
+     - range samples per ping
+   * - 0x0012
+     - ``TX_LEAD``
+     - RW, committed
+     - 24
+     - transmit lead ``T_lead`` in output periods, 24 or more
+   * - 0x0013
+     - ``BASE_LAG``
+     - RW, committed
+     - 52
+     - base lag ``M``, 0 to 62
+   * - 0x0014 + s
+     - ``TX_OFFSET[s]``
+     - RW, committed
+     - 0
+     - transmit offset of sector s in ``clk_dsp`` ticks, 0 to 144,000
+   * - 0x0018 + s
+     - ``SHIFT[s]``
+     - RW, committed
+     - 20
+     - requantizer shift of sector s, 0 to 31
+   * - 0x0030 + 8k
+     - ``LINK_CRC_ERRORS[k]``
+     - RO
+     - 0
+     - frames of board k that failed the CRC
+   * - 0x0031 + 8k
+     - ``LINK_CODE_ERRORS[k]``
+     - RO
+     - 0
+     - 8b/10b code and disparity errors
+   * - 0x0032 + 8k
+     - ``LINK_INDEX_ERRORS[k]``
+     - RO
+     - 0
+     - frames whose index broke the sequence
+   * - 0x0033 + 8k
+     - ``LINK_MISSING[k]``
+     - RO
+     - 0
+     - samples read as missing while the link was in use
+   * - 0x0034 + 8k
+     - ``LINK_RESTARTS[k]``
+     - RO
+     - 0
+     - times the link was taken out of use
+   * - 0x0035 + 8k
+     - ``LINK_FE_STATUS[k]``
+     - RO
+     - 0
+     - last flags character of each lane: bits 7:0 lane 0, bits 15:8 lane 1
+   * - 0x0050 + s
+     - ``DDC_SATURATIONS[s]``
+     - RO
+     - 0
+     - DDC output saturations of sector s
+   * - 0x0054 + s
+     - ``LAG_CLAMPS[s]``
+     - RO
+     - 0
+     - ring lags clamped in sector s
+   * - 0x0058 + s
+     - ``REQUANT_SATURATIONS[s]``
+     - RO
+     - 0
+     - requantizer saturations of sector s
+   * - 0x0060
+     - ``DEST_MAC_HIGH``
+     - RW
+     - 0xFFFF
+     - beam destination MAC bits 47:32
+   * - 0x0061
+     - ``DEST_MAC_LOW``
+     - RW
+     - 0xFFFFFFFF
+     - beam destination MAC bits 31:0
+   * - 0x0062
+     - ``DEST_IP``
+     - RW
+     - 0xC0A80164
+     - beam destination IPv4 address
+   * - 0x0063
+     - ``DEST_PORT``
+     - RW
+     - 0x4D42
+     - beam destination UDP port
+   * - 0x0064
+     - ``DEVICE_MAC_HIGH``
+     - RW
+     - 0x0250
+     - device MAC bits 47:32
+   * - 0x0065
+     - ``DEVICE_MAC_LOW``
+     - RW
+     - 0xC2000001
+     - device MAC bits 31:0
+   * - 0x0066
+     - ``DEVICE_IP``
+     - RW
+     - 0xC0A80110
+     - device IPv4 address
+   * - 0x0070
+     - ``TX_PACKETS``
+     - RO
+     - 0
+     - beam packets sent
+   * - 0x0071
+     - ``TX_DROPPED``
+     - RO
+     - 0
+     - beam packets dropped because the transmit FIFO was full
+   * - 0x0072
+     - ``RX_DATAGRAMS``
+     - RO
+     - 0
+     - control datagrams accepted
+   * - 0x0073
+     - ``RX_FCS_ERRORS``
+     - RO
+     - 0
+     - received frames with a bad FCS
+   * - 0x0074
+     - ``RX_DROPPED``
+     - RO
+     - 0
+     - received frames dropped because the receive FIFO was full
+   * - 0x0078
+     - ``PPS_SECONDS``
+     - RW
+     - 0
+     - seconds count, incremented at every PPS edge
+   * - 0x1000 + 128s + 2b
+     - ``SLOPE[s][b]``
+     - RW, committed
+     - 0
+     - steering slope of sector s, beam b
+   * - 0x1001 + 128s + 2b
+     - ``RATE[s][b]``
+     - RW, committed
+     - 0
+     - steering rate of sector s, beam b

@@ -1,0 +1,430 @@
+==================================
+Receive image specification
+==================================
+
+The receive image takes 96 hydrophone elements from four front-end boards, splits every element into four sector bands, forms 64 beams per sector and sends them as UDP over gigabit RGMII. It runs on an LFE5U-85F, speed grade 7, CABGA554. All signal processing runs on one 96 MHz clock (``clk_dsp``) in a fixed schedule with no back-pressure. Back-pressure exists only at the SDRAM and at the Ethernet transmitter.
+
+This document fixes every unit's function, every data format and every number that the bit-exact model and the RTL share. The ports, pins and registers are in the interface document. Figures that the model computes are in the model results section and name the run that made them.
+
+Notation used below:
+
+- ``rnd(v, s)`` is round half up by ``s`` bits: ``floor((v + 2^(s-1)) / 2^s)``, done in hardware as add then arithmetic shift right.
+- ``rhe(v, s)`` is round half to even by ``s`` bits.
+- ``satN(v)`` saturates to an ``N``-bit two's complement range and counts the event.
+- ``wrapN(v)`` keeps the ``N`` low bits as two's complement (modular).
+- All words are two's complement unless marked unsigned. Multi-byte fields on the wire are big-endian.
+
+Time base
+=========
+
+``clk_dsp`` runs at 96 MHz, made by PLL A from the 24 MHz sample reference. The element sample period is 80 clocks (1.2 MS/s) and the output period is 40 sample periods (3,200 clocks, 30 kS/s).
+
+The ping timing unit keeps a free-running processing sample counter ``n`` that starts at 0 in the first sample period after the ``clk_dsp`` reset ends, and never restarts. It distributes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``phase[6:0]``
+     - clock within the sample period, 0 to 79
+   * - ``sample_mod[7:0]``
+     - ``n mod 160``, which gives the LO index (``n mod 80``), the CIC decimation phase (``n mod 10``) and the output period boundary (``n mod 40``)
+   * - ``sample_strobe``
+     - asserted for the clock with ``phase = 0``
+   * - ``output_strobe``
+     - asserted with ``sample_strobe`` when ``n mod 40 = 0``
+
+The output period index is ``k = floor(n / 40)``.
+
+Ping sync and sample clock
+==========================
+
+Every board receives the sample clock and the ping sync from this image on true LVDS outputs in its own cable.
+
+The sample clock is high on clocks 0 to 39 of every sample period. The front end samples its ADC on the rising edge, so sample period ``n`` of this image corresponds to one ADC conversion on every board.
+
+The ping sync pair carries a Manchester code at one bit per sample period, because the cable is AC-coupled and a line that is idle between pings would drift to 0 V differential and pick up false edges. Bit ``b`` is sent as level ``not b`` on clocks 0 to 39 and level ``b`` on clocks 40 to 79. The idle bit is 0. A ping is marked by four 1 bits in sample periods ``n_s - 4`` to ``n_s - 1``, where ``n_s`` is the sync sample period of the ping. The front end restarts its sample index at 0 for the sample taken in period ``n_s``. It accepts a marker only after at least four valid 0 bits and ignores a bit with no mid-period transition, so a single noise edge cannot make or hide a marker.
+
+Sync sample periods satisfy ``n_s mod 160 = 0``. The ping period ``P`` in samples is therefore a multiple of 160 (four output periods, 133.3 us). This keeps the LO phase at every sync the same and makes the alignment buffer free of slot collisions across a sync (see the alignment buffer).
+
+Front-end link
+==============
+
+Line and characters
+-------------------
+
+Each board drives two lanes and a forwarded 192 MHz clock, each an LVDS pair. Each lane carries one bit per clock edge (384 Mb/s), which is 320 line bits or 32 8b/10b characters per sample period. Characters use the standard 8b/10b code (IEEE 802.3 clause 36 tables) with running disparity starting negative, and each 10-bit character is sent bit ``a`` first. The link clock is derived by the front end from our sample clock, so it is frequency locked with unknown phase and slow phase wander.
+
+Lane frame
+----------
+
+One frame per lane per sample period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Character
+     - Content
+   * - 0
+     - K28.5 comma
+   * - 1, 2
+     - sample index, high byte first, counted from the last ping sync modulo 65,536
+   * - 3
+     - flags: bit 0 set once a ping sync has been seen since the front end locked; bits 7 to 1 front-end status, reported unchanged in a register
+   * - 4 to 27
+     - 12 samples, 16 bits each, high byte first. Lane 0 carries board elements 0 to 11, lane 1 elements 12 to 23
+   * - 28, 29
+     - CRC-16, high byte first
+   * - 30, 31
+     - reserved, sent as D0.0
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over characters 1 to 27, most significant bit of each byte first. Board element ``j`` of board ``k`` (A = 0 to D = 3) is global element ``24k + j``.
+
+The payload share is 24/32 × 8/10 = 60 %.
+
+Receiver
+--------
+
+Each lane goes through one IDDRX2F on the board's 192 MHz edge clock. CLKDIVF makes the geared 96 MHz ``link_clk``, so each lane delivers 4 bits per ``link_clk`` with the earliest bit in bit 0. A gearbox builds 10-bit words, a comma search picks the bit alignment, and the 8b/10b decode table for both lanes sits in one dual-port EBR.
+
+The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). Lock is declared after 8 consecutive good frames on both lanes. Lock is lost on a comma out of place, or on more than 4 code, CRC or index errors in any 64 frames.
+
+Alignment buffer
+----------------
+
+The second EBR of each link receiver is the alignment buffer and the clock-domain crossing into ``clk_dsp``. It is written in the link domain at slot ``(index mod 32, element)`` and read in the ``clk_dsp`` domain. Each 18-bit word holds the 16-bit sample and the two tag bits ``index[6:5]``. The buffer holds 32 samples of 24 elements, 768 of 1,024 words.
+
+Samples are written as they are decoded, before the CRC has arrived. A CRC-good bit per slot and lane, in LUT RAM, is cleared when the frame's first sample is written and set when its CRC checks good. A sample is read as missing when its tag does not match the expected ``index[6:5]``, its CRC-good bit is clear, or its link is not in use. A missing sample reads as zero, is counted per link, and sets the missing-samples flag in every packet header of that ping sent after it.
+
+The read side uses the canonical index of the ping timing unit delayed by the alignment latency ``L`` (register, default 8, range 4 to 24 samples). In sample period ``n`` of ping ``p`` (sync period ``n_s``) the aligner reads canonical index ``q = n - n_s - L``. For ``n < n_s + L`` the reads continue the previous ping, so ``q`` runs on to the previous ping's last indices ``P - L`` to ``P - 1``, and restarts at 0 in period ``n_s + L``. This is the DR-1 fix: there are no stale reads whatever the ping length.
+
+Slot collisions across a sync cannot occur because ``P mod 32 = 0``. The old ping's unread index ``P - L + i`` (read in period ``n_s + i``, ``i < L``) sits in slot ``(i - L) mod 32``, and the new ping's index ``j`` in slot ``j``. The two coincide only for ``j = i - L + 32``, which is written at least ``32 - L`` periods after it is read. With an arbitrary ``P`` the new ping could overwrite unread words of the old one.
+
+Element bus
+-----------
+
+The aligner drives one broadcast bus into all four sectors. In each sample period it carries sample ``n`` of all 96 elements, two per clock on 48 consecutive clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``bus_valid``
+     - asserted on the 48 clocks that carry samples
+   * - ``bus_slot[5:0]``
+     - 0 to 47
+   * - ``bus_data0[15:0]``
+     - element ``bus_slot`` (boards A and B)
+   * - ``bus_data1[15:0]``
+     - element ``48 + bus_slot`` (boards C and D)
+   * - ``bus_sample_mod[7:0]``
+     - ``n mod 160`` of the sample carried
+
+Units take the LO index and the decimation phase from ``bus_sample_mod``, never from their own count of clocks, so the aligner's pipeline depth is free.
+
+Sector mixer and decimating filter
+==================================
+
+Every sector ``s`` has its center ``f_s = k_s/80`` of the sample rate with ``k = 17, 19, 21, 23`` (255, 285, 315 and 345 kHz). The chain below is exact. The model and the RTL implement it bit for bit.
+
+Mixer
+-----
+
+The LO tables hold, for ``i = 0`` to 79:
+
+- ``lo_cos[i] = round(131071 cos(2 pi k i / 80))``
+- ``lo_sin[i] = round(131071 sin(2 pi k i / 80))``
+
+with ``round`` to nearest, ties away from zero. For input sample ``x`` (16 bits) of period ``n`` and ``i = n mod 80``:
+
+- ``mix_i = rnd(x * lo_cos[i], 14)``
+- ``mix_q = rnd(-(x * lo_sin[i]), 14)``
+
+Both are 19-bit words with an LSB of 1/8 of the ADC LSB, and neither can overflow because the LO amplitude is below 2^17.
+
+CIC decimator
+-------------
+
+A third-order CIC with differential delay 1 decimates by 10 to 120 kS/s on each of I and Q. All state is 29 bits and wraps. In every sample period, for each element and component:
+
+- ``int1 = wrap29(int1 + mix)``
+- ``int2 = wrap29(int2 + int1)`` (the new ``int1``)
+- ``int3 = wrap29(int3 + int2)`` (the new ``int2``)
+
+In the sample periods with ``n mod 10 = 9`` the comb section runs on ``v = int3``:
+
+- ``comb1 = wrap29(v - v_prev)``
+- ``comb2 = wrap29(comb1 - comb1_prev)``
+- ``comb3 = wrap29(comb2 - comb2_prev)``
+
+and the CIC output is ``c[j] = comb3`` with ``j = (n - 9) / 10``. The gain is 1,000 and the output magnitude stays below 2^28, so the modular arithmetic gives the true value. All integrator and comb state is zero after a ``clk_dsp`` reset.
+
+FIR input
+---------
+
+``f[j] = sat21(rnd(c[j], 8))``. The 8 dropped bits are the most that the noise rule allows (see requantization points).
+
+FIR decimator
+-------------
+
+A symmetric FIR of ``N`` taps with 18-bit coefficients ``h[t]`` decimates by 4 to 30 kS/s and corrects the CIC droop. DDC output ``m`` is
+
+``y[m] = sat18(rnd(sum over t = 0 .. N-1 of h[t] * f[4m + 3 - t], S_fir))``
+
+for I and Q alike. ``y[m]`` depends on input samples up to period ``n = 40m + 39``, the last sample period of output period ``m``. The model fixes ``N``, ``h`` and ``S_fir`` and writes them into ``rtl/ddc/fir_coefficients.vh``. The RTL computes ``y[m]`` during output period ``m + 1`` and has written it into the sector ring, for all 96 elements, before output period ``m + 2`` begins.
+
+The DDC output word is 18 bits of I and 18 bits of Q. Saturations are counted per sector and set the DDC-saturation flag of the ping.
+
+Sector ring and beamformer
+==========================
+
+Ring
+----
+
+Each sector writes ``y[m]`` of element ``e`` into its ring at slot ``m mod 64``. The ring word is ``{I[17:0], Q[17:0]}`` (I in bits 35 to 18). The ring is 6,144 words in 12 EBRs of 512 × 36, element-major. Lane 0 reads elements 0 to 47 from EBRs 0 to 5 and lane 1 elements 48 to 95 from EBRs 6 to 11.
+
+In output period ``k`` the newest complete slot holds ``y[k - 2]``. The beamformer reads ``y[k - 2 - lag]`` with ``0 <= lag <= 62``, because slot ``(k - 1) mod 64`` is being written.
+
+Steering
+--------
+
+For every sector ``s`` and beam ``b`` the host loads a slope ``sigma`` (signed 32 bits, units of 2^-28 output samples per element) and a rate ``rho`` (signed 32 bits, units of 2^-40 output samples per element per output period). The steering unit keeps a 48-bit accumulator in units of 2^-40:
+
+- at range sample 0 of the ping, ``acc = sigma * 2^12``
+- after every range sample, ``acc = wrap48(acc + rho)``
+- the step for range sample ``r`` is ``step = floor(acc / 2^16)``, in units of 2^-24 output samples
+
+The delay of element ``e`` is ``tau[e] = (e - 48) * step`` in units of 2^-24 output samples, held in 36 bits. Lane 0 starts at ``-48 * step`` and lane 1 at 0, and each adds ``step`` per element. The lane accumulators are second order, with a second difference that stays zero until near-field focusing is added. Element 48 is the phase reference.
+
+From ``tau``:
+
+- integer delay ``d = floor((tau + 2^23) / 2^24)``
+- phase ``p = floor((tau * k + 2^12) / 2^13) mod 4096``, which is ``tau * k/2`` output samples in units of 1/4,096 cycle, because the sector center is ``k/2`` times the output rate
+- weight ``w = C[p] - j S[p]`` with ``C[p] = round(131071 cos(2 pi p / 4096))`` and ``S[p] = round(131071 sin(2 pi p / 4096))``, read from a quarter-wave table in one dual-port EBR per lane
+
+Beamformer
+----------
+
+The ring lag is ``lag = M - t_int(s) + d``, clamped to 0 to 62 and counted when clamped. ``M`` is the base lag and ``t_int(s)`` the whole part of the sector's transmit offset, both from the committed set. Each lane computes one complex multiply-accumulate per clock, beam-outer and element-inner, so a beam takes 48 clocks and 64 beams take 3,072 of the 3,200 clocks. For ring sample ``(yi, yq)``:
+
+- ``re += yi * C[p] + yq * S[p]``
+- ``im += yq * C[p] - yi * S[p]``
+
+Products are 36 bits, and the two lane sums are added at the end of each beam into 43-bit ``beam_i`` and ``beam_q``, which cannot overflow.
+
+Range and time reference
+------------------------
+
+Range sample ``r`` of ping ``p``, sector ``s``, beam ``b`` is formed in output period ``k = m_s + T_lead + M + r + 2``, with ``m_s = n_s / 40``. It is
+
+``B[r] = sum over e of w(e, b, r) * y_e[m_s + T_lead + r + t_int(s) - d(e, b, r)]``
+
+where ``T_lead`` is the transmit lead in output periods. The transmitter fires sector ``s`` at ``T_lead`` output periods plus the sector's transmit offset after the sync, so the sync always leads the first transmit by at least ``T_lead``. ``T_lead`` must cover the filter history plus the largest steering delay (minimum 24 output periods, 0.8 ms, derived below), so that every sample feeding a ping's beams, filter history included, was taken after that ping's own sync plus ``L``. A link that rejoins at a sync therefore serves that whole ping.
+
+The transmit offset ``t_tx(s)`` is set in 96 MHz ticks (0 to 144,000, 1.5 ms). ``t_int(s) = floor((t_tx(s) + 1600) / 3200)`` and the remainder ``t_tx(s) - 3200 t_int(s)`` (between -1,600 and 1,599 ticks) is reported in the packet header as a range offset.
+
+Requantizer
+-----------
+
+``beam16 = sat16(rhe(beam43, shift(s)))`` for I and Q, with ``shift(s)`` from the committed set (0 to 31). Saturations are counted per sector and flagged in the packet.
+
+Requantization points
+=====================
+
+Every requantization must add less than 0.1 % of the noise power present at that point for an input at the front end's noise floor. Rounding adds ``q^2/12``, so the noise must be at least 9.13 LSB rms at each point. The front-end noise floor is assumed to be white noise of 2.0 LSB rms at the ADC output. That figure is an assumption of this specification, not a measured one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Word
+     - Noise at the point (derived)
+   * - mixer output
+     - 19 bits, LSB 2^-3 ADC LSB
+     - 2.0/sqrt(2) × 8 = 11.3 LSB
+   * - FIR input
+     - 21 bits, 8 CIC bits dropped
+     - 11.3 × sqrt(55,252) / 256 = 10.4 LSB
+   * - DDC output
+     - 18 bits
+     - set by ``S_fir`` and ``h``, in the model results
+   * - requantizer
+     - 16 bits
+     - set by ``shift(s)``, in the model results
+
+The CIC noise gain ``sqrt(sum h_cic^2) = sqrt(55,252) = 235.1`` is exact for the third-order, ``R = 10`` response.
+
+Ping timing and the committed set
+=================================
+
+A ping starts at a sync period ``n_s`` with ``n_s mod 160 = 0``. Ping numbers count up from 0 after the ping enable is set. The first sync is the first qualifying period at least 160 samples after a committed set with ping enable arrives.
+
+The committed set holds every setting that shapes a ping. It is double-buffered and swaps only at a sync:
+
+- ping period (output periods, a multiple of 4)
+- range window (output samples, default 14,000)
+- transmit lead ``T_lead`` (output periods)
+- base lag ``M``
+- the four transmit offsets, the four requantizer shifts
+- the steering table (256 slopes and 256 rates)
+
+The host writes the spare set through registers and then writes the commit register with the number of the ping that the set is for. A commit for a ping that has already started is refused in the reply. At the sync of ping ``p`` the spare set becomes current if it was committed for ``p``. Otherwise the current set is kept. If the spare set was written since the last swap but not committed for ``p``, the ping is flagged (steering kept). A ping period shorter than ``T_lead + M + window + 3`` output periods is refused at commit.
+
+Link loss and ping validity
+===========================
+
+A link is lost on a stopped forwarded clock (detected from ``clk_dsp`` by a clock activity counter), on lost lock, or on errors above the threshold. The processing side takes the link out of use at once, resets that link domain alone and lets it hunt again. A relocked link rejoins at the first sync after it has locked, from period ``n_s + L``.
+
+A ping is invalid when any link is out of use at any time from ``n_s + L`` until its last range sample is formed. Because of the transmit lead, this covers the whole filter history. A link that fails in ping 10 and relocks within ping 11 makes pings 10 and 11 invalid, and ping 12 is valid. The ``clk_dsp``, Ethernet and register domains are not reset.
+
+Beam packets
+============
+
+A UDP packet carries one sector, 5 range samples and 64 beams (1,280 bytes) behind a 32-byte header. The payload is range-major, then beam, then I and Q, each 16 bits big-endian. Every sector sends 2,800 packets per 14,000-sample ping, 24,000 packets per second for all four, which is 264.6 Mb/s on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic 0x4D42
+   * - 2
+     - 1
+     - header version, 1
+   * - 3
+     - 1
+     - sector, 0 to 3
+   * - 4
+     - 4
+     - ping number
+   * - 8
+     - 4
+     - sequence number: live packets count from 0 after the ping enable; a resent packet carries the resend counter instead
+   * - 12
+     - 2
+     - first range sample
+   * - 14
+     - 1
+     - range samples in the packet, 5
+   * - 15
+     - 1
+     - flags, below
+   * - 16
+     - 4
+     - PPS seconds of the ping's sync
+   * - 20
+     - 4
+     - ``clk_dsp`` ticks from the last PPS edge to the sync
+   * - 24
+     - 2
+     - transmit offset remainder, signed ticks
+   * - 26
+     - 1
+     - links out of use during the ping so far, bit ``k`` for board ``k``
+   * - 27
+     - 1
+     - beams in the packet, 64
+   * - 28
+     - 4
+     - reserved, 0
+
+Flags: bit 0 ping invalid, bit 1 resent, bit 2 truncated, bit 3 steering kept, bit 4 samples missing, bit 5 DDC saturation in the ping so far, bit 6 ring lag clamped, bit 7 requantizer saturation in this packet. Ping-level flags are set in every packet sent after the event and in the last packet of the ping for every sector, so the host decides a ping's validity from its last packet.
+
+Control datagrams
+=================
+
+The host sends control datagrams to UDP port 0x4D43 (19,779). Beam packets go from port 0x4D42 to the destination address and port in the registers. A control datagram is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic 0x4D43
+   * - 2
+     - 1
+     - opcode: 1 register write, 2 register read, 3 resend request
+   * - 3
+     - 1
+     - count of entries
+   * - 4
+     - 4
+     - sequence number
+   * - 8
+     - 8 × count
+     - entries: for a write, 4-byte address and 4-byte data; for a read, 4-byte address and 4 bytes ignored
+
+Every datagram is answered to its source address and port with the same header, a status byte and per-entry results (read data, or the status of a write). A datagram whose sequence number equals the last one executed from the same host is answered with the stored reply and not executed again. Register accesses in one datagram are executed in order, and datagrams are executed in arrival order.
+
+Clock domains and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Users
+   * - ``clk_dsp``
+     - 96 MHz
+     - PLL A, 4 × the 24 MHz reference
+     - aligner read side, sectors, steering, packetizer, SDRAM, registers
+   * - ``sdram_clk``
+     - 96 MHz, shifted
+     - PLL A, second output
+     - SDRAM clock pin through ODDRX1F
+   * - ``link_eclk[k]``
+     - 192 MHz
+     - forwarded clock of board k through ECLKSYNCB
+     - IDDRX2F of board k
+   * - ``link_clk[k]``
+     - 96 MHz
+     - CLKDIVF divide by 2
+     - link receiver k
+   * - ``eth_rx_clk``
+     - 125 MHz
+     - PHY RXC
+     - MAC receive
+   * - ``eth_tx_clk``, ``eth_txc_clk``
+     - 125 MHz at 0 and 90 degrees
+     - PLL B, 5 × the 25 MHz crystal
+     - MAC transmit, TXC pin
+
+Crossings are made only through these structures:
+
+- link k to ``clk_dsp``: the alignment buffer and CRC-good bits (each word is read at least ``L - 1`` sample periods after it is written), and lock and error status through two-flop and toggle synchronizers
+- ``clk_dsp`` to link k: the restart request and delay settings, held static while the link is in reset
+- ``eth_rx_clk`` to ``clk_dsp`` and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers
+- PPS and external reset into ``clk_dsp``: two-flop synchronizers
+
+Every domain has its own reset, asserted asynchronously and released synchronously to its own clock. What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cause
+     - Effect
+   * - ``clk_dsp``
+     - ``reset_n`` pin, PLL A unlocked
+     - Clears all processing state, registers to their reset values, counters to zero and the ping enable. Restarts every link and both Ethernet FIFOs. The next ping starts only after the host configures and commits again
+   * - link k
+     - ``clk_dsp`` reset, link restart register, link lost
+     - Clears link k's receiver. The link is out of use until it relocks and the next sync passes. Nothing else is reset
+   * - ``eth_rx_clk``
+     - ``clk_dsp`` reset, RXC stopped
+     - Drops the frame being received. The receive FIFO is cleared as a whole and both its ports stay not ready until both sides are out of reset
+   * - ``eth_tx_clk``
+     - ``clk_dsp`` reset, PLL B unlocked
+     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Packets lost this way are counted as dropped
+
+A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
