@@ -28,8 +28,8 @@ The ping timing unit keeps a free-running processing sample counter ``n`` that s
      - Meaning
    * - ``phase[6:0]``
      - clock within the sample period, 0 to 79
-   * - ``sample_mod[7:0]``
-     - ``n mod 160``, which gives the LO index (``n mod 80``), the CIC decimation phase (``n mod 10``) and the output period boundary (``n mod 40``)
+   * - ``sample_mod[11:0]``
+     - ``n mod 2560``, which gives the LO index (``n mod 80``), the CIC decimation phase (``n mod 10``), the output period boundary (``n mod 40``) and the ring slot (``floor(n / 40) mod 64``)
    * - ``sample_strobe``
      - asserted for the clock with ``phase = 0``
    * - ``output_strobe``
@@ -119,10 +119,10 @@ The aligner drives one broadcast bus into all four sectors. In each sample perio
      - element ``bus_slot`` (boards A and B)
    * - ``bus_data1[15:0]``
      - element ``48 + bus_slot`` (boards C and D)
-   * - ``bus_sample_mod[7:0]``
-     - ``n mod 160`` of the sample carried
+   * - ``bus_sample_mod[11:0]``
+     - ``n mod 2560`` of the sample carried
 
-Units take the LO index and the decimation phase from ``bus_sample_mod``, never from their own count of clocks, so the aligner's pipeline depth is free.
+Units take the LO index, the decimation phase and the ring slot from ``bus_sample_mod``, never from their own count of clocks, so the aligner's pipeline depth is free.
 
 Sector mixer and decimating filter
 ==================================
