@@ -1,0 +1,65 @@
+BUILD      ?= build
+SEED       := $(shell cat flow/seed)
+SEEDS      := $(SEED) 2 3 4
+SOURCES    := $(shell cat flow/sources.f)
+JOBS       ?= $(shell nproc)
+PYTHON     ?= python3
+TOOLS_ID    = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
+
+.PHONY: all test lint synth pack pnr pnr-seeds ooc runs clean FORCE
+
+all: test
+
+# CI ENTRY
+test:
+	$(PYTHON) tools/run_checks.py --jobs $(JOBS) tests/checks.list
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -DSIMULATION -Irtl/ddc -Irtl/link -Irtl/beam \
+	    --top-module mbes_top flow/lint.vlt $(SOURCES) 2>&1 | tee $(BUILD)/lint.log
+	! grep -q '%Error' $(BUILD)/lint.log
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: FORCE
+	@STAMP_EXTRA="$(TOOLS_ID)" tools/content_stamp.sh $@ $(SOURCES) flow/sources.f flow/synth.tcl $(wildcard rtl/*/*.vh)
+
+$(BUILD)/synth/mbes_top.json: $(BUILD)/synth/inputs.sha
+	BUILD_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+synth: $(BUILD)/synth/mbes_top.json
+
+# PACK
+$(BUILD)/pack/packed.ok: $(BUILD)/synth/mbes_top.json constraints/mbes.lpf
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/mbes.lpf \
+	    --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null
+	touch $@
+
+pack: $(BUILD)/pack/packed.ok
+
+# PLACE AND ROUTE, full device
+$(BUILD)/pnr/seed%/summary.txt: $(BUILD)/synth/mbes_top.json constraints/mbes.lpf flow/pnr.sh
+	flow/pnr.sh $< $(BUILD)/pnr/seed$* $*
+
+pnr: $(BUILD)/pnr/seed$(SEED)/summary.txt
+
+pnr-seeds:
+	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/summary.txt)
+
+# OUT OF CONTEXT
+ooc:
+	flow/ooc.sh $(BUILD)/ooc
+
+# EVERY RESULT FROM COMMITTED FILES
+runs:
+	$(MAKE) -k pnr-seeds ooc model model-report
+
+model-report:
+	PYTHONPATH=model $(PYTHON) -m mbes_model report
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/checks
+
+FORCE:
+
+-include mk/*.mk

@@ -1,0 +1,26 @@
+#!/bin/sh
+# Place and route the whole image on one seed; always write the summary, then
+# return nextpnr's own status so an unmet clock fails the target.
+set -u
+netlist=$1
+out=$2
+seed=$3
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$netlist" \
+    --lpf constraints/mbes.lpf \
+    --seed "$seed" \
+    --placer static \
+    --report "$out/report.json" \
+    --write "$out/routed.json" \
+    --textcfg "$out/mbes.config" \
+    --log "$out/nextpnr.log" > /dev/null 2>&1
+status=$?
+echo "$status" > "$out/nextpnr.status"
+
+python3 tools/pnr_summary.py "$out" > "$out/summary.txt" || status=1
+if [ -f "$out/routed.json" ]; then
+    python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
+fi
+exit "$status"
