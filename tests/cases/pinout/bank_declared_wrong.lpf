@@ -1,0 +1,1 @@
+BANK 1 VCCIO 2.5 V;

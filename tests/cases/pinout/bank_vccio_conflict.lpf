@@ -1,0 +1,1 @@
+IOBUF PORT "pps_in" IO_TYPE=LVCMOS25;

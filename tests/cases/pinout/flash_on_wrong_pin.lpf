@@ -1,0 +1,1 @@
+LOCATE COMP "flash_mosi" SITE "AB1";

@@ -1,0 +1,1 @@
+LOCATE COMP "fe_c_clk" SITE "E23";

@@ -1,0 +1,1 @@
+LOCATE COMP "ref_clk_24m" SITE "M1";

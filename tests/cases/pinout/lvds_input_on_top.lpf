@@ -1,0 +1,1 @@
+LOCATE COMP "fe_a_lane0" SITE "B4";

@@ -1,0 +1,1 @@
+LOCATE COMP "fe_a_sclk" SITE "H5";

@@ -1,0 +1,1 @@
+LOCATE COMP "led[0]" SITE "Z99";

@@ -1,0 +1,1 @@
+LOCATE COMP "rgmii_rxc" SITE "B4";

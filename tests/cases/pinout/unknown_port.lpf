@@ -1,0 +1,1 @@
+LOCATE COMP "fe_e_clk" SITE "AC26";
