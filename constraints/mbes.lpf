@@ -1,7 +1,6 @@
 # DEVICE CONFIGURATION
 
-# The flash pins in bank 8 stay user I/O after configuration, so the flash update logic can reach them.
-SYSCONFIG CONFIG_IOVOLTAGE=3.3 MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DISABLE;
+SYSCONFIG CONFIG_IOVOLTAGE=3.3;
 
 # BANK VOLTAGES
 
@@ -98,17 +97,17 @@ IOBUF PORT "rgmii_rxd[3]" IO_TYPE=LVCMOS25;
 # RGMII TRANSMIT AND MANAGEMENT
 
 LOCATE COMP "rgmii_txc" SITE "C10";
-IOBUF PORT "rgmii_txc" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl" SITE "D10";
-IOBUF PORT "rgmii_tx_ctl" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[0]" SITE "E10";
-IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[1]" SITE "C9";
-IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[2]" SITE "D9";
-IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[3]" SITE "D8";
-IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 LOCATE COMP "mdc" SITE "E8";
 IOBUF PORT "mdc" IO_TYPE=LVCMOS25;
