@@ -99,7 +99,8 @@ class DdcResult:
     y_i: np.ndarray  # y[e, m - m0]
     y_q: np.ndarray
     m0: int
-    saturations: int
+    saturations: int  # I and Q words counted separately
+    saturated: np.ndarray  # y[e, m - m0] has I or Q saturated
 
 
 def ddc(samples, sector, n0=0, coefficients=None, shift=None):
@@ -112,6 +113,7 @@ def ddc(samples, sector, n0=0, coefficients=None, shift=None):
     samples = np.atleast_2d(np.asarray(samples, dtype=np.int64))
     outputs = []
     saturations = 0
+    saturated = None
     for component in mix(samples, sector, n0):
         cic_out, j0 = cic(component, n0)
         fir_in, _ = fir_input(cic_out)
@@ -119,4 +121,6 @@ def ddc(samples, sector, n0=0, coefficients=None, shift=None):
         y, count = fir_output(sums, shift)
         outputs.append(y)
         saturations += count
-    return DdcResult(outputs[0], outputs[1], m0, saturations)
+        clipped = rnd(sums, shift) != y
+        saturated = clipped if saturated is None else saturated | clipped
+    return DdcResult(outputs[0], outputs[1], m0, saturations, saturated)

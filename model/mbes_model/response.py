@@ -58,6 +58,14 @@ def chain_components(coefficients, shift, sector, frequency):
     return amplitude, output, mixer
 
 
+def path_amplitude(coefficients, shift, sector, frequency, image=False):
+    """Output amplitude through the main LO line only, for the direct path
+    (input minus center) or the mixer image (minus input minus center)."""
+    amplitude, _, _ = chain_components(coefficients, shift, sector, frequency)
+    column = LO_LENGTH - SECTOR_K[sector] + (LO_LENGTH if image else 0)
+    return amplitude[:, column]
+
+
 def output_power(coefficients, shift, sector, frequency):
     """Power at the DDC output for a unit cosine input, summed over components.
 

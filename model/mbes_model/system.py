@@ -1,0 +1,252 @@
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from . import beam, ddc, link
+from .numerics import rhe
+from .packets import RANGES_PER_PACKET
+
+SECTORS = 4
+ELEMENTS = 96
+BOARDS = 4
+EVENT_KINDS = {
+    "crc_error": 2, "link_stop": 2, "reset": 1, "table_load_during_sync": 0, "backpressure": 1,
+}
+RESET_DOMAINS = ("dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx")
+
+
+@dataclass
+class Event:
+    ping: int
+    index: int
+    kind: str
+    args: list
+
+
+@dataclass
+class CaseConfig:
+    ping_period: int = 14400
+    window: int = 14000
+    tx_lead: int = 24
+    base_lag: int = 52
+    align_latency: int = 8
+    tx_offset: list = field(default_factory=lambda: [0] * SECTORS)
+    shift: list = field(default_factory=lambda: [20] * SECTORS)
+    slopes: np.ndarray = field(default_factory=lambda: np.zeros((SECTORS, beam.BEAMS), dtype=np.int64))
+    rates: np.ndarray = field(default_factory=lambda: np.zeros((SECTORS, beam.BEAMS), dtype=np.int64))
+    pings: int = 4
+    compare: list = field(default_factory=list)
+    expect_flags: list = field(default_factory=list)  # (ping, sector, flags, mask)
+    table_period: int = 240
+    noise_amp: int = 0
+    noise_seed: int = 1
+    events: list = field(default_factory=list)
+
+    @property
+    def ping_samples(self):
+        return 40 * self.ping_period
+
+
+# CONFIG FILE
+
+def parse_config(text):
+    config = CaseConfig()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].split()
+        if not line:
+            continue
+        word, values = line[0], line[1:]
+
+        def integers(count, base=10):
+            if len(values) != count:
+                raise ValueError("line %d: %s takes %d values" % (number, word, count))
+            return [int(v, base) for v in values]
+
+        if word in ("ping_period", "window", "tx_lead", "base_lag", "align_latency", "pings",
+                    "table_period", "noise_amp", "noise_seed"):
+            setattr(config, word, integers(1)[0])
+        elif word == "tx_offset":
+            sector, ticks = integers(2)
+            config.tx_offset[sector] = ticks
+        elif word == "shift":
+            sector, value = integers(2)
+            config.shift[sector] = value
+        elif word == "steer":
+            sector, index, slope, rate = integers(4)
+            config.slopes[sector, index] = slope
+            config.rates[sector, index] = rate
+        elif word == "compare":
+            config.compare.append(integers(1)[0])
+        elif word == "expect_flags":
+            if len(values) != 4:
+                raise ValueError("line %d: expect_flags takes 4 values" % number)
+            config.expect_flags.append((int(values[0]), int(values[1]),
+                                        int(values[2], 16), int(values[3], 16)))
+        elif word == "event":
+            if len(values) < 3 or values[2] not in EVENT_KINDS:
+                raise ValueError("line %d: unknown event %r" % (number, " ".join(values)))
+            kind = values[2]
+            args = values[3:]
+            if len(args) != EVENT_KINDS[kind]:
+                raise ValueError("line %d: %s takes %d arguments" % (number, kind, EVENT_KINDS[kind]))
+            if kind == "reset":
+                if args[0] not in RESET_DOMAINS:
+                    raise ValueError("line %d: unknown reset domain %s" % (number, args[0]))
+            else:
+                args = [int(v) for v in args]
+            config.events.append(Event(int(values[0]), int(values[1]), kind, args))
+        else:
+            raise ValueError("line %d: unknown directive %s" % (number, word))
+    check_config(config)
+    return config
+
+
+def check_config(config):
+    if config.ping_period % 4:
+        raise ValueError("ping_period must be a multiple of 4")
+    if config.ping_period < config.tx_lead + config.base_lag + config.window + 3:
+        raise ValueError("ping_period is shorter than tx_lead + base_lag + window + 3")
+    if not 4 <= config.align_latency <= 24:
+        raise ValueError("align_latency must be 4 to 24")
+    for ping in config.compare:
+        if not 1 <= ping < config.pings:
+            raise ValueError("compare ping %d is not one of the pings 1 to %d" % (ping, config.pings - 1))
+
+
+def format_config(config, comments=()):
+    lines = ["# %s" % line for line in comments]
+    lines += ["ping_period %d" % config.ping_period, "window %d" % config.window,
+              "tx_lead %d" % config.tx_lead, "base_lag %d" % config.base_lag,
+              "align_latency %d" % config.align_latency]
+    lines += ["tx_offset %d %d" % (s, v) for s, v in enumerate(config.tx_offset)]
+    lines += ["shift %d %d" % (s, v) for s, v in enumerate(config.shift)]
+    lines += ["table_period %d" % config.table_period, "noise_amp %d" % config.noise_amp,
+              "noise_seed %d" % config.noise_seed, "pings %d" % config.pings]
+    lines += ["compare %d" % p for p in config.compare]
+    lines += ["expect_flags %d %d %02x %02x" % item for item in config.expect_flags]
+    for event in config.events:
+        lines.append(" ".join(["event", str(event.ping), str(event.index), event.kind]
+                              + [str(a) for a in event.args]))
+    for sector in range(SECTORS):
+        for index in range(beam.BEAMS):
+            lines.append("steer %d %d %d %d" % (sector, index, config.slopes[sector, index],
+                                                config.rates[sector, index]))
+    return "\n".join(lines) + "\n"
+
+
+def write_stimulus(path, table):
+    np.asarray(table, dtype="<i2").tofile(path)
+
+
+def read_stimulus(path, period):
+    table = np.fromfile(path, dtype="<i2").astype(np.int64)
+    if table.size != ELEMENTS * period:
+        raise ValueError("%s holds %d values, expected %d" % (path, table.size, ELEMENTS * period))
+    return table.reshape(ELEMENTS, period)
+
+
+# FRONT END AND PROCESSING
+
+def sample_index(config, ping, index):
+    return ping * config.ping_samples + index
+
+
+def rejoin_index(config, index):
+    """First sample of the ping after the one holding index, where a link that
+    relocked in that ping is used again."""
+    return (index // config.ping_samples + 1) * config.ping_samples
+
+
+def element_samples(config, table):
+    """x[e, g] as the aligner delivers it, with missing samples zero."""
+    total = config.pings * config.ping_samples
+    samples = link.front_end_samples(table, config.noise_amp, config.noise_seed, total)
+    for event in config.events:
+        g = sample_index(config, event.ping, event.index)
+        if event.kind == "crc_error":
+            board, lane = event.args
+            samples[link.board_lane_elements(board, lane), g] = 0
+        elif event.kind == "link_stop":
+            board, length = event.args
+            samples[24 * board:24 * board + 24, g:rejoin_index(config, g + length)] = 0
+        elif event.kind == "reset" and event.args[0].startswith("link"):
+            board = int(event.args[0][4:])
+            samples[24 * board:24 * board + 24, g:rejoin_index(config, g)] = 0
+    return samples
+
+
+def steering_table(config, ping):
+    """The committed steering table of a ping."""
+    for event in config.events:
+        if event.kind == "table_load_during_sync" and ping >= event.ping + 2:
+            return config.slopes[:, ::-1], config.rates[:, ::-1]
+    return config.slopes, config.rates
+
+
+@dataclass
+class PingResult:
+    beam16_i: np.ndarray  # [sector, range, beam]
+    beam16_q: np.ndarray
+    beam_i: np.ndarray
+    beam_q: np.ndarray
+    ddc_saturations: list  # per sector, over the ping's output periods
+    lag_clamps: list
+    requant_saturations: list
+    last_packet_saturated: list
+
+
+def run_case(config, table, pings=None):
+    """Expected beams of the given pings (default: the compared ones).
+
+    The first sync is at processing period 0 and sample g is processed in
+    period L + g. Earlier periods carry zeros, which is what the aligner
+    delivers before the first sync.
+    """
+    pings = config.compare if pings is None else pings
+    samples = element_samples(config, table)
+    latency = config.align_latency
+    processed = np.concatenate([np.zeros((ELEMENTS, latency), dtype=np.int64), samples], axis=1)
+    results = {ping: PingResult(*[np.zeros((SECTORS, config.window, beam.BEAMS), dtype=np.int64)
+                                  for _ in range(4)], [], [], [], [])
+               for ping in pings}
+    for sector in range(SECTORS):
+        out = ddc.ddc(processed, sector, 0)
+        t_int, _ = beam.transmit_offset(config.tx_offset[sector])
+        for ping in pings:
+            slopes, rates = steering_table(config, ping)
+            m_s = ping * config.ping_period
+            formed = beam.beamform(out.y_i, out.y_q, out.m0, sector, slopes[sector], rates[sector],
+                                   config.base_lag, t_int, config.tx_lead, m_s, config.window)
+            beam16_i, count_i = beam.requantize(formed.beam_i, config.shift[sector])
+            beam16_q, count_q = beam.requantize(formed.beam_q, config.shift[sector])
+            result = results[ping]
+            result.beam_i[sector], result.beam_q[sector] = formed.beam_i, formed.beam_q
+            result.beam16_i[sector], result.beam16_q[sector] = beam16_i, beam16_q
+            span = slice(m_s - out.m0, m_s + config.ping_period - out.m0)
+            result.ddc_saturations.append(int(np.count_nonzero(out.saturated[:, span])))
+            result.lag_clamps.append(formed.clamps)
+            result.requant_saturations.append(count_i + count_q)
+            last = ((config.window - 1) // RANGES_PER_PACKET) * RANGES_PER_PACKET
+            shift = config.shift[sector]
+            clipped = ((rhe(formed.beam_i[last:], shift) != beam16_i[last:])
+                       | (rhe(formed.beam_q[last:], shift) != beam16_q[last:]))
+            result.last_packet_saturated.append(bool(np.any(clipped)))
+    return results
+
+
+def write_expected(path, config, results):
+    blocks = []
+    for ping in config.compare:
+        result = results[ping]
+        pair = np.stack([result.beam16_i, result.beam16_q], axis=-1)
+        blocks.append(pair.astype("<i2").tobytes())
+    Path(path).write_bytes(b"".join(blocks))
+
+
+def read_expected(path, config):
+    data = np.fromfile(path, dtype="<i2")
+    shape = (len(config.compare), SECTORS, config.window, beam.BEAMS, 2)
+    if data.size != int(np.prod(shape)):
+        raise ValueError("%s holds %d values, expected %d" % (path, data.size, int(np.prod(shape))))
+    return data.reshape(shape)

@@ -1,0 +1,68 @@
+import numpy as np
+import pytest
+
+from mbes_model import beam, link, system
+
+
+def small_case():
+    config = system.CaseConfig(ping_period=120, window=20, pings=3, compare=[1, 2],
+                               noise_amp=7, noise_seed=5, table_period=240, align_latency=24)
+    config.tx_offset = [0, 50000, 100000, 144000]
+    for sector in range(4):
+        for index, angle in enumerate(np.linspace(-90, 90, 64)):
+            config.slopes[sector, index] = beam.slope_for_angle(angle)
+    rng = np.random.default_rng(3)
+    table = rng.integers(-3000, 3000, (96, 240))
+    return config, table
+
+
+def test_ping_uses_only_its_own_samples():
+    """With the specification's transmit lead, zeroing every sample before a
+    ping's sync leaves that ping's beams unchanged."""
+    config, table = small_case()
+    full = system.run_case(config, table)
+    for ping in (1, 2):
+        config.events = [system.Event(0, g, "crc_error", [board, lane])
+                         for g in range(ping * config.ping_samples)
+                         for board in range(4) for lane in range(2)]
+        alone = system.run_case(config, table, pings=[ping])
+        assert np.array_equal(full[ping].beam_i, alone[ping].beam_i)
+        assert np.array_equal(full[ping].beam_q, alone[ping].beam_q)
+        config.events = []
+
+
+def test_short_lead_leaks_the_previous_ping():
+    config, table = small_case()
+    config.tx_lead = 8
+    full = system.run_case(config, table, pings=[1])
+    config.events = [system.Event(0, g, "crc_error", [board, lane])
+                     for g in range(config.ping_samples) for board in range(4) for lane in range(2)]
+    alone = system.run_case(config, table, pings=[1])
+    assert not np.array_equal(full[1].beam_i, alone[1].beam_i)
+
+
+def test_config_round_trip(tmp_path):
+    config, table = small_case()
+    config.events = [system.Event(1, 100, "reset", ["link2"]), system.Event(1, 5, "crc_error", [3, 1])]
+    config.expect_flags = [(1, 2, 0x10, 0x11)]
+    text = system.format_config(config, ["comment"])
+    again = system.parse_config(text)
+    assert system.format_config(again, ["comment"]) == text
+    system.write_stimulus(tmp_path / "s.bin", table)
+    assert np.array_equal(system.read_stimulus(tmp_path / "s.bin", 240), table)
+
+
+@pytest.mark.parametrize("line", ["bogus 1", "window", "event 1 2 explode", "event 1 2 reset dsp2",
+                                  "ping_period 301", "compare 0"])
+def test_config_errors(line):
+    text = "ping_period 300\nwindow 200\npings 4\n" + line + "\n"
+    with pytest.raises(ValueError):
+        system.parse_config(text)
+
+
+def test_stimulus_formula():
+    table = np.zeros((96, 4), dtype=np.int64)
+    table[5] = [32767, -32768, 100, -100]
+    x = link.front_end_samples(table, 7, 99, 8)
+    noise = link.xorshift_noise(99, 7, 8)
+    assert np.array_equal(x[5], np.clip(table[5][np.arange(8) % 4] + noise[5], -32768, 32767))
