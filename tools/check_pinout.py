@@ -70,6 +70,9 @@ def read_ports(path):
     text = re.sub(r"//[^\n]*", " ", text)
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
 
+    # simulation-only ports sit behind `ifdef SIM_...; the device sees the else branch
+    text = re.sub(r"`ifdef\s+SIM_\w+.*?(`else(.*?))?`endif", lambda m: m.group(2) or " ", text, flags=re.S)
+
     # top module only, without functions and tasks
     if re.search(r"\bmodule\b", text):
         match = re.search(r"\bmodule\s+mbes_top\b.*?\bendmodule\b", text, flags=re.S)
