@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[2] / "model"))
+
+from mbes_model import beam, ddc, system  # noqa: E402
+
+COMMAND = "python3 tests/cases/top/generate.py"
+
+# STIMULUS TONES
+# One plane wave per sector band: (offset from the center in Hz, angle in degrees, amplitude)
+TONES = [(5e3, -40.0, 80), (-5e3, -12.0, 300), (0.0, 25.0, 1200), (5e3, 52.0, 4000)]
+SHIFTS = [20, 22, 24, 26]
+TX_OFFSETS = [0, 38000, 97000, 144000]
+
+
+def tone_table(tones, period):
+    g = np.arange(period)
+    lead = np.arange(96) - beam.REFERENCE_ELEMENT
+    table = np.zeros((96, period))
+    for sector, (offset, angle, amplitude) in enumerate(tones):
+        frequency = ddc.sector_center(sector) + offset
+        if (frequency * period / ddc.SAMPLE_RATE) % 1:
+            raise ValueError("tone %.0f Hz is not periodic in %d samples" % (frequency, period))
+        delay = lead * beam.element_delay(angle) / beam.OUTPUT_RATE
+        phase = 2 * np.pi * frequency * (g[None, :] / ddc.SAMPLE_RATE + delay[:, None])
+        table += amplitude * np.cos(phase + 0.7 * sector)
+    return np.round(table).astype(np.int64)
+
+
+def fan_table(config):
+    angles = np.linspace(-60, 60, beam.BEAMS)
+    for sector in range(system.SECTORS):
+        for index, angle in enumerate(angles):
+            config.slopes[sector, index] = beam.slope_for_angle(angle)
+            config.rates[sector, index] = (index - 32) * 150000
+
+
+def base_case(seed, ping_period=300, window=200, pings=4, compare=(1, 2, 3)):
+    config = system.CaseConfig(ping_period=ping_period, window=window, tx_lead=24, base_lag=52,
+                               align_latency=8, pings=pings, compare=list(compare),
+                               table_period=240, noise_amp=7, noise_seed=seed)
+    config.tx_offset = list(TX_OFFSETS)
+    config.shift = list(SHIFTS)
+    fan_table(config)
+    return config
+
+
+def event(ping, index, kind, *args):
+    return system.Event(ping, index, kind, list(args))
+
+
+# CASES
+# Each returns (config, tones, notes). Flags listed here are checked against the
+# model where it computes them (bits 5 to 7); the others follow the specification.
+
+def smoke():
+    config = base_case(11, ping_period=200, window=100, pings=2, compare=[1])
+    return config, TONES, ["Short run for quick checks."], {1: 0x00}
+
+
+def dr1_period_300():
+    config = base_case(12)
+    return config, TONES, ["12,000-sample pings, 12,000 mod 128 = 96."], {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr1_period_292():
+    config = base_case(13, ping_period=292)
+    return config, TONES, ["11,680-sample pings, 11,680 mod 128 = 32."], {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr6_crc_errors():
+    config = base_case(14)
+    config.events = [event(1, 1500, "crc_error", 0, 0), event(1, 4321, "crc_error", 2, 1),
+                     event(2, 2500, "crc_error", 1, 1), event(2, 6007, "crc_error", 3, 0),
+                     event(3, 3333, "crc_error", 0, 1), event(3, 7777, "crc_error", 3, 1),
+                     event(3, 7790, "crc_error", 2, 0)]
+    notes = ["Single-frame CRC errors in pings 1 to 3, inside the filter history of the window.",
+             "Expected beams use zero for the 12 samples of each failed frame."]
+    return config, TONES, notes, {p: 0x10 for p in (1, 2, 3)}
+
+
+def dr4_loss_before_sync():
+    config = base_case(15, window=220, compare=[3])
+    config.events = [event(1, 11760, "link_stop", 2, 840)]
+    notes = ["Board C stops 240 samples (0.2 ms) before sync 2 and restarts 600 samples (0.5 ms) after it.",
+             "Window 220 puts ping 1's last range sample 3 output periods before sync 2, so the",
+             "loss falls inside ping 1 as the specification defines a ping's span.",
+             "Pings 1 and 2 are invalid, ping 3 is valid and compared."]
+    flags = [(1, s, 0x01, 0x01) for s in range(4)] + [(2, s, 0x01, 0x01) for s in range(4)]
+    return config, TONES, notes, {3: (0x00, 0xEF)}, flags
+
+
+def dr2_reset(domain):
+    def case():
+        seed = {"dsp": 16, "link1": 17, "eth_rx": 18, "eth_tx": 19}[domain]
+        config = base_case(seed)
+        config.events = [event(1, 4000, "reset", domain)]
+        extra = []
+        if domain == "dsp":
+            notes = ["clk_dsp reset in ping 1. The testbench configures and enables again, and",
+                     "the pings of the restarted run are compared (see the README)."]
+            expected = {p: 0x00 for p in (1, 2, 3)}
+        elif domain == "link1":
+            config.compare = [2, 3]
+            notes = ["Board B's link domain is reset in ping 1. It relocks in ping 1 and rejoins",
+                     "at sync 2, so ping 1 is invalid and pings 2 and 3 are intact."]
+            expected = {2: (0x00, 0xEF), 3: 0x00}
+            extra = [(1, s, 0x01, 0x01) for s in range(4)]
+        elif domain == "eth_rx":
+            notes = ["Receive MAC reset in ping 1. Beams are not affected, so pings 1 to 3 are intact."]
+            expected = {p: 0x00 for p in (1, 2, 3)}
+        else:
+            config.compare = [2, 3]
+            notes = ["Transmit MAC reset in ping 1. Packets of ping 1 are lost, so only pings 2",
+                     "and 3 are intact."]
+            expected = {2: 0x00, 3: 0x00}
+        return (config, TONES, notes, expected, extra)
+    case.__name__ = "dr2_reset_" + domain
+    return case
+
+
+def dr10_sync_during_load():
+    config = base_case(20)
+    config.events = [event(1, config.ping_samples - 60, "table_load_during_sync")]
+    notes = ["A new steering table (beam b takes beam 63 - b) is loaded across sync 2 and",
+             "committed for ping 3. Ping 2 keeps the old table and is flagged, ping 3 uses the new one."]
+    return config, TONES, notes, {1: 0x00, 2: 0x08, 3: 0x00}
+
+
+def dr7_tone_above_clip():
+    config = base_case(21)
+    config.shift[0] = 27
+    tones = [(5e3, -40.0, 10362)] + TONES[1:]
+    notes = ["Sector 0 tone at -10 dBFS, above the DDC clip level. Its DDC output saturates and",
+             "shift 27 keeps the beams of the clipped samples inside 16 bits."]
+    expected = {p: (0x00, 0xDF) for p in (1, 2, 3)}
+    extra = [(p, 0, 0x20, 0x20) for p in (1, 2, 3)]
+    return config, tones, notes, expected, extra
+
+
+def backpressure_tx():
+    config = base_case(22)
+    config.events = [event(1, 2000, "backpressure", 1000), event(1, 6000, "backpressure", 4000),
+                     event(2, 5000, "backpressure", 8000), event(3, 1000, "backpressure", 2500)]
+    notes = ["The RGMII transmit path is held busy four times. No beam is lost."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_sync,
+         dr2_reset("dsp"), dr2_reset("link1"), dr2_reset("eth_rx"), dr2_reset("eth_tx"),
+         dr10_sync_during_load, dr7_tone_above_clip, backpressure_tx]
+
+
+def build(case, out_root):
+    made = case()
+    config, tones, notes, expected = made[:4]
+    extra = made[4] if len(made) > 4 else []
+    table = tone_table(tones, config.table_period)
+    results = system.run_case(config, table)
+
+    flags = []
+    for ping in config.compare:
+        result = results[ping]
+        if any(result.lag_clamps):
+            raise RuntimeError("%s: ping %d clamps ring lags" % (case.__name__, ping))
+        value, mask = expected[ping] if isinstance(expected[ping], tuple) else (expected[ping], 0xFF)
+        for sector in range(system.SECTORS):
+            sector_value = value | (0x80 if result.last_packet_saturated[sector] else 0)
+            flags.append((ping, sector, sector_value, mask))
+        if mask & 0x20 and any(result.ddc_saturations):
+            raise RuntimeError("%s: ping %d saturates the DDC" % (case.__name__, ping))
+    for ping, sector, value, mask in extra:
+        if mask & 0x20 and value & 0x20 and ping in results and not results[ping].ddc_saturations[sector]:
+            raise RuntimeError("%s: ping %d sector %d does not saturate" % (case.__name__, ping, sector))
+    merged = {}
+    for ping, sector, value, mask in flags + extra:
+        old_value, old_mask = merged.get((ping, sector), (0, 0))
+        if (old_value ^ value) & old_mask & mask:
+            raise RuntimeError("%s: conflicting flags for ping %d sector %d" % (case.__name__, ping, sector))
+        merged[(ping, sector)] = ((old_value & ~mask) | (value & mask), old_mask | mask)
+    config.expect_flags = [(p, s, v, m) for (p, s), (v, m) in sorted(merged.items())]
+
+    folder = out_root / case.__name__
+    folder.mkdir(parents=True, exist_ok=True)
+    comments = ["Generated by %s; do not edit." % COMMAND] + notes
+    (folder / "config.txt").write_text(system.format_config(config, comments))
+    system.write_stimulus(folder / "stimulus.bin", table)
+    system.write_expected(folder / "expected.bin", config, results)
+
+    check = system.parse_config((folder / "config.txt").read_text())
+    if system.format_config(check, comments) != system.format_config(config, comments):
+        raise RuntimeError("%s: config.txt does not read back" % case.__name__)
+    peak = max(int(np.abs(np.stack([r.beam16_i, r.beam16_q])).max()) for r in results.values())
+    print("%-24s pings %s, peak beam %d, DDC saturations %s" % (
+        case.__name__, config.compare, peak,
+        [sum(r.ddc_saturations[s] for r in results.values()) for s in range(4)]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(HERE))
+    parser.add_argument("cases", nargs="*", help="case names, default all")
+    args = parser.parse_args()
+    chosen = [c for c in CASES if not args.cases or c.__name__ in args.cases]
+    for case in chosen:
+        build(case, Path(args.out))
+
+
+if __name__ == "__main__":
+    main()

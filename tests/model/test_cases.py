@@ -1,0 +1,16 @@
+import filecmp
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+CASES = Path(__file__).resolve().parents[1] / "cases" / "top"
+
+
+@pytest.mark.parametrize("case", ["smoke", "dr6_crc_errors", "dr10_sync_during_load"])
+def test_committed_case_matches_model(case, tmp_path):
+    subprocess.run([sys.executable, str(CASES / "generate.py"), "--out", str(tmp_path), case],
+                   check=True, capture_output=True)
+    for name in ("config.txt", "stimulus.bin", "expected.bin"):
+        assert filecmp.cmp(tmp_path / case / name, CASES / case / name, shallow=False), name
