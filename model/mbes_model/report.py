@@ -308,7 +308,7 @@ def main(out, quick=False):
                "Gain at -10 kHz"], steer_rows))
     say(["Over a 0.25 degree scan from 0 to 90 degrees the largest loss is %.2f dB at %.2f "
          "degrees. With the fractions spread evenly over one output sample the loss would be "
-         "%.2f dB, the figure that the plan's review quotes. These losses are not part of the "
+         "%.2f dB, the figure of the design review's DR-8. These losses are not part of the "
          "DDC ripple, which is measured before the beamformer." % (-min(scan), worst_angle, -uniform),
          ""])
     show("steering: worst band-edge loss %.2f dB at %.2f degrees" % (-min(scan), worst_angle))
@@ -375,8 +375,8 @@ def main(out, quick=False):
     ]))
     say(["A sector needs about %d EBRs with the 48-clock integrator schedule and %d with the "
          "integrators spread over the whole sample period, against the requirements' estimate of "
-         "14. The FIR history alone takes %d at full packing, more than the 7 that the plan "
-         "assumed." % (total, total_spread, count["history_ebr"]), ""])
+         "14. The FIR history alone takes %d at full packing." % (
+             total, total_spread, count["history_ebr"]), ""])
     show("EBR: %d per sector (48-clock CIC), %d spread" % (total, total_spread))
 
     Path(out).parent.mkdir(parents=True, exist_ok=True)

@@ -31,14 +31,17 @@ def test_ping_uses_only_its_own_samples():
         config.events = []
 
 
-def test_short_lead_leaks_the_previous_ping():
+@pytest.mark.parametrize("lead, clean", [(13, True), (12, False)])
+def test_minimum_transmit_lead(lead, clean):
+    """13 output periods is the least lead at L = 24 for steering delays up to
+    2 output samples (end-fire on the 96-element array)."""
     config, table = small_case()
-    config.tx_lead = 8
+    config.tx_lead = lead
     full = system.run_case(config, table, pings=[1])
     config.events = [system.Event(0, g, "crc_error", [board, lane])
                      for g in range(config.ping_samples) for board in range(4) for lane in range(2)]
     alone = system.run_case(config, table, pings=[1])
-    assert not np.array_equal(full[1].beam_i, alone[1].beam_i)
+    assert np.array_equal(full[1].beam_i, alone[1].beam_i) == clean
 
 
 def test_config_round_trip(tmp_path):

@@ -9,7 +9,7 @@ Commands run from the repository root:
 | Command | Does |
 |---|---|
 | `PYTHONPATH=model python3 -m mbes_model fir-design` | designs the DDC FIR, writes `model/mbes_model/fir_coefficients.json` and `rtl/ddc/fir_coefficients.vh` |
-| `PYTHONPATH=model python3 -m mbes_model report` | computes the model results and writes `doc/model_results.rst` (about 3 minutes) |
+| `PYTHONPATH=model python3 -m mbes_model report` | computes the model results and writes `doc/model_results.rst` (about half a minute) |
 | `PYTHONPATH=model python3 -m mbes_model ddc-vectors --sector S --samples N --seed X --out DIR` | DDC unit test vectors |
 | `PYTHONPATH=model python3 -m mbes_model beam-vectors --sector S --ranges R --seed X --out DIR` | ring and beamformer unit test vectors |
 | `python3 -m pytest tests/model` | tests of the model itself |
