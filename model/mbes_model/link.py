@@ -3,8 +3,8 @@ import numpy as np
 from .numerics import wrap_int
 
 # 8B/10B TABLES
-# 5b/6b codes abcdei for running disparity negative; the positive-disparity
-# code is the complement wherever the negative one is unbalanced or D.07.
+# The 5b/6b codes abcdei are given for negative running disparity. The
+# positive-disparity code is their complement where they are unbalanced, and for D.07.
 CODE_6B = [
     "100111", "011101", "101101", "110001", "110101", "101001", "011001", "111000",
     "111001", "100101", "010101", "110100", "001101", "101100", "011100", "010111",

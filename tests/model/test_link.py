@@ -86,3 +86,16 @@ def test_noise_generator_matches_definition():
 def test_zero_noise_state_becomes_one():
     seed = (1 * 0x9E3779B9) & 0xFFFFFFFF
     assert link.noise_states(seed)[0] == 1
+
+
+def test_comma_appears_only_in_k28_5():
+    rng = np.random.default_rng(8)
+    running = -1
+    stream = ""
+    for frame in range(200):
+        characters = link.frame_bytes(frame, 1, list(rng.integers(-32768, 32768, 12)))
+        bits, running = link.encode_frame(characters, running)
+        stream += "".join(str(b) for b in bits)
+    positions = {i for i in range(len(stream) - 6)
+                 if stream[i:i + 7] in ("0011111", "1100000")}
+    assert positions == set(range(0, len(stream), 320))

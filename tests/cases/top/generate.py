@@ -56,8 +56,10 @@ def event(ping, index, kind, *args):
 
 
 # CASES
-# Each returns (config, tones, notes). Flags listed here are checked against the
-# model where it computes them (bits 5 to 7); the others follow the specification.
+# Each returns the config, the tones, the notes for config.txt, the flags of the
+# compared pings (value, or value and mask) and optionally further flag lines.
+# Bit 7 comes from the model's last packet, and the DDC saturation bit is checked
+# against the model's saturation count.
 
 def smoke():
     config = base_case(11, ping_period=200, window=100, pings=2, compare=[1])
