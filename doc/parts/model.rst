@@ -108,7 +108,7 @@ Derivations
 Gain and clip level
 -------------------
 
-The mixer scales by 131,071 / 2^14 and keeps half of a real tone in each sideband, the CIC gains 1,000, the FIR input drops 8 bits and the FIR gains 402,856 / 2^18. An in-band tone of amplitude ``A`` ADC LSB therefore leaves the DDC with a complex amplitude of
+The mixer scales by 131,071 / 2^14 and keeps half of a real tone in each sideband, the CIC gains 1,000, the FIR input drops 8 bits and the FIR gains 402,856 / 2^18. An in-band tone of amplitude ``A`` ADC LSB therefore leaves the DDC with a complex amplitude of::
 
     A x 4.0 x 1,000 / 256 x 1.537 = 24.01 A
 
@@ -122,7 +122,7 @@ White noise of 2.0 LSB rms at the ADC is 2.0 x 8 / sqrt(2) = 11.3 LSB per compon
 Transmit lead
 -------------
 
-Output ``y[m]`` uses processing periods ``40m + 22 - 10N`` to ``40m + 39``. Range sample 0 of a sector with ``t_int = 0`` reads ``y[m_s + T_lead - d]``, and the ping's first sample is processed in period ``n_s + L``. Every sample that feeds the ping is taken after its own sync when
+Output ``y[m]`` uses processing periods ``40m + 22 - 10N`` to ``40m + 39``. Range sample 0 of a sector with ``t_int = 0`` reads ``y[m_s + T_lead - d]``, and the ping's first sample is processed in period ``n_s + L``. Every sample that feeds the ping is taken after its own sync when::
 
     40 (T_lead - d_max) >= 10 N - 22 + L
 
