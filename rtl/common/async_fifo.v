@@ -1,0 +1,289 @@
+// Dual-clock FIFO with Gray-coded pointers, optionally holding back each packet until it is committed.
+`default_nettype none
+module async_fifo #(
+    parameter integer WIDTH             = 8,
+    parameter integer ADDR_WIDTH        = 11,   // 2**ADDR_WIDTH entries
+    parameter integer PACKET            = 0,    // 1: commit and rollback, lengths at the read side
+    parameter integer PACKET_ADDR_WIDTH = 5     // 2**PACKET_ADDR_WIDTH committed packets in flight
+) (
+    // WRITE SIDE
+    input  wire                  wr_clk,
+    input  wire                  wr_rst,
+    input  wire                  wr_valid,
+    input  wire [WIDTH-1:0]      wr_data,
+    output wire                  wr_ready,
+    input  wire                  wr_commit,     // the open packet ends with this cycle's write, if any
+    input  wire                  wr_rollback,   // drops the open packet and this cycle's write
+    output reg  [ADDR_WIDTH:0]   wr_free,       // entries free behind the open packet
+    output wire                  wr_reset,      // write side held in reset by either side
+
+    // READ SIDE
+    input  wire                  rd_clk,
+    input  wire                  rd_rst,
+    output wire                  rd_valid,
+    output wire [WIDTH-1:0]      rd_data,
+    output wire                  rd_last,       // packet mode: last entry of the packet
+    output wire [ADDR_WIDTH:0]   rd_length,     // packet mode: entries in the packet
+    input  wire                  rd_ready,
+    output wire                  rd_reset       // read side held in reset by either side
+);
+
+    localparam integer DEPTH         = 1 << ADDR_WIDTH;
+    localparam integer PACKET_DEPTH  = 1 << PACKET_ADDR_WIDTH;
+
+    function [ADDR_WIDTH:0] to_gray;
+        input [ADDR_WIDTH:0] binary;
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    function [ADDR_WIDTH:0] from_gray;
+        input [ADDR_WIDTH:0] gray;
+        integer bit_index;
+        begin
+            from_gray[ADDR_WIDTH] = gray[ADDR_WIDTH];
+            for (bit_index = ADDR_WIDTH - 1; bit_index >= 0; bit_index = bit_index - 1)
+                from_gray[bit_index] = from_gray[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    function [PACKET_ADDR_WIDTH:0] packets_to_gray;
+        input [PACKET_ADDR_WIDTH:0] binary;
+        packets_to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    function [PACKET_ADDR_WIDTH:0] packets_from_gray;
+        input [PACKET_ADDR_WIDTH:0] gray;
+        integer bit_index;
+        begin
+            packets_from_gray[PACKET_ADDR_WIDTH] = gray[PACKET_ADDR_WIDTH];
+            for (bit_index = PACKET_ADDR_WIDTH - 1; bit_index >= 0; bit_index = bit_index - 1)
+                packets_from_gray[bit_index] = packets_from_gray[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    // RESETS
+
+    // Either side's reset clears both sides at once and holds both until it has passed through the
+    // other side's synchronizer, so neither side can see a stale pointer of the other.
+    wire read_reset_at_write;
+    wire write_reset_at_read;
+
+    reset_sync read_reset_sync (
+        .clk    (wr_clk),
+        .rst_in (rd_rst),
+        .rst_out(read_reset_at_write)
+    );
+
+    reset_sync write_reset_sync (
+        .clk    (rd_clk),
+        .rst_in (wr_rst),
+        .rst_out(write_reset_at_read)
+    );
+
+    assign wr_reset = wr_rst | read_reset_at_write;
+    assign rd_reset = rd_rst | write_reset_at_read;
+
+    // STORAGE
+
+    reg [WIDTH-1:0]  memory [0:DEPTH-1];
+    reg [ADDR_WIDTH:0] packet_lengths [0:PACKET_DEPTH-1];  // LUT RAM, read in the read clock
+
+    // WRITE POINTERS
+
+    reg                 write_running;
+    reg [ADDR_WIDTH:0]  write_pointer;          // next entry, open packet included
+    reg [ADDR_WIDTH:0]  commit_pointer;         // end of the last committed packet
+    reg [ADDR_WIDTH:0]  write_gray;             // published to the read side
+    reg [PACKET_ADDR_WIDTH:0] write_packets;    // packets committed
+    reg [ADDR_WIDTH:0]  read_pointer_at_write;
+    reg [PACKET_ADDR_WIDTH:0] read_packets_at_write;
+
+    wire [ADDR_WIDTH:0] read_gray_synced;
+    wire [PACKET_ADDR_WIDTH:0] read_packets_gray_synced;
+
+    wire pointer_full = (write_pointer[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                        (write_pointer[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    wire packets_full = (PACKET != 0) &&
+                        (write_packets[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
+                        (write_packets[PACKET_ADDR_WIDTH-1:0] == read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+
+    assign wr_ready = write_running && !pointer_full && !packets_full;
+
+    wire rolling_back  = (PACKET != 0) && wr_rollback;
+    wire write_enable  = wr_valid && wr_ready && !rolling_back;
+
+    wire [ADDR_WIDTH:0] pointer_after_write = write_pointer + {{ADDR_WIDTH{1'b0}}, write_enable};
+    wire [ADDR_WIDTH:0] pointer_next        = rolling_back ? commit_pointer : pointer_after_write;
+    wire [ADDR_WIDTH:0] committed_length    = pointer_after_write - commit_pointer;
+    wire                committing          = (PACKET != 0) && wr_commit && !rolling_back &&
+                                              (committed_length != {(ADDR_WIDTH + 1){1'b0}});
+
+    wire [PACKET_ADDR_WIDTH:0] packets_next = write_packets + {{PACKET_ADDR_WIDTH{1'b0}}, committing};
+    wire [ADDR_WIDTH:0]        used_next    = pointer_next - read_pointer_at_write;
+
+    always @(posedge wr_clk)
+        if (write_enable)
+            memory[write_pointer[ADDR_WIDTH-1:0]] <= wr_data;
+
+    always @(posedge wr_clk)
+        if (committing)
+            packet_lengths[write_packets[PACKET_ADDR_WIDTH-1:0]] <= committed_length;
+
+    always @(posedge wr_clk or posedge wr_reset)
+        if (wr_reset) begin
+            write_running         <= 1'b0;
+            write_pointer         <= {(ADDR_WIDTH + 1){1'b0}};
+            commit_pointer        <= {(ADDR_WIDTH + 1){1'b0}};
+            write_gray            <= {(ADDR_WIDTH + 1){1'b0}};
+            write_packets         <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            read_pointer_at_write <= {(ADDR_WIDTH + 1){1'b0}};
+            read_packets_at_write <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            wr_free               <= {(ADDR_WIDTH + 1){1'b0}};
+        end else begin
+            write_running         <= 1'b1;
+            write_pointer         <= pointer_next;
+            read_pointer_at_write <= from_gray(read_gray_synced);
+            read_packets_at_write <= packets_from_gray(read_packets_gray_synced);
+            if (PACKET != 0) begin
+                if (committing)
+                    commit_pointer <= pointer_after_write;
+                write_packets <= packets_next;
+                write_gray    <= {{(ADDR_WIDTH - PACKET_ADDR_WIDTH){1'b0}}, packets_to_gray(packets_next)};
+            end else begin
+                write_gray    <= to_gray(pointer_next);
+            end
+            if (!write_running || packets_full)
+                wr_free <= {(ADDR_WIDTH + 1){1'b0}};
+            else
+                wr_free <= DEPTH[ADDR_WIDTH:0] - used_next;
+        end
+
+    // CROSSINGS
+
+    // In packet mode the read side sees only the count of committed packets, which steps by one, and
+    // takes each packet's length from the LUT RAM written at least two read clocks before.
+    wire [ADDR_WIDTH:0] write_gray_synced;
+
+    sync_bit #(.WIDTH(ADDR_WIDTH + 1)) write_gray_sync (
+        .clk(rd_clk),
+        .rst(rd_reset),
+        .in (write_gray),
+        .out(write_gray_synced)
+    );
+
+    reg [ADDR_WIDTH:0]        read_gray;
+    reg [PACKET_ADDR_WIDTH:0] read_packets_gray;
+
+    sync_bit #(.WIDTH(ADDR_WIDTH + 1)) read_gray_sync (
+        .clk(wr_clk),
+        .rst(wr_reset),
+        .in (read_gray),
+        .out(read_gray_synced)
+    );
+
+    sync_bit #(.WIDTH(PACKET_ADDR_WIDTH + 1)) read_packets_gray_sync (
+        .clk(wr_clk),
+        .rst(wr_reset),
+        .in (read_packets_gray),
+        .out(read_packets_gray_synced)
+    );
+
+    // READ FETCH
+
+    reg [ADDR_WIDTH:0]        fetch_pointer;
+    reg [PACKET_ADDR_WIDTH:0] fetch_packets;        // packets whose first entry was fetched
+    reg [ADDR_WIDTH:0]        fetch_remaining;      // entries of the current packet still to fetch
+    reg [ADDR_WIDTH:0]        fetch_length;
+    reg [ADDR_WIDTH:0]        write_at_read;        // write pointer, or packets committed
+
+    reg                       stage1_valid;         // EBR read register
+    reg                       stage1_last;
+    reg [ADDR_WIDTH:0]        stage1_length;
+    reg [WIDTH-1:0]           stage1_data;
+    reg                       stage2_valid;         // output register
+    reg                       stage2_last;
+    reg [ADDR_WIDTH:0]        stage2_length;
+    reg [WIDTH-1:0]           stage2_data;
+
+    wire packet_waiting = write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets;
+    wire more_in_packet = fetch_remaining != {(ADDR_WIDTH + 1){1'b0}};
+    wire available      = (PACKET != 0) ? (more_in_packet || packet_waiting)
+                                        : (write_at_read != fetch_pointer);
+
+    wire stage2_load = !stage2_valid || rd_ready;
+    wire fetch       = available && (!stage1_valid || stage2_load);
+
+    wire [ADDR_WIDTH:0] next_length = packet_lengths[fetch_packets[PACKET_ADDR_WIDTH-1:0]];
+    wire [ADDR_WIDTH:0] one         = {{ADDR_WIDTH{1'b0}}, 1'b1};
+
+    wire [ADDR_WIDTH:0]        fetch_pointer_next = fetch_pointer + {{ADDR_WIDTH{1'b0}}, fetch};
+    wire                       packet_start       = fetch && !more_in_packet;
+    wire [PACKET_ADDR_WIDTH:0] fetch_packets_next = fetch_packets +
+                                                    {{PACKET_ADDR_WIDTH{1'b0}}, packet_start};
+
+    always @(posedge rd_clk or posedge rd_reset)
+        if (rd_reset) begin
+            write_at_read     <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_pointer     <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_packets     <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            fetch_remaining   <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_length      <= {(ADDR_WIDTH + 1){1'b0}};
+            read_gray         <= {(ADDR_WIDTH + 1){1'b0}};
+            read_packets_gray <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            stage1_valid      <= 1'b0;
+            stage1_last       <= 1'b0;
+            stage1_length     <= {(ADDR_WIDTH + 1){1'b0}};
+            stage2_valid      <= 1'b0;
+            stage2_last       <= 1'b0;
+            stage2_length     <= {(ADDR_WIDTH + 1){1'b0}};
+        end else begin
+            write_at_read     <= from_gray(write_gray_synced);
+            fetch_pointer     <= fetch_pointer_next;
+            fetch_packets     <= fetch_packets_next;
+            read_gray         <= to_gray(fetch_pointer_next);
+            read_packets_gray <= packets_to_gray(fetch_packets_next);
+
+            if (fetch) begin
+                stage1_valid <= 1'b1;
+                if (PACKET != 0) begin
+                    if (packet_start) begin
+                        fetch_remaining <= next_length - one;
+                        fetch_length    <= next_length;
+                        stage1_last     <= next_length == one;
+                        stage1_length   <= next_length;
+                    end else begin
+                        fetch_remaining <= fetch_remaining - one;
+                        stage1_last     <= fetch_remaining == one;
+                        stage1_length   <= fetch_length;
+                    end
+                end
+            end else if (stage2_load) begin
+                stage1_valid <= 1'b0;
+            end
+
+            if (stage2_load) begin
+                stage2_valid  <= stage1_valid;
+                stage2_last   <= stage1_last;
+                stage2_length <= stage1_length;
+            end
+        end
+
+    // READ DATA
+
+    // The first register is the EBR's own read register, the second keeps the EBR clock-to-out
+    // away from the logic behind the FIFO.
+    always @(posedge rd_clk)
+        if (fetch)
+            stage1_data <= memory[fetch_pointer[ADDR_WIDTH-1:0]];
+
+    always @(posedge rd_clk)
+        if (stage2_load)
+            stage2_data <= stage1_data;
+
+    assign rd_valid  = stage2_valid;
+    assign rd_data   = stage2_data;
+    assign rd_last   = stage2_last;
+    assign rd_length = stage2_length;
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,65 @@
+// Counter in clk_dsp for events of another clock, crossed as a Gray-coded count.
+`default_nettype none
+module eth_event_count (
+    input  wire        source_clk,
+    input  wire        source_rst,
+    input  wire        event_pulse,
+
+    input  wire        clk,                 // clk_dsp
+    input  wire        rst,
+    output reg  [31:0] count
+);
+
+    // SOURCE
+
+    reg [3:0] source_count;
+    reg [3:0] source_gray;
+
+    wire [3:0] source_next = source_count + 4'd1;
+
+    always @(posedge source_clk or posedge source_rst)
+        if (source_rst) begin
+            source_count <= 4'd0;
+            source_gray  <= 4'd0;
+        end else if (event_pulse) begin
+            source_count <= source_next;
+            source_gray  <= source_next ^ (source_next >> 1);
+        end
+
+    // DESTINATION
+
+    // The synchronizer and the previous count have no reset, so a clk_dsp reset alone adds no
+    // false events. A source reset returns the Gray count to zero in one jump, so the difference
+    // is ignored until that reset has passed through the destination's own reset synchronizer.
+    wire source_in_reset;
+
+    reset_sync source_reset_sync (
+        .clk    (clk),
+        .rst_in (source_rst),
+        .rst_out(source_in_reset)
+    );
+
+    (* async_reg = "true" *) reg [3:0] gray_meta;
+    (* async_reg = "true" *) reg [3:0] gray_stable;
+    reg [3:0] previous;
+
+    wire [3:0] binary_now = {gray_stable[3],
+                             ^gray_stable[3:2],
+                             ^gray_stable[3:1],
+                             ^gray_stable[3:0]};
+    wire [3:0] delta = binary_now - previous;
+
+    always @(posedge clk) begin
+        gray_meta   <= source_gray;
+        gray_stable <= gray_meta;
+        previous    <= binary_now;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            count <= 32'd0;
+        else if (!source_in_reset)
+            count <= count + {28'd0, delta};
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,105 @@
+// Transmit queue from clk_dsp into eth_tx_clk that passes on whole, well-sized records only.
+`default_nettype none
+module eth_tx_queue #(
+    parameter integer ADDR_WIDTH = 11,
+    parameter integer ROOM       = 1326     // record size that room reports on
+) (
+    input  wire        clk,                 // clk_dsp
+    input  wire        rst,
+    input  wire        in_valid,
+    input  wire [7:0]  in_data,
+    input  wire        in_last,
+    output wire        in_ready,
+    output reg         room,                // a record of ROOM bytes fits now
+
+    input  wire        out_clk,             // eth_tx_clk
+    input  wire        out_rst,
+    output wire        out_valid,
+    output wire [7:0]  out_data,
+    output wire [11:0] out_length,
+    input  wire        out_ready,
+    output wire        out_reset
+);
+
+    // 14 bytes of addressing and at most 1,472 bytes of UDP payload
+    localparam [10:0] MIN_RECORD = 11'd14;
+    localparam [10:0] MAX_RECORD = 11'd1486;
+
+    wire                fifo_ready;
+    wire                fifo_reset;
+    wire [ADDR_WIDTH:0] fifo_free;
+    wire [ADDR_WIDTH:0] fifo_length;
+
+    // RECORD CHECKS
+
+    reg        open;                        // a record is under way
+    reg        discard;                     // the rest of the record is dropped
+    reg [10:0] count;
+    reg        fresh;                       // queue cleared since the last byte taken
+
+    wire        accept     = in_valid && fifo_ready;
+    wire        head_lost  = fresh && open;
+    wire        dropping   = discard || head_lost;
+    wire [10:0] count_next = open ? count + 11'd1 : 11'd1;
+    wire        too_long   = count_next > MAX_RECORD;
+    wire        too_short  = count_next < MIN_RECORD;
+
+    assign in_ready = fifo_ready;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            open    <= 1'b0;
+            discard <= 1'b0;
+            count   <= 11'd0;
+        end else if (accept) begin
+            open  <= !in_last;
+            count <= count_next;
+            if (in_last)
+                discard <= 1'b0;
+            else if (dropping || too_long)
+                discard <= 1'b1;
+        end
+
+    always @(posedge clk or posedge fifo_reset)
+        if (fifo_reset)
+            fresh <= 1'b1;
+        else if (accept)
+            fresh <= 1'b0;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            room <= 1'b0;
+        else
+            room <= fifo_free >= ROOM[ADDR_WIDTH:0];
+
+    // QUEUE
+
+    async_fifo #(
+        .WIDTH            (8),
+        .ADDR_WIDTH       (ADDR_WIDTH),
+        .PACKET           (1),
+        .PACKET_ADDR_WIDTH(5)
+    ) fifo (
+        .wr_clk     (clk),
+        .wr_rst     (rst),
+        .wr_valid   (in_valid && !dropping),
+        .wr_data    (in_data),
+        .wr_ready   (fifo_ready),
+        .wr_commit  (accept && in_last && !dropping && !too_short && !too_long),
+        .wr_rollback(accept && !dropping && (too_long || (in_last && too_short))),
+        .wr_free    (fifo_free),
+        .wr_reset   (fifo_reset),
+        .rd_clk     (out_clk),
+        .rd_rst     (out_rst),
+        .rd_valid   (out_valid),
+        .rd_data    (out_data),
+        .rd_last    (),
+        .rd_length  (fifo_length),
+        .rd_ready   (out_ready),
+        .rd_reset   (out_reset)
+    );
+
+    assign out_length = fifo_length[11:0];
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Writes the Ethernet unit test's frames, records, command script and expectations."""
+import argparse
+import json
+import os
+import random
+
+import frames as f
+
+# Script operations, read by eth_tb.v
+OP_END, OP_MARK, OP_RX, OP_BEAM, OP_REPLY, OP_WAIT, OP_QUIET, OP_COUNT = range(8)
+OP_RESET, OP_RX_RESET, OP_TX_RESET, OP_DSP_RESET, OP_CONSUMER, OP_TX_HOLD = range(8, 14)
+OP_RX_IDLE, OP_WRITERS_IDLE = 14, 15
+
+DOMAIN_DSP, DOMAIN_RX, DOMAIN_TX = 0, 1, 2
+READY_ALWAYS, READY_RANDOM, READY_HELD, READY_SLOW = 0, 1, 2, 3
+
+
+class Scenario:
+    def __init__(self):
+        self.frames = []
+        self.records = []
+        self.ops = []
+        self.tests = []
+        self.random = random.Random(5)
+
+    def payload(self, length):
+        return bytes(self.random.randrange(256) for _ in range(length))
+
+    def frame(self, frame, bad_fcs=False, error_at=None, truncate=None, gap=12):
+        data = f.wire(frame)
+        if bad_fcs:
+            data = data[:-1] + bytes([data[-1] ^ 0x10])
+        if truncate is not None:
+            data = data[:truncate]
+        words = [0x100 | byte for byte in data]
+        if error_at is not None:
+            words[error_at] |= 0x200
+        self.frames.append((words, gap))
+        return len(self.frames) - 1
+
+    def record(self, data):
+        self.records.append(data)
+        return len(self.records) - 1
+
+    def op(self, code, a=0, b=0, c=0):
+        self.ops.append((code, a, b, c))
+
+    def test(self, name, tx=(), rx=(), counters=None, cuts=0, rx_prefix=False,
+             absolute=False, ident=True):
+        self.tests.append(dict(name=name, tx=list(tx), rx=list(rx), counters=counters or {},
+                               cuts=cuts, rx_prefix=rx_prefix, absolute=absolute,
+                               ident=ident))
+        self.op(OP_MARK, len(self.tests) - 1)
+        self.op(OP_COUNT)
+
+    def end_test(self):
+        self.op(OP_QUIET)
+        self.op(OP_COUNT)
+
+
+def udp_item(label, data, source, rule="required"):
+    return dict(label=label, kind="udp", record=data.hex(), source=source, rule=rule)
+
+
+def rx_item(label, data, rule="required"):
+    return dict(label=label, data=data.hex(), rule=rule)
+
+
+def build():
+    s = Scenario()
+    none = dict(fcs=[0, 0], dropped=[0, 0], sent=[0, 0])
+
+    # ARP
+    s.test("arp_request", tx=[dict(label="arp broadcast", kind="arp", rule="required"),
+                              dict(label="arp unicast", kind="arp", rule="required")],
+           counters=none)
+    s.op(OP_RX, s.frame(f.arp_request()))
+    s.op(OP_RX, s.frame(f.arp_request(target_ip=bytes([192, 168, 1, 17]))))
+    s.op(OP_RX, s.frame(f.arp_request(destination=f.DEVICE_MAC)))
+    s.end_test()
+
+    # ICMP ECHO
+    short_data = s.payload(32)
+    long_data = s.payload(1472)
+    s.test("icmp_echo",
+           tx=[dict(label="echo 32", kind="echo", data=short_data.hex(), rule="required"),
+               dict(label="echo 1472", kind="echo", data=long_data.hex(), rule="required")],
+           counters=dict(fcs=[0, 0], dropped=[1, 1], sent=[0, 0]))
+    s.op(OP_RX, s.frame(f.echo_request(short_data)))
+    s.op(OP_RX, s.frame(f.echo_request(long_data)))
+    s.op(OP_RX, s.frame(f.echo_request(s.payload(1473))))
+    s.end_test()
+
+    # CONTROL DATAGRAMS
+    first = s.payload(24)
+    tiny = s.payload(2)
+    large = s.payload(1472)
+    s.test("udp_control",
+           rx=[rx_item("24 bytes", f.control_datagram(first)),
+               rx_item("2 bytes, padded frame", f.control_datagram(tiny, source_port=0x9001)),
+               rx_item("1472 bytes", f.control_datagram(large, source_port=0x9002))],
+           counters=none)
+    s.op(OP_CONSUMER, READY_RANDOM)
+    s.op(OP_RX, s.frame(f.control_frame(first)))
+    s.op(OP_RX, s.frame(f.control_frame(tiny, source_port=0x9001)))
+    s.op(OP_RX, s.frame(f.control_frame(large, source_port=0x9002)))
+    s.end_test()
+
+    # FRAMES TO IGNORE
+    other = s.payload(16)
+    s.test("ignored_frames", counters=none)
+    s.op(OP_RX, s.frame(f.control_frame(other, destination_port=0x4D44)))
+    s.op(OP_RX, s.frame(f.control_frame(other, destination_ip=bytes([192, 168, 1, 17]))))
+    s.op(OP_RX, s.frame(f.control_frame(other, destination_mac=bytes.fromhex("0250C2000002"))))
+    s.op(OP_RX, s.frame(f.control_frame(other, destination_mac=f.BROADCAST)))
+    s.op(OP_RX, s.frame(f.control_frame(other, version_ihl=0x46, options=b"\x01\x01\x01\x00")))
+    s.op(OP_RX, s.frame(f.control_frame(other, flags=0x2000)))
+    s.op(OP_RX, s.frame(f.control_frame(other, flags=0x0010)))
+    s.op(OP_RX, s.frame(f.control_frame(other, corrupt_checksum=True)))
+    s.op(OP_RX, s.frame(f.ethernet(f.DEVICE_MAC, f.HOST_MAC, 0x86DD, other * 4)))
+    s.end_test()
+
+    # LINE ERRORS
+    s.test("bad_frames", counters=dict(fcs=[4, 4], dropped=[0, 0], sent=[0, 0]))
+    s.op(OP_RX, s.frame(f.control_frame(other), bad_fcs=True))
+    s.op(OP_RX, s.frame(f.control_frame(other), error_at=30))
+    runt = f.ethernet(f.DEVICE_MAC, f.HOST_MAC, 0x0800, b"\x00" * 30)
+    s.op(OP_RX, s.frame(runt))
+    s.op(OP_RX, s.frame(f.control_frame(other), truncate=20))
+    s.end_test()
+
+    # BEAM PACKETS AND REPLIES
+    beam_address = (f.HOST_MAC, f.HOST_IP, 0x4D42, f.BEAM_PORT)
+    reply_address = (f.HOST_MAC, f.HOST_IP, 0x9000, f.CONTROL_PORT)
+    beams = [f.record(*beam_address, s.payload(1312)) for _ in range(12)]
+    replies = [f.record(*reply_address, s.payload(length)) for length in (9, 101, 17, 33)]
+    beam_ids = [s.record(data) for data in beams]
+    reply_ids = [s.record(data) for data in replies]
+
+    s.test("beam_framing",
+           tx=[udp_item("beam 0", beams[0], "beam"), udp_item("beam 1", beams[1], "beam"),
+               udp_item("reply 9", replies[0], "reply")],
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[2, 2]))
+    s.op(OP_BEAM, beam_ids[0])
+    s.op(OP_BEAM, beam_ids[1])
+    s.op(OP_WRITERS_IDLE)
+    s.op(OP_WAIT, 30000)
+    s.op(OP_REPLY, reply_ids[0])
+    s.end_test()
+
+    # PRIORITY
+    s.test("priority",
+           tx=[dict(label="arp to set the turn", kind="arp", rule="required"),
+               udp_item("beam 2", beams[2], "beam"), udp_item("reply 101", replies[1], "reply"),
+               dict(label="arp", kind="arp", rule="required"),
+               udp_item("beam 3", beams[3], "beam"), udp_item("reply 17", replies[2], "reply"),
+               udp_item("beam 4", beams[4], "beam")],
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[3, 3]))
+    s.op(OP_RX, s.frame(f.arp_request()))
+    s.op(OP_QUIET)
+    s.op(OP_TX_HOLD, 1)
+    s.op(OP_BEAM, beam_ids[2])
+    s.op(OP_BEAM, beam_ids[3])
+    s.op(OP_BEAM, beam_ids[4])
+    s.op(OP_REPLY, reply_ids[1])
+    s.op(OP_REPLY, reply_ids[2])
+    s.op(OP_RX, s.frame(f.arp_request()))
+    s.op(OP_WRITERS_IDLE)
+    s.op(OP_RX_IDLE)
+    s.op(OP_WAIT, 2000)
+    s.op(OP_TX_HOLD, 0)
+    s.end_test()
+
+    # RECEIVE QUEUE FULL
+    bulk = [s.payload(1400) for _ in range(5)]
+    s.test("receive_full",
+           rx=[rx_item("bulk %d" % index, f.control_datagram(data, 0x9100 + index))
+               for index, data in enumerate(bulk)],
+           rx_prefix=True, counters=dict(fcs=[0, 0], dropped=[0, 4], sent=[0, 0]))
+    s.op(OP_CONSUMER, READY_HELD)
+    for index, data in enumerate(bulk):
+        s.op(OP_RX, s.frame(f.control_frame(data, source_port=0x9100 + index)))
+    s.op(OP_RX_IDLE)
+    s.op(OP_WAIT, 5000)
+    s.op(OP_CONSUMER, READY_RANDOM)
+    s.end_test()
+
+    # RECORDS OUT OF SIZE
+    s.test("record_sizes", tx=[udp_item("reply 33", replies[3], "reply")], counters=none)
+    s.op(OP_REPLY, s.record(f.record(*reply_address, b"")[:10]))
+    s.op(OP_REPLY, s.record(f.record(*reply_address, s.payload(1473))))
+    s.op(OP_REPLY, reply_ids[3])
+    s.end_test()
+
+    # RESET OF eth_rx_clk ALONE
+    held = s.payload(200)
+    cut = s.payload(300)
+    after = s.payload(40)
+    s.test("reset_eth_rx",
+           rx=[rx_item("held in buffer", f.control_datagram(held, 0x9200)),
+               rx_item("cut by reset", f.control_datagram(cut, 0x9201), "forbidden"),
+               rx_item("first after reset", f.control_datagram(after, 0x9202))],
+           counters=none)
+    s.op(OP_CONSUMER, READY_SLOW)
+    s.op(OP_RX, s.frame(f.control_frame(held, source_port=0x9200)))
+    s.op(OP_RX_IDLE)
+    s.op(OP_WAIT, 3000)
+    s.op(OP_RX_RESET, s.frame(f.control_frame(cut, source_port=0x9201)), 120,
+         s.frame(f.control_frame(after, source_port=0x9202)))
+    s.op(OP_WAIT, 20000)
+    s.op(OP_CONSUMER, READY_RANDOM)
+    s.end_test()
+
+    # RESET OF eth_tx_clk ALONE
+    s.test("reset_eth_tx",
+           tx=[udp_item("cut on the wire", beams[5], "beam", "forbidden"),
+               udp_item("head lost in reset", beams[6], "beam", "optional"),
+               udp_item("first after reset", beams[7], "beam")],
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[1, 2]), cuts=1, ident=False)
+    s.op(OP_BEAM, beam_ids[5])
+    s.op(OP_BEAM, beam_ids[6])
+    s.op(OP_BEAM, beam_ids[7])
+    s.op(OP_TX_RESET, 30, 500)
+    s.end_test()
+
+    # RESET OF clk_dsp ALONE
+    s.test("reset_clk_dsp",
+           tx=[udp_item("on the wire", beams[8], "beam", "optional"),
+               udp_item("written during reset", beams[9], "beam", "forbidden"),
+               udp_item("first after reset", beams[10], "beam")],
+           rx=[rx_item("after reset", f.control_datagram(after, 0x9300))],
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[1, 1]), cuts=1, absolute=True)
+    s.op(OP_CONSUMER, READY_ALWAYS)
+    s.op(OP_BEAM, beam_ids[8])
+    s.op(OP_BEAM, beam_ids[9])
+    s.op(OP_BEAM, beam_ids[10])
+    s.op(OP_DSP_RESET, beam_ids[9], 600, 10)
+    s.op(OP_RX, s.frame(f.control_frame(after, source_port=0x9300)))
+    s.end_test()
+
+    s.op(OP_END)
+    return s
+
+
+def write(scenario, folder):
+    os.makedirs(folder, exist_ok=True)
+    words, table = [], []
+    for frame_words, gap in scenario.frames:
+        table.append((len(words), len(frame_words), gap))
+        words.extend(frame_words)
+    with open(os.path.join(folder, "frames.hex"), "w") as out:
+        out.write("".join("%03x\n" % word for word in words))
+    with open(os.path.join(folder, "frame_table.hex"), "w") as out:
+        out.write("".join("%08x\n%08x\n%08x\n" % row for row in table))
+
+    words, table = [], []
+    for data in scenario.records:
+        table.append((len(words), len(data)))
+        words.extend(byte | (0x100 if index == len(data) - 1 else 0)
+                     for index, byte in enumerate(data))
+    with open(os.path.join(folder, "records.hex"), "w") as out:
+        out.write("".join("%03x\n" % word for word in words))
+    with open(os.path.join(folder, "record_table.hex"), "w") as out:
+        out.write("".join("%08x\n%08x\n" % row for row in table))
+
+    with open(os.path.join(folder, "script.txt"), "w") as out:
+        out.write("".join("%d %d %d %d\n" % op for op in scenario.ops))
+    with open(os.path.join(folder, "expect.json"), "w") as out:
+        json.dump(scenario.tests, out, indent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    write(build(), parser.parse_args().folder)
+
+
+if __name__ == "__main__":
+    main()
