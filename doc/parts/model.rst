@@ -2,7 +2,7 @@
 Bit-exact model
 =================
 
-The Python package ``mbes_model`` in ``model/`` is the reference for every word of the receive chain. It follows the specification's DDC, ring and beamformer, steering, requantizer, beam packet and lane frame definitions literally, in int64 numpy arrays with explicit round, wrap and saturate helpers. The RTL is verified against it word for word, through the DDC and beam unit vectors and through the expected beams of the top-level cases. The figures below come from the report run recorded in the Model results document.
+The Python package ``mbes_model`` in ``model/`` is the reference for every word of the receive chain. It follows the specification's DDC, ring and beamformer, steering, requantizer, beam packet and lane frame definitions literally, in int64 numpy arrays with explicit round, wrap and saturate helpers. The RTL must match it word for word, and the DDC and beam unit vectors and the expected beams of the top-level cases carry that comparison. The figures below come from the report run recorded in the Model results document.
 
 Structure
 =========
