@@ -71,7 +71,7 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``TX_LEAD``
      - RW, committed
      - 24
-     - transmit lead ``T_lead`` in output periods, 24 or more
+     - transmit lead ``T_lead`` in output periods, 24 to 255
    * - 0x0013
      - ``BASE_LAG``
      - RW, committed

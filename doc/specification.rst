@@ -95,7 +95,7 @@ Alignment buffer
 
 The second EBR of each link receiver is the alignment buffer and the clock-domain crossing into ``clk_dsp``. It is written in the link domain at slot ``(index mod 32, element)`` and read in the ``clk_dsp`` domain. Each 18-bit word holds the 16-bit sample and the two tag bits ``index[6:5]``. The buffer holds 32 samples of 24 elements, 768 of 1,024 words.
 
-Samples are written as they are decoded, before the CRC has arrived. A CRC-good bit per slot and lane, in LUT RAM, is cleared when the frame's first sample is written and set when its CRC checks good. A sample is read as missing when its tag does not match the expected ``index[6:5]``, its CRC-good bit is clear, or its link is not in use. A missing sample reads as zero, is counted per link, and sets the missing-samples flag in every packet header of that ping sent after it.
+Samples are written as they are decoded, before the CRC has arrived. A CRC-good bit per slot and lane, in LUT RAM, is cleared when the frame's first sample is written and set when its CRC checks good. A sample is read as missing when its tag does not match the expected ``index[6:5]``, its CRC-good bit is clear, or its link is not in use. A missing sample reads as zero. While its link is in use it is counted per link (``LINK_MISSING``) and sets the missing-samples flag of the ping. Samples of a link out of use read as zero too, and are reported by the ping-invalid flag and the links-out mask instead.
 
 The read side uses the canonical index of the ping timing unit delayed by the alignment latency ``L`` (register, default 8, range 4 to 24 samples). In sample period ``n`` of ping ``p`` (sync period ``n_s``) the aligner reads canonical index ``q = n - n_s - L``. For ``n < n_s + L`` the reads continue the previous ping, so ``q`` runs on to the previous ping's last indices ``P - L`` to ``P - 1``, and restarts at 0 in period ``n_s + L``. This is the DR-1 fix: there are no stale reads whatever the ping length.
 
@@ -175,7 +175,9 @@ A symmetric FIR of ``N`` taps with 18-bit coefficients ``h[t]`` decimates by 4 t
 
 for I and Q alike. ``y[m]`` depends on input samples up to period ``n = 40m + 39``, the last sample period of output period ``m``. The model fixes ``N``, ``h`` and ``S_fir`` and writes them into ``rtl/ddc/fir_coefficients.vh``. The RTL computes ``y[m]`` during output period ``m + 1`` and has written it into the sector ring, for all 96 elements, before output period ``m + 2`` begins.
 
-The DDC output word is 18 bits of I and 18 bits of Q. Saturations are counted per sector and set the DDC-saturation flag of the ping.
+The FIR has 40 taps and ``S_fir = 18``. The DDC gain at the sector center is 24.01 output LSB of complex amplitude per ADC LSB of tone amplitude, so an in-band tone clips at the DDC output above -15.6 dBFS (model results, DDC clip level). This clip level is the price of the noise rule at an 18-bit ring word.
+
+The DDC output word is 18 bits of I and 18 bits of Q. Saturations are counted per sector. Any sector's saturation sets the DDC-saturation flag of the ping, which is shared by the four sectors' packets.
 
 Sector ring and beamformer
 ==========================
@@ -221,7 +223,9 @@ Range sample ``r`` of ping ``p``, sector ``s``, beam ``b`` is formed in output p
 
 ``B[r] = sum over e of w(e, b, r) * y_e[m_s + T_lead + r + t_int(s) - d(e, b, r)]``
 
-where ``T_lead`` is the transmit lead in output periods. The transmitter fires sector ``s`` at ``T_lead`` output periods plus the sector's transmit offset after the sync, so the sync always leads the first transmit by at least ``T_lead``. ``T_lead`` must cover the filter history plus the largest steering delay (minimum 24 output periods, 0.8 ms, derived below), so that every sample feeding a ping's beams, filter history included, was taken after that ping's own sync plus ``L``. A link that rejoins at a sync therefore serves that whole ping.
+where ``T_lead`` is the transmit lead in output periods. The transmitter fires sector ``s`` at ``T_lead`` output periods plus the sector's transmit offset after the sync, so the sync always leads the first transmit by at least ``T_lead``. ``T_lead`` must cover the filter history plus the largest steering delay, so that every sample feeding a ping's beams, filter history included, was taken after that ping's own sync plus ``L``. A link that rejoins at a sync therefore serves that whole ping. The CIC and FIR reach back 27 + 390 input samples before the last sample of an output, and ``L`` is at most 24, so ``T_lead >= 11 + d_max`` output periods, where ``d_max`` is the largest integer steering delay in use (model results, minimum transmit lead). The register refuses values below 24, which covers steering delays of up to 13 output samples (0.43 ms, far beyond the 96-element array's own delay spread).
+
+The beams are referenced to the DDC output index, not to the acoustic time of flight. The DDC group delay is 208.5 input samples, so range sample ``r`` is centered ``169.5 + L`` input samples before ``40 r`` input samples after the sector's transmit instant. The host removes this fixed offset (148 us at ``L = 8``).
 
 The transmit offset ``t_tx(s)`` is set in 96 MHz ticks (0 to 144,000, 1.5 ms). ``t_int(s) = floor((t_tx(s) + 1600) / 3200)`` and the remainder ``t_tx(s) - 3200 t_int(s)`` (between -1,600 and 1,599 ticks) is reported in the packet header as a range offset.
 
@@ -277,7 +281,7 @@ Link loss and ping validity
 
 A link is lost on a stopped forwarded clock (detected from ``clk_dsp`` by a clock activity counter), on lost lock, or on errors above the threshold. The processing side takes the link out of use at once, resets that link domain alone and lets it hunt again. A relocked link rejoins at the first sync after it has locked, from period ``n_s + L``.
 
-A ping is invalid when any link is out of use at any time from ``n_s + L`` until its last range sample is formed. Because of the transmit lead, this covers the whole filter history. A link that fails in ping 10 and relocks within ping 11 makes pings 10 and 11 invalid, and ping 12 is valid. The ``clk_dsp``, Ethernet and register domains are not reset.
+A ping is invalid when any link is out of use at any time from ``n_s + L`` until its last range sample is formed. A link lost after a ping's last range sample has been formed leaves that ping valid, because none of its samples are affected. Because of the transmit lead, this covers the whole filter history. A link that fails in ping 10 and relocks within ping 11 makes pings 10 and 11 invalid, and ping 12 is valid. The ``clk_dsp``, Ethernet and register domains are not reset.
 
 Beam packets
 ============
@@ -332,6 +336,8 @@ A UDP packet carries one sector, 5 range samples and 64 beams (1,280 bytes) behi
    * - 28
      - 4
      - reserved, 0
+
+A sector sends ``ceil(W / 5)`` packets per ping. When the window ``W`` is not a multiple of 5 the last packet carries the remaining range samples and its count field says how many.
 
 Flags: bit 0 ping invalid, bit 1 resent, bit 2 truncated, bit 3 steering kept, bit 4 samples missing, bit 5 DDC saturation in the ping so far, bit 6 ring lag clamped, bit 7 requantizer saturation in this packet. Ping-level flags are set in every packet sent after the event and in the last packet of the ping for every sector, so the host decides a ping's validity from its last packet.
 
