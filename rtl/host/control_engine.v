@@ -1,0 +1,463 @@
+// Control datagram receiver, entry executor and reply sender with the stored last reply.
+`default_nettype none
+module control_engine (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        rx_valid,
+    input  wire [7:0]  rx_data,
+    input  wire        rx_last,
+    output wire        rx_ready,
+
+    output wire        reply_valid,
+    output wire [7:0]  reply_data,
+    output wire        reply_last,
+    input  wire        reply_ready,
+
+    output reg         access_start,
+    output reg         access_write,
+    output reg  [31:0] access_address,
+    output reg  [31:0] access_wdata,
+    input  wire        access_done,
+    input  wire [7:0]  access_status,
+    input  wire [31:0] access_rdata,
+
+    output reg  [31:0] rx_datagrams
+);
+
+    localparam [15:0] CONTROL_MAGIC = 16'h4D43;
+    localparam [15:0] CONTROL_PORT  = 16'h4D43;
+    localparam [7:0]  MAX_ENTRIES   = 8'd127;
+
+    localparam [7:0] RESULT_EXECUTED    = 8'd0;
+    localparam [7:0] RESULT_BAD_MAGIC   = 8'd1;
+    localparam [7:0] RESULT_BAD_OPCODE  = 8'd2;
+    localparam [7:0] RESULT_SHORT       = 8'd3;
+    localparam [7:0] RESULT_TOO_MANY    = 8'd4;
+    localparam [7:0] RESULT_NO_STORE    = 8'd5;
+
+    // Buffer map: request entries, stored reply, reply of a rejected datagram
+    localparam [10:0] STORED_BASE   = 11'h400;
+    localparam [10:0] REJECTED_BASE = 11'h700;
+    localparam [10:0] ENTRY_BYTES   = 11'd1016;
+
+    // DATAGRAM BUFFER
+    // One EBR as 2048 x 8. The read port is followed by the EBR output
+    // register, so a read returns its byte three clocks after it is issued.
+
+    (* no_rw_check *) reg [7:0] buffer [0:2047];
+    reg        buffer_write;
+    reg [10:0] buffer_write_address;
+    reg [7:0]  buffer_write_data;
+    reg [10:0] buffer_read_address;
+    reg [7:0]  buffer_read;
+    reg [7:0]  buffer_out;
+
+    always @(posedge clk) begin
+        if (buffer_write)
+            buffer[buffer_write_address] <= buffer_write_data;
+        buffer_read <= buffer[buffer_read_address];
+        buffer_out  <= buffer_read;
+    end
+
+    // STATE
+
+    localparam [3:0] STATE_RECEIVE      = 4'd0;
+    localparam [3:0] STATE_CHECK        = 4'd1;
+    localparam [3:0] STATE_DECIDE       = 4'd2;
+    localparam [3:0] STATE_HEADER       = 4'd3;
+    localparam [3:0] STATE_FETCH        = 4'd4;
+    localparam [3:0] STATE_ACCESS       = 4'd5;
+    localparam [3:0] STATE_RESULT       = 4'd6;
+    localparam [3:0] STATE_SEND         = 4'd7;
+    localparam [3:0] STATE_DRAIN        = 4'd8;
+    localparam [3:0] STATE_REPLAY_CHECK = 4'd9;
+
+    reg [3:0]  state;
+
+    // received datagram
+    reg [11:0] received;                // bytes of the frame, saturating
+    reg [47:0] source_mac;
+    reg [31:0] source_ip;
+    reg [15:0] source_port;
+    reg [63:0] header;                  // magic, opcode, count, sequence_number
+    wire [15:0] magic    = header[63:48];
+    wire [7:0]  opcode   = header[47:40];
+    wire [7:0]  count    = header[39:32];
+    wire [31:0] sequence_number = header[31:0];
+
+    // stored reply
+    reg        stored_valid;
+    reg [47:0] stored_mac;
+    reg [31:0] stored_ip;
+    reg [15:0] stored_port;
+    reg [31:0] stored_sequence;
+    reg [9:0]  stored_length;
+
+    // decision
+    reg [7:0]  result;
+    reg        keep_reply;              // the reply goes to the stored area
+    reg        repeat_match;
+    reg [11:0] payload_length;
+    reg [11:0] needed_length;
+
+    // execution
+    reg [10:0] reply_base;
+    reg [9:0]  reply_length;
+    reg [10:0] write_pointer;
+    reg [3:0]  step;
+    reg [7:0]  entry;
+    reg [10:0] entry_pointer;
+    reg [3:0]  fetch_issued;
+    reg [3:0]  fetch_received;
+    reg [55:0] entry_word;
+    reg [39:0] entry_result;
+
+    // RECEIVE
+
+    wire [2:0] header_position = {~received[2], received[1:0]};     // received - 12 for 12 to 19
+    wire rx_take = rx_valid && rx_ready && (state == STATE_RECEIVE);
+    assign rx_ready = !rst && (state == STATE_RECEIVE);
+
+    // FETCH PIPELINE
+    // Reads issued in the fetch and send states come back three clocks later.
+
+    reg [2:0] read_pending;
+    wire      read_issue;
+    wire      read_back = read_pending[2];
+
+    // SEND PIPELINE
+
+    reg  [10:0] send_index;              // 0 to 13 prefix, then payload
+    reg  [2:0]  send_prefix_pending;     // prefix byte in the pipeline
+    reg  [23:0] send_prefix_byte;        // one byte per pipeline stage
+    reg  [2:0]  send_last_pending;
+    wire [11:0] send_total = 12'd14 + {2'd0, reply_length};
+    reg  [4:0]  outstanding;             // bytes issued and not yet taken by the MAC
+    wire        send_room = (outstanding < 5'd14);
+    wire        send_issue = (state == STATE_SEND) && send_room;
+    wire        send_is_prefix = (send_index < 11'd14);
+    wire        send_is_last = ({1'b0, send_index} == send_total - 12'd1);
+
+    reg [7:0] prefix_byte;
+    always @* begin
+        case (send_index[3:0])
+            4'd0:    prefix_byte = source_mac[47:40];
+            4'd1:    prefix_byte = source_mac[39:32];
+            4'd2:    prefix_byte = source_mac[31:24];
+            4'd3:    prefix_byte = source_mac[23:16];
+            4'd4:    prefix_byte = source_mac[15:8];
+            4'd5:    prefix_byte = source_mac[7:0];
+            4'd6:    prefix_byte = source_ip[31:24];
+            4'd7:    prefix_byte = source_ip[23:16];
+            4'd8:    prefix_byte = source_ip[15:8];
+            4'd9:    prefix_byte = source_ip[7:0];
+            4'd10:   prefix_byte = source_port[15:8];
+            4'd11:   prefix_byte = source_port[7:0];
+            4'd12:   prefix_byte = CONTROL_PORT[15:8];
+            default: prefix_byte = CONTROL_PORT[7:0];
+        endcase
+    end
+
+    // Reply header byte for the header state
+    reg [7:0] header_byte;
+    always @* begin
+        case (step)
+            4'd0:    header_byte = header[63:56];
+            4'd1:    header_byte = header[55:48];
+            4'd2:    header_byte = header[47:40];
+            4'd3:    header_byte = header[39:32];
+            4'd4:    header_byte = header[31:24];
+            4'd5:    header_byte = header[23:16];
+            4'd6:    header_byte = header[15:8];
+            4'd7:    header_byte = header[7:0];
+            default: header_byte = result;
+        endcase
+    end
+
+    wire fetch_issue = (state == STATE_FETCH) && (fetch_issued != 4'd8);
+    assign read_issue = fetch_issue || (send_issue && !send_is_prefix);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_pending        <= 3'd0;
+            send_prefix_pending <= 3'd0;
+            send_last_pending   <= 3'd0;
+        end else begin
+            read_pending        <= {read_pending[1:0], read_issue};
+            send_prefix_pending <= {send_prefix_pending[1:0], send_issue && send_is_prefix};
+            send_last_pending   <= {send_last_pending[1:0], send_issue && send_is_last};
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            outstanding <= 5'd0;
+        else
+            outstanding <= outstanding + {4'd0, send_issue} - {4'd0, reply_valid && reply_ready};
+
+    always @(posedge clk)
+        send_prefix_byte <= {send_prefix_byte[15:0], prefix_byte};
+
+    // Fetch reads share the read port but never go to the FIFO
+    reg  [2:0] fetch_pending;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fetch_pending <= 3'd0;
+        else
+            fetch_pending <= {fetch_pending[1:0], fetch_issue};
+
+    wire       fifo_write = send_prefix_pending[2] || (read_back && !fetch_pending[2]);
+    wire [7:0] fifo_byte  = send_prefix_pending[2] ? send_prefix_byte[23:16] : buffer_out;
+
+    stream_fifo #(
+        .WIDTH      (9),
+        .DEPTH_BITS (4)
+    ) reply_fifo (
+        .clk         (clk),
+        .rst         (rst),
+        .write_valid (fifo_write),
+        .write_data  ({send_last_pending[2], fifo_byte}),
+        .read_valid  (reply_valid),
+        .read_data   ({reply_last, reply_data}),
+        .read_ready  (reply_ready)
+    );
+
+    // CONTROL SEQUENCE
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state                <= STATE_RECEIVE;
+            received             <= 12'd0;
+            source_mac           <= 48'd0;
+            source_ip            <= 32'd0;
+            source_port          <= 16'd0;
+            header               <= 64'd0;
+            stored_valid         <= 1'b0;
+            stored_mac           <= 48'd0;
+            stored_ip            <= 32'd0;
+            stored_port          <= 16'd0;
+            stored_sequence      <= 32'd0;
+            stored_length        <= 10'd0;
+            result               <= 8'd0;
+            keep_reply           <= 1'b0;
+            repeat_match         <= 1'b0;
+            payload_length       <= 12'd0;
+            needed_length        <= 12'd0;
+            reply_base           <= 11'd0;
+            reply_length         <= 10'd0;
+            write_pointer        <= 11'd0;
+            step                 <= 4'd0;
+            entry                <= 8'd0;
+            entry_pointer        <= 11'd0;
+            fetch_issued         <= 4'd0;
+            fetch_received       <= 4'd0;
+            entry_word           <= 56'd0;
+            entry_result         <= 40'd0;
+            send_index           <= 11'd0;
+            buffer_write         <= 1'b0;
+            buffer_write_address <= 11'd0;
+            buffer_write_data    <= 8'd0;
+            buffer_read_address  <= 11'd0;
+            access_start         <= 1'b0;
+            access_write         <= 1'b0;
+            access_address       <= 32'd0;
+            access_wdata         <= 32'd0;
+            rx_datagrams         <= 32'd0;
+        end else begin
+            buffer_write <= 1'b0;
+            access_start <= 1'b0;
+
+            case (state)
+                // Frame in: 12 bytes of source address, 8 bytes of header, entries
+                STATE_RECEIVE:
+                    if (rx_take) begin
+                        if (received != 12'hFFF)
+                            received <= received + 1'b1;
+                        if (received < 12'd6)
+                            source_mac <= {source_mac[39:0], rx_data};
+                        else if (received < 12'd10)
+                            source_ip <= {source_ip[23:0], rx_data};
+                        else if (received < 12'd12)
+                            source_port <= {source_port[7:0], rx_data};
+                        else if (received < 12'd20)
+                            case (header_position)
+                                3'd0:    header[63:56] <= rx_data;
+                                3'd1:    header[55:48] <= rx_data;
+                                3'd2:    header[47:40] <= rx_data;
+                                3'd3:    header[39:32] <= rx_data;
+                                3'd4:    header[31:24] <= rx_data;
+                                3'd5:    header[23:16] <= rx_data;
+                                3'd6:    header[15:8]  <= rx_data;
+                                default: header[7:0]   <= rx_data;
+                            endcase
+                        else if (received < 12'd20 + {1'b0, ENTRY_BYTES}) begin
+                            buffer_write         <= 1'b1;
+                            buffer_write_address <= received[10:0] - 11'd20;
+                            buffer_write_data    <= rx_data;
+                        end
+
+                        if (rx_last) begin
+                            payload_length <= received + 1'b1 - 12'd12;
+                            if (received < 12'd11) begin
+                                // No complete source address, so no reply can be sent.
+                                received <= 12'd0;
+                                header   <= 64'd0;
+                            end else
+                                state <= STATE_CHECK;
+                        end
+                    end
+
+                STATE_CHECK: begin
+                    needed_length <= 12'd8 + {1'b0, count, 3'd0};
+                    repeat_match  <= stored_valid && stored_mac == source_mac && stored_ip == source_ip
+                                     && stored_port == source_port && stored_sequence == sequence_number;
+                    rx_datagrams  <= rx_datagrams + 1'b1;
+                    state         <= STATE_DECIDE;
+                end
+
+                // Checks in this order, so a datagram gets the first reason that applies
+                STATE_DECIDE: begin
+                    keep_reply <= 1'b0;
+                    if (payload_length < 12'd8)
+                        result <= RESULT_SHORT;
+                    else if (magic != CONTROL_MAGIC)
+                        result <= RESULT_BAD_MAGIC;
+                    else if (opcode == 8'd3) begin
+                        result     <= RESULT_NO_STORE;
+                        keep_reply <= 1'b1;
+                    end else if (opcode != 8'd1 && opcode != 8'd2)
+                        result <= RESULT_BAD_OPCODE;
+                    else if (count > MAX_ENTRIES)
+                        result <= RESULT_TOO_MANY;
+                    else if (payload_length < needed_length)
+                        result <= RESULT_SHORT;
+                    else begin
+                        result     <= RESULT_EXECUTED;
+                        keep_reply <= 1'b1;
+                    end
+                    state <= STATE_REPLAY_CHECK;
+                    step  <= 4'd0;
+                end
+
+                // A repeat of the last executed datagram from the same host is
+                // answered from the stored reply, before anything is written.
+                STATE_REPLAY_CHECK:
+                    if (keep_reply && repeat_match) begin
+                        reply_base   <= STORED_BASE;
+                        reply_length <= stored_length;
+                        send_index   <= 11'd0;
+                        state        <= STATE_SEND;
+                    end else
+                        state <= STATE_HEADER;
+
+                // Reply header: the request header and the status byte
+                STATE_HEADER: begin
+                    if (step == 4'd0) begin
+                        write_pointer <= (keep_reply ? STORED_BASE : REJECTED_BASE) + 11'd1;
+                        reply_base    <= keep_reply ? STORED_BASE : REJECTED_BASE;
+                        buffer_write_address <= keep_reply ? STORED_BASE : REJECTED_BASE;
+                        if (keep_reply) begin
+                            stored_valid    <= 1'b1;
+                            stored_mac      <= source_mac;
+                            stored_ip       <= source_ip;
+                            stored_port     <= source_port;
+                            stored_sequence <= sequence_number;
+                        end
+                    end else begin
+                        write_pointer        <= write_pointer + 1'b1;
+                        buffer_write_address <= write_pointer;
+                    end
+                    buffer_write      <= 1'b1;
+                    buffer_write_data <= header_byte;
+                    step              <= step + 1'b1;
+
+                    if (step == 4'd8) begin
+                        entry         <= 8'd0;
+                        entry_pointer <= 11'd0;
+                        if (result == RESULT_EXECUTED && count != 8'd0) begin
+                            reply_length   <= 10'd9 + {count, 2'd0} + {2'd0, count};
+                            fetch_issued   <= 4'd0;
+                            fetch_received <= 4'd0;
+                            state          <= STATE_FETCH;
+                        end else begin
+                            reply_length <= 10'd9;
+                            send_index   <= 11'd0;
+                            state        <= STATE_SEND;
+                        end
+                        if (keep_reply)
+                            stored_length <= (result == RESULT_EXECUTED)
+                                           ? 10'd9 + {count, 2'd0} + {2'd0, count} : 10'd9;
+                    end
+                end
+
+                // Eight entry bytes from the buffer
+                STATE_FETCH: begin
+                    if (fetch_issue) begin
+                        buffer_read_address <= entry_pointer;
+                        entry_pointer       <= entry_pointer + 1'b1;
+                        fetch_issued        <= fetch_issued + 1'b1;
+                    end
+                    if (read_back) begin
+                        entry_word     <= {entry_word[47:0], buffer_out};
+                        fetch_received <= fetch_received + 1'b1;
+                    end
+                    if (read_back && fetch_received == 4'd7) begin
+                        access_start   <= 1'b1;
+                        access_write   <= (opcode == 8'd1);
+                        access_address <= entry_word[55:24];
+                        access_wdata   <= {entry_word[23:0], buffer_out};
+                        state          <= STATE_ACCESS;
+                    end
+                end
+
+                STATE_ACCESS:
+                    if (access_done) begin
+                        entry_result <= {access_status, access_write ? 32'd0 : access_rdata};
+                        step         <= 4'd0;
+                        state        <= STATE_RESULT;
+                    end
+
+                // Five result bytes: status, then data
+                STATE_RESULT: begin
+                    buffer_write         <= 1'b1;
+                    buffer_write_address <= write_pointer;
+                    buffer_write_data    <= entry_result[39:32];
+                    entry_result         <= {entry_result[31:0], 8'd0};
+                    write_pointer        <= write_pointer + 1'b1;
+                    step                 <= step + 1'b1;
+                    if (step == 4'd4) begin
+                        entry <= entry + 1'b1;
+                        if (entry + 1'b1 == count) begin
+                            send_index <= 11'd0;
+                            state      <= STATE_SEND;
+                        end else begin
+                            fetch_issued   <= 4'd0;
+                            fetch_received <= 4'd0;
+                            state          <= STATE_FETCH;
+                        end
+                    end
+                end
+
+                STATE_SEND:
+                    if (send_issue) begin
+                        if (!send_is_prefix)
+                            buffer_read_address <= reply_base + send_index - 11'd14;
+                        send_index <= send_index + 1'b1;
+                        if (send_is_last)
+                            state <= STATE_DRAIN;
+                    end
+
+                // Wait for the last byte to leave, then take the next datagram
+                STATE_DRAIN:
+                    if (outstanding == 5'd0) begin
+                        received <= 12'd0;
+                        header   <= 64'd0;
+                        state    <= STATE_RECEIVE;
+                    end
+
+                default: state <= STATE_RECEIVE;
+            endcase
+        end
+
+endmodule
+`default_nettype wire

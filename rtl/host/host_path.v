@@ -1,0 +1,250 @@
+// Host side of clk_dsp: registers, control datagrams, beam packets, PPS time stamps and LEDs.
+`default_nettype none
+module host_path (
+    input  wire          clk,                   // clk_dsp
+    input  wire          rst,
+
+    input  wire          rx_valid,
+    input  wire [7:0]    rx_data,
+    input  wire          rx_last,
+    output wire          rx_ready,
+
+    output wire          reply_valid,
+    output wire [7:0]    reply_data,
+    output wire          reply_last,
+    input  wire          reply_ready,
+
+    output wire          beam_tx_valid,
+    output wire [7:0]    beam_tx_data,
+    output wire          beam_tx_last,
+    input  wire          beam_tx_ready,
+    input  wire          beam_tx_room,
+
+    output wire [47:0]   device_mac,
+    output wire [31:0]   device_ip,
+    input  wire [31:0]   rx_fcs_errors,
+    input  wire [31:0]   rx_dropped,
+
+    input  wire          beam_valid,
+    input  wire [5:0]    beam_index,
+    input  wire [15:0]   beam_range,
+    input  wire          beam_last_range,
+    input  wire [63:0]   beam_i,
+    input  wire [63:0]   beam_q,
+    input  wire [3:0]    beam_saturated,
+    input  wire [31:0]   beam_ping,
+    input  wire [7:0]    beam_ping_flags,
+    input  wire [3:0]    beam_links_out,
+    input  wire [47:0]   beam_tx_remainder,
+
+    output wire          ping_enable,
+    output wire [15:0]   spare_ping_period,
+    output wire [15:0]   spare_window,
+    output wire [7:0]    spare_tx_lead,
+    output wire [5:0]    spare_base_lag,
+    output wire [71:0]   spare_tx_offset,
+    output wire [19:0]   spare_shift,
+    output wire          commit_pending,
+    output wire [31:0]   commit_ping,
+    output wire          spare_dirty,
+    input  wire          swap_event,
+    input  wire          kept_event,
+    output wire          table_we,
+    output wire [8:0]    table_addr,
+    output wire [31:0]   table_wdata,
+    input  wire [31:0]   table_rdata,           // valid 3 clocks after table_addr
+
+    input  wire          sync_strobe,
+    input  wire [31:0]   ping_number,
+    input  wire          ping_running,
+    input  wire [127:0]  lag_clamp_count,
+    input  wire [127:0]  requant_saturation_count,
+    input  wire [127:0]  ddc_saturation_count,  // 32 bits per sector
+
+    output wire [4:0]    align_latency,
+    output wire [3:0]    restart_request,       // one-clock pulses
+    output wire [55:0]   link_delay,            // 7 bits per lane, lane 2k+l at [7*(2k+l) +: 7]
+    input  wire [3:0]    link_locked,
+    input  wire [3:0]    link_in_use,
+    input  wire [127:0]  crc_errors,
+    input  wire [127:0]  code_errors,
+    input  wire [127:0]  index_errors,
+    input  wire [127:0]  missing_samples,
+    input  wire [127:0]  restarts,
+    input  wire [63:0]   fe_status,
+    input  wire [1:0]    pll_locked,            // PLL A, PLL B
+    input  wire          pps,                   // already synchronized into clk_dsp
+    output wire [3:0]    led
+);
+
+    wire        access_start;
+    wire        access_write;
+    wire [31:0] access_address;
+    wire [31:0] access_wdata;
+    wire        access_done;
+    wire [7:0]  access_status;
+    wire [31:0] access_rdata;
+    wire [31:0] rx_datagrams;
+    wire [31:0] tx_packets;
+    wire [31:0] tx_dropped;
+    wire [47:0] dest_mac;
+    wire [31:0] dest_ip;
+    wire [15:0] dest_port;
+    wire        seconds_write;
+    wire [31:0] seconds_value;
+    wire [31:0] pps_seconds;
+    wire [31:0] stamp_seconds;
+    wire [31:0] stamp_ticks;
+
+    // CONTROL DATAGRAMS
+
+    control_engine control (
+        .clk            (clk),
+        .rst            (rst),
+        .rx_valid       (rx_valid),
+        .rx_data        (rx_data),
+        .rx_last        (rx_last),
+        .rx_ready       (rx_ready),
+        .reply_valid    (reply_valid),
+        .reply_data     (reply_data),
+        .reply_last     (reply_last),
+        .reply_ready    (reply_ready),
+        .access_start   (access_start),
+        .access_write   (access_write),
+        .access_address (access_address),
+        .access_wdata   (access_wdata),
+        .access_done    (access_done),
+        .access_status  (access_status),
+        .access_rdata   (access_rdata),
+        .rx_datagrams   (rx_datagrams)
+    );
+
+    // REGISTERS
+
+    register_file registers (
+        .clk                      (clk),
+        .rst                      (rst),
+        .access_start             (access_start),
+        .access_write             (access_write),
+        .access_address           (access_address),
+        .access_wdata             (access_wdata),
+        .access_done              (access_done),
+        .access_status            (access_status),
+        .access_rdata             (access_rdata),
+        .ping_enable              (ping_enable),
+        .spare_ping_period        (spare_ping_period),
+        .spare_window             (spare_window),
+        .spare_tx_lead            (spare_tx_lead),
+        .spare_base_lag           (spare_base_lag),
+        .spare_tx_offset          (spare_tx_offset),
+        .spare_shift              (spare_shift),
+        .commit_pending           (commit_pending),
+        .commit_ping              (commit_ping),
+        .spare_dirty              (spare_dirty),
+        .swap_event               (swap_event),
+        .table_we                 (table_we),
+        .table_addr               (table_addr),
+        .table_wdata              (table_wdata),
+        .table_rdata              (table_rdata),
+        .sync_strobe              (sync_strobe),
+        .ping_number              (ping_number),
+        .ping_running             (ping_running),
+        .align_latency            (align_latency),
+        .restart_request          (restart_request),
+        .link_delay               (link_delay),
+        .dest_mac                 (dest_mac),
+        .dest_ip                  (dest_ip),
+        .dest_port                (dest_port),
+        .device_mac               (device_mac),
+        .device_ip                (device_ip),
+        .seconds_write            (seconds_write),
+        .seconds_value            (seconds_value),
+        .pps_seconds              (pps_seconds),
+        .link_locked              (link_locked),
+        .link_in_use              (link_in_use),
+        .pll_locked               (pll_locked),
+        .crc_errors               (crc_errors),
+        .code_errors              (code_errors),
+        .index_errors             (index_errors),
+        .missing_samples          (missing_samples),
+        .restarts                 (restarts),
+        .fe_status                (fe_status),
+        .ddc_saturation_count     (ddc_saturation_count),
+        .lag_clamp_count          (lag_clamp_count),
+        .requant_saturation_count (requant_saturation_count),
+        .tx_packets               (tx_packets),
+        .tx_dropped               (tx_dropped),
+        .rx_datagrams             (rx_datagrams),
+        .rx_fcs_errors            (rx_fcs_errors),
+        .rx_dropped               (rx_dropped)
+    );
+
+    // PPS TIME BASE
+
+    pps_timer time_base (
+        .clk           (clk),
+        .rst           (rst),
+        .pps           (pps),
+        .sync_strobe   (sync_strobe),
+        .seconds_write (seconds_write),
+        .seconds_value (seconds_value),
+        .seconds       (pps_seconds),
+        .stamp_seconds (stamp_seconds),
+        .stamp_ticks   (stamp_ticks)
+    );
+
+    // BEAM PACKETS
+    // Bit 7 of the packet flags is made here from the saturation of the
+    // packet's own samples, so bit 7 of beam_ping_flags is not used.
+
+    packetizer packets (
+        .clk               (clk),
+        .rst               (rst),
+        .beam_valid        (beam_valid),
+        .beam_index        (beam_index),
+        .beam_range        (beam_range),
+        .beam_last_range   (beam_last_range),
+        .beam_i            (beam_i),
+        .beam_q            (beam_q),
+        .beam_saturated    (beam_saturated),
+        .beam_ping         (beam_ping),
+        .beam_ping_flags   (beam_ping_flags[6:0]),
+        .beam_links_out    (beam_links_out),
+        .beam_tx_remainder (beam_tx_remainder),
+        .stamp_seconds     (stamp_seconds),
+        .stamp_ticks       (stamp_ticks),
+        .dest_mac          (dest_mac),
+        .dest_ip           (dest_ip),
+        .dest_port         (dest_port),
+        .ping_enable       (ping_enable),
+        .beam_tx_valid     (beam_tx_valid),
+        .beam_tx_data      (beam_tx_data),
+        .beam_tx_last      (beam_tx_last),
+        .beam_tx_ready     (beam_tx_ready),
+        .beam_tx_room      (beam_tx_room),
+        .tx_packets        (tx_packets),
+        .tx_dropped        (tx_dropped)
+    );
+
+    // STATUS LEDS
+    // Board k: dark while its link is unlocked, blinking while locked but not
+    // in use, steady once in use.
+
+    reg [25:0] blink_count;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            blink_count <= 26'd0;
+        else
+            blink_count <= blink_count + 1'b1;
+
+    reg [3:0] led_state;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            led_state <= 4'd0;
+        else
+            led_state <= link_in_use | (link_locked & {4{blink_count[25]}});
+
+    assign led = led_state;
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,445 @@
+// Beam packet buffer and sender: five range samples of 64 beams per sector and packet.
+`default_nettype none
+module packetizer (
+    input  wire          clk,
+    input  wire          rst,
+
+    input  wire          beam_valid,
+    input  wire [5:0]    beam_index,
+    input  wire [15:0]   beam_range,
+    input  wire          beam_last_range,
+    input  wire [63:0]   beam_i,
+    input  wire [63:0]   beam_q,
+    input  wire [3:0]    beam_saturated,
+    input  wire [31:0]   beam_ping,
+    input  wire [6:0]    beam_ping_flags,
+    input  wire [3:0]    beam_links_out,
+    input  wire [47:0]   beam_tx_remainder,
+
+    input  wire [31:0]   stamp_seconds,
+    input  wire [31:0]   stamp_ticks,
+    input  wire [47:0]   dest_mac,
+    input  wire [31:0]   dest_ip,
+    input  wire [15:0]   dest_port,
+    input  wire          ping_enable,
+
+    output wire          beam_tx_valid,
+    output wire [7:0]    beam_tx_data,
+    output wire          beam_tx_last,
+    input  wire          beam_tx_ready,
+    input  wire          beam_tx_room,
+
+    output reg  [31:0]   tx_packets,
+    output reg  [31:0]   tx_dropped
+);
+
+    localparam [15:0] BEAM_PORT    = 16'h4D42;
+    localparam [15:0] BEAM_MAGIC   = 16'h4D42;
+    localparam [7:0]  VERSION      = 8'd1;
+    localparam [7:0]  BEAMS        = 8'd64;
+    localparam [5:0]  HEADER_BYTES = 6'd46;         // 14 bytes of MAC framing, 32 of packet header
+
+    // PACKET BUFFER
+    // A ring of eight range slots of 64 beams, all four sectors side by side
+    // (512 x 128, four EBRs). Slot r mod 8 holds range sample r. A slot is
+    // rewritten eight range samples later, three output periods after its
+    // packet falls due.
+
+    (* no_rw_check *) reg [127:0] buffer [0:511];
+    reg  [8:0]   buffer_read_address;
+    reg  [127:0] buffer_read;
+    reg  [127:0] buffer_out;
+    wire [127:0] buffer_write_data;
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : pack_sector
+            assign buffer_write_data[32*s +: 32] = {beam_i[16*s +: 16], beam_q[16*s +: 16]};
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (beam_valid)
+            buffer[{beam_range[2:0], beam_index}] <= buffer_write_data;
+        buffer_read <= buffer[buffer_read_address];
+        buffer_out  <= buffer_read;
+    end
+
+    // GROUP TRACKING
+    // A group is five consecutive range samples, fewer at the end of a ping.
+    // After a reset, collection waits for range sample 0 of a ping.
+
+    reg         synced;
+    reg         group_open;
+    reg  [2:0]  position;
+    reg  [15:0] group_first;
+    reg  [3:0]  group_saturated;
+    reg  [63:0] group_stamp;
+
+    wire range_start = beam_valid && (beam_index == 6'd0);
+    wire range_end   = beam_valid && (beam_index == 6'd63);
+    wire new_group   = range_start && ((beam_range == 16'd0) || (synced && (!group_open || position == 3'd4)));
+    wire group_due   = range_end && group_open && ((position == 3'd4) || beam_last_range);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            synced          <= 1'b0;
+            group_open      <= 1'b0;
+            position        <= 3'd0;
+            group_first     <= 16'd0;
+            group_saturated <= 4'd0;
+            group_stamp     <= 64'd0;
+        end else begin
+            if (new_group) begin
+                synced          <= 1'b1;
+                group_open      <= 1'b1;
+                position        <= 3'd0;
+                group_first     <= beam_range;
+                group_saturated <= beam_saturated;
+                group_stamp     <= {stamp_seconds, stamp_ticks};
+            end else begin
+                if (range_start && group_open)
+                    position <= position + 1'b1;
+                if (beam_valid)
+                    group_saturated <= group_saturated | beam_saturated;
+                if (group_due)
+                    group_open <= 1'b0;
+            end
+        end
+
+    // PENDING GROUP
+
+    reg         pending_valid;
+    reg         pending_overtaken;
+    reg  [31:0] pending_ping;
+    reg  [15:0] pending_first;
+    reg  [2:0]  pending_count;
+    reg  [6:0]  pending_flags;
+    reg  [3:0]  pending_saturated;
+    reg  [3:0]  pending_links;
+    reg  [47:0] pending_remainder;
+    reg  [63:0] pending_stamp;
+
+    // A group is overtaken when range sample first + 8 starts to overwrite its
+    // first slot, or when a new ping starts while it still waits. Its unsent
+    // packets are dropped.
+    wire [15:0] pending_distance = beam_range - pending_first;
+    wire        pending_overrun  = range_start && ((beam_range == 16'd0) || (pending_distance == 16'd8));
+
+    // SENDER STATE
+
+    localparam [1:0] SEND_IDLE  = 2'd0;
+    localparam [1:0] SEND_START = 2'd1;
+    localparam [1:0] SEND_BYTES = 2'd2;
+
+    reg  [1:0]  send_state;
+    reg         work_overtaken;
+    reg  [31:0] work_ping;
+    reg  [15:0] work_first;
+    reg  [2:0]  work_count;
+    reg  [6:0]  work_flags;
+    reg  [3:0]  work_saturated;
+    reg  [3:0]  work_links;
+    reg  [47:0] work_remainder;
+    reg  [63:0] work_stamp;
+    reg  [1:0]  sector;
+    reg  [1:0]  packet_sector;          // stays put until the packet has drained
+    reg  [31:0] sequence_number;
+    reg  [31:0] packet_sequence;
+    reg  [7:0]  packet_flags;
+    reg  [15:0] packet_remainder;
+    reg  [47:0] packet_mac;
+    reg  [31:0] packet_ip;
+    reg  [15:0] packet_port;
+    reg  [5:0]  header_index;
+    reg  [10:0] payload_index;
+    reg         in_header;
+    reg         ping_enable_previous;
+
+    wire [15:0] work_distance = beam_range - work_first;
+    wire        work_overrun  = range_start && ((beam_range == 16'd0) || (work_distance == 16'd8));
+
+    wire take_pending  = (send_state == SEND_IDLE) && pending_valid;
+    wire pending_lost  = group_due && pending_valid && !take_pending;
+
+    // OUTPUT PIPELINE
+    // issue, EBR read, EBR output register, byte select, FIFO
+
+    reg  [3:0]  stage_valid;
+    reg  [2:0]  stage_header;
+    reg  [3:0]  stage_last;
+    reg  [7:0]  stage1_header_byte;
+    reg  [7:0]  stage2_header_byte;
+    reg  [7:0]  stage3_header_byte;
+    reg  [1:0]  stage1_byte;
+    reg  [1:0]  stage2_byte;
+    reg  [1:0]  stage3_byte;
+    reg  [7:0]  stage4_data;
+
+    reg  [4:0]  outstanding;            // bytes issued and not yet taken by the MAC
+    wire        issue   = (send_state == SEND_BYTES) && (outstanding < 5'd12);
+    wire        drained = (outstanding == 5'd0);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            outstanding <= 5'd0;
+        else
+            outstanding <= outstanding + {4'd0, issue} - {4'd0, beam_tx_valid && beam_tx_ready};
+
+    wire [10:0] payload_last = {work_count, 8'd0} - 1'b1;
+    wire        issue_last   = !in_header && (payload_index == payload_last);
+
+    reg [7:0] header_byte;
+    always @* begin
+        case (header_index)
+            6'd0:  header_byte = packet_mac[47:40];
+            6'd1:  header_byte = packet_mac[39:32];
+            6'd2:  header_byte = packet_mac[31:24];
+            6'd3:  header_byte = packet_mac[23:16];
+            6'd4:  header_byte = packet_mac[15:8];
+            6'd5:  header_byte = packet_mac[7:0];
+            6'd6:  header_byte = packet_ip[31:24];
+            6'd7:  header_byte = packet_ip[23:16];
+            6'd8:  header_byte = packet_ip[15:8];
+            6'd9:  header_byte = packet_ip[7:0];
+            6'd10: header_byte = packet_port[15:8];
+            6'd11: header_byte = packet_port[7:0];
+            6'd12: header_byte = BEAM_PORT[15:8];
+            6'd13: header_byte = BEAM_PORT[7:0];
+            6'd14: header_byte = BEAM_MAGIC[15:8];
+            6'd15: header_byte = BEAM_MAGIC[7:0];
+            6'd16: header_byte = VERSION;
+            6'd17: header_byte = {6'd0, packet_sector};
+            6'd18: header_byte = work_ping[31:24];
+            6'd19: header_byte = work_ping[23:16];
+            6'd20: header_byte = work_ping[15:8];
+            6'd21: header_byte = work_ping[7:0];
+            6'd22: header_byte = packet_sequence[31:24];
+            6'd23: header_byte = packet_sequence[23:16];
+            6'd24: header_byte = packet_sequence[15:8];
+            6'd25: header_byte = packet_sequence[7:0];
+            6'd26: header_byte = work_first[15:8];
+            6'd27: header_byte = work_first[7:0];
+            6'd28: header_byte = {5'd0, work_count};
+            6'd29: header_byte = packet_flags;
+            6'd30: header_byte = work_stamp[63:56];
+            6'd31: header_byte = work_stamp[55:48];
+            6'd32: header_byte = work_stamp[47:40];
+            6'd33: header_byte = work_stamp[39:32];
+            6'd34: header_byte = work_stamp[31:24];
+            6'd35: header_byte = work_stamp[23:16];
+            6'd36: header_byte = work_stamp[15:8];
+            6'd37: header_byte = work_stamp[7:0];
+            6'd38: header_byte = packet_remainder[15:8];
+            6'd39: header_byte = packet_remainder[7:0];
+            6'd40: header_byte = {4'd0, work_links};
+            6'd41: header_byte = BEAMS;
+            default: header_byte = 8'd0;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            stage_valid  <= 4'd0;
+            stage_header <= 3'd0;
+            stage_last   <= 4'd0;
+        end else begin
+            stage_valid  <= {stage_valid[2:0], issue};
+            stage_header <= {stage_header[1:0], issue && in_header};
+            stage_last   <= {stage_last[2:0], issue && issue_last};
+        end
+
+    reg [31:0] sector_word;
+    always @* begin
+        case (packet_sector)
+            2'd0:    sector_word = buffer_out[31:0];
+            2'd1:    sector_word = buffer_out[63:32];
+            2'd2:    sector_word = buffer_out[95:64];
+            default: sector_word = buffer_out[127:96];
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            stage1_header_byte  <= header_byte;
+            stage1_byte         <= payload_index[1:0];
+            buffer_read_address <= {work_first[2:0] + payload_index[10:8], payload_index[7:2]};
+        end
+        stage2_header_byte <= stage1_header_byte;
+        stage3_header_byte <= stage2_header_byte;
+        stage2_byte        <= stage1_byte;
+        stage3_byte        <= stage2_byte;
+
+        if (stage_header[2])
+            stage4_data <= stage3_header_byte;
+        else
+            case (stage3_byte)
+                2'd0:    stage4_data <= sector_word[31:24];
+                2'd1:    stage4_data <= sector_word[23:16];
+                2'd2:    stage4_data <= sector_word[15:8];
+                default: stage4_data <= sector_word[7:0];
+            endcase
+    end
+
+    stream_fifo #(
+        .WIDTH      (9),
+        .DEPTH_BITS (4)
+    ) beam_fifo (
+        .clk         (clk),
+        .rst         (rst),
+        .write_valid (stage_valid[3]),
+        .write_data  ({stage_last[3], stage4_data}),
+        .read_valid  (beam_tx_valid),
+        .read_data   ({beam_tx_last, beam_tx_data}),
+        .read_ready  (beam_tx_ready)
+    );
+
+    // SENDER
+    // Room is sampled only once every byte of the previous packet has left,
+    // so that it covers the whole of the next packet.
+
+    wire decide       = (send_state == SEND_START) && drained;
+    wire drop_now     = decide && (work_overtaken || !beam_tx_room);
+    wire [2:0] dropped_step = pending_lost ? 3'd4 : 3'd0;
+
+    reg [11:0] selected_remainder;
+    always @*
+        case (sector)
+            2'd0:    selected_remainder = work_remainder[11:0];
+            2'd1:    selected_remainder = work_remainder[23:12];
+            2'd2:    selected_remainder = work_remainder[35:24];
+            default: selected_remainder = work_remainder[47:36];
+        endcase
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pending_valid        <= 1'b0;
+            pending_overtaken    <= 1'b0;
+            pending_ping         <= 32'd0;
+            pending_first        <= 16'd0;
+            pending_count        <= 3'd0;
+            pending_flags        <= 7'd0;
+            pending_saturated    <= 4'd0;
+            pending_links        <= 4'd0;
+            pending_remainder    <= 48'd0;
+            pending_stamp        <= 64'd0;
+            send_state           <= SEND_IDLE;
+            work_overtaken       <= 1'b0;
+            work_ping            <= 32'd0;
+            work_first           <= 16'd0;
+            work_count           <= 3'd0;
+            work_flags           <= 7'd0;
+            work_saturated       <= 4'd0;
+            work_links           <= 4'd0;
+            work_remainder       <= 48'd0;
+            work_stamp           <= 64'd0;
+            sector               <= 2'd0;
+            packet_sector        <= 2'd0;
+            sequence_number      <= 32'd0;
+            packet_sequence      <= 32'd0;
+            packet_flags         <= 8'd0;
+            packet_remainder     <= 16'd0;
+            packet_mac           <= 48'd0;
+            packet_ip            <= 32'd0;
+            packet_port          <= 16'd0;
+            header_index         <= 6'd0;
+            payload_index        <= 11'd0;
+            in_header            <= 1'b1;
+            ping_enable_previous <= 1'b0;
+            tx_packets           <= 32'd0;
+            tx_dropped           <= 32'd0;
+        end else begin
+            ping_enable_previous <= ping_enable;
+
+            // Pending group
+            if (take_pending)
+                pending_valid <= 1'b0;
+            else if (pending_overrun)
+                pending_overtaken <= 1'b1;
+
+            if (group_due) begin
+                pending_valid     <= 1'b1;
+                pending_overtaken <= 1'b0;
+                pending_ping      <= beam_ping;
+                pending_first     <= group_first;
+                pending_count     <= position + 1'b1;
+                pending_flags     <= beam_ping_flags;
+                pending_saturated <= group_saturated | beam_saturated;
+                pending_links     <= beam_links_out;
+                pending_remainder <= beam_tx_remainder;
+                pending_stamp     <= group_stamp;
+            end
+
+            // Sender
+            case (send_state)
+                SEND_IDLE:
+                    if (pending_valid) begin
+                        work_overtaken <= pending_overtaken || pending_overrun;
+                        work_ping      <= pending_ping;
+                        work_first     <= pending_first;
+                        work_count     <= pending_count;
+                        work_flags     <= pending_flags;
+                        work_saturated <= pending_saturated;
+                        work_links     <= pending_links;
+                        work_remainder <= pending_remainder;
+                        work_stamp     <= pending_stamp;
+                        sector         <= 2'd0;
+                        send_state     <= SEND_START;
+                    end
+
+                SEND_START:
+                    if (decide) begin
+                        if (drop_now) begin
+                            sector <= sector + 1'b1;
+                            if (sector == 2'd3)
+                                send_state <= SEND_IDLE;
+                        end else begin
+                            packet_sector    <= sector;
+                            packet_sequence  <= sequence_number;
+                            packet_flags     <= {work_saturated[sector], work_flags};
+                            packet_remainder <= {{4{selected_remainder[11]}}, selected_remainder};
+                            packet_mac       <= dest_mac;
+                            packet_ip        <= dest_ip;
+                            packet_port      <= dest_port;
+                            header_index     <= 6'd0;
+                            payload_index    <= 11'd0;
+                            in_header        <= 1'b1;
+                            send_state       <= SEND_BYTES;
+                        end
+                    end
+
+                SEND_BYTES:
+                    if (issue) begin
+                        if (in_header) begin
+                            header_index <= header_index + 1'b1;
+                            if (header_index == HEADER_BYTES - 1'b1)
+                                in_header <= 1'b0;
+                        end else begin
+                            payload_index <= payload_index + 1'b1;
+                            if (issue_last) begin
+                                sector     <= sector + 1'b1;
+                                send_state <= (sector == 2'd3) ? SEND_IDLE : SEND_START;
+                            end
+                        end
+                    end
+
+                default: send_state <= SEND_IDLE;
+            endcase
+
+            if (send_state != SEND_IDLE && work_overrun)
+                work_overtaken <= 1'b1;
+
+            // Every live packet takes a sequence number, sent or dropped, so
+            // the host sees a gap where one was lost.
+            if (ping_enable && !ping_enable_previous)
+                sequence_number <= 32'd0;
+            else
+                sequence_number <= sequence_number + {31'd0, decide} + {29'd0, dropped_step};
+
+            tx_dropped <= tx_dropped + {31'd0, drop_now} + {29'd0, dropped_step};
+            if (beam_tx_valid && beam_tx_ready && beam_tx_last)
+                tx_packets <= tx_packets + 1'b1;
+        end
+
+endmodule
+`default_nettype wire

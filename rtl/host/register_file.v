@@ -1,0 +1,507 @@
+// Register file, spare set, commit rule and steering table access.
+`default_nettype none
+module register_file (
+    input  wire          clk,
+    input  wire          rst,
+
+    // access port from the control engine
+    input  wire          access_start,
+    input  wire          access_write,
+    input  wire [31:0]   access_address,
+    input  wire [31:0]   access_wdata,
+    output reg           access_done,
+    output reg  [7:0]    access_status,
+    output reg  [31:0]   access_rdata,
+
+    // spare set and commit
+    output reg           ping_enable,
+    output reg  [15:0]   spare_ping_period,
+    output reg  [15:0]   spare_window,
+    output reg  [7:0]    spare_tx_lead,
+    output reg  [5:0]    spare_base_lag,
+    output reg  [71:0]   spare_tx_offset,
+    output reg  [19:0]   spare_shift,
+    output reg           commit_pending,
+    output reg  [31:0]   commit_ping,
+    output reg           spare_dirty,
+    input  wire          swap_event,
+    output wire          table_we,
+    output reg  [8:0]    table_addr,
+    output reg  [31:0]   table_wdata,
+    input  wire [31:0]   table_rdata,
+    input  wire          sync_strobe,
+    input  wire [31:0]   ping_number,
+    input  wire          ping_running,
+
+    // links
+    output reg  [4:0]    align_latency,
+    output reg  [3:0]    restart_request,
+    output reg  [55:0]   link_delay,
+
+    // addresses
+    output reg  [47:0]   dest_mac,
+    output reg  [31:0]   dest_ip,
+    output reg  [15:0]   dest_port,
+    output reg  [47:0]   device_mac,
+    output reg  [31:0]   device_ip,
+
+    // PPS seconds, held in the PPS timer
+    output reg           seconds_write,
+    output reg  [31:0]   seconds_value,
+    input  wire [31:0]   pps_seconds,
+
+    // read-only sources
+    input  wire [3:0]    link_locked,
+    input  wire [3:0]    link_in_use,
+    input  wire [1:0]    pll_locked,
+    input  wire [127:0]  crc_errors,
+    input  wire [127:0]  code_errors,
+    input  wire [127:0]  index_errors,
+    input  wire [127:0]  missing_samples,
+    input  wire [127:0]  restarts,
+    input  wire [63:0]   fe_status,
+    input  wire [127:0]  ddc_saturation_count,
+    input  wire [127:0]  lag_clamp_count,
+    input  wire [127:0]  requant_saturation_count,
+    input  wire [31:0]   tx_packets,
+    input  wire [31:0]   tx_dropped,
+    input  wire [31:0]   rx_datagrams,
+    input  wire [31:0]   rx_fcs_errors,
+    input  wire [31:0]   rx_dropped
+);
+
+    // ADDRESSES
+
+    localparam integer ADDRESS_ID             = 32'h00;
+    localparam integer ADDRESS_VERSION        = 32'h01;
+    localparam integer ADDRESS_CONTROL        = 32'h02;
+    localparam integer ADDRESS_STATUS         = 32'h03;
+    localparam integer ADDRESS_PING_NUMBER    = 32'h04;
+    localparam integer ADDRESS_COMMIT         = 32'h05;
+    localparam integer ADDRESS_ALIGN_LATENCY  = 32'h06;
+    localparam integer ADDRESS_LINK_DELAY     = 32'h08;
+    localparam integer ADDRESS_PING_PERIOD    = 32'h10;
+    localparam integer ADDRESS_WINDOW         = 32'h11;
+    localparam integer ADDRESS_TX_LEAD        = 32'h12;
+    localparam integer ADDRESS_BASE_LAG       = 32'h13;
+    localparam integer ADDRESS_TX_OFFSET      = 32'h14;
+    localparam integer ADDRESS_SHIFT          = 32'h18;
+    localparam integer ADDRESS_LINK_COUNTERS  = 32'h30;
+    localparam integer ADDRESS_DDC_SATURATION = 32'h50;
+    localparam integer ADDRESS_LAG_CLAMPS     = 32'h54;
+    localparam integer ADDRESS_REQUANT        = 32'h58;
+    localparam integer ADDRESS_DEST_MAC_HIGH  = 32'h60;
+    localparam integer ADDRESS_DEST_MAC_LOW   = 32'h61;
+    localparam integer ADDRESS_DEST_IP        = 32'h62;
+    localparam integer ADDRESS_DEST_PORT      = 32'h63;
+    localparam integer ADDRESS_DEVICE_MAC_HIGH = 32'h64;
+    localparam integer ADDRESS_DEVICE_MAC_LOW = 32'h65;
+    localparam integer ADDRESS_DEVICE_IP      = 32'h66;
+    localparam integer ADDRESS_TX_PACKETS     = 32'h70;
+    localparam integer ADDRESS_TX_DROPPED     = 32'h71;
+    localparam integer ADDRESS_RX_DATAGRAMS   = 32'h72;
+    localparam integer ADDRESS_RX_FCS_ERRORS  = 32'h73;
+    localparam integer ADDRESS_RX_DROPPED     = 32'h74;
+    localparam integer ADDRESS_PPS_SECONDS    = 32'h78;
+
+    localparam [7:0] STATUS_DONE     = 8'd0;
+    localparam [7:0] STATUS_UNMAPPED = 8'd2;
+    localparam [7:0] STATUS_REFUSED  = 8'd3;
+    localparam [7:0] STATUS_RANGE    = 8'd4;
+
+    localparam [31:0] UNMAPPED_DATA = 32'hDEADBEEF;
+
+    // READ-BACK TABLE
+
+    reg  [4095:0] readback;
+    reg  [127:0]  mapped;
+    reg  [127:0]  writable;
+    integer k;
+
+    always @* begin
+        readback = {4096{1'b0}};
+        mapped   = {128{1'b0}};
+        writable = {128{1'b0}};
+
+        readback[32*ADDRESS_ID +: 32]          = 32'h4D424553;
+        readback[32*ADDRESS_VERSION +: 32]     = 32'h00010000;
+        readback[32*ADDRESS_CONTROL +: 32]     = {31'd0, ping_enable};
+        readback[32*ADDRESS_STATUS +: 32]      = {21'd0, pll_locked, ping_running, link_in_use, link_locked};
+        readback[32*ADDRESS_PING_NUMBER +: 32] = ping_number;
+        readback[32*ADDRESS_COMMIT +: 32]      = {commit_pending, spare_dirty, commit_ping[29:0]};
+        readback[32*ADDRESS_ALIGN_LATENCY +: 32] = {27'd0, align_latency};
+        mapped[ADDRESS_ID]            = 1'b1;
+        mapped[ADDRESS_VERSION]       = 1'b1;
+        mapped[ADDRESS_CONTROL]       = 1'b1;
+        mapped[ADDRESS_STATUS]        = 1'b1;
+        mapped[ADDRESS_PING_NUMBER]   = 1'b1;
+        mapped[ADDRESS_COMMIT]        = 1'b1;
+        mapped[ADDRESS_ALIGN_LATENCY] = 1'b1;
+        writable[ADDRESS_CONTROL]       = 1'b1;
+        writable[ADDRESS_COMMIT]        = 1'b1;
+        writable[ADDRESS_ALIGN_LATENCY] = 1'b1;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            readback[32*(ADDRESS_LINK_DELAY + k) +: 32] =
+                {17'd0, link_delay[14*k + 7 +: 7], 1'b0, link_delay[14*k +: 7]};
+            mapped[ADDRESS_LINK_DELAY + k]   = 1'b1;
+            writable[ADDRESS_LINK_DELAY + k] = 1'b1;
+        end
+
+        readback[32*ADDRESS_PING_PERIOD +: 32] = {16'd0, spare_ping_period};
+        readback[32*ADDRESS_WINDOW +: 32]      = {16'd0, spare_window};
+        readback[32*ADDRESS_TX_LEAD +: 32]     = {24'd0, spare_tx_lead};
+        readback[32*ADDRESS_BASE_LAG +: 32]    = {26'd0, spare_base_lag};
+        mapped[ADDRESS_PING_PERIOD]   = 1'b1;
+        mapped[ADDRESS_WINDOW]        = 1'b1;
+        mapped[ADDRESS_TX_LEAD]       = 1'b1;
+        mapped[ADDRESS_BASE_LAG]      = 1'b1;
+        writable[ADDRESS_PING_PERIOD] = 1'b1;
+        writable[ADDRESS_WINDOW]      = 1'b1;
+        writable[ADDRESS_TX_LEAD]     = 1'b1;
+        writable[ADDRESS_BASE_LAG]    = 1'b1;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            readback[32*(ADDRESS_TX_OFFSET + k) +: 32] = {14'd0, spare_tx_offset[18*k +: 18]};
+            readback[32*(ADDRESS_SHIFT + k) +: 32]     = {27'd0, spare_shift[5*k +: 5]};
+            mapped[ADDRESS_TX_OFFSET + k]   = 1'b1;
+            mapped[ADDRESS_SHIFT + k]       = 1'b1;
+            writable[ADDRESS_TX_OFFSET + k] = 1'b1;
+            writable[ADDRESS_SHIFT + k]     = 1'b1;
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 0) +: 32] = crc_errors[32*k +: 32];
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 1) +: 32] = code_errors[32*k +: 32];
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 2) +: 32] = index_errors[32*k +: 32];
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 3) +: 32] = missing_samples[32*k +: 32];
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 4) +: 32] = restarts[32*k +: 32];
+            readback[32*(ADDRESS_LINK_COUNTERS + 8*k + 5) +: 32] = {16'd0, fe_status[16*k +: 16]};
+            mapped[ADDRESS_LINK_COUNTERS + 8*k +: 6] = 6'b111111;
+
+            readback[32*(ADDRESS_DDC_SATURATION + k) +: 32] = ddc_saturation_count[32*k +: 32];
+            readback[32*(ADDRESS_LAG_CLAMPS + k) +: 32]     = lag_clamp_count[32*k +: 32];
+            readback[32*(ADDRESS_REQUANT + k) +: 32]        = requant_saturation_count[32*k +: 32];
+            mapped[ADDRESS_DDC_SATURATION + k] = 1'b1;
+            mapped[ADDRESS_LAG_CLAMPS + k]     = 1'b1;
+            mapped[ADDRESS_REQUANT + k]        = 1'b1;
+        end
+
+        readback[32*ADDRESS_DEST_MAC_HIGH +: 32]   = {16'd0, dest_mac[47:32]};
+        readback[32*ADDRESS_DEST_MAC_LOW +: 32]    = dest_mac[31:0];
+        readback[32*ADDRESS_DEST_IP +: 32]         = dest_ip;
+        readback[32*ADDRESS_DEST_PORT +: 32]       = {16'd0, dest_port};
+        readback[32*ADDRESS_DEVICE_MAC_HIGH +: 32] = {16'd0, device_mac[47:32]};
+        readback[32*ADDRESS_DEVICE_MAC_LOW +: 32]  = device_mac[31:0];
+        readback[32*ADDRESS_DEVICE_IP +: 32]       = device_ip;
+        mapped[ADDRESS_DEST_MAC_HIGH +: 7]   = 7'b1111111;
+        writable[ADDRESS_DEST_MAC_HIGH +: 7] = 7'b1111111;
+
+        readback[32*ADDRESS_TX_PACKETS +: 32]    = tx_packets;
+        readback[32*ADDRESS_TX_DROPPED +: 32]    = tx_dropped;
+        readback[32*ADDRESS_RX_DATAGRAMS +: 32]  = rx_datagrams;
+        readback[32*ADDRESS_RX_FCS_ERRORS +: 32] = rx_fcs_errors;
+        readback[32*ADDRESS_RX_DROPPED +: 32]    = rx_dropped;
+        readback[32*ADDRESS_PPS_SECONDS +: 32]   = pps_seconds;
+        mapped[ADDRESS_TX_PACKETS +: 5]  = 5'b11111;
+        mapped[ADDRESS_PPS_SECONDS]      = 1'b1;
+        writable[ADDRESS_PPS_SECONDS]    = 1'b1;
+    end
+
+    // ACCESS SEQUENCE
+
+    localparam [2:0] STATE_IDLE       = 3'd0;
+    localparam [2:0] STATE_DECODE     = 3'd1;
+    localparam [2:0] STATE_EXECUTE    = 3'd2;
+    localparam [2:0] STATE_TABLE_READ = 3'd3;
+    localparam [2:0] STATE_SETTLE     = 3'd4;
+    localparam [2:0] STATE_CONFIRM    = 3'd5;
+
+    reg [2:0]  state;
+    reg        request_write;
+    reg [8:0]  request_address;
+    reg [31:0] request_data;
+    reg [6:0]  index;
+    wire [31:0] index_wide = {25'd0, index};
+    reg        register_space;
+    reg        table_space;
+    reg        index_mapped;
+    reg        index_writable;
+    reg        value_ok;
+    reg [2:0]  table_wait;
+
+    reg        confirm_commit;          // an accepted commit waits for its confirm step
+    reg        confirm_spare;           // an accepted spare or table write does
+    reg        undo_pending;
+    reg [31:0] undo_ping;
+    reg        sync_seen;               // sync_strobe on the execute edge or the one after
+    reg        swap_seen;
+
+    // The steering table takes a word presented in the clock that ends at the
+    // execute edge, in step with the spare registers.
+    assign table_we = (state == STATE_EXECUTE) && table_space && request_write;
+
+    // Commit checks
+    // The period check is two clocks behind the spare set. Two accesses are
+    // always more than ten clocks apart, so a commit sees every earlier write.
+    reg         period_short;
+    reg  [16:0] period_needed;
+
+    always @(posedge clk) begin
+        period_needed <= {9'd0, spare_tx_lead} + {11'd0, spare_base_lag} + {1'b0, spare_window} + 17'd3;
+        period_short  <= {1'b0, spare_ping_period} < period_needed;
+    end
+
+    // Registered, so the execute step sees the ping number of two edges
+    // before and the confirm step that of the edge after the execute edge.
+    reg ping_started;
+    always @(posedge clk)
+        ping_started <= ping_running && (request_data <= ping_number);
+
+    wire commit_refused = ping_started || period_short;
+
+    // Value ranges of numeric settings, checked on the whole word
+    reg range_ok;
+    always @* begin
+        range_ok = 1'b1;
+        case ({25'd0, access_address[6:0]})
+            ADDRESS_ALIGN_LATENCY: range_ok = (access_wdata >= 32'd4) && (access_wdata <= 32'd24);
+            ADDRESS_PING_PERIOD:   range_ok = (access_wdata <= 32'd65535) && (access_wdata[1:0] == 2'd0);
+            ADDRESS_WINDOW:        range_ok = (access_wdata >= 32'd1) && (access_wdata <= 32'd65535);
+            ADDRESS_TX_LEAD:       range_ok = (access_wdata >= 32'd24) && (access_wdata <= 32'd255);
+            ADDRESS_BASE_LAG:      range_ok = (access_wdata <= 32'd62);
+            ADDRESS_TX_OFFSET, ADDRESS_TX_OFFSET + 1, ADDRESS_TX_OFFSET + 2, ADDRESS_TX_OFFSET + 3:
+                                   range_ok = (access_wdata <= 32'd144000);
+            ADDRESS_SHIFT, ADDRESS_SHIFT + 1, ADDRESS_SHIFT + 2, ADDRESS_SHIFT + 3:
+                                   range_ok = (access_wdata <= 32'd31);
+            default:               range_ok = 1'b1;
+        endcase
+    end
+
+    // Read mux in two stages: sixteen to one within each group of sixteen
+    // addresses, registered, then eight to one in the execute step.
+    reg [255:0] read_groups;
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : read_stage
+            wire [511:0] group_words = readback[512*group +: 512];
+            always @(posedge clk)
+                read_groups[32*group +: 32] <= group_words[32*index[3:0] +: 32];
+        end
+    endgenerate
+
+    wire [31:0] read_value = read_groups[32*index[6:4] +: 32];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state             <= STATE_IDLE;
+            request_write     <= 1'b0;
+            request_address   <= 9'd0;
+            request_data      <= 32'd0;
+            index             <= 7'd0;
+            register_space    <= 1'b0;
+            table_space       <= 1'b0;
+            index_mapped      <= 1'b0;
+            index_writable    <= 1'b0;
+            value_ok          <= 1'b0;
+            table_wait        <= 3'd0;
+            confirm_commit    <= 1'b0;
+            confirm_spare     <= 1'b0;
+            undo_pending      <= 1'b0;
+            undo_ping         <= 32'd0;
+            sync_seen         <= 1'b0;
+            swap_seen         <= 1'b0;
+            access_done       <= 1'b0;
+            access_status     <= 8'd0;
+            access_rdata      <= 32'd0;
+
+            ping_enable       <= 1'b0;
+            spare_ping_period <= 16'd14400;
+            spare_window      <= 16'd14000;
+            spare_tx_lead     <= 8'd24;
+            spare_base_lag    <= 6'd52;
+            spare_tx_offset   <= 72'd0;
+            spare_shift       <= {4{5'd20}};
+            commit_pending    <= 1'b0;
+            commit_ping       <= 32'd0;
+            spare_dirty       <= 1'b0;
+            table_addr        <= 9'd0;
+            table_wdata       <= 32'd0;
+            align_latency     <= 5'd8;
+            restart_request   <= 4'd0;
+            link_delay        <= 56'd0;
+            dest_mac          <= 48'hFFFF_FFFFFFFF;
+            dest_ip           <= 32'hC0A80164;
+            dest_port         <= 16'h4D42;
+            device_mac        <= 48'h0250_C2000001;
+            device_ip         <= 32'hC0A80110;
+            seconds_write     <= 1'b0;
+            seconds_value     <= 32'd0;
+        end else begin
+            access_done     <= 1'b0;
+            restart_request <= 4'd0;
+            seconds_write   <= 1'b0;
+
+            // A swap takes the spare set. A write in the same clock lands in the
+            // new spare set, so it wins over the clear.
+            if (swap_event) begin
+                commit_pending <= 1'b0;
+                spare_dirty    <= 1'b0;
+            end
+
+            case (state)
+                STATE_IDLE:
+                    if (access_start) begin
+                        request_write   <= access_write;
+                        request_address <= access_address[8:0];
+                        request_data    <= access_wdata;
+                        index           <= access_address[6:0];
+                        register_space  <= (access_address[31:7] == 25'd0);
+                        table_space     <= (access_address[31:9] == 23'd8);
+                        value_ok        <= range_ok;
+                        state           <= STATE_DECODE;
+                    end
+
+                STATE_DECODE: begin
+                    index_mapped   <= register_space && mapped[index];
+                    index_writable <= register_space && writable[index];
+                    if (table_space) begin
+                        table_addr  <= request_address;
+                        table_wdata <= request_data;
+                    end
+                    state          <= STATE_EXECUTE;
+                end
+
+                // Reads finish here. Writes take effect at this edge and finish
+                // in the confirm step.
+                STATE_EXECUTE: begin
+                    access_done    <= !request_write && !table_space;
+                    access_status  <= STATUS_DONE;
+                    access_rdata   <= 32'd0;
+                    confirm_commit <= 1'b0;
+                    confirm_spare  <= 1'b0;
+                    undo_pending   <= commit_pending && !swap_event;
+                    undo_ping      <= commit_ping;
+                    sync_seen      <= sync_strobe;
+                    swap_seen      <= swap_event;
+                    state          <= request_write ? STATE_SETTLE : STATE_IDLE;
+
+                    if (table_space) begin
+                        if (request_write) begin
+                            spare_dirty   <= 1'b1;
+                            confirm_spare <= 1'b1;
+                        end else begin
+                            table_wait <= 3'd0;
+                            state      <= STATE_TABLE_READ;
+                        end
+                    end else if (!request_write) begin
+                        if (index_mapped)
+                            access_rdata <= read_value;
+                        else begin
+                            access_rdata  <= UNMAPPED_DATA;
+                            access_status <= STATUS_UNMAPPED;
+                        end
+                    end else if (!index_writable) begin
+                        access_status <= STATUS_UNMAPPED;
+                    end else if (!value_ok) begin
+                        access_status <= STATUS_RANGE;
+                    end else if (index_wide == ADDRESS_COMMIT && commit_refused) begin
+                        access_status <= STATUS_REFUSED;
+                    end else begin
+                        case (index_wide)
+                            ADDRESS_CONTROL: begin
+                                ping_enable     <= request_data[0];
+                                restart_request <= request_data[7:4];
+                            end
+                            ADDRESS_COMMIT: begin
+                                commit_ping    <= request_data;
+                                commit_pending <= 1'b1;
+                                confirm_commit <= 1'b1;
+                            end
+                            ADDRESS_ALIGN_LATENCY: begin
+                                align_latency   <= request_data[4:0];
+                                restart_request <= 4'hF;
+                            end
+                            ADDRESS_PING_PERIOD: spare_ping_period <= request_data[15:0];
+                            ADDRESS_WINDOW:      spare_window      <= request_data[15:0];
+                            ADDRESS_TX_LEAD:     spare_tx_lead     <= request_data[7:0];
+                            ADDRESS_BASE_LAG:    spare_base_lag    <= request_data[5:0];
+                            ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
+                            ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
+                            ADDRESS_DEST_IP:         dest_ip           <= request_data;
+                            ADDRESS_DEST_PORT:       dest_port         <= request_data[15:0];
+                            ADDRESS_DEVICE_MAC_HIGH: device_mac[47:32] <= request_data[15:0];
+                            ADDRESS_DEVICE_MAC_LOW:  device_mac[31:0]  <= request_data;
+                            ADDRESS_DEVICE_IP:       device_ip         <= request_data;
+                            ADDRESS_LINK_DELAY:     link_delay[13:0]  <= {request_data[14:8], request_data[6:0]};
+                            ADDRESS_LINK_DELAY + 1: link_delay[27:14] <= {request_data[14:8], request_data[6:0]};
+                            ADDRESS_LINK_DELAY + 2: link_delay[41:28] <= {request_data[14:8], request_data[6:0]};
+                            ADDRESS_LINK_DELAY + 3: link_delay[55:42] <= {request_data[14:8], request_data[6:0]};
+                            ADDRESS_TX_OFFSET:      spare_tx_offset[17:0]  <= request_data[17:0];
+                            ADDRESS_TX_OFFSET + 1:  spare_tx_offset[35:18] <= request_data[17:0];
+                            ADDRESS_TX_OFFSET + 2:  spare_tx_offset[53:36] <= request_data[17:0];
+                            ADDRESS_TX_OFFSET + 3:  spare_tx_offset[71:54] <= request_data[17:0];
+                            ADDRESS_SHIFT:          spare_shift[4:0]   <= request_data[4:0];
+                            ADDRESS_SHIFT + 1:      spare_shift[9:5]   <= request_data[4:0];
+                            ADDRESS_SHIFT + 2:      spare_shift[14:10] <= request_data[4:0];
+                            ADDRESS_SHIFT + 3:      spare_shift[19:15] <= request_data[4:0];
+                            ADDRESS_PPS_SECONDS: begin
+                                seconds_write <= 1'b1;
+                                seconds_value <= request_data;
+                            end
+                            default: ;
+                        endcase
+
+                        if (index_wide >= ADDRESS_PING_PERIOD && index_wide <= ADDRESS_SHIFT + 3) begin
+                            spare_dirty   <= 1'b1;
+                            confirm_spare <= 1'b1;
+                        end
+                    end
+                end
+
+                // The beam path takes the spare set and the commit at its sync
+                // edge and raises sync_strobe, the new ping number and
+                // swap_event one clock later. A write that took effect on the
+                // sync edge, or on the edge after it, is therefore seen in these
+                // two steps. It belongs to the next set, so the swap does not
+                // clear it, and a commit is checked again against the ping that
+                // has just started.
+                STATE_SETTLE: begin
+                    sync_seen <= sync_seen || sync_strobe;
+                    swap_seen <= swap_seen || swap_event;
+                    state     <= STATE_CONFIRM;
+                end
+
+                STATE_CONFIRM: begin
+                    access_done <= 1'b1;
+                    state       <= STATE_IDLE;
+                    if (sync_seen) begin
+                        if (confirm_commit) begin
+                            if (ping_started) begin
+                                commit_pending <= undo_pending && !swap_seen;
+                                commit_ping    <= undo_ping;
+                                access_status  <= STATUS_REFUSED;
+                            end else
+                                commit_pending <= 1'b1;
+                        end
+                        if (confirm_spare)
+                            spare_dirty <= 1'b1;
+                    end
+                end
+
+                // table_rdata is valid three clocks after table_addr changes.
+                STATE_TABLE_READ: begin
+                    table_wait <= table_wait + 1'b1;
+                    if (table_wait == 3'd3) begin
+                        access_rdata <= table_rdata;
+                        access_done  <= 1'b1;
+                        state        <= STATE_IDLE;
+                    end
+                end
+
+                default: state <= STATE_IDLE;
+            endcase
+        end
+
+endmodule
+`default_nettype wire
