@@ -1,0 +1,67 @@
+// Alignment buffer of one board: written in its link clock, read in clk_dsp.
+`default_nettype none
+module link_buffer (
+    // link clock side
+    input  wire        write_clk,
+    input  wire        write_enable,
+    input  wire [9:0]  write_address,       // {slot, element}
+    input  wire [17:0] write_word,          // {index[6:5], sample}
+    input  wire        good_write0,
+    input  wire [4:0]  good_slot0,
+    input  wire        good_value0,
+    input  wire        good_write1,
+    input  wire [4:0]  good_slot1,
+    input  wire        good_value1,
+
+    // clk_dsp side, data two clocks after the address
+    input  wire        read_clk,
+    input  wire [9:0]  read_address,        // registered by the reader
+    output reg  [17:0] read_word,
+    output reg         read_good
+);
+
+    // STORAGE
+
+    reg [17:0] buffer [0:1023];
+    reg        good_bits0 [0:31];       // CRC-good, lane 0 elements
+    reg        good_bits1 [0:31];       // CRC-good, lane 1 elements
+
+    // Block and distributed RAM come out of configuration cleared, as the simulation does here.
+    integer slot;
+    initial begin
+        for (slot = 0; slot < 1024; slot = slot + 1)
+            buffer[slot] = 18'd0;
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+            good_bits0[slot] = 1'b0;
+            good_bits1[slot] = 1'b0;
+        end
+    end
+
+    always @(posedge write_clk) begin
+        if (write_enable)
+            buffer[write_address] <= write_word;
+        if (good_write0)
+            good_bits0[good_slot0] <= good_value0;
+        if (good_write1)
+            good_bits1[good_slot1] <= good_value1;
+    end
+
+    // READ
+
+    // No synchronizer: a word and its CRC-good bit are settled whole sample periods before they
+    // are read, and a slot is rewritten only 32 - L periods after its read.
+    wire       read_lane1 = read_address[4:0] >= 5'd12;
+    wire       good_now   = read_lane1 ? good_bits1[read_address[9:5]] : good_bits0[read_address[9:5]];
+
+    reg [17:0] read_raw;
+    reg        good_raw;
+
+    always @(posedge read_clk) begin
+        read_raw  <= buffer[read_address];
+        good_raw  <= good_now;
+        read_word <= read_raw;
+        read_good <= good_raw;
+    end
+
+endmodule
+`default_nettype wire

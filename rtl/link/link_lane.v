@@ -1,0 +1,360 @@
+// One lane of a front-end link: character alignment, 8b/10b decode and frame checks.
+`default_nettype none
+module link_lane #(
+    parameter [0:0] LANE = 1'b0
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [3:0]  bits,                // earliest bit in bit 0
+
+    // decode table, entry two clocks after the address
+    output reg  [9:0]  table_address,
+    input  wire [12:0] table_entry,
+
+    // lock state machine
+    output reg         comma_error,
+    output reg         frame_done,
+    output reg         frame_good,
+    output reg  [2:0]  frame_errors,
+
+    // error events
+    output reg         code_error_event,
+    output reg         crc_error_event,
+    output reg         index_error_event,
+
+    // alignment buffer and CRC-good bits
+    output reg         sample_valid,
+    output reg  [9:0]  sample_address,      // {slot, element}
+    output reg  [17:0] sample_word,         // {index[6:5], sample}
+    output reg         good_valid,
+    output reg  [4:0]  good_slot,
+    output reg         good_value,
+
+    // front-end flags
+    output reg         flags_valid,
+    output reg  [7:0]  flags
+);
+
+    localparam [9:0] COMMA_NEGATIVE = 10'h17c;  // K28.5 with bit a in bit 0
+    localparam [9:0] COMMA_POSITIVE = 10'h283;
+
+    // GEARBOX AND COMMA SEARCH
+
+    reg  [3:0]  bits_in;
+    reg  [8:0]  history;
+    reg  [3:0]  fill;           // bits held after the last character boundary
+    reg         aligned;
+    reg  [4:0]  char_count;
+
+    wire [12:0] window = {bits_in, history};
+
+    wire [9:0] candidate0 = window[9:0];
+    wire [9:0] candidate1 = window[10:1];
+    wire [9:0] candidate2 = window[11:2];
+    wire [9:0] candidate3 = window[12:3];
+
+    wire [3:0] comma_at = {
+        candidate3 == COMMA_NEGATIVE || candidate3 == COMMA_POSITIVE,
+        candidate2 == COMMA_NEGATIVE || candidate2 == COMMA_POSITIVE,
+        candidate1 == COMMA_NEGATIVE || candidate1 == COMMA_POSITIVE,
+        candidate0 == COMMA_NEGATIVE || candidate0 == COMMA_POSITIVE
+    };
+
+    // A character ends in this word when at least six bits are held.
+    wire track_ready = fill >= 4'd6;
+
+    reg [1:0] track_position;
+    always @*
+        case (fill)
+            4'd6:    track_position = 2'd3;
+            4'd7:    track_position = 2'd2;
+            4'd8:    track_position = 2'd1;
+            default: track_position = 2'd0;
+        endcase
+
+    reg [1:0] found_position;
+    always @*
+        casez (comma_at)
+            4'b???1: found_position = 2'd0;
+            4'b??10: found_position = 2'd1;
+            4'b?100: found_position = 2'd2;
+            default: found_position = 2'd3;
+        endcase
+
+    wire [1:0] char_position = aligned ? track_position : found_position;
+    wire       char_ready    = aligned ? track_ready : |comma_at;
+
+    reg [9:0] char_code;
+    always @*
+        case (char_position)
+            2'd0:    char_code = candidate0;
+            2'd1:    char_code = candidate1;
+            2'd2:    char_code = candidate2;
+            default: char_code = candidate3;
+        endcase
+
+    wire [3:0] char_mask   = char_ready ? 4'b0001 << char_position : 4'b0000;
+    wire       stray_comma = |(comma_at & ~char_mask);
+    wire       comma_here  = |(comma_at & char_mask);
+    wire       comma_wrong = aligned && (stray_comma ||
+                                         (track_ready && ((char_count == 5'd0) != comma_here)));
+
+    reg       char_valid;
+    reg       char_first;       // first character after alignment
+    reg [4:0] char_number;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            bits_in     <= 4'd0;
+            history     <= 9'd0;
+            fill        <= 4'd0;
+            aligned     <= 1'b0;
+            char_count  <= 5'd0;
+            char_valid  <= 1'b0;
+            char_first  <= 1'b0;
+            char_number <= 5'd0;
+            comma_error <= 1'b0;
+        end else begin
+            bits_in     <= bits;
+            history     <= window[12:4];
+            char_valid  <= 1'b0;
+            char_first  <= 1'b0;
+            comma_error <= comma_wrong;
+
+            if (!aligned) begin
+                if (|comma_at) begin
+                    aligned     <= 1'b1;
+                    fill        <= 4'd3 - {2'd0, found_position};
+                    char_count  <= 5'd1;
+                    char_valid  <= 1'b1;
+                    char_first  <= 1'b1;
+                    char_number <= 5'd0;
+                end
+            end else if (comma_wrong) begin
+                // hunt again, the next comma sets the alignment
+                aligned <= 1'b0;
+            end else if (track_ready) begin
+                fill        <= fill - 4'd6;
+                char_count  <= char_count + 5'd1;
+                char_valid  <= 1'b1;
+                char_number <= char_count;
+            end else begin
+                fill <= fill + 4'd4;
+            end
+        end
+
+    always @(posedge clk)
+        table_address <= char_code;
+
+    // DECODE
+
+    reg       valid1, valid2;
+    reg       first1, first2;
+    reg [4:0] number1, number2;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            valid1 <= 1'b0;
+            valid2 <= 1'b0;
+            first1 <= 1'b0;
+            first2 <= 1'b0;
+        end else begin
+            valid1 <= char_valid;
+            valid2 <= valid1;
+            first1 <= char_first;
+            first2 <= first1;
+        end
+
+    always @(posedge clk) begin
+        number1 <= char_number;
+        number2 <= number1;
+    end
+
+    wire [7:0] entry_byte     = table_entry[12:5];
+    wire       entry_control  = table_entry[4];
+    wire       error_negative = table_entry[3];
+    wire       error_positive = table_entry[2];
+    wire       after_negative = table_entry[1];
+    wire       after_positive = table_entry[0];
+
+    reg disparity;              // running disparity is positive
+
+    // The first character after alignment is the comma, and it sets the running disparity.
+    wire code_invalid = first2    ? error_negative & error_positive :
+                        disparity ? error_positive : error_negative;
+
+    // After a disparity error the disparity that the character was valid for is taken.
+    wire disparity_next = first2    ? (error_negative ? after_positive : after_negative) :
+                          disparity ? (error_positive && !error_negative ? after_negative : after_positive) :
+                                      (error_negative && !error_positive ? after_positive : after_negative);
+
+    reg       decoded_valid;
+    reg       decoded_first;
+    reg [4:0] decoded_number;
+    reg [7:0] decoded_byte;
+    reg       decoded_error;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            disparity     <= 1'b0;
+            decoded_valid <= 1'b0;
+            decoded_first <= 1'b0;
+        end else begin
+            decoded_valid <= valid2;
+            decoded_first <= first2;
+            if (valid2)
+                disparity <= disparity_next;
+        end
+
+    // A control character anywhere but in character 0 counts as a code error.
+    always @(posedge clk) begin
+        decoded_number <= number2;
+        decoded_byte   <= entry_byte;
+        decoded_error  <= code_invalid || (entry_control != (number2 == 5'd0));
+    end
+
+    // FRAME CHECKS
+
+    reg [2:0]  code_errors;     // saturating count within the frame
+    reg [15:0] crc;
+    reg [7:0]  index_high;
+    reg [15:0] expected_index;
+    reg        expected_known;
+    reg        sync_seen;       // flags bit 0 of the last good frame
+    reg [6:0]  frame_index;
+    reg        frame_accepted;
+    reg        crc_good;
+    reg [7:0]  held_byte;
+    reg [7:0]  frame_flags;
+
+    wire [15:0] index         = {index_high, decoded_byte};
+    wire        index_matches = index == expected_index;
+
+    // Index 0 follows a sync, and syncs fall where the slot count wraps, so 0 is taken only where the
+    // expected index is in slot 0, or while the front end has not yet seen a sync.
+    wire        index_restart = index == 16'd0 && (expected_index[4:0] == 5'd0 || !sync_seen);
+    wire        index_accept  = !expected_known || index_matches || index_restart;
+
+    wire [2:0]  errors_with_this = code_errors + {2'd0, decoded_error && code_errors != 3'd7};
+    wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
+    wire [4:0]  sample_number    = decoded_number - 5'd5;
+    wire [4:0]  element          = (sample_number >> 1) + (LANE ? 5'd12 : 5'd0);
+    wire        crc_matches      = crc == {held_byte, decoded_byte};
+    wire [3:0]  error_total      = {1'b0, errors_with_this} + {3'd0, !crc_good} + {3'd0, !frame_accepted};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            code_errors       <= 3'd0;
+            expected_index    <= 16'd0;
+            expected_known    <= 1'b0;
+            sync_seen         <= 1'b0;
+            frame_accepted    <= 1'b0;
+            crc_good          <= 1'b0;
+            frame_done        <= 1'b0;
+            frame_good        <= 1'b0;
+            frame_errors      <= 3'd0;
+            code_error_event  <= 1'b0;
+            crc_error_event   <= 1'b0;
+            index_error_event <= 1'b0;
+            sample_valid      <= 1'b0;
+            good_valid        <= 1'b0;
+            good_value        <= 1'b0;
+            flags_valid       <= 1'b0;
+            flags             <= 8'd0;
+        end else begin
+            frame_done        <= 1'b0;
+            code_error_event  <= decoded_valid && decoded_error;
+            crc_error_event   <= 1'b0;
+            index_error_event <= 1'b0;
+            sample_valid      <= 1'b0;
+            good_valid        <= 1'b0;
+            flags_valid       <= 1'b0;
+
+            if (decoded_valid) begin
+                code_errors <= decoded_number == 5'd0 ? {2'd0, decoded_error} : errors_with_this;
+                if (decoded_first)
+                    expected_known <= 1'b0;
+
+                case (decoded_number)
+                    // index check, and the slot is marked bad before its first sample arrives
+                    5'd2: begin
+                        expected_known <= 1'b1;
+                        frame_accepted <= index_accept;
+                        good_valid     <= 1'b1;
+                        good_value     <= 1'b0;
+                        if (index_accept) begin
+                            expected_index <= index + 16'd1;
+                            good_slot      <= index[4:0];
+                        end else begin
+                            expected_index    <= expected_index + 16'd1;
+                            good_slot         <= expected_index[4:0];
+                            index_error_event <= 1'b1;
+                        end
+                    end
+
+                    5'd29: begin
+                        crc_good        <= crc_matches;
+                        crc_error_event <= !crc_matches;
+                        if (frame_accepted) begin
+                            good_valid <= 1'b1;
+                            good_slot  <= frame_index[4:0];
+                            good_value <= crc_matches && errors_with_this == 3'd0;
+                        end
+                        if (crc_matches && errors_with_this == 3'd0) begin
+                            flags_valid <= 1'b1;
+                            flags       <= frame_flags;
+                            sync_seen   <= frame_flags[0];
+                        end
+                    end
+
+                    5'd31: begin
+                        frame_done   <= 1'b1;
+                        frame_good   <= errors_with_this == 3'd0 && crc_good && frame_accepted;
+                        frame_errors <= error_total > 4'd7 ? 3'd7 : error_total[2:0];
+                    end
+
+                    default: ;
+                endcase
+
+                if (decoded_number >= 5'd5 && decoded_number <= 5'd27 && decoded_number[0] && frame_accepted)
+                    sample_valid <= 1'b1;
+            end
+        end
+
+    always @(posedge clk)
+        if (decoded_valid) begin
+            case (decoded_number)
+                5'd1:  index_high <= decoded_byte;
+                5'd2:  frame_index <= index[6:0];
+                5'd3:  frame_flags <= decoded_byte;
+                5'd28: held_byte <= decoded_byte;
+                default:
+                    if (!decoded_number[0])
+                        held_byte <= decoded_byte;
+            endcase
+
+            if (decoded_number == 5'd1)
+                crc <= crc_next(16'hffff, decoded_byte);
+            else if (decoded_number <= 5'd27)
+                crc <= crc_updated;
+
+            sample_address <= {frame_index[4:0], element};
+            sample_word    <= {frame_index[6:5], held_byte, decoded_byte};
+        end
+
+    // CRC-16/CCITT-FALSE, one byte, most significant bit first
+    function [15:0] crc_next;
+        input [15:0] value;
+        input [7:0]  data;
+        integer bit_index;
+        reg [15:0] state;
+        begin
+            state = value ^ {data, 8'd0};
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                state = state[15] ? {state[14:0], 1'b0} ^ 16'h1021 : {state[14:0], 1'b0};
+            crc_next = state;
+        end
+    endfunction
+
+endmodule
+`default_nettype wire
