@@ -1,0 +1,362 @@
+=======================
+Host path interface
+=======================
+
+Ports
+=====
+
+All ports are in ``clk_dsp``. Byte streams move a byte on every clock with ``valid`` and ``ready`` both high, and ``last`` marks the final byte of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - ``clk_dsp`` and its reset, asserted asynchronously, released on a clock edge
+   * - ``rx_valid``, ``rx_data``, ``rx_last``, ``rx_ready``
+     - in, out
+     - 1, 8, 1, 1
+     - control datagrams: source MAC (6 bytes), source IP (4), source port (2), then the UDP payload. ``rx_ready`` is low from a datagram's last byte until its reply has left
+   * - ``reply_valid``, ``reply_data``, ``reply_last``, ``reply_ready``
+     - out, in
+     - 1, 8, 1, 1
+     - replies: destination MAC (6), destination IP (4), destination port (2), source port 0x4D43 (2), then the UDP payload
+   * - ``beam_tx_valid``, ``beam_tx_data``, ``beam_tx_last``, ``beam_tx_ready``
+     - out, in
+     - 1, 8, 1, 1
+     - beam packets with the same 14-byte prefix, source port 0x4D42
+   * - ``beam_tx_room``
+     - in
+     - 1
+     - the MAC can take a whole beam packet (1,326 bytes) now. Sampled before each packet, once the previous one has been taken whole
+   * - ``device_mac``, ``device_ip``
+     - out
+     - 48, 32
+     - ``DEVICE_MAC_HIGH``/``LOW`` and ``DEVICE_IP``, changed at the execute edge of a write
+   * - ``rx_fcs_errors``, ``rx_dropped``
+     - in
+     - 32, 32
+     - MAC counters, read as ``RX_FCS_ERRORS`` and ``RX_DROPPED``
+   * - ``beam_valid``, ``beam_index``, ``beam_range``, ``beam_last_range``
+     - in
+     - 1, 6, 16, 1
+     - one beam of one range sample for all sectors per ``beam_valid`` clock. See the beam stream rules below
+   * - ``beam_i``, ``beam_q``
+     - in
+     - 64, 64
+     - 16-bit I and Q, sector ``s`` at ``[16s +: 16]``
+   * - ``beam_saturated``
+     - in
+     - 4
+     - requantizer saturation of this beam, bit ``s`` for sector ``s``
+   * - ``beam_ping``, ``beam_ping_flags``, ``beam_links_out``, ``beam_tx_remainder``
+     - in
+     - 32, 8, 4, 48
+     - ping number, ping-level flags (bit 7 is not used), links out of use so far, transmit offset remainders (12 bits signed, sector ``s`` at ``[12s +: 12]``)
+   * - ``ping_enable``
+     - out
+     - 1
+     - ``CONTROL`` bit 0
+   * - ``spare_ping_period``, ``spare_window``, ``spare_tx_lead``, ``spare_base_lag``
+     - out
+     - 16, 16, 8, 6
+     - spare set registers
+   * - ``spare_tx_offset``, ``spare_shift``
+     - out
+     - 72, 20
+     - sector ``s`` at ``[18s +: 18]`` and ``[5s +: 5]``
+   * - ``commit_pending``, ``commit_ping``
+     - out
+     - 1, 32
+     - a commit is waiting for the sync of ping ``commit_ping``
+   * - ``spare_dirty``
+     - out
+     - 1
+     - the spare set or steering table was written since the last swap
+   * - ``swap_event``
+     - in
+     - 1
+     - one clock, with ``sync_strobe``, when the beam path took the spare set. Clears ``commit_pending`` and ``spare_dirty``
+   * - ``kept_event``
+     - in
+     - 1
+     - not used. The steering-kept flag reaches the packets in ``beam_ping_flags``
+   * - ``table_we``, ``table_addr``, ``table_wdata``
+     - out
+     - 1, 9, 32
+     - steering table write, one clock, ``table_addr = {s, b, rate_not_slope}``
+   * - ``table_rdata``
+     - in
+     - 32
+     - steering table read data, sampled on the fifth edge after ``table_addr`` changes (the port promises it after three)
+   * - ``sync_strobe``, ``ping_number``, ``ping_running``
+     - in
+     - 1, 32, 1
+     - raised together in the clock after the beam path's sync edge. See the commit timing below
+   * - ``lag_clamp_count``, ``requant_saturation_count``, ``ddc_saturation_count``
+     - in
+     - 128 each
+     - counters, sector ``s`` at ``[32s +: 32]``
+   * - ``align_latency``, ``link_delay``
+     - out
+     - 5, 56
+     - ``ALIGN_LATENCY``, and the delay taps of lane ``l`` of board ``k`` at ``[7(2k + l) +: 7]``
+   * - ``restart_request``
+     - out
+     - 4
+     - one-clock pulses, bit ``k`` for board ``k``
+   * - ``link_locked``, ``link_in_use``, ``pll_locked``
+     - in
+     - 4, 4, 2
+     - status bits, read in ``STATUS``
+   * - ``crc_errors``, ``code_errors``, ``index_errors``, ``missing_samples``, ``restarts``
+     - in
+     - 128 each
+     - link counters, board ``k`` at ``[32k +: 32]``
+   * - ``fe_status``
+     - in
+     - 64
+     - board ``k`` at ``[16k +: 16]``, lane 0 in the low byte
+   * - ``pps``
+     - in
+     - 1
+     - PPS, already synchronized to ``clk_dsp``
+   * - ``led``
+     - out
+     - 4
+     - see LEDs
+
+Beam stream rules
+-----------------
+
+The packetizer relies on the beam path for the following:
+
+- the 64 beams of a range sample arrive in beam order, one per ``beam_valid`` clock, at any spacing down to one clock
+- a range sample's beams are complete before the next range sample's beam 0, and a ping's range samples run from 0 in order
+- ``beam_last_range`` is set on beam 63 of the ping's last range sample
+- ``beam_ping``, ``beam_ping_flags``, ``beam_links_out`` and ``beam_tx_remainder`` on beam 63 of a group's last range sample are the values for that group's packets
+- every beam of a ping arrives after that ping's ``sync_strobe``, and the first beam of each group before the next one
+
+Control datagrams
+=================
+
+Request
+-------
+
+The request layout is the specification's. A datagram is executed only if its payload is at least 8 bytes, its magic is 0x4D43, its opcode is 1, 2 or 3, its count is at most 127 and, for opcodes 1 and 2, its payload holds at least ``8 + 8 x count`` bytes. Payload bytes past the last entry are ignored, so are bytes past the first 1,024 of a payload. An opcode 3 (resend request) datagram is not parsed beyond its header.
+
+A frame that ends before its 12-byte source address is complete gets no reply and is not counted.
+
+Reply
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 8
+     - the request's first 8 payload bytes (magic, opcode, count, sequence number), zero where the request was shorter
+   * - 8
+     - 1
+     - datagram status, below
+   * - 9 + 5i
+     - 1
+     - status of entry ``i``, below
+   * - 10 + 5i
+     - 4
+     - read data of entry ``i``. Zero for a write
+
+Only a datagram with status 0 has entry results, one per entry. Every other reply is 9 bytes long. The longest reply is 644 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datagram status
+     - Meaning
+     - Executed, reply stored
+   * - 0
+     - executed, every entry has its own status
+     - yes
+   * - 1
+     - bad magic
+     - no
+   * - 2
+     - opcode other than 1, 2 or 3
+     - no
+   * - 3
+     - payload shorter than 8 bytes, or too short for its count
+     - no
+   * - 4
+     - count above 127
+     - no
+   * - 5
+     - resend refused: the ping store is not available in this image
+     - yes
+
+A datagram gets the first status that applies, checked in this order: payload under 8 bytes (3), magic (1), opcode 3 (5), any other opcode but 1 and 2 (2), count above 127 (4), payload too short for the count (3). The sequence number rule is checked after them, so a malformed datagram is always answered with its error, even if its sequence number matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry status
+     - Meaning
+   * - 0
+     - done
+   * - 2
+     - read of an unmapped address (data 0xDEADBEEF), write to a read-only or unmapped address (ignored)
+   * - 3
+     - commit refused: the named ping has started, or the spare ping period is shorter than ``TX_LEAD + BASE_LAG + WINDOW + 3``. Nothing changes
+   * - 4
+     - value out of range, nothing changes. See value ranges
+
+Repeated sequence numbers
+-------------------------
+
+The engine remembers one host: the source MAC, IP and port and the sequence number of the last datagram with status 0 or 5, and that datagram's reply. A datagram with status 0 or 5 from that host with that sequence number is answered with the stored reply, byte for byte, and not executed, whatever its entries are. A datagram from any other host, or with any other sequence number, is executed and becomes the remembered one. A rejected datagram neither replaces nor consults the stored reply. A reset forgets it.
+
+``RX_DATAGRAMS`` counts every datagram with a complete source address, rejected and repeated ones included.
+
+Registers
+=========
+
+The register map and reset values are the interface document's. The following rules are the host path's own.
+
+Value ranges
+------------
+
+Numeric settings are checked on the whole 32-bit value written. A value outside its range is refused with entry status 4 and nothing changes. Other registers take the bits of their fields and ignore the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Accepted values
+   * - ``ALIGN_LATENCY``
+     - 4 to 24
+   * - ``PING_PERIOD``
+     - 0 to 65,532, a multiple of 4
+   * - ``WINDOW``
+     - 1 to 65,535
+   * - ``TX_LEAD``
+     - 24 to 255
+   * - ``BASE_LAG``
+     - 0 to 62
+   * - ``TX_OFFSET[s]``
+     - 0 to 144,000
+   * - ``SHIFT[s]``
+     - 0 to 31
+
+Side effects
+------------
+
+- A write to ``CONTROL`` sets the ping enable from bit 0 and pulses ``restart_request`` with bits 7:4 for one clock. Bits 7:4 read as zero.
+- An accepted write to ``ALIGN_LATENCY`` pulses ``restart_request`` with all four bits.
+- ``LINK_DELAY[k]`` only sets ``link_delay``. It takes effect at the next restart of the link.
+- An accepted write to a committed register or to the steering table sets ``spare_dirty`` (``COMMIT`` bit 30).
+- An accepted ``COMMIT`` write sets ``commit_ping`` and ``commit_pending`` (``COMMIT`` bit 31). A later accepted commit replaces it.
+- A rising edge of the ping enable restarts the live sequence number at 0.
+- Steering table reads return ``table_rdata`` for the address, which is the spare value.
+
+Counters
+--------
+
+``TX_PACKETS`` counts beam packets whose last byte the MAC has taken. ``TX_DROPPED`` counts live packets dropped because ``beam_tx_room`` was low when they were due, or because their group was overtaken in the packet buffer. Both wrap at 2^32 and clear on reset. The live sequence number counts every live packet, sent or dropped.
+
+Where requests meet
+===================
+
+Commit and sync
+---------------
+
+The beam path takes the spare set, the steering table and the commit at its sync edge S, and raises ``sync_strobe`` with the new ``ping_number`` and ``swap_event`` on the clock after S. A write takes effect at its execute edge W, and a table write is presented to the steering table in the clock that ends at W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - write with W before S
+     - in the set taken at S. A commit for the ping starting at S is taken
+   * - write with W = S or W = S + 1
+     - in the next set. ``spare_dirty`` stays set. A commit for the ping that has just started is refused (status 3) and undone, leaving ``commit_pending`` cleared if the sync swapped and as before otherwise
+   * - write with W later than S + 1
+     - in the next set, checked against the new ping number
+   * - write in the clock of ``swap_event``
+     - the write wins over the clear of ``spare_dirty`` and ``commit_pending``
+
+A commit for a ping that starts later is never affected. A commit write that meets a sync in any way counts as made after it.
+
+Other meetings
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - ``PPS_SECONDS`` write in the clock of a PPS edge
+     - the write counts as made just before the edge: the register holds the written value plus one
+   * - ``sync_strobe`` in the clock of a PPS edge
+     - the sync is stamped with the new second and tick 0
+   * - a write to ``DEST_*`` while a beam packet is on its way
+     - the packet keeps the address it started with. The next packet takes the new one
+   * - two datagrams
+     - executed one after the other in arrival order, each answered before the next is taken
+   * - register access and beam packets
+     - independent, no order
+   * - reset during a datagram or its reply
+     - the datagram is not executed, or its reply is cut off. Entries already executed stay executed. The stored reply is forgotten
+
+Beam packets
+============
+
+A packet is the 14-byte prefix (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``, source port 0x4D42) followed by the specification's 32-byte header and ``256 x count`` payload bytes, where count is 5 except in the last packet of a ping whose window is not a multiple of 5. Header fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Source
+   * - sector
+     - 0 to 3, sent in that order for each group of range samples
+   * - ping number
+     - ``beam_ping``
+   * - sequence number
+     - live sequence number, see counters
+   * - first range sample, range samples
+     - the group's
+   * - flags
+     - bits 6:0 from ``beam_ping_flags``, bit 7 set if ``beam_saturated`` of this sector was set on any beam of the group
+   * - PPS seconds, ticks
+     - the time stamp of the latest sync, taken at the group's first beam
+   * - transmit offset remainder
+     - this sector's 12 bits of ``beam_tx_remainder``, sign-extended
+   * - links out of use
+     - ``beam_links_out`` in bits 3:0
+   * - beams
+     - 64
+   * - reserved
+     - 0
+
+LEDs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - LED
+     - Dark
+     - Blinking, 1.4 Hz
+     - Steady
+   * - ``led[k]``
+     - link of board ``k`` not locked
+     - locked, not in use
+     - in use
