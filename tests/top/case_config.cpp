@@ -1,0 +1,284 @@
+#include "case_config.h"
+
+#include <cerrno>
+#include <climits>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <sstream>
+
+namespace {
+
+bool parse_integer(const std::string &word, int64_t &value, int base = 10) {
+    if (word.empty())
+        return false;
+    errno = 0;
+    char *end = nullptr;
+    long long parsed = std::strtoll(word.c_str(), &end, base);
+    if (errno != 0 || *end != 0)
+        return false;
+    value = parsed;
+    return true;
+}
+
+bool read_binary(const std::string &path, std::vector<int16_t> &values, std::string &error) {
+    std::ifstream file(path, std::ios::binary);
+    if (!file) {
+        error = "cannot open " + path;
+        return false;
+    }
+    std::vector<char> bytes((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
+    if (bytes.size() % 2) {
+        error = path + " has an odd number of bytes";
+        return false;
+    }
+    values.resize(bytes.size() / 2);
+    for (size_t i = 0; i < values.size(); ++i) {
+        uint16_t word = uint8_t(bytes[2 * i]) | (uint16_t(uint8_t(bytes[2 * i + 1])) << 8);
+        values[i] = int16_t(word);
+    }
+    return true;
+}
+
+}  // namespace
+
+int CaseConfig::compare_slot(int ping) const {
+    for (size_t i = 0; i < compare.size(); ++i)
+        if (compare[i] == ping)
+            return int(i);
+    return -1;
+}
+
+bool load_case(const std::string &folder, CaseConfig &config, std::string &error) {
+    config.folder = folder;
+    size_t slash = folder.find_last_not_of('/');
+    std::string trimmed = folder.substr(0, slash + 1);
+    config.name = trimmed.substr(trimmed.find_last_of('/') + 1);
+
+    std::string path = folder + "/config.txt";
+    std::ifstream file(path);
+    if (!file) {
+        error = "cannot open " + path;
+        return false;
+    }
+
+    // DIRECTIVES
+    std::string text;
+    int line_number = 0;
+    while (std::getline(file, text)) {
+        ++line_number;
+        size_t hash = text.find('#');
+        if (hash != std::string::npos)
+            text.erase(hash);
+        std::istringstream stream(text);
+        std::vector<std::string> words;
+        std::string word;
+        while (stream >> word)
+            words.push_back(word);
+        if (words.empty())
+            continue;
+
+        auto fail = [&](const std::string &why) {
+            error = path + ":" + std::to_string(line_number) + ": " + why + ": " + text;
+            return false;
+        };
+        std::vector<int64_t> numbers;
+        auto numeric = [&](size_t first, size_t count, int base = 10) {
+            if (words.size() != first + count)
+                return false;
+            numbers.clear();
+            for (size_t i = first; i < words.size(); ++i) {
+                int64_t value;
+                if (!parse_integer(words[i], value, base))
+                    return false;
+                numbers.push_back(value);
+            }
+            return true;
+        };
+
+        const std::string &key = words[0];
+        if (key == "ping_period" || key == "window" || key == "tx_lead" || key == "base_lag" ||
+            key == "align_latency" || key == "pings" || key == "table_period" ||
+            key == "noise_amp" || key == "noise_seed" || key == "compare") {
+            if (!numeric(1, 1))
+                return fail("expected one integer");
+            int64_t value = numbers[0];
+            if (key == "noise_seed") {
+                if (value < 0 || value > 0xffffffffLL)
+                    return fail("seed out of range");
+                config.noise_seed = value;
+                continue;
+            }
+            if (value < 0 || value > INT_MAX)
+                return fail("value out of range");
+            int small = int(value);
+            if (key == "ping_period") config.ping_period = small;
+            else if (key == "window") config.window = small;
+            else if (key == "tx_lead") config.tx_lead = small;
+            else if (key == "base_lag") config.base_lag = small;
+            else if (key == "align_latency") config.align_latency = small;
+            else if (key == "pings") config.pings = small;
+            else if (key == "table_period") config.table_period = small;
+            else if (key == "noise_amp") config.noise_amp = small;
+            else config.compare.push_back(small);
+        } else if (key == "tx_offset" || key == "shift") {
+            if (!numeric(1, 2) || numbers[0] < 0 || numbers[0] > 3)
+                return fail("expected a sector and a value");
+            if (key == "tx_offset")
+                config.tx_offset[numbers[0]] = numbers[1];
+            else
+                config.shift[numbers[0]] = int(numbers[1]);
+        } else if (key == "steer") {
+            if (!numeric(1, 4) || numbers[0] < 0 || numbers[0] > 3 || numbers[1] < 0 || numbers[1] > 63)
+                return fail("expected sector, beam, slope and rate");
+            for (int i = 2; i < 4; ++i)
+                if (numbers[i] < INT32_MIN || numbers[i] > INT32_MAX)
+                    return fail("steering value out of 32 bits");
+            config.slope[numbers[0]][numbers[1]] = int32_t(numbers[2]);
+            config.rate[numbers[0]][numbers[1]] = int32_t(numbers[3]);
+            config.steer_given[numbers[0]][numbers[1]] = true;
+        } else if (key == "expect_flags") {
+            if (words.size() != 5)
+                return fail("expected ping, sector, flags and mask");
+            int64_t ping, sector, flags, mask;
+            if (!parse_integer(words[1], ping) || !parse_integer(words[2], sector) ||
+                !parse_integer(words[3], flags, 16) || !parse_integer(words[4], mask, 16) ||
+                sector < 0 || sector > 3 || flags < 0 || flags > 255 || mask < 0 || mask > 255)
+                return fail("bad expect_flags");
+            config.flags.push_back({int(ping), int(sector), int(flags), int(mask)});
+        } else if (key == "event") {
+            if (words.size() < 4)
+                return fail("expected ping, index and kind");
+            CaseEvent event;
+            int64_t ping, index;
+            if (!parse_integer(words[1], ping) || !parse_integer(words[2], index) || ping < 0 || index < 0)
+                return fail("bad event position");
+            event.ping = int(ping);
+            event.index = int(index);
+            event.kind = words[3];
+            event.words.assign(words.begin() + 4, words.end());
+            event.line = line_number;
+            auto arguments = [&](size_t count) { return event.words.size() == count; };
+            auto small_number = [&](size_t i, int64_t low, int64_t high) {
+                int64_t value;
+                return parse_integer(event.words[i], value) && value >= low && value <= high;
+            };
+            if (event.kind == "crc_error") {
+                if (!arguments(2) || !small_number(0, 0, 3) || !small_number(1, 0, 1))
+                    return fail("crc_error needs BOARD LANE");
+            } else if (event.kind == "link_stop") {
+                if (!arguments(2) || !small_number(0, 0, 3) || !small_number(1, 1, 1000000))
+                    return fail("link_stop needs BOARD SAMPLES");
+            } else if (event.kind == "reset") {
+                static const char *const domains[] = {"dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx"};
+                bool known = false;
+                for (const char *domain : domains)
+                    known |= arguments(1) && event.words[0] == domain;
+                if (!known)
+                    return fail("reset needs one of dsp, link0 to link3, eth_rx, eth_tx");
+            } else if (event.kind == "table_load_during_sync") {
+                if (!arguments(0))
+                    return fail("table_load_during_sync takes no arguments");
+            } else if (event.kind == "backpressure") {
+                if (!arguments(1) || !small_number(0, 1, 10000000))
+                    return fail("backpressure needs CYCLES");
+            } else {
+                return fail("unknown event kind");
+            }
+            config.events.push_back(event);
+        } else {
+            return fail("unknown directive");
+        }
+    }
+
+    // COMPLETENESS
+    std::string missing;
+    if (config.ping_period < 0) missing += " ping_period";
+    if (config.window < 0) missing += " window";
+    if (config.tx_lead < 0) missing += " tx_lead";
+    if (config.base_lag < 0) missing += " base_lag";
+    if (config.align_latency < 0) missing += " align_latency";
+    if (config.pings < 0) missing += " pings";
+    if (config.table_period <= 0) missing += " table_period";
+    if (config.noise_amp < 0) missing += " noise_amp";
+    if (config.noise_seed < 0) missing += " noise_seed";
+    for (int s = 0; s < 4; ++s) {
+        if (config.tx_offset[s] < 0) missing += " tx_offset" + std::to_string(s);
+        if (config.shift[s] < 0) missing += " shift" + std::to_string(s);
+        for (int b = 0; b < 64; ++b)
+            if (!config.steer_given[s][b])
+                missing += " steer" + std::to_string(s) + "." + std::to_string(b);
+    }
+    if (!missing.empty()) {
+        error = path + ": missing directives:" + missing;
+        return false;
+    }
+    if (config.ping_period % 4 != 0 || config.ping_period == 0) {
+        error = path + ": ping_period must be a non-zero multiple of 4";
+        return false;
+    }
+    for (int ping : config.compare)
+        if (ping < 1 || ping >= config.pings) {
+            error = path + ": compare " + std::to_string(ping) + " is not a ping of the run after ping 0";
+            return false;
+        }
+    for (const FlagExpectation &flag : config.flags)
+        if (flag.ping < 0 || flag.ping >= config.pings) {
+            error = path + ": expect_flags for ping " + std::to_string(flag.ping) + " outside the run";
+            return false;
+        }
+
+    // DATA FILES
+    if (!read_binary(folder + "/stimulus.bin", config.stimulus, error))
+        return false;
+    if (config.stimulus.size() != size_t(96) * config.table_period) {
+        error = "stimulus.bin holds " + std::to_string(config.stimulus.size()) + " values, expected 96 x " +
+                std::to_string(config.table_period);
+        return false;
+    }
+    if (!read_binary(folder + "/expected.bin", config.expected, error))
+        return false;
+    size_t expected_values = config.compare.size() * 4 * size_t(config.window) * 64 * 2;
+    if (config.expected.size() != expected_values) {
+        error = "expected.bin holds " + std::to_string(config.expected.size()) + " values, expected " +
+                std::to_string(expected_values);
+        return false;
+    }
+    return true;
+}
+
+// NOISE
+
+void NoiseSource::start(int64_t seed, int element, int amplitude) {
+    state_ = uint32_t(uint64_t(seed) ^ (uint64_t(element + 1) * 0x9E3779B9ULL));
+    if (state_ == 0)
+        state_ = 1;
+    next_g_ = 0;
+    amplitude_ = amplitude;
+    current_ = 0;
+}
+
+int NoiseSource::step() {
+    int64_t sum = 0;
+    for (int i = 0; i < 4; ++i) {
+        state_ ^= state_ << 13;
+        state_ ^= state_ >> 17;
+        state_ ^= state_ << 5;
+        sum += int64_t(state_ >> 16) - 32768;
+    }
+    int64_t product = sum * amplitude_;
+    // floor division by 2^17
+    return int(product >= 0 ? product >> 17 : -((-product + (1 << 17) - 1) >> 17));
+}
+
+int NoiseSource::value_at(int64_t g) {
+    if (g < next_g_ - 1) {
+        std::fprintf(stderr, "noise: sample %lld requested after %lld\n", (long long)g, (long long)next_g_ - 1);
+        std::abort();
+    }
+    while (next_g_ <= g) {
+        current_ = step();
+        ++next_g_;
+    }
+    return current_;
+}

@@ -1,0 +1,66 @@
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+struct CaseEvent {
+    int ping = 0;
+    int index = 0;
+    std::string kind;               // crc_error, link_stop, reset, table_load_during_sync, backpressure
+    std::vector<std::string> words; // arguments after the kind
+    int line = 0;
+};
+
+struct FlagExpectation {
+    int ping = 0;
+    int sector = 0;
+    int flags = 0;
+    int mask = 0;
+};
+
+struct CaseConfig {
+    std::string name;
+    std::string folder;
+
+    int ping_period = -1;           // output periods
+    int window = -1;
+    int tx_lead = -1;
+    int base_lag = -1;
+    int align_latency = -1;
+    int64_t tx_offset[4] = {-1, -1, -1, -1};
+    int shift[4] = {-1, -1, -1, -1};
+    int32_t slope[4][64] = {};
+    int32_t rate[4][64] = {};
+    bool steer_given[4][64] = {};
+    int pings = -1;
+    std::vector<int> compare;
+    std::vector<FlagExpectation> flags;
+    int table_period = -1;
+    int noise_amp = -1;
+    int64_t noise_seed = -1;
+    std::vector<CaseEvent> events;
+
+    std::vector<int16_t> stimulus;  // 96 x table_period, element-major
+    std::vector<int16_t> expected;  // compared pings x 4 x window x 64 x (I, Q)
+
+    int ping_samples() const { return 40 * ping_period; }
+    int compare_slot(int ping) const;
+};
+
+// Reads config.txt, stimulus.bin and expected.bin. Returns false with a message on any fault.
+bool load_case(const std::string &folder, CaseConfig &config, std::string &error);
+
+// Front-end noise of one element, advanced in sample order from g = 0
+class NoiseSource {
+public:
+    void start(int64_t seed, int element, int amplitude);
+    int value_at(int64_t g);        // g never decreases between calls
+
+private:
+    uint32_t state_ = 1;
+    int64_t next_g_ = 0;
+    int amplitude_ = 0;
+    int current_ = 0;
+    int step();
+};

@@ -1,0 +1,203 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "case_config.h"
+#include "source.h"
+
+using Bytes = std::vector<uint8_t>;
+
+uint32_t crc32_ethernet(const uint8_t *data, size_t length);
+
+struct RgmiiPins {
+    uint8_t *rxc;
+    uint8_t *rx_ctl;
+    uint8_t *rxd;
+};
+
+// PHY receive side: RXC at 125 MHz with its own frequency offset, data centred between the clock
+// edges as in RGMII delay mode, one byte per cycle as a low and a high nibble.
+class RgmiiReceive : public Source {
+public:
+    RgmiiReceive(RgmiiPins pins, double ppm);
+
+    int64_t next() const override;
+    bool fire(int64_t now) override;
+
+    void send(const Bytes &frame);          // from the destination address, without FCS
+    void stop(int64_t now);                 // RXC held low, the frame on the line is lost
+    void resume(int64_t now);
+    bool stopped() const { return stopped_; }
+    bool in_frame() const { return in_frame_; }
+    int64_t frame_started_at() const { return frame_started_at_; }   // RXC edge that takes its first byte
+    bool idle() const { return !in_frame_ && queue_.empty(); }
+    uint64_t frames_sent() const { return frames_sent_; }
+    uint64_t frames_cut() const { return frames_cut_; }
+
+private:
+    RgmiiPins pins_;
+    int64_t quarter_micro_ps_;              // quarter period in 1e-6 ps
+    int64_t origin_ = 0;
+    int64_t step_ = 0;
+    bool stopped_ = false;
+    bool stop_pending_ = false;
+    bool frame_starting_ = false;
+    int64_t frame_started_at_ = -1;
+    std::deque<Bytes> queue_;
+    Bytes line_;
+    size_t position_ = 0;
+    bool in_frame_ = false;
+    int gap_ = 12;
+    uint8_t byte_ = 0;
+    bool valid_ = false;
+    uint64_t frames_sent_ = 0;
+    uint64_t frames_cut_ = 0;
+
+    int64_t time_of(int64_t step) const { return origin_ + step * quarter_micro_ps_ / 1000000; }
+    void load_byte();
+};
+
+struct ControlEntry {
+    uint32_t address;
+    uint32_t data;
+};
+
+struct ControlReply {
+    int64_t time = 0;
+    uint8_t status = 0;
+    std::vector<uint8_t> entry_status;
+    std::vector<uint32_t> entry_data;
+    Bytes payload;
+};
+
+struct BeamPacketInfo {
+    int epoch;
+    uint32_t ping;
+    int sector;
+    uint32_t sequence;
+    int first_range;
+    uint8_t flags;
+    uint8_t links_out;
+    int64_t time;
+};
+
+// Host and PHY transmit side: sends ARP, echo and control datagrams, and checks every frame
+// that the image sends.
+class Host {
+public:
+    Host(const CaseConfig &config, RgmiiReceive &receive, const int64_t &now);
+
+    // addresses
+    uint64_t host_mac = 0x020000aa0064ULL;
+    uint32_t host_ip = 0xc0a80164;
+    uint16_t control_port = 40000;
+    uint16_t beam_port = 50000;
+    uint64_t device_mac = 0x0250c2000001ULL;
+    uint32_t device_ip = 0xc0a80110;
+
+    // TRANSMIT SAMPLER
+    void txc_edge(bool level, uint8_t ctl, uint8_t data);
+
+    // requests
+    uint32_t send_control(uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence);
+    uint32_t new_sequence() { return next_sequence_++; }
+    void send_arp_request();
+    void send_echo_request(uint16_t identifier, uint16_t sequence, const Bytes &data);
+    void repeat_last_control();
+
+    bool has_reply(uint32_t sequence) const { return replies_.count(sequence) != 0; }
+    const ControlReply &reply(uint32_t sequence) const { return replies_.at(sequence); }
+    bool arp_answered = false;
+    bool echo_answered = false;
+    uint64_t control_sent = 0;              // datagrams put on the line since the last epoch
+    uint64_t control_answered = 0;
+
+    // losses that a reset in progress excuses
+    void allow_losses_until(int64_t time) { if (time > loss_allowed_until_) loss_allowed_until_ = time; }
+    void end_losses_at(int64_t time) { loss_allowed_until_ = time; }
+    bool losses_allowed() const { return now_ <= loss_allowed_until_; }
+    void new_epoch();                       // clk_dsp reset: sequence and ping numbers restart
+
+    // BEAM PACKETS
+    int epoch = 0;
+    std::vector<BeamPacketInfo> packets;
+    uint64_t beam_packets = 0;              // received in the current epoch
+    uint64_t sequence_gaps = 0;             // missing sequence numbers in the current epoch
+    uint64_t sample_mismatches = 0;
+    uint64_t samples_compared = 0;
+    uint64_t frames_torn = 0;
+    uint64_t frames_received = 0;
+    bool transmit_active() const { return in_frame_; }
+    uint64_t last_packet_count(int ping, int sector) const;
+    int flags_of_last_packet(int ping, int sector) const;   // -1 when the packet never came
+    uint8_t flags_seen[4] = {};             // OR of every flags byte per sector, current epoch
+    // first frame that starts after a given time, for the first-cycle check of the transmit port
+    void watch_first_frame(int64_t time) { watch_time_ = time; watched_start_ = -1; watched_done_ = false; }
+    bool watched_done() const { return watched_done_; }
+    bool watched_good() const { return watched_good_; }
+    int64_t watched_start() const { return watched_start_; }
+
+    std::vector<std::string> faults;
+    std::vector<std::string> notes;
+    void fault(const std::string &text);
+
+private:
+    const CaseConfig &config_;
+    RgmiiReceive &receive_;
+    const int64_t &now_;
+    uint32_t next_sequence_ = 1;
+    uint16_t ip_identification_ = 1;
+    int64_t loss_allowed_until_ = -1;
+    int64_t watch_time_ = -1;
+    int64_t watched_start_ = -1;
+    bool watched_done_ = false;
+    bool watched_good_ = false;
+    int64_t frame_start_time_ = 0;
+
+    struct Request {
+        uint8_t opcode;
+        std::vector<ControlEntry> entries;
+        Bytes frame;
+    };
+    std::map<uint32_t, Request> requests_;
+    std::map<uint32_t, int> transmissions_;
+    std::map<uint32_t, ControlReply> replies_;
+    Bytes last_control_frame_;
+    Bytes echo_data_;
+    uint16_t echo_identifier_ = 0, echo_sequence_ = 0;
+
+    // transmit line
+    bool rise_seen_ = false;
+    uint8_t rise_ctl_ = 0, rise_data_ = 0;
+    bool in_frame_ = false;
+    bool frame_error_ = false;
+    Bytes frame_;
+    uint64_t idle_cycles_ = 1000;
+    uint64_t gap_before_ = 0;
+
+    // beam bookkeeping
+    bool have_sequence_ = false;
+    uint32_t expected_sequence_ = 0;
+    struct Stream {
+        int next_first = 0;
+        uint64_t gaps_before = 0;                       // sequence gaps counted at the last packet
+        std::vector<std::pair<int, uint8_t>> flags;     // first range, flags
+    };
+    std::map<std::pair<uint32_t, int>, Stream> streams_;
+    int mismatch_reports_ = 0;
+
+    Bytes ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t source_port,
+                   uint16_t destination_port, const Bytes &payload);
+    void end_frame();
+    void check_frame(const Bytes &frame);
+    void check_arp(const Bytes &frame);
+    void check_ipv4(const Bytes &frame);
+    void check_control_reply(const Bytes &payload);
+    void check_beam_packet(const Bytes &payload);
+    void check_echo_reply(const Bytes &packet);
+};

@@ -1,0 +1,289 @@
+#include "front_end.h"
+
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+
+namespace {
+
+constexpr double SAMPLE_PERIOD_PS = 80.0 * 1e6 / 96.0;   // 833,333.3 ps
+constexpr int64_t SYNC_SAMPLE_DELAY_PS = 208333;         // a quarter sample period after each edge
+constexpr int LOCK_PERIODS = 16;
+
+int16_t saturate16(int64_t value) {
+    if (value > 32767)
+        return 32767;
+    if (value < -32768)
+        return -32768;
+    return int16_t(value);
+}
+
+}  // namespace
+
+FrontEnd::FrontEnd(int board, const CaseConfig &config, FrontEndPins pins, FrontEndTiming timing)
+    : board_(board), config_(config), pins_(pins), timing_(timing) {
+    *pins_.clk = 0;
+    *pins_.lane0 = 0;
+    *pins_.lane1 = 0;
+    restart_run();
+}
+
+void FrontEnd::restart_run() {
+    run_ping_ = -1;
+    sync_seen_ = false;
+    for (int j = 0; j < 24; ++j)
+        noise_[j].start(config_.noise_seed, 24 * board_ + j, config_.noise_amp);
+}
+
+void FrontEnd::add_crc_error(int ping, int index, int lane) {
+    triggers_.push_back({ping, index, lane, 0, false});
+}
+
+void FrontEnd::add_link_stop(int ping, int index, int samples) {
+    triggers_.push_back({ping, index, -1, samples, false});
+}
+
+std::vector<int> FrontEnd::pending_triggers(const std::vector<CaseEvent> &events) const {
+    std::vector<int> lines;
+    for (const Trigger &trigger : triggers_) {
+        if (trigger.done)
+            continue;
+        for (const CaseEvent &event : events)
+            if (event.ping == trigger.ping && event.index == trigger.index && !event.words.empty() &&
+                event.words[0] == std::to_string(board_) && (event.kind == "crc_error") == (trigger.lane >= 0))
+                lines.push_back(event.line);
+    }
+    return lines;
+}
+
+double FrontEnd::frame_start(int64_t sample_time) const {
+    double wander = timing_.wander_ps *
+                    std::sin(2.0 * M_PI * double(sample_time) / timing_.wander_period_ps + timing_.wander_phase);
+    return double(sample_time) + timing_.latency_ps + wander;
+}
+
+// SAMPLE CLOCK AND SYNC
+
+void FrontEnd::sample_clock_edge(int64_t now, bool level) {
+    sync_samples_.push_back({now + SYNC_SAMPLE_DELAY_PS, level ? 0 : 1});
+    if (!level)
+        return;
+
+    if (have_rise_) {
+        double period = double(now - last_rise_);
+        if (std::fabs(period - SAMPLE_PERIOD_PS) > SAMPLE_PERIOD_PS / 100) {
+            lose_lock();
+        } else {
+            ++good_periods_;
+            if (have_pending_ && locked_)
+                queue_frame(pending_, int64_t(std::llround(frame_start(last_rise_))),
+                            int64_t(std::llround(frame_start(now))));
+            if (!locked_ && good_periods_ >= LOCK_PERIODS) {
+                locked_ = true;
+                encoder_fresh_ = true;
+            }
+        }
+    }
+    have_rise_ = true;
+    last_rise_ = now;
+    take_sample(now);
+    have_pending_ = true;
+}
+
+void FrontEnd::lose_lock() {
+    locked_ = false;
+    good_periods_ = 0;
+    have_pending_ = false;
+    sync_seen_ = false;
+    first_half_ = -1;
+    zero_bits_ = 0;
+    one_bits_ = 0;
+    marker_ = false;
+    encoder_fresh_ = true;
+}
+
+void FrontEnd::decode_sync_bit(int first, int second) {
+    if (first == second) {
+        // no mid-period transition, so the bit is ignored and any marker in progress is dropped
+        zero_bits_ = 0;
+        one_bits_ = 0;
+        return;
+    }
+    if (second == 0) {
+        ++zero_bits_;
+        one_bits_ = 0;
+        return;
+    }
+    if (one_bits_ == 0 && zero_bits_ < 4)
+        return;
+    zero_bits_ = 0;
+    if (++one_bits_ == 4) {
+        marker_ = true;
+        one_bits_ = 0;
+    }
+}
+
+void FrontEnd::take_sample(int64_t now) {
+    ++samples_taken_;
+    int period = config_.ping_samples();
+
+    if (marker_ && locked_) {
+        marker_ = false;
+        if (run_ping_ >= 0 && sync_seen_ && index_ + 1 != period) {
+            char text[160];
+            std::snprintf(text, sizeof text, "board %d: sync of run ping %d after index %lld, expected %d",
+                          board_, run_ping_ + 1, (long long)index_, period - 1);
+            faults.push_back(text);
+        }
+        ++run_ping_;
+        index_ = 0;
+        sync_seen_ = true;
+        last_sync_time_ = now;
+    } else {
+        marker_ = false;
+        ++index_;
+    }
+
+    PendingSample &sample = pending_;
+    sample.time = now;
+    sample.index = index_;
+    flags_ = uint8_t((sync_seen_ ? 1 : 0) | (timing_.status << 1));
+    sample.flags = flags_;
+    sample.corrupt[0] = sample.corrupt[1] = false;
+
+    // ADC
+    bool valid = run_ping_ >= 0 && sync_seen_;
+    int64_t g = valid ? int64_t(run_ping_) * period + index_ : -1;
+    for (int j = 0; j < 24; ++j) {
+        if (!valid) {
+            sample.samples[j] = 0;
+            continue;
+        }
+        int element = 24 * board_ + j;
+        int64_t table = config_.stimulus[size_t(element) * config_.table_period + g % config_.table_period];
+        sample.samples[j] = saturate16(table + noise_[j].value_at(g));
+    }
+
+    // EVENTS
+    for (Trigger &trigger : triggers_) {
+        if (trigger.done || !valid || trigger.ping != run_ping_ || trigger.index != index_)
+            continue;
+        trigger.done = true;
+        if (trigger.lane >= 0)
+            sample.corrupt[trigger.lane] = true;
+        else
+            stop_remaining_ = trigger.samples;
+    }
+    sample.send = stop_remaining_ == 0;
+    if (stop_remaining_ > 0)
+        --stop_remaining_;
+}
+
+// SERIALIZER
+
+void FrontEnd::queue_frame(const PendingSample &sample, int64_t start, int64_t end) {
+    Frame frame;
+    frame.start = start;
+    frame.end = end;
+    frame.send = sample.send;
+    if (!frame.send) {
+        encoder_fresh_ = true;
+        frames_.push_back(frame);
+        return;
+    }
+    if (!frames_.empty() && frames_.back().end != start) {
+        // a gap is harmless, an overlap is a fault of this model
+        if (frames_.back().end > start) {
+            faults.push_back("board " + std::to_string(board_) + ": frames overlap");
+            return;
+        }
+    }
+
+    if (encoder_fresh_) {
+        encoder_[0].reset();
+        encoder_[1].reset();
+        encoder_fresh_ = false;
+    }
+    for (int lane = 0; lane < 2; ++lane) {
+        uint8_t body[27];
+        body[0] = uint8_t(sample.index >> 8);
+        body[1] = uint8_t(sample.index);
+        body[2] = sample.flags;
+        for (int i = 0; i < 12; ++i) {
+            uint16_t word = uint16_t(sample.samples[12 * lane + i]);
+            body[3 + 2 * i] = uint8_t(word >> 8);
+            body[4 + 2 * i] = uint8_t(word);
+        }
+        uint16_t crc = crc16_ccitt_false(body, sizeof body);
+        if (sample.corrupt[lane])
+            crc ^= 0x0100;
+        uint16_t *codes = frame.codes[lane];
+        codes[0] = encoder_[lane].encode(0xbc, true);
+        for (int i = 0; i < 27; ++i)
+            codes[1 + i] = encoder_[lane].encode(body[i], false);
+        codes[28] = encoder_[lane].encode(uint8_t(crc >> 8), false);
+        codes[29] = encoder_[lane].encode(uint8_t(crc), false);
+        codes[30] = encoder_[lane].encode(0x00, false);
+        codes[31] = encoder_[lane].encode(0x00, false);
+    }
+    frames_.push_back(frame);
+}
+
+int64_t FrontEnd::next() const {
+    int64_t time = sync_samples_.empty() ? NEVER : sync_samples_.front().first;
+    if (!frames_.empty()) {
+        const Frame &frame = frames_.front();
+        int64_t event;
+        if (!frame.send)
+            event = frame.start;
+        else {
+            int64_t span = frame.end - frame.start;
+            event = clock_phase_ ? frame.start + span * (2 * bit_ + 1) / 640 : frame.start + span * bit_ / 320;
+        }
+        if (event < time)
+            time = event;
+    }
+    return time;
+}
+
+bool FrontEnd::fire(int64_t now) {
+    while (!sync_samples_.empty() && sync_samples_.front().first == now) {
+        int level = *pins_.sync & 1;
+        if (sync_samples_.front().second == 0) {
+            first_half_ = level;
+        } else if (first_half_ >= 0) {
+            decode_sync_bit(first_half_, level);
+            first_half_ = -1;
+        }
+        sync_samples_.pop_front();
+    }
+
+    bool edge = false;
+    while (!frames_.empty() && next() == now) {
+        Frame &frame = frames_.front();
+        if (!frame.send) {
+            *pins_.clk = 0;
+            *pins_.lane0 = 0;
+            *pins_.lane1 = 0;
+            frames_.pop_front();
+            continue;
+        }
+        if (!clock_phase_) {
+            int character = bit_ / 10;
+            int position = bit_ % 10;
+            *pins_.lane0 = (frame.codes[0][character] >> position) & 1;
+            *pins_.lane1 = (frame.codes[1][character] >> position) & 1;
+            clock_phase_ = true;
+        } else {
+            *pins_.clk = (bit_ & 1) ? 0 : 1;
+            edge = true;
+            clock_phase_ = false;
+            if (++bit_ == 320) {
+                bit_ = 0;
+                ++frames_sent_;
+                frames_.pop_front();
+            }
+        }
+    }
+    return edge;
+}

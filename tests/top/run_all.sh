@@ -1,0 +1,46 @@
+#!/bin/bash
+# Runs every top-level case in parallel and prints one verdict per case.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+BUILD_DIR=${TOP_BUILD_DIR:-build/top}
+LOGS=$BUILD_DIR/logs
+JOBS=${JOBS:-$(nproc)}
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+CASES=()
+for folder in tests/cases/top/*/; do
+    CASES+=("$(basename "$folder")")
+done
+if [ ${#CASES[@]} -eq 0 ]; then
+    echo "no cases in tests/cases/top"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+if ! tests/top/build.sh; then
+    echo "testbench build failed"
+    echo "0 passed, ${#CASES[@]} failed"
+    exit 1
+fi
+
+export TOP_SKIP_BUILD=1
+printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c 'tests/top/run_case.sh {} --quiet > "$0/{}.log" 2>&1' "$LOGS"
+
+PASSED=0
+FAILED=0
+for name in "${CASES[@]}"; do
+    LOG=$LOGS/$name.log
+    VERDICT=$(tail -1 "$LOG" 2>/dev/null)
+    if [ "$VERDICT" = "PASS $name" ]; then
+        PASSED=$((PASSED + 1))
+        echo "PASS $name"
+    else
+        FAILED=$((FAILED + 1))
+        echo "FAIL $name (log $LOG)"
+        grep -m 8 'fault:' "$LOG" | sed 's/^/    /'
+    fi
+done
+echo "$PASSED passed, $FAILED failed"
+[ $FAILED -eq 0 ]

@@ -1,0 +1,1011 @@
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vmbes_top.h"
+#include "verilated.h"
+#ifdef TB_HOOKS
+#include "Vmbes_top___024root.h"
+#endif
+
+#include "case_config.h"
+#include "clocks.h"
+#include "ethernet.h"
+#include "front_end.h"
+
+namespace {
+
+constexpr int64_t NS = 1000;
+constexpr int64_t US = 1000 * NS;
+constexpr int64_t MS = 1000 * US;
+constexpr double SAMPLE_PERIOD_PS = 80.0 * 1e6 / 96.0;
+
+// REGISTERS
+enum : uint32_t {
+    REG_ID = 0x00, REG_VERSION = 0x01, REG_CONTROL = 0x02, REG_STATUS = 0x03, REG_PING_NUMBER = 0x04,
+    REG_COMMIT = 0x05, REG_ALIGN_LATENCY = 0x06, REG_PING_PERIOD = 0x10, REG_WINDOW = 0x11,
+    REG_TX_LEAD = 0x12, REG_BASE_LAG = 0x13, REG_TX_OFFSET = 0x14, REG_SHIFT = 0x18,
+    REG_LINK_COUNTERS = 0x30, REG_DDC_SATURATIONS = 0x50, REG_LAG_CLAMPS = 0x54,
+    REG_REQUANT_SATURATIONS = 0x58, REG_DEST_MAC_HIGH = 0x60, REG_DEST_MAC_LOW = 0x61,
+    REG_DEST_IP = 0x62, REG_DEST_PORT = 0x63, REG_TX_PACKETS = 0x70, REG_TX_DROPPED = 0x71,
+    REG_RX_DATAGRAMS = 0x72, REG_RX_FCS_ERRORS = 0x73, REG_RX_DROPPED = 0x74, REG_TABLE = 0x1000,
+};
+
+uint32_t string_hash(const std::string &text) {
+    uint32_t hash = 2166136261u;
+    for (char c : text)
+        hash = (hash ^ uint8_t(c)) * 16777619u;
+    return hash;
+}
+
+// Small deterministic generator for the per-case clock and board settings
+struct Random {
+    uint64_t state;
+    explicit Random(uint64_t seed) : state(seed * 2862933555777941757ULL + 3037000493ULL) {}
+    double uniform() {
+        state = state * 6364136223846793005ULL + 1442695040888963407ULL;
+        return double(state >> 11) / double(1ULL << 53);
+    }
+    double between(double low, double high) { return low + (high - low) * uniform(); }
+};
+
+struct Options {
+    std::string folder;
+    double timeout_seconds = 0;
+    int seed = 0;
+    bool quiet = false;
+};
+
+class Bench {
+public:
+    Bench(const CaseConfig &config, const Options &options);
+    int run();
+
+private:
+    const CaseConfig &config_;
+    Options options_;
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vmbes_top> top_;
+    int64_t now_ = 0;
+    std::unique_ptr<DspClock> dsp_clock_;
+    std::unique_ptr<EthTransmitClock> tx_clock_;
+    std::unique_ptr<RgmiiReceive> receive_;
+    std::unique_ptr<Host> host_;
+    std::unique_ptr<FrontEnd> boards_[4];
+    std::vector<Source *> sources_;
+    uint8_t sclk_seen_[4] = {};
+    uint8_t txc_seen_ = 0;
+    std::chrono::steady_clock::time_point wall_start_;
+    bool timed_out_ = false;
+
+    std::vector<std::string> faults_;
+    std::vector<std::string> notes_;
+    std::vector<bool> event_done_;
+    int64_t next_poll_ = 0;
+    int polls_ = 0;
+    uint32_t link_restarts_before_[4] = {};
+    bool restarts_known_ = false;
+    bool bad_link_restart_delta_allowed_ = false;
+    int links_expected_restarted_ = -1;
+
+    // SIMULATION
+    void step();
+    void after_eval();
+    bool run_until(const std::function<bool()> &done, int64_t timeout, const std::string &what, int every = 32,
+                   bool report = true);
+    void run_for(int64_t duration) { int64_t end = now_ + duration; run_until([&] { return now_ >= end; }, duration + US, "run"); }
+    bool wall_clock_exceeded();
+
+    // HOST ACCESS
+    const ControlReply *transact(uint8_t opcode, const std::vector<ControlEntry> &entries, const std::string &what);
+    bool write_registers(const std::vector<ControlEntry> &entries, const std::string &what);
+    bool read_registers(const std::vector<uint32_t> &addresses, std::vector<uint32_t> &values, const std::string &what);
+    void fault(const std::string &text);
+    void note(const std::string &text);
+
+    // SCENARIO
+    void power_up();
+    bool configure();
+    bool write_table(bool mirrored, int first_datagram, int last_datagram);
+    bool enable_pings();
+    void service_events();
+    void poll_status();
+    std::vector<ControlEntry> destination_rewrite() const;
+    void event_reset_dsp();
+    void event_reset_link(int board);
+    void event_reset_eth_rx();
+    void event_reset_eth_tx();
+    void event_table_load(const CaseEvent &event);
+    bool run_complete() const;
+    void final_checks();
+
+    int hook_reset(const std::string &domain) const;
+    bool wait_reset_end(const std::string &domain, int64_t timeout);
+    bool first_cycle_access(const std::string &domain);
+    uint32_t tx_dropped_before_ = 0;
+    bool tx_dropped_known_ = false;
+};
+
+Bench::Bench(const CaseConfig &config, const Options &options) : config_(config), options_(options) {
+    context_ = std::make_unique<VerilatedContext>();
+    top_ = std::make_unique<Vmbes_top>(context_.get(), "mbes_top");
+
+    uint32_t seed = string_hash(config.name) ^ uint32_t(options.seed * 0x9e3779b9u);
+    Random random(seed);
+
+    // BOARD PINS AND STATIC INPUTS
+    top_->reset_n = 0;
+    top_->sim_pll_a_locked = 0;
+    top_->sim_pll_b_locked = 0;
+    top_->pps_in = 0;
+    top_->mdio = 1;
+    top_->spare = 0;
+    top_->sdram_dq = 0;
+    top_->flash_mosi = 0;
+    top_->flash_miso = 0;
+    top_->flash_wp_n = 1;
+    top_->flash_hold_n = 1;
+
+    // CLOCKS
+    double tx_ppm = random.between(-80, 80);
+    double rx_ppm = random.between(-80, 80);
+    dsp_clock_ = std::make_unique<DspClock>(&top_->sim_clk_dsp, &top_->sim_sdram_clk_shifted, &top_->ref_clk_24m);
+    tx_clock_ = std::make_unique<EthTransmitClock>(&top_->sim_eth_tx_clk, &top_->sim_eth_txc_clk, &top_->eth_clk_25m, tx_ppm);
+    receive_ = std::make_unique<RgmiiReceive>(RgmiiPins{&top_->rgmii_rxc, &top_->rgmii_rx_ctl, &top_->rgmii_rxd}, rx_ppm);
+    host_ = std::make_unique<Host>(config_, *receive_, now_);
+
+    // FRONT ENDS
+    static const double latency[4] = {1.10, 1.85, 1.40, 2.45};
+    FrontEndPins pins[4] = {
+        {&top_->fe_a_clk, &top_->fe_a_lane0, &top_->fe_a_lane1, &top_->fe_a_sync},
+        {&top_->fe_b_clk, &top_->fe_b_lane0, &top_->fe_b_lane1, &top_->fe_b_sync},
+        {&top_->fe_c_clk, &top_->fe_c_lane0, &top_->fe_c_lane1, &top_->fe_c_sync},
+        {&top_->fe_d_clk, &top_->fe_d_lane0, &top_->fe_d_lane1, &top_->fe_d_sync},
+    };
+    char text[256];
+    std::snprintf(text, sizeof text, "clocks: eth_clk_25m %+.1f ppm, RXC %+.1f ppm", tx_ppm, rx_ppm);
+    note(text);
+    for (int board = 0; board < 4; ++board) {
+        FrontEndTiming timing;
+        timing.latency_ps = (latency[board] + random.between(-0.05, 0.05)) * SAMPLE_PERIOD_PS;
+        timing.wander_ps = random.between(200, 400);
+        timing.wander_period_ps = random.between(1.5, 3.0) * MS;
+        timing.wander_phase = random.between(0, 2 * M_PI);
+        timing.status = uint8_t((0x15 + 0x11 * board) & 0x7f);
+        boards_[board] = std::make_unique<FrontEnd>(board, config_, pins[board], timing);
+        std::snprintf(text, sizeof text, "board %c: frame %.0f ps after its sample, wander %.0f ps over %.2f ms",
+                      'A' + board, timing.latency_ps, timing.wander_ps, timing.wander_period_ps / MS);
+        note(text);
+    }
+
+    sources_ = {dsp_clock_.get(), tx_clock_.get(), receive_.get()};
+    for (auto &board : boards_)
+        sources_.push_back(board.get());
+
+    for (const CaseEvent &event : config_.events) {
+        int argument0 = event.words.empty() ? 0 : std::atoi(event.words[0].c_str());
+        if (event.kind == "crc_error")
+            boards_[argument0]->add_crc_error(event.ping, event.index, std::atoi(event.words[1].c_str()));
+        else if (event.kind == "link_stop")
+            boards_[argument0]->add_link_stop(event.ping, event.index, std::atoi(event.words[1].c_str()));
+    }
+    event_done_.assign(config_.events.size(), false);
+    for (size_t i = 0; i < config_.events.size(); ++i)
+        event_done_[i] = config_.events[i].kind == "crc_error" || config_.events[i].kind == "link_stop";
+
+    top_->eval();
+}
+
+void Bench::fault(const std::string &text) {
+    char stamp[48];
+    std::snprintf(stamp, sizeof stamp, "[%.3f us] ", double(now_) * 1e-6);
+    faults_.push_back(stamp + text);
+    if (!options_.quiet)
+        std::printf("FAULT %s%s\n", stamp, text.c_str());
+}
+
+void Bench::note(const std::string &text) {
+    notes_.push_back(text);
+    if (!options_.quiet)
+        std::printf("  %s\n", text.c_str());
+}
+
+// SIMULATION
+
+void Bench::step() {
+    int64_t time = NEVER;
+    for (Source *source : sources_) {
+        int64_t next = source->next();
+        if (next < time)
+            time = next;
+    }
+    now_ = time;
+    bool evaluate = false;
+    for (Source *source : sources_)
+        if (source->next() == time)
+            evaluate |= source->fire(time);
+    if (evaluate) {
+        top_->eval();
+        after_eval();
+    }
+}
+
+void Bench::after_eval() {
+    const uint8_t sclk[4] = {top_->fe_a_sclk, top_->fe_b_sclk, top_->fe_c_sclk, top_->fe_d_sclk};
+    for (int board = 0; board < 4; ++board)
+        if (sclk[board] != sclk_seen_[board]) {
+            sclk_seen_[board] = sclk[board];
+            boards_[board]->sample_clock_edge(now_, sclk[board]);
+        }
+    if (top_->rgmii_txc != txc_seen_) {
+        txc_seen_ = top_->rgmii_txc;
+        host_->txc_edge(txc_seen_, top_->rgmii_tx_ctl, top_->rgmii_txd);
+    }
+}
+
+bool Bench::wall_clock_exceeded() {
+    if (timed_out_)
+        return true;
+    if (options_.timeout_seconds <= 0)
+        return false;
+    double elapsed = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
+    if (elapsed > options_.timeout_seconds) {
+        timed_out_ = true;
+        fault("time-out: " + std::to_string(int(elapsed)) + " s of wall clock");
+    }
+    return timed_out_;
+}
+
+bool Bench::run_until(const std::function<bool()> &done, int64_t timeout, const std::string &what, int every,
+                      bool report) {
+    int64_t end = now_ + timeout;
+    uint64_t count = 0;
+    while (!done()) {
+        if (now_ >= end) {
+            if (report)
+                fault("waited " + std::to_string(timeout / US) + " us for " + what);
+            return false;
+        }
+        for (int i = 0; i < every; ++i)
+            step();
+        if ((++count & 0xffff) == 0 && wall_clock_exceeded())
+            return false;
+    }
+    return true;
+}
+
+// HOST ACCESS
+
+const ControlReply *Bench::transact(uint8_t opcode, const std::vector<ControlEntry> &entries, const std::string &what) {
+    if (timed_out_)
+        return nullptr;
+    uint32_t sequence = host_->new_sequence();
+    for (int attempt = 0; attempt < 5; ++attempt) {
+        host_->send_control(opcode, entries, sequence);
+        if (run_until([&] { return host_->has_reply(sequence); }, 300 * US, "", 16, false))
+            return &host_->reply(sequence);
+        if (timed_out_)
+            return nullptr;
+        if (!host_->losses_allowed())
+            fault("no reply to " + what + " (sequence " + std::to_string(sequence) + "), sent again");
+        else
+            note("no reply to " + what + " during a reset, sent again with the same sequence number");
+    }
+    fault("register port did not answer " + what);
+    return nullptr;
+}
+
+bool Bench::write_registers(const std::vector<ControlEntry> &entries, const std::string &what) {
+    const ControlReply *reply = transact(1, entries, what);
+    if (!reply)
+        return false;
+    if (reply->status != 0) {
+        fault(what + ": datagram status " + std::to_string(reply->status));
+        return false;
+    }
+    bool good = true;
+    for (size_t i = 0; i < entries.size(); ++i)
+        if (reply->entry_status[i] != 0) {
+            char text[128];
+            std::snprintf(text, sizeof text, "%s: write of 0x%x to 0x%04x has status %d", what.c_str(),
+                          entries[i].data, entries[i].address, reply->entry_status[i]);
+            fault(text);
+            good = false;
+        }
+    return good;
+}
+
+bool Bench::read_registers(const std::vector<uint32_t> &addresses, std::vector<uint32_t> &values, const std::string &what) {
+    std::vector<ControlEntry> entries;
+    for (uint32_t address : addresses)
+        entries.push_back({address, 0});
+    const ControlReply *reply = transact(2, entries, what);
+    if (!reply)
+        return false;
+    if (reply->status != 0) {
+        fault(what + ": datagram status " + std::to_string(reply->status));
+        return false;
+    }
+    values = reply->entry_data;
+    for (size_t i = 0; i < addresses.size(); ++i)
+        if (reply->entry_status[i] != 0) {
+            fault(what + ": read of " + std::to_string(addresses[i]) + " has status " +
+                  std::to_string(reply->entry_status[i]));
+            return false;
+        }
+    return true;
+}
+
+// RESET HOOKS
+// Read-only views of the synchronized domain resets, named in hooks.vlt. They only time the
+// first-cycle accesses; every reset is caused through a pin or a register.
+
+int Bench::hook_reset(const std::string &domain) const {
+#ifdef TB_HOOKS
+    auto *root = top_->rootp;
+    if (domain == "dsp")
+        return root->mbes_top__DOT__rst_dsp;
+    if (domain == "eth_rx")
+        return root->mbes_top__DOT__rst_eth_rx;
+    if (domain == "eth_tx")
+        return root->mbes_top__DOT__rst_eth_tx;
+    if (domain.compare(0, 4, "link") == 0)
+        return (root->mbes_top__DOT__link_rst >> (domain[4] - '0')) & 1;
+#else
+    (void)domain;
+#endif
+    return -1;
+}
+
+bool Bench::wait_reset_end(const std::string &domain, int64_t timeout) {
+    if (hook_reset(domain) < 0) {
+        fault("no reset hook in this build, so the first cycle after the " + domain + " reset is unknown");
+        return false;
+    }
+    if (!run_until([&] { return hook_reset(domain) == 1; }, timeout, domain + " reset to assert", 1))
+        return false;
+    return run_until([&] { return hook_reset(domain) == 0; }, timeout, domain + " reset to end", 1);
+}
+
+// The datagram enters the line at once, so its first byte is on RXD at the first RXC rising
+// edge after the reset has ended.
+bool Bench::first_cycle_access(const std::string &domain) {
+    if (!receive_->idle())
+        note("receive line busy when the " + domain + " reset ended, so the access follows the frame on the line");
+    int64_t ended = now_;
+    uint32_t sequence = host_->new_sequence();
+    host_->watch_first_frame(now_);
+    host_->send_control(2, {{REG_ID, 0}}, sequence);
+    bool replied = run_until([&] { return host_->has_reply(sequence); }, 300 * US, "", 16, false);
+    if (!replied) {
+        if (timed_out_)
+            return false;
+        note("first-cycle datagram after the " + domain + " reset was refused, sending it again");
+        host_->send_control(2, {{REG_ID, 0}}, sequence);
+        if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the repeated first-cycle datagram", 16))
+            return false;
+    }
+    const ControlReply &reply = host_->reply(sequence);
+    if (replied) {
+        char text[160];
+        std::snprintf(text, sizeof text, "first-cycle datagram after the %s reset: first byte taken at the RXC edge %.2f ns after the reset ended",
+                      domain.c_str(), double(receive_->frame_started_at() - ended) / NS);
+        note(text);
+    }
+    if (reply.status != 0 || reply.entry_data.size() != 1 || reply.entry_data[0] != 0x4d424553) {
+        fault("first-cycle datagram after the " + domain + " reset answered wrongly");
+        return false;
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "first-cycle datagram after the %s reset %s, reply %.2f us after the reset ended",
+                  domain.c_str(), replied ? "accepted" : "refused and then accepted", double(reply.time - ended) / US);
+    note(text);
+    if (domain == "eth_tx" || domain == "dsp") {
+        if (!host_->watched_done())
+            fault("no frame left the transmitter after the " + domain + " reset");
+        else if (!host_->watched_good())
+            fault("first frame after the " + domain + " reset is torn");
+        else {
+            std::snprintf(text, sizeof text, "first frame sent after the %s reset starts %.2f us after it ended and is whole",
+                          domain.c_str(), double(host_->watched_start() - ended) / US);
+            note(text);
+        }
+    }
+    return true;
+}
+
+// SCENARIO
+
+void Bench::power_up() {
+    run_for(2 * US);
+    top_->sim_pll_a_locked = 1;
+    top_->sim_pll_b_locked = 1;
+    run_for(1 * US);
+    top_->reset_n = 1;
+    run_for(5 * US);
+}
+
+bool Bench::write_table(bool mirrored, int first_datagram, int last_datagram) {
+    for (int datagram = first_datagram; datagram < last_datagram; ++datagram) {
+        std::vector<ControlEntry> entries;
+        for (int word = 64 * datagram; word < 64 * datagram + 64; ++word) {
+            int sector = word / 128, beam = (word % 128) / 2;
+            int source = mirrored ? 63 - beam : beam;
+            uint32_t value = (word & 1) ? uint32_t(config_.rate[sector][source]) : uint32_t(config_.slope[sector][source]);
+            entries.push_back({REG_TABLE + uint32_t(word), value});
+        }
+        if (!write_registers(entries, "steering table datagram " + std::to_string(datagram)))
+            return false;
+    }
+    return true;
+}
+
+bool Bench::configure() {
+    // ADDRESS RESOLUTION AND ECHO
+    host_->send_arp_request();
+    if (!run_until([&] { return host_->arp_answered; }, 100 * US, "the ARP reply"))
+        return false;
+    Bytes echo_data;
+    for (int i = 0; i < 40; ++i)
+        echo_data.push_back(uint8_t(i * 7 + 3));
+    host_->send_echo_request(0x1234, 1, echo_data);
+    if (!run_until([&] { return host_->echo_answered; }, 100 * US, "the echo reply"))
+        return false;
+
+    // IDENTIFICATION
+    std::vector<uint32_t> values;
+    if (!read_registers({REG_ID, REG_VERSION}, values, "identification"))
+        return false;
+    if (values[0] != 0x4d424553 || values[1] != 0x00010000)
+        fault("ID or VERSION wrong");
+
+    // UNMAPPED AND READ-ONLY ACCESS
+    const ControlReply *reply = transact(2, {{0x7f, 0}}, "read of an unmapped address");
+    if (reply && (reply->status != 0 || reply->entry_status[0] != 2 || reply->entry_data[0] != 0xdeadbeef))
+        fault("unmapped read does not return 0xDEADBEEF with status 2");
+    reply = transact(1, {{REG_ID, 0x12345678}}, "write to a read-only register");
+    if (reply && (reply->status != 0 || reply->entry_status[0] != 2))
+        fault("write to ID does not return status 2");
+
+    // BEAM DESTINATION
+    std::vector<ControlEntry> destination = {
+        {REG_DEST_MAC_HIGH, uint32_t(host_->host_mac >> 32)},
+        {REG_DEST_MAC_LOW, uint32_t(host_->host_mac)},
+        {REG_DEST_IP, host_->host_ip},
+        {REG_DEST_PORT, host_->beam_port},
+    };
+    if (!write_registers(destination, "beam destination"))
+        return false;
+
+    // A repeated datagram is answered from the stored reply
+    size_t answered = host_->control_answered;
+    host_->repeat_last_control();
+    if (!run_until([&] { return host_->control_answered > answered; }, 300 * US, "the reply to a repeated datagram"))
+        return false;
+
+    // SPARE SET
+    std::vector<ControlEntry> spare = {
+        {REG_ALIGN_LATENCY, uint32_t(config_.align_latency)},
+        {REG_PING_PERIOD, uint32_t(config_.ping_period)},
+        {REG_WINDOW, uint32_t(config_.window)},
+        {REG_TX_LEAD, uint32_t(config_.tx_lead)},
+        {REG_BASE_LAG, uint32_t(config_.base_lag)},
+    };
+    for (int s = 0; s < 4; ++s) {
+        spare.push_back({REG_TX_OFFSET + uint32_t(s), uint32_t(config_.tx_offset[s])});
+        spare.push_back({REG_SHIFT + uint32_t(s), uint32_t(config_.shift[s])});
+    }
+    if (!write_registers(spare, "spare set"))
+        return false;
+    std::vector<uint32_t> addresses;
+    for (const ControlEntry &entry : spare)
+        addresses.push_back(entry.address);
+    for (const ControlEntry &entry : destination)
+        addresses.push_back(entry.address);
+    if (!read_registers(addresses, values, "spare set read-back"))
+        return false;
+    for (size_t i = 0; i < addresses.size(); ++i) {
+        uint32_t wanted = i < spare.size() ? spare[i].data : destination[i - spare.size()].data;
+        if (values[i] != wanted) {
+            char text[128];
+            std::snprintf(text, sizeof text, "register 0x%04x reads 0x%x after writing 0x%x", addresses[i], values[i], wanted);
+            fault(text);
+        }
+    }
+
+    // STEERING TABLE
+    if (!write_table(false, 0, 8))
+        return false;
+    std::vector<uint32_t> table_addresses;
+    for (int word = 0; word < 512; word += 37)
+        table_addresses.push_back(REG_TABLE + uint32_t(word));
+    if (!read_registers(table_addresses, values, "steering table read-back"))
+        return false;
+    for (size_t i = 0; i < table_addresses.size(); ++i) {
+        int word = int(table_addresses[i] - REG_TABLE);
+        int sector = word / 128, beam = (word % 128) / 2;
+        uint32_t wanted = (word & 1) ? uint32_t(config_.rate[sector][beam]) : uint32_t(config_.slope[sector][beam]);
+        if (values[i] != wanted)
+            fault("steering table word " + std::to_string(word) + " reads back wrong");
+    }
+
+    // LINKS
+    bool locked = false;
+    for (int poll = 0; poll < 40 && !locked && !timed_out_; ++poll) {
+        if (!read_registers({REG_STATUS}, values, "STATUS"))
+            return false;
+        locked = (values[0] & 0xf) == 0xf;
+        if (!locked)
+            run_for(25 * US);
+    }
+    if (!locked) {
+        fault("links not locked 1 ms after configuration, STATUS " + std::to_string(values[0]));
+        return false;
+    }
+    return true;
+}
+
+bool Bench::enable_pings() {
+    if (!write_registers({{REG_COMMIT, 0}}, "commit for ping 0"))
+        return false;
+    std::vector<uint32_t> values;
+    if (!read_registers({REG_COMMIT}, values, "COMMIT"))
+        return false;
+    if (values[0] != 0x80000000u && values[0] != 0xc0000000u)
+        fault("COMMIT reads " + std::to_string(values[0]) + " after the commit for ping 0");
+    if (!write_registers({{REG_CONTROL, 1}}, "ping enable"))
+        return false;
+
+    std::vector<uint32_t> counters;
+    std::vector<uint32_t> addresses;
+    for (int board = 0; board < 4; ++board)
+        addresses.push_back(REG_LINK_COUNTERS + 8 * board + 4);
+    addresses.push_back(REG_TX_DROPPED);
+    if (read_registers(addresses, counters, "restart counters")) {
+        for (int board = 0; board < 4; ++board)
+            link_restarts_before_[board] = counters[board];
+        restarts_known_ = true;
+        tx_dropped_before_ = counters[4];
+        tx_dropped_known_ = true;
+    }
+    return true;
+}
+
+void Bench::poll_status() {
+    std::vector<uint32_t> values;
+    if (!read_registers({REG_STATUS, REG_PING_NUMBER}, values, "status poll"))
+        return;
+    ++polls_;
+    int ping = boards_[0]->run_ping();
+    if (ping >= 0 && std::abs(int64_t(values[1]) - ping) > 1)
+        fault("PING_NUMBER " + std::to_string(values[1]) + " while the front end is in run ping " + std::to_string(ping));
+}
+
+void Bench::service_events() {
+    const FrontEnd &board = *boards_[0];
+    for (size_t i = 0; i < config_.events.size(); ++i) {
+        if (event_done_[i])
+            continue;
+        // events run in file order, each once
+        const CaseEvent &event = config_.events[i];
+        bool due = board.sync_seen() && (board.run_ping() > event.ping ||
+                                         (board.run_ping() == event.ping && board.index() >= event.index));
+        if (!due)
+            return;
+        event_done_[i] = true;
+        char text[160];
+        std::snprintf(text, sizeof text, "event line %d at run ping %d index %lld: %s", event.line, board.run_ping(),
+                      (long long)board.index(), event.kind.c_str());
+        note(std::string(text) + (event.words.empty() ? "" : " " + event.words[0]));
+        if (event.kind == "reset") {
+            const std::string &domain = event.words[0];
+            if (domain == "dsp")
+                event_reset_dsp();
+            else if (domain == "eth_rx")
+                event_reset_eth_rx();
+            else if (domain == "eth_tx")
+                event_reset_eth_tx();
+            else
+                event_reset_link(domain[4] - '0');
+        } else if (event.kind == "table_load_during_sync") {
+            event_table_load(event);
+        } else if (event.kind == "backpressure") {
+            tx_clock_->stall(std::atoll(event.words[0].c_str()));
+        }
+    }
+}
+
+// A long datagram that rewrites the beam destination with its own values is on the line when a
+// reset asserts. It touches nothing in the spare set, so it cannot flag a ping.
+std::vector<ControlEntry> Bench::destination_rewrite() const {
+    std::vector<ControlEntry> entries;
+    for (int i = 0; i < 64; ++i) {
+        switch (i & 3) {
+        case 0: entries.push_back({REG_DEST_MAC_HIGH, uint32_t(host_->host_mac >> 32)}); break;
+        case 1: entries.push_back({REG_DEST_MAC_LOW, uint32_t(host_->host_mac)}); break;
+        case 2: entries.push_back({REG_DEST_IP, host_->host_ip}); break;
+        default: entries.push_back({REG_DEST_PORT, host_->beam_port}); break;
+        }
+    }
+    return entries;
+}
+
+void Bench::event_reset_dsp() {
+    host_->allow_losses_until(NEVER);
+    host_->send_control(1, destination_rewrite(), host_->new_sequence());
+    run_for(2 * US);
+    top_->reset_n = 0;
+    for (auto &board : boards_)
+        board->restart_run();
+    host_->new_epoch();
+    restarts_known_ = false;
+    tx_dropped_known_ = false;
+    run_for(5 * US);
+    top_->reset_n = 1;
+    if (!run_until([&] { return hook_reset("dsp") == 0 && hook_reset("eth_rx") == 0; }, 10 * US, "the clk_dsp reset to end", 1))
+        return;
+    first_cycle_access("dsp");
+    if (configure())
+        enable_pings();
+    host_->end_losses_at(now_);
+}
+
+void Bench::event_reset_link(int board) {
+    if (!write_registers({{REG_CONTROL, 1u | (1u << (4 + board))}}, "link restart"))
+        return;
+    run_until([&] { return hook_reset("link" + std::to_string(board)) == 0; }, 100 * US, "the link reset to end", 1);
+    note("link " + std::to_string(board) + " out of reset, its front end sending in the first link clock");
+    links_expected_restarted_ = board;
+    std::vector<uint32_t> values;
+    bool locked = false;
+    for (int poll = 0; poll < 40 && !locked && !timed_out_; ++poll) {
+        if (!read_registers({REG_STATUS}, values, "STATUS after the link restart"))
+            return;
+        locked = (values[0] >> board) & 1;
+        if (!locked)
+            run_for(25 * US);
+    }
+    if (!locked)
+        fault("link " + std::to_string(board) + " did not relock within 1 ms of its restart");
+}
+
+void Bench::event_reset_eth_rx() {
+    std::vector<ControlEntry> entries = destination_rewrite();
+    host_->allow_losses_until(NEVER);
+    uint32_t sequence = host_->new_sequence();
+    host_->send_control(1, entries, sequence);
+    run_for(1500 * NS);
+    receive_->stop(now_);
+    run_for(4 * US);
+    if (hook_reset("eth_rx") == 0)
+        fault("RXC stopped for 4 us but the receive domain is not in reset");
+    receive_->resume(now_);
+    if (run_until([&] { return hook_reset("eth_rx") == 0; }, 20 * US, "the receive reset to end", 1))
+        first_cycle_access("eth_rx");
+
+    // the torn datagram is sent again with its own sequence number
+    if (!host_->has_reply(sequence)) {
+        host_->send_control(1, entries, sequence);
+        if (run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the reply to the repeated torn datagram", 16))
+            note("datagram cut by the receive reset got no reply and was answered when sent again");
+    } else {
+        note("datagram on the line at the receive reset was answered");
+    }
+    host_->end_losses_at(now_);
+}
+
+void Bench::event_reset_eth_tx() {
+    host_->allow_losses_until(NEVER);
+    run_until([&] { return host_->transmit_active(); }, 200 * US, "a frame on the transmit line", 1);
+    top_->sim_pll_b_locked = 0;
+    run_for(2 * US);
+    if (hook_reset("eth_tx") == 0)
+        fault("PLL B unlocked but the transmit domain is not in reset");
+    top_->sim_pll_b_locked = 1;
+    if (run_until([&] { return hook_reset("eth_tx") == 0; }, 20 * US, "the transmit reset to end", 1))
+        first_cycle_access("eth_tx");
+    host_->end_losses_at(now_ + 50 * US);
+}
+
+void Bench::event_table_load(const CaseEvent &event) {
+    int split = -1;
+    for (int datagram = 0; datagram < 8; ++datagram) {
+        if (split < 0 && boards_[0]->run_ping() > event.ping)
+            split = datagram;
+        if (!write_table(true, datagram, datagram + 1))
+            return;
+    }
+    if (split <= 0) {
+        fault("table load: sync " + std::to_string(event.ping + 1) + (split < 0 ? " did not fall within the load" : " came before the first datagram"));
+        return;
+    }
+    note("table load: sync " + std::to_string(event.ping + 1) + " fell before datagram " + std::to_string(split) + " of 8");
+    const ControlReply *reply = transact(1, {{REG_COMMIT, uint32_t(event.ping + 1)}}, "commit for the running ping");
+    if (reply && (reply->status != 0 || reply->entry_status[0] == 0))
+        fault("commit for ping " + std::to_string(event.ping + 1) + " after its sync was not refused");
+    write_registers({{REG_COMMIT, uint32_t(event.ping + 2)}}, "commit for the next ping");
+}
+
+bool Bench::run_complete() const {
+    int last = config_.pings - 1;
+    for (int sector = 0; sector < 4; ++sector)
+        if (host_->flags_of_last_packet(last, sector) < 0)
+            return false;
+    return true;
+}
+
+// FINAL CHECKS
+
+void Bench::final_checks() {
+    std::vector<uint32_t> addresses = {REG_STATUS, REG_TX_PACKETS, REG_TX_DROPPED, REG_RX_DATAGRAMS, REG_RX_FCS_ERRORS, REG_RX_DROPPED};
+    for (int board = 0; board < 4; ++board)
+        for (int counter = 0; counter < 6; ++counter)
+            addresses.push_back(REG_LINK_COUNTERS + 8 * board + counter);
+    for (int sector = 0; sector < 4; ++sector) {
+        addresses.push_back(REG_DDC_SATURATIONS + sector);
+        addresses.push_back(REG_LAG_CLAMPS + sector);
+        addresses.push_back(REG_REQUANT_SATURATIONS + sector);
+    }
+    uint64_t answered = host_->control_answered;
+    std::vector<uint32_t> values;
+    if (!read_registers(addresses, values, "final counters"))
+        return;
+    auto value = [&](uint32_t address) {
+        for (size_t i = 0; i < addresses.size(); ++i)
+            if (addresses[i] == address)
+                return values[i];
+        return 0u;
+    };
+
+    bool link_events = false, tx_reset = false, rx_reset = false;
+    int crc_events[4] = {};
+    for (const CaseEvent &event : config_.events) {
+        if (event.kind == "link_stop" || (event.kind == "reset" && event.words[0].compare(0, 4, "link") == 0))
+            link_events = true;
+        if (event.kind == "reset" && event.words[0] == "eth_tx")
+            tx_reset = true;
+        if (event.kind == "reset" && (event.words[0] == "eth_rx" || event.words[0] == "dsp"))
+            rx_reset = true;
+        if (event.kind == "crc_error")
+            ++crc_events[std::atoi(event.words[0].c_str())];
+    }
+    char text[256];
+
+    // STATUS
+    uint32_t status = value(REG_STATUS);
+    if ((status & 0x7ff) != 0x7ff) {
+        std::snprintf(text, sizeof text, "STATUS 0x%x at the end, expected links locked and in use, ping running, both PLLs locked", status);
+        fault(text);
+    }
+
+    // LINK COUNTERS
+    for (int board = 0; board < 4; ++board) {
+        uint32_t base = REG_LINK_COUNTERS + 8 * board;
+        uint32_t crc = value(base), code = value(base + 1), index = value(base + 2), missing = value(base + 3);
+        uint32_t restarts = value(base + 4), fe_status = value(base + 5);
+        std::snprintf(text, sizeof text, "board %c counters: CRC %u, code %u, index %u, missing %u, restarts %u, status 0x%04x",
+                      'A' + board, crc, code, index, missing, restarts, fe_status);
+        note(text);
+        uint32_t flags = boards_[board]->flags_sent();
+        if (fe_status != (flags | flags << 8)) {
+            std::snprintf(text, sizeof text, "LINK_FE_STATUS of board %c is 0x%04x, the front end sends 0x%02x on both lanes",
+                          'A' + board, fe_status, flags);
+            fault(text);
+        }
+        if (link_events)
+            continue;
+        if (crc != uint32_t(crc_events[board]))
+            fault("LINK_CRC_ERRORS of board " + std::string(1, char('A' + board)) + " is " + std::to_string(crc) +
+                  ", the front end corrupted " + std::to_string(crc_events[board]));
+        if (missing != uint32_t(12 * crc_events[board]))
+            fault("LINK_MISSING of board " + std::string(1, char('A' + board)) + " is " + std::to_string(missing) +
+                  ", expected " + std::to_string(12 * crc_events[board]) + " (12 per failed frame, no stale reads)");
+        if (code != 0 || index != 0)
+            fault("code or index errors on board " + std::string(1, char('A' + board)) + " with no link disturbed");
+        if (restarts_known_ && restarts != link_restarts_before_[board])
+            fault("board " + std::string(1, char('A' + board)) + " restarted during the pings");
+    }
+    if (links_expected_restarted_ >= 0 && restarts_known_) {
+        for (int board = 0; board < 4; ++board) {
+            uint32_t delta = value(REG_LINK_COUNTERS + 8 * board + 4) - link_restarts_before_[board];
+            uint32_t wanted = board == links_expected_restarted_ ? 1 : 0;
+            if (delta != wanted)
+                fault("LINK_RESTARTS of board " + std::string(1, char('A' + board)) + " grew by " + std::to_string(delta) +
+                      ", expected " + std::to_string(wanted));
+        }
+    }
+
+    // SATURATION COUNTERS AGAINST THE FLAGS
+    uint32_t ddc_total = 0, clamp_total = 0;
+    uint8_t any_flags = 0;
+    for (int sector = 0; sector < 4; ++sector) {
+        ddc_total += value(REG_DDC_SATURATIONS + sector);
+        clamp_total += value(REG_LAG_CLAMPS + sector);
+        any_flags |= host_->flags_seen[sector];
+        bool requant_flag = host_->flags_seen[sector] & 0x80;
+        uint32_t requant = value(REG_REQUANT_SATURATIONS + sector);
+        if (requant_flag != (requant != 0))
+            fault("sector " + std::to_string(sector) + ": REQUANT_SATURATIONS " + std::to_string(requant) +
+                  (requant_flag ? " but packets were flagged" : " but no packet was flagged"));
+    }
+    if (bool(any_flags & 0x20) != (ddc_total != 0))
+        fault("DDC_SATURATIONS total " + std::to_string(ddc_total) + " disagrees with the packet flags");
+    if (bool(any_flags & 0x40) != (clamp_total != 0))
+        fault("LAG_CLAMPS total " + std::to_string(clamp_total) + " disagrees with the packet flags");
+
+    // ETHERNET COUNTERS
+    uint32_t tx_packets = value(REG_TX_PACKETS), tx_dropped = value(REG_TX_DROPPED);
+    uint32_t datagrams = value(REG_RX_DATAGRAMS);
+    std::snprintf(text, sizeof text, "Ethernet: %llu beam packets received, TX_PACKETS %u, TX_DROPPED %u, %llu torn frames, "
+                  "%llu sequence numbers missing, RX_DATAGRAMS %u, RX_FCS_ERRORS %u, RX_DROPPED %u",
+                  (unsigned long long)host_->beam_packets, tx_packets, tx_dropped, (unsigned long long)host_->frames_torn,
+                  (unsigned long long)host_->sequence_gaps, datagrams, value(REG_RX_FCS_ERRORS), value(REG_RX_DROPPED));
+    note(text);
+    if (!tx_reset) {
+        if (tx_packets != host_->beam_packets)
+            fault("TX_PACKETS " + std::to_string(tx_packets) + " but " + std::to_string(host_->beam_packets) + " beam packets arrived");
+        if (tx_dropped != 0 || host_->sequence_gaps != 0)
+            fault("beam packets lost with no transmit reset");
+    } else if (tx_dropped_known_) {
+        uint64_t dropped = tx_dropped - tx_dropped_before_;
+        if (host_->sequence_gaps < dropped || host_->sequence_gaps > dropped + host_->frames_torn)
+            fault("transmit reset lost " + std::to_string(host_->sequence_gaps) + " sequence numbers but TX_DROPPED grew by " +
+                  std::to_string(dropped));
+    }
+    // the final read counts itself before it is answered
+    if (!tx_reset && datagrams != answered + 1)
+        fault("RX_DATAGRAMS " + std::to_string(datagrams) + " but " + std::to_string(answered + 1) + " datagrams were answered");
+    if (tx_reset && (datagrams < answered + 1 || datagrams > host_->control_sent))
+        fault("RX_DATAGRAMS " + std::to_string(datagrams) + " outside the answered and sent counts");
+    if (!rx_reset && (value(REG_RX_FCS_ERRORS) != 0 || value(REG_RX_DROPPED) != 0))
+        fault("receive FCS errors or drops with no receive reset");
+
+    // BEAMS AND FLAGS
+    for (int ping : config_.compare)
+        for (int sector = 0; sector < 4; ++sector) {
+            uint64_t count = host_->last_packet_count(ping, sector);
+            uint64_t wanted = uint64_t(config_.window + 4) / 5;
+            if (count != wanted)
+                fault("ping " + std::to_string(ping) + " sector " + std::to_string(sector) + ": " + std::to_string(count) +
+                      " of " + std::to_string(wanted) + " packets");
+        }
+    for (const FlagExpectation &expectation : config_.flags) {
+        int flags = host_->flags_of_last_packet(expectation.ping, expectation.sector);
+        if (flags < 0) {
+            fault("ping " + std::to_string(expectation.ping) + " sector " + std::to_string(expectation.sector) + ": last packet missing");
+            continue;
+        }
+        if ((flags & expectation.mask) != (expectation.flags & expectation.mask)) {
+            std::snprintf(text, sizeof text, "ping %d sector %d: last packet flags 0x%02x, expected 0x%02x under mask 0x%02x",
+                          expectation.ping, expectation.sector, flags, expectation.flags, expectation.mask);
+            fault(text);
+        }
+    }
+    std::snprintf(text, sizeof text, "beams: %llu of %llu samples differ from the model", (unsigned long long)host_->sample_mismatches,
+                  (unsigned long long)host_->samples_compared);
+    note(text);
+    uint64_t wanted = uint64_t(config_.compare.size()) * 4 * config_.window * 128;
+    if (host_->samples_compared != wanted)
+        fault("compared " + std::to_string(host_->samples_compared) + " beam words, expected " + std::to_string(wanted));
+}
+
+int Bench::run() {
+    wall_start_ = std::chrono::steady_clock::now();
+    std::printf("case %s: %d pings of %d output periods, window %d\n", config_.name.c_str(), config_.pings,
+                config_.ping_period, config_.window);
+
+    power_up();
+    if (configure() && enable_pings()) {
+        int reported = -1;
+        int64_t limit = NEVER;
+        uint64_t samples = 0;
+        auto last_wall = std::chrono::steady_clock::now();
+        uint64_t last_cycles = dsp_clock_->cycles;
+        next_poll_ = now_ + 500 * US;
+        while (!timed_out_) {
+            for (int i = 0; i < 64; ++i)
+                step();
+            const FrontEnd &board = *boards_[0];
+            if (board.samples_taken() == samples)
+                continue;
+            samples = board.samples_taken();
+            if (wall_clock_exceeded())
+                break;
+            service_events();
+            if (board.sync_seen() && board.run_ping() != reported) {
+                reported = board.run_ping();
+                auto wall = std::chrono::steady_clock::now();
+                double seconds = std::chrono::duration<double>(wall - last_wall).count();
+                if (!options_.quiet)
+                    std::printf("  run ping %d at %.3f ms, %.0f clk_dsp cycles per second\n", reported, double(now_) / MS,
+                                double(dsp_clock_->cycles - last_cycles) / (seconds > 0 ? seconds : 1));
+                std::fflush(stdout);
+                last_wall = wall;
+                last_cycles = dsp_clock_->cycles;
+                if (reported == config_.pings - 1)
+                    limit = now_ + int64_t(config_.ping_period + 20) * 3200 * 10417;
+            }
+            if (now_ >= next_poll_) {
+                poll_status();
+                next_poll_ = now_ + 500 * US;
+            }
+            if (run_complete())
+                break;
+            if (now_ > limit) {
+                fault("last ping's packets did not all arrive");
+                break;
+            }
+        }
+        if (!timed_out_) {
+            run_for(20 * US);
+            final_checks();
+        }
+    }
+
+    for (auto &board : boards_)
+        for (const std::string &text : board->faults)
+            fault(text);
+    for (const std::string &text : host_->faults)
+        faults_.push_back(text);
+    for (auto &board : boards_)
+        for (int line : board->pending_triggers(config_.events))
+            fault("event on line " + std::to_string(line) + " never reached its frame");
+    for (size_t i = 0; i < config_.events.size(); ++i)
+        if (!event_done_[i])
+            fault("event on line " + std::to_string(config_.events[i].line) + " never ran");
+
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
+    std::printf("  %.3f ms simulated, %llu clk_dsp cycles in %.1f s (%.0f cycles per second), %d status polls\n",
+                double(now_) / MS, (unsigned long long)dsp_clock_->cycles, seconds,
+                double(dsp_clock_->cycles) / seconds, polls_);
+    size_t shown = 0;
+    for (const std::string &text : faults_)
+        if (shown++ < 40)
+            std::printf("  fault: %s\n", text.c_str());
+    if (faults_.size() > shown)
+        std::printf("  ... %zu faults in all\n", faults_.size());
+    std::printf("%s %s\n", faults_.empty() ? "PASS" : "FAIL", config_.name.c_str());
+    return faults_.empty() ? 0 : 1;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    Options options;
+    for (int i = 1; i < argc; ++i) {
+        std::string word = argv[i];
+        if (word == "--timeout" && i + 1 < argc)
+            options.timeout_seconds = std::atof(argv[++i]);
+        else if (word == "--seed" && i + 1 < argc)
+            options.seed = std::atoi(argv[++i]);
+        else if (word == "--quiet")
+            options.quiet = true;
+        else if (word.compare(0, 1, "+") == 0)
+            continue;
+        else if (options.folder.empty())
+            options.folder = word;
+        else {
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--quiet]\n", argv[0]);
+            return 2;
+        }
+    }
+    if (options.folder.empty()) {
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--quiet]\n", argv[0]);
+        return 2;
+    }
+
+    CaseConfig config;
+    std::string error;
+    if (!load_case(options.folder, config, error)) {
+        std::printf("FAIL %s: %s\n", options.folder.c_str(), error.c_str());
+        return 1;
+    }
+    Bench bench(config, options);
+    return bench.run();
+}
