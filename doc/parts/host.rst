@@ -208,7 +208,7 @@ The paths that set it on the way there were the output credit check, the header 
 Verification
 ============
 
-``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v`` and runs fifteen scenarios. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls, models the steering table with its three-clock read, and logs every transfer. The runner checks the logs and prints ``N passed, N failed``:
+``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v`` and runs sixteen scenarios. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer and any port active during a reset, and the runner fails the scenario on either. The runner checks the logs and prints ``N passed, N failed``:
 
 - reset values of every register, read in the first clock after a reset
 - writes and reads of every writable register, their outputs, link delay layout and restart pulses
@@ -218,11 +218,12 @@ Verification
 - repeated sequence numbers: the stored reply, another port, a read repeated after its register changed, a refused resend
 - the commit rule, with syncs placed on the execute edge, one edge before and one after it, with and without a swap, and the period check at its limit
 - PPS seconds counting, host write, a long pulse
-- beam packets byte for byte against the model's encoder, at the beam path's pace and back to back, with flags, saturation, links and remainders
+- beam packets byte for byte against the model's encoder, at the beam path's pace and back to back, with flags, saturation, links and remainders, with the MAC stalling 10 % of clocks
+- sequence numbers running on across pings and restarting when the ping enable is set again
 - drops without room, counted, with sequence gaps
 - a reset in mid-packet and in mid-datagram, with traffic in the first clock after it
 - overtaken groups under a MAC that stalls 60 % of clocks
 
-Fourteen pass. The last packet of a ping with a window that is not a multiple of 5 is checked against the header table in the runner, but the model's decoder in ``model/mbes_model/packets.py`` accepts only five range samples and refuses it, so that scenario fails until the model follows the specification's last-packet rule. Four bugs planted by hand were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, and the commit not checked again after a sync.
+Fifteen pass. The last packet of a ping with a window that is not a multiple of 5 is checked against the header table in the runner, but the model's decoder in ``model/mbes_model/packets.py`` accepts only five range samples and refuses it, so that scenario fails until the model follows the specification's last-packet rule. Four bugs planted by hand were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, and the commit not checked again after a sync.
 
 Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), a reset of the MAC domains alone, and payload bytes of a packet that a group overtakes while it is being sent (the test only checks that counts stay consistent).

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Unit tests of host_path: control datagrams, registers, beam packets, PPS stamps and resets."""
 
 import argparse
 import os
@@ -171,7 +170,11 @@ class Scenario:
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
         if result.returncode != 0 or "FATAL" in result.stdout or "fatal" in result.stderr.lower():
             raise RuntimeError("simulation failed: %s %s" % (result.stdout[-2000:], result.stderr[-2000:]))
-        return Log(log)
+        parsed = Log(log)
+        unexpected = [line for line in parsed.errors if "port active in reset" not in line]
+        if unexpected:
+            raise RuntimeError("testbench errors: %s" % unexpected[:5])
+        return parsed
 
 
 SETTINGS_FIELDS = ("ping_enable", "ping_period", "window", "tx_lead", "base_lag", "tx_offset", "shift",
@@ -229,7 +232,10 @@ class Log:
                 elif kind == "settings":
                     values = {}
                     for name, text in zip(SETTINGS_FIELDS, word[2:]):
-                        values[name] = int(text, 16) if name in SETTINGS_HEX else int(text)
+                        try:
+                            values[name] = int(text, 16) if name in SETTINGS_HEX else int(text)
+                        except ValueError:
+                            raise RuntimeError("unknown value of %s: %s" % (name, line.strip()))
                     if len(values) != len(SETTINGS_FIELDS):
                         raise RuntimeError("unparsed settings line: %s" % line)
                     self.settings.append((int(word[1]), values))
@@ -767,12 +773,13 @@ def test_packets(vvp, directory):
         PingPlan(0, 20000, 13, 21000, 3200, 48, rng, flag_events={6: 0x01, 11: 0x20}, links=0x4,
                  remainder=(0, -1600, 1599, 77)),
         # Back-to-back beams
-        PingPlan(1, 80000, 10, 80500, 2000, 1, rng, saturation=0.0005, flag_events={0: 0x08}, links=0,
+        PingPlan(1, 80000, 10, 80500, 2400, 1, rng, saturation=0.0005, flag_events={0: 0x08}, links=0,
                  remainder=(-1, 5, -300, 1000)),
     ]
-    scenario, destination = packet_scenario("packets", rng, plans, pps_edges, 110000)
+    # The MAC holds beam_tx_ready low on 10 % of clocks
+    scenario, destination = packet_scenario("packets", rng, plans, pps_edges, 116000, beam_stall=10)
     counters = reads(HOST_A, 2, [TX_PACKETS, TX_DROPPED])
-    scenario.datagram(105000, counters)
+    scenario.datagram(112000, counters)
     log = scenario.run(vvp, directory)
     sequence = 0
     wanted = []
@@ -811,6 +818,27 @@ def test_short_packet_model(vvp, directory):
             check.equal(what + " decoded first range", decoded.first_range, want["first"])
         except Exception as error:
             check.failures.append("%s: model decoder refuses a %d-range packet (%s)" % (what, want["count"], error))
+    return check.failures
+
+
+def test_sequence_restart(vvp, directory):
+    check = Check()
+    rng = random.Random(16)
+    first = PingPlan(3, 3000, 7, 3500, 2000, 4, rng)
+    second = PingPlan(4, 22000, 6, 22500, 2000, 4, rng)
+    third = PingPlan(0, 42000, 5, 42500, 2000, 4, rng)
+    scenario, destination = packet_scenario("sequence_restart", rng, [first, second, third], [1000], 60000)
+    scenario.datagram(38000, writes(HOST_A, 2, [(CONTROL, 0)]))
+    scenario.datagram(40000, writes(HOST_A, 3, [(CONTROL, 1)]))
+    log = scenario.run(vvp, directory)
+    wanted, sequence = expected_packets(first, 0, stamp(first.sync, [1000]), destination)
+    more, _ = expected_packets(second, sequence, stamp(second.sync, [1000]), destination)
+    restarted, _ = expected_packets(third, 0, stamp(third.sync, [1000]), destination)
+    wanted += more + restarted
+    check.equal("packet count", len(log.packets), len(wanted))
+    for (cycle, data), want in zip(log.packets, wanted):
+        compare_packet(check, "packet ping %d first %d sector %d" % (want["ping"], want["first"], want["sector"]),
+                       data, want)
     return check.failures
 
 
@@ -966,6 +994,7 @@ TESTS = [
     ("PPS seconds", test_pps),
     ("beam packets against the model", test_packets),
     ("short last packet against the model decoder", test_short_packet_model),
+    ("sequence numbers go on across pings and restart with the ping enable", test_sequence_restart),
     ("packets dropped without room", test_no_room),
     ("reset in mid-packet", test_reset_mid_packet),
     ("reset in mid-datagram", test_reset_mid_datagram),
@@ -974,7 +1003,7 @@ TESTS = [
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="host_path unit tests")
     parser.add_argument("--build", default=str(ROOT / "build" / "host" / "unit"))
     parser.add_argument("--only", help="run the tests whose name contains this text")
     parser.add_argument("--rtl", nargs="*", help="RTL files to test instead of rtl/host")

@@ -414,6 +414,11 @@ module tb_host_path;
             $fwrite(log, "restart %0d %x\n", cycle + 1, restart_request);
         if (rst && (rx_ready || reply_valid || beam_tx_valid))
             $fwrite(log, "error %0d port active in reset\n", cycle + 1);
+        if (^{rx_ready, reply_valid, beam_tx_valid, table_we, restart_request, ping_enable, commit_pending,
+              spare_dirty, led, align_latency} === 1'bx)
+            $fwrite(log, "error %0d unknown control output\n", cycle + 1);
+        if ((reply_valid && ^{reply_data, reply_last} === 1'bx) || (beam_tx_valid && ^{beam_tx_data, beam_tx_last} === 1'bx))
+            $fwrite(log, "error %0d unknown data on a valid byte\n", cycle + 1);
     end
 
     // Settings are logged whenever one of them changes
