@@ -44,6 +44,8 @@ module control_engine (
     // DATAGRAM BUFFER
     // One EBR as 2048 x 8. The read port is followed by the EBR output
     // register, so a read returns its byte three clocks after it is issued.
+    // No state reads and writes one address in the same clock, so the
+    // read-during-write bypass is left out.
 
     (* no_rw_check *) reg [7:0] buffer [0:2047];
     reg        buffer_write;

@@ -43,7 +43,8 @@ module packetizer (
     // A ring of eight range slots of 64 beams, all four sectors side by side
     // (512 x 128, four EBRs). Slot r mod 8 holds range sample r. A slot is
     // rewritten eight range samples later, three output periods after its
-    // packet falls due.
+    // packet falls due. A read and a write of one slot in the same clock
+    // happen only in a group already overtaken, so no bypass is built.
 
     (* no_rw_check *) reg [127:0] buffer [0:511];
     reg  [8:0]   buffer_read_address;
