@@ -37,33 +37,36 @@ class BeamPacket:
 
 
 def encode(packet):
+    samples = np.asarray(packet.samples, dtype=np.int16)
+    if (samples.ndim != 3 or not 1 <= samples.shape[0] <= RANGES_PER_PACKET
+            or samples.shape[1:] != (BEAMS_PER_PACKET, 2)):
+        raise ValueError("payload must be 1 to %d ranges x %d beams x I/Q"
+                         % (RANGES_PER_PACKET, BEAMS_PER_PACKET))
     header = struct.pack(
         HEADER_FORMAT, MAGIC, VERSION, packet.sector, packet.ping, packet.sequence,
-        packet.first_range, RANGES_PER_PACKET, packet.flags, packet.pps_seconds,
+        packet.first_range, samples.shape[0], packet.flags, packet.pps_seconds,
         packet.pps_ticks, packet.offset_remainder, packet.links_out, BEAMS_PER_PACKET, 0)
-    samples = np.asarray(packet.samples, dtype=np.int16)
-    if samples.shape != (RANGES_PER_PACKET, BEAMS_PER_PACKET, 2):
-        raise ValueError("payload must be %d ranges x %d beams x I/Q"
-                         % (RANGES_PER_PACKET, BEAMS_PER_PACKET))
     return header + samples.astype(">i2").tobytes()
 
 
 def decode(data):
-    if len(data) != HEADER_BYTES + PAYLOAD_BYTES:
-        raise ValueError("beam packet is %d bytes, expected %d"
-                         % (len(data), HEADER_BYTES + PAYLOAD_BYTES))
+    if len(data) < HEADER_BYTES:
+        raise ValueError("beam packet is %d bytes, shorter than its header" % len(data))
     (magic, version, sector, ping, sequence, first_range, ranges, flags, pps_seconds,
      pps_ticks, remainder, links_out, beams, reserved) = struct.unpack(
         HEADER_FORMAT, data[:HEADER_BYTES])
     if magic != MAGIC or version != VERSION:
         raise ValueError("bad magic 0x%04x or version %d" % (magic, version))
-    if ranges != RANGES_PER_PACKET or beams != BEAMS_PER_PACKET or reserved != 0:
+    if not 1 <= ranges <= RANGES_PER_PACKET or beams != BEAMS_PER_PACKET or reserved != 0:
         raise ValueError("bad range count %d, beam count %d or reserved word 0x%x"
                          % (ranges, beams, reserved))
+    if len(data) != HEADER_BYTES + ranges * BEAMS_PER_PACKET * 4:
+        raise ValueError("beam packet is %d bytes, expected %d for %d range samples"
+                         % (len(data), HEADER_BYTES + ranges * BEAMS_PER_PACKET * 4, ranges))
     samples = np.frombuffer(data[HEADER_BYTES:], dtype=">i2").astype(np.int16)
     return BeamPacket(sector, ping, sequence, first_range, flags, pps_seconds, pps_ticks,
                       remainder, links_out,
-                      samples.reshape(RANGES_PER_PACKET, BEAMS_PER_PACKET, 2))
+                      samples.reshape(ranges, BEAMS_PER_PACKET, 2))
 
 
 def split_ping(beam16_i, beam16_q, sector, ping, first_sequence=0, flags=0):
@@ -71,8 +74,8 @@ def split_ping(beam16_i, beam16_q, sector, ping, first_sequence=0, flags=0):
     packets = []
     window = beam16_i.shape[0]
     for index, first in enumerate(range(0, window, RANGES_PER_PACKET)):
-        samples = np.zeros((RANGES_PER_PACKET, BEAMS_PER_PACKET, 2), dtype=np.int16)
         count = min(RANGES_PER_PACKET, window - first)
+        samples = np.zeros((count, BEAMS_PER_PACKET, 2), dtype=np.int16)
         samples[:count, :, 0] = beam16_i[first:first + count]
         samples[:count, :, 1] = beam16_q[first:first + count]
         packets.append(BeamPacket(sector, ping, first_sequence + index, first, flags,

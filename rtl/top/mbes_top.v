@@ -188,6 +188,7 @@ module mbes_top (
 
     wire [3:0]  link_clk;
     wire [3:0]  link_rst;
+    wire [3:0]  link_restart;
     wire [31:0] lane_bits;
     wire [55:0] link_delay;
     wire [3:0]  pad_clk   = {fe_d_clk, fe_c_clk, fe_b_clk, fe_a_clk};
@@ -205,7 +206,7 @@ module mbes_top (
             link_io pads (
                 .control_clk  (clk_dsp),
                 .control_reset(rst_dsp),
-                .restart      (link_rst[board]),
+                .restart      (link_restart[board]),
                 .lane0_delay  (link_delay[14*board +: 7]),
                 .lane1_delay  (link_delay[14*board + 7 +: 7]),
                 .ready        (),
@@ -246,6 +247,7 @@ module mbes_top (
         .rst_dsp        (rst_dsp),
         .link_clk       (link_clk),
         .link_rst       (link_rst),
+        .link_restart   (link_restart),
         .lane_bits      (lane_bits),
         .sample_strobe  (sample_strobe),
         .phase          (phase),
