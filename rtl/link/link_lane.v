@@ -42,23 +42,27 @@ module link_lane #(
 
     reg  [3:0]  bits_in;
     reg  [8:0]  history;
+    reg  [12:0] window;         // the last 13 bits, oldest in bit 0
+    reg  [3:0]  comma_at;       // K28.5 found in candidate j of the window
     reg  [3:0]  fill;           // bits held after the last character boundary
     reg         aligned;
     reg  [4:0]  char_count;
 
-    wire [12:0] window = {bits_in, history};
+    wire [12:0] arriving = {bits_in, history};
 
-    wire [9:0] candidate0 = window[9:0];
-    wire [9:0] candidate1 = window[10:1];
-    wire [9:0] candidate2 = window[11:2];
-    wire [9:0] candidate3 = window[12:3];
-
-    wire [3:0] comma_at = {
-        candidate3 == COMMA_NEGATIVE || candidate3 == COMMA_POSITIVE,
-        candidate2 == COMMA_NEGATIVE || candidate2 == COMMA_POSITIVE,
-        candidate1 == COMMA_NEGATIVE || candidate1 == COMMA_POSITIVE,
-        candidate0 == COMMA_NEGATIVE || candidate0 == COMMA_POSITIVE
-    };
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            bits_in  <= 4'd0;
+            history  <= 9'd0;
+            window   <= 13'd0;
+            comma_at <= 4'd0;
+        end else begin
+            bits_in  <= bits;
+            history  <= arriving[12:4];
+            window   <= arriving;
+            comma_at <= {is_comma(arriving[12:3]), is_comma(arriving[11:2]),
+                         is_comma(arriving[10:1]), is_comma(arriving[9:0])};
+        end
 
     // A character ends in this word when at least six bits are held.
     wire track_ready = fill >= 4'd6;
@@ -82,20 +86,19 @@ module link_lane #(
         endcase
 
     wire [1:0] char_position = aligned ? track_position : found_position;
-    wire       char_ready    = aligned ? track_ready : |comma_at;
 
     reg [9:0] char_code;
     always @*
         case (char_position)
-            2'd0:    char_code = candidate0;
-            2'd1:    char_code = candidate1;
-            2'd2:    char_code = candidate2;
-            default: char_code = candidate3;
+            2'd0:    char_code = window[9:0];
+            2'd1:    char_code = window[10:1];
+            2'd2:    char_code = window[11:2];
+            default: char_code = window[12:3];
         endcase
 
-    wire [3:0] char_mask   = char_ready ? 4'b0001 << char_position : 4'b0000;
-    wire       stray_comma = |(comma_at & ~char_mask);
-    wire       comma_here  = |(comma_at & char_mask);
+    wire [3:0] track_mask  = track_ready ? 4'b0001 << track_position : 4'b0000;
+    wire       stray_comma = |(comma_at & ~track_mask);
+    wire       comma_here  = |(comma_at & track_mask);
     wire       comma_wrong = aligned && (stray_comma ||
                                          (track_ready && ((char_count == 5'd0) != comma_here)));
 
@@ -103,10 +106,10 @@ module link_lane #(
     reg       char_first;       // first character after alignment
     reg [4:0] char_number;
 
+    // A comma out of place drops the alignment one clock later, which keeps it off the
+    // tracking path. The character taken in between is never part of a good frame.
     always @(posedge clk or posedge rst)
         if (rst) begin
-            bits_in     <= 4'd0;
-            history     <= 9'd0;
             fill        <= 4'd0;
             aligned     <= 1'b0;
             char_count  <= 5'd0;
@@ -115,11 +118,9 @@ module link_lane #(
             char_number <= 5'd0;
             comma_error <= 1'b0;
         end else begin
-            bits_in     <= bits;
-            history     <= window[12:4];
             char_valid  <= 1'b0;
             char_first  <= 1'b0;
-            comma_error <= comma_wrong;
+            comma_error <= comma_wrong && !comma_error;
 
             if (!aligned) begin
                 if (|comma_at) begin
@@ -130,7 +131,7 @@ module link_lane #(
                     char_first  <= 1'b1;
                     char_number <= 5'd0;
                 end
-            end else if (comma_wrong) begin
+            end else if (comma_error) begin
                 // hunt again, the next comma sets the alignment
                 aligned <= 1'b0;
             end else if (track_ready) begin
@@ -341,6 +342,13 @@ module link_lane #(
             sample_address <= {frame_index[4:0], element};
             sample_word    <= {frame_index[6:5], held_byte, decoded_byte};
         end
+
+    function is_comma;
+        input [9:0] code;
+        begin
+            is_comma = code == COMMA_NEGATIVE || code == COMMA_POSITIVE;
+        end
+    endfunction
 
     // CRC-16/CCITT-FALSE, one byte, most significant bit first
     function [15:0] crc_next;
