@@ -1,0 +1,42 @@
+#!/bin/bash
+# Out-of-context synthesis and timing of sector_ddc for one K (default 17).
+# Usage: rtl/ddc/ooc.sh [K] [seed]
+set -euo pipefail
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+cd "$root"
+
+k="${1:-17}"
+seed="${2:-1}"
+out="${BUILD:-build}/ddc/ooc/k${k}_seed${seed}"
+mkdir -p "$out"
+
+yosys -q -l "$out/yosys.log" -p "read_verilog -Irtl/ddc rtl/ddc/sector_ddc.v rtl/ddc/ddc_lane.v rtl/ddc/ddc_combine.v rtl/ddc/ddc_fir.v; chparam -set K $k sector_ddc; synth_ecp5 -nowidelut -top sector_ddc -json $out/sector_ddc.json"
+
+# A missed clock makes nextpnr exit non-zero; the report is still read below.
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json "$out/sector_ddc.json" \
+    --freq 128 --placer static --seed "$seed" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
+
+python3 - "$out/nextpnr.log" "$k" "$seed" "$status" <<'EOF'
+import re
+import sys
+
+log, k, seed, status = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+text = open(log).read()
+used = {}
+for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"):
+    found = re.findall(r"%s:\s+(\d+)/\s*(\d+)" % cell, text)
+    if not found:
+        sys.exit("no %s line in the utilisation report" % cell)
+    used[cell] = int(found[-1][0])
+clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text)
+if not clocks:
+    sys.exit("no clock frequency in the timing report")
+print("K %s seed %s: %d LUT4 (TRELLIS_COMB), %d FF, %d EBR, %d MULT18X18D" % (
+    k, seed, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"], used["MULT18X18D"]))
+for name, fmax, verdict, target in clocks[-1:]:
+    print("  clock %s: %s MHz, %s at %s MHz" % (name, fmax, verdict, target))
+if status:
+    print("  nextpnr exit status %d" % status)
+sys.exit(0 if status == 0 and all(verdict == "PASS" for _, _, verdict, _ in clocks[-1:]) else 1)
+EOF

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from mbes_model import ddc  # noqa: E402
+from mbes_model.numerics import to_hex  # noqa: E402
+
+SOURCES = ["sector_ddc.v", "ddc_lane.v", "ddc_combine.v", "ddc_fir.v"]
+SAMPLES = 2800          # 70 output periods, and past the n mod 2560 wrap
+BUS_OFFSET = 5          # must match the testbench
+
+# Reset cases: (name, reset period, reset clock, release period, release clock).
+# The DDC starts on the first burst whose slot 0 it sees, so the model restarts
+# at the period after the release whether that falls inside a burst or after it.
+RESETS = [
+    ("reset_in_burst", 1213, 30, 1217, BUS_OFFSET + 20),
+    ("reset_before_output_period", 1590, 60, 1599, 70),
+]
+
+
+def run(command, log, **kwargs):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **kwargs).returncode
+
+
+def read_params(path):
+    params = {}
+    for line in Path(path).read_text().splitlines():
+        name, value = line.split()
+        params[name] = int(value)
+    return params
+
+
+def read_bus(path):
+    words = np.array([int(word, 16) for word in Path(path).read_text().split()], dtype=np.int64)
+    words = np.where(words >= 1 << 15, words - (1 << 16), words)
+    samples = words.size // 96
+    pairs = words.reshape(samples, 48, 2)
+    return np.concatenate([pairs[:, :, 0].T, pairs[:, :, 1].T])
+
+
+def write_restart(x, sector, n0, out):
+    result = ddc.ddc(x[:, n0:], sector, n0)
+    with open(out, "w") as handle:
+        for m in range(result.y_i.shape[1]):
+            handle.write("".join("%s %s\n" % pair for pair in zip(to_hex(result.y_i[:, m], 18),
+                                                                 to_hex(result.y_q[:, m], 18))))
+    return result.m0, result.y_i.shape[1], result.saturations
+
+
+def lint(k, work):
+    log = work / ("lint_k%d.log" % k)
+    code = run(["verilator", "--lint-only", "-Wall", "-I" + str(ROOT / "rtl/ddc"), "-GK=%d" % k,
+                "--top-module", "sector_ddc"] + [str(ROOT / "rtl/ddc" / name) for name in SOURCES], log)
+    warnings = log.read_text().count("%Warning") + log.read_text().count("%Error")
+    return code == 0 and warnings == 0, log
+
+
+def build(k, work):
+    log = work / ("build_k%d.log" % k)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--x-assign", "unique", "--x-initial", "unique",
+               "-I" + str(ROOT / "rtl/ddc"), "--top-module", "tb_sector_ddc", "-GK=%d" % k,
+               "-Mdir", str(work / ("obj_k%d" % k)), "-o", "tb", str(HERE / "tb_sector_ddc.v")]
+    command += [str(ROOT / "rtl/ddc" / name) for name in SOURCES]
+    return run(command, log) == 0, log
+
+
+def simulate(k, work, name, plusargs):
+    log = work / ("%s_k%d.log" % (name, k))
+    binary = work / ("obj_k%d" % k) / "tb"
+    try:
+        # Memories and registers start random, so state left by a missing reset shows.
+        arguments = ["+verilator+rand+reset+2", "+verilator+seed+%d" % (k * 7 + len(name))]
+        arguments += ["+%s=%s" % item for item in plusargs.items()]
+        code = run([str(binary)] + arguments, log, timeout=600)
+    except subprocess.TimeoutExpired:
+        return 0, 1, "timed out", log
+    found = re.findall(r"^(\d+) passed, (\d+) failed$", log.read_text(), re.MULTILINE)
+    if code != 0 or len(found) != 1:
+        return 0, 1, "exit %d, %d summary lines" % (code, len(found)), log
+    passed, failed = (int(value) for value in found[0])
+    return passed, failed, "", log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sectors", type=int, nargs="*", default=[0, 1, 2, 3])
+    arguments = parser.parse_args()
+
+    work = Path(os.environ.get("BUILD", ROOT / "build")) / "ddc" / "unit"
+    work.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    passed = failed = 0
+
+    def record(label, ok_passed, ok_failed, note, log):
+        nonlocal passed, failed
+        passed += ok_passed
+        failed += ok_failed
+        verdict = "PASS" if ok_failed == 0 and ok_passed > 0 else "FAIL"
+        print("%-4s %-40s %6d passed %4d failed  %s%s" % (verdict, label, ok_passed, ok_failed, log,
+                                                         ("  (" + note + ")") if note else ""), flush=True)
+
+    # VECTORS
+    cases = []
+    for sector in arguments.sectors:
+        k = ddc.SECTOR_K[sector]
+        vectors = work / ("vectors_s%d" % sector)
+        log = work / ("vectors_s%d.log" % sector)
+        code = run([sys.executable, "-m", "mbes_model", "ddc-vectors", "--sector", str(sector),
+                    "--samples", str(SAMPLES), "--seed", str(sector + 1), "--out", str(vectors)],
+                   log, cwd=ROOT, env=environment)
+        if code != 0:
+            record("model vectors, sector %d" % sector, 0, 1, "exit %d" % code, log)
+            continue
+        params = read_params(vectors / "params.txt")
+        cases.append((k, "clean", {
+            "bus": vectors / "bus.hex", "expect": vectors / "ddc_out.hex", "samples": params["samples"],
+            "outputs": params["outputs"], "first_output": params["first_output"],
+            "saturations": params["saturations"]}))
+
+        x = read_bus(vectors / "bus.hex")
+        for name, reset_period, reset_clock, release_period, release_clock in RESETS:
+            expect = vectors / ("%s.hex" % name)
+            first, outputs, saturations = write_restart(x, sector, release_period + 1, expect)
+            cases.append((k, name, {
+                "bus": vectors / "bus.hex", "expect": expect, "samples": params["samples"],
+                "outputs": outputs, "first_output": first, "saturations": saturations,
+                "reset_period": reset_period, "reset_clock": reset_clock,
+                "release_period": release_period, "release_clock": release_clock}))
+
+    # LINT AND BUILD
+    ks = sorted({case[0] for case in cases})
+    with concurrent.futures.ThreadPoolExecutor(max(1, len(ks))) as pool:
+        lints = {k: pool.submit(lint, k, work) for k in ks}
+        builds = {k: pool.submit(build, k, work) for k in ks}
+        built = {}
+        for k in ks:
+            ok, log = lints[k].result()
+            record("RTL lint, K = %d" % k, int(ok), int(not ok), "", log)
+            ok, log = builds[k].result()
+            built[k] = ok
+            if not ok:
+                record("testbench build, K = %d" % k, 0, 1, "", log)
+
+    # SIMULATION
+    with concurrent.futures.ThreadPoolExecutor(os.cpu_count() or 4) as pool:
+        jobs = []
+        for k, name, plusargs in cases:
+            if built.get(k):
+                jobs.append((k, name, pool.submit(simulate, k, work, name, plusargs)))
+            else:
+                record("%s, K = %d" % (name, k), 0, 1, "not built", "-")
+        for k, name, job in jobs:
+            record("%s, K = %d" % (name, k), *job.result())
+
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed or not passed else 0)
+
+
+if __name__ == "__main__":
+    main()
