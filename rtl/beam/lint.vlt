@@ -1,0 +1,6 @@
+`verilator_config
+// The four sectors run in lockstep, so only sector 0's valid and index are used
+lint_off -rule UNUSEDSIGNAL -file "*rtl/beam/beam_path.v" -match "*'sector_valid'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/beam/beam_path.v" -match "*'sector_index'*"
+// The low bits of the phase product only carry into the bits kept
+lint_off -rule UNUSEDSIGNAL -file "*rtl/beam/beam_lane.v" -match "*'phase_sum'*"

@@ -1,0 +1,32 @@
+#!/bin/sh
+# Out-of-context synthesis and timing of the beam units at 128 MHz.
+# Usage: rtl/beam/ooc.sh [unit ...], from the repository root; output in build/beam/ooc.
+set -eu
+out=${OOC_DIR:-build/beam/ooc}
+seed=${OOC_SEED:-1}
+units=${*:-"sector_beamformer beam_path"}
+sources="rtl/beam/quarter_wave_table.v rtl/beam/ring_bank.v rtl/beam/beam_lane.v \
+    rtl/beam/sector_beamformer.v rtl/beam/steering_table.v rtl/beam/steering.v \
+    rtl/beam/ping_timing.v rtl/beam/requantizer.v rtl/beam/beam_path.v"
+mkdir -p "$out"
+
+pids=""
+for unit in $units; do
+    yosys -q -l "$out/$unit.synth.log" \
+        -p "read_verilog -Irtl/beam $sources; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+        --json "$out/$unit.json" --freq 128 --placer static --seed "$seed" \
+        --report "$out/$unit.report.json" --detailed-timing-report --log "$out/$unit.pnr.log" > /dev/null 2>&1 &
+    pids="$pids $!"
+done
+status=0
+for pid in $pids; do
+    wait "$pid" || status=1
+done
+
+for unit in $units; do
+    echo "== $unit"
+    grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|TRELLIS_DPR16X4)$' "$out/$unit.stat" || true
+    grep -E 'Max frequency for clock' "$out/$unit.pnr.log" | tail -n 1 || echo "no timing result"
+done
+exit "$status"

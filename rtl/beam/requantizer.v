@@ -1,0 +1,180 @@
+// Beam requantizer: round half to even by the sector's shift, saturate to 16 bits, count saturations.
+`default_nettype none
+module requantizer (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         in_valid,
+    input  wire [171:0] in_i,           // 43 bits per sector
+    input  wire [171:0] in_q,
+    input  wire [19:0]  shift,          // 5 bits per sector
+
+    output reg          out_valid,
+    output reg  [63:0]  out_i,
+    output reg  [63:0]  out_q,
+    output reg  [3:0]   out_saturated,
+    output reg  [127:0] saturation_count
+);
+
+    // The eight words of a beam go through one shared pipeline, one per clock, in the
+    // order I0, Q0, I1, Q1 to I3, Q3. Beams arrive 48 clocks apart and the input words
+    // stay put for at least eight clocks after in_valid.
+
+    // SERIALIZE
+    reg       reading;
+    reg [2:0] word_index;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            reading    <= 1'b0;
+            word_index <= 3'd0;
+        end else if (in_valid) begin
+            reading    <= 1'b1;
+            word_index <= 3'd0;
+        end else if (reading) begin
+            reading    <= word_index != 3'd7;
+            word_index <= word_index + 3'd1;
+        end
+
+    wire [1:0] word_sector = word_index[2:1];
+    reg  [42:0] word_value;
+
+    always @(*)
+        case (word_index)
+            3'd0:    word_value = in_i[0 +: 43];
+            3'd1:    word_value = in_q[0 +: 43];
+            3'd2:    word_value = in_i[43 +: 43];
+            3'd3:    word_value = in_q[43 +: 43];
+            3'd4:    word_value = in_i[86 +: 43];
+            3'd5:    word_value = in_q[86 +: 43];
+            3'd6:    word_value = in_i[129 +: 43];
+            default: word_value = in_q[129 +: 43];
+        endcase
+
+    // STAGE 0: WORD SELECT
+    reg        [2:0]  index_0;
+    reg signed [42:0] value_0;
+    reg        [4:0]  shift_0;
+
+    always @(posedge clk) begin
+        index_0 <= word_index;
+        value_0 <= word_value;
+        shift_0 <= shift[word_sector*5 +: 5];
+    end
+
+    // STAGE 1: ROUNDING ADDEND
+    // rhe(v, s) = (v + 2^(s-1) - 1 + v[s]) >> s for s > 0, and the addend is either
+    // 2^(s-1) or 2^(s-1) - 1, so it needs no adder.
+    reg        [2:0]  index_1;
+    reg signed [42:0] value_1;
+    reg        [4:0]  shift_1;
+    reg        [31:0] addend_1;
+
+    wire [31:0] half      = (32'd1 << shift_0) >> 1;
+    wire [31:0] half_less = half - 32'd1;
+    wire        odd       = value_0[{1'b0, shift_0}];
+
+    always @(posedge clk) begin
+        index_1  <= index_0;
+        value_1  <= value_0;
+        shift_1  <= shift_0;
+        addend_1 <= shift_0 == 5'd0 ? 32'd0 : (odd ? half : half_less);
+    end
+
+    // STAGE 2: ROUNDED SUM
+    reg [2:0]         index_2;
+    reg [4:0]         shift_2;
+    reg signed [43:0] sum_2;
+
+    always @(posedge clk) begin
+        index_2 <= index_1;
+        shift_2 <= shift_1;
+        sum_2   <= {value_1[42], value_1} + {12'd0, addend_1};
+    end
+
+    // STAGES 3 AND 4: ARITHMETIC SHIFT
+    reg [2:0]         index_3, index_4;
+    reg [2:0]         shift_3;
+    reg signed [43:0] shifted_3, shifted_4;
+
+    always @(posedge clk) begin
+        index_3   <= index_2;
+        shift_3   <= shift_2[2:0];
+        shifted_3 <= sum_2 >>> {shift_2[4:3], 3'd0};
+        index_4   <= index_3;
+        shifted_4 <= shifted_3 >>> shift_3;
+    end
+
+    // STAGE 5: SATURATION
+    wire high_clip = !shifted_4[43] && shifted_4[42:15] != 28'd0;
+    wire low_clip  =  shifted_4[43] && shifted_4[42:15] != {28{1'b1}};
+
+    reg [2:0]  index_5;
+    reg [15:0] word_5;
+    reg        clip_5;
+
+    always @(posedge clk) begin
+        index_5 <= index_4;
+        clip_5  <= high_clip || low_clip;
+        if (high_clip)
+            word_5 <= 16'h7FFF;
+        else if (low_clip)
+            word_5 <= 16'h8000;
+        else
+            word_5 <= shifted_4[15:0];
+    end
+
+    reg valid_0, valid_1, valid_2, valid_3, valid_4, valid_5;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            valid_0 <= 1'b0;
+            valid_1 <= 1'b0;
+            valid_2 <= 1'b0;
+            valid_3 <= 1'b0;
+            valid_4 <= 1'b0;
+            valid_5 <= 1'b0;
+        end else begin
+            valid_0 <= reading;
+            valid_1 <= valid_0;
+            valid_2 <= valid_1;
+            valid_3 <= valid_2;
+            valid_4 <= valid_3;
+            valid_5 <= valid_4;
+        end
+
+    // COLLECT
+    reg [3:0] clip_i;
+
+    genvar sector;
+    generate
+        for (sector = 0; sector < 4; sector = sector + 1) begin : collect
+            wire this_sector = valid_5 && index_5[2:1] == sector;
+
+            always @(posedge clk)
+                if (this_sector) begin
+                    if (index_5[0]) begin
+                        out_q[sector*16 +: 16] <= word_5;
+                        out_saturated[sector]  <= clip_i[sector] || clip_5;
+                    end else begin
+                        out_i[sector*16 +: 16] <= word_5;
+                        clip_i[sector]         <= clip_5;
+                    end
+                end
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    saturation_count[sector*32 +: 32] <= 32'd0;
+                else if (this_sector && clip_5)
+                    saturation_count[sector*32 +: 32] <= saturation_count[sector*32 +: 32] + 32'd1;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            out_valid <= 1'b0;
+        else
+            out_valid <= valid_5 && index_5 == 3'd7;
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,57 @@
+// One lane's half of a sector ring: six 512 x 36 blocks, element-major.
+`default_nettype none
+module ring_bank (
+    input  wire        clk,
+
+    input  wire        write_enable,
+    input  wire [5:0]  write_element,   // 0 to 47 within the lane
+    input  wire [5:0]  write_slot,
+    input  wire [35:0] write_data,
+
+    input  wire [2:0]  read_block,      // element / 8
+    input  wire [8:0]  read_address,    // {element mod 8, slot}
+    output reg  [35:0] read_data        // three clocks after the address
+);
+
+    wire [8:0] write_address = {write_element[2:0], write_slot};
+
+    wire [6*36-1:0] block_data;
+    reg  [2:0]  block_select_1;
+    reg  [2:0]  block_select_2;
+
+    genvar block;
+    generate
+        for (block = 0; block < 6; block = block + 1) begin : blocks
+            (* no_rw_check *) reg [35:0] memory [0:511];
+            reg [35:0] read_word;
+            reg [35:0] output_word;
+
+            always @(posedge clk)
+                if (write_enable && write_element[5:3] == block)
+                    memory[write_address] <= write_data;
+
+            // EBR read, then the output register before any logic
+            always @(posedge clk) begin
+                read_word   <= memory[read_address];
+                output_word <= read_word;
+            end
+
+            assign block_data[block*36 +: 36] = output_word;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        block_select_1 <= read_block;
+        block_select_2 <= block_select_1;
+        case (block_select_2)
+            3'd0:    read_data <= block_data[0*36 +: 36];
+            3'd1:    read_data <= block_data[1*36 +: 36];
+            3'd2:    read_data <= block_data[2*36 +: 36];
+            3'd3:    read_data <= block_data[3*36 +: 36];
+            3'd4:    read_data <= block_data[4*36 +: 36];
+            default: read_data <= block_data[5*36 +: 36];
+        endcase
+    end
+
+endmodule
+`default_nettype wire

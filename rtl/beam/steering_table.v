@@ -1,0 +1,215 @@
+// Double-buffered steering table, with the current set copied back into the spare buffer after each swap.
+`default_nettype none
+module steering_table (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        swap,            // spare buffer becomes current at this edge
+
+    // HOST PORT, SPARE SET
+    input  wire        table_we,
+    input  wire [8:0]  table_addr,
+    input  wire [31:0] table_wdata,
+    output reg  [31:0] table_rdata,     // three clocks after the address
+
+    // STEERING PORT, CURRENT SET
+    input  wire        read_enable,
+    input  wire [8:0]  read_address,
+    output wire [31:0] read_data        // two clocks after the address
+);
+
+    // The spare set is a copy of the current set with the host's writes on top. A swap
+    // only flips the buffers, so the new spare buffer holds an older set until the copy
+    // engine has rewritten every entry that the host has not written since the swap.
+    // One tag bit per entry marks the entries that already hold the spare value, and
+    // host reads of untagged entries are served from the current buffer.
+
+    reg current;            // buffer holding the current set
+    reg current_zero;       // current set is the all-zero set of a reset
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            current      <= 1'b0;
+            current_zero <= 1'b1;
+        end else if (swap) begin
+            current      <= ~current;
+            current_zero <= 1'b0;
+        end
+
+    // HOST WRITE PIPELINE
+    // A host write lands two clocks after it is presented. The register file's own spare
+    // registers change one clock after a write, and the set is taken from them in the
+    // clock before swap, so a table write lands in the taken set exactly when a register
+    // write in the same clock would have.
+    reg        write_1, host_write;
+    reg [8:0]  address_1, host_address;
+    reg [31:0] data_1, host_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            write_1    <= 1'b0;
+            host_write <= 1'b0;
+        end else begin
+            write_1    <= table_we;
+            host_write <= write_1;
+        end
+
+    always @(posedge clk) begin
+        address_1    <= table_addr;
+        data_1       <= table_wdata;
+        host_address <= address_1;
+        host_data    <= data_1;
+    end
+
+    // TAGS
+    // 32 rows of 16 tag bits in LUT RAM, with a row valid flag so that a swap or a reset
+    // clears every tag at once.
+    reg  [15:0] tag_rows [0:31];
+    reg  [31:0] row_valid;
+
+    reg  [2:0]  engine_state;
+    reg  [8:0]  engine_address;
+    reg  [31:0] engine_data;
+
+    localparam [2:0] ENGINE_IDLE  = 3'd0,
+                     ENGINE_READ  = 3'd1,
+                     ENGINE_WAIT1 = 3'd2,
+                     ENGINE_WAIT2 = 3'd3,
+                     ENGINE_WRITE = 3'd4;
+
+    wire [8:0]  tag_address    = host_write ? host_address : engine_address;
+    wire [15:0] tag_row        = row_valid[tag_address[8:4]] ? tag_rows[tag_address[8:4]] : 16'd0;
+    wire        tag_set        = tag_row[tag_address[3:0]];
+    wire [15:0] host_tag_row   = tag_rows[table_addr[8:4]];
+    wire        host_tag       = row_valid[table_addr[8:4]] && host_tag_row[table_addr[3:0]];
+
+    // The engine looks at the tag one clock ahead, so it writes only after two clocks
+    // without a landing host write, which keeps that look current.
+    reg         host_write_1;
+    reg         engine_tag;
+
+    always @(posedge clk) begin
+        host_write_1 <= host_write;
+        engine_tag   <= tag_set;
+    end
+
+    wire        engine_ready   = engine_state == ENGINE_WRITE && !host_write && !host_write_1;
+    wire        engine_write   = engine_ready && !engine_tag;
+    wire        spare_write    = host_write || engine_write;
+    wire [31:0] spare_data     = host_write ? host_data : engine_data;
+
+    always @(posedge clk)
+        if (spare_write)
+            tag_rows[tag_address[8:4]] <= tag_row | (16'd1 << tag_address[3:0]);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            row_valid <= 32'd0;
+        else if (swap)
+            row_valid <= 32'd0;
+        else if (spare_write)
+            row_valid[tag_address[8:4]] <= 1'b1;
+
+    // COPY ENGINE
+    wire engine_read = engine_state == ENGINE_READ && !read_enable;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            engine_state   <= ENGINE_READ;
+            engine_address <= 9'd0;
+        end else if (swap) begin
+            engine_state   <= ENGINE_READ;
+            engine_address <= 9'd0;
+        end else
+            case (engine_state)
+                ENGINE_READ:
+                    if (engine_read)
+                        engine_state <= ENGINE_WAIT1;
+                ENGINE_WAIT1:
+                    engine_state <= ENGINE_WAIT2;
+                ENGINE_WAIT2:
+                    engine_state <= ENGINE_WRITE;
+                ENGINE_WRITE:
+                    if (engine_ready) begin
+                        engine_address <= engine_address + 9'd1;
+                        engine_state   <= engine_address == 9'd511 ? ENGINE_IDLE : ENGINE_READ;
+                    end
+                default:
+                    engine_state <= ENGINE_IDLE;
+            endcase
+
+    // BUFFERS
+    // Port A writes the spare buffer or reads the current one for host reads, port B
+    // reads the spare buffer for host reads or the current one for steering and the engine.
+    wire [8:0] current_address = engine_read ? engine_address : read_address;
+    wire [31:0] port_a_data [0:1];
+    wire [31:0] port_b_data [0:1];
+
+    genvar buffer;
+    generate
+        for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : buffers
+            (* no_rw_check *) reg [31:0] memory [0:511];
+            reg [31:0] read_a, read_b, out_a, out_b;
+
+            wire is_current = current == buffer;
+            wire [8:0] address_a = is_current ? table_addr : (host_write ? host_address : engine_address);
+            wire [8:0] address_b = is_current ? current_address : table_addr;
+
+            always @(posedge clk) begin
+                if (!is_current && spare_write)
+                    memory[address_a] <= spare_data;
+                read_a <= memory[address_a];
+                out_a  <= read_a;
+            end
+
+            always @(posedge clk) begin
+                read_b <= memory[address_b];
+                out_b  <= read_b;
+            end
+
+            assign port_a_data[buffer] = out_a;
+            assign port_b_data[buffer] = out_b;
+        end
+    endgenerate
+
+    // STEERING READ
+    reg current_1, current_2;
+    reg zero_1, zero_2;
+
+    always @(posedge clk) begin
+        current_1 <= current;
+        current_2 <= current_1;
+        zero_1    <= current_zero;
+        zero_2    <= zero_1;
+    end
+
+    assign read_data = zero_2 ? 32'd0 : port_b_data[current_2];
+
+    always @(posedge clk)
+        if (engine_state == ENGINE_WAIT2)
+            engine_data <= read_data;
+
+    // HOST READ
+    // A read of an entry whose write has not landed yet takes the newest pending word.
+    reg        tag_1, tag_2;
+    reg        bypass_1, bypass_2;
+    reg [31:0] bypass_data_1, bypass_data_2;
+
+    always @(posedge clk) begin
+        tag_1         <= host_tag;
+        tag_2         <= tag_1;
+        bypass_1      <= (write_1 && address_1 == table_addr) || (host_write && host_address == table_addr);
+        bypass_2      <= bypass_1;
+        bypass_data_1 <= (write_1 && address_1 == table_addr) ? data_1 : host_data;
+        bypass_data_2 <= bypass_data_1;
+        if (bypass_2)
+            table_rdata <= bypass_data_2;
+        else if (tag_2)
+            table_rdata <= port_b_data[~current_2];
+        else if (zero_2)
+            table_rdata <= 32'd0;
+        else
+            table_rdata <= port_a_data[current_2];
+    end
+
+endmodule
+`default_nettype wire
