@@ -1,5 +1,6 @@
 #include "ethernet.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 
@@ -183,6 +184,8 @@ void Host::fault(const std::string &text) {
 void Host::new_epoch() {
     ++epoch;
     have_sequence_ = false;
+    last_ping_ = -1;
+    front_end_ping = -1;
     beam_packets = 0;
     sequence_gaps = 0;
     streams_.clear();
@@ -529,7 +532,7 @@ int Host::flags_of_last_packet(int ping, int sector) const {
 }
 
 void Host::check_beam_packet(const Bytes &payload) {
-    if (payload.size() != BEAM_PAYLOAD) {
+    if (payload.size() < 32 || (payload.size() - 32) % 256 != 0 || payload.size() > BEAM_PAYLOAD) {
         fault("beam packet of " + std::to_string(payload.size()) + " bytes");
         return;
     }
@@ -545,8 +548,10 @@ void Host::check_beam_packet(const Bytes &payload) {
     char where[96];
     std::snprintf(where, sizeof where, " (ping %u sector %d range %d sequence %u)", ping, sector, first, sequence);
 
-    if (magic != 0x4d42 || header[2] != 1 || sector > 3 || header[14] != 5 || header[27] != 64 ||
-        get32(header + 28) != 0) {
+    // only the last packet of a window that is not a multiple of 5 is short
+    int count = first < config_.window ? std::min(5, config_.window - first) : 5;
+    if (magic != 0x4d42 || header[2] != 1 || sector > 3 || header[14] != count || header[27] != 64 ||
+        get32(header + 28) != 0 || payload.size() != 32 + 256 * size_t(count)) {
         fault(std::string("beam packet header: magic, version, sector, counts or reserved word") + where);
         return;
     }
@@ -565,6 +570,14 @@ void Host::check_beam_packet(const Bytes &payload) {
                   std::to_string(expected_sequence_ - 1) + where);
     }
     expected_sequence_ = sequence + 1;
+
+    // A ping's last range sample is formed before the next sync, so its packets leave during the
+    // ping or just after the next sync.
+    if (front_end_ping >= 0 && int64_t(ping) != front_end_ping && int64_t(ping) + 1 != front_end_ping)
+        fault("ping number while the front ends are in ping " + std::to_string(front_end_ping) + where);
+    if (int64_t(ping) < last_ping_)
+        fault("ping number went back from " + std::to_string(last_ping_) + where);
+    last_ping_ = ping;
 
     // HEADER FIELDS
     int64_t offset = config_.tx_offset[sector];
@@ -617,6 +630,9 @@ void Host::check_beam_packet(const Bytes &payload) {
                 int16_t got = int16_t(get16(samples + 4 * (64 * r + beam) + 2 * part));
                 size_t at = ((size_t(slot) * 4 + sector) * config_.window + range) * 128 + 2 * beam + part;
                 int16_t want = config_.expected[at];
+                if (received.size() != config_.expected.size())
+                    received.assign(config_.expected.size(), 0);
+                received[at] = got;
                 ++samples_compared;
                 if (got == want)
                     continue;

@@ -125,10 +125,12 @@ public:
 
     // BEAM PACKETS
     int epoch = 0;
+    int front_end_ping = -1;                // run ping of board A, set by the bench
     std::vector<BeamPacketInfo> packets;
     uint64_t beam_packets = 0;              // received in the current epoch
     uint64_t sequence_gaps = 0;             // missing sequence numbers in the current epoch
     uint64_t sample_mismatches = 0;
+    std::vector<int16_t> received;          // compared pings in the layout of expected.bin
     uint64_t samples_compared = 0;
     uint64_t frames_torn = 0;
     uint64_t frames_received = 0;
@@ -182,6 +184,7 @@ private:
 
     // beam bookkeeping
     bool have_sequence_ = false;
+    int64_t last_ping_ = -1;
     uint32_t expected_sequence_ = 0;
     struct Stream {
         int next_first = 0;

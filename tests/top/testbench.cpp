@@ -57,6 +57,7 @@ struct Random {
 
 struct Options {
     std::string folder;
+    std::string dump;               // received beams of the compared pings, in the layout of expected.bin
     double timeout_seconds = 0;
     int seed = 0;
     bool quiet = false;
@@ -83,6 +84,7 @@ private:
     uint8_t txc_seen_ = 0;
     std::chrono::steady_clock::time_point wall_start_;
     bool timed_out_ = false;
+    int64_t enabled_at_ = 0;
 
     std::vector<std::string> faults_;
     std::vector<std::string> notes_;
@@ -561,6 +563,7 @@ bool Bench::enable_pings() {
         fault("COMMIT reads " + std::to_string(values[0]) + " after the commit for ping 0");
     if (!write_registers({{REG_CONTROL, 1}}, "ping enable"))
         return false;
+    enabled_at_ = now_;
 
     std::vector<uint32_t> counters;
     std::vector<uint32_t> addresses;
@@ -616,6 +619,8 @@ void Bench::service_events() {
         } else if (event.kind == "table_load_during_sync") {
             event_table_load(event);
         } else if (event.kind == "backpressure") {
+            // the transmit clocks stop between frames, so the PHY never sees a frame paused
+            run_until([&] { return !host_->transmit_active(); }, 100 * US, "an idle transmit line", 1);
             tx_clock_->stall(std::atoll(event.words[0].c_str()));
         }
     }
@@ -875,6 +880,14 @@ void Bench::final_checks() {
                 fault("ping " + std::to_string(ping) + " sector " + std::to_string(sector) + ": " + std::to_string(count) +
                       " of " + std::to_string(wanted) + " packets");
         }
+    for (int ping = 0; ping < config_.pings && !tx_reset; ++ping)
+        for (int sector = 0; sector < 4; ++sector) {
+            uint64_t count = host_->last_packet_count(ping, sector);
+            uint64_t wanted = uint64_t(config_.window + 4) / 5;
+            if (count != wanted && config_.compare_slot(ping) < 0)
+                fault("ping " + std::to_string(ping) + " sector " + std::to_string(sector) + ": " + std::to_string(count) +
+                      " of " + std::to_string(wanted) + " packets");
+        }
     for (const FlagExpectation &expectation : config_.flags) {
         int flags = host_->flags_of_last_packet(expectation.ping, expectation.sector);
         if (flags < 0) {
@@ -918,6 +931,7 @@ int Bench::run() {
             if (wall_clock_exceeded())
                 break;
             service_events();
+            host_->front_end_ping = board.sync_seen() ? board.run_ping() : -1;
             if (board.sync_seen() && board.run_ping() != reported) {
                 reported = board.run_ping();
                 auto wall = std::chrono::steady_clock::now();
@@ -941,6 +955,10 @@ int Bench::run() {
                 fault("last ping's packets did not all arrive");
                 break;
             }
+            if (now_ > enabled_at_ + int64_t(config_.pings + 1) * config_.ping_period * 3200 * 10417 + 2 * MS) {
+                fault("the run's pings did not complete in the time they need");
+                break;
+            }
         }
         if (!timed_out_) {
             run_for(20 * US);
@@ -959,6 +977,15 @@ int Bench::run() {
     for (size_t i = 0; i < config_.events.size(); ++i)
         if (!event_done_[i])
             fault("event on line " + std::to_string(config_.events[i].line) + " never ran");
+
+    if (!options_.dump.empty()) {
+        FILE *file = std::fopen(options_.dump.c_str(), "wb");
+        const std::vector<int16_t> &beams = host_->received;
+        if (!file || std::fwrite(beams.data(), 2, beams.size(), file) != beams.size())
+            fault("cannot write " + options_.dump);
+        if (file)
+            std::fclose(file);
+    }
 
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
     std::printf("  %.3f ms simulated, %llu clk_dsp cycles in %.1f s (%.0f cycles per second), %d status polls\n",
@@ -984,6 +1011,8 @@ int main(int argc, char **argv) {
             options.timeout_seconds = std::atof(argv[++i]);
         else if (word == "--seed" && i + 1 < argc)
             options.seed = std::atoi(argv[++i]);
+        else if (word == "--dump" && i + 1 < argc)
+            options.dump = argv[++i];
         else if (word == "--quiet")
             options.quiet = true;
         else if (word.compare(0, 1, "+") == 0)
@@ -991,19 +1020,19 @@ int main(int argc, char **argv) {
         else if (options.folder.empty())
             options.folder = word;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--quiet]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--quiet]\n", argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--quiet]\n", argv[0]);
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--quiet]\n", argv[0]);
         return 2;
     }
 
     CaseConfig config;
     std::string error;
     if (!load_case(options.folder, config, error)) {
-        std::printf("FAIL %s: %s\n", options.folder.c_str(), error.c_str());
+        std::printf("FAIL %s: %s\n", config.name.empty() ? options.folder.c_str() : config.name.c_str(), error.c_str());
         return 1;
     }
     Bench bench(config, options);

@@ -1,0 +1,103 @@
+#!/bin/bash
+# Shows that the testbench's checks fail on bad inputs, and checks the line encoder against the model.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+BUILD_DIR=${TOP_BUILD_DIR:-build/top}
+WORK=$BUILD_DIR/bad_inputs
+rm -rf "$WORK"
+mkdir -p "$WORK"
+FAILED=0
+
+report() {
+    if [ "$1" = ok ]; then
+        echo "ok   $2"
+    else
+        echo "MISS $2"
+        FAILED=$((FAILED + 1))
+    fi
+}
+
+# LINE ENCODER AGAINST THE MODEL
+if g++ -std=c++17 -O2 -o "$WORK/code_check" tests/top/code_check.cpp tests/top/line_code.cpp; then
+    if "$WORK/code_check" | PYTHONPATH=model python3 tests/top/code_check.py; then
+        report ok "8b/10b frames and CRC-16 equal to the model"
+    else
+        report miss "8b/10b frames and CRC-16 equal to the model"
+    fi
+    if "$WORK/code_check" --flip | PYTHONPATH=model python3 tests/top/code_check.py 2> "$WORK/flip.err"; then
+        report miss "a flipped line bit is caught"
+    else
+        report ok "a flipped line bit is caught: $(cat "$WORK/flip.err")"
+    fi
+else
+    report miss "encoder check build"
+fi
+
+# BAD CASES
+if ! tests/top/build.sh; then
+    report miss "testbench build"
+    echo "$FAILED checks missed"
+    exit 1
+fi
+
+make_case() {
+    mkdir -p "$WORK/$1"
+    cp tests/cases/top/smoke/* "$WORK/$1/"
+}
+
+make_case flipped_beam
+python3 - "$WORK/flipped_beam/expected.bin" <<'PY'
+import sys
+path = sys.argv[1]
+data = bytearray(open(path, "rb").read())
+data[2 * 12345] ^= 0x01
+open(path, "wb").write(data)
+PY
+
+make_case unknown_directive
+echo "ping_rate 7" >> "$WORK/unknown_directive/config.txt"
+
+make_case no_stimulus
+rm "$WORK/no_stimulus/stimulus.bin"
+
+make_case short_expected
+head -c 1000 tests/cases/top/smoke/expected.bin > "$WORK/short_expected/expected.bin"
+
+make_case wrong_flags
+sed -i 's/^expect_flags 1 2 00 ff$/expect_flags 1 2 08 ff/' "$WORK/wrong_flags/config.txt"
+
+make_case unreached_event
+echo "event 1 50000 crc_error 0 0" >> "$WORK/unreached_event/config.txt"
+
+make_case time_out
+
+# case | expected reason | extra options
+CHECKS=(
+    "flipped_beam|beam mismatch ping 1|"
+    "unknown_directive|unknown directive|"
+    "no_stimulus|cannot open|"
+    "short_expected|expected.bin holds|"
+    "wrong_flags|last packet flags 0x00, expected 0x08|"
+    "unreached_event|never reached its frame|"
+    "time_out|time-out|--timeout 3"
+)
+for check in "${CHECKS[@]}"; do
+    IFS='|' read -r name reason options <<< "$check"
+    ( TOP_SKIP_BUILD=1 tests/top/run_case.sh "$WORK/$name" --quiet $options > "$WORK/$name.log" 2>&1
+      echo $? > "$WORK/$name.status" ) &
+done
+wait
+
+for check in "${CHECKS[@]}"; do
+    IFS='|' read -r name reason options <<< "$check"
+    status=$(cat "$WORK/$name.status")
+    if [ "$status" != 0 ] && grep -q "^FAIL $name" "$WORK/$name.log" && grep -qF "$reason" "$WORK/$name.log"; then
+        report ok "$name fails: $(grep -m1 -F "$reason" "$WORK/$name.log" | sed 's/^ *//')"
+    else
+        report miss "$name should fail with '$reason' (log $WORK/$name.log)"
+    fi
+done
+
+echo "$FAILED checks missed"
+[ $FAILED -eq 0 ]
