@@ -14,7 +14,7 @@ module async_fifo #(
     output wire                  wr_ready,
     input  wire                  wr_commit,     // the open packet ends with this cycle's write, if any
     input  wire                  wr_rollback,   // drops the open packet and this cycle's write
-    output reg  [ADDR_WIDTH:0]   wr_free,       // entries free behind the open packet
+    output reg  [ADDR_WIDTH:0]   wr_free,       // entries free behind the open packet, a clock late
     output wire                  wr_reset,      // write side held in reset by either side
 
     // READ SIDE
@@ -86,13 +86,14 @@ module async_fifo #(
     // STORAGE
 
     reg [WIDTH-1:0]  memory [0:DEPTH-1];
-    reg [ADDR_WIDTH:0] packet_lengths [0:PACKET_DEPTH-1];  // LUT RAM, read in the read clock
+    reg [ADDR_WIDTH+1:0] packet_lengths [0:PACKET_DEPTH-1];  // {length is one, length}, LUT RAM
 
     // WRITE POINTERS
 
-    reg                 write_running;
+    reg                 write_ready;
     reg [ADDR_WIDTH:0]  write_pointer;          // next entry, open packet included
     reg [ADDR_WIDTH:0]  commit_pointer;         // end of the last committed packet
+    reg [ADDR_WIDTH:0]  open_length;            // entries in the open packet
     reg [ADDR_WIDTH:0]  write_gray;             // published to the read side
     reg [PACKET_ADDR_WIDTH:0] write_packets;    // packets committed
     reg [ADDR_WIDTH:0]  read_pointer_at_write;
@@ -101,25 +102,47 @@ module async_fifo #(
     wire [ADDR_WIDTH:0] read_gray_synced;
     wire [PACKET_ADDR_WIDTH:0] read_packets_gray_synced;
 
-    wire pointer_full = (write_pointer[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
-                        (write_pointer[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
-    wire packets_full = (PACKET != 0) &&
-                        (write_packets[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
-                        (write_packets[PACKET_ADDR_WIDTH-1:0] == read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+    assign wr_ready = write_ready;
 
-    assign wr_ready = write_running && !pointer_full && !packets_full;
+    wire rolling_back = (PACKET != 0) && wr_rollback;
+    wire write_enable = wr_valid && write_ready && !rolling_back;
 
-    wire rolling_back  = (PACKET != 0) && wr_rollback;
-    wire write_enable  = wr_valid && wr_ready && !rolling_back;
+    // The increments come from registers alone, so the write strobes only steer multiplexers.
+    wire [ADDR_WIDTH:0]        one_entry           = {{ADDR_WIDTH{1'b0}}, 1'b1};
+    wire [ADDR_WIDTH:0]        pointer_plus_one    = write_pointer + one_entry;
+    reg  [ADDR_WIDTH:0]        open_plus_one;       // open_length + 1
+    reg                        open_single;         // open_length is 1
+    wire [PACKET_ADDR_WIDTH:0] packets_plus_one    = write_packets + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
+    wire                       packet_open         = open_length != {(ADDR_WIDTH + 1){1'b0}};
 
-    wire [ADDR_WIDTH:0] pointer_after_write = write_pointer + {{ADDR_WIDTH{1'b0}}, write_enable};
+    wire [ADDR_WIDTH:0] pointer_after_write = write_enable ? pointer_plus_one : write_pointer;
     wire [ADDR_WIDTH:0] pointer_next        = rolling_back ? commit_pointer : pointer_after_write;
-    wire [ADDR_WIDTH:0] committed_length    = pointer_after_write - commit_pointer;
+    wire [ADDR_WIDTH:0] committed_length    = write_enable ? open_plus_one : open_length;
     wire                committing          = (PACKET != 0) && wr_commit && !rolling_back &&
-                                              (committed_length != {(ADDR_WIDTH + 1){1'b0}});
+                                              (write_enable || packet_open);
 
-    wire [PACKET_ADDR_WIDTH:0] packets_next = write_packets + {{PACKET_ADDR_WIDTH{1'b0}}, committing};
-    wire [ADDR_WIDTH:0]        used_next    = pointer_next - read_pointer_at_write;
+    wire [PACKET_ADDR_WIDTH:0] packets_next = committing ? packets_plus_one : write_packets;
+
+    // Ready for the next clock, judged as if no rollback took place and every commit counted, and
+    // against the read position of the last clock. Each can only make the FIFO look fuller, for a
+    // clock, and it keeps the commit and rollback strobes off the path to the ready flop.
+    wire [ADDR_WIDTH:0]        pointer_bound = wr_valid && write_ready ? pointer_plus_one : write_pointer;
+    wire [PACKET_ADDR_WIDTH:0] packets_bound = wr_commit ? packets_plus_one : write_packets;
+
+    wire pointer_full_next = (pointer_bound[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                             (pointer_bound[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    wire packets_full_next = (PACKET != 0) &&
+                             (packets_bound[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
+                             (packets_bound[PACKET_ADDR_WIDTH-1:0] ==
+                              read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+    wire packets_full      = (PACKET != 0) &&
+                             (write_packets[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
+                             (write_packets[PACKET_ADDR_WIDTH-1:0] ==
+                              read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+
+    // DEPTH minus the entries in use, from last clock's registers
+    wire [ADDR_WIDTH:0] read_minus_write = read_pointer_at_write - write_pointer;
+    wire [ADDR_WIDTH:0] free_now         = {~read_minus_write[ADDR_WIDTH], read_minus_write[ADDR_WIDTH-1:0]};
 
     always @(posedge wr_clk)
         if (write_enable)
@@ -127,35 +150,45 @@ module async_fifo #(
 
     always @(posedge wr_clk)
         if (committing)
-            packet_lengths[write_packets[PACKET_ADDR_WIDTH-1:0]] <= committed_length;
+            packet_lengths[write_packets[PACKET_ADDR_WIDTH-1:0]] <= {write_enable ? !packet_open : open_single,
+                                                                     committed_length};
 
     always @(posedge wr_clk or posedge wr_reset)
         if (wr_reset) begin
-            write_running         <= 1'b0;
+            write_ready           <= 1'b0;
             write_pointer         <= {(ADDR_WIDTH + 1){1'b0}};
             commit_pointer        <= {(ADDR_WIDTH + 1){1'b0}};
+            open_length           <= {(ADDR_WIDTH + 1){1'b0}};
+            open_plus_one         <= one_entry;
+            open_single           <= 1'b0;
             write_gray            <= {(ADDR_WIDTH + 1){1'b0}};
             write_packets         <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
             read_pointer_at_write <= {(ADDR_WIDTH + 1){1'b0}};
             read_packets_at_write <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
             wr_free               <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
-            write_running         <= 1'b1;
+            write_ready           <= !pointer_full_next && !packets_full_next;
             write_pointer         <= pointer_next;
             read_pointer_at_write <= from_gray(read_gray_synced);
             read_packets_at_write <= packets_from_gray(read_packets_gray_synced);
             if (PACKET != 0) begin
                 if (committing)
                     commit_pointer <= pointer_after_write;
+                if (committing || rolling_back) begin
+                    open_length   <= {(ADDR_WIDTH + 1){1'b0}};
+                    open_plus_one <= one_entry;
+                    open_single   <= 1'b0;
+                end else if (write_enable) begin
+                    open_length   <= open_plus_one;
+                    open_plus_one <= open_plus_one + one_entry;
+                    open_single   <= !packet_open;
+                end
                 write_packets <= packets_next;
                 write_gray    <= {{(ADDR_WIDTH - PACKET_ADDR_WIDTH){1'b0}}, packets_to_gray(packets_next)};
             end else begin
                 write_gray    <= to_gray(pointer_next);
             end
-            if (!write_running || packets_full)
-                wr_free <= {(ADDR_WIDTH + 1){1'b0}};
-            else
-                wr_free <= DEPTH[ADDR_WIDTH:0] - used_next;
+            wr_free <= packets_full ? {(ADDR_WIDTH + 1){1'b0}} : free_now;
         end
 
     // CROSSINGS
@@ -205,28 +238,53 @@ module async_fifo #(
     reg [ADDR_WIDTH:0]        stage2_length;
     reg [WIDTH-1:0]           stage2_data;
 
-    wire packet_waiting = write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets;
-    wire more_in_packet = fetch_remaining != {(ADDR_WIDTH + 1){1'b0}};
-    wire available      = (PACKET != 0) ? (more_in_packet || packet_waiting)
-                                        : (write_at_read != fetch_pointer);
+    reg                       waiting;              // entries, or whole packets, not yet fetched
+    reg                       more_in_packet;       // the current packet has entries left to fetch
 
+    wire available   = waiting || ((PACKET != 0) && more_in_packet);
     wire stage2_load = !stage2_valid || rd_ready;
     wire fetch       = available && (!stage1_valid || stage2_load);
 
-    wire [ADDR_WIDTH:0] next_length = packet_lengths[fetch_packets[PACKET_ADDR_WIDTH-1:0]];
-    wire [ADDR_WIDTH:0] one         = {{ADDR_WIDTH{1'b0}}, 1'b1};
+    wire [ADDR_WIDTH:0]        one                    = {{ADDR_WIDTH{1'b0}}, 1'b1};
+    wire [ADDR_WIDTH:0]        fetch_pointer_plus_one = fetch_pointer + one;
+    reg  [PACKET_ADDR_WIDTH:0] fetch_packets_plus_one;
+    wire                       packet_start           = fetch && !more_in_packet;
 
-    wire [ADDR_WIDTH:0]        fetch_pointer_next = fetch_pointer + {{ADDR_WIDTH{1'b0}}, fetch};
-    wire                       packet_start       = fetch && !more_in_packet;
-    wire [PACKET_ADDR_WIDTH:0] fetch_packets_next = fetch_packets +
-                                                    {{PACKET_ADDR_WIDTH{1'b0}}, packet_start};
+    // The lengths of the packet at the head and of the one after it are read into registers, from
+    // two copies of the LUT RAM. A packet is started only some clocks after its length was written,
+    // through the count synchronizer, so both reads are settled when they are used.
+    reg [ADDR_WIDTH:0] head_length;
+    reg [ADDR_WIDTH:0] after_length;
+    reg                head_length_one;
+    reg                after_length_one;
+    reg                started;                     // a packet was started on the last clock
+
+    always @(posedge rd_clk) begin
+        {head_length_one, head_length}   <= packet_lengths[fetch_packets[PACKET_ADDR_WIDTH-1:0]];
+        {after_length_one, after_length} <= packet_lengths[fetch_packets_plus_one[PACKET_ADDR_WIDTH-1:0]];
+    end
+
+    wire [ADDR_WIDTH:0] next_length     = started ? after_length : head_length;
+    wire                next_length_one = started ? after_length_one : head_length_one;
+
+    // Both outcomes are compared ahead, so the fetch strobe only selects one of them.
+    wire waiting_after_fetch = (PACKET != 0) ?
+                               (more_in_packet ? write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets
+                                               : write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets_plus_one)
+                               : write_at_read != fetch_pointer_plus_one;
+    wire waiting_held        = (PACKET != 0) ? write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets
+                                             : write_at_read != fetch_pointer;
 
     always @(posedge rd_clk or posedge rd_reset)
         if (rd_reset) begin
             write_at_read     <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_pointer     <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_packets     <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            fetch_packets_plus_one <= {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
             fetch_remaining   <= {(ADDR_WIDTH + 1){1'b0}};
+            waiting           <= 1'b0;
+            started           <= 1'b0;
+            more_in_packet    <= 1'b0;
             fetch_length      <= {(ADDR_WIDTH + 1){1'b0}};
             read_gray         <= {(ADDR_WIDTH + 1){1'b0}};
             read_packets_gray <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
@@ -238,21 +296,30 @@ module async_fifo #(
             stage2_length     <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             write_at_read     <= from_gray(write_gray_synced);
-            fetch_pointer     <= fetch_pointer_next;
-            fetch_packets     <= fetch_packets_next;
-            read_gray         <= to_gray(fetch_pointer_next);
-            read_packets_gray <= packets_to_gray(fetch_packets_next);
+            waiting           <= fetch ? waiting_after_fetch : waiting_held;
+            started           <= packet_start;
+            if (fetch) begin
+                fetch_pointer <= fetch_pointer_plus_one;
+                read_gray     <= to_gray(fetch_pointer_plus_one);
+            end
+            if (packet_start) begin
+                fetch_packets     <= fetch_packets_plus_one;
+                fetch_packets_plus_one <= fetch_packets_plus_one + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
+                read_packets_gray <= packets_to_gray(fetch_packets_plus_one);
+            end
 
             if (fetch) begin
                 stage1_valid <= 1'b1;
                 if (PACKET != 0) begin
                     if (packet_start) begin
                         fetch_remaining <= next_length - one;
+                        more_in_packet  <= !next_length_one;
                         fetch_length    <= next_length;
-                        stage1_last     <= next_length == one;
+                        stage1_last     <= next_length_one;
                         stage1_length   <= next_length;
                     end else begin
                         fetch_remaining <= fetch_remaining - one;
+                        more_in_packet  <= fetch_remaining != one;
                         stage1_last     <= fetch_remaining == one;
                         stage1_length   <= fetch_length;
                     end

@@ -42,23 +42,32 @@ module eth_event_count (
     (* async_reg = "true" *) reg [3:0] gray_meta;
     (* async_reg = "true" *) reg [3:0] gray_stable;
     reg [3:0] previous;
+    reg [3:0] delta;
 
     wire [3:0] binary_now = {gray_stable[3],
                              ^gray_stable[3:2],
                              ^gray_stable[3:1],
                              ^gray_stable[3:0]};
-    wire [3:0] delta = binary_now - previous;
-
     always @(posedge clk) begin
         gray_meta   <= source_gray;
         gray_stable <= gray_meta;
         previous    <= binary_now;
+        delta       <= binary_now - previous;
     end
+
+    // Two more clocks cover the synchronizer and the difference register after a short reset
+    reg [1:0] settling;
+
+    always @(posedge clk or posedge source_in_reset)
+        if (source_in_reset)
+            settling <= 2'b11;
+        else
+            settling <= {settling[0], 1'b0};
 
     always @(posedge clk or posedge rst)
         if (rst)
             count <= 32'd0;
-        else if (!source_in_reset)
+        else if (!settling[1])
             count <= count + {28'd0, delta};
 
 endmodule

@@ -43,13 +43,17 @@ module eth_rx (
     reg [7:0] in_data;
     reg       in_dv;
     reg       in_er;
+    reg       in_sfd;
+    reg       in_preamble;
     reg       dv_before;
 
     always @(posedge clk) begin
-        in_data   <= gmii_rx_data;
-        in_dv     <= gmii_rx_dv;
-        in_er     <= gmii_rx_er;
-        dv_before <= in_dv;
+        in_data     <= gmii_rx_data;
+        in_dv       <= gmii_rx_dv;
+        in_er       <= gmii_rx_er;
+        in_sfd      <= gmii_rx_data == 8'hD5;
+        in_preamble <= gmii_rx_data == 8'h55;
+        dv_before   <= in_dv;
     end
 
     // FRAME STATE
@@ -63,7 +67,7 @@ module eth_rx (
     reg [10:0] position;                    // bytes after the SFD, saturating
     reg        frame_end;
 
-    wire frame_start = in_dv && in_data == 8'hD5 &&
+    wire frame_start = in_dv && in_sfd &&
                        ((state == STATE_IDLE && !dv_before) || state == STATE_PREAMBLE);
     wire frame_byte  = state == STATE_FRAME && in_dv;
 
@@ -79,9 +83,9 @@ module eth_rx (
                     if (in_dv) begin
                         if (dv_before)
                             state <= STATE_DISCARD;
-                        else if (in_data == 8'hD5)
+                        else if (in_sfd)
                             state <= STATE_FRAME;
-                        else if (in_data == 8'h55)
+                        else if (in_preamble)
                             state <= STATE_PREAMBLE;
                         else
                             state <= STATE_DISCARD;
@@ -89,9 +93,9 @@ module eth_rx (
                 STATE_PREAMBLE:
                     if (!in_dv)
                         state <= STATE_IDLE;
-                    else if (in_data == 8'hD5)
+                    else if (in_sfd)
                         state <= STATE_FRAME;
-                    else if (in_data != 8'h55)
+                    else if (!in_preamble)
                         state <= STATE_DISCARD;
                 STATE_FRAME:
                     if (!in_dv)
@@ -108,37 +112,81 @@ module eth_rx (
 
     // FIELD POSITIONS
 
-    wire [7:0] mac_byte = position[2:0] == 3'd0 ? device_mac[47:40] :
-                          position[2:0] == 3'd1 ? device_mac[39:32] :
-                          position[2:0] == 3'd2 ? device_mac[31:24] :
-                          position[2:0] == 3'd3 ? device_mac[23:16] :
-                          position[2:0] == 3'd4 ? device_mac[15:8]  : device_mac[7:0];
+    // One bit per header byte, field windows and the expected bytes all come from flops that are
+    // set up a clock ahead, so each check is a byte compare and a gate.
+    reg [41:0] header_at;
+    reg        after_ip_length;                 // position 19 and on
+    reg        after_icmp_header;               // position 36 and on
+    reg        after_udp_header;                // position 42 and on
+    reg        in_destination;
+    reg        in_source;
+    reg        in_ip_source;
+    reg        in_ip_target;
+    reg        in_arp_sender;
+    reg        in_arp_target;
+    reg        in_ip_header;
+    reg        in_arp_header;
+    reg [47:0] mac_expected;                    // device MAC, shifted on every byte
+    reg [31:0] ip_expected;                     // device IP, rotated on every byte
+    reg [7:0]  arp_expected;
+
+    wire [41:0] header_next = frame_start ? 42'd1 : {header_at[40:0], 1'b0};
+    wire [2:0]  phase_next  = frame_start ? 3'd0 : position[2:0] + 3'd1;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            header_at         <= 42'd0;
+            after_ip_length   <= 1'b0;
+            after_icmp_header <= 1'b0;
+            after_udp_header  <= 1'b0;
+            in_destination    <= 1'b0;
+            in_source         <= 1'b0;
+            in_ip_source      <= 1'b0;
+            in_ip_target      <= 1'b0;
+            in_arp_sender     <= 1'b0;
+            in_arp_target     <= 1'b0;
+            in_ip_header      <= 1'b0;
+            in_arp_header     <= 1'b0;
+        end else if (frame_start || frame_byte) begin
+            header_at         <= header_next;
+            after_ip_length   <= !frame_start && (after_ip_length || header_at[18]);
+            after_icmp_header <= !frame_start && (after_icmp_header || header_at[35]);
+            after_udp_header  <= !frame_start && (after_udp_header || header_at[41]);
+            in_destination    <= |header_next[5:0];
+            in_source         <= |header_next[11:6];
+            in_ip_source      <= |header_next[29:26];
+            in_ip_target      <= |header_next[33:30];
+            in_arp_sender     <= |header_next[31:28];
+            in_arp_target     <= |header_next[41:38];
+            in_ip_header      <= |header_next[33:14];
+            in_arp_header     <= |header_next[21:14];
+        end
+
     // Positions 30 to 33 and 38 to 41 both start at 2 modulo 4
-    wire [7:0] ip_byte  = position[1:0] == 2'd2 ? device_ip[31:24] :
-                          position[1:0] == 2'd3 ? device_ip[23:16] :
-                          position[1:0] == 2'd0 ? device_ip[15:8]  : device_ip[7:0];
+    always @(posedge clk)
+        if (frame_start) begin
+            mac_expected <= device_mac;
+            ip_expected  <= {device_ip[15:0], device_ip[31:16]};
+        end else if (frame_byte) begin
+            mac_expected <= {mac_expected[39:0], 8'd0};
+            ip_expected  <= {ip_expected[23:0], ip_expected[31:24]};
+        end
 
-    wire in_destination  = position < 11'd6;
-    wire in_source       = position >= 11'd6 && position < 11'd12;
-    wire in_ip_source    = position >= 11'd26 && position < 11'd30;
-    wire in_ip_target    = position >= 11'd30 && position < 11'd34;
-    wire in_arp_sender   = position >= 11'd28 && position < 11'd32;
-    wire in_arp_target   = position >= 11'd38 && position < 11'd42;
-    wire in_ip_header    = position >= 11'd14 && position < 11'd34;
+    always @(posedge clk)
+        if (frame_start || frame_byte)
+            case (phase_next)
+                3'd6:    arp_expected <= 8'h00;     // 14: hardware type
+                3'd7:    arp_expected <= 8'h01;
+                3'd0:    arp_expected <= 8'h08;     // 16: protocol type
+                3'd1:    arp_expected <= 8'h00;
+                3'd2:    arp_expected <= 8'h06;     // 18: address lengths
+                3'd3:    arp_expected <= 8'h04;
+                3'd4:    arp_expected <= 8'h00;     // 20: request
+                default: arp_expected <= 8'h01;
+            endcase
 
-    reg [7:0] arp_expected;
-    always @(*)
-        case (position[2:0])
-            3'd6:    arp_expected = 8'h00;    // 14: hardware type
-            3'd7:    arp_expected = 8'h01;
-            3'd0:    arp_expected = 8'h08;    // 16: protocol type
-            3'd1:    arp_expected = 8'h00;
-            3'd2:    arp_expected = 8'h06;    // 18: address lengths
-            3'd3:    arp_expected = 8'h04;
-            3'd4:    arp_expected = 8'h00;    // 20: request
-            default: arp_expected = 8'h01;
-        endcase
-    wire in_arp_header = position >= 11'd14 && position < 11'd22;
+    wire [7:0] mac_byte = mac_expected[47:40];
+    wire [7:0] ip_byte  = ip_expected[31:24];
 
     // FRAME CHECKS
 
@@ -153,14 +201,19 @@ module eth_rx (
     reg        ip_good;
     reg [7:0]  length_high;
     reg [15:0] ip_length;
-    reg [7:0]  protocol;
+    reg        is_udp;
+    reg        is_icmp;
     reg [19:0] header_sum;
     reg [7:0]  word_high;
     reg        port_good;
     reg [15:0] udp_length;
     reg        echo_good;
-    reg [11:0] udp_end;                     // position of the last payload byte
-    reg [11:0] ip_end;                      // position of the last IP byte
+    reg [10:0] ip_left;                     // bytes still needed to hold the IP packet and FCS
+    reg        ip_complete;
+    reg [10:0] udp_left;                    // payload bytes still to write
+    reg        udp_more;
+    reg [10:0] echo_left;                   // ICMP bytes still to write from position 36
+    reg        echo_more;
 
     wire [31:0] crc_next;
 
@@ -169,6 +222,9 @@ module eth_rx (
         .data    (in_data),
         .crc_next(crc_next)
     );
+
+    wire udp_write  = is_ipv4 && is_udp && port_good && after_udp_header && udp_more;
+    wire echo_write = is_ipv4 && is_icmp && after_icmp_header && echo_more;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -183,14 +239,19 @@ module eth_rx (
             ip_good      <= 1'b0;
             length_high  <= 8'd0;
             ip_length    <= 16'd0;
-            protocol     <= 8'd0;
+            is_udp       <= 1'b0;
+            is_icmp      <= 1'b0;
             header_sum   <= 20'd0;
             word_high    <= 8'd0;
             port_good    <= 1'b0;
             udp_length   <= 16'd0;
             echo_good    <= 1'b0;
-            udp_end      <= 12'd0;
-            ip_end       <= 12'd0;
+            ip_left      <= 11'd0;
+            ip_complete  <= 1'b0;
+            udp_left     <= 11'd0;
+            udp_more     <= 1'b0;
+            echo_left    <= 11'd0;
+            echo_more    <= 1'b0;
         end else if (frame_start) begin
             crc          <= 32'hFFFFFFFF;
             line_error   <= 1'b0;
@@ -200,9 +261,14 @@ module eth_rx (
             is_ipv4      <= 1'b0;
             arp_good     <= 1'b1;
             ip_good      <= 1'b1;
+            is_udp       <= 1'b0;
+            is_icmp      <= 1'b0;
             header_sum   <= 20'd0;
             port_good    <= 1'b1;
             echo_good    <= 1'b1;
+            udp_more     <= 1'b0;
+            echo_more    <= 1'b0;
+            ip_complete  <= 1'b0;
         end else if (frame_byte) begin
             crc <= crc_next;
             if (in_er)
@@ -215,9 +281,9 @@ module eth_rx (
                     to_broadcast <= 1'b0;
             end
 
-            if (position == 11'd12)
+            if (header_at[12])
                 type_high <= in_data;
-            if (position == 11'd13) begin
+            if (header_at[13]) begin
                 is_arp  <= {type_high, in_data} == 16'h0806;
                 is_ipv4 <= {type_high, in_data} == 16'h0800;
             end
@@ -229,66 +295,84 @@ module eth_rx (
                 arp_good <= 1'b0;
 
             // IPv4 header, no options, not a fragment, for our address
-            if (position == 11'd14 && in_data != 8'h45)
+            if (header_at[14] && in_data != 8'h45)
                 ip_good <= 1'b0;
-            if (position == 11'd20 && in_data[5:0] != 6'd0)
+            if (header_at[20] && in_data[5:0] != 6'd0)
                 ip_good <= 1'b0;
-            if (position == 11'd21 && in_data != 8'd0)
+            if (header_at[21] && in_data != 8'd0)
                 ip_good <= 1'b0;
             if (in_ip_target && in_data != ip_byte)
                 ip_good <= 1'b0;
-            if (position == 11'd16)
+            if (header_at[16])
                 length_high <= in_data;
-            if (position == 11'd17)
+            if (header_at[17])
                 ip_length <= {length_high, in_data};
-            if (position == 11'd18)
-                ip_end <= ip_length[15:11] != 5'd0 ? 12'hFFF : {1'b0, ip_length[10:0]} + 12'd13;
-            if (position == 11'd23)
-                protocol <= in_data;
+            if (header_at[18]) begin
+                ip_left      <= ip_length[10:0] - 11'd1;
+                echo_left    <= ip_length[10:0] - 11'd22;
+                echo_more    <= ip_length > 16'd22 && ip_length[15:11] == 5'd0;
+            end
+            if (header_at[23]) begin
+                is_udp  <= in_data == 8'd17;
+                is_icmp <= in_data == 8'd1;
+            end
             if (in_ip_header) begin
                 if (!position[0])
                     word_high <= in_data;
                 else
                     header_sum <= header_sum + {4'd0, word_high, in_data};
             end
-            if (position == 11'd34 || position == 11'd35)
+            if (header_at[34] || header_at[35])
                 header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
 
             // UDP to the control port
-            if (position == 11'd36 && in_data != CONTROL_PORT[15:8])
+            if (header_at[36] && in_data != CONTROL_PORT[15:8])
                 port_good <= 1'b0;
-            if (position == 11'd37 && in_data != CONTROL_PORT[7:0])
+            if (header_at[37] && in_data != CONTROL_PORT[7:0])
                 port_good <= 1'b0;
-            if (position == 11'd38)
+            if (header_at[38])
                 length_high <= in_data;
-            if (position == 11'd39)
+            if (header_at[39])
                 udp_length <= {length_high, in_data};
-            if (position == 11'd40)
-                udp_end <= {1'b0, udp_length[10:0]} + 12'd33;
+            if (header_at[40]) begin
+                udp_left <= udp_length[10:0] - 11'd8;
+                udp_more <= udp_length > 16'd8 && udp_length[15:11] == 5'd0;
+            end
+            if (udp_write) begin
+                udp_left <= udp_left - 11'd1;
+                udp_more <= udp_left != 11'd1;
+            end
 
             // ICMP echo request
-            if (position == 11'd34 && in_data != 8'd8)
+            // 14 + ip_length + 4 bytes, of which 19 have been counted at position 18
+            if (!ip_complete && after_ip_length) begin
+                ip_left <= ip_left - 11'd1;
+                if (ip_left == 11'd1)
+                    ip_complete <= 1'b1;
+            end
+
+            if (header_at[34] && in_data != 8'd8)
                 echo_good <= 1'b0;
-            if (position == 11'd35 && in_data != 8'd0)
+            if (header_at[35] && in_data != 8'd0)
                 echo_good <= 1'b0;
+            if (echo_write) begin
+                echo_left <= echo_left - 11'd1;
+                echo_more <= echo_left != 11'd1;
+            end
         end
 
     // QUEUE WRITES
 
     // Both queues take the source MAC address before the frame type is known, and a frame that turns
     // out to be for neither is rolled back at its end.
-    wire [11:0] position_wide  = {1'b0, position};
-    wire        udp_so_far     = is_ipv4 && protocol == 8'd17;
-    wire        control_write  = in_source ||
-                                 (is_ipv4 && in_ip_source) ||
-                                 (udp_so_far && (position == 11'd34 || position == 11'd35)) ||
-                                 (udp_so_far && port_good && position >= 11'd42 &&
-                                  position_wide <= udp_end);
-    wire        echo_so_far    = is_ipv4 && protocol == 8'd1;
-    wire        request_write  = in_source || position == 11'd13 ||
-                                 (is_arp && in_arp_sender) ||
-                                 (echo_so_far && in_ip_source) ||
-                                 (echo_so_far && position >= 11'd36 && position_wide <= ip_end);
+    wire control_write = in_source ||
+                         (is_ipv4 && in_ip_source) ||
+                         (is_ipv4 && is_udp && (header_at[34] || header_at[35])) ||
+                         udp_write;
+    wire request_write = in_source || header_at[13] ||
+                         (is_arp && in_arp_sender) ||
+                         (is_ipv4 && is_icmp && in_ip_source) ||
+                         echo_write;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -326,14 +410,36 @@ module eth_rx (
 
     // FRAME END
 
-    wire frame_good    = crc == CRC_RESIDUE && !line_error && position >= 11'd64;
-    wire header_good   = ip_good && header_sum[15:0] == 16'hFFFF && ip_length >= 16'd20 &&
-                         {1'b0, position_wide} >= {1'b0, ip_end} + 13'd5;
-    wire ip_size_good  = ip_length <= MAX_IP_LENGTH;
-    wire for_control   = to_device && is_ipv4 && header_good && protocol == 8'd17 && port_good &&
-                         udp_length >= 16'd8 && udp_length <= ip_length - 16'd20;
-    wire for_echo      = to_device && is_ipv4 && header_good && protocol == 8'd1 && echo_good &&
-                         ip_length >= 16'd28;
+    // The terms are registered on every clock. Nothing they depend on changes after the last byte,
+    // so at the frame end they describe the whole frame.
+    reg crc_good;
+    reg long_frame;
+    reg ip_sized;
+    reg checksum_good;
+    reg ip_size_good;
+    reg [11:0] ip_payload;
+    reg        udp_too_long;
+    reg udp_size_good;
+    reg echo_size_good;
+
+    always @(posedge clk) begin
+        crc_good       <= crc == CRC_RESIDUE;
+        long_frame     <= position >= 11'd64;
+        ip_sized       <= ip_length >= 16'd20 && ip_length[15:11] == 5'd0;
+        checksum_good  <= header_sum[15:0] == 16'hFFFF;
+        ip_size_good   <= ip_length <= MAX_IP_LENGTH;
+        ip_payload     <= {1'b0, ip_length[10:0]} - 12'd20;
+        udp_too_long   <= ip_payload < {1'b0, udp_length[10:0]};
+        udp_size_good  <= udp_length[15:11] == 5'd0 && udp_length[10:0] >= 11'd8 && !udp_too_long;
+        echo_size_good <= ip_length >= 16'd28;
+    end
+
+    wire frame_good    = crc_good && !line_error && long_frame;
+    wire header_good   = ip_good && checksum_good && ip_sized && ip_complete;
+    wire for_control   = to_device && is_ipv4 && header_good && is_udp && port_good &&
+                         udp_size_good;
+    wire for_echo      = to_device && is_ipv4 && header_good && is_icmp && echo_good &&
+                         echo_size_good;
     wire for_arp       = (to_device || to_broadcast) && is_arp && arp_good;
 
     wire control_take  = frame_good && for_control && ip_size_good && !control_failed;
@@ -341,21 +447,37 @@ module eth_rx (
     wire lost          = frame_good && !control_take && !request_take &&
                          (for_control || for_echo || for_arp);
 
+    // The outcome is registered a clock after the frame end, once the last write has been answered.
+    reg frame_end_delayed;
+    reg control_outcome;
+    reg request_outcome;
+    reg lost_outcome;
+    reg bad_outcome;
+
+    always @(posedge clk) begin
+        control_outcome <= control_take;
+        request_outcome <= request_take;
+        lost_outcome    <= lost;
+        bad_outcome     <= !frame_good;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            control_commit   <= 1'b0;
-            control_rollback <= 1'b0;
-            request_commit   <= 1'b0;
-            request_rollback <= 1'b0;
-            fcs_error        <= 1'b0;
-            dropped          <= 1'b0;
+            frame_end_delayed <= 1'b0;
+            control_commit    <= 1'b0;
+            control_rollback  <= 1'b0;
+            request_commit    <= 1'b0;
+            request_rollback  <= 1'b0;
+            fcs_error         <= 1'b0;
+            dropped           <= 1'b0;
         end else begin
-            control_commit   <= frame_end && control_take;
-            control_rollback <= frame_end && !control_take;
-            request_commit   <= frame_end && request_take;
-            request_rollback <= frame_end && !request_take;
-            fcs_error        <= frame_end && !frame_good;
-            dropped          <= frame_end && lost;
+            frame_end_delayed <= frame_end;
+            control_commit    <= frame_end_delayed && control_outcome;
+            control_rollback  <= frame_end_delayed && !control_outcome;
+            request_commit    <= frame_end_delayed && request_outcome;
+            request_rollback  <= frame_end_delayed && !request_outcome;
+            fcs_error         <= frame_end_delayed && bad_outcome;
+            dropped           <= frame_end_delayed && lost_outcome;
         end
 
 endmodule

@@ -55,20 +55,26 @@ module eth_tx (
     wire [11:0] selected_length = queue == QUEUE_BEAM  ? queue_length[11:0] :
                                   queue == QUEUE_REPLY ? queue_length[23:12] : queue_length[35:24];
 
-    // Round robin starting at the turn, so a waiting reply follows at most one beam packet.
+    // Round robin starting at the turn, so a waiting reply follows at most one beam packet. The
+    // choice is registered, and a queue cleared in the meantime is caught by its cut flag.
     reg [1:0] choice;
     reg       choice_valid;
-    always @(*) begin
-        choice_valid = |queue_valid;
-        case (turn)
-            QUEUE_BEAM:
-                choice = queue_valid[0] ? QUEUE_BEAM : queue_valid[1] ? QUEUE_REPLY : QUEUE_REQUEST;
-            QUEUE_REPLY:
-                choice = queue_valid[1] ? QUEUE_REPLY : queue_valid[2] ? QUEUE_REQUEST : QUEUE_BEAM;
-            default:
-                choice = queue_valid[2] ? QUEUE_REQUEST : queue_valid[0] ? QUEUE_BEAM : QUEUE_REPLY;
-        endcase
-    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            choice       <= QUEUE_BEAM;
+            choice_valid <= 1'b0;
+        end else begin
+            choice_valid <= |queue_valid;
+            case (turn)
+                QUEUE_BEAM:
+                    choice <= queue_valid[0] ? QUEUE_BEAM : queue_valid[1] ? QUEUE_REPLY : QUEUE_REQUEST;
+                QUEUE_REPLY:
+                    choice <= queue_valid[1] ? QUEUE_REPLY : queue_valid[2] ? QUEUE_REQUEST : QUEUE_BEAM;
+                default:
+                    choice <= queue_valid[2] ? QUEUE_REQUEST : queue_valid[0] ? QUEUE_BEAM : QUEUE_REPLY;
+            endcase
+        end
 
     // QUEUE CUT FLAGS
 
@@ -92,19 +98,26 @@ module eth_tx (
 
     wire cut_now = queue_cut[queue];
 
+    reg payload_lost;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            payload_lost <= 1'b0;
+        else
+            payload_lost <= state == STATE_PAYLOAD && (cut_now || !selected_valid);
+
     // RECORD HEADER
 
     reg [111:0] record;                     // first bytes of the queued record
     reg [11:0]  record_length;
-    reg [7:0]   record_kind;
-    reg [3:0]   record_bytes;               // bytes to load
+    reg [3:0]   load_last;                  // step of the last record byte to load
     wire        is_request = queue == QUEUE_REQUEST;
-    wire        is_arp     = is_request && record_kind == KIND_ARP;
+    reg         is_arp;
 
-    wire loading = state == STATE_LOAD && selected_valid && !cut_now;
-    wire sending = state == STATE_PAYLOAD && selected_valid && !cut_now;
+    // A queue may be read while it shows nothing, so the read strobe does not wait for its valid.
+    wire reading = state == STATE_LOAD || state == STATE_PAYLOAD;
 
-    assign queue_ready = (loading || sending) ? (3'b001 << queue) : 3'b000;
+    assign queue_ready = reading ? (3'b001 << queue) & ~queue_cut : 3'b000;
 
     // Fields by record layout: UDP records carry 14 bytes of addressing, echo records 13, ARP 11
     wire [47:0] udp_mac   = record[111:64];
@@ -117,8 +130,8 @@ module eth_tx (
     wire [47:0] arp_mac   = record[87:40];
     wire [31:0] arp_ip    = record[31:0];
 
-    wire [47:0] target_mac = !is_request ? udp_mac : is_arp ? arp_mac : echo_mac;
-    wire [31:0] target_ip  = !is_request ? udp_ip  : is_arp ? arp_ip  : echo_ip;
+    reg  [47:0] target_mac;
+    reg  [31:0] target_ip;
 
     // HEADER ARITHMETIC
 
@@ -136,7 +149,7 @@ module eth_tx (
     // SEQUENCER
 
     reg [335:0] header;                     // 42 bytes, first byte in the top bits
-    reg [5:0]   header_bytes;
+    reg [5:0]   header_last;                // step of the last header byte
 
     reg [7:0]   stream_data;                // stage before the output: bytes, then the FCS slots
     reg         stream_valid;
@@ -153,8 +166,8 @@ module eth_tx (
             remaining      <= 12'd0;
             frame_bytes    <= 11'd0;
             record_length  <= 12'd0;
-            record_kind    <= 8'd0;
-            record_bytes   <= 4'd0;
+            is_arp         <= 1'b0;
+            load_last      <= 4'd0;
             identification <= 16'd0;
             stream_data    <= 8'd0;
             stream_valid   <= 1'b0;
@@ -174,7 +187,8 @@ module eth_tx (
                     if (choice_valid) begin
                         queue        <= choice;
                         turn         <= choice == QUEUE_REQUEST ? QUEUE_BEAM : choice + 2'd1;
-                        record_bytes <= choice == QUEUE_REQUEST ? 4'd11 : 4'd14;
+                        load_last    <= choice == QUEUE_REQUEST ? 4'd10 : 4'd13;
+                        is_arp       <= 1'b0;
                         step         <= 6'd0;
                         state        <= STATE_LOAD;
                     end
@@ -186,12 +200,13 @@ module eth_tx (
                     end else if (selected_valid) begin
                         if (step == 6'd0)
                             record_length <= selected_length;
-                        if (step == 6'd6)
-                            record_kind <= selected_data;
+                        if (step == 6'd6) begin
+                            is_arp      <= is_request && selected_data == KIND_ARP;
+                        end
                         if (step == 6'd6 && is_request && selected_data != KIND_ARP)
-                            record_bytes <= 4'd13;
+                            load_last <= 4'd12;
                         step <= step + 6'd1;
-                        if (step == {2'd0, record_bytes} - 6'd1) begin
+                        if (step == {2'd0, load_last}) begin
                             state <= STATE_PREPARE;
                             step  <= 6'd0;
                         end
@@ -229,15 +244,17 @@ module eth_tx (
                     step         <= step + 6'd1;
                     if (cut_now)
                         state <= STATE_ABORT;
-                    else if (step == header_bytes - 6'd1)
+                    else if (step == header_last)
                         state <= remaining != 12'd0 ? STATE_PAYLOAD :
                                  frame_bytes < 11'd59 ? STATE_PAD : STATE_FCS;
-                    if (step == header_bytes - 6'd1)
+                    if (step == header_last)
                         step <= 6'd0;
                 end
 
+                // A byte missing from the queue is found a clock late, and the frame is ended
+                // with an error after the byte taken meanwhile.
                 STATE_PAYLOAD:
-                    if (cut_now || !selected_valid) begin
+                    if (payload_lost) begin
                         stream_valid <= 1'b1;
                         stream_error <= 1'b1;
                         state        <= STATE_GAP;
@@ -252,25 +269,36 @@ module eth_tx (
                             state <= frame_bytes < 11'd59 ? STATE_PAD : STATE_FCS;
                     end
 
-                STATE_PAD: begin
-                    stream_valid <= 1'b1;
-                    stream_crc   <= 1'b1;
-                    stream_data  <= 8'd0;
-                    frame_bytes  <= frame_bytes + 11'd1;
-                    if (frame_bytes == 11'd59)
-                        state <= STATE_FCS;
-                end
-
-                STATE_FCS: begin
-                    stream_valid <= 1'b1;
-                    stream_fcs   <= 1'b1;
-                    step         <= step + 6'd1;
-                    if (step == 6'd3) begin
-                        state     <= STATE_GAP;
-                        step      <= 6'd0;
-                        beam_sent <= queue == QUEUE_BEAM;
+                STATE_PAD:
+                    if (payload_lost) begin
+                        stream_valid <= 1'b1;
+                        stream_error <= 1'b1;
+                        state        <= STATE_GAP;
+                        step         <= 6'd0;
+                    end else begin
+                        stream_valid <= 1'b1;
+                        stream_crc   <= 1'b1;
+                        stream_data  <= 8'd0;
+                        frame_bytes  <= frame_bytes + 11'd1;
+                        if (frame_bytes == 11'd59)
+                            state <= STATE_FCS;
                     end
-                end
+
+                STATE_FCS:
+                    if (payload_lost && step == 6'd0) begin
+                        stream_valid <= 1'b1;
+                        stream_error <= 1'b1;
+                        state        <= STATE_GAP;
+                    end else begin
+                        stream_valid <= 1'b1;
+                        stream_fcs   <= 1'b1;
+                        step         <= step + 6'd1;
+                        if (step == 6'd3) begin
+                            state     <= STATE_GAP;
+                            step      <= 6'd0;
+                            beam_sent <= queue == QUEUE_BEAM;
+                        end
+                    end
 
                 STATE_ABORT: begin
                     stream_valid <= 1'b1;
@@ -301,15 +329,19 @@ module eth_tx (
                 if (!is_request) begin
                     ip_length  <= {4'd0, record_length} + 16'd14;
                     udp_length <= {4'd0, record_length} - 16'd6;
+                    target_mac <= udp_mac;
+                    target_ip  <= udp_ip;
                 end else begin
                     ip_length  <= {4'd0, record_length} + 16'd11;
                     udp_length <= 16'd0;
+                    target_mac <= is_arp ? arp_mac : echo_mac;
+                    target_ip  <= is_arp ? arp_ip : echo_ip;
                 end
-                sum_addresses <= {2'd0, device_ip[31:16]} + {2'd0, device_ip[15:0]} +
-                                 {2'd0, target_ip[31:16]} + {2'd0, target_ip[15:0]};
-                echo_partial  <= {1'b0, ~echo_sum} + 17'h0F7FF;
+                echo_partial <= {1'b0, ~echo_sum} + 17'h0F7FF;
             end
             6'd1: begin
+                sum_addresses <= {2'd0, device_ip[31:16]} + {2'd0, device_ip[15:0]} +
+                                 {2'd0, target_ip[31:16]} + {2'd0, target_ip[15:0]};
                 sum_fixed     <= 18'h04500 + 18'h04000 + {2'd0, 8'd64, protocol} +
                                  {2'd0, ip_length} + {2'd0, identification};
                 echo_checksum <= ~(echo_partial[15:0] + {15'd0, echo_partial[16]});
@@ -330,19 +362,19 @@ module eth_tx (
                 header       <= {target_mac, device_mac, 16'h0806,
                                  16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
                                  device_mac, device_ip, target_mac, target_ip};
-                header_bytes <= 6'd42;
+                header_last  <= 6'd41;
             end else if (is_request) begin
                 header       <= {target_mac, device_mac, 16'h0800,
                                  8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd1,
                                  ip_checksum, device_ip, target_ip,
                                  16'h0000, echo_checksum, 32'd0};
-                header_bytes <= 6'd38;
+                header_last  <= 6'd37;
             end else begin
                 header       <= {target_mac, device_mac, 16'h0800,
                                  8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd17,
                                  ip_checksum, device_ip, target_ip,
                                  udp_sport, udp_dport, udp_length, 16'h0000};
-                header_bytes <= 6'd42;
+                header_last  <= 6'd41;
             end
         end
     end

@@ -34,26 +34,32 @@ module eth_tx_queue #(
 
     reg        open;                        // a record is under way
     reg        discard;                     // the rest of the record is dropped
-    reg [10:0] count;
+    reg [10:0] count;                       // bytes taken of the open record
+    reg        at_most;                     // the record has reached its largest size
+    reg        under_least;                 // the record ends too short if the next byte is its last
     reg        fresh;                       // queue cleared since the last byte taken
 
     wire        accept     = in_valid && fifo_ready;
     wire        head_lost  = fresh && open;
     wire        dropping   = discard || head_lost;
+    wire        too_long   = open && at_most;
+    wire        too_short  = !open || under_least;
     wire [10:0] count_next = open ? count + 11'd1 : 11'd1;
-    wire        too_long   = count_next > MAX_RECORD;
-    wire        too_short  = count_next < MIN_RECORD;
 
     assign in_ready = fifo_ready;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            open    <= 1'b0;
-            discard <= 1'b0;
-            count   <= 11'd0;
+            open        <= 1'b0;
+            discard     <= 1'b0;
+            count       <= 11'd0;
+            at_most     <= 1'b0;
+            under_least <= 1'b1;
         end else if (accept) begin
-            open  <= !in_last;
-            count <= count_next;
+            open        <= !in_last;
+            count       <= count_next;
+            at_most     <= count_next == MAX_RECORD;
+            under_least <= count_next < MIN_RECORD - 11'd1;
             if (in_last)
                 discard <= 1'b0;
             else if (dropping || too_long)
@@ -66,11 +72,12 @@ module eth_tx_queue #(
         else if (accept)
             fresh <= 1'b0;
 
+    // The free count trails the writes by a clock and room by another, hence the two spare bytes.
     always @(posedge clk or posedge rst)
         if (rst)
             room <= 1'b0;
         else
-            room <= fifo_free >= ROOM[ADDR_WIDTH:0];
+            room <= fifo_free >= ROOM[ADDR_WIDTH:0] + 2;
 
     // QUEUE
 
