@@ -3,7 +3,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD_DIR=${TOP_BUILD_DIR:-build/top}
+# TOP_COVERAGE=1 builds a separate line-coverage binary
+COVERAGE=()
+if [ -n "${TOP_COVERAGE:-}" ]; then
+    COVERAGE=(--coverage-line)
+fi
+BUILD_DIR=${TOP_BUILD_DIR:-build/top${TOP_COVERAGE:+-coverage}}
 OBJ_DIR=$BUILD_DIR/obj
 mkdir -p "$BUILD_DIR"
 
@@ -17,7 +22,7 @@ BENCH=(tests/top/testbench.cpp tests/top/front_end.cpp tests/top/ethernet.cpp
 exec 9> "$BUILD_DIR/build.lock"
 flock 9
 
-STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES";
+STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES ${COVERAGE[*]}";
           cat "${SOURCES[@]}" $EXTRA_SOURCES rtl/*/*.vh tests/top/*.h tests/top/*.cpp tests/top/hooks.vlt tests/top/build.sh) \
         2>/dev/null | sha256sum | cut -d' ' -f1)
 if [ -x "$OBJ_DIR/Vmbes_top" ] && [ "$(cat "$BUILD_DIR/stamp" 2>/dev/null)" = "$STAMP" ]; then
@@ -29,7 +34,7 @@ verilator --cc --exe --build -j "$(nproc)" \
     -Wno-fatal -Wno-lint -Wno-style \
     -DSIMULATION -DSIM_DIRECT_CLOCKS \
     -Irtl/ddc -Irtl/link -Irtl/beam \
-    --top-module mbes_top --x-assign fast --x-initial fast \
+    --top-module mbes_top --x-assign fast --x-initial fast "${COVERAGE[@]}" \
     -O3 -CFLAGS "-O2 -std=c++17 -DTB_HOOKS" \
     --Mdir "$OBJ_DIR" -o Vmbes_top \
     tests/top/hooks.vlt "${SOURCES[@]}" $EXTRA_SOURCES "${BENCH[@]/#/$PWD/}" \

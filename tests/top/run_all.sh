@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD_DIR=${TOP_BUILD_DIR:-build/top}
+BUILD_DIR=${TOP_BUILD_DIR:-build/top${TOP_COVERAGE:+-coverage}}
 LOGS=$BUILD_DIR/logs
 JOBS=${JOBS:-$(nproc)}
 rm -rf "$LOGS"
@@ -26,7 +26,10 @@ if ! tests/top/build.sh; then
 fi
 
 export TOP_SKIP_BUILD=1
-printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c 'tests/top/run_case.sh {} --quiet > "$0/{}.log" 2>&1' "$LOGS"
+COVERAGE_OPTION=
+[ -n "${TOP_COVERAGE:-}" ] && COVERAGE_OPTION=--coverage
+printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c \
+    'tests/top/run_case.sh {} --quiet ${1:+$1 $0/{}.dat} > "$0/{}.log" 2>&1' "$LOGS" "$COVERAGE_OPTION"
 
 PASSED=0
 FAILED=0
@@ -42,5 +45,11 @@ for name in "${CASES[@]}"; do
         grep -m 8 'fault:' "$LOG" | sed 's/^/    /'
     fi
 done
+if [ -n "${TOP_COVERAGE:-}" ]; then
+    # line coverage of the RTL over every case, failed ones included
+    verilator_coverage --write-info "$BUILD_DIR/coverage.info" "$LOGS"/*.dat > /dev/null &&
+        python3 tests/top/coverage_summary.py "$BUILD_DIR/coverage.info" | tee "$BUILD_DIR/coverage.txt" ||
+        { echo "coverage summary failed"; FAILED=$((FAILED + 1)); }
+fi
 echo "$PASSED passed, $FAILED failed"
 [ $FAILED -eq 0 ]

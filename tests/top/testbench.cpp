@@ -57,6 +57,7 @@ struct Random {
 
 struct Options {
     std::string folder;
+    std::string coverage;
     std::string dump;               // received beams of the compared pings, in the layout of expected.bin
     double timeout_seconds = 0;
     int seed = 0;
@@ -987,6 +988,14 @@ int Bench::run() {
             std::fclose(file);
     }
 
+    if (!options_.coverage.empty()) {
+#if VM_COVERAGE
+        context_->coveragep()->write(options_.coverage.c_str());
+#else
+        fault("this build has no coverage, so " + options_.coverage + " was not written");
+#endif
+    }
+
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
     std::printf("  %.3f ms simulated, %llu clk_dsp cycles in %.1f s (%.0f cycles per second), %d status polls\n",
                 double(now_) / MS, (unsigned long long)dsp_clock_->cycles, seconds,
@@ -1011,6 +1020,8 @@ int main(int argc, char **argv) {
             options.timeout_seconds = std::atof(argv[++i]);
         else if (word == "--seed" && i + 1 < argc)
             options.seed = std::atoi(argv[++i]);
+        else if (word == "--coverage" && i + 1 < argc)
+            options.coverage = argv[++i];
         else if (word == "--dump" && i + 1 < argc)
             options.dump = argv[++i];
         else if (word == "--quiet")

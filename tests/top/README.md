@@ -1,0 +1,118 @@
+# Top-level testbench
+
+The testbench runs the real top level, `mbes_top`, in Verilator with a C++ harness. The image is built with `-DSIMULATION -DSIM_DIRECT_CLOCKS`, so the harness drives the PLL outputs itself, and it sees the image only through its pins, apart from four read-only reset hooks. Every case in `tests/cases/top/` configures the image over Ethernet as a host would, runs its pings and events, and compares every beam of the compared pings with the bit-exact model's `expected.bin`. The case format is described in `tests/cases/top/README.md`.
+
+## Running
+
+| Command | Result |
+|---|---|
+| `tests/top/run_case.sh CASE` | builds if needed, runs one case and ends with `PASS CASE` or `FAIL CASE` |
+| `tests/top/run_all.sh` | runs every case in parallel and ends with `N passed, N failed` |
+| `tests/top/check_harness.sh` | feeds the testbench bad inputs that must fail, and compares its line encoder with the model's |
+
+`CASE` is a folder name under `tests/cases/top` or a path to a case folder. `run_case.sh` passes `--seed N` (other clock offsets and board timing), `--timeout SECONDS` and `--dump FILE` (received beams of the compared pings, in the layout of `expected.bin`) to the testbench. `TOP_CASE_TIME_LIMIT` sets the wall-clock limit of a case (900 s by default), `JOBS` the parallel cases of `run_all.sh` (the number of cores by default) and `TOP_BUILD_DIR` the build folder (`build/top`).
+
+`build.sh` builds once into `build/top/obj` under a lock and rebuilds only when a source file, the testbench or the tools change, so parallel cases share one build. A failed build, a missing or short data file, a config line that does not parse, an event that never ran, a crash and a time-out all end in `FAIL`.
+
+Note that the build takes the RTL from the working tree, so in a shared checkout it includes other engineers' uncommitted edits.
+
+## Time wheel
+
+Every stimulus is a source with its next event time in picoseconds. The harness takes the earliest time, applies every change due then and evaluates the model only if a clock edge was among them. Data that change between clock edges (lane bits, RXD, RX_CTL) are set without an evaluation, because nothing in the image samples them before the next edge.
+
+| Pins | Timing |
+|---|---|
+| `sim_clk_dsp`, `ref_clk_24m` | 96 MHz edge k at floor(k × 15625 / 3) ps, `ref_clk_24m` toggling with every fourth edge, so the two are exactly 4 to 1 and phase-locked |
+| `sim_sdram_clk_shifted` | `sim_clk_dsp` inverted (180 degrees) |
+| `sim_eth_tx_clk`, `sim_eth_txc_clk`, `eth_clk_25m` | 125 MHz and the same 2 ns later, 25 MHz on every fifth cycle, with a crystal offset drawn per case within ±80 ppm |
+| `rgmii_rxc` | 125 MHz with the PHY's own offset within ±80 ppm |
+| `fe_x_clk` | 192 MHz, derived by each front end from the sample clock it receives |
+
+The offsets and board timings are drawn from the case name and `--seed`, and every run prints them.
+
+## Front-end model
+
+One model per board watches `fe_x_sclk` and `fe_x_sync` and drives `fe_x_clk`, `fe_x_lane0` and `fe_x_lane1`.
+
+- Sync: the line is sampled a quarter sample period after each edge of the sample clock. A bit is valid only with a mid-period transition, and a marker needs four valid 0 bits and then four 1 bits. The sample taken at the next rising edge gets index 0. A sync whose index does not follow `P - 1` is reported.
+- Samples: one per rising edge of the sample clock, `sat16(table[e][g mod T] + noise_e(g))` with `g = p × P + q` and the case's xorshift noise, and zeros before the first sync of the run.
+- Frames: exactly the specification's lane frame, 8b/10b with running disparity from negative, bit a first. Frame n starts a fixed latency after sample edge n plus a sinusoidal wander and ends where frame n + 1 starts, so the 320 bits of a frame are spread evenly over one period of the received sample clock and the link clock is frequency-locked to it on average. Lane bits change halfway between forwarded clock edges.
+- Board timing: latencies of about 1.10, 1.85, 1.40 and 2.45 sample periods (±0.05) for boards A to D, like unequal cables, and a wander of 200 to 400 ps over 1.5 to 3 ms. The flags character carries bit 0 and a board's own status in bits 7 to 1.
+- Lock: the model locks after 16 sample clock periods within 1 % of 833.3 ns. A gap in the sample clock (a `clk_dsp` reset) stops its frames and forwarded clock, and it locks again when the clock returns.
+- `crc_error` flips one bit of the CRC of that lane's frame. `link_stop` holds the forwarded clock and both lanes low for the frames from index Q on, keeps sampling meanwhile, and resumes with the next frame and the running disparity reset to negative.
+
+## PHY and host model
+
+The PHY sends each frame with 7 preamble bytes, the SFD and the FCS, at least 12 idle cycles apart, the low nibble with RX_CTL = DV before the rising edge of RXC and the high nibble before the falling edge, each centred between the edges as in delay mode. It samples TX_CTL and TXD at both edges of `rgmii_txc` and takes TX_EN from the rising edge and TX_ER from the XOR of the two.
+
+Every frame sent by the image must have the preamble and SFD, a good FCS, at least 64 bytes, 12 idle cycles before it, and correct Ethernet, IPv4 (checksum, lengths, no fragments) and UDP (length, checksum if present) fields and addresses. A frame cut short is allowed only during a reset that can cut it. The host then checks:
+
+- ARP and ICMP echo replies, field by field.
+- Control replies against the host part of the interface document: the request's 8 header bytes, datagram status, and a status and 4 data bytes per entry. A reply to a sequence number never sent, or more replies than transmissions, fail.
+- Beam packets: magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds (0, as no PPS edge is driven), transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)`, no resent flag, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector, and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
+- Every beam word of every compared ping against `expected.bin`, and the flags of the last packet of each ping and sector against the case's `expect_flags` lines.
+
+A control datagram that gets no reply within 300 µs is sent again with the same sequence number, up to five times. Outside a reset this is a failure. Every 500 µs of the run the host reads `STATUS` and `PING_NUMBER`, so the register port is checked throughout link loss and restarts, and `PING_NUMBER` must be within one of the front ends' ping.
+
+## Scenario
+
+1. `reset_n` low, both PLL locks set after 2 µs, `reset_n` released 1 µs later.
+2. ARP and echo, `ID` and `VERSION`, an unmapped read (0xDEADBEEF, status 2) and a write to `ID` (status 2).
+3. Beam destination (a unicast host MAC and port 50,000), then the same datagram again, which must be answered from the stored reply.
+4. `ALIGN_LATENCY`, the spare set and the steering table in eight datagrams of 64 writes, with read-back of the spare set and of every 37th table word.
+5. `STATUS` polled until all four links are locked, `COMMIT` = 0, read back, then `CONTROL` = 1.
+6. The pings run, events fire when board A reaches their ping and index, and the run ends once the last packet of every sector of the last ping has arrived.
+7. All counters are read in one datagram and checked (below).
+
+Events run once each, in file order. A `reset dsp` restarts the scenario from step 2, and the pings and events after it count in the restarted run.
+
+## Resets and first-cycle accesses
+
+Every reset is caused the way the hardware causes it. The end of a reset is taken from read-only hooks on the synchronized reset nets of `mbes_top` (`rst_dsp`, `rst_eth_rx`, `rst_eth_tx`, `link_rst`), made public by `hooks.vlt`. Nothing is forced through them. Without them (`TB_HOOKS` undefined, as for a netlist) a reset case fails.
+
+| Domain | Cause | Mid-traffic | First access |
+|---|---|---|---|
+| `clk_dsp` | `reset_n` low for 5 µs | beam packets and a 64-entry datagram on the line | a read of `ID` whose first byte is on RXD at the first RXC edge after `rst_dsp` and `rst_eth_rx` have both ended. The first frame sent afterwards must be whole |
+| link k | `CONTROL` bits 7:4 (restart) | the front end keeps sending | the front end sends in the first link clock. The link must relock within 1 ms, and `LINK_RESTARTS` must grow by exactly 1 for that board only |
+| `eth_rx_clk` | RXC stopped for 4 µs after a falling edge | a 64-entry datagram cut on the line | a read of `ID` at the first RXC edge after `rst_eth_rx` ends, then the cut datagram again with its own sequence number |
+| `eth_tx_clk` | `sim_pll_b_locked` low for 2 µs while a frame is on TXD | beam packets | a read of `ID` at once. The first frame after the reset must be whole |
+| (link k) | `link_stop` events stop the forwarded clock | | |
+
+The datagram on the line during a reset rewrites the beam destination with its own values, so it cannot change the spare set or flag a ping. A first-cycle access must be answered, or refused cleanly and answered when sent again. The run prints which it was and how many nanoseconds after the reset the first byte was taken.
+
+`backpressure CYCLES` stops both transmit clocks for that many cycles, starting between frames, so the transmit FIFO fills while the PHY sees an idle line. No beam packet may be lost.
+
+## Checks at the end of a run
+
+| Check | Rule |
+|---|---|
+| `STATUS` | bits 10:0 all set |
+| `LINK_FE_STATUS[k]` | the flags character sent on both lanes |
+| `LINK_CRC_ERRORS[k]`, `LINK_MISSING[k]` | the case's CRC errors on board k, and 12 missing samples for each, when no link is stopped or reset. Zero missing samples in every other ping is the DR-1 check |
+| `LINK_CODE_ERRORS[k]`, `LINK_INDEX_ERRORS[k]`, `LINK_RESTARTS[k]` | zero, and no restart after the ping enable, when no link is stopped or reset |
+| `REQUANT_SATURATIONS[s]` | non-zero exactly when a packet of sector s had flag bit 7 |
+| `DDC_SATURATIONS`, `LAG_CLAMPS` | total non-zero exactly when a packet had flag bit 5 or 6 |
+| `TX_PACKETS`, `TX_DROPPED` | beam packets received and 0, with no transmit reset. With one, the missing sequence numbers must equal the growth of `TX_DROPPED`, plus at most the frames cut |
+| `RX_DATAGRAMS` | the replies received since the last `clk_dsp` reset plus the final read itself, so no datagram was replayed or torn into an extra one. With a transmit reset, at least that and at most the datagrams sent |
+| `RX_FCS_ERRORS`, `RX_DROPPED` | zero with no receive or `clk_dsp` reset |
+| packets | every ping of the run complete in every sector, unless a transmit reset lost packets |
+
+## Not modelled
+
+- There is no SDRAM model. The top level holds the SDRAM idle, so resend requests and the ping store (DR-3) are not exercised.
+- No PPS edge is driven, so the tick field and the PPS time stamps go unchecked. MDIO, the flash, the LEDs, the spare pins and `programn_out` are not checked.
+- The lane data eye and RGMII setup and hold times are not modelled, because the model is evaluated only at clock edges. The DELAYF taps add no delay in simulation, so `LINK_DELAY` is only written.
+- The front end sends no lock pattern of its own after a stop. It resumes with ordinary frames and a fresh running disparity, since the specification defines no other lock sequence.
+- The PHY runs at 1 Gb/s only, with no in-band status, and sends no frame with a bad FCS or an error.
+- Back-pressure stops the transmit PLL outputs, which the hardware never does. It stands in for a transmit path that is busy.
+
+## Speed
+
+Measured on this machine with all cases at once on 15 cores, each case on one core:
+
+| Run | Result |
+|---|---|
+| one case alone | about 117,000 `clk_dsp` cycles per second |
+| `smoke`, 2 pings of 200 output periods | 1.27 million cycles, 11 s |
+| a four-ping case of 300 output periods | 3.83 million cycles, 33 s alone |
+| `run_all.sh`, 12 cases | 58 s to 113 s, depending on the other load on the machine |
