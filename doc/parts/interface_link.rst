@@ -1,0 +1,161 @@
+=======================
+Link path interface
+=======================
+
+Ports
+=====
+
+Board ``k`` is A to D for ``k`` = 0 to 3. Ports in ``clk_dsp`` are registered outputs unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_dsp``, ``rst_dsp``
+     - in
+     - 1
+     - 
+     - processing clock and its reset, asserted asynchronously and released on a clock edge
+   * - ``link_clk``
+     - in
+     - 4
+     - 
+     - geared link clock of each board
+   * - ``link_rst``
+     - out
+     - 4
+     - ``link_clk[k]``
+     - link domain reset of board k. Asserted at once when ``link_restart[k]`` rises, released on the third ``link_clk[k]`` edge after it falls. It stays asserted while the link clock is stopped
+   * - ``link_restart``
+     - out
+     - 4
+     - ``clk_dsp``
+     - high while board k is held in restart, at least 16 clocks per restart and throughout ``rst_dsp``. This is the port to drive the pad cells' start-up sequence (``restart`` of ``link_io``), because ``link_rst`` cannot be released while the divider that makes ``link_clk`` is held
+   * - ``lane_bits``
+     - in
+     - 32
+     - ``link_clk[k]``
+     - board k lane l at ``[(2k + l)·4 +: 4]``, earliest bit in bit 0
+   * - ``sample_strobe``, ``phase``, ``sample_mod``, ``sync_strobe``
+     - in
+     - 1, 7, 12, 1
+     - ``clk_dsp``
+     - ping timing. ``sample_strobe`` with ``phase = 0``, ``sample_mod`` valid with it, ``sync_strobe`` only together with ``sample_strobe``
+   * - ``align_latency``
+     - in
+     - 5
+     - ``clk_dsp``
+     - ``L``, 4 to 24. Any change restarts every link
+   * - ``restart_request``
+     - in
+     - 4
+     - ``clk_dsp``
+     - one-clock pulse per board
+   * - ``bus_valid``, ``bus_slot``
+     - out
+     - 1, 6
+     - ``clk_dsp``
+     - high on 48 consecutive clocks of every sample period, phases 6 to 53, with ``bus_slot`` 0 to 47
+   * - ``bus_data0``, ``bus_data1``
+     - out
+     - 16, 16
+     - ``clk_dsp``
+     - element ``bus_slot`` (boards A and B) and element ``48 + bus_slot`` (boards C and D), zero when missing or not in use
+   * - ``bus_sample_mod``
+     - out
+     - 12
+     - ``clk_dsp``
+     - ``n mod 2560`` of the period in which the sample is read. The sample was taken in period ``n - L``
+   * - ``link_locked``
+     - out
+     - 4
+     - ``clk_dsp``
+     - board k's link domain is locked, through a two-flop synchronizer
+   * - ``link_in_use``
+     - out
+     - 4
+     - ``clk_dsp``
+     - board k's samples are used
+   * - ``missing_event``
+     - out
+     - 1
+     - ``clk_dsp``
+     - the bus word in this clock is a sample of an in-use link read as missing (one or both words)
+   * - ``crc_errors``, ``code_errors``, ``index_errors``, ``missing_samples``, ``restarts``
+     - out
+     - 128 each
+     - ``clk_dsp``
+     - 32-bit counters, board k at ``[32k +: 32]``
+   * - ``fe_status``
+     - out
+     - 64
+     - ``clk_dsp``
+     - board k at ``[16k +: 16]``: lane 1 flags in bits 15 to 8, lane 0 flags in bits 7 to 0
+
+Element bus timing
+==================
+
+The bus of a sample period starts 6 clocks after the clock with ``sample_strobe``, so slot ``s`` is on the bus at phase ``s + 6`` of the same period. The bus runs in every period after the first sample strobe that follows ``rst_dsp``, whether links are in use or not. A board that is not in use contributes zeros.
+
+In period ``n`` the bus carries the samples that the front ends took in period ``n - L``. Across a sync this continues unchanged: in periods ``n_s`` to ``n_s + L - 1`` the bus carries the last ``L`` samples of the old ping, and in period ``n_s + L`` sample 0 of the new one.
+
+Link in use
+===========
+
+``link_in_use[k]`` rises 3 clocks after the sample strobe of period ``n_s + L``, before the first read of that period. ``n_s`` is the first sync for which ``link_locked[k]`` is high in the clock of its sync strobe or in the clock after. It falls:
+
+- 1 clock after ``restart_request[k]``, 3 clocks after a change of ``align_latency``;
+- 1 clock after ``link_locked[k]`` falls (comma out of place, or more than 4 errors in a lane's last 64 frames);
+- about 16 to 22 clocks after ``link_clk[k]`` stops.
+
+The bus words of a board read after ``link_in_use[k]`` falls are zero and are not counted as missing. A ping is affected from the read in which the link left use, and the packet flags are the beam path's job.
+
+Counters
+========
+
+Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link restart does not clear them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - ``crc_errors``
+     - lane frames whose CRC did not match, while the link domain was locked
+   * - ``code_errors``
+     - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
+   * - ``index_errors``
+     - lane frames whose index was refused, while locked. The expected index then moves on by one
+   * - ``missing_samples``
+     - bus words of an in-use board that were missing (tag mismatch or CRC-good bit clear). It increments 2 clocks after the ``missing_event`` clock
+   * - ``restarts``
+     - times ``link_in_use[k]`` fell
+
+Error counts reach ``clk_dsp`` through a synchronizer and are added about 5 clocks after the event in the link clock. The CRC error of a frame is counted when its character 29 is decoded. ``fe_status`` takes the flags character of every lane frame with a good CRC and no code error, a few clocks later. It keeps its last value through a link restart.
+
+When events meet
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one clock
+     - Outcome
+   * - ``restart_request[k]`` while board k is held
+     - the 16-clock hold starts again
+   * - ``restart_request[k]`` and a loss of board k
+     - one restart, counted once if the board was in use
+   * - ``align_latency`` change and ``restart_request``
+     - every board restarts, each counted once if it was in use
+   * - sync strobe while a board is in ``READY``
+     - the board joins at ``n_s + L``
+   * - ``link_locked[k]`` rises in the clock of a sync strobe or the clock after
+     - the board joins at this sync. If it rises later, it waits for the next sync
+   * - sync strobe while waiting for ``n_s + L``
+     - the wait restarts from the new sync
+   * - ``rst_dsp`` ends, sample strobe or restart request in the first clock after it
+     - both are taken
