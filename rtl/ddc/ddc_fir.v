@@ -212,7 +212,9 @@ module ddc_fir (
         for (row = 0; row < STEPS; row = row + 1)
             coefficient_rom[row] = PADDED[72*row +: 72];
 
+    reg  [3:0]  step_low;
     wire [71:0] coefficients = coefficient_rom[step];
+    wire [71:0] coefficients_low = coefficient_rom[step_low];
     wire [83:0] g = component ? input_word[167:84] : input_word[83:0];
     wire [20:0] g0 = g[20:0];
     wire [20:0] g1 = g[41:21];
@@ -231,14 +233,16 @@ module ddc_fir (
         g1_low  <= {1'b0, g1[2:0]};
         g2_low  <= {1'b0, g2[2:0]};
         g3_low  <= {1'b0, g3[2:0]};
+        step_low <= step;
         h0      <= coefficients[17:0];
         h1      <= coefficients[35:18];
         h2      <= coefficients[53:36];
         h3      <= coefficients[71:54];
     end
 
-    // The lower product runs a clock behind the upper one, on a copy of h, so
-    // that every multiplier input register drives one MULT18X18D only.
+    // The lower product runs a clock behind the upper one and reads its own
+    // copy of the table, so that every multiplier input register drives one
+    // MULT18X18D only.
     reg signed [17:0] h0_low, h1_low, h2_low, h3_low;
     reg signed [3:0]  g0_low_d, g1_low_d, g2_low_d, g3_low_d;
     reg signed [35:0] high0, high1, high2, high3, high0_out, high1_out, high2_out, high3_out;
@@ -248,10 +252,10 @@ module ddc_fir (
         high1     <= g1_high * h1;
         high2     <= g2_high * h2;
         high3     <= g3_high * h3;
-        h0_low    <= h0;
-        h1_low    <= h1;
-        h2_low    <= h2;
-        h3_low    <= h3;
+        h0_low    <= coefficients_low[17:0];
+        h1_low    <= coefficients_low[35:18];
+        h2_low    <= coefficients_low[53:36];
+        h3_low    <= coefficients_low[71:54];
         g0_low_d  <= g0_low;
         g1_low_d  <= g1_low;
         g2_low_d  <= g2_low;

@@ -18,7 +18,7 @@ from mbes_model.numerics import to_hex  # noqa: E402
 
 SOURCES = ["sector_ddc.v", "ddc_lane.v", "ddc_combine.v", "ddc_fir.v"]
 SAMPLES = 2800          # 70 output periods, and past the n mod 2560 wrap
-BUS_OFFSET = 5          # must match the testbench
+BUS_OFFSET = 5          # clock of the sample period that carries slot 0
 
 # Reset cases: (name, reset period, reset clock, release period, release clock).
 # The DDC starts on the first burst whose slot 0 it sees, so the model restarts
@@ -77,14 +77,27 @@ def build(k, work):
     return run(command, log) == 0, log
 
 
-def simulate(k, work, name, plusargs):
+def build_icarus(k, work):
+    log = work / ("build_icarus_k%d.log" % k)
+    command = ["iverilog", "-g2005", "-I" + str(ROOT / "rtl/ddc"), "-Ptb_sector_ddc.K=%d" % k,
+               "-s", "tb_sector_ddc", "-o", str(work / ("tb_icarus_k%d.vvp" % k)), str(HERE / "tb_sector_ddc.v")]
+    command += [str(ROOT / "rtl/ddc" / name) for name in SOURCES]
+    return run(command, log) == 0, log
+
+
+def simulate(k, work, name, plusargs, icarus=False):
     log = work / ("%s_k%d.log" % (name, k))
-    binary = work / ("obj_k%d" % k) / "tb"
+    if icarus:
+        # Icarus starts every register and memory word at X, so any state read
+        # before it was written would reach the ring words.
+        arguments = ["vvp", "-n", str(work / ("tb_icarus_k%d.vvp" % k))]
+    else:
+        # Verilator starts them random, so state left by a missing reset shows.
+        arguments = [str(work / ("obj_k%d" % k) / "tb"), "+verilator+rand+reset+2",
+                     "+verilator+seed+%d" % (k * 7 + len(name))]
+    arguments += ["+%s=%s" % item for item in plusargs.items()]
     try:
-        # Memories and registers start random, so state left by a missing reset shows.
-        arguments = ["+verilator+rand+reset+2", "+verilator+seed+%d" % (k * 7 + len(name))]
-        arguments += ["+%s=%s" % item for item in plusargs.items()]
-        code = run([str(binary)] + arguments, log, timeout=600)
+        code = run(arguments, log, timeout=600)
     except subprocess.TimeoutExpired:
         return 0, 1, "timed out", log
     found = re.findall(r"^(\d+) passed, (\d+) failed$", log.read_text(), re.MULTILINE)
@@ -125,10 +138,14 @@ def main():
             record("model vectors, sector %d" % sector, 0, 1, "exit %d" % code, log)
             continue
         params = read_params(vectors / "params.txt")
-        cases.append((k, "clean", {
-            "bus": vectors / "bus.hex", "expect": vectors / "ddc_out.hex", "samples": params["samples"],
-            "outputs": params["outputs"], "first_output": params["first_output"],
-            "saturations": params["saturations"]}))
+        clean = {"bus": vectors / "bus.hex", "expect": vectors / "ddc_out.hex",
+                 "samples": params["samples"], "outputs": params["outputs"],
+                 "first_output": params["first_output"], "saturations": params["saturations"],
+                 "bus_offset": BUS_OFFSET}
+        cases.append((k, "clean", clean))
+        if sector == arguments.sectors[0]:
+            cases.append((k, "clean_late_bus", dict(clean, bus_offset=32)))
+            cases.append((k, "clean_icarus", clean))
 
         x = read_bus(vectors / "bus.hex")
         for name, reset_period, reset_clock, release_period, release_clock in RESETS:
@@ -138,13 +155,16 @@ def main():
                 "bus": vectors / "bus.hex", "expect": expect, "samples": params["samples"],
                 "outputs": outputs, "first_output": first, "saturations": saturations,
                 "reset_period": reset_period, "reset_clock": reset_clock,
-                "release_period": release_period, "release_clock": release_clock}))
+                "release_period": release_period, "release_clock": release_clock,
+                "bus_offset": BUS_OFFSET}))
 
     # LINT AND BUILD
     ks = sorted({case[0] for case in cases})
-    with concurrent.futures.ThreadPoolExecutor(max(1, len(ks))) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max(1, 2 * len(ks))) as pool:
         lints = {k: pool.submit(lint, k, work) for k in ks}
         builds = {k: pool.submit(build, k, work) for k in ks}
+        icarus_k = cases[0][0] if cases else None
+        icarus_build = pool.submit(build_icarus, icarus_k, work) if cases else None
         built = {}
         for k in ks:
             ok, log = lints[k].result()
@@ -153,13 +173,18 @@ def main():
             built[k] = ok
             if not ok:
                 record("testbench build, K = %d" % k, 0, 1, "", log)
+        if icarus_build:
+            icarus_built, log = icarus_build.result()
+            if not icarus_built:
+                record("Icarus build, K = %d" % icarus_k, 0, 1, "", log)
 
     # SIMULATION
     with concurrent.futures.ThreadPoolExecutor(os.cpu_count() or 4) as pool:
         jobs = []
         for k, name, plusargs in cases:
-            if built.get(k):
-                jobs.append((k, name, pool.submit(simulate, k, work, name, plusargs)))
+            icarus = name.endswith("_icarus")
+            if (icarus_built if icarus else built.get(k)):
+                jobs.append((k, name, pool.submit(simulate, k, work, name, plusargs, icarus)))
             else:
                 record("%s, K = %d" % (name, k), 0, 1, "not built", "-")
         for k, name, job in jobs:

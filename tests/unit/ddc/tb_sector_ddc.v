@@ -6,12 +6,12 @@ module tb_sector_ddc;
     parameter integer K = 17;
     parameter integer MAX_SAMPLES = 4096;
     parameter integer MAX_OUTPUTS = 128;
-    parameter integer BUS_OFFSET = 5;          // clock of the period that carries slot 0
 
     // SETTINGS
     reg [1023:0] bus_file, expect_file;
     integer samples, outputs, first_output, expected_saturations;
     integer reset_period, reset_clock, release_period, release_clock;
+    integer bus_offset;                         // clock of the period that carries slot 0, 0 to 32
 
     initial begin
         if (!$value$plusargs("bus=%s", bus_file)) $fatal(1, "missing +bus");
@@ -24,6 +24,8 @@ module tb_sector_ddc;
         if (!$value$plusargs("reset_clock=%d", reset_clock)) reset_clock = 0;
         if (!$value$plusargs("release_period=%d", release_period)) release_period = -1;
         if (!$value$plusargs("release_clock=%d", release_clock)) release_clock = 0;
+        if (!$value$plusargs("bus_offset=%d", bus_offset)) bus_offset = 5;
+        if (bus_offset < 0 || bus_offset > 32) $fatal(1, "bus offset out of range");
         if (samples > MAX_SAMPLES || outputs > MAX_OUTPUTS) $fatal(1, "vector set too large");
     end
 
@@ -101,13 +103,13 @@ module tb_sector_ddc;
 
     always @(posedge clk) begin
         if (!rst || n > 0 || clock_in_period > 0) begin
-            if (clock_in_period >= BUS_OFFSET && clock_in_period < BUS_OFFSET + 48) begin
+            if (clock_in_period >= bus_offset && clock_in_period < bus_offset + 48) begin
                 bus_valid      <= 1'b1;
-                bus_slot       <= clock_in_period - BUS_OFFSET;
+                bus_slot       <= clock_in_period - bus_offset;
                 bus_sample_mod <= n % 2560;
-                bus_data0      <= (n < samples) ? bus_words[n * 96 + (clock_in_period - BUS_OFFSET) * 2] : 16'd0;
-                bus_data1      <= (n < samples) ? bus_words[n * 96 + (clock_in_period - BUS_OFFSET) * 2 + 1] : 16'd0;
-                if (clock_in_period == BUS_OFFSET)
+                bus_data0      <= (n < samples) ? bus_words[n * 96 + (clock_in_period - bus_offset) * 2] : 16'd0;
+                bus_data1      <= (n < samples) ? bus_words[n * 96 + (clock_in_period - bus_offset) * 2 + 1] : 16'd0;
+                if (clock_in_period == bus_offset)
                     bus_period <= n;
             end else begin
                 bus_valid <= 1'b0;
