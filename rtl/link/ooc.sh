@@ -32,9 +32,13 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
         sys.exit("FAIL no %s line in the utilisation report" % cell)
     used[cell] = int(found[-1])
 
+routed = text.rfind("Info: Routing complete.")
+if routed < 0 or "Program finished normally" not in text:
+    sys.exit("FAIL routing did not complete")
 clocks = dict()
-for name, fmax, verdict in re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at", text):
-    clocks[name] = (float(fmax), verdict)
+for name, fmax, verdict, target in re.findall(
+        r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text[routed:]):
+    clocks[name] = (float(fmax), verdict, float(target))
 expected = ["clk_dsp"] + ["link_clk[%d]" % board for board in range(4)]
 missing = [name for name in expected if name not in clocks]
 if missing:
@@ -43,7 +47,7 @@ if missing:
 print("seed %s: %d LUT4, %d FF, %d RAMW, %d EBR, %d MULT18X18D" % (
     seed, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["TRELLIS_RAMW"], used["DP16KD"], used["MULT18X18D"]))
 for name in expected:
-    print("  %-12s %7.2f MHz  %s at 128 MHz" % (name, clocks[name][0], clocks[name][1]))
+    print("  %-12s %7.2f MHz  %s at %.0f MHz" % (name, clocks[name][0], clocks[name][1], clocks[name][2]))
 if status:
     print("  nextpnr exit status %d" % status)
 sys.exit(0 if status == 0 and all(clocks[name][1] == "PASS" for name in expected) else 1)
