@@ -15,9 +15,10 @@ test:
 	$(PYTHON) tools/run_checks.py --jobs $(JOBS) tests/checks.list
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal -DSIMULATION -Irtl/ddc -Irtl/link -Irtl/beam \
-	    --top-module mbes_top flow/lint.vlt $(SOURCES) 2>&1 | tee $(BUILD)/lint.log
-	! grep -q '%Error' $(BUILD)/lint.log
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wall -Wno-fatal -DSIMULATION -DSIM_DIRECT_CLOCKS -Irtl/ddc -Irtl/link -Irtl/beam \
+	    --top-module mbes_top flow/lint.vlt $(wildcard rtl/*/*.vlt) $(SOURCES) 2>&1 | tee $(BUILD)/lint.log
+	! grep -qE '^%(Error|Warning)' $(BUILD)/lint.log
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: FORCE

@@ -12,6 +12,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --lpf constraints/mbes.lpf \
     --seed "$seed" \
     --placer static \
+    --router router2 \
     --report "$out/report.json" \
     --write "$out/routed.json" \
     --textcfg "$out/mbes.config" \
