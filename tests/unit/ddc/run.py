@@ -22,10 +22,12 @@ BUS_OFFSET = 5          # clock of the sample period that carries slot 0
 
 # Reset cases: (name, reset period, reset clock, release period, release clock).
 # The DDC starts on the first burst whose slot 0 it sees, so the model restarts
-# at the period after the release whether that falls inside a burst or after it.
+# in the release period if slot 0 comes at or after the release clock, and in
+# the next period otherwise.
 RESETS = [
     ("reset_in_burst", 1213, 30, 1217, BUS_OFFSET + 20),
     ("reset_before_output_period", 1590, 60, 1599, 70),
+    ("reset_slot0_first", 2001, 44, 2003, BUS_OFFSET),
 ]
 
 
@@ -150,7 +152,8 @@ def main():
         x = read_bus(vectors / "bus.hex")
         for name, reset_period, reset_clock, release_period, release_clock in RESETS:
             expect = vectors / ("%s.hex" % name)
-            first, outputs, saturations = write_restart(x, sector, release_period + 1, expect)
+            n0 = release_period if release_clock <= BUS_OFFSET else release_period + 1
+            first, outputs, saturations = write_restart(x, sector, n0, expect)
             cases.append((k, name, {
                 "bus": vectors / "bus.hex", "expect": expect, "samples": params["samples"],
                 "outputs": outputs, "first_output": first, "saturations": saturations,
