@@ -1,6 +1,4 @@
 #!/bin/bash
-# Out-of-context synthesis and timing of sector_ddc for one K (default 17).
-# Usage: rtl/ddc/ooc.sh [K] [seed]
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
@@ -29,14 +27,19 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW
     if not found:
         sys.exit("no %s line in the utilisation report" % cell)
     used[cell] = int(found[-1][0])
-clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text)
+# Only the report after routing counts; the placer prints estimates before it.
+routed = text.rfind("Info: Routing complete.")
+if routed < 0:
+    sys.exit("no completed route in %s" % log)
+clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)",
+                    text[routed:])
 if not clocks:
-    sys.exit("no clock frequency in the timing report")
+    sys.exit("no clock frequency after routing")
 print("K %s seed %s: %d LUT4 (TRELLIS_COMB), %d FF, %d EBR, %d MULT18X18D" % (
     k, seed, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"], used["MULT18X18D"]))
-for name, fmax, verdict, target in clocks[-1:]:
-    print("  clock %s: %s MHz, %s at %s MHz" % (name, fmax, verdict, target))
+for name, fmax, verdict, target in clocks:
+    print("  Max frequency for clock '%s': %s MHz (%s at %s MHz)" % (name, fmax, verdict, target))
 if status:
     print("  nextpnr exit status %d" % status)
-sys.exit(0 if status == 0 and all(verdict == "PASS" for _, _, verdict, _ in clocks[-1:]) else 1)
+sys.exit(0 if status == 0 and all(verdict == "PASS" for _, _, verdict, _ in clocks) else 1)
 EOF
