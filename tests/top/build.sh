@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the top-level testbench once into build/top, shared by every case.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

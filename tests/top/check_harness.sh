@@ -1,5 +1,4 @@
 #!/bin/bash
-# Shows that the testbench's checks fail on bad inputs, and checks the line encoder against the model.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs every top-level case in parallel and prints one verdict per case.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

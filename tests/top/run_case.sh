@@ -1,6 +1,4 @@
 #!/bin/bash
-# Usage: tests/top/run_case.sh CASE [testbench options]
-# CASE is a folder name under tests/cases/top or a path to a case folder.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -896,8 +896,12 @@ void Bench::final_checks() {
             continue;
         }
         if ((flags & expectation.mask) != (expectation.flags & expectation.mask)) {
-            std::snprintf(text, sizeof text, "ping %d sector %d: last packet flags 0x%02x, expected 0x%02x under mask 0x%02x",
-                          expectation.ping, expectation.sector, flags, expectation.flags, expectation.mask);
+            int links_out = -1;
+            for (const BeamPacketInfo &packet : host_->packets)
+                if (packet.epoch == host_->epoch && int(packet.ping) == expectation.ping && packet.sector == expectation.sector)
+                    links_out = packet.links_out;
+            std::snprintf(text, sizeof text, "ping %d sector %d: last packet flags 0x%02x, expected 0x%02x under mask 0x%02x (links out 0x%x)",
+                          expectation.ping, expectation.sector, flags, expectation.flags, expectation.mask, links_out);
             fault(text);
         }
     }
