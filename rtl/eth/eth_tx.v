@@ -25,35 +25,28 @@ module eth_tx (
                      QUEUE_REPLY   = 2'd1,
                      QUEUE_REQUEST = 2'd2;
 
-    localparam [7:0] KIND_ARP      = 8'h06;     // EtherType low byte kept by the receiver
+    localparam [7:0] KIND_ARP = 8'h06;      // EtherType low byte kept by the receiver
 
-    localparam [3:0] STATE_IDLE     = 4'd0,
-                     STATE_LOAD     = 4'd1,
-                     STATE_PREPARE  = 4'd2,
-                     STATE_PREAMBLE = 4'd3,
-                     STATE_HEADER   = 4'd4,
-                     STATE_PAYLOAD  = 4'd5,
-                     STATE_PAD      = 4'd6,
-                     STATE_FCS      = 4'd7,
-                     STATE_ABORT    = 4'd8,
-                     STATE_GAP      = 4'd9;
+    // One-hot sequencer
+    localparam integer IDLE     = 0,
+                       LOAD     = 1,
+                       PREPARE  = 2,
+                       PREAMBLE = 3,
+                       HEADER   = 4,
+                       PAYLOAD  = 5,
+                       PAD      = 6,
+                       FCS      = 7,
+                       GAP      = 8;
 
-    localparam [5:0] GAP_BYTES = 6'd12;
+    localparam [3:0] GAP_BYTES = 4'd12;
 
-    reg [3:0]   state;
+    reg [8:0]   state;
     reg [1:0]   queue;                      // queue being sent
+    reg [2:0]   queue_select;               // the same, one-hot
     reg [1:0]   turn;                       // queue that goes first at the next choice
-    reg [5:0]   step;                       // byte within the current state
-    reg [11:0]  remaining;
-    reg [10:0]  frame_bytes;                // bytes after the SFD, FCS excluded
+    reg [11:0]  remaining;                  // payload bytes
 
-    // QUEUE SELECTION
-
-    wire       selected_valid = queue_valid[queue];
-    wire [7:0] selected_data  = queue == QUEUE_BEAM  ? queue_data[7:0] :
-                                queue == QUEUE_REPLY ? queue_data[15:8] : queue_data[23:16];
-    wire [11:0] selected_length = queue == QUEUE_BEAM  ? queue_length[11:0] :
-                                  queue == QUEUE_REPLY ? queue_length[23:12] : queue_length[35:24];
+    // QUEUE CHOICE
 
     // Round robin starting at the turn, so a waiting reply follows at most one beam packet. The
     // choice is registered, and a queue cleared in the meantime is caught by its cut flag.
@@ -76,12 +69,13 @@ module eth_tx (
             endcase
         end
 
+    wire start = state[IDLE] && choice_valid;
+
     // QUEUE CUT FLAGS
 
     // Set by a reset of the queue's read side. A packet being sent from a queue that was cleared
     // meanwhile is cut off, because what the queue shows next belongs to a later packet.
     wire [2:0] queue_cut;
-    wire       start = state == STATE_IDLE && choice_valid;
 
     genvar queue_index;
     generate
@@ -96,28 +90,37 @@ module eth_tx (
         end
     endgenerate
 
-    wire cut_now = queue_cut[queue];
+    // QUEUE READ
 
-    reg payload_lost;
+    // A committed record comes out of its queue one byte per clock without a break, so the
+    // sequencer reads on every clock of LOAD and PAYLOAD. A missing byte, which only a queue reset
+    // can cause, is found a clock later and ends the frame.
+    wire       reading         = state[LOAD] || state[PAYLOAD];
+    wire       selected_valid  = |(queue_valid & queue_select);
+    wire       selected_cut    = |(queue_cut & queue_select);
+    wire [7:0] selected_data   = ({8{queue_select[0]}} & queue_data[7:0]) |
+                                 ({8{queue_select[1]}} & queue_data[15:8]) |
+                                 ({8{queue_select[2]}} & queue_data[23:16]);
+    wire [11:0] selected_length = ({12{queue_select[0]}} & queue_length[11:0]) |
+                                  ({12{queue_select[1]}} & queue_length[23:12]) |
+                                  ({12{queue_select[2]}} & queue_length[35:24]);
+
+    assign queue_ready = reading ? queue_select & ~queue_cut : 3'b000;
+
+    reg source_lost;
 
     always @(posedge clk or posedge rst)
         if (rst)
-            payload_lost <= 1'b0;
+            source_lost <= 1'b0;
         else
-            payload_lost <= state == STATE_PAYLOAD && (cut_now || !selected_valid);
+            source_lost <= (source_lost && !start) || (reading && (selected_cut || !selected_valid));
 
     // RECORD HEADER
 
     reg [111:0] record;                     // first bytes of the queued record
     reg [11:0]  record_length;
-    reg [3:0]   load_last;                  // step of the last record byte to load
-    wire        is_request = queue == QUEUE_REQUEST;
+    reg         is_request;
     reg         is_arp;
-
-    // A queue may be read while it shows nothing, so the read strobe does not wait for its valid.
-    wire reading = state == STATE_LOAD || state == STATE_PAYLOAD;
-
-    assign queue_ready = reading ? (3'b001 << queue) & ~queue_cut : 3'b000;
 
     // Fields by record layout: UDP records carry 14 bytes of addressing, echo records 13, ARP 11
     wire [47:0] udp_mac   = record[111:64];
@@ -144,12 +147,24 @@ module eth_tx (
     reg [16:0]  echo_partial;
     reg [15:0]  ip_checksum;
     reg [15:0]  echo_checksum;
+    reg [11:0]  frame_size;                 // bytes before padding and FCS
     wire [7:0]  protocol = is_request ? 8'd1 : 8'd17;
 
     // SEQUENCER
 
+    // Each state runs for a byte count that was set up earlier, so a state ends on a flop
+    // (count_last) rather than on a compare.
     reg [335:0] header;                     // 42 bytes, first byte in the top bits
-    reg [5:0]   header_last;                // step of the last header byte
+    reg [11:0]  count;                      // bytes left in the state, this one included
+    reg         count_last;                 // count is 1
+    reg [11:0]  count_next;
+    reg         count_last_next;
+    reg         count_two_next;
+    reg [5:0]   header_bytes;
+    reg         has_payload;
+    reg [5:0]   pad_bytes;
+    reg         has_pad;
+    reg [3:0]   step;                       // clock within PREPARE, PREAMBLE, FCS and GAP
 
     reg [7:0]   stream_data;                // stage before the output: bytes, then the FCS slots
     reg         stream_valid;
@@ -157,17 +172,63 @@ module eth_tx (
     reg         stream_error;
     reg         stream_crc;                 // byte counts into the FCS
 
+    // The ICMP checksum adds two bytes to an echo record, known from step 8 on
+    reg echo_record;
+    reg remaining_one;
+    reg remaining_two;
+    reg pad_one;
+    reg pad_two;
+    reg count_two;
+
+    wire count_three = count == 12'd3;
+
+    always @(*) begin
+        count_next      = count;
+        count_last_next = 1'b0;
+        count_two_next  = 1'b0;
+        if (start) begin
+            count_next = choice == QUEUE_REQUEST ? 12'd11 : 12'd14;
+        end else if (state[LOAD]) begin
+            if (step == 4'd8 && echo_record) begin
+                count_next = count + 12'd1;
+            end else begin
+                count_next      = count - 12'd1;
+                count_last_next = count_two;
+                count_two_next  = count_three;
+            end
+        end else if (state[PREAMBLE]) begin
+            count_next = {6'd0, header_bytes};
+        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
+            if (!count_last) begin
+                count_next      = count - 12'd1;
+                count_last_next = count_two;
+                count_two_next  = count_three;
+            end else if (state[HEADER] && has_payload) begin
+                count_next      = remaining;
+                count_last_next = remaining_one;
+                count_two_next  = remaining_two;
+            end else begin
+                count_next      = {6'd0, pad_bytes};
+                count_last_next = pad_one;
+                count_two_next  = pad_two;
+            end
+        end
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            state          <= STATE_GAP;
+            state          <= 9'd1 << GAP;
             queue          <= QUEUE_BEAM;
+            queue_select   <= 3'b000;
             turn           <= QUEUE_BEAM;
-            step           <= 6'd0;
-            remaining      <= 12'd0;
-            frame_bytes    <= 11'd0;
+            step           <= 4'd0;
+            count          <= 12'd0;
+            count_last     <= 1'b0;
+            count_two      <= 1'b0;
+            echo_record    <= 1'b0;
             record_length  <= 12'd0;
+            is_request     <= 1'b0;
             is_arp         <= 1'b0;
-            load_last      <= 4'd0;
             identification <= 16'd0;
             stream_data    <= 8'd0;
             stream_valid   <= 1'b0;
@@ -181,151 +242,124 @@ module eth_tx (
             stream_error <= 1'b0;
             stream_crc   <= 1'b0;
             beam_sent    <= 1'b0;
+            count        <= count_next;
+            count_last   <= count_last_next;
+            count_two    <= count_two_next;
 
-            case (state)
-                STATE_IDLE:
-                    if (choice_valid) begin
-                        queue        <= choice;
-                        turn         <= choice == QUEUE_REQUEST ? QUEUE_BEAM : choice + 2'd1;
-                        load_last    <= choice == QUEUE_REQUEST ? 4'd10 : 4'd13;
-                        is_arp       <= 1'b0;
-                        step         <= 6'd0;
-                        state        <= STATE_LOAD;
-                    end
+            if (start) begin
+                queue        <= choice;
+                queue_select <= 3'b001 << choice;
+                turn         <= choice == QUEUE_REQUEST ? QUEUE_BEAM : choice + 2'd1;
+                is_request   <= choice == QUEUE_REQUEST;
+                is_arp       <= 1'b0;
+                echo_record  <= 1'b0;
+                step         <= 4'd0;
+                state        <= 9'd1 << LOAD;
+            end
 
-                STATE_LOAD:
-                    if (cut_now) begin
-                        state <= STATE_GAP;
-                        step  <= 6'd0;
-                    end else if (selected_valid) begin
-                        if (step == 6'd0)
-                            record_length <= selected_length;
-                        if (step == 6'd6) begin
-                            is_arp      <= is_request && selected_data == KIND_ARP;
-                        end
-                        if (step == 6'd6 && is_request && selected_data != KIND_ARP)
-                            load_last <= 4'd12;
-                        step <= step + 6'd1;
-                        if (step == {2'd0, load_last}) begin
-                            state <= STATE_PREPARE;
-                            step  <= 6'd0;
-                        end
-                    end
-
-                STATE_PREPARE: begin
-                    step <= step + 6'd1;
-                    if (step == 6'd0)
-                        remaining <= !is_request ? record_length - 12'd14 :
-                                     is_arp ? 12'd0 : record_length - 12'd13;
-                    if (step == 6'd5) begin
-                        state <= STATE_PREAMBLE;
-                        step  <= 6'd0;
-                        if (!is_arp)
-                            identification <= identification + 16'd1;
-                    end
+            // Record header into registers, 11 to 14 bytes
+            if (state[LOAD]) begin
+                if (step == 4'd0)
+                    record_length <= selected_length;
+                if (step == 4'd7 && is_request) begin
+                    is_arp      <= record[7:0] == KIND_ARP;
+                    echo_record <= record[7:0] != KIND_ARP;
                 end
-
-                STATE_PREAMBLE: begin
-                    stream_valid <= 1'b1;
-                    stream_data  <= step == 6'd7 ? 8'hD5 : 8'h55;
-                    step         <= step + 6'd1;
-                    frame_bytes  <= 11'd0;
-                    if (step == 6'd7) begin
-                        state <= STATE_HEADER;
-                        step  <= 6'd0;
-                    end
+                if (step != 4'd15)
+                    step <= step + 4'd1;
+                if (count_last) begin
+                    state <= 9'd1 << PREPARE;
+                    step  <= 4'd0;
                 end
+            end
 
-                STATE_HEADER: begin
-                    stream_valid <= 1'b1;
-                    stream_crc   <= 1'b1;
-                    stream_data  <= header[335:328];
-                    frame_bytes  <= frame_bytes + 11'd1;
-                    step         <= step + 6'd1;
-                    if (cut_now)
-                        state <= STATE_ABORT;
-                    else if (step == header_last)
-                        state <= remaining != 12'd0 ? STATE_PAYLOAD :
-                                 frame_bytes < 11'd59 ? STATE_PAD : STATE_FCS;
-                    if (step == header_last)
-                        step <= 6'd0;
+            if (state[PREPARE]) begin
+                step <= step + 4'd1;
+                if (source_lost) begin
+                    state <= 9'd1 << GAP;
+                    step  <= 4'd0;
+                end else if (step == 4'd5) begin
+                    state <= 9'd1 << PREAMBLE;
+                    step  <= 4'd0;
+                    if (!is_arp)
+                        identification <= identification + 16'd1;
                 end
+            end
 
-                // A byte missing from the queue is found a clock late, and the frame is ended
-                // with an error after the byte taken meanwhile.
-                STATE_PAYLOAD:
-                    if (payload_lost) begin
-                        stream_valid <= 1'b1;
-                        stream_error <= 1'b1;
-                        state        <= STATE_GAP;
-                        step         <= 6'd0;
-                    end else begin
-                        stream_valid <= 1'b1;
-                        stream_crc   <= 1'b1;
-                        stream_data  <= selected_data;
-                        frame_bytes  <= frame_bytes + 11'd1;
-                        remaining    <= remaining - 12'd1;
-                        if (remaining == 12'd1)
-                            state <= frame_bytes < 11'd59 ? STATE_PAD : STATE_FCS;
-                    end
+            if (state[PREAMBLE]) begin
+                stream_valid <= 1'b1;
+                stream_data  <= step == 4'd7 ? 8'hD5 : 8'h55;
+                step         <= step + 4'd1;
+                if (step == 4'd7) begin
+                    state <= 9'd1 << HEADER;
+                    step  <= 4'd0;
+                end
+            end
 
-                STATE_PAD:
-                    if (payload_lost) begin
-                        stream_valid <= 1'b1;
-                        stream_error <= 1'b1;
-                        state        <= STATE_GAP;
-                        step         <= 6'd0;
-                    end else begin
-                        stream_valid <= 1'b1;
-                        stream_crc   <= 1'b1;
-                        stream_data  <= 8'd0;
-                        frame_bytes  <= frame_bytes + 11'd1;
-                        if (frame_bytes == 11'd59)
-                            state <= STATE_FCS;
-                    end
+            if (state[HEADER]) begin
+                stream_valid <= 1'b1;
+                stream_crc   <= 1'b1;
+                stream_data  <= header[335:328];
+                if (count_last)
+                    state <= has_payload ? 9'd1 << PAYLOAD : has_pad ? 9'd1 << PAD : 9'd1 << FCS;
+            end
 
-                STATE_FCS:
-                    if (payload_lost && step == 6'd0) begin
-                        stream_valid <= 1'b1;
-                        stream_error <= 1'b1;
-                        state        <= STATE_GAP;
-                    end else begin
-                        stream_valid <= 1'b1;
-                        stream_fcs   <= 1'b1;
-                        step         <= step + 6'd1;
-                        if (step == 6'd3) begin
-                            state     <= STATE_GAP;
-                            step      <= 6'd0;
-                            beam_sent <= queue == QUEUE_BEAM;
-                        end
-                    end
-
-                STATE_ABORT: begin
+            // The byte taken while a lost source was found is sent, then the error
+            if (state[PAYLOAD] || state[PAD] || (state[FCS] && step == 4'd0))
+                if (source_lost) begin
                     stream_valid <= 1'b1;
                     stream_error <= 1'b1;
-                    state        <= STATE_GAP;
-                    step         <= 6'd0;
+                    state        <= 9'd1 << GAP;
+                    step         <= 4'd0;
                 end
 
-                default: begin
-                    step <= step + 6'd1;
-                    if (step == GAP_BYTES - 6'd1) begin
-                        state <= STATE_IDLE;
-                        step  <= 6'd0;
-                    end
+            if (state[PAYLOAD] && !source_lost) begin
+                stream_valid <= 1'b1;
+                stream_crc   <= 1'b1;
+                stream_data  <= selected_data;
+                if (count_last)
+                    state <= has_pad ? 9'd1 << PAD : 9'd1 << FCS;
+            end
+
+            if (state[PAD] && !source_lost) begin
+                stream_valid <= 1'b1;
+                stream_crc   <= 1'b1;
+                stream_data  <= 8'd0;
+                if (count_last)
+                    state <= 9'd1 << FCS;
+            end
+
+            if (state[FCS] && !(source_lost && step == 4'd0)) begin
+                stream_valid <= 1'b1;
+                stream_fcs   <= 1'b1;
+                step         <= step + 4'd1;
+                if (step == 4'd3) begin
+                    state     <= 9'd1 << GAP;
+                    step      <= 4'd0;
+                    beam_sent <= queue == QUEUE_BEAM;
                 end
-            endcase
+            end
+
+            if (state[GAP]) begin
+                step <= step + 4'd1;
+                if (step == GAP_BYTES - 4'd1) begin
+                    state <= 9'd1 << IDLE;
+                    step  <= 4'd0;
+                end
+            end
         end
 
     // RECORD CAPTURE AND HEADER BUILD
 
     always @(posedge clk) begin
-        if (state == STATE_LOAD && selected_valid)
+        if (state[LOAD])
             record <= {record[103:0], selected_data};
 
         // Checksums over six clocks, then the header is loaded
-        if (state == STATE_PREPARE) case (step)
-            6'd0: begin
+        if (state[PREPARE]) case (step)
+            4'd0: begin
+                remaining <= !is_request ? record_length - 12'd14 :
+                             is_arp ? 12'd0 : record_length - 12'd13;
                 if (!is_request) begin
                     ip_length  <= {4'd0, record_length} + 16'd14;
                     udp_length <= {4'd0, record_length} - 16'd6;
@@ -339,42 +373,50 @@ module eth_tx (
                 end
                 echo_partial <= {1'b0, ~echo_sum} + 17'h0F7FF;
             end
-            6'd1: begin
+            4'd1: begin
+                has_payload   <= remaining != 12'd0;
+                remaining_one <= remaining == 12'd1;
+                remaining_two <= remaining == 12'd2;
+                header_bytes  <= is_request && !is_arp ? 6'd38 : 6'd42;
                 sum_addresses <= {2'd0, device_ip[31:16]} + {2'd0, device_ip[15:0]} +
                                  {2'd0, target_ip[31:16]} + {2'd0, target_ip[15:0]};
                 sum_fixed     <= 18'h04500 + 18'h04000 + {2'd0, 8'd64, protocol} +
                                  {2'd0, ip_length} + {2'd0, identification};
                 echo_checksum <= ~(echo_partial[15:0] + {15'd0, echo_partial[16]});
             end
-            6'd2:
+            4'd2: begin
                 sum_total <= {1'b0, sum_fixed} + {1'b0, sum_addresses};
-            6'd3:
+                frame_size <= {6'd0, header_bytes} + remaining;
+            end
+            4'd3: begin
                 sum_total <= {3'd0, sum_total[15:0]} + {16'd0, sum_total[18:16]};
-            6'd4:
+                pad_bytes <= 6'd60 - frame_size[5:0];
+                has_pad   <= frame_size < 12'd60;
+                pad_one   <= frame_size == 12'd59;
+                pad_two   <= frame_size == 12'd58;
+            end
+            4'd4:
                 ip_checksum <= ~(sum_total[15:0] + {15'd0, sum_total[16]});
             default: ;
         endcase
 
-        if (state == STATE_HEADER)
+        if (state[HEADER])
             header <= {header[327:0], 8'd0};
-        else if (state == STATE_PREPARE && step == 6'd5) begin
+        else if (state[PREPARE] && step == 4'd5) begin
             if (is_arp) begin
-                header       <= {target_mac, device_mac, 16'h0806,
-                                 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                                 device_mac, device_ip, target_mac, target_ip};
-                header_last  <= 6'd41;
+                header      <= {target_mac, device_mac, 16'h0806,
+                                16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+                                device_mac, device_ip, target_mac, target_ip};
             end else if (is_request) begin
-                header       <= {target_mac, device_mac, 16'h0800,
-                                 8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd1,
-                                 ip_checksum, device_ip, target_ip,
-                                 16'h0000, echo_checksum, 32'd0};
-                header_last  <= 6'd37;
+                header      <= {target_mac, device_mac, 16'h0800,
+                                8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd1,
+                                ip_checksum, device_ip, target_ip,
+                                16'h0000, echo_checksum, 32'd0};
             end else begin
-                header       <= {target_mac, device_mac, 16'h0800,
-                                 8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd17,
-                                 ip_checksum, device_ip, target_ip,
-                                 udp_sport, udp_dport, udp_length, 16'h0000};
-                header_last  <= 6'd41;
+                header      <= {target_mac, device_mac, 16'h0800,
+                                8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd17,
+                                ip_checksum, device_ip, target_ip,
+                                udp_sport, udp_dport, udp_length, 16'h0000};
             end
         end
     end
