@@ -361,14 +361,14 @@ end;
 
 -- HOST
 
--- Spans the host asks for: the whole slot (the last packet truncated), one
--- that starts inside a packet, and one past the end of the slot.
+-- Spans the host asks for: the whole slot, with a short last packet, the
+-- short packet alone, and one that does not start on a packet boundary.
 function span_first(span: span_index): row_t;
 begin
   switch span
   case 0: return 0;
-  case 1: return 1;
-  else return ROWS - 1;
+  case 1: return PACKET_ROWS;
+  else return 1;
   end;
 end;
 
@@ -376,7 +376,8 @@ function span_count(span: span_index): count_t;
 begin
   switch span
   case 0: return ROWS;
-  else return 2;
+  case 1: return ROWS - PACKET_ROWS;
+  else return PACKET_ROWS;
   end;
 end;
 
@@ -502,7 +503,7 @@ begin
     s := slot_of(request.ping);
     reply.id := request.id;
     reply.seq := request.seq;
-    if request.first + request.count > ROWS then
+    if request.first % PACKET_ROWS != 0 | request.first + request.count > ROWS then
       reply.result := MALFORMED;
     elsif slots[s].state = EMPTY | slots[s].ping != request.ping then
       reply.result := NOT_HELD;

@@ -365,14 +365,13 @@ ruleset ping: 0..PINGS - 1; span: span_index do
       count: count_t;
   begin
     s := slot_of(ping);
-    -- The whole slot, or a span that starts inside a packet and ends in a
-    -- truncated one.
+    -- The whole slot, or the last packet alone with one row.
     if span = 0 then
       first := 0;
       count := ROWS;
     else
-      first := 1;
-      count := ROWS - 1;
+      first := ROWS - PACKET_ROWS;
+      count := 1;
     end;
 
     if slots[s].state != EMPTY & slots[s].ping = ping
