@@ -407,7 +407,7 @@ Clock domains and resets
 
 Crossings are made only through these structures:
 
-- link k to ``clk_dsp``: the alignment buffer and CRC-good bits (each word is read at least ``L - 1`` sample periods after it is written), and lock and error status through two-flop and toggle synchronizers
+- link k to ``clk_dsp``: the alignment buffer and CRC-good bits, and lock and error status through two-flop, toggle and Gray-code synchronizers. A buffer word is read ``L - D`` sample periods after it is written, where ``D`` is the frame's arrival latency in sample periods (cable, front end and receiver). Every sample is read in time while ``D < L``. A later frame reads as missing through its CRC-good bit, never as wrong data
 - ``clk_dsp`` to link k: the restart request and delay settings, held static while the link is in reset
 - ``eth_rx_clk`` to ``clk_dsp`` and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers
 - PPS and external reset into ``clk_dsp``: two-flop synchronizers
