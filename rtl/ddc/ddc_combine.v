@@ -6,13 +6,13 @@ module ddc_combine (
     input  wire        prefetch,         // two clocks before the lane sums are taken
     input  wire [5:0]  element,          // valid with prefetch
     input  wire        first_pass,       // partial sums read as zero
-    input  wire [2:0]  stage_slot,
     input  wire [74:0] lane0_i,
     input  wire [74:0] lane0_q,
     input  wire [74:0] lane1_i,
     input  wire [74:0] lane1_q,
     output reg         stage_we,
-    output reg  [9:0]  stage_addr,
+    output reg  [6:0]  stage_element,    // 2 * bus slot + lane
+    output reg         stage_component,
     output reg  [20:0] stage_data
 );
 
@@ -190,8 +190,6 @@ module ddc_combine (
     end
 
     // STAGING WRITE
-    // Row = (2 * element + lane) * 10 + 2 * slot + component.
-    wire [9:0] element_x20 = {element_c, 4'd0} + {2'd0, element_c, 2'd0};
     always @(posedge clk or posedge rst)
         if (rst)
             stage_we <= 1'b0;
@@ -199,8 +197,9 @@ module ddc_combine (
             stage_we <= valid_c;
 
     always @(posedge clk) begin
-        stage_addr <= element_x20 + (job_c[1] ? 10'd10 : 10'd0) + {6'd0, stage_slot, 1'b0} + {9'd0, job_c[0]};
-        stage_data <= fir_input_c;
+        stage_element   <= {element_c, job_c[1]};
+        stage_component <= job_c[0];
+        stage_data      <= fir_input_c;
     end
 
     wire unused = &{1'b0, p1_next_c[31:29], p2_next_c[31:29]};

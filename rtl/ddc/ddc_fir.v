@@ -4,14 +4,14 @@ module ddc_fir (
     input  wire        clk,
     input  wire        rst,
 
+    input  wire        block_start,        // a block pass starts, its inputs follow
     input  wire        stage_we,
-    input  wire [9:0]  stage_addr,
+    input  wire [6:0]  stage_element,      // 2 * bus slot + lane
+    input  wire        stage_component,
     input  wire [20:0] stage_data,
 
     input  wire        start,              // first clock of output period m + 1
     input  wire [5:0]  output_slot,        // m mod 64, valid with start
-    input  wire [2:0]  newest_slot,        // staging slot of f[4m + 3], valid with start
-    input  wire [4:0]  slot_valid,         // staging slots written since reset
 
     output reg         ring_we,
     output reg  [5:0]  ring_element,
@@ -53,6 +53,14 @@ module ddc_fir (
     localparam integer STEPS = (FIR_TAPS + 3) / 4;
     localparam integer SLOTS = (STEPS > 1) ? STEPS - 1 : 1;
     localparam integer FRAME = (2 * STEPS > 14) ? 2 * STEPS : 14;
+
+    // Block 4m + STAGE_SLOTS reuses the staging slot of block 4m. Its writes
+    // for bus slot 47 come 800 STAGE_SLOTS - 1982 clocks after the pass
+    // starts, and the pass fetches block 4m of that element 95 FRAME + 13
+    // clocks after it starts. We keep at least 100 clocks between them.
+    localparam integer STAGE_SLOTS = (95 * FRAME + 2095 + 799) / 800;
+    localparam integer STAGE_ROWS = 96 * 2 * STAGE_SLOTS;
+    localparam integer STAGE_ADDR_BITS = clog2(STAGE_ROWS);
     localparam integer ACC_BITS = clog2(coefficient_magnitude_sum(FIR_TAPS) + 1) + 21;
     localparam integer ACC_ROWS = 96 * 2 * SLOTS;
     localparam integer ACC_ADDR_BITS = clog2(ACC_ROWS);
@@ -61,10 +69,40 @@ module ddc_fir (
 
     localparam integer ELEMENT_SLOTS = 2 * SLOTS;
     localparam integer STEP_TICKS = 2 * STEPS;
+    localparam integer STAGE_ELEMENT_ROWS = 2 * STAGE_SLOTS;
     localparam [3:0] LAST_SLOT = SLOTS[3:0] - 4'd1;
     localparam [3:0] LAST_STEP = STEPS[3:0] - 4'd1;
-    localparam [4:0] MAC_TICKS = STEP_TICKS[4:0];
+    localparam [5:0] MAC_TICKS = STEP_TICKS[5:0];
+    localparam [5:0] LAST_TICK = FRAME[5:0] - 6'd1;
+    localparam [2:0] LAST_STAGE_SLOT = STAGE_SLOTS[2:0] - 3'd1;
     localparam [ACC_ADDR_BITS-1:0] ELEMENT_ROWS = ELEMENT_SLOTS[ACC_ADDR_BITS-1:0];
+    localparam [STAGE_ADDR_BITS-1:0] STAGE_STRIDE = STAGE_ELEMENT_ROWS[STAGE_ADDR_BITS-1:0];
+
+    // element * STAGE_STRIDE as shifted adds, so that no multiplier is inferred
+    function [STAGE_ADDR_BITS-1:0] stage_row(input [6:0] element);
+        integer bit_index;
+        begin
+            stage_row = {STAGE_ADDR_BITS{1'b0}};
+            for (bit_index = 0; bit_index < STAGE_ADDR_BITS; bit_index = bit_index + 1)
+                if (STAGE_STRIDE[bit_index])
+                    stage_row = stage_row + ({{(STAGE_ADDR_BITS-7){1'b0}}, element} << bit_index);
+        end
+    endfunction
+
+    // STAGING SLOTS
+    // One slot per block, STAGE_SLOTS blocks deep. A slot counts only once a
+    // block pass after the reset has started on it.
+    reg [2:0]             write_slot;
+    reg [STAGE_SLOTS-1:0] slot_valid;
+    wire [2:0]            next_write_slot = (write_slot == LAST_STAGE_SLOT) ? 3'd0 : write_slot + 3'd1;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            write_slot <= 3'd0;
+            slot_valid <= {STAGE_SLOTS{1'b0}};
+        end else if (block_start) begin
+            write_slot <= next_write_slot;
+            slot_valid[next_write_slot] <= 1'b1;
+        end
 
     // PASS SEQUENCER
     // Frame 0 only fetches element 0's inputs. Frame f runs element f - 1
@@ -72,22 +110,22 @@ module ddc_fir (
     reg                      active;
     reg                      first_pass, ran;
     reg [6:0]                frame;
-    reg [4:0]                tick;
+    reg [5:0]                tick;
     reg [5:0]                pass_slot;
     reg [3:0]                base_slot, next_base_slot, step_slot;
     reg [11:0]               input_slot;     // staging slots of g[3] .. g[0]
     reg [3:0]                input_valid;
-    reg [9:0]                stage_base;
+    reg [STAGE_ADDR_BITS-1:0] stage_base;
     reg [ACC_ADDR_BITS-1:0]  acc_base;
 
-    wire frame_end = (tick == FRAME[4:0] - 5'd1);
+    wire frame_end = (tick == LAST_TICK);
     wire last_frame = (frame == 7'd96);
 
     function [2:0] slot_back(input [2:0] slot, input [1:0] back);
         reg [3:0] difference;
         begin
             difference = {1'b0, slot} - {2'b0, back};
-            slot_back = difference[3] ? difference[2:0] + 3'd5 : difference[2:0];
+            slot_back = difference[3] ? difference[2:0] + STAGE_SLOTS[2:0] : difference[2:0];
         end
     endfunction
 
@@ -97,17 +135,17 @@ module ddc_fir (
             ran            <= 1'b0;
             first_pass     <= 1'b0;
             frame          <= 7'd0;
-            tick           <= 5'd0;
+            tick           <= 6'd0;
             next_base_slot <= 4'd0;
         end else if (start) begin
             active         <= 1'b1;
             ran            <= 1'b1;
             first_pass     <= !ran;
             frame          <= 7'd0;
-            tick           <= 5'd0;
+            tick           <= 6'd0;
             next_base_slot <= (next_base_slot == LAST_SLOT) ? 4'd0 : next_base_slot + 4'd1;
         end else if (active) begin
-            tick <= frame_end ? 5'd0 : tick + 5'd1;
+            tick <= frame_end ? 6'd0 : tick + 6'd1;
             if (frame_end) begin
                 frame <= frame + 7'd1;
                 if (last_frame)
@@ -119,18 +157,18 @@ module ddc_fir (
         if (start) begin
             pass_slot      <= output_slot;
             base_slot      <= next_base_slot;
-            input_slot     <= {slot_back(newest_slot, 2'd3), slot_back(newest_slot, 2'd2),
-                               slot_back(newest_slot, 2'd1), newest_slot};
-            input_valid[0] <= slot_valid[newest_slot];
-            input_valid[1] <= slot_valid[slot_back(newest_slot, 2'd1)];
-            input_valid[2] <= slot_valid[slot_back(newest_slot, 2'd2)];
-            input_valid[3] <= slot_valid[slot_back(newest_slot, 2'd3)];
-            stage_base     <= 10'd0;
+            input_slot     <= {slot_back(write_slot, 2'd3), slot_back(write_slot, 2'd2),
+                               slot_back(write_slot, 2'd1), write_slot};
+            input_valid[0] <= slot_valid[write_slot];
+            input_valid[1] <= slot_valid[slot_back(write_slot, 2'd1)];
+            input_valid[2] <= slot_valid[slot_back(write_slot, 2'd2)];
+            input_valid[3] <= slot_valid[slot_back(write_slot, 2'd3)];
+            stage_base     <= {STAGE_ADDR_BITS{1'b0}};
             acc_base       <= {ACC_ADDR_BITS{1'b0}};
             step_slot      <= next_base_slot;
         end else if (active) begin
             if (frame_end) begin
-                stage_base <= stage_base + 10'd10;
+                stage_base <= stage_base + STAGE_STRIDE;
                 if (frame != 7'd0)
                     acc_base <= acc_base + ELEMENT_ROWS;
                 step_slot <= base_slot;
@@ -142,15 +180,17 @@ module ddc_fir (
     // STEP DECODE
     wire [3:0] step = tick[4:1];
     wire       component = tick[0];
-    wire       fetch = active && !last_frame && (tick < 5'd8);
+    wire       fetch = active && !last_frame && (tick < 6'd8);
     wire       mac = active && (frame != 7'd0) && (tick < MAC_TICKS);
     wire [6:0] element = frame - 7'd1;
 
     // INPUT STAGING
-    // f[j] of each element and component, five blocks deep.
-    (* no_rw_check *) reg [20:0] stage_mem [0:959];
-    reg [20:0] stage_read, stage_out;
-    reg [9:0]  stage_read_addr;
+    // Row = (element * STAGE_SLOTS + slot) * 2 + component.
+    (* no_rw_check *) reg [20:0] stage_mem [0:STAGE_ROWS-1];
+    reg [20:0]                stage_read, stage_out;
+    reg [STAGE_ADDR_BITS-1:0] stage_read_addr, stage_write_addr;
+    reg                       stage_write;
+    reg [20:0]                stage_write_data;
     reg [2:0]  fetch_slot;
     always @(*)
         case (tick[2:1])
@@ -161,12 +201,20 @@ module ddc_fir (
         endcase
 
     always @(posedge clk) begin
-        stage_read_addr <= stage_base + {6'd0, fetch_slot, tick[0]};
-        if (stage_we)
-            stage_mem[stage_addr] <= stage_data;
+        stage_read_addr  <= stage_base + {{(STAGE_ADDR_BITS-4){1'b0}}, fetch_slot, tick[0]};
+        stage_write_addr <= stage_row(stage_element) + {{(STAGE_ADDR_BITS-4){1'b0}}, write_slot, stage_component};
+        stage_write_data <= stage_data;
+        if (stage_write)
+            stage_mem[stage_write_addr] <= stage_write_data;
         stage_read <= stage_mem[stage_read_addr];
         stage_out  <= stage_read;
     end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stage_write <= 1'b0;
+        else
+            stage_write <= stage_we;
 
     reg       fetch_valid1, fetch_valid2, fetch_valid3;
     reg [2:0] fetch_tag1, fetch_tag2, fetch_tag3;       // {input, component}

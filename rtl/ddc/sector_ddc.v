@@ -128,11 +128,8 @@ module sector_ddc #(
     reg [3:0]  block_sample;
     reg [3:0]  block_base16;
     reg [6:0]  block_base80;
-    reg [2:0]  block_slot;
-    reg [4:0]  slot_valid;
     reg [15:0] period_valid;
 
-    wire [2:0] next_slot = (block_slot == 3'd4) ? 3'd0 : block_slot + 3'd1;
     wire       block_last = (block_sample == 4'd9);
 
     always @(posedge clk or posedge rst)
@@ -142,8 +139,6 @@ module sector_ddc #(
             block_first   <= 1'b0;
             block_element <= 6'd0;
             block_sample  <= 4'd0;
-            block_slot    <= 3'd0;
-            slot_valid    <= 5'd0;
             period_valid  <= 16'd0;
         end else begin
             if (burst_start)
@@ -154,8 +149,6 @@ module sector_ddc #(
                 block_first   <= !block_ran;
                 block_element <= 6'd0;
                 block_sample  <= 4'd0;
-                block_slot    <= next_slot;
-                slot_valid[next_slot] <= 1'b1;
             end else if (block_active) begin
                 block_sample <= block_last ? 4'd0 : block_sample + 4'd1;
                 if (block_last) begin
@@ -262,37 +255,37 @@ module sector_ddc #(
     );
 
     // COMBINE
-    wire        stage_we;
-    wire [9:0]  stage_addr;
+    wire        stage_we, stage_component;
+    wire [6:0]  stage_element;
     wire [20:0] stage_data;
 
     ddc_combine combine (
-        .clk        (clk),
-        .rst        (rst),
-        .prefetch   (lane0_ending),
-        .element    (element6),
-        .first_pass (block_first),
-        .stage_slot (block_slot),
-        .lane0_i    (lane0_i),
-        .lane0_q    (lane0_q),
-        .lane1_i    (lane1_i),
-        .lane1_q    (lane1_q),
-        .stage_we   (stage_we),
-        .stage_addr (stage_addr),
-        .stage_data (stage_data)
+        .clk             (clk),
+        .rst             (rst),
+        .prefetch        (lane0_ending),
+        .element         (element6),
+        .first_pass      (block_first),
+        .lane0_i         (lane0_i),
+        .lane0_q         (lane0_q),
+        .lane1_i         (lane1_i),
+        .lane1_q         (lane1_q),
+        .stage_we        (stage_we),
+        .stage_element   (stage_element),
+        .stage_component (stage_component),
+        .stage_data      (stage_data)
     );
 
     // FIR
     ddc_fir fir (
         .clk              (clk),
         .rst              (rst),
+        .block_start      (block_start),
         .stage_we         (stage_we),
-        .stage_addr       (stage_addr),
+        .stage_element    (stage_element),
+        .stage_component  (stage_component),
         .stage_data       (stage_data),
         .start            (output_start),
         .output_slot      (times13[11:6] - 6'd1),
-        .newest_slot      (block_slot),
-        .slot_valid       (slot_valid),
         .ring_we          (ring_we),
         .ring_element     (ring_element),
         .ring_slot        (ring_slot),

@@ -24,6 +24,13 @@ BUS_OFFSET = 5          # clock of the sample period that carries slot 0
 # The DDC starts on the first burst whose slot 0 it sees, so the model restarts
 # in the release period if slot 0 comes at or after the release clock, and in
 # the next period otherwise.
+# Other FIR lengths, run on sector 0's stimulus with the RTL built against a
+# coefficient file of their own: (taps, shift, kind). The model's file is 40
+# taps, and these cover a frame padded to 14 clocks (13), an odd length that
+# needs a sixth staging block (41), and the largest length with full-range
+# coefficients and a 44-bit sum (64).
+TAP_CASES = [(13, 18, "lowpass"), (41, 18, "lowpass"), (64, 21, "full_range")]
+
 RESETS = [
     ("reset_in_burst", 1213, 30, 1217, BUS_OFFSET + 20),
     ("reset_before_output_period", 1590, 60, 1599, 70),
@@ -61,6 +68,30 @@ def write_restart(x, sector, n0, out):
     return result.m0, result.y_i.shape[1], result.saturations
 
 
+def tap_coefficients(taps, shift, kind):
+    rng = np.random.default_rng(taps)
+    half = (taps + 1) // 2
+    if kind == "full_range":
+        values = rng.integers(-(1 << 17), 1 << 17, half)
+        values[0], values[-1] = -(1 << 17), (1 << 17) - 1
+    else:
+        t = np.arange(taps) - (taps - 1) / 2
+        window = np.sinc(t / 4) * np.hamming(taps)
+        values = np.round(window / window.sum() * 1.5 * (1 << shift)).astype(np.int64)[:half]
+    return np.concatenate([values, values[:taps // 2][::-1]])
+
+
+def write_tap_sources(taps, shift, coefficients, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    for name in SOURCES + ["lo_tables.vh"]:
+        (directory / name).write_text((ROOT / "rtl/ddc" / name).read_text())
+    words = ["    18'h%05x" % (int(value) & 0x3FFFF) for value in reversed(coefficients)]
+    (directory / "fir_coefficients.vh").write_text(
+        "// Test coefficients written by tests/unit/ddc/run.py, not the model's.\n"
+        "localparam integer FIR_TAPS = %d;\nlocalparam integer FIR_SHIFT = %d;\n"
+        "localparam [18*%d-1:0] FIR_COEFFICIENTS = {\n%s\n};\n" % (taps, shift, taps, ",\n".join(words)))
+
+
 def lint(k, work):
     log = work / ("lint_k%d.log" % k)
     code = run(["verilator", "--lint-only", "-Wall", "-I" + str(ROOT / "rtl/ddc"), "-GK=%d" % k,
@@ -69,13 +100,14 @@ def lint(k, work):
     return code == 0 and warnings == 0, log
 
 
-def build(k, work):
-    log = work / ("build_k%d.log" % k)
+def build(k, work, variant="", sources=ROOT / "rtl/ddc"):
+    name = "k%d%s" % (k, variant)
+    log = work / ("build_%s.log" % name)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique",
-               "-I" + str(ROOT / "rtl/ddc"), "--top-module", "tb_sector_ddc", "-GK=%d" % k,
-               "-Mdir", str(work / ("obj_k%d" % k)), "-o", "tb", str(HERE / "tb_sector_ddc.v")]
-    command += [str(ROOT / "rtl/ddc" / name) for name in SOURCES]
+               "-I" + str(sources), "--top-module", "tb_sector_ddc", "-GK=%d" % k,
+               "-Mdir", str(work / ("obj_" + name)), "-o", "tb", str(HERE / "tb_sector_ddc.v")]
+    command += [str(sources / source) for source in SOURCES]
     return run(command, log) == 0, log
 
 
@@ -87,7 +119,7 @@ def build_icarus(k, work):
     return run(command, log) == 0, log
 
 
-def simulate(k, work, name, plusargs, icarus=False):
+def simulate(k, work, name, plusargs, icarus=False, variant=""):
     log = work / ("%s_k%d.log" % (name, k))
     if icarus:
         # Icarus starts every register and memory word at X, so any state read
@@ -95,7 +127,7 @@ def simulate(k, work, name, plusargs, icarus=False):
         arguments = ["vvp", "-n", str(work / ("tb_icarus_k%d.vvp" % k))]
     else:
         # Verilator starts them random, so state left by a missing reset shows.
-        arguments = [str(work / ("obj_k%d" % k) / "tb"), "+verilator+rand+reset+2",
+        arguments = [str(work / ("obj_k%d%s" % (k, variant)) / "tb"), "+verilator+rand+reset+2",
                      "+verilator+seed+%d" % (k * 7 + len(name))]
     arguments += ["+%s=%s" % item for item in plusargs.items()]
     try:
@@ -129,6 +161,7 @@ def main():
 
     # VECTORS
     cases = []
+    tap_cases = []
     for sector in arguments.sectors:
         k = ddc.SECTOR_K[sector]
         vectors = work / ("vectors_s%d" % sector)
@@ -150,6 +183,20 @@ def main():
             cases.append((k, "clean_icarus", clean))
 
         x = read_bus(vectors / "bus.hex")
+        if sector == arguments.sectors[0]:
+            for taps, shift, kind in TAP_CASES:
+                coefficients = tap_coefficients(taps, shift, kind)
+                variant = "_taps%d" % taps
+                write_tap_sources(taps, shift, coefficients, work / ("sources" + variant))
+                result = ddc.ddc(x, sector, 0, coefficients, shift)
+                expect = vectors / ("taps%d.hex" % taps)
+                with open(expect, "w") as handle:
+                    for m in range(result.y_i.shape[1]):
+                        handle.write("".join("%s %s\n" % pair for pair in zip(
+                            to_hex(result.y_i[:, m], 18), to_hex(result.y_q[:, m], 18))))
+                tap_cases.append((k, "taps%d" % taps, variant, dict(
+                    clean, expect=expect, outputs=result.y_i.shape[1], first_output=result.m0,
+                    saturations=result.saturations)))
         for name, reset_period, reset_clock, release_period, release_clock in RESETS:
             expect = vectors / ("%s.hex" % name)
             n0 = release_period if release_clock <= BUS_OFFSET else release_period + 1
@@ -168,6 +215,8 @@ def main():
         builds = {k: pool.submit(build, k, work) for k in ks}
         icarus_k = cases[0][0] if cases else None
         icarus_build = pool.submit(build_icarus, icarus_k, work) if cases else None
+        tap_builds = {variant: pool.submit(build, k, work, variant, work / ("sources" + variant))
+                      for k, _, variant, _ in tap_cases}
         built = {}
         for k in ks:
             ok, log = lints[k].result()
@@ -180,6 +229,11 @@ def main():
             icarus_built, log = icarus_build.result()
             if not icarus_built:
                 record("Icarus build, K = %d" % icarus_k, 0, 1, "", log)
+        for variant, job in tap_builds.items():
+            ok, log = job.result()
+            built[variant] = ok
+            if not ok:
+                record("testbench build%s" % variant, 0, 1, "", log)
 
     # SIMULATION
     with concurrent.futures.ThreadPoolExecutor(os.cpu_count() or 4) as pool:
@@ -188,6 +242,11 @@ def main():
             icarus = name.endswith("_icarus")
             if (icarus_built if icarus else built.get(k)):
                 jobs.append((k, name, pool.submit(simulate, k, work, name, plusargs, icarus)))
+            else:
+                record("%s, K = %d" % (name, k), 0, 1, "not built", "-")
+        for k, name, variant, plusargs in tap_cases:
+            if built.get(variant):
+                jobs.append((k, name, pool.submit(simulate, k, work, name, plusargs, False, variant)))
             else:
                 record("%s, K = %d" % (name, k), 0, 1, "not built", "-")
         for k, name, job in jobs:
