@@ -203,25 +203,39 @@ module beam_lane #(
         endcase
 
     // STAGE 9: MULTIPLIER INPUTS
-    // The multipliers sit in fixed rows, so their inputs get a register of their own
-    // that can be placed beside them.
-    reg signed [17:0] sample_i, sample_q, weight_c, weight_s;
+    // The multipliers sit in fixed rows, so each one gets operand registers of its own
+    // that the placer can put beside it. Kept apart so that synthesis does not merge them.
+    reg signed [17:0] operand_ic_a, operand_ic_b, operand_qs_a, operand_qs_b;
+    reg signed [17:0] operand_qc_a, operand_qc_b, operand_is_a, operand_is_b;
 
-    always @(posedge clk) begin
-        sample_i <= ring_word[35:18];
-        sample_q <= ring_word[17:0];
-        weight_c <= cosine;
-        weight_s <= sine;
+    (* keep *) always @(posedge clk) begin
+        operand_ic_a <= ring_word[35:18];
+        operand_ic_b <= cosine;
+    end
+
+    (* keep *) always @(posedge clk) begin
+        operand_qs_a <= ring_word[17:0];
+        operand_qs_b <= sine;
+    end
+
+    (* keep *) always @(posedge clk) begin
+        operand_qc_a <= ring_word[17:0];
+        operand_qc_b <= cosine;
+    end
+
+    (* keep *) always @(posedge clk) begin
+        operand_is_a <= ring_word[35:18];
+        operand_is_b <= sine;
     end
 
     // STAGE 10: PRODUCTS
     reg signed [35:0] product_ic, product_qs, product_qc, product_is;
 
     always @(posedge clk) begin
-        product_ic <= sample_i * weight_c;
-        product_qs <= sample_q * weight_s;
-        product_qc <= sample_q * weight_c;
-        product_is <= sample_i * weight_s;
+        product_ic <= operand_ic_a * operand_ic_b;
+        product_qs <= operand_qs_a * operand_qs_b;
+        product_qc <= operand_qc_a * operand_qc_b;
+        product_is <= operand_is_a * operand_is_b;
     end
 
     // STAGE 11: COMPLEX PRODUCT WITH THE CONJUGATE WEIGHT

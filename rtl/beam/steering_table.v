@@ -62,7 +62,8 @@ module steering_table (
 
     // TAGS
     // 32 rows of 16 tag bits in LUT RAM, with a row valid flag so that a swap or a reset
-    // clears every tag at once.
+    // clears every tag at once. Lookups are registered, so a row is read a clock or two
+    // before it is written back, and the writes landing in between are merged in.
     reg  [15:0] tag_rows [0:31];
     reg  [31:0] row_valid;
 
@@ -76,38 +77,55 @@ module steering_table (
                      ENGINE_WAIT2 = 3'd3,
                      ENGINE_WRITE = 3'd4;
 
-    wire [8:0]  tag_address    = host_write ? host_address : engine_address;
-    wire [15:0] tag_row        = row_valid[tag_address[8:4]] ? tag_rows[tag_address[8:4]] : 16'd0;
-    wire        tag_set        = tag_row[tag_address[3:0]];
-    wire [15:0] host_tag_row   = tag_rows[table_addr[8:4]];
-    wire        host_tag       = row_valid[table_addr[8:4]] && host_tag_row[table_addr[3:0]];
+    wire [4:0]  host_row       = host_address[8:4];
+    wire [4:0]  pending_row    = address_1[8:4];
+    wire [4:0]  engine_row     = engine_address[8:4];
+    wire [15:0] host_bit       = 16'd1 << host_address[3:0];
+    wire [15:0] engine_bit     = 16'd1 << engine_address[3:0];
 
-    // The engine looks at the tag one clock ahead, so it writes only after two clocks
-    // without a landing host write, which keeps that look current.
-    reg         host_write_1;
+    wire [15:0] pending_lookup = row_valid[pending_row] ? tag_rows[pending_row] : 16'd0;
+    wire [15:0] engine_lookup  = row_valid[engine_row] ? tag_rows[engine_row] : 16'd0;
+    wire [15:0] read_lookup    = tag_rows[table_addr[8:4]];
+    wire        host_tag       = row_valid[table_addr[8:4]] && read_lookup[table_addr[3:0]];
+
+    reg  [15:0] pending_tags;           // row of the host write landing next
+    reg  [15:0] engine_tags;
     reg         engine_tag;
+    reg         host_write_1, host_write_2;
+    wire        engine_write;
 
     always @(posedge clk) begin
+        pending_tags <= swap ? 16'd0
+                      : pending_lookup | (host_write && host_row == pending_row ? host_bit : 16'd0)
+                                       | (engine_write && engine_row == pending_row ? engine_bit : 16'd0);
+        engine_tags  <= engine_lookup;
+        engine_tag   <= (engine_tags & engine_bit) != 16'd0;
         host_write_1 <= host_write;
-        engine_tag   <= tag_set;
+        host_write_2 <= host_write_1;
     end
 
-    wire        engine_ready   = engine_state == ENGINE_WRITE && !host_write && !host_write_1;
-    wire        engine_write   = engine_ready && !engine_tag;
+    // The engine's look at its tag is two clocks old, so it writes only after three
+    // clocks without a landing host write.
+    wire        engine_ready   = engine_state == ENGINE_WRITE && !host_write && !host_write_1 && !host_write_2;
+    assign      engine_write   = engine_ready && !engine_tag;
     wire        spare_write    = host_write || engine_write;
     wire [31:0] spare_data     = host_write ? host_data : engine_data;
 
     always @(posedge clk)
-        if (spare_write)
-            tag_rows[tag_address[8:4]] <= tag_row | (16'd1 << tag_address[3:0]);
+        if (host_write)
+            tag_rows[host_row] <= pending_tags | host_bit;
+        else if (engine_write)
+            tag_rows[engine_row] <= engine_tags | engine_bit;
 
     always @(posedge clk or posedge rst)
         if (rst)
             row_valid <= 32'd0;
         else if (swap)
             row_valid <= 32'd0;
-        else if (spare_write)
-            row_valid[tag_address[8:4]] <= 1'b1;
+        else if (host_write)
+            row_valid[host_row] <= 1'b1;
+        else if (engine_write)
+            row_valid[engine_row] <= 1'b1;
 
     // COPY ENGINE
     wire engine_read = engine_state == ENGINE_READ && !read_enable;

@@ -89,6 +89,13 @@ module tb_beam_path;
     integer tb_k = -1;                  // output period
     reg     tb_started = 1'b0;
 
+    // SCENARIO STATE
+    reg [8*256-1:0] vectors;
+    reg [8*32-1:0]  test_name;
+    reg [31:0]      read_value;
+    integer index, sector, address, first_n, misses, target;
+    reg [31:0]      shadow [0:511];     // what the spare table must read back
+
     // CHECK BOOKKEEPING
     integer errors = 0;
     integer checks = 0;
@@ -373,8 +380,61 @@ module tb_beam_path;
             spare_tx_offset = 72'd0;
             spare_shift = {4{5'd20}};
             table_we = 1'b0;
+            for (address = 0; address < 512; address = address + 1)
+                shadow[address] = 32'd0;
             clocks(length);
             rst = 1'b0;
+        end
+    endtask
+
+    // Random host writes and reads on every clock, many to the same tag row, checked
+    // against the shadow copy three clocks later.
+    task table_stress(input integer length, input integer seed);
+        integer step, value, slot, stress_misses;
+        reg [8:0]  history_address [0:7];
+        reg [31:0] history_value [0:7];
+        reg [8:0]  last_address;
+        begin
+            value = seed;
+            stress_misses = 0;
+            last_address = 9'd0;
+            for (step = 0; step < length; step = step + 1) begin
+                value = value * 1103515245 + 12345;
+                slot = step % 8;
+                if (step >= 3 && table_rdata != history_value[(step - 3) % 8]) begin
+                    stress_misses = stress_misses + 1;
+                    if (stress_misses <= 5)
+                        $display("stress step %0d: address %0d read %h, expected %h", step - 3,
+                                 history_address[(step - 3) % 8], table_rdata, history_value[(step - 3) % 8]);
+                end
+                table_addr = value[20] ? {last_address[8:4], value[27:24]} : value[28:20];
+                history_address[slot] = table_addr;
+                history_value[slot] = shadow[table_addr];
+                table_we = value[16] ^ value[17];
+                if (table_we) begin
+                    value = value * 1103515245 + 12345;
+                    table_wdata = value;
+                    shadow[table_addr] = value;
+                    spare_dirty = 1'b1;
+                end
+                last_address = table_addr;
+                @(negedge clk);
+            end
+            table_we = 1'b0;
+            check(stress_misses == 0, "random reads and writes on every clock match the shadow");
+        end
+    endtask
+
+    task check_shadow(input [8*72-1:0] what);
+        integer entry, shadow_misses;
+        begin
+            shadow_misses = 0;
+            for (entry = 0; entry < 512; entry = entry + 1) begin
+                table_read(entry[8:0], read_value);
+                if (read_value != shadow[entry])
+                    shadow_misses = shadow_misses + 1;
+            end
+            check(shadow_misses == 0, what);
         end
     endtask
 
@@ -398,6 +458,7 @@ module tb_beam_path;
 
     task table_write(input [8:0] address, input [31:0] data);
         begin
+            shadow[address] = data;
             table_we = 1'b1;
             table_addr = address;
             table_wdata = data;
@@ -542,10 +603,6 @@ module tb_beam_path;
     endtask
 
     // SCENARIOS
-    reg [8*256-1:0] vectors;
-    reg [8*32-1:0]  test_name;
-    reg [31:0]      read_value;
-    integer index, sector, address, first_n, misses, target;
 
     task scenario_beams;
         reg [8*256-1:0] directory;
@@ -854,6 +911,7 @@ module tb_beam_path;
             table_we = 1'b1;
             table_addr = 9'd77;
             table_wdata = 32'hCAFE_F00D;
+            shadow[77] = 32'hCAFE_F00D;
             @(negedge clk);
             table_we = 1'b0;
             check(ping_number == 32'd0 && !ping_running, "ping state cleared");
@@ -930,6 +988,7 @@ module tb_beam_path;
             table_we = 1'b1;
             table_addr = 9'd101;
             table_wdata = 32'h3333_4444;
+            shadow[101] = 32'h3333_4444;
             @(negedge clk);
             table_we = 1'b0;
             clocks(3);
@@ -973,6 +1032,23 @@ module tb_beam_path;
             check(read_value == 32'h5555_6666, "the write during the first copy reached the current set");
             table_read(9'd3, read_value);
             check(read_value == 32'hA5A5_0003, "new write on the spare");
+
+            // Random traffic right after a swap, while the copy runs, and after a reset
+            commit(4);
+            wait_sync(5);
+            check(swap_at[4], "swap at ping 4");
+            table_stress(3000, 99);
+            clocks(3000);
+            check_shadow("spare equals the shadow after a swap under traffic");
+            commit(5);
+            wait_sync(6);
+            check(swap_at[5], "swap at ping 5");
+            check_shadow("spare still equals the shadow after the next swap");
+            table_stress(500, 5);
+            reset_pulse(3);
+            table_stress(3000, 17);
+            clocks(3000);
+            check_shadow("spare equals the shadow after traffic through the reset copy");
         end
     endtask
 
