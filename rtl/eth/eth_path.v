@@ -174,7 +174,7 @@ module eth_path (
         .WIDTH            (8),
         .ADDR_WIDTH       (11),
         .PACKET           (1),
-        .PACKET_ADDR_WIDTH(5)
+        .PACKET_ADDR_WIDTH(4)
     ) request_queue (
         .wr_clk     (eth_rx_clk),
         .wr_rst     (rst_eth_rx),

@@ -131,7 +131,6 @@ module eth_rx (
     reg [7:0]  arp_expected;
 
     wire [41:0] header_next = frame_start ? 42'd1 : {header_at[40:0], 1'b0};
-    wire [2:0]  phase_next  = frame_start ? 3'd0 : position[2:0] + 3'd1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -172,18 +171,11 @@ module eth_rx (
             ip_expected  <= {ip_expected[23:0], ip_expected[31:24]};
         end
 
+    // Positions 14 to 21 hold 00 01 08 00 06 04 00 01 in an ARP request
     always @(posedge clk)
         if (frame_start || frame_byte)
-            case (phase_next)
-                3'd6:    arp_expected <= 8'h00;     // 14: hardware type
-                3'd7:    arp_expected <= 8'h01;
-                3'd0:    arp_expected <= 8'h08;     // 16: protocol type
-                3'd1:    arp_expected <= 8'h00;
-                3'd2:    arp_expected <= 8'h06;     // 18: address lengths
-                3'd3:    arp_expected <= 8'h04;
-                3'd4:    arp_expected <= 8'h00;     // 20: request
-                default: arp_expected <= 8'h01;
-            endcase
+            arp_expected <= {4'd0, header_next[16], header_next[18] | header_next[19], header_next[18],
+                             header_next[15] | header_next[21]};
 
     wire [7:0] mac_byte = mac_expected[47:40];
     wire [7:0] ip_byte  = ip_expected[31:24];
@@ -369,7 +361,7 @@ module eth_rx (
                          (is_ipv4 && in_ip_source) ||
                          (is_ipv4 && is_udp && (header_at[34] || header_at[35])) ||
                          udp_write;
-    wire request_write = in_source || header_at[13] ||
+    wire request_write = in_source ||
                          (is_arp && in_arp_sender) ||
                          (is_ipv4 && is_icmp && in_ip_source) ||
                          echo_write;

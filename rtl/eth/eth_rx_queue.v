@@ -32,7 +32,7 @@ module eth_rx_queue (
         .WIDTH            (8),
         .ADDR_WIDTH       (11),
         .PACKET           (1),
-        .PACKET_ADDR_WIDTH(5)
+        .PACKET_ADDR_WIDTH(4)
     ) crossing (
         .wr_clk     (in_clk),
         .wr_rst     (in_rst),
@@ -78,7 +78,7 @@ module eth_rx_queue (
         .WIDTH            (8),
         .ADDR_WIDTH       (11),
         .PACKET           (1),
-        .PACKET_ADDR_WIDTH(5)
+        .PACKET_ADDR_WIDTH(4)
     ) buffer (
         .wr_clk     (clk),
         .wr_rst     (rst),

@@ -25,7 +25,9 @@ module eth_tx (
                      QUEUE_REPLY   = 2'd1,
                      QUEUE_REQUEST = 2'd2;
 
-    localparam [7:0] KIND_ARP = 8'h06;      // EtherType low byte kept by the receiver
+    // Record sizes ahead of the payload: UDP 14, echo 12 (with the request's ICMP checksum), ARP 10,
+    // which is also the whole ARP record
+    localparam [11:0] ARP_RECORD = 12'd10;
 
     // One-hot sequencer
     localparam integer IDLE     = 0,
@@ -44,6 +46,7 @@ module eth_tx (
     reg [1:0]   queue;                      // queue being sent
     reg [2:0]   queue_select;               // the same, one-hot
     reg [1:0]   turn;                       // queue that goes first at the next choice
+    reg [3:0]   step;                       // clock within LOAD, PREPARE, PREAMBLE, FCS and GAP
     reg [11:0]  remaining;                  // payload bytes
 
     // QUEUE CHOICE
@@ -52,13 +55,16 @@ module eth_tx (
     // choice is registered, and a queue cleared in the meantime is caught by its cut flag.
     reg [1:0] choice;
     reg       choice_valid;
+    reg       request_arp;                  // the request at the head of its queue is an ARP record
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             choice       <= QUEUE_BEAM;
             choice_valid <= 1'b0;
+            request_arp  <= 1'b0;
         end else begin
             choice_valid <= |queue_valid;
+            request_arp  <= queue_length[35:24] == ARP_RECORD;
             case (turn)
                 QUEUE_BEAM:
                     choice <= queue_valid[0] ? QUEUE_BEAM : queue_valid[1] ? QUEUE_REPLY : QUEUE_REQUEST;
@@ -95,12 +101,12 @@ module eth_tx (
     // A committed record comes out of its queue one byte per clock without a break, so the
     // sequencer reads on every clock of LOAD and PAYLOAD. A missing byte, which only a queue reset
     // can cause, is found a clock later and ends the frame.
-    wire       reading         = state[LOAD] || state[PAYLOAD];
-    wire       selected_valid  = |(queue_valid & queue_select);
-    wire       selected_cut    = |(queue_cut & queue_select);
-    wire [7:0] selected_data   = ({8{queue_select[0]}} & queue_data[7:0]) |
-                                 ({8{queue_select[1]}} & queue_data[15:8]) |
-                                 ({8{queue_select[2]}} & queue_data[23:16]);
+    wire        reading         = state[LOAD] || state[PAYLOAD];
+    wire        selected_valid  = |(queue_valid & queue_select);
+    wire        selected_cut    = |(queue_cut & queue_select);
+    wire [7:0]  selected_data   = ({8{queue_select[0]}} & queue_data[7:0]) |
+                                  ({8{queue_select[1]}} & queue_data[15:8]) |
+                                  ({8{queue_select[2]}} & queue_data[23:16]);
     wire [11:0] selected_length = ({12{queue_select[0]}} & queue_length[11:0]) |
                                   ({12{queue_select[1]}} & queue_length[23:12]) |
                                   ({12{queue_select[2]}} & queue_length[35:24]);
@@ -117,24 +123,17 @@ module eth_tx (
 
     // RECORD HEADER
 
-    reg [111:0] record;                     // first bytes of the queued record
+    // Every record starts with the destination MAC and IP addresses, then the UDP ports or the
+    // request's ICMP checksum.
+    reg [7:0]   record [0:13];
     reg [11:0]  record_length;
     reg         is_request;
     reg         is_arp;
 
-    // Fields by record layout: UDP records carry 14 bytes of addressing, echo records 13, ARP 11
-    wire [47:0] udp_mac   = record[111:64];
-    wire [31:0] udp_ip    = record[63:32];
-    wire [15:0] udp_dport = record[31:16];
-    wire [15:0] udp_sport = record[15:0];
-    wire [47:0] echo_mac  = record[103:56];
-    wire [31:0] echo_ip   = record[47:16];
-    wire [15:0] echo_sum  = record[15:0];
-    wire [47:0] arp_mac   = record[87:40];
-    wire [31:0] arp_ip    = record[31:0];
-
-    reg  [47:0] target_mac;
-    reg  [31:0] target_ip;
+    wire [47:0] target_mac = {record[0], record[1], record[2], record[3], record[4], record[5]};
+    wire [31:0] target_ip  = {record[6], record[7], record[8], record[9]};
+    wire [15:0] port_high  = {record[10], record[11]};  // destination port, or the ICMP checksum
+    wire [15:0] port_low   = {record[12], record[13]};  // source port
 
     // HEADER ARITHMETIC
 
@@ -148,37 +147,37 @@ module eth_tx (
     reg [15:0]  ip_checksum;
     reg [15:0]  echo_checksum;
     reg [11:0]  frame_size;                 // bytes before padding and FCS
-    wire [7:0]  protocol = is_request ? 8'd1 : 8'd17;
+    reg [5:0]   header_bytes;
+    reg         has_payload;
+    reg [5:0]   pad_bytes;
+    reg         has_pad;
+    reg [7:0]   protocol;
+    reg [63:0]  transport;                  // UDP header, or the ICMP type, code and checksum
 
     // SEQUENCER
 
     // Each state runs for a byte count that was set up earlier, so a state ends on a flop
     // (count_last) rather than on a compare.
-    reg [335:0] header;                     // 42 bytes, first byte in the top bits
     reg [11:0]  count;                      // bytes left in the state, this one included
     reg         count_last;                 // count is 1
+    reg         count_two;                  // count is 2
     reg [11:0]  count_next;
     reg         count_last_next;
     reg         count_two_next;
-    reg [5:0]   header_bytes;
-    reg         has_payload;
-    reg [5:0]   pad_bytes;
-    reg         has_pad;
-    reg [3:0]   step;                       // clock within PREPARE, PREAMBLE, FCS and GAP
+    reg         remaining_one;
+    reg         remaining_two;
+    reg         pad_one;
+    reg         pad_two;
+
+    reg [41:0]  ip_at;                      // one-hot header byte of an IPv4 frame
+    reg [41:0]  arp_at;                     // one-hot header byte of an ARP frame
+    wire [7:0]  header_byte;
 
     reg [7:0]   stream_data;                // stage before the output: bytes, then the FCS slots
     reg         stream_valid;
     reg         stream_fcs;
     reg         stream_error;
     reg         stream_crc;                 // byte counts into the FCS
-
-    // The ICMP checksum adds two bytes to an echo record, known from step 8 on
-    reg echo_record;
-    reg remaining_one;
-    reg remaining_two;
-    reg pad_one;
-    reg pad_two;
-    reg count_two;
 
     wire count_three = count == 12'd3;
 
@@ -187,18 +186,8 @@ module eth_tx (
         count_last_next = 1'b0;
         count_two_next  = 1'b0;
         if (start) begin
-            count_next = choice == QUEUE_REQUEST ? 12'd11 : 12'd14;
-        end else if (state[LOAD]) begin
-            if (step == 4'd8 && echo_record) begin
-                count_next = count + 12'd1;
-            end else begin
-                count_next      = count - 12'd1;
-                count_last_next = count_two;
-                count_two_next  = count_three;
-            end
-        end else if (state[PREAMBLE]) begin
-            count_next = {6'd0, header_bytes};
-        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
+            count_next = choice != QUEUE_REQUEST ? 12'd14 : request_arp ? 12'd10 : 12'd12;
+        end else if (state[LOAD] || state[HEADER] || state[PAYLOAD] || state[PAD]) begin
             if (!count_last) begin
                 count_next      = count - 12'd1;
                 count_last_next = count_two;
@@ -212,6 +201,8 @@ module eth_tx (
                 count_last_next = pad_one;
                 count_two_next  = pad_two;
             end
+        end else if (state[PREAMBLE]) begin
+            count_next = {6'd0, header_bytes};
         end
     end
 
@@ -225,11 +216,12 @@ module eth_tx (
             count          <= 12'd0;
             count_last     <= 1'b0;
             count_two      <= 1'b0;
-            echo_record    <= 1'b0;
             record_length  <= 12'd0;
             is_request     <= 1'b0;
             is_arp         <= 1'b0;
             identification <= 16'd0;
+            ip_at          <= 42'd0;
+            arp_at         <= 42'd0;
             stream_data    <= 8'd0;
             stream_valid   <= 1'b0;
             stream_fcs     <= 1'b0;
@@ -251,20 +243,14 @@ module eth_tx (
                 queue_select <= 3'b001 << choice;
                 turn         <= choice == QUEUE_REQUEST ? QUEUE_BEAM : choice + 2'd1;
                 is_request   <= choice == QUEUE_REQUEST;
-                is_arp       <= 1'b0;
-                echo_record  <= 1'b0;
+                is_arp       <= choice == QUEUE_REQUEST && request_arp;
                 step         <= 4'd0;
                 state        <= 9'd1 << LOAD;
             end
 
-            // Record header into registers, 11 to 14 bytes
             if (state[LOAD]) begin
                 if (step == 4'd0)
                     record_length <= selected_length;
-                if (step == 4'd7 && is_request) begin
-                    is_arp      <= record[7:0] == KIND_ARP;
-                    echo_record <= record[7:0] != KIND_ARP;
-                end
                 if (step != 4'd15)
                     step <= step + 4'd1;
                 if (count_last) begin
@@ -273,16 +259,17 @@ module eth_tx (
                 end
             end
 
+            // The identification is counted before the checksum takes it in
             if (state[PREPARE]) begin
                 step <= step + 4'd1;
+                if (step == 4'd0 && !is_arp)
+                    identification <= identification + 16'd1;
                 if (source_lost) begin
                     state <= 9'd1 << GAP;
                     step  <= 4'd0;
                 end else if (step == 4'd5) begin
                     state <= 9'd1 << PREAMBLE;
                     step  <= 4'd0;
-                    if (!is_arp)
-                        identification <= identification + 16'd1;
                 end
             end
 
@@ -290,6 +277,13 @@ module eth_tx (
                 stream_valid <= 1'b1;
                 stream_data  <= step == 4'd7 ? 8'hD5 : 8'h55;
                 step         <= step + 4'd1;
+                if (step == 4'd5) begin
+                    ip_at  <= is_arp ? 42'd0 : 42'd1;
+                    arp_at <= is_arp ? 42'd1 : 42'd0;
+                end else begin
+                    ip_at  <= {ip_at[40:0], 1'b0};
+                    arp_at <= {arp_at[40:0], 1'b0};
+                end
                 if (step == 4'd7) begin
                     state <= 9'd1 << HEADER;
                     step  <= 4'd0;
@@ -299,7 +293,9 @@ module eth_tx (
             if (state[HEADER]) begin
                 stream_valid <= 1'b1;
                 stream_crc   <= 1'b1;
-                stream_data  <= header[335:328];
+                stream_data  <= header_byte;
+                ip_at        <= {ip_at[40:0], 1'b0};
+                arp_at       <= {arp_at[40:0], 1'b0};
                 if (count_last)
                     state <= has_payload ? 9'd1 << PAYLOAD : has_pad ? 9'd1 << PAD : 9'd1 << FCS;
             end
@@ -349,29 +345,31 @@ module eth_tx (
             end
         end
 
-    // RECORD CAPTURE AND HEADER BUILD
+    // RECORD CAPTURE AND HEADER ARITHMETIC
+
+    integer byte_index;
 
     always @(posedge clk) begin
         if (state[LOAD])
-            record <= {record[103:0], selected_data};
+            for (byte_index = 0; byte_index < 14; byte_index = byte_index + 1)
+                if (step == byte_index[3:0])
+                    record[byte_index] <= selected_data;
 
-        // Checksums over six clocks, then the header is loaded
+        // Checksums over six clocks
         if (state[PREPARE]) case (step)
             4'd0: begin
-                remaining <= !is_request ? record_length - 12'd14 :
-                             is_arp ? 12'd0 : record_length - 12'd13;
                 if (!is_request) begin
                     ip_length  <= {4'd0, record_length} + 16'd14;
                     udp_length <= {4'd0, record_length} - 16'd6;
-                    target_mac <= udp_mac;
-                    target_ip  <= udp_ip;
+                    remaining  <= record_length - 12'd14;
+                    protocol   <= 8'd17;
                 end else begin
-                    ip_length  <= {4'd0, record_length} + 16'd11;
+                    ip_length  <= {4'd0, record_length} + 16'd12;
                     udp_length <= 16'd0;
-                    target_mac <= is_arp ? arp_mac : echo_mac;
-                    target_ip  <= is_arp ? arp_ip : echo_ip;
+                    remaining  <= is_arp ? 12'd0 : record_length - 12'd12;
+                    protocol   <= 8'd1;
                 end
-                echo_partial <= {1'b0, ~echo_sum} + 17'h0F7FF;
+                echo_partial <= {1'b0, ~port_high} + 17'h0F7FF;
             end
             4'd1: begin
                 has_payload   <= remaining != 12'd0;
@@ -385,8 +383,10 @@ module eth_tx (
                 echo_checksum <= ~(echo_partial[15:0] + {15'd0, echo_partial[16]});
             end
             4'd2: begin
-                sum_total <= {1'b0, sum_fixed} + {1'b0, sum_addresses};
+                sum_total  <= {1'b0, sum_fixed} + {1'b0, sum_addresses};
                 frame_size <= {6'd0, header_bytes} + remaining;
+                transport  <= is_request ? {16'h0000, echo_checksum, 32'd0}
+                                         : {port_low, port_high, udp_length, 16'h0000};
             end
             4'd3: begin
                 sum_total <= {3'd0, sum_total[15:0]} + {16'd0, sum_total[18:16]};
@@ -399,27 +399,45 @@ module eth_tx (
                 ip_checksum <= ~(sum_total[15:0] + {15'd0, sum_total[16]});
             default: ;
         endcase
-
-        if (state[HEADER])
-            header <= {header[327:0], 8'd0};
-        else if (state[PREPARE] && step == 4'd5) begin
-            if (is_arp) begin
-                header      <= {target_mac, device_mac, 16'h0806,
-                                16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                                device_mac, device_ip, target_mac, target_ip};
-            end else if (is_request) begin
-                header      <= {target_mac, device_mac, 16'h0800,
-                                8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd1,
-                                ip_checksum, device_ip, target_ip,
-                                16'h0000, echo_checksum, 32'd0};
-            end else begin
-                header      <= {target_mac, device_mac, 16'h0800,
-                                8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, 8'd17,
-                                ip_checksum, device_ip, target_ip,
-                                udp_sport, udp_dport, udp_length, 16'h0000};
-            end
-        end
     end
+
+    // HEADER BYTES
+
+    // The header byte is an OR of the source bytes gated by the one-hot position, in two register
+    // stages (seven groups of six positions, then the groups), so no 42-byte header is loaded. The
+    // position therefore runs two bytes ahead of the byte being sent.
+    wire [8*42-1:0] ip_header  = {target_mac, device_mac, 16'h0800,
+                                  8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, protocol,
+                                  ip_checksum, device_ip, target_ip, transport};
+    wire [8*42-1:0] arp_header = {target_mac, device_mac, 16'h0806,
+                                  16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+                                  device_mac, device_ip, target_mac, target_ip};
+
+    reg [8*7-1:0] group_or;
+    reg [8*7-1:0] group_byte;
+    reg [7:0]     header_or;
+    integer       position;
+    integer       group;
+
+    always @(*) begin
+        group_or = {(8 * 7){1'b0}};
+        for (position = 0; position < 42; position = position + 1)
+            group_or[8 * (position / 6) +: 8] = group_or[8 * (position / 6) +: 8] |
+                ({8{ip_at[position]}} & ip_header[8 * (41 - position) +: 8]) |
+                ({8{arp_at[position]}} & arp_header[8 * (41 - position) +: 8]);
+        header_or = 8'd0;
+        for (group = 0; group < 7; group = group + 1)
+            header_or = header_or | group_byte[8 * group +: 8];
+    end
+
+    reg [7:0] header_byte_ahead;
+
+    always @(posedge clk) begin
+        group_byte        <= group_or;
+        header_byte_ahead <= header_or;
+    end
+
+    assign header_byte = header_byte_ahead;
 
     // FCS AND OUTPUT
 

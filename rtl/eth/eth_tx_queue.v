@@ -85,7 +85,7 @@ module eth_tx_queue #(
         .WIDTH            (8),
         .ADDR_WIDTH       (ADDR_WIDTH),
         .PACKET           (1),
-        .PACKET_ADDR_WIDTH(5)
+        .PACKET_ADDR_WIDTH(4)
     ) fifo (
         .wr_clk     (clk),
         .wr_rst     (rst),
