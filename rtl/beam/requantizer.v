@@ -165,7 +165,7 @@ module requantizer (
             always @(posedge clk or posedge rst)
                 if (rst)
                     saturation_count[sector*32 +: 32] <= 32'd0;
-                else if (this_sector && clip_5)
+                else if (this_sector && clip_5 && saturation_count[sector*32 +: 32] != 32'hFFFF_FFFF)
                     saturation_count[sector*32 +: 32] <= saturation_count[sector*32 +: 32] + 32'd1;
         end
     endgenerate

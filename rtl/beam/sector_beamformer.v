@@ -48,7 +48,7 @@ module sector_beamformer #(
         for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
             ring_bank ring (
                 .clk           (clk),
-                .write_enable  (ring_we),
+                .write_enable  (ring_we && !rst),
                 .write_element (ring_element),
                 .write_slot    (ring_slot),
                 .write_data    (ring_data[lane]),
@@ -100,13 +100,16 @@ module sector_beamformer #(
         end
 
     // CLAMP COUNT
+    // Sticks at 2^32 - 1 like the other health counters
+    wire [32:0] clamp_sum = {1'b0, lag_clamp_count} + {32'd0, clamped[0]} + {32'd0, clamped[1]};
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             lag_clamp_event <= 1'b0;
             lag_clamp_count <= 32'd0;
         end else begin
             lag_clamp_event <= clamped[0] || clamped[1];
-            lag_clamp_count <= lag_clamp_count + {31'd0, clamped[0]} + {31'd0, clamped[1]};
+            lag_clamp_count <= clamp_sum[32] ? 32'hFFFF_FFFF : clamp_sum[31:0];
         end
 
 endmodule

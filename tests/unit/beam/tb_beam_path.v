@@ -634,6 +634,10 @@ module tb_beam_path;
                       {18'd3200 * model_t_int[17:0] - 18'd1000, 18'd3200 * model_t_int[17:0] + 18'd1599,
                        18'd3200 * model_t_int[17:0], 18'd3200 * model_t_int[17:0] - 18'd1600},
                       model_shift);
+            // Sector 3's counters start just below the top, to see them stick there
+            dut.sectors[3].beamformer.lag_clamp_count = 32'hFFFF_FFFF - 32'd100;
+            dut.requantize.saturation_count[3*32 +: 32] = 32'hFFFF_FFFF - 32'd100;
+            @(negedge clk);
             clamps_before = lag_clamp_count;
             saturations_before = requant_saturation_count;
             ring_mode = 2;
@@ -651,11 +655,15 @@ module tb_beam_path;
             check(first_beam_k[0] == model_sync_k + model_tx_lead + model_base_lag + 2, "range 0 in output period m_s + T_lead + M + 2");
             check(last_beam_k[0] == model_sync_k + model_tx_lead + model_base_lag + 1 + model_ranges, "last range in its own output period");
             check(ping_remainder[0] == {-12'sd1000, 12'sd1599, 12'sd0, -12'sd1600}, "transmit offset remainders");
-            for (sector = 0; sector < 4; sector = sector + 1) begin
+            for (sector = 0; sector < 3; sector = sector + 1) begin
                 check(lag_clamp_count[sector*32 +: 32] - clamps_before[sector*32 +: 32] == model_clamps[sector], "lag clamp count equals the model");
                 check(requant_saturation_count[sector*32 +: 32] - saturations_before[sector*32 +: 32] == model_saturations[sector],
                        "requantizer saturation count equals the model");
             end
+            check(lag_clamp_count[3*32 +: 32] == (model_clamps[3] > 100 ? 32'hFFFF_FFFF : 32'hFFFF_FFFF - 32'd100 + model_clamps[3]),
+                  "lag clamp count sticks at 2^32 - 1");
+            check(requant_saturation_count[3*32 +: 32] == (model_saturations[3] > 100 ? 32'hFFFF_FFFF : 32'hFFFF_FFFF - 32'd100 + model_saturations[3]),
+                  "requantizer saturation count sticks at 2^32 - 1");
             check(range_flags_end[model_ranges > STORE_RANGES ? STORE_RANGES - 1 : model_ranges - 1][6]
                    == (model_clamps[0] + model_clamps[1] + model_clamps[2] + model_clamps[3] > 0), "lag clamp flag");
             check(range_flags[0][0] == 1'b0 && range_flags[0][3] == 1'b0, "ping valid and set taken");
