@@ -109,11 +109,11 @@ module async_fifo #(
 
     // The increments come from registers alone, so the write strobes only steer multiplexers.
     wire [ADDR_WIDTH:0]        one_entry           = {{ADDR_WIDTH{1'b0}}, 1'b1};
-    wire [ADDR_WIDTH:0]        pointer_plus_one    = write_pointer + one_entry;
+    reg  [ADDR_WIDTH:0]        pointer_plus_one;    // write_pointer + 1
     reg  [ADDR_WIDTH:0]        open_plus_one;       // open_length + 1
     reg                        open_single;         // open_length is 1
-    wire [PACKET_ADDR_WIDTH:0] packets_plus_one    = write_packets + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
-    wire                       packet_open         = open_length != {(ADDR_WIDTH + 1){1'b0}};
+    reg  [PACKET_ADDR_WIDTH:0] packets_plus_one;    // write_packets + 1
+    reg                        packet_open;         // open_length is not 0
 
     wire [ADDR_WIDTH:0] pointer_after_write = write_enable ? pointer_plus_one : write_pointer;
     wire [ADDR_WIDTH:0] pointer_next        = rolling_back ? commit_pointer : pointer_after_write;
@@ -157,18 +157,25 @@ module async_fifo #(
         if (wr_reset) begin
             write_ready           <= 1'b0;
             write_pointer         <= {(ADDR_WIDTH + 1){1'b0}};
+            pointer_plus_one      <= one_entry;
+            packet_open           <= 1'b0;
             commit_pointer        <= {(ADDR_WIDTH + 1){1'b0}};
             open_length           <= {(ADDR_WIDTH + 1){1'b0}};
             open_plus_one         <= one_entry;
             open_single           <= 1'b0;
             write_gray            <= {(ADDR_WIDTH + 1){1'b0}};
             write_packets         <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            packets_plus_one      <= {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
             read_pointer_at_write <= {(ADDR_WIDTH + 1){1'b0}};
             read_packets_at_write <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
             wr_free               <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             write_ready           <= !pointer_full_next && !packets_full_next;
             write_pointer         <= pointer_next;
+            if (rolling_back)
+                pointer_plus_one <= commit_pointer + one_entry;
+            else if (write_enable)
+                pointer_plus_one <= pointer_plus_one + one_entry;
             read_pointer_at_write <= from_gray(read_gray_synced);
             read_packets_at_write <= packets_from_gray(read_packets_gray_synced);
             if (PACKET != 0) begin
@@ -178,12 +185,16 @@ module async_fifo #(
                     open_length   <= {(ADDR_WIDTH + 1){1'b0}};
                     open_plus_one <= one_entry;
                     open_single   <= 1'b0;
+                    packet_open   <= 1'b0;
                 end else if (write_enable) begin
                     open_length   <= open_plus_one;
                     open_plus_one <= open_plus_one + one_entry;
                     open_single   <= !packet_open;
+                    packet_open   <= 1'b1;
                 end
                 write_packets <= packets_next;
+                if (committing)
+                    packets_plus_one <= packets_plus_one + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
                 write_gray    <= {{(ADDR_WIDTH - PACKET_ADDR_WIDTH){1'b0}}, packets_to_gray(packets_next)};
             end else begin
                 write_gray    <= to_gray(pointer_next);

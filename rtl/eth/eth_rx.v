@@ -130,7 +130,6 @@ module eth_rx (
     reg [31:0] ip_expected;                     // device IP, rotated on every byte
     reg [7:0]  arp_expected;
 
-    wire [41:0] header_next = frame_start ? 42'd1 : {header_at[40:0], 1'b0};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -146,19 +145,33 @@ module eth_rx (
             in_arp_target     <= 1'b0;
             in_ip_header      <= 1'b0;
             in_arp_header     <= 1'b0;
-        end else if (frame_start || frame_byte) begin
-            header_at         <= header_next;
-            after_ip_length   <= !frame_start && (after_ip_length || header_at[18]);
-            after_icmp_header <= !frame_start && (after_icmp_header || header_at[35]);
-            after_udp_header  <= !frame_start && (after_udp_header || header_at[41]);
-            in_destination    <= |header_next[5:0];
-            in_source         <= |header_next[11:6];
-            in_ip_source      <= |header_next[29:26];
-            in_ip_target      <= |header_next[33:30];
-            in_arp_sender     <= |header_next[31:28];
-            in_arp_target     <= |header_next[41:38];
-            in_ip_header      <= |header_next[33:14];
-            in_arp_header     <= |header_next[21:14];
+        end else if (frame_start) begin
+            header_at         <= 42'd1;
+            after_ip_length   <= 1'b0;
+            after_icmp_header <= 1'b0;
+            after_udp_header  <= 1'b0;
+            in_destination    <= 1'b1;
+            in_source         <= 1'b0;
+            in_ip_source      <= 1'b0;
+            in_ip_target      <= 1'b0;
+            in_arp_sender     <= 1'b0;
+            in_arp_target     <= 1'b0;
+            in_ip_header      <= 1'b0;
+            in_arp_header     <= 1'b0;
+        end else if (frame_byte) begin
+            // each window opens after the byte before its first and closes after its last
+            header_at         <= {header_at[40:0], 1'b0};
+            after_ip_length   <= after_ip_length || header_at[18];
+            after_icmp_header <= after_icmp_header || header_at[35];
+            after_udp_header  <= after_udp_header || header_at[41];
+            in_destination    <= in_destination && !header_at[5];
+            in_source         <= header_at[5] || (in_source && !header_at[11]);
+            in_ip_source      <= header_at[25] || (in_ip_source && !header_at[29]);
+            in_ip_target      <= header_at[29] || (in_ip_target && !header_at[33]);
+            in_arp_sender     <= header_at[27] || (in_arp_sender && !header_at[31]);
+            in_arp_target     <= header_at[37] || (in_arp_target && !header_at[41]);
+            in_ip_header      <= header_at[13] || (in_ip_header && !header_at[33]);
+            in_arp_header     <= header_at[13] || (in_arp_header && !header_at[21]);
         end
 
     // Positions 30 to 33 and 38 to 41 both start at 2 modulo 4
@@ -171,11 +184,12 @@ module eth_rx (
             ip_expected  <= {ip_expected[23:0], ip_expected[31:24]};
         end
 
-    // Positions 14 to 21 hold 00 01 08 00 06 04 00 01 in an ARP request
+    // Positions 14 to 21 hold 00 01 08 00 06 04 00 01 in an ARP request, set up from the position
+    // before
     always @(posedge clk)
-        if (frame_start || frame_byte)
-            arp_expected <= {4'd0, header_next[16], header_next[18] | header_next[19], header_next[18],
-                             header_next[15] | header_next[21]};
+        if (frame_byte)
+            arp_expected <= {4'd0, header_at[15], header_at[17] | header_at[18], header_at[17],
+                             header_at[14] | header_at[20]};
 
     wire [7:0] mac_byte = mac_expected[47:40];
     wire [7:0] ip_byte  = ip_expected[31:24];

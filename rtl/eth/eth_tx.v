@@ -46,7 +46,9 @@ module eth_tx (
     reg [1:0]   queue;                      // queue being sent
     reg [2:0]   queue_select;               // the same, one-hot
     reg [1:0]   turn;                       // queue that goes first at the next choice
-    reg [3:0]   step;                       // clock within LOAD, PREPARE, PREAMBLE, FCS and GAP
+    reg [3:0]   step;                       // clock within PREAMBLE, FCS and GAP
+    reg [13:0]  load_at;                    // one-hot record byte during LOAD
+    reg [5:0]   prepare_at;                 // one-hot clock during PREPARE
     reg [11:0]  remaining;                  // payload bytes
 
     // QUEUE CHOICE
@@ -213,6 +215,8 @@ module eth_tx (
             queue_select   <= 3'b000;
             turn           <= QUEUE_BEAM;
             step           <= 4'd0;
+            load_at        <= 14'd0;
+            prepare_at     <= 6'd0;
             count          <= 12'd0;
             count_last     <= 1'b0;
             count_two      <= 1'b0;
@@ -244,30 +248,29 @@ module eth_tx (
                 turn         <= choice == QUEUE_REQUEST ? QUEUE_BEAM : choice + 2'd1;
                 is_request   <= choice == QUEUE_REQUEST;
                 is_arp       <= choice == QUEUE_REQUEST && request_arp;
-                step         <= 4'd0;
+                load_at      <= 14'd1;
                 state        <= 9'd1 << LOAD;
             end
 
             if (state[LOAD]) begin
-                if (step == 4'd0)
+                if (load_at[0])
                     record_length <= selected_length;
-                if (step != 4'd15)
-                    step <= step + 4'd1;
+                load_at <= {load_at[12:0], 1'b0};
                 if (count_last) begin
-                    state <= 9'd1 << PREPARE;
-                    step  <= 4'd0;
+                    state      <= 9'd1 << PREPARE;
+                    prepare_at <= 6'd1;
                 end
             end
 
             // The identification is counted before the checksum takes it in
             if (state[PREPARE]) begin
-                step <= step + 4'd1;
-                if (step == 4'd0 && !is_arp)
+                prepare_at <= {prepare_at[4:0], 1'b0};
+                if (prepare_at[0] && !is_arp)
                     identification <= identification + 16'd1;
                 if (source_lost) begin
                     state <= 9'd1 << GAP;
                     step  <= 4'd0;
-                end else if (step == 4'd5) begin
+                end else if (prepare_at[5]) begin
                     state <= 9'd1 << PREAMBLE;
                     step  <= 4'd0;
                 end
@@ -350,14 +353,13 @@ module eth_tx (
     integer byte_index;
 
     always @(posedge clk) begin
-        if (state[LOAD])
-            for (byte_index = 0; byte_index < 14; byte_index = byte_index + 1)
-                if (step == byte_index[3:0])
-                    record[byte_index] <= selected_data;
+        for (byte_index = 0; byte_index < 14; byte_index = byte_index + 1)
+            if (load_at[byte_index])
+                record[byte_index] <= selected_data;
 
         // Checksums over six clocks
-        if (state[PREPARE]) case (step)
-            4'd0: begin
+        if (state[PREPARE]) case (1'b1)
+            prepare_at[0]: begin
                 if (!is_request) begin
                     ip_length  <= {4'd0, record_length} + 16'd14;
                     udp_length <= {4'd0, record_length} - 16'd6;
@@ -371,7 +373,7 @@ module eth_tx (
                 end
                 echo_partial <= {1'b0, ~port_high} + 17'h0F7FF;
             end
-            4'd1: begin
+            prepare_at[1]: begin
                 has_payload   <= remaining != 12'd0;
                 remaining_one <= remaining == 12'd1;
                 remaining_two <= remaining == 12'd2;
@@ -382,20 +384,20 @@ module eth_tx (
                                  {2'd0, ip_length} + {2'd0, identification};
                 echo_checksum <= ~(echo_partial[15:0] + {15'd0, echo_partial[16]});
             end
-            4'd2: begin
+            prepare_at[2]: begin
                 sum_total  <= {1'b0, sum_fixed} + {1'b0, sum_addresses};
                 frame_size <= {6'd0, header_bytes} + remaining;
                 transport  <= is_request ? {16'h0000, echo_checksum, 32'd0}
                                          : {port_low, port_high, udp_length, 16'h0000};
             end
-            4'd3: begin
+            prepare_at[3]: begin
                 sum_total <= {3'd0, sum_total[15:0]} + {16'd0, sum_total[18:16]};
                 pad_bytes <= 6'd60 - frame_size[5:0];
                 has_pad   <= frame_size < 12'd60;
                 pad_one   <= frame_size == 12'd59;
                 pad_two   <= frame_size == 12'd58;
             end
-            4'd4:
+            prepare_at[4]:
                 ip_checksum <= ~(sum_total[15:0] + {15'd0, sum_total[16]});
             default: ;
         endcase
