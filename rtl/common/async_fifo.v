@@ -4,7 +4,7 @@ module async_fifo #(
     parameter integer WIDTH             = 8,
     parameter integer ADDR_WIDTH        = 11,   // 2**ADDR_WIDTH entries
     parameter integer PACKET            = 0,    // 1: commit and rollback, lengths at the read side
-    parameter integer PACKET_ADDR_WIDTH = 5     // 2**PACKET_ADDR_WIDTH committed packets in flight
+    parameter integer PACKET_ADDR_WIDTH = 4     // 2**PACKET_ADDR_WIDTH packets in flight, below ADDR_WIDTH
 ) (
     // WRITE SIDE
     input  wire                  wr_clk,
@@ -28,8 +28,10 @@ module async_fifo #(
     output wire                  rd_reset       // read side held in reset by either side
 );
 
-    localparam integer DEPTH         = 1 << ADDR_WIDTH;
-    localparam integer PACKET_DEPTH  = 1 << PACKET_ADDR_WIDTH;
+    // The packet count is kept narrower than the pointers, and in plain mode it is left unused.
+    localparam integer PACKET_BITS  = (PACKET != 0) ? PACKET_ADDR_WIDTH : 1;
+    localparam integer DEPTH        = 1 << ADDR_WIDTH;
+    localparam integer PACKET_DEPTH = 1 << PACKET_BITS;
 
     function [ADDR_WIDTH:0] to_gray;
         input [ADDR_WIDTH:0] binary;
@@ -46,17 +48,17 @@ module async_fifo #(
         end
     endfunction
 
-    function [PACKET_ADDR_WIDTH:0] packets_to_gray;
-        input [PACKET_ADDR_WIDTH:0] binary;
+    function [PACKET_BITS:0] packets_to_gray;
+        input [PACKET_BITS:0] binary;
         packets_to_gray = binary ^ (binary >> 1);
     endfunction
 
-    function [PACKET_ADDR_WIDTH:0] packets_from_gray;
-        input [PACKET_ADDR_WIDTH:0] gray;
+    function [PACKET_BITS:0] packets_from_gray;
+        input [PACKET_BITS:0] gray;
         integer bit_index;
         begin
-            packets_from_gray[PACKET_ADDR_WIDTH] = gray[PACKET_ADDR_WIDTH];
-            for (bit_index = PACKET_ADDR_WIDTH - 1; bit_index >= 0; bit_index = bit_index - 1)
+            packets_from_gray[PACKET_BITS] = gray[PACKET_BITS];
+            for (bit_index = PACKET_BITS - 1; bit_index >= 0; bit_index = bit_index - 1)
                 packets_from_gray[bit_index] = packets_from_gray[bit_index + 1] ^ gray[bit_index];
         end
     endfunction
@@ -95,12 +97,12 @@ module async_fifo #(
     reg [ADDR_WIDTH:0]  commit_pointer;         // end of the last committed packet
     reg [ADDR_WIDTH:0]  open_length;            // entries in the open packet
     reg [ADDR_WIDTH:0]  write_gray;             // published to the read side
-    reg [PACKET_ADDR_WIDTH:0] write_packets;    // packets committed
+    reg [PACKET_BITS:0] write_packets;    // packets committed
     reg [ADDR_WIDTH:0]  read_pointer_at_write;
-    reg [PACKET_ADDR_WIDTH:0] read_packets_at_write;
+    reg [PACKET_BITS:0] read_packets_at_write;
 
     wire [ADDR_WIDTH:0] read_gray_synced;
-    wire [PACKET_ADDR_WIDTH:0] read_packets_gray_synced;
+    wire [PACKET_BITS:0] read_packets_gray_synced;
 
     assign wr_ready = write_ready;
 
@@ -112,7 +114,7 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0]        pointer_plus_one;    // write_pointer + 1
     reg  [ADDR_WIDTH:0]        open_plus_one;       // open_length + 1
     reg                        open_single;         // open_length is 1
-    reg  [PACKET_ADDR_WIDTH:0] packets_plus_one;    // write_packets + 1
+    reg  [PACKET_BITS:0] packets_plus_one;    // write_packets + 1
     reg                        packet_open;         // open_length is not 0
 
     wire [ADDR_WIDTH:0] pointer_after_write = write_enable ? pointer_plus_one : write_pointer;
@@ -121,24 +123,24 @@ module async_fifo #(
     wire                committing          = (PACKET != 0) && wr_commit && !rolling_back &&
                                               (write_enable || packet_open);
 
-    wire [PACKET_ADDR_WIDTH:0] packets_next = committing ? packets_plus_one : write_packets;
+    wire [PACKET_BITS:0] packets_next = committing ? packets_plus_one : write_packets;
 
     // Ready for the next clock, judged as if no rollback took place and every commit counted, and
     // against the read position of the last clock. Each can only make the FIFO look fuller, for a
     // clock, and it keeps the commit and rollback strobes off the path to the ready flop.
     wire [ADDR_WIDTH:0]        pointer_bound = wr_valid && write_ready ? pointer_plus_one : write_pointer;
-    wire [PACKET_ADDR_WIDTH:0] packets_bound = wr_commit ? packets_plus_one : write_packets;
+    wire [PACKET_BITS:0] packets_bound = wr_commit ? packets_plus_one : write_packets;
 
     wire pointer_full_next = (pointer_bound[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
                              (pointer_bound[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
     wire packets_full_next = (PACKET != 0) &&
-                             (packets_bound[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
-                             (packets_bound[PACKET_ADDR_WIDTH-1:0] ==
-                              read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+                             (packets_bound[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                             (packets_bound[PACKET_BITS-1:0] ==
+                              read_packets_at_write[PACKET_BITS-1:0]);
     wire packets_full      = (PACKET != 0) &&
-                             (write_packets[PACKET_ADDR_WIDTH] != read_packets_at_write[PACKET_ADDR_WIDTH]) &&
-                             (write_packets[PACKET_ADDR_WIDTH-1:0] ==
-                              read_packets_at_write[PACKET_ADDR_WIDTH-1:0]);
+                             (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                             (write_packets[PACKET_BITS-1:0] ==
+                              read_packets_at_write[PACKET_BITS-1:0]);
 
     // DEPTH minus the entries in use, from last clock's registers
     wire [ADDR_WIDTH:0] read_minus_write = read_pointer_at_write - write_pointer;
@@ -150,7 +152,7 @@ module async_fifo #(
 
     always @(posedge wr_clk)
         if (committing)
-            packet_lengths[write_packets[PACKET_ADDR_WIDTH-1:0]] <= {write_enable ? !packet_open : open_single,
+            packet_lengths[write_packets[PACKET_BITS-1:0]] <= {write_enable ? !packet_open : open_single,
                                                                      committed_length};
 
     always @(posedge wr_clk or posedge wr_reset)
@@ -164,10 +166,10 @@ module async_fifo #(
             open_plus_one         <= one_entry;
             open_single           <= 1'b0;
             write_gray            <= {(ADDR_WIDTH + 1){1'b0}};
-            write_packets         <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
-            packets_plus_one      <= {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
+            write_packets         <= {(PACKET_BITS + 1){1'b0}};
+            packets_plus_one      <= {{PACKET_BITS{1'b0}}, 1'b1};
             read_pointer_at_write <= {(ADDR_WIDTH + 1){1'b0}};
-            read_packets_at_write <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            read_packets_at_write <= {(PACKET_BITS + 1){1'b0}};
             wr_free               <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             write_ready           <= !pointer_full_next && !packets_full_next;
@@ -194,8 +196,8 @@ module async_fifo #(
                 end
                 write_packets <= packets_next;
                 if (committing)
-                    packets_plus_one <= packets_plus_one + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
-                write_gray    <= {{(ADDR_WIDTH - PACKET_ADDR_WIDTH){1'b0}}, packets_to_gray(packets_next)};
+                    packets_plus_one <= packets_plus_one + {{PACKET_BITS{1'b0}}, 1'b1};
+                write_gray    <= {{(ADDR_WIDTH - PACKET_BITS){1'b0}}, packets_to_gray(packets_next)};
             end else begin
                 write_gray    <= to_gray(pointer_next);
             end
@@ -216,7 +218,7 @@ module async_fifo #(
     );
 
     reg [ADDR_WIDTH:0]        read_gray;
-    reg [PACKET_ADDR_WIDTH:0] read_packets_gray;
+    reg [PACKET_BITS:0] read_packets_gray;
 
     sync_bit #(.WIDTH(ADDR_WIDTH + 1)) read_gray_sync (
         .clk(wr_clk),
@@ -225,7 +227,7 @@ module async_fifo #(
         .out(read_gray_synced)
     );
 
-    sync_bit #(.WIDTH(PACKET_ADDR_WIDTH + 1)) read_packets_gray_sync (
+    sync_bit #(.WIDTH(PACKET_BITS + 1)) read_packets_gray_sync (
         .clk(wr_clk),
         .rst(wr_reset),
         .in (read_packets_gray),
@@ -235,7 +237,7 @@ module async_fifo #(
     // READ FETCH
 
     reg [ADDR_WIDTH:0]        fetch_pointer;
-    reg [PACKET_ADDR_WIDTH:0] fetch_packets;        // packets whose first entry was fetched
+    reg [PACKET_BITS:0] fetch_packets;        // packets whose first entry was fetched
     reg [ADDR_WIDTH:0]        fetch_remaining;      // entries of the current packet still to fetch
     reg [ADDR_WIDTH:0]        fetch_length;
     reg [ADDR_WIDTH:0]        write_at_read;        // write pointer, or packets committed
@@ -258,7 +260,7 @@ module async_fifo #(
 
     wire [ADDR_WIDTH:0]        one                    = {{ADDR_WIDTH{1'b0}}, 1'b1};
     wire [ADDR_WIDTH:0]        fetch_pointer_plus_one = fetch_pointer + one;
-    reg  [PACKET_ADDR_WIDTH:0] fetch_packets_plus_one;
+    reg  [PACKET_BITS:0] fetch_packets_plus_one;
     wire                       packet_start           = fetch && !more_in_packet;
 
     // The lengths of the packet at the head and of the one after it are read into registers, from
@@ -271,8 +273,8 @@ module async_fifo #(
     reg                started;                     // a packet was started on the last clock
 
     always @(posedge rd_clk) begin
-        {head_length_one, head_length}   <= packet_lengths[fetch_packets[PACKET_ADDR_WIDTH-1:0]];
-        {after_length_one, after_length} <= packet_lengths[fetch_packets_plus_one[PACKET_ADDR_WIDTH-1:0]];
+        {head_length_one, head_length}   <= packet_lengths[fetch_packets[PACKET_BITS-1:0]];
+        {after_length_one, after_length} <= packet_lengths[fetch_packets_plus_one[PACKET_BITS-1:0]];
     end
 
     wire [ADDR_WIDTH:0] next_length     = started ? after_length : head_length;
@@ -280,25 +282,25 @@ module async_fifo #(
 
     // Both outcomes are compared ahead, so the fetch strobe only selects one of them.
     wire waiting_after_fetch = (PACKET != 0) ?
-                               (more_in_packet ? write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets
-                                               : write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets_plus_one)
+                               (more_in_packet ? write_at_read[PACKET_BITS:0] != fetch_packets
+                                               : write_at_read[PACKET_BITS:0] != fetch_packets_plus_one)
                                : write_at_read != fetch_pointer_plus_one;
-    wire waiting_held        = (PACKET != 0) ? write_at_read[PACKET_ADDR_WIDTH:0] != fetch_packets
+    wire waiting_held        = (PACKET != 0) ? write_at_read[PACKET_BITS:0] != fetch_packets
                                              : write_at_read != fetch_pointer;
 
     always @(posedge rd_clk or posedge rd_reset)
         if (rd_reset) begin
             write_at_read     <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_pointer     <= {(ADDR_WIDTH + 1){1'b0}};
-            fetch_packets     <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
-            fetch_packets_plus_one <= {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
+            fetch_packets     <= {(PACKET_BITS + 1){1'b0}};
+            fetch_packets_plus_one <= {{PACKET_BITS{1'b0}}, 1'b1};
             fetch_remaining   <= {(ADDR_WIDTH + 1){1'b0}};
             waiting           <= 1'b0;
             started           <= 1'b0;
             more_in_packet    <= 1'b0;
             fetch_length      <= {(ADDR_WIDTH + 1){1'b0}};
             read_gray         <= {(ADDR_WIDTH + 1){1'b0}};
-            read_packets_gray <= {(PACKET_ADDR_WIDTH + 1){1'b0}};
+            read_packets_gray <= {(PACKET_BITS + 1){1'b0}};
             stage1_valid      <= 1'b0;
             stage1_last       <= 1'b0;
             stage1_length     <= {(ADDR_WIDTH + 1){1'b0}};
@@ -315,7 +317,7 @@ module async_fifo #(
             end
             if (packet_start) begin
                 fetch_packets     <= fetch_packets_plus_one;
-                fetch_packets_plus_one <= fetch_packets_plus_one + {{PACKET_ADDR_WIDTH{1'b0}}, 1'b1};
+                fetch_packets_plus_one <= fetch_packets_plus_one + {{PACKET_BITS{1'b0}}, 1'b1};
                 read_packets_gray <= packets_to_gray(fetch_packets_plus_one);
             end
 

@@ -459,11 +459,29 @@ module eth_tb;
                 10: begin
                     while (!(tx_in_frame && tx_count >= argument_b))
                         @(posedge eth_tx_clk);
-                    #1.1 rst_eth_tx = 1'b1;
-                    $fdisplay(log_file, "RST tx assert at %0t", $time);
-                    repeat (argument_a) @(posedge eth_tx_clk);
-                    rst_eth_tx <= 1'b0;
-                    $fdisplay(log_file, "RST tx release at %0t", $time);
+                    #1.1;
+                    case (argument_c)
+                        0: rst_dsp = 1'b1;
+                        1: rst_eth_rx = 1'b1;
+                        default: rst_eth_tx = 1'b1;
+                    endcase
+                    $fdisplay(log_file, "RST %0d assert at %0t, byte %0d of a frame", argument_c, $time,
+                              tx_count);
+                    case (argument_c)
+                        0: begin
+                            repeat (argument_a) @(posedge clk_dsp);
+                            rst_dsp <= 1'b0;
+                        end
+                        1: begin
+                            repeat (argument_a) @(posedge eth_rx_clk);
+                            rst_eth_rx <= 1'b0;
+                        end
+                        default: begin
+                            repeat (argument_a) @(posedge eth_tx_clk);
+                            rst_eth_tx <= 1'b0;
+                        end
+                    endcase
+                    $fdisplay(log_file, "RST %0d release at %0t", argument_c, $time);
                 end
                 11: begin
                     while (!(beam_busy && beam_record == argument_a && beam_taken >= argument_b))

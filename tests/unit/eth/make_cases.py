@@ -212,6 +212,44 @@ def build():
     s.op(OP_CONSUMER, READY_RANDOM)
     s.end_test()
 
+    # RESET OF eth_rx_clk WHILE A DATAGRAM IS COPIED INTO THE BUFFER
+    # The first datagram fills most of the buffer, so the second is copied only in part when the
+    # crossing is cleared, and the buffer must roll it back.
+    filler = s.payload(1400)
+    partial = s.payload(1400)
+    later = s.payload(64)
+    s.test("reset_eth_rx_copy",
+           rx=[rx_item("filling the buffer", f.control_datagram(filler, 0x9400)),
+               rx_item("copied in part", f.control_datagram(partial, 0x9401), "forbidden"),
+               rx_item("after reset", f.control_datagram(later, 0x9402))],
+           counters=none)
+    s.op(OP_CONSUMER, READY_HELD)
+    s.op(OP_RX, s.frame(f.control_frame(filler, source_port=0x9400)))
+    s.op(OP_RX, s.frame(f.control_frame(partial, source_port=0x9401)))
+    s.op(OP_RX_IDLE)
+    s.op(OP_WAIT, 5000)
+    s.op(OP_RESET, DOMAIN_RX, 40)
+    s.op(OP_WAIT, 2000)
+    s.op(OP_RX, s.frame(f.control_frame(later, source_port=0x9402)))
+    s.op(OP_RX_IDLE)
+    s.op(OP_WAIT, 5000)
+    s.op(OP_CONSUMER, READY_RANDOM)
+    s.end_test()
+
+    # RESET OF eth_rx_clk WHILE AN ECHO REPLY IS SENT
+    echo_cut = s.payload(1472)
+    echo_after = s.payload(56)
+    s.test("reset_eth_rx_echo",
+           tx=[dict(label="reply cut", kind="echo", data=echo_cut.hex(), rule="forbidden"),
+               dict(label="reply after reset", kind="echo", data=echo_after.hex(),
+                    rule="required")],
+           counters=none, cuts=1, ident=False)
+    s.op(OP_RX, s.frame(f.echo_request(echo_cut)))
+    s.op(OP_TX_RESET, 30, 300, DOMAIN_RX)
+    s.op(OP_WAIT, 20000)
+    s.op(OP_RX, s.frame(f.echo_request(echo_after)))
+    s.end_test()
+
     # RESET OF eth_tx_clk ALONE
     s.test("reset_eth_tx",
            tx=[udp_item("cut on the wire", beams[5], "beam", "forbidden"),
@@ -221,7 +259,7 @@ def build():
     s.op(OP_BEAM, beam_ids[5])
     s.op(OP_BEAM, beam_ids[6])
     s.op(OP_BEAM, beam_ids[7])
-    s.op(OP_TX_RESET, 30, 500)
+    s.op(OP_TX_RESET, 30, 500, DOMAIN_TX)
     s.end_test()
 
     # RESET OF clk_dsp ALONE

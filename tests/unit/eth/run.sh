@@ -1,20 +1,66 @@
 #!/bin/bash
-# Builds and runs the Ethernet unit testbench in Verilator and checks its log.
-set -euo pipefail
+# Builds and runs the Ethernet and FIFO unit testbenches in Verilator and checks their logs.
+set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 work="${BUILD:-$root/build}/eth/unit"
+passed=0
+failed=0
 
 mkdir -p "$work"
-python3 "$here/make_cases.py" "$work/cases"
+cd "$work" || exit 1
 
-verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-    --top-module eth_tb -Mdir "$work/obj" -o eth_tb \
-    "$root/rtl/eth/eth.vlt" "$here/eth_tb.v" "$root"/rtl/eth/*.v \
-    "$root/rtl/common/async_fifo.v" "$root/rtl/common/reset_sync.v" "$root/rtl/common/sync_bit.v" \
-    > "$work/verilator.log" 2>&1 || { tail -30 "$work/verilator.log"; exit 1; }
+# ETHERNET PATH
+if ! python3 "$here/make_cases.py" cases; then
+    echo "FAIL cases could not be written"
+    failed=$((failed + 1))
+elif ! verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+        --top-module eth_tb -Mdir obj_eth -o eth_tb \
+        "$root/rtl/eth/eth.vlt" "$here/eth_tb.v" "$root"/rtl/eth/*.v \
+        "$root/rtl/common/async_fifo.v" "$root/rtl/common/reset_sync.v" \
+        "$root/rtl/common/sync_bit.v" > verilator_eth.log 2>&1; then
+    tail -20 verilator_eth.log
+    echo "FAIL eth_tb did not build"
+    failed=$((failed + 1))
+else
+    rm -f eth_tb.log
+    timeout 600 ./obj_eth/eth_tb > sim_eth.log 2>&1
+    python3 "$here/check.py" eth_tb.log cases/expect.json | tee check_eth.log
+    counts=$(tail -1 check_eth.log)
+    if [[ "$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        passed=$((passed + BASH_REMATCH[1]))
+        failed=$((failed + BASH_REMATCH[2]))
+    else
+        echo "FAIL eth_tb log could not be checked"
+        failed=$((failed + 1))
+    fi
+fi
 
-cd "$work"
-rm -f eth_tb.log
-./obj/eth_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
-python3 "$here/check.py" eth_tb.log cases/expect.json
+# FIFO, packet and plain mode, five clock pairs with resets on both sides
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fifo_tb \
+        -Mdir obj_fifo -o fifo_tb "$here/fifo_tb.v" "$root/rtl/common/async_fifo.v" \
+        "$root/rtl/common/reset_sync.v" "$root/rtl/common/sync_bit.v" > verilator_fifo.log 2>&1; then
+    tail -20 verilator_fifo.log
+    echo "FAIL fifo_tb did not build"
+    failed=$((failed + 1))
+else
+    for run in "1 4.0 5.2" "2 5.2 4.0" "3 4.0 4.1" "4 8.0 3.0" "5 3.0 8.0"; do
+        read -r seed write_half read_half <<< "$run"
+        name="fifo_seed${seed}_${write_half}_${read_half}"
+        rm -f fifo_tb.log
+        timeout 300 ./obj_fifo/fifo_tb +seed="$seed" +write_half="$write_half" \
+            +read_half="$read_half" +cycles=1000000 > "sim_$name.log" 2>&1
+        if [ -f fifo_tb.log ] && grep -q "^DONE 0 failures" fifo_tb.log && ! grep -q FAIL fifo_tb.log; then
+            echo "PASS $name: $(grep STATS fifo_tb.log)"
+            passed=$((passed + 1))
+        else
+            echo "FAIL $name"
+            grep -E "FAIL|DONE" fifo_tb.log 2> /dev/null | head -5 | sed 's/^/     /'
+            failed=$((failed + 1))
+        fi
+        mv -f fifo_tb.log "$name.log" 2> /dev/null
+    done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
