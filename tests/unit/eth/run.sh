@@ -6,6 +6,8 @@ root="$(cd "$here/../../.." && pwd)"
 work="${BUILD:-$root/build}/eth/unit"
 passed=0
 failed=0
+icarus=0
+[ "${1:-}" = "--icarus" ] && icarus=1
 
 mkdir -p "$work"
 cd "$work" || exit 1
@@ -33,6 +35,31 @@ else
     else
         echo "FAIL eth_tb log could not be checked"
         failed=$((failed + 1))
+    fi
+fi
+
+# ETHERNET PATH, FOUR-STATE
+# Run on request only (--icarus), because CI does not install Icarus.
+if [ "$icarus" -eq 1 ]; then
+    mkdir -p icarus
+    rm -f icarus/eth_tb.log
+    ln -sfn ../cases icarus/cases
+    if ! iverilog -g2005 -o icarus/eth_tb.vvp -s eth_tb "$here/eth_tb.v" "$root"/rtl/eth/*.v \
+            "$root/rtl/common/async_fifo.v" "$root/rtl/common/reset_sync.v" \
+            "$root/rtl/common/sync_bit.v" > icarus/iverilog.log 2>&1; then
+        tail -20 icarus/iverilog.log
+        echo "FAIL eth_tb did not build in Icarus"
+        failed=$((failed + 1))
+    else
+        (cd icarus && timeout 1500 vvp -n eth_tb.vvp > vvp.log 2>&1)
+        if python3 "$here/check.py" icarus/eth_tb.log cases/expect.json > icarus/check.log; then
+            echo "PASS eth_tb in Icarus: $(tail -1 icarus/check.log)"
+            passed=$((passed + 1))
+        else
+            grep FAIL icarus/check.log | head -10
+            echo "FAIL eth_tb in Icarus"
+            failed=$((failed + 1))
+        fi
     fi
 fi
 
