@@ -125,22 +125,22 @@ module async_fifo #(
 
     wire [PACKET_BITS:0] packets_next = committing ? packets_plus_one : write_packets;
 
-    // Ready for the next clock, judged as if no rollback took place and every commit counted, and
-    // against the read position of the last clock. Each can only make the FIFO look fuller, for a
-    // clock, and it keeps the commit and rollback strobes off the path to the ready flop.
-    wire [ADDR_WIDTH:0]        pointer_bound = wr_valid && write_ready ? pointer_plus_one : write_pointer;
-    wire [PACKET_BITS:0] packets_bound = wr_commit ? packets_plus_one : write_packets;
+    wire packets_full = (PACKET != 0) &&
+                        (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                        (write_packets[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
 
-    wire pointer_full_next = (pointer_bound[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
-                             (pointer_bound[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
-    wire packets_full_next = (PACKET != 0) &&
-                             (packets_bound[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
-                             (packets_bound[PACKET_BITS-1:0] ==
-                              read_packets_at_write[PACKET_BITS-1:0]);
-    wire packets_full      = (PACKET != 0) &&
-                             (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
-                             (write_packets[PACKET_BITS-1:0] ==
-                              read_packets_at_write[PACKET_BITS-1:0]);
+    // Ready for the next clock is judged as if no rollback took place and every commit counted,
+    // and against the read position of the last clock. Each can only make the FIFO look fuller, for
+    // a clock. Both outcomes are compared ahead from registers, so the strobes only select one.
+    wire pointer_full_if_write  = (pointer_plus_one[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                                  (pointer_plus_one[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    wire pointer_full_if_hold   = (write_pointer[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                                  (write_pointer[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    wire packets_full_if_commit = (PACKET != 0) &&
+                                  (packets_plus_one[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                                  (packets_plus_one[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
+    wire pointer_full_next      = wr_valid && write_ready ? pointer_full_if_write : pointer_full_if_hold;
+    wire packets_full_next      = wr_commit ? packets_full_if_commit : packets_full;
 
     // DEPTH minus the entries in use, from last clock's registers
     wire [ADDR_WIDTH:0] read_minus_write = read_pointer_at_write - write_pointer;
@@ -153,7 +153,7 @@ module async_fifo #(
     always @(posedge wr_clk)
         if (committing)
             packet_lengths[write_packets[PACKET_BITS-1:0]] <= {write_enable ? !packet_open : open_single,
-                                                                     committed_length};
+                                                               committed_length};
 
     always @(posedge wr_clk or posedge wr_reset)
         if (wr_reset) begin
