@@ -103,7 +103,7 @@ module eth_tx (
     // A committed record comes out of its queue one byte per clock without a break, so the
     // sequencer reads on every clock of LOAD and PAYLOAD. A missing byte, which only a queue reset
     // can cause, is found a clock later and ends the frame.
-    wire        reading         = state[LOAD] || state[PAYLOAD];
+    reg         reading;                    // state is LOAD or PAYLOAD, kept in its own flop
     wire        selected_valid  = |(queue_valid & queue_select);
     wire        selected_cut    = |(queue_cut & queue_select);
     wire [7:0]  selected_data   = ({8{queue_select[0]}} & queue_data[7:0]) |
@@ -220,6 +220,7 @@ module eth_tx (
             count          <= 12'd0;
             count_last     <= 1'b0;
             count_two      <= 1'b0;
+            reading        <= 1'b0;
             record_length  <= 12'd0;
             is_request     <= 1'b0;
             is_arp         <= 1'b0;
@@ -241,6 +242,9 @@ module eth_tx (
             count        <= count_next;
             count_last   <= count_last_next;
             count_two    <= count_two_next;
+            reading      <= start || (state[LOAD] && !count_last) ||
+                            (state[HEADER] && count_last && has_payload) ||
+                            (state[PAYLOAD] && !count_last && !source_lost);
 
             if (start) begin
                 queue        <= choice;
