@@ -149,8 +149,8 @@ module ping_timing (
     wire take          = for_this_ping && spare_ok;
     wire keep_flagged  = !take && (spare_dirty || for_this_ping);
 
-    // The steering table flips one clock after the sync edge, together with the load of
-    // the scalar settings, because its host writes land one clock later than theirs.
+    // The table flips with the scalar load at the end of the sync clock. Its host writes
+    // land two clocks late, so both take exactly the writes made before the sampling clock.
     assign table_swap = swap_event;
 
     always @(posedge clk or posedge rst)
@@ -189,7 +189,7 @@ module ping_timing (
                 end
             end
 
-            // Manchester: level not b on clocks 0 to 39, level b on clocks 40 to 79
+            // Manchester, not b on clocks 0 to 39 and b on clocks 40 to 79
             if (period_end)
                 sync_line_level <= !next_bit;
             else

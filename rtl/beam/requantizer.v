@@ -63,33 +63,35 @@ module requantizer (
     end
 
     // STAGE 1: ROUNDING ADDEND
-    // rhe(v, s) = (v + 2^(s-1) - 1 + v[s]) >> s for s > 0, and the addend is either
-    // 2^(s-1) or 2^(s-1) - 1, so it needs no adder.
+    // rhe(v, s) = (v + 2^(s-1) - 1 + v[s]) >> s for s > 0. The odd bit goes in as the
+    // carry of the sum below.
     reg        [2:0]  index_1;
     reg signed [42:0] value_1;
     reg        [4:0]  shift_1;
-    reg        [31:0] addend_1;
+    reg        [31:0] half_less_1;
+    reg               odd_1;
 
-    wire [31:0] half      = (32'd1 << shift_0) >> 1;
-    wire [31:0] half_less = half - 32'd1;
-    wire        odd       = value_0[{1'b0, shift_0}];
+    integer bit_index;
 
     always @(posedge clk) begin
-        index_1  <= index_0;
-        value_1  <= value_0;
-        shift_1  <= shift_0;
-        addend_1 <= shift_0 == 5'd0 ? 32'd0 : (odd ? half : half_less);
+        index_1 <= index_0;
+        value_1 <= value_0;
+        shift_1 <= shift_0;
+        odd_1   <= shift_0 != 5'd0 && value_0[{1'b0, shift_0}];
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            half_less_1[bit_index] <= bit_index + 1 < shift_0;
     end
 
     // STAGE 2: ROUNDED SUM
     reg [2:0]         index_2;
     reg [4:0]         shift_2;
     reg signed [43:0] sum_2;
+    wire       [44:0] sum_carried = {value_1[42], value_1, 1'b1} + {12'd0, half_less_1, odd_1};
 
     always @(posedge clk) begin
         index_2 <= index_1;
         shift_2 <= shift_1;
-        sum_2   <= {value_1[42], value_1} + {12'd0, addend_1};
+        sum_2   <= sum_carried[44:1];
     end
 
     // STAGES 3 AND 4: ARITHMETIC SHIFT
