@@ -1,0 +1,336 @@
+=====================================
+Gigabit MAC and crossing FIFOs
+=====================================
+
+``eth_path`` is the image's gigabit MAC. It receives on the PHY's ``eth_rx_clk``, answers ARP requests and ICMP echo requests by itself, hands control datagrams for UDP port 0x4D43 to ``clk_dsp``, and sends beam packets and control replies as UDP frames on ``eth_tx_clk``. Four queues connect the three clocks, all built from one dual-clock FIFO. The ports, stream formats, frame fields and reset outcomes are in the Ethernet part of the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - File
+     - Clock
+     - Job
+   * - Top
+     - ``eth_path.v``
+     - all
+     - wiring, address synchronizers, counters
+   * - Receiver
+     - ``eth_rx.v``
+     - ``eth_rx_clk``
+     - preamble, FCS, header checks, writes into the control and ARP/echo queues, commit or rollback at the frame end
+   * - Receive queue
+     - ``eth_rx_queue.v``
+     - ``eth_rx_clk``, ``clk_dsp``
+     - crossing FIFO and a whole-datagram buffer in ``clk_dsp``
+   * - Transmit queue (2)
+     - ``eth_tx_queue.v``
+     - ``clk_dsp``, ``eth_tx_clk``
+     - record size checks, tail drop after a queue reset, room flag, crossing FIFO
+   * - Transmitter
+     - ``eth_tx.v``
+     - ``eth_tx_clk``
+     - queue choice, UDP, ICMP and ARP framing, FCS, gap
+   * - CRC step
+     - ``eth_crc32.v``
+     -
+     - one byte of the reflected CRC-32
+   * - Counter crossing (3)
+     - ``eth_event_count.v``
+     - source, ``clk_dsp``
+     - Gray-coded event count into a 32-bit counter
+   * - Crossing FIFO (5)
+     - ``rtl/common/async_fifo.v``
+     - any two
+     - Gray-coded pointers, packet commit and rollback, reset rule
+
+Receiver
+========
+
+The GMII inputs are registered without a reset, so the frame logic always knows whether ``rx_dv`` was already high in the clock before. A frame is taken only when ``rx_dv`` rises, followed by any number of 0x55 bytes and the SFD. A frame already under way when a reset ends is therefore ignored to its end, while a frame whose first byte arrives in the first clock after the reset is received.
+
+After the SFD the bytes run through the CRC and the header checks, one byte per clock. The header position is a 42-bit one-hot register, and the field windows (destination, source, IP addresses, ARP fields) are flops opened and closed from it. The expected bytes of the device's MAC and IP addresses come from a shift register and a rotating register loaded at the SFD, so each check is one byte compare gated by a flop. The IPv4 header checksum is summed word by word and folded twice after position 33. Down-counters loaded from the IP total length and the UDP length give the window of bytes to keep, which leaves the Ethernet padding out, and a third counter finds whether the frame holds the whole IP packet.
+
+Both queues are written while the frame arrives, before its type is known. Bytes 6 to 11, the source MAC address, go into both. The control queue then takes the source IP address, the UDP source port and the payload, and the ARP/echo queue takes the sender IP address and, for an echo request, the ICMP bytes from the checksum on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Queue
+     - Bytes
+     - Length
+   * - control datagram
+     - receive
+     - source MAC, source IP, source port, payload
+     - 12 to 1,484
+   * - ARP request
+     - ARP/echo
+     - source MAC, sender IP
+     - 10
+   * - echo request
+     - ARP/echo
+     - source MAC, source IP, ICMP checksum, identifier, sequence, data
+     - 16 to 1,488
+
+An echo record is at least 16 bytes, so the transmitter tells an ARP record by its length of 10.
+
+A queue write that is refused, or a reset of the queue's write side at any time during the frame, marks the frame failed for that queue. The reset case matters when the reset falls between two writes, where no refusal would show it. The checks are registered on every clock, and two clocks after ``rx_dv`` falls the receiver commits the queue that the frame belongs to and rolls back the other, or both. The commit reaches the FIFO about six ``eth_rx_clk`` clocks after the last FCS byte was on the pins, well before the next frame's first write at its byte 6.
+
+Transmitter
+===========
+
+The transmitter serves three queues: beam records, control reply records and ARP/echo records. The choice is registered from the queues' valid flags and goes round from the queue after the last one served, as the interface document lays out. A flag per queue, set by a reset of the queue's read side and cleared when the queue is chosen, tells the transmitter that a queue was cleared under it.
+
+A frame runs through these states, each with a byte count set up earlier and a flop that marks the last byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Clocks
+     - Work
+   * - LOAD
+     - 14, 12 or 10
+     - the record's addressing (and an echo's ICMP checksum) into registers
+   * - PREPARE
+     - 6
+     - identification count, lengths, IPv4 header checksum, echo checksum, padding
+   * - PREAMBLE
+     - 8
+     - seven 0x55 and the SFD
+   * - HEADER
+     - 42, or 38 for ICMP
+     - Ethernet, IPv4 and UDP or ICMP header, or the ARP reply
+   * - PAYLOAD
+     - record length - 14 or - 12
+     - bytes straight from the queue
+   * - PAD
+     - up to 60 bytes of frame
+     - zeros
+   * - FCS
+     - 4
+     - complement of the CRC, low byte first
+   * - GAP
+     - 12
+     - idle, then the next choice
+
+The header bytes are not loaded into a 42-byte register. A one-hot position runs two bytes ahead of the byte being sent and gates the source bytes (registers, settings and constants) into seven group ORs, which are registered and then ORed once more. Against a loaded shift register this saved about 270 LUTs and 290 flip-flops and keeps the paths short. The echo reply's ICMP checksum is the request's, updated for the type change from 8 to 0 as ``~(~HC + 0xF7FF)`` in ones' complement (RFC 1624, equation 3).
+
+A committed record leaves its queue one byte per clock without a break, so the transmitter reads on every clock of LOAD and PAYLOAD. A byte that is missing, or a queue that was cleared during the frame, is found a clock later. The frame then ends with one byte with ``gmii_tx_er`` high, and nothing more is taken from that queue for the frame. Before the preamble the frame is simply dropped.
+
+From the commit of a record in ``clk_dsp`` to the first preamble byte it takes about 7 ``eth_tx_clk`` clocks through the crossing, a clock for the choice, the LOAD and 6 clocks of PREPARE, about 28 clocks when the line is idle. Back-to-back frames are 33 bytes apart.
+
+Crossing FIFO
+=============
+
+``async_fifo`` has a write side and a read side in any two clocks. The pointers carry one bit more than the address and cross as Gray codes through two-flop synchronizers, and the binary value is registered after conversion. Full and empty are judged against these registered copies, which can only lag, so the FIFO may look fuller or emptier for a few clocks but never overflows or underruns.
+
+In packet mode (``PACKET`` = 1) the write side keeps a provisional pointer and a commit pointer. ``wr_commit`` makes the open packet, including a write in the same clock, visible. ``wr_rollback`` drops it, including a write in the same clock. The commit pointer itself does not cross, because it jumps by a whole packet, and a two-flop synchronizer can catch a multi-bit change half done. Instead the write side counts committed packets, which steps by one, crosses that count as a Gray code, and writes each packet's length into a LUT RAM of ``2^PACKET_ADDR_WIDTH`` entries before the count moves. The read side fetches whole packets by their lengths and marks the last entry. The LUT RAM is built twice, so the lengths of the head packet and the next one are both in registers when a packet starts. The write side stops taking entries while the length table is full.
+
+The read side is first-word fall-through. The first register is the EBR's read register and the second takes the EBR output before any logic sees it, as the design review asks (DR-12). ``rd_valid``, ``rd_data``, ``rd_last`` and ``rd_length`` all come from the second register, and a byte moves every clock while ``rd_ready`` is high. The full flag, the fetch decision and the packet count compares are prepared from registers a clock ahead, so the strobes from the user only select between ready results.
+
+Either side's reset clears both sides at once. Each side has a reset synchronizer for the other side's reset, and its registers are held by the OR of its own reset and that synchronizer's output. Both sides are therefore cleared at the same instant, and neither leaves reset until the other side's reset has ended and passed through its synchronizer, which is the design review's fix for DR-2. ``wr_reset`` and ``rd_reset`` give these combined resets to the user.
+
+The FIFO cannot tell the tail of a packet cut by a reset from a new packet, so its users keep that state:
+
+- ``eth_rx`` marks the frame failed when its queue's write side was reset during the frame.
+- ``eth_tx_queue`` notes a reset of the FIFO's write side. A byte that then arrives inside a record begins a lost tail, which is taken up to its last byte and dropped.
+- ``eth_tx`` notes a reset of a queue's read side and ends the frame, as above.
+- ``eth_rx_queue`` rolls back the part of a datagram it had copied when the crossing was cleared under it.
+
+``PACKET_ADDR_WIDTH`` must be below ``ADDR_WIDTH``. In plain mode the commit and rollback inputs are ignored and ``rd_last`` and ``rd_length`` are 0.
+
+Receive queue and datagram buffer
+=================================
+
+A reset of ``eth_rx_clk`` clears the receive crossing, as the specification's reset table asks. If the register unit were reading a datagram from the crossing at that moment, it would be left with a datagram without its end, and the next datagram's bytes would follow it. ``eth_rx_queue`` therefore copies each datagram from the crossing into a second FIFO in ``clk_dsp`` and commits it there only at its last byte. A copy cut short by a crossing reset is rolled back, so ``rx_*`` only ever hands over whole datagrams. The buffer is reset by ``rst_dsp`` alone, and during a reset of ``eth_rx_clk`` it goes on handing over the datagrams it holds. The cost is one EBR, about 350 LUTs and a delay of one byte per ``clk_dsp`` clock, 15.5 us for the longest datagram.
+
+Counters and settings
+=====================
+
+The receiver's FCS-error and drop events and the transmitter's beam-sent events are counted in their own domain as 4-bit Gray counts. In ``clk_dsp`` the count is synchronized by two flops without reset, converted, and its difference from the last clock is added to a 32-bit counter that only ``rst_dsp`` clears. Because the synchronizer keeps running through a ``clk_dsp`` reset, that reset adds no false events. A reset of the source returns its Gray count to zero in one jump, so the difference is ignored while that reset passes through a reset synchronizer in ``clk_dsp`` and for two clocks more. Events come at most once per frame, far fewer than the 15 that a 4-bit count can carry from one ``clk_dsp`` clock to the next.
+
+``device_mac`` and ``device_ip`` cross into each Ethernet domain through 80 two-flop synchronizers. They are quasi-static, and a frame that meets a change may see a mix of old and new bits.
+
+Clock crossings
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Structure
+   * - ``eth_rx_clk``
+     - ``clk_dsp``
+     - control datagrams
+     - packet FIFO, 2,048 x 8, packet count and read pointer as Gray codes
+   * - ``eth_rx_clk``
+     - ``eth_tx_clk``
+     - ARP and echo records
+     - packet FIFO, 2,048 x 8
+   * - ``clk_dsp``
+     - ``eth_tx_clk``
+     - beam records, reply records
+     - packet FIFOs, 4,096 x 8 and 2,048 x 8
+   * - ``eth_rx_clk``, ``eth_tx_clk``
+     - ``clk_dsp``
+     - event counts
+     - 4-bit Gray counts, two-flop synchronizers
+   * - ``clk_dsp``
+     - ``eth_rx_clk``, ``eth_tx_clk``
+     - ``device_mac``, ``device_ip``
+     - two-flop synchronizers, quasi-static
+   * - each FIFO side
+     - the other side
+     - resets
+     - ``reset_sync``, asserted at once, released on the third edge
+
+Every Gray code and every length table entry is written from a flop and is read at least two destination clocks later. The full-device constraints must bound the routed delay of these paths to one destination period, which the out-of-context runs below show is met by a wide margin (under 1.7 ns).
+
+Memory sizing
+=============
+
+Every queue moves at most one byte per clock on each side, which one EBR port carries in the 2,048 x 9 mode, so storage decides the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Largest record
+     - Entries
+     - EBRs
+     - Sized for
+   * - receive crossing
+     - 1,484
+     - 2,048
+     - 1
+     - one longest datagram
+   * - datagram buffer
+     - 1,484
+     - 2,048
+     - 1
+     - one longest datagram
+   * - ARP/echo
+     - 1,488
+     - 2,048
+     - 1
+     - one longest echo request
+   * - beam
+     - 1,326
+     - 4,096
+     - 2
+     - three beam records, while one is sent and the next is written
+   * - reply
+     - 1,486
+     - 2,048
+     - 1
+     - one longest record
+
+That is 6 EBRs, and 40 LUT RAM slices for the length tables (5 queues, 16 packets each, two copies). A beam frame takes 11.2 us on the wire and the host writes a beam record in 13.8 us, so the beam queue holds at most two records while the line is free. The third record gives room for a reply or an echo reply of up to 12 us in between.
+
+Out-of-context results
+======================
+
+``rtl/eth/ooc.sh`` synthesizes the unit alone and places it with ``--placer static`` on the seeds given, with ``eth_rx_clk`` and ``eth_tx_clk`` at 166 MHz and ``clk_dsp`` at 128 MHz. The figures are from seeds 1 to 4 at the committed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``eth_rx_clk``
+     - ``eth_tx_clk``
+     - ``clk_dsp``
+   * - 1
+     - 186.3 MHz
+     - 158.7 MHz
+     - 157.7 MHz
+   * - 2
+     - 186.9 MHz
+     - 162.5 MHz
+     - 155.0 MHz
+   * - 3
+     - 168.1 MHz
+     - 158.2 MHz
+     - 144.1 MHz
+   * - 4
+     - 168.6 MHz
+     - 162.2 MHz
+     - 152.3 MHz
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - The requirements' estimate for MAC, UDP and register access
+   * - LUT4 (nextpnr TRELLIS_COMB, carry cells counted twice)
+     - 4,073
+     - 4,000
+   * - flip-flops
+     - 2,810
+     -
+   * - EBR
+     - 6
+     - 8
+   * - LUT RAM slices
+     - 40
+     -
+   * - multipliers
+     - 0
+     - 0
+
+``eth_tx_clk`` misses 166 MHz on every seed, and on every seed its worst path is the same: the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 to 6.3 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. The logic of the transmitter is not on the worst path of any seed.
+
+The unit alone uses about 4,070 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,150, the receiver about 650 and the three counters about 150.
+
+Verification
+============
+
+``tests/unit/eth/run.sh`` builds two testbenches in Verilator and exits non-zero on any failure, ending with a line ``N passed, N failed``. With ``--icarus`` it also runs the Ethernet testbench in Icarus as a four-state run.
+
+The Ethernet testbench drives ``eth_path`` with three clocks that each wander by up to 0.3 % around their own nominal period (96 MHz and two different 125 MHz), from a script of frames, records, resets and waits written by ``make_cases.py``. The received frames carry an FCS from Python's ``zlib``. The testbench logs every frame on the GMII output and every datagram at ``rx_*``, and ``check.py`` compares them with frames built in Python: FCS, IPv4 checksum, all fields, padding, gap, identification sequence and order. A frame whose FCS fails counts as cut, and each test states how many cuts it allows. Every datagram or frame must match one expected item, in order, at most once, and the counters must move as stated. The log also records every clock in which a port took a transfer during its reset, and any such line fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it shows
+   * - ``arp_request``
+     - broadcast and unicast ARP requests for the device are answered, one for another address is not
+   * - ``icmp_echo``
+     - echo replies of 32 and 1,472 data bytes; 1,473 bytes are dropped and counted
+   * - ``udp_control``
+     - datagrams of 24, 2 (padded frame) and 1,472 bytes reach ``rx_*`` with their source fields, with a reader that stalls at random
+   * - ``ignored_frames``
+     - wrong port, IP or MAC, broadcast MAC, IP options, fragments, bad header checksum and IPv6 are ignored and not counted
+   * - ``bad_frames``
+     - bad FCS, ``rx_er``, a runt and a truncated frame are dropped and counted
+   * - ``beam_framing``
+     - two full beam packets and a 9-byte reply byte for byte
+   * - ``priority``
+     - with the transmit clock held, three beams, two replies and an ARP reply wait together, and go out in the round-robin order
+   * - ``receive_full``
+     - five 1,400-byte datagrams against a stalled reader: the first ones come out in order and the rest are counted as dropped
+   * - ``record_sizes``
+     - records of 10 and 1,487 bytes are dropped, the next record is sent
+   * - ``reset_eth_rx``
+     - ``eth_rx_clk`` reset in the middle of a frame while the reader is inside an earlier datagram, released with the next frame's first byte: the earlier datagram arrives whole, the cut one never, the next one does
+   * - ``reset_eth_rx_copy``
+     - the same reset while a datagram is half copied into the buffer: the copy is rolled back
+   * - ``reset_eth_rx_echo``
+     - the same reset while an echo reply is sent: the reply ends with ``tx_er`` and is not sent again
+   * - ``reset_eth_tx``
+     - ``eth_tx_clk`` reset at byte 500 of a beam frame while the next record is written: the frame is cut, the half-written record is dropped, the next record is sent whole
+   * - ``reset_clk_dsp``
+     - ``clk_dsp`` reset while a record is written and another is on the wire, with the next record offered from inside the reset: the counters clear, the cut record is never sent, the next one is
+   * - ``log``
+     - no port took a transfer in reset, no time-out, every log line parsed
+
+The FIFO testbench runs a packet-mode FIFO (64 entries, 4 packets) and a plain one (16 entries) side by side for 10^6 clocks on five clock pairs from 3:8 to 8:3, with random valid and ready, one packet in five rolled back, and about 500 resets, each of one side alone, asserted at any moment. It fails on a torn packet, a length that changes within a packet, a packet or entry that comes twice or out of order, an uncommitted packet, a packet missing without a reset in between, a port ready during a reset, or too little traffic.
+
+Both testbenches were seen to fail on planted faults, which were not committed: the FIFO without its cross reset (both benches, 1,535 failures in the FIFO bench), a rollback that keeps the pointer (FIFO bench), a receiver that passes every FCS, an IPv4 checksum left uncomplemented, a transmit queue that forgets a lost head, a datagram buffer without rollback, and a round robin that always restarts at the beam queue. Each made the tests named for it fail.
+
+Not covered by these tests: a change of ``device_mac`` or ``device_ip`` during traffic, the stalled reader being reset by ``rst_dsp`` in the middle of a datagram (the reader goes with it), frames longer than 2,047 bytes, and the 16-packet limit of the length tables with tiny datagrams. The UDP and ICMP checksums of received frames are not checked by design.
