@@ -1,12 +1,10 @@
 #!/bin/bash
-# Out-of-context synthesis and timing of eth_path: eth_rx_clk and eth_tx_clk at 166 MHz, clk_dsp at 128 MHz.
-# Arguments are placer seeds, run side by side (default 1).
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="${BUILD:-$root/build}/eth/ooc"
-seeds=("${@:-1}")
 mkdir -p "$out"
 
+# SYNTHESIS
 yosys -q -l "$out/yosys.log" -p "read_verilog \
     $root/rtl/common/reset_sync.v $root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v \
     $root/rtl/eth/eth_crc32.v $root/rtl/eth/eth_rx.v $root/rtl/eth/eth_tx.v \
@@ -14,6 +12,9 @@ yosys -q -l "$out/yosys.log" -p "read_verilog \
     $root/rtl/eth/eth_path.v; \
     synth_ecp5 -nowidelut -top eth_path -json $out/eth_path.json"
 
+# PLACE AND ROUTE
+# One run per placer seed given, side by side
+seeds=("${@:-1}")
 cat > "$out/clocks.py" <<'PY'
 ctx.addClock("eth_rx_clk", 166)
 ctx.addClock("eth_tx_clk", 166)
@@ -28,6 +29,7 @@ for seed in "${seeds[@]}"; do
 done
 wait || true
 
+# SUMMARY
 status=0
 for seed in "${seeds[@]}"; do
     log="$out/nextpnr_seed$seed.log"

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Checks the Ethernet testbench log against the expectations written by make_cases.py."""
 import argparse
 import json
 import struct

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the Ethernet unit test's frames, records, command script and expectations."""
 import argparse
 import json
 import os

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs the Ethernet and FIFO unit testbenches in Verilator and checks their logs.
 set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
