@@ -301,7 +301,7 @@ The Ethernet testbench drives ``eth_path`` with three clocks that each wander by
    * - ``arp_request``
      - broadcast and unicast ARP requests for the device are answered, one for another address is not
    * - ``icmp_echo``
-     - echo replies of 32 and 1,472 data bytes; 1,473 bytes are dropped and counted
+     - echo replies of 32 and 1,472 data bytes, and a request of 1,473 bytes dropped and counted
    * - ``udp_control``
      - datagrams of 24, 2 (padded frame) and 1,472 bytes reach ``rx_*`` with their source fields, with a reader that stalls at random
    * - ``ignored_frames``
@@ -333,4 +333,4 @@ The FIFO testbench runs a packet-mode FIFO (64 entries, 4 packets) and a plain o
 
 Both testbenches were seen to fail on planted faults, which were not committed: the FIFO without its cross reset (both benches, 1,535 failures in the FIFO bench), a rollback that keeps the pointer (FIFO bench), a receiver that passes every FCS, an IPv4 checksum left uncomplemented, a transmit queue that forgets a lost head, a datagram buffer without rollback, and a round robin that always restarts at the beam queue. Each made the tests named for it fail.
 
-Not covered by these tests: a change of ``device_mac`` or ``device_ip`` during traffic, the stalled reader being reset by ``rst_dsp`` in the middle of a datagram (the reader goes with it), frames longer than 2,047 bytes, and the 16-packet limit of the length tables with tiny datagrams. The UDP and ICMP checksums of received frames are not checked by design.
+These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, a ``rst_dsp`` reset while the reader is inside a datagram (the reader is reset with it), frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. The UDP and ICMP checksums of received frames are not checked, by design.
