@@ -326,6 +326,8 @@ The Ethernet testbench drives ``eth_path`` with three clocks that each wander by
      - ``eth_tx_clk`` reset at byte 500 of a beam frame while the next record is written: the frame is cut, the half-written record is dropped, the next record is sent whole
    * - ``reset_clk_dsp``
      - ``clk_dsp`` reset while a record is written and another is on the wire, with the next record offered from inside the reset: the counters clear, the cut record is never sent, the next one is
+   * - ``reset_clk_dsp_reader``
+     - ``clk_dsp`` reset while the reader is 100 bytes into a 612-byte datagram: the datagram is not handed over again, the next one is
    * - ``log``
      - no port took a transfer in reset, no time-out, every log line parsed
 
@@ -333,4 +335,4 @@ The FIFO testbench runs a packet-mode FIFO (64 entries, 4 packets) and a plain o
 
 Both testbenches were seen to fail on planted faults, which were not committed: the FIFO without its cross reset (both benches, 1,535 failures in the FIFO bench), a rollback that keeps the pointer (FIFO bench), a receiver that passes every FCS, an IPv4 checksum left uncomplemented, a transmit queue that forgets a lost head, a datagram buffer without rollback, and a round robin that always restarts at the beam queue. Each made the tests named for it fail.
 
-These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, a ``rst_dsp`` reset while the reader is inside a datagram (the reader is reset with it), frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. The UDP and ICMP checksums of received frames are not checked, by design.
+These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. The UDP and ICMP checksums of received frames are not checked, by design.

@@ -496,6 +496,8 @@ module eth_tb;
                 13: tx_clock_hold = argument_a != 0;
                 14: wait_rx_idle;
                 15: wait_writers_idle;
+                16: while (datagram_bytes < argument_a)
+                        @(posedge clk_dsp);
                 default: ;
             endcase
         end

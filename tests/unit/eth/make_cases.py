@@ -9,7 +9,7 @@ import frames as f
 # Script operations, read by eth_tb.v
 OP_END, OP_MARK, OP_RX, OP_BEAM, OP_REPLY, OP_WAIT, OP_QUIET, OP_COUNT = range(8)
 OP_RESET, OP_RX_RESET, OP_TX_RESET, OP_DSP_RESET, OP_CONSUMER, OP_TX_HOLD = range(8, 14)
-OP_RX_IDLE, OP_WRITERS_IDLE = 14, 15
+OP_RX_IDLE, OP_WRITERS_IDLE, OP_READER_HOLDS = 14, 15, 16
 
 DOMAIN_DSP, DOMAIN_RX, DOMAIN_TX = 0, 1, 2
 READY_ALWAYS, READY_RANDOM, READY_HELD, READY_SLOW = 0, 1, 2, 3
@@ -274,6 +274,21 @@ def build():
     s.op(OP_BEAM, beam_ids[10])
     s.op(OP_DSP_RESET, beam_ids[9], 600, 10)
     s.op(OP_RX, s.frame(f.control_frame(after, source_port=0x9300)))
+    s.end_test()
+
+    # RESET OF clk_dsp WHILE THE READER IS INSIDE A DATAGRAM
+    inside = s.payload(600)
+    next_one = s.payload(30)
+    s.test("reset_clk_dsp_reader",
+           rx=[rx_item("being read", f.control_datagram(inside, 0x9500), "forbidden"),
+               rx_item("after reset", f.control_datagram(next_one, 0x9501))],
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[0, 0]), absolute=True)
+    s.op(OP_CONSUMER, READY_SLOW)
+    s.op(OP_RX, s.frame(f.control_frame(inside, source_port=0x9500)))
+    s.op(OP_READER_HOLDS, 100)
+    s.op(OP_RESET, DOMAIN_DSP, 12)
+    s.op(OP_CONSUMER, READY_RANDOM)
+    s.op(OP_RX, s.frame(f.control_frame(next_one, source_port=0x9501)))
     s.end_test()
 
     s.op(OP_END)
