@@ -1,4 +1,4 @@
-// One beamformer lane: element delay and weight, ring read and complex multiply-accumulate.
+// One beamformer lane, from element delay to complex multiply-accumulate.
 `default_nettype none
 module beam_lane #(
     parameter integer CENTER = 17,      // sector center in units of half the output rate

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Out-of-context synthesis and timing of the beam units at 128 MHz.
-# Usage: rtl/beam/ooc.sh [unit ...], from the repository root; output in build/beam/ooc.
 set -eu
 out=${OOC_DIR:-build/beam/ooc}
 seed=${OOC_SEED:-1}

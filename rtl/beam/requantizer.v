@@ -1,4 +1,4 @@
-// Beam requantizer: round half to even by the sector's shift, saturate to 16 bits, count saturations.
+// Beam requantizer with round half to even, 16-bit saturation and counts.
 `default_nettype none
 module requantizer (
     input  wire         clk,

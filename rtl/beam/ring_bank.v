@@ -1,4 +1,4 @@
-// One lane's half of a sector ring: six 512 x 36 blocks, element-major.
+// One lane's half of a sector ring in six 512 x 36 blocks.
 `default_nettype none
 module ring_bank (
     input  wire        clk,

@@ -1,4 +1,4 @@
-// Sector ring and beamformer: two lanes of 48 elements each, summed per beam.
+// Sector ring and beamformer with two lanes of 48 elements.
 `default_nettype none
 module sector_beamformer #(
     parameter integer CENTER = 17       // 17, 19, 21 or 23 for sectors 0 to 3

@@ -1,4 +1,4 @@
-// Steering: per-beam delay steps of all four sectors from the slopes and rates of the current set.
+// Per-beam delay steps of all four sectors from the current steering table.
 `default_nettype none
 module steering (
     input  wire         clk,

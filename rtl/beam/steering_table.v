@@ -1,4 +1,4 @@
-// Double-buffered steering table, with the current set copied back into the spare buffer after each swap.
+// Double-buffered steering table that copies the current set back into the spare buffer.
 `default_nettype none
 module steering_table (
     input  wire        clk,

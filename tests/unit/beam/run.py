@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Builds the beam_path testbench in Verilator, makes the model's vectors and runs every case."""
 import argparse
 import concurrent.futures
 import os

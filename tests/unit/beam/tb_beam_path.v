@@ -1,4 +1,4 @@
-// Self-checking testbench of beam_path: model beams, time base, sync line, committed set, flags, resets.
+// Self-checking testbench of beam_path.
 `timescale 1ns/1ps
 `default_nettype none
 module tb_beam_path;
