@@ -5,18 +5,21 @@ import struct
 import sys
 import zlib
 
-COLOURS = {
-    "TRELLIS_SLICE": (70, 110, 200),
-    "TRELLIS_COMB": (70, 110, 200),
-    "TRELLIS_FF": (90, 150, 230),
-    "TRELLIS_RAMW": (160, 90, 200),
-    "DP16KD": (220, 60, 60),
-    "MULT18X18D": (40, 170, 60),
-    "ALU54B": (40, 130, 60),
-    "TRELLIS_IO": (240, 170, 30),
-    "EHXPLLL": (0, 0, 0),
-}
-DEFAULT = (130, 130, 130)
+UNIT_COLOURS = [
+    (r"^sectors\[0\]", (120, 170, 240)),
+    (r"^sectors\[1\]", (120, 220, 140)),
+    (r"^sectors\[2\]", (240, 200, 110)),
+    (r"^sectors\[3\]", (240, 140, 150)),
+    (r"^beams\.sectors\[0\]", (30, 70, 170)),
+    (r"^beams\.sectors\[1\]", (20, 130, 50)),
+    (r"^beams\.sectors\[2\]", (170, 120, 20)),
+    (r"^beams\.sectors\[3\]", (170, 30, 50)),
+    (r"^beams\.", (90, 90, 90)),
+    (r"^links|^link_pads", (240, 120, 20)),
+    (r"^ethernet|^rgmii", (150, 60, 200)),
+    (r"^host", (110, 70, 40)),
+]
+DEFAULT = (190, 190, 190)
 SCALE = 4
 
 
@@ -38,27 +41,27 @@ def main():
     design = json.load(open(sys.argv[1]))
     places = []
     for module in design["modules"].values():
-        for cell in module.get("cells", {}).values():
+        for name, cell in module.get("cells", {}).items():
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
             if not bel:
                 continue
             found = re.match(r"X(\d+)/Y(\d+)/", bel)
             if not found:
                 sys.exit(f"placement_png: unparsed BEL {bel}")
-            places.append((int(found.group(1)), int(found.group(2)), cell["type"]))
+            colour = next((rgb for pattern, rgb in UNIT_COLOURS if re.search(pattern, name)), DEFAULT)
+            places.append((int(found.group(1)), int(found.group(2)), cell["type"], colour))
     if not places:
         sys.exit("placement_png: no placed cells in the design")
-    width = (max(x for x, _, _ in places) + 2) * SCALE
-    height = (max(y for _, y, _ in places) + 2) * SCALE
+    width = (max(place[0] for place in places) + 2) * SCALE
+    height = (max(place[1] for place in places) + 2) * SCALE
     pixels = [[255] * (3 * width) for _ in range(height)]
-    order = ["TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_SLICE", "TRELLIS_RAMW",
-             "TRELLIS_IO", "MULT18X18D", "ALU54B", "DP16KD", "EHXPLLL"]
-    places.sort(key=lambda p: order.index(p[2]) if p[2] in order else -1)
-    for x, y, kind in places:
-        colour = COLOURS.get(kind, DEFAULT)
-        for dy in range(SCALE - 1):
+    # memories and multipliers last, so they stay visible
+    places.sort(key=lambda place: place[2] in ("DP16KD", "MULT18X18D"))
+    for x, y, kind, colour in places:
+        size = SCALE if kind in ("DP16KD", "MULT18X18D") else SCALE - 1
+        for dy in range(size):
             row = pixels[y * SCALE + dy]
-            for dx in range(SCALE - 1):
+            for dx in range(size):
                 base = 3 * (x * SCALE + dx)
                 row[base:base + 3] = colour
     with open(sys.argv[2], "wb") as out:
