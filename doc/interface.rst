@@ -171,12 +171,17 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``TX_PACKETS``
      - RO
      - 0
-     - beam packets sent
+     - beam packets handed to the MAC
    * - 0x0071
      - ``TX_DROPPED``
      - RO
      - 0
-     - beam packets dropped because the transmit FIFO was full
+     - beam packets dropped whole because the transmit FIFO had no room for them
+   * - 0x0075
+     - ``TX_LOST``
+     - RO
+     - 0
+     - beam packets handed to the MAC but lost to an ``eth_tx_clk`` or ``clk_dsp`` reset, cleared from the transmit FIFO or cut short on the line. A live packet's sequence number is missing at the host exactly when it was dropped or lost
    * - 0x0072
      - ``RX_DATAGRAMS``
      - RO

@@ -428,9 +428,9 @@ Every domain has its own reset, asserted asynchronously and released synchronous
      - Clears link k's receiver. The link is out of use until it relocks and the next sync passes. Nothing else is reset
    * - ``eth_rx_clk``
      - ``clk_dsp`` reset, RXC stopped
-     - Drops the frame being received. The receive FIFO is cleared as a whole and both its ports stay not ready until both sides are out of reset
+     - Drops the frame being received. The receive FIFO is cleared as a whole and both its ports stay not ready until both sides are out of reset. A datagram that had already crossed whole into the ``clk_dsp`` side's datagram buffer is still handed to the register unit, because it can no longer be torn
    * - ``eth_tx_clk``
      - ``clk_dsp`` reset, PLL B unlocked
-     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Packets lost this way are counted as dropped
+     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``
 
 A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
