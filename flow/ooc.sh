@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs every unit's out-of-context script side by side; each writes under build/.
 set -u
 out=${1:-build/ooc}
 mkdir -p "$out"

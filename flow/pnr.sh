@@ -1,6 +1,4 @@
 #!/bin/sh
-# Place and route the whole image on one seed; always write the summary, then
-# return nextpnr's own status so an unmet clock fails the target.
 set -u
 netlist=$1
 out=$2
@@ -13,10 +11,13 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --seed "$seed" \
     --placer static \
     --router router2 \
+    --pre-place flow/floorplan.py \
     --report "$out/report.json" \
     --write "$out/routed.json" \
     --textcfg "$out/mbes.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1
+# An unmet clock makes nextpnr fail; the summary is still written and the
+# status returned last
 status=$?
 echo "$status" > "$out/nextpnr.status"
 
