@@ -177,7 +177,7 @@ In an output period that forms range sample ``r`` the 64 beams leave one per 48 
      - Counted from
    * - 0, ping invalid
      - any ``link_in_use`` bit low
-     - the clock of ``sample_strobe`` of period ``n_s + L``
+     - clock 16 of period ``n_s + L`` (phase 16)
    * - 3, steering kept
      - the sync decision
      - the sync
@@ -192,6 +192,8 @@ In an output period that forms range sample ``r`` the 64 beams leave one per 48 
      - the sync
 
 ``beam_links_out`` bit ``k`` is set when ``link_in_use[k]`` was low in the same window as bit 0. Events after the last beam of the ping leaves belong to no ping.
+
+The link window starts 16 clocks into the period because the link path raises ``link_in_use`` for a link that rejoins at this sync 3 clocks after the sample strobe of ``n_s + L``. A link that leaves use in the first 16 clocks is still out in clock 16, because it can only come back at a later sync.
 
 After a reset
 =============
@@ -221,14 +223,14 @@ When events meet
      - the host's word stays, the copy skips the entry
    * - table read in the clock after a write to the same entry
      - returns the written word
-   * - ``link_in_use`` raised in the opening clock of ``n_s + L``
+   * - ``link_in_use`` raised in clock 16 of period ``n_s + L`` or earlier
      - ping valid
-   * - ``link_in_use`` raised one clock after the opening clock
+   * - ``link_in_use`` raised in clock 17 of period ``n_s + L`` or later
      - ping invalid
    * - ``missing_event`` or ``ddc_saturation_event`` before the opening clock
      - no flag
    * - link lost after the ping's last beam has left
-     - that ping valid, the next one invalid unless the link is back by its opening clock
+     - that ping valid, the next one invalid unless the link is back by clock 16 of its period ``n_s + L``
    * - ``ping_enable`` cleared in mid-ping
      - the ping completes, no further sync
    * - reset in mid-window

@@ -397,8 +397,8 @@ module ping_timing (
         end
 
     // PING FLAGS
-    // Link state, missing samples and DDC saturation count from sample period n_s + L,
-    // the first one whose samples belong to the ping, until its last beam leaves.
+    // Missing samples and DDC saturation count from sample period n_s + L, the first one
+    // whose samples belong to the ping, until its last beam leaves.
     reg       opening;
     reg       window_open;
     reg       invalid;
@@ -407,6 +407,15 @@ module ping_timing (
     reg       lag_clamped;
     reg       kept;
 
+    // Link state is looked at from clock LINK_CHECK of period n_s + L, because the link path
+    // raises link_in_use for a rejoining link 3 clocks into that period. A link that leaves
+    // use earlier stays out until a later sync, so starting late misses no loss.
+    localparam [6:0] LINK_CHECK = 7'd16;
+
+    reg       link_point;               // phase = LINK_CHECK
+    reg       link_armed;               // window open, links not looked at yet
+    reg       links_watched;
+
     wire open_now = sync_now ? align_latency == 5'd0 : ping_running && period_end && at_latency;
 
     always @(posedge clk or posedge rst)
@@ -414,6 +423,9 @@ module ping_timing (
             latency_hold  <= 5'd0;
             opening       <= 1'b0;
             window_open   <= 1'b0;
+            link_point    <= 1'b0;
+            link_armed    <= 1'b0;
+            links_watched <= 1'b0;
             invalid       <= 1'b0;
             links_out     <= 4'd0;
             missing       <= 1'b0;
@@ -423,20 +435,33 @@ module ping_timing (
         end else begin
             if (sync_now)
                 latency_hold <= align_latency;
-            opening <= open_now;
+            opening    <= open_now;
+            link_point <= phase == LINK_CHECK - 7'd1;
 
             if (opening) begin
                 window_open   <= 1'b1;
-                invalid       <= link_in_use != 4'hF;
-                links_out     <= ~link_in_use;
                 missing       <= missing_event;
                 ddc_saturated <= ddc_saturation_event != 4'd0;
             end else if (window_open) begin
                 window_open   <= !ping_done;
-                invalid       <= invalid || link_in_use != 4'hF;
-                links_out     <= links_out | ~link_in_use;
                 missing       <= missing || missing_event;
                 ddc_saturated <= ddc_saturated || ddc_saturation_event != 4'd0;
+            end
+
+            if (opening) begin
+                link_armed    <= 1'b1;
+                links_watched <= 1'b0;
+                invalid       <= 1'b0;
+                links_out     <= 4'd0;
+            end else if (link_armed && link_point) begin
+                link_armed    <= 1'b0;
+                links_watched <= 1'b1;
+                invalid       <= link_in_use != 4'hF;
+                links_out     <= ~link_in_use;
+            end else if (links_watched) begin
+                links_watched <= !ping_done;
+                invalid       <= invalid || link_in_use != 4'hF;
+                links_out     <= links_out | ~link_in_use;
             end
 
             if (sync_now) begin

@@ -31,6 +31,7 @@ CASES = [
     ("timebase", "timebase", None),
     ("sets", "sets", None),
     ("flags", "flags", None),
+    ("rejoin", "rejoin", None),
     ("reset", "reset", None),
     ("table", "table", None),
 ]

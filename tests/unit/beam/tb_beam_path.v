@@ -244,6 +244,36 @@ module tb_beam_path;
         end
     end
 
+    // LINK PATH STAND-IN
+    // A locked link that is out of use joins at the next sync and raises link_in_use 3 clocks
+    // after the sample strobe of period n_s + L, as the link path does.
+    reg     stand_in = 1'b0;
+    reg [3:0] link_locked = 4'hF;
+    reg [3:0] link_joining = 4'd0;
+    integer join_n = -1;
+
+    always @(negedge clk)
+        if (rst || !stand_in) begin
+            link_joining = 4'd0;
+            join_n = -1;
+        end else if (tb_started) begin
+            if (sync_strobe) begin
+                link_joining = link_locked & ~link_in_use;
+                join_n = tb_n + align_latency;
+            end
+            if (tb_n == join_n && tb_phase == 3) begin
+                link_in_use = link_in_use | (link_joining & link_locked);
+                link_joining = 4'd0;
+            end
+        end
+
+    task link_loss(input integer board);
+        begin
+            link_in_use[board] = 1'b0;
+            link_locked[board] = 1'b0;
+        end
+    endtask
+
     // BEAM MONITOR
     integer expected_window [0:63];     // per ping number, set by the scenario
     integer beam_count [0:STORE_PINGS-1];
@@ -844,20 +874,21 @@ module tb_beam_path;
             wait_period(sync_n[2] + 8 + 100, 3);
             link_in_use = 4'hF;
 
-            // Ping 3: link 0 lost after its last range, back exactly when ping 4's window opens
+            // Ping 3: link 0 lost after its last range, back in the last clock that ping 4's
+            // link check still accepts (clock 16 of n_s + L)
             wait_sync(4);
             wait_output(sync_k[3] + 42, 0);
             link_in_use = 4'b1110;
             wait_sync(5);
-            wait_period(sync_n[4] + 8, 0);
+            wait_period(sync_n[4] + 8, 16);
             link_in_use = 4'hF;
 
-            // Ping 5: link 1 lost after its last range, back one clock after ping 6's window opens
+            // Ping 5: link 1 lost after its last range, back one clock too late for ping 6
             wait_sync(6);
             wait_output(sync_k[5] + 42, 0);
             link_in_use = 4'b1101;
             wait_sync(7);
-            wait_period(sync_n[6] + 8, 1);
+            wait_period(sync_n[6] + 8, 17);
             link_in_use = 4'hF;
 
             // Ping 7: missing sample and DDC saturation one period before its window opens
@@ -890,12 +921,68 @@ module tb_beam_path;
             check(range_flags[2*STORE_RANGES] == 8'h01 && range_flags_end[2*STORE_RANGES + 3] == 8'h01, "ping 2 invalid from its first packet");
             check(range_links[2*STORE_RANGES] == 4'b0100, "links-out mask of ping 2");
             check(range_flags[3*STORE_RANGES] == 8'd0 && range_flags_end[3*STORE_RANGES + 3] == 8'd0, "loss after the last range leaves ping 3 valid");
-            check(range_flags[4*STORE_RANGES] == 8'd0 && range_links[4*STORE_RANGES] == 4'd0, "link back at n_s + L leaves ping 4 valid");
-            check(range_flags[6*STORE_RANGES] == 8'h01 && range_links[6*STORE_RANGES] == 4'b0010, "link back one clock after n_s + L makes ping 6 invalid");
+            check(range_flags[4*STORE_RANGES] == 8'd0 && range_links[4*STORE_RANGES] == 4'd0, "link back in clock 16 of n_s + L leaves ping 4 valid");
+            check(range_flags[6*STORE_RANGES] == 8'h01 && range_links[6*STORE_RANGES] == 4'b0010, "link back in clock 17 of n_s + L makes ping 6 invalid");
             check(range_flags[7*STORE_RANGES] == 8'd0 && range_flags_end[7*STORE_RANGES + 3] == 8'd0, "events before n_s + L belong to no ping");
             check(range_flags[8*STORE_RANGES + 1] == 8'd0 && range_flags[8*STORE_RANGES + 2] == 8'h10, "samples missing from the event on");
             check(range_flags[8*STORE_RANGES + 3] == 8'h30, "DDC saturation from the event on");
             check(range_flags[9*STORE_RANGES] == 8'd0, "flags clear at the next ping");
+        end
+    endtask
+
+    // Links that rejoin at a sync raise link_in_use a few clocks after the window opens
+    task scenario_rejoin;
+        integer ping;
+        begin
+            ring_mode = 1;
+            fill_pattern(9);
+            reset_pulse(3);
+            load_table(0);
+            for (index = 0; index < 64; index = index + 1)
+                expected_window[index] = 4;
+            align_latency = 5'd24;
+            set_spare(16'd44, 16'd4, 8'd24, 6'd12, 72'd0, {4{5'd22}});
+
+            // Ping 0: every link locked but out of use, so all four join at the first sync
+            link_in_use = 4'h0;
+            link_locked = 4'hF;
+            stand_in = 1'b1;
+            commit(0);
+            ping_enable = 1'b1;
+
+            // Ping 1: link 2 lost before its last range, locked again in ping 2, so it
+            // rejoins at ping 3
+            wait_sync(2);
+            wait_output(sync_k[1] + 30, 500);
+            link_loss(2);
+            wait_sync(3);
+            wait_period(sync_n[2] + 600, 11);
+            link_locked[2] = 1'b1;
+
+            // Ping 4: link 0 lost before its sync and locked between the sync and n_s + L,
+            // so it waits for ping 5
+            wait_sync(4);
+            wait_output(sync_k[3] + 43, 0);
+            link_loss(0);
+            wait_sync(5);
+            wait_period(sync_n[4] + 10, 0);
+            link_locked[0] = 1'b1;
+            wait_sync(7);
+            stand_in = 1'b0;
+
+            for (ping = 0; ping < 6; ping = ping + 1)
+                check(beam_count[ping] == 256, "every ping forms its window");
+            check(range_flags[0] == 8'd0 && range_flags_end[3] == 8'd0 && range_links[0] == 4'd0,
+                  "links joining at ping 0 leave it valid");
+            check(range_flags_end[1*STORE_RANGES + 3] == 8'h01 && range_links[1*STORE_RANGES + 3] == 4'b0100,
+                  "ping 1 invalid after the loss");
+            check(range_flags[2*STORE_RANGES] == 8'h01 && range_links[2*STORE_RANGES] == 4'b0100, "ping 2 invalid");
+            check(range_flags[3*STORE_RANGES] == 8'd0 && range_flags_end[3*STORE_RANGES + 3] == 8'd0
+                  && range_links[3*STORE_RANGES + 3] == 4'd0, "ping 3 valid with the relocked link back");
+            check(range_flags[4*STORE_RANGES] == 8'h01 && range_links[4*STORE_RANGES] == 4'b0001,
+                  "link locked after the sync leaves ping 4 invalid");
+            check(range_flags[5*STORE_RANGES] == 8'd0 && range_flags_end[5*STORE_RANGES + 3] == 8'd0, "ping 5 valid");
+            check(link_in_use == 4'hF, "every link back in use");
         end
     endtask
 
@@ -1073,6 +1160,8 @@ module tb_beam_path;
             scenario_sets;
         else if (test_name == "flags")
             scenario_flags;
+        else if (test_name == "rejoin")
+            scenario_rejoin;
         else if (test_name == "reset")
             scenario_reset;
         else if (test_name == "table")
