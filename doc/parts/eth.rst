@@ -14,7 +14,7 @@ Gigabit MAC and crossing FIFOs
    * - Top
      - ``eth_path.v``
      - all
-     - wiring, address synchronizers, counters
+     - wiring, address synchronizers, counters, lost beam records
    * - Receiver
      - ``eth_rx.v``
      - ``eth_rx_clk``
@@ -135,7 +135,7 @@ Either side's reset clears both sides at once. Each side has a reset synchronize
 The FIFO cannot tell the tail of a packet cut by a reset from a new packet, so its users keep that state:
 
 - ``eth_rx`` marks the frame failed when its queue's write side was reset during the frame.
-- ``eth_tx_queue`` notes a reset of the FIFO's write side. A byte that then arrives inside a record begins a lost tail, which is taken up to its last byte and dropped.
+- ``eth_tx_queue`` notes a reset of the FIFO's write side. A byte that then arrives inside a record begins a lost tail, which is taken up to its last byte and dropped. The end of such a tail is reported for the count of lost beam records.
 - ``eth_tx`` notes a reset of a queue's read side and ends the frame, as above.
 - ``eth_rx_queue`` rolls back the part of a datagram it had copied when the crossing was cleared under it.
 
@@ -151,7 +151,29 @@ Counters and settings
 
 The receiver's FCS-error and drop events and the transmitter's beam-sent events are counted in their own domain as 4-bit Gray counts. In ``clk_dsp`` the count is synchronized by two flops without reset, converted, and its difference from the last clock is added to a 32-bit counter that only ``rst_dsp`` clears. Because the synchronizer keeps running through a ``clk_dsp`` reset, that reset adds no false events. A reset of the source returns its Gray count to zero in one jump, so the difference is ignored while that reset passes through a reset synchronizer in ``clk_dsp`` and for two clocks more. Events come at most once per frame, far fewer than the 15 that a 4-bit count can carry from one ``clk_dsp`` clock to the next.
 
+The two receive counts are reset with ``eth_rx_clk``, so an event in the last clocks before that reset can be lost. The beam-sent count is reset by ``rst_dsp`` alone, through its own reset synchronizer into ``eth_tx_clk``, and keeps its value through a reset of ``eth_tx_clk``. Its event is raised in the clock in which the last FCS byte of a beam frame is on ``gmii_tx_data``, one clock after the sequencer's last FCS step, so the Gray count moves on the edge on which the RGMII cells take that byte. A reset that stops the output before that edge also stops the count, and a frame that ends in the clock before a reset is counted once.
+
 ``device_mac`` and ``device_ip`` cross into each Ethernet domain through 80 two-flop synchronizers. They are quasi-static, and a frame that meets a change may see a mix of old and new bits.
+
+Lost beam records
+=================
+
+The packetizer counts a beam packet in ``TX_PACKETS`` when the beam queue takes its last byte, and the host reconciles that count with the packets that arrive. ``tx_lost`` counts the records taken but never sent whole, so that the two agree. A committed record leaves its queue one byte per clock without a break, and only a queue reset can end a beam frame early. We therefore count the losses at the clears of the beam queue and do not follow each record through the transmitter.
+
+Two events are taken from the beam queue in ``clk_dsp``:
+
+- ``committed``, a record went into the FIFO
+- ``tail_dropped``, the last byte of a record of legal length whose head a clear took. Such a record is lost at once and added to ``tx_lost`` on the next clock.
+
+A committed record is either sent whole, which the beam-sent count reports, or lost in the next clear of the queue. The register ``unsent`` adds the commits and subtracts the sent frames as their count arrives from the Gray crossing. On the fifth ``clk_dsp`` edge after the write side of the queue leaves reset, ``unsent`` is added to ``tx_lost`` and set to zero. That edge is safe for three reasons:
+
+- The write side stays in reset for three ``clk_dsp`` edges after a reset of ``eth_tx_clk`` ends, because the FIFO's reset synchronizer holds it. A frame that ended just before the reset has passed the two-flop synchronizer and the difference register, and reached ``unsent``, two edges after the clear ends at the latest.
+- The transmitter is in reset with the queue, and after the reset the queue is empty, so no beam frame ends during the clear or just after it.
+- The first byte after a clear is taken on the second edge after it, and a legal record has at least 14 bytes, so no commit arrives before the fifteenth edge.
+
+``unsent`` needs 5 bits. It holds at most the 16 records of the FIFO's length table, one record on the line and one frame sent but still crossing, 18 in all. A second clear within the five clocks restarts the wait and its losses are added in the same step.
+
+A reset of ``clk_dsp`` clears ``TX_PACKETS`` in the packetizer, so the records handed over before it must not reach ``tx_lost`` or ``tx_packets`` after it. ``rst_dsp`` clears ``unsent`` and ``tx_lost``, the sent count ignores its source while ``rst_dsp`` passes through the two reset synchronizers, and a beam frame that ends after its queue was cleared is not counted as sent. The last rule matters for a short record, which is read whole during LOAD, so its frame can end up to about 80 ``eth_tx_clk`` clocks after a ``clk_dsp`` reset that was too short to hide it.
 
 Clock crossings
 ===============
@@ -187,6 +209,10 @@ Clock crossings
      - the other side
      - resets
      - ``reset_sync``, asserted at once, released on the third edge
+   * - ``clk_dsp``
+     - ``eth_tx_clk``
+     - ``rst_dsp``, for the beam-sent count
+     - ``reset_sync``
 
 Every Gray code and every length table entry is written from a flop and is read at least two destination clocks later. The full-device constraints must bound the routed delay of these paths to one destination period, which the out-of-context runs below show is met by a wide margin (under 1.7 ns).
 
@@ -244,21 +270,23 @@ Out-of-context results
      - ``eth_tx_clk``
      - ``clk_dsp``
    * - 1
-     - 186.3 MHz
-     - 158.7 MHz
-     - 157.7 MHz
+     - 167.8 MHz
+     - 160.4 MHz
+     - 161.8 MHz
    * - 2
-     - 186.9 MHz
-     - 162.5 MHz
-     - 155.0 MHz
+     - 174.1 MHz
+     - 159.6 MHz
+     - 159.7 MHz
    * - 3
-     - 168.1 MHz
-     - 158.2 MHz
-     - 144.1 MHz
+     - 174.9 MHz
+     - 162.5 MHz
+     - 157.1 MHz
    * - 4
-     - 168.6 MHz
-     - 162.2 MHz
-     - 152.3 MHz
+     - 175.2 MHz
+     - 156.7 MHz
+     - 158.3 MHz
+
+Before the lost count the figures were 186.3, 186.9, 168.1 and 168.6 MHz for ``eth_rx_clk``, 158.7, 162.5, 158.2 and 162.2 MHz for ``eth_tx_clk`` and 157.7, 155.0, 144.1 and 152.3 MHz for ``clk_dsp``. The lowest seed moved from 168.1 to 167.8 MHz for ``eth_rx_clk`` and from 158.2 to 156.7 MHz for ``eth_tx_clk``, and rose from 144.1 to 157.1 MHz for ``clk_dsp``. No worst path of any seed runs through the new logic. The receiver's paths and the EBR outputs simply land elsewhere, and the figures carry a few MHz of placement noise. The same sources in another directory gave 186.5 MHz for ``eth_rx_clk`` and 158.2 MHz for ``eth_tx_clk`` on seed 4, because the source locations that Yosys keeps in the netlist change the placement. A first version with a 6-bit ``unsent`` gave 164.4 and 156.3 MHz for the two on seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +295,10 @@ Out-of-context results
      - Used
      - The requirements' estimate for MAC, UDP and register access
    * - LUT4 (nextpnr TRELLIS_COMB, carry cells counted twice)
-     - 4,073
+     - 4,145
      - 4,000
    * - flip-flops
-     - 2,810
+     - 2,860
      -
    * - EBR
      - 6
@@ -282,9 +310,9 @@ Out-of-context results
      - 0
      - 0
 
-``eth_tx_clk`` misses 166 MHz on every seed, and on every seed its worst path is the same: the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 to 6.3 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. The logic of the transmitter is not on the worst path of any seed.
+``eth_tx_clk`` misses 166 MHz on every seed, and on every seed its worst path is the same: the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 to 6.4 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. The logic of the transmitter is not on the worst path of any seed.
 
-The unit alone uses about 4,070 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,150, the receiver about 650 and the three counters about 150.
+The unit alone uses about 4,150 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,150, the receiver about 650, the three counters about 150 and the lost count about 70.
 
 Verification
 ============
@@ -292,6 +320,8 @@ Verification
 ``tests/unit/eth/run.sh`` builds two testbenches in Verilator and exits non-zero on any failure, ending with a line ``N passed, N failed``. With ``--icarus`` it also runs the Ethernet testbench in Icarus as a four-state run.
 
 The Ethernet testbench drives ``eth_path`` with three clocks that each wander by up to 0.3 % around their own nominal period (96 MHz and two different 125 MHz), from a script of frames, records, resets and waits written by ``make_cases.py``. The received frames carry an FCS from Python's ``zlib``. The testbench logs every frame on the GMII output and every datagram at ``rx_*``, and ``check.py`` compares them with frames built in Python: FCS, IPv4 checksum, all fields, padding, gap, identification sequence and order. A frame whose FCS fails counts as cut, and each test states how many cuts it allows. Every datagram or frame must match one expected item, in order, at most once, and the counters must move as stated. The log also records every clock in which a port took a transfer during its reset, and any such line fails the run.
+
+The testbench also counts the beam records whose last byte the queue took since the last ``rst_dsp``, as the packetizer does. In every test this count must move by exactly the moves of ``tx_packets`` and ``tx_lost`` together, and outside the tests with a ``clk_dsp`` reset ``tx_packets`` must move by exactly the beam frames that arrived whole. So ``tx_lost`` is checked against the packets that arrived, not only against a stated value.
 
 .. list-table::
    :header-rows: 1
@@ -323,11 +353,29 @@ The Ethernet testbench drives ``eth_path`` with three clocks that each wander by
    * - ``reset_eth_rx_echo``
      - the same reset while an echo reply is sent: the reply ends with ``tx_er`` and is not sent again
    * - ``reset_eth_tx``
-     - ``eth_tx_clk`` reset at byte 500 of a beam frame while the next record is written: the frame is cut, the half-written record is dropped, the next record is sent whole
+     - ``eth_tx_clk`` reset at byte 500 of a beam frame while the next record is written: the frame is cut, the half-written record is dropped, the next record is sent whole, two records are counted lost
    * - ``reset_clk_dsp``
      - ``clk_dsp`` reset while a record is written and another is on the wire, with the next record offered from inside the reset: the counters clear, the cut record is never sent, the next one is
    * - ``reset_clk_dsp_reader``
      - ``clk_dsp`` reset while the reader is 100 bytes into a 612-byte datagram: the datagram is not handed over again, the next one is
+   * - ``lost_eth_tx_queued``
+     - three records queued behind a held transmit clock and a fourth half written, ``eth_tx_clk`` reset at byte 700 of the first frame: four lost, the next sent
+   * - ``lost_clk_dsp_queued``
+     - the same with a ``clk_dsp`` reset: none of the four appears, the counters restart and count only the record after the reset
+   * - ``lost_last_byte_cut``
+     - ``eth_tx_clk`` reset while the last FCS byte is on the output: the frame is cut and counted lost, not sent
+   * - ``sent_last_byte_out``
+     - the reset one clock later, after that byte has left: the frame arrives and is counted sent, not lost
+   * - ``sent_last_byte_short_reset``
+     - the same with a reset of one clock, so the clear is as short as it can be
+   * - ``lost_before_last_byte_in``
+     - ``eth_tx_clk`` reset with the writer one byte short of a record's end: the record is lost as a tail
+   * - ``lost_after_last_byte_in``
+     - the reset in the clock after the queue took the record's last byte: the record is lost from the queue
+   * - ``sent_clk_dsp_short_reset``
+     - a two-clock ``clk_dsp`` reset during the header of a record without payload: the frame goes out whole but is not counted after the reset
+   * - ``lost_eth_rx_none``
+     - ``eth_rx_clk`` reset during beam traffic: nothing lost
    * - ``log``
      - no port took a transfer in reset, no time-out, every log line parsed
 
@@ -335,4 +383,15 @@ The FIFO testbench runs a packet-mode FIFO (64 entries, 4 packets) and a plain o
 
 Both testbenches were seen to fail on planted faults, which were not committed: the FIFO without its cross reset (both benches, 1,535 failures in the FIFO bench), a rollback that keeps the pointer (FIFO bench), a receiver that passes every FCS, an IPv4 checksum left uncomplemented, a transmit queue that forgets a lost head, a datagram buffer without rollback, and a round robin that always restarts at the beam queue. Each made the tests named for it fail.
 
-These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. The UDP and ICMP checksums of received frames are not checked, by design.
+The lost count was checked the same way. Each of these faults made the tests in brackets fail:
+
+- beam-sent count reset by ``rst_eth_tx`` (``sent_last_byte_out``)
+- beam-sent event one clock early (``lost_last_byte_cut``)
+- frames counted after their queue was cleared (``sent_clk_dsp_short_reset``)
+- no report of a dropped tail (``reset_eth_tx`` and four of the new tests)
+- ``unsent`` kept after it was added (three tests)
+- the step taken in every clock of the clear instead of after it (``sent_last_byte_out``, ``sent_last_byte_short_reset``, ``lost_before_last_byte_in``)
+
+Moving the step from the fifth to the second edge after the clear was not caught, because the FIFO's reset synchronizer already holds the clear for three edges after the reset. The three spare edges are a margin that no test can show.
+
+These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. They do not run a reset of ``eth_tx_clk`` with 16 tiny beam records queued, the largest value of ``unsent``, or two clears within five clocks. The UDP and ICMP checksums of received frames are not checked, by design.

@@ -79,7 +79,12 @@ Ports
      - out
      - 32
      - ``clk_dsp``
-     - beam packets whose last FCS byte went out
+     - beam records that left whole on GMII, below
+   * - ``tx_lost``
+     - out
+     - 32
+     - ``clk_dsp``
+     - beam records handed over that never left whole, below
 
 Received datagrams
 ==================
@@ -222,7 +227,29 @@ Every accepted frame must also end with a good FCS, without ``gmii_rx_er``, and 
 Counters
 ========
 
-Each counter is held in ``clk_dsp`` and counts events of its own domain, crossed as a 4-bit Gray count through a two-flop synchronizer. An event shows within about five ``clk_dsp`` clocks. The counters wrap at 2^32 and are cleared only by ``rst_dsp``. A reset of the counted domain leaves them alone, and an event that happened in the last clocks before such a reset may be lost.
+Each counter is held in ``clk_dsp`` and counts events of its own domain, crossed as a 4-bit Gray count through a two-flop synchronizer. An event shows within about five ``clk_dsp`` clocks. The counters wrap at 2^32 and are cleared only by ``rst_dsp``. A reset of ``eth_rx_clk`` leaves ``rx_fcs_errors`` and ``rx_dropped`` alone, but an event in the last clocks before it may be lost.
+
+A beam record is handed over when the beam queue takes its last byte and its length is legal, 14 to 1,486 bytes. This is what the packetizer counts in ``TX_PACKETS``. Every record handed over since the last ``rst_dsp`` ends in exactly one of two counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Counted in
+     - When
+   * - the frame leaves whole, its last FCS byte on ``gmii_tx_data`` before any reset stops the output
+     - ``tx_packets``
+     - about five ``clk_dsp`` clocks after that byte
+   * - the record is cleared from the queue or its frame is cut on the line by a reset of ``eth_tx_clk``
+     - ``tx_lost``
+     - at the fifth ``clk_dsp`` edge after the queue's write side leaves reset
+   * - the queue was cleared after the record's first byte and before its last, so the rest is dropped
+     - ``tx_lost``
+     - one ``clk_dsp`` clock after its last byte is taken
+
+So once the queue is quiet, the records handed over since the last ``rst_dsp`` equal ``tx_packets + tx_lost`` exactly. Between a loss and its count a read can see the sum short by the records still in flight, never above. A reset of ``eth_tx_clk`` does not stop the Gray count of sent frames, so a frame that ends in the clock before such a reset is counted once and not lost.
+
+A reset of ``clk_dsp`` clears both counters. The records that it clears from the queue, and a frame that it cuts or that ends after the queue was cleared, were handed over before the reset, so they are counted neither as sent nor as lost after it. A record cut at the write side by ``rst_dsp`` was never handed over. Control replies and ARP or echo replies are never counted.
 
 Resets
 ======
@@ -240,11 +267,11 @@ Resets
      - ``rx_*`` keeps handing over the datagrams that were whole in the clk_dsp buffer before the reset
    * - ``rst_eth_tx``
      - none
-     - The frame being sent stops at once (``gmii_tx_en`` falls). The beam, reply and ARP/echo queues are cleared. The transmitter starts with a 12-byte gap
+     - The frame being sent stops at once (``gmii_tx_en`` falls). The beam, reply and ARP/echo queues are cleared. The transmitter starts with a 12-byte gap. Beam records lost this way are counted in ``tx_lost``
      - ``beam_tx_ready``, ``reply_ready`` and ``beam_tx_room`` are low from the reset until a few ``clk_dsp`` clocks after it ends
    * - ``rst_dsp``
      - The receive crossing and the clk_dsp buffer are cleared. A datagram frame under way when its queue is cleared is dropped, and counted if the reset has ended by the frame's end
-     - The beam and reply queues are cleared, and a beam or reply frame being sent ends with ``gmii_tx_er``. ARP and echo replies go on
+     - The beam and reply queues are cleared, and a beam or reply frame still reading its queue ends with ``gmii_tx_er``. A frame that has read its last byte goes out whole. ARP and echo replies go on
      - ``rx_valid``, ``*_ready`` and ``beam_tx_room`` are low during the reset. The counters are cleared
 
-Records and datagrams lost in a reset are not counted by the unit.
+Apart from beam records in ``tx_lost``, records and datagrams lost in a reset are not counted by the unit.

@@ -7,7 +7,8 @@ module eth_event_count (
 
     input  wire        clk,                 // clk_dsp
     input  wire        rst,
-    output reg  [31:0] count
+    output reg  [31:0] count,
+    output wire [3:0]  added                // events added to count at the next edge
 );
 
     // SOURCE
@@ -64,11 +65,13 @@ module eth_event_count (
         else
             settling <= {settling[0], 1'b0};
 
+    assign added = settling[1] ? 4'd0 : delta;
+
     always @(posedge clk or posedge rst)
         if (rst)
             count <= 32'd0;
-        else if (!settling[1])
-            count <= count + {28'd0, delta};
+        else
+            count <= count + {28'd0, added};
 
 endmodule
 `default_nettype wire

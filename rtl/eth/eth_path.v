@@ -38,7 +38,8 @@ module eth_path (
     input  wire [31:0]   device_ip,
     output wire [31:0]   rx_fcs_errors,
     output wire [31:0]   rx_dropped,
-    output wire [31:0]   tx_packets
+    output wire [31:0]   tx_packets,
+    output reg  [31:0]   tx_lost
 );
 
     // SETTINGS
@@ -127,45 +128,54 @@ module eth_path (
     wire [2:0]  queue_ready;
     wire [2:0]  queue_reset;
     wire [11:0] request_length;
+    wire        beam_committed;
+    wire        beam_tail_dropped;
+    wire        beam_queue_reset;
 
     eth_tx_queue #(
         .ADDR_WIDTH(12),
         .ROOM      (1326)
     ) beam_queue (
-        .clk       (clk_dsp),
-        .rst       (rst_dsp),
-        .in_valid  (beam_tx_valid),
-        .in_data   (beam_tx_data),
-        .in_last   (beam_tx_last),
-        .in_ready  (beam_tx_ready),
-        .room      (beam_tx_room),
-        .out_clk   (eth_tx_clk),
-        .out_rst   (rst_eth_tx),
-        .out_valid (queue_valid[0]),
-        .out_data  (queue_data[7:0]),
-        .out_length(queue_length[11:0]),
-        .out_ready (queue_ready[0]),
-        .out_reset (queue_reset[0])
+        .clk         (clk_dsp),
+        .rst         (rst_dsp),
+        .in_valid    (beam_tx_valid),
+        .in_data     (beam_tx_data),
+        .in_last     (beam_tx_last),
+        .in_ready    (beam_tx_ready),
+        .room        (beam_tx_room),
+        .committed   (beam_committed),
+        .tail_dropped(beam_tail_dropped),
+        .queue_reset (beam_queue_reset),
+        .out_clk     (eth_tx_clk),
+        .out_rst     (rst_eth_tx),
+        .out_valid   (queue_valid[0]),
+        .out_data    (queue_data[7:0]),
+        .out_length  (queue_length[11:0]),
+        .out_ready   (queue_ready[0]),
+        .out_reset   (queue_reset[0])
     );
 
     eth_tx_queue #(
         .ADDR_WIDTH(11),
         .ROOM      (1486)
     ) reply_queue (
-        .clk       (clk_dsp),
-        .rst       (rst_dsp),
-        .in_valid  (reply_valid),
-        .in_data   (reply_data),
-        .in_last   (reply_last),
-        .in_ready  (reply_ready),
-        .room      (),
-        .out_clk   (eth_tx_clk),
-        .out_rst   (rst_eth_tx),
-        .out_valid (queue_valid[1]),
-        .out_data  (queue_data[15:8]),
-        .out_length(queue_length[23:12]),
-        .out_ready (queue_ready[1]),
-        .out_reset (queue_reset[1])
+        .clk         (clk_dsp),
+        .rst         (rst_dsp),
+        .in_valid    (reply_valid),
+        .in_data     (reply_data),
+        .in_last     (reply_last),
+        .in_ready    (reply_ready),
+        .room        (),
+        .committed   (),
+        .tail_dropped(),
+        .queue_reset (),
+        .out_clk     (eth_tx_clk),
+        .out_rst     (rst_eth_tx),
+        .out_valid   (queue_valid[1]),
+        .out_data    (queue_data[15:8]),
+        .out_length  (queue_length[23:12]),
+        .out_ready   (queue_ready[1]),
+        .out_reset   (queue_reset[1])
     );
 
     // ARP and echo requests go straight from the receiver to the transmitter, so they are answered
@@ -225,7 +235,8 @@ module eth_path (
         .event_pulse(fcs_error),
         .clk        (clk_dsp),
         .rst        (rst_dsp),
-        .count      (rx_fcs_errors)
+        .count      (rx_fcs_errors),
+        .added      ()
     );
 
     eth_event_count dropped_count (
@@ -234,17 +245,56 @@ module eth_path (
         .event_pulse(frame_dropped),
         .clk        (clk_dsp),
         .rst        (rst_dsp),
-        .count      (rx_dropped)
+        .count      (rx_dropped),
+        .added      ()
+    );
+
+    // The sent count is cleared by clk_dsp alone. A reset of eth_tx_clk leaves it running, so a
+    // frame that ends just before such a reset is neither lost nor counted twice.
+    wire       rst_dsp_at_tx;
+    wire [3:0] beam_sent_added;
+
+    reset_sync dsp_reset_at_tx (
+        .clk    (eth_tx_clk),
+        .rst_in (rst_dsp),
+        .rst_out(rst_dsp_at_tx)
     );
 
     eth_event_count sent_count (
         .source_clk (eth_tx_clk),
-        .source_rst (rst_eth_tx),
+        .source_rst (rst_dsp_at_tx),
         .event_pulse(beam_sent),
         .clk        (clk_dsp),
         .rst        (rst_dsp),
-        .count      (tx_packets)
+        .count      (tx_packets),
+        .added      (beam_sent_added)
     );
+
+    // LOST BEAM PACKETS
+
+    // Only a queue reset ends a beam frame early, so every committed beam record is either sent
+    // whole or lost in the next clear of the queue. The records still unsent are taken as lost five
+    // clocks after the clear ends. By then every frame sent before the clear has crossed, and no
+    // record can have been committed since, because one takes at least 14 bytes.
+    reg [4:0] unsent;                       // committed and not yet seen sent, at most 18
+    reg [4:0] clear_settle;
+
+    wire clear_settled = clear_settle[4] && !clear_settle[3];
+
+    always @(posedge clk_dsp or posedge beam_queue_reset)
+        if (beam_queue_reset)
+            clear_settle <= 5'b11111;
+        else
+            clear_settle <= {clear_settle[3:0], 1'b0};
+
+    always @(posedge clk_dsp or posedge rst_dsp)
+        if (rst_dsp) begin
+            unsent  <= 5'd0;
+            tx_lost <= 32'd0;
+        end else begin
+            unsent  <= (clear_settled ? 5'd0 : unsent) + {4'd0, beam_committed} - {1'b0, beam_sent_added};
+            tx_lost <= tx_lost + {27'd0, clear_settled ? unsent : 5'd0} + {31'd0, beam_tail_dropped};
+        end
 
 endmodule
 `default_nettype wire

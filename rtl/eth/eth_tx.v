@@ -18,7 +18,7 @@ module eth_tx (
     output reg         gmii_tx_en,
     output reg         gmii_tx_er,
 
-    output reg         beam_sent
+    output reg         beam_sent            // the last FCS byte of a beam frame is on gmii_tx_data
 );
 
     localparam [1:0] QUEUE_BEAM    = 2'd0,
@@ -180,6 +180,7 @@ module eth_tx (
     reg         stream_fcs;
     reg         stream_error;
     reg         stream_crc;                 // byte counts into the FCS
+    reg         beam_done;                  // the last FCS byte of a beam frame is in the stream stage
 
     wire count_three = count == 12'd3;
 
@@ -232,13 +233,13 @@ module eth_tx (
             stream_fcs     <= 1'b0;
             stream_error   <= 1'b0;
             stream_crc     <= 1'b0;
-            beam_sent      <= 1'b0;
+            beam_done      <= 1'b0;
         end else begin
             stream_valid <= 1'b0;
             stream_fcs   <= 1'b0;
             stream_error <= 1'b0;
             stream_crc   <= 1'b0;
-            beam_sent    <= 1'b0;
+            beam_done    <= 1'b0;
             count        <= count_next;
             count_last   <= count_last_next;
             count_two    <= count_two_next;
@@ -339,7 +340,7 @@ module eth_tx (
                 if (step == 4'd3) begin
                     state     <= 9'd1 << GAP;
                     step      <= 4'd0;
-                    beam_sent <= queue == QUEUE_BEAM;
+                    beam_done <= queue == QUEUE_BEAM && !queue_cut[0];
                 end
             end
 
@@ -456,15 +457,20 @@ module eth_tx (
         .crc_next(crc_next)
     );
 
+    // A beam frame counts as sent in the clock its last byte is on the output, so a reset that
+    // stops the output before that byte leaves also stops the count. A frame that ends after its
+    // queue was cleared belongs to records written before a clk_dsp reset and is not counted.
     always @(posedge clk or posedge rst)
         if (rst) begin
             crc          <= 32'hFFFFFFFF;
             gmii_tx_data <= 8'd0;
             gmii_tx_en   <= 1'b0;
             gmii_tx_er   <= 1'b0;
+            beam_sent    <= 1'b0;
         end else begin
             gmii_tx_en <= stream_valid;
             gmii_tx_er <= stream_error;
+            beam_sent  <= beam_done;
             if (stream_fcs) begin
                 gmii_tx_data <= ~crc[7:0];
                 crc          <= {8'hFF, crc[31:8]};

@@ -11,6 +11,9 @@ module eth_tx_queue #(
     input  wire        in_last,
     output wire        in_ready,
     output reg         room,                // a record of ROOM bytes fits now
+    output reg         committed,           // a record went into the queue, a clock late
+    output reg         tail_dropped,        // a record whose head a queue reset took has ended, a clock late
+    output wire        queue_reset,         // write side held in reset by either side
 
     input  wire        out_clk,             // eth_tx_clk
     input  wire        out_rst,
@@ -38,15 +41,20 @@ module eth_tx_queue #(
     reg        at_most;                     // the record has reached its largest size
     reg        under_least;                 // the record ends too short if the next byte is its last
     reg        fresh;                       // queue cleared since the last byte taken
+    reg        headless;                    // the open record lost its head to a queue reset
+    reg        oversized;                   // the open record has passed its largest size
 
     wire        accept     = in_valid && fifo_ready;
     wire        head_lost  = fresh && open;
     wire        dropping   = discard || head_lost;
     wire        too_long   = open && at_most;
     wire        too_short  = !open || under_least;
+    wire        size_ok    = !too_short && !too_long && !oversized;
+    wire        commit     = accept && in_last && !dropping && !too_short && !too_long;
     wire [10:0] count_next = open ? count + 11'd1 : 11'd1;
 
-    assign in_ready = fifo_ready;
+    assign in_ready    = fifo_ready;
+    assign queue_reset = fifo_reset;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -72,6 +80,25 @@ module eth_tx_queue #(
         else if (accept)
             fresh <= 1'b0;
 
+    // RECORD OUTCOME
+
+    // A record of legal size whose head was cleared still counts as handed over, so its end is
+    // reported for the count of lost records.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            headless     <= 1'b0;
+            oversized    <= 1'b0;
+            committed    <= 1'b0;
+            tail_dropped <= 1'b0;
+        end else begin
+            committed    <= commit;
+            tail_dropped <= accept && in_last && (headless || head_lost) && size_ok;
+            if (accept) begin
+                headless  <= !in_last && (headless || head_lost);
+                oversized <= !in_last && (oversized || too_long);
+            end
+        end
+
     // The free count trails the writes by a clock and room by another, hence the two spare bytes.
     always @(posedge clk or posedge rst)
         if (rst)
@@ -92,7 +119,7 @@ module eth_tx_queue #(
         .wr_valid   (in_valid && !dropping),
         .wr_data    (in_data),
         .wr_ready   (fifo_ready),
-        .wr_commit  (accept && in_last && !dropping && !too_short && !too_long),
+        .wr_commit  (commit),
         .wr_rollback(accept && !dropping && (too_long || (in_last && too_short))),
         .wr_free    (fifo_free),
         .wr_reset   (fifo_reset),

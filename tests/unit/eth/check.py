@@ -28,7 +28,10 @@ def parse(path):
         elif tag == "RXD":
             segments[-1]["rx"].append(bytes.fromhex(fields[2]))
         elif tag == "CNT":
-            segments[-1]["counts"].append([int(value) for value in fields[1:4]])
+            if len(fields) != 6:
+                problems.append("log line %d: counter line of %d fields" % (number, len(fields)))
+            else:
+                segments[-1]["counts"].append([int(value) for value in fields[1:6]])
         elif tag in ("RST", "ABANDON", "RXCUT"):
             segments[-1]["notes"].append(line.strip())
         elif tag in ("VIOL", "TIMEOUT", "ERROR"):
@@ -51,6 +54,12 @@ def good_frame(capture):
     if f.fcs(frame) != check:
         return None
     return frame
+
+
+def is_beam_frame(frame):
+    """UDP from the beam source port, as every beam record in these tests is addressed."""
+    return (len(frame) >= 36 and frame[12:14] == b"\x08\x00" and frame[23] == 17
+            and struct.unpack(">H", frame[34:36])[0] == f.BEAM_PORT)
 
 
 def expected_frame(item, identification):
@@ -136,15 +145,26 @@ def check_test(test, segment, counts_before):
                         % (name, len(segment["counts"])))
     else:
         start, end = segment["counts"]
-        base = [0, 0, 0] if test["absolute"] else start
-        for index, key in enumerate(("fcs", "dropped", "sent")):
+        base = [0] * 5 if test["absolute"] else start
+        moved = dict(zip(("fcs", "dropped", "sent", "lost", "handed"),
+                         (end[index] - base[index] for index in range(5))))
+        for key in ("fcs", "dropped", "sent", "lost"):
             low, high = test["counters"].get(key, [0, 0])
-            value = end[index] - base[index]
             if key == "dropped" and test["rx_prefix"]:
                 low = high = len(test["rx"]) - len(matched)
-            if not low <= value <= high:
+            if not low <= moved[key] <= high:
                 failures.append("%s: counter %s moved by %d, expected %d to %d"
-                                % (name, key, value, low, high))
+                                % (name, key, moved[key], low, high))
+
+        # Every beam record handed over is sent or lost, once. Across a clk_dsp reset the
+        # counters restart, so only the totals after it are compared.
+        if moved["handed"] != moved["sent"] + moved["lost"]:
+            failures.append("%s: %d beam records handed, %d sent and %d lost"
+                            % (name, moved["handed"], moved["sent"], moved["lost"]))
+        arrived = sum(1 for frame in goods if is_beam_frame(frame))
+        if not test["absolute"] and arrived != moved["sent"]:
+            failures.append("%s: %d beam frames arrived whole, sent counter moved by %d"
+                            % (name, arrived, moved["sent"]))
     return failures
 
 

@@ -61,6 +61,7 @@ module eth_tb;
     wire [31:0] rx_fcs_errors;
     wire [31:0] rx_dropped;
     wire [31:0] tx_packets;
+    wire [31:0] tx_lost;
 
     eth_path dut (
         .clk_dsp      (clk_dsp),
@@ -92,7 +93,8 @@ module eth_tb;
         .device_ip    (DEVICE_IP),
         .rx_fcs_errors(rx_fcs_errors),
         .rx_dropped   (rx_dropped),
-        .tx_packets   (tx_packets)
+        .tx_packets   (tx_packets),
+        .tx_lost      (tx_lost)
     );
 
     // CASES
@@ -194,6 +196,16 @@ module eth_tb;
             beam_busy    <= 1'b1;
             beam_taken   <= 0;
         end
+
+    // Beam records whose last byte the queue took since the last clk_dsp reset, which is what the
+    // packetizer counts as handed to the MAC
+    integer beam_handed = 0;
+
+    always @(posedge clk_dsp or posedge rst_dsp)
+        if (rst_dsp)
+            beam_handed <= 0;
+        else if (beam_tx_valid && beam_tx_ready && beam_tx_last)
+            beam_handed <= beam_handed + 1;
 
     integer reply_queue [0:255];
     integer reply_head    = 0;
@@ -431,7 +443,8 @@ module eth_tb;
                 end
                 5: #(argument_a);
                 6: wait_quiet;
-                7: $fdisplay(log_file, "CNT %0d %0d %0d", rx_fcs_errors, rx_dropped, tx_packets);
+                7: $fdisplay(log_file, "CNT %0d %0d %0d %0d %0d", rx_fcs_errors, rx_dropped, tx_packets,
+                             tx_lost, beam_handed);
                 8: begin
                     #0.7;
                     case (argument_a)
@@ -498,6 +511,31 @@ module eth_tb;
                 15: wait_writers_idle;
                 16: while (datagram_bytes < argument_a)
                         @(posedge clk_dsp);
+                // The next two look at the clock after its edge has settled, so the reset falls
+                // between two given edges whatever order the processes run in.
+                17: begin
+                    done = 1'b0;
+                    while (!done) begin
+                        @(posedge eth_tx_clk);
+                        #0.1 done = tx_in_frame && tx_count >= argument_b;
+                    end
+                    #1.0 rst_eth_tx = 1'b1;
+                    $fdisplay(log_file, "RST tx assert at %0t, after byte %0d of a frame", $time, tx_count);
+                    repeat (argument_a) @(posedge eth_tx_clk);
+                    rst_eth_tx <= 1'b0;
+                end
+                18: begin
+                    done = 1'b0;
+                    while (!done) begin
+                        @(posedge clk_dsp);
+                        #0.1 done = beam_record == argument_a && beam_taken >= argument_b;
+                    end
+                    #1.0 rst_eth_tx = 1'b1;
+                    $fdisplay(log_file, "RST tx assert at %0t, after byte %0d of beam record %0d", $time,
+                              beam_taken, beam_record);
+                    repeat (argument_c) @(posedge eth_tx_clk);
+                    rst_eth_tx <= 1'b0;
+                end
                 default: ;
             endcase
         end

@@ -10,6 +10,7 @@ import frames as f
 OP_END, OP_MARK, OP_RX, OP_BEAM, OP_REPLY, OP_WAIT, OP_QUIET, OP_COUNT = range(8)
 OP_RESET, OP_RX_RESET, OP_TX_RESET, OP_DSP_RESET, OP_CONSUMER, OP_TX_HOLD = range(8, 14)
 OP_RX_IDLE, OP_WRITERS_IDLE, OP_READER_HOLDS = 14, 15, 16
+OP_TX_RESET_AT_BYTE, OP_TX_RESET_AT_RECORD = 17, 18
 
 DOMAIN_DSP, DOMAIN_RX, DOMAIN_TX = 0, 1, 2
 READY_ALWAYS, READY_RANDOM, READY_HELD, READY_SLOW = 0, 1, 2, 3
@@ -252,9 +253,10 @@ def build():
     # RESET OF eth_tx_clk ALONE
     s.test("reset_eth_tx",
            tx=[udp_item("cut on the wire", beams[5], "beam", "forbidden"),
-               udp_item("head lost in reset", beams[6], "beam", "optional"),
+               udp_item("head lost in reset", beams[6], "beam", "forbidden"),
                udp_item("first after reset", beams[7], "beam")],
-           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[1, 2]), cuts=1, ident=False)
+           counters=dict(fcs=[0, 0], dropped=[0, 0], sent=[1, 1], lost=[2, 2]), cuts=1,
+           ident=False)
     s.op(OP_BEAM, beam_ids[5])
     s.op(OP_BEAM, beam_ids[6])
     s.op(OP_BEAM, beam_ids[7])
@@ -289,6 +291,127 @@ def build():
     s.op(OP_RESET, DOMAIN_DSP, 12)
     s.op(OP_CONSUMER, READY_RANDOM)
     s.op(OP_RX, s.frame(f.control_frame(next_one, source_port=0x9501)))
+    s.end_test()
+
+    # LOST BEAM PACKETS
+    # Records made here, after every earlier payload, so the cases above keep their bytes.
+    lost = [f.record(*beam_address, s.payload(1312)) for _ in range(22)]
+    lost_ids = [s.record(data) for data in lost]
+
+    # Three records queued behind a held transmit clock and a fourth half written. The reset
+    # cuts the first on the wire, clears two from the queue and takes the head of the fourth.
+    s.test("lost_eth_tx_queued",
+           tx=[udp_item("cut on the wire", lost[0], "beam", "forbidden"),
+               udp_item("queued", lost[1], "beam", "forbidden"),
+               udp_item("queued", lost[2], "beam", "forbidden"),
+               udp_item("head lost in reset", lost[3], "beam", "forbidden"),
+               udp_item("first after reset", lost[4], "beam")],
+           counters=dict(sent=[1, 1], lost=[4, 4]), cuts=1, ident=False)
+    s.op(OP_TX_HOLD, 1)
+    for index in range(5):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_WAIT, 60000)
+    s.op(OP_TX_HOLD, 0)
+    s.op(OP_TX_RESET, 30, 700, DOMAIN_TX)
+    s.end_test()
+
+    # The same with clk_dsp reset instead: every counter restarts, and what was handed before the
+    # reset is counted neither as sent nor as lost.
+    s.test("lost_clk_dsp_queued",
+           tx=[udp_item("cut on the wire", lost[5], "beam", "forbidden"),
+               udp_item("queued", lost[6], "beam", "forbidden"),
+               udp_item("queued", lost[7], "beam", "forbidden"),
+               udp_item("abandoned in reset", lost[8], "beam", "forbidden"),
+               udp_item("first after reset", lost[9], "beam")],
+           counters=dict(sent=[1, 1], lost=[0, 0]), cuts=1, absolute=True)
+    s.op(OP_TX_HOLD, 1)
+    for index in range(5, 10):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_WAIT, 60000)
+    s.op(OP_TX_HOLD, 0)
+    s.op(OP_TX_RESET, 12, 700, DOMAIN_DSP)
+    s.end_test()
+
+    # Reset of eth_tx_clk while the last FCS byte is on the output, and in the clock after it
+    # left. The record behind loses its head either way.
+    s.test("lost_last_byte_cut",
+           tx=[udp_item("cut in its last byte", lost[10], "beam", "forbidden"),
+               udp_item("head lost in reset", lost[11], "beam", "forbidden"),
+               udp_item("first after reset", lost[12], "beam")],
+           counters=dict(sent=[1, 1], lost=[2, 2]), cuts=1, ident=False)
+    for index in range(10, 13):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_TX_RESET_AT_BYTE, 30, 8 + 1358 - 1)
+    s.end_test()
+
+    s.test("sent_last_byte_out",
+           tx=[udp_item("whole before the reset", lost[13], "beam"),
+               udp_item("head lost in reset", lost[14], "beam", "forbidden"),
+               udp_item("first after reset", lost[15], "beam")],
+           counters=dict(sent=[2, 2], lost=[1, 1]), ident=False)
+    for index in range(13, 16):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_TX_RESET_AT_BYTE, 30, 8 + 1358)
+    s.end_test()
+
+    # The shortest reset, one clock, in the clock after the last byte left
+    brief = [f.record(*beam_address, s.payload(1312)) for _ in range(3)]
+    s.test("sent_last_byte_short_reset",
+           tx=[udp_item("whole before the reset", brief[0], "beam"),
+               udp_item("head lost in reset", brief[1], "beam", "forbidden"),
+               udp_item("first after reset", brief[2], "beam")],
+           counters=dict(sent=[2, 2], lost=[1, 1]), ident=False)
+    for data in brief:
+        s.op(OP_BEAM, s.record(data))
+    s.op(OP_TX_RESET_AT_BYTE, 1, 8 + 1358)
+    s.end_test()
+
+    # Reset of eth_tx_clk with the writer one byte short of a record's end, and in the clock after
+    # the queue took its last byte. The record is lost as a tail in the first case and from the
+    # queue in the second.
+    s.test("lost_before_last_byte_in",
+           tx=[udp_item("sent before", lost[16], "beam"),
+               udp_item("head lost in reset", lost[17], "beam", "forbidden"),
+               udp_item("first after reset", lost[18], "beam")],
+           counters=dict(sent=[2, 2], lost=[1, 1]), ident=False)
+    for index in range(16, 19):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_TX_RESET_AT_RECORD, lost_ids[17], 1325, 30)
+    s.end_test()
+
+    s.test("lost_after_last_byte_in",
+           tx=[udp_item("sent before", lost[19], "beam"),
+               udp_item("committed, then cleared", lost[20], "beam", "forbidden"),
+               udp_item("first after reset", lost[21], "beam")],
+           counters=dict(sent=[2, 2], lost=[1, 1]), ident=False)
+    for index in range(19, 22):
+        s.op(OP_BEAM, lost_ids[index])
+    s.op(OP_TX_RESET_AT_RECORD, lost_ids[20], 1326, 30)
+    s.end_test()
+
+    # A record without payload has been read whole before its header goes out, so a short
+    # clk_dsp reset during the header lets the frame end well after the reset. It belongs to the
+    # counts before the reset and must not be counted as sent after it.
+    empty = f.record(*beam_address, b"")
+    after_short = f.record(*beam_address, s.payload(1312))
+    s.test("sent_clk_dsp_short_reset",
+           tx=[udp_item("read before the reset", empty, "beam"),
+               udp_item("first after reset", after_short, "beam")],
+           counters=dict(sent=[1, 1], lost=[0, 0]), absolute=True)
+    s.op(OP_BEAM, s.record(empty))
+    s.op(OP_TX_RESET, 2, 20, DOMAIN_DSP)
+    s.op(OP_BEAM, s.record(after_short))
+    s.end_test()
+
+    # A reset of eth_rx_clk leaves beam packets alone
+    untouched = [f.record(*beam_address, s.payload(1312)) for _ in range(2)]
+    s.test("lost_eth_rx_none",
+           tx=[udp_item("beam", untouched[0], "beam"), udp_item("beam", untouched[1], "beam")],
+           counters=dict(sent=[2, 2], lost=[0, 0]))
+    for data in untouched:
+        s.op(OP_BEAM, s.record(data))
+    s.op(OP_WAIT, 5000)
+    s.op(OP_RESET, DOMAIN_RX, 40)
     s.end_test()
 
     s.op(OP_END)
