@@ -110,7 +110,7 @@ Beam packets
 
 The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. The packetizer writes it into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
 
-The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the MAC and then samples ``beam_tx_room``. With room it latches the destination registers and streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. Without room the packet is dropped whole and counted. A dropped packet still uses up a sequence number, so the host sees the gap. The destination registers are latched at the start of each packet, so a host write never tears one.
+The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the MAC and then samples ``beam_tx_room``. With room it latches the destination registers and streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. Without room the packet is dropped whole and counted. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are latched at the start of each packet, so a host write never tears one.
 
 Each packet takes 14 + 32 + 256 x count bytes at one byte per clock, 1,326 clocks for a full packet, and a group of four takes about 5,340 clocks. A slot is rewritten eight range samples after it was written. At the beam path's pace of one range sample per output period, range sample ``first + 8`` starts about 9,700 clocks after its group fell due, which leaves about 4,400 clocks for the MAC to stall within a group. A group whose unsent packets would be overwritten (range sample ``first + 8``, or a new ping's range sample 0) is overtaken: its packets that have not started are dropped and counted. A packet already on its way is finished, and bytes it reads after the overwrite belong to the newer range sample. This needs ``beam_tx_ready`` low for thousands of clocks after ``beam_tx_room`` was given, which the MAC's room rule excludes.
 
@@ -138,7 +138,7 @@ LEDs
 Reset
 =====
 
-The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. The stored reply is forgotten, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
+The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. ``TX_LOST`` and the other MAC counters are cleared by the same reset in the MAC. The stored reply is forgotten, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
 
 Out-of-context results
 ======================
@@ -179,15 +179,15 @@ Out-of-context results
      - 0
      - 0
    * - whole unit (flattened)
-     - 3,249
+     - 3,281
      - 2,622
      - 370
      - 5
      - 0
 
-The per-block rows come from a run without flattening, so they do not add up exactly to the flattened total. The register file is mostly the read mux over about 1,700 bits of registers and counters, at one LUT per input bit because ``-nowidelut`` rules out the wide multiplexers. The requirements give 3,000 LUTs and 8 EBRs for the requantizer and packetizer and 2,500 LUTs and 2 EBRs for registers, PPS, health and flash. The packetizer alone is 551 LUTs and 4 EBRs. Registers, control engine and PPS come to about 2,610 LUTs and 1 EBR, about 110 LUTs over the second line before the flash programmer and temperature readout are added. The control engine could also be booked against the MAC line.
+The per-block rows come from a run without flattening, so they do not add up exactly to the flattened total. They were taken before ``TX_LOST`` was added, which raised the flattened count from 3,249 to 3,281 LUTs with no other change than one more 32-bit input to the read mux. The register file is mostly the read mux over about 1,730 bits of registers and counters, at one LUT per input bit because ``-nowidelut`` rules out the wide multiplexers. The requirements give 3,000 LUTs and 8 EBRs for the requantizer and packetizer and 2,500 LUTs and 2 EBRs for registers, PPS, health and flash. The packetizer alone is 551 LUTs and 4 EBRs. Registers, control engine and PPS come to about 2,610 LUTs and 1 EBR, about 110 LUTs over the second line before the flash programmer and temperature readout are added. The control engine could also be booked against the MAC line.
 
-Fmax of ``clk`` on four seeds, target 128 MHz:
+Fmax of ``clk`` on four seeds, target 128 MHz, with ``TX_LOST`` (132.8, 139.0, 133.6 and 136.3 MHz before it):
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +195,20 @@ Fmax of ``clk`` on four seeds, target 128 MHz:
    * - Seed
      - Fmax
    * - 1
-     - 132.8 MHz
+     - 135.9 MHz
    * - 2
-     - 139.0 MHz
-   * - 3
      - 133.6 MHz
+   * - 3
+     - 141.1 MHz
    * - 4
-     - 136.3 MHz
+     - 138.1 MHz
 
 The paths that set it on the way there were the output credit check, the header byte placement, the period check and the read mux. Each was fixed by registering a step: a counter of bytes in flight replaced a popcount and compare, header bytes are placed by a decoded position, the period sum and the ping-started compare are registered, and the read mux is split into a registered 16-to-1 stage and an 8-to-1 stage.
 
 Verification
 ============
 
-``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v`` and runs sixteen scenarios. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer and any port active during a reset, and the runner fails the scenario on either. The runner checks the logs and prints ``N passed, N failed``:
+``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v`` and runs seventeen scenarios. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer and any port active during a reset, and the runner fails the scenario on either. The runner checks the logs and prints ``N passed, N failed``:
 
 - reset values of every register, read in the first clock after a reset
 - writes and reads of every writable register, their outputs, link delay layout and restart pulses
@@ -223,7 +223,8 @@ Verification
 - drops without room, counted, with sequence gaps
 - a reset in mid-packet and in mid-datagram, with traffic in the first clock after it
 - overtaken groups under a MAC that stalls 60 % of clocks
+- lost packets against the sequence numbers: three MAC resets, one while a packet is half taken, one just after a packet was taken whole, and one so long that three groups find no room. Every handed packet carries the sequence number of its place in the ping, and the numbers missing at the host are exactly the dropped and the lost packets, as ``TX_PACKETS``, ``TX_DROPPED`` and ``TX_LOST`` say
 
-Fifteen pass. The last packet of a ping with a window that is not a multiple of 5 is checked against the header table in the runner, but the model's decoder in ``model/mbes_model/packets.py`` accepts only five range samples and refuses it, so that scenario fails until the model follows the specification's last-packet rule. Four bugs planted by hand were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, and the commit not checked again after a sync.
+All seventeen pass. Six bugs planted by hand were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, the commit not checked again after a sync, a dropped packet that takes no sequence number (the no-room and lost-packet scenarios), and ``TX_LOST`` reading another counter (the reset-value and lost-packet scenarios).
 
-Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), a reset of the MAC domains alone, and payload bytes of a packet that a group overtakes while it is being sent (the test only checks that counts stay consistent).
+The MAC reset model loses the packet it had taken part of and the last whole packet if that ended less than 1,100 clocks before the reset. This is a stand-in for the MAC's own rule, which the Ethernet unit test checks. Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), and payload bytes of a packet that a group overtakes while it is being sent (the test only checks that counts stay consistent).

@@ -38,10 +38,10 @@ All ports are in ``clk_dsp``. Byte streams move a byte on every clock with ``val
      - out
      - 48, 32
      - ``DEVICE_MAC_HIGH``/``LOW`` and ``DEVICE_IP``, changed at the execute edge of a write
-   * - ``rx_fcs_errors``, ``rx_dropped``
+   * - ``rx_fcs_errors``, ``rx_dropped``, ``tx_lost``
      - in
-     - 32, 32
-     - MAC counters, read as ``RX_FCS_ERRORS`` and ``RX_DROPPED``
+     - 32 each
+     - MAC counters, read as ``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``TX_LOST``
    * - ``beam_valid``, ``beam_index``, ``beam_range``, ``beam_last_range``
      - in
      - 1, 6, 16, 1
@@ -268,7 +268,9 @@ Side effects
 Counters
 --------
 
-``TX_PACKETS`` counts beam packets whose last byte the MAC has taken. ``TX_DROPPED`` counts live packets dropped because ``beam_tx_room`` was low when they were due, or because their group was overtaken in the packet buffer. Both wrap at 2^32 and clear on reset. The live sequence number counts every live packet, sent or dropped.
+``TX_PACKETS`` counts beam packets whose last byte the MAC has taken. ``TX_DROPPED`` counts live packets dropped whole, because ``beam_tx_room`` was low when they were due or because their group was overtaken in the packet buffer. Both wrap at 2^32 and clear on reset. The live sequence number counts every live packet, sent or dropped, so a dropped packet leaves a gap.
+
+``TX_LOST`` reads the MAC's count of beam packets that it took whole but lost to a reset of its transmit clock. A packet in ``TX_PACKETS`` either reaches the line whole or is counted there, once. Over a span without a ``clk_dsp`` reset, with the MAC quiet at both ends, ``TX_PACKETS + TX_DROPPED`` grows by the sequence numbers used and ``TX_DROPPED + TX_LOST`` by those that never reach the host.
 
 Where requests meet
 ===================

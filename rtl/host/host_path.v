@@ -24,6 +24,7 @@ module host_path (
     output wire [31:0]   device_ip,
     input  wire [31:0]   rx_fcs_errors,
     input  wire [31:0]   rx_dropped,
+    input  wire [31:0]   tx_lost,
 
     input  wire          beam_valid,
     input  wire [5:0]    beam_index,
@@ -176,7 +177,8 @@ module host_path (
         .tx_dropped               (tx_dropped),
         .rx_datagrams             (rx_datagrams),
         .rx_fcs_errors            (rx_fcs_errors),
-        .rx_dropped               (rx_dropped)
+        .rx_dropped               (rx_dropped),
+        .tx_lost                  (tx_lost)
     );
 
     // PPS TIME BASE

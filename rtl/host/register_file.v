@@ -65,6 +65,7 @@ module register_file (
     input  wire [127:0]  requant_saturation_count,
     input  wire [31:0]   tx_packets,
     input  wire [31:0]   tx_dropped,
+    input  wire [31:0]   tx_lost,
     input  wire [31:0]   rx_datagrams,
     input  wire [31:0]   rx_fcs_errors,
     input  wire [31:0]   rx_dropped
@@ -102,6 +103,7 @@ module register_file (
     localparam integer ADDRESS_RX_DATAGRAMS   = 32'h72;
     localparam integer ADDRESS_RX_FCS_ERRORS  = 32'h73;
     localparam integer ADDRESS_RX_DROPPED     = 32'h74;
+    localparam integer ADDRESS_TX_LOST        = 32'h75;
     localparam integer ADDRESS_PPS_SECONDS    = 32'h78;
 
     localparam [7:0] STATUS_DONE     = 8'd0;
@@ -202,8 +204,9 @@ module register_file (
         readback[32*ADDRESS_RX_DATAGRAMS +: 32]  = rx_datagrams;
         readback[32*ADDRESS_RX_FCS_ERRORS +: 32] = rx_fcs_errors;
         readback[32*ADDRESS_RX_DROPPED +: 32]    = rx_dropped;
+        readback[32*ADDRESS_TX_LOST +: 32]       = tx_lost;
         readback[32*ADDRESS_PPS_SECONDS +: 32]   = pps_seconds;
-        mapped[ADDRESS_TX_PACKETS +: 5]  = 5'b11111;
+        mapped[ADDRESS_TX_PACKETS +: 6]  = 6'b111111;
         mapped[ADDRESS_PPS_SECONDS]      = 1'b1;
         writable[ADDRESS_PPS_SECONDS]    = 1'b1;
     end

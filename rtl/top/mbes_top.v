@@ -408,6 +408,7 @@ module mbes_top (
     wire [31:0] device_ip;
     wire [31:0] rx_fcs_errors;
     wire [31:0] rx_dropped;
+    wire [31:0] tx_lost;
     wire [1:0]  pll_locked_synced;
     wire        pps_synced;
 
@@ -440,6 +441,7 @@ module mbes_top (
         .device_ip               (device_ip),
         .rx_fcs_errors           (rx_fcs_errors),
         .rx_dropped              (rx_dropped),
+        .tx_lost                 (tx_lost),
         .beam_valid              (beam_valid),
         .beam_index              (beam_index),
         .beam_range              (beam_range),
@@ -548,7 +550,8 @@ module mbes_top (
         .device_ip    (device_ip),
         .rx_fcs_errors(rx_fcs_errors),
         .rx_dropped   (rx_dropped),
-        .tx_packets   ()
+        .tx_packets   (),
+        .tx_lost      (tx_lost)
     );
 
     assign phy_reset_n = pll_b_locked;

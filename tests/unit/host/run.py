@@ -32,6 +32,7 @@ LINK_COUNTERS, DDC_SATURATIONS, LAG_CLAMPS, REQUANT_SATURATIONS = 0x30, 0x50, 0x
 DEST_MAC_HIGH, DEST_MAC_LOW, DEST_IP, DEST_PORT = 0x60, 0x61, 0x62, 0x63
 DEVICE_MAC_HIGH, DEVICE_MAC_LOW, DEVICE_IP = 0x64, 0x65, 0x66
 TX_PACKETS, TX_DROPPED, RX_DATAGRAMS, RX_FCS_ERRORS, RX_DROPPED = 0x70, 0x71, 0x72, 0x73, 0x74
+TX_LOST = 0x75
 PPS_SECONDS = 0x78
 TABLE = 0x1000
 
@@ -52,7 +53,7 @@ def reset_values():
         DEST_MAC_HIGH: 0xFFFF, DEST_MAC_LOW: 0xFFFFFFFF, DEST_IP: 0xC0A80164, DEST_PORT: 0x4D42,
         DEVICE_MAC_HIGH: 0x0250, DEVICE_MAC_LOW: 0xC2000001, DEVICE_IP: 0xC0A80110,
         TX_PACKETS: 0, TX_DROPPED: 0, RX_DATAGRAMS: 0,
-        RX_FCS_ERRORS: 0xAA000001, RX_DROPPED: 0xBB000002, PPS_SECONDS: 0,
+        RX_FCS_ERRORS: 0xAA000001, RX_DROPPED: 0xBB000002, TX_LOST: 0xCC000003, PPS_SECONDS: 0,
     }
     for k in range(4):
         values[LINK_DELAY + k] = 0
@@ -196,6 +197,9 @@ class Log:
         self.armed_syncs = []
         self.resets = []
         self.rx = []
+        self.lost = []
+        self.mac_resets = []
+        self.packet_starts = []
         self.errors = []
         self.ended = None
         reply, beam = [], []
@@ -211,6 +215,8 @@ class Log:
                         self.replies.append(Reply(int(word[1]), reply))
                         reply = []
                 elif kind == "beam":
+                    if not beam:
+                        self.packet_starts.append(int(word[1]))
                     beam.append(int(word[2], 16))
                     if word[3] == "1":
                         self.packets.append((int(word[1]), bytes(beam)))
@@ -224,6 +230,7 @@ class Log:
                             self.torn.append(("reply", len(reply)))
                         if beam:
                             self.torn.append(("beam", len(beam)))
+                            self.packet_starts.pop()
                         reply, beam = [], []
                 elif kind == "tablewrite":
                     self.table_writes.append((int(word[1]), int(word[2], 16), int(word[3], 16)))
@@ -245,6 +252,13 @@ class Log:
                     self.swaps.append(int(word[1]))
                 elif kind == "armedsync":
                     self.armed_syncs.append(int(word[1]))
+                elif kind == "beamlost":
+                    # The testbench's MAC lost the packet completed last
+                    if not self.packets or len(self.packets) - 1 in self.lost:
+                        raise RuntimeError("loss with no packet to mark: %s" % line.strip())
+                    self.lost.append(len(self.packets) - 1)
+                elif kind == "macreset":
+                    self.mac_resets.append((int(word[1]), int(word[2])))
                 elif kind == "rx":
                     self.rx.append((int(word[1]), int(word[2], 16), int(word[3])))
                 elif kind == "error":
@@ -414,11 +428,12 @@ def test_unmapped(vvp, directory):
     check = Check()
     scenario = Scenario("unmapped", 8000)
     scenario.reset(1)
-    holes = [0x07, 0x0C, 0x0F, 0x1C, 0x2F, 0x36, 0x37, 0x4E, 0x5C, 0x67, 0x75, 0x77, 0x79, 0x7F,
+    holes = [0x07, 0x0C, 0x0F, 0x1C, 0x2F, 0x36, 0x37, 0x4E, 0x5C, 0x67, 0x76, 0x77, 0x79, 0x7F,
              0x80, 0xFFF, 0x1200, 0x2000, 0x10000, 0xFFFFFFFF]
     read_request = reads(HOST_A, 1, holes)
     read_only = [ID, VERSION, STATUS, PING_NUMBER, LINK_COUNTERS, LINK_COUNTERS + 29, DDC_SATURATIONS,
-                 REQUANT_SATURATIONS + 3, TX_PACKETS, TX_DROPPED, RX_DATAGRAMS, RX_FCS_ERRORS, RX_DROPPED]
+                 REQUANT_SATURATIONS + 3, TX_PACKETS, TX_DROPPED, RX_DATAGRAMS, RX_FCS_ERRORS, RX_DROPPED,
+                 TX_LOST]
     write_request = writes(HOST_A, 2, [(a, 0x12345678) for a in read_only + holes])
     check_request = reads(HOST_A, 3, [ID, VERSION, STATUS, TX_PACKETS])
     scenario.datagram(10, read_request)
@@ -982,6 +997,49 @@ def test_overtaken(vvp, directory):
     return check.failures
 
 
+def test_lost_reconcile(vvp, directory):
+    """MAC resets lose packets it had taken, and room is low through a long one. The sequence
+    numbers missing at the host are exactly the dropped and the lost packets."""
+    check = Check()
+    rng = random.Random(17)
+    plan = PingPlan(0, 3000, 50, 3500, 2000, 4, rng)
+    due = [plan.beam_cycle[5 * group + 4, 63] for group in range(10)]
+
+    def extra(scenario):
+        scenario.event(2, "lostcount", 0)
+        scenario.event(due[1] + 700, "macreset", 40)               # packet 0 of group 1 half taken
+        scenario.event(due[3] + 4 * 1335 + 200, "macreset", 40)    # just after group 3's last packet
+        scenario.event(due[5] - 200, "macreset", 21000)            # groups 5 to 7 find no room
+    scenario, destination = packet_scenario("lost_reconcile", rng, [plan], [1000], 118000, extra=extra)
+    scenario.datagram(114000, reads(HOST_A, 2, [TX_PACKETS, TX_DROPPED, TX_LOST]))
+    log = scenario.run(vvp, directory)
+    total = 4 * ((plan.window + 4) // 5)
+    handed = [own_header(data[14:])["sequence"] for _, data in log.packets]
+    lost = [handed[index] for index in log.lost]
+    received = [sequence for index, sequence in enumerate(handed) if index not in log.lost]
+    dropped = sorted(set(range(total)) - set(handed))
+    check.equal("MAC resets placed", len(log.mac_resets), 3)
+    spanning = [i for i in log.lost if any(log.packet_starts[i] < r < log.packets[i][0]
+                                           for r, _ in log.mac_resets)]
+    check.equal("packets lost while being taken", len(spanning), 1)
+    check.equal("packets lost after they were taken", len(lost) - len(spanning), 1)
+    check.true("packets were dropped without room", len(dropped) > 0)
+    # With the ping enable set before the ping, packet (first, sector) carries 4 x first / 5 + sector
+    headers = [own_header(data[14:]) for _, data in log.packets]
+    check.equal("sequence number of every handed packet", handed,
+                [4 * (header["first"] // 5) + header["sector"] for header in headers])
+    if expect_replies(check, log, 2):
+        sent, dropped_count, lost_count = (value for _, value in log.replies[1].entries)
+        check.equal("TX_PACKETS is every packet handed", sent, len(handed))
+        check.equal("TX_DROPPED is every packet never handed", dropped_count, len(dropped))
+        check.equal("TX_LOST is every packet lost", lost_count, len(lost))
+        check.equal("sequence numbers used", sent + dropped_count, total)
+        missing = sorted(set(range(total)) - set(received))
+        check.equal("missing at the host", missing, sorted(dropped + lost))
+        check.equal("missing count", len(missing), dropped_count + lost_count)
+    return check.failures
+
+
 TESTS = [
     ("reset values and an access in the first cycle after reset", test_reset_values),
     ("register writes and reads", test_write_read),
@@ -999,6 +1057,7 @@ TESTS = [
     ("reset in mid-packet", test_reset_mid_packet),
     ("reset in mid-datagram", test_reset_mid_datagram),
     ("overtaken groups", test_overtaken),
+    ("lost packets and drops against the sequence numbers", test_lost_reconcile),
 ]
 
 

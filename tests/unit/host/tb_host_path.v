@@ -53,6 +53,9 @@ module tb_host_path;
     wire         beam_tx_last;
     reg          beam_tx_ready = 1'b1;
     reg          beam_tx_room = 1'b1;
+    reg  [31:0]  tx_lost = 32'hCC000003;
+    integer      mac_hold = 0;             // clocks left of a MAC reset
+    wire         mac_ready = beam_tx_ready && mac_hold == 0;
     wire [47:0]  device_mac;
     wire [31:0]  device_ip;
     reg          beam_valid = 1'b0;
@@ -124,12 +127,13 @@ module tb_host_path;
         .beam_tx_valid            (beam_tx_valid),
         .beam_tx_data             (beam_tx_data),
         .beam_tx_last             (beam_tx_last),
-        .beam_tx_ready            (beam_tx_ready),
-        .beam_tx_room             (beam_tx_room),
+        .beam_tx_ready            (mac_ready),
+        .beam_tx_room             (beam_tx_room && mac_hold == 0),
         .device_mac               (device_mac),
         .device_ip                (device_ip),
         .rx_fcs_errors            (32'hAA000001),
         .rx_dropped               (32'hBB000002),
+        .tx_lost                  (tx_lost),
         .beam_valid               (beam_valid),
         .beam_index               (beam_index),
         .beam_range               (beam_range),
@@ -223,6 +227,45 @@ module tb_host_path;
         beam_tx_ready <= #1 (((stall_draw >> 8) & 255) % 100) >= beam_stall;
     end
 
+    // MAC RESET MODEL
+    // A MAC reset holds ready and room low. Like the MAC's transmit queue, it loses the packet
+    // it had taken part of, once that packet's last byte is taken, and the last whole packet if
+    // that ended less than 1,100 clocks before (still queued or on the line). Each loss is
+    // counted on tx_lost and logged against the packet last completed.
+    reg     packet_open = 1'b0;
+    reg     packet_cut = 1'b0;
+    reg     previous_lost = 1'b1;
+    integer previous_end = 0;
+
+    always @(posedge clk) begin
+        if (mac_hold > 0)
+            mac_hold <= mac_hold - 1;
+        if (beam_tx_valid && mac_ready) begin
+            packet_open <= !beam_tx_last;
+            if (beam_tx_last) begin
+                previous_end  <= cycle + 1;
+                previous_lost <= packet_cut;
+                packet_cut    <= 1'b0;
+                if (packet_cut)
+                    tx_lost <= tx_lost + 1;
+            end
+        end
+    end
+
+    task mac_reset(input integer length);
+        begin
+            if (packet_open)
+                packet_cut = 1'b1;
+            if (!previous_lost && cycle + 1 - previous_end < 1100) begin
+                previous_lost = 1'b1;
+                tx_lost = tx_lost + 1;
+                $fwrite(log, "beamlost %0d\n", cycle + 1);
+            end
+            mac_hold = length;
+            $fwrite(log, "macreset %0d %0d\n", cycle + 1, length);
+        end
+    endtask
+
     // EVENTS
     // Lines: cycle kind value. The kinds are listed in the runner.
 
@@ -257,6 +300,8 @@ module tb_host_path;
                     "kept":      kept_event = 1'b1;
                     "pps":       pps = event_value[0];
                     "room":      beam_tx_room = event_value[0];
+                    "lostcount": tx_lost = event_value;
+                    "macreset":  mac_reset(event_value);
                     "armsync": begin
                         arm_active = 1'b1;
                         arm_table  = 1'b0;
@@ -406,8 +451,11 @@ module tb_host_path;
     always @(posedge clk) begin
         if (reply_valid && reply_ready)
             $fwrite(log, "reply %0d %02x %0d\n", cycle + 1, reply_data, reply_last);
-        if (beam_tx_valid && beam_tx_ready)
+        if (beam_tx_valid && mac_ready) begin
             $fwrite(log, "beam %0d %02x %0d\n", cycle + 1, beam_tx_data, beam_tx_last);
+            if (beam_tx_last && packet_cut)
+                $fwrite(log, "beamlost %0d\n", cycle + 1);
+        end
         if (table_we)
             $fwrite(log, "tablewrite %0d %03x %08x\n", cycle + 1, table_addr, table_wdata);
         if (restart_request != 4'd0)
