@@ -355,13 +355,13 @@ def build():
     s.end_test()
 
     # The shortest reset, one clock, in the clock after the last byte left
-    brief = [f.record(*beam_address, s.payload(1312)) for _ in range(3)]
+    one_clock = [f.record(*beam_address, s.payload(1312)) for _ in range(3)]
     s.test("sent_last_byte_short_reset",
-           tx=[udp_item("whole before the reset", brief[0], "beam"),
-               udp_item("head lost in reset", brief[1], "beam", "forbidden"),
-               udp_item("first after reset", brief[2], "beam")],
+           tx=[udp_item("whole before the reset", one_clock[0], "beam"),
+               udp_item("head lost in reset", one_clock[1], "beam", "forbidden"),
+               udp_item("first after reset", one_clock[2], "beam")],
            counters=dict(sent=[2, 2], lost=[1, 1]), ident=False)
-    for data in brief:
+    for data in one_clock:
         s.op(OP_BEAM, s.record(data))
     s.op(OP_TX_RESET_AT_BYTE, 1, 8 + 1358)
     s.end_test()
