@@ -176,12 +176,12 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``TX_DROPPED``
      - RO
      - 0
-     - beam packets dropped whole because the transmit FIFO had no room for them
+     - beam packets dropped whole, because the transmit FIFO had no room for them or the packet buffer was overtaken before they could be sent. Each still uses a sequence number
    * - 0x0075
      - ``TX_LOST``
      - RO
      - 0
-     - beam packets handed to the MAC but lost to an ``eth_tx_clk`` or ``clk_dsp`` reset, cleared from the transmit FIFO or cut short on the line. A live packet's sequence number is missing at the host exactly when it was dropped or lost
+     - beam packets handed to the MAC but lost to an ``eth_tx_clk`` reset (PLL B unlocked), cleared from the transmit FIFO or cut short on the line. A live packet's sequence number is missing at the host exactly when it was dropped or lost. A ``clk_dsp`` reset clears this counter with the others and restarts the sequence numbers
    * - 0x0072
      - ``RX_DATAGRAMS``
      - RO

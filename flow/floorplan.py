@@ -2,13 +2,13 @@
 
 # SECTOR STRIPS
 # Every DSP and EBR row spans the die, so a strip of columns holds a quarter
-# of each; the edge columns stay free for the link receivers beside their
-# banks, and the rows above the strips for the MAC and host.
+# of each. Neighbouring strips overlap by two columns so that the legalizer
+# has room, and the edge columns stay free for the link receivers.
 STRIPS = {
-    0: (8, 16, 36, 93),
-    1: (37, 16, 65, 93),
-    2: (66, 16, 94, 93),
-    3: (95, 16, 118, 93),
+    0: (6, 2, 35, 93),
+    1: (34, 2, 64, 93),
+    2: (63, 2, 93, 93),
+    3: (92, 2, 121, 93),
 }
 
 for sector, (x0, y0, x1, y1) in STRIPS.items():
