@@ -12,6 +12,7 @@ ELEMENTS = 96
 BOARDS = 4
 EVENT_KINDS = {
     "crc_error": 2, "link_stop": 2, "reset": 1, "table_load_during_sync": 0, "backpressure": 1,
+    "overflow": 1, "repeated_commit": 0, "table_half_load": 0, "stale_commit": 0, "settings": 4,
 }
 RESET_DOMAINS = ("dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx")
 
@@ -105,8 +106,15 @@ def parse_config(text):
 def check_config(config):
     if config.ping_period % 4:
         raise ValueError("ping_period must be a multiple of 4")
-    if config.ping_period < config.tx_lead + config.base_lag + config.window + 3:
-        raise ValueError("ping_period is shorter than tx_lead + base_lag + window + 3")
+    for event in config.events:
+        if event.kind == "settings":
+            sector, ticks, base_lag, shift = event.args
+            if not (0 <= sector < SECTORS and 0 <= ticks <= 144000 and 0 <= base_lag <= 62 and 0 <= shift <= 31):
+                raise ValueError("settings %s out of range" % event.args)
+    for ping in range(config.pings):
+        base_lag = ping_settings(config, ping)[1]
+        if config.ping_period < config.tx_lead + base_lag + config.window + 3:
+            raise ValueError("ping_period is shorter than tx_lead + base_lag + window + 3")
     if not 4 <= config.align_latency <= 24:
         raise ValueError("align_latency must be 4 to 24")
     for ping in config.compare:
@@ -177,11 +185,26 @@ def element_samples(config, table):
 
 
 def steering_table(config, ping):
-    """The committed steering table of a ping."""
+    """The committed steering table of a ping. Both loads commit the mirrored
+    table, and a half load is never committed."""
     for event in config.events:
         if event.kind == "table_load_during_sync" and ping >= event.ping + 2:
             return config.slopes[:, ::-1], config.rates[:, ::-1]
+        if event.kind == "repeated_commit" and ping >= event.ping + 1:
+            return config.slopes[:, ::-1], config.rates[:, ::-1]
     return config.slopes, config.rates
+
+
+def ping_settings(config, ping):
+    """Transmit offsets, base lag and shifts of a ping. Settings written in
+    ping P are committed for ping P + 2."""
+    tx_offset, base_lag, shift = list(config.tx_offset), config.base_lag, list(config.shift)
+    for event in config.events:
+        if event.kind == "settings" and ping >= event.ping + 2:
+            sector, ticks, base_lag, value = event.args
+            tx_offset[sector] = ticks
+            shift[sector] = value
+    return tx_offset, base_lag, shift
 
 
 @dataclass
@@ -212,14 +235,16 @@ def run_case(config, table, pings=None):
                for ping in pings}
     for sector in range(SECTORS):
         out = ddc.ddc(processed, sector, 0)
-        t_int, _ = beam.transmit_offset(config.tx_offset[sector])
         for ping in pings:
             slopes, rates = steering_table(config, ping)
+            tx_offset, base_lag, shifts = ping_settings(config, ping)
+            t_int, _ = beam.transmit_offset(tx_offset[sector])
+            shift = shifts[sector]
             m_s = ping * config.ping_period
             formed = beam.beamform(out.y_i, out.y_q, out.m0, sector, slopes[sector], rates[sector],
-                                   config.base_lag, t_int, config.tx_lead, m_s, config.window)
-            beam16_i, count_i = beam.requantize(formed.beam_i, config.shift[sector])
-            beam16_q, count_q = beam.requantize(formed.beam_q, config.shift[sector])
+                                   base_lag, t_int, config.tx_lead, m_s, config.window)
+            beam16_i, count_i = beam.requantize(formed.beam_i, shift)
+            beam16_q, count_q = beam.requantize(formed.beam_q, shift)
             result = results[ping]
             result.beam_i[sector], result.beam_q[sector] = formed.beam_i, formed.beam_q
             result.beam16_i[sector], result.beam16_q[sector] = beam16_i, beam16_q
@@ -228,7 +253,6 @@ def run_case(config, table, pings=None):
             result.lag_clamps.append(formed.clamps)
             result.requant_saturations.append(count_i + count_q)
             last = ((config.window - 1) // RANGES_PER_PACKET) * RANGES_PER_PACKET
-            shift = config.shift[sector]
             clipped = ((rhe(formed.beam_i[last:], shift) != beam16_i[last:])
                        | (rhe(formed.beam_q[last:], shift) != beam16_q[last:]))
             result.last_packet_saturated.append(bool(np.any(clipped)))

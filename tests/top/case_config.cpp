@@ -49,6 +49,14 @@ int CaseConfig::compare_slot(int ping) const {
     return -1;
 }
 
+int64_t CaseConfig::tx_offset_of(int ping, int sector) const {
+    int64_t offset = tx_offset[sector];
+    for (const CaseEvent &event : events)
+        if (event.kind == "settings" && ping >= event.ping + 2 && std::atoi(event.words[0].c_str()) == sector)
+            offset = std::atoll(event.words[1].c_str());
+    return offset;
+}
+
 bool load_case(const std::string &folder, CaseConfig &config, std::string &error) {
     config.folder = folder;
     size_t slash = folder.find_last_not_of('/');
@@ -176,12 +184,17 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
                     known |= arguments(1) && event.words[0] == domain;
                 if (!known)
                     return fail("reset needs one of dsp, link0 to link3, eth_rx, eth_tx");
-            } else if (event.kind == "table_load_during_sync") {
+            } else if (event.kind == "table_load_during_sync" || event.kind == "repeated_commit" ||
+                       event.kind == "table_half_load" || event.kind == "stale_commit") {
                 if (!arguments(0))
-                    return fail("table_load_during_sync takes no arguments");
-            } else if (event.kind == "backpressure") {
+                    return fail(event.kind + " takes no arguments");
+            } else if (event.kind == "backpressure" || event.kind == "overflow") {
                 if (!arguments(1) || !small_number(0, 1, 10000000))
-                    return fail("backpressure needs CYCLES");
+                    return fail(event.kind + " needs CYCLES");
+            } else if (event.kind == "settings") {
+                if (!arguments(4) || !small_number(0, 0, 3) || !small_number(1, 0, 144000) ||
+                    !small_number(2, 0, 62) || !small_number(3, 0, 31))
+                    return fail("settings needs SECTOR TX_OFFSET BASE_LAG SHIFT within their register ranges");
             } else {
                 return fail("unknown event kind");
             }

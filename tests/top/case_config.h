@@ -7,7 +7,8 @@
 struct CaseEvent {
     int ping = 0;
     int index = 0;
-    std::string kind;               // crc_error, link_stop, reset, table_load_during_sync, backpressure
+    std::string kind;               // crc_error, link_stop, reset, table_load_during_sync, backpressure, overflow,
+                                    // repeated_commit, table_half_load, stale_commit, settings
     std::vector<std::string> words; // arguments after the kind
     int line = 0;
 };
@@ -46,6 +47,7 @@ struct CaseConfig {
 
     int ping_samples() const { return 40 * ping_period; }
     int compare_slot(int ping) const;
+    int64_t tx_offset_of(int ping, int sector) const;   // after settings events, committed two pings on
 };
 
 // Reads config.txt, stimulus.bin and expected.bin. Returns false with a message on any fault.

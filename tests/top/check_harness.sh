@@ -71,6 +71,19 @@ echo "event 1 50000 crc_error 0 0" >> "$WORK/unreached_event/config.txt"
 
 make_case time_out
 
+make_case bad_settings
+echo "event 1 100 settings 4 0 52 20" >> "$WORK/bad_settings/config.txt"
+
+make_case lone_stale_commit
+echo "event 1 2000 stale_commit" >> "$WORK/lone_stale_commit/config.txt"
+
+make_case small_overflow
+echo "event 1 3500 overflow 100" >> "$WORK/small_overflow/config.txt"
+
+# held across the end of ping 1's window, so the last packets are dropped unseen
+make_case late_overflow
+echo "event 1 6500 overflow 90000" >> "$WORK/late_overflow/config.txt"
+
 # case | expected reason | extra options
 CHECKS=(
     "flipped_beam|beam mismatch ping 1|"
@@ -80,6 +93,10 @@ CHECKS=(
     "wrong_flags|last packet flags 0x00, expected 0x08|"
     "unreached_event|never reached its frame|"
     "time_out|time-out|--timeout 3"
+    "bad_settings|settings needs|"
+    "lone_stale_commit|no earlier repeated commit|"
+    "small_overflow|dropped no beam packet|"
+    "late_overflow|seen lost of|"
 )
 for check in "${CHECKS[@]}"; do
     IFS='|' read -r name reason options <<< "$check"

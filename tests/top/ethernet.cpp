@@ -492,6 +492,13 @@ void Host::check_control_reply(const Bytes &payload) {
         return;
     }
 
+    if (drop_armed_ && drop_sequence_ == sequence) {
+        drop_armed_ = false;
+        dropped_replies_[sequence] = payload;
+        ++control_answered;
+        return;
+    }
+
     ControlReply reply;
     reply.time = now_;
     reply.status = payload[8];
@@ -515,7 +522,17 @@ void Host::check_control_reply(const Bytes &payload) {
     ++control_answered;
 }
 
+const Bytes *Host::dropped_reply(uint32_t sequence) const {
+    auto found = dropped_replies_.find(sequence);
+    return found == dropped_replies_.end() ? nullptr : &found->second;
+}
+
 // BEAM PACKETS
+
+uint64_t Host::skipped_ranges(int ping, int sector) const {
+    auto stream = streams_.find({uint32_t(ping), sector});
+    return stream == streams_.end() ? 0 : stream->second.skipped;
+}
 
 uint64_t Host::last_packet_count(int ping, int sector) const {
     auto stream = streams_.find({uint32_t(ping), sector});
@@ -558,12 +575,13 @@ void Host::check_beam_packet(const Bytes &payload) {
     ++beam_packets;
 
     // SEQUENCE
+    bool gaps_allowed = losses_allowed() || drops_allowed();
     if (!have_sequence_) {
         if (sequence != 0 && !losses_allowed())
             fault(std::string("first beam packet after the ping enable is not sequence 0") + where);
         have_sequence_ = true;
     } else if (sequence != expected_sequence_) {
-        if (sequence > expected_sequence_ && losses_allowed())
+        if (sequence > expected_sequence_ && gaps_allowed)
             sequence_gaps += sequence - expected_sequence_;
         else
             fault("beam sequence " + std::to_string(sequence) + " after " +
@@ -580,7 +598,7 @@ void Host::check_beam_packet(const Bytes &payload) {
     last_ping_ = ping;
 
     // HEADER FIELDS
-    int64_t offset = config_.tx_offset[sector];
+    int64_t offset = config_.tx_offset_of(int(ping), sector);
     int64_t whole = (offset + 1600) / 3200;
     if (remainder != offset - 3200 * whole)
         fault("transmit offset remainder " + std::to_string(remainder) + ", expected " +
@@ -596,10 +614,12 @@ void Host::check_beam_packet(const Bytes &payload) {
     flags_seen[sector] |= flags;
 
     Stream &stream = streams_[{ping, sector}];
-    // packets skipped in this stream must be among the sequence numbers lost to a reset
+    // packets skipped in this stream must be among the sequence numbers lost or dropped
     uint64_t skipped = first > stream.next_first ? uint64_t(first - stream.next_first) / 5 : 0;
     if (first != stream.next_first && !(skipped > 0 && skipped <= sequence_gaps - stream.gaps_before))
         fault("first range " + std::to_string(first) + ", expected " + std::to_string(stream.next_first) + where);
+    else if (first > stream.next_first)
+        stream.skipped += uint64_t(first - stream.next_first);
     stream.gaps_before = sequence_gaps;
     if (first >= config_.window)
         fault(std::string("first range beyond the window") + where);

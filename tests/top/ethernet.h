@@ -112,6 +112,10 @@ public:
 
     bool has_reply(uint32_t sequence) const { return replies_.count(sequence) != 0; }
     const ControlReply &reply(uint32_t sequence) const { return replies_.at(sequence); }
+    void forget_reply(uint32_t sequence) { replies_.erase(sequence); }
+    // the PHY loses the next reply to this sequence number, which the host never sees
+    void drop_reply(uint32_t sequence) { drop_sequence_ = sequence; drop_armed_ = true; }
+    const Bytes *dropped_reply(uint32_t sequence) const;
     bool arp_answered = false;
     bool echo_answered = false;
     uint64_t control_sent = 0;              // datagrams put on the line since the last epoch
@@ -121,6 +125,9 @@ public:
     void allow_losses_until(int64_t time) { if (time > loss_allowed_until_) loss_allowed_until_ = time; }
     void end_losses_at(int64_t time) { loss_allowed_until_ = time; }
     bool losses_allowed() const { return now_ <= loss_allowed_until_; }
+    // whole beam packets that the transmit FIFO had no room for, but no torn frame
+    void allow_drops_until(int64_t time) { if (time > drop_allowed_until_) drop_allowed_until_ = time; }
+    bool drops_allowed() const { return now_ <= drop_allowed_until_; }
     void new_epoch();                       // clk_dsp reset: sequence and ping numbers restart
 
     // BEAM PACKETS
@@ -136,6 +143,7 @@ public:
     uint64_t frames_received = 0;
     bool transmit_active() const { return in_frame_; }
     uint64_t last_packet_count(int ping, int sector) const;
+    uint64_t skipped_ranges(int ping, int sector) const;     // ranges of packets lost within the stream
     int flags_of_last_packet(int ping, int sector) const;   // -1 when the packet never came
     uint8_t flags_seen[4] = {};             // OR of every flags byte per sector, current epoch
     // first frame that starts after a given time, for the first-cycle check of the transmit port
@@ -155,6 +163,10 @@ private:
     uint32_t next_sequence_ = 1;
     uint16_t ip_identification_ = 1;
     int64_t loss_allowed_until_ = -1;
+    int64_t drop_allowed_until_ = -1;
+    uint32_t drop_sequence_ = 0;
+    bool drop_armed_ = false;
+    std::map<uint32_t, Bytes> dropped_replies_;
     int64_t watch_time_ = -1;
     int64_t watched_start_ = -1;
     bool watched_done_ = false;
@@ -189,6 +201,7 @@ private:
     struct Stream {
         int next_first = 0;
         uint64_t gaps_before = 0;                       // sequence gaps counted at the last packet
+        uint64_t skipped = 0;                           // ranges of packets lost within the stream
         std::vector<std::pair<int, uint8_t>> flags;     // first range, flags
     };
     std::map<std::pair<uint32_t, int>, Stream> streams_;

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -34,7 +35,8 @@ enum : uint32_t {
     REG_LINK_COUNTERS = 0x30, REG_DDC_SATURATIONS = 0x50, REG_LAG_CLAMPS = 0x54,
     REG_REQUANT_SATURATIONS = 0x58, REG_DEST_MAC_HIGH = 0x60, REG_DEST_MAC_LOW = 0x61,
     REG_DEST_IP = 0x62, REG_DEST_PORT = 0x63, REG_TX_PACKETS = 0x70, REG_TX_DROPPED = 0x71,
-    REG_RX_DATAGRAMS = 0x72, REG_RX_FCS_ERRORS = 0x73, REG_RX_DROPPED = 0x74, REG_TABLE = 0x1000,
+    REG_RX_DATAGRAMS = 0x72, REG_RX_FCS_ERRORS = 0x73, REG_RX_DROPPED = 0x74, REG_TX_LOST = 0x75,
+    REG_TABLE = 0x1000,
 };
 
 uint32_t string_hash(const std::string &text) {
@@ -94,8 +96,11 @@ private:
     int polls_ = 0;
     uint32_t link_restarts_before_[4] = {};
     bool restarts_known_ = false;
-    bool bad_link_restart_delta_allowed_ = false;
-    int links_expected_restarted_ = -1;
+    bool mirrored_committed_ = false;       // the mirrored steering table has been committed
+    bool commit_known_ = false;             // commit datagram kept for a late copy
+    uint32_t commit_sequence_ = 0;
+    std::vector<ControlEntry> commit_entries_;
+    int overflow_events_ = 0;
 
     // SIMULATION
     void step();
@@ -109,6 +114,8 @@ private:
     const ControlReply *transact(uint8_t opcode, const std::vector<ControlEntry> &entries, const std::string &what);
     bool write_registers(const std::vector<ControlEntry> &entries, const std::string &what);
     bool read_registers(const std::vector<uint32_t> &addresses, std::vector<uint32_t> &values, const std::string &what);
+    bool read_entries(const std::vector<uint32_t> &addresses, std::vector<uint32_t> &values, std::vector<uint8_t> &status,
+                      const std::string &what);
     void fault(const std::string &text);
     void note(const std::string &text);
 
@@ -125,14 +132,23 @@ private:
     void event_reset_eth_rx();
     void event_reset_eth_tx();
     void event_table_load(const CaseEvent &event);
+    void event_repeated_commit(const CaseEvent &event);
+    void event_table_half_load(const CaseEvent &event);
+    void event_stale_commit(const CaseEvent &event);
+    void event_settings(const CaseEvent &event);
+    void event_overflow(const CaseEvent &event);
+    bool check_commit_state(uint32_t wanted, const std::string &when);
     bool run_complete() const;
     void final_checks();
 
     int hook_reset(const std::string &domain) const;
     bool wait_reset_end(const std::string &domain, int64_t timeout);
     bool first_cycle_access(const std::string &domain);
+    uint32_t tx_packets_before_ = 0;
     uint32_t tx_dropped_before_ = 0;
-    bool tx_dropped_known_ = false;
+    uint32_t tx_lost_before_ = 0;
+    bool tx_counters_known_ = false;
+    bool tx_lost_known_ = false;
 };
 
 Bench::Bench(const CaseConfig &config, const Options &options) : config_(config), options_(options) {
@@ -342,6 +358,24 @@ bool Bench::read_registers(const std::vector<uint32_t> &addresses, std::vector<u
                   std::to_string(reply->entry_status[i]));
             return false;
         }
+    return true;
+}
+
+// Reads that leave the per-entry status to the caller, for registers that may not be mapped
+bool Bench::read_entries(const std::vector<uint32_t> &addresses, std::vector<uint32_t> &values, std::vector<uint8_t> &status,
+                         const std::string &what) {
+    std::vector<ControlEntry> entries;
+    for (uint32_t address : addresses)
+        entries.push_back({address, 0});
+    const ControlReply *reply = transact(2, entries, what);
+    if (!reply)
+        return false;
+    if (reply->status != 0) {
+        fault(what + ": datagram status " + std::to_string(reply->status));
+        return false;
+    }
+    values = reply->entry_data;
+    status = reply->entry_status;
     return true;
 }
 
@@ -566,17 +600,31 @@ bool Bench::enable_pings() {
         return false;
     enabled_at_ = now_;
 
+    // COUNTERS AT THE PING ENABLE
     std::vector<uint32_t> counters;
+    std::vector<uint8_t> status;
     std::vector<uint32_t> addresses;
     for (int board = 0; board < 4; ++board)
         addresses.push_back(REG_LINK_COUNTERS + 8 * board + 4);
+    addresses.push_back(REG_TX_PACKETS);
     addresses.push_back(REG_TX_DROPPED);
-    if (read_registers(addresses, counters, "restart counters")) {
-        for (int board = 0; board < 4; ++board)
-            link_restarts_before_[board] = counters[board];
-        restarts_known_ = true;
-        tx_dropped_before_ = counters[4];
-        tx_dropped_known_ = true;
+    addresses.push_back(REG_TX_LOST);
+    if (read_entries(addresses, counters, status, "counters at the ping enable")) {
+        bool mapped = true;
+        for (int i = 0; i < 6; ++i)
+            mapped &= status[i] == 0;
+        if (!mapped)
+            fault("restart or transmit counters at the ping enable read with a bad status");
+        else {
+            for (int board = 0; board < 4; ++board)
+                link_restarts_before_[board] = counters[board];
+            restarts_known_ = true;
+            tx_packets_before_ = counters[4];
+            tx_dropped_before_ = counters[5];
+            tx_counters_known_ = true;
+        }
+        tx_lost_known_ = status[6] == 0;
+        tx_lost_before_ = counters[6];
     }
     return true;
 }
@@ -619,6 +667,16 @@ void Bench::service_events() {
                 event_reset_link(domain[4] - '0');
         } else if (event.kind == "table_load_during_sync") {
             event_table_load(event);
+        } else if (event.kind == "repeated_commit") {
+            event_repeated_commit(event);
+        } else if (event.kind == "table_half_load") {
+            event_table_half_load(event);
+        } else if (event.kind == "stale_commit") {
+            event_stale_commit(event);
+        } else if (event.kind == "settings") {
+            event_settings(event);
+        } else if (event.kind == "overflow") {
+            event_overflow(event);
         } else if (event.kind == "backpressure") {
             // the transmit clocks stop between frames, so the PHY never sees a frame paused
             run_until([&] { return !host_->transmit_active(); }, 100 * US, "an idle transmit line", 1);
@@ -651,7 +709,8 @@ void Bench::event_reset_dsp() {
         board->restart_run();
     host_->new_epoch();
     restarts_known_ = false;
-    tx_dropped_known_ = false;
+    tx_counters_known_ = false;
+    tx_lost_known_ = false;
     run_for(5 * US);
     top_->reset_n = 1;
     if (!run_until([&] { return hook_reset("dsp") == 0 && hook_reset("eth_rx") == 0; }, 10 * US, "the clk_dsp reset to end", 1))
@@ -667,7 +726,6 @@ void Bench::event_reset_link(int board) {
         return;
     run_until([&] { return hook_reset("link" + std::to_string(board)) == 0; }, 100 * US, "the link reset to end", 1);
     note("link " + std::to_string(board) + " out of reset, its front end sending in the first link clock");
-    links_expected_restarted_ = board;
     std::vector<uint32_t> values;
     bool locked = false;
     for (int poll = 0; poll < 40 && !locked && !timed_out_; ++poll) {
@@ -735,7 +793,151 @@ void Bench::event_table_load(const CaseEvent &event) {
     const ControlReply *reply = transact(1, {{REG_COMMIT, uint32_t(event.ping + 1)}}, "commit for the running ping");
     if (reply && (reply->status != 0 || reply->entry_status[0] == 0))
         fault("commit for ping " + std::to_string(event.ping + 1) + " after its sync was not refused");
-    write_registers({{REG_COMMIT, uint32_t(event.ping + 2)}}, "commit for the next ping");
+    if (write_registers({{REG_COMMIT, uint32_t(event.ping + 2)}}, "commit for the next ping"))
+        mirrored_committed_ = true;
+}
+
+// COMMIT reads bit 31 committed and not yet taken, bit 30 spare written since the last swap
+bool Bench::check_commit_state(uint32_t wanted, const std::string &when) {
+    std::vector<uint32_t> values;
+    if (!read_registers({REG_COMMIT}, values, "COMMIT " + when))
+        return false;
+    if ((values[0] >> 30) != wanted) {
+        char text[160];
+        std::snprintf(text, sizeof text, "COMMIT reads 0x%08x %s, expected bits 31:30 = %u%u", values[0], when.c_str(),
+                      wanted >> 1, wanted & 1);
+        fault(text);
+        return false;
+    }
+    return true;
+}
+
+// The mirrored table is committed for the next ping close before its sync, and the PHY loses the
+// reply. The host sends the datagram again after its 300 us time-out, which falls after the sync,
+// so an execution of the repeat would be refused and its reply would differ from the lost one.
+void Bench::event_repeated_commit(const CaseEvent &event) {
+    const FrontEnd &board = *boards_[0];
+    uint32_t ping = uint32_t(event.ping + 1);
+    if (!write_table(true, 0, 8))
+        return;
+    int64_t send_at = config_.ping_samples() - 180;
+    run_until([&] { return board.run_ping() != event.ping || board.index() >= send_at; }, 20 * MS, "the commit point", 16);
+    if (board.run_ping() != event.ping) {
+        fault("repeated commit: the table load ran past sync " + std::to_string(ping));
+        return;
+    }
+
+    std::vector<ControlEntry> entries = {{REG_COMMIT, ping}};
+    uint32_t sequence = host_->new_sequence();
+    host_->drop_reply(sequence);
+    host_->send_control(1, entries, sequence);
+    run_for(300 * US);
+    const Bytes *lost = host_->dropped_reply(sequence);
+    if (!lost) {
+        fault("repeated commit: the commit for ping " + std::to_string(ping) + " got no reply to lose");
+        return;
+    }
+    if (board.run_ping() != event.ping + 1) {
+        fault("repeated commit: sync " + std::to_string(ping) + " did not fall between the commit and its repeat");
+        return;
+    }
+
+    host_->send_control(1, entries, sequence);
+    if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the reply to the repeated commit", 16))
+        return;
+    const ControlReply &reply = host_->reply(sequence);
+    if (reply.payload != *lost)
+        fault("repeated commit for ping " + std::to_string(ping) + " was executed again, its reply differs from the lost one");
+    else if (reply.status != 0 || reply.entry_status[0] != 0)
+        fault("commit for ping " + std::to_string(ping) + " sent before its sync was refused");
+    else {
+        char text[160];
+        std::snprintf(text, sizeof text, "repeated commit for ping %u answered with the stored reply, %lld samples after its sync",
+                      ping, (long long)board.index());
+        note(text);
+    }
+    check_commit_state(0, "after the repeated commit");
+    commit_known_ = true;
+    commit_sequence_ = sequence;
+    commit_entries_ = entries;
+    mirrored_committed_ = true;
+}
+
+// Half of the table that is not in use is written before the next sync, and no commit follows
+void Bench::event_table_half_load(const CaseEvent &event) {
+    if (!write_table(!mirrored_committed_, 0, 4))
+        return;
+    if (boards_[0]->run_ping() != event.ping) {
+        fault("half table load: sync " + std::to_string(event.ping + 1) + " came before its fourth datagram");
+        return;
+    }
+    note("half table load: four of eight datagrams written before sync " + std::to_string(event.ping + 1) + ", no commit");
+    check_commit_state(1, "after the half table load");
+}
+
+// A late copy of the last repeated commit arrives after other datagrams. It is executed, and the
+// commit is refused because its ping has started.
+void Bench::event_stale_commit(const CaseEvent &event) {
+    if (!commit_known_) {
+        fault("stale commit: no earlier repeated commit to send again");
+        return;
+    }
+    host_->forget_reply(commit_sequence_);
+    host_->send_control(1, commit_entries_, commit_sequence_);
+    if (!run_until([&] { return host_->has_reply(commit_sequence_); }, 300 * US, "the reply to the late commit", 16))
+        return;
+    const ControlReply &reply = host_->reply(commit_sequence_);
+    std::string what = "late copy of the commit for ping " + std::to_string(commit_entries_[0].data) + " in ping " +
+                       std::to_string(event.ping);
+    if (reply.status != 0)
+        fault(what + ": datagram status " + std::to_string(reply.status));
+    else if (reply.entry_status[0] == 0)
+        fault(what + " was accepted");
+    else
+        note(what + " refused with status " + std::to_string(reply.entry_status[0]));
+    check_commit_state(1, "after the late commit");
+}
+
+// Committed settings written in mid-ping and committed for two pings on
+void Bench::event_settings(const CaseEvent &event) {
+    uint32_t sector = uint32_t(std::atoi(event.words[0].c_str()));
+    std::vector<ControlEntry> entries = {
+        {REG_TX_OFFSET + sector, uint32_t(std::atoll(event.words[1].c_str()))},
+        {REG_BASE_LAG, uint32_t(std::atoi(event.words[2].c_str()))},
+        {REG_SHIFT + sector, uint32_t(std::atoi(event.words[3].c_str()))},
+    };
+    if (!write_registers(entries, "settings in mid-ping"))
+        return;
+    std::vector<uint32_t> addresses, values;
+    for (const ControlEntry &entry : entries)
+        addresses.push_back(entry.address);
+    if (read_registers(addresses, values, "settings read-back"))
+        for (size_t i = 0; i < entries.size(); ++i)
+            if (values[i] != entries[i].data) {
+                char text[128];
+                std::snprintf(text, sizeof text, "register 0x%04x reads %u after writing %u", addresses[i], values[i], entries[i].data);
+                fault(text);
+            }
+    uint32_t ping = uint32_t(event.ping + 2);
+    if (!write_registers({{REG_COMMIT, ping}}, "commit of the settings for ping " + std::to_string(ping)))
+        return;
+    if (boards_[0]->run_ping() != event.ping)
+        fault("settings: sync " + std::to_string(event.ping + 1) + " came before the commit");
+    else
+        note("settings of sector " + event.words[0] + " written in ping " + std::to_string(event.ping) + " and committed for ping " +
+             std::to_string(ping));
+}
+
+// The transmit clocks stop between frames for longer than the beam FIFO can cover. No status poll
+// runs meanwhile, because its reply could not leave.
+void Bench::event_overflow(const CaseEvent &event) {
+    int64_t cycles = std::atoll(event.words[0].c_str());
+    run_until([&] { return !host_->transmit_active(); }, 100 * US, "an idle transmit line", 1);
+    int64_t held = cycles * 8 * NS;
+    host_->allow_drops_until(now_ + held + 400 * US);
+    tx_clock_->stall(cycles);
+    run_for(held + 10 * US);
+    ++overflow_events_;
 }
 
 bool Bench::run_complete() const {
@@ -749,7 +951,8 @@ bool Bench::run_complete() const {
 // FINAL CHECKS
 
 void Bench::final_checks() {
-    std::vector<uint32_t> addresses = {REG_STATUS, REG_TX_PACKETS, REG_TX_DROPPED, REG_RX_DATAGRAMS, REG_RX_FCS_ERRORS, REG_RX_DROPPED};
+    std::vector<uint32_t> addresses = {REG_STATUS, REG_TX_PACKETS, REG_TX_DROPPED, REG_TX_LOST, REG_RX_DATAGRAMS,
+                                       REG_RX_FCS_ERRORS, REG_RX_DROPPED};
     for (int board = 0; board < 4; ++board)
         for (int counter = 0; counter < 6; ++counter)
             addresses.push_back(REG_LINK_COUNTERS + 8 * board + counter);
@@ -760,8 +963,18 @@ void Bench::final_checks() {
     }
     uint64_t answered = host_->control_answered;
     std::vector<uint32_t> values;
-    if (!read_registers(addresses, values, "final counters"))
+    std::vector<uint8_t> status_of;
+    if (!read_entries(addresses, values, status_of, "final counters"))
         return;
+    bool tx_lost_read = true;
+    for (size_t i = 0; i < addresses.size(); ++i)
+        if (status_of[i] != 0) {
+            char text[160];
+            std::snprintf(text, sizeof text, "final read of 0x%04x has status %d%s", addresses[i], status_of[i],
+                          addresses[i] == REG_TX_LOST ? ", so the transmit loss rule cannot be checked" : "");
+            fault(text);
+            tx_lost_read &= addresses[i] != REG_TX_LOST;
+        }
     auto value = [&](uint32_t address) {
         for (size_t i = 0; i < addresses.size(); ++i)
             if (addresses[i] == address)
@@ -769,11 +982,19 @@ void Bench::final_checks() {
         return 0u;
     };
 
-    bool link_events = false, tx_reset = false, rx_reset = false;
-    int crc_events[4] = {};
+    // Events after the last clk_dsp reset count, because that reset clears the counters
+    bool tx_reset = false, rx_reset = false;
+    int crc_events[4] = {}, link_losses[4] = {};
     for (const CaseEvent &event : config_.events) {
-        if (event.kind == "link_stop" || (event.kind == "reset" && event.words[0].compare(0, 4, "link") == 0))
-            link_events = true;
+        if (event.kind == "reset" && event.words[0] == "dsp") {
+            std::fill(crc_events, crc_events + 4, 0);
+            std::fill(link_losses, link_losses + 4, 0);
+            tx_reset = false;
+        }
+        if (event.kind == "link_stop")
+            ++link_losses[std::atoi(event.words[0].c_str())];
+        if (event.kind == "reset" && event.words[0].compare(0, 4, "link") == 0)
+            ++link_losses[event.words[0][4] - '0'];
         if (event.kind == "reset" && event.words[0] == "eth_tx")
             tx_reset = true;
         if (event.kind == "reset" && (event.words[0] == "eth_rx" || event.words[0] == "dsp"))
@@ -791,6 +1012,8 @@ void Bench::final_checks() {
     }
 
     // LINK COUNTERS
+    if (!restarts_known_)
+        fault("LINK_RESTARTS not read at the ping enable, so the restart counts were not checked");
     for (int board = 0; board < 4; ++board) {
         uint32_t base = REG_LINK_COUNTERS + 8 * board;
         uint32_t crc = value(base), code = value(base + 1), index = value(base + 2), missing = value(base + 3);
@@ -804,7 +1027,12 @@ void Bench::final_checks() {
                           'A' + board, fe_status, flags);
             fault(text);
         }
-        if (link_events)
+        // every stop or reset takes the link out of use exactly once
+        uint32_t restarted = restarts - link_restarts_before_[board];
+        if (restarts_known_ && restarted != uint32_t(link_losses[board]))
+            fault("LINK_RESTARTS of board " + std::string(1, char('A' + board)) + " grew by " + std::to_string(restarted) +
+                  ", expected " + std::to_string(link_losses[board]));
+        if (link_losses[board])
             continue;
         if (crc != uint32_t(crc_events[board]))
             fault("LINK_CRC_ERRORS of board " + std::string(1, char('A' + board)) + " is " + std::to_string(crc) +
@@ -813,18 +1041,7 @@ void Bench::final_checks() {
             fault("LINK_MISSING of board " + std::string(1, char('A' + board)) + " is " + std::to_string(missing) +
                   ", expected " + std::to_string(12 * crc_events[board]) + " (12 per failed frame, no stale reads)");
         if (code != 0 || index != 0)
-            fault("code or index errors on board " + std::string(1, char('A' + board)) + " with no link disturbed");
-        if (restarts_known_ && restarts != link_restarts_before_[board])
-            fault("board " + std::string(1, char('A' + board)) + " restarted during the pings");
-    }
-    if (links_expected_restarted_ >= 0 && restarts_known_) {
-        for (int board = 0; board < 4; ++board) {
-            uint32_t delta = value(REG_LINK_COUNTERS + 8 * board + 4) - link_restarts_before_[board];
-            uint32_t wanted = board == links_expected_restarted_ ? 1 : 0;
-            if (delta != wanted)
-                fault("LINK_RESTARTS of board " + std::string(1, char('A' + board)) + " grew by " + std::to_string(delta) +
-                      ", expected " + std::to_string(wanted));
-        }
+            fault("code or index errors on board " + std::string(1, char('A' + board)) + ", whose link was not disturbed");
     }
 
     // SATURATION COUNTERS AGAINST THE FLAGS
@@ -846,24 +1063,42 @@ void Bench::final_checks() {
         fault("LAG_CLAMPS total " + std::to_string(clamp_total) + " disagrees with the packet flags");
 
     // ETHERNET COUNTERS
-    uint32_t tx_packets = value(REG_TX_PACKETS), tx_dropped = value(REG_TX_DROPPED);
+    // Every live sequence number missing at the host was dropped whole or lost to a reset, and
+    // TX_PACKETS counts the packets handed to the MAC, so it lies between the packets received
+    // and those plus the ones lost.
+    uint32_t tx_packets = value(REG_TX_PACKETS), tx_dropped = value(REG_TX_DROPPED), tx_lost = value(REG_TX_LOST);
     uint32_t datagrams = value(REG_RX_DATAGRAMS);
-    std::snprintf(text, sizeof text, "Ethernet: %llu beam packets received, TX_PACKETS %u, TX_DROPPED %u, %llu torn frames, "
+    uint64_t received = host_->beam_packets, missing = host_->sequence_gaps;
+    std::snprintf(text, sizeof text, "Ethernet: %llu beam packets received, TX_PACKETS %u, TX_DROPPED %u, TX_LOST %u, %llu torn frames, "
                   "%llu sequence numbers missing, RX_DATAGRAMS %u, RX_FCS_ERRORS %u, RX_DROPPED %u",
-                  (unsigned long long)host_->beam_packets, tx_packets, tx_dropped, (unsigned long long)host_->frames_torn,
-                  (unsigned long long)host_->sequence_gaps, datagrams, value(REG_RX_FCS_ERRORS), value(REG_RX_DROPPED));
+                  (unsigned long long)received, tx_packets, tx_dropped, tx_lost, (unsigned long long)host_->frames_torn,
+                  (unsigned long long)missing, datagrams, value(REG_RX_FCS_ERRORS), value(REG_RX_DROPPED));
     note(text);
-    if (!tx_reset) {
-        if (tx_packets != host_->beam_packets)
-            fault("TX_PACKETS " + std::to_string(tx_packets) + " but " + std::to_string(host_->beam_packets) + " beam packets arrived");
-        if (tx_dropped != 0 || host_->sequence_gaps != 0)
-            fault("beam packets lost with no transmit reset");
-    } else if (tx_dropped_known_) {
+    bool counters_known = tx_lost_read && tx_counters_known_ && tx_lost_known_;
+    if (tx_lost_read && !counters_known)
+        fault("transmit counters not read at the ping enable, so the transmit loss rule was not checked");
+    if (counters_known) {
+        uint64_t handed = tx_packets - tx_packets_before_;
         uint64_t dropped = tx_dropped - tx_dropped_before_;
-        if (host_->sequence_gaps < dropped || host_->sequence_gaps > dropped + host_->frames_torn)
-            fault("transmit reset lost " + std::to_string(host_->sequence_gaps) + " sequence numbers but TX_DROPPED grew by " +
-                  std::to_string(dropped));
+        uint64_t lost = tx_lost - tx_lost_before_;
+        std::snprintf(text, sizeof text, "transmit: %llu sequence numbers missing, TX_DROPPED grew by %llu and TX_LOST by %llu, "
+                      "%llu packets handed to the MAC and %llu received", (unsigned long long)missing,
+                      (unsigned long long)dropped, (unsigned long long)lost, (unsigned long long)handed,
+                      (unsigned long long)received);
+        if (missing != dropped + lost)
+            fault(text);
+        else if (handed < received || handed > received + lost)
+            fault(text);
+        else
+            note(text);
+        if (!tx_reset && lost != 0)
+            fault("TX_LOST grew by " + std::to_string(lost) + " with no transmit reset");
+        if (overflow_events_ == 0 && dropped != 0)
+            fault("TX_DROPPED grew by " + std::to_string(dropped) + " with no overflow event");
+        if (overflow_events_ > 0 && dropped == 0)
+            fault("the overflow events dropped no beam packet, so the FIFO never overflowed");
     }
+
     // the final read counts itself before it is answered
     if (!tx_reset && datagrams != answered + 1)
         fault("RX_DATAGRAMS " + std::to_string(datagrams) + " but " + std::to_string(answered + 1) + " datagrams were answered");
@@ -873,21 +1108,20 @@ void Bench::final_checks() {
         fault("receive FCS errors or drops with no receive reset");
 
     // BEAMS AND FLAGS
-    for (int ping : config_.compare)
+    // Packets lost within a stream are seen as skipped ranges, and only a transmit reset may lose
+    // a packet of a ping that is not compared without the host seeing it.
+    uint64_t wanted_packets = uint64_t(config_.window + 4) / 5;
+    uint64_t wanted_words = 0;
+    for (int ping = 0; ping < config_.pings; ++ping)
         for (int sector = 0; sector < 4; ++sector) {
+            bool compared = config_.compare_slot(ping) >= 0;
             uint64_t count = host_->last_packet_count(ping, sector);
-            uint64_t wanted = uint64_t(config_.window + 4) / 5;
-            if (count != wanted)
+            uint64_t skipped = host_->skipped_ranges(ping, sector);
+            if (compared)
+                wanted_words += (uint64_t(config_.window) - skipped) * 128;
+            if ((compared || !tx_reset) && count + skipped / 5 != wanted_packets)
                 fault("ping " + std::to_string(ping) + " sector " + std::to_string(sector) + ": " + std::to_string(count) +
-                      " of " + std::to_string(wanted) + " packets");
-        }
-    for (int ping = 0; ping < config_.pings && !tx_reset; ++ping)
-        for (int sector = 0; sector < 4; ++sector) {
-            uint64_t count = host_->last_packet_count(ping, sector);
-            uint64_t wanted = uint64_t(config_.window + 4) / 5;
-            if (count != wanted && config_.compare_slot(ping) < 0)
-                fault("ping " + std::to_string(ping) + " sector " + std::to_string(sector) + ": " + std::to_string(count) +
-                      " of " + std::to_string(wanted) + " packets");
+                      " packets and " + std::to_string(skipped / 5) + " seen lost of " + std::to_string(wanted_packets));
         }
     for (const FlagExpectation &expectation : config_.flags) {
         int flags = host_->flags_of_last_packet(expectation.ping, expectation.sector);
@@ -908,9 +1142,8 @@ void Bench::final_checks() {
     std::snprintf(text, sizeof text, "beams: %llu of %llu samples differ from the model", (unsigned long long)host_->sample_mismatches,
                   (unsigned long long)host_->samples_compared);
     note(text);
-    uint64_t wanted = uint64_t(config_.compare.size()) * 4 * config_.window * 128;
-    if (host_->samples_compared != wanted)
-        fault("compared " + std::to_string(host_->samples_compared) + " beam words, expected " + std::to_string(wanted));
+    if (host_->samples_compared != wanted_words)
+        fault("compared " + std::to_string(host_->samples_compared) + " beam words, expected " + std::to_string(wanted_words));
 }
 
 int Bench::run() {

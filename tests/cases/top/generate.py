@@ -58,8 +58,8 @@ def event(ping, index, kind, *args):
 # CASES
 # Each returns the config, the tones, the notes for config.txt, the flags of the
 # compared pings (value, or value and mask) and optionally further flag lines.
-# Bit 7 comes from the model's last packet, and the DDC saturation bit is checked
-# against the model's saturation count.
+# Bit 7 comes from the model's last packet, and the DDC saturation and lag clamp
+# bits are checked against the model's counts.
 
 def smoke():
     config = base_case(11, ping_period=200, window=100, pings=2, compare=[1])
@@ -154,9 +154,61 @@ def backpressure_tx():
     return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
 
 
+def dr15_relock_after_sync():
+    config = base_case(23)
+    config.events = [event(1, 10800, "link_stop", 3, 3600)]
+    notes = ["Board D stops 90 % through ping 1 and its clock returns 20 % into ping 2. The link",
+             "rejoins at sync 3, so pings 1 and 2 are invalid and their beams have zeros for board D",
+             "from the stop on. Ping 3 is valid, because its filter history starts after sync 3 plus L."]
+    return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x01, 0xEF), 3: (0x00, 0xEF)}
+
+
+def dr16_repeated_commit():
+    config = base_case(24)
+    config.events = [event(1, config.ping_samples - 1200, "repeated_commit"),
+                     event(2, config.ping_samples - 300, "table_half_load"),
+                     event(3, 600, "stale_commit")]
+    notes = ["The mirrored table is committed for ping 2 shortly before sync 2. The reply is lost and",
+             "the datagram is repeated after sync 2, so a second execution would be refused. Half of",
+             "the plain table is written before sync 3 and never committed, and a late copy of the",
+             "commit for ping 2 arrives in ping 3. Ping 3 keeps the mirrored table and is flagged."]
+    return config, TONES, notes, {1: 0x00, 2: 0x00, 3: 0x08}
+
+
+def dr17_settings_mid_ping():
+    config = base_case(25)
+    config.events = [event(1, 6000, "settings", 1, 70000, 46, 23)]
+    notes = ["In mid-ping 1 the host writes TX_OFFSET[1] = 70,000 (t_int 22), BASE_LAG = 46 and",
+             "SHIFT[1] = 23, and commits them for ping 3. Pings 1 and 2 use the old set, and ping 2",
+             "is flagged steering kept because the spare set was written. Ping 3 uses the new set.",
+             "The beams do not depend on the base lag unless a lag clamps, so the new base lag is",
+             "chosen to clamp some lags of sector 3 (t_int 45) from ping 3 on."]
+    return config, TONES, notes, {1: 0x00, 2: 0x08, 3: (0x00, 0xBF)}, [(3, 3, 0x40, 0x40)]
+
+
+def dr2_reset_links():
+    config = base_case(26, pings=7, compare=[2, 4, 6])
+    config.events = [event(1, 4000, "reset", "link0"), event(3, 4000, "reset", "link2"),
+                     event(5, 4000, "reset", "link3")]
+    notes = ["Link domains of boards A, C and D are reset alone in pings 1, 3 and 5. Each reset",
+             "makes its own ping invalid, and the ping after it is intact and compared."]
+    extra = [(p, s, 0x01, 0x01) for p in (1, 3, 5) for s in range(4)]
+    return config, TONES, notes, {p: (0x00, 0xEF) for p in (2, 4, 6)}, extra
+
+
+def overflow_tx():
+    config = base_case(27)
+    config.events = [event(1, 4000, "overflow", 30000), event(2, 7000, "overflow", 90000)]
+    notes = ["The RGMII transmit path is held busy for 240 us in ping 1 and 720 us in ping 2, longer",
+             "than the 4 KB beam FIFO can cover, so whole packets are dropped. Every packet that",
+             "arrives carries the model's beams."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
 CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_sync,
          dr2_reset("dsp"), dr2_reset("link1"), dr2_reset("eth_rx"), dr2_reset("eth_tx"),
-         dr10_sync_during_load, dr7_tone_above_clip, backpressure_tx]
+         dr10_sync_during_load, dr7_tone_above_clip, backpressure_tx, dr15_relock_after_sync,
+         dr16_repeated_commit, dr17_settings_mid_ping, dr2_reset_links, overflow_tx]
 
 
 def build(case, out_root):
@@ -167,10 +219,13 @@ def build(case, out_root):
     results = system.run_case(config, table)
 
     flags = []
+    clamps_expected = {(p, s) for p, s, v, m in extra if v & m & 0x40}
     for ping in config.compare:
         result = results[ping]
-        if any(result.lag_clamps):
-            raise RuntimeError("%s: ping %d clamps ring lags" % (case.__name__, ping))
+        for sector in range(system.SECTORS):
+            if bool(result.lag_clamps[sector]) != ((ping, sector) in clamps_expected):
+                raise RuntimeError("%s: ping %d sector %d clamps %d ring lags" % (
+                    case.__name__, ping, sector, result.lag_clamps[sector]))
         value, mask = expected[ping] if isinstance(expected[ping], tuple) else (expected[ping], 0xFF)
         for sector in range(system.SECTORS):
             sector_value = value | (0x80 if result.last_packet_saturated[sector] else 0)

@@ -49,10 +49,10 @@ Every frame sent by the image must have the preamble and SFD, a good FCS, at lea
 
 - ARP and ICMP echo replies, field by field.
 - Control replies against the host part of the interface document: the request's 8 header bytes, datagram status, and a status and 4 data bytes per entry. A reply to a sequence number never sent, or more replies than transmissions, fail.
-- Beam packets: magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds (0, as no PPS edge is driven), transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)`, no resent flag, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector, and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
+- Beam packets: magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds (0, as no PPS edge is driven), transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)` of the ping's own committed set, no resent flag, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector (a gap in either is allowed only during a reset or an `overflow` event, and only as whole packets), and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
 - Every beam word of every compared ping against `expected.bin`, and the flags of the last packet of each ping and sector against the case's `expect_flags` lines.
 
-A control datagram that gets no reply within 300 µs is sent again with the same sequence number, up to five times. Outside a reset this is a failure. Every 500 µs of the run the host reads `STATUS` and `PING_NUMBER`, so the register port is checked throughout link loss and restarts, and `PING_NUMBER` must be within one of the front ends' ping.
+A control datagram that gets no reply within 300 µs is sent again with the same sequence number, up to five times. Outside a reset this is a failure. On request the PHY loses one reply frame of a given sequence number, which the host never sees but which counts as answered. Every 500 µs of the run the host reads `STATUS` and `PING_NUMBER`, so the register port is checked throughout link loss and restarts, and `PING_NUMBER` must be within one of the front ends' ping.
 
 ## Scenario
 
@@ -73,7 +73,7 @@ Every reset is caused the way the hardware causes it. The end of a reset is take
 | Domain | Cause | Mid-traffic | First access |
 |---|---|---|---|
 | `clk_dsp` | `reset_n` low for 5 µs | beam packets and a 64-entry datagram on the line | a read of `ID` whose first byte is on RXD at the first RXC edge after `rst_dsp` and `rst_eth_rx` have both ended. The first frame sent afterwards must be whole |
-| link k | `CONTROL` bits 7:4 (restart) | the front end keeps sending | the front end sends in the first link clock. The link must relock within 1 ms, and `LINK_RESTARTS` must grow by exactly 1 for that board only |
+| link k | `CONTROL` bits 7:4 (restart) | the front end keeps sending | the front end sends in the first link clock. The link must relock within 1 ms. `LINK_RESTARTS` of that board grows by one per reset, and of no other board |
 | `eth_rx_clk` | RXC stopped for 4 µs after a falling edge | a 64-entry datagram cut on the line | a read of `ID` at the first RXC edge after `rst_eth_rx` ends, then the cut datagram again with its own sequence number |
 | `eth_tx_clk` | `sim_pll_b_locked` low for 2 µs while a frame is on TXD | beam packets | a read of `ID` at once. The first frame after the reset must be whole |
 | (link k) | `link_stop` events stop the forwarded clock | | |
@@ -82,20 +82,36 @@ The datagram on the line during a reset rewrites the beam destination with its o
 
 `backpressure CYCLES` stops both transmit clocks for that many cycles, starting between frames, so the transmit FIFO fills while the PHY sees an idle line. No beam packet may be lost.
 
+`overflow CYCLES` stops them in the same way for longer than the 4 KB beam FIFO can cover (three packets of 1,326 bytes). No status poll runs while the clocks are stopped, because its reply could not leave. Sequence gaps and skipped range samples are allowed from the stop until 400 µs after it ends, torn frames are not, and at least one packet must be dropped in the run.
+
+## Committed set events
+
+| Event | Action | Checked |
+|---|---|---|
+| `table_load_during_sync` | the mirrored table in eight datagrams across sync P+1, then `COMMIT` = P+1 and `COMMIT` = P+2 | the commit for the running ping is refused, the other accepted |
+| `repeated_commit` | the mirrored table, then `COMMIT` = P+1 sent 180 samples before sync P+1. The PHY loses the reply, and the host sends the same datagram 300 µs later, after the sync | the repeat's reply equals the lost one byte for byte and accepts the commit, so the repeat was not executed again. Afterwards `COMMIT` bits 31:30 read 00 |
+| `table_half_load` | datagrams 0 to 3 of the table not in use (the plain one after a mirrored commit), all before sync P+1, and no commit | `COMMIT` bits 31:30 read 01 |
+| `stale_commit` | the datagram of the last `repeated_commit` once more, with its sequence number, after other datagrams | it is executed, the commit entry has a non-zero status, and `COMMIT` bits 31:30 read 01 |
+| `settings S TICKS M SHIFT` | `TX_OFFSET[S]`, `BASE_LAG` and `SHIFT[S]` in one datagram, read back, then `COMMIT` = P+2, all before sync P+1 | every write accepted and read back as written |
+
+The beams and flags that follow from these events are checked through `expected.bin` and the `expect_flags` lines.
+
 ## Checks at the end of a run
 
 | Check | Rule |
 |---|---|
 | `STATUS` | bits 10:0 all set |
 | `LINK_FE_STATUS[k]` | the flags character sent on both lanes |
-| `LINK_CRC_ERRORS[k]`, `LINK_MISSING[k]` | the case's CRC errors on board k, and 12 missing samples for each, when no link is stopped or reset. Zero missing samples in every other ping is the DR-1 check |
-| `LINK_CODE_ERRORS[k]`, `LINK_INDEX_ERRORS[k]`, `LINK_RESTARTS[k]` | zero, and no restart after the ping enable, when no link is stopped or reset |
+| `LINK_RESTARTS[k]` | grown since the ping enable by exactly the `link_stop` and `reset link<k>` events of board k |
+| `LINK_CRC_ERRORS[k]`, `LINK_MISSING[k]` | the case's CRC errors on board k, and 12 missing samples for each, when board k is not stopped or reset. Zero missing samples in every other ping is the DR-1 check |
+| `LINK_CODE_ERRORS[k]`, `LINK_INDEX_ERRORS[k]` | zero when board k is not stopped or reset |
 | `REQUANT_SATURATIONS[s]` | non-zero exactly when a packet of sector s had flag bit 7 |
 | `DDC_SATURATIONS`, `LAG_CLAMPS` | total non-zero exactly when a packet had flag bit 5 or 6 |
-| `TX_PACKETS`, `TX_DROPPED` | beam packets received and 0, with no transmit reset. With one, the missing sequence numbers must equal the growth of `TX_DROPPED`, plus at most the frames cut |
+| `TX_DROPPED`, `TX_LOST` | the live sequence numbers missing at the host equal the growth of `TX_DROPPED` plus `TX_LOST` since the ping enable exactly. `TX_LOST` grows only with a transmit reset, and `TX_DROPPED` grows exactly when the case has `overflow` events |
+| `TX_PACKETS` | packets handed to the MAC, so its growth is at least the beam packets received and at most those plus the growth of `TX_LOST` |
 | `RX_DATAGRAMS` | the replies received since the last `clk_dsp` reset plus the final read itself, so no datagram was replayed or torn into an extra one. With a transmit reset, at least that and at most the datagrams sent |
 | `RX_FCS_ERRORS`, `RX_DROPPED` | zero with no receive or `clk_dsp` reset |
-| packets | every ping of the run complete in every sector, unless a transmit reset lost packets |
+| packets | every ping of the run complete in every sector, counting the packets that the host saw missing within a stream. A transmit reset may lose packets of a ping that is not compared. The beam words compared are those of every packet that arrived |
 
 ## Not modelled
 
@@ -115,4 +131,5 @@ Measured on this machine with all cases at once on 15 cores, each case on one co
 | one case alone | about 117,000 `clk_dsp` cycles per second |
 | `smoke`, 2 pings of 200 output periods | 1.27 million cycles, 11 s |
 | a four-ping case of 300 output periods | 3.83 million cycles, 33 s alone |
-| `run_all.sh`, 12 cases | 58 s to 113 s, depending on the other load on the machine |
+| `dr2_reset_links`, 7 pings of 300 output periods | 6.71 million cycles, 79 s beside four other cases |
+| `run_all.sh`, 17 cases | 96 s to 112 s, depending on the other load on the machine |

@@ -4,7 +4,7 @@ Every folder here is one case of the top-level testbench. The files are generate
 
     python3 tests/cases/top/generate.py [CASE ...]
 
-from the bit-exact model in `model/`, so do not edit them. The generator checks that each `config.txt` reads back, that no compared ping clamps a ring lag, and that the DDC saturates exactly where a case says it must.
+from the bit-exact model in `model/`, so do not edit them. The generator checks that each `config.txt` reads back, and that ring lags clamp and the DDC saturates in a compared ping exactly where the case says they must.
 
 ## Files
 
@@ -46,8 +46,15 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `reset DOMAIN` | assert that domain's reset (`dsp`, `link0` to `link3`, `eth_rx`, `eth_tx`) at that point in mid-traffic, and make a register access in the first cycle after it ends | see below |
 | `table_load_during_sync` | start writing a replacement steering table in which beam b of every sector takes the slope and rate of beam 63 - b, spread over several datagrams so that sync P+1 falls between two of them. After sync P+1 write COMMIT = P+1, which is refused, then COMMIT = P+2 | ping P+1 keeps the old table and is flagged steering kept. Pings from P+2 on use the new table |
 | `backpressure CYCLES` | hold the RGMII transmit path busy for CYCLES `eth_tx_clk` cycles, in a way that the testbench defines | no effect. No beam may be lost |
+| `overflow CYCLES` | as `backpressure`, for long enough that the 4 KB beam FIFO overflows | no effect on the beams. Whole packets are dropped, and at least one must be |
+| `repeated_commit` | load the replacement steering table, commit it for ping P+1 shortly before sync P+1 with the reply lost on the line, and send the same datagram again after sync P+1 | pings from P+1 on use the new table |
+| `table_half_load` | write the first half of the table not in use, so that sync P+1 falls after it, and commit nothing | ping P+1 keeps the current table and is flagged steering kept |
+| `stale_commit` | send the datagram of the last `repeated_commit` once more, after other datagrams. It must be executed and its commit refused | no effect |
+| `settings S TICKS M SHIFT` | write TX_OFFSET[S], BASE_LAG and SHIFT[S] in mid-ping and commit them for ping P+2 | pings from P+2 on use the new values, and ping P+1 is flagged steering kept |
 
 A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping.
+
+The replacement table of `table_load_during_sync` and `repeated_commit` is the mirrored one, in which beam b of every sector takes the slope and rate of beam 63 - b. A case uses only one of the two.
 
 A `reset dsp` ends the run so far. The testbench then writes the configuration again, waits until all four links are locked, commits for ping 0 and sets the ping enable. Ping numbers, g and the noise generators restart from zero at the first sync after the reset, and the front end sends zeros before it. `pings`, `compare` and `expect_flags` count pings of the restarted run. Its expected beams are those of an undisturbed run, because every compared ping's history starts after its own sync.
 
@@ -56,7 +63,7 @@ A `reset dsp` ends the run so far. The testbench then writes the configuration a
 For compared pings every flag bit is checked unless the case says otherwise. Bit 7 (requantizer saturation in this packet) comes from the model's beams of the last packet. Two readings of the specification are left open by masking:
 
 - Whether the samples-missing flag (bit 4) is set in the ping whose first L reads still return the previous ping's samples of a link that is out of use. The ping after a link rejoins masks bit 4.
-- Whether the DDC saturation flag (bit 5) is per sector or shared by all sectors. Cases with DDC saturation check bit 5 only in the saturating sector.
+- Whether the DDC saturation flag (bit 5) and the lag clamp flag (bit 6) are per sector or shared by all sectors. Cases with DDC saturation or lag clamps check that bit only in the sector concerned.
 
 ## Cases
 
@@ -76,7 +83,18 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `dr10_sync_during_load` | steering table load across sync 2 | 1 to 3 | ping 2 steering kept |
 | `dr7_tone_above_clip` | sector 0 tone at -10 dBFS, above the DDC clip level of -15.6 dBFS, shift 27 | 1 to 3 | DDC saturation in sector 0 |
 | `backpressure_tx` | transmit path held busy for 1,000 to 8,000 cycles, four times | 1 to 3 | all clear |
+| `dr15_relock_after_sync` | board D stops 90 % through ping 1 and restarts 20 % into ping 2 | 1 to 3 | pings 1 and 2 invalid, ping 3 valid |
+| `dr16_repeated_commit` | commit for ping 2 with its reply lost and repeated after sync 2, half a table written before sync 3, a late copy of the commit in ping 3 | 1 to 3 | ping 3 steering kept |
+| `dr17_settings_mid_ping` | TX_OFFSET[1], BASE_LAG and SHIFT[1] written in mid-ping 1 and committed for ping 3 | 1 to 3 | ping 2 steering kept, lag clamps in sector 3 of ping 3 |
+| `dr2_reset_links` | 7 pings, link domains of boards A, C and D reset alone in pings 1, 3 and 5 | 2, 4 and 6 | pings 1, 3 and 5 invalid |
+| `overflow_tx` | transmit path held busy for 30,000 cycles in ping 1 and 90,000 in ping 2 | 1 to 3, the packets that arrive | all clear |
 
 `dr4_loss_before_sync` uses a window of 220, which puts ping 1's last range sample 3 output periods before sync 2. A ping's validity covers it only until its last range sample is formed, so with a window of 200 a loss 0.2 ms before the sync would fall after ping 1 had ended and ping 1 would stay valid.
+
+`dr15_relock_after_sync` compares the invalid pings too. Their beams are fully defined, because samples of a link out of use read as zero, and the model zeroes board D from the stop to the end of ping 2. The filter history of ping 3 starts after sync 3 plus L, so ping 3 is intact although board D rejoined only at sync 3.
+
+In `dr16_repeated_commit` the commit for ping 2 is sent 180 samples before sync 2 and its repeat 300 us later, after the sync. A second execution would be refused, so the repeat's reply shows whether it came from the stored reply. The half table load covers sectors 0 and 1 of the plain table, so a swap of the spare set at sync 3 would change those sectors' beams.
+
+The beams do not depend on the base lag unless a lag clamps, so `dr17_settings_mid_ping` sets a base lag of 46, which clamps some lags of sector 3 (t_int 45) from ping 3 on. A base lag that went live at the write would clamp sector 3 in ping 1 and shift the ring reads of the rest of ping 1.
 
 The intact pings after a reset follow the specification's effects of each reset: a link reset costs the ping in which it happens, a transmit reset loses the packets then queued or being formed, and a receive reset touches no beam.
