@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+TABLE = "tests/mutants/table.txt"
+CHECKS = "tests/mutants/checks.txt"
+
+# FIXED OPERATOR LIST
+OPERATORS = [
+    ("relational", [(r"<=", "<"), (r">=", ">"), (r"==", "!="), (r"!=", "=="), (r"(?<![<>=!])<(?![<=])", "<="),
+                    (r"(?<![<>=!-])>(?![>=])", ">=")]),
+    ("arithmetic", [(r"(?<=\S) \+ (?=\S)", " - "), (r"(?<=\S) - (?=\S)", " + ")]),
+    ("logical", [(r"&&", "||"), (r"\|\|", "&&"), (r"(?<![&])&(?![&])", "|")]),
+    ("negation", [(r"!(?=[A-Za-z_(])", "")]),
+    ("constant", [(r"(?<![\w'.])(\d+)(?![\w'.])", "increment")]),
+    ("lpf_iotype", [(r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"), (r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
+                    (r"IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33")]),
+    ("lpf_site", [(r'SITE "([A-Z]+)(\d+)"', "site")]),
+    ("lpf_frequency", [(r"FREQUENCY (PORT|NET) (\S+) ([\d.]+) MHZ", "halve")]),
+    ("flow_option", [(r"--speed 7", "--speed 8"), (r"--package CABGA554", "--package CABGA381"),
+                     (r"-nowidelut", ""), (r"--85k", "--45k")]),
+]
+
+
+def read_checks():
+    checks = []
+    for number, line in enumerate(open(CHECKS), 1):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            prefix, command = (part.strip() for part in line.split("|", 1))
+            checks.append((prefix, command))
+    if not checks:
+        sys.exit(f"{CHECKS}: no checks")
+    return checks
+
+
+def check_for(path, checks):
+    for prefix, command in checks:
+        if path.startswith(prefix):
+            return command
+    return None
+
+
+def in_expression(text, position):
+    # A relational or logical operator counts only inside an expression: within
+    # parentheses, or right of an assignment, so "<=" as a non-blocking
+    # assignment is never taken for a comparison
+    before = text[:position]
+    if before.count("(") > before.count(")"):
+        return True
+    return re.search(r"(?<![<>=!])(<=|=)(?!=)", before) is not None
+
+
+def apply(operator, text):
+    for name, rules in OPERATORS:
+        if name != operator:
+            continue
+        for pattern, replacement in rules:
+            for found in re.finditer(pattern, text):
+                if name in ("relational", "logical", "arithmetic", "negation") and not in_expression(text, found.start()):
+                    continue
+                if replacement == "increment":
+                    value = str(int(found.group(1)) + 1)
+                    return text[:found.start(1)] + value + text[found.end(1):]
+                if replacement == "site":
+                    value = found.group(2)
+                    return text[:found.start(2)] + str(int(value) + 1) + text[found.end(2):]
+                if replacement == "halve":
+                    value = float(found.group(3)) / 2
+                    return text[:found.start(3)] + f"{value:g}" + text[found.end(3):]
+                return text[:found.start()] + replacement + text[found.end():]
+    return None
+
+
+def candidate_lines(path):
+    for line in open(path):
+        stripped = line.rstrip("\n")
+        body = stripped.strip()
+        if not body or body.startswith(("//", "#", "`", "*", "/*")):
+            continue
+        yield stripped
+
+
+def draw(arguments):
+    checks = read_checks()
+    rows = open(TABLE).read().splitlines() if os.path.exists(TABLE) else []
+    next_id = 1 + sum(1 for row in rows if row and not row.startswith("#"))
+    generator = random.Random(arguments.seed)
+    added = []
+    for group, count in (("design", arguments.design), ("constraints", arguments.constraints)):
+        paths = []
+        for path in subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split():
+            if group == "design" and re.match(r"rtl/.*\.v$", path) and check_for(path, checks):
+                paths.append(path)
+            if group == "constraints" and (path.endswith(".lpf") or path.startswith("flow/")) and check_for(path, checks):
+                paths.append(path)
+        operators = [name for name, _ in OPERATORS]
+        if group == "design":
+            operators = operators[:5]
+        else:
+            operators = operators[5:]
+        tries = 0
+        while count and tries < 10000:
+            tries += 1
+            path = generator.choice(sorted(paths))
+            lines = list(candidate_lines(path))
+            line = generator.choice(lines)
+            operator = generator.choice(operators)
+            mutated = apply(operator, line)
+            if mutated is None or mutated == line or lines.count(line) != 1:
+                continue
+            added.append(f"M{next_id} | {path} | {operator} | {line.strip()} | {mutated.strip()}")
+            next_id += 1
+            count -= 1
+    with open(TABLE, "a") as table:
+        for row in added:
+            table.write(row + "\n")
+            print(row)
+
+
+def run(arguments):
+    checks = read_checks()
+    rows = [row for row in open(TABLE).read().splitlines() if row and not row.startswith("#")]
+    if not rows:
+        sys.exit(f"{TABLE}: no mutants")
+    files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    missed = 0
+    for row in rows:
+        ident, path, operator, original, mutated = (part.strip() for part in row.split(" | ", 4))
+        if arguments.only and ident not in arguments.only:
+            continue
+        command = check_for(path, checks)
+        if command is None:
+            print(f"{ident}: no check for {path}")
+            missed += 1
+            continue
+        work = os.path.join(arguments.work, ident)
+        shutil.rmtree(work, ignore_errors=True)
+        for name in files:
+            os.makedirs(os.path.join(work, os.path.dirname(name)), exist_ok=True)
+            shutil.copy2(name, os.path.join(work, name))
+        target = os.path.join(work, path)
+        lines = open(target).read().split("\n")
+        matches = [index for index, line in enumerate(lines) if line.strip() == original]
+        if len(matches) != 1:
+            print(f"{ident}: line not found once in {path}: {original}")
+            missed += 1
+            continue
+        indent = lines[matches[0]][:len(lines[matches[0]]) - len(lines[matches[0]].lstrip())]
+        lines[matches[0]] = indent + mutated
+        open(target, "w").write("\n".join(lines))
+        log = os.path.join(arguments.work, ident + ".log")
+        with open(log, "w") as out:
+            result = subprocess.run(command, shell=True, cwd=work, stdout=out, stderr=subprocess.STDOUT)
+        verdict = "caught" if result.returncode != 0 else "MISSED"
+        if result.returncode == 0:
+            missed += 1
+        print(f"{ident}: {verdict} ({operator} in {path}) by '{command}', log {log}")
+    print(f"{len(rows) - missed} caught, {missed} missed")
+    sys.exit(1 if missed else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--design", type=int, default=2)
+    draw_parser.add_argument("--constraints", type=int, default=1)
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--work", default="build/mutants")
+    run_parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    draw(arguments) if arguments.command == "draw" else run(arguments)
+
+
+if __name__ == "__main__":
+    main()
