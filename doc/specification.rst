@@ -127,7 +127,7 @@ Units take the LO index, the decimation phase and the ring slot from ``bus_sampl
 Sector mixer and decimating filter
 ==================================
 
-Every sector ``s`` has its center ``f_s = k_s/80`` of the sample rate with ``k = 17, 19, 21, 23`` (255, 285, 315 and 345 kHz). The chain below is exact. The model and the RTL implement it bit for bit.
+Every sector ``s`` has its center ``f_s = k_s/80`` of the sample rate with ``k = 17, 19, 21, 23`` (255, 285, 315 and 345 kHz). The chain below defines every output word exactly. The model computes it literally, and the RTL computes the same words in a form that suits its memories (see the DDC design below).
 
 Mixer
 -----
@@ -159,7 +159,7 @@ In the sample periods with ``n mod 10 = 9`` the comb section runs on ``v = int3`
 - ``comb2 = wrap29(comb1 - comb1_prev)``
 - ``comb3 = wrap29(comb2 - comb2_prev)``
 
-and the CIC output is ``c[j] = comb3`` with ``j = (n - 9) / 10``. The gain is 1,000 and the output magnitude stays below 2^28, so the modular arithmetic gives the true value. All integrator and comb state is zero after a ``clk_dsp`` reset.
+and the CIC output is ``c[j] = comb3`` with ``j = (n - 9) / 10``. The gain is 1,000 and the output magnitude stays below 2^28, so the modular arithmetic gives the true value. After a ``clk_dsp`` reset the chain restarts as if all integrator, comb and FIR state were zero, from the first whole sample period on the element bus.
 
 FIR input
 ---------
