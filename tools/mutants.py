@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -123,45 +124,47 @@ def draw(arguments):
             print(row)
 
 
+def run_one(row, checks, files, work_root):
+    ident, path, operator, original, mutated = (part.strip() for part in row.split(" | ", 4))
+    command = check_for(path, checks)
+    if command is None:
+        return ident, False, f"no check for {path}"
+    work = os.path.join(work_root, ident)
+    shutil.rmtree(work, ignore_errors=True)
+    for name in files:
+        os.makedirs(os.path.join(work, os.path.dirname(name)), exist_ok=True)
+        shutil.copy2(name, os.path.join(work, name))
+    target = os.path.join(work, path)
+    lines = open(target).read().split("\n")
+    matches = [index for index, line in enumerate(lines) if line.strip() == original]
+    if len(matches) != 1:
+        return ident, False, f"line not found once in {path}: {original}"
+    line = lines[matches[0]]
+    lines[matches[0]] = line[:len(line) - len(line.lstrip())] + mutated
+    open(target, "w").write("\n".join(lines))
+    log = os.path.join(work_root, ident + ".log")
+    with open(log, "w") as out:
+        result = subprocess.run(command, shell=True, cwd=work, stdout=out, stderr=subprocess.STDOUT)
+    caught = result.returncode != 0
+    verdict = "caught" if caught else "MISSED"
+    return ident, caught, f"{verdict} ({operator} in {path}) by '{command}', log {log}"
+
+
 def run(arguments):
     checks = read_checks()
     rows = [row for row in open(TABLE).read().splitlines() if row and not row.startswith("#")]
+    if arguments.only:
+        rows = [row for row in rows if row.split(" | ", 1)[0].strip() in arguments.only]
     if not rows:
-        sys.exit(f"{TABLE}: no mutants")
+        sys.exit(f"{TABLE}: no mutants to run")
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    missed = 0
-    for row in rows:
-        ident, path, operator, original, mutated = (part.strip() for part in row.split(" | ", 4))
-        if arguments.only and ident not in arguments.only:
-            continue
-        command = check_for(path, checks)
-        if command is None:
-            print(f"{ident}: no check for {path}")
-            missed += 1
-            continue
-        work = os.path.join(arguments.work, ident)
-        shutil.rmtree(work, ignore_errors=True)
-        for name in files:
-            os.makedirs(os.path.join(work, os.path.dirname(name)), exist_ok=True)
-            shutil.copy2(name, os.path.join(work, name))
-        target = os.path.join(work, path)
-        lines = open(target).read().split("\n")
-        matches = [index for index, line in enumerate(lines) if line.strip() == original]
-        if len(matches) != 1:
-            print(f"{ident}: line not found once in {path}: {original}")
-            missed += 1
-            continue
-        indent = lines[matches[0]][:len(lines[matches[0]]) - len(lines[matches[0]].lstrip())]
-        lines[matches[0]] = indent + mutated
-        open(target, "w").write("\n".join(lines))
-        log = os.path.join(arguments.work, ident + ".log")
-        with open(log, "w") as out:
-            result = subprocess.run(command, shell=True, cwd=work, stdout=out, stderr=subprocess.STDOUT)
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        if result.returncode == 0:
-            missed += 1
-        print(f"{ident}: {verdict} ({operator} in {path}) by '{command}', log {log}")
-    print(f"{len(rows) - missed} caught, {missed} missed")
+    os.makedirs(arguments.work, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(len(rows)) as pool:
+        results = list(pool.map(lambda row: run_one(row, checks, files, arguments.work), rows))
+    for ident, _, message in results:
+        print(f"{ident}: {message}")
+    missed = sum(1 for _, caught, _ in results if not caught)
+    print(f"{len(results) - missed} caught, {missed} missed")
     sys.exit(1 if missed else 0)
 
 
