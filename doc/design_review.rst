@@ -32,12 +32,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A link that fails 0.2 ms before sync n+1 and relocks 0.5 ms after it leaves ping n+1 formed from 72 of 96 elements with no flag.
      - serious
      - Every ping whose samples, filter history included, contain a link out of use is flagged invalid.
-     - beam unit test (flag timing); top-level case ``dr4_loss_before_sync``
+     - beam unit test (flag timing); top-level case ``dr4_loss_before_sync``. A loss after ping n's last range sample leaves ping n valid, because none of its samples are affected; the case therefore loses the link inside ping 1's window
    * - DR-5
      - The DDC memories were sized by storage. Each lane moves 174 bits of CIC state each way per clock, which needs 5 EBRs in 512 × 36 mode per lane.
      - serious
      - CIC order 3, memories sized by bits per clock, arithmetic in the specification.
-     - model report EBR count; full-device utilization in the run record
+     - model report EBR count; DDC out-of-context run (10 EBRs and 12 multipliers per sector, with a block form of the CIC); full-device utilization in the run records
    * - DR-6
      - The CRC arrives about 60 link clocks after a frame's first sample is written, so a corrupt frame was read as good data without a flag.
      - serious
@@ -52,7 +52,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Phase steering of a beam whose delay spread exceeds one output sample loses up to about 1.65 dB at the band edge.
      - minor
      - The ripple requirement is shown at the DDC output and the model reports the band-edge loss of steered beams.
-     - model report
+     - model report: 1.81 dB at 60 degrees, 1.64 dB at 75 degrees, and the worst, 2.16 dB, near 19 degrees
    * - DR-9
      - At 9.1 LSB rms rounding adds 0.1006 % of the noise power.
      - minor
@@ -66,13 +66,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-11
      - CLKDIVF L0 and R0 take only ECLK0 and L1 and R1 only ECLK1.
      - minor
-     - The two boards of a side use different ECLK indices.
-     - I/O-only place and route; full-device placement
+     - The two boards of a side use different ECLK indices. nextpnr gives the first edge clock of every bank index 0, so with one board per bank both dividers of a side land on one CLKDIVF and packing fails. Boards A and B therefore receive in bank 7 and C and D in bank 2, one edge clock each, while B's and D's outputs stay in banks 6 and 3.
+     - pinout check (case ``boards_in_separate_banks``); I/O-only place and route; full-device runs
    * - DR-12
      - An unregistered EBR read (4.8 ns on grade 7) feeding logic misses the out-of-context margin.
      - minor
-     - EBR output registers on every read that feeds logic.
-     - out-of-context timing of each unit
+     - A register after every EBR read, with no logic between. Yosys maps every EBR with its output register off, so that register is a fabric flip-flop and the 4.8 ns clock-to-out still lies on the path. The EBR's own output register needs an instantiated DP16KD.
+     - out-of-context timing of each unit; partly met, listed in the known issues
    * - DR-13
      - The alignment buffer is addressed by ``index mod 32``. The index restarts at a sync, so with a ping length ``P`` where ``(P - L) mod 32`` lies between ``32 - L`` and ``32 - latency``, the new ping's first frames overwrite old-ping words before they are read. With ``L = 12`` and ``P mod 32 = 8`` the tag check cannot see it when ``P - 8`` is a multiple of 128.
      - serious
@@ -87,19 +87,44 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A link that relocks after the next sync costs a third ping. The FIR reaches 0.3 to 0.5 ms back, so a sector that transmits at the sync reads filter history from before the link was used again.
      - serious
      - The sync leads the first transmit by the transmit lead ``T_lead``, at least the filter history plus the largest steering delay, so every ping's history lies after its own sync plus ``L``.
-     - model report (minimum ``T_lead``); top-level case ``dr4_loss_before_sync``
+     - model report (minimum ``T_lead`` 13 output periods for the largest steering delay of 2); top-level case ``dr15_relock_after_sync``
    * - DR-16
      - A repeated commit whose reply was lost marks a half-loaded spare table as committed, and it goes live at the next sync without a flag.
      - serious
      - The commit write names the ping it is for and is refused once that ping has started. A repeated sequence number is answered with the stored reply and not executed again.
-     - host unit test; top-level case ``dr10_sync_during_load``
+     - host unit test; top-level case ``dr16_repeated_commit``
    * - DR-17
      - The transmit offset, base lag and requantizer shift are plain settings, so a host write in mid-ping moves the rest of the ping by up to 45 samples with no flag.
      - serious
      - Transmit offsets, base lag, requantizer shifts, window, transmit lead and ping period are part of the committed set that swaps at the sync.
-     - beam unit test (committed set swap)
+     - beam unit test (committed set swap); top-level case ``dr17_settings_mid_ping``
    * - DR-18
      - A resend of ping 11 during ping 12 takes its header flags and time stamp from the live ping, so an invalid ping is resent as valid with another ping's time stamp.
      - serious
      - Each slot keeps its ping's header state, updated until the ping ends, and resent headers are built from it.
      - Murphi models; ping store cases in the test plan (not run, the ping store is not built)
+   * - DR-19
+     - A relocked link rejoins in period ``n_s + L``, but the link path raises its in-use bit 3 clocks into that period, after the ping timing had already sampled it. The rejoining ping and ping 0 of every run were flagged invalid although their beams were whole.
+     - minor
+     - The ping timing watches the links from clock 16 of period ``n_s + L``, after the link path's documented rejoin latency.
+     - found by top-level cases ``dr2_reset_link1`` and ``dr4_loss_before_sync``; beam unit case on the rejoin timing
+   * - DR-20
+     - Beam packets cleared from the transmit FIFO or cut on the line by an ``eth_tx_clk`` reset were counted nowhere, so the host could not tell a lost packet from a fault.
+     - minor
+     - ``TX_LOST`` counts them exactly once, and the sequence numbers missing at the host equal ``TX_DROPPED`` plus ``TX_LOST``.
+     - Ethernet and host unit tests; top-level cases ``dr2_reset_eth_tx`` and ``overflow_tx``
+   * - DR-21
+     - A ping store slot can be claimed again while the last row write of its previous ping is still in flight, so that write would move the new ping's written-row mark.
+     - serious
+     - A write completion moves the mark only if the slot still holds the ping that wrote it.
+     - found by the Murphi pipeline model; ping store cases in the test plan (not run)
+   * - DR-22
+     - The alignment buffer's two tag bits cannot see a word that is 128 indices old. A front end more than ``L + 96`` sample periods late with clean frames (for example a drifting link clock) would be read as current.
+     - minor
+     - None yet. Every locked frame period writes or clears its slot and loss detection covers stopped clocks, which closes it for the cases the link can show. A check of the last written index against the read index would close it fully.
+     - open, in the known issues
+   * - DR-23
+     - A front end that misses a sync marker keeps counting the old ping, so its whole ping reads as missing (counted and flagged) while the link stays in use and is never restarted.
+     - minor
+     - None yet. The missing-samples flag and count show it; restarting the link on a run of missing samples would recover it a ping sooner.
+     - open, in the known issues
