@@ -1,116 +1,105 @@
-// Mixer and block integrators for one half of the element bus.
+// Mixer and block integrators for one component of one half of the element bus.
 `default_nettype none
-module ddc_lane (
+// Kept as a module of its own so that yosys does not merge the flag
+// registers of the four lanes, whose multipliers can sit far apart.
+(* keep_hierarchy *)
+module ddc_lane #(
+    parameter integer JOB = 0                // combine job, 2 * lane + component
+) (
     input  wire               clk,
     input  wire               rst,
     input  wire [15:0]        sample,        // raw buffer EBR output
-    input  wire signed [17:0] lo_cos,
-    input  wire signed [17:0] lo_neg_sin,
-    input  wire               step,          // flags below are aligned with lo_cos
-    input  wire               sample_valid,
+    input  wire signed [17:0] lo,            // LO value of the sample
+    input  wire               sample_valid,  // flags are aligned with sample and lo
     input  wire               first,
     input  wire               last,
-    output reg  [74:0]        block_i,       // {sum3[26:0], sum2[24:0], sum1[22:0]}
-    output reg  [74:0]        block_q,
-    output wire               block_ending,  // high three clocks before block_done
-    output reg                block_done
+    output reg  [74:0]        block          // {sum3[26:0], sum2[24:0], sum1[22:0]} in the job's clock, else zero
 );
 
+    localparam integer TURN = 7 + 2 * JOB;   // the job's clock, counted like the pipe index
+
     // FLAGS
-    reg [2:0] valid_pipe;
-    reg [5:0] first_pipe, last_pipe;    // index 0 is stage 3
+    // Index k is the flag k + 1 clocks after the input. The clears are kept
+    // inverted in registers of their own, because they drive the synchronous
+    // resets of a whole word and an inverter LUT would sit in front of them.
+    reg [2:0]      valid_pipe;
+    reg [6:0]      first_pipe;
+    reg [TURN-1:0] last_pipe;
+    reg            mix_clear, block_clear;
     always @(posedge clk or posedge rst)
         if (rst) begin
-            valid_pipe <= 3'd0;
-            first_pipe <= 6'd0;
-            last_pipe  <= 6'd0;
+            valid_pipe  <= 3'd0;
+            first_pipe  <= 7'd0;
+            last_pipe   <= {TURN{1'b0}};
+            mix_clear   <= 1'b1;
+            block_clear <= 1'b1;
         end else begin
-            valid_pipe <= {valid_pipe[1:0], step & sample_valid};
-            first_pipe <= {first_pipe[4:0], step & first};
-            last_pipe  <= {last_pipe[4:0], step & last};
+            valid_pipe  <= {valid_pipe[1:0], sample_valid};
+            first_pipe  <= {first_pipe[5:0], first};
+            last_pipe   <= {last_pipe[TURN-2:0], last};
+            mix_clear   <= !valid_pipe[2];
+            block_clear <= !last_pipe[TURN-1];
         end
 
     // MIXER
-    // The multiplier has a register of its own on each side, so that the
-    // MULT18X18D can be placed away from the EBR and the adders.
+    // The first registers take the EBR output and the LO table output, the
+    // second ones sit at the MULT18X18D.
     reg signed [15:0] x, x_multiplier;
-    reg signed [17:0] cos_multiplier, sin_multiplier;
+    reg signed [17:0] lo_copy, lo_multiplier;
     always @(posedge clk) begin
-        x              <= sample;
-        x_multiplier   <= x;
-        cos_multiplier <= lo_cos;
-        sin_multiplier <= lo_neg_sin;
+        x             <= sample;
+        lo_copy       <= lo;
+        x_multiplier  <= x;
+        lo_multiplier <= lo_copy;
     end
 
-    reg signed [33:0] product_i, product_q, product_i_out, product_q_out;
+    reg signed [33:0] product, product_out;
     always @(posedge clk) begin
-        product_i     <= x_multiplier * cos_multiplier;
-        product_q     <= x_multiplier * sin_multiplier;
-        product_i_out <= product_i;
-        product_q_out <= product_q;
+        product     <= x_multiplier * lo_multiplier;
+        product_out <= product;
     end
 
     // Round half up by 14 bits. The result always fits 19 bits.
-    wire signed [34:0] rounded_i = {product_i_out[33], product_i_out} + 35'sd8192;
-    wire signed [34:0] rounded_q = {product_q_out[33], product_q_out} + 35'sd8192;
+    wire signed [34:0] rounded = {product_out[33], product_out} + 35'sd8192;
 
-    reg signed [18:0] mix_i, mix_q;
-    always @(posedge clk) begin
-        mix_i <= valid_pipe[2] ? rounded_i[32:14] : 19'sd0;
-        mix_q <= valid_pipe[2] ? rounded_q[32:14] : 19'sd0;
-    end
+    reg signed [18:0] mix;
+    always @(posedge clk)
+        mix <= mix_clear ? 19'sd0 : rounded[32:14];
 
     // BLOCK INTEGRATORS
     // Each block of ten samples starts from zero, so the sums stay below 2^26.
-    reg signed [22:0] sum1_i, sum1_q;
-    reg signed [24:0] sum2_i, sum2_q;
-    reg signed [26:0] sum3_i, sum3_q;
+    reg signed [22:0] sum1;
+    reg signed [24:0] sum2;
+    reg signed [26:0] sum3;
 
-    wire signed [22:0] next1_i = first_pipe[3] ? {{4{mix_i[18]}}, mix_i} : sum1_i + {{4{mix_i[18]}}, mix_i};
-    wire signed [22:0] next1_q = first_pipe[3] ? {{4{mix_q[18]}}, mix_q} : sum1_q + {{4{mix_q[18]}}, mix_q};
-    wire signed [24:0] next2_i = first_pipe[4] ? {{2{sum1_i[22]}}, sum1_i} : sum2_i + {{2{sum1_i[22]}}, sum1_i};
-    wire signed [24:0] next2_q = first_pipe[4] ? {{2{sum1_q[22]}}, sum1_q} : sum2_q + {{2{sum1_q[22]}}, sum1_q};
-    wire signed [26:0] next3_i = first_pipe[5] ? {{2{sum2_i[24]}}, sum2_i} : sum3_i + {{2{sum2_i[24]}}, sum2_i};
-    wire signed [26:0] next3_q = first_pipe[5] ? {{2{sum2_q[24]}}, sum2_q} : sum3_q + {{2{sum2_q[24]}}, sum2_q};
+    wire signed [22:0] next1 = first_pipe[4] ? {{4{mix[18]}}, mix} : sum1 + {{4{mix[18]}}, mix};
+    wire signed [24:0] next2 = first_pipe[5] ? {{2{sum1[22]}}, sum1} : sum2 + {{2{sum1[22]}}, sum1};
+    wire signed [26:0] next3 = first_pipe[6] ? {{2{sum2[24]}}, sum2} : sum3 + {{2{sum2[24]}}, sum2};
 
     always @(posedge clk) begin
-        sum1_i <= next1_i;
-        sum1_q <= next1_q;
-        sum2_i <= next2_i;
-        sum2_q <= next2_q;
-        sum3_i <= next3_i;
-        sum3_q <= next3_q;
+        sum1 <= next1;
+        sum2 <= next2;
+        sum3 <= next3;
     end
 
     // BLOCK RESULT
-    // A block ends every ten clocks, so each hold stays stable until the result is taken.
-    reg signed [22:0] hold1_i, hold1_q;
-    reg signed [24:0] hold2_i, hold2_q;
+    // A block ends every ten clocks, so each hold stays stable until its job's clock.
+    reg signed [22:0] hold1;
+    reg signed [24:0] hold2;
+    reg signed [26:0] hold3;
     always @(posedge clk) begin
-        if (last_pipe[3]) begin
-            hold1_i <= next1_i;
-            hold1_q <= next1_q;
-        end
-        if (last_pipe[4]) begin
-            hold2_i <= next2_i;
-            hold2_q <= next2_q;
-        end
-        if (last_pipe[5]) begin
-            block_i <= {next3_i, hold2_i, hold1_i};
-            block_q <= {next3_q, hold2_q, hold1_q};
-        end
+        if (last_pipe[4])
+            hold1 <= next1;
+        if (last_pipe[5])
+            hold2 <= next2;
+        if (last_pipe[6])
+            hold3 <= next3;
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            block_done <= 1'b0;
-        else
-            block_done <= last_pipe[5];
+    always @(posedge clk)
+        block <= block_clear ? 75'd0 : {hold3, hold2, hold1};
 
-    assign block_ending = last_pipe[3];
-
-    wire unused = &{1'b0, first_pipe[2:0], last_pipe[2:0], rounded_i[34:33], rounded_i[13:0],
-                    rounded_q[34:33], rounded_q[13:0]};
+    wire unused = &{1'b0, rounded[34:33], rounded[13:0]};
 
 endmodule
 `default_nettype wire

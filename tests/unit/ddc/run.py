@@ -119,6 +119,13 @@ def build_icarus(k, work):
     return run(command, log) == 0, log
 
 
+def structure(work):
+    log = work / "structure.log"
+    code = run([sys.executable, str(HERE / "structure.py"), "--work", str(work / "structure")], log)
+    found = re.findall(r"^(\d+) structure problems$", log.read_text(), re.MULTILINE)
+    return code == 0 and found == ["0"], log
+
+
 def simulate(k, work, name, plusargs, icarus=False, variant=""):
     log = work / ("%s_k%d.log" % (name, k))
     if icarus:
@@ -210,7 +217,8 @@ def main():
 
     # LINT AND BUILD
     ks = sorted({case[0] for case in cases})
-    with concurrent.futures.ThreadPoolExecutor(max(1, 2 * len(ks))) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max(1, 2 * len(ks)) + 1) as pool:
+        structure_job = pool.submit(structure, work)
         lints = {k: pool.submit(lint, k, work) for k in ks}
         builds = {k: pool.submit(build, k, work) for k in ks}
         icarus_k = cases[0][0] if cases else None
@@ -225,6 +233,8 @@ def main():
             built[k] = ok
             if not ok:
                 record("testbench build, K = %d" % k, 0, 1, "", log)
+        ok, log = structure_job.result()
+        record("netlist structure, K = 17", int(ok), int(not ok), "", log)
         if icarus_build:
             icarus_built, log = icarus_build.result()
             if not icarus_built:
