@@ -21,7 +21,7 @@ Ports
    * - ``ring_we``
      - in
      - 4
-     - one ring write per sector
+     - one ring write per sector, written one clock after it is presented
    * - ``ring_element``, ``ring_slot``
      - in
      - 24, 24
@@ -149,7 +149,7 @@ Call D the clock before ``sync_strobe`` (phase 79 of period ``n_s - 1``).
 - The decision uses ``commit_pending``, ``commit_ping``, ``spare_dirty`` and the spare set as presented in clock D, and ``align_latency`` in the same clock.
 - The spare set is taken when ``commit_pending`` is set, ``commit_ping`` equals the number of the ping that starts, and the spare period is a multiple of 4 and at least ``spare_tx_lead + spare_base_lag + spare_window + 3``. ``swap_event`` is high in the sync clock.
 - Otherwise the current set stays. When ``spare_dirty`` is set, or a commit for this ping failed the period check, ``kept_event`` is high in the sync clock and every beam of the ping carries flag bit 3.
-- A refused commit stays pending, because only ``swap_event`` clears it in the register file. The ping that was refused keeps the previous period, window and table.
+- The period check is made again here at the sync, so a spare set changed after its commit can still be refused. A refused commit stays pending, because only ``swap_event`` clears it in the register file. The ping that was refused keeps the previous period, window and table, and carries flag bit 3.
 - ``beam_tx_remainder`` and the ring lag base follow a swap within 40 clocks.
 
 Steering table port
@@ -167,7 +167,7 @@ Beam stream
 
 In an output period that forms range sample ``r`` the 64 beams leave one per 48 clocks, beam ``b`` at clock ``111 + 48 b`` after ``output_strobe``. Range sample ``r`` of a ping is formed in output period ``m_s + T_lead + M + 2 + r`` and reads ``y[k - 2 - lag]``. All four sectors come in the same ``beam_valid``. The packetizer's beam stream rules hold: beams in order, ranges from 0 in order, ``beam_last_range`` on every beam of range sample ``window - 1``, and every beam after its ping's ``sync_strobe``.
 
-``beam_ping_flags`` and ``beam_links_out`` are the ping's flags up to the clock before ``beam_valid``. The flags on the last beam of the ping are final.
+``beam_ping_flags`` and ``beam_links_out`` hold every event of the ping presented three clocks or more before ``beam_valid``, because the event inputs are registered. The flags on the last beam of the ping are final.
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,7 @@ module beam_path (
     wire [7:0]   ping_flags;
     wire [3:0]   links_out;
     wire [3:0]   clamp_events;
-    wire         ping_done = beam_valid && beam_last_range && beam_index == 6'd63;
+    reg          ping_done;             // with the last beam of the ping
 
     ping_timing timing (
         .clk                  (clk),
@@ -97,7 +97,7 @@ module beam_path (
         .missing_event        (missing_event),
         .align_latency        (align_latency),
         .ddc_saturation_event (ddc_saturation_event),
-        .lag_clamp_event      (clamp_events != 4'd0),
+        .lag_clamp_events     (clamp_events),
         .ping_done            (ping_done),
         .sample_strobe        (sample_strobe),
         .phase                (phase),
@@ -206,8 +206,10 @@ module beam_path (
         if (rst) begin
             beam_valid <= 1'b0;
             beam_index <= 6'd0;
+            ping_done  <= 1'b0;
         end else begin
             beam_valid <= quantized_valid;
+            ping_done  <= quantized_valid && range_last && index_hold == 6'd63;
             if (quantized_valid)
                 beam_index <= index_hold;
         end

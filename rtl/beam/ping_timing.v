@@ -24,7 +24,7 @@ module ping_timing (
     input  wire         missing_event,
     input  wire [4:0]   align_latency,
     input  wire [3:0]   ddc_saturation_event,
-    input  wire         lag_clamp_event,
+    input  wire [3:0]   lag_clamp_events,
     input  wire         ping_done,
 
     // TIME BASE
@@ -97,11 +97,6 @@ module ping_timing (
     reg [7:0]  current_lead;
     reg [5:0]  current_base_lag;
 
-    // SPARE SET CHECK
-    // Checked here as well as at commit, so that a short period can never cut a window.
-    wire [16:0] spare_need = {9'd0, spare_tx_lead} + {11'd0, spare_base_lag} + {1'b0, spare_window} + 17'd3;
-    wire        spare_ok   = spare_ping_period[1:0] == 2'd0 && {1'b0, spare_ping_period} >= spare_need;
-
     // SYNC SEQUENCE
     reg        marker;                  // this sample period sends a marker bit
     reg [1:0]  marker_left;             // marker periods after this one
@@ -141,17 +136,93 @@ module ping_timing (
     wire period_over   = ping_running && !marker && period_end && at_marker_point;
     wire next_marker   = period_over && enable_held;
     wire stop          = period_over && !enable_held;
-    wire sync_now      = period_end && marker && marker_left == 2'd0;
     wire start_marker  = first_marker || next_marker;
     wire next_bit      = start_marker || (marker && marker_left != 2'd0);
 
-    wire for_this_ping = commit_pending && commit_ping == next_ping;
-    wire take          = for_this_ping && spare_ok;
-    wire keep_flagged  = !take && (spare_dirty || for_this_ping);
+    // SYNC DECISION
+    // Made in clock D straight from the register file's flops, because the register file
+    // counts a write that lands at the end of clock D as made after the sync. The levels are
+    // kept apart so that synthesis cannot fold them into a chain, and every result leaves
+    // from a flop of its own.
+    (* keep *) reg sync_now;            // clock D
 
-    // The table flips with the scalar load at the end of the sync clock. Its host writes
-    // land two clocks late, so both take exactly the writes made before the sampling clock.
-    assign table_swap = swap_event;
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            sync_now <= 1'b0;
+        else
+            sync_now <= phase == 7'd78 && marker && marker_left == 2'd0;
+
+    (* keep *) reg        decide_now;
+    (* keep *) reg [31:0] decide_ping;
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            decide_now <= 1'b0;
+        else
+            decide_now <= phase == 7'd78 && marker && marker_left == 2'd0;
+
+    (* keep *) always @(posedge clk)
+        decide_ping <= next_ping;
+
+    // Ping compare, two bits per LUT, then fours
+    (* keep *) wire [15:0] pair_match;
+    (* keep *) wire [3:0]  quad_match;
+    (* keep *) wire        ping_match;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 16; pair = pair + 1) begin : compare
+            assign pair_match[pair] = commit_ping[pair*2 +: 2] == decide_ping[pair*2 +: 2];
+        end
+        for (pair = 0; pair < 4; pair = pair + 1) begin : group
+            assign quad_match[pair] = &pair_match[pair*4 +: 4];
+        end
+    endgenerate
+
+    assign ping_match = &quad_match;
+
+    // Period check, also made here so that a spare set changed after its commit can never
+    // cut a window. The two sums run side by side and meet in one compare.
+    wire signed [17:0] spare_slack = {2'b00, spare_ping_period} - {2'b00, spare_window};
+    wire        [9:0]  spare_need  = {2'd0, spare_tx_lead} + {4'd0, spare_base_lag} + 10'd3;
+    (* keep *) wire    spare_ok    = spare_ping_period[1:0] == 2'd0 && spare_slack >= $signed({8'd0, spare_need});
+
+    // Commit and spare state, gated with the decision clock
+    (* keep *) wire pending_now = commit_pending && decide_now;
+    (* keep *) wire dirty_now   = spare_dirty && decide_now;
+
+    // Taken, or kept and flagged
+    wire take_now = pending_now && ping_match && spare_ok;
+    wire kept_now = (dirty_now && !take_now) || (pending_now && ping_match && !spare_ok);
+
+    // Results, one flop per group of sinks. The table flips with the scalar load at the end
+    // of the sync clock. Its host writes land two clocks late, so both take exactly the
+    // writes made before the sampling clock.
+    (* keep *) reg load;
+    (* keep *) reg table_flip;
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst) begin
+            swap_event <= 1'b0;
+            kept_event <= 1'b0;
+        end else begin
+            swap_event <= take_now;
+            kept_event <= kept_now;
+        end
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            load <= 1'b0;
+        else
+            load <= take_now;
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            table_flip <= 1'b0;
+        else
+            table_flip <= take_now;
+
+    assign table_swap = table_flip;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -166,8 +237,6 @@ module ping_timing (
             ping_running    <= 1'b0;
             sync_strobe     <= 1'b0;
             sync_line_level <= 1'b0;
-            swap_event      <= 1'b0;
-            kept_event      <= 1'b0;
         end else begin
             if (phase == 7'd0)
                 arm_whole <= arm_condition;
@@ -215,13 +284,10 @@ module ping_timing (
             end
 
             sync_strobe <= sync_now;
-            swap_event  <= sync_now && take;
-            kept_event  <= sync_now && keep_flagged;
         end
 
     // SET LOAD
     // The spare set is sampled at the sync and loaded one clock later.
-    reg        load;
     reg [15:0] sampled_period;
     reg [15:0] sampled_window;
     reg [7:0]  sampled_lead;
@@ -241,14 +307,12 @@ module ping_timing (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            load             <= 1'b0;
             current_period   <= 16'd14400;
             current_window   <= 16'd14000;
             current_lead     <= 8'd24;
             current_base_lag <= 6'd52;
             shift            <= {4{5'd20}};
         end else begin
-            load <= sync_now && take;
             if (load) begin
                 current_period   <= sampled_period;
                 current_window   <= sampled_window;
@@ -397,9 +461,30 @@ module ping_timing (
         end
 
     // PING FLAGS
+    // The events come from the link path and the DDCs across the die, so they are registered
+    // on entry, and every window below opens a clock later to match.
+    reg [3:0] in_use_in;
+    reg       missing_in;
+    reg [3:0] saturation_in;
+    reg [3:0] clamp_in;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            in_use_in     <= 4'd0;
+            missing_in    <= 1'b0;
+            saturation_in <= 4'd0;
+            clamp_in      <= 4'd0;
+        end else begin
+            in_use_in     <= link_in_use;
+            missing_in    <= missing_event;
+            saturation_in <= ddc_saturation_event;
+            clamp_in      <= lag_clamp_events;
+        end
+
     // Missing samples and DDC saturation count from sample period n_s + L, the first one
     // whose samples belong to the ping, until its last beam leaves.
     reg       opening;
+    reg       opening_in;
     reg       window_open;
     reg       invalid;
     reg       missing;
@@ -412,7 +497,7 @@ module ping_timing (
     // use earlier stays out until a later sync, so starting late misses no loss.
     localparam [6:0] LINK_CHECK = 7'd16;
 
-    reg       link_point;               // phase = LINK_CHECK
+    reg       link_point;               // link_in_use of clock LINK_CHECK is in in_use_in
     reg       link_armed;               // window open, links not looked at yet
     reg       links_watched;
 
@@ -422,6 +507,7 @@ module ping_timing (
         if (rst) begin
             latency_hold  <= 5'd0;
             opening       <= 1'b0;
+            opening_in    <= 1'b0;
             window_open   <= 1'b0;
             link_point    <= 1'b0;
             link_armed    <= 1'b0;
@@ -436,16 +522,17 @@ module ping_timing (
             if (sync_now)
                 latency_hold <= align_latency;
             opening    <= open_now;
-            link_point <= phase == LINK_CHECK - 7'd1;
+            opening_in <= opening;
+            link_point <= phase == LINK_CHECK;
 
-            if (opening) begin
+            if (opening_in) begin
                 window_open   <= 1'b1;
-                missing       <= missing_event;
-                ddc_saturated <= ddc_saturation_event != 4'd0;
+                missing       <= missing_in;
+                ddc_saturated <= saturation_in != 4'd0;
             end else if (window_open) begin
                 window_open   <= !ping_done;
-                missing       <= missing || missing_event;
-                ddc_saturated <= ddc_saturated || ddc_saturation_event != 4'd0;
+                missing       <= missing || missing_in;
+                ddc_saturated <= ddc_saturated || saturation_in != 4'd0;
             end
 
             if (opening) begin
@@ -456,18 +543,18 @@ module ping_timing (
             end else if (link_armed && link_point) begin
                 link_armed    <= 1'b0;
                 links_watched <= 1'b1;
-                invalid       <= link_in_use != 4'hF;
-                links_out     <= ~link_in_use;
+                invalid       <= in_use_in != 4'hF;
+                links_out     <= ~in_use_in;
             end else if (links_watched) begin
                 links_watched <= !ping_done;
-                invalid       <= invalid || link_in_use != 4'hF;
-                links_out     <= links_out | ~link_in_use;
+                invalid       <= invalid || in_use_in != 4'hF;
+                links_out     <= links_out | ~in_use_in;
             end
 
             if (sync_now) begin
                 lag_clamped <= 1'b0;
-                kept        <= keep_flagged;
-            end else if (lag_clamp_event)
+                kept        <= kept_now;
+            end else if (clamp_in != 4'd0)
                 lag_clamped <= 1'b1;
         end
 

@@ -17,12 +17,15 @@ module requantizer (
 );
 
     // The eight words of a beam go through one shared pipeline, one per clock, in the
-    // order I0, Q0, I1, Q1 to I3, Q3. Beams arrive 48 clocks apart and the input words
-    // stay put for at least eight clocks after in_valid.
+    // order I0, Q0, I1, Q1 to I3, Q3. Beams arrive 48 clocks apart.
 
     // SERIALIZE
+    // The words come from four sectors across the die, so they are loaded into a shift
+    // register with their shifts, and the pipeline reads its end.
     reg       reading;
     reg [2:0] word_index;
+    reg [8*43-1:0] words;
+    reg [8*5-1:0]  word_shifts;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -36,20 +39,15 @@ module requantizer (
             word_index <= word_index + 3'd1;
         end
 
-    wire [1:0] word_sector = word_index[2:1];
-    reg  [42:0] word_value;
-
-    always @(*)
-        case (word_index)
-            3'd0:    word_value = in_i[0 +: 43];
-            3'd1:    word_value = in_q[0 +: 43];
-            3'd2:    word_value = in_i[43 +: 43];
-            3'd3:    word_value = in_q[43 +: 43];
-            3'd4:    word_value = in_i[86 +: 43];
-            3'd5:    word_value = in_q[86 +: 43];
-            3'd6:    word_value = in_i[129 +: 43];
-            default: word_value = in_q[129 +: 43];
-        endcase
+    always @(posedge clk)
+        if (in_valid) begin
+            words       <= {in_q[129 +: 43], in_i[129 +: 43], in_q[86 +: 43], in_i[86 +: 43],
+                            in_q[43 +: 43], in_i[43 +: 43], in_q[0 +: 43], in_i[0 +: 43]};
+            word_shifts <= {{2{shift[15 +: 5]}}, {2{shift[10 +: 5]}}, {2{shift[5 +: 5]}}, {2{shift[0 +: 5]}}};
+        end else begin
+            words       <= {43'd0, words[8*43-1:43]};
+            word_shifts <= {5'd0, word_shifts[8*5-1:5]};
+        end
 
     // STAGE 0: WORD SELECT
     reg        [2:0]  index_0;
@@ -58,8 +56,8 @@ module requantizer (
 
     always @(posedge clk) begin
         index_0 <= word_index;
-        value_0 <= word_value;
-        shift_0 <= shift[word_sector*5 +: 5];
+        value_0 <= words[42:0];
+        shift_0 <= word_shifts[4:0];
     end
 
     // STAGE 1: ROUNDING ADDEND

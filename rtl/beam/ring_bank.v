@@ -2,6 +2,7 @@
 `default_nettype none
 module ring_bank (
     input  wire        clk,
+    input  wire        rst,
 
     input  wire        write_enable,
     input  wire [5:0]  write_element,   // 0 to 47 within the lane
@@ -13,7 +14,26 @@ module ring_bank (
     output reg  [35:0] read_data        // three clocks after the address
 );
 
-    wire [8:0] write_address = {write_element[2:0], write_slot};
+    // WRITE REGISTERS
+    // The DDC's port is registered with the block decoded, so its routes end at a flop and
+    // each EBR sees a flop on every write input. Nothing is written during reset. The two
+    // lanes of a sector get the same address, and keep stops synthesis from sharing it.
+    reg [5:0]  block_write;
+    reg [8:0]  write_address;
+    reg [35:0] write_word;
+
+    integer decode;
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            block_write <= 6'd0;
+        else
+            for (decode = 0; decode < 6; decode = decode + 1)
+                block_write[decode] <= write_enable && write_element[5:3] == decode[2:0];
+
+    (* keep *) always @(posedge clk) begin
+        write_address <= {write_element[2:0], write_slot};
+        write_word    <= write_data;
+    end
 
     wire [6*36-1:0] block_data;
     reg  [2:0]  block_select_1;
@@ -27,8 +47,8 @@ module ring_bank (
             reg [35:0] output_word;
 
             always @(posedge clk)
-                if (write_enable && write_element[5:3] == block)
-                    memory[write_address] <= write_data;
+                if (block_write[block])
+                    memory[write_address] <= write_word;
 
             // EBR read, then the output register before any logic
             always @(posedge clk) begin

@@ -46,9 +46,33 @@ module sector_beamformer #(
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
+            // SCHEDULE COPIES
+            // Every lane takes the steering and ping timing outputs through flops of its own
+            // inside the sector's columns, so the routes from those units end at a flop.
+            // Kept apart so that synthesis does not merge the copies.
+            (* keep *) reg        start_copy;
+            (* keep *) reg [5:0]  tag_copy;
+            (* keep *) reg [31:0] step_copy;
+            (* keep *) reg [7:0]  lag_base_copy;
+            (* keep *) reg [5:0]  slot_base_copy;
+
+            (* keep *) always @(posedge clk or posedge rst)
+                if (rst)
+                    start_copy <= 1'b0;
+                else
+                    start_copy <= beam_start;
+
+            (* keep *) always @(posedge clk) begin
+                tag_copy       <= beam_start_index;
+                step_copy      <= step;
+                lag_base_copy  <= lag_base;
+                slot_base_copy <= slot_base;
+            end
+
             ring_bank ring (
                 .clk           (clk),
-                .write_enable  (ring_we && !rst),
+                .rst           (rst),
+                .write_enable  (ring_we),
                 .write_element (ring_element),
                 .write_slot    (ring_slot),
                 .write_data    (ring_data[lane]),
@@ -63,12 +87,12 @@ module sector_beamformer #(
             ) datapath (
                 .clk          (clk),
                 .rst          (rst),
-                .beam_start   (beam_start),
-                .beam_tag     (beam_start_index),
-                .step         (step),
+                .beam_start   (start_copy),
+                .beam_tag     (tag_copy),
+                .step         (step_copy),
                 .step_change  (step_change),
-                .lag_base     (lag_base),
-                .slot_base    (slot_base),
+                .lag_base     (lag_base_copy),
+                .slot_base    (slot_base_copy),
                 .ring_block   (ring_block[lane]),
                 .ring_address (ring_address[lane]),
                 .ring_word    (ring_word[lane]),

@@ -19,8 +19,8 @@ module steering (
 );
 
     // BEAM SLOTS
-    // Beam b is prepared in clocks 48b to 48b + 31 of the output period and starts in
-    // the beamformers at clock 48b + 32.
+    // Beam b is prepared in clocks 48b to 48b + 31 of the output period. Its steps leave
+    // here at clock 48b + 31 and reach the lanes through one register in each sector.
     reg       running;
     reg       first_range;
     reg [5:0] slot_beam;
@@ -122,6 +122,7 @@ module steering (
 
     // STEP OUT
     // The steps of beam b are held until beam b + 1 starts, which is what the lanes latch.
+    // Sector 3 writes its step at clock 28, so all four are in place by clock 31.
     reg [127:0] step_next;
 
     always @(posedge clk)
@@ -133,13 +134,13 @@ module steering (
             beam_start <= 1'b0;
             beam_index <= 6'd0;
         end else begin
-            beam_start <= running && slot_clock == 6'd32;
-            if (running && slot_clock == 6'd32)
+            beam_start <= running && slot_clock == 6'd31;
+            if (running && slot_clock == 6'd31)
                 beam_index <= slot_beam;
         end
 
     always @(posedge clk)
-        if (running && slot_clock == 6'd32)
+        if (running && slot_clock == 6'd31)
             step <= step_next;
 
 endmodule

@@ -86,7 +86,6 @@ module steering_table (
     wire [15:0] pending_lookup = row_valid[pending_row] ? tag_rows[pending_row] : 16'd0;
     wire [15:0] engine_lookup  = row_valid[engine_row] ? tag_rows[engine_row] : 16'd0;
     wire [15:0] read_lookup    = tag_rows[table_addr[8:4]];
-    wire        host_tag       = row_valid[table_addr[8:4]] && read_lookup[table_addr[3:0]];
 
     reg  [15:0] pending_tags;           // row of the host write landing next
     reg  [15:0] engine_tags;
@@ -207,20 +206,35 @@ module steering_table (
             engine_data <= read_data;
 
     // HOST READ
-    // A read of an entry whose write has not landed yet takes the newest pending word.
-    reg        tag_1, tag_2;
-    reg        bypass_1, bypass_2;
-    reg [31:0] bypass_data_1, bypass_data_2;
+    // table_addr comes from the register file, so in its own clock it only reads the tag
+    // row and drives the EBR addresses. The row and the row valid flags are registered as
+    // they were in that clock, and the bit select and the bypass compare are made a clock
+    // later against the writes then in flight. A read of an entry whose write has not
+    // landed yet takes the newest pending word.
+    reg [8:0]  read_address_1;
+    reg [15:0] read_row_1;
+    reg [31:0] row_valid_1;
+    reg [8:0]  host_address_1;
+    reg [31:0] host_data_1, host_data_2;
+    reg        tag_2;
+    reg        bypass_2;
+    reg        newer_2;
+
+    wire newer_pending = host_write && host_address == read_address_1;
+    wire older_pending = host_write_1 && host_address_1 == read_address_1;
 
     always @(posedge clk) begin
-        tag_1         <= host_tag;
-        tag_2         <= tag_1;
-        bypass_1      <= (write_1 && address_1 == table_addr) || (host_write && host_address == table_addr);
-        bypass_2      <= bypass_1;
-        bypass_data_1 <= (write_1 && address_1 == table_addr) ? data_1 : host_data;
-        bypass_data_2 <= bypass_data_1;
+        read_address_1 <= table_addr;
+        read_row_1     <= read_lookup;
+        row_valid_1    <= row_valid;
+        host_address_1 <= host_address;
+        host_data_1    <= host_data;
+        host_data_2    <= host_data_1;
+        tag_2          <= row_valid_1[read_address_1[8:4]] && read_row_1[read_address_1[3:0]];
+        bypass_2       <= newer_pending || older_pending;
+        newer_2        <= newer_pending;
         if (bypass_2)
-            table_rdata <= bypass_data_2;
+            table_rdata <= newer_2 ? host_data_1 : host_data_2;
         else if (tag_2)
             table_rdata <= port_b_data[~current_2];
         else if (zero_2)

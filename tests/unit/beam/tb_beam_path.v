@@ -832,6 +832,17 @@ module tb_beam_path;
             check(sync_n[7] - sync_n[6] == 52*40, "period of 52 after the swap");
             wait_sync(9);
 
+            // A commit that fails the period check flags its ping even when the spare is
+            // clean, which the register file cannot produce but the rule covers
+            spare_window = 16'd40;
+            spare_dirty = 1'b0;
+            commit(9);
+            wait_sync(10);
+            check(kept_at[9] && !swap_at[9], "a refused commit with a clean spare keeps and flags");
+            check(commit_pending, "the refused commit stays pending");
+            wait_sync(11);
+            check(beam_count[9] == 6*64 && range_flags[9*STORE_RANGES][3], "ping 9 keeps its window of 6 and is flagged");
+
             // Beam checks per ping
             check(beam_count[0] == 4*64 && beam_count[1] == 4*64 && beam_count[2] == 4*64, "window of 4 while the set is kept");
             check(beam_count[3] == 6*64 && beam_count[6] == 6*64, "window of 6 after the swap");
