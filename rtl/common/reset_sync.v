@@ -1,5 +1,7 @@
 // Reset synchronizer: asserts at once, releases on the third clock edge.
 `default_nettype none
+// Kept as its own module, so that the copies of a reset tree are not merged
+(* keep_hierarchy *)
 module reset_sync (
     input  wire clk,
     input  wire rst_in,     // asynchronous, active high

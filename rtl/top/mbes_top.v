@@ -119,6 +119,30 @@ module mbes_top (
         .rst_out(rst_dsp)
     );
 
+    // CLK_DSP RESET TREE
+    // One synchronizer per unit, all fed from the root, so every unit leaves
+    // reset on the same clock while each reset net stays local to its unit.
+    // A single net to every flip-flop routed at 17 ns in the full device.
+    wire       rst_links;
+    wire [3:0] rst_sectors;
+    wire       rst_beams;
+    wire       rst_host;
+    wire       rst_ethernet;
+    wire       rst_pads;
+
+    reset_sync links_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_links));
+    reset_sync beams_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_beams));
+    reset_sync host_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_host));
+    reset_sync ethernet_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_ethernet));
+    reset_sync pads_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_pads));
+
+    genvar tree;
+    generate
+        for (tree = 0; tree < 4; tree = tree + 1) begin : sector_resets
+            reset_sync sector_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(rst_sectors[tree]));
+        end
+    endgenerate
+
     reset_sync eth_tx_reset (
         .clk    (eth_tx_clk),
         .rst_in (rst_dsp | ~pll_b_locked),
@@ -205,7 +229,7 @@ module mbes_top (
         for (board = 0; board < 4; board = board + 1) begin : link_pads
             link_io pads (
                 .control_clk  (clk_dsp),
-                .control_reset(rst_dsp),
+                .control_reset(rst_pads),
                 .restart      (link_restart[board]),
                 .lane0_delay  (link_delay[14*board +: 7]),
                 .lane1_delay  (link_delay[14*board + 7 +: 7]),
@@ -244,7 +268,7 @@ module mbes_top (
 
     link_path links (
         .clk_dsp        (clk_dsp),
-        .rst_dsp        (rst_dsp),
+        .rst_dsp        (rst_links),
         .link_clk       (link_clk),
         .link_rst       (link_rst),
         .link_restart   (link_restart),
@@ -288,7 +312,7 @@ module mbes_top (
                 .K(17 + 2 * sector)
             ) ddc (
                 .clk             (clk_dsp),
-                .rst             (rst_dsp),
+                .rst             (rst_sectors[sector]),
                 .bus_valid       (bus_valid),
                 .bus_slot        (bus_slot),
                 .bus_data0       (bus_data0),
@@ -339,7 +363,7 @@ module mbes_top (
 
     beam_path beams (
         .clk                     (clk_dsp),
-        .rst                     (rst_dsp),
+        .rst                     (rst_beams),
         .ring_we                 (ring_we),
         .ring_element            (ring_element),
         .ring_slot               (ring_slot),
@@ -423,7 +447,7 @@ module mbes_top (
 
     host_path host (
         .clk                     (clk_dsp),
-        .rst                     (rst_dsp),
+        .rst                     (rst_host),
         .rx_valid                (rx_valid),
         .rx_data                 (rx_data),
         .rx_last                 (rx_last),
@@ -522,7 +546,7 @@ module mbes_top (
 
     eth_path ethernet (
         .clk_dsp      (clk_dsp),
-        .rst_dsp      (rst_dsp),
+        .rst_dsp      (rst_ethernet),
         .eth_rx_clk   (eth_rx_clk),
         .rst_eth_rx   (rst_eth_rx),
         .eth_tx_clk   (eth_tx_clk),
