@@ -20,12 +20,22 @@ module ddc_combine (
     // Each block job is one lane and component. Its two partial sums (P1 for
     // the next CIC output, P2 for the one after) sit in consecutive rows.
 
+    // LOCAL RESET
+    (* keep *) reg combine_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            combine_reset <= 1'b1;
+        else
+            combine_reset <= 1'b0;
+
     // PARTIAL SUM READS
     reg [2:0] read_count;
     reg       reading;
     reg [5:0] read_element;
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset) begin
             reading    <= 1'b0;
             read_count <= 3'd0;
         end else if (prefetch) begin
@@ -56,8 +66,8 @@ module ddc_combine (
     reg [1:0]  read_valid;
     reg [3:0]  read_job;     // two clocks of job numbers
     reg [11:0] read_tag;     // and of elements
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset)
             read_valid <= 2'd0;
         else
             read_valid <= {read_valid[0], reading & read_count[0]};
@@ -73,8 +83,8 @@ module ddc_combine (
     reg        [5:0]  element_in;
     reg        [74:0] sums_in;
     reg signed [31:0] p1, p2;
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset)
             valid_in <= 1'b0;
         else
             valid_in <= read_valid[1];
@@ -105,8 +115,8 @@ module ddc_combine (
     reg signed [31:0] p1_next_d, p2_next_d;
     reg        [20:0] fir_input_d;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset) begin
             valid_a <= 1'b0;
             valid_b <= 1'b0;
             valid_c <= 1'b0;
@@ -161,8 +171,8 @@ module ddc_combine (
     reg [8:0]  write_addr;
     reg [28:0] write_data;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset) begin
             write_enable <= 1'b0;
             write_second <= 1'b0;
         end else begin
@@ -185,8 +195,8 @@ module ddc_combine (
     end
 
     // STAGING WRITE
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge combine_reset)
+        if (combine_reset)
             stage_we <= 1'b0;
         else
             stage_we <= valid_d;

@@ -56,10 +56,10 @@ module ddc_fir (
     localparam integer FRAME = (2 * STEPS > 14) ? 2 * STEPS : 14;
 
     // Block 4m + STAGE_SLOTS reuses the staging slot of block 4m. Its writes
-    // for bus slot 47 come 800 STAGE_SLOTS - 1979 clocks after the first tick
+    // for bus slot 47 come 800 STAGE_SLOTS - 1978 clocks after the first tick
     // of the pass, and the pass reads block 4m of that element 95 FRAME + 8
     // clocks after it. We keep at least 100 clocks between them.
-    localparam integer STAGE_SLOTS = (95 * FRAME + 2087 + 799) / 800;
+    localparam integer STAGE_SLOTS = (95 * FRAME + 2086 + 799) / 800;
     localparam integer STAGE_ROWS = 192 * STAGE_SLOTS;
     localparam integer STAGE_ADDR_BITS = clog2(STAGE_ROWS);
     localparam integer ACC_BITS = clog2(coefficient_magnitude_sum(FIR_TAPS) + 1) + 21;
@@ -69,6 +69,40 @@ module ddc_fir (
 
     localparam integer ELEMENT_SLOTS = 2 * SLOTS;
     localparam [ACC_ADDR_BITS-1:0] ELEMENT_ROWS = ELEMENT_SLOTS[ACC_ADDR_BITS-1:0];
+
+    // LOCAL RESETS
+    // One reset register per group of registers that sit together: the
+    // staging memory with the input fetch, the pass sequencer, the partial
+    // sum control and the output. Each product has one of its own.
+    (* keep *) reg stage_reset, pass_reset, acc_reset, ring_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stage_reset <= 1'b1;
+        else
+            stage_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            pass_reset <= 1'b1;
+        else
+            pass_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            acc_reset <= 1'b1;
+        else
+            acc_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ring_reset <= 1'b1;
+        else
+            ring_reset <= 1'b0;
 
     // STAGING WRITES
     // Row = 192 * slot + 4 * bus slot + job, which is {3 * slot + bus slot / 16,
@@ -80,8 +114,8 @@ module ddc_fir (
     reg [2:0] blocks_seen;          // block passes since the reset, up to 4
     integer   bank, entry;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset) begin
             blocks_seen <= 3'd0;
             for (bank = 0; bank < 4; bank = bank + 1)
                 for (entry = 0; entry < STAGE_SLOTS; entry = entry + 1)
@@ -108,8 +142,8 @@ module ddc_fir (
             stage_high = stage_high | ({5{stage_quarter[quarter]}} & row_bank[quarter][0]);
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset)
             stage_write <= 1'b0;
         else
             stage_write <= stage_we;
@@ -144,14 +178,14 @@ module ddc_fir (
     reg [5:0]       pass_slot;
 
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge pass_reset)
+        if (pass_reset)
             start_d <= 1'b0;
         else
             start_d <= start;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge pass_reset)
+        if (pass_reset) begin
             tick           <= {FRAME{1'b0}};
             frame          <= 7'd0;
             final_frame    <= 1'b0;
@@ -203,21 +237,21 @@ module ddc_fir (
     integer                   block;
 
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset)
             fetch_start <= 1'b0;
         else
             fetch_start <= start;
 
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset)
             fetch_begin <= 1'b0;
         else
             fetch_begin <= start | fetch_strobe;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset) begin
             fetch_tick   <= 8'd0;
             fetch_select <= 4'd0;
         end else begin
@@ -270,8 +304,8 @@ module ddc_fir (
 
     // The word of fetch tick t is in stage_out three clocks later.
     (* mem2reg *) reg [7:0] word_tick [0:2];
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge stage_reset)
+        if (stage_reset) begin
             word_tick[0] <= 8'd0;
             word_tick[1] <= 8'd0;
             word_tick[2] <= 8'd0;
@@ -312,6 +346,15 @@ module ddc_fir (
                 for (row = 0; row < 16; row = row + 1)
                     coefficient_rom[row] = (4 * row + r < FIR_TAPS) ? FIR_COEFFICIENTS[18*(4*row+r) +: 18] : 18'd0;
 
+            (* keep *) reg    site_reset;
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    site_reset <= 1'b1;
+                else
+                    site_reset <= 1'b0;
+
             // Upper product
             (* keep *) reg    load_high;
             reg               component_high;
@@ -320,8 +363,8 @@ module ddc_fir (
             reg signed [35:0] high, high_out;
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge site_reset)
+                if (site_reset)
                     load_high <= 1'b0;
                 else
                     load_high <= load_strobe;
@@ -353,14 +396,14 @@ module ddc_fir (
             reg signed [21:0] low, low_out;
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge site_reset)
+                if (site_reset)
                     load_low_early <= 1'b0;
                 else
                     load_low_early <= load_strobe;
 
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge site_reset)
+                if (site_reset)
                     load_low <= 1'b0;
                 else
                     load_low <= load_low_early;
@@ -427,21 +470,21 @@ module ddc_fir (
     integer                 step;
 
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge acc_reset)
+        if (acc_reset)
             acc_start <= 1'b0;
         else
             acc_start <= start;
 
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge acc_reset)
+        if (acc_reset)
             acc_load <= 1'b0;
         else
             acc_load <= load_strobe;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge acc_reset)
+        if (acc_reset) begin
             acc_queue_load <= 1'b0;
             mac_tick       <= {(2 * STEPS){1'b0}};
             mac            <= 1'b0;
@@ -458,8 +501,8 @@ module ddc_fir (
         end
 
     integer queue_entry;
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge acc_reset)
+        if (acc_reset)
             for (queue_entry = 0; queue_entry < STEPS; queue_entry = queue_entry + 1)
                 start_slots[queue_entry] <= (queue_entry < SLOTS) ? queue_entry[3:0] : 4'd0;
         else if (acc_queue_load)
@@ -489,8 +532,8 @@ module ddc_fir (
     reg [ACC_ADDR_BITS*DEPTH-1:0] addr_pipe;
     wire [ACC_ADDR_BITS-1:0]      read_addr = addr_pipe[ACC_ADDR_BITS-1:0];
     wire [ACC_ADDR_BITS-1:0]      write_addr = addr_pipe[ACC_ADDR_BITS*DEPTH-1 -: ACC_ADDR_BITS];
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge acc_reset)
+        if (acc_reset) begin
             reads_pipe  <= {DEPTH{1'b0}};
             writes_pipe <= {DEPTH{1'b0}};
             output_pipe <= {DEPTH{1'b0}};
@@ -537,8 +580,8 @@ module ddc_fir (
         rounded_tag <= tag_pipe[8*DEPTH-1 -: 8];
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge ring_reset)
+        if (ring_reset)
             rounded_valid <= 1'b0;
         else
             rounded_valid <= output_pipe[7];
@@ -555,8 +598,8 @@ module ddc_fir (
         checked_element <= rounded_tag[7:2];
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge ring_reset)
+        if (ring_reset) begin
             checked_i       <= 1'b0;
             checked_lane0_q <= 1'b0;
             checked_last    <= 1'b0;
@@ -576,8 +619,8 @@ module ddc_fir (
         word_element   <= checked_element;
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge ring_reset)
+        if (ring_reset) begin
             word_i       <= 1'b0;
             word_lane0_q <= 1'b0;
             word_last    <= 1'b0;
@@ -619,6 +662,8 @@ module ddc_fir (
 
     // The count follows the event by one clock, and its sum is formed in the
     // clock of the event so that the saturation select comes from a register.
+    // The ports take rst itself, so that they are low from the moment it is
+    // asserted.
     reg [32:0] count_sum;
     reg        count_update;
     always @(posedge clk or posedge rst)

@@ -8,7 +8,7 @@ module ddc_lane #(
 ) (
     input  wire               clk,
     input  wire               rst,
-    input  wire [15:0]        sample,        // raw buffer EBR output
+    input  wire [15:0]        sample,        // raw buffer output register
     input  wire signed [17:0] lo,            // LO value of the sample
     input  wire               sample_valid,  // flags are aligned with sample and lo
     input  wire               first,
@@ -18,6 +18,16 @@ module ddc_lane #(
 
     localparam integer TURN = 7 + 2 * JOB;   // the job's clock, counted like the pipe index
 
+    // LOCAL RESET
+    (* keep *) reg lane_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            lane_reset <= 1'b1;
+        else
+            lane_reset <= 1'b0;
+
     // FLAGS
     // Index k is the flag k + 1 clocks after the input. The clears are kept
     // inverted in registers of their own, because they drive the synchronous
@@ -26,8 +36,8 @@ module ddc_lane #(
     reg [6:0]      first_pipe;
     reg [TURN-1:0] last_pipe;
     reg            mix_clear, block_clear;
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge lane_reset)
+        if (lane_reset) begin
             valid_pipe  <= 3'd0;
             first_pipe  <= 7'd0;
             last_pipe   <= {TURN{1'b0}};
@@ -42,8 +52,8 @@ module ddc_lane #(
         end
 
     // MIXER
-    // The first registers take the EBR output and the LO table output, the
-    // second ones sit at the MULT18X18D.
+    // The first registers are the lane's own copies of the sample and the LO
+    // value, the second ones sit at the MULT18X18D.
     reg signed [15:0] x, x_multiplier;
     reg signed [17:0] lo_copy, lo_multiplier;
     always @(posedge clk) begin

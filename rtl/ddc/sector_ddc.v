@@ -23,13 +23,6 @@ module sector_ddc #(
     output wire [31:0] saturation_count
 );
 
-    `include "lo_tables.vh"
-
-    localparam [18*80-1:0] LO_COS = (K == 17) ? LO_COS_17 : (K == 19) ? LO_COS_19 :
-                                    (K == 21) ? LO_COS_21 : LO_COS_23;
-    localparam [18*80-1:0] LO_NEG_SIN = (K == 17) ? LO_NEG_SIN_17 : (K == 19) ? LO_NEG_SIN_19 :
-                                        (K == 21) ? LO_NEG_SIN_21 : LO_NEG_SIN_23;
-
     // BUS CAPTURE
     // The period decode and each raw buffer write port take their own copy of
     // the bus, so that no capture register drives sinks far apart.
@@ -90,6 +83,21 @@ module sector_ddc #(
             raw1[raw1_write_addr] <= raw1_write_data;
     end
 
+    // LOCAL RESET
+    // The capture registers above take rst itself, so that a beat in the
+    // first clock after the release is taken. Every other register takes a
+    // reset register of its own group, which follows rst one clock later, so
+    // that the clk_dsp reset net reaches a few registers per unit instead of
+    // every control register.
+    (* keep *) reg control_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            control_reset <= 1'b1;
+        else
+            control_reset <= 1'b0;
+
     // PERIOD DECODE
     // With h = floor(n / 16) mod 5 and l = n mod 16, n mod 80 = 16 h + l,
     // n mod 10 = (6 h + l) mod 10 and n mod 5 = (h + l) mod 5, because 16 = 1
@@ -108,6 +116,7 @@ module sector_ddc #(
     reg [12:0] times13_4;
     reg        block_phase4, output_phase4;
     reg [6:0]  base80_5;
+    (* mem2reg *) reg [3:0]  low_copies4 [0:9];           // l once per entry of the list below
     (* mem2reg *) reg [3:0]  period_list5 [0:9];          // (n - 9 + k) mod 16
     reg        block_start5, output_start5;
     reg [5:0]  output_slot5;
@@ -157,8 +166,8 @@ module sector_ddc #(
         end
     endfunction
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_reset)
+        if (control_reset) begin
             burst2        <= 1'b0;
             burst3        <= 1'b0;
             burst4        <= 1'b0;
@@ -203,8 +212,16 @@ module sector_ddc #(
         base80_5      <= {high4, low4} - 7'd9;
         output_slot5  <= times13_4[11:6] - 6'd1;
         for (step = 0; step < 10; step = step + 1)
-            period_list5[step] <= period_after(low4, step[3:0] + 4'd7);
+            period_list5[step] <= period_after(low_copies4[step], step[3:0] + 4'd7);
     end
+
+    // Each entry of the period list has its own copy of l, because abc9
+    // otherwise builds some entries from others and chains them three deep.
+    integer entry_copy;
+    (* keep *)
+    always @(posedge clk)
+        for (entry_copy = 0; entry_copy < 10; entry_copy = entry_copy + 1)
+            low_copies4[entry_copy] <= low3;
 
     // A raw sample counts only if its period's burst came after the reset.
     // Bursts arrive in order, so the ones since the reset are counted (up to
@@ -212,8 +229,8 @@ module sector_ddc #(
     reg [3:0] periods_seen;
     reg [9:0] valid_mask5;          // samples 10 - periods_seen .. 9
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge control_reset)
+        if (control_reset)
             periods_seen <= 4'd0;
         else if (burst2 && periods_seen != 4'd10)
             periods_seen <= periods_seen + 4'd1;
@@ -233,8 +250,8 @@ module sector_ddc #(
     reg [9:0]  sample_mask;         // bit 0 belongs to the current sample
     integer    sample;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_reset)
+        if (control_reset) begin
             block_active  <= 1'b0;
             block_last    <= 1'b0;
             element_last  <= 1'b0;
@@ -274,16 +291,19 @@ module sector_ddc #(
     // Each raw buffer gets its own address register.
     reg [3:0] read_period1;
     reg [5:0] element1;
-    reg       step1, step2, sample_valid1, sample_valid2, first1, first2, last1, last2;
+    reg       step1, step2, step3, sample_valid1, sample_valid2, sample_valid3;
+    reg       first1, first2, first3, last1, last2, last3;
     (* keep *) reg [9:0] raw0_read_addr, raw1_read_addr;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_reset)
+        if (control_reset) begin
             step1 <= 1'b0;
             step2 <= 1'b0;
+            step3 <= 1'b0;
         end else begin
             step1 <= block_active;
             step2 <= step1;
+            step3 <= step2;
         end
 
     always @(posedge clk) begin
@@ -296,6 +316,10 @@ module sector_ddc #(
         sample_valid2 <= sample_valid1;
         first2        <= first1;
         last2         <= last1;
+
+        sample_valid3 <= sample_valid2;
+        first3        <= first2;
+        last3         <= last2;
     end
 
     (* keep *)
@@ -307,59 +331,36 @@ module sector_ddc #(
         raw1_read_addr <= {read_period1, element1};
 
     // RAW READ AND LO TABLES
-    // The tables are kept in logic because an EBR costs more than the 80-entry
-    // decode. They are read in two clocks, five 16-entry parts and then a
-    // one-hot select, because a 7-input table takes up to eight LUT levels.
-    function [4:0] one_hot5(input [2:0] value);
-        one_hot5 = 5'd1 << value;
-    endfunction
-
-    reg [15:0] raw0_read, raw1_read;
-    reg [35:0] lo_selected;
+    // Each raw buffer output has one register of its own, so that it sits at
+    // the EBR however far apart the lanes' multipliers are.
+    reg [15:0] raw0_read, raw1_read, raw0_out, raw1_out;
     reg [6:0]  lo_index1;
-    reg [4:0]  lo_part_select2;
-    (* mem2reg *) reg [35:0] lo_parts2 [0:4];        // {cos, -sin} of index mod 16 in each part
-    reg [35:0] lo3;
-    reg        lane_valid3, lane_first3, lane_last3;
-    integer    part;
-
-    genvar lo_part;
-    generate
-        for (lo_part = 0; lo_part < 5; lo_part = lo_part + 1) begin : lo_table
-            (* rom_style = "logic" *) reg [35:0] entries [0:15];
-            integer entry;
-            initial
-                for (entry = 0; entry < 16; entry = entry + 1)
-                    entries[entry] = {LO_COS[18*(16*lo_part+entry) +: 18], LO_NEG_SIN[18*(16*lo_part+entry) +: 18]};
-
-            always @(posedge clk)
-                lo_parts2[lo_part] <= entries[lo_index1[3:0]];
-        end
-    endgenerate
+    wire [35:0] lo4;
+    reg        lane_valid4, lane_first4, lane_last4;
 
     always @(posedge clk) begin
-        raw0_read       <= raw0[raw0_read_addr];
-        raw1_read       <= raw1[raw1_read_addr];
-        lo_index1       <= block_base80 + {3'd0, block_sample};
-        lo_part_select2 <= one_hot5(lo_index1[6:4]);
-        lo3             <= lo_selected;
+        raw0_read <= raw0[raw0_read_addr];
+        raw1_read <= raw1[raw1_read_addr];
+        raw0_out  <= raw0_read;
+        raw1_out  <= raw1_read;
+        lo_index1 <= block_base80 + {3'd0, block_sample};
     end
 
-    always @(*) begin
-        lo_selected = 36'd0;
-        for (part = 0; part < 5; part = part + 1)
-            lo_selected = lo_selected | ({36{lo_part_select2[part]}} & lo_parts2[part]);
-    end
+    ddc_lo_table #(.K(K)) lo_table (
+        .clk   (clk),
+        .index (lo_index1),
+        .lo    (lo4)
+    );
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            lane_valid3 <= 1'b0;
-            lane_first3 <= 1'b0;
-            lane_last3  <= 1'b0;
+    always @(posedge clk or posedge control_reset)
+        if (control_reset) begin
+            lane_valid4 <= 1'b0;
+            lane_first4 <= 1'b0;
+            lane_last4  <= 1'b0;
         end else begin
-            lane_valid3 <= step2 & sample_valid2;
-            lane_first3 <= step2 & first2;
-            lane_last3  <= step2 & last2;
+            lane_valid4 <= step3 & sample_valid3;
+            lane_first4 <= step3 & first3;
+            lane_last4  <= step3 & last3;
         end
 
     // LANES
@@ -370,63 +371,63 @@ module sector_ddc #(
     ddc_lane #(.JOB(0)) lane0_i_path (
         .clk          (clk),
         .rst          (rst),
-        .sample       (raw0_read),
-        .lo           (lo3[35:18]),
-        .sample_valid (lane_valid3),
-        .first        (lane_first3),
-        .last         (lane_last3),
+        .sample       (raw0_out),
+        .lo           (lo4[35:18]),
+        .sample_valid (lane_valid4),
+        .first        (lane_first4),
+        .last         (lane_last4),
         .block        (lane0_i)
     );
 
     ddc_lane #(.JOB(1)) lane0_q_path (
         .clk          (clk),
         .rst          (rst),
-        .sample       (raw0_read),
-        .lo           (lo3[17:0]),
-        .sample_valid (lane_valid3),
-        .first        (lane_first3),
-        .last         (lane_last3),
+        .sample       (raw0_out),
+        .lo           (lo4[17:0]),
+        .sample_valid (lane_valid4),
+        .first        (lane_first4),
+        .last         (lane_last4),
         .block        (lane0_q)
     );
 
     ddc_lane #(.JOB(2)) lane1_i_path (
         .clk          (clk),
         .rst          (rst),
-        .sample       (raw1_read),
-        .lo           (lo3[35:18]),
-        .sample_valid (lane_valid3),
-        .first        (lane_first3),
-        .last         (lane_last3),
+        .sample       (raw1_out),
+        .lo           (lo4[35:18]),
+        .sample_valid (lane_valid4),
+        .first        (lane_first4),
+        .last         (lane_last4),
         .block        (lane1_i)
     );
 
     ddc_lane #(.JOB(3)) lane1_q_path (
         .clk          (clk),
         .rst          (rst),
-        .sample       (raw1_read),
-        .lo           (lo3[17:0]),
-        .sample_valid (lane_valid3),
-        .first        (lane_first3),
-        .last         (lane_last3),
+        .sample       (raw1_out),
+        .lo           (lo4[17:0]),
+        .sample_valid (lane_valid4),
+        .first        (lane_first4),
+        .last         (lane_last4),
         .block        (lane1_q)
     );
 
     // COMBINE
     // The partial sums of an element are read from eight clocks after its
     // tenth sample, which is when the lanes start to hand over their sums.
-    reg [4:0] prefetch_pipe;         // lane_last3 four to eight clocks on
-    (* mem2reg *) reg [5:0] element_pipe [0:6];    // element1 two to eight clocks on
+    reg [4:0] prefetch_pipe;         // lane_last4 five to nine clocks on
+    (* mem2reg *) reg [5:0] element_pipe [0:7];    // element1 two to nine clocks on
     integer   stage;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge control_reset)
+        if (control_reset)
             prefetch_pipe <= 5'd0;
         else
-            prefetch_pipe <= {prefetch_pipe[3:0], lane_last3};
+            prefetch_pipe <= {prefetch_pipe[3:0], lane_last4};
 
     always @(posedge clk) begin
         element_pipe[0] <= element1;
-        for (stage = 1; stage < 7; stage = stage + 1)
+        for (stage = 1; stage < 8; stage = stage + 1)
             element_pipe[stage] <= element_pipe[stage - 1];
     end
 
@@ -440,7 +441,7 @@ module sector_ddc #(
         .clk        (clk),
         .rst        (rst),
         .prefetch   (prefetch_pipe[4]),
-        .element    (element_pipe[6]),
+        .element    (element_pipe[7]),
         .first_pass (block_first),
         .lane0_i    (lane0_i),
         .lane0_q    (lane0_q),
@@ -475,6 +476,60 @@ module sector_ddc #(
     );
 
     wire unused = &{1'b0, times13_4[12], times13_4[5:0]};
+
+endmodule
+
+// LO tables of one sector, read in three clocks.
+// The tables are kept in logic because an EBR costs more than the 80-entry
+// decode. A 7-input table takes up to eight LUT levels, so they are read as
+// five 16-entry parts, each cleared by a register unless it holds the index,
+// and then an OR of the five. The module is kept on its own so that abc9 maps
+// it against its own two-level OR: in the sector, where adders set a longer
+// target, it chains the many outputs of the same four inputs three deep.
+(* keep_hierarchy *)
+module ddc_lo_table #(
+    parameter integer K = 17
+) (
+    input  wire        clk,
+    input  wire [6:0]  index,           // n mod 80
+    output reg  [35:0] lo               // {cos, -sin} of index, three clocks later
+);
+
+    `include "lo_tables.vh"
+
+    localparam [18*80-1:0] LO_COS = (K == 17) ? LO_COS_17 : (K == 19) ? LO_COS_19 :
+                                    (K == 21) ? LO_COS_21 : LO_COS_23;
+    localparam [18*80-1:0] LO_NEG_SIN = (K == 17) ? LO_NEG_SIN_17 : (K == 19) ? LO_NEG_SIN_19 :
+                                        (K == 21) ? LO_NEG_SIN_21 : LO_NEG_SIN_23;
+
+    reg [3:0] low;
+    reg [4:0] part_clear;
+    (* mem2reg *) reg [35:0] parts [0:4];       // {cos, -sin} of index mod 16 in each part
+    integer   part;
+
+    always @(posedge clk) begin
+        low <= index[3:0];
+        for (part = 0; part < 5; part = part + 1)
+            part_clear[part] <= (index[6:4] != part[2:0]);
+    end
+
+    genvar table_part;
+    generate
+        for (table_part = 0; table_part < 5; table_part = table_part + 1) begin : part_table
+            (* rom_style = "logic" *) reg [35:0] entries [0:15];
+            integer entry;
+            initial
+                for (entry = 0; entry < 16; entry = entry + 1)
+                    entries[entry] = {LO_COS[18*(16*table_part+entry) +: 18],
+                                      LO_NEG_SIN[18*(16*table_part+entry) +: 18]};
+
+            always @(posedge clk)
+                parts[table_part] <= part_clear[table_part] ? 36'd0 : entries[low];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        lo <= parts[0] | parts[1] | parts[2] | parts[3] | parts[4];
 
 endmodule
 `default_nettype wire

@@ -95,7 +95,8 @@ def write_tap_sources(taps, shift, coefficients, directory):
 def lint(k, work):
     log = work / ("lint_k%d.log" % k)
     code = run(["verilator", "--lint-only", "-Wall", "-I" + str(ROOT / "rtl/ddc"), "-GK=%d" % k,
-                "--top-module", "sector_ddc"] + [str(ROOT / "rtl/ddc" / name) for name in SOURCES], log)
+                "--top-module", "sector_ddc", str(ROOT / "rtl/ddc/lint.vlt")]
+               + [str(ROOT / "rtl/ddc" / name) for name in SOURCES], log)
     warnings = log.read_text().count("%Warning") + log.read_text().count("%Error")
     return code == 0 and warnings == 0, log
 
@@ -119,9 +120,10 @@ def build_icarus(k, work):
     return run(command, log) == 0, log
 
 
-def structure(work):
-    log = work / "structure.log"
-    code = run([sys.executable, str(HERE / "structure.py"), "--work", str(work / "structure")], log)
+def structure(k, work):
+    log = work / ("structure_k%d.log" % k)
+    code = run([sys.executable, str(HERE / "structure.py"), "--k", str(k),
+                "--work", str(work / ("structure_k%d" % k))], log)
     found = re.findall(r"^(\d+) structure problems$", log.read_text(), re.MULTILINE)
     return code == 0 and found == ["0"], log
 
@@ -217,8 +219,8 @@ def main():
 
     # LINT AND BUILD
     ks = sorted({case[0] for case in cases})
-    with concurrent.futures.ThreadPoolExecutor(max(1, 2 * len(ks)) + 1) as pool:
-        structure_job = pool.submit(structure, work)
+    with concurrent.futures.ThreadPoolExecutor(max(1, 3 * len(ks))) as pool:
+        structures = {k: pool.submit(structure, k, work) for k in ks}
         lints = {k: pool.submit(lint, k, work) for k in ks}
         builds = {k: pool.submit(build, k, work) for k in ks}
         icarus_k = cases[0][0] if cases else None
@@ -233,8 +235,9 @@ def main():
             built[k] = ok
             if not ok:
                 record("testbench build, K = %d" % k, 0, 1, "", log)
-        ok, log = structure_job.result()
-        record("netlist structure, K = 17", int(ok), int(not ok), "", log)
+        for k in ks:
+            ok, log = structures[k].result()
+            record("netlist structure, K = %d" % k, int(ok), int(not ok), "", log)
         if icarus_build:
             icarus_built, log = icarus_build.result()
             if not icarus_built:

@@ -13,8 +13,11 @@ SOURCES = ["sector_ddc.v", "ddc_lane.v", "ddc_combine.v", "ddc_fir.v"]
 # is, and a register, EBR or multiplier output starts again from zero.
 MAX_LEVELS = 2
 # A net driven by logic may reach this many pins. A wider net must leave a
-# register, which the placer can duplicate in its mind but yosys would not.
+# register of its own.
 MAX_LOGIC_FANOUT = 8
+# The clk_dsp reset reaches only the capture registers, the output ports
+# and the local reset registers of the unit.
+MAX_RESET_PINS = 64
 
 HARD_BLOCKS = ("DP16KD", "MULT18X18D")
 CLOCK_PINS = {"CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
@@ -33,8 +36,11 @@ COPIES = [
      "lane1_q_path.valid_pipe"],
     ["lane0_i_path.lo_copy", "lane1_i_path.lo_copy"],
     ["lane0_q_path.lo_copy", "lane1_q_path.lo_copy"],
+    ["control_reset", "combine.combine_reset", "fir.stage_reset", "fir.pass_reset", "fir.acc_reset",
+     "fir.ring_reset", "lane0_i_path.lane_reset", "lane0_q_path.lane_reset", "lane1_i_path.lane_reset",
+     "lane1_q_path.lane_reset"] + ["fir.product[%d].site_reset" % r for r in range(4)],
 ]
-KEEP_HIERARCHY = ["sector_ddc", "ddc_lane"]
+KEEP_HIERARCHY = ["sector_ddc", "ddc_lane", "ddc_lo_table"]
 
 
 def synthesize(rtl, k, work):
@@ -153,8 +159,10 @@ def check(hierarchy, flat):
     if len(deep) > 20:
         problems.append("... %d more pins deeper than %d levels" % (len(deep) - 20, MAX_LEVELS))
 
-    # HARD BLOCK OUTPUTS, LOGIC FANOUT, ONE MULTIPLIER PER REGISTER
-    multipliers = defaultdict(set)
+    # HARD BLOCK OUTPUTS, LOGIC FANOUT, MULTIPLIER INPUT REGISTERS
+    # Every EBR or multiplier output goes to exactly one register, and every
+    # register at a multiplier input drives that multiplier alone, so that
+    # the placer can put each of them right at its hard block.
     for bit, targets in sinks.items():
         source = driver.get(bit, ("<none>", ""))[0]
         kind = cells.get(source, {}).get("type")
@@ -162,15 +170,14 @@ def check(hierarchy, flat):
             for name, pin in targets:
                 if name == "<output>" or cells[name]["type"] != "TRELLIS_FF" or pin != "DI":
                     problems.append("%s output drives %s pin %s, not a register" % (source, name, pin))
+            if len(targets) > 1:
+                problems.append("%s output reaches %d registers" % (source, len(targets)))
         if kind in ("LUT4", "CCU2C") and len(targets) > MAX_LOGIC_FANOUT:
             problems.append("logic net of %s reaches %d pins" % (source, len(targets)))
         if kind == "TRELLIS_FF":
-            for name, _ in targets:
-                if name != "<output>" and cells[name]["type"] == "MULT18X18D":
-                    multipliers[source].add(name)
-    for source, targets in multipliers.items():
-        if len(targets) > 1:
-            problems.append("register %s feeds %d multipliers" % (source, len(targets)))
+            blocks = {name for name, _ in targets if name != "<output>" and cells[name]["type"] == "MULT18X18D"}
+            if blocks and len(blocks) != len({name for name, _ in targets}):
+                problems.append("register %s feeds %s and other cells" % (source, " and ".join(sorted(blocks))))
 
     # COPIES
     names = module["netnames"]
@@ -184,11 +191,16 @@ def check(hierarchy, flat):
         if len(set(bits)) != len(bits):
             problems.append("copies merged: %s" % ", ".join(group))
 
+    # RESET FANOUT
+    reset_pins = sum(len(sinks[bit]) for bit in module["ports"]["rst"]["bits"])
+    if reset_pins > MAX_RESET_PINS:
+        problems.append("rst reaches %d pins" % reset_pins)
+
     stats = defaultdict(int)
     for cell in cells.values():
         stats[cell["type"]] += 1
     worst = max((net_level(b, frozenset()) for b in list(driver)), default=0)
-    return problems, stats, worst
+    return problems, stats, worst, reset_pins
 
 
 def main():
@@ -199,9 +211,10 @@ def main():
     arguments = parser.parse_args()
 
     hierarchy, flat = synthesize(arguments.rtl.resolve(), arguments.k, arguments.work)
-    problems, stats, worst = check(hierarchy, flat)
+    problems, stats, worst, reset_pins = check(hierarchy, flat)
     print("cells: " + ", ".join("%d %s" % (count, kind) for kind, count in sorted(stats.items())))
     print("deepest logic: %d levels" % worst)
+    print("rst pins: %d" % reset_pins)
     for problem in problems:
         print("FAIL " + problem)
     print("%d structure problems" % len(problems))
