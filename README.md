@@ -36,7 +36,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `RUN02_COMMIT` and run 02 (`runs/02-full-device-four-seeds/`) unless a row names another source. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`).
+Figures below come from commit `4f401d5` and run 02 (`runs/02-full-device-four-seeds/`) unless a row names another source. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`).
 
 ### Met
 
@@ -49,14 +49,14 @@ Figures below come from commit `RUN02_COMMIT` and run 02 (`runs/02-full-device-f
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain), DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, transmit back-pressure and FIFO overflow | `tests/top/`, `doc/design_review.rst` |
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass, 11 planted faults caught | `make model`, `make model-bugs` |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked, 15 bad pinouts fail | `make test`, `pinout_cases` |
-| Out-of-context timing of the units at 128 MHz (96 MHz domains) | see run 02 | `runs/02-full-device-four-seeds/` |
+| Out-of-context timing of the units at 128 MHz (96 MHz domains) | DDC 149.8, beamformer 147.1, beam path 140.4, links 142.2 or more, host 135.9 MHz; the Ethernet unit misses 166 MHz (160.0 and 158.3 MHz) | run 02 |
 | CI | lint, model tests, unit and top-level testbenches, planted faults, synthesis and pack in about 4 minutes on 15 cores | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure on the full device | RUN02_CLOSURE |
+| Timing closure on the full device | not met. `clk_dsp` 82.1, 85.0, 76.9 and 69.8 MHz against 96 MHz on seeds 1 to 4; `rgmii_rxc` 128.1, 123.0, 124.6 and 123.5 MHz against 125 MHz; the four link clocks (116 MHz or more) and `eth_tx_clk` (145 MHz or more) pass |
 | SDRAM controller, ping store and resends | not built. The SDRAM is held deselected with CKE low. Resend requests are refused with datagram status 5. The protocol is model-checked and its cases are in `tests/plan/pingstore_cases.rst`, not run |
 | PPS time stamps at the top level | built, not exercised by the top-level testbench (no PPS edge driven) |
 | Health (temperature), flash update, PROGRAMN drive | not built; flash deselected, PROGRAMN released |
@@ -67,7 +67,7 @@ Figures below come from commit `RUN02_COMMIT` and run 02 (`runs/02-full-device-f
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **clk_dsp does not close on the full device yet.** RUN02_CLK_DSP. Run 01 reached 56.5 MHz, limited by the DDC's FIR control spread over 80 columns. The DDC and beam path now register every signal leaving for a distant sink and copy registers per group of sinks, and the `clk_dsp` reset is a tree of per-unit synchronizers, because the single reset net routed at 17 ns.
+1. **clk_dsp does not close on the full device yet.** Run 02 reached 82.1, 85.0, 76.9 and 69.8 MHz against 96 MHz on seeds 1 to 4, limited by the host's register read mux and by multipliers used without their own registers; the receive clock fails on three seeds by up to 2 MHz. Run 01 reached 56.5 MHz, limited by the DDC's FIR control spread over 80 columns. The DDC and beam path now register every signal leaving for a distant sink and copy registers per group of sinks, and the `clk_dsp` reset is a tree of per-unit synchronizers, because the single reset net routed at 17 ns.
 2. **Region floorplan not usable.** A strip of columns per sector (`flow/floorplan.py`) made the static placer's strict legaliser, and the HeAP placer, run past 8 and 15 minutes without progress. It is not in the flow.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** Yosys maps every EBR with its output register off, so the register after each EBR read is a fabric flip-flop with no logic between, and the 4.8 to 5.1 ns clock-to-out stays on that path. It limits the Ethernet transmit clock out of context to 157 to 162 MHz against 166 MHz (it passes 125 MHz). Using the EBR's own register needs an instantiated DP16KD.
