@@ -333,7 +333,9 @@ module ddc_fir (
     // the load strobe, a component toggle, a step count and its own column of
     // the coefficient table. 21 x 18 bits takes two MULT18X18D, the upper 18
     // input bits signed and the lower 3 bits unsigned, weighted 8 : 1 in the
-    // adder tree. The lower product runs a clock behind the upper one.
+    // adder tree. The lower product runs a clock behind the upper one. Each
+    // product passes two registers after its multiplier's own, because the
+    // multipliers can sit up to the whole die apart from the adder tree.
     wire [4*36-1:0] high_products;
     wire [4*22-1:0] low_products;
 
@@ -360,7 +362,7 @@ module ddc_fir (
             reg               component_high;
             reg [3:0]         step_high;
             reg signed [17:0] i_high, q_high, g_high, h_high;
-            reg signed [35:0] high, high_out;
+            reg signed [35:0] high, high_out, high_far;
 
             (* keep *)
             always @(posedge clk or posedge site_reset)
@@ -383,6 +385,7 @@ module ddc_fir (
                 h_high   <= coefficient_rom[step_high];
                 high     <= g_high * h_high;
                 high_out <= high;
+                high_far <= high_out;
             end
 
             // Lower product
@@ -393,7 +396,7 @@ module ddc_fir (
             reg [2:0]         i_low, q_low;
             reg signed [3:0]  g_low;
             reg signed [17:0] h_low;
-            reg signed [21:0] low, low_out;
+            reg signed [21:0] low, low_out, low_far;
 
             (* keep *)
             always @(posedge clk or posedge site_reset)
@@ -422,10 +425,11 @@ module ddc_fir (
                 h_low   <= coefficient_rom[step_low];
                 low     <= g_low * h_low;
                 low_out <= low;
+                low_far <= low_out;
             end
 
-            assign high_products[36*r +: 36] = high_out;
-            assign low_products[22*r +: 22] = low_out;
+            assign high_products[36*r +: 36] = high_far;
+            assign low_products[22*r +: 22] = low_far;
         end
     endgenerate
 
@@ -526,7 +530,7 @@ module ddc_fir (
     end
 
     // Control travels with the step. Index k is the step k + 1 clocks on.
-    localparam integer DEPTH = 8;
+    localparam integer DEPTH = 9;
     reg [DEPTH-1:0]               reads_pipe, writes_pipe, output_pipe;
     reg [8*DEPTH-1:0]             tag_pipe;     // {element, component} per clock
     reg [ACC_ADDR_BITS*DEPTH-1:0] addr_pipe;
@@ -557,17 +561,17 @@ module ddc_fir (
         acc_out  <= acc_read;
     end
 
-    // The read word is three clocks behind the step, the dot product seven.
-    reg [4*ACC_BITS-1:0] acc_delay;
+    // The read word is three clocks behind the step, the dot product eight.
+    reg [5*ACC_BITS-1:0] acc_delay;
     always @(posedge clk)
-        acc_delay <= {acc_delay[3*ACC_BITS-1:0], acc_out};
+        acc_delay <= {acc_delay[4*ACC_BITS-1:0], acc_out};
 
     reg signed [ACC_BITS-1:0] acc_next;
     always @(posedge clk)
-        acc_next <= dot[ACC_BITS-1:0] + (reads_pipe[6] ? acc_delay[4*ACC_BITS-1 -: ACC_BITS] : {ACC_BITS{1'b0}});
+        acc_next <= dot[ACC_BITS-1:0] + (reads_pipe[DEPTH-2] ? acc_delay[5*ACC_BITS-1 -: ACC_BITS] : {ACC_BITS{1'b0}});
 
     always @(posedge clk)
-        if (writes_pipe[7])
+        if (writes_pipe[DEPTH-1])
             acc_mem[write_addr] <= acc_next;
 
     // OUTPUT ROUNDING
@@ -584,7 +588,7 @@ module ddc_fir (
         if (ring_reset)
             rounded_valid <= 1'b0;
         else
-            rounded_valid <= output_pipe[7];
+            rounded_valid <= output_pipe[DEPTH-1];
 
     // Saturation is found in one clock and applied in the next.
     reg [17:0] checked;
@@ -683,7 +687,7 @@ module ddc_fir (
     always @(posedge clk)
         count_sum <= {1'b0, saturation_count} + {30'd0, word_saturations};
 
-    wire unused = &{1'b0, dot[43:41], reads_pipe[7], acc_round[FIR_SHIFT-1:0], stage_row[10],
+    wire unused = &{1'b0, dot[43:41], reads_pipe[DEPTH-1], acc_round[FIR_SHIFT-1:0], stage_row[10],
                     fetch_row[10], stage_slot[5:4]};
 
 endmodule
