@@ -63,7 +63,7 @@ Ring writes
 Output ``y[m]`` uses samples up to period ``40m + 39``. It is written during output period ``m + 1`` counted on the bus, that is after the beat with ``bus_slot = 0`` and ``bus_sample_mod mod 40 = 0`` of period ``40(m + 1)``:
 
 - 48 writes, one per bus slot in increasing order, one every 40 clocks;
-- the write of slot ``i`` is 56 + 40 ``i`` clocks after that beat, so all 96 elements are written 1,264 clocks before output period ``m + 2`` starts;
+- the write of slot ``i`` is 61 + 40 ``i`` clocks after that beat, so all 96 elements are written 1,259 clocks before output period ``m + 2`` starts;
 - each write carries both lanes of one slot.
 
 ``saturation_event`` is high in the clock of the write that saturated. ``saturation_count`` counts the same words one clock later. Each saturated word counts as one, so a write adds 0 to 4.
