@@ -53,7 +53,7 @@ The source address and the 8-byte header are kept in registers as they arrive, a
 
 A rejected datagram (bad magic, bad opcode, too short, too many entries) gets its header and status written into the separate rejected area, so the stored reply of the last executed datagram survives it, and a repeat of that datagram is still answered from the store.
 
-Measured in the unit testbench, with the MAC taking every byte at once:
+Measured in the unit testbench, with the MAC taking every byte at once. An entry's figure is the growth of the datagram's time per added entry, less its five reply bytes:
 
 .. list-table::
    :header-rows: 1
@@ -64,23 +64,60 @@ Measured in the unit testbench, with the MAC taking every byte at once:
      - 1 per byte
    * - checks, reply header and pipeline
      - about 17
-   * - register read entry
-     - 20
-   * - register write entry
-     - 22
-   * - steering table read entry
-     - 26
+   * - register or steering table read entry
+     - 25
+   * - register or steering table write entry
+     - 23
    * - sending the reply of 23 + 5 x count bytes
      - 1 per byte
 
-A full datagram of 127 table reads therefore takes about 1,036 + 3,300 + 658 clocks, 52 us, from its first byte to the last byte of its reply.
+A full datagram of 127 reads therefore takes about 1,036 + 3,200 + 658 clocks, 51 us, from its first byte to the last byte of its reply.
 
 Register access and the sync
 ============================
 
-An access goes through decode, execute and, for a write, two more confirm steps. A write takes effect at its execute edge. The steering table port is driven so that ``table_we`` is presented in the clock that ends at that edge, which is when the beam path's steering table takes it in, so register and table writes of one datagram always land in the same spare set.
+An access goes through decode and execute, and then a write takes two settle steps and a confirm step, and a read five read steps. A write takes effect at its execute edge. ``table_we``, ``table_addr`` and ``table_wdata`` are registers loaded at the decode edge, so ``table_we`` is presented in the clock that ends at the execute edge, which is when the beam path's steering table takes it in. Register and table writes of one datagram therefore always land in the same spare set.
 
-The beam path samples the spare set, ``commit_pending`` and ``commit_ping`` at its sync edge S and raises ``sync_strobe``, the new ``ping_number``, ``ping_running`` and ``swap_event`` together in the clock after S. For a write with execute edge W:
+Register reads
+--------------
+
+The read sources are spread over the whole die: the link counters beside the receivers at the left and right edges, the DDC, beam and requantizer counters, the MAC counters, the steering table and the register file itself. A read mux with the address decode in the same clock as the routes out and back does not close in the full device, so the read path is a tree in which every stage is one LUT level and a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registers
+   * - E - 2
+     - the request is taken, with its own copy of the 7-bit index for the select decode
+     - 7
+   * - E - 1
+     - index decoded into three one-hot groups (bits 1:0, 3:2 and 6:4)
+     - 16
+   * - E
+     - one select per address, the AND of one bit of each group
+     - 73
+   * - E + 1
+     - the sample edge. Each pair of addresses ``2n`` and ``2n + 1`` is gated by its selects and ORed
+     - 980
+   * - E + 2, E + 3, E + 4
+     - ORs of four, four and four words down to one
+     - 357, 128, 32
+   * - E + 5
+     - ``access_rdata`` from the tree, the table capture or 0xDEADBEEF
+     - 32
+
+E is the execute edge. Unmapped addresses read as zero in the tree and are removed by synthesis, which leaves 980 of the 2,048 pair registers. The select index is a copy of the access index with ``keep``, because yosys would otherwise merge the two and share the select decode with the access decode, two levels deep. ``tests/unit/host/structure.py`` checks the netlist for both.
+
+A read returns every source as it stood in the clock that ends at the sample edge E + 1. A counter value is therefore five clocks old when it reaches ``access_rdata``, which is of no consequence for counters that the host polls. No earlier write of the same or an earlier datagram is missed, because the next access starts more than ten clocks after a write's confirm step.
+
+The steering table read data is taken into a capture register on every clock. The read step takes the capture on edge E + 5, which holds ``table_rdata`` as it stood at E + 4, the fifth edge after ``table_addr`` changed. The port promises the data after three, so two clocks of margin remain as before.
+
+Sync inputs
+-----------
+
+The beam path samples the spare set, ``commit_pending`` and ``commit_ping`` at its sync edge S and raises ``sync_strobe``, the new ``ping_number``, ``ping_running`` and ``swap_event`` together in the clock after S. The ping timing unit sits across the die and ``swap_event`` and ``ping_number`` feed deep logic (the clear of ``commit_pending`` and the 32-bit ping compare), so the register file registers all four on entry and sees them on edge S + 2. A write therefore has two settle steps before its confirm step. For a write with execute edge W:
 
 .. list-table::
    :header-rows: 1
@@ -90,27 +127,27 @@ The beam path samples the spare set, ``commit_pending`` and ``commit_ping`` at i
      - What the register file does
    * - W < S
      - the write, in the set of the new ping
-     - nothing more. A commit was checked against the ping before, so a commit for the starting ping is taken
-   * - W = S
+     - nothing more. A commit was checked against the ping before, so a commit for the starting ping is taken. The local swap clears ``commit_pending`` and ``spare_dirty`` on edge S + 2
+   * - W = S or W = S + 1
      - the set without the write
-     - sees ``sync_strobe`` in the second confirm step. An accepted commit is checked again against the new ping and refused and undone if that ping has started. A spare or table write keeps ``spare_dirty`` set although ``swap_event`` cleared it
-   * - W = S + 1
+     - the local swap clears ``commit_pending`` and ``spare_dirty`` on edge S + 2. The settle steps see the local sync, and the confirm step on edge W + 3 checks an accepted commit again against the new ping, refusing and undoing it if that ping has started. A spare or table write sets ``spare_dirty`` again
+   * - W = S + 2
      - the set without the write
-     - same as W = S, because the execute step's commit check uses a ping number registered two edges earlier (for timing)
-   * - W > S + 1
+     - the write and the local swap meet on one edge and the write wins. The execute step sees the local sync, so the confirm step checks a commit again as above
+   * - W > S + 2
      - the set without the write
-     - the commit check already sees the new ping number. A write in the clock of ``swap_event`` wins over its clear
+     - the execute step's commit check sees the ping number raised three edges before W, which is already the new one
 
-So a commit write that meets a sync in any way counts as made after the sync, and every write lands wholly in one set. A refused commit after an undo leaves ``commit_pending`` as it was before the write, cleared if the same sync swapped.
+So a commit write that meets a sync in any way counts as made after the sync, and every write lands wholly in one set. A refused commit after an undo leaves ``commit_pending`` as it was before the write, cleared if the same sync swapped. For W = S or S + 1, ``commit_pending`` and ``spare_dirty`` are low for one or two clocks between the local swap and the confirm step. Nothing samples them there, because the beam path looks at them only at a sync edge and no read can run while the write's own access is under way.
 
 The period check of the commit uses the sum ``TX_LEAD + BASE_LAG + WINDOW + 3`` in a two-clock pipeline. Two accesses are always more than ten clocks apart, so a commit sees every earlier write of its datagram.
 
 Beam packets
 ============
 
-The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. The packetizer writes it into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
+The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. It comes from the requantizer across the die, and the packetizer compares its range and index in several levels, so ``host_path`` registers the whole stream (247 bits) once on entry. The one-clock delay changes nothing else. In particular a group's first beam still reaches the packetizer no later than the clock of the next ``sync_strobe``, so it takes the stamp of its own ping. The packetizer writes the stream into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
 
-The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the MAC and then samples ``beam_tx_room``. With room it latches the destination registers and streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. Without room the packet is dropped whole and counted. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are latched at the start of each packet, so a host write never tears one.
+The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the MAC and then samples ``beam_tx_room``. With room it streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. The prefix and header are loaded at every decision, sent or dropped, into a 46-byte shift register that moves out one byte per issue. The 46-way byte mux it replaces became the unit's worst path in the full device once the read tree was in (10.8 ns, listed as below), and loading on every decision keeps ``beam_tx_room`` off the enable of these 368 registers. Without room the packet is dropped whole and counted. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are loaded with the header at the start of each packet, so a host write never tears one.
 
 Each packet takes 14 + 32 + 256 x count bytes at one byte per clock, 1,326 clocks for a full packet, and a group of four takes about 5,340 clocks. A slot is rewritten eight range samples after it was written. At the beam path's pace of one range sample per output period, range sample ``first + 8`` starts about 9,700 clocks after its group fell due, which leaves about 4,400 clocks for the MAC to stall within a group. A group whose unsent packets would be overwritten (range sample ``first + 8``, or a new ping's range sample 0) is overtaken: its packets that have not started are dropped and counted. A packet already on its way is finished, and bytes it reads after the overwrite belong to the newer range sample. This needs ``beam_tx_ready`` low for thousands of clocks after ``beam_tx_room`` was given, which the MAC's room rule excludes.
 
@@ -126,7 +163,7 @@ Both memories have the EBR output register behind the registered read. Yosys 0.6
 PPS timer
 =========
 
-The PPS input is already synchronized. Its rising edge increments the seconds count, which the host can also write, and restarts the tick count, which otherwise runs freely and wraps after 44.7 s. At ``sync_strobe`` the seconds and the ticks since the last edge are latched as the ping's time stamp. A sync that falls in the clock of a PPS edge is stamped with tick 0 of the new second.
+The PPS input is already synchronized at its pin, away from this unit, so the timer registers it once more before the edge logic. An edge therefore counts one clock after ``pps`` rises, which is far inside the uncertainty of the synchronizer. The rising edge increments the seconds count, which the host can also write, and restarts the tick count, which otherwise runs freely and wraps after 44.7 s. At ``sync_strobe`` the seconds and the ticks since the last edge are latched as the ping's time stamp. A sync that falls in the clock of a PPS edge is stamped with tick 0 of the new second.
 
 The packetizer takes the stamp at the first beam of a group. The last range sample of a ping is formed at least one output period before the next sync, so the stamp is always that of the group's own ping.
 
@@ -143,7 +180,7 @@ The ``clk_dsp`` reset clears the unit as the specification's reset table asks. E
 Out-of-context results
 ======================
 
-``rtl/host/ooc.sh`` synthesizes ``host_path`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 128 MHz. Utilization:
+``rtl/host/ooc.sh`` synthesizes ``host_path`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context, at 128 MHz unless its third argument names another frequency. Utilization:
 
 .. list-table::
    :header-rows: 1
@@ -155,60 +192,121 @@ Out-of-context results
      - EBR
      - Multipliers
    * - register file
-     - 1,789
-     - 846
+     - 1,801
+     - 2,296
      - 90
      - 0
      - 0
    * - control engine
-     - 693
+     - 696
      - 683
      - 122
      - 1
      - 0
    * - packetizer
-     - 551
-     - 908
+     - 561
+     - 1,086
      - 76
      - 4
      - 0
    * - PPS timer
      - 128
-     - 129
+     - 130
      - 32
      - 0
      - 0
+   * - beam stream entry and LEDs
+     - 5
+     - 277
+     - 13
+     - 0
+     - 0
    * - whole unit (flattened)
-     - 3,281
-     - 2,622
+     - 3,236
+     - 4,498
      - 370
      - 5
      - 0
 
-The per-block rows come from a run without flattening, so they do not add up exactly to the flattened total. They were taken before ``TX_LOST`` was added, which raised the flattened count from 3,249 to 3,281 LUTs with no other change than one more 32-bit input to the read mux. The register file is mostly the read mux over about 1,730 bits of registers and counters, at one LUT per input bit because ``-nowidelut`` rules out the wide multiplexers. The requirements give 3,000 LUTs and 8 EBRs for the requantizer and packetizer and 2,500 LUTs and 2 EBRs for registers, PPS, health and flash. The packetizer alone is 551 LUTs and 4 EBRs. Registers, control engine and PPS come to about 2,610 LUTs and 1 EBR, about 110 LUTs over the second line before the flash programmer and temperature readout are added. The control engine could also be booked against the MAC line.
+The per-block rows come from a run without flattening, so they do not add up exactly to the flattened total. The register file is mostly the read tree, about 1,590 LUTs and 1,590 registers over about 1,730 bits of registers and counters. The tree costs about the same LUTs as the two-stage mux it replaced (3,281 LUTs and 2,622 registers for the whole unit before) and about 1,450 more registers, of which the device has plenty. The beam stream entry and the packet header shift register (below) add another 430 registers. The requirements give 3,000 LUTs and 8 EBRs for the requantizer and packetizer and 2,500 LUTs and 2 EBRs for registers, PPS, health and flash. The packetizer alone is 561 LUTs and 4 EBRs. Registers, control engine and PPS come to about 2,630 LUTs and 1 EBR, about 130 LUTs over the second line before the flash programmer and temperature readout are added. The control engine could also be booked against the MAC line.
 
-Fmax of ``clk`` on four seeds, target 128 MHz, with ``TX_LOST`` (132.8, 139.0, 133.6 and 136.3 MHz before it):
+Fmax of ``clk`` on four seeds:
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Fmax
+     - Target 128 MHz
+     - Target 160 MHz
+     - Before the read tree, target 128 MHz
    * - 1
+     - 134.6 MHz
+     - 134.6 MHz, fail
      - 135.9 MHz
    * - 2
+     - 146.6 MHz
+     - 146.6 MHz, fail
      - 133.6 MHz
    * - 3
+     - 129.4 MHz
+     - 129.4 MHz, fail
      - 141.1 MHz
    * - 4
+     - 141.2 MHz
+     - 141.2 MHz, fail
      - 138.1 MHz
 
-The paths that set it on the way there were the output credit check, the header byte placement, the period check and the read mux. Each was fixed by registering a step: a counter of bytes in flight replaced a popcount and compare, header bytes are placed by a decoded position, the period sum and the ping-started compare are registered, and the read mux is split into a registered 16-to-1 stage and an 8-to-1 stage.
+The static placer and the router gave the same result for both targets, so the 160 MHz runs show no more than that the unit does not reach 160 MHz. Out of context the unit is now limited by the packetizer's group tracking and sequence number update, from the entry registers of the beam stream through the range and index compares, the group decisions and an adder, 7.4 to 7.7 ns with 2.7 to 2.9 ns of logic, all between registers of this unit. Seed 3 passes 128 MHz by 1.4 MHz only.
+
+The paths that set it on the way there were the output credit check, the header byte placement, the period check and the read mux. Each was fixed by registering a step: a counter of bytes in flight replaced a popcount and compare, header bytes are placed by a decoded position, the period sum and the ping-started compare are registered, and the read mux is now the tree above.
+
+Full device
+===========
+
+The whole image was synthesized from the working tree with ``flow/synth.tcl`` and placed and routed once with ``flow/pnr.sh`` on seed 1 (``--placer static --router router2``). ``clk_dsp`` reached 81.3 MHz against 96 MHz. Its worst path is now outside this unit, a beamformer multiplier output routed across the die:
+
+.. code-block:: text
+
+   clk-to-q  0.46  0.46 Source beams.sectors[2].beamformer.lanes[1].datapath.operand_ic_a_TRELLIS_FF_Q_7.Q
+   routing   1.55  2.01 ... -> operand_ic_b_MULT18X18D_B9.A7
+   logic     3.50  5.51 ... operand_ic_b_MULT18X18D_B9.P5
+   routing   6.80 12.31 (9,58) -> (107,56) ... product_ic_TRELLIS_FF_Q_5.M
+   3.96 ns logic, 8.35 ns routing
+
+nextpnr reports one path per clock, so the unit's own paths are listed by ``rtl/host/full_paths.py``, run inside nextpnr on the routed design:
+
+.. code-block:: text
+
+   HOST_PATHS_OUT=build/host-full/paths.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+       --json build/host-full/pnr/routed.json --lpf constraints/mbes.lpf --run rtl/host/full_paths.py
+
+It adds nextpnr's route delays to the cell delays of nextpnr's own reports along every ``clk_dsp`` path that starts or ends in a cell from ``rtl/host/``, and fails if one misses 96 MHz. On the routed design of the earlier image it gives the 12.19 ns of nextpnr's worst path to within 0.01 ns and fails with 61 endpoints. Paths through a multiplier are not modelled, which does not matter for this unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed 1, whole image
+     - Read mux (run 02)
+     - Read tree
+   * - ``clk_dsp``
+     - 82.1 MHz
+     - 81.3 MHz
+   * - worst path of the whole image
+     - this unit's read mux, 12.18 ns
+     - beamformer multiplier output, 12.31 ns
+   * - worst path of this unit
+     - 12.19 ns, read mux
+     - 9.79 ns, ping compare
+   * - endpoints of this unit over 10.42 ns
+     - 61
+     - 0
+
+The closest paths of the unit are the commit's ping compare (9.79 ns, of which 5.0 ns is the route from ``request_data`` to the compare's carry chain), the enable of the 64 ``group_stamp`` registers (9.76 ns, 4.6 ns of it the enable's fan-out), and the beam FIFO's LUT RAM read into the MAC's beam queue (9.27 ns, the handshake noted below). They leave 0.6 ns and more, on one seed. The rest of the image also changed between the two runs, so only the rows of this unit compare like with like. Registers on the device went from 44,320 to 47,906 (57 %). A copy of ``request_data`` for the compare alone and decoded range and index bits in the entry registers would be the next steps if they tighten.
 
 Verification
 ============
 
-``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v`` and runs seventeen scenarios. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer and any port active during a reset, and the runner fails the scenario on either. The runner checks the logs and prints ``N passed, N failed``:
+``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v``, runs eighteen scenarios and checks the synthesized netlist. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer, any port active during a reset and any ``table_we`` outside the clock that ends at an execute edge, and the runner fails the scenario on any of them. The runner checks the logs and prints ``N passed, N failed``:
 
 - reset values of every register, read in the first clock after a reset
 - writes and reads of every writable register, their outputs, link delay layout and restart pulses
@@ -216,7 +314,8 @@ Verification
 - unmapped and read-only addresses, and value ranges at both edges
 - malformed datagrams (bad magic, bad opcode, short header, count too large for the length, count above 127, a malformed one reusing the last sequence number) and trailing bytes
 - repeated sequence numbers: the stored reply, another port, a read repeated after its register changed, a refused resend
-- the commit rule, with syncs placed on the execute edge, one edge before and one after it, with and without a swap, and the period check at its limit
+- the commit rule, with syncs placed so that W = S - 1, S, S + 1 and S + 2, with and without a swap, for commits and table writes, and the period check at its limit
+- a ``PING_NUMBER`` read with ``sync_strobe`` seen on its execute edge E, on E + 1 and on E + 2. The first two return the new ping and the third the old one, which pins the sample edge
 - PPS seconds counting, host write, a long pulse
 - beam packets byte for byte against the model's encoder, at the beam path's pace and back to back, with flags, saturation, links and remainders, with the MAC stalling 10 % of clocks
 - sequence numbers running on across pings and restarting when the ping enable is set again
@@ -224,7 +323,10 @@ Verification
 - a reset in mid-packet and in mid-datagram, with traffic in the first clock after it
 - overtaken groups under a MAC that stalls 60 % of clocks
 - lost packets against the sequence numbers: three MAC resets, one while a packet is half taken, one just after a packet was taken whole, and one so long that three groups find no room. Every handed packet carries the sequence number of its place in the ping, and the numbers missing at the host are exactly the dropped and the lost packets, as ``TX_PACKETS``, ``TX_DROPPED`` and ``TX_LOST`` say
+- the netlist check, ``structure.py`` after ``synth_ecp5 -nowidelut``: at most one LUT level (a carry chain counts one) from every input port to a register, every output straight from a register, at most one level into every read tree stage and the table capture, and the select index kept apart from the access index. The Ethernet handshakes are held at their present depth instead (below)
 
-All seventeen pass. Six bugs planted by hand were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, the commit not checked again after a sync, a dropped packet that takes no sequence number (the no-room and lost-packet scenarios), and ``TX_LOST`` reading another counter (the reset-value and lost-packet scenarios).
+All nineteen pass. Five bugs planted by hand in the new read path were each caught: the read taken one step early (fourteen scenarios), a pair gated by the wrong select (thirteen), one settle step too few (the commit rule), ``table_we`` one clock late (the table write check in three scenarios), and the register file as it was before the read tree (the read against a sync, and 33 netlist problems). Six bugs planted by hand before the read tree was built were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, the commit not checked again after a sync, a dropped packet that takes no sequence number (the no-room and lost-packet scenarios), and ``TX_LOST`` reading another counter (the reset-value and lost-packet scenarios).
 
-The MAC reset model loses the packet it had taken part of and the last whole packet if that ended less than 1,100 clocks before the reset. This is a stand-in for the MAC's own rule, which the Ethernet unit test checks. Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), and payload bytes of a packet that a group overtakes while it is being sent (the test only checks that counts stay consistent).
+The MAC reset model loses the packet it had taken part of and the last whole packet if that ended less than 1,100 clocks before the reset. This is a stand-in for the MAC's own rule, which the Ethernet unit test checks. Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), and payload bytes of a packet that a group overtakes while it is being sent (the test only checks that counts stay consistent). The read-only sources are constants in the testbench except the ping number, so the sample edge is shown for ``PING_NUMBER`` alone. The other sources reach the same tree stage through one LUT each.
+
+The netlist check allows the Ethernet handshakes their present depth: ``rx_valid`` 4 levels, ``rx_last`` 3, ``rx_data`` 2, ``reply_ready`` 3, ``beam_tx_ready`` 3 and ``beam_tx_room`` 4 into registers, and ``rx_ready`` 1, ``reply_valid`` 2 and ``beam_tx_valid`` 2 out of them. The handshake is combinational on the MAC side of the port as well, so these paths close only while the MAC's clk_dsp side is placed near this unit. Skid registers on both streams would remove them.

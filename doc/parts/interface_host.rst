@@ -125,7 +125,7 @@ All ports are in ``clk_dsp``. Byte streams move a byte on every clock with ``val
    * - ``pps``
      - in
      - 1
-     - PPS, already synchronized to ``clk_dsp``
+     - PPS, already synchronized to ``clk_dsp``. Registered once more inside, so an edge counts one clock after ``pps`` rises
    * - ``led``
      - out
      - 4
@@ -265,6 +265,11 @@ Side effects
 - A rising edge of the ping enable restarts the live sequence number at 0.
 - Steering table reads return ``table_rdata`` for the address, which is the spare value.
 
+Read timing
+-----------
+
+A register read returns every field of the word as it stood in the clock that ends at the read's sample edge, one edge after its execute edge E. The read data reaches the reply five edges after E. Counters and status bits are therefore a few clocks old when they are sampled, which the host cannot tell from the datagram timing anyway. A steering table read takes ``table_rdata`` as it stood at E + 4.
+
 Counters
 --------
 
@@ -287,12 +292,12 @@ The beam path takes the spare set, the steering table and the commit at its sync
      - Outcome
    * - write with W before S
      - in the set taken at S. A commit for the ping starting at S is taken
-   * - write with W = S or W = S + 1
+   * - write with W = S, S + 1 or S + 2
      - in the next set. ``spare_dirty`` stays set. A commit for the ping that has just started is refused (status 3) and undone, leaving ``commit_pending`` cleared if the sync swapped and as before otherwise
-   * - write with W later than S + 1
+   * - write with W later than S + 2
      - in the next set, checked against the new ping number
-   * - write in the clock of ``swap_event``
-     - the write wins over the clear of ``spare_dirty`` and ``commit_pending``
+   * - write and ``swap_event``
+     - the write wins over the clear of ``spare_dirty`` and ``commit_pending``. The register file clears them on edge S + 2, and an accepted write that took effect on S or S + 1 sets its bit again in its confirm step, three edges after W, unless that step refuses the commit
 
 A commit for a ping that starts later is never affected. A commit write that meets a sync in any way counts as made after it.
 
@@ -304,10 +309,14 @@ Other meetings
 
    * - Meeting
      - Outcome
-   * - ``PPS_SECONDS`` write in the clock of a PPS edge
+   * - ``PPS_SECONDS`` write on the edge at which the timer takes a PPS edge, one clock after ``pps`` rises
      - the write counts as made just before the edge: the register holds the written value plus one
-   * - ``sync_strobe`` in the clock of a PPS edge
+   * - ``sync_strobe`` in the clock in which the timer takes a PPS edge
      - the sync is stamped with the new second and tick 0
+   * - register read and ``sync_strobe``
+     - ``PING_NUMBER`` and ``STATUS`` give the new ping if ``sync_strobe`` was high in the clock that ends at the read's sample edge or earlier. ``COMMIT`` gives the state after the swap if the sample edge is S + 3 or later
+   * - register read after a register write
+     - the read, in a later datagram, sees the write and its confirm step, because an access starts more than ten clocks after the previous one has finished
    * - a write to ``DEST_*`` while a beam packet is on its way
      - the packet keeps the address it started with. The next packet takes the new one
    * - two datagrams

@@ -118,7 +118,9 @@ module control_engine (
     // RECEIVE
 
     wire [2:0] header_position = {~received[2], received[1:0]};     // received - 12 for 12 to 19
-    wire rx_take = rx_valid && rx_ready && (state == STATE_RECEIVE);
+    // rst is left out of rx_take because every register it drives is held in
+    // reset anyway. This keeps the reset net out of the receive logic.
+    wire rx_take = rx_valid && (state == STATE_RECEIVE);
     assign rx_ready = !rst && (state == STATE_RECEIVE);
 
     // FETCH PIPELINE

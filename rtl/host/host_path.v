@@ -195,6 +195,43 @@ module host_path (
         .stamp_ticks   (stamp_ticks)
     );
 
+    // BEAM STREAM ENTRY
+    // The beam stream arrives from the requantizer across the die and the
+    // packetizer compares its range and index in several levels, so the whole
+    // stream is registered once on entry. It has no back-pressure, so the
+    // delay changes nothing but the timing.
+
+    reg          entry_valid;
+    reg  [5:0]   entry_index;
+    reg  [15:0]  entry_range;
+    reg          entry_last_range;
+    reg  [63:0]  entry_i;
+    reg  [63:0]  entry_q;
+    reg  [3:0]   entry_saturated;
+    reg  [31:0]  entry_ping;
+    reg  [6:0]   entry_ping_flags;
+    reg  [3:0]   entry_links_out;
+    reg  [47:0]  entry_tx_remainder;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            entry_valid <= 1'b0;
+        else
+            entry_valid <= beam_valid;
+
+    always @(posedge clk) begin
+        entry_index        <= beam_index;
+        entry_range        <= beam_range;
+        entry_last_range   <= beam_last_range;
+        entry_i            <= beam_i;
+        entry_q            <= beam_q;
+        entry_saturated    <= beam_saturated;
+        entry_ping         <= beam_ping;
+        entry_ping_flags   <= beam_ping_flags[6:0];
+        entry_links_out    <= beam_links_out;
+        entry_tx_remainder <= beam_tx_remainder;
+    end
+
     // BEAM PACKETS
     // Bit 7 of the packet flags is made here from the saturation of the
     // packet's own samples, so bit 7 of beam_ping_flags is not used.
@@ -202,17 +239,17 @@ module host_path (
     packetizer packets (
         .clk               (clk),
         .rst               (rst),
-        .beam_valid        (beam_valid),
-        .beam_index        (beam_index),
-        .beam_range        (beam_range),
-        .beam_last_range   (beam_last_range),
-        .beam_i            (beam_i),
-        .beam_q            (beam_q),
-        .beam_saturated    (beam_saturated),
-        .beam_ping         (beam_ping),
-        .beam_ping_flags   (beam_ping_flags[6:0]),
-        .beam_links_out    (beam_links_out),
-        .beam_tx_remainder (beam_tx_remainder),
+        .beam_valid        (entry_valid),
+        .beam_index        (entry_index),
+        .beam_range        (entry_range),
+        .beam_last_range   (entry_last_range),
+        .beam_i            (entry_i),
+        .beam_q            (entry_q),
+        .beam_saturated    (entry_saturated),
+        .beam_ping         (entry_ping),
+        .beam_ping_flags   (entry_ping_flags),
+        .beam_links_out    (entry_links_out),
+        .beam_tx_remainder (entry_tx_remainder),
         .stamp_seconds     (stamp_seconds),
         .stamp_ticks       (stamp_ticks),
         .dest_mac          (dest_mac),

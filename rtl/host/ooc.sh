@@ -1,17 +1,18 @@
 #!/bin/sh
-# Out-of-context synthesis and timing of host_path at 128 MHz. Writes only into build/.
+# Out-of-context synthesis and timing of host_path, 128 MHz unless a third argument is given. Writes only into build/.
 set -e
 cd "$(dirname "$0")/../.."
 
 out=${1:-build/host/ooc}
 seed=${2:-1}
+freq=${3:-128}
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "read_verilog rtl/host/stream_fifo.v rtl/host/pps_timer.v rtl/host/register_file.v rtl/host/control_engine.v rtl/host/packetizer.v rtl/host/host_path.v; synth_ecp5 -nowidelut -top host_path -json $out/host_path.json; tee -q -o $out/utilization.txt stat"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-    --json "$out/host_path.json" --freq 128 --placer static --seed "$seed" \
+    --json "$out/host_path.json" --freq "$freq" --placer static --seed "$seed" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 grep -E " (LUT4|TRELLIS_FF|TRELLIS_DPR16X4|CCU2C|DP16KD|MULT18X18D)$" "$out/utilization.txt"

@@ -146,12 +146,7 @@ module packetizer (
     reg  [1:0]  sector;
     reg  [1:0]  packet_sector;          // stays put until the packet has drained
     reg  [31:0] sequence_number;
-    reg  [31:0] packet_sequence;
-    reg  [7:0]  packet_flags;
-    reg  [15:0] packet_remainder;
-    reg  [47:0] packet_mac;
-    reg  [31:0] packet_ip;
-    reg  [15:0] packet_port;
+    reg  [367:0] header_shift;          // the 46 header bytes, first byte on top
     reg  [5:0]  header_index;
     reg  [10:0] payload_index;
     reg         in_header;
@@ -190,55 +185,6 @@ module packetizer (
     wire [10:0] payload_last = {work_count, 8'd0} - 1'b1;
     wire        issue_last   = !in_header && (payload_index == payload_last);
 
-    reg [7:0] header_byte;
-    always @* begin
-        case (header_index)
-            6'd0:  header_byte = packet_mac[47:40];
-            6'd1:  header_byte = packet_mac[39:32];
-            6'd2:  header_byte = packet_mac[31:24];
-            6'd3:  header_byte = packet_mac[23:16];
-            6'd4:  header_byte = packet_mac[15:8];
-            6'd5:  header_byte = packet_mac[7:0];
-            6'd6:  header_byte = packet_ip[31:24];
-            6'd7:  header_byte = packet_ip[23:16];
-            6'd8:  header_byte = packet_ip[15:8];
-            6'd9:  header_byte = packet_ip[7:0];
-            6'd10: header_byte = packet_port[15:8];
-            6'd11: header_byte = packet_port[7:0];
-            6'd12: header_byte = BEAM_PORT[15:8];
-            6'd13: header_byte = BEAM_PORT[7:0];
-            6'd14: header_byte = BEAM_MAGIC[15:8];
-            6'd15: header_byte = BEAM_MAGIC[7:0];
-            6'd16: header_byte = VERSION;
-            6'd17: header_byte = {6'd0, packet_sector};
-            6'd18: header_byte = work_ping[31:24];
-            6'd19: header_byte = work_ping[23:16];
-            6'd20: header_byte = work_ping[15:8];
-            6'd21: header_byte = work_ping[7:0];
-            6'd22: header_byte = packet_sequence[31:24];
-            6'd23: header_byte = packet_sequence[23:16];
-            6'd24: header_byte = packet_sequence[15:8];
-            6'd25: header_byte = packet_sequence[7:0];
-            6'd26: header_byte = work_first[15:8];
-            6'd27: header_byte = work_first[7:0];
-            6'd28: header_byte = {5'd0, work_count};
-            6'd29: header_byte = packet_flags;
-            6'd30: header_byte = work_stamp[63:56];
-            6'd31: header_byte = work_stamp[55:48];
-            6'd32: header_byte = work_stamp[47:40];
-            6'd33: header_byte = work_stamp[39:32];
-            6'd34: header_byte = work_stamp[31:24];
-            6'd35: header_byte = work_stamp[23:16];
-            6'd36: header_byte = work_stamp[15:8];
-            6'd37: header_byte = work_stamp[7:0];
-            6'd38: header_byte = packet_remainder[15:8];
-            6'd39: header_byte = packet_remainder[7:0];
-            6'd40: header_byte = {4'd0, work_links};
-            6'd41: header_byte = BEAMS;
-            default: header_byte = 8'd0;
-        endcase
-    end
-
     always @(posedge clk or posedge rst)
         if (rst) begin
             stage_valid  <= 4'd0;
@@ -262,7 +208,7 @@ module packetizer (
 
     always @(posedge clk) begin
         if (issue) begin
-            stage1_header_byte  <= header_byte;
+            stage1_header_byte  <= header_shift[367:360];
             stage1_byte         <= payload_index[1:0];
             buffer_read_address <= {work_first[2:0] + payload_index[10:8], payload_index[7:2]};
         end
@@ -312,6 +258,20 @@ module packetizer (
             default: selected_remainder = work_remainder[47:36];
         endcase
 
+    // HEADER
+    // The header is loaded whole at every decision, sent or dropped, and
+    // shifted out a byte per issue. A 46-way byte mux here spread over the
+    // die and missed 96 MHz in the full device. Loading on every decision
+    // keeps beam_tx_room off the enable of these registers.
+    always @(posedge clk)
+        if (decide)
+            header_shift <= {dest_mac, dest_ip, dest_port, BEAM_PORT, BEAM_MAGIC, VERSION, 6'd0, sector,
+                             work_ping, sequence_number, work_first, 5'd0, work_count,
+                             work_saturated[sector], work_flags, work_stamp,
+                             {4{selected_remainder[11]}}, selected_remainder, 4'd0, work_links, BEAMS, 32'd0};
+        else if (issue && in_header)
+            header_shift <= {header_shift[359:0], 8'd0};
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             pending_valid        <= 1'b0;
@@ -337,12 +297,6 @@ module packetizer (
             sector               <= 2'd0;
             packet_sector        <= 2'd0;
             sequence_number      <= 32'd0;
-            packet_sequence      <= 32'd0;
-            packet_flags         <= 8'd0;
-            packet_remainder     <= 16'd0;
-            packet_mac           <= 48'd0;
-            packet_ip            <= 32'd0;
-            packet_port          <= 16'd0;
             header_index         <= 6'd0;
             payload_index        <= 11'd0;
             in_header            <= 1'b1;
@@ -396,12 +350,6 @@ module packetizer (
                                 send_state <= SEND_IDLE;
                         end else begin
                             packet_sector    <= sector;
-                            packet_sequence  <= sequence_number;
-                            packet_flags     <= {work_saturated[sector], work_flags};
-                            packet_remainder <= {{4{selected_remainder[11]}}, selected_remainder};
-                            packet_mac       <= dest_mac;
-                            packet_ip        <= dest_ip;
-                            packet_port      <= dest_port;
                             header_index     <= 6'd0;
                             payload_index    <= 11'd0;
                             in_header        <= 1'b1;

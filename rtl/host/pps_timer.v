@@ -13,16 +13,21 @@ module pps_timer (
 );
 
     // Edge detection
-    // The previous level resets high, so a PPS that is already high when the
-    // reset ends is not taken as an edge.
+    // The synchronizer sits at the PPS pin, so the level is registered here
+    // once more before the edge logic. Both levels reset high, so a PPS that
+    // is already high when the reset ends is not taken as an edge.
+    reg pps_level;
     reg pps_previous;
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
+            pps_level    <= 1'b1;
             pps_previous <= 1'b1;
-        else
-            pps_previous <= pps;
+        end else begin
+            pps_level    <= pps;
+            pps_previous <= pps_level;
+        end
 
-    wire pps_edge = pps && !pps_previous;
+    wire pps_edge = pps_level && !pps_previous;
 
     // Seconds and ticks
     // A host write in the clock of an edge counts as made just before the edge.

@@ -211,14 +211,43 @@ module register_file (
         writable[ADDRESS_PPS_SECONDS]    = 1'b1;
     end
 
+    // BEAM PATH TIMING INPUTS
+    // The sync, swap and ping number come from the ping timing unit across the
+    // die, so they are registered before any logic uses them. The register
+    // file sees a sync one clock later than the beam path raised it.
+
+    reg        sync_local;
+    reg        swap_local;
+    reg        running_local;
+    reg [31:0] ping_local;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sync_local    <= 1'b0;
+            swap_local    <= 1'b0;
+            running_local <= 1'b0;
+        end else begin
+            sync_local    <= sync_strobe;
+            swap_local    <= swap_event;
+            running_local <= ping_running;
+        end
+
+    always @(posedge clk)
+        ping_local <= ping_number;
+
     // ACCESS SEQUENCE
 
-    localparam [2:0] STATE_IDLE       = 3'd0;
-    localparam [2:0] STATE_DECODE     = 3'd1;
-    localparam [2:0] STATE_EXECUTE    = 3'd2;
-    localparam [2:0] STATE_TABLE_READ = 3'd3;
-    localparam [2:0] STATE_SETTLE     = 3'd4;
-    localparam [2:0] STATE_CONFIRM    = 3'd5;
+    localparam [2:0] STATE_IDLE    = 3'd0;
+    localparam [2:0] STATE_DECODE  = 3'd1;
+    localparam [2:0] STATE_EXECUTE = 3'd2;
+    localparam [2:0] STATE_READ    = 3'd3;
+    localparam [2:0] STATE_SETTLE  = 3'd4;
+    localparam [2:0] STATE_CONFIRM = 3'd5;
+
+    // Read data is taken this many edges after the execute edge, when both
+    // the read tree and the table capture register hold the word.
+    localparam [2:0] READ_STEPS   = 3'd5;
+    localparam [2:0] SETTLE_STEPS = 3'd2;
 
     reg [2:0]  state;
     reg        request_write;
@@ -231,18 +260,19 @@ module register_file (
     reg        index_mapped;
     reg        index_writable;
     reg        value_ok;
-    reg [2:0]  table_wait;
+    reg [2:0]  step_count;
 
     reg        confirm_commit;          // an accepted commit waits for its confirm step
     reg        confirm_spare;           // an accepted spare or table write does
     reg        undo_pending;
     reg [31:0] undo_ping;
-    reg        sync_seen;               // sync_strobe on the execute edge or the one after
+    reg        sync_seen;               // local sync on the execute edge or the two after
     reg        swap_seen;
+    reg        table_write;
 
     // The steering table takes a word presented in the clock that ends at the
     // execute edge, in step with the spare registers.
-    assign table_we = (state == STATE_EXECUTE) && table_space && request_write;
+    assign table_we = table_write;
 
     // Commit checks
     // The period check is two clocks behind the spare set. Two accesses are
@@ -255,11 +285,12 @@ module register_file (
         period_short  <= {1'b0, spare_ping_period} < period_needed;
     end
 
-    // Registered, so the execute step sees the ping number of two edges
-    // before and the confirm step that of the edge after the execute edge.
+    // Registered from the local ping number, so the execute step sees the
+    // ping number raised three edges before it and the confirm step the one
+    // raised on the execute edge.
     reg ping_started;
     always @(posedge clk)
-        ping_started <= ping_running && (request_data <= ping_number);
+        ping_started <= running_local && (request_data <= ping_local);
 
     wire commit_refused = ping_started || period_short;
 
@@ -281,19 +312,81 @@ module register_file (
         endcase
     end
 
-    // Read mux in two stages: sixteen to one within each group of sixteen
-    // addresses, registered, then eight to one in the execute step.
-    reg [255:0] read_groups;
-    genvar group;
+    // READ TREE
+    // The read sources lie all over the die. Every stage below is one LUT
+    // level and a register, so a long route never meets more than one level.
+    // The address is decoded once into a select per register, the selected
+    // words are gated in pairs and then ORed in fours down to one word.
+    // Unmapped addresses read as zero and are removed by synthesis.
+
+    // A copy of the index of its own, so that synthesis cannot share the
+    // select decode with the access decode and make it two levels deep
+    (* keep *) reg [6:0] select_index;
+
+    (* keep *)
+    always @(posedge clk)
+        if (state == STATE_IDLE && access_start)
+            select_index <= access_address[6:0];
+
+    wire [3:0]    low_next;
+    wire [3:0]    middle_next;
+    wire [7:0]    high_next;
+    wire [127:0]  select_next;
+    wire [2047:0] pair_next;
+    wire [511:0]  quad_next;
+    wire [127:0]  sixteen_next;
+    reg  [3:0]    select_low;
+    reg  [3:0]    select_middle;
+    reg  [7:0]    select_high;
+    reg  [127:0]  select;
+    reg  [2047:0] read_pairs;
+    reg  [511:0]  read_quads;
+    reg  [127:0]  read_sixteens;
+    reg  [31:0]   read_word;
+    reg  [31:0]   table_capture;
+
+    genvar slot;
     generate
-        for (group = 0; group < 8; group = group + 1) begin : read_stage
-            wire [511:0] group_words = readback[512*group +: 512];
-            always @(posedge clk)
-                read_groups[32*group +: 32] <= group_words[32*index[3:0] +: 32];
+        for (slot = 0; slot < 4; slot = slot + 1) begin : low_decode
+            assign low_next[slot]    = select_index[1:0] == slot;
+            assign middle_next[slot] = select_index[3:2] == slot;
+        end
+
+        for (slot = 0; slot < 8; slot = slot + 1) begin : high_decode
+            assign high_next[slot] = select_index[6:4] == slot;
+        end
+
+        for (slot = 0; slot < 128; slot = slot + 1) begin : decode
+            assign select_next[slot] = select_low[slot % 4] && select_middle[(slot / 4) % 4] && select_high[slot / 16];
+        end
+
+        for (slot = 0; slot < 64; slot = slot + 1) begin : pair
+            assign pair_next[32*slot +: 32] = (readback[64*slot +: 32] & {32{select[2*slot]}})
+                                            | (readback[64*slot + 32 +: 32] & {32{select[2*slot + 1]}});
+        end
+
+        for (slot = 0; slot < 16; slot = slot + 1) begin : quad
+            assign quad_next[32*slot +: 32] = read_pairs[128*slot +: 32] | read_pairs[128*slot + 32 +: 32]
+                                            | read_pairs[128*slot + 64 +: 32] | read_pairs[128*slot + 96 +: 32];
+        end
+
+        for (slot = 0; slot < 4; slot = slot + 1) begin : sixteen
+            assign sixteen_next[32*slot +: 32] = read_quads[128*slot +: 32] | read_quads[128*slot + 32 +: 32]
+                                               | read_quads[128*slot + 64 +: 32] | read_quads[128*slot + 96 +: 32];
         end
     endgenerate
 
-    wire [31:0] read_value = read_groups[32*index[6:4] +: 32];
+    always @(posedge clk) begin
+        select_low    <= low_next;
+        select_middle <= middle_next;
+        select_high   <= high_next;
+        select        <= select_next;
+        read_pairs    <= pair_next;
+        read_quads    <= quad_next;
+        read_sixteens <= sixteen_next;
+        read_word     <= read_sixteens[31:0] | read_sixteens[63:32] | read_sixteens[95:64] | read_sixteens[127:96];
+        table_capture <= table_rdata;
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -307,13 +400,14 @@ module register_file (
             index_mapped      <= 1'b0;
             index_writable    <= 1'b0;
             value_ok          <= 1'b0;
-            table_wait        <= 3'd0;
+            step_count        <= 3'd0;
             confirm_commit    <= 1'b0;
             confirm_spare     <= 1'b0;
             undo_pending      <= 1'b0;
             undo_ping         <= 32'd0;
             sync_seen         <= 1'b0;
             swap_seen         <= 1'b0;
+            table_write       <= 1'b0;
             access_done       <= 1'b0;
             access_status     <= 8'd0;
             access_rdata      <= 32'd0;
@@ -344,10 +438,11 @@ module register_file (
             access_done     <= 1'b0;
             restart_request <= 4'd0;
             seconds_write   <= 1'b0;
+            table_write     <= 1'b0;
 
-            // A swap takes the spare set. A write in the same clock lands in the
+            // A swap takes the spare set. A write on the same edge lands in the
             // new spare set, so it wins over the clear.
-            if (swap_event) begin
+            if (swap_local) begin
                 commit_pending <= 1'b0;
                 spare_dirty    <= 1'b0;
             end
@@ -371,108 +466,100 @@ module register_file (
                     if (table_space) begin
                         table_addr  <= request_address;
                         table_wdata <= request_data;
+                        table_write <= request_write;
                     end
                     state          <= STATE_EXECUTE;
                 end
 
-                // Reads finish here. Writes take effect at this edge and finish
-                // in the confirm step.
+                // Writes take effect at this edge and finish in the confirm
+                // step. Reads finish in the read step.
                 STATE_EXECUTE: begin
-                    access_done    <= !request_write && !table_space;
                     access_status  <= STATUS_DONE;
-                    access_rdata   <= 32'd0;
                     confirm_commit <= 1'b0;
                     confirm_spare  <= 1'b0;
-                    undo_pending   <= commit_pending && !swap_event;
+                    undo_pending   <= commit_pending && !swap_local;
                     undo_ping      <= commit_ping;
-                    sync_seen      <= sync_strobe;
-                    swap_seen      <= swap_event;
-                    state          <= request_write ? STATE_SETTLE : STATE_IDLE;
+                    sync_seen      <= sync_local;
+                    swap_seen      <= swap_local;
+                    step_count     <= 3'd1;
+                    state          <= request_write ? STATE_SETTLE : STATE_READ;
 
-                    if (table_space) begin
-                        if (request_write) begin
+                    if (request_write) begin
+                        if (table_space) begin
                             spare_dirty   <= 1'b1;
                             confirm_spare <= 1'b1;
-                        end else begin
-                            table_wait <= 3'd0;
-                            state      <= STATE_TABLE_READ;
-                        end
-                    end else if (!request_write) begin
-                        if (index_mapped)
-                            access_rdata <= read_value;
-                        else begin
-                            access_rdata  <= UNMAPPED_DATA;
+                        end else if (!index_writable) begin
                             access_status <= STATUS_UNMAPPED;
-                        end
-                    end else if (!index_writable) begin
-                        access_status <= STATUS_UNMAPPED;
-                    end else if (!value_ok) begin
-                        access_status <= STATUS_RANGE;
-                    end else if (index_wide == ADDRESS_COMMIT && commit_refused) begin
-                        access_status <= STATUS_REFUSED;
-                    end else begin
-                        case (index_wide)
-                            ADDRESS_CONTROL: begin
-                                ping_enable     <= request_data[0];
-                                restart_request <= request_data[7:4];
-                            end
-                            ADDRESS_COMMIT: begin
-                                commit_ping    <= request_data;
-                                commit_pending <= 1'b1;
-                                confirm_commit <= 1'b1;
-                            end
-                            ADDRESS_ALIGN_LATENCY: begin
-                                align_latency   <= request_data[4:0];
-                                restart_request <= 4'hF;
-                            end
-                            ADDRESS_PING_PERIOD: spare_ping_period <= request_data[15:0];
-                            ADDRESS_WINDOW:      spare_window      <= request_data[15:0];
-                            ADDRESS_TX_LEAD:     spare_tx_lead     <= request_data[7:0];
-                            ADDRESS_BASE_LAG:    spare_base_lag    <= request_data[5:0];
-                            ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
-                            ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
-                            ADDRESS_DEST_IP:         dest_ip           <= request_data;
-                            ADDRESS_DEST_PORT:       dest_port         <= request_data[15:0];
-                            ADDRESS_DEVICE_MAC_HIGH: device_mac[47:32] <= request_data[15:0];
-                            ADDRESS_DEVICE_MAC_LOW:  device_mac[31:0]  <= request_data;
-                            ADDRESS_DEVICE_IP:       device_ip         <= request_data;
-                            ADDRESS_LINK_DELAY:     link_delay[13:0]  <= {request_data[14:8], request_data[6:0]};
-                            ADDRESS_LINK_DELAY + 1: link_delay[27:14] <= {request_data[14:8], request_data[6:0]};
-                            ADDRESS_LINK_DELAY + 2: link_delay[41:28] <= {request_data[14:8], request_data[6:0]};
-                            ADDRESS_LINK_DELAY + 3: link_delay[55:42] <= {request_data[14:8], request_data[6:0]};
-                            ADDRESS_TX_OFFSET:      spare_tx_offset[17:0]  <= request_data[17:0];
-                            ADDRESS_TX_OFFSET + 1:  spare_tx_offset[35:18] <= request_data[17:0];
-                            ADDRESS_TX_OFFSET + 2:  spare_tx_offset[53:36] <= request_data[17:0];
-                            ADDRESS_TX_OFFSET + 3:  spare_tx_offset[71:54] <= request_data[17:0];
-                            ADDRESS_SHIFT:          spare_shift[4:0]   <= request_data[4:0];
-                            ADDRESS_SHIFT + 1:      spare_shift[9:5]   <= request_data[4:0];
-                            ADDRESS_SHIFT + 2:      spare_shift[14:10] <= request_data[4:0];
-                            ADDRESS_SHIFT + 3:      spare_shift[19:15] <= request_data[4:0];
-                            ADDRESS_PPS_SECONDS: begin
-                                seconds_write <= 1'b1;
-                                seconds_value <= request_data;
-                            end
-                            default: ;
-                        endcase
+                        end else if (!value_ok) begin
+                            access_status <= STATUS_RANGE;
+                        end else if (index_wide == ADDRESS_COMMIT && commit_refused) begin
+                            access_status <= STATUS_REFUSED;
+                        end else begin
+                            case (index_wide)
+                                ADDRESS_CONTROL: begin
+                                    ping_enable     <= request_data[0];
+                                    restart_request <= request_data[7:4];
+                                end
+                                ADDRESS_COMMIT: begin
+                                    commit_ping    <= request_data;
+                                    commit_pending <= 1'b1;
+                                    confirm_commit <= 1'b1;
+                                end
+                                ADDRESS_ALIGN_LATENCY: begin
+                                    align_latency   <= request_data[4:0];
+                                    restart_request <= 4'hF;
+                                end
+                                ADDRESS_PING_PERIOD: spare_ping_period <= request_data[15:0];
+                                ADDRESS_WINDOW:      spare_window      <= request_data[15:0];
+                                ADDRESS_TX_LEAD:     spare_tx_lead     <= request_data[7:0];
+                                ADDRESS_BASE_LAG:    spare_base_lag    <= request_data[5:0];
+                                ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
+                                ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
+                                ADDRESS_DEST_IP:         dest_ip           <= request_data;
+                                ADDRESS_DEST_PORT:       dest_port         <= request_data[15:0];
+                                ADDRESS_DEVICE_MAC_HIGH: device_mac[47:32] <= request_data[15:0];
+                                ADDRESS_DEVICE_MAC_LOW:  device_mac[31:0]  <= request_data;
+                                ADDRESS_DEVICE_IP:       device_ip         <= request_data;
+                                ADDRESS_LINK_DELAY:     link_delay[13:0]  <= {request_data[14:8], request_data[6:0]};
+                                ADDRESS_LINK_DELAY + 1: link_delay[27:14] <= {request_data[14:8], request_data[6:0]};
+                                ADDRESS_LINK_DELAY + 2: link_delay[41:28] <= {request_data[14:8], request_data[6:0]};
+                                ADDRESS_LINK_DELAY + 3: link_delay[55:42] <= {request_data[14:8], request_data[6:0]};
+                                ADDRESS_TX_OFFSET:      spare_tx_offset[17:0]  <= request_data[17:0];
+                                ADDRESS_TX_OFFSET + 1:  spare_tx_offset[35:18] <= request_data[17:0];
+                                ADDRESS_TX_OFFSET + 2:  spare_tx_offset[53:36] <= request_data[17:0];
+                                ADDRESS_TX_OFFSET + 3:  spare_tx_offset[71:54] <= request_data[17:0];
+                                ADDRESS_SHIFT:          spare_shift[4:0]   <= request_data[4:0];
+                                ADDRESS_SHIFT + 1:      spare_shift[9:5]   <= request_data[4:0];
+                                ADDRESS_SHIFT + 2:      spare_shift[14:10] <= request_data[4:0];
+                                ADDRESS_SHIFT + 3:      spare_shift[19:15] <= request_data[4:0];
+                                ADDRESS_PPS_SECONDS: begin
+                                    seconds_write <= 1'b1;
+                                    seconds_value <= request_data;
+                                end
+                                default: ;
+                            endcase
 
-                        if (index_wide >= ADDRESS_PING_PERIOD && index_wide <= ADDRESS_SHIFT + 3) begin
-                            spare_dirty   <= 1'b1;
-                            confirm_spare <= 1'b1;
+                            if (index_wide >= ADDRESS_PING_PERIOD && index_wide <= ADDRESS_SHIFT + 3) begin
+                                spare_dirty   <= 1'b1;
+                                confirm_spare <= 1'b1;
+                            end
                         end
                     end
                 end
 
                 // The beam path takes the spare set and the commit at its sync
-                // edge and raises sync_strobe, the new ping number and
-                // swap_event one clock later. A write that took effect on the
-                // sync edge, or on the edge after it, is therefore seen in these
-                // two steps. It belongs to the next set, so the swap does not
-                // clear it, and a commit is checked again against the ping that
-                // has just started.
+                // edge S and raises sync_strobe, the new ping number and
+                // swap_event in the clock after it. Their local copies reach
+                // this logic on edge S + 2, so a write that took effect on edge
+                // S, S + 1 or S + 2 sees the local sync in these steps. It
+                // belongs to the next set, so the swap does not clear it, and a
+                // commit is checked again against the ping that has just started.
                 STATE_SETTLE: begin
-                    sync_seen <= sync_seen || sync_strobe;
-                    swap_seen <= swap_seen || swap_event;
-                    state     <= STATE_CONFIRM;
+                    sync_seen  <= sync_seen || sync_local;
+                    swap_seen  <= swap_seen || swap_local;
+                    step_count <= step_count + 1'b1;
+                    if (step_count == SETTLE_STEPS)
+                        state <= STATE_CONFIRM;
                 end
 
                 STATE_CONFIRM: begin
@@ -492,13 +579,22 @@ module register_file (
                     end
                 end
 
-                // table_rdata is valid three clocks after table_addr changes.
-                STATE_TABLE_READ: begin
-                    table_wait <= table_wait + 1'b1;
-                    if (table_wait == 3'd3) begin
-                        access_rdata <= table_rdata;
-                        access_done  <= 1'b1;
-                        state        <= STATE_IDLE;
+                // The read tree and the table capture both hold the word here.
+                // The table capture is loaded on the fifth edge after
+                // table_addr changes, two clocks after table_rdata is valid.
+                STATE_READ: begin
+                    step_count <= step_count + 1'b1;
+                    if (step_count == READ_STEPS) begin
+                        access_done <= 1'b1;
+                        if (table_space)
+                            access_rdata <= table_capture;
+                        else if (index_mapped)
+                            access_rdata <= read_word;
+                        else begin
+                            access_rdata  <= UNMAPPED_DATA;
+                            access_status <= STATUS_UNMAPPED;
+                        end
+                        state <= STATE_IDLE;
                     end
                 end
 

@@ -3,6 +3,7 @@
 import argparse
 import os
 import random
+import re
 import shutil
 import struct
 import subprocess
@@ -13,6 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 RTL = sorted((ROOT / "rtl" / "host").glob("*.v"))
 BENCH = ROOT / "tests" / "unit" / "host" / "tb_host_path.v"
+STRUCTURE = ROOT / "tests" / "unit" / "host" / "structure.py"
+SOURCES = list(RTL)                     # the RTL under test, --rtl replaces it
 
 sys.path.insert(0, str(ROOT / "model"))
 try:
@@ -565,7 +568,7 @@ def test_repeat(vvp, directory):
 
 def test_commit(vvp, directory):
     check = Check()
-    scenario = Scenario("commit", 40000)
+    scenario = Scenario("commit", 50000)
     scenario.reset(1)
     scenario.event(5, "ping", 10)
     scenario.event(5, "running", 1)
@@ -586,36 +589,55 @@ def test_commit(vvp, directory):
             scenario.event(10 + 2000 * number, "swap")
         else:
             scenario.datagram(10 + 2000 * number, request)
-    # Syncs placed against the execute edge. ping_number is 10 here, a commit
-    # for 12 is pending and the spare set is dirty.
+    # Syncs placed against the execute edge W. Mode bits 1:0 put sync_strobe
+    # on edge W + d, bit 3 one edge earlier, bit 2 adds a swap. ping_number is
+    # 10 here, a commit for 12 is pending and the spare set is dirty.
     base = 10 + 2000 * len(steps)
     timed = [
-        # mode, request, expected entry, expected COMMIT and PING_NUMBER after
-        (0, writes(HOST_A, 20, [(COMMIT, 11)]), (3, 0), 0xC000000C, 11),
-        (0, writes(HOST_A, 21, [(COMMIT, 13)]), (0, 0), 0xC000000D, 12),
-        (5, writes(HOST_A, 22, [(COMMIT, 13)]), (3, 0), 0x0000000D, 13),
-        (5, writes(HOST_A, 23, [(COMMIT, 15)]), (0, 0), 0x8000000F, 14),
-        (6, writes(HOST_A, 24, [(COMMIT, 15)]), (0, 0), 0x0000000F, 15),
-    ]
-    table_timed = [
-        (4, writes(HOST_A, 25, [(TABLE + 3, 0x77)]), (0, 0), 0x4000000F, 16),
-        (5, writes(HOST_A, 26, [(TABLE + 4, 0x78)]), (0, 0), 0x4000000F, 17),
-        (6, writes(HOST_A, 27, [(TABLE + 5, 0x79)]), (0, 0), 0x0000000F, 18),
+        # arm, mode, request, expected entry, expected COMMIT and PING_NUMBER after, swap before, name
+        ("armsync", 0, writes(HOST_A, 20, [(COMMIT, 11)]), (3, 0), 0xC000000C, 11, False,
+         "commit at a sync seen on its execute edge, for the ping starting"),
+        ("armsync", 0, writes(HOST_A, 21, [(COMMIT, 13)]), (0, 0), 0xC000000D, 12, False,
+         "commit at a sync seen on its execute edge, for the ping after"),
+        ("armsync", 5, writes(HOST_A, 22, [(COMMIT, 13)]), (3, 0), 0x0000000D, 13, False,
+         "commit on the sync edge itself, for the ping starting, with a swap"),
+        ("armsync", 5, writes(HOST_A, 23, [(COMMIT, 15)]), (0, 0), 0x8000000F, 14, False,
+         "commit on the sync edge itself, for the ping after, with a swap"),
+        ("armsync", 6, writes(HOST_A, 24, [(COMMIT, 15)]), (0, 0), 0x0000000F, 15, False,
+         "commit one edge before the sync, taken by its swap"),
+        ("armtable", 4, writes(HOST_A, 25, [(TABLE + 3, 0x77)]), (0, 0), 0x4000000F, 16, False,
+         "table write with a swap seen on its execute edge"),
+        ("armtable", 5, writes(HOST_A, 26, [(TABLE + 4, 0x78)]), (0, 0), 0x4000000F, 17, True,
+         "table write on the sync edge itself, with a swap"),
+        ("armtable", 6, writes(HOST_A, 27, [(TABLE + 5, 0x79)]), (0, 0), 0x0000000F, 18, True,
+         "table write one edge before the sync, taken by its swap"),
+        # The sync reaches the register file's own copies two edges after S,
+        # so W = S + 2 is the last edge that counts as meeting the sync.
+        ("armsync", 8, writes(HOST_A, 28, [(COMMIT, 19)]), (3, 0), 0x0000000F, 19, False,
+         "commit two edges after the sync edge, for the ping starting"),
+        ("armsync", 8, writes(HOST_A, 29, [(COMMIT, 21)]), (0, 0), 0x80000015, 20, False,
+         "commit two edges after the sync edge, for the ping after"),
+        ("armsync", 12, writes(HOST_A, 30, [(COMMIT, 21)]), (3, 0), 0x00000015, 21, False,
+         "commit two edges after the sync edge, for the ping starting, with a swap"),
+        ("armsync", 12, writes(HOST_A, 31, [(COMMIT, 23)]), (0, 0), 0x80000017, 22, False,
+         "commit two edges after the sync edge, for the ping after, with a swap"),
+        ("armtable", 12, writes(HOST_A, 32, [(TABLE + 6, 0x7A)]), (0, 0), 0x40000017, 23, False,
+         "table write two edges after the sync edge, with a swap"),
     ]
     cycle = base
-    for number, (mode, request, _, _, _) in enumerate(timed + table_timed):
-        if number in (len(timed) + 1, len(timed) + 2):
+    for number, (arm, mode, request, _, _, _, swap_first, _) in enumerate(timed):
+        if swap_first:
             scenario.event(cycle - 200, "swap")                # clears the dirty bit first
-        scenario.event(cycle, "armtable" if number >= len(timed) else "armsync", mode)
+        scenario.event(cycle, arm, mode)
         scenario.datagram(cycle + 10, request)
         scenario.datagram(cycle + 1000, reads(HOST_A, 100 + number, [COMMIT, PING_NUMBER]))
         cycle += 2000
     # Not running: any commit is taken.
     scenario.event(cycle, "running", 0)
-    idle_commit = writes(HOST_A, 30, [(COMMIT, 0)])
+    idle_commit = writes(HOST_A, 40, [(COMMIT, 0)])
     scenario.datagram(cycle + 100, idle_commit)
     log = scenario.run(vvp, directory)
-    if expect_replies(check, log, 8 + 2 * (len(timed) + len(table_timed)) + 1):
+    if expect_replies(check, log, 8 + 2 * len(timed) + 1):
         r = log.replies
         check_reply(check, "commit for the running ping", r[0], HOST_A, steps[0], 0, [(3, 0)])
         check_reply(check, "commit for an earlier ping", r[1], HOST_A, steps[1], 0, [(3, 0)])
@@ -625,20 +647,12 @@ def test_commit(vvp, directory):
         check_reply(check, "period too short", r[5], HOST_A, steps[6], 0, [(0, 0), (3, 0)])
         check_reply(check, "period four short", r[6], HOST_A, steps[7], 0, [(0, 0), (0, 0), (3, 0)])
         check_reply(check, "period exactly long enough", r[7], HOST_A, steps[8], 0, [(0, 0), (0, 0)])
-        names = ["commit at a sync seen on its execute edge, for the ping starting",
-                 "commit at a sync seen on its execute edge, for the ping after",
-                 "commit on the sync edge itself, for the ping starting, with a swap",
-                 "commit on the sync edge itself, for the ping after, with a swap",
-                 "commit one edge before the sync, taken by its swap",
-                 "table write with a swap seen on its execute edge",
-                 "table write on the sync edge itself, with a swap",
-                 "table write one edge before the sync, taken by its swap"]
-        for number, (mode, request, entry, commit, ping) in enumerate(timed + table_timed):
-            check_reply(check, names[number], r[8 + 2 * number], HOST_A, request, 0, [entry])
-            check.equal(names[number] + ": COMMIT and PING_NUMBER after", r[9 + 2 * number].entries,
+        for number, (_, _, request, entry, commit, ping, _, name) in enumerate(timed):
+            check_reply(check, name, r[8 + 2 * number], HOST_A, request, 0, [entry])
+            check.equal(name + ": COMMIT and PING_NUMBER after", r[9 + 2 * number].entries,
                         [(0, commit), (0, ping)])
         check_reply(check, "commit while no ping runs", r[-1], HOST_A, idle_commit, 0, [(0, 0)])
-    check.equal("syncs placed against execute edges", len(log.armed_syncs), len(timed) + len(table_timed))
+    check.equal("syncs placed against execute edges", len(log.armed_syncs), len(timed))
     check.equal("commit_ping output", log.final_settings()["commit_ping"], 0)
     check.equal("commit_pending output", log.final_settings()["commit_pending"], 1)
     return check.failures
@@ -774,9 +788,10 @@ def packet_scenario(name, rng, plans, pps_edges, end, beam_stall=0, room_events=
 
 
 def stamp(sync, pps_edges, release=1):
-    """Seconds and ticks at a sync. Ticks run from the first clock after the reset if no edge came since."""
-    before = [edge for edge in pps_edges if release <= edge <= sync]
-    return len(before), sync - (before[-1] if before else release)
+    """Seconds and ticks at a sync. Ticks run from the first clock after the reset if no edge came since.
+    The timer registers PPS once before its edge logic, so an edge driven for cycle c counts at c + 1."""
+    counted = [edge + 1 for edge in pps_edges if release < edge and edge + 1 <= sync]
+    return len(counted), sync - (counted[-1] if counted else release)
 
 
 def test_packets(vvp, directory):
@@ -898,7 +913,7 @@ def test_reset_mid_packet(vvp, directory):
     def extra(scenario):
         scenario.reset(reset_cycle, 5)
         big_read = reads(HOST_A, 3, [ID] * 100)
-        scenario.datagram(reset_cycle - 3100, big_read)      # its reply is cut by the reset
+        scenario.datagram(reset_cycle - 3600, big_read)      # its reply is cut by the reset
         # The beam stream of the first ping goes on through the reset, as in a
         # unit test of this block alone. Collection waits for range sample 0.
         after = writes(HOST_A, 3, [(DEST_IP, 0xC0A8010A), (DEST_MAC_HIGH, 0x0016), (DEST_MAC_LOW, 0x3E0A0B0C),
@@ -947,6 +962,36 @@ def test_reset_mid_datagram(vvp, directory):
         check_reply(check, "before", log.replies[0], HOST_A, before, 0, [(0, 0)])
         check_reply(check, "same sequence after reset executes", log.replies[1], HOST_A, again, 0, [(0, 0)])
         check_reply(check, "read", log.replies[2], HOST_A, check_read, 0, [(0, 1234), (0, 2)])
+    return check.failures
+
+
+def test_read_sample(vvp, directory):
+    """A PING_NUMBER read that meets a sync. The read takes its sources on the edge after its
+    execute edge E, so a sync_strobe seen on E or E + 1 gives the new ping and one on E + 2 the old."""
+    check = Check()
+    scenario = Scenario("read_sample", 12000)
+    scenario.reset(1)
+    scenario.event(5, "ping", 5)
+    scenario.event(5, "running", 1)
+    placed = [(0, 6), (1, 7), (2, 7)]
+    cycle = 100
+    requests = []
+    for number, (delay, _) in enumerate(placed):
+        request = reads(HOST_A, 1 + number, [PING_NUMBER])
+        scenario.event(cycle, "armread", delay)
+        scenario.datagram(cycle + 10, request)
+        requests.append(request)
+        cycle += 2000
+    after = reads(HOST_A, 9, [PING_NUMBER, STATUS])
+    scenario.datagram(cycle, after)
+    log = scenario.run(vvp, directory)
+    check.equal("syncs placed against read execute edges", len(log.armed_syncs), len(placed))
+    if expect_replies(check, log, len(placed) + 1):
+        for number, (delay, ping) in enumerate(placed):
+            check_reply(check, "read with sync_strobe on E + %d" % delay, log.replies[number], HOST_A,
+                        requests[number], 0, [(0, ping)])
+        check_reply(check, "read after the last sync", log.replies[-1], HOST_A, after, 0,
+                    [(0, 8), (0, reset_values()[STATUS] | 1 << 8)])
     return check.failures
 
 
@@ -1040,6 +1085,21 @@ def test_lost_reconcile(vvp, directory):
     return check.failures
 
 
+def test_structure(vvp, directory):
+    """Logic levels at the ports and in the read path, on the synthesized netlist of the RTL under test."""
+    directory.mkdir(parents=True, exist_ok=True)
+    command = [sys.executable, str(STRUCTURE), "--work", str(directory), "--rtl"] + [str(s) for s in SOURCES]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    (directory / "structure.log").write_text(result.stdout + result.stderr)
+    found = re.findall(r"^(\d+) structure problems$", result.stdout, re.MULTILINE)
+    if not found:
+        return ["structure check gave no result: " + (result.stdout + result.stderr)[-2000:]]
+    failures = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+    if int(found[0]) != len(failures) or (result.returncode != 0) != bool(failures):
+        failures.append("structure check output does not agree with its status %d" % result.returncode)
+    return failures
+
+
 TESTS = [
     ("reset values and an access in the first cycle after reset", test_reset_values),
     ("register writes and reads", test_write_read),
@@ -1049,6 +1109,7 @@ TESTS = [
     ("malformed datagrams", test_malformed),
     ("repeated sequence numbers", test_repeat),
     ("commit rule", test_commit),
+    ("register read against a sync", test_read_sample),
     ("PPS seconds", test_pps),
     ("beam packets against the model", test_packets),
     ("short last packet against the model decoder", test_short_packet_model),
@@ -1058,6 +1119,7 @@ TESTS = [
     ("reset in mid-datagram", test_reset_mid_datagram),
     ("overtaken groups", test_overtaken),
     ("lost packets and drops against the sequence numbers", test_lost_reconcile),
+    ("netlist structure", test_structure),
 ]
 
 
@@ -1075,7 +1137,8 @@ def main():
             print("FAIL: %s not found" % tool)
             print("0 passed, %d failed" % len(TESTS))
             return 1
-    sources = [Path(p) for p in arguments.rtl] if arguments.rtl else RTL
+    sources = [Path(p).resolve() for p in arguments.rtl] if arguments.rtl else RTL
+    SOURCES[:] = sources
     vvp = build / "tb_host_path.vvp"
     compiled = subprocess.run(["iverilog", "-g2005", "-Wall", "-Wno-timescale", "-o", str(vvp),
                                "-s", "tb_host_path", str(BENCH)] + [str(s) for s in sources],
@@ -1090,9 +1153,8 @@ def main():
     for name, test in TESTS:
         if arguments.only and arguments.only not in name:
             continue
-        directory = build / test.__name__
         try:
-            failures = test(vvp, directory)
+            failures = test(vvp, build / test.__name__)
         except Exception:
             failures = ["crashed: " + traceback.format_exc()]
         if failures:

@@ -272,8 +272,8 @@ module tb_host_path;
     integer events_fd, event_cycle, event_value, scanned;
     reg [8*16-1:0] event_kind;
     reg       arm_active = 1'b0;
-    reg       arm_table = 1'b0;
-    reg [2:0] arm_mode = 3'd0;
+    reg [1:0] arm_kind = 2'd0;            // 0 COMMIT write, 1 table write, 2 PING_NUMBER read
+    reg [3:0] arm_mode = 4'd0;
     integer   arm_delay;
 
     initial begin : event_thread
@@ -304,12 +304,17 @@ module tb_host_path;
                     "macreset":  mac_reset(event_value);
                     "armsync": begin
                         arm_active = 1'b1;
-                        arm_table  = 1'b0;
+                        arm_kind   = 2'd0;
                         arm_mode   = event_value;
                     end
                     "armtable": begin
                         arm_active = 1'b1;
-                        arm_table  = 1'b1;
+                        arm_kind   = 2'd1;
+                        arm_mode   = event_value;
+                    end
+                    "armread": begin
+                        arm_active = 1'b1;
+                        arm_kind   = 2'd2;
                         arm_mode   = event_value;
                     end
                     default:     $fatal(1, "unknown event %0s", event_kind);
@@ -328,16 +333,20 @@ module tb_host_path;
         kept_event  <= #0.5 1'b0;
     end
 
-    // A ping sync placed against the execute edge W of a commit write (or of a
-    // table write). Mode bits 1:0 give d: sync_strobe is seen on edge W + d, so
-    // the beam path's own sync edge is W + d - 1. Bit 2 raises swap_event with
+    // A ping sync placed against the execute edge W of a commit write, a table
+    // write or a PING_NUMBER read. Mode bits 1:0 give d: sync_strobe is seen on
+    // edge W + d, so the beam path's own sync edge is W + d - 1. Bit 3 moves
+    // the sync one edge earlier, to W + d - 1. Bit 2 raises swap_event with
     // sync_strobe. The ping number and ping_running change with sync_strobe,
     // as the beam path moves them.
+    wire arm_access = arm_kind == 2'd1 ? (dut.registers.request_write && dut.registers.table_space)
+                    : arm_kind == 2'd2 ? (!dut.registers.request_write && dut.registers.register_space
+                                          && dut.registers.index == 7'h04)
+                    : (dut.registers.request_write && dut.registers.register_space && dut.registers.index == 7'h05);
+
     always @(posedge clk) begin
         #1;
-        if (arm_active && dut.registers.state == 3'd2 && dut.registers.request_write
-            && (arm_table ? dut.registers.table_space
-                          : (dut.registers.register_space && dut.registers.index == 7'h05))) begin
+        if (arm_active && dut.registers.state == (arm_mode[3] ? 3'd1 : 3'd2) && arm_access) begin
             arm_active = 1'b0;
             for (arm_delay = 0; arm_delay < arm_mode[1:0]; arm_delay = arm_delay + 1) begin
                 @(posedge clk);
@@ -458,6 +467,8 @@ module tb_host_path;
         end
         if (table_we)
             $fwrite(log, "tablewrite %0d %03x %08x\n", cycle + 1, table_addr, table_wdata);
+        if (table_we && dut.registers.state != 3'd2)
+            $fwrite(log, "error %0d table write outside the clock that ends at the execute edge\n", cycle + 1);
         if (restart_request != 4'd0)
             $fwrite(log, "restart %0d %x\n", cycle + 1, restart_request);
         if (rst && (rx_ready || reply_valid || beam_tx_valid))
