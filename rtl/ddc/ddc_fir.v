@@ -173,6 +173,7 @@ module ddc_fir (
     reg [6:0]       frame;
     reg             frame_95, final_frame;
     reg             load_strobe;        // operand load, two clocks before a frame of frames 1 to 96
+    reg             multiply_strobe;    // the same for the multiplier sequencers, one clock earlier
     reg             fetch_strobe;       // fetch start, two clocks before frames 1 to 95
     reg             ran, first_pass;
     reg [5:0]       pass_slot;
@@ -190,6 +191,7 @@ module ddc_fir (
             frame          <= 7'd0;
             final_frame    <= 1'b0;
             load_strobe    <= 1'b0;
+            multiply_strobe <= 1'b0;
             fetch_strobe   <= 1'b0;
             ran            <= 1'b0;
             first_pass     <= 1'b0;
@@ -203,6 +205,7 @@ module ddc_fir (
                 final_frame <= frame_95;
             end
             load_strobe  <= tick[FRAME-3] & !final_frame;
+            multiply_strobe <= tick[FRAME-4] & !final_frame;
             fetch_strobe <= tick[FRAME-3] & !final_frame & !frame_95;
             if (start) begin
                 ran        <= 1'b1;
@@ -329,13 +332,18 @@ module ddc_fir (
         end
 
     // MULTIPLY
-    // Every product has its own small sequencer at its MULT18X18D: a copy of
-    // the load strobe, a component toggle, a step count and its own column of
-    // the coefficient table. 21 x 18 bits takes two MULT18X18D, the upper 18
-    // input bits signed and the lower 3 bits unsigned, weighted 8 : 1 in the
-    // adder tree. The lower product runs a clock behind the upper one. Each
-    // product passes two registers after its multiplier's own, because the
-    // multipliers can sit up to the whole die apart from the adder tree.
+    // Every product has its own small sequencer: a copy of the load strobe, a
+    // component toggle, a step count and its own column of the coefficient
+    // table. 21 x 18 bits takes two MULT18X18D, the upper 18 input bits signed
+    // and the lower 3 bits unsigned, weighted 8 : 1 in the adder tree. The
+    // lower product runs a clock behind the upper one.
+    //
+    // The operand and product registers are those of the MULT18X18D. The
+    // operand select and the coefficient read end in fabric registers a clock
+    // ahead of them, so the sequencers start from multiply_strobe, a clock
+    // before load_strobe, to keep the products on time at the adder tree.
+    // Each product then passes two more registers, because the multipliers
+    // can sit up to the whole die apart from the adder tree.
     wire [4*36-1:0] high_products;
     wire [4*22-1:0] low_products;
 
@@ -358,18 +366,19 @@ module ddc_fir (
                     site_reset <= 1'b0;
 
             // Upper product
-            (* keep *) reg    load_high;
-            reg               component_high;
-            reg [3:0]         step_high;
-            reg signed [17:0] i_high, q_high, g_high, h_high;
-            reg signed [35:0] high, high_out, high_far;
+            (* keep *) reg     load_high;
+            reg                component_high;
+            reg [3:0]          step_high;
+            reg signed [17:0]  i_high, q_high, g_high, h_high;
+            wire signed [35:0] high;
+            reg signed [35:0]  high_out, high_far;
 
             (* keep *)
             always @(posedge clk or posedge site_reset)
                 if (site_reset)
                     load_high <= 1'b0;
                 else
-                    load_high <= load_strobe;
+                    load_high <= multiply_strobe;
 
             always @(posedge clk) begin
                 if (load_high) begin
@@ -381,29 +390,39 @@ module ddc_fir (
                     step_high <= 4'd0;
                 else if (component_high)
                     step_high <= step_high + 4'd1;
-                g_high   <= component_high ? q_high : i_high;
-                h_high   <= coefficient_rom[step_high];
-                high     <= g_high * h_high;
+                g_high <= component_high ? q_high : i_high;
+                h_high <= coefficient_rom[step_high];
+            end
+
+            mult18_pipe upper_multiplier (
+                .clk     (clk),
+                .a       (g_high),
+                .b       (h_high),
+                .product (high)
+            );
+
+            always @(posedge clk) begin
                 high_out <= high;
                 high_far <= high_out;
             end
 
             // Lower product
-            (* keep *) reg    load_low_early;
-            reg               load_low;
-            reg               component_low;
-            reg [3:0]         step_low;
-            reg [2:0]         i_low, q_low;
-            reg signed [3:0]  g_low;
-            reg signed [17:0] h_low;
-            reg signed [21:0] low, low_out, low_far;
+            (* keep *) reg     load_low_early;
+            reg                load_low;
+            reg                component_low;
+            reg [3:0]          step_low;
+            reg [2:0]          i_low, q_low;
+            reg signed [3:0]   g_low;
+            reg signed [17:0]  h_low;
+            wire signed [35:0] low;
+            reg signed [21:0]  low_out, low_far;
 
             (* keep *)
             always @(posedge clk or posedge site_reset)
                 if (site_reset)
                     load_low_early <= 1'b0;
                 else
-                    load_low_early <= load_strobe;
+                    load_low_early <= multiply_strobe;
 
             always @(posedge clk or posedge site_reset)
                 if (site_reset)
@@ -421,15 +440,26 @@ module ddc_fir (
                     step_low <= 4'd0;
                 else if (component_low)
                     step_low <= step_low + 4'd1;
-                g_low   <= {1'b0, component_low ? q_low : i_low};
-                h_low   <= coefficient_rom[step_low];
-                low     <= g_low * h_low;
-                low_out <= low;
+                g_low <= {1'b0, component_low ? q_low : i_low};
+                h_low <= coefficient_rom[step_low];
+            end
+
+            mult18_pipe lower_multiplier (
+                .clk     (clk),
+                .a       ({{14{g_low[3]}}, g_low}),
+                .b       (h_low),
+                .product (low)
+            );
+
+            always @(posedge clk) begin
+                low_out <= low[21:0];
                 low_far <= low_out;
             end
 
             assign high_products[36*r +: 36] = high_far;
             assign low_products[22*r +: 22] = low_far;
+
+            wire unused_low = &{1'b0, low[35:22]};
         end
     endgenerate
 

@@ -52,22 +52,27 @@ module ddc_lane #(
         end
 
     // MIXER
-    // The first registers are the lane's own copies of the sample and the LO
-    // value, the second ones sit at the MULT18X18D.
-    reg signed [15:0] x, x_multiplier;
-    reg signed [17:0] lo_copy, lo_multiplier;
+    // The lane's own copies of the sample and the LO value feed the operand
+    // registers inside the MULT18X18D.
+    reg signed [15:0] x;
+    reg signed [17:0] lo_copy;
     always @(posedge clk) begin
-        x             <= sample;
-        lo_copy       <= lo;
-        x_multiplier  <= x;
-        lo_multiplier <= lo_copy;
+        x       <= sample;
+        lo_copy <= lo;
     end
 
-    reg signed [33:0] product, product_out;
-    always @(posedge clk) begin
-        product     <= x_multiplier * lo_multiplier;
-        product_out <= product;
-    end
+    wire signed [35:0] product;
+
+    mult18_pipe multiplier (
+        .clk     (clk),
+        .a       ({{2{x[15]}}, x}),
+        .b       (lo_copy),
+        .product (product)
+    );
+
+    reg signed [33:0] product_out;
+    always @(posedge clk)
+        product_out <= product[33:0];
 
     // Round half up by 14 bits. The result always fits 19 bits.
     wire signed [34:0] rounded = {product_out[33], product_out} + 35'sd8192;
@@ -109,7 +114,7 @@ module ddc_lane #(
     always @(posedge clk)
         block <= block_clear ? 75'd0 : {hold3, hold2, hold1};
 
-    wire unused = &{1'b0, rounded[34:33], rounded[13:0]};
+    wire unused = &{1'b0, rounded[34:33], rounded[13:0], product[35:34]};
 
 endmodule
 `default_nettype wire

@@ -10,7 +10,7 @@ spread="${SPREAD:-}"
 out="${BUILD:-build}/ddc/ooc/k${k}_seed${seed}${FREQ:+_f$freq}${spread:+_spread$spread}"
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_verilog -Irtl/ddc rtl/ddc/sector_ddc.v rtl/ddc/ddc_lane.v rtl/ddc/ddc_combine.v rtl/ddc/ddc_fir.v; chparam -set K $k sector_ddc; synth_ecp5 -nowidelut -top sector_ddc -json $out/sector_ddc.json"
+yosys -q -l "$out/yosys.log" -p "read_verilog -Irtl/ddc rtl/ddc/sector_ddc.v rtl/ddc/ddc_lane.v rtl/ddc/ddc_combine.v rtl/ddc/ddc_fir.v rtl/common/mult18_pipe.v; chparam -set K $k sector_ddc; synth_ecp5 -nowidelut -top sector_ddc -json $out/sector_ddc.json"
 
 # SPREAD=n pins the multipliers and EBRs across the whole die, shuffled by n,
 # as the full device may place them.

@@ -17,6 +17,7 @@ from mbes_model import ddc  # noqa: E402
 from mbes_model.numerics import to_hex  # noqa: E402
 
 SOURCES = ["sector_ddc.v", "ddc_lane.v", "ddc_combine.v", "ddc_fir.v"]
+COMMON = [ROOT / "rtl/common/mult18_pipe.v"]
 SAMPLES = 2800          # 70 output periods, and past the n mod 2560 wrap
 BUS_OFFSET = 5          # clock of the sample period that carries slot 0
 
@@ -96,7 +97,7 @@ def lint(k, work):
     log = work / ("lint_k%d.log" % k)
     code = run(["verilator", "--lint-only", "-Wall", "-I" + str(ROOT / "rtl/ddc"), "-GK=%d" % k,
                 "--top-module", "sector_ddc", str(ROOT / "rtl/ddc/lint.vlt")]
-               + [str(ROOT / "rtl/ddc" / name) for name in SOURCES], log)
+               + [str(ROOT / "rtl/ddc" / name) for name in SOURCES] + [str(path) for path in COMMON], log)
     warnings = log.read_text().count("%Warning") + log.read_text().count("%Error")
     return code == 0 and warnings == 0, log
 
@@ -108,7 +109,7 @@ def build(k, work, variant="", sources=ROOT / "rtl/ddc"):
                "--x-assign", "unique", "--x-initial", "unique",
                "-I" + str(sources), "--top-module", "tb_sector_ddc", "-GK=%d" % k,
                "-Mdir", str(work / ("obj_" + name)), "-o", "tb", str(HERE / "tb_sector_ddc.v")]
-    command += [str(sources / source) for source in SOURCES]
+    command += [str(sources / source) for source in SOURCES] + [str(path) for path in COMMON]
     return run(command, log) == 0, log
 
 
@@ -116,7 +117,7 @@ def build_icarus(k, work):
     log = work / ("build_icarus_k%d.log" % k)
     command = ["iverilog", "-g2005", "-I" + str(ROOT / "rtl/ddc"), "-Ptb_sector_ddc.K=%d" % k,
                "-s", "tb_sector_ddc", "-o", str(work / ("tb_icarus_k%d.vvp" % k)), str(HERE / "tb_sector_ddc.v")]
-    command += [str(ROOT / "rtl/ddc" / name) for name in SOURCES]
+    command += [str(ROOT / "rtl/ddc" / name) for name in SOURCES] + [str(path) for path in COMMON]
     return run(command, log) == 0, log
 
 

@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 SOURCES = ["sector_ddc.v", "ddc_lane.v", "ddc_combine.v", "ddc_fir.v"]
+COMMON = ["mult18_pipe.v"]
 
 # Logic levels: a LUT4 counts one, a carry chain counts one however long it
 # is, and a register, EBR or multiplier output starts again from zero.
@@ -20,6 +21,11 @@ MAX_LOGIC_FANOUT = 8
 MAX_RESET_PINS = 64
 
 HARD_BLOCKS = ("DP16KD", "MULT18X18D")
+# Every multiplier keeps its operand and product registers inside the cell,
+# clocked by CLK0 with no enable and no reset, so that the multiply never
+# shares a clock with a route.
+MULT_REGISTERS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_OUTPUT_CLK")
+MULT_TIED = {"CE0": "1", "RST0": "0"}
 CLOCK_PINS = {"CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 KNOWN = {"LUT4", "CCU2C", "TRELLIS_FF"} | set(HARD_BLOCKS)
 
@@ -43,10 +49,10 @@ COPIES = [
 KEEP_HIERARCHY = ["sector_ddc", "ddc_lane", "ddc_lo_table"]
 
 
-def synthesize(rtl, k, work):
+def synthesize(rtl, common, k, work):
     work.mkdir(parents=True, exist_ok=True)
     hierarchy, flat = work / "hierarchy.json", work / "flat.json"
-    sources = " ".join(str(rtl / name) for name in SOURCES)
+    sources = " ".join([str(rtl / name) for name in SOURCES] + [str(common / name) for name in COMMON])
     script = ("read_verilog -I%s %s; chparam -set K %d sector_ddc; "
               "synth_ecp5 -nowidelut -top sector_ddc -json %s; "
               "setattr -mod -unset keep_hierarchy; flatten; write_json %s"
@@ -159,6 +165,23 @@ def check(hierarchy, flat):
     if len(deep) > 20:
         problems.append("... %d more pins deeper than %d levels" % (len(deep) - 20, MAX_LEVELS))
 
+    # MULTIPLIER REGISTERS
+    clock = module["ports"]["clk"]["bits"]
+    for name, cell in cells.items():
+        if cell["type"] != "MULT18X18D":
+            continue
+        parameters = cell.get("parameters", {})
+        missing = [parameter for parameter in MULT_REGISTERS
+                   if str(parameters.get(parameter, "NONE")).strip() != "CLK0"]
+        if missing:
+            problems.append("%s has no register of its own on CLK0 for %s" % (name, ", ".join(missing)))
+            continue
+        if cell["connections"].get("CLK0") != clock:
+            problems.append("%s pin CLK0 is not clk" % name)
+        for pin, value in MULT_TIED.items():
+            if cell["connections"].get(pin) != [value]:
+                problems.append("%s pin %s is not tied to %s" % (name, pin, value))
+
     # HARD BLOCK OUTPUTS, LOGIC FANOUT, MULTIPLIER INPUT REGISTERS
     # Every EBR or multiplier output goes to exactly one register, and every
     # register at a multiplier input drives that multiplier alone, so that
@@ -206,11 +229,12 @@ def check(hierarchy, flat):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/ddc")
+    parser.add_argument("--common", type=Path, default=ROOT / "rtl/common")
     parser.add_argument("--k", type=int, default=17)
     parser.add_argument("--work", type=Path, default=ROOT / "build/ddc/structure")
     arguments = parser.parse_args()
 
-    hierarchy, flat = synthesize(arguments.rtl.resolve(), arguments.k, arguments.work)
+    hierarchy, flat = synthesize(arguments.rtl.resolve(), arguments.common.resolve(), arguments.k, arguments.work)
     problems, stats, worst, reset_pins = check(hierarchy, flat)
     print("cells: " + ", ".join("%d %s" % (count, kind) for kind, count in sorted(stats.items())))
     print("deepest logic: %d levels" % worst)
