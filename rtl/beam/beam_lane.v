@@ -202,41 +202,38 @@ module beam_lane #(
             default: begin cosine <= low; sine <= -high; end
         endcase
 
-    // STAGE 9: MULTIPLIER INPUTS
-    // The multipliers sit in fixed rows, so each one gets operand registers of its own
-    // that the placer can put beside it. Kept apart so that synthesis does not merge them.
-    reg signed [17:0] operand_ic_a, operand_ic_b, operand_qs_a, operand_qs_b;
-    reg signed [17:0] operand_qc_a, operand_qc_b, operand_is_a, operand_is_b;
+    // STAGES 9 AND 10: PRODUCTS
+    // The operand and product registers sit inside the MULT18X18D, so the routes into and
+    // out of the DSP row each get a clock of their own and the multiply has the third.
+    wire signed [35:0] product_ic, product_qs, product_qc, product_is;
 
-    (* keep *) always @(posedge clk) begin
-        operand_ic_a <= ring_word[35:18];
-        operand_ic_b <= cosine;
-    end
+    mult18_pipe multiplier_ic (
+        .clk     (clk),
+        .a       (ring_word[35:18]),
+        .b       (cosine),
+        .product (product_ic)
+    );
 
-    (* keep *) always @(posedge clk) begin
-        operand_qs_a <= ring_word[17:0];
-        operand_qs_b <= sine;
-    end
+    mult18_pipe multiplier_qs (
+        .clk     (clk),
+        .a       (ring_word[17:0]),
+        .b       (sine),
+        .product (product_qs)
+    );
 
-    (* keep *) always @(posedge clk) begin
-        operand_qc_a <= ring_word[17:0];
-        operand_qc_b <= cosine;
-    end
+    mult18_pipe multiplier_qc (
+        .clk     (clk),
+        .a       (ring_word[17:0]),
+        .b       (cosine),
+        .product (product_qc)
+    );
 
-    (* keep *) always @(posedge clk) begin
-        operand_is_a <= ring_word[35:18];
-        operand_is_b <= sine;
-    end
-
-    // STAGE 10: PRODUCTS
-    reg signed [35:0] product_ic, product_qs, product_qc, product_is;
-
-    always @(posedge clk) begin
-        product_ic <= operand_ic_a * operand_ic_b;
-        product_qs <= operand_qs_a * operand_qs_b;
-        product_qc <= operand_qc_a * operand_qc_b;
-        product_is <= operand_is_a * operand_is_b;
-    end
+    mult18_pipe multiplier_is (
+        .clk     (clk),
+        .a       (ring_word[35:18]),
+        .b       (sine),
+        .product (product_is)
+    );
 
     // STAGE 11: COMPLEX PRODUCT WITH THE CONJUGATE WEIGHT
     reg signed [36:0] term_i;

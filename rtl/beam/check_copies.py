@@ -21,11 +21,6 @@ GROUPS = {
 # The sync decision drives swap_event, load and table_flip from one input. swap_event can
 # lose its name in the full netlist, so its copies are counted by their shared input.
 SIBLINGS = {"timing.load": 3}
-for lane in LANES:
-    GROUPS["%s ring operands" % lane] = ["%s.datapath.operand_ic_a" % lane, "%s.datapath.operand_is_a" % lane]
-    GROUPS["%s quadrature operands" % lane] = ["%s.datapath.operand_qs_a" % lane, "%s.datapath.operand_qc_a" % lane]
-    GROUPS["%s cosine operands" % lane] = ["%s.datapath.operand_ic_b" % lane, "%s.datapath.operand_qc_b" % lane]
-    GROUPS["%s sine operands" % lane] = ["%s.datapath.operand_qs_b" % lane, "%s.datapath.operand_is_b" % lane]
 
 
 def main():

@@ -4,8 +4,8 @@ out=${OOC_DIR:-build/beam/ooc}
 seed=${OOC_SEED:-1}
 freq=${OOC_FREQ:-128}
 units=${*:-"sector_beamformer beam_path"}
-sources="rtl/beam/quarter_wave_table.v rtl/beam/ring_bank.v rtl/beam/beam_lane.v \
-    rtl/beam/sector_beamformer.v rtl/beam/steering_table.v rtl/beam/steering.v \
+sources="rtl/common/mult18_pipe.v rtl/beam/quarter_wave_table.v rtl/beam/ring_bank.v \
+    rtl/beam/beam_lane.v rtl/beam/sector_beamformer.v rtl/beam/steering_table.v rtl/beam/steering.v \
     rtl/beam/ping_timing.v rtl/beam/requantizer.v rtl/beam/beam_path.v"
 mkdir -p "$out"
 
@@ -34,5 +34,13 @@ for unit in $units; do
     if [ "$unit" = beam_path ]; then
         python3 rtl/beam/check_copies.py "$out/beam_path.json" --top beam_path || status=1
     fi
+done
+
+# lane multipliers keep their registers inside the DSP blocks
+for unit in $units; do
+    case "$unit" in
+        sector_beamformer | beam_path)
+            python3 rtl/beam/check_multipliers.py "$out/$unit.json" --top "$unit" || status=1 ;;
+    esac
 done
 exit "$status"
