@@ -341,6 +341,57 @@ A sector sends ``ceil(W / 5)`` packets per ping. When the window ``W`` is not a 
 
 Flags: bit 0 ping invalid, bit 1 resent, bit 2 truncated, bit 3 steering kept, bit 4 samples missing, bit 5 DDC saturation in the ping so far, bit 6 ring lag clamped, bit 7 requantizer saturation in this packet. Ping-level flags are set in every packet sent after the event and in the last packet of the ping for every sector, so the host decides a ping's validity from its last packet.
 
+Rates and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Need
+     - Capacity
+     - Derivation
+   * - lane payload
+     - 12 samples × 16 bits per sample period
+     - 384 Mb/s line rate
+     - 24 of 32 characters carry samples, and 8b/10b keeps 8 of 10 bits: 60 %
+   * - element bus
+     - 96 samples per sample period
+     - 160 per sample period
+     - two elements per clock on 48 of 80 clocks
+   * - sector FIR
+     - 48 elements × 40 taps per lane and output period
+     - 3,200 clocks
+     - 1,920 MAC clocks per lane for I and for Q
+   * - beamformer lane
+     - 64 beams × 48 elements = 3,072 clocks per output period
+     - 3,200 clocks
+     - 128 clocks left for the pipeline and the beam sums
+   * - ring lag
+     - ``M - t_int + d`` for ``t_int`` 0 to 45 and the steering delays in use
+     - 0 to 62
+     - 64 slots, one being written
+   * - Ethernet, live beams
+     - 24,000 packets/s × 1,378 bytes = 264.6 Mb/s
+     - 1,000 Mb/s
+     - 1,312-byte payload plus UDP, IPv4, Ethernet, FCS, preamble and gap
+   * - Ethernet, live and resends at the same rate
+     - 529 Mb/s
+     - 1,000 Mb/s
+     - resends never delay a live packet
+   * - SDRAM, ping store writes
+     - 1,024 bytes per output period, 245.8 Mb/s
+     - 96 MHz × 16 bits = 1.54 Gb/s raw, about 1.07 Gb/s usable
+     - one row of 512 words per output period, 512 of 3,200 clocks
+   * - SDRAM, writes and resend reads
+     - 491.5 Mb/s
+     - about 1.07 Gb/s usable
+     - 1,024 of 3,200 clocks, refresh about 1.3 %
+   * - ping store
+     - 2 × 14,000 rows
+     - 32,768 rows
+     - a slot of 16,384 rows holds 409 m of slant range at 1,500 m/s
+
 Control datagrams
 =================
 
