@@ -45,6 +45,15 @@ module link_io (
     reg [6:0] lane0_steps;
     reg [6:0] lane1_steps;
 
+    // The request comes from the link path across the die, so it is taken
+    // into a register beside the cells before it meets the state logic
+    reg restart_held;
+    always @(posedge control_clk or posedge control_reset)
+        if (control_reset)
+            restart_held <= 1'b1;
+        else
+            restart_held <= restart;
+
     always @(posedge control_clk or posedge control_reset) begin
         if (control_reset) begin
             state         <= STATE_STOP;
@@ -57,7 +66,7 @@ module link_io (
             lane0_steps   <= 7'd0;
             lane1_steps   <= 7'd0;
             ready         <= 1'b0;
-        end else if (restart && state != STATE_STOP && state != STATE_RESET) begin
+        end else if (restart_held && state != STATE_STOP && state != STATE_RESET) begin
             state      <= STATE_STOP;
             wait_count <= 4'd0;
             eclk_stop  <= 1'b1;
@@ -77,7 +86,7 @@ module link_io (
                     end
 
                 STATE_RESET:
-                    if (!restart && wait_count == 4'd15) begin
+                    if (!restart_held && wait_count == 4'd15) begin
                         state       <= STATE_LOAD;
                         wait_count  <= 4'd0;
                         delay_loadn <= 1'b1;
