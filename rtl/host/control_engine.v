@@ -39,6 +39,7 @@ module control_engine (
     // Buffer map: request entries, stored reply, reply of a rejected datagram
     localparam [10:0] STORED_BASE   = 11'h400;
     localparam [10:0] REJECTED_BASE = 11'h700;
+    localparam [10:0] ENTRY_BYTES   = 11'd1016;
 
     // DATAGRAM BUFFER
     // One EBR as 2048 x 8. The read port is followed by the EBR output
