@@ -76,17 +76,9 @@ module control_engine (
     localparam [3:0] STATE_REPLAY_CHECK = 4'd9;
 
     reg [3:0]  state;
-    reg        receiving;               // copy of state == STATE_RECEIVE
 
     // received datagram
-    reg [11:0] received;                // bytes of the frame, stops at 2048
-    reg [19:0] position;                // one-hot, next byte 0 to 19
-    reg        in_mac;
-    reg        in_ip;
-    reg        in_port;
-    reg        in_entries;
-    reg        past_address;            // byte 11 or later taken
-    reg [10:0] entry_address;
+    reg [11:0] received;                // bytes of the frame, saturating
     reg [47:0] source_mac;
     reg [31:0] source_ip;
     reg [15:0] source_port;
@@ -116,21 +108,20 @@ module control_engine (
     reg [9:0]  reply_length;
     reg [10:0] write_pointer;
     reg [3:0]  step;
-    reg [7:0]  remaining;               // entries left, this one included
-    reg        last_entry;
-    reg        drained;
+    reg [7:0]  entry;
     reg [10:0] entry_pointer;
     reg [3:0]  fetch_issued;
     reg [3:0]  fetch_received;
     reg [55:0] entry_word;
-    reg [71:0] reply_shift;             // reply header and status, or an entry result
+    reg [39:0] entry_result;
 
     // RECEIVE
 
+    wire [2:0] header_position = {~received[2], received[1:0]};     // received - 12 for 12 to 19
     // rst is left out of rx_take because every register it drives is held in
     // reset anyway. This keeps the reset net out of the receive logic.
-    wire rx_take = rx_valid && receiving;
-    assign rx_ready = !rst && receiving;
+    wire rx_take = rx_valid && (state == STATE_RECEIVE);
+    assign rx_ready = !rst && (state == STATE_RECEIVE);
 
     // FETCH PIPELINE
     // Reads issued in the fetch and send states come back three clocks later.
@@ -169,6 +160,22 @@ module control_engine (
             4'd11:   prefix_byte = source_port[7:0];
             4'd12:   prefix_byte = CONTROL_PORT[15:8];
             default: prefix_byte = CONTROL_PORT[7:0];
+        endcase
+    end
+
+    // Reply header byte for the header state
+    reg [7:0] header_byte;
+    always @* begin
+        case (step)
+            4'd0:    header_byte = header[63:56];
+            4'd1:    header_byte = header[55:48];
+            4'd2:    header_byte = header[47:40];
+            4'd3:    header_byte = header[39:32];
+            4'd4:    header_byte = header[31:24];
+            4'd5:    header_byte = header[23:16];
+            4'd6:    header_byte = header[15:8];
+            4'd7:    header_byte = header[7:0];
+            default: header_byte = result;
         endcase
     end
 
@@ -224,15 +231,7 @@ module control_engine (
     always @(posedge clk or posedge rst)
         if (rst) begin
             state                <= STATE_RECEIVE;
-            receiving            <= 1'b1;
             received             <= 12'd0;
-            position             <= 20'd1;
-            in_mac               <= 1'b1;
-            in_ip                <= 1'b0;
-            in_port              <= 1'b0;
-            in_entries           <= 1'b0;
-            past_address         <= 1'b0;
-            entry_address        <= 11'd0;
             source_mac           <= 48'd0;
             source_ip            <= 32'd0;
             source_port          <= 16'd0;
@@ -252,14 +251,12 @@ module control_engine (
             reply_length         <= 10'd0;
             write_pointer        <= 11'd0;
             step                 <= 4'd0;
-            remaining            <= 8'd0;
-            last_entry           <= 1'b0;
-            drained              <= 1'b1;
+            entry                <= 8'd0;
             entry_pointer        <= 11'd0;
             fetch_issued         <= 4'd0;
             fetch_received       <= 4'd0;
             entry_word           <= 56'd0;
-            reply_shift          <= 72'd0;
+            entry_result         <= 40'd0;
             send_index           <= 11'd0;
             buffer_write         <= 1'b0;
             buffer_write_address <= 11'd0;
@@ -273,65 +270,46 @@ module control_engine (
         end else begin
             buffer_write <= 1'b0;
             access_start <= 1'b0;
-            last_entry   <= (remaining == 8'd1);
-            drained      <= (outstanding == 5'd0) && (state == STATE_DRAIN);
-
-            // Frame in: 12 bytes of source address, 8 bytes of header, entries.
-            // receiving is set only in the receive state.
-            if (rx_take) begin
-                if (!received[11])
-                    received <= received + 1'b1;
-                position     <= {position[18:0], 1'b0};
-                in_mac       <= in_mac && !position[5];
-                in_ip        <= (in_ip && !position[9]) || position[5];
-                in_port      <= (in_port && !position[11]) || position[9];
-                in_entries   <= in_entries || position[19];
-                past_address <= past_address || position[10];
-
-                if (in_mac)
-                    source_mac <= {source_mac[39:0], rx_data};
-                if (in_ip)
-                    source_ip <= {source_ip[23:0], rx_data};
-                if (in_port)
-                    source_port <= {source_port[7:0], rx_data};
-                if (position[12]) header[63:56] <= rx_data;
-                if (position[13]) header[55:48] <= rx_data;
-                if (position[14]) header[47:40] <= rx_data;
-                if (position[15]) header[39:32] <= rx_data;
-                if (position[16]) header[31:24] <= rx_data;
-                if (position[17]) header[23:16] <= rx_data;
-                if (position[18]) header[15:8]  <= rx_data;
-                if (position[19]) header[7:0]   <= rx_data;
-
-                // Entry bytes past 1,024 are dropped. Bytes 1,016 to
-                // 1,023 land in the unused gap below the stored reply.
-                if (in_entries && !entry_address[10]) begin
-                    buffer_write         <= 1'b1;
-                    buffer_write_address <= entry_address;
-                    buffer_write_data    <= rx_data;
-                    entry_address        <= entry_address + 1'b1;
-                end
-
-                if (rx_last) begin
-                    payload_length <= received - 12'd11;
-                    if (!past_address) begin
-                        // No complete source address, so no reply can be sent.
-                        received      <= 12'd0;
-                        position      <= 20'd1;
-                        in_mac        <= 1'b1;
-                        in_ip         <= 1'b0;
-                        in_port       <= 1'b0;
-                        in_entries    <= 1'b0;
-                        past_address  <= 1'b0;
-                    end else begin
-                        receiving <= 1'b0;
-                        state     <= STATE_CHECK;
-                    end
-                end
-            end
 
             case (state)
-                STATE_RECEIVE: ;
+                // Frame in: 12 bytes of source address, 8 bytes of header, entries
+                STATE_RECEIVE:
+                    if (rx_take) begin
+                        if (received != 12'hFFF)
+                            received <= received + 1'b1;
+                        if (received < 12'd6)
+                            source_mac <= {source_mac[39:0], rx_data};
+                        else if (received < 12'd10)
+                            source_ip <= {source_ip[23:0], rx_data};
+                        else if (received < 12'd12)
+                            source_port <= {source_port[7:0], rx_data};
+                        else if (received < 12'd20)
+                            case (header_position)
+                                3'd0:    header[63:56] <= rx_data;
+                                3'd1:    header[55:48] <= rx_data;
+                                3'd2:    header[47:40] <= rx_data;
+                                3'd3:    header[39:32] <= rx_data;
+                                3'd4:    header[31:24] <= rx_data;
+                                3'd5:    header[23:16] <= rx_data;
+                                3'd6:    header[15:8]  <= rx_data;
+                                default: header[7:0]   <= rx_data;
+                            endcase
+                        else if (received < 12'd20 + {1'b0, ENTRY_BYTES}) begin
+                            buffer_write         <= 1'b1;
+                            buffer_write_address <= received[10:0] - 11'd20;
+                            buffer_write_data    <= rx_data;
+                        end
+
+                        if (rx_last) begin
+                            payload_length <= received + 1'b1 - 12'd12;
+                            if (received < 12'd11) begin
+                                // No complete source address, so no reply can be sent.
+                                received <= 12'd0;
+                                header   <= 64'd0;
+                            end else
+                                state <= STATE_CHECK;
+                        end
+                    end
 
                 STATE_CHECK: begin
                     needed_length <= 12'd8 + {1'b0, count, 3'd0};
@@ -367,17 +345,21 @@ module control_engine (
 
                 // A repeat of the last executed datagram from the same host is
                 // answered from the stored reply, before anything is written.
-                STATE_REPLAY_CHECK: begin
-                    reply_shift <= {header, result};
-                    step        <= 4'd0;
+                STATE_REPLAY_CHECK:
                     if (keep_reply && repeat_match) begin
                         reply_base   <= STORED_BASE;
                         reply_length <= stored_length;
                         send_index   <= 11'd0;
                         state        <= STATE_SEND;
-                    end else begin
+                    end else
+                        state <= STATE_HEADER;
+
+                // Reply header: the request header and the status byte
+                STATE_HEADER: begin
+                    if (step == 4'd0) begin
+                        write_pointer <= (keep_reply ? STORED_BASE : REJECTED_BASE) + 11'd1;
                         reply_base    <= keep_reply ? STORED_BASE : REJECTED_BASE;
-                        write_pointer <= keep_reply ? STORED_BASE : REJECTED_BASE;
+                        buffer_write_address <= keep_reply ? STORED_BASE : REJECTED_BASE;
                         if (keep_reply) begin
                             stored_valid    <= 1'b1;
                             stored_mac      <= source_mac;
@@ -385,21 +367,16 @@ module control_engine (
                             stored_port     <= source_port;
                             stored_sequence <= sequence_number;
                         end
-                        state <= STATE_HEADER;
+                    end else begin
+                        write_pointer        <= write_pointer + 1'b1;
+                        buffer_write_address <= write_pointer;
                     end
-                end
-
-                // Reply header: the request header and the status byte
-                STATE_HEADER: begin
-                    buffer_write         <= 1'b1;
-                    buffer_write_address <= write_pointer;
-                    buffer_write_data    <= reply_shift[71:64];
-                    reply_shift          <= {reply_shift[63:0], 8'd0};
-                    write_pointer        <= write_pointer + 1'b1;
-                    step                 <= step + 1'b1;
+                    buffer_write      <= 1'b1;
+                    buffer_write_data <= header_byte;
+                    step              <= step + 1'b1;
 
                     if (step == 4'd8) begin
-                        remaining     <= count;
+                        entry         <= 8'd0;
                         entry_pointer <= 11'd0;
                         if (result == RESULT_EXECUTED && count != 8'd0) begin
                             reply_length   <= 10'd9 + {count, 2'd0} + {2'd0, count};
@@ -439,7 +416,7 @@ module control_engine (
 
                 STATE_ACCESS:
                     if (access_done) begin
-                        reply_shift  <= {access_status, access_write ? 32'd0 : access_rdata, 32'd0};
+                        entry_result <= {access_status, access_write ? 32'd0 : access_rdata};
                         step         <= 4'd0;
                         state        <= STATE_RESULT;
                     end
@@ -448,13 +425,13 @@ module control_engine (
                 STATE_RESULT: begin
                     buffer_write         <= 1'b1;
                     buffer_write_address <= write_pointer;
-                    buffer_write_data    <= reply_shift[71:64];
-                    reply_shift          <= {reply_shift[63:0], 8'd0};
+                    buffer_write_data    <= entry_result[39:32];
+                    entry_result         <= {entry_result[31:0], 8'd0};
                     write_pointer        <= write_pointer + 1'b1;
                     step                 <= step + 1'b1;
                     if (step == 4'd4) begin
-                        remaining <= remaining - 1'b1;
-                        if (last_entry) begin
+                        entry <= entry + 1'b1;
+                        if (entry + 1'b1 == count) begin
                             send_index <= 11'd0;
                             state      <= STATE_SEND;
                         end else begin
@@ -476,18 +453,10 @@ module control_engine (
 
                 // Wait for the last byte to leave, then take the next datagram
                 STATE_DRAIN:
-                    if (drained) begin
-                        receiving     <= 1'b1;
-                        received      <= 12'd0;
-                        position      <= 20'd1;
-                        in_mac        <= 1'b1;
-                        in_ip         <= 1'b0;
-                        in_port       <= 1'b0;
-                        in_entries    <= 1'b0;
-                        past_address  <= 1'b0;
-                        entry_address <= 11'd0;
-                        header        <= 64'd0;
-                        state         <= STATE_RECEIVE;
+                    if (outstanding == 5'd0) begin
+                        received <= 12'd0;
+                        header   <= 64'd0;
+                        state    <= STATE_RECEIVE;
                     end
 
                 default: state <= STATE_RECEIVE;
