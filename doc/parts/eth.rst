@@ -47,9 +47,29 @@ Gigabit MAC and crossing FIFOs
 Receiver
 ========
 
-The GMII inputs are registered without a reset, so the frame logic always knows whether ``rx_dv`` was already high in the clock before. A frame is taken only when ``rx_dv`` rises, followed by any number of 0x55 bytes and the SFD. A frame already under way when a reset ends is therefore ignored to its end, while a frame whose first byte arrives in the first clock after the reset is received.
+The GMII inputs pass through two register stages without reset. The line stage takes the byte from the RGMII cells together with its compares against 0x55 and the SFD. The byte stage holds the byte with what the checks need to know about it: whether it equals one of the header constants (0x00, 0x01, 0x06, 0x08, 0x11, 0x43, 0x45, 0x4D, 0xFF, or a clear flags field), whether it equals the expected byte of the device's MAC address, of its IP address or of an ARP request, and its share of the next CRC. The frame logic works on the byte stage. Because neither stage is reset, the frame logic always knows whether ``rx_dv`` was already high in the clock before. A frame is taken only when ``rx_dv`` rises, followed by any number of 0x55 bytes and the SFD. The frame logic's own reset ends one clock after ``rst_eth_rx``, so a frame meets the end of a reset exactly as the pins saw it. A frame already under way when a reset ends is therefore ignored to its end, while a frame whose first byte arrives in the first clock after the reset is received.
 
-After the SFD the bytes run through the CRC and the header checks, one byte per clock. The header position is a 42-bit one-hot register, and the field windows (destination, source, IP addresses, ARP fields) are flops opened and closed from it. The expected bytes of the device's MAC and IP addresses come from a shift register and a rotating register loaded at the SFD, so each check is one byte compare gated by a flop. The IPv4 header checksum is summed word by word and folded twice after position 33. Down-counters loaded from the IP total length and the UDP length give the window of bytes to keep, which leaves the Ethernet padding out, and a third counter finds whether the frame holds the whole IP packet.
+The frame start and the frame byte strobe enable nearly every register of the receiver. In full-device runs the receiver was spread over tens of columns, and when the two strobes were decoded from the frame state in the clock that used them, the decode and the enables behind it took four LUT levels with long routes between them. We now set them up from the line stage a clock ahead, as flops, and keep five copies of each, one per group of sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Sinks
+   * - position
+     - one-hot header position, field windows, byte count
+   * - checks
+     - type, length and header fields, header checksum, check flags
+   * - counts
+     - CRC, byte counts
+   * - state
+     - frame state, queue writes
+   * - address
+     - expected MAC and IP address bytes
+
+The copies are separate registers in a process marked ``keep``, because synthesis merges equal flops otherwise. ``rtl/eth/check_copies.py``, which ``rtl/eth/ooc.sh`` runs on the netlist, fails when the copies have been merged.
+
+After the SFD the bytes run through the CRC and the header checks, one byte per clock. The header position is a 42-bit one-hot register, and the field windows (destination, source, IP addresses, ARP fields) are flops opened and closed from it. A compare that fails is registered together with its window and clears its check flag a clock later, so every check is a compare result, a window flop and the flag. All checks are final by position 45, well before the shortest frame that can pass (64 bytes) ends. The CRC step is linear, so the byte's share is worked out in the line stage and the CRC register only adds its own. The IPv4 header checksum is summed word by word and folded twice after position 33. Three down-counters hold the bytes still to come minus one, so their sign bits mark the ends and nothing is compared: the UDP payload, which leaves the Ethernet padding out, the ICMP bytes of an echo request, and the IP packet with the FCS, which tells whether the frame holds the whole IP packet.
 
 Both queues are written while the frame arrives, before its type is known. Bytes 6 to 11, the source MAC address, go into both. The control queue then takes the source IP address, the UDP source port and the payload, and the ARP/echo queue takes the sender IP address and, for an echo request, the ICMP bytes from the checksum on:
 
@@ -75,12 +95,38 @@ Both queues are written while the frame arrives, before its type is known. Bytes
 
 An echo record is at least 16 bytes, so the transmitter tells an ARP record by its length of 10.
 
-A queue write that is refused, or a reset of the queue's write side at any time during the frame, marks the frame failed for that queue. The reset case matters when the reset falls between two writes, where no refusal would show it. The checks are registered on every clock, and two clocks after ``rx_dv`` falls the receiver commits the queue that the frame belongs to and rolls back the other, or both. The commit reaches the FIFO about six ``eth_rx_clk`` clocks after the last FCS byte was on the pins, well before the next frame's first write at its byte 6.
+Each queue write is decided in one register and handed to the queue from a second, so the route to the FIFO starts at a flop, and the FIFO loads its write pointer one LUT after that flop.
+
+A queue write that is refused, or a reset of the queue's write side at any time during the frame, marks the frame failed for that queue. The reset case matters when the reset falls between two writes, where no refusal would show it. The outcome is worked out in three register stages from the checks as they stand in the clock after the last byte:
+
+1. the CRC compared in nibbles, the line error and length flags, and the header checks combined for IPv4, UDP, ICMP and ARP
+2. the FCS verdict, and whether the frame is for the control queue, for the ARP/echo queue, or to be dropped for its IP length
+3. commit or rollback for each queue and the two events, with the failed flags of the clock after the last queue write
+
+The next frame's SFD can follow a single idle clock. Its checks restart on the SFD, a clock after the first stage has taken the last frame's, and the failed flags are cleared a clock after the SFD, on the edge on which the third stage takes them. The ``short_gaps`` test runs frames with one idle clock between them and without 0x55 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``eth_rx_clk`` edges after the byte is on ``gmii_rx_data``
+   * - line stage
+     - 1
+   * - byte stage
+     - 2
+   * - queue write of the byte
+     - 4
+   * - commit or rollback, ``fcs_error``, ``dropped``, after the last FCS byte
+     - 7
+
+The commit reaches the FIFO about eight clocks after the last FCS byte was on the pins, well before the next frame's first write at its byte 6.
 
 Transmitter
 ===========
 
 The transmitter serves three queues: beam records, control reply records and ARP/echo records. The choice is registered from the queues' valid flags and goes round from the queue after the last one served, as the interface document lays out. A flag per queue, set by a reset of the queue's read side and cleared when the queue is chosen, tells the transmitter that a queue was cleared under it.
+
+The frame start and the three read strobes (``queue_ready``) are flops set up a clock ahead, so the FIFO's fetch decision starts at a flop of the transmitter. In full-device runs the read strobe, the FIFO's load and fetch terms and the packet start had made the longest ``eth_tx_clk`` paths, four LUT levels with long routes. A read strobe sees its queue's cut flag one clock late. This is safe because the flag is set by the reset of that queue's read side, which holds the read side for at least two clocks, so the FIFO ignores the strobe until it has dropped.
 
 A frame runs through these states, each with a byte count set up earlier and a flop that marks the last byte:
 
@@ -115,7 +161,7 @@ A frame runs through these states, each with a byte count set up earlier and a f
      - 12
      - idle, then the next choice
 
-The header bytes are not loaded into a 42-byte register. A one-hot position runs two bytes ahead of the byte being sent and gates the source bytes (registers, settings and constants) into seven group ORs, which are registered and then ORed once more. Against a loaded shift register this saved about 270 LUTs and 290 flip-flops and keeps the paths short. The echo reply's ICMP checksum is the request's, updated for the type change from 8 to 0 as ``~(~HC + 0xF7FF)`` in ones' complement (RFC 1624, equation 3).
+The header bytes are not loaded into a 42-byte register. A one-hot position runs two bytes ahead of the byte being sent and gates the source bytes (registers, settings and constants) into eleven group ORs of four positions, which are registered and then ORed once more. Against a loaded shift register this scheme saved about 270 LUTs and 290 flip-flops when it had seven groups of six positions. Synthesis shared terms across the byte and chained a group four levels deep, and in a full-device run a long route from a position flop in front of those levels made the worst ``eth_tx_clk`` path. Each position's term is therefore a kept net, so every group is two LUT levels after the position flops, at a cost of about 90 LUTs and 30 flip-flops. The echo reply's ICMP checksum is the request's, updated for the type change from 8 to 0 as ``~(~HC + 0xF7FF)`` in ones' complement (RFC 1624, equation 3).
 
 A committed record leaves its queue one byte per clock without a break, so the transmitter reads on every clock of LOAD and PAYLOAD. A byte that is missing, or a queue that was cleared during the frame, is found a clock later. The frame then ends with one byte with ``gmii_tx_er`` high, and nothing more is taken from that queue for the frame. Before the preamble the frame is simply dropped.
 
@@ -128,7 +174,9 @@ Crossing FIFO
 
 In packet mode (``PACKET`` = 1) the write side keeps a provisional pointer and a commit pointer. ``wr_commit`` makes the open packet, including a write in the same clock, visible. ``wr_rollback`` drops it, including a write in the same clock. The commit pointer itself does not cross, because it jumps by a whole packet, and a two-flop synchronizer can catch a multi-bit change half done. Instead the write side counts committed packets, which steps by one, crosses that count as a Gray code, and writes each packet's length into a LUT RAM of ``2^PACKET_ADDR_WIDTH`` entries before the count moves. The read side fetches whole packets by their lengths and marks the last entry. The LUT RAM is built twice, so the lengths of the head packet and the next one are both in registers when a packet starts. The write side stops taking entries while the length table is full.
 
-The read side is first-word fall-through. The first register is the EBR's read register and the second takes the EBR output before any logic sees it, as the design review asks (DR-12). ``rd_valid``, ``rd_data``, ``rd_last`` and ``rd_length`` all come from the second register, and a byte moves every clock while ``rd_ready`` is high. The full flag, the fetch decision and the packet count compares are prepared from registers a clock ahead, so the strobes from the user only select between ready results.
+The read side is first-word fall-through. The first register is the EBR's read register and the second takes the EBR output before any logic sees it, as the design review asks (DR-12). ``rd_valid``, ``rd_data``, ``rd_last`` and ``rd_length`` all come from the second register, and a byte moves every clock while ``rd_ready`` is high. The full flag and the fetch decision compare registers for both possible outcomes, so the strobes from the user only select between the results.
+
+Every write-side register is loaded through its clock enable, one LUT after the strobes. Each is written as a single condition, because a hold multiplexer that synthesis can share with ``pointer_after_write`` or ``committed_length`` loses the enable and costs two more levels. The open packet is empty exactly when the write pointer equals the commit pointer, so a commit without a write and without an open packet may load the commit pointer and clear the open length without changing either.
 
 Either side's reset clears both sides at once. Each side has a reset synchronizer for the other side's reset, and its registers are held by the OR of its own reset and that synchronizer's output. Both sides are therefore cleared at the same instant, and neither leaves reset until the other side's reset has ended and passed through its synchronizer, which is the design review's fix for DR-2. ``wr_reset`` and ``rd_reset`` give these combined resets to the user.
 
@@ -260,7 +308,7 @@ That is 6 EBRs, and 40 LUT RAM slices for the length tables (5 queues, 16 packet
 Out-of-context results
 ======================
 
-``rtl/eth/ooc.sh`` synthesizes the unit alone and places it with ``--placer static`` on the seeds given, with ``eth_rx_clk`` and ``eth_tx_clk`` at 166 MHz and ``clk_dsp`` at 128 MHz. The figures are from seeds 1 to 4 at the committed RTL.
+``rtl/eth/ooc.sh`` synthesizes the unit alone, checks that the receiver's enable copies survived, and places it with ``--placer static`` on the seeds given, with ``eth_rx_clk`` and ``eth_tx_clk`` at 166 MHz and ``clk_dsp`` at 128 MHz. The figures are from seeds 1 to 4 at the committed RTL, with the figures of the RTL before the receiver pipeline from the same directory in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +318,23 @@ Out-of-context results
      - ``eth_tx_clk``
      - ``clk_dsp``
    * - 1
-     - 167.8 MHz
-     - 160.4 MHz
-     - 161.8 MHz
+     - 210.3 MHz (160.0)
+     - 161.1 MHz (158.3)
+     - 159.5 MHz (156.0)
    * - 2
-     - 174.1 MHz
-     - 159.6 MHz
-     - 159.7 MHz
+     - 210.4 MHz (173.0)
+     - 168.0 MHz (160.1)
+     - 161.8 MHz (156.3)
    * - 3
-     - 174.9 MHz
-     - 162.5 MHz
-     - 157.1 MHz
+     - 219.9 MHz (175.7)
+     - 161.2 MHz (160.6)
+     - 148.5 MHz (158.4)
    * - 4
-     - 175.2 MHz
-     - 156.7 MHz
-     - 158.3 MHz
+     - 197.8 MHz (187.4)
+     - 162.3 MHz (162.0)
+     - 155.2 MHz (159.1)
 
-Before the lost count the figures were 186.3, 186.9, 168.1 and 168.6 MHz for ``eth_rx_clk``, 158.7, 162.5, 158.2 and 162.2 MHz for ``eth_tx_clk`` and 157.7, 155.0, 144.1 and 152.3 MHz for ``clk_dsp``. The lowest seed moved from 168.1 to 167.8 MHz for ``eth_rx_clk`` and from 158.2 to 156.7 MHz for ``eth_tx_clk``, and rose from 144.1 to 157.1 MHz for ``clk_dsp``. No worst path of any seed runs through the new logic. The receiver's paths and the EBR outputs simply land elsewhere, and the figures carry a few MHz of placement noise. The same sources in another directory gave 186.5 MHz for ``eth_rx_clk`` and 158.2 MHz for ``eth_tx_clk`` on seed 4, because the source locations that Yosys keeps in the netlist change the placement. A first version with a 6-bit ``unsent`` gave 164.4 and 156.3 MHz for the two on seed 1.
+Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: from the input registers through the frame start decode into the header checksum's enables (seeds 2 and 3), through the length fields (seed 1), and through the outcome terms (seed 4). Now they end in the write FIFOs' ready flags, whose full compares take four local LUT levels from the synchronized read pointers. Every seed meets 166 MHz with at least 0.9 ns to spare. ``clk_dsp`` moves by placement alone, since none of its logic changed apart from the FIFOs' write sides.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +343,10 @@ Before the lost count the figures were 186.3, 186.9, 168.1 and 168.6 MHz for ``e
      - Used
      - The requirements' estimate for MAC, UDP and register access
    * - LUT4 (nextpnr TRELLIS_COMB, carry cells counted twice)
-     - 4,145
+     - 4,203
      - 4,000
    * - flip-flops
-     - 2,860
+     - 2,999
      -
    * - EBR
      - 6
@@ -310,9 +358,9 @@ Before the lost count the figures were 186.3, 186.9, 168.1 and 168.6 MHz for ``e
      - 0
      - 0
 
-``eth_tx_clk`` misses 166 MHz on every seed, and on every seed its worst path is the same: the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 to 6.4 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. The logic of the transmitter is not on the worst path of any seed.
+``eth_tx_clk`` misses 166 MHz on seeds 1, 3 and 4. On seeds 3 and 4 the worst path is the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. On seed 1 the worst path (6.21 ns) runs from the transmitter's queue select through the three-way byte multiplexer and the stream byte multiplexer, four LUT levels with routes between the three queues' output registers. It is the transmitter's deepest remaining path across units, and it is not restructured.
 
-The unit alone uses about 4,150 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,150, the receiver about 650, the three counters about 150 and the lost count about 70.
+The unit alone uses about 4,200 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,250, the receiver about 600, the three counters about 150 and the lost count about 70. The receiver pipeline added about 90 flip-flops and no LUTs, because the sign-bit counts and the byte compares in the line stage replaced wider logic.
 
 Verification
 ============
@@ -346,6 +394,8 @@ The testbench also counts the beam records whose last byte the queue took since 
      - five 1,400-byte datagrams against a stalled reader: the first ones come out in order and the rest are counted as dropped
    * - ``record_sizes``
      - records of 10 and 1,487 bytes are dropped, the next record is sent
+   * - ``short_gaps``
+     - frames one idle clock apart, two without 0x55 bytes, and a bad frame between good ones: every good frame is answered or handed over, the bad one is counted
    * - ``reset_eth_rx``
      - ``eth_rx_clk`` reset in the middle of a frame while the reader is inside an earlier datagram, released with the next frame's first byte: the earlier datagram arrives whole, the cut one never, the next one does
    * - ``reset_eth_rx_copy``
@@ -393,5 +443,7 @@ The lost count was checked the same way. Each of these faults made the tests in 
 - the step taken in every clock of the clear instead of after it (``sent_last_byte_out``, ``sent_last_byte_short_reset``, ``lost_before_last_byte_in``)
 
 Moving the step from the fifth to the second edge after the clear was not caught, because the FIFO's reset synchronizer already holds the clear for three edges after the reset. The three spare edges are a margin that no test can show.
+
+The receiver pipeline was also compared with the receiver before it, outside the repository. The new ``eth_rx`` ran clock by clock against the old one, whose line and reset were delayed by a clock, on 15 million clocks of random frames: control, echo and ARP frames and random bytes, with corrupted fields, IP and UDP lengths at their limits, bad FCS, ``rx_er``, truncation, zero to seven 0x55 bytes and gaps of zero to twenty idle clocks, under random resets, queue resets and refusals. Every queue write, commit, rollback and event matched the delayed old receiver's one clock later. ``async_fifo`` was compared with its previous version in both modes, with commits and rollbacks drawn independently of the writes, and ``eth_tx`` with its previous version on random queues with resets, with no difference. Planted faults made these comparisons fail: failed flags cleared on the SFD, an SFD taken without the preamble rule, the 1,500-byte limit lowered by one, a commit pointer loaded during a rollback, and a read strobe that ignores the cut flag. A planted outcome taken two clocks late made ``short_gaps`` fail and no other test. The comparison benches are not kept.
 
 These tests do not cover a change of ``device_mac`` or ``device_ip`` during traffic, frames longer than 2,047 bytes, or the 16-packet limit of the length tables with bursts of tiny datagrams. They do not run a reset of ``eth_tx_clk`` with 16 tiny beam records queued, the largest value of ``unsent``, or two clears within five clocks. The UDP and ICMP checksums of received frames are not checked, by design.

@@ -107,7 +107,9 @@ module async_fifo #(
     assign wr_ready = write_ready;
 
     wire rolling_back = (PACKET != 0) && wr_rollback;
-    wire write_enable = wr_valid && write_ready && !rolling_back;
+    wire accepting    = wr_valid && write_ready;    // a write unless rolled back
+    wire write_enable = accepting && !rolling_back;
+    wire closing      = (PACKET != 0) && (wr_commit || wr_rollback);
 
     // The increments come from registers alone, so the write strobes only steer multiplexers.
     wire [ADDR_WIDTH:0]        one_entry           = {{ADDR_WIDTH{1'b0}}, 1'b1};
@@ -117,13 +119,11 @@ module async_fifo #(
     reg  [PACKET_BITS:0] packets_plus_one;    // write_packets + 1
     reg                        packet_open;         // open_length is not 0
 
-    wire [ADDR_WIDTH:0] pointer_after_write = write_enable ? pointer_plus_one : write_pointer;
+    wire [ADDR_WIDTH:0] pointer_after_write = accepting ? pointer_plus_one : write_pointer;
     wire [ADDR_WIDTH:0] pointer_next        = rolling_back ? commit_pointer : pointer_after_write;
-    wire [ADDR_WIDTH:0] committed_length    = write_enable ? open_plus_one : open_length;
+    wire [ADDR_WIDTH:0] committed_length    = accepting ? open_plus_one : open_length;
     wire                committing          = (PACKET != 0) && wr_commit && !rolling_back &&
-                                              (write_enable || packet_open);
-
-    wire [PACKET_BITS:0] packets_next = committing ? packets_plus_one : write_packets;
+                                              (accepting || packet_open);
 
     wire packets_full = (PACKET != 0) &&
                         (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
@@ -152,7 +152,7 @@ module async_fifo #(
 
     always @(posedge wr_clk)
         if (committing)
-            packet_lengths[write_packets[PACKET_BITS-1:0]] <= {write_enable ? !packet_open : open_single,
+            packet_lengths[write_packets[PACKET_BITS-1:0]] <= {accepting ? !packet_open : open_single,
                                                                committed_length};
 
     always @(posedge wr_clk or posedge wr_reset)
@@ -173,33 +173,32 @@ module async_fifo #(
             wr_free               <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             write_ready           <= !pointer_full_next && !packets_full_next;
-            write_pointer         <= pointer_next;
-            if (rolling_back)
-                pointer_plus_one <= commit_pointer + one_entry;
-            else if (write_enable)
-                pointer_plus_one <= pointer_plus_one + one_entry;
             read_pointer_at_write <= from_gray(read_gray_synced);
             read_packets_at_write <= packets_from_gray(read_packets_gray_synced);
+
+            // One condition per register keeps its clock enable, because a hold multiplexer shared
+            // with pointer_after_write or committed_length would lose it. A commit with nothing open
+            // may load and clear, since the open packet is empty exactly when the pointers agree.
+            if (rolling_back || accepting) begin
+                write_pointer    <= rolling_back ? commit_pointer : pointer_plus_one;
+                pointer_plus_one <= rolling_back ? commit_pointer + one_entry : pointer_plus_one + one_entry;
+            end
             if (PACKET != 0) begin
-                if (committing)
+                if (wr_commit && !wr_rollback)
                     commit_pointer <= pointer_after_write;
-                if (committing || rolling_back) begin
-                    open_length   <= {(ADDR_WIDTH + 1){1'b0}};
-                    open_plus_one <= one_entry;
-                    open_single   <= 1'b0;
-                    packet_open   <= 1'b0;
-                end else if (write_enable) begin
-                    open_length   <= open_plus_one;
-                    open_plus_one <= open_plus_one + one_entry;
-                    open_single   <= !packet_open;
-                    packet_open   <= 1'b1;
+                if (closing || accepting) begin
+                    open_length   <= closing ? {(ADDR_WIDTH + 1){1'b0}} : open_plus_one;
+                    open_plus_one <= closing ? one_entry : open_plus_one + one_entry;
+                    open_single   <= !closing && !packet_open;
+                    packet_open   <= !closing;
                 end
-                write_packets <= packets_next;
-                if (committing)
+                if (committing) begin
+                    write_packets    <= packets_plus_one;
                     packets_plus_one <= packets_plus_one + {{PACKET_BITS{1'b0}}, 1'b1};
-                write_gray    <= {{(ADDR_WIDTH - PACKET_BITS){1'b0}}, packets_to_gray(packets_next)};
+                    write_gray       <= {{(ADDR_WIDTH - PACKET_BITS){1'b0}}, packets_to_gray(packets_plus_one)};
+                end
             end else begin
-                write_gray    <= to_gray(pointer_next);
+                write_gray <= to_gray(pointer_next);
             end
             wr_free <= packets_full ? {(ADDR_WIDTH + 1){1'b0}} : free_now;
         end

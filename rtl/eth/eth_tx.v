@@ -11,7 +11,7 @@ module eth_tx (
     input  wire [2:0]  queue_valid,
     input  wire [23:0] queue_data,          // queue q in bits 8q+7 to 8q
     input  wire [35:0] queue_length,        // queue q in bits 12q+11 to 12q
-    output wire [2:0]  queue_ready,
+    output reg  [2:0]  queue_ready,
     input  wire [2:0]  queue_reset,         // queue read side in reset
 
     output reg  [7:0]  gmii_tx_data,
@@ -56,16 +56,13 @@ module eth_tx (
     // Round robin starting at the turn, so a waiting reply follows at most one beam packet. The
     // choice is registered, and a queue cleared in the meantime is caught by its cut flag.
     reg [1:0] choice;
-    reg       choice_valid;
     reg       request_arp;                  // the request at the head of its queue is an ARP record
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             choice       <= QUEUE_BEAM;
-            choice_valid <= 1'b0;
             request_arp  <= 1'b0;
         end else begin
-            choice_valid <= |queue_valid;
             request_arp  <= queue_length[35:24] == ARP_RECORD;
             case (turn)
                 QUEUE_BEAM:
@@ -77,7 +74,15 @@ module eth_tx (
             endcase
         end
 
-    wire start = state[IDLE] && choice_valid;
+    // The start of a frame is a flop set up a clock ahead, because it steers most of the sequencer
+    reg  start;
+    wire idle_next = (state[IDLE] && !start) || (state[GAP] && step == GAP_BYTES - 4'd1);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            start <= 1'b0;
+        else
+            start <= idle_next && |queue_valid;
 
     // QUEUE CUT FLAGS
 
@@ -112,8 +117,6 @@ module eth_tx (
     wire [11:0] selected_length = ({12{queue_select[0]}} & queue_length[11:0]) |
                                   ({12{queue_select[1]}} & queue_length[23:12]) |
                                   ({12{queue_select[2]}} & queue_length[35:24]);
-
-    assign queue_ready = reading ? queue_select & ~queue_cut : 3'b000;
 
     reg source_lost;
 
@@ -209,6 +212,22 @@ module eth_tx (
         end
     end
 
+    wire reading_next = start || (state[LOAD] && !count_last) ||
+                        (state[HEADER] && count_last && has_payload) ||
+                        (state[PAYLOAD] && !count_last && !source_lost);
+
+    // The read strobes are flops too. A cut flag set during the clock is seen one clock late, which
+    // is safe because the cut queue's read side is held in reset at least until then.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            queue_ready <= 3'b000;
+        else if (!reading_next)
+            queue_ready <= 3'b000;
+        else if (start)
+            queue_ready <= 3'b001 << choice;
+        else
+            queue_ready <= queue_select & ~queue_cut;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= 9'd1 << GAP;
@@ -243,9 +262,7 @@ module eth_tx (
             count        <= count_next;
             count_last   <= count_last_next;
             count_two    <= count_two_next;
-            reading      <= start || (state[LOAD] && !count_last) ||
-                            (state[HEADER] && count_last && has_payload) ||
-                            (state[PAYLOAD] && !count_last && !source_lost);
+            reading      <= reading_next;
 
             if (start) begin
                 queue        <= choice;
@@ -411,8 +428,11 @@ module eth_tx (
     // HEADER BYTES
 
     // The header byte is an OR of the source bytes gated by the one-hot position, in two register
-    // stages (seven groups of six positions, then the groups), so no 42-byte header is loaded. The
-    // position therefore runs two bytes ahead of the byte being sent.
+    // stages (eleven groups of four positions, then the groups), so no 42-byte header is loaded.
+    // The position therefore runs two bytes ahead of the byte being sent.
+    localparam integer GROUP_SIZE = 4;
+    localparam integer GROUPS     = (42 + GROUP_SIZE - 1) / GROUP_SIZE;
+
     wire [8*42-1:0] ip_header  = {target_mac, device_mac, 16'h0800,
                                   8'h45, 8'h00, ip_length, identification, 16'h4000, 8'd64, protocol,
                                   ip_checksum, device_ip, target_ip, transport};
@@ -420,20 +440,32 @@ module eth_tx (
                                   16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
                                   device_mac, device_ip, target_mac, target_ip};
 
-    reg [8*7-1:0] group_or;
-    reg [8*7-1:0] group_byte;
-    reg [7:0]     header_or;
-    integer       position;
-    integer       group;
+    // Each position's term is kept as its own LUT, so a group is two LUT levels after the position
+    // flops. Synthesis otherwise shares terms across the byte and chains them four levels deep.
+    (* keep *) wire [8*42-1:0] position_term;
+
+    genvar term_index;
+    generate
+        for (term_index = 0; term_index < 42; term_index = term_index + 1) begin : terms
+            assign position_term[8 * term_index +: 8] =
+                ({8{ip_at[term_index]}} & ip_header[8 * (41 - term_index) +: 8]) |
+                ({8{arp_at[term_index]}} & arp_header[8 * (41 - term_index) +: 8]);
+        end
+    endgenerate
+
+    reg [8*GROUPS-1:0] group_or;
+    reg [8*GROUPS-1:0] group_byte;
+    reg [7:0]          header_or;
+    integer            position;
+    integer            group;
 
     always @(*) begin
-        group_or = {(8 * 7){1'b0}};
+        group_or = {(8 * GROUPS){1'b0}};
         for (position = 0; position < 42; position = position + 1)
-            group_or[8 * (position / 6) +: 8] = group_or[8 * (position / 6) +: 8] |
-                ({8{ip_at[position]}} & ip_header[8 * (41 - position) +: 8]) |
-                ({8{arp_at[position]}} & arp_header[8 * (41 - position) +: 8]);
+            group_or[8 * (position / GROUP_SIZE) +: 8] = group_or[8 * (position / GROUP_SIZE) +: 8] |
+                                                         position_term[8 * position +: 8];
         header_or = 8'd0;
-        for (group = 0; group < 7; group = group + 1)
+        for (group = 0; group < GROUPS; group = group + 1)
             header_or = header_or | group_byte[8 * group +: 8];
     end
 

@@ -12,6 +12,10 @@ yosys -q -l "$out/yosys.log" -p "read_verilog \
     $root/rtl/eth/eth_path.v; \
     synth_ecp5 -nowidelut -top eth_path -json $out/eth_path.json"
 
+# The receiver's enable copies must survive synthesis
+status=0
+python3 "$root/rtl/eth/check_copies.py" "$out/eth_path.json" --top eth_path || status=1
+
 # PLACE AND ROUTE
 # One run per placer seed given, side by side
 seeds=("${@:-1}")
@@ -30,7 +34,6 @@ done
 wait || true
 
 # SUMMARY
-status=0
 for seed in "${seeds[@]}"; do
     log="$out/nextpnr_seed$seed.log"
     echo "seed $seed"

@@ -27,8 +27,8 @@ class Scenario:
     def payload(self, length):
         return bytes(self.random.randrange(256) for _ in range(length))
 
-    def frame(self, frame, bad_fcs=False, error_at=None, truncate=None, gap=12):
-        data = f.wire(frame)
+    def frame(self, frame, bad_fcs=False, error_at=None, truncate=None, gap=12, preamble=7):
+        data = f.wire(frame)[7 - preamble:]
         if bad_fcs:
             data = data[:-1] + bytes([data[-1] ^ 0x10])
         if truncate is not None:
@@ -191,6 +191,25 @@ def build():
     s.op(OP_REPLY, s.record(f.record(*reply_address, b"")[:10]))
     s.op(OP_REPLY, s.record(f.record(*reply_address, s.payload(1473))))
     s.op(OP_REPLY, reply_ids[3])
+    s.end_test()
+
+    # SHORT GAPS
+    # One idle clock between frames, and frames without 0x55 bytes: each frame's outcome must be
+    # taken before the next frame's checks and queue flags start again.
+    gap_first = s.payload(30)
+    gap_second = s.payload(5)
+    gap_echo = s.payload(20)
+    s.test("short_gaps",
+           tx=[dict(label="arp after one idle clock", kind="arp", rule="required"),
+               dict(label="echo without preamble", kind="echo", data=gap_echo.hex(), rule="required")],
+           rx=[rx_item("first", f.control_datagram(gap_first, source_port=0x9600)),
+               rx_item("after a bad frame", f.control_datagram(gap_second, source_port=0x9601))],
+           counters=dict(fcs=[1, 1], dropped=[0, 0], sent=[0, 0]))
+    s.op(OP_RX, s.frame(f.control_frame(gap_first, source_port=0x9600), gap=2))
+    s.op(OP_RX, s.frame(f.arp_request(), gap=2))
+    s.op(OP_RX, s.frame(f.control_frame(other), bad_fcs=True, gap=2))
+    s.op(OP_RX, s.frame(f.control_frame(gap_second, source_port=0x9601), gap=2, preamble=0))
+    s.op(OP_RX, s.frame(f.echo_request(gap_echo), preamble=0))
     s.end_test()
 
     # RESET OF eth_rx_clk ALONE
