@@ -212,3 +212,17 @@ Settings marked *committed* are written into the spare set and take effect at th
      - RW, committed
      - 0
      - steering rate of sector s, beam b
+
+.. include:: parts/interface_pins.rst
+
+.. include:: parts/interface_link.rst
+
+.. include:: parts/interface_ddc.rst
+
+.. include:: parts/interface_beam.rst
+
+.. include:: parts/interface_host.rst
+
+.. include:: parts/interface_eth.rst
+
+.. include:: parts/interface_pingstore.rst

@@ -485,3 +485,17 @@ Every domain has its own reset, asserted asynchronously and released synchronous
      - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``
 
 A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
+
+.. include:: parts/link.rst
+
+.. include:: parts/ddc.rst
+
+.. include:: parts/beam.rst
+
+.. include:: parts/host.rst
+
+.. include:: parts/eth.rst
+
+.. include:: parts/pingstore.rst
+
+.. include:: parts/model.rst

@@ -1,6 +1,5 @@
-=====================================
 Gigabit MAC and crossing FIFOs
-=====================================
+==============================
 
 ``eth_path`` is the image's gigabit MAC. It receives on the PHY's ``eth_rx_clk``, answers ARP requests and ICMP echo requests by itself, hands control datagrams for UDP port 0x4D43 to ``clk_dsp``, and sends beam packets and control replies as UDP frames on ``eth_tx_clk``. Four queues connect the three clocks, all built from one dual-clock FIFO. The ports, stream formats, frame fields and reset outcomes are in the Ethernet part of the interface document.
 
@@ -45,7 +44,7 @@ Gigabit MAC and crossing FIFOs
      - Gray-coded pointers, packet commit and rollback, reset rule
 
 Receiver
-========
+--------
 
 The GMII inputs pass through two register stages without reset. The line stage takes the byte from the RGMII cells together with its compares against 0x55 and the SFD. The byte stage holds the byte with what the checks need to know about it: whether it equals one of the header constants (0x00, 0x01, 0x06, 0x08, 0x11, 0x43, 0x45, 0x4D, 0xFF, or a clear flags field), whether it equals the expected byte of the device's MAC address, of its IP address or of an ARP request, and its share of the next CRC. The frame logic works on the byte stage. Because neither stage is reset, the frame logic always knows whether ``rx_dv`` was already high in the clock before. A frame is taken only when ``rx_dv`` rises, followed by any number of 0x55 bytes and the SFD. The frame logic's own reset ends one clock after ``rst_eth_rx``, so a frame meets the end of a reset exactly as the pins saw it. A frame already under way when a reset ends is therefore ignored to its end, while a frame whose first byte arrives in the first clock after the reset is received.
 
@@ -122,7 +121,7 @@ The next frame's SFD can follow a single idle clock. Its checks restart on the S
 The commit reaches the FIFO about eight clocks after the last FCS byte was on the pins, well before the next frame's first write at its byte 6.
 
 Transmitter
-===========
+-----------
 
 The transmitter serves three queues: beam records, control reply records and ARP/echo records. The choice is registered from the queues' valid flags and goes round from the queue after the last one served, as the interface document lays out. A flag per queue, set by a reset of the queue's read side and cleared when the queue is chosen, tells the transmitter that a queue was cleared under it.
 
@@ -168,7 +167,7 @@ A committed record leaves its queue one byte per clock without a break, so the t
 From the commit of a record in ``clk_dsp`` to the first preamble byte it takes about 7 ``eth_tx_clk`` clocks through the crossing, a clock for the choice, the LOAD and 6 clocks of PREPARE, about 28 clocks when the line is idle. Back-to-back frames are 33 bytes apart.
 
 Crossing FIFO
-=============
+-------------
 
 ``async_fifo`` has a write side and a read side in any two clocks. The pointers carry one bit more than the address and cross as Gray codes through two-flop synchronizers, and the binary value is registered after conversion. Full and empty are judged against these registered copies, which can only lag, so the FIFO may look fuller or emptier for a few clocks but never overflows or underruns.
 
@@ -190,12 +189,12 @@ The FIFO cannot tell the tail of a packet cut by a reset from a new packet, so i
 ``PACKET_ADDR_WIDTH`` must be below ``ADDR_WIDTH``. In plain mode the commit and rollback inputs are ignored and ``rd_last`` and ``rd_length`` are 0.
 
 Receive queue and datagram buffer
-=================================
+---------------------------------
 
 A reset of ``eth_rx_clk`` clears the receive crossing, as the specification's reset table asks. If the register unit were reading a datagram from the crossing at that moment, it would be left with a datagram without its end, and the next datagram's bytes would follow it. ``eth_rx_queue`` therefore copies each datagram from the crossing into a second FIFO in ``clk_dsp`` and commits it there only at its last byte. A copy cut short by a crossing reset is rolled back, so ``rx_*`` only ever hands over whole datagrams. The buffer is reset by ``rst_dsp`` alone, and during a reset of ``eth_rx_clk`` it goes on handing over the datagrams it holds. The cost is one EBR, about 350 LUTs and a delay of one byte per ``clk_dsp`` clock, 15.5 us for the longest datagram.
 
 Counters and settings
-=====================
+---------------------
 
 The receiver's FCS-error and drop events and the transmitter's beam-sent events are counted in their own domain as 4-bit Gray counts. In ``clk_dsp`` the count is synchronized by two flops without reset, converted, and its difference from the last clock is added to a 32-bit counter that only ``rst_dsp`` clears. Because the synchronizer keeps running through a ``clk_dsp`` reset, that reset adds no false events. A reset of the source returns its Gray count to zero in one jump, so the difference is ignored while that reset passes through a reset synchronizer in ``clk_dsp`` and for two clocks more. Events come at most once per frame, far fewer than the 15 that a 4-bit count can carry from one ``clk_dsp`` clock to the next.
 
@@ -204,7 +203,7 @@ The two receive counts are reset with ``eth_rx_clk``, so an event in the last cl
 ``device_mac`` and ``device_ip`` cross into each Ethernet domain through 80 two-flop synchronizers. They are quasi-static, and a frame that meets a change may see a mix of old and new bits.
 
 Lost beam records
-=================
+-----------------
 
 The packetizer counts a beam packet in ``TX_PACKETS`` when the beam queue takes its last byte, and the host reconciles that count with the packets that arrive. ``tx_lost`` counts the records taken but never sent whole, so that the two agree. A committed record leaves its queue one byte per clock without a break, and only a queue reset can end a beam frame early. We therefore count the losses at the clears of the beam queue and do not follow each record through the transmitter.
 
@@ -224,7 +223,7 @@ A committed record is either sent whole, which the beam-sent count reports, or l
 A reset of ``clk_dsp`` clears ``TX_PACKETS`` in the packetizer, so the records handed over before it must not reach ``tx_lost`` or ``tx_packets`` after it. ``rst_dsp`` clears ``unsent`` and ``tx_lost``, the sent count ignores its source while ``rst_dsp`` passes through the two reset synchronizers, and a beam frame that ends after its queue was cleared is not counted as sent. The last rule matters for a short record, which is read whole during LOAD, so its frame can end up to about 80 ``eth_tx_clk`` clocks after a ``clk_dsp`` reset that was too short to hide it.
 
 Clock crossings
-===============
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +264,7 @@ Clock crossings
 Every Gray code and every length table entry is written from a flop and is read at least two destination clocks later. The full-device constraints must bound the routed delay of these paths to one destination period, which the out-of-context runs below show is met by a wide margin (under 1.7 ns).
 
 Memory sizing
-=============
+-------------
 
 Every queue moves at most one byte per clock on each side, which one EBR port carries in the 2,048 x 9 mode, so storage decides the count.
 
@@ -306,7 +305,7 @@ Every queue moves at most one byte per clock on each side, which one EBR port ca
 That is 6 EBRs, and 40 LUT RAM slices for the length tables (5 queues, 16 packets each, two copies). A beam frame takes 11.2 us on the wire and the host writes a beam record in 13.8 us, so the beam queue holds at most two records while the line is free. The third record gives room for a reply or an echo reply of up to 12 us in between.
 
 Out-of-context results
-======================
+----------------------
 
 ``rtl/eth/ooc.sh`` synthesizes the unit alone, checks that the receiver's enable copies survived, and places it with ``--placer static`` on the seeds given, with ``eth_rx_clk`` and ``eth_tx_clk`` at 166 MHz and ``clk_dsp`` at 128 MHz. The figures are from seeds 1 to 4 at the committed RTL, with the figures of the RTL before the receiver pipeline from the same directory in brackets.
 
@@ -363,7 +362,7 @@ Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: fro
 The unit alone uses about 4,200 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,250, the receiver about 600, the three counters about 150 and the lost count about 70. The receiver pipeline added about 90 flip-flops and no LUTs, because the sign-bit counts and the byte compares in the line stage replaced wider logic.
 
 Verification
-============
+------------
 
 ``tests/unit/eth/run.sh`` builds two testbenches in Verilator and exits non-zero on any failure, ending with a line ``N passed, N failed``. With ``--icarus`` it also runs the Ethernet testbench in Icarus as a four-state run.
 

@@ -1,6 +1,5 @@
-==============
 Host path
-==============
+=========
 
 The host path is the part of ``clk_dsp`` that faces the network. It executes control datagrams against the register file, keeps the spare set and the commit for the beam path, turns the beam stream into beam packets and time stamps ping syncs against PPS. Everything runs on ``clk_dsp`` with one reset, and nothing in it waits for the beam path, so a stalled MAC can cost packets but never beams. The ports, reply format, status codes and the outcome of every meeting of requests are in the host part of the interface document.
 
@@ -31,7 +30,7 @@ The unit ``host_path`` (``rtl/host/``) holds five blocks:
 The LED display sits in ``host_path.v`` itself.
 
 Control datagrams
-=================
+-----------------
 
 A datagram is taken in whole before anything is executed, because a datagram whose count is too large for its length must not be executed at all. The engine drops ``rx_ready`` from the last byte of a datagram until the last byte of its reply has left, so datagrams are executed and answered strictly one after the other, in arrival order. The MAC's receive FIFO holds the next datagrams meanwhile.
 
@@ -74,12 +73,12 @@ Measured in the unit testbench, with the MAC taking every byte at once. An entry
 A full datagram of 127 reads therefore takes about 1,036 + 3,200 + 658 clocks, 51 us, from its first byte to the last byte of its reply.
 
 Register access and the sync
-============================
+----------------------------
 
 An access goes through decode and execute, and then a write takes two settle steps and a confirm step, and a read five read steps. A write takes effect at its execute edge. ``table_we``, ``table_addr`` and ``table_wdata`` are registers loaded at the decode edge, so ``table_we`` is presented in the clock that ends at the execute edge, which is when the beam path's steering table takes it in. Register and table writes of one datagram therefore always land in the same spare set.
 
 Register reads
---------------
+~~~~~~~~~~~~~~
 
 The read sources are spread over the whole die: the link counters beside the receivers at the left and right edges, the DDC, beam and requantizer counters, the MAC counters, the steering table and the register file itself. A read mux with the address decode in the same clock as the routes out and back does not close in the full device, so the read path is a tree in which every stage is one LUT level and a register:
 
@@ -115,7 +114,7 @@ A read returns every source as it stood in the clock that ends at the sample edg
 The steering table read data is taken into a capture register on every clock. The read step takes the capture on edge E + 5, which holds ``table_rdata`` as it stood at E + 4, the fifth edge after ``table_addr`` changed. The port promises the data after three, so two clocks of margin remain as before.
 
 Sync inputs
------------
+~~~~~~~~~~~
 
 The beam path samples the spare set, ``commit_pending`` and ``commit_ping`` at its sync edge S and raises ``sync_strobe``, the new ``ping_number``, ``ping_running`` and ``swap_event`` together in the clock after S. The ping timing unit sits across the die and ``swap_event`` and ``ping_number`` feed deep logic (the clear of ``commit_pending`` and the 32-bit ping compare), so the register file registers all four on entry and sees them on edge S + 2. A write therefore has two settle steps before its confirm step. For a write with execute edge W:
 
@@ -143,7 +142,7 @@ So a commit write that meets a sync in any way counts as made after the sync, an
 The period check of the commit uses the sum ``TX_LEAD + BASE_LAG + WINDOW + 3`` in a two-clock pipeline. Two accesses are always more than ten clocks apart, so a commit sees every earlier write of its datagram.
 
 Beam packets
-============
+------------
 
 The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. It comes from the requantizer across the die, and the packetizer compares its range and index in several levels, so ``host_path`` registers the whole stream (247 bits) once on entry. The one-clock delay changes nothing else. In particular a group's first beam still reaches the packetizer no later than the clock of the next ``sync_strobe``, so it takes the stamp of its own ping. The packetizer writes the stream into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
 
@@ -152,7 +151,7 @@ The sender takes a due group and makes four packets, sector 0 to 3. Before each 
 Each packet takes 14 + 32 + 256 x count bytes at one byte per clock, 1,326 clocks for a full packet, and a group of four takes about 5,340 clocks. A slot is rewritten eight range samples after it was written. At the beam path's pace of one range sample per output period, range sample ``first + 8`` starts about 9,700 clocks after its group fell due, which leaves about 4,400 clocks for the MAC to stall within a group. A group whose unsent packets would be overwritten (range sample ``first + 8``, or a new ping's range sample 0) is overtaken: its packets that have not started are dropped and counted. A packet already on its way is finished, and bytes it reads after the overwrite belong to the newer range sample. This needs ``beam_tx_ready`` low for thousands of clocks after ``beam_tx_room`` was given, which the MAC's room rule excludes.
 
 Memory sizing
-=============
+-------------
 
 Packet buffer, by storage: 8 slots x 64 beams x 4 sectors x 32 bits = 65,536 bits, which is four EBRs of 512 x 32 (as 512 x 36). By port bandwidth: a beam can arrive on every clock and carries 128 bits, so the write side needs 128 bits per clock, four 36-bit write ports, which is again four EBRs. The read side needs 32 bits every four clocks. A plain double buffer of five range samples would need 640 words per sector and eight EBRs, so the ring of eight slots halves the count.
 
@@ -161,24 +160,24 @@ Datagram buffer, by storage: 1,016 + 644 + 9 = 1,669 bytes in 2,048. By port ban
 Both memories have the EBR output register behind the registered read. Yosys 0.69 leaves ``REGMODE`` at ``NOREG`` and places that register in the fabric, so the EBR clock-to-out path ends on a flip-flop with no logic in between.
 
 PPS timer
-=========
+---------
 
 The PPS input is already synchronized at its pin, away from this unit, so the timer registers it once more before the edge logic. An edge therefore counts one clock after ``pps`` rises, which is far inside the uncertainty of the synchronizer. The rising edge increments the seconds count, which the host can also write, and restarts the tick count, which otherwise runs freely and wraps after 44.7 s. At ``sync_strobe`` the seconds and the ticks since the last edge are latched as the ping's time stamp. A sync that falls in the clock of a PPS edge is stamped with tick 0 of the new second.
 
 The packetizer takes the stamp at the first beam of a group. The last range sample of a ping is formed at least one output period before the next sync, so the stamp is always that of the group's own ping.
 
 LEDs
-====
+----
 
 ``led[k]`` shows board ``k``: dark while its link is unlocked, blinking at 1.4 Hz (bit 25 of a free-running counter) while locked but not in use, steady once in use.
 
 Reset
-=====
+-----
 
 The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. ``TX_LOST`` and the other MAC counters are cleared by the same reset in the MAC. The stored reply is forgotten, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
 
 Out-of-context results
-======================
+----------------------
 
 ``rtl/host/ooc.sh`` synthesizes ``host_path`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context, at 128 MHz unless its third argument names another frequency. Utilization:
 
@@ -261,7 +260,7 @@ The static placer and the router gave the same result for both targets, so the 1
 The paths that set it on the way there were the output credit check, the header byte placement, the period check and the read mux. Each was fixed by registering a step: a counter of bytes in flight replaced a popcount and compare, header bytes are placed by a decoded position, the period sum and the ping-started compare are registered, and the read mux is now the tree above.
 
 Full device
-===========
+-----------
 
 The whole image was synthesized from the working tree with ``flow/synth.tcl`` and placed and routed once with ``flow/pnr.sh`` on seed 1 (``--placer static --router router2``). ``clk_dsp`` reached 81.3 MHz against 96 MHz. Its worst path is now outside this unit, a beamformer multiplier output routed across the die:
 
@@ -304,7 +303,7 @@ It adds nextpnr's route delays to the cell delays of nextpnr's own reports along
 The closest paths of the unit are the commit's ping compare (9.79 ns, of which 5.0 ns is the route from ``request_data`` to the compare's carry chain), the enable of the 64 ``group_stamp`` registers (9.76 ns, 4.6 ns of it the enable's fan-out), and the beam FIFO's LUT RAM read into the MAC's beam queue (9.27 ns, the handshake noted below). They leave 0.6 ns and more, on one seed. The rest of the image also changed between the two runs, so only the rows of this unit compare like with like. Registers on the device went from 44,320 to 47,906 (57 %). A copy of ``request_data`` for the compare alone and decoded range and index bits in the entry registers would be the next steps if they tighten.
 
 Verification
-============
+------------
 
 ``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v``, runs eighteen scenarios and checks the synthesized netlist. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer, any port active during a reset and any ``table_we`` outside the clock that ends at an execute edge, and the runner fails the scenario on any of them. The runner checks the logs and prints ``N passed, N failed``:
 

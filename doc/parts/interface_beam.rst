@@ -1,9 +1,8 @@
-==================================================
 Sector rings, beamformers and ping timing interface
-==================================================
+===================================================
 
 Ports
-=====
+-----
 
 ``beam_path`` has no parameters. Every port is in ``clk_dsp``, and every output is a register. Sector ``s`` of a packed port sits at ``[w s +: w]``.
 
@@ -112,7 +111,7 @@ Ports
      - ping number, header flag bits 0, 3, 4, 5 and 6 so far (other bits zero), links out of use so far, transmit offset remainders of 12 bits signed per sector
 
 Time base
-=========
+---------
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +134,14 @@ Time base
 During ``rst`` and in the first clock after it the outputs hold ``phase = 79``, ``sample_mod = 2559`` and every strobe and level low. The next clock is phase 0 of ``n = 0``.
 
 Pings
-=====
+-----
 
 The first sync is at the first ``n_s`` with ``n_s mod 160 = 0`` that is at least 160 sample periods after the arm condition (``ping_enable``, ``commit_pending`` and ``commit_ping = 0``) arrived, with the condition held throughout. A condition that is first seen in clock 0 of period ``n_a`` counts period ``n_a`` whole. Later syncs follow at ``n_s + 40 P``, ``P`` from the set current during the ping. ``ping_number`` counts from 0 and changes with ``sync_strobe``.
 
 A ping whose ``ping_enable`` was low at any clock after its sync is the last one. ``ping_running`` falls in the clock where its successor's marker would have started (phase 0 of ``n_s + 40 P - 4``), and the next ping is ping 0 again after a new arm condition. The last ping still forms its whole window.
 
 Committed set
-=============
+-------------
 
 Call D the clock before ``sync_strobe`` (phase 79 of period ``n_s - 1``).
 
@@ -153,7 +152,7 @@ Call D the clock before ``sync_strobe`` (phase 79 of period ``n_s - 1``).
 - ``beam_tx_remainder`` and the ring lag base follow a swap within 40 clocks.
 
 Steering table port
-===================
+-------------------
 
 The port reads and writes the spare table. Its value is the table as written by the host since the reset, whatever swaps happened in between, and it reads zero after a reset.
 
@@ -163,7 +162,7 @@ The port reads and writes the spare table. Its value is the table as written by 
 - After a swap or a reset the unit copies the current table into the spare buffer, 2,048 clocks when no table write meets it. Reads and writes go on as usual meanwhile, and a host write always wins over the copy. The copy needs runs of three clocks without a landing table write and must end before the next swap. Register file accesses more than ten clocks apart always allow that.
 
 Beam stream
-===========
+-----------
 
 In an output period that forms range sample ``r`` the 64 beams leave one per 48 clocks, beam ``b`` at clock ``111 + 48 b`` after ``output_strobe``. Range sample ``r`` of a ping is formed in output period ``m_s + T_lead + M + 2 + r`` and reads ``y[k - 2 - lag]``. All four sectors come in the same ``beam_valid``. The packetizer's beam stream rules hold: beams in order, ranges from 0 in order, ``beam_last_range`` on every beam of range sample ``window - 1``, and every beam after its ping's ``sync_strobe``.
 
@@ -196,7 +195,7 @@ In an output period that forms range sample ``r`` the 64 beams leave one per 48 
 The link window starts 16 clocks into the period because the link path raises ``link_in_use`` for a link that rejoins at this sync 3 clocks after the sample strobe of ``n_s + L``. A link that leaves use in the first 16 clocks is still out in clock 16, because it can only come back at a later sync.
 
 After a reset
-=============
+-------------
 
 During ``rst`` every output holds its reset value, no ring write and no table write is taken, and ``beam_valid`` stays low. After the release:
 
@@ -208,7 +207,7 @@ During ``rst`` every output holds its reset value, no ring write and no table wr
 - the ring keeps its contents, which the DDC overwrites within 64 output periods.
 
 When events meet
-================
+----------------
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,8 @@
-=============================================
 Sector mixer and decimating filter interface
-=============================================
+============================================
 
 Ports
-=====
+-----
 
 ``sector_ddc`` has one parameter, ``K`` (17, 19, 21 or 23), which selects the LO tables of the sector. Every port is in ``clk_dsp``, and every output is a register.
 
@@ -58,7 +57,7 @@ Ports
 The inputs are registered once before use, so the bus may come straight from a pipeline register elsewhere on the die. Nothing in the unit depends on the clock of the sample period at which the bus starts.
 
 Ring writes
-===========
+-----------
 
 Output ``y[m]`` uses samples up to period ``40m + 39``. It is written during output period ``m + 1`` counted on the bus, that is after the beat with ``bus_slot = 0`` and ``bus_sample_mod mod 40 = 0`` of period ``40(m + 1)``:
 
@@ -69,12 +68,12 @@ Output ``y[m]`` uses samples up to period ``40m + 39``. It is written during out
 ``saturation_event`` is high in the clock of the write that saturated. ``saturation_count`` counts the same words one clock later. Each saturated word counts as one, so a write adds 0 to 4.
 
 After a reset
-=============
+-------------
 
 During ``rst`` the unit takes no bus beat and makes no ring write, ``saturation_event`` is low and ``saturation_count`` is zero. After the release it starts on the first beat with ``bus_slot = 0``, so a burst that was under way at the release is not used. Call that beat's period ``n0``. The outputs are those of the specification's chain started from zero state at ``n0``, as if every earlier sample were zero. The first ring write is of ``y[m0]``, where ``m0`` is the least ``m`` with ``40m + 39 >= n0``, during output period ``m0 + 1``. No write of an earlier output follows the reset, and a beat in the first clock after the release is taken like any other.
 
 When events meet
-================
+----------------
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,8 @@
-===========================
 Ethernet path interface
-===========================
+=======================
 
 Ports
-=====
+-----
 
 ``eth_path`` has three clock domains. Each reset is asserted asynchronously and released on an edge of its own clock, as the top level's reset synchronizers make it. Outputs are registered unless marked.
 
@@ -87,7 +86,7 @@ Ports
      - beam records handed over that never left whole, below
 
 Received datagrams
-==================
+------------------
 
 A datagram is presented only when it is whole in the clk_dsp buffer, and ``rx_valid`` stays high from its first byte to its last while the reader takes bytes. ``rx_last`` marks the last byte. Datagrams come out in the order their frames ended.
 
@@ -113,7 +112,7 @@ A datagram is presented only when it is whole in the clk_dsp buffer, and ``rx_va
 A datagram with an empty payload is 12 bytes long, and the longest is 1,484 bytes.
 
 Transmit records
-================
+----------------
 
 Beam packets and replies are written as records. A record is committed with its last byte and is sent only once it is whole.
 
@@ -147,7 +146,7 @@ Rules at the record ports:
 - When the queue is cleared by a reset of ``eth_tx_clk`` while a record is under way, ``*_ready`` is low during the reset, and the rest of the record is then taken to its last byte and dropped, because its head is gone.
 
 Frames sent
-===========
+-----------
 
 A record becomes one UDP frame. The source addresses are ``device_mac`` and ``device_ip``.
 
@@ -176,7 +175,7 @@ Frames shorter than 60 bytes are padded with zeros before the FCS. The preamble 
 A beam frame is 8 + 1,358 bytes with FCS and takes 1,399 byte times with its share of the gap, 11.2 us. The beam rate of 24,000 packets per second uses 27 % of the line, and live plus resent packets at the same rate use 54 %.
 
 Queue order
-===========
+-----------
 
 Beam packets are sent in the order they were written, and so are replies and ARP or echo replies among themselves. Between the three queues the transmitter goes round in the order beam, control reply, ARP or echo reply, starting after the queue it served last and skipping empty ones. The choice is made when the previous frame's gap has ended.
 
@@ -202,7 +201,7 @@ Beam packets are sent in the order they were written, and so are replies and ARP
 A waiting reply therefore waits for the frame on the wire and at most one beam frame and one reply of the other kind.
 
 Frames answered
-===============
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +224,7 @@ Every accepted frame must also end with a good FCS, without ``gmii_rx_er``, and 
 ``rx_dropped`` counts a frame that passed these checks but was not handled: an echo request or control datagram with a total length above 1,500, and a frame whose queue was full or was reset while the frame was received.
 
 Counters
-========
+--------
 
 Each counter is held in ``clk_dsp`` and counts events of its own domain, crossed as a 4-bit Gray count through a two-flop synchronizer. An event shows within about five ``clk_dsp`` clocks. The counters wrap at 2^32 and are cleared only by ``rst_dsp``. A reset of ``eth_rx_clk`` leaves ``rx_fcs_errors`` and ``rx_dropped`` alone, but an event in the last clocks before it may be lost.
 
@@ -252,7 +251,7 @@ So once the queue is quiet, the records handed over since the last ``rst_dsp`` e
 A reset of ``clk_dsp`` clears both counters. The records that it clears from the queue, and a frame that it cuts or that ends after the queue was cleared, were handed over before the reset, so they are counted neither as sent nor as lost after it. A record cut at the write side by ``rst_dsp`` was never handed over. Control replies and ARP or echo replies are never counted.
 
 Resets
-======
+------
 
 .. list-table::
    :header-rows: 1

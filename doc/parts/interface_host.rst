@@ -1,9 +1,8 @@
-=======================
 Host path interface
-=======================
+===================
 
 Ports
-=====
+-----
 
 All ports are in ``clk_dsp``. Byte streams move a byte on every clock with ``valid`` and ``ready`` both high, and ``last`` marks the final byte of a frame.
 
@@ -132,7 +131,7 @@ All ports are in ``clk_dsp``. Byte streams move a byte on every clock with ``val
      - see LEDs
 
 Beam stream rules
------------------
+~~~~~~~~~~~~~~~~~
 
 The packetizer relies on the beam path for the following:
 
@@ -143,17 +142,17 @@ The packetizer relies on the beam path for the following:
 - every beam of a ping arrives after that ping's ``sync_strobe``, and the first beam of each group before the next one
 
 Control datagrams
-=================
+-----------------
 
 Request
--------
+~~~~~~~
 
 The request layout is the specification's. A datagram is executed only if its payload is at least 8 bytes, its magic is 0x4D43, its opcode is 1, 2 or 3, its count is at most 127 and, for opcodes 1 and 2, its payload holds at least ``8 + 8 x count`` bytes. Payload bytes past the last entry are ignored, so are bytes past the first 1,024 of a payload. An opcode 3 (resend request) datagram is not parsed beyond its header.
 
 A frame that ends before its 12-byte source address is complete gets no reply and is not counted.
 
 Reply
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -218,19 +217,19 @@ A datagram gets the first status that applies, checked in this order: payload un
      - value out of range, nothing changes. See value ranges
 
 Repeated sequence numbers
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine remembers one host: the source MAC, IP and port and the sequence number of the last datagram with status 0 or 5, and that datagram's reply. A datagram with status 0 or 5 from that host with that sequence number is answered with the stored reply, byte for byte, and not executed, whatever its entries are. A datagram from any other host, or with any other sequence number, is executed and becomes the remembered one. A rejected datagram neither replaces nor consults the stored reply. A reset forgets it.
 
 ``RX_DATAGRAMS`` counts every datagram with a complete source address, rejected and repeated ones included.
 
 Registers
-=========
+---------
 
 The register map and reset values are the interface document's. The following rules are the host path's own.
 
 Value ranges
-------------
+~~~~~~~~~~~~
 
 Numeric settings are checked on the whole 32-bit value written. A value outside its range is refused with entry status 4 and nothing changes. Other registers take the bits of their fields and ignore the rest.
 
@@ -255,7 +254,7 @@ Numeric settings are checked on the whole 32-bit value written. A value outside 
      - 0 to 31
 
 Side effects
-------------
+~~~~~~~~~~~~
 
 - A write to ``CONTROL`` sets the ping enable from bit 0 and pulses ``restart_request`` with bits 7:4 for one clock. Bits 7:4 read as zero.
 - An accepted write to ``ALIGN_LATENCY`` pulses ``restart_request`` with all four bits.
@@ -266,22 +265,22 @@ Side effects
 - Steering table reads return ``table_rdata`` for the address, which is the spare value.
 
 Read timing
------------
+~~~~~~~~~~~
 
 A register read returns every field of the word as it stood in the clock that ends at the read's sample edge, one edge after its execute edge E. The read data reaches the reply five edges after E. Counters and status bits are therefore a few clocks old when they are sampled, which the host cannot tell from the datagram timing anyway. A steering table read takes ``table_rdata`` as it stood at E + 4.
 
 Counters
---------
+~~~~~~~~
 
 ``TX_PACKETS`` counts beam packets whose last byte the MAC has taken. ``TX_DROPPED`` counts live packets dropped whole, because ``beam_tx_room`` was low when they were due or because their group was overtaken in the packet buffer. Both wrap at 2^32 and clear on reset. The live sequence number counts every live packet, sent or dropped, so a dropped packet leaves a gap.
 
 ``TX_LOST`` reads the MAC's count of beam packets that it took whole but lost to a reset of its transmit clock. A packet in ``TX_PACKETS`` either reaches the line whole or is counted there, once. Over a span without a ``clk_dsp`` reset, with the MAC quiet at both ends, ``TX_PACKETS + TX_DROPPED`` grows by the sequence numbers used and ``TX_DROPPED + TX_LOST`` by those that never reach the host.
 
 Where requests meet
-===================
+-------------------
 
 Commit and sync
----------------
+~~~~~~~~~~~~~~~
 
 The beam path takes the spare set, the steering table and the commit at its sync edge S, and raises ``sync_strobe`` with the new ``ping_number`` and ``swap_event`` on the clock after S. A write takes effect at its execute edge W, and a table write is presented to the steering table in the clock that ends at W.
 
@@ -302,7 +301,7 @@ The beam path takes the spare set, the steering table and the commit at its sync
 A commit for a ping that starts later is never affected. A commit write that meets a sync in any way counts as made after it.
 
 Other meetings
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +326,7 @@ Other meetings
      - the datagram is not executed, or its reply is cut off. Entries already executed stay executed. The stored reply is forgotten
 
 Beam packets
-============
+------------
 
 A packet is the 14-byte prefix (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``, source port 0x4D42) followed by the specification's 32-byte header and ``256 x count`` payload bytes, where count is 5 except in the last packet of a ping whose window is not a multiple of 5. Header fields:
 
@@ -358,7 +357,7 @@ A packet is the 14-byte prefix (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``, source
      - 0
 
 LEDs
-====
+----
 
 .. list-table::
    :header-rows: 1

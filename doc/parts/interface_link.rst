@@ -1,9 +1,8 @@
-=======================
 Link path interface
-=======================
+===================
 
 Ports
-=====
+-----
 
 Board ``k`` is A to D for ``k`` = 0 to 3. Ports in ``clk_dsp`` are registered outputs unless marked.
 
@@ -97,14 +96,14 @@ Board ``k`` is A to D for ``k`` = 0 to 3. Ports in ``clk_dsp`` are registered ou
      - board k at ``[16k +: 16]``: lane 1 flags in bits 15 to 8, lane 0 flags in bits 7 to 0
 
 Element bus timing
-==================
+------------------
 
 The bus of a sample period starts 6 clocks after the clock with ``sample_strobe``, so slot ``s`` is on the bus at phase ``s + 6`` of the same period. The bus runs in every period after the first sample strobe that follows ``rst_dsp``, whether links are in use or not. A board that is not in use contributes zeros.
 
 In period ``n`` the bus carries the samples that the front ends took in period ``n - L``. Across a sync this continues unchanged: in periods ``n_s`` to ``n_s + L - 1`` the bus carries the last ``L`` samples of the old ping, and in period ``n_s + L`` sample 0 of the new one.
 
 Link in use
-===========
+-----------
 
 ``link_in_use[k]`` rises 3 clocks after the sample strobe of period ``n_s + L``, before the first read of that period. ``n_s`` is the first sync for which ``link_locked[k]`` is high in the clock of its sync strobe or in the clock after. It falls:
 
@@ -115,7 +114,7 @@ Link in use
 The bus words of a board read after ``link_in_use[k]`` falls are zero and are not counted as missing. A ping is affected from the read in which the link left use, and the packet flags are the beam path's job.
 
 Counters
-========
+--------
 
 Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link restart does not clear them.
 
@@ -138,7 +137,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
 Error counts reach ``clk_dsp`` through a synchronizer and are added about 5 clocks after the event in the link clock. The CRC error of a frame is counted when its character 29 is decoded. ``fe_status`` takes the flags character of every lane frame with a good CRC and no code error, a few clocks later. It keeps its last value through a link restart.
 
 When events meet
-================
+----------------
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,10 @@
-=========================
 Ping store interface
-=========================
+====================
 
 The host asks for lost beam packets with resend entries in control datagrams (opcode 3). Every entry is answered at once in the datagram's reply, and every accepted entry later gets its resent packets and one end answer. The ping store's design is in the ping store part of the specification. Its unit ports are fixed with its RTL.
 
 Resend request
-==============
+--------------
 
 A resend datagram has the specification's control datagram header with opcode 3, and ``count`` entries of 8 bytes from offset 8. It is checked like a register datagram, so it is executed only if its payload holds ``8 + 8 x count`` bytes and ``count`` is at most 127. Entries are executed in order.
 
@@ -26,7 +25,7 @@ A resend datagram has the specification's control datagram header with opcode 3,
      - count of range samples
 
 Entry result
-------------
+~~~~~~~~~~~~
 
 Each entry's result has the reply layout of the host path, a status byte at offset ``9 + 5i`` and 4 data bytes at ``10 + 5i``. The status is the first that applies, checked in the order of this table.
 
@@ -71,7 +70,7 @@ An entry is never made to wait for the live writer. A host that gets status 6 fo
 With the ping store in the image, opcode 3 datagrams take datagram status 0 and these entry results. Datagram status 5 (resend refused) is then no longer sent.
 
 Resent packets
-==============
+--------------
 
 A resent packet is a beam packet of the specification's format, sent to the beam destination (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``) from port 0x4D42. Its fields differ from a live packet's only as follows:
 
@@ -96,7 +95,7 @@ A resent packet is a beam packet of the specification's format, sent to the beam
      - those of the ping's own sync
 
 End answer
-==========
+----------
 
 Once the last packet of an accepted entry has been queued, or its resend has stopped, the ping store sends one end answer to the beam destination from port 0x4D43, in the same stream as the resent packets and after them.
 
@@ -143,7 +142,7 @@ Once the last packet of an accepted entry has been queued, or its resend has sto
 A stopped resend has sent whole packets only, so the range samples sent are a multiple of 5 and the host knows every range sample before ``first + sent`` has been resent. A done resend has sent ``count``.
 
 Where requests meet
-===================
+-------------------
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,10 @@
-=========================
 Pins, banks and clocks
-=========================
+======================
 
 The receive image uses 112 of the 259 I/O of the LFE5U-85F in CABGA554 for 92 top-level port bits. Every pin was taken from the Trellis database of the package (``iodb.json``), and ``tools/check_pinout.py`` checks ``constraints/mbes.lpf`` against that database and against the top-level port list on every run. The front-end pairs sit on the left and right sides at 2.5 V, the Ethernet PHY on the top at 2.5 V, the SDRAM on the top at 3.3 V, and the slow control pins and the flash at the bottom at 3.3 V.
 
 Banks
-=====
+-----
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +58,7 @@ Banks
 The LPF states every bank voltage with a ``BANK n VCCIO`` line. nextpnr skips these lines, but the pinout check requires one for every used bank and fails when an I/O standard in the bank needs another voltage. The one spare pin of bank 1 is A24, a PLL input, so a 3.3 V clock can still be brought in there.
 
 Front-end links
-===============
+---------------
 
 Each board has three LVDS input pairs (forwarded 192 MHz clock, lane 0, lane 1) and two true LVDS output pairs (sample clock, ping sync). Differential ports are single Verilog ports placed on the true pin of the pair with ``IO_TYPE=LVDS``. The rules that the check enforces come from the Trellis tile database:
 
@@ -69,7 +68,7 @@ Each board has three LVDS input pairs (forwarded 192 MHz clock, lane 0, lane 1) 
 - Inputs use the on-die 100 ohm termination (``DIFFRESISTOR=100``). This assumes that the board has no termination resistor of its own.
 
 Edge clocks
------------
+~~~~~~~~~~~
 
 The routing graph of the device shows that any left PCLKT pin reaches any of the four left ECLKSYNC cells, and likewise on the right. The divider input is more restricted. CLKDIV L0 can take only ECLK0 of bank 6 or bank 7, and L1 only ECLK1, with R0 and R1 the same for banks 2 and 3. Two boards on one side must therefore run on different edge clock indices.
 
@@ -112,7 +111,7 @@ The plan put each board in its own bank. That layout is legal silicon, but nextp
 Which board of a side gets index 0 is nextpnr's choice and can change with the netlist. Either assignment is legal. The pinout check fails on a layout whose boards of one side receive in different banks (test case ``boards_in_separate_banks.lpf``).
 
 Link cells
-----------
+~~~~~~~~~~
 
 ``rtl/io/link_io.v`` holds one board's cells. The forwarded clock drives ECLKSYNCB, and CLKDIVF with ``DIV "2.0"`` makes ``link_clk`` at 96 MHz. Each lane passes a DELAYF and an IDDRX2F on the edge clock, so every ``link_clk`` cycle delivers 4 bits per lane.
 
@@ -157,7 +156,7 @@ The sequencer runs on ``clk_dsp`` because the link clock is stopped while it wor
 A start-up with the largest delay takes about 560 ``clk_dsp`` cycles. The DELAYF step size belongs to the device and is not modeled, so simulation counts taps but adds no delay.
 
 Reference clocks and PLLs
-=========================
+-------------------------
 
 The 24 MHz sample reference enters on W2, the LLC_GPLL0T_IN pin of bank 6, and nextpnr places PLL A at the lower-left PLL, fed from that pin through its dedicated path. The 25 MHz crystal enters on A2, the ULC_GPLL1T_IN pin of bank 0, and PLL B goes to the upper-left PLL. Both are 2.5 V LVCMOS inputs. The dividers were found with ``ecppll`` and checked against the PLL rules (PFD 3.125 to 400 MHz, VCO 400 to 800 MHz).
 
@@ -194,19 +193,19 @@ Both PLLs feed back from CLKOP. An output phase is set in steps of one eighth of
 In simulation ``mbes_clocks`` uses ``mbes_pll_model`` instead of the EHXPLLL cells. The model measures its reference period on every rising edge and runs its outputs at that period over the multiplier, with the shifted output delayed by the same number of eighth-VCO steps. A testbench therefore drives only the two reference clocks and can drift them. Lock rises on the ninth reference edge and is never lost.
 
 Ethernet PHY
-============
+------------
 
 RGMII sits in bank 0. RXC enters on A12 (PCLKT0_0) and drives the global clock ``eth_rx_clk`` directly. ``rtl/io/rgmii_io.v`` captures RX_CTL and RXD in IDDRX1F on RXC. The PHY runs with its receive clock delay enabled, so data arrive centred on RXC and no delay is added here. ``rx_data[3:0]`` and ``rx_dv`` come from the rising edge, ``rx_data[7:4]`` from the falling edge, and ``rx_er`` is the exclusive OR of the two RX_CTL samples. Both halves of a cycle appear together at the next rising edge.
 
 On transmit, ODDRX1F cells on ``eth_tx_clk`` launch TXD and TX_CTL, with ``tx_data[3:0]`` and ``tx_en`` in the first half of the cycle and ``tx_data[7:4]`` and ``tx_en ^ tx_er`` in the second. TXC leaves through an ODDRX1F clocked by ``eth_txc_clk``, so its edges fall 2 ns into each half cycle, as the PHY expects with its transmit delay off. MDIO has the internal pull-up. The transmit pins use ``SLEWRATE=FAST`` at the default drive strength, because Trellis sets ``DRIVE`` only on 3.3 V pins.
 
 SDRAM
-=====
+-----
 
 The 39 SDRAM pins take all of bank 1 except A24. ``sdram_clk`` leaves through an ODDRX1F (``rtl/io/ddr_clock_out.v``) on ``sdram_clk_shifted``, and every SDRAM pin is 3.3 V LVCMOS, 8 mA, fast slew. The data pins are bidirectional ports of the top level.
 
 Control, status and flash
-=========================
+-------------------------
 
 - ``reset_n`` has a pull-up and ``pps_in`` a pull-down, so an unconnected input reads inactive.
 - ``programn_out`` is open drain. The board wires it to PROGRAMN, and driving it low starts a reconfiguration. It never drives high, so it cannot fight the board's pull-up.
@@ -214,7 +213,7 @@ Control, status and flash
 - The flash uses the configuration pins of bank 8 (CSN, MOSI/IO0, MISO/IO1, IO2, IO3), which the check enforces. The flash clock is the CCLK pin, driven from the fabric through USRMCLK, so it has no port.
 
 Clock plan
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -267,12 +266,12 @@ Clock plan
 nextpnr carries a constraint through ECLKSYNCB, CLKDIVF (divide by 2 and 3.5) and EHXPLLL by itself, so the LPF names ports only and never a synthesized net. The pack test shows the derived 96 MHz on all four ``link_clk`` nets.
 
 Pin table
-=========
+---------
 
 .. include:: interface_pins_table.rst
 
 What was run
-============
+------------
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,10 @@
-============
 Ping store
-============
+==========
 
 The ping store keeps the last two pings in the 256 Mbit x16 SDR SDRAM so that the host can ask for lost beam packets again. One SDRAM row of 512 columns holds exactly one range sample of all four sectors (4 x 64 beams x 32 bits = 1,024 bytes), so the live writer writes one row per output period and a resend reads one quarter of a row per range sample. The request and answer formats and the outcome of every meeting of requests are in the ping store part of the interface document. The RTL does not exist yet. What follows was fixed with two Murphi models in ``model/murphi/``, checked by ``make model`` before any RTL was written.
 
 Slots
-=====
+-----
 
 The SDRAM is split into two slots of 16,384 rows, 4,096 rows in each bank. Ping ``p`` is written into slot ``p mod 2``. A slot holds range samples 0 to 16,383, which is 409.6 m of slant range at 1,500 m/s. A ping with a longer window keeps flagging and counting as usual, but its range samples from 16,384 on are not stored.
 
@@ -41,7 +40,7 @@ The slot is claimed at the ping's ``sync_strobe``, when the entry of slot ``p mo
 When ping enable rises both slots become empty, because ping numbers restart at 0 and the host could not tell two pings of one number apart.
 
 Row layout and address mapping
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Range sample ``r`` of slot ``s`` is SDRAM bank ``r mod 4``, row ``4,096 s + floor(r / 4)``, so successive range samples go to the banks in turn and the next activate overlaps the current burst. Inside the row the column is ``{sector[1:0], beam[5:0], q}``, with I in the even and Q in the odd column. One sector of one range sample is then 128 consecutive columns in the order of the packet payload, so a resent packet of five range samples is five bursts of 128 words from four banks.
 
@@ -62,12 +61,12 @@ Range sample ``r`` of slot ``s`` is SDRAM bank ``r mod 4``, row ``4,096 s + floo
      - ``{sector[1:0], beam[5:0], q}``
 
 Saturation bits
----------------
+~~~~~~~~~~~~~~~
 
 Flag bit 7 of a packet (requantizer saturation in this packet) is not a ping-level flag and cannot be rebuilt from the stored words. The ping store keeps it per slot, sector and group of five range samples in two EBRs of 4,096 x 4, addressed by ``{s, floor(r / 5)}``, and ORs ``beam_saturated`` into it with every range sample written (the first range sample of a group overwrites). Resend requests start on a packet boundary, so a resent packet covers one group and takes the group's bit. A short last packet of a span takes the bit of the whole group and can therefore show a saturation in a range sample that it does not carry.
 
 Arbiter
-=======
+-------
 
 One arbiter orders every SDRAM access: refresh, the live writer's row writes and the resend engine's row reads. It is a four-stage pipeline:
 
@@ -99,7 +98,7 @@ There is no bypass. The slot table is written only by the claim and by the done 
 Refresh takes about 1.3 % of the clocks (8,192 refreshes in 64 ms at an assumed 10 clocks each). A write of one row takes 512 data clocks of the 3,200 of an output period, and a resend at the live rate (four sector rows per output period) another 512, which leaves more than half of the SDRAM's time free.
 
 Resend engine
-=============
+-------------
 
 The control engine hands every entry of a resend datagram to the ping store, which checks it at once against the slot table and the queue and returns the entry result (the checks and their order are in the interface document). An accepted request goes into a queue of four in acceptance order, and the oldest one is active. Nothing waits for the live writer. A request whose span is not written yet is refused, and the host asks again later.
 
@@ -110,12 +109,12 @@ Resent packets and end answers leave in the order in which they were queued. The
 A datagram repeated with the same sequence number is answered from the control engine's stored reply and its entries are not handed to the ping store again.
 
 Memories
---------
+~~~~~~~~
 
 Two EBRs hold the saturation bits and two the packet buffers (640 words of 16 bits each), which is the four EBRs that the requirements' unit table gives the SDRAM controller and ping store. The row to be written (512 words, arriving 128 bits per beam clock) needs either four more EBRs or a read port on the packetizer's ring, which holds the same range samples. That choice is left to the RTL.
 
 Decisions made for the models
-=============================
+-----------------------------
 
 Writing the models forced these decisions. Where a planted fault below undoes one, the model shows what goes wrong without it.
 
@@ -130,12 +129,12 @@ Writing the models forced these decisions. Where a planted fault below undoes on
 - A repeated sequence number is answered from the stored reply and not executed again. The models assume one host and a network that loses datagrams but does not reorder them, which is what the stored reply of one datagram can protect.
 
 Model checking
-==============
+--------------
 
 Both models use the Murphi language and are checked with Rumur. ``make model`` installs Rumur from the Debian package if it is missing, generates each checker into ``build/model/``, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs it under a limit of 300 s. It fails on any error, invariant or cover miss, deadlock, unproven liveness property or time-out. Idle fields are undefined so that states differing only in dead values are merged.
 
 Models
-------
+~~~~~~
 
 ``resend_messages.m`` is the message model. It has the live writer claiming and filling the two slots, a host that sends one request at a time with a sequence number and sends it again after a time-out, a network that loses requests and replies, the control path with its stored reply, the request queue, the resend engine with atomic row reads that are checked against the slot table, and the transmitter with live priority. A resend answer that the host does not expect is an error, and so is a reply that does not match the stored one.
 
@@ -164,7 +163,7 @@ The properties:
 Cover statements make each model reach every outcome, namely each refusal, a queued second request, a stop inside a packet and after a whole one, a stop with reads in flight, a short resent packet, a resent invalid ping, a repeated request and a write completing after its slot was claimed.
 
 Sizes
------
+~~~~~
 
 The models are cut to the smallest size at which requests collide:
 
@@ -207,7 +206,7 @@ The models are cut to the smallest size at which requests collide:
 One bit of sequence number is enough in the message model, because its host has one datagram outstanding and its network keeps order, as in the alternating-bit protocol. The wider number of the real datagram only makes a false repeat less likely.
 
 Results
--------
+~~~~~~~
 
 ``make model`` on this machine (15 cores, Rumur v2025.02.02):
 
@@ -232,7 +231,7 @@ The times change by a few seconds from run to run, while the state counts stay t
 Before the cuts above, the first message model (four rows per slot, every ping flaggable, two datagrams in flight each way and 52 request choices) explored 437 million states in 300 s without finishing.
 
 Planted faults
---------------
+~~~~~~~~~~~~~~
 
 ``make model-bugs`` switches on one fault at a time in a copy of a model, without its cover statements, checks it on one thread so that the counterexample is a shortest one, and fails unless the run fails with the expected property. Each counterexample is a ping store testbench case in the test plan.
 
@@ -289,14 +288,14 @@ Planted faults
      - 24
 
 Findings
---------
+~~~~~~~~
 
 - The first run of the pipeline model failed. With pings of two rows, ping ``p + 2`` claimed a slot while the last write of ping ``p`` was still in the arbiter, and that write's completion advanced the new ping's mark over rows that held ping ``p``. With real ping periods the claim comes a whole ping after the last write, so this cannot happen at the top level, but the comparison costs one comparator and removes the dependence on timing.
 - The first pipeline model had no activate stage. Its reads were done two cycles after the grant, so a stop was never reported with a read in flight and the missing drain could not fail. With the activate stage a read stays in flight across the stop, which is also what the RTL's longer bursts do.
 - With the check at acceptance, the per-row comparison of the mark never fails. Both models pass with it replaced by true (run by hand, not part of ``make model-bugs``). It stays in the arbiter as a guard against a wrong acceptance check. With the acceptance check's mark comparison removed as well, the message model fails after four steps on a read of a row that was never written.
 
 What the models leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Bursts take one cycle and refresh and bank timing are absent, so the models check the order of events and not their distance. The rates of the design review's DR-3 case are not modelled.
 - The saturation bits and the header fields other than the sync time stamp and the invalid flag. Only ping 1 can turn invalid.
