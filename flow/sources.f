@@ -42,4 +42,5 @@ rtl/link/link_lane.v
 rtl/link/link_monitor.v
 rtl/link/link_path.v
 rtl/link/link_receiver.v
+rtl/top/bus_stage.v
 rtl/top/mbes_top.v

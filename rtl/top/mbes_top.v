@@ -305,19 +305,42 @@ module mbes_top (
     wire [3:0]   ddc_saturation_event;
     wire [127:0] ddc_saturation_count;
 
+    // The bus crosses the die to all four sectors, so each sector takes it
+    // through its own register stage placed between the aligner and the sector
     genvar sector;
     generate
         for (sector = 0; sector < 4; sector = sector + 1) begin : sectors
+            wire        sector_bus_valid;
+            wire [5:0]  sector_bus_slot;
+            wire [15:0] sector_bus_data0;
+            wire [15:0] sector_bus_data1;
+            wire [11:0] sector_bus_sample_mod;
+
+            bus_stage bus (
+                .clk           (clk_dsp),
+                .rst           (rst_sectors[sector]),
+                .in_valid      (bus_valid),
+                .in_slot       (bus_slot),
+                .in_data0      (bus_data0),
+                .in_data1      (bus_data1),
+                .in_sample_mod (bus_sample_mod),
+                .out_valid     (sector_bus_valid),
+                .out_slot      (sector_bus_slot),
+                .out_data0     (sector_bus_data0),
+                .out_data1     (sector_bus_data1),
+                .out_sample_mod(sector_bus_sample_mod)
+            );
+
             sector_ddc #(
                 .K(17 + 2 * sector)
             ) ddc (
                 .clk             (clk_dsp),
                 .rst             (rst_sectors[sector]),
-                .bus_valid       (bus_valid),
-                .bus_slot        (bus_slot),
-                .bus_data0       (bus_data0),
-                .bus_data1       (bus_data1),
-                .bus_sample_mod  (bus_sample_mod),
+                .bus_valid       (sector_bus_valid),
+                .bus_slot        (sector_bus_slot),
+                .bus_data0       (sector_bus_data0),
+                .bus_data1       (sector_bus_data1),
+                .bus_sample_mod  (sector_bus_sample_mod),
                 .ring_we         (ring_we[sector]),
                 .ring_element    (ring_element[6*sector +: 6]),
                 .ring_slot       (ring_slot[6*sector +: 6]),
