@@ -1,9 +1,10 @@
 # Run by nextpnr before placement.
 
-# SECTOR STRIPS
+# SECTOR STRIPS FOR THE HARD BLOCKS
 # Every DSP and EBR row spans the die, so a strip of columns holds a quarter
-# of each. Neighbouring strips overlap by two columns so that the legalizer
-# has room, and the edge columns stay free for the link receivers.
+# of each. Only the multipliers and block RAMs of a sector are held in its
+# strip: the logic follows them, and constraining the logic cells too made
+# the placer's legaliser stall. Neighbouring strips overlap by two columns.
 STRIPS = {
     0: (6, 2, 35, 93),
     1: (34, 2, 64, 93),
@@ -16,6 +17,8 @@ for sector, (x0, y0, x1, y1) in STRIPS.items():
 
 constrained = 0
 for name, cell in ctx.cells:
+    if cell.type not in ("MULT18X18D", "DP16KD"):
+        continue
     for sector in STRIPS:
         if name.startswith(f"sectors[{sector}].") or name.startswith(f"beams.sectors[{sector}]."):
             ctx.constrainCellToRegion(name, f"sector{sector}")
@@ -23,5 +26,4 @@ for name, cell in ctx.cells:
             break
 
 if constrained == 0:
-    raise RuntimeError("floorplan: no sector cells found by name")
-print(f"floorplan: {constrained} cells constrained to sector strips")
+    raise RuntimeError("floorplan: no sector multipliers or block RAMs found by name")
