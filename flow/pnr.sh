@@ -21,6 +21,10 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 status=$?
 echo "$status" > "$out/nextpnr.status"
 
+if [ "$status" -eq 0 ]; then
+    ecppack --input "$out/mbes.config" --bit "$out/mbes.bit" || status=1
+fi
+
 python3 tools/pnr_summary.py "$out" > "$out/summary.txt" || status=1
 if [ -f "$out/routed.json" ]; then
     python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1

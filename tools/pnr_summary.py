@@ -39,6 +39,8 @@ for line in log:
 routed = any("Routing complete" in line or "Router2 time" in line for line in log)
 
 print(f"nextpnr exit status: {status}")
+bitstream = os.path.join(run_dir, "mbes.bit")
+print(f"bitstream packed: {'yes, %d bytes' % os.path.getsize(bitstream) if os.path.isfile(bitstream) else 'no'}")
 print(f"routing finished: {'yes' if routed else 'no'}")
 print("\nutilization")
 for name in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
