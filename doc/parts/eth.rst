@@ -173,7 +173,7 @@ Crossing FIFO
 
 In packet mode (``PACKET`` = 1) the write side keeps a provisional pointer and a commit pointer. ``wr_commit`` makes the open packet, including a write in the same clock, visible. ``wr_rollback`` drops it, including a write in the same clock. The commit pointer itself does not cross, because it jumps by a whole packet, and a two-flop synchronizer can catch a multi-bit change half done. Instead the write side counts committed packets, which steps by one, crosses that count as a Gray code, and writes each packet's length into a LUT RAM of ``2^PACKET_ADDR_WIDTH`` entries before the count moves. The read side fetches whole packets by their lengths and marks the last entry. The LUT RAM is built twice, so the lengths of the head packet and the next one are both in registers when a packet starts. The write side stops taking entries while the length table is full.
 
-The read side is first-word fall-through. The first register is the EBR's read register and the second takes the EBR output before any logic sees it, as the design review asks (DR-12). ``rd_valid``, ``rd_data``, ``rd_last`` and ``rd_length`` all come from the second register, and a byte moves every clock while ``rd_ready`` is high. The full flag and the fetch decision compare registers for both possible outcomes, so the strobes from the user only select between the results.
+The read side is first-word fall-through. The first register is the EBR's read register and the second takes the EBR output before any logic sees it, as the design review asks (DR-12). ``rd_valid``, ``rd_data``, ``rd_last`` and ``rd_length`` all come from the second register, and a byte moves every clock while ``rd_ready`` is high. The full flag and the fetch decision compare registers for both possible outcomes, so the strobes from the user only select between the results. The compares are kept nets. Without that, synthesis moves the strobe's multiplexer in front of the compare, and in a full-device run the receiver's write strobe then passed through six LUT levels after a long route.
 
 Every write-side register is loaded through its clock enable, one LUT after the strobes. Each is written as a single condition, because a hold multiplexer that synthesis can share with ``pointer_after_write`` or ``committed_length`` loses the enable and costs two more levels. The open packet is empty exactly when the write pointer equals the commit pointer, so a commit without a write and without an open packet may load the commit pointer and clear the open length without changing either.
 
@@ -317,23 +317,40 @@ Out-of-context results
      - ``eth_tx_clk``
      - ``clk_dsp``
    * - 1
-     - 210.3 MHz (160.0)
-     - 161.1 MHz (158.3)
-     - 159.5 MHz (156.0)
+     - 214.4 MHz (160.0)
+     - 157.6 MHz (158.3)
+     - 154.1 MHz (156.0)
    * - 2
-     - 210.4 MHz (173.0)
-     - 168.0 MHz (160.1)
-     - 161.8 MHz (156.3)
+     - 214.3 MHz (173.0)
+     - 154.6 MHz (160.1)
+     - 159.5 MHz (156.3)
    * - 3
-     - 219.9 MHz (175.7)
-     - 161.2 MHz (160.6)
-     - 148.5 MHz (158.4)
+     - 200.5 MHz (175.7)
+     - 154.5 MHz (160.6)
+     - 156.3 MHz (158.4)
    * - 4
-     - 197.8 MHz (187.4)
-     - 162.3 MHz (162.0)
-     - 155.2 MHz (159.1)
+     - 190.7 MHz (187.4)
+     - 161.3 MHz (162.0)
+     - 147.6 MHz (159.1)
 
-Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: from the input registers through the frame start decode into the header checksum's enables (seeds 2 and 3), through the length fields (seed 1), and through the outcome terms (seed 4). Now they end in the write FIFOs' ready flags, whose full compares take four local LUT levels from the synchronized read pointers. Every seed meets 166 MHz with at least 0.9 ns to spare. ``clk_dsp`` moves by placement alone, since none of its logic changed apart from the FIFOs' write sides.
+Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: from the input registers through the frame start decode into the header checksum's enables (seeds 2 and 3), through the length fields (seed 1), and through the outcome terms (seed 4). Now they run inside the FIFOs' write sides, from the synchronized read pointers through the full compares, four or five local LUT levels. Every seed meets 166 MHz with at least 0.7 ns to spare. ``clk_dsp`` moves by placement alone, since none of its logic changed apart from the FIFOs' write sides.
+
+In full-device runs of the whole image (``flow/pnr.sh``, ``--placer static``, ``--router router2``) the receive clock had reached 128.1, 123.0, 124.6 and 123.5 MHz on seeds 1 to 4 against its 125 MHz. With this receiver, one full-device run on seed 2 gave the figures below. The other seeds were not run. The rest of the image was as it stood at the time, so the other clocks' figures are not this unit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, seed 2
+     - Before
+     - After
+   * - ``rgmii_rxc`` (``eth_rx_clk``)
+     - 123.0 MHz
+     - 163.4 MHz
+   * - ``eth_tx_clk``
+     - 145.4 MHz
+     - 153.2 MHz
+
+The worst receive path of that run is the ARP/echo queue's write strobe into the FIFO's write pointer, two LUT levels with a 3.5 ns route between them (6.12 ns). The worst transmit path is local to the transmitter's frame arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +359,7 @@ Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: fro
      - Used
      - The requirements' estimate for MAC, UDP and register access
    * - LUT4 (nextpnr TRELLIS_COMB, carry cells counted twice)
-     - 4,203
+     - 4,184
      - 4,000
    * - flip-flops
      - 2,999
@@ -357,7 +374,7 @@ Before the change the worst ``eth_rx_clk`` paths had five or six LUT levels: fro
      - 0
      - 0
 
-``eth_tx_clk`` misses 166 MHz on seeds 1, 3 and 4. On seeds 3 and 4 the worst path is the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.7 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. On seed 1 the worst path (6.21 ns) runs from the transmitter's queue select through the three-way byte multiplexer and the stream byte multiplexer, four LUT levels with routes between the three queues' output registers. It is the transmitter's deepest remaining path across units, and it is not restructured.
+``eth_tx_clk`` misses 166 MHz on every seed, and on every seed its worst path is the same: the clock-to-output of a FIFO's EBR (5.05 ns) and the route to the output register behind it, 6.2 to 6.5 ns. Yosys maps inferred block RAM with the EBR output register off (REGMODE NOREG), so the second register that DR-12 asks for is a fabric flop, and the EBR's unregistered clock-to-output stays in the path. At the real 125 MHz the path has 1.5 ns of slack. Meeting 166 MHz here needs the EBR's own output register, which only an instantiated DP16KD with REGMODE OUTREG gives. The unit rules keep primitives out of unit RTL, so this is left to the top level to decide. The deepest transmitter path across units is left as it was: from the queue select through the three-way byte multiplexer and the stream byte multiplexer, four LUT levels with routes between the three queues' output registers. In one run before the FIFO compares were kept it was the worst path of a seed, at 6.21 ns.
 
 The unit alone uses about 4,200 LUTs, so MAC, UDP and register access together exceed the requirements' estimate of 4,000. The five FIFOs take about 1,700 of them, the transmitter about 1,250, the receiver about 600, the three counters about 150 and the lost count about 70. The receiver pipeline added about 90 flip-flops and no LUTs, because the sign-bit counts and the byte compares in the line stage replaced wider logic.
 

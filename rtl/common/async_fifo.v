@@ -125,20 +125,22 @@ module async_fifo #(
     wire                committing          = (PACKET != 0) && wr_commit && !rolling_back &&
                                               (accepting || packet_open);
 
-    wire packets_full = (PACKET != 0) &&
-                        (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
-                        (write_packets[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
+    (* keep *) wire packets_full = (PACKET != 0) &&
+                                   (write_packets[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                                   (write_packets[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
 
     // Ready for the next clock is judged as if no rollback took place and every commit counted,
     // and against the read position of the last clock. Each can only make the FIFO look fuller, for
     // a clock. Both outcomes are compared ahead from registers, so the strobes only select one.
-    wire pointer_full_if_write  = (pointer_plus_one[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
-                                  (pointer_plus_one[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
-    wire pointer_full_if_hold   = (write_pointer[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
-                                  (write_pointer[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
-    wire packets_full_if_commit = (PACKET != 0) &&
-                                  (packets_plus_one[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
-                                  (packets_plus_one[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
+    // The compares are kept nets, because synthesis otherwise moves the strobe's multiplexer in
+    // front of the compare and the strobe then passes through four more levels.
+    (* keep *) wire pointer_full_if_write  = (pointer_plus_one[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                                             (pointer_plus_one[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    (* keep *) wire pointer_full_if_hold   = (write_pointer[ADDR_WIDTH] != read_pointer_at_write[ADDR_WIDTH]) &&
+                                             (write_pointer[ADDR_WIDTH-1:0] == read_pointer_at_write[ADDR_WIDTH-1:0]);
+    (* keep *) wire packets_full_if_commit = (PACKET != 0) &&
+                                             (packets_plus_one[PACKET_BITS] != read_packets_at_write[PACKET_BITS]) &&
+                                             (packets_plus_one[PACKET_BITS-1:0] == read_packets_at_write[PACKET_BITS-1:0]);
     wire pointer_full_next      = wr_valid && write_ready ? pointer_full_if_write : pointer_full_if_hold;
     wire packets_full_next      = wr_commit ? packets_full_if_commit : packets_full;
 
@@ -279,13 +281,13 @@ module async_fifo #(
     wire [ADDR_WIDTH:0] next_length     = started ? after_length : head_length;
     wire                next_length_one = started ? after_length_one : head_length_one;
 
-    // Both outcomes are compared ahead, so the fetch strobe only selects one of them.
-    wire waiting_after_fetch = (PACKET != 0) ?
-                               (more_in_packet ? write_at_read[PACKET_BITS:0] != fetch_packets
-                                               : write_at_read[PACKET_BITS:0] != fetch_packets_plus_one)
-                               : write_at_read != fetch_pointer_plus_one;
-    wire waiting_held        = (PACKET != 0) ? write_at_read[PACKET_BITS:0] != fetch_packets
-                                             : write_at_read != fetch_pointer;
+    // Both outcomes are compared ahead and kept, so the fetch strobe only selects one of them.
+    (* keep *) wire waiting_after_fetch = (PACKET != 0) ?
+                                          (more_in_packet ? write_at_read[PACKET_BITS:0] != fetch_packets
+                                                          : write_at_read[PACKET_BITS:0] != fetch_packets_plus_one)
+                                          : write_at_read != fetch_pointer_plus_one;
+    (* keep *) wire waiting_held        = (PACKET != 0) ? write_at_read[PACKET_BITS:0] != fetch_packets
+                                                        : write_at_read != fetch_pointer;
 
     always @(posedge rd_clk or posedge rd_reset)
         if (rd_reset) begin
