@@ -29,7 +29,7 @@ Out of context at 128 MHz (seed 1) the units are as in run 05, except the Ethern
 
 - `clk_dsp` seed 2 (13.8 ns, fails): the beam path's reset. One synchronizer drives about 1,100 reset pins in all four sector strips, and this placement put it 35 columns from sector 0's ring, 13 ns of route. A reset copy per sector inside the beam path would remove it.
 - `clk_dsp` seed 1 (9.8 ns): the link pad cells' start-up logic of board C, whose restart request and DELAYF step logic still take six LUT levels after the local register.
-- `eth_tx_clk` seed 4 (126.0 MHz, 0.8 % margin): the transmitter, on a long route.
+- `eth_tx_clk` seed 4 (126.0 MHz, 0.8 % margin): the transmit reset from its synchronizer through the request queue's reset logic.
 
 ## Not checked
 
