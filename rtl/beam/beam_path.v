@@ -149,20 +149,11 @@ module beam_path (
     genvar sector;
     generate
         for (sector = 0; sector < 4; sector = sector + 1) begin : sectors
-            // Each sector takes the reset through its own synchronizer, because
-            // one reset net across the four sector strips routed at 13 ns
-            wire sector_rst;
-            reset_sync sector_reset (
-                .clk    (clk),
-                .rst_in (rst),
-                .rst_out(sector_rst)
-            );
-
             sector_beamformer #(
                 .CENTER (17 + 2 * sector)
             ) beamformer (
                 .clk              (clk),
-                .rst              (sector_rst),
+                .rst              (rst),
                 .ring_we          (ring_we[sector]),
                 .ring_element     (ring_element[sector*6 +: 6]),
                 .ring_slot        (ring_slot[sector*6 +: 6]),
