@@ -36,7 +36,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `bfeb644` and run 06 (`runs/06-release-candidate/`) unless a row names another source; later commits change documents and run records only. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`).
+Figures below come from commit `bfeb644` and run 06 (`runs/06-release-candidate/`) unless a row names another source. Later commits change documents and run records only: a per-sector beam reset tried in run 07 was reverted, so the RTL, tests and flow are those of `bfeb644`. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`).
 
 ### Met
 
@@ -71,7 +71,7 @@ Figures below come from commit `bfeb644` and run 06 (`runs/06-release-candidate/
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and seed-dependent.** Run 06 met 96 MHz on seeds 1, 3 and 4 (102.4, 106.4, 99.6 MHz) and failed on seed 2 (72.4 MHz): the beam path has one reset synchronizer whose 1,100 reset pins span all four sector strips, and that placement put 13 ns of route on it. A reset copy per sector inside the beam path would remove it. Other near paths: the control datagram engine's buffer write compare (10.35 ns on run 05 seed 3), whose rework broke its netlist check and was reverted, and the link pad cells' start-up logic (9.8 ns on run 06 seed 1).
+1. **`clk_dsp` margin is thin and seed-dependent.** Run 06 met 96 MHz on seeds 1, 3 and 4 (102.4, 106.4, 99.6 MHz) and failed on seed 2 (72.4 MHz): the beam path has one reset synchronizer whose 1,100 reset pins span all four sector strips, and that placement put 13 ns of route on it. A reset synchronizer per sector (run 07) fixed that seed but lost the committed seed by 0.4 MHz, on the ping timing's sync decision from the spare set registers (a carry chain that cannot take a register stage without changing the register file's commit rule), and seed 4 on the host's reset spread; it was reverted. Other near paths: the control datagram engine's buffer write compare (10.35 ns on run 05 seed 3), whose rework broke its netlist check and was reverted, and the link pad cells' start-up logic (9.8 ns on run 06 seed 1).
 2. **Floorplan covers hard blocks only.** Holding every cell of a sector in its strip made the static placer's strict legaliser, and the HeAP placer, run past 8 and 15 minutes without progress. `flow/floorplan.py` therefore holds only each sector's multipliers and block RAMs in its strip, which is enough for the runs above.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** Yosys maps every EBR with its output register off, so the register after each EBR read is a fabric flip-flop with no logic between, and the 4.8 to 5.1 ns clock-to-out stays on that path. It limits the Ethernet transmit clock out of context to 155 to 161 MHz against 166 MHz (it passes 125 MHz in every full-device run). Using the EBR's own register needs an instantiated DP16KD, as `rtl/common/mult18_pipe.v` does for the multipliers.
