@@ -54,7 +54,7 @@ Figures below come from commit `bfeb644` and run 06 (`runs/06-release-candidate/
 | Line coverage of the RTL by the top-level cases | 95.6 % when last measured, with 12 cases and before the timing rework of the units; not measured again at `bfeb644` (Verilator line coverage, which counts blocks) | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
-| CI | 16 checks: lint, model tests, unit and top-level testbenches, planted faults, synthesis and pack, in about 4 minutes on 15 cores | `.ci/run` |
+| CI | 16 checks: lint, model tests, unit and top-level testbenches, planted faults, synthesis and pack, in 2.5 to 3.1 minutes on 15 cores from a clean clone with an empty HOME | `.ci/run` |
 
 ### Open
 
