@@ -18,6 +18,7 @@ EVENT_KINDS = {
     "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1,
 }
 LATE_LIMIT = 1000                  # sample periods
+RELOCK_PERIODS = 16                # least time from a link clock's return to the next sync
 OUTCOMES = ("done", "stopped", "any", "none", "maybe")
 RESET_DOMAINS = ("dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx")
 
@@ -152,6 +153,15 @@ def check_config(config):
                 raise ValueError("settings %s out of range" % event.args)
         if event.kind == "missed_marker" and not 0 <= event.args[0] < BOARDS:
             raise ValueError("missed_marker needs a board 0 to 3")
+        if event.kind == "link_stop":
+            # A link whose clock returns shortly before a sync may or may not have relocked by
+            # then, so the ping in which it rejoins would depend on the testbench's timing.
+            board, length = event.args
+            back = sample_index(config, event.ping, event.index) + length
+            if not 0 <= board < BOARDS or length < 1:
+                raise ValueError("link_stop needs a board 0 to 3 and at least one sample period")
+            if rejoin_index(config, back) - back < RELOCK_PERIODS:
+                raise ValueError("link_stop returns less than %d sample periods before a sync" % RELOCK_PERIODS)
     for ping, links in config.expect_links_out:
         if not 0 <= ping < config.pings or not 0 <= links <= 15:
             raise ValueError("expect_links_out needs a ping of the run and a mask 0 to f")
@@ -231,8 +241,10 @@ def element_samples(config, table):
             board, lane = event.args
             samples[link.board_lane_elements(board, lane), g] = 0
         elif event.kind == "link_stop":
+            # The frame of sample g - 1 is the last one on the line, and the receiver needs a few
+            # more link clocks to check its CRC, so the stop takes it too.
             board, length = event.args
-            samples[24 * board:24 * board + 24, g:rejoin_index(config, g + length)] = 0
+            samples[24 * board:24 * board + 24, max(g - 1, 0):rejoin_index(config, g + length)] = 0
         elif event.kind == "reset" and event.args[0].startswith("link"):
             board = int(event.args[0][4:])
             samples[24 * board:24 * board + 24, g:rejoin_index(config, g)] = 0

@@ -165,17 +165,49 @@ module link_aligner (
     wire [17:0] word1 = half4 ? word_d : word_c;
     wire        good0 = half4 ? read_good[1] : read_good[0];
     wire        good1 = half4 ? read_good[3] : read_good[2];
-    wire        use0  = half4 ? in_use[1] : in_use[0];
-    wire        use1  = half4 ? in_use[3] : in_use[2];
+    wire        in_use0 = half4 ? in_use[1] : in_use[0];
+    wire        in_use1 = half4 ? in_use[3] : in_use[2];
 
     // The slot, the word's tag and the slot's record make up the full index of the word.
     wire record0 = half4 ? read_record_match[1] : read_record_match[0];
     wire record1 = half4 ? read_record_match[3] : read_record_match[2];
 
-    wire present0 = good0 && record0 && word0[17:16] == tag4;
-    wire present1 = good1 && record1 && word1[17:16] == tag4;
+    wire received0 = record0 && word0[17:16] == tag4;     // a frame of this index was taken in
+    wire received1 = record1 && word1[17:16] == tag4;
+    wire present0  = good0 && received0;
+    wire present1  = good1 && received1;
 
     wire last_read = slot4 == 6'd23 || slot4 == 6'd47;
+
+    // DRAIN AFTER LEAVING USE
+
+    // A board that leaves use keeps the samples it had received whole. Its reads go on until the
+    // first period in which neither lane took in a frame of the read index, which comes before
+    // any frame received after a relock. The match is taken here without the CRC-good bit, because
+    // it only ends the drain and never lets a word through.
+    wire [3:0] board_read     = {4{issue4}} & {half4, !half4, half4, !half4};
+    wire [3:0] board_received = board_read & {received1, received1, received0, received0};
+    wire [3:0] board_last     = board_read & {4{last_read}};
+
+    reg  [3:0] in_use_seen;
+    reg  [3:0] draining;
+    reg  [3:0] period_received;     // an earlier read of this period found a frame of the read index
+
+    wire [3:0] period_empty = board_last & ~(period_received | board_received);
+    wire [3:0] board_used   = in_use | in_use_seen | draining;
+    wire       use0         = half4 ? board_used[1] : board_used[0];
+    wire       use1         = half4 ? board_used[3] : board_used[2];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            in_use_seen     <= 4'd0;
+            draining        <= 4'd0;
+            period_received <= 4'd0;
+        end else begin
+            in_use_seen     <= in_use;
+            draining        <= ~in_use & (in_use_seen | draining) & ~period_empty;
+            period_received <= ~board_last & (period_received | board_received);
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -184,10 +216,10 @@ module link_aligner (
             reads_done <= 4'd0;
         end else begin
             bus_valid  <= issue4;
-            missing    <= {issue4 && half4 && use1 && !present1,
-                           issue4 && !half4 && use1 && !present1,
-                           issue4 && half4 && use0 && !present0,
-                           issue4 && !half4 && use0 && !present0};
+            missing    <= {issue4 && half4 && in_use1 && !present1,
+                           issue4 && !half4 && in_use1 && !present1,
+                           issue4 && half4 && in_use0 && !present0,
+                           issue4 && !half4 && in_use0 && !present0};
             reads_done <= {4{issue4 && last_read}} & {half4, !half4, half4, !half4};
         end
 

@@ -62,7 +62,8 @@ def test_config_round_trip(tmp_path):
                                   "ping_period 301", "compare 0", "late 4 20", "late 1 7", "late 1 0\nlate 1 20", "late 1 1001",
                                   "late 1 20\nlate 1 30", "late 1", "event 1 2 missed_marker 4",
                                   "event 1 2 missed_marker", "expect_links_out 1 10", "expect_links_out 4 1",
-                                  "expect_links_out 1"])
+                                  "expect_links_out 1", "event 1 100 link_stop 4 50", "event 1 100 link_stop 0 0",
+                                  "event 1 11900 link_stop 0 85", "event 0 11000 link_stop 2 12990"])
 def test_config_errors(line):
     text = "ping_period 300\nwindow 200\npings 4\n" + line + "\n"
     with pytest.raises(ValueError):
@@ -83,6 +84,29 @@ def test_missed_marker_and_late_board_samples():
     zero[72:96] = True
     assert not samples[zero].any()
     assert np.array_equal(samples[~zero], full[~zero])
+
+
+@pytest.mark.parametrize("length, rejoin_ping", [(1000, 2), (4600, 3)])
+def test_link_stop_samples(length, rejoin_ping):
+    """A stop zeroes its board from the frame before it, which is lost on the line, to the
+    end of the ping in which its clock returns."""
+    config, table = small_case()
+    full = system.element_samples(config, table)
+    config.events = [system.Event(1, 300, "link_stop", [2, length])]
+    samples = system.element_samples(config, table)
+    period = config.ping_samples
+    zero = np.zeros(samples.shape, dtype=bool)
+    zero[48:72, period + 299:rejoin_ping * period] = True
+    assert not samples[zero].any()
+    assert np.array_equal(samples[~zero], full[~zero])
+
+
+def test_link_stop_return_before_sync():
+    """A clock that returns 16 sample periods before a sync is accepted, 15 is refused."""
+    text = "ping_period 300\nwindow 200\npings 4\nevent 1 11000 link_stop 0 %d\n"
+    system.parse_config(text % 984)
+    with pytest.raises(ValueError):
+        system.parse_config(text % 985)
 
 
 def test_stimulus_formula():
