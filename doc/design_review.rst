@@ -156,5 +156,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-29
      - Around a ``link_stop`` the RTL's beams differ from the model, which zeroes the stopped board from the stop on. A trial with the stop inside a compared filter history gave 3,176 differing words in 31 range samples.
      - minor
-     - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
-     - open, in the known issues; the compared cases keep link stops outside compared filter histories
+     - Traced at the aligner output: the stop is seen 15 to 22 clocks after the clock stops, while the reads lag by ``L`` periods, so the last ``L - 3`` or so frames received whole (1,994 to 1,998 in the trial) were still in the buffer and were read as zero. The frame cut off by the stop (1,999) never has its CRC checked. The aligner now goes on using a stopped board's present words until the first period with no frame of the read index, and the model zeroes a stopped board from the frame that the stop cuts off. The rule is in the specification (Link loss and ping validity). Other exits from use still cut at the state change, which the model cannot place to the sample.
+     - top-level cases ``dr29_stop_in_history`` and ``dr29_rejoin_after_stop``, which fail on the RTL without the drain; model tests of the stop's samples and of the parser's 16-period return limit

@@ -95,7 +95,7 @@ Alignment buffer
 
 The second EBR of each link receiver is the alignment buffer and the clock-domain crossing into ``clk_dsp``. It is written in the link domain at slot ``(index mod 32, element)`` and read in the ``clk_dsp`` domain. Each 18-bit word holds the 16-bit sample and the two tag bits ``index[6:5]``. The buffer holds 32 samples of 24 elements, 768 of 1,024 words.
 
-Samples are written as they are decoded, before the CRC has arrived. A CRC-good bit per slot and lane, in LUT RAM, is cleared when the frame's first sample is written and set when its CRC checks good. Beside it, a slot index record per slot and lane keeps ``index[15:7]`` of the last frame accepted into that slot. The slot number, the word's tag and the record together give the full 16-bit index of every word, and the aligner compares it with its own 16-bit read index. A sample is read as missing when that index differs from the read index, its CRC-good bit is clear, or its link is not in use. A frame that arrives after its read, however late, therefore never reads as current. A missing sample reads as zero. While its link is in use it is counted per link (``LINK_MISSING``) and sets the missing-samples flag of the ping. Samples of a link out of use read as zero too, and are reported by the ping-invalid flag and the links-out mask instead.
+Samples are written as they are decoded, before the CRC has arrived. A CRC-good bit per slot and lane, in LUT RAM, is cleared when the frame's first sample is written and set when its CRC checks good. Beside it, a slot index record per slot and lane keeps ``index[15:7]`` of the last frame accepted into that slot. The slot number, the word's tag and the record together give the full 16-bit index of every word, and the aligner compares it with its own 16-bit read index. A sample is read as missing when that index differs from the read index, its CRC-good bit is clear, or its link is not in use. A frame that arrives after its read, however late, therefore never reads as current. A missing sample reads as zero. While its link is in use it is counted per link (``LINK_MISSING``) and sets the missing-samples flag of the ping. Samples of a link out of use read as zero too, apart from those that a link whose clock stopped had received whole (see Link loss and ping validity), and are reported by the ping-invalid flag and the links-out mask instead.
 
 The read side uses the canonical index of the ping timing unit delayed by the alignment latency ``L`` (register, default 8, range 4 to 24 samples). In sample period ``n`` of ping ``p`` (sync period ``n_s``) the aligner reads canonical index ``q = n - n_s - L``, modulo 65,536 like the front end's index. For ``n < n_s + L`` the reads continue the previous ping, so ``q`` runs on to the previous ping's last indices ``P - L`` to ``P - 1``, and restarts at 0 in period ``n_s + L``. This is the DR-1 fix: there are no stale reads whatever the ping length.
 
@@ -280,6 +280,8 @@ Link loss and ping validity
 ===========================
 
 A link is lost on a stopped forwarded clock (detected from ``clk_dsp`` by a clock activity counter), on lost lock, or on errors above the threshold. The processing side takes the link out of use at once, resets that link domain alone and lets it hunt again. A relocked link rejoins at the first sync after it has locked, from period ``n_s + L``.
+
+A link whose forwarded clock stops keeps the samples that it had received whole. The aligner goes on reading the board after it has left use, uses every sample that it finds present, and stops at the end of the first sample period in which neither lane had taken in a frame of the read index. From then on the board reads as zero until it rejoins. The beams of a stopped board therefore depend only on the stop as seen at the pins, and not on the clock in which it was detected. A clock that stops after the last bit of frame ``q`` takes frame ``q`` with it, because a frame's CRC is checked a few link clocks after its end, so the board reads as zero from sample ``q``. A link that leaves use for any other reason reads as zero from the clock of the state change. A relocked link is used again from sample 0 of the ping at which it rejoins. It locks about 9 sample periods after its clock returns, so a clock that returns at least 16 sample periods before a sync rejoins at that sync.
 
 A link in use is also lost when at least one of its samples reads as missing in each of 16 sample periods in a row. A front end that has missed a sync marker, or whose frames arrive after they are read, delivers no usable sample, and this rule takes it out of use early in the ping instead of leaving it in use with every sample zero. A front end that misses the marker of ping ``p`` therefore makes ping ``p`` invalid, and the link rejoins at the next sync, where the front end restarts its index. A burst of CRC, code or index errors below the error threshold reads as missing in at most 8 periods in a row (4 frames per lane), so it cannot trigger the rule.
 

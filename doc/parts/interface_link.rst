@@ -63,7 +63,7 @@ Board ``k`` is A to D for ``k`` = 0 to 3. Ports in ``clk_dsp`` are registered ou
      - out
      - 16, 16
      - ``clk_dsp``
-     - element ``bus_slot`` (boards A and B) and element ``48 + bus_slot`` (boards C and D), zero when missing or not in use
+     - element ``bus_slot`` (boards A and B) and element ``48 + bus_slot`` (boards C and D), zero when missing or when the board's samples are not used (see Samples of a board out of use)
    * - ``bus_sample_mod``
      - out
      - 12
@@ -112,7 +112,26 @@ Link in use
 - about 16 to 22 clocks after ``link_clk[k]`` stops;
 - 2 clocks after the bus word of board k's last read (bus slot 23 for boards A and C, 47 for B and D) in the 16th sample period in a row in which at least one read of board k was missing. That is phase 31 or 55 of the period, before the next period's reads.
 
-The bus words of a board read after ``link_in_use[k]`` falls are zero and are not counted as missing. A ping is affected from the read in which the link left use, and the packet flags are the beam path's job.
+Bus words of a board read after ``link_in_use[k]`` falls are never counted as missing. The packet flags follow ``link_in_use[k]`` and are the beam path's job.
+
+Samples of a board out of use
+-----------------------------
+
+Which samples of board k the bus carries around a loss is fixed by the frames, not by the clock in which ``link_in_use[k]`` changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at board k
+     - Bus words of board k
+   * - ``link_clk[k]`` and the lanes stop after the last bit of the frame of index ``q``
+     - every sample up to index ``q - 1`` whose frame passed its CRC, as in use. Zero from index ``q`` (the frame cut off by the stop) until the board rejoins
+   * - lost lock, missing run, ``restart_request[k]`` or a change of ``align_latency``
+     - zero from the first read after ``link_in_use[k]`` falls until the board rejoins
+   * - the board rejoins at sync ``n_s``
+     - every sample from index 0 of the new ping, read in period ``n_s + L``. The samples of the old ping read in periods ``n_s`` to ``n_s + L - 1`` are zero
+
+Frames that failed their CRC before a stop read as zero, on one lane or both, and the whole frames after them are still used. A read of a frame lost to the stop that comes before ``link_in_use[k]`` falls is counted as missing. The link locks about 9 sample periods after ``link_clk[k]`` returns, so a board whose clock returns at least 16 sample periods before a sync rejoins at that sync. Closer to the sync it may rejoin there or at the next one.
 
 Counters
 --------

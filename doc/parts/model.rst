@@ -145,6 +145,8 @@ Where the specification leaves a choice, the model takes the reading below.
 - ``tau`` "held in 36 bits" wraps modulo 2^36, as the lane accumulators do. No slope and rate reach the wrap within a window of 14,000 range samples (the step stays under 2^29.2 and 48 steps under 2^35), so the reading matters only for longer windows. The phase ``p`` does not depend on the wrap.
 - ``C[p]`` and ``S[p]`` round ties away from zero, like the LO tables. No entry of either table is a tie, so the choice does not change a value.
 - DDC saturations are counted per word, I and Q separately.
+- A ``link_stop`` at front-end index ``Q`` stops the forwarded clock after the last bit of frame ``Q - 1``, which the stop cuts off before its CRC is checked. The model zeroes the board from sample ``Q - 1`` to the end of the ping in which the clock returns, as the specification's rule for a stopped clock gives. The case parser refuses a clock that returns less than 16 sample periods before a sync, because the ping at which the link rejoins would then depend on the testbench's timing. The model takes no timing from the testbench.
+- A ``reset link<k>`` zeroes the board from the event's index to the end of its ping. The RTL takes the board off the bus in the clock in which the host's restart arrives, which the model cannot place to the sample, so no case puts a link reset inside a compared filter history.
 - A beam packet always holds 5 range samples. The model does not define a last packet for a window that is not a multiple of 5, and every case uses a multiple of 5.
 
 Open points

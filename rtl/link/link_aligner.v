@@ -13,6 +13,7 @@ module link_aligner (
 
     // links
     input  wire [3:0]  in_use,
+    input  wire [3:0]  stop_exit,           // in_use falls in this clock for a stopped link clock
     output reg  [39:0] read_address,        // board k at [10*k +: 10]
     input  wire [71:0] read_word,           // board k at [18*k +: 18], two clocks after the address
     input  wire [3:0]  read_good,
@@ -179,33 +180,31 @@ module link_aligner (
 
     wire last_read = slot4 == 6'd23 || slot4 == 6'd47;
 
-    // DRAIN AFTER LEAVING USE
+    // DRAIN AFTER A STOPPED CLOCK
 
-    // A board that leaves use keeps the samples it had received whole. Its reads go on until the
-    // first period in which neither lane took in a frame of the read index, which comes before
-    // any frame received after a relock. The match is taken here without the CRC-good bit, because
-    // it only ends the drain and never lets a word through.
+    // A board whose link clock stops keeps the samples it had received whole, because the stop
+    // is seen only 15 to 22 clocks later and the reads lag by L periods. Its reads go on until
+    // the first period in which neither lane took in a frame of the read index, which is the
+    // first frame not sent. The match is taken here without the CRC-good bit, because it only
+    // ends the drain and never lets a word through.
     wire [3:0] board_read     = {4{issue4}} & {half4, !half4, half4, !half4};
     wire [3:0] board_received = board_read & {received1, received1, received0, received0};
     wire [3:0] board_last     = board_read & {4{last_read}};
 
-    reg  [3:0] in_use_seen;
     reg  [3:0] draining;
     reg  [3:0] period_received;     // an earlier read of this period found a frame of the read index
 
     wire [3:0] period_empty = board_last & ~(period_received | board_received);
-    wire [3:0] board_used   = in_use | in_use_seen | draining;
+    wire [3:0] board_used   = in_use | stop_exit | draining;
     wire       use0         = half4 ? board_used[1] : board_used[0];
     wire       use1         = half4 ? board_used[3] : board_used[2];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            in_use_seen     <= 4'd0;
             draining        <= 4'd0;
             period_received <= 4'd0;
         end else begin
-            in_use_seen     <= in_use;
-            draining        <= ~in_use & (in_use_seen | draining) & ~period_empty;
+            draining        <= ~in_use & (stop_exit | draining) & ~period_empty;
             period_received <= ~board_last & (period_received | board_received);
         end
 

@@ -23,6 +23,7 @@ module link_monitor (
     output reg         link_restart,        // source of the link domain reset
     output wire        locked,
     output reg         in_use,
+    output reg         stop_exit,           // in_use falls in this clock because the link clock stopped
     output reg  [31:0] crc_errors,
     output reg  [31:0] code_errors,
     output reg  [31:0] index_errors,
@@ -110,15 +111,18 @@ module link_monitor (
             hold_count   <= 5'd0;
             link_restart <= 1'b1;
             in_use       <= 1'b0;
+            stop_exit    <= 1'b0;
             taken_out    <= 1'b0;
         end else begin
             taken_out <= 1'b0;
+            stop_exit <= 1'b0;
 
             if (restart || (state >= STATE_READY && lost) || (state == STATE_IN_USE && run_complete)) begin
                 state        <= STATE_HOLD;
                 hold_count   <= 5'd0;
                 link_restart <= 1'b1;
                 in_use       <= 1'b0;
+                stop_exit    <= in_use && !clock_active;
                 taken_out    <= in_use;
             end else
                 case (state)

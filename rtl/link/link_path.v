@@ -45,6 +45,7 @@ module link_path (
     wire        latency_change;
     wire [3:0]  missing;
     wire [3:0]  reads_done;
+    wire [3:0]  stop_exit;
 
     // ALIGNER
 
@@ -57,6 +58,7 @@ module link_path (
         .sync_strobe    (sync_strobe),
         .align_latency  (align_latency),
         .in_use         (link_in_use),
+        .stop_exit      (stop_exit),
         .read_address   (read_address),
         .read_word      (read_word),
         .read_good      (read_good),
@@ -195,6 +197,7 @@ module link_path (
                 .link_restart      (link_restart[board]),
                 .locked            (link_locked[board]),
                 .in_use            (link_in_use[board]),
+                .stop_exit         (stop_exit[board]),
                 .crc_errors        (crc_errors[32*board +: 32]),
                 .code_errors       (code_errors[32*board +: 32]),
                 .index_errors      (index_errors[32*board +: 32]),

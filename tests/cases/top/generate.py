@@ -172,7 +172,8 @@ def dr15_relock_after_sync():
     config.events = [event(1, 10800, "link_stop", 3, 3600)]
     notes = ["Board D stops 90 % through ping 1 and its clock returns 20 % into ping 2. The link",
              "rejoins at sync 3, so pings 1 and 2 are invalid and their beams have zeros for board D",
-             "from the stop on. Ping 3 is valid, because its filter history starts after sync 3 plus L."]
+             "from the frame that the stop cuts off. Ping 3 is valid, because its filter history",
+             "starts after sync 3 plus L."]
     return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x01, 0xEF), 3: (0x00, 0xEF)}
 
 
@@ -284,6 +285,33 @@ def dr23_missed_sync_marker():
     flags = [(0, s, 0x00, 0x7F) for s in range(4)]
     config.expect_links_out = [(0, 0), (1, 0), (2, 0x4), (3, 0)]
     return config, TONES, notes, {1: 0x00, 2: 0x11, 3: 0x00}, flags
+def dr29_stop_in_history():
+    config = base_case(45)
+    config.events = [event(1, 6000, "link_stop", 3, 2000),
+                     event(2, 1997, "crc_error", 2, 0), event(2, 1997, "crc_error", 2, 1),
+                     event(2, 2000, "link_stop", 2, 3000)]
+    notes = ["Board D stops in the middle of ping 1 and board C in the middle of ping 2, each inside",
+             "the filter history of every sector's range samples. Each board's samples are used up to",
+             "the frame before the stop, which is lost on the line, and are zero from it until the",
+             "board rejoins at the next sync. Board C's frame three samples before its stop fails",
+             "on both lanes and is read after board C has left use, which must not end the reads",
+             "of the two whole frames behind it."]
+    return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x01, 0xEF), 3: (0x00, 0xEF)}
+
+
+def dr29_rejoin_after_stop():
+    config = base_case(46)
+    config.align_latency = 16
+    config.events = [event(1, 3000, "link_stop", 1, 1), event(1, 10490, "crc_error", 0, 1),
+                     event(1, 10500, "link_stop", 0, 1480)]
+    notes = ["L = 16. Board B stops for one sample period in ping 1, so its frames return and are",
+             "written again while its last samples are still being read. Board A stops inside the",
+             "filter history of ping 1's last range samples with a failed lane 1 frame ten samples",
+             "earlier, and its clock returns 20 sample periods before sync 2. Both boards rejoin",
+             "at sync 2, so ping 1 is invalid and pings 2 and 3 are intact."]
+    return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x00, 0xEF), 3: 0x00}
+
+
 # RESEND CASES
 # Ping 2's window runs from front-end index 3,120 (output period 78) to 11,120, and the slot of
 # ping 1 is claimed at sync 3. A resend entry's outcome is fixed where the line rate or the
@@ -313,8 +341,7 @@ def dr18_resend_header_from_slot():
                      resend(2, 6000, (1, 0, 0, 50))]
     notes = ["Board C stops early in ping 2, which makes ping 2 invalid with board C out of use. A",
              "resend of ping 1 during ping 2 must carry ping 1's own flags, links-out mask and PPS",
-             "stamp. The stop falls before the filter history of every sector's first range sample,",
-             "because the beams around a stop differ from the model's (case README, link stops)."]
+             "stamp. The stop falls before the filter history of every sector's first range sample."]
     return config, TONES, notes, {1: 0x00, 2: (0x01, 0xEF), 3: (0x00, 0xEF)}
 
 
@@ -430,7 +457,8 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          dr10_sync_during_load, dr7_tone_above_clip, backpressure_tx, dr15_relock_after_sync,
          dr16_repeated_commit, dr17_settings_mid_ping, dr2_reset_links, overflow_tx,
          pps_time_stamps, flash_program_readback, flash_golden_erase_refused, flash_reset_mid_program,
-         health_readback, dr22_late_front_end, dr23_missed_sync_marker,
+         health_readback, dr22_late_front_end, dr23_missed_sync_marker, dr29_stop_in_history,
+         dr29_rejoin_after_stop,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,
          pingstore_span_past_window, pingstore_stop_with_reads_in_flight,

@@ -92,7 +92,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 7. **Clock crossings are not bounded in the routed delays.** Gray-coded counters need their bit skew under one destination period; out of context it was under 1.7 ns, but no check runs on the full device. The link's slot index record relies on an argued write order against the CRC-good bit, not a simulation.
 8. **The repeat rule remembers one datagram from one host.** A late retransmission, two hosts taking turns, or a resend datagram repeated after any other datagram (a status poll, say) is executed again, and a repeated resend then sends its packets and end answers twice (DR-28). A `clk_dsp` reset forgets the stored reply.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
-10. **Beams around a link stop differ from the model (DR-29).** The model zeroes a stopped board from the stop on; the RTL's beams differ in the range samples whose filter history holds the stop (3,176 words in 31 range samples in a trial). The cause is not traced; the compared cases keep stops outside compared filter histories.
+10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).

@@ -46,7 +46,7 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | Kind | Testbench action | Model |
 |---|---|---|
 | `crc_error BOARD LANE` | corrupt the CRC of that board and lane's frame with index Q of ping P | the frame's 12 samples are zero |
-| `link_stop BOARD SAMPLES` | stop the board's forwarded clock and both lanes from the frame with index Q for SAMPLES sample periods, then restart them. The front end resumes with the index it would have had | the board's samples are zero from the stop to the end of the ping in which the clock returns, because the link rejoins at the next sync |
+| `link_stop BOARD SAMPLES` | stop the board's forwarded clock and both lanes from the frame with index Q for SAMPLES sample periods, then restart them. The front end resumes with the index it would have had | the board's samples are zero from index Q - 1, whose frame the stop cuts off before its CRC is checked, to the end of the ping in which the clock returns, because the link rejoins at the next sync. The clock must return at least 16 sample periods before a sync |
 | `missed_marker BOARD` | the board ignores the first sync marker after its own index Q of ping P. Its frames carry on from the old ping's index (P_s + q in the following ping, where P_s = 40 * ping_period) until the next marker, where the index restarts at 0 | the board's samples are zero for the whole ping whose marker was missed, because the link is restarted after 16 periods of missing reads and rejoins at the next sync |
 | `reset DOMAIN` | assert that domain's reset (`dsp`, `link0` to `link3`, `eth_rx`, `eth_tx`) at that point in mid-traffic, and make a register access in the first cycle after it ends | see below |
 | `table_load_during_sync` | start writing a replacement steering table in which beam b of every sector takes the slope and rate of beam 63 - b, spread over several datagrams so that sync P+1 falls between two of them. After sync P+1 write COMMIT = P+1, which is refused, then COMMIT = P+2 | ping P+1 keeps the old table and is flagged steering kept. Pings from P+2 on use the new table |
@@ -67,7 +67,7 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `flash_recover SECTOR` | after the reset, wait for the flash to finish, program the page again from the page buffer and read it back | no effect |
 | `health` | read the temperature, PLL and flash status registers | no effect |
 
-A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping.
+A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping. The image takes the board off the bus in the clock in which the host's restart arrives, which the model cannot place to the sample, so no compared filter history holds a link reset.
 
 A `late` board misses every read, since its frames arrive at least one period after they are read. It joins every ping at n_s + L, is restarted after 16 periods and relocks before the next sync, so the model zeroes its samples throughout. A board less than L periods late would be read in part, depending on the testbench's own cable latency, so the parsers refuse it.
 
@@ -123,6 +123,8 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `overflow_tx` | transmit path held busy for 30,000 cycles in ping 1 and 90,000 in ping 2 | 1 to 3, the packets that arrive | all clear |
 | `dr22_late_front_end` | board B's clean frames L + 100 = 108 sample periods late, pings of 304 output periods (12,160 samples, a multiple of 128) | 1 to 3 | every ping invalid and samples missing, links out 0x2 |
 | `dr23_missed_sync_marker` | board C misses the marker of sync 2 | 1 to 3 | ping 2 invalid and samples missing, links out 0x4, pings 0, 1 and 3 clear |
+| `dr29_stop_in_history` | board D stops in mid-ping 1 and board C in mid-ping 2, inside every sector's filter history, with board C's frame 3 samples before its stop failed on both lanes | 1 to 3 | pings 1 and 2 invalid, ping 3 valid |
+| `dr29_rejoin_after_stop` | L = 16. Board B stops for one sample period in ping 1, and board A stops inside the history of ping 1's last range samples, with a failed lane 1 frame 10 samples earlier, and its clock returns 20 sample periods before sync 2 | 1 to 3 | ping 1 invalid, pings 2 and 3 valid |
 | `dr3_resend_overtaken` | four whole sectors of ping 1 asked for 0.75 ms before sync 3. Their own packets keep the line busy, and sync 3 stops entries 1 to 3 | 1 to 3 | all clear |
 | `dr3_resend_after_claim` | entries for pings 1 and 2 in the output period after sync 3. Ping 1 is not held, ping 2 is resent | 1 to 3 | all clear |
 | `dr18_resend_header_from_slot` | board C stops early in ping 2, and ping 1 sector 0 is resent during ping 2 with ping 1's own header | 1 to 3 | ping 2 invalid |
@@ -150,7 +152,7 @@ In `dr16_repeated_commit` the commit for ping 2 is sent 180 samples before sync 
 
 The beams do not depend on the base lag unless a lag clamps, so `dr17_settings_mid_ping` sets a base lag of 46, which clamps some lags of sector 3 (t_int 45) from ping 3 on. A base lag that went live at the write would clamp sector 3 in ping 1 and shift the ring reads of the rest of ping 1.
 
-A `link_stop` is modelled as zeros from the stop on. The RTL's beams differ from the model's in the range samples whose filter history holds the stop: a first version of `dr18_resend_header_from_slot` with the stop at ping 2 index 2,000 gave 3,176 differing words in 31 range samples, 12 per sector where the window allowed. The likely cause is that a sample of a link out of use reads as zero, so the samples that the aligner still holds when the link is taken out of use are lost too. This was not traced in the RTL. The cases therefore put a stop before the filter history of every sector's first range sample (`dr18_*`) or after the last one (`dr15_relock_after_sync`).
+A stopped board is used up to the frame before the one that the stop cuts off (specification, Link loss and ping validity), and the model zeroes it from index Q - 1. The two `dr29_*` cases put stops inside compared filter histories. In `dr29_stop_in_history` board C's frame at Q - 3 fails on both lanes and is read after board C has left use, so a drain that ended on the first period with no usable sample would lose Q - 2. In `dr29_rejoin_after_stop` board B's clock returns after one period, so its receiver writes frames again while its last samples are still being read, and board A's clock returns 20 sample periods before sync 2, 4 more than the parser's limit. On the RTL before the drain (commit `8759c0a`), with this testbench, `dr29_stop_in_history` gave 7,457 differing words and `dr29_rejoin_after_stop` 5,325. `dr15_relock_after_sync` has one beam word, ping 1 sector 3 range sample 199, whose history reaches sample 10,799, the frame that the stop cuts off.
 
 The resend cases follow the ping store cases of the test plan, with two departures. `dr3_resend_overtaken` and `dr18_resend_header_latched` keep the transmit path busy with their own resends, four whole sectors asked for at once, instead of stopping the transmit clocks. The plan's `pingstore_claim_with_write_in_flight` cannot be provoked at the top level, because a ping period must be at least `T_lead + M + W + 3` output periods, so the last row write of a ping ends a whole ping before its slot is claimed again. It stays a unit case of the ping store. A window longer than the 16,384 rows of a slot is also left to the unit test, because one such ping lasts over 0.55 s, about eight minutes of simulation at the top level.
 
