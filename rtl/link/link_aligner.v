@@ -182,10 +182,9 @@ module link_aligner (
 
     // DRAIN AFTER A STOPPED CLOCK
 
-    // A board whose link clock stops keeps the samples it had received whole, because the stop
-    // is seen only 15 to 22 clocks later and the reads lag by L periods. Its reads go on until
-    // the first period in which neither lane took in a frame of the read index, which is the
-    // first frame not sent. The match is taken here without the CRC-good bit, because it only
+    // A stopped link clock is seen 15 to 22 clocks late, while the buffer still holds the board's
+    // last whole frames, so its reads go on until the first period in which neither lane took in
+    // a frame of the read index. The match is taken without the CRC-good bit here, because it only
     // ends the drain and never lets a word through.
     wire [3:0] board_read     = {4{issue4}} & {half4, !half4, half4, !half4};
     wire [3:0] board_received = board_read & {received1, received1, received0, received0};

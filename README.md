@@ -38,7 +38,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`, apart from the link aligner and monitor, which now keep a stopped board's samples received whole (DR-29). Timing, utilization and coverage were not rerun on that change. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
@@ -61,7 +61,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
-| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26 | `tests/top/`, `doc/design_review.rst` |
+| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-29 | `tests/top/`, `doc/design_review.rst` |
 | Line coverage of the RTL by the top-level cases | 96.9 % (5,015 of 5,173 lines; Verilator line coverage, which counts blocks), 39 cases, at commit `b68e780` | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
