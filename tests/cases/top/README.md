@@ -152,7 +152,7 @@ In `dr16_repeated_commit` the commit for ping 2 is sent 180 samples before sync 
 
 The beams do not depend on the base lag unless a lag clamps, so `dr17_settings_mid_ping` sets a base lag of 46, which clamps some lags of sector 3 (t_int 45) from ping 3 on. A base lag that went live at the write would clamp sector 3 in ping 1 and shift the ring reads of the rest of ping 1.
 
-A stopped board is used up to the frame before the one that the stop cuts off (specification, Link loss and ping validity), and the model zeroes it from index Q - 1. The two `dr29_*` cases put stops inside compared filter histories. In `dr29_stop_in_history` board C's frame at Q - 3 fails on both lanes and is read after board C has left use, so a drain that ended on the first period with no usable sample would lose Q - 2. In `dr29_rejoin_after_stop` board B's clock returns after one period, so its receiver writes frames again while its last samples are still being read, and board A's clock returns 20 sample periods before sync 2, 4 more than the parser's limit. On the RTL before the drain (commit `8759c0a`), with this testbench, `dr29_stop_in_history` gave 7,457 differing words and `dr29_rejoin_after_stop` 5,325. A copy of the RTL whose drain ends at the first period with no usable sample fails `dr29_stop_in_history` with 2,852 differing words and passes `dr29_rejoin_after_stop`. `dr15_relock_after_sync` has one beam word, ping 1 sector 3 range sample 199, whose history reaches sample 10,799, the frame that the stop cuts off.
+A stopped board is used up to the frame before the one that the stop cuts off (specification, Link loss and ping validity), and the model zeroes it from index Q - 1. The two `dr29_*` cases put stops inside compared filter histories. In `dr29_stop_in_history` board C's frame at Q - 3 fails on both lanes and is read after board C has left use, so a drain that ended on the first period with no usable sample would lose Q - 2. In `dr29_rejoin_after_stop` board B's clock returns after one period, so its receiver writes frames again while its last samples are still being read, and board A's clock returns 20 sample periods before sync 2, 4 more than the parser's limit. On the RTL before the drain (commit `8759c0a`), with this testbench, `dr29_stop_in_history` gave 7,457 differing words and `dr29_rejoin_after_stop` 5,325. A copy of the RTL whose drain ends at the first period with no usable sample fails `dr29_stop_in_history` with 2,852 differing words and passes `dr29_rejoin_after_stop`. In `dr15_relock_after_sync` the history of one beam word (ping 1, sector 3, range sample 199) reaches sample 10,799, the frame that the stop cuts off, so that word changed with this rule.
 
 The resend cases follow the ping store cases of the test plan, with two departures. `dr3_resend_overtaken` and `dr18_resend_header_latched` keep the transmit path busy with their own resends, four whole sectors asked for at once, instead of stopping the transmit clocks. The plan's `pingstore_claim_with_write_in_flight` cannot be provoked at the top level, because a ping period must be at least `T_lead + M + W + 3` output periods, so the last row write of a ping ends a whole ping before its slot is claimed again. It stays a unit case of the ping store. A window longer than the 16,384 rows of a slot is also left to the unit test, because one such ping lasts over 0.55 s, about eight minutes of simulation at the top level.
 
