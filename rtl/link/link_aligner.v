@@ -173,10 +173,11 @@ module link_aligner (
     wire record0 = half4 ? read_record_match[1] : read_record_match[0];
     wire record1 = half4 ? read_record_match[3] : read_record_match[2];
 
+    wire present0 = good0 && record0 && word0[17:16] == tag4;
+    wire present1 = good1 && record1 && word1[17:16] == tag4;
+
     wire received0 = record0 && word0[17:16] == tag4;     // a frame of this index was taken in
     wire received1 = record1 && word1[17:16] == tag4;
-    wire present0  = good0 && received0;
-    wire present1  = good1 && received1;
 
     wire last_read = slot4 == 6'd23 || slot4 == 6'd47;
 
