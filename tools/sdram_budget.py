@@ -27,6 +27,14 @@ PART = {
 # sdram_clk_shifted at the I/O cells, PLL output phase error included (ns).
 FLIGHT = (0.2, 0.6)
 SKEW = 0.3
+# The 24 MHz sample reference that PLL A multiplies, its frequency tolerance (ppm).
+REFERENCE_PPM = 50.0
+
+ROWS = 8192
+REFRESH_LIMIT_MS = 64.0
+# A refresh that falls due behind committed work waits at most this long (clocks), as derived in
+# the refresh section of the SDRAM part.
+REFRESH_LATE_CLOCKS = 530
 
 
 def fail(message):
@@ -121,10 +129,18 @@ def budget(io, phase, latency, capture):
     return rows, figures
 
 
+def refresh_interval(refresh_ns, clock_ps, ppm):
+    # longest time between two refreshes of one row, with clk_dsp slow by the reference tolerance
+    grid = refresh_ns * 1000 // clock_ps
+    clocks = ROWS * grid + REFRESH_LATE_CLOCKS
+    return clocks, clocks * CLOCK_NS * (1 + ppm * 1e-6) / 1e6
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--phase", type=float, help="SDRAM clock phase in degrees, default from rtl/io/mbes_clocks.v")
     parser.add_argument("--sweep", action="store_true", help="smallest margin at every phase step")
+    parser.add_argument("--ppm", type=float, default=REFERENCE_PPM, help="sample reference tolerance in ppm")
     args = parser.parse_args()
 
     phase = args.phase
@@ -154,6 +170,16 @@ def main():
             swept = step * PHASE_STEP
             smallest = min(margin for _, margin in budget(io, swept, latency, capture)[0])
             print(f"  {swept:6.1f} {smallest:7.3f}")
+
+    refresh_ns = read_parameter("rtl/pingstore/sdram_controller.v", "REFRESH_NS")
+    clock_ps = read_parameter("rtl/pingstore/sdram_controller.v", "CLOCK_PS")
+    clocks, interval = refresh_interval(refresh_ns, clock_ps, args.ppm)
+    refresh_margin = REFRESH_LIMIT_MS - interval
+    print(f"refresh: {ROWS} x {refresh_ns * 1000 // clock_ps} + {REFRESH_LATE_CLOCKS} = {clocks} clocks, "
+          f"{interval:.4f} ms with the reference {args.ppm:g} ppm slow")
+    print("margin (ms):")
+    print(f"  {'row refresh interval against ' + str(REFRESH_LIMIT_MS) + ' ms':42s} {refresh_margin:7.4f}")
+    rows = rows + [("row refresh interval", refresh_margin)]
 
     short = [name for name, margin in rows if margin < 0]
     if short:
