@@ -4,8 +4,9 @@
 
 #include "source.h"
 
-// clk_dsp at exactly four times ref_clk_24m and phase-locked to it. Half periods of 96 MHz are
-// 15625/3 ps, so edge k falls at floor(k * 15625 / 3) ps and never drifts.
+// clk_dsp at exactly four times ref_clk_24m and phase-locked to it, and the SDRAM clock 210 degrees
+// after it as PLL A places it. Edges fall on twelfths of the 96 MHz period, edge k at
+// floor(k * 31250 / 36) ps, so they never drift.
 class DspClock : public Source {
 public:
     DspClock(uint8_t *clk_dsp, uint8_t *sdram_clk, uint8_t *ref_clk)
@@ -15,16 +16,27 @@ public:
         *ref_clk_ = 0;
     }
 
-    int64_t next() const override { return origin_ + half_ * 15625 / 3; }
+    int64_t next() const override {
+        static const int64_t twelfth[4] = {0, 1, 6, 7};
+        return origin_ + ((event_ >> 2) * 12 + twelfth[event_ & 3]) * 31250 / 36;
+    }
 
     bool fire(int64_t) override {
-        bool rising = (half_ & 1) == 0;
-        *clk_dsp_ = rising;
-        *sdram_clk_ = !rising;
-        *ref_clk_ = (half_ & 7) < 4;
-        if (rising)
-            ++cycles;
-        ++half_;
+        switch (event_ & 3) {
+        case 0:
+        case 2: {
+            bool rising = (half_ & 1) == 0;
+            *clk_dsp_ = rising;
+            *ref_clk_ = (half_ & 7) < 4;
+            if (rising)
+                ++cycles;
+            ++half_;
+            break;
+        }
+        case 1: *sdram_clk_ = 0; break;
+        default: *sdram_clk_ = 1; break;
+        }
+        ++event_;
         return true;
     }
 
@@ -34,6 +46,7 @@ private:
     uint8_t *clk_dsp_, *sdram_clk_, *ref_clk_;
     int64_t origin_ = 5000;
     int64_t half_ = 0;
+    int64_t event_ = 0;
 };
 
 // eth_tx_clk at five times eth_clk_25m, and eth_txc_clk 90 degrees after it, from a crystal with
