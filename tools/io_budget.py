@@ -131,6 +131,16 @@ def design_figures():
 
 # LINK RECEIVE
 
+def spans(values):
+    runs = []
+    for value in values:
+        if runs and value == runs[-1][1] + 1:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return ", ".join(f"{low} to {high}" for low, high in runs) or "none"
+
+
 def link_window(cells, taps, step):
     # Times at the IDDRX2F relative to the edge clock edge that is centred on a bit at the pins.
     # The front end centres its clock on the bit, so the bit holds from -UI/2 to +UI/2 there.
@@ -167,20 +177,23 @@ def link_budget(cells, design, options):
     rows.append((f"link lane at {label}, late side", late))
 
     best = max(range(taps), key=lambda tap: min(link_window(cells, tap, step)))
+    good = [tap for tap in range(taps) if min(link_window(cells, tap, step)) >= 0]
     figures = {
         "unit interval": UNIT_INTERVAL_NS,
         "tap range": (taps - 1) * step,
         "eye at the IDDRX2F after jitter, setup and hold": eye,
         f"smaller side at the best fixed tap ({best}) with the assumed figures": min(link_window(cells, best, step)),
+        "fixed taps with both sides positive": spans(good),
     }
     return rows, figures
 
 
 # RGMII
 
-def rgmii_receive(cells, design, phy_delay):
+def rgmii_receive(cells, design, phy_delay, insertion=None):
+    insertion = insertion or ASSUMED["rxc_insertion"]
     data = [cells["lvcmos25_in"][i] + (-1, 1)[i] * ASSUMED["rgmii_board_skew"] for i in (0, 1)]
-    clock = [cells["lvcmos25_in"][i] + ASSUMED["rxc_insertion"][i] for i in (0, 1)]
+    clock = [cells["lvcmos25_in"][i] + insertion[i] for i in (0, 1)]
     if design["rgmii_rx_delay_cells"]:
         fail("rgmii_io.v now delays the receive data; the receive budget must be extended for it")
     mode = "on" if phy_delay else "off"
@@ -247,7 +260,13 @@ def evaluate(arguments, quiet=False):
     rows = rgmii_receive(cells, design, True)
     if arguments.phy_rx_delay_off:
         rows = rgmii_receive(cells, design, False)
-    sections.append(("RGMII", rows + rgmii_transmit(cells, phase), {"TXC phase (degrees)": phase}))
+    figures = {"TXC phase (degrees)": phase}
+    for delay in (True, False):
+        good = [step / 1000.0 for step in range(5001)
+                if min(margin for _, margin in rgmii_receive(cells, design, delay, (step / 1000.0,) * 2)) >= 0]
+        figures[f"RXC insertion with both receive margins positive, PHY delay {('off', 'on')[delay]} (ns)"] = \
+            f"{good[0]:.3f} to {good[-1]:.3f}" if good else "none"
+    sections.append(("RGMII", rows + rgmii_transmit(cells, phase), figures))
     rows, figures = front_end_outputs(cells, arguments.front_end_sample)
     sections.append(("Sample clock and ping sync outputs", rows, figures))
     rows, figures = pps_budget(cells, arguments.pps_width)
