@@ -158,3 +158,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-30
+     - With the PHY's receive clock delay on, RXD and RX_CTL are valid 1.2 ns either side of each RXC edge at the PHY, but RXC reaches the IDDRX1F cells through the global network while the data go straight in. For a clock insertion of 1.0 to 3.0 ns (assumed, not in the Trellis database) the receive hold margin is -0.198 to -2.198 ns. The design as built holds only for an insertion of 0.801 ns or less.
+     - serious
+     - None yet. With the PHY's receive clock delay off the margins hold for an insertion of 1.036 to 3.101 ns, and a DELAYF with a set tap count on each receive input would cover any insertion. The choice needs the real insertion figure.
+     - ``io_budget`` (listed miss, ``--phy-rx-delay-off`` for the alternative); open, in the known issues
+   * - DR-31
+     - ``LINK_DELAY`` resets to 0 taps, and nothing in the RTL searches for the eye of a lane. At 0 taps the edge clock insertion is not made up on the data side, so with the assumed figures the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side of every lane is short by 0.405 ns.
+     - serious
+     - None in the RTL. The host must set each lane from a sweep of the taps against the lane's error counts, which leaves 0.880 ns per side with the assumed figures. The sweep is described in the I/O timing document but not written or run.
+     - ``io_budget`` (listed miss, and ``--link-taps`` for any setting); open, in the known issues

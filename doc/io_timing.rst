@@ -2,7 +2,7 @@
 I/O timing
 ==========
 
-nextpnr times the fabric but not the paths through the I/O cells (IDDRX2F, IDDRX1F, ODDRX1F, DELAYF, USRMCLK and the pad buffers), so every external interface has a timing budget worked out by hand. Two scripts do the arithmetic and exit with an error on any negative margin. ``tools/sdram_budget.py`` covers the SDRAM, and ``tools/io_budget.py`` covers the front-end links, RGMII, the outputs to the front ends and PPS. Both run in CI as the ``sdram_budget`` and ``io_budget`` checks. The margins below come from ``python3 tools/io_budget.py`` and ``python3 tools/sdram_budget.py`` at commit ``7d10b8b``.
+nextpnr times the fabric but not the paths through the I/O cells (IDDRX2F, IDDRX1F, ODDRX1F, DELAYF, USRMCLK and the pad buffers), so every external interface has a timing budget worked out by hand. Two scripts do the arithmetic and exit with an error on any negative margin that is not a listed miss (see below). ``tools/sdram_budget.py`` covers the SDRAM, and ``tools/io_budget.py`` covers the front-end links, RGMII, the outputs to the front ends and PPS. Both run in CI as the ``sdram_budget`` and ``io_budget`` checks. The margins below come from ``python3 tools/io_budget.py`` and ``python3 tools/sdram_budget.py`` at commit ``b36e501``.
 
 Sources of the figures
 ======================

@@ -4,7 +4,7 @@ Receive image specification
 
 The receive image takes 96 hydrophone elements from four front-end boards, splits every element into four sector bands, forms 64 beams per sector and sends them as UDP over gigabit RGMII. It runs on an LFE5U-85F, speed grade 7, CABGA554. All signal processing runs on one 96 MHz clock (``clk_dsp``) in a fixed schedule with no back-pressure. Back-pressure exists only at the SDRAM and at the Ethernet transmitter.
 
-This document fixes every unit's function, every data format and every number that the bit-exact model and the RTL share. The ports, pins and registers are in the interface document. Figures that the model computes are in the model results section and name the run that made them.
+This document fixes every unit's function, every data format and every number that the bit-exact model and the RTL share. The ports, pins and registers are in the interface document. The pin and bank plan for the hand-off is a document of its own, and the timing budgets of the external interfaces at the pins are in the I/O timing document. Figures that the model computes are in the model results section and name the run that made them.
 
 Notation used below:
 

@@ -374,7 +374,7 @@ Pad cells
 Interface timing budget
 -----------------------
 
-nextpnr does not time the I/O cells, so we derived their delays by hand from the Trellis timing database of speed grade 7 (``cells.json``). ``tools/sdram_budget.py`` does the arithmetic from that file, the assumed figures of the part and the board, ``SDRAM_CLOCK_PHASE`` and ``CAS_LATENCY``, and fails when a margin is negative. It runs in CI as ``sdram_budget``, together with a phase of 120 degrees that must fail on read hold. Every time below is counted from the ``clk_dsp`` edge that loads the I/O registers. The clock network insertion delay is the same for ``clk_dsp`` and ``sdram_clk_shifted`` and cancels, apart from the skew below.
+nextpnr does not time the I/O cells, so we derived their delays by hand from the Trellis timing database of speed grade 7 (``cells.json``). ``tools/sdram_budget.py`` does the arithmetic from that file, the assumed figures of the part and the board, ``SDRAM_CLOCK_PHASE`` and ``CAS_LATENCY``, and fails when a margin is negative. It runs in CI as ``sdram_budget``, together with a phase of 120 degrees that must fail on read hold and a reference 1,500 ppm slow that must fail on the refresh interval. Every time below is counted from the ``clk_dsp`` edge that loads the I/O registers. The clock network insertion delay is the same for ``clk_dsp`` and ``sdram_clk_shifted`` and cancels, apart from the skew below.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +464,31 @@ Margins
      - 15.876
 
 With ``--sweep`` the script gives the smallest margin at every step of 7.5 degrees. It is positive from 135 to 292.5 degrees and largest at 217.5 degrees (2.309 ns). At the earlier 180 degrees it was 1.327 ns, set by read hold, because the read window then sits late against the capture edge. ``SDRAM_CLOCK_PHASE`` is a whole number of degrees, so we set it to 210 degrees (28 steps of 217 ps), which gives 2.195 ns.
+
+The SDRAM unit testbench and the top-level testbench both drive ``sdram_clk_shifted`` 210 degrees after ``clk_dsp``. Because the model is cycle-based and the simulation capture gives the same cycle for any phase, the phase changes only the order of events in simulation. The ``smoke`` and ``resend_against_live_full_rate`` cases pass at 210 degrees as they did at 180.
+
+Refresh at the reference tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_dsp`` follows the 24 MHz sample reference, so a slow reference stretches the refresh grid. ``tools/sdram_budget.py`` takes the bound of 6,136,338 clocks from the refresh section, with the grid from ``REFRESH_NS`` and ``CLOCK_PS``, and compares it with 64 ms at a reference tolerance of 50 ppm (assumed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Longest row refresh interval
+     - Margin against 64 ms
+   * - exact
+     - 63.920 ms
+     - 0.080 ms
+   * - 50 ppm slow (assumed tolerance)
+     - 63.923 ms
+     - 0.077 ms
+   * - 1,500 ppm slow (``--ppm 1500``, must fail)
+     - 64.016 ms
+     - -0.016 ms
+
+The margin runs out with the reference 1,248 ppm slow.
 
 Timing closure
 --------------
