@@ -2,7 +2,7 @@
 I/O timing
 ==========
 
-nextpnr times the fabric but not the paths through the I/O cells (IDDRX2F, IDDRX1F, ODDRX1F, DELAYF, USRMCLK and the pad buffers), so every external interface has a timing budget worked out by hand. Two scripts do the arithmetic and exit with an error on any negative margin that is not a listed miss (see below). ``tools/sdram_budget.py`` covers the SDRAM, and ``tools/io_budget.py`` covers the front-end links, RGMII, the outputs to the front ends and PPS. Both run in CI as the ``sdram_budget`` and ``io_budget`` checks. The margins below come from ``python3 tools/io_budget.py`` and ``python3 tools/sdram_budget.py`` at commit ``b36e501``.
+Every external interface of the image has a timing budget worked out by hand, because nextpnr times the fabric but not the paths through the I/O cells (IDDRX2F, IDDRX1F, ODDRX1F, DELAYF, USRMCLK and the pad buffers). Two scripts do the arithmetic. ``tools/sdram_budget.py`` covers the SDRAM, and ``tools/io_budget.py`` covers the front-end links, RGMII, the outputs to the front ends and PPS. Both run in CI as the ``sdram_budget`` and ``io_budget`` checks. The margins below come from ``python3 tools/io_budget.py`` and ``python3 tools/sdram_budget.py`` at commit ``b36e501``.
 
 Sources of the figures
 ======================
@@ -131,8 +131,6 @@ No part or board is fixed yet. Every figure in this table is assumed and is a co
    * - 24 MHz sample reference tolerance
      - ±50 ppm
      - assumed
-
-A check passes when every margin is positive or is a listed miss. A listed miss is a negative margin of the design as built that has a review row, and it is printed as ``MISS`` with that row. A listed miss that turns positive fails the check, so the list has to follow the design.
 
 Front-end links
 ===============
@@ -276,6 +274,8 @@ Checks
      - ``tools/sdram_budget.py``, which must pass, then ``--phase 120`` (fails on read hold) and ``--ppm 1500`` (fails on the row refresh interval)
    * - ``io_budget``
      - ``tools/io_budget.py``, which must pass with its listed misses, then every bad input of ``tests/cases/io_budget/bad_inputs.txt``
+
+``io_budget`` passes when every margin is positive or is a listed miss. A listed miss is a negative margin of the design as built that has a review row, and it is printed as ``MISS`` with that row. A listed miss that turns positive fails the check, so the list has to follow the design.
 
 Each bad input must fail on its named row:
 

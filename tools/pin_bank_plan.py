@@ -111,7 +111,8 @@ def plan(lpf):
         "",
         f"The receive image uses {pins} pins of the LFE5U-85F in CABGA554 for {len(bits)} port bits of "
         "``mbes_top``. Every port is placed by ``constraints/mbes.lpf``, and ``tools/check_pinout.py`` checks "
-        "the file against the Trellis package database (``iodb.json``) and the port list on every CI run. "
+        "the file against the Trellis package database (``iodb.json``) and the port list on every CI run, "
+        "where the ``pin_bank_plan`` check also fails when this document differs from what its generator makes. "
         "The pinout is frozen. The rules behind it, the edge clock pairing of the link boards and the clock "
         "plan are derived in the pins part of the interface document, and the timing of every interface "
         "is in the I/O timing document.",
