@@ -135,7 +135,7 @@ No part or board is fixed yet. Every figure in this table is assumed and is a co
 Front-end links
 ===============
 
-Each lane is captured by an IDDRX2F on the 192 MHz edge clock of its board. The edge clock comes from the forwarded clock pin through ECLKSYNCB and the bank's edge clock, and CLKDIVF divides it into ``link_clk``. Every lane pin passes a DELAYF before its IDDRX2F. The unit interval at 384 Mb/s is 2.604 ns, and we assume that the front end sends its clock centred on the bits.
+Each lane is captured by an IDDRX2F on the 192 MHz edge clock of its board. The edge clock comes from the forwarded clock pin through ECLKSYNCB and the bank's edge clock, and CLKDIVF divides it into ``link_clk``. Every lane pin passes a DELAYF before its IDDRX2F. The Trellis database gives IDDRX2F a setup and hold of 0 ns between its divided clock and the edge clock, and the start-up sequence of ``link_io`` releases CLKDIVF and both IDDRX2F while the edge clock is stopped, so they agree on the word boundary. The unit interval at 384 Mb/s is 2.604 ns, and we assume that the front end sends its clock centred on the bits.
 
 At the IDDRX2F the edge clock is late by the LVDS buffer and the edge clock insertion. The bit is late by the LVDS buffer, the DELAYF at 0 taps and 25 ps per tap. Each lane has its own tap count, so lane-to-lane skew matters only through each lane's own sampling point. The comma search aligns every lane on its own and the aligner deskews whole samples, so an edge that samples a neighbouring bit costs nothing either.
 
@@ -225,7 +225,7 @@ The SDRAM unit testbench and the top-level testbench both drive the SDRAM clock 
 Outputs to the front ends
 =========================
 
-The sample clock and the ping sync of every board leave output registers (OFS1P3DX) on ``clk_dsp`` through true LVDS outputs. Both pairs of a board use the same cell and buffer, so at the front end they differ only by the ``clk_dsp`` skew between their two cells, the spread of the cell figures and the pair skew of the cable (0.402 ns in all). The ping sync changes only at clocks 0 and 40 of a sample period, which are the edges of the sample clock, and the front end samples it 208.3 ns after each edge.
+The sample clock and the ping sync of every board leave output registers (OFS1P3DX) on ``clk_dsp`` through true LVDS outputs, and they reach the pins 2.120 to 2.122 ns after the ``clk_dsp`` edge at their cells (OREG and the LVDS buffer). Both pairs of a board use the same cell and buffer, so at the front end they differ only by the ``clk_dsp`` skew between their two cells, the spread of the cell figures and the pair skew of the cable (0.402 ns in all). The ping sync changes only at clocks 0 and 40 of a sample period, which are the edges of the sample clock, and the front end samples it 208.3 ns after each edge.
 
 .. list-table::
    :header-rows: 1
