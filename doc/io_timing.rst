@@ -160,7 +160,7 @@ At the IDDRX2F the edge clock is late by the LVDS buffer and the edge clock inse
      - -0.405
      - listed miss, DR-31
 
-A sweep by the host finds a lane's setting. For each tap it restarts the board and reads the code and CRC error counts of that lane over some frames, and the middle of the widest error-free run of taps is the setting. The sweep measures the eye as it is on the board, so the static skews and the spread of the assumed delays drop out. What is left per side is half the eye after jitter, setup and hold (2.084 ns), less half a tap and the drift, which gives 0.880 ns. Each restart costs the lock time of about 9 sample periods and the current ping, so the sweep belongs to start-up. No such procedure is part of this image and none has been run.
+A sweep by the host finds a lane's setting. The error counters are kept per board and count only while the board is locked, and a board locks only when both lanes are good. The sweep therefore moves both lanes of a board together until the board locks, then moves each lane alone with the other held at a working tap. Every tap is judged by lock, restarts and the CRC and code error counts over some pings, and the middle of the widest error-free run of taps is the setting. The sweep measures the eye as it is on the board, so the static skews and the spread of the assumed delays drop out. What is left per side is half the eye after jitter, setup and hold (2.084 ns), less half a tap and the drift, which gives 0.880 ns. Each restart costs the lock time of about 9 sample periods and the current ping, so the sweep belongs to start-up. No such procedure is part of this image and none has been run.
 
 At 0 taps the edge clock insertion is not made up on the data side, so the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side is short by 0.405 ns (DR-31). With the assumed figures a fixed setting holds on both sides for taps 17 to 35 and 121 to 127, and tap 26 is best with 0.235 ns on its smaller side. We do not propose a new reset value from these figures, because the insertion is assumed.
 
@@ -169,7 +169,7 @@ RGMII receive
 
 RXC enters on the PCLK pin A12 and drives ``eth_rx_clk`` through the global network, which also clocks the five IDDRX1F cells. RXD and RX_CTL go straight from their buffers to the IDDRX1F cells with no delay. The PHY runs with its receive clock delay on, so at its pins each word is valid from 1.2 ns before to 1.2 ns after its RXC edge.
 
-At the IDDRX1F the clock is later than the data by the insertion through the DCC and the primary network. With 1.0 to 3.0 ns assumed, the hold margin is -2.198 ns at the long end and still -0.198 ns at the short end. The design as built holds only for an insertion of 0.801 ns or less, which a path from a pin through the global network cannot be expected to reach (DR-30).
+At the IDDRX1F the clock is later than the data by the insertion through the DCC and the primary network. With 1.0 to 3.0 ns assumed, the hold margin is -2.198 ns at the long end and still -0.198 ns at the short end. The design as built holds only for an insertion of 0.801 ns or less, which is shorter than any path from a pin through the global network can be expected to be (DR-30).
 
 .. list-table::
    :header-rows: 1
