@@ -55,7 +55,7 @@ Cell figures are read at run time from the Trellis timing database of speed grad
 
 The DELAYF tap count comes from the Trellis tile database. Field ``IOLOGICA.DELAY.DEL_VALUE`` of tile ``PICL0`` has 7 bits, so a delay has 128 settings.
 
-The database has no figure for DELAYF, ECLKSYNCB, CLKDIVF, the DCC or the global and edge clock networks, and nextpnr routes all of them at 0 ns. We read the routed delays of the pad test (``tests/pinout/run_io_pnr.sh``) with a post-route script. Every global clock reached its I/O cells at 0.0 ns, and each forwarded clock reached its ECLKSYNCB at 0.25 ns. These delays are therefore assumed, and two of the results below depend on them.
+The database has no figure for DELAYF, ECLKSYNCB, CLKDIVF, the DCC or the global and edge clock networks, and nextpnr routes all of them at 0 ns. We read the routed delays of the pad test with ``tools/budget_clock_routes.py``, given to ``nextpnr-ecp5`` with ``--post-route`` on the netlist and LPF of ``tests/pinout/run_io_pnr.sh``. All 28 global clock routes to I/O cells came out at 0.000 ns, and so did the edge clocks to their IDDRX2F and CLKDIVF cells. Each forwarded clock reached its ECLKSYNCB, and RXC its DCC, at 0.250 ns. These insertion delays are therefore assumed, and two of the results below depend on them.
 
 Assumed figures
 ===============

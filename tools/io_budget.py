@@ -257,9 +257,7 @@ def evaluate(arguments, quiet=False):
     rows, figures = link_budget(cells, design, arguments)
     sections.append(("Front-end link receive", rows, figures))
     phase = design["txc_phase"] if arguments.txc_phase is None else arguments.txc_phase
-    rows = rgmii_receive(cells, design, True)
-    if arguments.phy_rx_delay_off:
-        rows = rgmii_receive(cells, design, False)
+    rows = rgmii_receive(cells, design, not arguments.phy_rx_delay_off)
     figures = {"TXC phase (degrees)": phase}
     for delay in (True, False):
         good = [step / 1000.0 for step in range(5001)
