@@ -1,4 +1,3 @@
-# Routed clock delays to the I/O cells, run inside nextpnr-ecp5 with --post-route on the pad test.
 CLOCK_SINKS = ("IOLOGIC", "SIOLOGIC", "ECLKSYNC", "CLKDIV", "DCC")
 
 for name, net in ctx.nets:
