@@ -216,11 +216,7 @@ The TXC phase is read from ``ETH_TXC_PHASE`` in ``rtl/io/mbes_clocks.v``. A phas
 SDRAM
 =====
 
-The SDRAM budget and its figures are in the SDRAM controller part of the specification. Its smallest margin is 2.195 ns (read hold) with the SDRAM clock at 210 degrees.
-
-The same script bounds the row refresh interval at the tolerance of the sample reference. The controller refreshes on a grid of 749 clocks, and a refresh waits at most 530 clocks behind committed work, so a row goes at most 8,192 x 749 + 530 = 6,136,338 clocks between refreshes. That is 63.920 ms at 96 MHz and 63.923 ms with the reference 50 ppm slow, which leaves 0.077 ms against the part's 64 ms. The limit is reached only with the reference 1,248 ppm slow, and ``--ppm 1500`` is kept as a failing input. The ``live_load`` case of ``sdram_unit`` measured 6,136,334 clocks (63.92 ms).
-
-The SDRAM unit testbench and the top-level testbench both drive the SDRAM clock 210 degrees after ``clk_dsp``, as PLL A places it. The SDRAM model is cycle-based and the simulation capture in ``sdram_io`` takes the same cycle for any phase between 0 and 360 degrees, so the phase shows up in simulation only through the order of events.
+The SDRAM budget, the row refresh interval at the reference tolerance and the SDRAM clock phase of the testbenches are in the SDRAM controller part of the specification. Its smallest timing margin is 2.195 ns (read hold) with the SDRAM clock at 210 degrees, and the longest row refresh interval is 63.923 ms with the reference 50 ppm slow, against 64 ms.
 
 Outputs to the front ends
 =========================
@@ -259,6 +255,9 @@ PPS input
      - up to 4,800
 
 The ticks count the 96 MHz made from the sample reference, so a tick count read as time at 96 MHz is off by up to 50 us by the end of a second. The image does not measure the ticks per second, and the host has to allow for this.
+
+Configuration flash
+===================
 
 The flash read path through USRMCLK has its own budget with assumed figures in the health and flash part of the specification (17.7 ns of margin at 12 MHz). It is not part of ``io_budget``.
 
