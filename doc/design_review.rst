@@ -158,3 +158,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Traced at the aligner output: the stop is seen 15 to 22 clocks after the clock stops, while the reads lag by ``L`` periods, so the last ``L - 3`` or so frames received whole (1,994 to 1,998 in the trial) were still in the buffer and were read as zero. The frame cut off by the stop (1,999) never has its CRC checked. The aligner now goes on using a stopped board's present words until the first period with no frame of the read index, and the model zeroes a stopped board from the frame that the stop cuts off. The rule is in the specification (Link loss and ping validity). Other exits from use still cut at the state change, which the model cannot place to the sample.
      - top-level cases ``dr29_stop_in_history`` and ``dr29_rejoin_after_stop``, which fail on the RTL without the drain; model tests of the stop's samples and of the parser's 16-period return limit
+   * - DR-30
+     - With the PHY's receive clock delay on, RXD and RX_CTL are valid 1.2 ns either side of each RXC edge at the PHY, but RXC reaches the IDDRX1F cells through the global network while the data go straight in. For a clock insertion of 1.0 to 3.0 ns (assumed, not in the Trellis database) the receive hold margin is -0.198 to -2.198 ns. The design as built holds only for an insertion of 0.801 ns or less.
+     - serious
+     - None yet. With the PHY's receive clock delay off the margins hold for an insertion of 1.036 to 3.101 ns, and a DELAYF with a set tap count on each receive input would cover any insertion. The choice needs the real insertion figure.
+     - ``io_budget`` (listed miss, ``--phy-rx-delay-off`` for the alternative); open, in the known issues
+   * - DR-31
+     - ``LINK_DELAY`` resets to 0 taps, and nothing in the RTL searches for the eye of a lane. At 0 taps the edge clock insertion is not made up on the data side, so with the assumed figures the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side of every lane is short by 0.405 ns.
+     - serious
+     - None in the RTL. The host must set each lane from a sweep of the taps against the lane's error counts, which leaves 0.880 ns per side with the assumed figures. The sweep is described in the I/O timing document but not written or run.
+     - ``io_budget`` (listed miss, and ``--link-taps`` for any setting); open, in the known issues
