@@ -4,6 +4,9 @@ MODEL_SOURCE := $(MODEL_ROOT)/model/murphi
 MODEL_BUILD  := $(MODEL_ROOT)/build/model
 MODEL_LIMIT  ?= 300
 MODEL_CC     := cc -std=c11 -O2 -mcx16
+MODEL_THREADS ?=
+MODEL_RUMUR  := rumur $(if $(MODEL_THREADS),--threads $(MODEL_THREADS))
+MODEL_NAMES  := resend_messages resend_messages_hosts resend_pipeline
 
 # PLANTED FAULTS
 # model:fault:the start of the message that the fault must produce
@@ -13,6 +16,9 @@ MODEL_FAULTS := \
     resend_messages:FAULT_EARLY_COMPLETION:order \
     resend_messages:FAULT_REEXECUTE:replay \
     resend_messages:FAULT_WAIT_FOR_ROWS:deadlock \
+    resend_messages_hosts:FAULT_ONE_HOST:replay \
+    resend_messages_hosts:FAULT_EQUAL_ONLY:replay \
+    resend_messages_hosts:FAULT_SMALL_TABLE:replay \
     resend_pipeline:FAULT_CLAIM_AT_FIRST_WRITE:ownership \
     resend_pipeline:FAULT_MARK_ANY_PING:ownership \
     resend_pipeline:FAULT_HEADER_AT_SEND:data \
@@ -27,14 +33,24 @@ model-tool:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 	command -v rumur > /dev/null
 
+# SIZES
+# The message model is checked twice: with one host and a network that keeps
+# order (resend_messages), and with two hosts, a reordering network and the
+# ping store cut down (resend_messages_hosts). Each size keeps only its own
+# cover statements, those of the second size being named "hosts: ".
+model_size = $(if $(filter resend_messages_hosts,$(1)),-e 's/^  TWO_HOSTS: false;/  TWO_HOSTS: true;/')
+model_source = $(MODEL_SOURCE)/$(if $(filter resend_messages_hosts,$(1)),resend_messages,$(1)).m
+model_covers = $(if $(filter resend_messages_hosts,$(1)),-e '/^ *cover "/{/cover "hosts: /!d}',-e '/^ *cover "hosts: /d')
+
 # Deadlock detection is in stuttering mode, because the pipeline model's clock
 # rule keeps firing without a change when the arbiter is stuck. Both models
 # restart from their initial state once a run is complete, so a quiet end is
 # never taken for a deadlock.
 model: model-tool
 	mkdir -p $(MODEL_BUILD)
-	set -e; for name in resend_messages resend_pipeline; do \
-	    rumur --deadlock-detection stuttering --output $(MODEL_BUILD)/$$name.c $(MODEL_SOURCE)/$$name.m; \
+	$(foreach name,$(MODEL_NAMES),sed -e '' $(call model_size,$(name)) $(call model_covers,$(name)) $(call model_source,$(name)) > $(MODEL_BUILD)/$(name).m;)
+	set -e; for name in $(MODEL_NAMES); do \
+	    $(MODEL_RUMUR) --deadlock-detection stuttering --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m; \
 	    $(MODEL_CC) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	    status=0; \
 	    timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
@@ -53,10 +69,11 @@ model: model-tool
 # counterexample is kept in build/model/bugs/*.trace.
 model-bugs: model-tool
 	mkdir -p $(MODEL_BUILD)/bugs
+	$(foreach name,$(MODEL_NAMES),sed -e '' $(call model_size,$(name)) $(call model_source,$(name)) > $(MODEL_BUILD)/bugs/$(name).source;)
 	set -e; for entry in $(MODEL_FAULTS); do \
 	    model=$${entry%%:*}; rest=$${entry#*:}; fault=$${rest%%:*}; expect=$${rest#*:}; \
 	    name=$$model-$$fault-$$expect; \
-	    sed -e "s/^  $$fault: false;/  $$fault: true;/" -e '/^ *cover "/d' $(MODEL_SOURCE)/$$model.m > $(MODEL_BUILD)/bugs/$$name.m; \
+	    sed -e "s/^  $$fault: false;/  $$fault: true;/" -e '/^ *cover "/d' $(MODEL_BUILD)/bugs/$$model.source > $(MODEL_BUILD)/bugs/$$name.m; \
 	    if [ "$$(grep -c '^  FAULT_.*: true;' $(MODEL_BUILD)/bugs/$$name.m)" != 1 ]; then \
 	        echo "$$name: FAIL, switch $$fault not found"; exit 1; \
 	    fi; \

@@ -1,13 +1,20 @@
 -- SIZES
 
 const
+  TWO_HOSTS: false;           -- make model checks both sizes
   PINGS: 3;                   -- pings 0 to 2
   ROWS: 3;                    -- rows per slot
   PACKET_ROWS: 2;             -- range samples per packet
   QUEUE_DEPTH: 2;
-  REQUESTS: 3;                -- new requests the host makes
-  REQUEST_SLOTS: 1;           -- datagrams in flight to the device
-  REPLY_SLOTS: 1;             -- datagrams in flight to the host
+  HOSTS: 2;
+  RESEND_HOST: 0;             -- host A sends resends and polls, host B polls
+  HOST_REQUESTS: 3;           -- new datagrams of host A
+  POLL_REQUESTS: 1;           -- new datagrams of host B
+  HOST_ENTRIES: 2;            -- host table
+  REPEAT_WINDOW: 3;           -- s is a repeat if 0 <= L - s < REPEAT_WINDOW
+  REQUEST_SLOTS: 2;           -- datagrams in flight to the device, in any order
+  HOSTS_RESEND: 1;            -- the one resend choice of host A with two hosts
+  REPLY_SLOTS: 1;             -- datagrams in flight to the hosts
   FLAGGED_PING: 1;            -- the one ping that can turn invalid
 
 -- FAULTS
@@ -18,6 +25,9 @@ const
   FAULT_EARLY_COMPLETION: false;
   FAULT_REEXECUTE: false;
   FAULT_WAIT_FOR_ROWS: false;
+  FAULT_ONE_HOST: false;      -- only the stored reply's host and number are a repeat
+  FAULT_EQUAL_ONLY: false;    -- only s = L is a repeat
+  FAULT_SMALL_TABLE: false;   -- one table entry for two hosts
 
 -- TYPES
 
@@ -29,9 +39,12 @@ type
   count_t: 1..ROWS;
   fill_t: 0..PACKET_ROWS;
   packet_index: 0..PACKET_ROWS - 1;
-  seq_t: 0..1;                -- low bit of the sequence number
-  request_id: 0..REQUESTS - 1;
-  issued_t: 0..REQUESTS;
+  host_t: 0..HOSTS - 1;
+  seq_t: 0..HOST_REQUESTS - 1;
+  request_id: 0..HOST_REQUESTS + POLL_REQUESTS - 1;
+  issued_t: 0..HOST_REQUESTS;
+  entry_index: 0..HOST_ENTRIES - 1;
+  choice_t: 0..9;             -- 0 to 8 resend spans, 9 a status poll
   queue_index: 0..QUEUE_DEPTH - 1;
   queue_count: 0..QUEUE_DEPTH;
   request_index: 0..REQUEST_SLOTS - 1;
@@ -41,7 +54,9 @@ type
   span_index: 0..2;
 
   slot_state: enum { EMPTY, WRITING, COMPLETE };
-  outcome: enum { ACCEPTED, NOT_HELD, NOT_WRITTEN, MALFORMED, QUEUE_FULL };
+  outcome: enum { ACCEPTED, NOT_HELD, NOT_WRITTEN, PAST_RANGE, MALFORMED, QUEUE_FULL,
+                   POLLED, REPEATED };
+  request_kind: enum { RESEND, POLL };
   output_kind: enum { RESENT_PACKET, RESEND_DONE, RESEND_STOPPED };
   engine_phase: enum { READING, STOPPED };
   host_phase: enum { HOST_IDLE, HOST_WAITING };
@@ -63,7 +78,9 @@ type
 
   request_t: record
     id: request_id;           -- ghost
+    host: host_t;
     seq: seq_t;
+    kind: request_kind;
     ping: ping_t;
     first: row_t;
     count: count_t;
@@ -71,8 +88,21 @@ type
 
   reply_t: record
     id: request_id;           -- ghost
+    host: host_t;
     seq: seq_t;
     result: outcome;
+  end;
+
+  host_entry: record
+    valid: boolean;
+    host: host_t;
+    last: seq_t;
+  end;
+
+  host_record: record
+    phase: host_phase;
+    request: request_t;
+    issued: issued_t;
   end;
 
   queue_entry: record
@@ -105,19 +135,17 @@ var
   memory: array [slot_t] of array [row_t] of ping_t;
   live_pending: boolean;
 
-  -- host and network
-  host_phase_now: host_phase;
-  host_request: request_t;
-  host_issued: issued_t;
-  host_last_reply: reply_t;
+  -- hosts and network
+  hosts: array [host_t] of host_record;
   to_device: array [request_index] of request_t;
   to_device_count: request_count;
   to_host: array [reply_index] of reply_t;
   to_host_count: reply_count;
 
   -- control path
-  last_seq: seq_t;
-  last_reply: reply_t;
+  table: array [entry_index] of host_entry;
+  recent: entry_index;        -- entry of the last executed datagram
+  stored_reply: reply_t;
 
   -- resend queue and engine
   queue: array [queue_index] of queue_entry;
@@ -135,6 +163,7 @@ var
   -- ghosts for the checks
   ping_invalid: array [0..PINGS - 1] of boolean;
   executed: array [request_id] of boolean;
+  result_of: array [request_id] of outcome;
   accepted: array [request_id] of boolean;
   completed: array [request_id] of boolean;
   sent_next: array [request_id] of mark_t;
@@ -261,17 +290,23 @@ begin
   undefine memory;
   live_pending := false;
 
-  host_phase_now := HOST_IDLE;
-  undefine host_request;
-  host_issued := 0;
-  undefine host_last_reply;
+  for h: host_t do
+    hosts[h].phase := HOST_IDLE;
+    undefine hosts[h].request;
+    hosts[h].issued := 0;
+  end;
   undefine to_device;
   to_device_count := 0;
   undefine to_host;
   to_host_count := 0;
 
-  undefine last_seq;
-  undefine last_reply;
+  for e: entry_index do
+    table[e].valid := false;
+    undefine table[e].host;
+    undefine table[e].last;
+  end;
+  undefine recent;
+  undefine stored_reply;
 
   undefine queue;
   queue_size := 0;
@@ -289,6 +324,7 @@ begin
   end;
   for j: request_id do
     executed[j] := false;
+    undefine result_of[j];
     accepted[j] := false;
     completed[j] := false;
     undefine sent_next[j];
@@ -309,6 +345,7 @@ end;
 ruleset window: count_t do
   rule "ping sync"
     !writer_active & writer_ping < PINGS & window >= PACKET_ROWS
+    & (!TWO_HOSTS | window = ROWS)
   ==>
   var s: slot_t;
   begin
@@ -341,7 +378,7 @@ end;
 -- Only ping 1 can be flagged, which keeps the state space small. It is the
 -- ping that is live while ping 0 is resent and held while ping 2 is written.
 rule "ping flagged invalid"
-  writer_active & writer_ping = FLAGGED_PING & !ping_invalid[writer_ping]
+  writer_active & writer_ping = FLAGGED_PING & !ping_invalid[writer_ping] & !TWO_HOSTS
 ==>
 begin
   ping_invalid[writer_ping] := true;
@@ -359,7 +396,7 @@ begin
   undefine writer_window;
 end;
 
--- HOST
+-- HOSTS
 
 -- Spans the host asks for: the whole slot, with a short last packet, the
 -- short packet alone, and one that does not start on a packet boundary.
@@ -381,59 +418,120 @@ begin
   end;
 end;
 
-ruleset ping: 0..PINGS - 1; span: span_index do
-  rule "host sends request"
-    host_phase_now = HOST_IDLE & host_issued < REQUESTS
-    & to_device_count < REQUEST_SLOTS
-  ==>
-  begin
-    host_request.id := host_issued;
-    host_request.seq := host_issued % 2;
-    host_request.ping := ping;
-    host_request.first := span_first(span);
-    host_request.count := span_count(span);
-    to_device[to_device_count] := host_request;
-    to_device_count := to_device_count + 1;
-    host_issued := host_issued + 1;
-    host_phase_now := HOST_WAITING;
+-- With one host the network keeps order and the host sends resends only. With
+-- two hosts it reorders, and host A has one resend span and a status poll.
+function requests_of(h: host_t): issued_t;
+begin
+  if h = RESEND_HOST then
+    return HOST_REQUESTS;
   end;
+  return TWO_HOSTS ? POLL_REQUESTS : 0;
 end;
 
-rule "host times out and sends again"
-  host_phase_now = HOST_WAITING & to_device_count < REQUEST_SLOTS
-==>
+function slots_in_use(): request_count;
 begin
-  to_device[to_device_count] := host_request;
+  return TWO_HOSTS ? REQUEST_SLOTS : 1;
+end;
+
+function allowed(h: host_t; choice: choice_t): boolean;
+begin
+  if h != RESEND_HOST then
+    return choice = 9;
+  end;
+  return TWO_HOSTS ? (choice = HOSTS_RESEND | choice = 9) : choice < 9;
+end;
+
+function id_of(h: host_t; seq: seq_t): request_id;
+begin
+  if h = RESEND_HOST then
+    return seq;
+  end;
+  return HOST_REQUESTS + seq;
+end;
+
+procedure send_to_device(request: request_t);
+begin
+  to_device[to_device_count] := request;
   to_device_count := to_device_count + 1;
 end;
 
-rule "host receives reply"
-  to_host_count > 0
-==>
-var reply: reply_t;
-begin
-  reply := to_host[0];
-  for i: reply_index do
-    if i < REPLY_SLOTS - 1 then
-      to_host[i] := to_host[i + 1];
+ruleset h: host_t; choice: choice_t do
+  rule "host sends datagram"
+    hosts[h].phase = HOST_IDLE & hosts[h].issued < requests_of(h)
+    & to_device_count < slots_in_use() & allowed(h, choice)
+  ==>
+  begin
+    alias host: hosts[h] do
+      host.request.id := id_of(h, host.issued);
+      host.request.host := h;
+      host.request.seq := host.issued;
+      if choice = 9 then
+        host.request.kind := POLL;
+        undefine host.request.ping;
+        undefine host.request.first;
+        undefine host.request.count;
+      else
+        host.request.kind := RESEND;
+        host.request.ping := choice / 3;
+        host.request.first := span_first(choice % 3);
+        host.request.count := span_count(choice % 3);
+      end;
+      send_to_device(host.request);
+      host.issued := host.issued + 1;
+      host.phase := HOST_WAITING;
     end;
   end;
-  undefine to_host[REPLY_SLOTS - 1];
-  to_host_count := to_host_count - 1;
+end;
 
-  if host_phase_now = HOST_WAITING & reply.seq = host_request.seq then
-    if reply.id != host_request.id then
-      error "reply matched to another request";
+ruleset h: host_t do
+  rule "host times out and sends again"
+    hosts[h].phase = HOST_WAITING & to_device_count < slots_in_use()
+  ==>
+  begin
+    send_to_device(hosts[h].request);
+  end;
+end;
+
+-- A reply names its host and sequence number. The host takes the one for its
+-- datagram in flight and drops a late copy for an earlier one, which must
+-- still be the reply of that datagram or a repeat notice.
+ruleset i: reply_index do
+  rule "host receives reply"
+    i < to_host_count
+  ==>
+  var reply: reply_t;
+  begin
+    reply := to_host[i];
+    for j: reply_index do
+      if j >= i & j < REPLY_SLOTS - 1 then
+        to_host[j] := to_host[j + 1];
+      end;
     end;
-    host_last_reply := reply;
-    host_phase_now := HOST_IDLE;
-    undefine host_request;
-  elsif isundefined(host_last_reply.id) then
-    error "reply with no request sent";
-  elsif reply.id != host_last_reply.id | reply.result != host_last_reply.result then
-    error "repeated request answered with a different reply";
-  else
-    cover "host drops a repeated reply" true;
+    undefine to_host[REPLY_SLOTS - 1];
+    to_host_count := to_host_count - 1;
+
+    alias host: hosts[reply.host] do
+      if reply.seq >= host.issued then
+        error "reply for a datagram the host has not sent";
+      end;
+      if reply.id != id_of(reply.host, reply.seq) then
+        error "reply matched to another request";
+      end;
+      if !executed[reply.id] then
+        error "reply for a datagram that was never executed";
+      end;
+      if reply.result != REPEATED & reply.result != result_of[reply.id] then
+        error "repeated request answered with a different reply";
+      end;
+
+      if host.phase = HOST_WAITING & reply.seq = host.request.seq then
+        cover "hosts: host learns of a repeat from status 6" reply.result = REPEATED;
+        host.phase := HOST_IDLE;
+        undefine host.request;
+      else
+        cover "host drops a late reply" true;
+      end;
+    end;
   end;
 end;
 
@@ -471,71 +569,164 @@ end;
 
 -- CONTROL PATH
 
-rule "device receives request"
-  to_device_count > 0 & to_host_count < REPLY_SLOTS
-==>
-var request: request_t;
-    reply: reply_t;
-    s: slot_t;
+function table_hit(request: request_t): boolean;
 begin
-  request := to_device[0];
-  for i: request_index do
-    if i < REQUEST_SLOTS - 1 then
-      to_device[i] := to_device[i + 1];
+  for e: entry_index do
+    if table[e].valid & table[e].host = request.host then
+      return true;
     end;
   end;
-  undefine to_device[REQUEST_SLOTS - 1];
-  to_device_count := to_device_count - 1;
+  return false;
+end;
 
-  if !FAULT_REEXECUTE & !isundefined(last_seq) & request.seq = last_seq then
-    if last_reply.id != request.id then
-      error "sequence number taken for another request";
+function table_entry(request: request_t): entry_index;
+begin
+  for e: entry_index do
+    if table[e].valid & table[e].host = request.host then
+      return e;
     end;
-    cover "repeated request answered from the store" true;
-    push_reply(last_reply);
+  end;
+  error "no table entry for the host";
+end;
+
+-- A host not in the table takes a free entry, else the least recently
+-- executed one.
+function victim(): entry_index;
+begin
+  if FAULT_SMALL_TABLE then
+    return 0;
+  end;
+  for e: entry_index do
+    if !table[e].valid then
+      return e;
+    end;
+  end;
+  return (recent + 1) % HOST_ENTRIES;
+end;
+
+function is_repeat(request: request_t): boolean;
+var last: seq_t;
+begin
+  if FAULT_REEXECUTE then
+    return false;
+  end;
+  if FAULT_ONE_HOST then
+    return !isundefined(stored_reply.id) & stored_reply.host = request.host
+           & stored_reply.seq = request.seq;
+  end;
+  if !table_hit(request) then
+    return false;
+  end;
+  last := table[table_entry(request)].last;
+  if FAULT_EQUAL_ONLY then
+    return request.seq = last;
+  end;
+  return request.seq <= last & last - request.seq < REPEAT_WINDOW;
+end;
+
+-- Checks in this order, so a request gets the first reason that applies.
+function resend_result(request: request_t): outcome;
+var s: slot_t;
+begin
+  s := slot_of(request.ping);
+  if request.first % PACKET_ROWS != 0 then
+    return MALFORMED;
+  elsif request.first + request.count > ROWS then
+    return PAST_RANGE;
+  elsif slots[s].state = EMPTY | slots[s].ping != request.ping then
+    return NOT_HELD;
+  elsif request.first + request.count > slots[s].mark & slots[s].state = COMPLETE then
+    return PAST_RANGE;
+  elsif request.first + request.count > slots[s].mark
+        & !FAULT_WAIT_FOR_ROWS then
+    return NOT_WRITTEN;
+  elsif queue_size = QUEUE_DEPTH then
+    return QUEUE_FULL;
   else
-    if executed[request.id] then
-      error "replay: request executed twice";
-    end;
-    executed[request.id] := true;
+    return ACCEPTED;
+  end;
+end;
 
-    -- Checks in this order, so a request gets the first reason that applies.
-    s := slot_of(request.ping);
-    reply.id := request.id;
-    reply.seq := request.seq;
-    if request.first % PACKET_ROWS != 0 | request.first + request.count > ROWS then
-      reply.result := MALFORMED;
-    elsif slots[s].state = EMPTY | slots[s].ping != request.ping then
-      reply.result := NOT_HELD;
-    elsif request.first + request.count > slots[s].mark
-          & !(FAULT_WAIT_FOR_ROWS & slots[s].state = WRITING) then
-      reply.result := NOT_WRITTEN;
-    elsif queue_size = QUEUE_DEPTH then
-      reply.result := QUEUE_FULL;
-    else
-      reply.result := ACCEPTED;
-      queue[queue_size].id := request.id;
-      queue[queue_size].ping := request.ping;
-      queue[queue_size].first := request.first;
-      queue[queue_size].count := request.count;
-      if queue_size = 0 then
-        engine_row := request.first;
+ruleset i: request_index do
+  rule "device receives request"
+    i < to_device_count & to_host_count < REPLY_SLOTS
+  ==>
+  var request: request_t;
+      reply: reply_t;
+      s: slot_t;
+      e: entry_index;
+  begin
+    request := to_device[i];
+    for j: request_index do
+      if j >= i & j < REQUEST_SLOTS - 1 then
+        to_device[j] := to_device[j + 1];
       end;
-      queue_size := queue_size + 1;
-      accepted[request.id] := true;
-      sent_next[request.id] := request.first;
     end;
+    undefine to_device[REQUEST_SLOTS - 1];
+    to_device_count := to_device_count - 1;
 
-    cover "refused, ping not held" reply.result = NOT_HELD;
-    cover "refused, span not written" reply.result = NOT_WRITTEN;
-    cover "refused, malformed" reply.result = MALFORMED;
-    cover "refused, queue full" reply.result = QUEUE_FULL;
-    cover "accepted behind another resend" reply.result = ACCEPTED & queue_size = QUEUE_DEPTH;
-    cover "accepted for the ping being written" reply.result = ACCEPTED & slots[s].state = WRITING;
+    reply.id := request.id;
+    reply.host := request.host;
+    reply.seq := request.seq;
 
-    last_seq := request.seq;
-    last_reply := reply;
-    push_reply(reply);
+    if is_repeat(request) then
+      if !isundefined(stored_reply.id) & stored_reply.host = request.host
+         & stored_reply.seq = request.seq then
+        cover "repeat answered from the store" true;
+        push_reply(stored_reply);
+      else
+        cover "hosts: repeat answered with status 6" true;
+        cover "hosts: repeat behind the host's last number" request.seq != table[table_entry(request)].last;
+        cover "hosts: repeat after another host's datagram" stored_reply.host != request.host;
+        reply.result := REPEATED;
+        push_reply(reply);
+      end;
+    else
+      if executed[request.id] then
+        error "replay: request executed twice";
+      end;
+      executed[request.id] := true;
+
+      if request.kind = POLL then
+        reply.result := POLLED;
+      else
+        s := slot_of(request.ping);
+        reply.result := resend_result(request);
+        if reply.result = ACCEPTED then
+          queue[queue_size].id := request.id;
+          queue[queue_size].ping := request.ping;
+          queue[queue_size].first := request.first;
+          queue[queue_size].count := request.count;
+          if queue_size = 0 then
+            engine_row := request.first;
+          end;
+          queue_size := queue_size + 1;
+          accepted[request.id] := true;
+          sent_next[request.id] := request.first;
+        end;
+
+        cover "refused, ping not held" reply.result = NOT_HELD;
+        cover "refused, span not written" reply.result = NOT_WRITTEN;
+        cover "refused, past the stored range" reply.result = PAST_RANGE;
+        cover "refused, malformed" reply.result = MALFORMED;
+        cover "refused, queue full" reply.result = QUEUE_FULL;
+        cover "accepted behind another resend" reply.result = ACCEPTED & queue_size = QUEUE_DEPTH;
+        cover "accepted for the ping being written" reply.result = ACCEPTED & slots[s].state = WRITING;
+      end;
+      result_of[request.id] := reply.result;
+
+      if table_hit(request) & !FAULT_SMALL_TABLE then
+        e := table_entry(request);
+      else
+        e := victim();
+      end;
+      table[e].valid := true;
+      table[e].host := request.host;
+      table[e].last := request.seq;
+      recent := e;
+      stored_reply := reply;
+      push_reply(reply);
+    end;
   end;
 end;
 
@@ -668,7 +859,7 @@ end;
 
 rule "run complete, start again"
   writer_ping = PINGS & !writer_active
-  & host_phase_now = HOST_IDLE & host_issued = REQUESTS
+  & (forall h: host_t do hosts[h].phase = HOST_IDLE & hosts[h].issued = requests_of(h) end)
   & to_device_count = 0 & to_host_count = 0
   & queue_size = 0 & !output_full & !live_pending
 ==>
@@ -689,4 +880,4 @@ invariant "slot table holds each ping in its own slot"
   end;
 
 liveness "every request answered"
-  host_phase_now = HOST_IDLE & queue_size = 0 & !output_full;
+  (forall h: host_t do hosts[h].phase = HOST_IDLE end) & queue_size = 0 & !output_full;
