@@ -66,7 +66,7 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``WINDOW``
      - RW, committed
      - 14,000
-     - range samples per ping
+     - range samples per ping, 1 to 16,384
    * - 0x0012
      - ``TX_LEAD``
      - RW, committed
@@ -236,7 +236,7 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``RESEND_MALFORMED``
      - RO
      - 0
-     - resend entries refused with status 4
+     - resend entries refused with status 4 or 8
    * - 0x0094
      - ``RESEND_NOT_HELD``
      - RO

@@ -421,7 +421,7 @@ The host sends control datagrams to UDP port 0x4D43 (19,779). Beam packets go fr
      - 8 × count
      - entries: for a write, 4-byte address and 4-byte data; for a read, 4-byte address and 4 bytes ignored
 
-Every datagram is answered to its source address and port with the same header, a status byte and per-entry results (read data, or the status of a write). A datagram whose sequence number equals the last one executed from the same host is answered with the stored reply and not executed again. Register accesses in one datagram are executed in order, and datagrams are executed in arrival order.
+Every datagram is answered to its source address and port with the same header, a status byte and per-entry results (read data, or the status of a write). A datagram is not executed again when its sequence number is its host's last executed one or up to 1,023 behind it, for up to four hosts. It is answered with the stored reply if that reply is its own, and with datagram status 6 otherwise. Register accesses in one datagram are executed in order, and datagrams are executed in arrival order.
 
 Clock domains and resets
 ========================

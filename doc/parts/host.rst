@@ -13,7 +13,7 @@ The unit ``host_path`` (``rtl/host/``) holds five blocks:
      - Job
    * - Control engine
      - ``control_engine.v``
-     - takes a datagram into its buffer, checks it, replays the stored reply or executes the entries, sends the reply
+     - takes a datagram into its buffer, checks it, looks its host up in the host table, replays the stored reply or executes the entries, sends the reply
    * - Register file
      - ``register_file.v``
      - every register of the map, value ranges, the commit rule, steering table access
@@ -48,7 +48,7 @@ The datagram buffer is one EBR used as 2,048 x 8:
    * - 0x700 to 0x708
      - the reply of a rejected datagram, 9 bytes
 
-The source address and the 8-byte header are kept in registers as they arrive, and so is the source and sequence number of the last executed datagram. After the last byte the engine checks the header, then either sends the stored reply again or writes the reply header into the stored area and executes the entries one by one. Each entry is read back from the buffer (8 bytes), handed to the register file, and its 5-byte result is written behind the reply header. The reply then goes out through the prefix mux and the buffer's read port.
+The source address and the 8-byte header are kept in registers as they arrive. After the last byte the engine checks the header and looks the host up in its host table (below), then sends the stored reply again, writes a status 6 header into the rejected area, or writes the reply header into the stored area and executes the entries one by one. Each entry is read back from the buffer (8 bytes), handed to the register file, and its 5-byte result is written behind the reply header. The reply then goes out through the prefix mux and the buffer's read port.
 
 The byte position in the frame is kept as five flags (source MAC, source IP, source port, header, entry area) and an entry address counter. The flags are set a byte ahead from the byte count, so a byte is steered into its register or into the buffer by a flop, and the buffer write meets no compare or subtraction. In the same way the entry loop keeps a count of the entries still to run and a flop for the last one, so the end of the loop is not an add and compare in front of the state register. Before this change both were a carry chain and five LUT levels into the state and the buffer write, the engine's worst paths in runs 05 and 06.
 
@@ -91,7 +91,53 @@ The health and flash unit's addresses are decoded twice, in that unit to take th
 
 The ping store answers resend entries 18 clocks after ``access_start`` at its own port, and the engine sees ``access_done`` one clock later (ping store part).
 
-A rejected datagram (bad magic, bad opcode, too short, too many entries) gets its header and status written into the separate rejected area, so the stored reply of the last executed datagram survives it, and a repeat of that datagram is still answered from the store.
+A rejected datagram (bad magic, bad opcode, too short, too many entries) gets its header and status written into the separate rejected area, so the stored reply of the last executed datagram survives it, and a repeat of that datagram is still answered from the store. A repeat answered with status 6 uses the rejected area in the same way.
+
+Host table
+~~~~~~~~~~
+
+The repeat rule of the interface document needs the last sequence number of every host that may still retransmit, not only of the host that was served last. The engine keeps four entries in registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+   * - valid
+     - 1
+     - at the first execution of the entry's host, cleared by reset
+   * - source MAC, IP address, UDP port
+     - 96
+     - when a host not in the table takes the entry
+   * - last sequence number L
+     - 32
+     - at every execution of the host's datagram
+   * - age
+     - 2
+     - at every execution. 0 is the entry executed last, 3 the one to replace
+
+The ages stay a permutation of 0 to 3 from reset on, so the entry to replace is the one with age 3, and an entry that was never written is older than every written one. The stored reply always belongs to the entry of age 0 and its L, because both change only when a datagram is executed. The engine therefore keeps no separate source and sequence number for the stored reply, and a repeat gets the stored reply exactly when it hits the age 0 entry with s = L. The keys are written without reset, because an entry is read only while it is valid.
+
+A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers, which would be several LUT levels and a carry chain in one clock. It is pipelined instead over five register stages that run on every clock from the registers of the datagram, which hold still from its last byte until the next datagram:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registered
+   * - 1
+     - six 16-bit compares per entry (MAC in three parts, IP in two, port)
+   * - 2
+     - hit per entry, the AND of its compares and its valid bit
+   * - 3
+     - any hit, L of the hit entry, whether the hit entry has age 0. In the next clock, the entry to write (the hit, or age 3)
+   * - 4
+     - L - s modulo 2^32, and the age of the entry to write
+   * - 5
+     - repeat (a hit with bits 31:10 of the difference zero), repeat of the stored reply (a hit of age 0 with a zero difference), and for each entry whether its age is below that of the entry to write
+
+The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. The table costs about 450 flip-flops and a few hundred LUT4, counted from the RTL. It was not synthesized alone or timed out of context, and the unit's figures below are from before the table.
 
 Measured in the unit testbench, with the MAC taking every byte at once. An entry's figure is the growth of the datagram's time per added entry, less its five reply bytes. The two entry rows were measured before the port and answer registers and are given here with the two clocks that those registers add, counted from the RTL and not measured again:
 
@@ -102,8 +148,8 @@ Measured in the unit testbench, with the MAC taking every byte at once. An entry
      - Clocks
    * - taking in a datagram of 20 + 8 x count bytes
      - 1 per byte
-   * - checks, reply header and pipeline
-     - about 17
+   * - checks, host table lookup, reply header and pipeline
+     - about 20
    * - register or steering table read entry
      - 27
    * - register or steering table write entry
@@ -233,7 +279,7 @@ LEDs
 Reset
 -----
 
-The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. ``TX_LOST`` and the other MAC counters are cleared by the same reset in the MAC. The stored reply is forgotten, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
+The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. ``TX_LOST`` and the other MAC counters are cleared by the same reset in the MAC. The host table and the stored reply are cleared, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
 
 Each part takes ``rst`` through a synchronizer of its own: the control engine, the register file, the packetizer, and the PPS timer with the beam stream entry, the resend stand-in and the LEDs. In run 07 the one reset net of the unit routed at 10 ns to the spare set registers, which the placer keeps near the beam path. The parts leave reset together, three clocks after ``rst`` is released, and a datagram byte offered from the release on is taken in the first clock after that. The unit test expects exactly that clock.
 
@@ -429,8 +475,10 @@ Verification
 - mixed write and read datagrams with steering table writes and reads at both ends of the table
 - unmapped and read-only addresses, and value ranges at both edges
 - malformed datagrams (bad magic, bad opcode, short header, count too large for the length, count above 127, a malformed one reusing the last sequence number, resend datagrams too short or with 128 entries) and trailing bytes, with no resend entry started
-- repeated sequence numbers: the stored reply, another port, a read repeated after its register changed, a resend answered by the ping store (status 5, no ping held)
-- resend entries, answered by the testbench in place of the ping store after 1 to 5 clocks with statuses 0, 4, 5, 6 and 7 and a data word made from the entry: each entry's index, sequence number, ping number and word on the access port, no start reaching the register file, the reply with every answer, 0 and 127 entries (the 644-byte reply), the stored reply for a repeat with no entry started again, and a register read in between
+- repeated sequence numbers: the stored reply, another port, a host's repeat after another host's datagram (status 6) and the other host's repeat (stored reply), a read repeated after its register changed, a resend answered by the ping store (status 5, no ping held) and repeated after a poll of the same host (status 6, no entry started), and a number 1,024 behind executed
+- the host table: four hosts, a fifth that pushes out the least recently executed one, whose repeat is then executed again, a rejected datagram from a sixth host that leaves the table alone, 2^31 ahead, exactly 1,023 and 1,024 behind, and one behind across the wrap of the 32-bit number
+- the message model's counterexamples for the repeat rule, each as a datagram sequence (below)
+- resend entries, answered by the testbench in place of the ping store after 1 to 5 clocks with statuses 0, 4, 5, 6 and 7 and a data word made from the entry: each entry's index, sequence number, ping number and word on the access port, no start reaching the register file, the reply with every answer, 0 and 127 entries (the 644-byte reply), the stored reply for a repeat with no entry started again, a register read in between, and the first resend datagram again after other datagrams (status 6, no entry started)
 - the commit rule, with syncs placed so that W = S - 1, S, S + 1 and S + 2, with and without a swap, for commits and table writes, and the period check at its limit
 - a ``PING_NUMBER`` read with ``sync_strobe`` seen on its execute edge E, on E + 1 and on E + 2. The first two return the new ping and the third the old one, which pins the sample edge
 - PPS seconds counting, host write, a long pulse

@@ -212,7 +212,11 @@ Only a datagram with status 0 has entry results, one per entry. Every other repl
    * - 4
      - count above 127
      - no
-A datagram gets the first status that applies, checked in this order: payload under 8 bytes (3), magic (1), opcode other than 1, 2 and 3 (2), count above 127 (4), payload too short for the count (3). Datagram status 5 is no longer sent. The sequence number rule is checked after them, so a malformed datagram is always answered with its error, even if its sequence number matches.
+   * - 6
+     - repeat, not executed. The datagram is a repeat (below) whose reply is no longer stored
+     - no
+
+A datagram gets the first status that applies, checked in this order: payload under 8 bytes (3), magic (1), opcode other than 1, 2 and 3 (2), count above 127 (4), payload too short for the count (3). Datagram status 5 is no longer sent. The repeat rule is applied only to a datagram that passes these checks, so a malformed datagram is always answered with its error, even if its sequence number matches.
 
 .. list-table::
    :header-rows: 1
@@ -228,11 +232,46 @@ A datagram gets the first status that applies, checked in this order: payload un
    * - 4
      - value out of range, nothing changes. See value ranges
 
-A resend entry takes the status and data word of the ping store's entry result (0, 4, 5, 6 or 7, with the slot word), whose meanings are given in the ping store part.
+A resend entry takes the status and data word of the ping store's entry result (0, 4, 5, 6, 7 or 8, with the slot word), whose meanings are given in the ping store part.
+
 Repeated sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine remembers one host: the source MAC, IP and port and the sequence number of the last datagram with status 0, and that datagram's reply. A datagram with status 0 from that host with that sequence number is answered with the stored reply, byte for byte, and not executed, whatever its entries are. A datagram from any other host, or with any other sequence number, is executed and becomes the remembered one. A rejected datagram neither replaces nor consults the stored reply. A reset forgets it.
+The engine keeps a host table of four entries. An entry holds a host's source MAC, IP address and UDP port and the sequence number L of that host's last executed datagram. The engine also keeps one stored reply, the reply of the last executed datagram of any host.
+
+A datagram that passes the checks above (status 0 so far) from a host in the table is a repeat if its sequence number s is L or up to 1,023 behind it, in serial number arithmetic on the 32-bit field:
+
+.. math::
+
+   (L - s) \bmod 2^{32} < 1024
+
+A repeat is never executed, whatever its entries are. If it carries the host and sequence number of the stored reply, that reply is sent again byte for byte. Otherwise the reply is the 9-byte header with datagram status 6.
+
+Every other datagram with status 0 is executed. This covers a host not in the table, a sequence number 1 to 2^31 ahead of L, and one more than 1,023 behind L (a host that restarted its numbering). After the execution the host's entry holds s. A host not in the table takes a free entry, or else the entry whose last execution is the oldest, and that host is forgotten. A rejected datagram (status 1 to 4) neither consults nor changes the table or the stored reply. A ``clk_dsp`` reset clears both.
+
+The rule gives these outcomes for the cases that a network and several hosts produce:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datagrams in arrival order
+     - Last datagram
+   * - host A's N, then N again (a retransmission after a lost reply)
+     - the stored reply of N
+   * - host A's N, N + 1, then N again (a late retransmission)
+     - not executed, status 6
+   * - host A's resend N, status poll N + 1, resend N again
+     - not executed, status 6. No second set of resent packets or end answers
+   * - host A's N, host B's M, host A's N again
+     - not executed, status 6, because the stored reply is B's
+   * - host A's N, host B's M, host B's M again
+     - the stored reply of M
+   * - host A's N and four other hosts executed after it, then A's N again
+     - executed again, because A's entry was replaced (a limit of the table)
+   * - host A's N, then N - 1,024
+     - executed
+
+Note that a host learns from status 6 only that the datagram was executed before. Its entry results are lost with the earlier reply, and a host that needs them must read the state again with a new datagram.
 
 ``RX_DATAGRAMS`` counts every datagram with a complete source address, rejected and repeated ones included.
 
@@ -256,7 +295,7 @@ Numeric settings are checked on the whole 32-bit value written. A value outside 
    * - ``PING_PERIOD``
      - 0 to 65,532, a multiple of 4
    * - ``WINDOW``
-     - 1 to 65,535
+     - 1 to 16,384, the range samples of a ping store slot
    * - ``TX_LEAD``
      - 24 to 255
    * - ``BASE_LAG``
@@ -336,7 +375,7 @@ Other meetings
    * - register access and beam packets
      - independent, no order
    * - reset during a datagram or its reply
-     - the datagram is not executed, or its reply is cut off. Entries already executed stay executed. The stored reply is forgotten
+     - the datagram is not executed, or its reply is cut off. Entries already executed stay executed. The host table and the stored reply are cleared
 
 Beam packets
 ------------

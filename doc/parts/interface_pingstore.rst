@@ -27,31 +27,45 @@ A resend datagram has the specification's control datagram header with opcode 3,
 Entry result
 ~~~~~~~~~~~~
 
-Each entry's result has the reply layout of the host path, a status byte at offset ``9 + 5i`` and 4 data bytes at ``10 + 5i``. The status is the first that applies, checked in the order of this table.
+Each entry's result has the reply layout of the host path, a status byte at offset ``9 + 5i`` and 4 data bytes at ``10 + 5i``. The checks are made in the order of this table, and an entry gets the status of the first row whose condition holds. Status 8 therefore appears twice.
 
 .. list-table::
    :header-rows: 1
 
-   * - Status
+   * - Order
+     - Status
      - Name
      - Condition
-   * - 4
+   * - 1
+     - 4
      - malformed
-     - the first range sample is not a multiple of 5, the count is 0, or first + count is above 16,384
-   * - 5
+     - the first range sample is not a multiple of 5, or the count is 0
+   * - 2
+     - 8
+     - past the stored range
+     - first + count is above 16,384, the range samples of a slot
+   * - 3
+     - 5
      - ping not held
      - neither slot holds the ping
-   * - 6
+   * - 4
+     - 8
+     - past the stored range
+     - the slot is complete and first + count is above its written-row mark, which is the ping's window or 16,384
+   * - 5
+     - 6
      - span not yet written
-     - first + count is above the slot's written-row mark. For a complete ping the span runs past the end of its window
-   * - 7
+     - the slot is being written and first + count is above its written-row mark
+   * - 6
+     - 7
      - queue full
      - four accepted entries are waiting or being sent
-   * - 0
+   * - 7
+     - 0
      - accepted
      - none of the above. Resent packets and an end answer follow
 
-The data word describes the named ping's slot as the check saw it, and is 0 for status 4:
+The data word describes the named ping's slot as the check saw it, and is 0 for status 4. For status 8 from the first check it is the slot word if the ping is held and 0 if not:
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +79,7 @@ The data word describes the named ping's slot as the check saw it, and is 0 for 
    * - 14:0
      - written-row mark, range samples 0 to mark - 1 are held. 0 when not held
 
-An entry is never made to wait for the live writer. A host that gets status 6 for a ping being written asks again once the mark has passed its span.
+An entry is never made to wait for the live writer. Status 6 is the only refusal worth asking again for: a host that gets it asks again once the mark has passed its span. Status 8 will not change for that ping, and status 5 and 7 depend on later pings and entries.
 
 Opcode 3 datagrams take datagram status 0 and these entry results. The ping store answers an entry 18 clocks after the control engine starts it, and the engine sees the answer one clock later through the answer register in ``host_path``.
 
@@ -157,6 +171,8 @@ Where requests meet
      - cannot meet. A row is read only while its slot holds the ping and the row is below the mark, and each ping writes each row once
    * - a resend request for the ping being written
      - accepted if the whole span is below the mark, otherwise status 6. The resend then runs beside the writer
+   * - a resend request past the mark in the clock in which the ping's last row completes it
+     - status 6 or status 8, depending on whether the check saw the slot before or after it turned complete
    * - the last write of a ping completing after its slot was claimed again
      - the slot table is not changed, so the new ping's mark is not moved
    * - a flag set in the ping while it is being resent
@@ -165,8 +181,8 @@ Where requests meet
      - resent one after the other in acceptance order, with their end answers in that order. The next starts after the previous one's end answer is queued
    * - a fifth entry while four are accepted and not finished
      - status 7, nothing queued
-   * - a datagram repeated with the same sequence number from the remembered host
-     - the stored reply, byte for byte. The entries are not executed again, so no second set of packets or end answers follows
+   * - a resend datagram repeated under the repeat rule of the host part (sequence number at most 1,023 behind its host's last one in the host table)
+     - the stored reply byte for byte, or datagram status 6. The entries are not executed again, so no second set of packets or end answers follows
    * - resent packets and live packets
      - live packets go first at every record boundary. A resent packet or end answer starts only when the beam queue has room for two beam packets and no live packet is due or on its way, and a record that has started is finished. A live group can wait for one resent packet that started in the clock in which the group fell due
    * - ping enable rising

@@ -149,7 +149,7 @@ Refresh takes about 1.3 % of the clocks (8,192 refreshes in 64 ms at an assumed 
 Resend engine
 -------------
 
-The control engine hands every entry of a resend datagram to the ping store, which checks it against the slot table and the queue and returns the entry result (the checks and their order are in the interface document). The first range sample is divided by 5 a bit per clock, which gives both the packet boundary check and the saturation group, so ``access_done`` comes 18 clocks after ``access_start``, of which one is the port register that takes the entry into the resend engine before any check uses it. An accepted request goes into a queue of four in acceptance order, in LUT RAM, and the oldest one is copied into registers and becomes active. Nothing waits for the live writer. A request whose span is not written yet is refused, and the host asks again later.
+The control engine hands every entry of a resend datagram to the ping store, which checks it against the slot table and the queue and returns the entry result (the checks and their order are in the interface document). The first range sample is divided by 5 a bit per clock, which gives both the packet boundary check and the saturation group, so ``access_done`` comes 18 clocks after ``access_start``, of which one is the port register that takes the entry into the resend engine before any check uses it. An accepted request goes into a queue of four in acceptance order, in LUT RAM, and the oldest one is copied into registers and becomes active. Nothing waits for the live writer. A request whose span is not written yet is refused with status 6, and the host asks again later. A span that the slot will never hold gets status 8 instead: it ends past range sample 16,384, or past the mark of a complete slot. The compares of the span's end with 16,384 and with the mark are registered in the same clock as the slot's state, so the choice between 6 and 8 is made on one view of the slot. Status 8 is counted in ``RESEND_MALFORMED`` with status 4, because the sixteen status words are all in use.
 
 The active request is read in packets of five range samples from its first range sample, with a shorter last packet when the count is not a multiple of 5. Each packet is assembled in one of two packet buffers and goes to the output when its last read is done, with the header latched at its first read. When a read fails the comparison, the engine drops the packet that it was assembling, waits for its reads in flight, and queues an end answer that says the resend stopped and how many range samples went out. Otherwise, after the last packet, it queues an end answer that says the resend is done. Then the next request becomes active. One end answer waits for the output at a time, so a request that finishes while the previous end answer has not yet left waits for it.
 
@@ -337,7 +337,9 @@ Writing the models forced these decisions. Where a planted fault below undoes on
 - The engine waits for its reads in flight before it reports a stop or starts the next request. Otherwise a late row of the stopped request lands in the next request's packet.
 - A write completion leaves the slot table alone unless the slot still holds the writing ping.
 - The end answer goes through the same output as the resent packets. Sent on the control reply path it can overtake the last packet, which still waits behind live packets.
-- A repeated sequence number is answered from the stored reply and not executed again. The models assume one host and a network that loses datagrams but does not reorder them, which is what the stored reply of one datagram can protect.
+- A datagram is a repeat when its host is in the host table and its sequence number is the host's last executed one or a few behind it. A repeat is never executed. It gets the stored reply if that reply is its own and a repeat notice (datagram status 6) otherwise. The stored reply alone, kept for the last executed datagram of any host, lets a host's retransmission run again as soon as another datagram comes between, from the same host or another.
+- A repeat notice tells the host only that the datagram was executed. Its entry results are lost, and the host reads the state again with a new datagram. The host model accepts a notice in place of the reply and checks that the datagram was in fact executed.
+- A rejected datagram neither consults nor changes the table. It is not in the model, whose datagrams are all well formed.
 
 Model checking
 --------------
@@ -347,7 +349,14 @@ Both models use the Murphi language and are checked with Rumur. ``make model`` i
 Models
 ~~~~~~
 
-``resend_messages.m`` is the message model. It has the live writer claiming and filling the two slots, a host that sends one request at a time with a sequence number and sends it again after a time-out, a network that loses requests and replies, the control path with its stored reply, the request queue, the resend engine with atomic row reads that are checked against the slot table, and the transmitter with live priority. A resend answer that the host does not expect is an error, and so is a reply that does not match the stored one.
+``resend_messages.m`` is the message model. It has the live writer claiming and filling the two slots, hosts that send one datagram at a time with a sequence number and send it again after a time-out, a network that loses datagrams, the control path with its host table and stored reply, the request queue, the resend engine with atomic row reads that are checked against the slot table, and the transmitter with live priority. A resend answer or reply that a host does not expect is an error. So is a reply that differs from the datagram's first reply, other than a repeat notice, and a repeat notice for a datagram that was never executed.
+
+The message model is checked at two sizes, set by its constant ``TWO_HOSTS``:
+
+- one host (``resend_messages``). The network keeps order and holds one datagram each way, and the host sends resend datagrams only, with every span. This size checks the ping store.
+- two hosts (``resend_messages_hosts``). Host A sends resends and status polls, host B one status poll. The network holds two datagrams to the device and delivers them in any order, so a retransmission can arrive after the host's next datagram or after the other host's. To keep the size down, host A's resend asks for one span (range samples 2 to 2 of ping 0), every ping has the full window and no ping turns invalid. This size checks the repeat rule.
+
+``make model`` writes both copies into ``build/model/`` and keeps in each only its own cover statements, those of the two-host size being named ``hosts:``.
 
 ``resend_pipeline.m`` is the pipeline model. One firing of its clock rule is one ``clk_dsp`` cycle of the arbiter's four stages, the engine's packet bookkeeping and the output register, with the slot table read at the start of the cycle. The writer, the ping sync, the flagging of a ping, request arrival and the transmitter are rules that can fire between any two cycles. It has only the stalls listed under Arbiter.
 
@@ -365,13 +374,13 @@ The properties:
    * - order
      - a request's packets leave in range order without gap or repeat, every packet holds its rows in order, the end answer follows the last packet and names exactly the range samples sent, and end answers come in acceptance order
    * - replay
-     - no request is executed twice (message model)
+     - no datagram is executed twice, and a repeat notice answers only a datagram that was executed (message model)
    * - deadlock
      - no reachable state lacks a move, and none has only moves that change nothing
    * - liveness
      - from every state the host can still get every answer (message model) and the resend queue can still drain (pipeline model)
 
-Cover statements make each model reach every outcome, namely each refusal, a queued second request, a stop inside a packet and after a whole one, a stop with reads in flight, a short resent packet, a resent invalid ping, a repeated request and a write completing after its slot was claimed.
+Cover statements make each model reach every outcome, namely each refusal, a queued second request, a stop inside a packet and after a whole one, a stop with reads in flight, a short resent packet, a resent invalid ping, a repeated request and a write completing after its slot was claimed. At two hosts they reach a repeat notice, one for a number behind the host's last, one after the other host's datagram and a notice taken by the host in place of its reply.
 
 Sizes
 ~~~~~
@@ -382,39 +391,57 @@ The models are cut to the smallest size at which requests collide:
    :header-rows: 1
 
    * - Size
-     - Message model
+     - Messages, one host
+     - Messages, two hosts
      - Pipeline model
      - RTL
    * - pings, slots
      - 3, 2
      - 3, 2
+     - 3, 2
      - unbounded, 2
    * - rows per slot
+     - 3
      - 3
      - 4
      - 16,384
    * - range samples per packet
      - 2
      - 2
+     - 2
      - 5
    * - window per ping
      - 2 or 3
+     - 3
      - 2, 3 or 4
      - 1 to 16,384 stored
-   * - requests
-     - 3
-     - 3
+   * - datagrams
+     - 3 resends
+     - host A 3 (resend or poll), host B 1 poll
+     - 3 resends, checked
      - unbounded
+   * - datagrams in flight to the device
+     - 1, in order
+     - 2, any order
+     - none
+     - the MAC's receive FIFO, in order
    * - queue depth
      - 2
      - 2
+     - 2
      - 4
-   * - sequence number
-     - 1 bit
+   * - host table
+     - 2 entries
+     - 2 entries
      - not modelled
-     - 32 bits
+     - 4 entries
+   * - sequence number, repeat window
+     - 0 to 2, 3
+     - 0 to 2, 3
+     - not modelled
+     - 32 bits, 1,024
 
-One bit of sequence number is enough in the message model, because its host has one datagram outstanding and its network keeps order, as in the alternating-bit protocol. The wider number of the real datagram only makes a false repeat less likely.
+The models number a host's datagrams from 0 without wrapping, and their repeat window covers every number that a host uses. A datagram that comes back after more than 1,023 later ones of its host, the wrap of the 32-bit field and a host that restarts its numbering are therefore not in the models. The host unit test covers them. With as many entries as hosts the table never replaces an entry, so replacement is shown only by the planted table of one entry below.
 
 Results
 ~~~~~~~
@@ -428,23 +455,27 @@ Results
      - States
      - Rules fired
      - Time
-   * - ``resend_messages.m``
-     - 4,814,142
-     - 21,371,893
-     - 30 s
-   * - ``resend_pipeline.m``
+   * - ``resend_messages``, one host
+     - 7,258,196
+     - 31,479,787
+     - 150 s
+   * - ``resend_messages_hosts``, two hosts
+     - 4,972,515
+     - 28,915,427
+     - 106 s
+   * - ``resend_pipeline``
      - 5,225,320
      - 18,588,962
-     - 27 s
+     - 68 s
 
-The times change by a few seconds from run to run, while the state counts stay the same. ``make model-bugs`` takes about 2 minutes, most of it the liveness variant on one thread.
+These are from ``make model MODEL_THREADS=4`` on the working tree of the host table change, with other jobs on the machine. Without ``MODEL_THREADS`` Rumur takes every core, and the one-host size took 74 s in an earlier run of the same model on 4 threads, so the times change with the load while the state counts stay the same. The one-host size now carries the host table and the result of each datagram for the reply check, and has 7.26 million states where the model before the host table had 4.81 million.
 
 Before the cuts above, the first message model (four rows per slot, every ping flaggable, two datagrams in flight each way and 52 request choices) explored 437 million states in 300 s without finishing.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make model-bugs`` switches on one fault at a time in a copy of a model, without its cover statements, checks it on one thread so that the counterexample is a shortest one, and fails unless the run fails with the expected property. Each counterexample is a ping store testbench case in the test plan.
+``make model-bugs`` switches on one fault at a time in a copy of a model at its size, without its cover statements, checks it on one thread so that the counterexample is a shortest one, and fails unless the run fails with the expected property. Each counterexample is a ping store testbench case in the test plan.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +504,18 @@ Planted faults
      - a request for rows not yet written waits for them
      - deadlock
      - 23
+   * - message, two hosts
+     - only the stored reply's host and number are a repeat (the rule before the host table)
+     - replay
+     - 9
+   * - message, two hosts
+     - only the host's last number is a repeat, not one behind it
+     - replay
+     - 9
+   * - message, two hosts
+     - a host table of one entry, so the second host replaces the first (the limit of a full table)
+     - replay
+     - 9
    * - pipeline
      - the slot is claimed when the first row's write is done
      - ownership
@@ -501,6 +544,8 @@ Planted faults
 Findings
 ~~~~~~~~
 
+- The rule before the host table fails in 9 steps: host A sends resend N and retransmits it, host B's poll is executed between the two copies, and the second copy of N is executed again, so a second set of packets and end answers would follow. The same trace fails with a table of one entry, which is how a host pushed out of a full table behaves. With only s = L as a repeat, host A's retransmission of N that arrives after its N + 1 is executed again (9 steps). Each trace is a case of the host unit test, ``repeat rule counterexamples of the message model``.
+
 - The first run of the pipeline model failed. With pings of two rows, ping ``p + 2`` claimed a slot while the last write of ping ``p`` was still in the arbiter, and that write's completion advanced the new ping's mark over rows that held ping ``p``. With real ping periods the claim comes a whole ping after the last write, so this cannot happen at the top level, but the comparison costs one comparator and removes the dependence on timing.
 - The first pipeline model had no activate stage. Its reads were done two cycles after the grant, so a stop was never reported with a read in flight and the missing drain could not fail. With the activate stage a read stays in flight across the stop, which is also what the RTL's longer bursts do.
 - With the check at acceptance, the per-row comparison of the mark never fails. Both models pass with it replaced by true (run by hand, not part of ``make model-bugs``). It stays in the arbiter as a guard against a wrong acceptance check. With the acceptance check's mark comparison removed as well, the message model fails after four steps on a read of a row that was never written.
@@ -510,7 +555,7 @@ What the models leave out
 
 - Bursts take one cycle and refresh and bank timing are absent, so the models check the order of events and not their distance. The rates of the design review's DR-3 case are not modelled.
 - The saturation bits and the header fields other than the sync time stamp and the invalid flag. Only ping 1 can turn invalid.
-- Register datagrams, datagrams with more than one entry, more than one host, reordering in the network, and the pipeline model's control path (requests arrive checked).
+- Register datagrams other than a status poll, rejected datagrams, datagrams with more than one entry, more than two hosts, replacement in a full host table (only the planted table of one entry), the wrap and restart of sequence numbers, the one-host size's reordering, and the pipeline model's control path (requests arrive checked).
 - A ``clk_dsp`` reset and a rising ping enable, which empty the slots and take the same compare path as a claim.
 - The transmit FIFO and the MAC's room rule, which are one pending flag for live packets.
 - Fairness. The liveness properties say that every answer can come, not that it will come.
