@@ -151,10 +151,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-28
      - The repeat rule keeps one datagram, so a resend datagram sent again after any other datagram (a status poll, say) is executed again and its packets and end answers come twice.
      - minor
-     - None yet. The host sends a repeat only for a reply it did not get, before its next datagram.
-     - seen in a trial of the resend cases; open, in the known issues
+     - A host table of four entries keeps each host's last executed sequence number L. A datagram from a host in the table with s equal to L or up to 1,023 behind it is not executed. It gets the stored reply if that reply is its own and datagram status 6 otherwise. A host pushed out of the full table is a stated limit.
+     - message model at two hosts, where the rule before the table and a one-entry table are each caught in 9 steps; host unit tests ``repeated sequence numbers``, ``host table of four, window edges and wrap`` and ``repeat rule counterexamples of the message model``; top-level cases of the field cases planned
    * - DR-29
      - Around a ``link_stop`` the RTL's beams differ from the model, which zeroes the stopped board from the stop on. A trial with the stop inside a compared filter history gave 3,176 differing words in 31 range samples.
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-30
+     - ``WINDOW`` accepts up to 65,535 while a ping store slot holds 16,384 range samples. Range samples from 16,384 on are never stored, a resend of them is refused as malformed although it is well formed, and a complete ping asked for past its window gets status 6, which tells the host to ask again for rows that will never come.
+     - minor
+     - ``WINDOW`` accepts 1 to 16,384. A new resend entry status 8 (past the stored range) is given for a span ending past 16,384 and for one past the mark of a complete slot. Status 6 is left for a slot still being written, and the check order is fixed in the entry result table.
+     - host unit test ``value ranges`` (16,384 accepted, 16,385 and 65,535 refused); ping store unit cases ``entry_statuses``, ``window_past_slot`` and ``claim_with_write_in_flight``; model test ``test_pingstore``; top-level case ``pingstore_span_past_window`` (status 8 after the window); top-level cases of the refusal and status 8 planned

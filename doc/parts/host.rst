@@ -137,7 +137,7 @@ A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers,
    * - 5
      - repeat (a hit with bits 31:10 of the difference zero), repeat of the stored reply (a hit of age 0 with a zero difference), and for each entry whether its age is below that of the entry to write
 
-The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. The table costs about 450 flip-flops and a few hundred LUT4, counted from the RTL. It was not synthesized alone or timed out of context, and the unit's figures below are from before the table.
+The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. Synthesized alone (``yosys -p "read_verilog rtl/host/control_engine.v rtl/host/stream_fifo.v; synth_ecp5 -top control_engine; stat"``), the engine grows from 742 to 1,076 LUT4, 141 to 157 CCU2C and 761 to 1,263 flip-flops with the table. It was not timed out of context or in the full device, and the unit's timing figures below are from before the table.
 
 Measured in the unit testbench, with the MAC taking every byte at once. An entry's figure is the growth of the datagram's time per added entry, less its five reply bytes. The two entry rows were measured before the port and answer registers and are given here with the two clocks that those registers add, counted from the RTL and not measured again:
 
@@ -468,7 +468,7 @@ The closest paths of the unit are the commit's ping compare (9.79 ns, of which 5
 Verification
 ------------
 
-``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v``, runs nineteen scenarios and checks the synthesized netlist. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer, any port active during a reset and any ``table_we`` outside the clock that ends at an execute edge, and the runner fails the scenario on any of them. The runner checks the logs and prints ``N passed, N failed``:
+``tests/unit/host/run.py`` builds the Icarus testbench ``tb_host_path.v``, runs twenty-one scenarios and checks the synthesized netlist. The testbench plays files of timed events, beams and datagrams, drives the MAC side with random stalls and with a model of MAC resets, models the steering table with its three-clock read, and logs every transfer. It also logs an error for any unknown control output, any unknown byte on a valid transfer, any port active during a reset and any ``table_we`` outside the clock that ends at an execute edge, and the runner fails the scenario on any of them. The runner checks the logs and prints ``N passed, N failed``:
 
 - reset values of every register, read in the first clock after a reset
 - writes and reads of every writable register, their outputs, link delay layout and restart pulses
@@ -494,7 +494,7 @@ In every scenario the testbench also compares ``spare_period_ok`` with the perio
 
 ``tests/formal/run.sh`` proves the same property for every sequence of accesses, resets aside: a k-induction proof with SymbiYosys (``smtbmc``, yices) on ``register_file`` alone, whose accesses, syncs and swaps are free inputs, shows that ``spare_period_ok`` equals the check of the spare set in every clock after the reset. Because the sync may fall in any clock, this covers a write of any of the four registers and a commit in every clock around a sync. Cover traces show a write to each of the four registers that flips the check. The script also proves a copy in which the taken value is used before its range check passed, and expects that proof to fail, which it does on a refused ``PING_PERIOD`` write. The three runs take about 7 s.
 
-All twenty pass. Five bugs planted by hand in the new read path were each caught: the read taken one step early (fourteen scenarios), a pair gated by the wrong select (thirteen), one settle step too few (the commit rule), ``table_we`` one clock late (the table write check in three scenarios), and the register file as it was before the read tree (the read against a sync, and 33 netlist problems). Six bugs planted by hand before the read tree was built were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, the commit not checked again after a sync, a dropped packet that takes no sequence number (the no-room and lost-packet scenarios), and ``TX_LOST`` reading another counter (the reset-value and lost-packet scenarios).
+All twenty-three pass at the host table change. The three repeat rule tests fail on the engine before the table, at every status 6 and at the repeated resend entries. Five bugs planted by hand in the new read path were each caught: the read taken one step early (fourteen scenarios), a pair gated by the wrong select (thirteen), one settle step too few (the commit rule), ``table_we`` one clock late (the table write check in three scenarios), and the register file as it was before the read tree (the read against a sync, and 33 netlist problems). Six bugs planted by hand before the read tree was built were each caught: the repeat rule ignoring the source port, I and Q swapped in the packet buffer, the confirm step not keeping ``spare_dirty``, the commit not checked again after a sync, a dropped packet that takes no sequence number (the no-room and lost-packet scenarios), and ``TX_LOST`` reading another counter (the reset-value and lost-packet scenarios).
 
 The MAC reset model loses the packet it had taken part of and the last whole packet if that ended less than 1,100 clocks before the reset. This is a stand-in for the MAC's own rule, which the Ethernet unit test checks. Not covered here: the unit against the real beam path and MAC (the top-level testbench's job), and resent packets, which need an SDRAM (the ping store's own testbench). The read-only sources are constants in the testbench except the ping number, so the sample edge is shown for ``PING_NUMBER`` alone. The other sources reach the same tree stage through one LUT each.
 

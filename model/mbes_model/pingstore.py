@@ -20,6 +20,7 @@ MALFORMED = 4
 NOT_HELD = 5
 NOT_WRITTEN = 6
 QUEUE_FULL = 7
+PAST_RANGE = 8
 
 # SLOT STATE
 EMPTY = 0
@@ -132,14 +133,17 @@ def slot_view(config, ping, at_ping, at_index):
 def entry_result(config, entry, at_ping, at_index, queued=0):
     """Status and slot word of one entry, checked in the order of the interface.
     `queued` is the number of accepted entries still waiting or being sent."""
-    if entry.first % RANGES_PER_PACKET or entry.count == 0 or entry.first + entry.count > SLOT_ROWS:
+    if entry.first % RANGES_PER_PACKET or entry.count == 0:
         return EntryResult(MALFORMED, 0, 0, 0)
     view = slot_view(config, entry.ping, at_ping, at_index)
+    end = entry.first + entry.count
+    if end > SLOT_ROWS:
+        return EntryResult(PAST_RANGE, view.state, view.mark_low, view.mark_high)
     if view.state == EMPTY:
         return EntryResult(NOT_HELD, 0, 0, 0)
-    end = entry.first + entry.count
     if end > view.mark_high:
-        return EntryResult(NOT_WRITTEN, view.state, view.mark_low, view.mark_high)
+        status = PAST_RANGE if view.state == COMPLETE else NOT_WRITTEN
+        return EntryResult(status, view.state, view.mark_low, view.mark_high)
     if end > view.mark_low:
         raise ValueError("span %d to %d of ping %d meets the mark at index %d of ping %d"
                          % (entry.first, end - 1, entry.ping, at_index, at_ping))

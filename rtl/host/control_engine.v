@@ -1,4 +1,4 @@
-// Control datagram receiver, entry executor and reply sender with the stored last reply.
+// Control datagram receiver, host table, entry executor and reply sender with the stored last reply.
 `default_nettype none
 module control_engine (
     input  wire        clk,
@@ -37,6 +37,9 @@ module control_engine (
     localparam [7:0] RESULT_BAD_OPCODE  = 8'd2;
     localparam [7:0] RESULT_SHORT       = 8'd3;
     localparam [7:0] RESULT_TOO_MANY    = 8'd4;
+    localparam [7:0] RESULT_REPEAT      = 8'd6;
+
+    localparam integer REPEAT_WINDOW_BITS = 10;   // a repeat lies 0 to 1,023 behind the host's last number
 
     // Buffer map: request entries, stored reply, reply of a rejected datagram
     localparam [10:0] STORED_BASE   = 11'h400;
@@ -96,18 +99,12 @@ module control_engine (
     wire [7:0]  count    = header[39:32];
     wire [31:0] sequence_number = header[31:0];
 
-    // stored reply
-    reg        stored_valid;
-    reg [47:0] stored_mac;
-    reg [31:0] stored_ip;
-    reg [15:0] stored_port;
-    reg [31:0] stored_sequence;
+    // stored reply, always that of the most recent table entry's last number
     reg [9:0]  stored_length;
 
     // decision
     reg [7:0]  result;
     reg        keep_reply;              // the reply goes to the stored area
-    reg        repeat_match;
     reg [11:0] payload_length;
     reg [11:0] needed_length;
 
@@ -124,6 +121,81 @@ module control_engine (
     reg [3:0]  fetch_received;
     reg [55:0] entry_word;
     reg [39:0] entry_result;
+
+    // HOST TABLE
+    // Four hosts with the number of their last executed datagram. Age 0 is
+    // the entry executed last, age 3 the one to replace. Ages stay a
+    // permutation of 0 to 3, and an entry that was never written is always
+    // older than every written one.
+
+    reg [3:0]   table_valid;
+    reg [7:0]   table_age;              // entry i at [2i +: 2]
+    reg [191:0] table_mac;
+    reg [127:0] table_ip;
+    reg [63:0]  table_port;
+    reg [127:0] table_last;
+
+    // REPEAT PIPELINE
+    // The lookup runs on every clock. Its inputs hold still from the last
+    // byte of a datagram, and the decision waits in STATE_REPLAY_CHECK until
+    // the fifth stage has them.
+
+    reg [23:0] key_match;               // six 16-bit field compares per entry
+    reg [3:0]  host_hit;
+    reg        hit_any;
+    reg        hit_recent;              // the hit is the entry of the stored reply
+    reg [31:0] hit_last;
+    reg [3:0]  update_select;           // entry written if the datagram is executed
+    reg        difference_any;
+    reg        difference_recent;
+    reg [31:0] difference;              // last - sequence_number, mod 2^32
+    reg [1:0]  selected_age;
+    reg        repeat_found;
+    reg        repeat_stored;
+    reg [3:0]  age_younger;             // age below that of the updated entry
+
+    integer    i, j, k, m;
+    reg [31:0] last_selected;
+    reg        recent_selected;
+    reg [1:0]  age_selected;
+
+    always @* begin
+        last_selected   = 32'd0;
+        recent_selected = 1'b0;
+        age_selected    = 2'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (host_hit[i]) begin
+                last_selected   = last_selected | table_last[32*i +: 32];
+                recent_selected = recent_selected | (table_age[2*i +: 2] == 2'd0);
+            end
+            if (update_select[i])
+                age_selected = age_selected | table_age[2*i +: 2];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            key_match[6*j]     <= table_mac[48*j + 32 +: 16] == source_mac[47:32];
+            key_match[6*j + 1] <= table_mac[48*j + 16 +: 16] == source_mac[31:16];
+            key_match[6*j + 2] <= table_mac[48*j +: 16] == source_mac[15:0];
+            key_match[6*j + 3] <= table_ip[32*j + 16 +: 16] == source_ip[31:16];
+            key_match[6*j + 4] <= table_ip[32*j +: 16] == source_ip[15:0];
+            key_match[6*j + 5] <= table_port[16*j +: 16] == source_port;
+            host_hit[j]        <= table_valid[j] && &key_match[6*j +: 6];
+            update_select[j]   <= hit_any ? host_hit[j] : table_age[2*j +: 2] == 2'd3;
+            age_younger[j]     <= table_age[2*j +: 2] < selected_age;
+        end
+
+        hit_any           <= |host_hit;
+        hit_recent        <= recent_selected;
+        hit_last          <= last_selected;
+        difference_any    <= hit_any;
+        difference_recent <= hit_recent;
+        difference        <= hit_last - sequence_number;
+        selected_age      <= age_selected;
+        repeat_found      <= difference_any && difference[31:REPEAT_WINDOW_BITS] == 22'd0;
+        repeat_stored     <= difference_recent && difference == 32'd0;
+    end
 
     // RECEIVE
 
@@ -252,15 +324,11 @@ module control_engine (
             source_ip            <= 32'd0;
             source_port          <= 16'd0;
             header               <= 64'd0;
-            stored_valid         <= 1'b0;
-            stored_mac           <= 48'd0;
-            stored_ip            <= 32'd0;
-            stored_port          <= 16'd0;
-            stored_sequence      <= 32'd0;
             stored_length        <= 10'd0;
+            table_valid          <= 4'd0;
+            table_age            <= 8'b11_10_01_00;
             result               <= 8'd0;
             keep_reply           <= 1'b0;
-            repeat_match         <= 1'b0;
             payload_length       <= 12'd0;
             needed_length        <= 12'd0;
             reply_base           <= 11'd0;
@@ -349,8 +417,6 @@ module control_engine (
 
                 STATE_CHECK: begin
                     needed_length <= 12'd8 + {1'b0, count, 3'd0};
-                    repeat_match  <= stored_valid && stored_mac == source_mac && stored_ip == source_ip
-                                     && stored_port == source_port && stored_sequence == sequence_number;
                     rx_datagrams  <= rx_datagrams + 1'b1;
                     state         <= STATE_DECIDE;
                 end
@@ -376,16 +442,26 @@ module control_engine (
                     step  <= 4'd0;
                 end
 
-                // A repeat of the last executed datagram from the same host is
-                // answered from the stored reply, before anything is written.
+                // Wait for the repeat pipeline. A repeat of the stored reply's
+                // datagram gets that reply, any other repeat a header with
+                // status 6 in the rejected area. Neither touches the table.
                 STATE_REPLAY_CHECK:
-                    if (keep_reply && repeat_match) begin
-                        reply_base   <= STORED_BASE;
-                        reply_length <= stored_length;
-                        send_index   <= 11'd0;
-                        state        <= STATE_SEND;
-                    end else
-                        state <= STATE_HEADER;
+                    if (step != 4'd3)
+                        step <= step + 1'b1;
+                    else begin
+                        step <= 4'd0;
+                        if (keep_reply && repeat_found && repeat_stored) begin
+                            reply_base   <= STORED_BASE;
+                            reply_length <= stored_length;
+                            send_index   <= 11'd0;
+                            state        <= STATE_SEND;
+                        end else if (keep_reply && repeat_found) begin
+                            result     <= RESULT_REPEAT;
+                            keep_reply <= 1'b0;
+                            state      <= STATE_HEADER;
+                        end else
+                            state <= STATE_HEADER;
+                    end
 
                 // Reply header: the request header and the status byte
                 STATE_HEADER: begin
@@ -393,13 +469,13 @@ module control_engine (
                         write_pointer <= (keep_reply ? STORED_BASE : REJECTED_BASE) + 11'd1;
                         reply_base    <= keep_reply ? STORED_BASE : REJECTED_BASE;
                         buffer_write_address <= keep_reply ? STORED_BASE : REJECTED_BASE;
-                        if (keep_reply) begin
-                            stored_valid    <= 1'b1;
-                            stored_mac      <= source_mac;
-                            stored_ip       <= source_ip;
-                            stored_port     <= source_port;
-                            stored_sequence <= sequence_number;
-                        end
+                        if (keep_reply)
+                            for (k = 0; k < 4; k = k + 1)
+                                if (update_select[k]) begin
+                                    table_valid[k]      <= 1'b1;
+                                    table_age[2*k +: 2] <= 2'd0;
+                                end else if (age_younger[k])
+                                    table_age[2*k +: 2] <= table_age[2*k +: 2] + 2'd1;
                     end else begin
                         write_pointer        <= write_pointer + 1'b1;
                         buffer_write_address <= write_pointer;
@@ -502,6 +578,18 @@ module control_engine (
                 default: state <= STATE_RECEIVE;
             endcase
         end
+
+    // Keys are written without reset, because an entry is only read while
+    // its valid bit is set.
+    always @(posedge clk)
+        if (state == STATE_HEADER && step == 4'd0 && keep_reply)
+            for (m = 0; m < 4; m = m + 1)
+                if (update_select[m]) begin
+                    table_mac[48*m +: 48]  <= source_mac;
+                    table_ip[32*m +: 32]   <= source_ip;
+                    table_port[16*m +: 16] <= source_port;
+                    table_last[32*m +: 32] <= sequence_number;
+                end
 
 endmodule
 `default_nettype wire

@@ -337,7 +337,7 @@ module register_file (
         case ({24'd0, port_address[7:0]})
             ADDRESS_ALIGN_LATENCY: range_ok = (port_wdata >= 32'd4) && (port_wdata <= 32'd24);
             ADDRESS_PING_PERIOD:   range_ok = (port_wdata <= 32'd65535) && (port_wdata[1:0] == 2'd0);
-            ADDRESS_WINDOW:        range_ok = (port_wdata >= 32'd1) && (port_wdata <= 32'd65535);
+            ADDRESS_WINDOW:        range_ok = (port_wdata >= 32'd1) && (port_wdata <= 32'd16384);
             ADDRESS_TX_LEAD:       range_ok = (port_wdata >= 32'd24) && (port_wdata <= 32'd255);
             ADDRESS_BASE_LAG:      range_ok = (port_wdata <= 32'd62);
             ADDRESS_TX_OFFSET, ADDRESS_TX_OFFSET + 1, ADDRESS_TX_OFFSET + 2, ADDRESS_TX_OFFSET + 3:

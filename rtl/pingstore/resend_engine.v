@@ -55,16 +55,18 @@ module resend_engine (
     input  wire          answer_release,
 
     // entry outcomes for the counters
-    output reg  [3:0]    refused                // one-clock pulse, bit k for status 4 + k
+    output reg  [3:0]    refused                // one-clock pulse, bit k for status 4 + k, status 8 on bit 0
 );
 
-    localparam [1:0] SLOT_EMPTY = 2'd0;
+    localparam [1:0] SLOT_EMPTY    = 2'd0;
+    localparam [1:0] SLOT_COMPLETE = 2'd2;
 
     localparam [7:0] STATUS_ACCEPTED   = 8'd0;
     localparam [7:0] STATUS_MALFORMED  = 8'd4;
     localparam [7:0] STATUS_NOT_HELD   = 8'd5;
     localparam [7:0] STATUS_NOT_WRITTEN = 8'd6;
     localparam [7:0] STATUS_QUEUE_FULL = 8'd7;
+    localparam [7:0] STATUS_PAST_RANGE = 8'd8;
 
     localparam [14:0] SLOT_ROWS = 15'd16384;
 
@@ -132,6 +134,7 @@ module resend_engine (
     reg  [11:0] quotient;
     reg  [2:0]  remainder;
     reg         malformed;
+    reg         beyond_slot;            // first + count above the slot's rows
     reg         held;
     reg         written;
     reg         full;
@@ -177,6 +180,7 @@ module resend_engine (
                 CHECK_COMPARE:
                     check_state <= CHECK_DECIDE;
 
+                // Checks in this order, so an entry gets the first status that applies
                 default: begin
                     access_done <= 1'b1;
                     check_state <= CHECK_IDLE;
@@ -186,9 +190,15 @@ module resend_engine (
                         refused[0]    <= 1'b1;
                     end else begin
                         access_rdata <= held ? {check_slot_state, 15'd0, check_mark} : 32'd0;
-                        if (!held) begin
+                        if (beyond_slot) begin
+                            access_status <= STATUS_PAST_RANGE;
+                            refused[0]    <= 1'b1;
+                        end else if (!held) begin
                             access_status <= STATUS_NOT_HELD;
                             refused[1]    <= 1'b1;
+                        end else if (!written && check_slot_state == SLOT_COMPLETE) begin
+                            access_status <= STATUS_PAST_RANGE;
+                            refused[0]    <= 1'b1;
                         end else if (!written) begin
                             access_status <= STATUS_NOT_WRITTEN;
                             refused[2]    <= 1'b1;
@@ -225,7 +235,8 @@ module resend_engine (
         // The slot table is compared here and acted on a clock later. A claim
         // in between is caught by the arbiter at the first read.
         if (check_state == CHECK_COMPARE) begin
-            malformed        <= (remainder != 3'd0) || (check_count == 16'd0) || (check_end > {2'd0, SLOT_ROWS});
+            malformed        <= (remainder != 3'd0) || (check_count == 16'd0);
+            beyond_slot      <= check_end > {2'd0, SLOT_ROWS};
             held             <= (named_state != SLOT_EMPTY) && (named_ping == check_ping);
             written          <= check_end <= {2'd0, named_mark};
             full             <= queue_used[2];

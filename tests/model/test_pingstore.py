@@ -26,9 +26,17 @@ def test_packets_of_a_span():
 
 def test_malformed_first():
     config = short_run()
-    for entry in (ResendEntry(1, 0, 3, 5), ResendEntry(1, 0, 0, 0), ResendEntry(1, 0, 16380, 5)):
+    for entry in (ResendEntry(1, 0, 3, 5), ResendEntry(1, 0, 0, 0), ResendEntry(1, 0, 16383, 5)):
         result = pingstore.entry_result(config, entry, 2, 1000)
         assert (result.status, result.state, result.mark_low, result.mark_high) == (4, 0, 0, 0)
+
+
+def test_past_the_slot_before_held():
+    config = short_run()
+    held = pingstore.entry_result(config, ResendEntry(1, 0, 16380, 5), 2, 1000)
+    assert (held.status, held.state, held.mark_low) == (pingstore.PAST_RANGE, pingstore.COMPLETE, 200)
+    gone = pingstore.entry_result(config, ResendEntry(0, 0, 16380, 5), 2, 1000)
+    assert (gone.status, gone.state, gone.mark_low) == (pingstore.PAST_RANGE, pingstore.EMPTY, 0)
 
 
 def test_only_two_pings_held():
@@ -46,7 +54,7 @@ def test_span_past_the_window_waits_for_nothing():
     during = pingstore.entry_result(config, ResendEntry(2, 0, 195, 10), 2, 6000)
     assert (during.status, during.state) == (pingstore.NOT_WRITTEN, pingstore.WRITING)
     after = pingstore.entry_result(config, ResendEntry(2, 0, 195, 10), 2, 11600)
-    assert (after.status, after.state, after.mark_low, after.mark_high) == (6, 2, 200, 200)
+    assert (after.status, after.state, after.mark_low, after.mark_high) == (8, 2, 200, 200)
 
 
 def test_mark_of_ping_being_written():

@@ -1098,12 +1098,14 @@ void Bench::event_stale_commit(const CaseEvent &event) {
     const ControlReply &reply = host_->reply(commit_sequence_);
     std::string what = "late copy of the commit for ping " + std::to_string(commit_entries_[0].data) + " in ping " +
                        std::to_string(event.ping);
-    if (reply.status != 0)
-        fault(what + ": datagram status " + std::to_string(reply.status));
-    else if (reply.entry_status[0] == 0)
-        fault(what + " was accepted");
+    if (reply.status == 0)
+        fault(what + " was executed again, entry status " +
+              std::to_string(reply.entry_status.empty() ? -1 : reply.entry_status[0]));
+    else if (reply.status != 6 || reply.payload.size() != 9)
+        fault(what + ": datagram status " + std::to_string(reply.status) + " in " +
+              std::to_string(reply.payload.size()) + " bytes, expected the 9-byte repeat notice (status 6)");
     else
-        note(what + " refused with status " + std::to_string(reply.entry_status[0]));
+        note(what + " not executed, datagram status 6");
     check_commit_state(1, "after the late commit");
 }
 
@@ -1193,7 +1195,9 @@ void Bench::event_resend(const CaseEvent &event) {
         if (status == 4 || status == 5)
             consistent &= word == 0;
         else if (status == 6)
-            consistent &= state != 0 && end > mark;
+            consistent &= state == 1 && end > mark;
+        else if (status == 8)
+            consistent &= end > 16384 ? (state != 0 || word == 0) : state == 2 && end > mark;
         else if (status == 0 || status == 7)
             consistent &= state != 0 && end <= mark;
         else
@@ -1235,7 +1239,7 @@ void Bench::event_resend_repeat() {
     const ResendDatagram &datagram = resend_datagrams_.back();
     if (host_->control_sent != datagram.datagrams_before || datagram.epoch != host_->epoch) {
         fault("resend repeat: another datagram came after resend datagram " + std::to_string(datagram.index) +
-              ", so the image no longer remembers it");
+              ", so its reply is no longer the stored one");
         return;
     }
     host_->forget_reply(datagram.sequence);

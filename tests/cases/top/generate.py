@@ -350,8 +350,8 @@ def pingstore_span_past_window():
     config = base_case(36)
     config.events = [resend(2, 6000, (2, 0, 195, 10)), resend(2, 11600, (2, 0, 195, 10)),
                      resend(2, 11700, (2, 0, 195, 5))]
-    notes = ["An entry for range samples 195 to 204 of ping 2, sent while ping 2 is written and",
-             "again after it has ended, is refused both times. A valid entry after them is served."]
+    notes = ["An entry for range samples 195 to 204 of ping 2 is refused with status 6 while ping 2",
+             "is written and with status 8 once it has ended. A valid entry after them is served."]
     return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
 
 
@@ -385,8 +385,8 @@ def pingstore_ping_not_held():
     config.events = [resend(3, 3000, (1, 0, 0, 200), (0, 0, 0, 5), (4, 0, 0, 5), (2, 0, 3, 5),
                             (2, 0, 0, 0), (2, 0, 16380, 5), (2, 0, 0, 10))]
     notes = ["During ping 3, entries for ping 1 (claimed at sync 3), ping 0 and ping 4 are refused",
-             "as not held, and three malformed entries for ping 2 are refused. The last entry, for",
-             "ping 2, is served."]
+             "as not held, two malformed entries for ping 2 are refused, and one that ends past range",
+             "sample 16,384 gets status 8. The last entry, for ping 2, is served."]
     return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
 
 

@@ -45,6 +45,7 @@ WRITE, READ, RESEND = 1, 2, 3
 # The parts of host_path take rst through their own synchronizers and leave reset this many edges after it
 RESET_LATENCY = 3
 UNMAPPED_DATA = 0xDEADBEEF
+REPEAT_STATUS = 6
 
 # Values that the testbench drives on the read-only inputs
 LINK_LOCKED, LINK_IN_USE, PLL_LOCKED = 0b1011, 0b0011, 0b01
@@ -79,6 +80,7 @@ def reset_values():
 
 HOST_A = (0x020000000A01, 0xC0A80102, 40000)
 HOST_B = (0x020000000B02, 0xC0A80103, 40001)
+HOST_C = (0x020000000D03, 0xC0A80104, 40002)
 CONTROL_PORT = 0x4D43
 
 
@@ -478,9 +480,9 @@ def test_ranges(vvp, directory):
     scenario = Scenario("ranges", 8000)
     scenario.reset(1)
     refused = [(ALIGN_LATENCY, 3), (ALIGN_LATENCY, 25), (PING_PERIOD, 14402), (PING_PERIOD, 65536),
-               (WINDOW, 0), (WINDOW, 65536), (TX_LEAD, 23), (TX_LEAD, 256), (BASE_LAG, 63),
+               (WINDOW, 0), (WINDOW, 16385), (WINDOW, 65535), (TX_LEAD, 23), (TX_LEAD, 256), (BASE_LAG, 63),
                (TX_OFFSET, 144001), (TX_OFFSET + 3, 0x80000000), (SHIFT + 1, 32)]
-    accepted = [(ALIGN_LATENCY, 4), (ALIGN_LATENCY, 24), (PING_PERIOD, 65532), (WINDOW, 65535),
+    accepted = [(ALIGN_LATENCY, 4), (ALIGN_LATENCY, 24), (PING_PERIOD, 65532), (WINDOW, 16384),
                 (TX_LEAD, 255), (BASE_LAG, 0), (TX_OFFSET + 2, 144000), (SHIFT + 3, 31)]
     refused_request = writes(HOST_A, 1, refused)
     accepted_request = writes(HOST_A, 2, accepted)
@@ -494,7 +496,7 @@ def test_ranges(vvp, directory):
         check_reply(check, "refused values", log.replies[0], HOST_A, refused_request, 0, [(4, 0)] * len(refused))
         check_reply(check, "accepted values", log.replies[1], HOST_A, accepted_request, 0, [(0, 0)] * len(accepted))
         check_reply(check, "read back", log.replies[2], HOST_A, readback, 0,
-                    [(0, 24), (0, 65532), (0, 65535), (0, 255), (0, 0), (0, 144000), (0, 0), (0, 20),
+                    [(0, 24), (0, 65532), (0, 16384), (0, 255), (0, 0), (0, 144000), (0, 0), (0, 20),
                      (0, 31), (0, 0x40000000)])
     check.equal("restart pulses (two accepted ALIGN_LATENCY writes)", [m for _, m in log.restarts], [0xF, 0xF])
     dirty_after_refused = log.settings_at(1990)
@@ -552,18 +554,27 @@ def test_malformed(vvp, directory):
     return check.failures
 
 
+def check_repeat_notice(check, what, reply, host, request):
+    """A repeat that is not the stored reply's datagram: the 9-byte header with status 6."""
+    check_reply(check, what, reply, host, request, REPEAT_STATUS)
+    check.equal(what + " reply length", len(reply.payload), 9)
+
+
 def test_repeat(vvp, directory):
     check = Check()
-    scenario = Scenario("repeat", 30000, reply_stall=30, rx_gap=20, seed=7)
+    scenario = Scenario("repeat", 50000, reply_stall=30, rx_gap=20, seed=7)
     scenario.reset(1)
     first = writes(HOST_A, 5, [(CONTROL, 0x30), (TABLE + 9, 0xCAFE0001), (WINDOW, 100)])
     changed = writes(HOST_A, 5, [(CONTROL, 0x80)])          # same sequence, other content
     host_a_other_port = (HOST_A[0], HOST_A[1], HOST_A[2] + 1)
     other_port = writes(host_a_other_port, 5, [(CONTROL, 0x10)])
     again_a = writes(HOST_A, 5, [(CONTROL, 0x20)])
+    restarted_a = writes(HOST_A, (5 - 1024) % 2**32, [(CONTROL, 0x20)])
     read_ping = reads(HOST_B, 9, [PING_NUMBER])
     resend = control(HOST_B, RESEND, 10, [(0, 0x00000005)])
-    order = [first, first, changed, other_port, again_a, again_a, read_ping, read_ping, resend, resend, read_ping]
+    poll = reads(HOST_B, 11, [PING_NUMBER])
+    order = [first, first, changed, other_port, again_a, other_port, read_ping, read_ping, resend, resend,
+             poll, resend, restarted_a]
     for number, request in enumerate(order):
         scenario.datagram(10 + 2500 * number, request)
     scenario.event(10 + 2500 * 7 - 100, "ping", 0x1234)     # between the two reads of PING_NUMBER
@@ -574,17 +585,105 @@ def test_repeat(vvp, directory):
         check.equal("repeat gives the stored reply", r[1].raw, r[0].raw)
         check.equal("same sequence, other content, gives the stored reply", r[2].raw, r[0].raw)
         check_reply(check, "other port executes", r[3], host_a_other_port, other_port, 0, [(0, 0)])
-        check_reply(check, "first host again executes", r[4], HOST_A, again_a, 0, [(0, 0)])
-        check.equal("repeat after another host", r[5].raw, r[4].raw)
+        check_repeat_notice(check, "first host's repeat after another host", r[4], HOST_A, again_a)
+        check.equal("other port's repeat gives the stored reply", r[5].raw, r[3].raw)
         check_reply(check, "read", r[6], HOST_B, read_ping, 0, [(0, 0)])
         check.equal("repeated read is not executed again", r[7].raw, r[6].raw)
         check_reply(check, "resend executed, ping not held", r[8], HOST_B, resend, 0, [(5, 0)])
         check.equal("repeated resend", r[9].raw, r[8].raw)
-        check_reply(check, "read after the resend executes", r[10], HOST_B, read_ping, 0, [(0, 0x1234)])
+        check_reply(check, "poll after the resend executes", r[10], HOST_B, poll, 0, [(0, 0x1234)])
+        check_repeat_notice(check, "resend repeated after a poll", r[11], HOST_B, resend)
+        check_reply(check, "1,024 behind the last number executes", r[12], HOST_A, restarted_a, 0, [(0, 0)])
     check.equal("restart pulses", [m for _, m in log.restarts], [0x3, 0x1, 0x2])
     check.equal("table writes", [(a, d) for _, a, d in log.table_writes], [(9, 0xCAFE0001)])
-    check.equal("resend entries started (the repeat starts none)", [e[1:] for e in log.resends],
+    check.equal("resend entries started (no repeat starts one)", [e[1:] for e in log.resends],
                 [(0, 10, 0, 5, 0)])
+    return check.failures
+
+
+def counter_read(host, sequence):
+    """A read whose data changes with every datagram, so an execution shows."""
+    return reads(host, sequence, [RX_DATAGRAMS])
+
+
+def test_host_table(vvp, directory):
+    """Four hosts in the table, a fifth pushing out the least recently executed one, the
+    window of 1,024 numbers at its edges and across the wrap, and a rejected datagram
+    that neither consults nor changes the table."""
+    check = Check()
+    scenario = Scenario("host_table", 80000, reply_stall=10, rx_gap=5, seed=9)
+    scenario.reset(1)
+    hosts = [(0x020000000C00 + n, 0xC0A80110 + n, 41000 + n) for n in range(6)]
+    steps = [
+        (hosts[0], 100, "executed"), (hosts[1], 100, "executed"), (hosts[2], 100, "executed"),
+        (hosts[3], 100, "executed"), (hosts[0], 101, "executed"), (hosts[4], 7, "executed"),
+        (hosts[3], 100, "repeat"), (hosts[0], 101, "repeat"), (hosts[0], 100, "repeat"),
+        (hosts[4], 7, "stored"),
+        (hosts[1], 100, "executed"),                          # pushed out by the fifth host
+        (hosts[5], 1, "malformed"),
+        (hosts[3], 100, "repeat"),                            # still in the table
+        (hosts[2], 100, "executed"),                          # pushed out by hosts[1]
+        (hosts[4], 7 + 2**31, "executed"),                    # 2^31 ahead
+        (hosts[4], 7 + 2**31 - 1023, "repeat"),
+        (hosts[4], 7 + 2**31 - 1024, "executed"),             # a host that restarted its numbering
+        (hosts[4], 7 + 2**31 - 1024, "stored"),
+        (hosts[3], 2**32 - 1, "executed"),                    # pushed out by hosts[2]
+        (hosts[3], 0, "executed"),
+        (hosts[3], 2**32 - 1, "repeat"),                      # one behind across the wrap
+        (hosts[3], 0, "stored"),
+    ]
+    requests = []
+    for number, (host, sequence, _) in enumerate(steps):
+        sequence %= 2**32
+        request = counter_read(host, sequence)
+        if steps[number][2] == "malformed":
+            request = control(host, READ, sequence, [(RX_DATAGRAMS, 0)], count=2)
+        requests.append(request)
+        scenario.datagram(10 + 2500 * number, request)
+    log = scenario.run(vvp, directory)
+    if expect_replies(check, log, len(steps)):
+        executed = {}
+        for number, ((host, sequence, outcome), request, reply) in enumerate(zip(steps, requests, log.replies)):
+            what = "step %d, host %d, sequence 0x%X" % (number, hosts.index(host), sequence % 2**32)
+            if outcome == "executed":
+                check_reply(check, what, reply, host, request, 0, [(0, number + 1)])
+                executed[(host, sequence % 2**32)] = reply.raw
+            elif outcome == "repeat":
+                check_repeat_notice(check, what, reply, host, request)
+            elif outcome == "stored":
+                check.equal(what + " stored reply", reply.raw, executed.get((host, sequence % 2**32)))
+            else:
+                check_reply(check, what, reply, host, request, 3)
+    return check.failures
+
+
+def test_model_counterexamples(vvp, directory):
+    """The message model's shortest counterexamples against the repeat rule, as datagrams in
+    their arrival order: a repeat window of one number (host A's resend N, its resend N + 1,
+    then a late copy of N) and the one-host rule or a table too small for two hosts (host A's
+    resend N, host B's poll, then A's retransmission of N). No late copy may start an entry."""
+    check = Check()
+    scenario = Scenario("model_counterexamples", 30000, reply_stall=10, seed=3, resend_answer=1)
+    scenario.reset(1)
+    resend_n = control(HOST_A, RESEND, 0x20, [(1, 0x00020001)])
+    resend_next = control(HOST_A, RESEND, 0x21, [(1, 0x00020001)])
+    poll_b = reads(HOST_B, 0x400, [PING_NUMBER])
+    resend_c = control(HOST_C, RESEND, 0x30, [(2, 0x00020001)])
+    order = [resend_n, resend_next, resend_n, resend_c, poll_b, resend_c]
+    for number, request in enumerate(order):
+        scenario.datagram(10 + 2500 * number, request)
+    log = scenario.run(vvp, directory)
+    if expect_replies(check, log, len(order)):
+        r = log.replies
+        check_reply(check, "resend N", r[0], HOST_A, resend_n, 0, [resend_answer(0, 1, 0x00020001)])
+        check_reply(check, "resend N + 1", r[1], HOST_A, resend_next, 0, [resend_answer(0, 1, 0x00020001)])
+        check_repeat_notice(check, "late copy of resend N", r[2], HOST_A, resend_n)
+        check_reply(check, "other host's resend", r[3], HOST_C, resend_c, 0, [resend_answer(0, 2, 0x00020001)])
+        check_reply(check, "poll of host B", r[4], HOST_B, poll_b, 0, [(0, 0)])
+        check_repeat_notice(check, "retransmission after another host's poll", r[5], HOST_C, resend_c)
+    check.equal("resend entries started (index, sequence, ping, word, write)",
+                [e[1:] for e in log.resends],
+                [(0, 0x20, 1, 0x00020001, 0), (0, 0x21, 1, 0x00020001, 0), (0, 0x30, 2, 0x00020001, 0)])
     return check.failures
 
 
@@ -613,8 +712,7 @@ def test_resend_entries(vvp, directory):
     log = scenario.run(vvp, directory)
     started = [(e[1], e[2], e[3], e[4], e[5]) for e in log.resends]
     wanted = ([(i, 0x01020304, a, w, 0) for i, (a, w) in enumerate(entries)]
-              + [(i, 0xFFFFFFFF, a, w, 0) for i, (a, w) in enumerate(full)]
-              + [(i, 0x01020304, a, w, 0) for i, (a, w) in enumerate(entries)])
+              + [(i, 0xFFFFFFFF, a, w, 0) for i, (a, w) in enumerate(full)])
     check.equal("resend entries started (index, sequence, ping, word, write)", started, wanted)
     if expect_replies(check, log, len(steps)):
         r = log.replies
@@ -628,8 +726,7 @@ def test_resend_entries(vvp, directory):
                     [resend_answer(i, a, w) for i, (a, w) in enumerate(full)])
         check.equal("longest reply length", len(r[4].payload), 644)
         check.equal("repeated longest resend", r[5].raw, r[4].raw)
-        check_reply(check, "resend from the first host again executes", r[6], HOST_A, first, 0,
-                    [resend_answer(i, a, w) for i, (a, w) in enumerate(entries)])
+        check_repeat_notice(check, "first host's resend after its read and another host", r[6], HOST_A, first)
     check.equal("table writes", log.table_writes, [])
     check.equal("restart pulses", log.restarts, [])
     return check.failures
@@ -699,7 +796,7 @@ def test_commit(vvp, directory):
             scenario.event(cycle - 200, "swap")                # clears the dirty bit first
         scenario.event(cycle, arm, mode)
         scenario.datagram(cycle + 10, request)
-        scenario.datagram(cycle + 1000, reads(HOST_A, 100 + number, [COMMIT, PING_NUMBER]))
+        scenario.datagram(cycle + 1000, reads(HOST_B, 100 + number, [COMMIT, PING_NUMBER]))
         cycle += 2000
     # Not running: any commit is taken.
     scenario.event(cycle, "running", 0)
@@ -1211,6 +1308,8 @@ TESTS = [
     ("value ranges", test_ranges),
     ("malformed datagrams", test_malformed),
     ("repeated sequence numbers", test_repeat),
+    ("host table of four, window edges and wrap", test_host_table),
+    ("repeat rule counterexamples of the message model", test_model_counterexamples),
     ("resend entries to the ping store port", test_resend_entries),
     ("commit rule", test_commit),
     ("register read against a sync", test_read_sample),

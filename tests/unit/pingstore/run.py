@@ -54,7 +54,7 @@ def remainder(ping, sector):
 # A mark of None is checked only for being below the span's end.
 
 CLAIM_ENTRIES = [
-    (2, 0, 0, 3, 6, COMPLETE, 2),
+    (2, 0, 0, 3, 8, COMPLETE, 2),
     (2, 1, 0, 2, 0, COMPLETE, 2),
     (0, 0, 0, 3, 5, NOT_HELD, 0),
     (1, 2, 0, 2, 0, COMPLETE, 2),
@@ -71,14 +71,14 @@ CASES = {
         "entries": [
             (3, 0, 3, 5, 4, None, None),
             (3, 0, 0, 0, 4, None, None),
-            (3, 0, 16380, 5, 4, None, None),
+            (3, 0, 16380, 5, 8, None, None),
             (1, 0, 0, 5, 5, NOT_HELD, 0),
             (9, 0, 0, 5, 5, NOT_HELD, 0),
             (3, 0, 5, 5, 6, WRITING, 7),
             (2, 3, 0, 12, 0, COMPLETE, 12),
-            (2, 2, 10, 5, 6, COMPLETE, 12),
+            (2, 2, 10, 5, 8, COMPLETE, 12),
             (3, 1, 0, 5, 0, WRITING, 7),
-            (3, 0, 10, 5, 6, COMPLETE, 12),
+            (3, 0, 10, 5, 8, COMPLETE, 12),
             (3, 0, 10, 2, 0, COMPLETE, 12),
             (3, 0, 0, 10, 0, COMPLETE, 12),
             (3, 1, 0, 10, 0, COMPLETE, 12),
@@ -118,7 +118,7 @@ CASES = {
         "windows": {0: 16390},
         "entries": [
             (0, 3, 16375, 9, 0, COMPLETE, 16384),
-            (0, 3, 16380, 5, 4, None, None),
+            (0, 3, 16380, 5, 8, COMPLETE, 16384),
             (0, 3, 16380, 4, 0, COMPLETE, 16384),
             (0, 2, 0, 10, 0, COMPLETE, 16384),
         ],
@@ -330,10 +330,10 @@ def main():
 FAULTS = [
     ("mark_any_ping", "write completion moves any ping's mark", "rtl/pingstore/ping_store.v",
      r"^(\s*wire done_owner =).*$", r"\1 1'b1;", "claim_with_write_in_flight",
-     "entry ping 2 sector 0 first 0 count 3: status 0, expected 6"),
+     "entry ping 2 sector 0 first 0 count 3: status 0, expected 8"),
     ("claim_keeps_match", "a claim leaves the ping match of a write in flight", "rtl/pingstore/ping_store.v",
      r"^(\s*assign claimed\[f\] =).*$", r"\1 1'b0;", "claim_with_write_in_flight",
-     "entry ping 2 sector 0 first 0 count 3: status 0, expected 6"),
+     "entry ping 2 sector 0 first 0 count 3: status 0, expected 8"),
     ("compare_of_another_row", "the owner compare ahead of the grant disagrees with the grant clock", "rtl/pingstore/ping_store.v",
      r"^(\s*issue_match <=).*$", r"\1 ~ping_match;", "claim_with_write_in_flight",
      "VIOLATION owner compare"),

@@ -25,6 +25,8 @@ Commands run from the repository root:
 | `response` | linear response of the quantized chain, rejection and ripple, noise prediction |
 | `beam` | steering accumulator, delays and phases, weight tables, beamformer, requantizer, array geometry |
 | `packets` | beam packet encode and decode |
+| `pingstore` | resend entries and their results, resent packets, end answers |
+| `control` | the control engine's repeat rule: host table, stored reply and datagram status 6 |
 | `link` | 8b/10b, CRC-16/CCITT-FALSE, lane frames, the top-level stimulus and its noise generator |
 | `system` | top-level case files and the expected beams of a whole run |
 | `report`, `vectors` | the two commands above |

@@ -60,7 +60,7 @@ A control datagram that gets no reply within 300 µs is sent again with the same
 
 ## Resends
 
-A `resend` event sends one opcode 3 datagram with its entries, through the same retry path as register datagrams, and checks the reply at once. Each entry's status and slot word must obey the ping store part of the interface document (status 4 and 5 with a zero word, status 6 with the span past the mark, status 0 and 7 with the span below it, bits 29 to 15 zero) and must equal the case's `expect_entry` line. Accepted entries join a queue in acceptance order.
+A `resend` event sends one opcode 3 datagram with its entries, through the same retry path as register datagrams, and checks the reply at once. Each entry's status and slot word must obey the ping store part of the interface document (status 4 and 5 with a zero word, status 6 with a slot being written and the span past the mark, status 8 with the span past 16,384 or a complete slot and the span past the mark, status 0 and 7 with the span below it, bits 29 to 15 zero) and must equal the case's `expect_entry` line. Accepted entries join a queue in acceptance order.
 
 Resent packets (flag bit 1) and end answers (from port 0x4D43 to the beam port) are kept with their arrival times. On arrival a resent packet must have a whole header, a first range sample on a packet boundary, truncated clear, the transmit offset remainder of its ping's own committed set, and PPS seconds and ticks equal to the PPS timer model, as a live packet's. Its resend counter must start at 0 after the ping enable and run without gaps. Its words are compared with the expected beams of the ping that it names, so every accepted entry must name a compared ping. An end answer must give the resend counter of the next resent packet.
 
@@ -121,7 +121,7 @@ The health and flash unit is in `clk_dsp`. While `rst_dsp` is high the flash mod
 | `table_load_during_sync` | the mirrored table in eight datagrams across sync P+1, then `COMMIT` = P+1 and `COMMIT` = P+2 | the commit for the running ping is refused, the other accepted |
 | `repeated_commit` | the mirrored table, then `COMMIT` = P+1 sent 180 samples before sync P+1. The PHY loses the reply, and the host sends the same datagram 300 µs later, after the sync | the repeat's reply equals the lost one byte for byte and accepts the commit, so the repeat was not executed again. Afterwards `COMMIT` bits 31:30 read 00 |
 | `table_half_load` | datagrams 0 to 3 of the table not in use (the plain one after a mirrored commit), all before sync P+1, and no commit | `COMMIT` bits 31:30 read 01 |
-| `stale_commit` | the datagram of the last `repeated_commit` once more, with its sequence number, after other datagrams | it is executed, the commit entry has a non-zero status, and `COMMIT` bits 31:30 read 01 |
+| `stale_commit` | the datagram of the last `repeated_commit` once more, with its sequence number, after other datagrams of the same host | it is a repeat whose reply is no longer stored, so it is not executed and gets the 9-byte reply with datagram status 6. `COMMIT` bits 31:30 read 01 |
 | `settings S TICKS M SHIFT` | `TX_OFFSET[S]`, `BASE_LAG` and `SHIFT[S]` in one datagram, read back, then `COMMIT` = P+2, all before sync P+1 | every write accepted and read back as written |
 
 The beams and flags that follow from these events are checked through `expected.bin` and the `expect_flags` lines.

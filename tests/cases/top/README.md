@@ -54,7 +54,7 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `overflow CYCLES` | as `backpressure`, for long enough that the 4 KB beam FIFO overflows | no effect on the beams. Whole packets are dropped, and at least one must be |
 | `repeated_commit` | load the replacement steering table, commit it for ping P+1 shortly before sync P+1 with the reply lost on the line, and send the same datagram again after sync P+1 | pings from P+1 on use the new table |
 | `table_half_load` | write the first half of the table not in use, so that sync P+1 falls after it, and commit nothing | ping P+1 keeps the current table and is flagged steering kept |
-| `stale_commit` | send the datagram of the last `repeated_commit` once more, after other datagrams. It must be executed and its commit refused | no effect |
+| `stale_commit` | send the datagram of the last `repeated_commit` once more, after other datagrams. It must not be executed and gets datagram status 6 | no effect |
 | `settings S TICKS M SHIFT` | write TX_OFFSET[S], BASE_LAG and SHIFT[S] in mid-ping and commit them for ping P+2 | pings from P+2 on use the new values, and ping P+1 is flagged steering kept |
 | `resend PING/SECTOR/FIRST/COUNT ...` | send one resend datagram (opcode 3) with these entries in order, and check its reply against the `expect_entry` lines | no effect on the live beams. Resent packets carry the named ping's expected beams |
 | `resend_repeat` | send the last resend datagram again with its sequence number once its reply has arrived. It must follow that `resend` with no datagram between, so it is given the same ping and index, and the status polls wait for it | the stored reply, byte for byte, and no second execution |
@@ -129,11 +129,11 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `dr18_resend_header_latched` | board B stops early in ping 1, which makes ping 1 invalid, and a resend of all of ping 1 runs across sync 3 | 1 to 3 | ping 1 invalid |
 | `pingstore_end_after_packets` | one packet of ping 2 below its mark, resent while live packets run | 1 to 3 | all clear |
 | `pingstore_repeated_resend` | a resend datagram and its repeat with the same sequence number | 1 to 3 | all clear |
-| `pingstore_span_past_window` | range samples 195 to 204 of ping 2 asked for while it is written and after it has ended, then 195 to 199 | 1 to 3 | all clear |
+| `pingstore_span_past_window` | range samples 195 to 204 of ping 2 asked for while it is written (status 6) and after it has ended (status 8), then 195 to 199 | 1 to 3 | all clear |
 | `pingstore_stop_with_reads_in_flight` | ping 1 sector 0 and ping 2 sector 1 (0 to 19) in one datagram 0.25 ms before sync 3 | 1 to 3 | all clear |
 | `pingstore_writer_never_waits` | three entries of ping 1 stopped by sync 3, then ping 3 sector 3 resent after its window | 1 to 3 | all clear |
 | `pingstore_queue_full` | five entries in one datagram, the fifth refused | 1 to 3 | all clear |
-| `pingstore_ping_not_held` | entries for pings 0, 1 and 4 during ping 3, three malformed entries, then a valid one | 1 to 3 | all clear |
+| `pingstore_ping_not_held` | entries for pings 0, 1 and 4 during ping 3, two malformed entries, one past range sample 16,384 (status 8), then a valid one | 1 to 3 | all clear |
 | `resend_against_live_full_rate` | the whole of ping 1 (160 packets) resent while ping 2's live beams run | 1 to 3 | all clear |
 | `resend_reset_dsp`, `resend_reset_eth_rx`, `resend_reset_eth_tx` | that domain's reset 0.25 ms into a resend of two sectors of ping 1. After the `clk_dsp` reset the restarted run resends ping 1 sector 2 | 1 to 3 (1 and 3 with the transmit reset) | all clear |
 | `pps_time_stamps` | 5 pings, PPS every 3 ms, one PPS edge in the clock of sync 2, the PPS stopped in ping 2 and back in ping 3 | 1 to 3 | all clear |

@@ -8,11 +8,11 @@
 
 | Case | Drives | Checks |
 |---|---|---|
-| `claim_with_write_in_flight` | pings of 3, 2 and 2 range samples with beams 4 clocks apart. Ping 2's sync comes while ping 0's last row write is accepted by the controller and not done (the log records it). Ping 2's beams follow once ping 1's rows are written | ping 2, range samples 0 to 2: status 6, complete, mark 2. Ping 2 sector 1 and ping 1 sector 2 resent with their own rows. Ping 0 not held |
-| `entry_statuses` | four pings of 12 range samples, entries while ping 3 is written and after | status 4 for a first range sample not a multiple of 5, a count of 0 and a span past 16,384. Status 5 for a ping overwritten and one never held. Status 6 while written (state 1, mark 7) and past the window (state 2, mark 12). Status 7 for a fifth entry while the transmitter has no room for two packets. Status 0 with every packet and end answer in acceptance order, a short last packet, and packets held back by `tx_ready` and by `live_busy` |
+| `claim_with_write_in_flight` | pings of 3, 2 and 2 range samples with beams 4 clocks apart. Ping 2's sync comes while ping 0's last row write is accepted by the controller and not done (the log records it). Ping 2's beams follow once ping 1's rows are written | ping 2, range samples 0 to 2: status 8, complete, mark 2. Ping 2 sector 1 and ping 1 sector 2 resent with their own rows. Ping 0 not held |
+| `entry_statuses` | four pings of 12 range samples, entries while ping 3 is written and after | status 4 for a first range sample not a multiple of 5 and a count of 0. Status 8 for a span past 16,384 of the ping being written and for spans past the window of complete pings (state 2, mark 12). Status 5 for a ping overwritten and one never held. Status 6 while written (state 1, mark 7). Status 7 for a fifth entry while the transmitter has no room for two packets. Status 0 with every packet and end answer in acceptance order, a short last packet, and packets held back by `tx_ready` and by `live_busy` |
 | `resend_stopped_by_claim` | a resend of ping 0 held by `tx_ready` when ping 2 claims its slot, with a resend of ping 1 queued behind it in the same datagram, then entries after the claim and after the ping enable falls and rises | whole packets of ping 0 only, then an end answer that says stopped with five range samples per packet sent. Ping 1's packets and end answer follow in order. Ping 0, and ping 1 after the enable rises, are not held |
 | `reset_during_resend` | a `clk_dsp` reset while two accepted resends wait for the transmitter, an entry in the first clock after the release and another once the controller is ready, then a new ping 0 | nothing is sent for the entries accepted before the reset. Both entries after it get status 5 with data 0. The new ping is resent with the resend counter from 0 |
-| `window_past_slot` | one ping of 16,390 range samples, beams 9 clocks apart | range samples 16,375 to 16,383 resent, mark 16,384. A span ending past 16,384 is status 4. Range samples 0 to 9 hold their own data, not range samples 16,384 to 16,389 |
+| `window_past_slot` | one ping of 16,390 range samples, beams 9 clocks apart | range samples 16,375 to 16,383 resent, mark 16,384. A span ending past 16,384 is status 8 with the slot word (complete, mark 16,384). Range samples 0 to 9 hold their own data, not range samples 16,384 to 16,389 |
 
 The claim case takes the place of slow SDRAM bursts in the test plan. The controller fixes the burst length, so the rows are made to arrive faster than the SDRAM takes them instead.
 
@@ -26,8 +26,8 @@ Every case also watches the packet buffers between the resend engine and the out
 
 | Copy | Case | Must be caught as |
 |---|---|---|
-| `ping_store.v`, a write completion moves the mark of whatever ping holds the slot | `claim_with_write_in_flight` | status 0 where 6 is expected |
-| `ping_store.v`, a claim leaves the match bit of a write in flight to its slot | `claim_with_write_in_flight` | status 0 where 6 is expected |
+| `ping_store.v`, a write completion moves the mark of whatever ping holds the slot | `claim_with_write_in_flight` | status 0 where 8 is expected |
+| `ping_store.v`, a claim leaves the match bit of a write in flight to its slot | `claim_with_write_in_flight` | status 0 where 8 is expected |
 | `ping_store.v`, the owner compare registered before the grant is inverted | `claim_with_write_in_flight` | a violation of the owner compare |
 | `resend_output.v`, a resent packet starts with `live_busy` high | `entry_statuses` | a record started against the output rule |
 | `resend_output.v`, a resent packet starts with `tx_room_two` low | `entry_statuses` | a record started against the output rule |
