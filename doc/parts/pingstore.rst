@@ -468,7 +468,7 @@ Results
      - 18,588,962
      - 68 s
 
-These are from ``make model MODEL_THREADS=4`` on the working tree of the host table change, with other jobs on the machine. Without ``MODEL_THREADS`` Rumur takes every core, and the one-host size took 74 s in an earlier run of the same model on 4 threads, so the times change with the load while the state counts stay the same. The one-host size now carries the host table and the result of each datagram for the reply check, and has 7.26 million states where the model before the host table had 4.81 million.
+These are from ``make model MODEL_THREADS=4`` on the working tree of the host table change, with other jobs on the machine. Without ``MODEL_THREADS`` Rumur takes every core, and the one-host size took 74 s in an earlier run of the same model on 4 threads, so the times change with the load while the state counts stay the same. The one-host size now carries the host table and the result of each datagram for the reply check, and has 7.26 million states where the model before the host table had 4.81 million. ``make model-bugs`` took about 6 minutes in the same run, most of it the liveness variant on one thread.
 
 Before the cuts above, the first message model (four rows per slot, every ping flaggable, two datagrams in flight each way and 52 request choices) explored 437 million states in 300 s without finishing.
 

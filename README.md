@@ -63,7 +63,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26 | `tests/top/`, `doc/design_review.rst` |
 | Line coverage of the RTL by the top-level cases | 96.9 % (5,015 of 5,173 lines; Verilator line coverage, which counts blocks), 39 cases, at commit `b68e780` | `TOP_COVERAGE=1 tests/top/run_all.sh` |
-| Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
+| Resend protocol and repeat rule model check | message model with one host 7.3 M states and with two hosts and the host table 5.0 M states, pipeline model 5.2 M states, all pass; 14 planted faults caught, among them the repeat rule before the host table | `make model MODEL_THREADS=4`, `make model-bugs`, at the host table change (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
