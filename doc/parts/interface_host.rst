@@ -271,6 +271,8 @@ The rule gives these outcomes for the cases that a network and several hosts pro
    * - host A's N, then N - 1,024
      - executed
 
+A host that restarts its numbering is executed again only if its new numbers lie more than 1,023 behind its last one or ahead of it. A host that restarts at 0 after fewer than 1,024 datagrams gets status 6 for its first new ones, until its numbers pass L, unless four other hosts have pushed it out of the table or a reset has cleared it.
+
 Note that a host learns from status 6 only that the datagram was executed before. Its entry results are lost with the earlier reply, and a host that needs them must read the state again with a new datagram.
 
 ``RX_DATAGRAMS`` counts every datagram with a complete source address, rejected and repeated ones included.

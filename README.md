@@ -90,7 +90,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK. The SDRAM budget is derived by hand from the Trellis figures with assumed part and board figures; the link receive windows and RGMII have no budget yet. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated. The testbench drives the SDRAM clock at 180 degrees while PLL A gives 210.
 7. **Clock crossings are not bounded in the routed delays.** Gray-coded counters need their bit skew under one destination period; out of context it was under 1.7 ns, but no check runs on the full device. The link's slot index record relies on an argued write order against the CRC-good bit, not a simulation.
-8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
+8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Beams around a link stop differ from the model (DR-29).** The model zeroes a stopped board from the stop on; the RTL's beams differ in the range samples whose filter history holds the stop (3,176 words in 31 range samples in a trial). The cause is not traced; the compared cases keep stops outside compared filter histories.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
