@@ -119,7 +119,7 @@ The repeat rule of the interface document needs the last sequence number of ever
 
 The ages stay a permutation of 0 to 3 from reset on, so the entry to replace is the one with age 3, and an entry that was never written is older than every written one. The stored reply always belongs to the entry of age 0 and its L, because both change only when a datagram is executed. The engine therefore keeps no separate source and sequence number for the stored reply, and a repeat gets the stored reply exactly when it hits the age 0 entry with s = L. The keys are written without reset, because an entry is read only while it is valid.
 
-A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers, which would be several LUT levels and a carry chain in one clock. It is pipelined instead over five register stages that run on every clock from the registers of the datagram, which hold still from its last byte until the next datagram:
+A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers, which would be several LUT levels and a carry chain in one clock. It is pipelined instead over register stages that run on every clock from the registers of the datagram, which hold still from its last byte until the next datagram:
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +131,13 @@ A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers,
    * - 2
      - hit per entry, the AND of its compares and its valid bit
    * - 3
-     - any hit, L of the hit entry, whether the hit entry has age 0. In the next clock, the entry to write (the hit, or age 3)
+     - any hit, L of the hit entry, whether the hit entry has age 0
    * - 4
-     - L - s modulo 2^32, and the age of the entry to write
+     - L - s modulo 2^32, and the entry to write (the hit, or the entry of age 3)
    * - 5
-     - repeat (a hit with bits 31:10 of the difference zero), repeat of the stored reply (a hit of age 0 with a zero difference), and for each entry whether its age is below that of the entry to write
+     - repeat (a hit with bits 31:10 of the difference zero), repeat of the stored reply (a hit of age 0 with a zero difference), and the age of the entry to write
+   * - 6
+     - for each entry, whether its age is below that of the entry to write. Only the table write uses it, a clock after the decision
 
 The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. Synthesized alone (``yosys -p "read_verilog rtl/host/control_engine.v rtl/host/stream_fifo.v; synth_ecp5 -top control_engine; stat"``), the engine grows from 742 to 1,076 LUT4, 141 to 157 CCU2C and 761 to 1,263 flip-flops with the table. It was not timed out of context or in the full device, and the unit's timing figures below are from before the table.
 
