@@ -65,7 +65,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-29 | `tests/top/`, `doc/design_review.rst` |
 | Line coverage of the RTL by the top-level cases | 96.9 % (5,015 of 5,173 lines; Verilator line coverage, which counts blocks), 39 cases, at commit `b68e780` | `TOP_COVERAGE=1 tests/top/run_all.sh` |
-| Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
+| Resend protocol and repeat rule model check | message model with one host 7.3 M states and with two hosts and the host table 5.0 M states, pipeline model 5.2 M states, all pass; 14 planted faults caught, among them the repeat rule before the host table | `make model MODEL_THREADS=4`, `make model-bugs`, at the host table change (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
@@ -93,14 +93,14 @@ Each entry says what is missed or weak and why. Figures name their run.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. Two are negative as built. The RGMII receive hold margin is -0.198 to -2.198 ns, because RXC reaches the IDDRX1F cells through the global network while the PHY's clock delay already centres the data (DR-30). The links have no eye training, and at the reset value of `LINK_DELAY` (0 taps) each lane's late side is short by 0.405 ns, so a host must sweep the taps, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
 7. **Clock crossings are not bounded in the routed delays.** Gray-coded counters need their bit skew under one destination period; out of context it was under 1.7 ns, but no check runs on the full device. The link's slot index record relies on an argued write order against the CRC-good bit, not a simulation.
-8. **The repeat rule remembers one datagram from one host.** A late retransmission, two hosts taking turns, or a resend datagram repeated after any other datagram (a status poll, say) is executed again, and a repeated resend then sends its packets and end answers twice (DR-28). A `clk_dsp` reset forgets the stored reply.
+8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).
 14. **Resource figures against the requirements' estimates.** The link path uses about 1,342 LUT4 per board against 1,100; the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
-15. **Ping store limits.** Range samples from 16,384 on are not stored and a resend past them is malformed, while `WINDOW` accepts up to 65,535. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
+15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
 16. **SDRAM controller margins.** The longest row refresh interval is 63.92 ms against 64 ms. A `clk_dsp` reset restarts the power-up sequence, so no refresh is issued for about 107 us and a row open at the reset stays open about 100 us, near tRAS max if the reset is held long; the data is given up at that reset anyway. `write_wait_max` counts the power-up after a reset. DQM never masks and CKE never drops after power-up. Timers hold 63 clocks, so a part figure above 656 ns would be cut short.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
 18. **Packetizer.** A packet in progress when its group is overtaken is rolled back and counted in `TX_DROPPED`, conservatively. A ping that ends without its last range sample loses its open group uncounted.
