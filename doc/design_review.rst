@@ -146,8 +146,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-27
      - The beam stream multiplexer keeps ``live_ready`` and ``store_ready`` high while its own reset is asserted (found by a probe of its unit testbench).
      - minor
-     - None in the multiplexer. Inside ``host_path`` the packetizer and the ping store are reset by the same ``clk_dsp`` reset, so neither offers a byte while the multiplexer is in reset.
-     - ``resend_stream_unit`` (probe); open, in the known issues
+     - The multiplexer's FIFO space term follows its reset, so ``live_ready`` and ``store_ready`` are low while the reset is asserted, and a byte offered in the first clock after the release is taken. The other ready outputs of ``host_path`` (``rx_ready`` and the control engine's own) already followed their resets.
+     - ``resend_stream_unit``: the bench asserts in every clock of every step that neither ready is high in reset, with resets in a live record, in a stalled store record and with both sources offering through the reset, each followed by a byte in the first clock after it. The assertion fails on the multiplexer before the fix, in all three reset steps
    * - DR-28
      - The repeat rule keeps one datagram, so a resend datagram sent again after any other datagram (a status poll, say) is executed again and its packets and end answers come twice.
      - minor

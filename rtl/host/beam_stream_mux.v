@@ -43,7 +43,9 @@ module beam_stream_mux (
     reg  [3:0] read_pointer;
     reg  [4:0] count;
 
-    wire space = !count[4];
+    // Space follows the reset itself, so neither ready is high in reset and a
+    // byte offered in the first clock after it is taken.
+    wire space = !rst && !count[4];
     wire push  = merged_valid && space;
     wire pop   = out_valid && out_ready;
 

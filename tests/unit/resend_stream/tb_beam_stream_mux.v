@@ -172,6 +172,8 @@ module tb_beam_stream_mux;
         if (rst) begin
             if (out_valid)
                 fail("out_valid during reset");
+            if (live_ready || store_ready)
+                fail("ready high while the multiplexer is in reset");
             live_in = 0; live_out = 0; store_in = 0; store_out = 0;
             taken_open  = 1'b0;
             output_open = 1'b0;
@@ -429,6 +431,24 @@ module tb_beam_stream_mux;
         @(posedge clk);
         if (!store_take)
             fail("store byte in the first clock after reset not taken");
+        drain;
+
+        // The sources stay out of reset and keep offering their bytes, which
+        // no ready may take until the multiplexer has left its reset.
+        step("reset with the sources running");
+        live_record(200, 1'b0);
+        store_record(200);
+        clocks(40);
+        @(negedge clk);
+        rst = 1'b1;
+        clocks(6);
+        if (!(live_valid || store_valid))
+            fail("testbench: no byte offered through the reset");
+        @(negedge clk);
+        rst = 1'b0;
+        @(posedge clk);
+        if (!(live_take || store_take))
+            fail("byte in the first clock after reset not taken");
         drain;
 
         step("random records, gaps and stalls");

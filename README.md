@@ -112,5 +112,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
-30. **Beam stream multiplexer ready during its reset (DR-27).** Its ready outputs stay high while its own reset is asserted; inside `host_path` both sources are reset with it.
-31. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
+30. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.

@@ -16,6 +16,7 @@ Every clock the bench checks that:
 - the output byte holds while `out_ready` is low and is never unknown
 - no more than 16 bytes are held
 - `out_valid` is low throughout a reset
+- `live_ready` and `store_ready` are low throughout a reset
 
 | Step | Drives |
 |---|---|
@@ -30,9 +31,10 @@ Every clock the bench checks that:
 | both sources ready at the boundary after a live or a store record | the next records of both streams offered in the clock after the last byte |
 | both sources ready at the boundary, output full | two records of each kind queued behind a full FIFO |
 | reset in a live record, reset in a store record | the sources are reset with the multiplexer, once with the output stalled, and a byte offered at the first edge after the release must be taken |
+| reset with the sources running | both sources stay out of reset and offer bytes through a reset of 7 clocks in the middle of their records, and a byte offered in the first clock after the release must be taken |
 | random records, gaps and stalls | 600 records of 1 to 90 bytes, one in eight live records aborted |
 
-The bench resets the sources with the multiplexer, as `host_path` does. The multiplexer's own ready outputs do not follow its reset. A probe that held `rst` high and offered a byte showed `live_ready` and `store_ready` high, so a source that stayed out of reset would lose that byte.
+The first two reset steps reset the sources with the multiplexer, as `host_path` does. The third keeps them running, so a ready that were high in reset would take a byte into a FIFO that is being cleared. With the multiplexer as it was before its FIFO space followed the reset, the ready check failed in all three reset steps (eight clocks, `ready high while the multiplexer is in reset`), because a source still offers its byte in the first clock of the reset.
 
 ## resend_output
 
