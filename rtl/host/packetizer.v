@@ -68,6 +68,46 @@ module packetizer (
         buffer_out  <= buffer_read;
     end
 
+    // BEAM MARKS
+    // The range and index compares are registered a clock behind the buffer
+    // write, together with every field that a due group takes, so the group
+    // decisions below start from flops. Groups therefore fall due a clock
+    // after beam 63 is written, and all later steps move with them.
+
+    reg         mark_valid;
+    reg         mark_start;                 // beam 0 of a range sample
+    reg         mark_end;                   // beam 63
+    reg         mark_range_zero;
+    reg         mark_last_range;
+    reg  [15:0] mark_range;
+    reg  [3:0]  mark_saturated;
+    reg  [31:0] mark_ping;
+    reg  [6:0]  mark_ping_flags;
+    reg  [3:0]  mark_links_out;
+    reg  [47:0] mark_tx_remainder;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            mark_valid <= 1'b0;
+            mark_start <= 1'b0;
+            mark_end   <= 1'b0;
+        end else begin
+            mark_valid <= beam_valid;
+            mark_start <= beam_valid && (beam_index == 6'd0);
+            mark_end   <= beam_valid && (beam_index == 6'd63);
+        end
+
+    always @(posedge clk) begin
+        mark_range_zero   <= beam_range == 16'd0;
+        mark_last_range   <= beam_last_range;
+        mark_range        <= beam_range;
+        mark_saturated    <= beam_saturated;
+        mark_ping         <= beam_ping;
+        mark_ping_flags   <= beam_ping_flags;
+        mark_links_out    <= beam_links_out;
+        mark_tx_remainder <= beam_tx_remainder;
+    end
+
     // GROUP TRACKING
     // A group is five consecutive range samples, fewer at the end of a ping.
     // After a reset, collection waits for range sample 0 of a ping.
@@ -75,21 +115,23 @@ module packetizer (
     reg         synced;
     reg         group_open;
     reg  [2:0]  position;
+    reg         group_full;                 // position is 4
     reg  [15:0] group_first;
+    reg  [15:0] group_target;               // group_first + 8
     reg  [3:0]  group_saturated;
     reg  [63:0] group_stamp;
 
-    wire range_start = beam_valid && (beam_index == 6'd0);
-    wire range_end   = beam_valid && (beam_index == 6'd63);
-    wire new_group   = range_start && ((beam_range == 16'd0) || (synced && (!group_open || position == 3'd4)));
-    wire group_due   = range_end && group_open && ((position == 3'd4) || beam_last_range);
+    wire new_group = mark_start && (mark_range_zero || (synced && (!group_open || group_full)));
+    wire group_due = mark_end && group_open && (group_full || mark_last_range);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             synced          <= 1'b0;
             group_open      <= 1'b0;
             position        <= 3'd0;
+            group_full      <= 1'b0;
             group_first     <= 16'd0;
+            group_target    <= 16'd8;
             group_saturated <= 4'd0;
             group_stamp     <= 64'd0;
         end else begin
@@ -97,14 +139,18 @@ module packetizer (
                 synced          <= 1'b1;
                 group_open      <= 1'b1;
                 position        <= 3'd0;
-                group_first     <= beam_range;
-                group_saturated <= beam_saturated;
+                group_full      <= 1'b0;
+                group_first     <= mark_range;
+                group_target    <= mark_range + 16'd8;
+                group_saturated <= mark_saturated;
                 group_stamp     <= {stamp_seconds, stamp_ticks};
             end else begin
-                if (range_start && group_open)
-                    position <= position + 1'b1;
-                if (beam_valid)
-                    group_saturated <= group_saturated | beam_saturated;
+                if (mark_start && group_open) begin
+                    position   <= position + 1'b1;
+                    group_full <= position == 3'd3;
+                end
+                if (mark_valid)
+                    group_saturated <= group_saturated | mark_saturated;
                 if (group_due)
                     group_open <= 1'b0;
             end
@@ -116,6 +162,7 @@ module packetizer (
     reg         pending_overtaken;
     reg  [31:0] pending_ping;
     reg  [15:0] pending_first;
+    reg  [15:0] pending_target;
     reg  [2:0]  pending_count;
     reg  [6:0]  pending_flags;
     reg  [3:0]  pending_saturated;
@@ -126,8 +173,7 @@ module packetizer (
     // A group is overtaken when range sample first + 8 starts to overwrite its
     // first slot, or when a new ping starts while it still waits. Its unsent
     // packets are dropped.
-    wire [15:0] pending_distance = beam_range - pending_first;
-    wire        pending_overrun  = range_start && ((beam_range == 16'd0) || (pending_distance == 16'd8));
+    wire pending_overrun = mark_start && (mark_range_zero || (mark_range == pending_target));
 
     // SENDER STATE
 
@@ -139,6 +185,7 @@ module packetizer (
     reg         work_overtaken;
     reg  [31:0] work_ping;
     reg  [15:0] work_first;
+    reg  [15:0] work_target;
     reg  [2:0]  work_count;
     reg  [6:0]  work_flags;
     reg  [3:0]  work_saturated;
@@ -154,11 +201,10 @@ module packetizer (
     reg         in_header;
     reg         ping_enable_previous;
 
-    wire [15:0] work_distance = beam_range - work_first;
-    wire        work_overrun  = range_start && ((beam_range == 16'd0) || (work_distance == 16'd8));
+    wire work_overrun = mark_start && (mark_range_zero || (mark_range == work_target));
 
-    wire take_pending  = (send_state == SEND_IDLE) && pending_valid;
-    wire pending_lost  = group_due && pending_valid && !take_pending;
+    wire take_pending = (send_state == SEND_IDLE) && pending_valid;
+    wire pending_lost = group_due && pending_valid && (send_state != SEND_IDLE);
 
     // OUTPUT PIPELINE
     // issue, EBR read, EBR output register, byte select, FIFO
@@ -194,10 +240,10 @@ module packetizer (
 
     // A packet whose group is overtaken while it is being written could read
     // newer range samples, so it ends with an abort marker and the MAC queue
-    // rolls it back. The abort follows the registered overtaken bit, a clock
-    // after the first overwrite. A byte issued in that clock is read after
-    // beam 0 of the group's first slot is overwritten, but it is never a
-    // packet's last byte (beam 63), so its packet is still aborted.
+    // rolls it back. The abort follows the registered overtaken bit, two
+    // clocks after the first overwrite. A byte issued in those clocks can read
+    // beam 0 or 1 of the group's first slot after it was overwritten, but it
+    // is never a packet's last byte (beam 63), so its packet is still aborted.
     wire        issue_abort  = issue && work_overtaken;
     wire        issue_end    = issue_abort || (issue && issue_last);
     reg         aborted;                // counted as dropped a clock later
@@ -266,7 +312,8 @@ module packetizer (
 
     wire decide       = (send_state == SEND_START) && drained;
     wire drop_now     = decide && (work_overtaken || !beam_tx_room);
-    wire [2:0] dropped_step = pending_lost ? 3'd4 : 3'd0;
+    wire [2:0] dropped_step  = pending_lost ? 3'd4 : 3'd0;
+    wire [2:0] sequence_step = {pending_lost, 1'b0, decide};
 
     // Drops are counted a clock late, so that beam_tx_room does not reach the
     // counter's carry chain in the clock it is sampled
@@ -302,6 +349,7 @@ module packetizer (
             pending_overtaken    <= 1'b0;
             pending_ping         <= 32'd0;
             pending_first        <= 16'd0;
+            pending_target       <= 16'd8;
             pending_count        <= 3'd0;
             pending_flags        <= 7'd0;
             pending_saturated    <= 4'd0;
@@ -312,6 +360,7 @@ module packetizer (
             work_overtaken       <= 1'b0;
             work_ping            <= 32'd0;
             work_first           <= 16'd0;
+            work_target          <= 16'd8;
             work_count           <= 3'd0;
             work_flags           <= 7'd0;
             work_saturated       <= 4'd0;
@@ -342,13 +391,14 @@ module packetizer (
             if (group_due) begin
                 pending_valid     <= 1'b1;
                 pending_overtaken <= 1'b0;
-                pending_ping      <= beam_ping;
+                pending_ping      <= mark_ping;
                 pending_first     <= group_first;
+                pending_target    <= group_target;
                 pending_count     <= position + 1'b1;
-                pending_flags     <= beam_ping_flags;
-                pending_saturated <= group_saturated | beam_saturated;
-                pending_links     <= beam_links_out;
-                pending_remainder <= beam_tx_remainder;
+                pending_flags     <= mark_ping_flags;
+                pending_saturated <= group_saturated | mark_saturated;
+                pending_links     <= mark_links_out;
+                pending_remainder <= mark_tx_remainder;
                 pending_stamp     <= group_stamp;
             end
 
@@ -359,6 +409,7 @@ module packetizer (
                         work_overtaken <= pending_overtaken || pending_overrun;
                         work_ping      <= pending_ping;
                         work_first     <= pending_first;
+                        work_target    <= pending_target;
                         work_count     <= pending_count;
                         work_flags     <= pending_flags;
                         work_saturated <= pending_saturated;
@@ -411,7 +462,7 @@ module packetizer (
             if (ping_enable && !ping_enable_previous)
                 sequence_number <= 32'd0;
             else
-                sequence_number <= sequence_number + {31'd0, decide} + {29'd0, dropped_step};
+                sequence_number <= sequence_number + {29'd0, sequence_step};
 
             // An abort is counted in the clock after its issue, when no
             // decision can be made, so it never meets drop_now.
