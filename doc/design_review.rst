@@ -158,3 +158,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-30
+     - The register file, the health and flash unit and the resend engine load identical port registers from the access port, and synthesis merged them into one set placed beside one of the units. Out of context, seed 2 then missed 128 MHz (122.1 MHz) on a path from the resend engine's ``port_wdata`` across 1.6 ns of route into the register file's range check.
+     - minor
+     - Each unit's port register block is marked ``keep``.
+     - ``host_unit``: the netlist check fails if two of the three units share a port register, and a planted copy without ``keep`` is caught; ``host_path`` out of context

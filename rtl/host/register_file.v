@@ -263,6 +263,9 @@ module register_file (
     wire port_own = !(port_address[31:4] == 28'h0000008 || port_address[31:4] == 28'h000000A
                       || port_address[31:6] == 26'h0000008);
 
+    // The other units that answer the access port load identical registers,
+    // and synthesis merges them into one set unless each is kept.
+    (* keep *)
     always @(posedge clk) begin
         port_write   <= access_write;
         port_address <= access_address;

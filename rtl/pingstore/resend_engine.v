@@ -102,6 +102,9 @@ module resend_engine (
         else
             port_start <= access_start;
 
+    // The other units that answer the access port load identical registers,
+    // and synthesis merges them into one set unless each is kept.
+    (* keep *)
     always @(posedge clk) begin
         port_address  <= access_address;
         port_wdata    <= access_wdata;

@@ -1203,6 +1203,33 @@ def test_structure_access_fault(vvp, directory):
     return []
 
 
+def test_structure_merged_ports(vvp, directory):
+    """Port registers of the register file, the health unit and the resend engine without their keep
+    attribute are merged by synthesis into one set, which the structure check must report."""
+    directory.mkdir(parents=True, exist_ok=True)
+    mark = "    (* keep *)\n    always @(posedge clk) begin\n"
+    sources = []
+    for source in SOURCES:
+        if Path(source).name in ("register_file.v", "health_flash.v", "resend_engine.v"):
+            text = Path(source).read_text()
+            if text.count(mark) != 1:
+                return ["kept port register block not found once in %s" % source]
+            planted = directory / Path(source).name
+            planted.write_text(text.replace(mark, "    always @(posedge clk) begin\n"))
+            sources.append(str(planted))
+        else:
+            sources.append(str(source))
+    command = [sys.executable, str(STRUCTURE), "--work", str(directory), "--rtl"] + sources
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    (directory / "structure.log").write_text(result.stdout + result.stderr)
+    if not re.search(r"^\d+ structure problems$", result.stdout, re.MULTILINE):
+        return ["structure check gave no result: " + (result.stdout + result.stderr)[-2000:]]
+    caught = [line for line in result.stdout.splitlines() if line.startswith("FAIL copies merged: registers.port_")]
+    if result.returncode == 0 or len(caught) != 2:
+        return ["merged port registers not caught"]
+    return []
+
+
 TESTS = [
     ("reset values and an access in the first cycle after reset", test_reset_values),
     ("register writes and reads", test_write_read),
@@ -1225,6 +1252,7 @@ TESTS = [
     ("lost packets and drops against the sequence numbers", test_lost_reconcile),
     ("netlist structure", test_structure),
     ("netlist structure catches a range check ahead of the port registers", test_structure_access_fault),
+    ("netlist structure catches merged port registers", test_structure_merged_ports),
 ]
 
 

@@ -40,8 +40,11 @@ ACCESS_TARGETS = ("control.", "registers.port_", "health.port_", "store.store.en
 ACCESS_INPUTS = ("registers.access_", "health.access_", "store.store.engine.access_")
 ACCESS_LEVELS = 3
 
-# Registers that must stay separate cells
-COPIES = [["registers.index", "registers.select_index"]]
+# Registers that must stay separate cells. The three units that answer the
+# access port load identical port registers, which synthesis would merge.
+COPIES = [["registers.index", "registers.select_index"],
+          ["registers.port_address", "health.port_address", "store.store.engine.port_address"],
+          ["registers.port_wdata", "health.port_wdata", "store.store.engine.port_wdata"]]
 
 # A reset synchronizer keeps its own hierarchy through flatten, and its output is a flop
 STORAGE = ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "reset_sync")
