@@ -249,11 +249,16 @@ module sdram_controller #(
 
     wire do_precharge = slot_free && (precharge_ready != 4'd0);
 
-    wire do_activate = slot_free && (precharge_ready == 4'd0) && next_valid && !active_valid
+    // An activate and a refresh both need !active_valid, in which case
+    // start_transfer is low, so they take the slot without it. This keeps the
+    // burst start decision out of their cone.
+    wire slot_free_unopened = running && !stop_due;
+
+    wire do_activate = slot_free_unopened && (precharge_ready == 4'd0) && next_valid && !active_valid
                        && (refresh_owed == 3'd0) && (rfc_wait == 6'd0) && (rrd_wait == 6'd0)
                        && activate_ready[next_bank] && burst_near_end;
 
-    wire do_refresh = slot_free && (precharge_ready == 4'd0) && (refresh_owed != 3'd0)
+    wire do_refresh = slot_free_unopened && (precharge_ready == 4'd0) && (refresh_owed != 3'd0)
                       && !in_burst && !active_valid && (rfc_wait == 6'd0) && (bank_open == 4'd0)
                       && (activate_ready == 4'b1111);
 
@@ -360,12 +365,18 @@ module sdram_controller #(
                 rfc_wait <= rfc_wait - 6'd1;
         end
 
+    // The row is reset, because the address pins carry it between commands
+    always @(posedge clk or posedge rst)
+        if (rst)
+            next_row <= 13'd0;
+        else if (cmd_valid && cmd_ready)
+            next_row <= cmd_row;
+
     // command fields, no reset
     always @(posedge clk) begin
         if (cmd_valid && cmd_ready) begin
             next_write  <= cmd_write;
             next_bank   <= cmd_bank;
-            next_row    <= cmd_row;
             next_column <= cmd_column;
             next_length <= cmd_length;
         end
@@ -416,28 +427,36 @@ module sdram_controller #(
     reg [12:0] command_address;
 
     always @(*) begin
-        command         = CMD_NOP;
-        command_bank    = 2'd0;
-        command_address = 13'd0;
-        if (!running) begin
-            command         = init_command;
-            command_address = (init_state == INIT_WAIT) ? 13'h0400 : MODE_REGISTER;  // A10 for PRECHARGE ALL
-        end else if (start_transfer) begin
-            command         = active_write ? CMD_WRITE : CMD_READ;
-            command_bank    = active_bank;
-            command_address = {4'b0000, active_column};
+        command      = CMD_NOP;
+        command_bank = 2'd0;
+        if (!running)
+            command = init_command;
+        else if (start_transfer) begin
+            command      = active_write ? CMD_WRITE : CMD_READ;
+            command_bank = active_bank;
         end else if (burst_stop)
             command = CMD_STOP;
         else if (do_precharge) begin
             command      = CMD_PRECHARGE;
             command_bank = precharge_bank;
         end else if (do_activate) begin
-            command         = CMD_ACTIVE;
-            command_bank    = next_bank;
-            command_address = next_row;
+            command      = CMD_ACTIVE;
+            command_bank = next_bank;
         end else if (do_refresh)
             command = CMD_REFRESH;
     end
+
+    // The address is chosen without the command decision, because NOP, STOP
+    // and REFRESH ignore it. A READ or WRITE can only start with an opened
+    // command, and an ACTIVE only without one. A10 stays low whenever a
+    // PRECHARGE may be due, which keeps that precharge to a single bank.
+    always @(*)
+        if (!running)
+            command_address = (init_state == INIT_WAIT) ? 13'h0400 : MODE_REGISTER;  // A10 for PRECHARGE ALL
+        else if (active_valid)
+            command_address = {4'b0000, active_column};
+        else
+            command_address = {next_row[12:11], next_row[10] && (precharge_ready == 4'd0), next_row[9:0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
