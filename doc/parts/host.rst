@@ -193,7 +193,7 @@ The beam path makes the same check again at its sync, on the spare set as it sta
 Beam packets
 ------------
 
-The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. It comes from the requantizer across the die, and the packetizer compares its range and index in several levels, so ``host_path`` registers the whole stream (247 bits) once on entry. The one-clock delay changes nothing else. In particular a group's first beam still reaches the packetizer no later than the clock of the next ``sync_strobe``, so it takes the stamp of its own ping. The packetizer writes the stream into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
+The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. It comes from the requantizer across the die, and the packetizer compares its range and index in several levels, so ``host_path`` registers the whole stream (247 bits) once on entry. The packetizer writes each beam into its buffer from these registers and takes the range and index compares, with the header fields of the beam, into a second register stage, from which every group decision starts. A group therefore falls due two clocks after its last beam enters the unit. Neither delay changes anything else. In particular a group's first beam is taken more than one output period before the next ``sync_strobe``, so it takes the stamp of its own ping. The packetizer writes the stream into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
 
 The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the beam stream multiplexer and then samples ``beam_tx_room``. The multiplexer can still hold up to 16 of those bytes, so a packet given room can wait for them at the MAC's queue, but it is never dropped for them. With room it streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. The prefix and header are loaded at every decision, sent or dropped, into a 46-byte shift register that moves out one byte per issue. The 46-way byte mux it replaces became the unit's worst path in the full device once the read tree was in (10.8 ns, listed as below), and loading on every decision keeps ``beam_tx_room`` off the enable of these 368 registers. Without room the packet is dropped whole and counted, a clock later, so that ``beam_tx_room`` does not reach the counter's carry chain in the clock it is sampled. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are loaded with the header at the start of each packet, so a host write never tears one.
 
@@ -375,6 +375,53 @@ Run 11 showed the access port path in the full device (seed 3, above). We timed 
      - packetizer, beam stream entry through the lost-group compare, 8.39 ns
 
 No access port path is the worst on any seed after the change. The unit still misses 128 MHz on all three seeds, now on the packetizer's group tracking from the beam stream entry registers (4 to 6 LUT levels and a carry chain, 5.5 to 6.3 ns of route), which the change does not touch. That path was already the unit's limit before the ping store was added (above), and seeds 2 and 3 place it worse than before. A first version of the change, with the health address decode still in ``host_path``, gave 124.9, 123.1 and 128.9 MHz on the same seeds, with the packetizer, the store writer and the control engine's ``read_issue`` as the worst paths, so we read the spread as placement rather than a cost of the port registers. Utilization went from 6,491 to 6,512 LUT4, 893 to 897 CCU2C and 9,019 to 9,163 flip-flops. nextpnr reports only the worst path per clock, so other access port paths after the change were not listed, and the full device was not placed and routed with it.
+
+Group tracking
+~~~~~~~~~~~~~~
+
+At ``8759c0a`` the unit still missed 128 MHz on all three seeds, each on a different path. We read nextpnr's critical path of every run, and listed the other long paths with a copy of ``rtl/host/full_paths.py`` set to 128 MHz (not committed). Its sums came out up to 0.7 ns below nextpnr's out of context, so it served only to rank paths, and every figure below is nextpnr's. We then took the causes one at a time:
+
+- **Packetizer group tracking.** The group decisions ran from the beam stream entry registers through the index and range compares, ``group_due`` and ``pending_lost`` into the 32-bit sequence number adder, and through a 16-bit subtraction and compare (``beam_range - first == 8``) into the overtaken bits. The packetizer now registers the index and range compares and the header fields of every beam a clock behind the buffer write, so each decision starts from flops. The overrun test compares the range with ``first + 8``, formed when the group opens and carried with it into the pending and working registers, ``position == 4`` is a flop of its own, and the sequence number adds one 3-bit step instead of two operands.
+- **Merged port registers (DR-30).** The register file, the health and flash unit and the resend engine load identical port registers from the access port, and yosys merged them into one set. The register file's range check then read ``port_wdata`` from beside the ping store across 1.6 ns of route. Each unit's port block is now marked ``keep``.
+- **SDRAM controller activate decision.** ``do_activate`` took the free command slot through ``start_transfer``, and its output reached the synchronous reset of the 13 ``issue_address`` flops through the command priority mux. An activate and a refresh both need ``!active_valid``, in which case ``start_transfer`` is low, so they now take the slot from ``running`` and ``stop_due`` alone. We proved the controller with this change equal to the one before it with ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct`` in yosys (570 cells proven), and a copy with ``!active_valid`` removed from ``do_activate`` failed the same proof. The address is now chosen from ``active_valid`` alone, the column of the opened command or else the next row with A10 held low whenever a precharge may be due, because NOP, STOP and REFRESH ignore it. ``next_row`` is reset, so the address pins are never unknown between commands. This second step changes the address pins outside ACTIVE, READ and WRITE and is covered by the SDRAM, ping store and top-level tests, not by a proof.
+
+The first step moves every group decision a clock later, so each live packet now starts one clock later than before. The beam stream has no back-pressure, and a group has about 4,400 clocks of slack before its first slot is overwritten, so nothing else changes. The abort of an overtaken packet now follows the first overwrite by two clocks. A byte issued in those clocks can read beam 0 or 1 of the group's first slot, which is never a packet's last byte, so the packet is still aborted. The host unit test, the resend stream benches and the ping store unit test pass unchanged.
+
+The first column is ``rtl/host/ooc.sh`` at ``8759c0a``. The others are the same yosys and nextpnr commands on the working tree of each step, with the path listing added after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``8759c0a``
+     - Worst path
+     - Group tracking only (``e65dccd``)
+     - Worst path
+     - All three steps (``a2ac916``)
+     - Worst path
+   * - 1
+     - 122.10 MHz
+     - SDRAM controller, ``do_activate`` to the ``issue_address`` reset, 8.19 ns
+     - 114.32 MHz
+     - the same, 8.75 ns
+     - 127.55 MHz
+     - ping store, ``slot_mark`` through the read check's range compare into ``check_pass``, 7.84 ns
+   * - 2
+     - 122.13 MHz
+     - register file ``range_ok`` from the merged ``port_wdata``, 8.19 ns
+     - 120.58 MHz
+     - SDRAM controller, as on seed 1, 8.29 ns
+     - 127.31 MHz
+     - ping store, ``read_slot`` through the same compare into ``check_pass``, 7.86 ns
+   * - 3
+     - 127.55 MHz
+     - packetizer, ``pending_lost`` into the sequence number adder, 7.84 ns
+     - 124.25 MHz
+     - ping store, ``read_slot`` through the same compare into ``check_pass``, 8.05 ns
+     - 128.82 MHz
+     - ping store, ``slot_mark`` through the same compare into ``check_pass``, 7.76 ns
+
+After the three steps no packetizer, register file or SDRAM controller path is the worst on any seed, and the unit misses 128 MHz on seeds 1 and 2 by 0.03 and 0.05 ns. Its limit is now the ping store's read check (``ping_store.v``), which muxes the slot mark by ``read_slot`` ahead of a 15-bit compare and joins it with the 32-bit ping compare in one clock. That path belongs with the ping store's read slot boundary and is not changed by these steps. Utilization went from 6,478 to 6,514 LUT4, 908 to 888 CCU2C and 9,166 to 9,345 flip-flops. The full device was not placed and routed with these changes.
 
 Full device
 -----------

@@ -496,6 +496,8 @@ Timing closure
 
 The first run missed 128 MHz at 125.87 MHz. The ACTIVE decision compared the burst's remaining word count with ``ACTIVATE_LEAD`` through a carry chain. That comparison now sets a register one clock ahead (``burst_near_end``). The refresh counters take their enable from a register of the issued command, for the same reason.
 
+Inside ``host_path`` the ACTIVE decision later reached the synchronous reset of ``issue_address`` through the command mux and limited that unit on two seeds. ACTIVE and REFRESH now take the command slot without ``start_transfer``, which they exclude through ``active_valid``, and the address is chosen without the command decision, as the host part describes under its out-of-context results. The table above was not run again after that change.
+
 Reset
 -----
 

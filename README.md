@@ -73,7 +73,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Item | State |
 |---|---|
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
-| `host_path` out of context at 128 MHz | 124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`, on the packetizer's group tracking (beam stream entry registers, 4 to 6 LUT levels and a carry chain) |
+| `host_path` out of context at 128 MHz | 127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`, on the ping store's read check (`read_slot` through the slot mark compare into `check_pass`); the packetizer, register file and SDRAM controller no longer set the limit (`doc/parts/host.rst`) |
 | Interface timing budgets of the links and RGMII, and a routed-delay check of every clock crossing | not written; nextpnr does not time the I/O cells and does not judge cross-domain paths. The SDRAM budget is written (above) |
 | Netlist smoke test and a four-state run of the whole image | not done (release items) |
 | Full-length runs at the stated rates in Verilator | not done; the longest top-level run forms 220 range samples per ping, and the SDRAM load ran 135 ms in the controller's unit test |
@@ -108,7 +108,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 23. **Counters** for saturations and lag clamps stick at 2^32 - 1, while the link, Ethernet and packet counters wrap; the ping store's lost-row count wraps at 2^16.
 24. **Received UDP and ICMP checksums** are not checked; the echo reply's checksum is updated incrementally, so a bad request checksum gives a bad reply checksum. The largest echo answered is 1,472 data bytes.
 25. **Line use.** Back-to-back frames leave 33 bytes between them rather than 12; a resent packet took about 20 us beside live beams against 11.2 us of line time.
-26. **Out-of-context margins.** `host_path` with the ping store inside misses 128 MHz out of context (124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`), limited by the packetizer's group tracking; the SDRAM controller's activate decision into its issue address reset moves by up to 6 MHz with small edits. The health address ranges are decoded in two places (register file and health unit), which must change together.
+26. **Out-of-context margins.** `host_path` with the ping store inside misses 128 MHz out of context on seeds 1 and 2 by 0.03 and 0.05 ns (127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`), limited by the ping store's read check, which muxes the slot mark by `read_slot` ahead of its range compare in the clock before the grant. The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
