@@ -146,8 +146,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-27
      - The beam stream multiplexer keeps ``live_ready`` and ``store_ready`` high while its own reset is asserted (found by a probe of its unit testbench).
      - minor
-     - None in the multiplexer. Inside ``host_path`` the packetizer and the ping store are reset by the same ``clk_dsp`` reset, so neither offers a byte while the multiplexer is in reset.
-     - ``resend_stream_unit`` (probe); open, in the known issues
+     - The multiplexer's FIFO space term follows its reset, so ``live_ready`` and ``store_ready`` are low while the reset is asserted, and a byte offered in the first clock after the release is taken. The other ready outputs of ``host_path`` (``rx_ready`` and the control engine's own) already followed their resets.
+     - ``resend_stream_unit``: the bench asserts in every clock of every step that neither ready is high in reset, with resets in a live record, in a stalled store record and with both sources offering through the reset, each followed by a byte in the first clock after it. The assertion fails on the multiplexer before the fix, in all three reset steps
    * - DR-28
      - The repeat rule keeps one datagram, so a resend datagram sent again after any other datagram (a status poll, say) is executed again and its packets and end answers come twice.
      - minor
@@ -173,3 +173,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - ``WINDOW`` accepts 1 to 16,384. A new resend entry status 8 (past the stored range) is given for a span ending past 16,384 and for one past the mark of a complete slot. Status 6 is left for a slot still being written, and the check order is fixed in the entry result table.
      - host unit test ``value ranges`` (16,384 accepted, 16,385 and 65,535 refused); ping store unit cases ``entry_statuses``, ``window_past_slot`` and ``claim_with_write_in_flight``; model test ``test_pingstore``; top-level case ``pingstore_span_past_window`` (status 8 after the window); top-level cases of the refusal and status 8 planned
+   * - DR-33
+     - The register file, the health and flash unit and the resend engine load identical port registers from the access port, and synthesis merged them into one set placed beside one of the units. Out of context, seed 2 then missed 128 MHz (122.1 MHz) on a path from the resend engine's ``port_wdata`` across 1.6 ns of route into the register file's range check.
+     - minor
+     - Each unit's port register block is marked ``keep``.
+     - ``host_unit``: the netlist check fails if two of the three units share a port register, and a planted copy without ``keep`` is caught; ``host_path`` out of context
