@@ -121,11 +121,14 @@ def read_netlist(path):
     if placed < len(cells):
         raise CheckError(f"{path}: {len(cells) - placed} cells are not placed, so this is not a routed netlist")
     net_names = defaultdict(list)
+    routed = set()
     for name, net in module.get("netnames", {}).items():
         for bit in net.get("bits", []):
             if isinstance(bit, int):
                 net_names[bit].append(name)
-    return cells, net_names
+                if net.get("attributes", {}).get("ROUTING", "").strip():
+                    routed.add(bit)
+    return cells, net_names, routed
 
 
 def unescape(text):
@@ -452,6 +455,23 @@ def find_paths(design):
     return paths, missing_wires
 
 
+def unrouted_clocks(design, routed):
+    # nextpnr can leave a promoted clock without a global network and still report it met
+    loads = defaultdict(int)
+    for cell_name, cell in design.cells.items():
+        for pin in CLOCK_PINS:
+            bit = design.net(cell_name, pin) if pin in cell.get("connections", {}) else None
+            if bit is not None and bit in design.driver:
+                loads[bit] += 1
+    problems = []
+    for bit, count in sorted(loads.items()):
+        if bit not in routed:
+            name = design.net_names.get(bit, [str(bit)])[0]
+            problems.append(f"clock net {name} ({design.domain_of_net(bit)}) reaches {count} clock pins "
+                            f"without routing")
+    return problems
+
+
 def memory_crossings(design):
     # block RAMs whose two ports run on different clocks
     found = []
@@ -615,7 +635,7 @@ def main():
     try:
         clocks = read_clocks(arguments.clocks)
         rows = read_crossings(arguments.crossings, clocks)
-        cells, net_names = read_netlist(os.path.join(arguments.run, "routed.json"))
+        cells, net_names, routed = read_netlist(os.path.join(arguments.run, "routed.json"))
         wires, arcs = read_sdf(os.path.join(arguments.run, "routed.sdf"))
         design = Design(cells, net_names, wires, arcs, clocks)
         paths, missing_wires = find_paths(design)
@@ -623,6 +643,7 @@ def main():
         if design.unknown_roots:
             raise CheckError("clocks not in the clock table: " + ", ".join(sorted(design.unknown_roots)))
         results, failures = judge(design, rows, paths, clocks)
+        failures += unrouted_clocks(design, routed)
         if missing_wires:
             failures.append(f"{len(missing_wires)} wires on crossing paths have no SDF delay")
     except CheckError as error:

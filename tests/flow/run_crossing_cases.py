@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import os
 import shutil
 import subprocess
@@ -38,6 +39,20 @@ no_sdf = os.path.join(build, "no_sdf")
 shutil.rmtree(no_sdf, ignore_errors=True)
 os.makedirs(no_sdf)
 shutil.copy(os.path.join(build, "clean", "routed.json"), no_sdf)
+
+# The clean design with the global network of clk_b taken out, as nextpnr leaves a clock it skips
+clock_unrouted = os.path.join(build, "clock_unrouted")
+shutil.rmtree(clock_unrouted, ignore_errors=True)
+os.makedirs(clock_unrouted)
+shutil.copy(os.path.join(build, "clean", "routed.sdf"), clock_unrouted)
+with open(os.path.join(build, "clean", "routed.json")) as handle:
+    design = json.load(handle)
+nets = next(iter(design["modules"].values()))["netnames"]
+if "$glbnet$clk_b$TRELLIS_IO_IN" not in nets:
+    sys.exit("the clean test design has no global net for clk_b")
+nets["$glbnet$clk_b$TRELLIS_IO_IN"]["attributes"]["ROUTING"] = " "
+with open(os.path.join(clock_unrouted, "routed.json"), "w") as handle:
+    json.dump(design, handle)
 
 # CASES
 
