@@ -426,44 +426,19 @@ Every datagram is answered to its source address and port with the same header, 
 Clock domains and resets
 ========================
 
-.. list-table::
+.. csv-table::
+   :file: parts/clocks.csv
    :header-rows: 1
 
-   * - Clock
-     - Frequency
-     - Source
-     - Users
-   * - ``clk_dsp``
-     - 96 MHz
-     - PLL A, 4 × the 24 MHz reference
-     - aligner read side, sectors, steering, packetizer, SDRAM, registers
-   * - ``sdram_clk``
-     - 96 MHz, shifted
-     - PLL A, second output
-     - SDRAM clock pin through ODDRX1F
-   * - ``link_eclk[k]``
-     - 192 MHz
-     - forwarded clock of board k through ECLKSYNCB
-     - IDDRX2F of board k
-   * - ``link_clk[k]``
-     - 96 MHz
-     - CLKDIVF divide by 2
-     - link receiver k
-   * - ``eth_rx_clk``
-     - 125 MHz
-     - PHY RXC
-     - MAC receive
-   * - ``eth_tx_clk``, ``eth_txc_clk``
-     - 125 MHz at 0 and 90 degrees
-     - PLL B, 5 × the 25 MHz crystal
-     - MAC transmit, TXC pin
+The netlist root is where the clock starts in the routed netlist, behind its clock buffers. Every flip-flop, block RAM port, LUT RAM write port and I/O register takes the clock that its clock pin traces back to, and a clock pin that traces to no root in this table is an error. The global networks, buffers and resets as placed are gathered in the clock and reset plan.
 
 Crossings are made only through these structures:
 
 - link k to ``clk_dsp``: the alignment buffer, CRC-good bits and slot index records, and lock and error status through two-flop, toggle and Gray-code synchronizers. A buffer word is read ``L - D`` sample periods after it is written, where ``D`` is the frame's arrival latency in sample periods (cable, front end and receiver). Every sample is read in time while ``D < L``. A later frame reads as missing through its CRC-good bit or its index, never as wrong data
 - ``clk_dsp`` to link k: the restart request and delay settings, held static while the link is in reset
-- ``eth_rx_clk`` to ``clk_dsp`` and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers
-- PPS and external reset into ``clk_dsp``: two-flop synchronizers
+- ``eth_rx_clk`` to ``clk_dsp``, ``eth_rx_clk`` to ``eth_tx_clk`` (ARP and echo requests) and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers. Receive and transmit event counts cross into ``clk_dsp`` as 4-bit Gray counts, and RXC activity as a toggle
+- ``clk_dsp`` to both Ethernet clocks: the device MAC and IP addresses, quasi-static, through two-flop synchronizers
+- PPS, PLL lock and external reset into ``clk_dsp``: two-flop synchronizers, and the reset synchronizer for the reset
 - DTR outputs into ``clk_dsp``: two-flop synchronizers, and a reading only after all eight bits have held for 16 clocks
 
 Every domain has its own reset, asserted asynchronously and released synchronously to its own clock. What each reset does alone:
@@ -488,6 +463,66 @@ Every domain has its own reset, asserted asynchronously and released synchronous
      - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``
 
 A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
+
+Crossing table
+--------------
+
+Every path from a register, RAM or pin of one clock to a register, RAM or hard-cell input of another clock is one of the crossings below. The table is read by the crossing check (``tools/check_crossings.py``), which ``flow/pnr.sh`` runs on every seed of a full-device run. A row gives the clocks on both sides (``pad`` for a pin input, ``async`` for a hard-cell output with no clock, which are PLL lock and the DTR outputs), the synchronizer kind, regular expressions on the routed names of the launching and capturing cells, the bound and the reason. ``{k}`` stands for board 0 to 3 and ``{b}`` for its letter a to d.
+
+.. csv-table::
+   :file: parts/crossings.csv
+   :header-rows: 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Structure
+     - What the check requires of every path
+   * - ``two_flop``
+     - two-flop synchronizer (``sync_bit``)
+     - ends on the data input of a flip-flop whose output feeds only a second flip-flop of the same clock, with no LUT on the way
+   * - ``toggle``
+     - toggle register into a two-flop synchronizer (``pulse_sync``)
+     - as ``two_flop``
+   * - ``gray``
+     - Gray-coded counter or FIFO pointer into a two-flop synchronizer
+     - as ``two_flop``, and the skew bound
+   * - ``handshake``
+     - multi-bit value held still while its toggle crosses
+     - ends on a flip-flop with a clock enable, with no LUT on the way, within the delay bound
+   * - ``static``
+     - setting that changes only while its destination is held in reset or its edge clock is stopped
+     - listed cells only
+   * - ``reset``
+     - asynchronous assertion into a reset synchronizer or an I/O register's reset
+     - ends on an asynchronous reset pin
+   * - ``buffer``
+     - block RAM or LUT RAM written on one clock and read on the other
+     - listed cells, and the bound where one is given
+   * - ``interface``
+     - pin input taken by a register
+     - listed cells; its timing belongs to the interface budget
+
+The bounds are:
+
+- ``skew under 1 period``: the spread of routed delay (clock-to-out and route) over the bits of one counter into one synchronizer must be under the shorter of the two clock periods. A sample then sees at most one bit in flight, also when the source is the faster clock and could step twice within a destination period.
+- ``delay under N destination periods``: the worst routed delay of every path of the row.
+- ``leads X by N source periods``: the worst delay of this row minus the best delay of row ``X`` must be under ``N`` source periods, where ``N`` is the least number of source clocks between a write of this row and the next write of ``X`` that it must precede.
+
+The handshake delays come from the RTL:
+
+- Link flags: the flags register is loaded one link clock before its toggle. The toggle passes two flip-flops and the flags are taken on the clock after, so they have two ``clk_dsp`` periods from the first sample of the toggle.
+- FIFO packet lengths: a length is written on the clock that steps the committed packet count. The count passes two flip-flops, its binary register and the waiting flag before a packet starts, three read clocks or more. The bound of two read periods keeps a clock in hand.
+- Alignment buffer: a slot's CRC-good bit is cleared on the clock after character 2 of a frame, the slot index record is written on the clock after character 3, at least 2 link clocks later, and the bit is set on the clock after character 29, 65 link clocks after the record. The last sample of a frame is written into the buffer EBR at least 2 link clocks before its bit is set. The first two intervals are the ``leads`` bounds of the CRC-good and record rows, so the argued write order is checked in the routed delays.
+
+We chose the routed JSON and the SDF of the same run as the check's input. nextpnr-ecp5 does not judge a path between two clocks and reports only the worst one per clock pair, so its report cannot show that every path ends in its synchronizer. The routed JSON has the cell names, connections, clock pins and routing but no delays. The SDF has the routed delay of every wire and every cell arc, in minimum and maximum figures. The check traces every path between clocks through LUTs, carry logic and LUT RAM read ports, and fails on a path that no row lists, a path that does not end in its row's synchronizer, a row with no path, a bound that is not met, an unparsed row or input, and a clock net that reaches clock pins without routing.
+
+The figures leave out three things:
+
+- nextpnr gives the global and edge clock networks no delay, so differences in clock insertion delay are not in the figures. They are common to the bits of one Gray counter and do not change its skew.
+- The write-to-output time of a LUT RAM and the array of a block RAM are not in the timing database. A LUT RAM path starts at the RAM output, which is the same for both rows of an order bound, and a block RAM crossing has no routed delay at all.
+- Paths into hard cells without a clock (DTR start, USRMCLK, PLL inputs) are not crossings and are not checked.
 
 .. include:: parts/link.rst
 
