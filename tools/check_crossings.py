@@ -612,7 +612,7 @@ def report(results, failures, paths, missing_wires, out):
     skews = [result for result in results if result["row"]["kind"] == "gray" and result["skew"] is not None]
     if skews:
         worst = max(skews, key=lambda result: result["skew"] / result["limit"])
-        lines.append(f"worst Gray skew: {worst['skew']:.3f} ns in {worst['row']['name']} "
+        lines.append(f"largest Gray skew against its limit: {worst['skew']:.3f} ns in {worst['row']['name']} "
                      f"(limit {worst['limit']:.3f} ns)")
     if missing_wires:
         lines.append(f"wires without an SDF delay on crossing paths: {len(missing_wires)}")
