@@ -158,3 +158,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-30
+     - nextpnr-ecp5 0.11.1 routes the DCCA buffers it inserts in the reverse order of promotion and gives a clock that drives only flip-flop, LUT RAM and I/O register clocks the lowest free global. The two PLL phase outputs (``sdram_clk_shifted``, ``eth_txc_clk``) took globals 0 and 1, the seven clocks that also drive block RAM or multiplier clocks had globals 2 to 7 left, and ``clk_dsp`` was skipped without a message. Its 45,509 clock pins had no connection in the bitstream of run 15 seed 1, which repeats run 13 seed 1 exactly, while nextpnr reported 97.9 MHz, because it gives clock networks no delay.
+     - serious
+     - A DCCA is instantiated for each PLL phase output in ``mbes_clocks``. nextpnr routes user buffers after its own, so the seven large clocks take globals 0 to 6. The crossing check fails any clock net that reaches clock pins without routing.
+     - ``tools/check_crossings.py`` on every seed (``flow/pnr.sh``), case ``clock_unrouted`` of ``crossing_cases``; run 15

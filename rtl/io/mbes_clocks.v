@@ -35,6 +35,16 @@ module mbes_clocks #(
     localparam integer A_PRIMARY_CPHASE = 2;
     localparam integer B_PRIMARY_CPHASE = 2;
 
+    wire sdram_clk_pll;
+    wire eth_txc_pll;
+
+    // CLOCK BUFFERS
+    // The two clocks that reach only I/O registers get their buffers here. nextpnr 0.11 routes the
+    // buffers it inserts itself first, and gave these two globals that clk_dsp then lacked, which left
+    // clk_dsp with no global network in the bitstream while timing still passed.
+    DCCA sdram_clock_buffer (.CLKI(sdram_clk_pll), .CE(1'b1), .CLKO(sdram_clk_shifted));
+    DCCA txc_clock_buffer (.CLKI(eth_txc_pll), .CE(1'b1), .CLKO(eth_txc_clk));
+
     // PLL A
 
     (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -74,7 +84,7 @@ module mbes_clocks #(
         .ENCLKOS2    (1'b0),
         .ENCLKOS3    (1'b0),
         .CLKOP       (clk_dsp),
-        .CLKOS       (sdram_clk_shifted),
+        .CLKOS       (sdram_clk_pll),
         .CLKOS2      (),
         .CLKOS3      (),
         .LOCK        (dsp_locked),
@@ -122,7 +132,7 @@ module mbes_clocks #(
         .ENCLKOS2    (1'b0),
         .ENCLKOS3    (1'b0),
         .CLKOP       (eth_tx_clk),
-        .CLKOS       (eth_txc_clk),
+        .CLKOS       (eth_txc_pll),
         .CLKOS2      (),
         .CLKOS3      (),
         .LOCK        (eth_locked),
