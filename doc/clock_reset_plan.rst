@@ -2,7 +2,7 @@
 Clock and reset plan
 =====================
 
-The image has thirteen clocks: four PLL outputs, the four forwarded 192 MHz link clocks with their four dividers, and the PHY's receive clock. The nine that reach fabric or an I/O register each have a global network, and each board's edge clock runs on the edge clock network of its bank. The placement below is that of run 15, seed 2 with the clock buffers of ``mbes_clocks``, read from the nextpnr log and the routed netlist. PLL A is placed at ``EHXPLL_LL`` and PLL B at ``EHXPLL_UL``. Frequencies, sources and the crossing rules are in the specification, section Clock domains and resets.
+The image has thirteen clocks: four PLL outputs, the four forwarded 192 MHz link clocks with their four dividers, and the PHY's receive clock. Nine of them run on global networks, and each board's edge clock runs on the edge clock network of its bank. The placement below is that of run 15, seed 2 with the clock buffers of ``mbes_clocks``, read from the nextpnr log and the routed netlist. PLL A is placed at ``EHXPLL_LL`` and PLL B at ``EHXPLL_UL``. Frequencies, sources and the crossing rules are in the specification, section Clock domains and resets.
 
 Clocks
 ======
@@ -64,7 +64,7 @@ Clocks
 Global networks
 ===============
 
-nextpnr-ecp5 0.11.1 inserts its own DCCA for every clock it promotes and routes those buffers in the reverse order of promotion, largest clock last. A clock that drives only clock pins of flip-flops, LUT RAM and I/O registers takes the lowest free global, and a clock that also drives block RAM or multiplier clocks needs one of globals 0 to 7. With the two PLL phase outputs routed first on globals 0 and 1, the seven clocks that drive block RAM or multipliers had six globals left, and ``clk_dsp`` was skipped without a message. Its 45,509 clock pins had no connection in the bitstream while the timing report passed, because nextpnr gives clock networks no delay. Both phase outputs now have a DCCA instantiated in ``mbes_clocks``. nextpnr routes those buffers after its own, so the seven large clocks take globals 0 to 6. The crossing check fails any clock net that reaches clock pins without routing.
+nextpnr-ecp5 0.11.1 inserts its own DCCA for every clock it promotes and routes those buffers in the reverse order of promotion, so here ``clk_dsp``, promoted first for its load count, comes last. A clock that drives only clock pins of flip-flops, LUT RAM and I/O registers takes the lowest free global, and a clock that also drives block RAM or multiplier clocks needs one of globals 0 to 7. With the two PLL phase outputs routed first on globals 0 and 1, the seven clocks that drive block RAM or multipliers had six globals left, and ``clk_dsp`` was skipped without a message. Its 45,509 clock pins had no connection in the bitstream while the timing report passed, because nextpnr gives clock networks no delay. Both phase outputs now have a DCCA instantiated in ``mbes_clocks``. nextpnr routes those buffers after its own, so the seven large clocks take globals 0 to 6. The crossing check fails any clock net that reaches clock pins without routing.
 
 Resets
 ======

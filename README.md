@@ -47,7 +47,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 |---|---|---|
 | Timing on the full device | every clock met on the committed seed 1 and on seeds 2 and 3: `clk_dsp` 97.9, 96.4 and 97.4 MHz against 96; `rgmii_rxc` 129.0 MHz or more against 125; `eth_tx_clk` 142.2 MHz or more against 125; link clocks 108.4 MHz or more against 96. Seed 4 misses `clk_dsp` (below) | run 13 |
 | Hold on the full device | 0 hold violations on every seed of runs 02 to 13 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
-| Bitstream | packs with `ecppack` from seeds 1, 2 and 3, but without a `clk_dsp` global network (DR-30); with the fix, packs from seed 2 with every clock routed | run 13, run 15 |
+| Bitstream | packs with `ecppack` from seeds 1, 2 and 3, but without a `clk_dsp` global network (DR-30); with the fix, packs from seeds 2 and 4 with every clock routed | run 13, run 15 |
 | Utilization | 41,084 LUT4 (49 %), 49,421 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, the DTR and USRMCLK cells | run 13 |
 | Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seeds 1 to 3 | sector beamformer 158.4, 161.3, 162.2 (`0da3f02`); beam path 153.1, 156.7, 155.0 (`2527c9f`); ping store with the SDRAM controller 128.2, 135.2, 130.6 (`2527c9f`); health and flash unit alone 158.3, 158.4, 156.6 (`0da3f02`); link path `clk_dsp` 155.6 or more and link clocks 143.6 or more (`cda9350`, seeds 1 to 4); Ethernet `clk_dsp` 190.0, 193.9, 188.0, receive 185.4, 183.3, 193.2 and transmit 193.6, 192.5, 195.8 (`99e2398`); sector DDC 165.8 (run 05, RTL unchanged since). `host_path` misses (below) | unit `ooc.sh` scripts |
 | Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst` |
@@ -67,7 +67,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound: 88 crossings and 855 paths per seed, none unlisted; largest Gray skew 1.82 ns against 10.42 ns, and 1.40 ns against 8.00 ns nearest its limit (request FIFO read pointer); link flags within 2.44 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.79 ns against 20.83 ns | run 15, seeds 1 to 4 and fixed seed 2, `tools/check_crossings.py` |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound: 88 crossings and 855 paths per seed, none unlisted; largest Gray skew 1.82 ns against 10.42 ns, and 1.40 ns against 8.00 ns nearest its limit (request FIFO read pointer); link flags within 2.92 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.79 ns against 20.83 ns | run 15, seeds 1 to 4, and seeds 2 to 4 with the clock buffers, `tools/check_crossings.py` |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
 
 ### Open
@@ -91,7 +91,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK. The SDRAM budget is derived by hand from the Trellis figures with assumed part and board figures; the link receive windows and RGMII have no budget yet. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated. The testbench drives the SDRAM clock at 180 degrees while PLL A gives 210.
-7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seeds 1 to 4, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
+7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seven routed results, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule remembers one datagram from one host.** A late retransmission, two hosts taking turns, or a resend datagram repeated after any other datagram (a status poll, say) is executed again, and a repeated resend then sends its packets and end answers twice (DR-28). A `clk_dsp` reset forgets the stored reply.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Beams around a link stop differ from the model (DR-29).** The model zeroes a stopped board from the stop on; the RTL's beams differ in the range samples whose filter history holds the stop (3,176 words in 31 range samples in a trial). The cause is not traced; the compared cases keep stops outside compared filter histories.
@@ -116,4 +116,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
 30. **Beam stream multiplexer ready during its reset (DR-27).** Its ready outputs stay high while its own reset is asserted; inside `host_path` both sources are reset with it.
 31. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
-32. **`clk_dsp` global network depends on nextpnr's buffer order (DR-30).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seed 1 did not finish routing (stopped at router iteration 499 with one wire overused) and seed 2 met every clock (`clk_dsp` 96.41 MHz); the placement moved with the netlist, so the committed seed is not shown met.
+32. **`clk_dsp` global network depends on nextpnr's buffer order (DR-30).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
