@@ -161,13 +161,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-30
      - With the PHY's receive clock delay on, RXD and RX_CTL are valid 1.2 ns either side of each RXC edge at the PHY, but RXC reaches the IDDRX1F cells through the global network while the data go straight in. For a clock insertion of 1.0 to 3.0 ns (assumed, not in the Trellis database) the receive hold margin is -0.198 to -2.198 ns. The design as built holds only for an insertion of 0.801 ns or less.
      - serious
-     - None yet. With the PHY's receive clock delay off the margins hold for an insertion of 1.036 to 3.101 ns, and a DELAYF with a set tap count on each receive input would cover any insertion. The choice needs the real insertion figure.
-     - ``io_budget`` (listed miss, ``--phy-rx-delay-off`` for the alternative); open, in the known issues
+     - The board straps the PHY's receive clock delay off (the image never drives MDIO), so the insertion itself places the sampling edge. Both margins then hold for an insertion of 1.036 to 3.101 ns. Setup is still short by 0.036 ns at the assumed 1.0 ns end, which a data delay cannot help, so the real insertion figure decides it.
+     - ``io_budget`` (listed miss at 1.0 ns, ``--phy-rx-delay-on`` fails on hold); open for the 1.0 ns corner, in the known issues
    * - DR-31
      - ``LINK_DELAY`` resets to 0 taps, and nothing in the RTL searches for the eye of a lane. At 0 taps the edge clock insertion is not made up on the data side, so with the assumed figures the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side of every lane is short by 0.405 ns.
      - serious
-     - None in the RTL. The host must set each lane from a sweep of the taps against the lane's error counts, which leaves 0.880 ns per side with the assumed figures. The sweep is described in the I/O timing document but not written or run.
-     - ``io_budget`` (listed miss, and ``--link-taps`` for any setting); open, in the known issues
+     - ``LINK_DELAY`` resets to 26 taps on every lane, the best fixed setting with the assumed figures, which leaves 0.235 ns on the early side and 0.245 ns on the late side. A host sweep of the taps against the error counts, described in the I/O timing document but not written or run, would leave 0.880 ns per side on a real board.
+     - ``io_budget`` (both sides pass at the reset value; ``--link-taps 0`` fails); host unit test reset values
    * - DR-32
      - ``WINDOW`` accepts up to 65,535 while a ping store slot holds 16,384 range samples. Range samples from 16,384 on are never stored, a resend of them is refused as malformed although it is well formed, and a complete ping asked for past its window gets status 6, which tells the host to ask again for rows that will never come.
      - minor

@@ -55,7 +55,7 @@ Settings marked *committed* are written into the spare set and take effect at th
    * - 0x0008 + k
      - ``LINK_DELAY[k]``
      - RW
-     - 0
+     - 0x1A1A
      - board k input delay taps: bits 6:0 lane 0, bits 14:8 lane 1. Loaded into DELAYF when the link restarts
    * - 0x0010
      - ``PING_PERIOD``

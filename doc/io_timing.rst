@@ -139,7 +139,7 @@ Each lane is captured by an IDDRX2F on the 192 MHz edge clock of its board. The 
 
 At the IDDRX2F the edge clock is late by the LVDS buffer and the edge clock insertion. The bit is late by the LVDS buffer, the DELAYF at 0 taps and 25 ps per tap. Each lane has its own tap count, so lane-to-lane skew matters only through each lane's own sampling point. The comma search aligns every lane on its own and the aligner deskews whole samples, so an edge that samples a neighbouring bit costs nothing either.
 
-``link_io`` loads a static tap count per lane from ``LINK_DELAY[k]`` whenever the link restarts. ``LOADN`` first returns both DELAYF cells to 0 taps, and one ``MOVE`` pulse per tap then climbs to the register value. Nothing in the RTL searches for the eye or follows it afterwards. ``LINK_DELAY`` resets to 0 taps, so a working setting must come from the host.
+``link_io`` loads a static tap count per lane from ``LINK_DELAY[k]`` whenever the link restarts. ``LOADN`` first returns both DELAYF cells to 0 taps, and one ``MOVE`` pulse per tap then climbs to the register value. Nothing in the RTL searches for the eye or follows it afterwards. ``LINK_DELAY`` resets to 26 taps on both lanes of every board, the best fixed setting with the assumed figures, and a host can refine it with the sweep below.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ At the IDDRX2F the edge clock is late by the LVDS buffer and the edge clock inse
    * - lane at the tap found by a sweep, each side
      - 0.880
      - pass
-   * - lane at the reset value of ``LINK_DELAY`` (0 taps), early side
-     - 0.885
+   * - lane at the reset value of ``LINK_DELAY`` (26 taps), early side
+     - 0.235
      - pass
-   * - lane at the reset value of ``LINK_DELAY`` (0 taps), late side
-     - -0.405
-     - listed miss, DR-31
+   * - lane at the reset value of ``LINK_DELAY`` (26 taps), late side
+     - 0.245
+     - pass
 
 A sweep by the host finds a lane's setting. The error counters are kept per board and count only while the board is locked, and a board locks only when both lanes are good. The sweep therefore moves both lanes of a board together until the board locks, then moves each lane alone with the other held at a working tap. Every tap is judged by lock, restarts and the CRC and code error counts over some pings, and the middle of the widest error-free run of taps is the setting. The sweep measures the eye as it is on the board, so the static skews and the spread of the assumed delays drop out. What is left per side is half the eye after jitter, setup and hold (2.084 ns), less half a tap and the drift, which gives 0.880 ns. Each restart costs the lock time of about 9 sample periods and the current ping, so the sweep belongs to start-up. No such procedure is part of this image and none has been run.
 
-At 0 taps the edge clock insertion is not made up on the data side, so the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side is short by 0.405 ns (DR-31). With the assumed figures a fixed setting holds on both sides for taps 17 to 35 and 121 to 127, and tap 26 is best with 0.235 ns on its smaller side. We do not propose a new reset value from these figures, because the insertion is assumed.
+At 0 taps the edge clock insertion is not made up on the data side, so the sampling edge sits 0.4 to 1.2 ns after the bit centre and the late side is short by 0.405 ns. That was the reset value until DR-31. With the assumed figures a fixed setting holds on both sides for taps 17 to 35 and 121 to 127, and tap 26 is best with 0.235 ns on its smaller side, so 26 is the reset value. It leaves 0.2 ns per side against the assumed spread of the insertion, so a board whose insertion lies outside the assumed range needs the sweep.
 
 RGMII receive
 =============
 
-RXC enters on the PCLK pin A12 and drives ``eth_rx_clk`` through the global network, which also clocks the five IDDRX1F cells. RXD and RX_CTL go straight from their buffers to the IDDRX1F cells with no delay. The PHY runs with its receive clock delay on, so at its pins each word is valid from 1.2 ns before to 1.2 ns after its RXC edge.
+RXC enters on the PCLK pin A12 and drives ``eth_rx_clk`` through the global network, which also clocks the five IDDRX1F cells. RXD and RX_CTL go straight from their buffers to the IDDRX1F cells with no delay. The image never drives MDIO, so the PHY's delay modes are set by its strap pins. The board must strap the receive clock delay off, so that RXD changes with RXC at the PHY's pins (within ±0.5 ns, assumed) and the clock insertion through the global network places the sampling edge in the bit.
 
-At the IDDRX1F the clock is later than the data by the insertion through the DCC and the primary network. With 1.0 to 3.0 ns assumed, the hold margin is -2.198 ns at the long end and still -0.198 ns at the short end. The design as built holds only for an insertion of 0.801 ns or less, which is shorter than any path from a pin through the global network can be expected to be (DR-30).
+At the IDDRX1F the clock is later than the data by the insertion through the DCC and the primary network. With the receive clock delay off, both margins hold for an insertion of 1.036 to 3.101 ns, against the assumed 1.0 to 3.0 ns, and setup is short by 0.036 ns at the short end (DR-30). With the delay on, the hold margin would be -2.198 ns at the long end and -0.198 ns at the short end, and only an insertion of 0.801 ns or less would hold, which is why the strap is fixed off.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,20 @@ At the IDDRX1F the clock is later than the data by the insertion through the DCC
    * - Path
      - Margin (ns)
      - Result
-   * - receive setup, PHY clock delay on (as built)
-     - 1.664
-     - pass
-   * - receive hold, PHY clock delay on (as built)
-     - -2.198
-     - listed miss, DR-30
-   * - receive setup, PHY clock delay off (``--phy-rx-delay-off``)
+   * - receive setup, PHY clock delay off (as built)
      - -0.036
-     - fails at an insertion of 1.0 ns
-   * - receive hold, PHY clock delay off
+     - listed miss, DR-30, at an insertion of 1.0 ns
+   * - receive hold, PHY clock delay off (as built)
      - 0.102
      - pass
+   * - receive setup, PHY clock delay on (``--phy-rx-delay-on``)
+     - 1.664
+     - pass
+   * - receive hold, PHY clock delay on
+     - -2.198
+     - fails
 
-Two fixes are open. With the PHY's receive clock delay off, the insertion itself becomes the delay, and both margins hold for an insertion of 1.036 to 3.101 ns. That covers nearly all of the assumed range and needs no RTL change. A DELAYF on each receive input, with a tap count from a register as on the links, would cover any insertion, provided the top-side I/O logic of those pins has a delay cell. Either choice needs the real insertion, from a board or a vendor figure, before it is made.
+The remaining miss is 36 ps at the short end of an assumed range. A delay on the data only moves the window towards longer insertions, so it cannot close this corner. The real insertion, from a board or a vendor figure, decides whether the corner exists at all.
 
 RGMII transmit
 ==============
@@ -293,8 +293,8 @@ Each bad input must fail on its named row:
      - transmit setup, rising edge
    * - ``--txc-phase 180``
      - transmit hold, rising edge
-   * - ``--phy-rx-delay-off``
-     - receive setup, PHY clock delay off
+   * - ``--phy-rx-delay-on``
+     - receive hold, PHY clock delay on
    * - ``--front-end-sample 1``
      - ping sync setup at the front end
    * - ``--pps-width 15``
@@ -305,7 +305,7 @@ Either script fails when the Trellis database, a cell figure or an RTL parameter
 What is not covered
 ===================
 
-- Every figure that the Trellis database lacks is assumed. Most of all, the edge clock and RXC insertion delays decide DR-30 and DR-31, and they must be measured or taken from the vendor before the link taps and the RGMII receive mode are fixed.
+- Every figure that the Trellis database lacks is assumed. Most of all, the edge clock and RXC insertion delays decide DR-30 and the reset value of ``LINK_DELAY`` (DR-31), and they must be measured or taken from the vendor.
 - The Trellis buffer figures ignore drive strength, slew rate and load.
 - PLL jitter, crosstalk and simultaneous switching are not modelled apart from the assumed skews.
 - The simulation models of the I/O cells add no delay, so no simulation checks these budgets. Nothing here has run on a board.

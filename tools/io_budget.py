@@ -50,8 +50,7 @@ ASSUMED = {
 # Negative margins of the design as built, each with its review row. A listed miss that turns
 # positive fails too, so the list must follow the design.
 KNOWN_MISSES = {
-    "RGMII receive hold, PHY clock delay on": "DR-30",
-    "link lane at the reset value of LINK_DELAY, late side": "DR-31",
+    "RGMII receive setup, PHY clock delay off": "DR-30",
 }
 
 
@@ -117,14 +116,14 @@ def design_figures():
     if not width:
         fail("no lane0_delay port in rtl/io/link_io.v")
     registers = read_text("rtl/host/register_file.v")
-    reset = re.search(r"link_delay\s*<=\s*(\d+)'d(\d+)\s*;", registers)
+    reset = re.search(r"link_delay\s*<=\s*\{8\{7'd(\d+)\}\}\s*;", registers)
     if not reset:
         fail("no reset value of link_delay in rtl/host/register_file.v")
     receive = read_text("rtl/io/rgmii_io.v")
     return {
         "txc_phase": float(phase.group(1)),
         "tap_bits": int(width.group(1)) + 1,
-        "link_delay_reset": int(reset.group(2)),
+        "link_delay_reset": int(reset.group(1)),
         "rgmii_rx_delay_cells": len(re.findall(r"\bDELAY[FG]\b", receive)),
     }
 
@@ -257,7 +256,7 @@ def evaluate(arguments, quiet=False):
     rows, figures = link_budget(cells, design, arguments)
     sections.append(("Front-end link receive", rows, figures))
     phase = design["txc_phase"] if arguments.txc_phase is None else arguments.txc_phase
-    rows = rgmii_receive(cells, design, not arguments.phy_rx_delay_off)
+    rows = rgmii_receive(cells, design, arguments.phy_rx_delay_on)
     figures = {"TXC phase (degrees)": phase}
     for delay in (True, False):
         good = [step / 1000.0 for step in range(5001)
@@ -324,7 +323,7 @@ def main():
     parser.add_argument("--link-taps", type=int, help="evaluate the lanes at this DELAYF setting")
     parser.add_argument("--delay-step", type=float, default=ASSUMED["delay_step"], help="DELAYF tap in ns")
     parser.add_argument("--txc-phase", type=float, help="eth_txc_clk phase in degrees, default from the RTL")
-    parser.add_argument("--phy-rx-delay-off", action="store_true", help="PHY receive clock delay off")
+    parser.add_argument("--phy-rx-delay-on", action="store_true", help="PHY receive clock delay on")
     parser.add_argument("--front-end-sample", type=float, default=ASSUMED["front_end_sample"],
                         help="front-end sync sampling point after the sample clock edge, ns")
     parser.add_argument("--pps-width", type=float, default=ASSUMED["pps_width"], help="PPS high time, ns")

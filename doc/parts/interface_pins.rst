@@ -197,7 +197,7 @@ In simulation ``mbes_clocks`` uses ``mbes_pll_model`` instead of the EHXPLLL cel
 Ethernet PHY
 ------------
 
-RGMII sits in bank 0. RXC enters on A12 (PCLKT0_0) and drives the global clock ``eth_rx_clk`` directly. ``rtl/io/rgmii_io.v`` captures RX_CTL and RXD in IDDRX1F on RXC. The PHY runs with its receive clock delay enabled, so data arrive centred on RXC and no delay is added here. ``rx_data[3:0]`` and ``rx_dv`` come from the rising edge, ``rx_data[7:4]`` from the falling edge, and ``rx_er`` is the exclusive OR of the two RX_CTL samples. Both halves of a cycle appear together at the next rising edge.
+RGMII sits in bank 0. RXC enters on A12 (PCLKT0_0) and drives the global clock ``eth_rx_clk`` directly. ``rtl/io/rgmii_io.v`` captures RX_CTL and RXD in IDDRX1F on RXC. The image never drives MDIO, so the board sets the PHY's modes with its strap pins: the receive clock delay off and the transmit delay off. RXD then changes with RXC at the PHY, and the insertion of RXC through the global network places the sampling edge in the bit (see the I/O timing notes). No delay is added to the data here. ``rx_data[3:0]`` and ``rx_dv`` come from the rising edge, ``rx_data[7:4]`` from the falling edge, and ``rx_er`` is the exclusive OR of the two RX_CTL samples. Both halves of a cycle appear together at the next rising edge.
 
 On transmit, ODDRX1F cells on ``eth_tx_clk`` launch TXD and TX_CTL, with ``tx_data[3:0]`` and ``tx_en`` in the first half of the cycle and ``tx_data[7:4]`` and ``tx_en ^ tx_er`` in the second. TXC leaves through an ODDRX1F clocked by ``eth_txc_clk``, so its edges fall 2 ns into each half cycle, as the PHY expects with its transmit delay off. MDIO has the internal pull-up. The transmit pins use ``SLEWRATE=FAST`` at the default drive strength, because Trellis sets ``DRIVE`` only on 3.3 V pins.
 

@@ -522,7 +522,7 @@ module register_file (
             table_wdata       <= 32'd0;
             align_latency     <= 5'd8;
             restart_request   <= 4'd0;
-            link_delay        <= 56'd0;
+            link_delay        <= {8{7'd26}};   // centre of the assumed eye, see the I/O timing notes
             dest_mac          <= 48'hFFFF_FFFFFFFF;
             dest_ip           <= 32'hC0A80164;
             dest_port         <= 16'h4D42;

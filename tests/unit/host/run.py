@@ -64,7 +64,7 @@ def reset_values():
         RX_FCS_ERRORS: 0xAA000001, RX_DROPPED: 0xBB000002, TX_LOST: 0xCC000003, PPS_SECONDS: 0,
     }
     for k in range(4):
-        values[LINK_DELAY + k] = 0
+        values[LINK_DELAY + k] = 0x1A1A
         values[TX_OFFSET + k] = 0
         values[SHIFT + k] = 20
         for j, base in enumerate((0x11000000, 0x22000000, 0x33000000, 0x44000000, 0x55000000)):
@@ -367,7 +367,7 @@ def test_reset_values(vvp, directory):
     settings = log.settings_at(11)
     wanted = {"ping_enable": 0, "ping_period": 14400, "window": 14000, "tx_lead": 24, "base_lag": 52,
               "tx_offset": 0, "shift": 0xA5294, "commit_pending": 0, "commit_ping": 0,
-              "spare_dirty": 0, "align_latency": 8, "link_delay": 0,
+              "spare_dirty": 0, "align_latency": 8, "link_delay": int("0011010" * 8, 2),
               "device_mac": 0x0250C2000001, "device_ip": 0xC0A80110}
     for name, value in wanted.items():
         check.equal("output %s after reset" % name, settings[name] if settings else None, value)

@@ -78,7 +78,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 |---|---|
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
 | `host_path` out of context at 128 MHz | 127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`, on the ping store's read check (`read_slot` through the slot mark compare into `check_pass`); the packetizer, register file and SDRAM controller no longer set the limit (`doc/parts/host.rst`) |
-| Interface timing budgets | written for every external interface (`io_budget`, `sdram_budget`, `doc/io_timing.rst` at `b36e501`). Two margins are negative with the assumed figures and listed: RGMII receive hold -2.198 ns (DR-30) and the link lanes at the reset value of `LINK_DELAY`, -0.405 ns (DR-31). RGMII transmit 0.293 ns, link lanes at a swept tap 0.880 ns per side |
+| Interface timing budgets | written for every external interface (`io_budget`, `sdram_budget`, `doc/io_timing.rst`). One margin is negative with the assumed figures and listed: RGMII receive setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30). The link lanes pass at the new reset value of `LINK_DELAY`, 26 taps (0.235 and 0.245 ns, DR-31). RGMII transmit 0.293 ns |
 | Netlist smoke test and a four-state run of the whole image | not done (release items) |
 | Full-length runs at the stated rates in Verilator | not done; the longest top-level run forms 220 range samples per ping, and the SDRAM load ran 135 ms in the controller's unit test |
 
@@ -92,7 +92,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
-6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. Two are negative as built. The RGMII receive hold margin is -0.198 to -2.198 ns, because RXC reaches the IDDRX1F cells through the global network while the PHY's clock delay already centres the data (DR-30). The links have no eye training, and at the reset value of `LINK_DELAY` (0 taps) each lane's late side is short by 0.405 ns, so a host must sweep the taps, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
+6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
 7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seven routed results, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
