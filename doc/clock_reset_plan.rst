@@ -97,7 +97,7 @@ Every reset is asserted asynchronously and released by a ``reset_sync`` of three
    * - ``host_reset``, then ``host.control_reset``, ``registers_reset``, ``health_reset``, ``packets_reset``, ``local_reset``, ``entry_reset``, ``store_reset`` and ``host.store.controller_reset``
      - ``clk_dsp``
      - ``dsp_reset``
-     - control engine, register file, health and flash unit, packetizer, beam stream multiplexer, resend entry, ping store and SDRAM controller
+     - datagram entry, control engine, register file, health and flash unit, PPS timer, packetizer and beam stream multiplexer, ping store and SDRAM controller
    * - ``ethernet_reset``
      - ``clk_dsp``
      - ``dsp_reset``
