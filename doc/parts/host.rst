@@ -139,7 +139,7 @@ A lookup compares 96-bit keys against four entries and subtracts 32-bit numbers,
    * - 6
      - for each entry, whether its age is below that of the entry to write. Only the table write uses it, a clock after the decision
 
-The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. Synthesized alone (``yosys -p "read_verilog rtl/host/control_engine.v rtl/host/stream_fifo.v; synth_ecp5 -top control_engine; stat"``), the engine grows from 742 to 1,076 LUT4, 141 to 157 CCU2C and 761 to 1,263 flip-flops with the table. It was not timed out of context or in the full device, and the unit's timing figures below are from before the table.
+The engine waits three clocks in its replay check state for the fifth stage, so a datagram takes three clocks more than with the single stored host. An executed datagram writes its entry and the ages in the first step of the reply header, where the entry to write resets its age to 0 and every younger entry ages by one. Synthesized alone (``yosys -p "read_verilog rtl/host/control_engine.v rtl/host/stream_fifo.v; synth_ecp5 -top control_engine; stat"``), the engine grows from 742 to 1,076 LUT4, 141 to 157 CCU2C and 761 to 1,263 flip-flops with the table. ``rtl/host/ooc.sh build/host/ooc-table 1 128`` on seed 1 gave 124.72 MHz with the table (124.7 MHz before it, at ``95a4d38``), 6,830 LUT4, 933 CCU2C and 9,671 flip-flops. Its worst path (8.02 ns, 6.10 ns of it route) is not in the table. It starts at a port address register that yosys shares between the ping store and the health unit, runs through the health unit's port decode and ends at the enable of the register file's ``request_data``. Seeds 2 and 3 and the full device were not run with the table, and the other timing figures below are from before it.
 
 Measured in the unit testbench, with the MAC taking every byte at once. An entry's figure is the growth of the datagram's time per added entry, less its five reply bytes. The two entry rows were measured before the port and answer registers and are given here with the two clocks that those registers add, counted from the RTL and not measured again:
 
