@@ -353,3 +353,5 @@ Settings marked *committed* are written into the spare set and take effect at th
 .. include:: parts/interface_eth.rst
 
 .. include:: parts/interface_pingstore.rst
+
+.. include:: parts/interface_collisions.rst
