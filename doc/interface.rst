@@ -7,7 +7,7 @@ Registers
 
 Registers are 32 bits wide at 32-bit word addresses. They are reached through register write and read entries of control datagrams (see the specification, control datagrams). Reserved bits read as zero and ignore writes. A read of an unmapped address returns 0xDEADBEEF and sets status 2 for that entry. A write to a read-only or unmapped address is ignored and sets status 2.
 
-Settings marked *committed* are written into the spare set and take effect at the sync of the ping named by the commit register. Reading them returns the spare value. Other settings take effect at once.
+Settings marked *committed* are written into the spare set and take effect at the sync of the ping named by the commit register. Reading them returns the spare value. Other settings take effect at the write's execute edge, with three exceptions: ``LINK_DELAY[k]`` at the next restart of board k, the beam destination at the start of the next beam record, and the device addresses a few clocks later in the Ethernet clocks. The side effects of writes are in the host part (Side effects).
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ Settings marked *committed* are written into the spare set and take effect at th
    * - 0x0003
      - ``STATUS``
      - RO
-     -
-     - bits 3:0 link locked, bits 7:4 link in use, bit 8 ping running, bit 9 PLL A locked, bit 10 PLL B locked
+     - 0x600
+     - bits 3:0 link locked, bits 7:4 link in use, bit 8 ping running, bit 9 PLL A locked, bit 10 PLL B locked, each as it stands (0x200 after a reset while PLL B is unlocked)
    * - 0x0004
      - ``PING_NUMBER``
      - RO
@@ -177,11 +177,6 @@ Settings marked *committed* are written into the spare set and take effect at th
      - RO
      - 0
      - beam packets dropped whole, because the transmit FIFO had no room for them or the packet buffer was overtaken before they could be sent. Each still uses a sequence number
-   * - 0x0075
-     - ``TX_LOST``
-     - RO
-     - 0
-     - beam packets handed to the MAC but lost to an ``eth_tx_clk`` reset (PLL B unlocked), cleared from the transmit FIFO or cut short on the line. A live packet's sequence number is missing at the host exactly when it was dropped or lost. A ``clk_dsp`` reset clears this counter with the others and restarts the sequence numbers
    * - 0x0072
      - ``RX_DATAGRAMS``
      - RO
@@ -197,6 +192,11 @@ Settings marked *committed* are written into the spare set and take effect at th
      - RO
      - 0
      - received frames dropped because the receive FIFO was full
+   * - 0x0075
+     - ``TX_LOST``
+     - RO
+     - 0
+     - beam packets handed to the MAC but lost to an ``eth_tx_clk`` reset (PLL B unlocked), cleared from the transmit FIFO or cut short on the line. A live packet's sequence number is missing at the host exactly when it was dropped or lost. A ``clk_dsp`` reset clears this counter with the others and restarts the sequence numbers
    * - 0x0078
      - ``PPS_SECONDS``
      - RW
@@ -331,12 +331,12 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``SLOPE[s][b]``
      - RW, committed
      - 0
-     - steering slope of sector s, beam b
+     - steering slope of sector s, beam b, signed, in 2^-28 output samples per element
    * - 0x1001 + 128s + 2b
      - ``RATE[s][b]``
      - RW, committed
      - 0
-     - steering rate of sector s, beam b
+     - steering rate of sector s, beam b, signed, in 2^-40 output samples per element per output period
 
 .. include:: parts/interface_pins.rst
 

@@ -410,6 +410,27 @@ A packet is the 14-byte prefix (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``, source
    * - reserved
      - 0
 
+The payload order, the magic, the header version and the flag bits are the specification's (Beam packets). In a live packet flag bits 1 (resent) and 2 (truncated) are always clear, because this image never cuts a packet short.
+
+PPS time stamps
+---------------
+
+The ``pps_in`` pin passes a two-flop synchronizer at the pin and the PPS timer's own register, so a rise that the pin's first flop samples at ``clk_dsp`` edge E0 counts at edge E0 + 3. At that edge ``PPS_SECONDS`` steps by one and the tick count restarts at 1. A level that is already high when the reset ends is not an edge, and a pulse counts once however long it is.
+
+A ping is stamped at the ``clk_dsp`` edge that takes ``sync_strobe``. That is the edge at which the sample clock pins rise for period ``n_s``, the first rise after the ping marker. The stamp holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header field
+     - Value
+   * - PPS seconds
+     - ``PPS_SECONDS`` after the stamping edge
+   * - ticks
+     - ``clk_dsp`` edges from the edge at which the latest PPS rise counted to the stamping edge, 0 when they are the same edge. Before the first counted rise after a reset, the count runs from the release of the host path's reset
+
+Every live packet of a ping carries the stamp of its own sync, and so does every resent packet of it. Ticks count the 96 MHz made from the sample reference, are not corrected by PPS and wrap after 2^32 (44.7 s).
+
 LEDs
 ----
 

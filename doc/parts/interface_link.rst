@@ -1,6 +1,45 @@
 Link path interface
 ===================
 
+Front-end cable
+---------------
+
+Each board's cable carries two lanes and a forwarded 192 MHz clock from the front end, and the sample clock and ping sync from this image. The line code, the lane frame and its CRC are the specification's (Front-end link), and so are the sample clock and ping sync waveforms (Ping sync and sample clock). Both outputs are registered in the output cells of their pins on ``clk_dsp``, so their edges leave together and the ping sync pair changes only with a sample clock edge. The ping marker occupies sample periods ``n_s - 4`` to ``n_s - 1``. The front end gives index 0 to the sample that it takes at the sample clock rise of period ``n_s``, and that sample is on the element bus in period ``n_s + L``.
+
+A board is used only after its link has locked and a sync has passed. The start-up sequence after every restart loads ``LINK_DELAY[k]`` into the two DELAYF cells (about 560 ``clk_dsp`` clocks at the largest setting). The taps are never searched or tracked, and their choice is in the I/O timing notes. A board then locks after 8 consecutive good frames on both lanes, about 9 sample periods after its clock runs, and rejoins at the first sync after it has locked.
+
+The receiver handles each fault at the pins as follows. Errors are counted only while the board is locked, and a board that leaves use is restarted and rejoins as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in a lane frame
+     - Receiver
+     - Seen by the host
+   * - code or disparity error in characters 1 to 29, or a control character outside character 0
+     - the frame's samples on that lane read as missing (zero)
+     - ``LINK_CODE_ERRORS``, ``LINK_MISSING`` and flag bit 4 while the board is in use
+   * - CRC mismatch
+     - the frame's samples on that lane read as missing
+     - ``LINK_CRC_ERRORS``, ``LINK_MISSING``, flag bit 4
+   * - index other than the expected one (the last accepted plus 1, or a legal 0 after a sync)
+     - the frame is not written and the expected index moves on by one, so one bad index costs one frame
+     - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
+   * - more than 4 of the errors above in a lane's last 64 frames
+     - lock lost, link restarted
+     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
+   * - comma out of place
+     - the lane hunts again, lock lost, link restarted
+     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
+   * - forwarded clock stopped
+     - seen from ``clk_dsp`` after about 16 to 22 clocks. Samples received whole before the stop are still used
+     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
+   * - frames that arrive after their read, or a missed ping marker
+     - every read is missing, and after 16 such periods the link is restarted
+     - ``LINK_MISSING`` (384), ``LINK_RESTARTS``, flag bits 0 and 4 (see Missed sync marker and late front end)
+
+The host can also restart a board with ``CONTROL`` bits 7:4, and every board restarts on an ``ALIGN_LATENCY`` write and on a ``clk_dsp`` reset.
+
 Ports
 -----
 

@@ -192,6 +192,13 @@ Where requests meet
    * - ``clk_dsp`` reset
      - slots emptied and the queue cleared. Entries accepted before the reset get no end answer
 
+SDRAM use
+---------
+
+The SDRAM holds nothing but the two ping store slots, and nothing in it survives a ``clk_dsp`` reset, which empties the slots. Range sample ``r`` of slot ``s`` is one row, in bank ``r mod 4`` and row ``4,096 s + floor(r / 4)``, and range samples from 16,384 on are not stored (``STORE_ROWS_BEYOND``). The live writer writes each row whole in one 512-word burst, and a resend reads one sector of a row, 128 consecutive words, per range sample. The column order and the controller's schedule are in the ping store and SDRAM controller parts of the specification.
+
+At the pins, a reset starts the power-up sequence: CKE low for 16 clocks, NOP for 100 us, PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE REGISTER with 0x027 (full-page bursts, sequential, CAS latency 2). ``STORE_STATUS`` bit 31 then rises. From then on the image issues only ACTIVE, WRITE, READ, BURST TERMINATE, PRECHARGE, AUTO REFRESH and NOP, with CKE high and DQM low. Auto precharge is never used. ``SDRAM_REFRESHES`` and ``SDRAM_TIMING`` give the host the refresh count and the longest refresh gap.
+
 Unit ports
 ----------
 
