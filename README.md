@@ -118,3 +118,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
 30. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
+32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 16 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
