@@ -38,7 +38,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`, apart from the link aligner and monitor, which now keep a stopped board's samples received whole (DR-29). Timing, utilization and coverage were not rerun on that change. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`, apart from the link aligner and monitor, which now keep a stopped board's samples received whole (DR-29). Timing, utilization and coverage were not rerun on that change. On it (commit `a719cbb`) `make test JOBS=4` passed 22 of its 24 checks while the machine ran at a load average of 110 to 200. `top_cases` and `top_harness` ran past their time limits: 35 of the 41 top-level cases then passed when run alone (not run: `resend_reset_eth_rx`, `resend_reset_eth_tx` and four `pingstore_*` cases), every case with a link stop or link reset among them, and the harness's two link faults (`record_ignored`, `missing_run_8`) were caught. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
