@@ -24,6 +24,12 @@ Registers and the committed set
    * - a repeated ``COMMIT`` datagram that arrives after the sync it named
      - not executed again. The stored reply says accepted, and the swap has already been made
      - ``top_cases``, ``dr16_repeated_commit``
+   * - a register write to the spare set after its commit and before the sync
+     - the write is in the set taken at the sync. The period check is made again at the sync, and a set that fails it is refused there: the ping keeps the current set and carries flag bit 3, and the commit stays pending (beam part, Committed set)
+     - ``beam_unit``, sets (periods refused at the sync, with the spare written and with it clean)
+   * - the arm condition (ping enable and a commit for ping 0) and the start of a sample period
+     - a condition first seen in clock 0 of period ``n_a`` counts that period whole. Seen one clock later, the first sync can come one marker slot (160 periods) later
+     - ``beam_unit``, timebase (commits at clock 0 and clock 1 of a period with ``n mod 160 = 0``)
    * - a steering table write and the table copy after a swap or reset
      - the host's word stays and the copy skips the entry (beam part, Steering table port). The copy needs runs of three clocks without a table write, which the register file always leaves, because its accesses are more than ten clocks apart
      - ``beam_unit``, table (a write during the copy, and random writes and reads on any clock while it runs)
@@ -124,12 +130,18 @@ Resends and the SDRAM
    * - a resend entry past the mark in the clock in which the ping's last row completes it
      - the order is free: status 6 if the check saw the slot being written, status 8 if it saw it complete
      - not tested at the clock. ``pingstore_span_past_window`` gets each status away from the edge
+   * - a ping-level flag set in a ping while it is being resent
+     - packets whose first range sample is read after the change carry the flag, and earlier ones do not
+     - not tested. The ``dr18_*`` cases resend pings whose flags were set before the resend
    * - a resend read and a live row write on one SDRAM row
      - cannot meet. A row is read only while its slot holds the ping and the row is below the mark, and each ping writes each row once
      - ``make model`` (message and pipeline models, outside CI)
    * - a live row write, a resend read and a refresh due in one clock
      - the controller's refresh goes first, then the live write, then the read. A live row waits at most for a refresh and the commands in flight, and a resend read waits while rows are due
      - ``sdram_unit``, ``live_load`` (worst wait of a live row write 132 clocks). The write before the read is not tested on its own. ``pingstore_writer_never_waits`` resends ping 3 whole after three resends were stopped beside its writer
+   * - live rows during the SDRAM power-up after a ``clk_dsp`` reset (about 100 us)
+     - the row queue fills, the fifth row is counted as lost in ``STORE_STATUS`` and the rest of that ping is not stored. Live packets are not affected
+     - not tested. The top-level cases start pings long after the power-up
    * - the last write of a ping completing after its slot was claimed again
      - the slot table is not changed, so the new ping's mark does not move
      - ``pingstore_unit``, ``claim_with_write_in_flight``
@@ -159,6 +171,9 @@ Transmitter
    * - an ARP or echo request while a control datagram is executed or answered
      - answered from ``eth_rx_clk`` in its own queue, without waiting for ``clk_dsp``. Its reply takes its turn with the control reply as above
      - ``eth_unit``, ``priority`` (ARP replies waiting beside beam frames and control replies)
+   * - ARP or echo requests faster than their replies can leave
+     - a request whose reply queue is full is dropped and counted in ``RX_DROPPED``
+     - not tested
    * - a live packet due while the beam queue has no room
      - the packet is dropped whole and counted in ``TX_DROPPED``. Its sequence number is used, so the host sees a gap
      - ``host_unit``, packets dropped without room. ``top_cases``, ``overflow_tx``
@@ -222,6 +237,9 @@ The reset of each domain alone is given in the specification (Clock domains and 
    * - a datagram during an ``eth_rx_clk`` reset
      - the frame under way is dropped without a count. Datagrams already whole in the ``clk_dsp`` buffer are still executed. A frame whose preamble starts in the first clock after the reset is received
      - ``eth_unit``, ``reset_eth_rx`` and ``reset_eth_rx_copy``. ``top_cases``, ``dr2_reset_eth_rx`` (a 64-entry datagram cut on the line, a read at the first RXC edge after the reset) and ``resend_reset_eth_rx``
+   * - an echo request whose reply is being sent during an ``eth_rx_clk`` reset
+     - the reply is ended with ``gmii_tx_er``, and beam packets and control replies go on. A request after the reset is answered
+     - ``eth_unit``, ``reset_eth_rx_echo``
    * - a datagram during an ``eth_tx_clk`` reset
      - received and executed. Its reply waits while ``reply_ready`` is low, until a few ``clk_dsp`` clocks after the reset ends. Replies and ARP or echo replies already in their queues are cleared, and a host that resends such a datagram gets the stored reply if it is still the last one
      - ``top_cases``, ``dr2_reset_eth_tx`` (a read at once after the reset) and ``resend_reset_eth_tx``. A reply cleared from its queue is not tested
