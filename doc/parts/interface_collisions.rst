@@ -1,7 +1,7 @@
 Requests that meet
 ==================
 
-Shared state in the image is reached from five sides: the host's datagrams, the ping timing unit's syncs, the front ends, the live beam stream and the resets of the five clock domains. Where two of them can reach one address or resource in the same clock, or in the same interval of a longer operation, the outcome is fixed. Where it is not, the row says that the order is free and gives what the host sees either way.
+Shared state in the image is reached from five sides: the host's datagrams, the ping timing unit's syncs, the front ends, the live beam stream and the reset of each clock domain. Where two of them can reach one address or resource in the same clock, or in the same interval of a longer operation, the outcome is fixed. Where it is not, the row says that the order is free and gives what the host sees either way.
 
 Tests are named by their check in ``tests/checks.list`` and then the case or group. A test is named only where its case places both requests together. "Not tested" means that no test does, and the outcome then rests on the RTL and the part named. The unit parts keep their own tables of meetings at their ports (link, DDC, beam path, host path, health and flash, ping store), and the rows below point to them rather than repeat them.
 
@@ -25,7 +25,7 @@ Registers and the committed set
      - not executed again. The stored reply says accepted, and the swap has already been made
      - ``top_cases``, ``dr16_repeated_commit``
    * - a register write to the spare set after its commit and before the sync
-     - the write is in the set taken at the sync. The period check is made again at the sync, and a set that fails it is refused there: the ping keeps the current set and carries flag bit 3, and the commit stays pending (beam part, Committed set)
+     - the write is in the set taken at the sync. The period check is made again at the sync, and a set that fails it is refused there. The ping then keeps the current set and carries flag bit 3, and the commit stays pending (beam part, Committed set)
      - ``beam_unit``, sets (periods refused at the sync, with the spare written and with it clean)
    * - the arm condition (ping enable and a commit for ping 0) and the start of a sample period
      - a condition first seen in clock 0 of period ``n_a`` counts that period whole. Seen one clock later, the first sync can come one marker slot (160 periods) later
@@ -128,7 +128,7 @@ Resends and the SDRAM
      - accepted when the whole span is below the written-row mark, and then resent beside the writer. Past the mark it gets status 6
      - ``top_cases``, ``pingstore_end_after_packets`` and ``pingstore_span_past_window``
    * - a resend entry past the mark in the clock in which the ping's last row completes it
-     - the order is free: status 6 if the check saw the slot being written, status 8 if it saw it complete
+     - the order is free. The entry gets status 6 if the check saw the slot being written and status 8 if it saw it complete
      - not tested at the clock. ``pingstore_span_past_window`` gets each status away from the edge
    * - a ping-level flag set in a ping while it is being resent
      - packets whose first range sample is read after the change carry the flag, and earlier ones do not
