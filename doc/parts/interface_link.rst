@@ -4,7 +4,7 @@ Link path interface
 Front-end cable
 ---------------
 
-Each board's cable carries two lanes and a forwarded 192 MHz clock from the front end, and the sample clock and ping sync from this image. The line code, the lane frame and its CRC are the specification's (Front-end link), and so are the sample clock and ping sync waveforms (Ping sync and sample clock). Both outputs are registered in the output cells of their pins on ``clk_dsp``, so their edges leave together and the ping sync pair changes only with a sample clock edge. The ping marker occupies sample periods ``n_s - 4`` to ``n_s - 1``. The front end gives index 0 to the sample that it takes at the sample clock rise of period ``n_s``, and that sample is on the element bus in period ``n_s + L``.
+Each board's cable carries two lanes and a forwarded 192 MHz clock from the front end, and the sample clock and ping sync from this image. The line code, the lane frame and its CRC are the specification's (Front-end link), and so are the sample clock and ping sync waveforms (Ping sync and sample clock). Both outputs are registered in the output cells of their pins on ``clk_dsp``, so their edges leave together and the ping sync pair changes only with a sample clock edge. The front end gives index 0 to the sample that it takes at the sample clock rise of period ``n_s``, and that sample is on the element bus in period ``n_s + L``.
 
 A board is used only after its link has locked and a sync has passed. The start-up sequence after every restart loads ``LINK_DELAY[k]`` into the two DELAYF cells (about 560 ``clk_dsp`` clocks at the largest setting). The taps are never searched or tracked, and their choice is in the I/O timing notes. A board then locks after 8 consecutive good frames on both lanes, about 9 sample periods after its clock runs, and rejoins at the first sync after it has locked.
 
