@@ -35,7 +35,7 @@ Registers and the committed set
      - ``beam_unit``, table (a write during the copy, and random writes and reads on any clock while it runs)
    * - a register read and a sync
      - ``PING_NUMBER`` and ``STATUS`` give the new ping if ``sync_strobe`` was high in the clock that ends at the read's sample edge. ``COMMIT`` shows the swap from sample edge S + 3 on (host part, Other meetings)
-     - ``host_unit``, register read against a sync (``PING_NUMBER`` with the sync one and two edges after the execute edge). ``STATUS`` and ``COMMIT`` at the edge are not tested
+     - ``host_unit``, register read against a sync (``PING_NUMBER`` with the sync on the execute edge and one and two edges after it). ``STATUS`` and ``COMMIT`` at the edge are not tested
    * - a counter read in the clock in which the counter steps
      - the order is free. Every counter is one ``clk_dsp`` register, and the read takes the whole word as it stood in the clock that ends at its sample edge, so the host sees the old or the new count and never a mix of bits. An event of another domain reaches its counter about five clocks after it happens
      - not tested for the counters. ``PING_NUMBER`` is the only value read against its change (row above)
