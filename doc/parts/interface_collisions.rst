@@ -140,8 +140,8 @@ Resends and the SDRAM
      - the controller's refresh goes first, then the live write, then the read. A live row waits at most for a refresh and the commands in flight, and a resend read waits while rows are due
      - ``sdram_unit``, ``live_load`` (worst wait of a live row write 132 clocks). The write before the read is not tested on its own. ``pingstore_writer_never_waits`` resends ping 3 whole after three resends were stopped beside its writer
    * - live rows during the SDRAM power-up after a ``clk_dsp`` reset (about 100 us)
-     - the row queue fills, the fifth row is counted as lost in ``STORE_STATUS`` and the rest of that ping is not stored. Live packets are not affected
-     - not tested. The top-level cases start pings long after the power-up
+     - cannot meet in the image. The reset clears the ping enable and the commit, and a ping armed again has its first range sample at least 160 sample periods and ``T_lead + M + 2`` output periods later, about 1 ms after the reset. At the unit's ports the rows would fill the row queue, the fifth would be counted as lost in ``STORE_STATUS`` and the rest of that ping would not be stored
+     - follows from the reset. The unit rule is not tested
    * - the last write of a ping completing after its slot was claimed again
      - the slot table is not changed, so the new ping's mark does not move
      - ``pingstore_unit``, ``claim_with_write_in_flight``

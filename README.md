@@ -101,7 +101,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).
 14. **Resource figures against the requirements' estimates.** The link path uses about 1,342 LUT4 per board against 1,100; the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
-15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
+15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). In the image this cannot happen, because the reset clears the ping enable and the first range sample of a ping armed again comes about 1 ms or more after the reset. The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
 16. **SDRAM controller margins.** The longest row refresh interval is 63.92 ms against 64 ms. A `clk_dsp` reset restarts the power-up sequence, so no refresh is issued for about 107 us and a row open at the reset stays open about 100 us, near tRAS max if the reset is held long; the data is given up at that reset anyway. `write_wait_max` counts the power-up after a reset. DQM never masks and CKE never drops after power-up. Timers hold 63 clocks, so a part figure above 656 ns would be cut short.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
 18. **Packetizer.** A packet in progress when its group is overtaken is rolled back and counted in `TX_DROPPED`, conservatively. A ping that ends without its last range sample loses its open group uncounted.
@@ -118,4 +118,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
 30. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
-32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 16 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
+32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 15 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
