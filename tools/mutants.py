@@ -58,13 +58,15 @@ def in_expression(text, position):
     return re.search(r"(?<![<>=!])(<=|=)(?!=)", before) is not None
 
 
-def apply(operator, text):
+def apply(operator, text, script=False):
     for name, rules in OPERATORS:
         if name != operator:
             continue
         for pattern, replacement in rules:
             for found in re.finditer(pattern, text):
-                if name in ("relational", "logical", "arithmetic", "negation") and not in_expression(text, found.start()):
+                # Python has no non-blocking assignment, so every operator in a script is an operator
+                if name in ("relational", "logical", "arithmetic", "negation") and not script \
+                        and not in_expression(text, found.start()):
                     continue
                 if replacement == "increment":
                     value = str(int(found.group(1)) + 1)
@@ -94,7 +96,8 @@ def draw(arguments):
     next_id = 1 + sum(1 for row in rows if row and not row.startswith("#"))
     generator = random.Random(arguments.seed)
     added = []
-    for group, count in (("design", arguments.design), ("constraints", arguments.constraints)):
+    groups = (("design", arguments.design), ("constraints", arguments.constraints), ("scripts", arguments.scripts))
+    for group, count in groups:
         paths = []
         for path in subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split():
             if arguments.under and not path.startswith(tuple(arguments.under)):
@@ -103,8 +106,10 @@ def draw(arguments):
                 paths.append(path)
             if group == "constraints" and (path.endswith(".lpf") or path.startswith("flow/")) and check_for(path, checks):
                 paths.append(path)
+            if group == "scripts" and re.match(r"tools/.*\.py$", path) and check_for(path, checks):
+                paths.append(path)
         operators = [name for name, _ in OPERATORS]
-        if group == "design":
+        if group in ("design", "scripts"):
             operators = operators[:5]
         else:
             operators = operators[5:]
@@ -120,7 +125,7 @@ def draw(arguments):
                     continue
             line = generator.choice(lines)
             operator = generator.choice(operators)
-            mutated = apply(operator, line)
+            mutated = apply(operator, line, group == "scripts")
             if mutated is None or mutated == line or all_lines.count(line.strip()) != 1:
                 continue
             added.append(f"M{next_id} | {path} | {operator} | {line.strip()} | {mutated.strip()}")
@@ -196,6 +201,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--design", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--scripts", type=int, default=0, help="rows in the project's check scripts")
     draw_parser.add_argument("--under", nargs="*", help="draw only from files under these paths")
     draw_parser.add_argument("--match", help="draw only lines that match this regular expression")
     run_parser = commands.add_parser("run")
