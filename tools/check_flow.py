@@ -27,6 +27,20 @@ for forbidden in ("--timing-allow-fail", "--lpf-allow-unconstrained", "--out-of-
     if forbidden in pnr:
         errors.append(f"flow/pnr.sh: {forbidden} is not allowed in the full-device run")
 
+# TIME LIMIT
+# Router2 with timing-driven rip-up does not stop by itself, so nextpnr runs
+# under timeout. The figure is derived in flow/pnr.sh and may only come down.
+TIME_LIMIT = 2400
+limit = re.search(r"^\s*timeout((?:\s+-\S+)*)\s+(\d+)s?\s+nextpnr-ecp5\b", pnr, flags=re.M)
+if not limit:
+    errors.append("flow/pnr.sh: nextpnr-ecp5 is not run under timeout with a limit in seconds")
+elif int(limit.group(2)) > TIME_LIMIT:
+    errors.append(f"flow/pnr.sh: time limit {limit.group(2)} s is above {TIME_LIMIT} s")
+elif "--kill-after" not in limit.group(1):
+    errors.append("flow/pnr.sh: timeout needs --kill-after in case nextpnr ignores the first signal")
+if sum(1 for line in pnr.splitlines() if "nextpnr-ecp5" in line.split("#")[0]) != 1:
+    errors.append("flow/pnr.sh: exactly one nextpnr-ecp5 command expected")
+
 # SEED
 seed = read("flow/seed").strip()
 if not seed.isdigit():

@@ -14,6 +14,15 @@ log = open(log_path, errors="replace").read().splitlines()
 status_path = os.path.join(run_dir, "nextpnr.status")
 status = open(status_path).read().strip() if os.path.isfile(status_path) else "unknown"
 
+# TIME LIMIT
+# flow/pnr.sh runs nextpnr under timeout, which returns 124, or 137 when the
+# process had to be killed. The log then ends mid-run and says nothing of it.
+if status in ("124", "137"):
+    print(f"nextpnr exit status: {status}")
+    print("bitstream packed: no")
+    print("routing finished: no, stopped at the flow's time limit")
+    sys.exit("pnr_summary: nextpnr was stopped at the time limit, seed failed")
+
 # UTILIZATION
 utilization = {}
 start = None

@@ -12,5 +12,9 @@ nextpnr prints its final timing report after `Routing complete.`. Within it, a h
 | `not_routed` | no `Routing complete.` line | exit 1 |
 | `unparsed_hold` | a hold line without its count | exit 1 |
 | `unparsed_clock` | a clock line that does not parse | exit 1 |
+| `timed_out` | status 124 from `timeout`, the log ending inside the router's loop | exit 1, time limit named |
+| `killed_after_routing` | status 137, a complete report with every clock passing (killed while writing its outputs) | exit 1, time limit named |
 
 With the summary changed to ignore the hold count, `hold_violation` fails the runner (exit 0, expected 1), which was run once by hand.
+
+With the time limit test taken out of the summary, `killed_after_routing` exits 0 and `timed_out` gives the routing message instead, so the runner fails both, which was run once by hand.
