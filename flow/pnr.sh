@@ -33,6 +33,6 @@ fi
 
 python3 tools/pnr_summary.py "$out" > "$out/summary.txt" 2>&1 || status=1
 if [ -f "$out/routed.json" ]; then
-    python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
+    python3 tools/placement_png.py --floorplan flow/floorplan.py "$out/routed.json" "$out/placement.png" || status=1
 fi
 exit "$status"

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import struct
@@ -14,12 +15,16 @@ UNIT_COLOURS = [
     (r"^beams\.sectors\[1\]", (20, 130, 50)),
     (r"^beams\.sectors\[2\]", (170, 120, 20)),
     (r"^beams\.sectors\[3\]", (170, 30, 50)),
-    (r"^beams\.", (90, 90, 90)),
+    (r"^beams\.(steer|timing)\.", (60, 60, 60)),
+    (r"^beams\.", (140, 140, 140)),
     (r"^links|^link_pads", (240, 120, 20)),
     (r"^ethernet|^rgmii", (150, 60, 200)),
+    (r"^host\.store\.", (0, 150, 150)),
+    (r"^host\.health\.", (220, 60, 170)),
     (r"^host", (110, 70, 40)),
 ]
 DEFAULT = (190, 190, 190)
+OUTLINE = (0, 0, 0)
 SCALE = 4
 
 
@@ -35,10 +40,39 @@ def png(width, height, pixels):
             + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+class RegionRecorder:
+    """Stands in for nextpnr's context while the floorplan script declares its boxes."""
+
+    def __init__(self):
+        self.boxes = {}
+        self.cells = []
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.boxes[name] = (x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, name, region):
+        pass
+
+
+def floorplan_boxes(path):
+    recorder = RegionRecorder()
+    try:
+        exec(compile(open(path).read(), path, "exec"), {"ctx": recorder, "__name__": "floorplan"})
+    except RuntimeError:
+        # With no cells to hold the script stops after declaring its boxes
+        pass
+    if not recorder.boxes:
+        sys.exit(f"placement_png: no regions declared by {path}")
+    return recorder.boxes
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED.json OUT.png")
-    design = json.load(open(sys.argv[1]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed")
+    parser.add_argument("out")
+    parser.add_argument("--floorplan", help="draw the regions of this floorplan script")
+    arguments = parser.parse_args()
+    design = json.load(open(arguments.routed))
     places = []
     for module in design["modules"].values():
         for name, cell in module.get("cells", {}).items():
@@ -64,7 +98,21 @@ def main():
             for dx in range(size):
                 base = 3 * (x * SCALE + dx)
                 row[base:base + 3] = colour
-    with open(sys.argv[2], "wb") as out:
+
+    # Region outlines over the cells
+    if arguments.floorplan:
+        for x0, y0, x1, y1 in floorplan_boxes(arguments.floorplan).values():
+            left, top = x0 * SCALE, y0 * SCALE
+            right = min((x1 + 1) * SCALE, width) - 1
+            bottom = min((y1 + 1) * SCALE, height) - 1
+            for x in range(left, right + 1):
+                for y in (top, bottom):
+                    pixels[y][3 * x:3 * x + 3] = OUTLINE
+            for y in range(top, bottom + 1):
+                for x in (left, right):
+                    pixels[y][3 * x:3 * x + 3] = OUTLINE
+
+    with open(arguments.out, "wb") as out:
         out.write(png(width, height, pixels))
 
 
