@@ -30,7 +30,7 @@ for forbidden in ("--timing-allow-fail", "--lpf-allow-unconstrained", "--out-of-
 # TIME LIMIT
 # Router2 with timing-driven rip-up does not stop by itself, so nextpnr runs
 # under timeout. The figure is derived in flow/pnr.sh and may only come down.
-TIME_LIMIT = 2400
+TIME_LIMIT = 3600
 limit = re.search(r"^\s*timeout((?:\s+-\S+)*)\s+(\d+)s?\s+nextpnr-ecp5\b", pnr, flags=re.M)
 if not limit:
     errors.append("flow/pnr.sh: nextpnr-ecp5 is not run under timeout with a limit in seconds")

@@ -7,10 +7,11 @@ mkdir -p "$out"
 rm -f "$out/routed.json" "$out/report.json" "$out/mbes.config" "$out/mbes.bit" "$out/placement.png"
 
 # Router2 with timing-driven rip-up has no iteration limit of its own, so a
-# seed that does not converge is stopped after 40 minutes and reported as
-# failed. Finished seeds took up to about 25 minutes (8 of placement, up to
-# 16 of routing), and seed 1 of run 14 was still routing at 35 minutes.
-timeout --kill-after=60 3600 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# seed that does not converge is stopped after an hour and reported as
+# failed. Finished seeds took up to about 25 minutes with four side by side
+# (8 of placement, up to 16 of routing), and on this shared machine the same
+# seed can take twice that. Seed 1 of run 14 was still routing at 35 minutes.
+timeout --kill-after=60 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" \
     --lpf constraints/mbes.lpf \
     --seed "$seed" \
@@ -33,6 +34,6 @@ fi
 
 python3 tools/pnr_summary.py "$out" > "$out/summary.txt" 2>&1 || status=1
 if [ -f "$out/routed.json" ]; then
-    python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
+    python3 tools/placement_png.py --floorplan flow/floorplan.py "$out/routed.json" "$out/placement.png" || status=1
 fi
 exit "$status"

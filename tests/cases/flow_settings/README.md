@@ -6,8 +6,8 @@ Each folder holds files that are laid over a copy of the project's `flow/` folde
 |---|---|---|
 | `met` | the project's flow files | exit 0 |
 | `no_time_limit` | nextpnr not run under `timeout` | exit 1 |
-| `limit_raised` | a limit of 3,600 s | exit 1 |
-| `limit_in_minutes` | a limit of `60m`, which the check does not read as seconds | exit 1 |
+| `limit_raised` | a limit of 5,400 s | exit 1 |
+| `limit_in_minutes` | a limit of `90m`, which the check does not read as seconds | exit 1 |
 | `no_kill_after` | `timeout` without `--kill-after` | exit 1 |
 | `second_run_unlimited` | a second nextpnr run, without a limit, after a timed-out one | exit 1 |
 
