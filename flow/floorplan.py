@@ -16,13 +16,19 @@ STRIPS = {
 
 # FILTER (DDC) REGIONS, FIXED
 # Each sector's DDC, logic and hard blocks, stays in its strip below the host
-# band. A later image must keep these boxes and the link boxes unchanged.
-DDC = {sector: (x0, 28, x1, 93) for sector, (x0, _, x1, _) in STRIPS.items()}
+# band, and the outer two stop short of the link boxes. A later image must
+# keep these boxes and the link boxes unchanged.
+DDC = {
+    0: (16, 31, 35, 93),
+    1: (34, 31, 64, 93),
+    2: (63, 31, 93, 93),
+    3: (92, 31, 110, 93),
+}
 
 # LINK REGIONS, FIXED
 # Boards A and B receive in bank 7 on the left, C and D in bank 2 on the
 # right, all at Y 38 to 44, with the sample clock and sync outputs between
-# Y 20 and 56. Each box reaches one block RAM row on each side of the pads.
+# Y 20 and 56. Each box holds a block RAM row for the link's two memories.
 LINKS = {
     0: (2, 20, 15, 44),
     1: (2, 36, 15, 62),
@@ -38,13 +44,13 @@ LINKS = {
 HOST = {
     "mac": (34, 2, 70, 27),
     "store": (72, 2, 124, 24),
-    "host": (20, 12, 105, 32),
-    "health": (2, 2, 33, 24),
+    "host": (20, 10, 105, 30),
+    "health": (2, 2, 33, 18),
 }
 
 # STEERING AND PING TIMING
 # Both feed all four beamformers, so they sit at the centre of the die.
-STEERING = (48, 28, 80, 58)
+STEERING = (48, 31, 80, 58)
 
 
 def region_of(name):
@@ -80,8 +86,12 @@ for region, (x0, y0, x1, y1) in boxes.items():
 # LUT RAM with its write port as one cluster, and a cluster whose members sit
 # in different regions (or partly in none) cannot be legalised: both placers
 # then search without end. Cells are therefore joined along those links, and
-# each group takes the region that most of its named cells have. Carry cells
-# are named by nextpnr, not by the hierarchy, so they follow their group.
+# each group takes the region that most of its named cells have.
+# Only flip-flops, LUT RAM, block RAM and multipliers vote. Yosys names a LUT
+# after a net near it, which at a unit boundary is often the other unit's, and
+# LUTs held by such names pulled one path across the die several times (39 MHz
+# after placement). Free LUTs settle between the registers they join.
+VOTERS = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLUSTER_INPUTS = ("FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WCK", "WRE")
 
@@ -116,7 +126,7 @@ for name, cell in ctx.cells:
 
 votes = {}
 for name, cell in ctx.cells:
-    if name not in parent:
+    if name not in parent or cell.type not in VOTERS:
         continue
     region = region_of(name)
     if region is None and cell.type in ("MULT18X18D", "DP16KD"):
