@@ -158,3 +158,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-31
+     - ``make pnr`` and ``make pnr-seeds`` had no time limit, and router2 with timing-driven rip-up has no iteration limit of its own. Seed 1 of run 14 was still routing at iteration 1,494 after 35 minutes, so the target neither finished nor reported the seed.
+     - minor
+     - nextpnr runs under a one-hour limit per seed. A seed stopped there is reported as failed in its summary and in the exit status, and the flow settings check fails when the limit is missing or raised.
+     - ``flow_settings`` (six cases in ``tests/cases/flow_settings/``); ``pnr_summary`` cases ``timed_out`` and ``killed_after_routing``
+   * - DR-32
+     - A floorplan that holds cells by unit name splits nextpnr's clusters: a carry chain named by nextpnr, or a LUT and the flip-flop on its output with names from two units, lands partly outside its region. Neither placer can legalise such a cluster (the static legaliser ran 19 minutes, HeAP stopped on a carry cell). Held LUTs also follow names that Yosys takes from a neighbouring unit's net, which placed seed 1 at an estimated 39.2 MHz.
+     - minor
+     - Cells are joined along carry, LUT-to-flip-flop and LUT RAM links, and only flip-flops, LUT RAM and hard blocks choose a group's region. The floorplan is placed with HeAP.
+     - run records 15 and 16; ``doc/floorplan.rst``

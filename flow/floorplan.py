@@ -40,7 +40,9 @@ LINKS = {
 # The MAC sits under the RGMII pins (bank 0, X 49 to 65), the ping store and
 # SDRAM controller under the SDRAM pins (bank 1, X 69 to 121). The host path
 # lies below and between them, because it feeds both and its register file
-# reaches every unit. Health and flash take the top left corner beside it.
+# reaches every unit. Its box is loose and overlaps both, so the register
+# file can spread toward the units it reaches. Health and flash take the top
+# left corner beside it.
 HOST = {
     "mac": (34, 2, 70, 27),
     "store": (72, 2, 124, 24),

@@ -1,0 +1,77 @@
+=========
+Floorplan
+=========
+
+Every unit of the image has a placement region, declared in ``flow/floorplan.py``, which nextpnr runs before placement. The boxes follow the pins and the traffic between units. The front-end links sit at the left and right edges beside their banks, the host band lies along the top under the RGMII and SDRAM pins, and the four sectors take a strip of columns each below it. Steering and ping timing feed all four beamformers, so they sit at the centre.
+
+Coordinates are nextpnr tile coordinates of the LFE5U-85F. Logic tiles span X 2 to 124 and Y 2 to 93, with Y 2 at the top edge (banks 0 and 1) and X 2 at the left edge (banks 6 and 7). Multiplier rows lie at Y 10, 34 and 58, block RAM rows at Y 22, 46, 70 and 82. Each logic tile holds 8 LUT4 and 8 flip-flops. Boxes are inclusive.
+
+Regions
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (X, Y)
+     - Contents
+     - Reason
+   * - ``link0``, ``link1``
+     - 2 to 15, 20 to 44; 2 to 15, 36 to 62
+     - link path and pad logic of boards A and B
+     - The receive pins are in bank 7 at Y 38 to 44, and the sample clock and sync outputs lie between Y 20 and 56. Each box holds a block RAM row for the decode table and the alignment buffer.
+   * - ``link2``, ``link3``
+     - 111 to 124, 20 to 44; 111 to 124, 36 to 62
+     - link path and pad logic of boards C and D
+     - The same on the right side, in bank 2.
+   * - ``ddc0`` to ``ddc3``
+     - X 16 to 35, 34 to 64, 63 to 93, 92 to 110, Y 31 to 93
+     - each sector's DDC, logic, multipliers and block RAMs
+     - The DDC feeds only its own beamformer, which shares the strip. The outer two stop short of the link boxes, and all four start below the host band.
+   * - ``sector0`` to ``sector3``
+     - X 6 to 35, 34 to 64, 63 to 93, 92 to 121, Y 2 to 93
+     - each beamformer's multipliers and block RAMs
+     - A strip of columns holds a quarter of every DSP and EBR row. Neighbouring strips overlap by two columns.
+   * - ``mac``
+     - 34 to 70, 2 to 27
+     - Ethernet unit (MAC, UDP, crossing FIFOs)
+     - It sits under the RGMII pins of bank 0 (X 49 to 65).
+   * - ``store``
+     - 72 to 124, 2 to 24
+     - ping store, resend engine and SDRAM controller
+     - It sits under the SDRAM pins of bank 1 (X 69 to 121), with one block RAM row for the row buffers.
+   * - ``host``
+     - 20 to 105, 10 to 30
+     - packetizer, control engine, register file, PPS timer
+     - It lies between the MAC and the store, which it feeds, and above the sector strips that its register file reaches.
+   * - ``health``
+     - 2 to 33, 2 to 18
+     - health and flash unit
+     - It sits beside the register file, whose port it answers, and above the left links.
+   * - ``steering``
+     - 48 to 80, 31 to 58
+     - steering and ping timing
+     - It is equally far from the four beamformers.
+
+The beamformer logic, the aligner, the requantizer and the reset synchronizers are not held. They sit between the registers that they join.
+
+The link and DDC regions are fixed. The near-field upgrade grows the steering and beamformer units by up to a tenth and must close again with the link and DDC placement unchanged, so a later image keeps these eight boxes as they are and may change only the others.
+
+How cells are held
+==================
+
+nextpnr places some cells as clusters: a carry chain, a LUT with the flip-flop on its output, and a LUT RAM with its write port. A cluster whose members sit in different regions, or only partly in any, cannot be legalised, and both the static placer's strict legaliser and the HeAP placer then search without end. The earlier attempts to hold whole sectors stalled for this reason. ``flow/floorplan.py`` therefore joins cells along carry, LUT-to-flip-flop and LUT RAM links and gives every cell of a group the region that most of its named cells have.
+
+Only flip-flops, LUT RAM, block RAM and multipliers are counted when a group's region is chosen. Yosys names a LUT after a net near it, and at a unit boundary that is often the other unit's net. With LUTs held by their names, one path crossed the die several times and ``clk_dsp`` reached only 39.2 MHz after placement on seed 1. A LUT that is not in a cluster with a held flip-flop is left free.
+
+The script stops with an error when a region holds no cell, so a renamed unit cannot drop out of the floorplan unnoticed.
+
+The flow places with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (stopped after 17 minutes), whereas HeAP keeps held cells inside their boxes from the start.
+
+Most boxes are strict in the sense that dense units do not share them. The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches.
+
+Fill
+====
+
+Placement picture
+=================
