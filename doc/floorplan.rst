@@ -73,5 +73,49 @@ Most boxes are strict in the sense that dense units do not share them. The ``hos
 Fill
 ====
 
+The table counts the flip-flops held in each box, by the names of the synthesized netlist of commit ``2599913``, against 8 per logic tile of the box. Flip-flops rather than LUTs set the size, because every unit has more of them (49,421 against 41,084 LUT4 in all). Boxes that overlap share their tiles, and free cells (the beamformers, the aligner, the requantizer) also take tiles in them, so the figures are lower bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles
+     - Flip-flops held
+     - Fill
+   * - ``ddc0``, ``ddc3``
+     - 1,160; 1,102
+     - 5,440 each
+     - 58.6 %, 61.7 %
+   * - ``ddc1``, ``ddc2``
+     - 1,798 each
+     - 5,439; 5,440
+     - 37.8 %
+   * - ``link0`` to ``link3``
+     - 322 to 350
+     - 791 to 861
+     - 28.2 to 31.2 %
+   * - ``mac``
+     - 888
+     - 3,298
+     - 46.4 %
+   * - ``store``
+     - 1,113
+     - 3,265
+     - 36.7 %
+   * - ``host``
+     - 1,634
+     - 6,300
+     - 48.2 %
+   * - ``health``
+     - 512
+     - 663
+     - 16.2 %
+   * - ``steering``
+     - 825
+     - 1,832
+     - 27.8 %
+
+The outer sectors are the tightest. Sector 0 holds 5,440 DDC and about 1,900 beamformer flip-flops, and its strip below the host band has 1,740 tiles (53 %). The near-field upgrade adds at most a tenth to the steering unit and the beamformers. Steering has room for that in its own box, and the beamformers are free to use the rest of their strips.
+
 Placement picture
 =================
