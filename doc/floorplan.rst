@@ -41,9 +41,9 @@ Regions
      - ping store, resend engine and SDRAM controller
      - It sits under the SDRAM pins of bank 1 (X 69 to 121), with one block RAM row for the row buffers.
    * - ``host``
-     - 20 to 105, 10 to 30
+     - 20 to 105, 10 to 42
      - packetizer, control engine, register file, PPS timer
-     - It lies between the MAC and the store, which it feeds, and above the sector strips that its register file reaches.
+     - It lies between the MAC and the store, which it feeds, and reaches into the middle sector strips, which its register file also serves. It ended at Y 30 in run 16, where HeAP could not place the packetizer on three seeds.
    * - ``health``
      - 2 to 33, 2 to 18
      - health and flash unit
@@ -103,9 +103,9 @@ The table counts the flip-flops held in each box, by the names of the synthesize
      - 3,265
      - 36.7 %
    * - ``host``
-     - 1,634
+     - 2,580
      - 6,300
-     - 48.2 %
+     - 30.5 %
    * - ``health``
      - 512
      - 663

@@ -40,13 +40,14 @@ LINKS = {
 # The MAC sits under the RGMII pins (bank 0, X 49 to 65), the ping store and
 # SDRAM controller under the SDRAM pins (bank 1, X 69 to 121). The host path
 # lies below and between them, because it feeds both and its register file
-# reaches every unit. Its box is loose and overlaps both, so the register
-# file can spread toward the units it reaches. Health and flash take the top
-# left corner beside it.
+# reaches every unit. Its box is loose and overlaps both and the tops of the
+# middle sector strips. With the box ending at Y 30 (run 16) HeAP could not
+# place the packetizer's flip-flops on three seeds of four. Health and flash
+# take the top left corner beside it.
 HOST = {
     "mac": (34, 2, 70, 27),
     "store": (72, 2, 124, 24),
-    "host": (20, 10, 105, 30),
+    "host": (20, 10, 105, 42),
     "health": (2, 2, 33, 18),
 }
 
