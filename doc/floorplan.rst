@@ -25,9 +25,9 @@ Regions
      - link path and pad logic of boards C and D
      - The same on the right side, in bank 2.
    * - ``ddc0`` to ``ddc3``
-     - X 16 to 35, 34 to 64, 63 to 93, 92 to 110, Y 31 to 93
+     - X 6 to 35, 34 to 64, 63 to 93, 92 to 121, Y 31 to 93
      - each sector's DDC, logic, multipliers and block RAMs
-     - The DDC feeds only its own beamformer, which shares the strip. The outer two stop short of the link boxes, and all four start below the host band.
+     - The DDC feeds only its own beamformer, which shares the strip. All four start below the host band. The outer two overlap the link boxes, because stopped short of them (run 17, 62 % of their flip-flop sites held) they could not be legalised.
    * - ``sector0`` to ``sector3``
      - X 6 to 35, 34 to 64, 63 to 93, 92 to 121, Y 2 to 93
      - each beamformer's multipliers and block RAMs
@@ -82,14 +82,10 @@ The table counts the flip-flops held in each box, by the names of the synthesize
      - Tiles
      - Flip-flops held
      - Fill
-   * - ``ddc0``, ``ddc3``
-     - 1,160; 1,102
-     - 5,440 each
-     - 58.6 %, 61.7 %
-   * - ``ddc1``, ``ddc2``
-     - 1,798 each
-     - 5,439; 5,440
-     - 37.8 %
+   * - ``ddc0`` to ``ddc3``
+     - 1,740 to 1,798
+     - 5,439 to 5,440
+     - 37.8 to 39.1 %
    * - ``link0`` to ``link3``
      - 322 to 350
      - 791 to 861
@@ -115,7 +111,7 @@ The table counts the flip-flops held in each box, by the names of the synthesize
      - 1,832
      - 27.8 %
 
-The outer sectors are the tightest. Sector 0 holds 5,440 DDC and about 1,900 beamformer flip-flops, and its strip below the host band has 1,740 tiles (53 %). The near-field upgrade adds at most a tenth to the steering unit and the beamformers. Steering has room for that in its own box, and the beamformers are free to use the rest of their strips.
+Each sector strip below the host band also takes its beamformer, about 1,900 flip-flops, which brings an outer strip to about 53 %. The link boxes share the outer strips' first columns. The near-field upgrade adds at most a tenth to the steering unit and the beamformers. Steering has room for that in its own box, and the beamformers are free to use the rest of their strips.
 
 Placement picture
 =================
