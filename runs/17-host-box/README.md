@@ -14,7 +14,7 @@ seed 1  ERROR: Unable to find legal placement for cell 'sectors[3].ddc.fir.produ
 seed 4  ERROR: Unable to find legal placement for cell 'sectors[3].ddc.fir.held_lane0_TRELLIS_FF_Q_21' of type 'TRELLIS_FF' after 10001 attempts
 ```
 
-No seed now fails in the host band, so the larger host box removed run 16's failure. Every seed failed instead on sector 3's DDC, whose box (X 92 to 110) had been narrowed to stay clear of the right link boxes. It holds 5,440 flip-flops in 1,102 tiles, 62 % of its sites, against 38 % for the two middle DDC boxes, which passed. Sector 0's box (X 16 to 35, 59 %) is the same case and may simply not have been reached first.
+No clock figure, bitstream or placement picture exists. No seed now fails in the host band, so the larger host box removed run 16's failure. Every seed failed instead on sector 3's DDC, whose box (X 92 to 110) had been narrowed to stay clear of the right link boxes. It holds 5,440 flip-flops in 1,102 tiles, 62 % of its sites, against 38 % for the two middle DDC boxes, which passed. Sector 0's box (X 16 to 35, 59 %) is the same case and may simply not have been reached first.
 
 The fix went into run 18 (`aa27fa4`): the outer DDC boxes take the full sector strips again (X 6 to 35 and 92 to 121, 39 % held) and overlap the link boxes, which hold only 28 to 31 % of theirs.
 
