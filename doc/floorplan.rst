@@ -2,7 +2,9 @@
 Floorplan
 =========
 
-Every unit of the image has a placement region, declared in ``flow/floorplan.py``, which nextpnr runs before placement. The boxes follow the pins and the traffic between units. The front-end links sit at the left and right edges beside their banks, the host band lies along the top under the RGMII and SDRAM pins, and the four sectors take a strip of columns each below it. Steering and ping timing feed all four beamformers, so they sit at the centre.
+The flow places the image with the floorplan of run 13: each sector's multipliers and block RAMs are held in a strip of columns (X 6 to 35, 34 to 64, 63 to 93 and 92 to 121, Y 2 to 93), and everything else is placed freely by the static placer. This document describes the layout that is to replace it, in which every unit has a region. That layout was written as ``flow/floorplan.py`` at commit ``aa27fa4`` and placed with HeAP in runs 16 to 18, and no seed of those runs got through placement, so it is not in the flow yet.
+
+The boxes follow the pins and the traffic between units. The front-end links sit at the left and right edges beside their banks, the host band lies along the top under the RGMII and SDRAM pins, and the four sectors take a strip of columns each below it. Steering and ping timing feed all four beamformers, so they sit at the centre.
 
 Coordinates are nextpnr tile coordinates of the LFE5U-85F. Logic tiles span X 2 to 124 and Y 2 to 93, with Y 2 at the top edge (banks 0 and 1) and X 2 at the left edge (banks 6 and 7). Multiplier rows lie at Y 10, 34 and 58, block RAM rows at Y 22, 46, 70 and 82. Each logic tile holds 8 LUT4 and 8 flip-flops. Boxes are inclusive.
 
@@ -60,13 +62,13 @@ The link and DDC regions are fixed. The near-field upgrade grows the steering an
 How cells are held
 ==================
 
-nextpnr places some cells as clusters: a carry chain, a LUT with the flip-flop on its output, and a LUT RAM with its write port. A cluster whose members sit in different regions, or only partly in any, cannot be legalised, and both the static placer's strict legaliser and the HeAP placer then search without end. The earlier attempts to hold whole sectors stalled for this reason. ``flow/floorplan.py`` therefore joins cells along carry, LUT-to-flip-flop and LUT RAM links and gives every cell of a group the region that most of its named cells have.
+nextpnr places some cells as clusters: a carry chain, a LUT with the flip-flop on its output, and a LUT RAM with its write port. A cluster whose members sit in different regions, or only partly in any, cannot be legalised, and both the static placer's strict legaliser and the HeAP placer then search without end. The earlier attempts to hold whole sectors stalled for this reason. The script therefore joins cells along carry, LUT-to-flip-flop and LUT RAM links and gives every cell of a group the region that most of its named cells have.
 
 Only flip-flops, LUT RAM, block RAM and multipliers are counted when a group's region is chosen. Yosys names a LUT after a net near it, and at a unit boundary that is often the other unit's net. With LUTs held by their names, one path crossed the die several times and ``clk_dsp`` reached only 39.2 MHz after placement on seed 1. A LUT that is not in a cluster with a held flip-flop is left free.
 
 The script stops with an error when a region holds no cell, so a renamed unit cannot drop out of the floorplan unnoticed.
 
-The flow places with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (stopped after 17 minutes), whereas HeAP keeps held cells inside their boxes from the start.
+The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (stopped after 17 minutes), whereas HeAP keeps held cells inside their boxes from the start.
 
 Most boxes are strict in the sense that dense units do not share them. The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches.
 
@@ -113,5 +115,31 @@ The table counts the flip-flops held in each box, by the names of the synthesize
 
 Each sector strip below the host band also takes its beamformer, about 1,900 flip-flops, which brings an outer strip to about 53 %. The link boxes share the outer strips' first columns. The near-field upgrade adds at most a tenth to the steering unit and the beamformers. Steering has room for that in its own box, and the beamformers are free to use the rest of their strips.
 
-Placement picture
-=================
+State and open points
+=====================
+
+Each run stopped in the first iteration of HeAP's main placer with ``Unable to find legal placement ... after 10001 attempts``, each time in a different box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Box that failed
+     - Flip-flop sites held there
+   * - 16
+     - every unit held, host box to Y 30
+     - ``host`` (packetizer), seeds 2 to 4; seed 1 stopped at the one-hour limit
+     - 57 % of the host band shared by host, MAC and store
+   * - 17
+     - host box to Y 42
+     - ``ddc3``, every seed
+     - 62 %
+   * - 18
+     - outer DDC boxes on the full strips
+     - ``link1``, every seed
+     - 31 %, but shared with ``ddc0``
+
+HeAP's legaliser therefore fails both where a box holds about 60 % of its flip-flop sites and where a box shares tiles with a denser one. A tile takes flip-flops of one clock and one reset net only, so the usable share is below the nominal one. The open choices are boxes that neither overlap nor exceed about 40 %, which the die allows only if the host band grows into the sector strips, or more legaliser attempts per cell. ``--placer-heap-cell-placement-timeout 100000`` did not change the 10,000 attempts reported in the log of nextpnr 0.11.1, so that option was not usable.
+
+No routed run with the layout exists, so there is no placement picture of it yet. ``tools/placement_png.py --floorplan flow/floorplan.py`` draws the regions of whatever floorplan the flow holds over the placed cells of a run.

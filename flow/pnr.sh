@@ -11,14 +11,11 @@ rm -f "$out/routed.json" "$out/report.json" "$out/mbes.config" "$out/mbes.bit" "
 # failed. Finished seeds took up to about 25 minutes with four side by side
 # (8 of placement, up to 16 of routing), and on this shared machine the same
 # seed can take twice that. Seed 1 of run 14 was still routing at 35 minutes.
-# HeAP keeps the floorplan's cells inside their regions while it spreads them.
-# The static placer ignores regions until legalisation and then spends its
-# time ripping cells up around the die.
 timeout --kill-after=60 3600 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" \
     --lpf constraints/mbes.lpf \
     --seed "$seed" \
-    --placer heap \
+    --placer static \
     --router router2 \
     --tmg-ripup \
     --pre-place flow/floorplan.py \

@@ -27,7 +27,7 @@ Other targets:
 | Command | Does |
 |---|---|
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr` | place and route of the whole image on the committed seed (`flow/seed`) with the committed LPF, no allow-fail option |
+| `make pnr` | place and route of the whole image on the committed seed (`flow/seed`) with the committed LPF and floorplan, no allow-fail option; a seed still running after an hour is stopped and fails |
 | `make pnr-seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of every unit (128 MHz for 96 MHz domains, 166 MHz for 125 MHz domains) |
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
@@ -38,7 +38,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. The RTL and tests are those of `b68e780`, and so is the placement (static placer, hard-block floorplan). Since then nextpnr runs under a time limit of an hour per seed. A floorplan with a region for every unit (`doc/floorplan.rst`) failed in placement in runs 16 to 18 and is not in the flow (known issue 2). The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
@@ -73,6 +73,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Item | State |
 |---|---|
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
+| Full device with a region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 16 to 18 (`2599913`, `24e5e83`, `aa27fa4`); seed 1 of run 16 was stopped at the time limit |
 | `host_path` out of context at 128 MHz | 124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`, on the packetizer's group tracking (beam stream entry registers, 4 to 6 LUT levels and a carry chain) |
 | Interface timing budgets of the links and RGMII, and a routed-delay check of every clock crossing | not written; nextpnr does not time the I/O cells and does not judge cross-domain paths. The SDRAM budget is written (above) |
 | Netlist smoke test and a four-state run of the whole image | not done (release items) |
@@ -83,8 +84,8 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and one seed of four misses.** Run 13 met 96 MHz on seeds 1, 2 and 3 (97.9, 96.4 and 97.4 MHz) and missed on seed 4 (95.2 MHz), on the link pad start-up logic of board C across 9.0 ns of route. Without the router's timing-driven rip-up the same netlist met only seed 2 (run 12), and runs 10 and 11 missed on every seed. Each of those runs failed on a different route of 5 to 10 ns between units that the placer put apart (ring read multiplexer, steering tag write, ping store compares, crossing FIFO pipelines, access port, transmit queues, reset copies), and each was taken off its route in turn. With the ping store in, about 49 % of the LUTs are used and the host, MAC and ping store are placed freely, so new paths of the same kind are likely to appear with any change. Run 14 showed it: a per-board reset for the pad logic met seeds 3 and 4 (103.3 and 99.1 MHz) but dropped seed 2 to 76.0 MHz and left seed 1 unrouted, and was reverted. Router2 with `--tmg-ripup` has no iteration limit of its own, so a seed that does not converge (seed 1 of run 14, stopped by hand after about 35 minutes) keeps `make pnr` running.
-2. **Floorplan covers hard blocks only.** Holding every cell of a sector in its strip made the static placer's strict legaliser, and the HeAP placer, run past 8 and 15 minutes without progress. `flow/floorplan.py` therefore holds only each sector's multipliers and block RAMs in its strip. The units added since (ping store, SDRAM controller, health and flash) are placed freely, and every `clk_dsp` failure of runs 10 and 11 is a route between units that the placer put apart.
+1. **`clk_dsp` margin is thin and one seed of four misses.** Run 13 met 96 MHz on seeds 1, 2 and 3 (97.9, 96.4 and 97.4 MHz) and missed on seed 4 (95.2 MHz), on the link pad start-up logic of board C across 9.0 ns of route. Without the router's timing-driven rip-up the same netlist met only seed 2 (run 12), and runs 10 and 11 missed on every seed. Each of those runs failed on a different route of 5 to 10 ns between units that the placer put apart (ring read multiplexer, steering tag write, ping store compares, crossing FIFO pipelines, access port, transmit queues, reset copies), and run 14 showed that a small change moves the placement a long way. A region for every unit (known issue 2) is meant to end this, but it has not been placed yet, and no boundary register was added for want of a routed run to read. Since commit `60a5095` nextpnr runs under a time limit of an hour per seed, and a seed stopped there fails in its summary and in the exit status, so a router that does not converge (seed 1 of run 14, about 35 minutes) no longer keeps `make pnr` running. On a shared machine the limit can stop a seed that would have finished.
+2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 15). With both fixed, HeAP still found no legal site on any seed of runs 16 to 18: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. The static placer did not legalise the layout within 17 minutes in a trial.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
