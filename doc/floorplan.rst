@@ -68,7 +68,7 @@ Only flip-flops, LUT RAM, block RAM and multipliers are counted when a group's r
 
 The script stops with an error when a region holds no cell, so a renamed unit cannot drop out of the floorplan unnoticed.
 
-The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (stopped after 17 minutes), whereas HeAP keeps held cells inside their boxes from the start.
+The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (still legalising after 13 minutes, then stopped), whereas HeAP keeps held cells inside their boxes from the start.
 
 Most boxes are strict in the sense that dense units do not share them. The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches.
 
