@@ -191,5 +191,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-36
      - A floorplan that holds cells by unit name splits nextpnr's clusters: a carry chain named by nextpnr, or a LUT and the flip-flop on its output with names from two units, lands partly outside its region. Neither placer can legalise such a cluster (the static legaliser ran 19 minutes, HeAP stopped on a carry cell). Held LUTs also follow names that Yosys takes from a neighbouring unit's net, which placed seed 1 at an estimated 39.2 MHz.
      - minor
-     - Cells are joined along carry, LUT-to-flip-flop and LUT RAM links, and only flip-flops, LUT RAM and hard blocks choose a group's region. The layout then still failed in HeAP's legaliser on crowded or shared boxes (runs 16 to 18), so it is not in the flow.
+     - Cells are joined along carry, LUT-to-flip-flop and LUT RAM links, and only flip-flops, LUT RAM and hard blocks choose a group's region. The layout then still failed in HeAP's legaliser on crowded or shared boxes (runs 17 to 19), so it is not in the flow.
      - run records 15 to 18; ``doc/floorplan.rst``; open, in the known issues

@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-The flow places the image with the floorplan of run 13: each sector's multipliers and block RAMs are held in a strip of columns (X 6 to 35, 34 to 64, 63 to 93 and 92 to 121, Y 2 to 93), and everything else is placed freely by the static placer. This document describes the layout that is to replace it, in which every unit has a region. That layout was written as ``flow/floorplan.py`` at commit ``aa27fa4`` and placed with HeAP in runs 16 to 18, and no seed of those runs got through placement, so it is not in the flow yet.
+The flow places the image with the floorplan of run 13: each sector's multipliers and block RAMs are held in a strip of columns (X 6 to 35, 34 to 64, 63 to 93 and 92 to 121, Y 2 to 93), and everything else is placed freely by the static placer. This document describes the layout that is to replace it, in which every unit has a region. That layout was written as ``flow/floorplan.py`` at commit ``aa27fa4`` and placed with HeAP in runs 17 to 19, and no seed of those runs got through placement, so it is not in the flow yet.
 
 The boxes follow the pins and the traffic between units. The front-end links sit at the left and right edges beside their banks, the host band lies along the top under the RGMII and SDRAM pins, and the four sectors take a strip of columns each below it. Steering and ping timing feed all four beamformers, so they sit at the centre.
 
@@ -29,7 +29,7 @@ Regions
    * - ``ddc0`` to ``ddc3``
      - X 6 to 35, 34 to 64, 63 to 93, 92 to 121, Y 31 to 93
      - each sector's DDC, logic, multipliers and block RAMs
-     - The DDC feeds only its own beamformer, which shares the strip. All four start below the host band. The outer two overlap the link boxes, because stopped short of them (run 17, 62 % of their flip-flop sites held) they could not be legalised.
+     - The DDC feeds only its own beamformer, which shares the strip. All four start below the host band. The outer two overlap the link boxes, because stopped short of them (run 18, 62 % of their flip-flop sites held) they could not be legalised.
    * - ``sector0`` to ``sector3``
      - X 6 to 35, 34 to 64, 63 to 93, 92 to 121, Y 2 to 93
      - each beamformer's multipliers and block RAMs
@@ -45,7 +45,7 @@ Regions
    * - ``host``
      - 20 to 105, 10 to 42
      - packetizer, control engine, register file, PPS timer
-     - It lies between the MAC and the store, which it feeds, and reaches into the middle sector strips, which its register file also serves. It ended at Y 30 in run 16, where HeAP could not place the packetizer on three seeds.
+     - It lies between the MAC and the store, which it feeds, and reaches into the middle sector strips, which its register file also serves. It ended at Y 30 in run 17, where HeAP could not place the packetizer on three seeds.
    * - ``health``
      - 2 to 33, 2 to 18
      - health and flash unit
@@ -68,7 +68,7 @@ Only flip-flops, LUT RAM, block RAM and multipliers are counted when a group's r
 
 The script stops with an error when a region holds no cell, so a renamed unit cannot drop out of the floorplan unnoticed.
 
-The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (still legalising after 13 minutes, then stopped), whereas HeAP keeps held cells inside their boxes from the start.
+The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 16 but not the register-held one (still legalising after 13 minutes, then stopped), whereas HeAP keeps held cells inside their boxes from the start.
 
 Most boxes are strict in the sense that dense units do not share them. The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches.
 

@@ -77,7 +77,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Item | State |
 |---|---|
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
-| Full device with a region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 16 to 18 (`2599913`, `24e5e83`, `aa27fa4`); seed 1 of run 16 was stopped at the time limit |
+| Full device with a region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`); seed 1 of run 17 was stopped at the time limit |
 | `host_path` out of context at 128 MHz | 127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`, on the ping store's read check (`read_slot` through the slot mark compare into `check_pass`); the packetizer, register file and SDRAM controller no longer set the limit (`doc/parts/host.rst`) |
 | Interface timing budgets | written for every external interface (`io_budget`, `sdram_budget`, `doc/io_timing.rst`). One margin is negative with the assumed figures and listed: RGMII receive setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30). The link lanes pass at the new reset value of `LINK_DELAY`, 26 taps (0.235 and 0.245 ns, DR-31). RGMII transmit 0.293 ns |
 | Netlist smoke test and a four-state run of the whole image | not done (release items) |
@@ -89,7 +89,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 Each entry says what is missed or weak and why. Figures name their run.
 
 1. **`clk_dsp` margin is thin and one seed of four misses.** Run 13 met 96 MHz on seeds 1, 2 and 3 (97.9, 96.4 and 97.4 MHz) and missed on seed 4 (95.2 MHz), on the link pad start-up logic of board C across 9.0 ns of route. Without the router's timing-driven rip-up the same netlist met only seed 2 (run 12), and runs 10 and 11 missed on every seed. Each of those runs failed on a different route of 5 to 10 ns between units that the placer put apart (ring read multiplexer, steering tag write, ping store compares, crossing FIFO pipelines, access port, transmit queues, reset copies), and run 14 showed that a small change moves the placement a long way. A region for every unit (known issue 2) is meant to end this, but it has not been placed yet, and no boundary register was added for want of a routed run to read. Since commit `60a5095` nextpnr runs under a time limit of an hour per seed, and a seed stopped there fails in its summary and in the exit status, so a router that does not converge (seed 1 of run 14, about 35 minutes) no longer keeps `make pnr` running. On a shared machine the limit can stop a seed that would have finished.
-2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 15). With both fixed, HeAP still found no legal site on any seed of runs 16 to 18: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
+2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.

@@ -1,4 +1,4 @@
-# Run 15: every unit held by name (stopped)
+# Run 16: every unit held by name (stopped)
 
 Commit `7de7bae`, from a clean clone: `make BUILD=.../run15 pnr-seeds`. The RTL is that of run 13. The change is the floorplan: a region for every unit (links, DDC, MAC, ping store, host path, health and flash, steering and ping timing), each cell held by the name of its unit, with cells joined along nextpnr's cluster links so that no carry chain or LUT and flip-flop pair spans two regions.
 
@@ -15,6 +15,6 @@ Info: Max frequency for clock              '$glbnet$eth_tx_clk': 161.26 MHz (PAS
 
 Yosys names a LUT after a net near it, and at a unit boundary that net often belongs to the other unit (for example LUTs named `host.health.port_selected_...` feeding the ping store's registers, or `links.link[1].monitor...` feeding board C). Held by such names, the LUTs of one path sat in regions at opposite corners of the host band and the path crossed the die several times.
 
-The full run was therefore stopped by hand about four minutes into placement, with no result on any seed (`summary.txt`, every seed `routing did not complete`), and no placement picture exists. The fix went into run 16: only flip-flops, LUT RAM, block RAM and multipliers choose a group's region, and LUTs outside those groups are free.
+The full run was therefore stopped by hand about four minutes into placement, with no result on any seed (`summary.txt`, every seed `routing did not complete`), and no placement picture exists. The fix went into run 17: only flip-flops, LUT RAM, block RAM and multipliers choose a group's region, and LUTs outside those groups are free.
 
 The machine was heavily loaded during these trials (load average 46 to 260 on 15 cores), so their run times say nothing about the flow's.

@@ -1,6 +1,6 @@
-# Run 16: floorplan of every unit with HeAP (failed in placement)
+# Run 17: floorplan of every unit with HeAP (failed in placement)
 
-Commit `2599913`, from a clean clone: `make BUILD=.../run16 pnr-seeds`, which synthesized the image and ran `flow/pnr.sh` on seeds 1 to 4 side by side under the one-hour limit. The RTL is that of run 13. The flow differs from run 13 in three ways: every unit has a region (`doc/floorplan.rst`), only flip-flops, LUT RAM and hard blocks choose a group's region (the fix from run 15), and nextpnr places with HeAP instead of the static placer.
+Commit `2599913`, from a clean clone: `make BUILD=.../run16 pnr-seeds`, which synthesized the image and ran `flow/pnr.sh` on seeds 1 to 4 side by side under the one-hour limit. The RTL is that of run 13. The flow differs from run 13 in three ways: every unit has a region (`doc/floorplan.rst`), only flip-flops, LUT RAM and hard blocks choose a group's region (the fix from run 16), and nextpnr places with HeAP instead of the static placer.
 
 | Seed | Result | nextpnr status |
 |---|---|---|
@@ -19,6 +19,6 @@ seed 4  ERROR: Unable to find legal placement for cell 'host.packets.pending_los
 
 Every failing cell is a packetizer flip-flop in the `host` box (X 20 to 105, Y 10 to 30). The host path, the MAC and the ping store hold 12,863 flip-flops between them, about 57 % of the flip-flop sites of the band they share, and a tile takes flip-flops of one clock and one reset net only, so the usable share is lower. The band was too full to legalise, not the box on its own (48 %).
 
-The fix went into run 17 (`24e5e83`): the `host` box reaches down to Y 42, into the tops of the middle sector strips, which gives it 2,580 tiles (30.5 % held). Nothing else changed.
+The fix went into run 18 (`24e5e83`): the `host` box reaches down to Y 42, into the tops of the middle sector strips, which gives it 2,580 tiles (30.5 % held). Nothing else changed.
 
 Seed 1 is the first seed stopped by the time limit. Its summary reads `routing finished: no, stopped at the flow's time limit`, the other three read `routing did not complete`, and `make pnr-seeds` ended with an error, as it must. Whether seed 1 would have failed like the others is not known.
