@@ -465,7 +465,7 @@ Margins
 
 With ``--sweep`` the script gives the smallest margin at every step of 7.5 degrees. It is positive from 135 to 292.5 degrees and largest at 217.5 degrees (2.309 ns). At the earlier 180 degrees it was 1.327 ns, set by read hold, because the read window then sits late against the capture edge. ``SDRAM_CLOCK_PHASE`` is a whole number of degrees, so we set it to 210 degrees (28 steps of 217 ps), which gives 2.195 ns.
 
-The SDRAM unit testbench and the top-level testbench both drive ``sdram_clk_shifted`` 210 degrees after ``clk_dsp``. Because the model is cycle-based and the simulation capture gives the same cycle for any phase, the phase changes only the order of events in simulation. The ``smoke`` and ``resend_against_live_full_rate`` cases pass at 210 degrees as they did at 180.
+The SDRAM unit testbench and the top-level testbench both drive ``sdram_clk_shifted`` 210 degrees after ``clk_dsp``. Because the model is cycle-based and the simulation capture gives the same cycle for any phase, the phase changes only the order of events in simulation. All 39 top-level cases pass at 210 degrees (``tests/top/run_all.sh`` at commit ``839bb3c``). In that run ``resend_reset_dsp`` hit its 900 s wall-clock limit on a heavily loaded machine, and it passed when run again with a longer limit. Side by side on the same machine that case took 972 s at 210 degrees against 898 s at 180 for the same 6,068,617 cycles, because the SDRAM clock edges no longer fall on ``clk_dsp`` edges and the model is evaluated twice as often.
 
 Refresh at the reference tolerance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
