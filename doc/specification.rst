@@ -463,7 +463,8 @@ Crossings are made only through these structures:
 - link k to ``clk_dsp``: the alignment buffer, CRC-good bits and slot index records, and lock and error status through two-flop, toggle and Gray-code synchronizers. A buffer word is read ``L - D`` sample periods after it is written, where ``D`` is the frame's arrival latency in sample periods (cable, front end and receiver). Every sample is read in time while ``D < L``. A later frame reads as missing through its CRC-good bit or its index, never as wrong data
 - ``clk_dsp`` to link k: the restart request and delay settings, held static while the link is in reset
 - ``eth_rx_clk`` to ``clk_dsp`` and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers
-- PPS and external reset into ``clk_dsp``: two-flop synchronizers
+- PPS into ``clk_dsp``: a two-flop synchronizer
+- external reset into ``clk_dsp``: a reset synchronizer, asserted at once and released on its third edge, and one more such synchronizer per unit behind it, all released on the same clock
 - DTR outputs into ``clk_dsp``: two-flop synchronizers, and a reading only after all eight bits have held for 16 clocks
 
 Every domain has its own reset, asserted asynchronously and released synchronously to its own clock. What each reset does alone:

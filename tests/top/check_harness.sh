@@ -48,6 +48,20 @@ else
     report miss "resend check build"
 fi
 
+# PPS TIMER LATENCIES AGAINST THE SPECIFICATION
+if python3 tests/top/check_latencies.py > "$WORK/latencies.log"; then
+    report ok "PPS timer latencies equal to the specification's figures"
+else
+    sed 's/^/     /' "$WORK/latencies.log"
+    report miss "PPS timer latencies equal to the specification's figures"
+fi
+sed 's/RESET_PIN_EDGES = 3;/RESET_PIN_EDGES = 2;/' tests/top/pps.h > "$WORK/pps_short_reset.h"
+if python3 tests/top/check_latencies.py --header "$WORK/pps_short_reset.h" > "$WORK/latencies_bad.log"; then
+    report miss "a reset latency one edge short is caught"
+else
+    report ok "a reset latency one edge short is caught: $(grep -m1 MISS "$WORK/latencies_bad.log")"
+fi
+
 # BAD CASES
 if ! tests/top/build.sh; then
     report miss "testbench build"

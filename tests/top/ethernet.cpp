@@ -557,10 +557,7 @@ int Host::flags_of_last_packet(int ping, int sector) const {
 
 void Host::check_stamp(uint32_t ping, uint32_t seconds, uint32_t ticks, const char *where) {
     if (!stamps) {
-        if (pps_driven)
-            fault(std::string("PPS time stamps cannot be checked without the sync hooks") + where);
-        else if (seconds != 0)
-            fault(std::string("PPS seconds not zero without PPS edges") + where);
+        fault(std::string("no PPS timer model, so the time stamp cannot be checked") + where);
         return;
     }
     auto found = stamps->find({epoch, ping});

@@ -195,8 +195,7 @@ public:
     bool watched_good() const { return watched_good_; }
     int64_t watched_start() const { return watched_start_; }
 
-    // time stamps that the PPS timer must give each ping's sync, kept by the bench; without them
-    // (no reset hooks) only a zero seconds field can be checked, and only when no PPS is driven
+    // time stamps that the PPS timer must give each ping's sync, kept by the bench from the pins
     const PpsStamps *stamps = nullptr;
     bool pps_driven = false;
     uint64_t stamps_checked = 0;

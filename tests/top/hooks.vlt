@@ -5,18 +5,3 @@ public_flat_rd -module "mbes_top" -var "rst_dsp"
 public_flat_rd -module "mbes_top" -var "rst_eth_rx"
 public_flat_rd -module "mbes_top" -var "rst_eth_tx"
 public_flat_rd -module "mbes_top" -var "link_rst"
-
-// Sync strobe, ping number and the PPS timer's own reset, read by the testbench's model of the PPS time stamps
-public_flat_rd -module "mbes_top" -var "sync_strobe"
-public_flat_rd -module "mbes_top" -var "ping_number"
-public_flat_rd -module "host_path" -var "rst_local"
-
-// Flash model counters, and the permission for a reset to cut a command
-public_flat_rd -module "spi_flash_model" -var "select_count"
-public_flat_rd -module "spi_flash_model" -var "program_count"
-public_flat_rd -module "spi_flash_model" -var "erase_count"
-public_flat_rd -module "spi_flash_model" -var "cut_count"
-public_flat_rd -module "spi_flash_model" -var "busy"
-public_flat_rd -module "spi_flash_model" -var "command"
-public_flat_rd -module "spi_flash_model" -var "bit_count"
-public_flat_rw -module "spi_flash_model" -var "cut_allowed"

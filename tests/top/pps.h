@@ -66,6 +66,15 @@ private:
     bool running_ = false;
 };
 
+// PPS TIMER LATENCIES
+// clk_dsp edges as the specification gives them, compared with its text by check_latencies.py
+constexpr int PPS_PIN_STAGES = 2;           // synchronizer at the PPS pin
+constexpr int PPS_TIMER_STAGES = 1;         // the timer registers the level once more
+constexpr int RESET_PIN_EDGES = 3;          // reset_n synchronizer, released on its third edge
+constexpr int UNIT_RESET_EDGES = 3;         // the host path's own copy of the clk_dsp reset
+constexpr int HOST_PART_RESET_EDGES = 3;    // the PPS timer's copy inside the host path
+constexpr int SAMPLE_CLOCK_PIN_STAGES = 1;  // output cell register of the sample clock pins
+
 // Time stamp that the PPS timer must give a ping's sync: the seconds count and the clk_dsp
 // ticks since the last PPS edge, or since the reset when no edge has counted yet.
 struct PpsStamp {

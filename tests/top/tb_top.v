@@ -125,7 +125,9 @@ module tb_top (
         .flash_mosi           (flash_mosi),
         .flash_miso           (flash_miso),
         .flash_wp_n           (flash_wp_n),
-        .flash_hold_n         (flash_hold_n),
+        .flash_hold_n         (flash_hold_n)
+`ifndef NETLIST
+        ,
         .sim_clk_dsp          (sim_clk_dsp),
         .sim_sdram_clk_shifted(sim_sdram_clk_shifted),
         .sim_eth_tx_clk       (sim_eth_tx_clk),
@@ -133,7 +135,14 @@ module tb_top (
         .sim_pll_a_locked     (sim_pll_a_locked),
         .sim_pll_b_locked     (sim_pll_b_locked),
         .sim_flash_sck        (flash_sck)
+`endif
     );
+
+`ifdef NETLIST
+    // The netlist has no simulation ports. Its PLL stand-ins read the sim_ clocks by name, and the
+    // flash clock comes from the USRMCLK model.
+    assign flash_sck = dut.flash_clock.cclk;
+`endif
 
     // SDRAM
     sdram_model memory (

@@ -11,7 +11,7 @@
 
 #include "Vtb_top.h"
 #include "verilated.h"
-#ifdef TB_HOOKS
+#if defined(TB_HOOKS) || defined(TB_BOARD_HOOKS)
 #include "Vtb_top___024root.h"
 #endif
 
@@ -187,15 +187,14 @@ private:
 
     // PPS TIMER MODEL
     PpsStamps stamps_;
-    uint64_t cycles_seen_ = 0;
-    int64_t host_release_cycle_ = 0;        // last clk_dsp edge at which the host reset was seen high
+    int64_t timer_start_ = 0;               // first clk_dsp edge of the PPS timer after its reset
     size_t rises_counted_ = 0;
     uint32_t model_seconds_ = 0;
-    int64_t model_tick_origin_ = 1;         // edge at which the tick count was last 1
+    int64_t model_tick_origin_ = 0;         // edge at which the tick count was last 1
     int64_t last_sync_cycle_ = -1;
     int64_t pps_at_sync_cycle_ = -1;        // sync that a moved PPS rise must meet
-    bool sync_hooks_ = false;
-    void pps_model_edge();
+    void pps_model_release();
+    void pps_model_sync(int64_t pin_edge, int ping);
     void event_pps(const CaseEvent &event);
 
     int hook_reset(const std::string &domain) const;
@@ -283,10 +282,7 @@ Bench::Bench(const CaseConfig &config, const Options &options) : config_(config)
         pps_->start(1 * MS + 1700, int64_t(config_.pps_period_us) * US);
         host_->pps_driven = true;
     }
-#ifdef TB_HOOKS
-    sync_hooks_ = true;
     host_->stamps = &stamps_;
-#endif
 
     sources_ = {dsp_clock_.get(), tx_clock_.get(), receive_.get(), pps_.get()};
     for (auto &board : boards_)
@@ -345,15 +341,15 @@ void Bench::step() {
 }
 
 void Bench::after_eval() {
-    if (dsp_clock_->cycles != cycles_seen_) {
-        cycles_seen_ = dsp_clock_->cycles;
-        pps_model_edge();
-    }
     const uint8_t sclk[4] = {top_->fe_a_sclk, top_->fe_b_sclk, top_->fe_c_sclk, top_->fe_d_sclk};
     for (int board = 0; board < 4; ++board)
         if (sclk[board] != sclk_seen_[board]) {
             sclk_seen_[board] = sclk[board];
+            int64_t sync_before = boards_[board]->last_sync_time();
             boards_[board]->sample_clock_edge(now_, sclk[board]);
+            // the pins change only on clk_dsp edges, so this is the edge that moved them
+            if (board == 0 && boards_[0]->last_sync_time() != sync_before)
+                pps_model_sync(int64_t(dsp_clock_->cycles), boards_[0]->run_ping());
         }
     if (top_->rgmii_txc != txc_seen_) {
         txc_seen_ = top_->rgmii_txc;
@@ -495,11 +491,9 @@ int Bench::hook_reset(const std::string &domain) const {
 }
 
 // PPS TIMER MODEL
-// Edge n of clk_dsp (cycles == n after it) is at 5000 + floor(2 (n - 1) 15625 / 3) ps. A PPS
-// rise before edge E0 passes the two-flop synchronizer and the timer's own register, so the
-// timer counts it at edge E0 + 3, where the tick count becomes 1. A sync strobe seen after
-// edge n is stamped at edge n + 1 with the ticks as they stood before it, and a sync at the
-// counting edge itself gets tick 0 of the new second.
+// Edge n of clk_dsp (cycles == n after it) is at 5000 + floor(2 (n - 1) 15625 / 3) ps. The model
+// sees only the pins: the PPS and reset pins that the harness drives, and each sync as board A
+// decodes it at the sample clock pin. The latencies between them are in pps.h.
 
 static int64_t dsp_edge_time(int64_t n) { return 5000 + 2 * (n - 1) * 15625 / 3; }
 
@@ -512,26 +506,28 @@ static int64_t first_edge_after(int64_t time) {
     return n;
 }
 
-void Bench::pps_model_edge() {
-#ifdef TB_HOOKS
-    auto *root = top_->rootp;
-    int64_t edge = int64_t(dsp_clock_->cycles);
-    if (root->tb_top__DOT__dut__DOT__host__DOT__rst_local) {
-        host_release_cycle_ = edge;
-        model_seconds_ = 0;
-        model_tick_origin_ = edge + 2;
-        rises_counted_ = pps_->rises.size();
-        return;
-    }
-    if (!root->tb_top__DOT__dut__DOT__sync_strobe)
-        return;
-    int64_t stamp_edge = edge + 1;
+// Called as reset_n rises with PLL A locked. The tick count is 1 after the timer's first edge.
+void Bench::pps_model_release() {
+    if (!top_->sim_pll_a_locked)
+        fault("reset_n released before PLL A locked, so the PPS timer's start is unknown");
+    timer_start_ = first_edge_after(now_) + RESET_PIN_EDGES + UNIT_RESET_EDGES + HOST_PART_RESET_EDGES;
+    model_seconds_ = 0;
+    model_tick_origin_ = timer_start_;
+    rises_counted_ = pps_->rises.size();
+}
+
+// The sample clock level rises with the sync strobe and reaches the pin one output register later.
+// The timer latches the stamp at the end of the strobe's clock, with the ticks as they stood before
+// that edge, or tick 0 of the new second when a PPS edge counts at that same edge.
+void Bench::pps_model_sync(int64_t pin_edge, int ping) {
+    int64_t stamp_edge = pin_edge - SAMPLE_CLOCK_PIN_STAGES + 1;
     for (; rises_counted_ < pps_->rises.size(); ++rises_counted_) {
-        int64_t counted = first_edge_after(pps_->rises[rises_counted_]) + 3;
+        int64_t sampled = first_edge_after(pps_->rises[rises_counted_]);
+        int64_t counted = sampled + PPS_PIN_STAGES + PPS_TIMER_STAGES;
         if (counted > stamp_edge)
             break;
-        // a rise that the synchronizer took while the timer was in reset is not an edge
-        if (counted - 3 <= host_release_cycle_ + 1)
+        // a level that reaches the timer's register by its first edge is not an edge
+        if (sampled + PPS_PIN_STAGES <= timer_start_)
             continue;
         ++model_seconds_;
         model_tick_origin_ = counted;
@@ -540,18 +536,16 @@ void Bench::pps_model_edge() {
     stamp.seconds = model_seconds_;
     stamp.ticks = uint32_t(stamp_edge - model_tick_origin_);
     stamp.sync_cycle = stamp_edge;
-    stamps_[{host_->epoch, root->tb_top__DOT__dut__DOT__ping_number}] = stamp;
+    stamps_[{host_->epoch, uint32_t(ping)}] = stamp;
     last_sync_cycle_ = stamp_edge;
     if (stamp_edge == pps_at_sync_cycle_) {
         if (stamp.ticks != 0)
             fault("the moved PPS rise was not counted in the clock of the sync");
         else
-            note("PPS edge and sync in the same clock: ping " +
-                 std::to_string(root->tb_top__DOT__dut__DOT__ping_number) + " stamped " +
+            note("PPS edge and sync in the same clock: ping " + std::to_string(ping) + " stamped " +
                  std::to_string(stamp.seconds) + " s, tick 0");
         pps_at_sync_cycle_ = -1;
     }
-#endif
 }
 
 void Bench::event_pps(const CaseEvent &event) {
@@ -561,12 +555,12 @@ void Bench::event_pps(const CaseEvent &event) {
         pps_->resume(now_ + 100 * US + 1700);
     } else {
         // the next rise is counted at exactly the edge that stamps the next sync
-        if (!sync_hooks_ || last_sync_cycle_ < 0) {
-            fault("pps_at_sync needs the sync hook and a sync seen before it");
+        if (last_sync_cycle_ < 0) {
+            fault("pps_at_sync needs a sync seen before it");
             return;
         }
         int64_t next_sync = last_sync_cycle_ + int64_t(config_.ping_period) * 3200;
-        int64_t rise = dsp_edge_time(next_sync - 3) - 2000;
+        int64_t rise = dsp_edge_time(next_sync - PPS_PIN_STAGES - PPS_TIMER_STAGES) - 2000;
         if (rise <= now_ + PpsSource::WIDTH) {
             fault("pps_at_sync comes too late before the next sync");
             return;
@@ -652,6 +646,7 @@ void Bench::power_up() {
     top_->sim_pll_b_locked = 1;
     run_for(1 * US);
     top_->reset_n = 1;
+    pps_model_release();
     run_for(5 * US);
 }
 
@@ -920,6 +915,7 @@ void Bench::event_reset_dsp() {
     golden_refusals_ = 0;
     run_for(5 * US);
     top_->reset_n = 1;
+    pps_model_release();
     if (!run_until([&] { return hook_reset("dsp") == 0 && hook_reset("eth_rx") == 0; }, 10 * US, "the clk_dsp reset to end", 1))
         return;
     set_flash_cut(false);
@@ -1524,7 +1520,7 @@ void Bench::final_checks() {
 // FLASH AND HEALTH
 
 int Bench::flash_hook(const char *name) const {
-#ifdef TB_HOOKS
+#ifdef TB_BOARD_HOOKS
     auto *root = top_->rootp;
     std::string wanted = name;
     if (wanted == "selects")
@@ -1549,7 +1545,7 @@ int Bench::flash_hook(const char *name) const {
 
 // A reset may cut a flash command at any bit, which the flash model otherwise stops on
 void Bench::set_flash_cut(bool allowed) {
-#ifdef TB_HOOKS
+#ifdef TB_BOARD_HOOKS
     top_->rootp->tb_top__DOT__flash__DOT__cut_allowed = allowed;
 #else
     (void)allowed;
@@ -1563,7 +1559,7 @@ void Bench::flash_watch() {
         programn_seen_ = true;
         fault("programn_out driven low");
     }
-#ifdef TB_HOOKS
+#if defined(TB_HOOKS) && defined(TB_BOARD_HOOKS)
     auto *root = top_->rootp;
     if (!root->tb_top__DOT__dut__DOT__rst_dsp) {
         flash_in_reset_ = false;

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench runs the real top level, `mbes_top`, in Verilator with a C++ harness. The Verilator top is `tb_top` (`tb_top.v`), which holds `mbes_top` as `dut` with the board's SDRAM and configuration flash inside, as `sdram_model` (clocked by `sdram_clk`) and `spi_flash_model` from `tests/common/`. Every other pin of `mbes_top` is a pin of `tb_top`. The image is built with `-DSIMULATION -DSIM_DIRECT_CLOCKS`, so the harness drives the PLL outputs itself, and it sees the image only through its pins, apart from read-only hooks on the synchronized resets, the sync strobe and the ping number (`hooks.vlt`). Every case in `tests/cases/top/` configures the image over Ethernet as a host would, runs its pings and events, and compares every beam of the compared pings with the bit-exact model's `expected.bin`. The case format is described in `tests/cases/top/README.md`.
+The testbench runs the real top level, `mbes_top`, in Verilator with a C++ harness. The Verilator top is `tb_top` (`tb_top.v`), which holds `mbes_top` as `dut` with the board's SDRAM and configuration flash inside, as `sdram_model` (clocked by `sdram_clk`) and `spi_flash_model` from `tests/common/`. Every other pin of `mbes_top` is a pin of `tb_top`. The image is built with `-DSIMULATION -DSIM_DIRECT_CLOCKS`, so the harness drives the PLL outputs itself, and it sees the image only through its pins, apart from read-only hooks on the synchronized resets (`hooks.vlt`). The flash model's counters are read through `board_hooks.vlt`. Every case in `tests/cases/top/` configures the image over Ethernet as a host would, runs its pings and events, and compares every beam of the compared pings with the bit-exact model's `expected.bin`. The case format is described in `tests/cases/top/README.md`.
 
 ## Running
 
@@ -90,13 +90,22 @@ Events run once each, in file order. A `reset dsp` restarts the scenario from st
 
 ## PPS time stamps
 
-The `pps` directive drives the PPS pin. The harness keeps a model of the PPS timer that predicts the stamp of every sync: a PPS rise before `clk_dsp` edge E0 counts at edge E0 + 3 (two synchronizer flops and the timer's own register), where the seconds count steps and the tick count becomes 1, and a sync is stamped at the edge after its strobe with the ticks as they stood before that edge, or tick 0 of the new second when the rise counts at that same edge. Without a counted rise since the host reset, the ticks count from the release of the PPS timer's own reset copy in `host_path`. The model reads three further read-only hooks (`sync_strobe`, `ping_number` and `rst_local` in `host_path`) to know when each sync is stamped, and it checks the seconds and ticks of every beam packet's header against the stamp of the packet's own ping, also in cases without PPS. Without the hooks (a netlist), a case with `pps` fails and the others check only that the seconds are 0.
+The `pps` directive drives the PPS pin. The harness keeps a model of the PPS timer that predicts the stamp of every sync from what it sees at the pins: the PPS and `reset_n` pins that it drives, and each sync as board A's front end decodes its marker at the sample clock pin. The latencies come from the specification and are stated once, in `pps.h`. `check_latencies.py` compares each with the specification's text, and `check_harness.sh` runs it on the real header and on one with a reset latency an edge short, which must fail.
+
+| Latency | Edges | Specification |
+|---|---|---|
+| PPS pin synchronizer | 2 | Clock domains and resets |
+| PPS timer's own register | 1 | host part of the interface, `pps` |
+| `reset_n` synchronizer, the host path's copy, the timer's copy | 3 each | Clock domains and resets, host part of the interface, `rst` |
+| sample clock output register | 1 | pin part of the interface, `sample_clock` |
+
+A PPS rise before `clk_dsp` edge E0 counts at edge E0 + 3, where the seconds count steps and the tick count becomes 1. Without a counted rise since the reset, the tick count is 1 at the timer's first edge, 9 edges after the first edge that sees `reset_n` high, and a rise whose level reaches the timer's register by that edge is not counted. The sync strobe and the sample clock level rise in the same clock, and the pin follows one clock later, so the stamp is latched at the edge on which board A sees the sample clock pin rise with a marker decoded. Its ticks are those before that edge, or tick 0 of the new second when a rise counts at that same edge. The ping is board A's count of syncs since the last `clk_dsp` reset, which the image's ping number follows. The seconds and ticks of every beam packet's header are checked against the stamp of the packet's own ping, also in cases without PPS, and the netlist run makes the same checks.
 
 `pps_at_sync` uses the fixed ping period to place a rise so that it counts in the clock of the next sync. The harness fails if that stamp does not come out with tick 0.
 
 ## Resets and first-cycle accesses
 
-Every reset is caused the way the hardware causes it. The end of a reset is taken from read-only hooks on the synchronized reset nets of `mbes_top` (`rst_dsp`, `rst_eth_rx`, `rst_eth_tx`, `link_rst`), made public by `hooks.vlt` and reached through `tb_top.dut`. Nothing is forced through them. Without them (`TB_HOOKS` undefined, as for a netlist) a reset case fails.
+Every reset is caused the way the hardware causes it. The end of a reset is taken from read-only hooks on the synchronized reset nets of `mbes_top` (`rst_dsp`, `rst_eth_rx`, `rst_eth_tx`, `link_rst`), made public by `hooks.vlt` and reached through `tb_top.dut`. Nothing is forced through them. Without them (`TB_HOOKS` undefined, as for the netlist run in `tests/netlist/`) a reset case fails.
 
 | Domain | Cause | Mid-traffic | First access |
 |---|---|---|---|
@@ -128,7 +137,7 @@ The beams and flags that follow from these events are checked through `expected.
 
 ## Flash and health events
 
-The flash model in `tb_top` starts erased, except that the golden region 0x000000 to 0x3FFFFF holds the model's pattern, and its program and erase take 20 µs and 60 µs. Its counters are read through `hooks.vlt`. A flash command is one write of `FLASH_COMMAND`, after which the host reads `FLASH_STATUS` every 10 µs until busy falls and checks the result. Page data are a hash of the flash address and the word index. `SECTOR` is a 64 KB sector number, so sector 71 starts at 0x470000.
+The flash model in `tb_top` starts erased, except that the golden region 0x000000 to 0x3FFFFF holds the model's pattern, and its program and erase take 20 µs and 60 µs. Its counters are read through `board_hooks.vlt`. A flash command is one write of `FLASH_COMMAND`, after which the host reads `FLASH_STATUS` every 10 µs until busy falls and checks the result. Page data are a hash of the flash address and the word index. `SECTOR` is a 64 KB sector number, so sector 71 starts at 0x470000.
 
 | Event | Action | Checked |
 |---|---|---|
