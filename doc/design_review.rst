@@ -158,3 +158,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - None yet. The cause is not traced. The likely one is samples that the aligner still held when the link went out of use.
      - open, in the known issues; the compared cases keep link stops outside compared filter histories
+   * - DR-30
+     - The specification gave ``reset_n`` a two-flop synchronizer, but the reset synchronizer releases on its third edge. A PPS stamp predicted from the pins with the document's figure starts the tick count one edge early, so every stamp without a PPS edge comes out one tick high.
+     - minor
+     - The specification gives the reset synchronizer as released on its third edge, with one more per unit behind it. The harness states the latencies once and compares them with that text.
+     - ``top_harness`` (``check_latencies.py``, with a header one edge short that must fail); every top-level case checks the stamps

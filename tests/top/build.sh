@@ -17,6 +17,8 @@ SOURCES=(rtl/common/*.v rtl/io/link_io.v rtl/io/rgmii_io.v rtl/io/ddr_clock_out.
 DEFINES=(-DSIMULATION -DSIM_DIRECT_CLOCKS)
 HOOKS=(tests/top/hooks.vlt tests/top/board_hooks.vlt)
 HOOK_FLAGS="-DTB_HOOKS -DTB_BOARD_HOOKS"
+SPLIT=()
+CXX_OPT=-O2
 
 # TOP_NETLIST=FILE runs a synthesized netlist instead, on Yosys's ECP5 cell models and ours
 if [ -n "${TOP_NETLIST:-}" ]; then
@@ -37,6 +39,11 @@ if [ -n "${TOP_NETLIST:-}" ]; then
     DEFINES=(-DNETLIST -DNO_INCLUDES)
     HOOKS=(tests/top/board_hooks.vlt)
     HOOK_FLAGS="-DTB_BOARD_HOOKS"
+
+    # The netlist's evaluation functions are megabytes long, and g++ at -O2 spent over 40 minutes
+    # on one of them, so they are split and compiled at -O1.
+    SPLIT=(--output-split 20000 --output-split-cfuncs 2000)
+    CXX_OPT=-O1
 fi
 EXTRA_SOURCES=${TOP_EXTRA_SOURCES:-}
 BENCH=(tests/top/testbench.cpp tests/top/front_end.cpp tests/top/ethernet.cpp
@@ -49,7 +56,7 @@ SOURCES+=(tests/common/sdram_model.v tests/common/spi_flash_model.v tests/top/tb
 exec 9> "$BUILD_DIR/build.lock"
 flock 9
 
-STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES ${COVERAGE[*]} ${DEFINES[*]}";
+STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES ${COVERAGE[*]} ${DEFINES[*]} ${SPLIT[*]} $CXX_OPT";
           cat "${SOURCES[@]}" $EXTRA_SOURCES rtl/*/*.vh tests/top/*.h tests/top/*.cpp tests/top/*.vlt tests/top/build.sh) \
         2>/dev/null | sha256sum | cut -d' ' -f1)
 if [ -x "$OBJ_DIR/Vtb_top" ] && [ "$(cat "$BUILD_DIR/stamp" 2>/dev/null)" = "$STAMP" ]; then
@@ -61,8 +68,8 @@ verilator --cc --exe --build -j "${TOP_BUILD_JOBS:-$(nproc)}" \
     -Wno-fatal -Wno-lint -Wno-style \
     "${DEFINES[@]}" \
     -Irtl/ddc -Irtl/link -Irtl/beam \
-    --top-module tb_top --x-assign fast --x-initial fast "${COVERAGE[@]}" \
-    -O3 -CFLAGS "-O2 -std=c++17 $HOOK_FLAGS" \
+    --top-module tb_top --x-assign fast --x-initial fast "${COVERAGE[@]}" "${SPLIT[@]}" \
+    -O3 -CFLAGS "$CXX_OPT -std=c++17 $HOOK_FLAGS" \
     --Mdir "$OBJ_DIR" -o Vtb_top \
     "${HOOKS[@]}" "${SOURCES[@]}" $EXTRA_SOURCES "${BENCH[@]/#/$PWD/}" \
     > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; echo "testbench build failed" >&2; exit 1; }

@@ -1,0 +1,30 @@
+# Netlist smoke test
+
+The `smoke` case of the top-level testbench runs on the synthesized netlist of the whole image, with every check that the RTL run makes: beams against the model, packet headers, PPS stamps, register replies, counters and health registers. The netlist is the one that `make synth` writes as JSON, turned into Verilog by `flow/netlist.tcl` (`write_verilog -noattr`) so that synthesis and packing are not slowed by it. The harness, the front-end, PHY and host models and the case are those of `tests/top/`, built with `TOP_NETLIST` set.
+
+    make netlist-smoke
+
+runs `tests/netlist/run.sh`: synthesis if its inputs changed, the Verilog netlist, the Verilator build, the `smoke` case, and then the bad netlist below. It is part of `make runs` and not of CI, because each Verilator build of the netlist takes far longer than CI allows (below).
+
+## Cell models
+
+| Cells | Model |
+|---|---|
+| LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys's `common_sim.vh` and `ccu2c_sim.vh`, read from `$(yosys-config --datdir)/ecp5` at build time |
+| TRELLIS_IO | ours (`cells.v`), because Verilator rejects Yosys's model as a tristate at the top level (it compares `T` with z). `build.sh` removes that one module from a copy of `common_sim.vh` in the build folder |
+| DP16KD, MULT18X18D | ours (`cells.v`), because Yosys gives them as black boxes |
+| EHXPLLL | ours, a stand-in that passes the harness's `sim_` clocks and lock levels of `tb_top` through by name, picked by the divider settings. The phase settings are not simulated |
+| ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, IDDRX1F, ODDRX1F | ours, with the timing of the RTL models in `link_io`, `rgmii_io` and `ddr_clock_out`. DELAYF adds no delay |
+| DTR, USRMCLK | the project's `rtl/io/dtr_model.v` and `rtl/io/usrmclk_model.v` |
+
+The DP16KD model keeps the 18-bit rows of the INITVAL words. A 9, 4, 2 or 1-bit port addresses a field of a 9-bit byte, the 36-bit mode pairs rows `2a` and `2a + 1` with port A writing and port B reading, and the 18-bit and 36-bit write ports take their byte enables on the low address pins, which is how Yosys maps its memories. It models NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, synchronous and asynchronous read reset and the chip select decode. It stops on mixed port widths, which the image does not use. The MULT18X18D model registers on `CLK0` only and stops on any other setting. A read that meets a write on the other port returns the old word. None of these models has been compared with the silicon.
+
+## Harness differences
+
+`tb_top.v` with `NETLIST` defined leaves out the `sim_` ports of `mbes_top` and takes the flash clock from the USRMCLK model. `TB_HOOKS` is not defined, because the netlist has no named reset nets, so a case with a reset event cannot run on it. The PPS stamps need no hook. The flash model's counters are still read through `board_hooks.vlt`, because the flash model is not part of the netlist.
+
+## Bad netlist
+
+`run.sh` swaps the filters of sectors 0 and 1 in a copy of the netlist (the instances of `sector_ddc` with K = 17 and 19), builds it, and runs `smoke` again. The check passes only when that run fails with beam words that differ from the model. A netlist in which either instance is missing fails the check.
+
+## Results
