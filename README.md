@@ -58,7 +58,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | SDRAM refresh | every row refreshed within 63.92 ms (requirement 64 ms), longest gap between refreshes 1,276 clocks, worst wait of a live row write 132 clocks | `sdram_unit`, case `live_load` |
 | SDRAM timing budget | smallest margin 2.20 ns (read hold) with the SDRAM clock at 210 degrees, from the Trellis I/O cell figures and assumed part and board figures | `doc/parts/sdram.rst`, `sdram_budget` |
 | Resends against live beams | the whole of ping 1 (160 packets) resent beside ping 2's live beams in 3.21 ms, no live packet lost, every live and resend sequence number accounted for | `resend_against_live_full_rate` |
-| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case |
+| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26 | `tests/top/`, `doc/design_review.rst` |
@@ -75,7 +75,8 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
 | `host_path` out of context at 128 MHz | 124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`, on the packetizer's group tracking (beam stream entry registers, 4 to 6 LUT levels and a carry chain) |
 | Interface timing budgets of the links and RGMII, and a routed-delay check of every clock crossing | not written; nextpnr does not time the I/O cells and does not judge cross-domain paths. The SDRAM budget is written (above) |
-| Netlist smoke test and a four-state run of the whole image | not done (release items) |
+| Netlist smoke test | built and started; see `tests/netlist/README.md` for the state of the run |
+| Four-state run of the whole image | see `tests/fourstate/README.md` |
 | Full-length runs at the stated rates in Verilator | not done; the longest top-level run forms 220 range samples per ping, and the SDRAM load ran 135 ms in the controller's unit test |
 
 
@@ -87,7 +88,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 2. **Floorplan covers hard blocks only.** Holding every cell of a sector in its strip made the static placer's strict legaliser, and the HeAP placer, run past 8 and 15 minutes without progress. `flow/floorplan.py` therefore holds only each sector's multipliers and block RAMs in its strip. The units added since (ping store, SDRAM controller, health and flash) are placed freely, and every `clk_dsp` failure of runs 10 and 11 is a route between units that the placer put apart.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
-5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
+5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The netlist smoke test runs DP16KD, MULT18X18D, the I/O cells and a PLL stand-in through models written here as well (`tests/netlist/cells.v`), since Yosys gives only LUT, carry, flip-flop, LUT RAM and pad models, and its pad model had to be replaced for Verilator. None of these models has been compared with silicon: the DP16KD's clock-enable hold behaviour and read-during-write on the other port, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed, the PLL stand-in passes the harness's clocks through without its phase settings, and DELAYF adds no delay.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK. The SDRAM budget is derived by hand from the Trellis figures with assumed part and board figures; the link receive windows and RGMII have no budget yet. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated. The testbench drives the SDRAM clock at 180 degrees while PLL A gives 210.
 7. **Clock crossings are not bounded in the routed delays.** Gray-coded counters need their bit skew under one destination period; out of context it was under 1.7 ns, but no check runs on the full device. The link's slot index record relies on an argued write order against the CRC-good bit, not a simulation.
 8. **The repeat rule remembers one datagram from one host.** A late retransmission, two hosts taking turns, or a resend datagram repeated after any other datagram (a status poll, say) is executed again, and a repeated resend then sends its packets and end answers twice (DR-28). A `clk_dsp` reset forgets the stored reply.
@@ -111,6 +112,6 @@ Each entry says what is missed or weak and why. Figures name their run.
 26. **Out-of-context margins.** `host_path` with the ping store inside misses 128 MHz out of context (124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`), limited by the packetizer's group tracking; the SDRAM controller's activate decision into its issue address reset moves by up to 6 MHz with small edits. The health address ranges are decoded in two places (register file and health unit), which must change together.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
-29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
+29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus unit testbench and lint. The four-state run does not catch it: a copy with M5 passed a 200 us run, because no resend runs there and Icarus takes an unknown `if` condition as false, so the unknown never reaches a pin.
 30. **Beam stream multiplexer ready during its reset (DR-27).** Its ready outputs stay high while its own reset is asserted; inside `host_path` both sources are reset with it.
-31. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
+31. **Top-level harness hooks.** The reset cases time their first-cycle accesses from read-only hooks on the synchronized reset nets, which a netlist does not have, so only cases without reset events can run on the netlist. The PPS stamps are predicted from the pins with the specification's latencies and need no hook.

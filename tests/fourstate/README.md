@@ -15,7 +15,7 @@ The check is `fourstate` in `tests/checks.list` and `make fourstate`.
 | `fe_x_clk` | 192 MHz on all four boards, lanes held low, so no link locks |
 | `reset_n` | low for the first 2 us |
 | `pps_in` | one 20 us pulse at 22 us |
-| RGMII receive | one control datagram at about 12 us that reads `ID`, `VERSION`, `STATUS`, `PING_NUMBER`, `TEMPERATURE` and `FLASH_STATUS`, built by `run.py` with its FCS |
+| RGMII receive | one control datagram at about 10 us that reads `ID`, `VERSION`, `STATUS`, `PING_NUMBER`, `TEMPERATURE` and `FLASH_STATUS`, built by `run.py` with its FCS |
 
 ## Checked outputs
 
@@ -35,6 +35,15 @@ A run fails on any unknown value, and also when a domain never leaves reset or n
 `run.py` copies `rtl/` and takes the reset off the phase counter of `ping_timing`. The counter then stays unknown after the reset and so do the sample clock and sync pins. The copy runs for 30 us beside the real image, and the check passes only when the copy fails on unknown output values. A missing line for the fault also fails the check.
 
 ## Results
+
+`python3 tests/fourstate/run.py` at commit `78371d7`, on this machine with a load average of 60 to 160 from other work:
+
+| Run | Simulated | Checks | Unknown | Result |
+|---|---|---|---|---|
+| image RTL | 200 us | 327,269 | 0 | pass. 53 reply bytes at the register port and 186 nibbles on TXD |
+| phase counter without reset | 30 us | | from 2.109 us on, `fe_sclk` and `fe_sync` | fails, as it must |
+
+Both runs together took 2 min 11 s of CPU time and 12 min 37 s of wall clock beside the other load. On an idle core the check takes about as long as its CPU time, which is why it is in `tests/checks.list` with a limit of 600 s. A 50 us run alone took 24 s of CPU time.
 
 ## What it does not catch
 

@@ -28,3 +28,15 @@ The DP16KD model keeps the 18-bit rows of the INITVAL words. A 9, 4, 2 or 1-bit 
 `run.sh` swaps the filters of sectors 0 and 1 in a copy of the netlist (the instances of `sector_ddc` with K = 17 and 19), builds it, and runs `smoke` again. The check passes only when that run fails with beam words that differ from the model. A netlist in which either instance is missing fails the check.
 
 ## Results
+
+Figures from this branch at commit `78371d7`, whose RTL is that of `b68e780`, on this machine while other work kept the load average between 60 and 230.
+
+| Step | Figure |
+|---|---|
+| netlist | 24,084 LUT4, 49,499 TRELLIS_FF, 6,350 CCU2C, 262 TRELLIS_DPR16X4, 129 DP16KD, 80 MULT18X18D, 42 MB of Verilog (`make synth`, `flow/netlist.tcl`) |
+| Verilator build, split and at -O1 | 38 min of wall clock and 9 min 34 s of CPU time with two compile jobs (`TOP_NETLIST=build/synth/mbes_top_netlist.v TOP_BUILD_DIR=build/netlist/image TOP_BUILD_JOBS=2 tests/top/build.sh`) |
+| Verilator build, unsplit at -O2 | one compile unit not finished after 18 min of CPU time, stopped |
+| Icarus | `iverilog` did not finish elaborating the netlist with the same cell models after 12 min of CPU time, stopped. Icarus is far too slow at this size, so the test uses Verilator |
+| `smoke` on the netlist | 175 to 460 `clk_dsp` cycles per second of wall clock under that load, against about 38,000 for the RTL build beside it. Ping 1's sync came at 7.2 ms of the 13.3 ms run |
+
+The smoke run's verdict and the bad netlist's run are recorded in the README's status table. The bad netlist was built and swapped as above, but its Verilator build was stopped to free the machine, so its failure has not been seen yet.
