@@ -66,6 +66,8 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps, counters and health registers as expected. 1.27 million cycles in 15 min 15 s of CPU time with Yosys's ECP5 cell models and ours for the black-box cells | `make netlist-smoke`, `tests/netlist/README.md` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, PLL models, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | `fourstate`, `tests/fourstate/README.md` |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
 
 ### Open
@@ -75,8 +77,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
 | `host_path` out of context at 128 MHz | 124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`, on the packetizer's group tracking (beam stream entry registers, 4 to 6 LUT levels and a carry chain) |
 | Interface timing budgets of the links and RGMII, and a routed-delay check of every clock crossing | not written; nextpnr does not time the I/O cells and does not judge cross-domain paths. The SDRAM budget is written (above) |
-| Netlist smoke test | built and started; see `tests/netlist/README.md` for the state of the run |
-| Four-state run of the whole image | see `tests/fourstate/README.md` |
+| Netlist smoke test, bad netlist | the copy of the netlist with sectors 0 and 1 swapped, which must fail `smoke`, has not finished a run yet (about an hour of build and run under the load of this round) |
 | Full-length runs at the stated rates in Verilator | not done; the longest top-level run forms 220 range samples per ping, and the SDRAM load ran 135 ms in the controller's unit test |
 
 

@@ -37,6 +37,8 @@ Figures from this branch at commit `78371d7`, whose RTL is that of `b68e780`, on
 | Verilator build, split and at -O1 | 38 min of wall clock and 9 min 34 s of CPU time with two compile jobs (`TOP_NETLIST=build/synth/mbes_top_netlist.v TOP_BUILD_DIR=build/netlist/image TOP_BUILD_JOBS=2 tests/top/build.sh`) |
 | Verilator build, unsplit at -O2 | one compile unit not finished after 18 min of CPU time, stopped |
 | Icarus | `iverilog` did not finish elaborating the netlist with the same cell models after 12 min of CPU time, stopped. Icarus is far too slow at this size, so the test uses Verilator |
-| `smoke` on the netlist | 175 to 460 `clk_dsp` cycles per second of wall clock under that load, against about 38,000 for the RTL build beside it. Ping 1's sync came at 7.2 ms of the 13.3 ms run |
+| `smoke` on the netlist | passes: 0 of 51,200 beam words differ from the model, 160 packet headers with the PPS stamps of the model, every counter and health register as in the RTL run. 1,272,737 `clk_dsp` cycles took 2,399 s of wall clock and 15 min 15 s of CPU time, about 1,390 cycles per CPU second against about 38,000 per wall-clock second for the RTL build under the same load (`TOP_SKIP_BUILD=1 TOP_BUILD_DIR=build/netlist/image TOP_CASE_TIME_LIMIT=7000 tests/top/run_case.sh smoke`) |
 
-The smoke run's verdict and the bad netlist's run are recorded in the README's status table. The bad netlist was built and swapped as above, but its Verilator build was stopped to free the machine, so its failure has not been seen yet.
+On an idle core the smoke case should take about 15 minutes and each build about 10, so `make netlist-smoke` needs about an hour for both netlists and stays out of CI.
+
+The bad netlist with swapped sectors was written and its build started, but its run had not ended when these figures were recorded, so its failure has not been seen yet.
