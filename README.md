@@ -20,7 +20,7 @@ The CI test command is
 
     make test
 
-It runs every check listed in `tests/checks.list` side by side and ends with a line `N passed, N failed`: the pinout check and its bad-input cases, the flow settings and run summary checks, Verilator lint of the whole RTL, the bit-exact model's tests, the unit testbenches (links, DDC, beam path, host, health and flash, Ethernet, SDRAM controller, ping store, resend stream), the proof of the spare set's period check, the SDRAM timing budget, the self-checking top-level testbench against the model with its bad-input checks, the planted-fault (mutant) checks, and synthesis of the whole image with `synth_ecp5` followed by `nextpnr-ecp5 --pack-only`. `.ci/run` installs what CI needs and calls it. The proof needs `sby` and Yices, which are on this machine's PATH and have no Debian package; without them the check fails.
+It runs every check listed in `tests/checks.list` side by side and ends with a line `N passed, N failed`: the pinout check and its bad-input cases, the flow settings and run summary checks, Verilator lint of the whole RTL, the bit-exact model's tests, the unit testbenches (links, DDC, beam path, host, health and flash, Ethernet, SDRAM controller, ping store, resend stream), the proof of the spare set's period check, the SDRAM timing budget, the self-checking top-level testbench against the model with its bad-input checks, the four-state run of the whole image, the planted-fault (mutant) checks, and synthesis of the whole image with `synth_ecp5` followed by `nextpnr-ecp5 --pack-only`. `.ci/run` installs what CI needs and calls it. The proof needs `sby` and Yices, which are on this machine's PATH and have no Debian package; without them the check fails.
 
 Other targets:
 
@@ -30,6 +30,8 @@ Other targets:
 | `make pnr` | place and route of the whole image on the committed seed (`flow/seed`) with the committed LPF, no allow-fail option |
 | `make pnr-seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of every unit (128 MHz for 96 MHz domains, 166 MHz for 125 MHz domains) |
+| `make netlist-smoke` | the `smoke` case on the synthesized netlist, and on a copy with two sectors swapped, which must fail (about an hour) |
+| `make fourstate` | the four-state run of the whole image in Icarus (also a CI check) |
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
 | `make model-report` | the bit-exact model's report, rewriting `doc/model_results.rst` |
 | `make runs` | every result above from the committed files |
@@ -38,7 +40,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL and flow are those of `b68e780`. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
