@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the whole image in Icarus and fails on an unknown control output after reset."""
 import argparse
 import pathlib
 import re

@@ -1,4 +1,4 @@
-// Simulation models of the ECP5 cells that Yosys gives only as black boxes.
+// Simulation models of the ECP5 cells that Yosys gives only as black boxes, and of its pad.
 `default_nettype none
 
 // BLOCK RAM

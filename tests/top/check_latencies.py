@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the PPS timer latencies of the harness with the figures in the specification."""
 import argparse
 import pathlib
 import re
