@@ -193,3 +193,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Cells are joined along carry, LUT-to-flip-flop and LUT RAM links, and only flip-flops, LUT RAM and hard blocks choose a group's region. The layout then still failed in HeAP's legaliser on crowded or shared boxes (runs 17 to 19), so it is not in the flow.
      - run records 15 to 18; ``doc/floorplan.rst``; open, in the known issues
+   * - DR-37
+     - The specification gave ``reset_n`` a two-flop synchronizer, but the reset synchronizer releases on its third edge. A PPS stamp predicted from the pins with the document's figure starts the tick count one edge early, so every stamp without a PPS edge comes out one tick high.
+     - minor
+     - The specification gives the reset synchronizer as released on its third edge, with one more per unit behind it. The harness states the latencies once and compares them with that text.
+     - ``top_harness`` (``check_latencies.py``, with a header one edge short that must fail); every top-level case checks the stamps

@@ -23,7 +23,7 @@ The CI test command is
 
     make test
 
-It runs every check listed in `tests/checks.list` side by side and ends with a line `N passed, N failed`: the pinout check and its bad-input cases, the flow settings and run summary checks, Verilator lint of the whole RTL, the bit-exact model's tests, the unit testbenches (links, DDC, beam path, host, health and flash, Ethernet, SDRAM controller, ping store, resend stream), the proof of the spare set's period check, the SDRAM timing budget, the self-checking top-level testbench against the model with its bad-input checks, the planted-fault (mutant) checks, and synthesis of the whole image with `synth_ecp5` followed by `nextpnr-ecp5 --pack-only`. `.ci/run` installs what CI needs and calls it. The proof needs `sby` and Yices, which are on this machine's PATH and have no Debian package; without them the check fails.
+It runs every check listed in `tests/checks.list` side by side and ends with a line `N passed, N failed`: the pinout check and its bad-input cases, the flow settings and run summary checks, Verilator lint of the whole RTL, the bit-exact model's tests, the unit testbenches (links, DDC, beam path, host, health and flash, Ethernet, SDRAM controller, ping store, resend stream), the proof of the spare set's period check, the SDRAM timing budget, the self-checking top-level testbench against the model with its bad-input checks, the four-state run of the whole image, the planted-fault (mutant) checks, and synthesis of the whole image with `synth_ecp5` followed by `nextpnr-ecp5 --pack-only`. `.ci/run` installs what CI needs and calls it. The proof needs `sby` and Yices, which are on this machine's PATH and have no Debian package; without them the check fails.
 
 Other targets:
 
@@ -33,6 +33,8 @@ Other targets:
 | `make pnr` | place and route of the whole image on the committed seed (`flow/seed`) with the committed LPF and floorplan, no allow-fail option, then the clock crossing check (`tools/check_crossings.py`); a seed still running after an hour is stopped and fails |
 | `make pnr-seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of every unit (128 MHz for 96 MHz domains, 166 MHz for 125 MHz domains) |
+| `make netlist-smoke` | the `smoke` case on the synthesized netlist, and on a copy with two sectors swapped, which must fail (about an hour) |
+| `make fourstate` | the four-state run of the whole image in Icarus (also a CI check) |
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
 | `make model-report` | the bit-exact model's report, rewriting `doc/model_results.rst` |
 | `make runs` | every result above from the committed files |
@@ -61,7 +63,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | SDRAM refresh | every row refreshed within 63.92 ms (requirement 64 ms), longest gap between refreshes 1,276 clocks, worst wait of a live row write 132 clocks | `sdram_unit`, case `live_load` |
 | SDRAM timing budget | smallest margin 2.20 ns (read hold) with the SDRAM clock at 210 degrees, from the Trellis I/O cell figures and assumed part and board figures; row refresh interval 63.923 ms with the reference 50 ppm slow (assumed) against 64 ms | `doc/parts/sdram.rst`, `sdram_budget` |
 | Resends against live beams | the whole of ping 1 (160 packets) resent beside ping 2's live beams in 3.21 ms, no live packet lost, every live and resend sequence number accounted for | `resend_against_live_full_rate` |
-| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case |
+| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-29 | `tests/top/`, `doc/design_review.rst` |
@@ -70,6 +72,8 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
 | Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound: 88 crossings and 855 paths per seed, none unlisted; largest Gray skew 1.82 ns against 10.42 ns, and 1.40 ns against 8.00 ns nearest its limit (request FIFO read pointer); link flags within 2.92 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.79 ns against 20.83 ns | run 15, seeds 1 to 4, and seeds 2 to 4 with the clock buffers, `tools/check_crossings.py` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps, counters and health registers as expected. 1.27 million cycles in 15 min 15 s of CPU time with Yosys's ECP5 cell models and ours for the black-box cells | `make netlist-smoke`, `tests/netlist/README.md` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, PLL models, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | `fourstate`, `tests/fourstate/README.md` |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
 
 ### Open
@@ -80,7 +84,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Full device with a region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`); seed 1 of run 17 was stopped at the time limit |
 | `host_path` out of context at 128 MHz | 127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`, on the ping store's read check (`read_slot` through the slot mark compare into `check_pass`); the packetizer, register file and SDRAM controller no longer set the limit (`doc/parts/host.rst`) |
 | Interface timing budgets | written for every external interface (`io_budget`, `sdram_budget`, `doc/io_timing.rst`). One margin is negative with the assumed figures and listed: RGMII receive setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30). The link lanes pass at the new reset value of `LINK_DELAY`, 26 taps (0.235 and 0.245 ns, DR-31). RGMII transmit 0.293 ns |
-| Netlist smoke test and a four-state run of the whole image | not done (release items) |
+| Netlist smoke test, bad netlist | the copy of the netlist with sectors 0 and 1 swapped, which must fail `smoke`, has not finished a run yet (about an hour of build and run under the load of this round) |
 | Full-length runs at the stated rates in Verilator | not done; the longest top-level run forms 220 range samples per ping, and the SDRAM load ran 135 ms in the controller's unit test |
 
 
@@ -92,7 +96,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
-5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
+5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The netlist smoke test runs DP16KD, MULT18X18D, the I/O cells and a PLL stand-in through models written here as well (`tests/netlist/cells.v`), since Yosys gives only LUT, carry, flip-flop, LUT RAM and pad models, and its pad model had to be replaced for Verilator. None of these models has been compared with silicon: the DP16KD's clock-enable hold behaviour and read-during-write on the other port, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed, the PLL stand-in passes the harness's clocks through without its phase settings, and DELAYF adds no delay.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
 7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seven routed results, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
@@ -116,7 +120,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 26. **Out-of-context margins.** `host_path` with the ping store inside misses 128 MHz out of context on seeds 1 and 2 by 0.03 and 0.05 ns (127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`), limited by the ping store's read check, which muxes the slot mark by `read_slot` ahead of its range compare in the clock before the grant. The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
-29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus testbench. Lint and the four-state run due at release catch such faults.
-30. **Top-level harness hooks.** The PPS model reads read-only hooks on the sync strobe, the ping number and the PPS timer's reset copy, so a netlist run checks only that the seconds field is 0 and fails a case with PPS.
+29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus unit testbench and lint. The four-state run does not catch it: a copy with M5 passed a 200 us run, because no resend runs there and Icarus takes an unknown `if` condition as false, so the unknown never reaches a pin.
+30. **Top-level harness hooks.** The reset cases time their first-cycle accesses from read-only hooks on the synchronized reset nets, which a netlist does not have, so only cases without reset events can run on the netlist. The PPS stamps are predicted from the pins with the specification's latencies and need no hook.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
 32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 15 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
