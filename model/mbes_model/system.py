@@ -13,7 +13,8 @@ BOARDS = 4
 EVENT_KINDS = {
     "crc_error": 2, "link_stop": 2, "reset": 1, "table_load_during_sync": 0, "backpressure": 1,
     "overflow": 1, "repeated_commit": 0, "table_half_load": 0, "stale_commit": 0, "settings": 4,
-    "resend": None, "resend_repeat": 0,
+    "resend": None, "resend_repeat": 0, "resend_late_repeat": 1, "two_hosts": 0,
+    "host_table_eviction": 0, "window_limit": 0,
     "flash_program": 2, "flash_golden": 1, "flash_program_start": 1, "flash_recover": 1, "health": 0,
     "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1,
 }
@@ -123,6 +124,9 @@ def parse_config(text):
             elif kind == "reset":
                 if args[0] not in RESET_DOMAINS:
                     raise ValueError("line %d: unknown reset domain %s" % (number, args[0]))
+            elif kind == "resend_late_repeat":
+                if args[0] not in ("read", "poll"):
+                    raise ValueError("line %d: resend_late_repeat takes read or poll" % number)
             else:
                 args = [int(v) for v in args]
             config.events.append(Event(int(values[0]), int(values[1]), kind, args))

@@ -237,9 +237,13 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
                 }
             } else if (event.kind == "table_load_during_sync" || event.kind == "repeated_commit" ||
                        event.kind == "table_half_load" || event.kind == "stale_commit" || event.kind == "resend_repeat" ||
+                       event.kind == "two_hosts" || event.kind == "host_table_eviction" || event.kind == "window_limit" ||
                        event.kind == "pps_stop" || event.kind == "pps_resume" || event.kind == "pps_at_sync") {
                 if (!arguments(0))
                     return fail(event.kind + " takes no arguments");
+            } else if (event.kind == "resend_late_repeat") {
+                if (!arguments(1) || (event.words[0] != "read" && event.words[0] != "poll"))
+                    return fail("resend_late_repeat needs read or poll");
             } else if (event.kind == "backpressure" || event.kind == "overflow") {
                 if (!arguments(1) || !small_number(0, 1, 10000000))
                     return fail(event.kind + " needs CYCLES");

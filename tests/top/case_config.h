@@ -17,7 +17,8 @@ struct CaseEvent {
     std::string kind;               // crc_error, link_stop, reset, table_load_during_sync, backpressure, overflow,
                                     // repeated_commit, table_half_load, stale_commit, settings, resend, resend_repeat,
                                     // pps_stop, pps_resume, pps_at_sync, flash_program, flash_golden,
-                                    // flash_program_start, flash_recover, health, missed_marker
+                                    // flash_program_start, flash_recover, health, missed_marker, resend_late_repeat,
+                                    // two_hosts, host_table_eviction, window_limit
     std::vector<std::string> words; // arguments after the kind
     std::vector<ResendEntry> entries;   // of a resend datagram
     int line = 0;

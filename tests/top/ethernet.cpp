@@ -199,11 +199,23 @@ void Host::new_epoch() {
     control_answered = 0;
 }
 
+HostAddress Host::address_of(int host) const {
+    HostAddress address = {host_mac, host_ip, control_port};
+    if (host == 1 || host == 4)
+        address.port = uint16_t(control_port + host);
+    if (host == 2 || host == 4)
+        address.ip = host_ip + uint32_t(host);
+    if (host == 3 || host == 4)
+        address.mac = host_mac + uint64_t(host);
+    return address;
+}
+
 Bytes Host::ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t source_port,
-                     uint16_t destination_port, const Bytes &payload) {
+                     uint16_t destination_port, const Bytes &payload, int host) {
+    HostAddress source = address_of(host);
     Bytes frame;
     put_mac(frame, destination_mac);
-    put_mac(frame, host_mac);
+    put_mac(frame, source.mac);
     put16(frame, 0x0800);
     size_t ip = frame.size();
     put16(frame, 0x4500);
@@ -212,7 +224,7 @@ Bytes Host::ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t
     put16(frame, 0x4000);
     put16(frame, 0x4011);
     put16(frame, 0);
-    put32(frame, host_ip);
+    put32(frame, source.ip);
     put32(frame, destination_ip);
     uint16_t checksum = uint16_t(~fold(ones_sum(&frame[ip], 20)));
     frame[ip + 10] = uint8_t(checksum >> 8);
@@ -227,7 +239,7 @@ Bytes Host::ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t
     return frame;
 }
 
-uint32_t Host::send_control(uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence) {
+uint32_t Host::send_control(uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence, int host) {
     Bytes payload;
     put16(payload, 0x4d43);
     payload.push_back(opcode);
@@ -237,8 +249,8 @@ uint32_t Host::send_control(uint8_t opcode, const std::vector<ControlEntry> &ent
         put32(payload, entry.address);
         put32(payload, entry.data);
     }
-    Bytes frame = ipv4_udp(device_mac, device_ip, control_port, CONTROL_PORT, payload);
-    requests_[sequence] = {opcode, entries, frame};
+    Bytes frame = ipv4_udp(device_mac, device_ip, address_of(host).port, CONTROL_PORT, payload, host);
+    requests_[sequence] = {host, opcode, entries, frame};
     ++transmissions_[sequence];
     ++control_sent;
     last_control_frame_ = frame;
@@ -422,14 +434,19 @@ void Host::check_ipv4(const Bytes &frame) {
         fault("IPv4 fragment or TTL field");
         return;
     }
-    if (get_mac(&frame[6]) != device_mac || get32(ip + 12) != device_ip || get_mac(&frame[0]) != host_mac ||
-        get32(ip + 16) != host_ip) {
+    uint64_t to_mac = get_mac(&frame[0]);
+    uint32_t to_ip = get32(ip + 16);
+    bool known = false;
+    for (int host = 0; host < HOSTS; ++host)
+        known |= address_of(host).mac == to_mac && address_of(host).ip == to_ip;
+    bool main_host = to_mac == host_mac && to_ip == host_ip;
+    if (get_mac(&frame[6]) != device_mac || get32(ip + 12) != device_ip || !known) {
         fault("IPv4 addresses: to " + hex(get_mac(&frame[0])) + "/" + hex(get32(ip + 16)) + " from " +
               hex(get_mac(&frame[6])) + "/" + hex(get32(ip + 12)));
         return;
     }
 
-    if (ip[9] == 1) {
+    if (ip[9] == 1 && main_host) {
         check_echo_reply(Bytes(ip + 20, ip + total));
         return;
     }
@@ -453,11 +470,17 @@ void Host::check_ipv4(const Bytes &frame) {
     }
     Bytes payload(udp + 8, udp + length);
     uint32_t source = get16(udp), destination = get16(udp + 2);
-    if (source == CONTROL_PORT && destination == control_port)
-        check_control_reply(payload);
-    else if (source == BEAM_SOURCE_PORT && destination == beam_port)
+    int reply_host = -1;
+    for (int host = 0; host < HOSTS; ++host) {
+        HostAddress address = address_of(host);
+        if (address.mac == to_mac && address.ip == to_ip && address.port == destination)
+            reply_host = host;
+    }
+    if (source == CONTROL_PORT && reply_host >= 0)
+        check_control_reply(payload, reply_host);
+    else if (source == BEAM_SOURCE_PORT && destination == beam_port && main_host)
         check_beam_packet(payload);
-    else if (source == CONTROL_PORT && destination == beam_port)
+    else if (source == CONTROL_PORT && destination == beam_port && main_host)
         check_end_answer(payload);
     else
         fault("UDP ports " + std::to_string(source) + " to " + std::to_string(destination));
@@ -475,7 +498,7 @@ void Host::check_echo_reply(const Bytes &packet) {
 
 // CONTROL REPLIES
 
-void Host::check_control_reply(const Bytes &payload) {
+void Host::check_control_reply(const Bytes &payload, int host) {
     if (payload.size() < 9) {
         fault("control reply of " + std::to_string(payload.size()) + " bytes");
         return;
@@ -493,6 +516,11 @@ void Host::check_control_reply(const Bytes &payload) {
     }
     --sent;
     const Request &asked = request->second;
+    if (asked.host != host) {
+        fault("control reply with sequence " + std::to_string(sequence) + " of host " + std::to_string(asked.host) +
+              " sent to host " + std::to_string(host));
+        return;
+    }
     const Bytes &frame = asked.frame;
     if (!std::equal(payload.begin(), payload.begin() + 8, frame.begin() + 42)) {
         fault("control reply header differs from the request, sequence " + std::to_string(sequence));

@@ -69,6 +69,12 @@ struct ControlEntry {
     uint32_t data;
 };
 
+struct HostAddress {
+    uint64_t mac;
+    uint32_t ip;
+    uint16_t port;
+};
+
 struct ControlReply {
     int64_t time = 0;
     uint8_t status = 0;
@@ -129,12 +135,18 @@ public:
     uint64_t device_mac = 0x0250c2000001ULL;
     uint32_t device_ip = 0xc0a80110;
 
+    // Host 0 is the configured host. Hosts 1 to 4 differ from it in the port, the IP address,
+    // the MAC address and all three, and number their datagrams from host << 28 so that no
+    // sequence number is shared between hosts.
+    static const int HOSTS = 5;
+    HostAddress address_of(int host) const;
+
     // TRANSMIT SAMPLER
     void txc_edge(bool level, uint8_t ctl, uint8_t data);
 
     // requests
-    uint32_t send_control(uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence);
-    uint32_t new_sequence() { return next_sequence_++; }
+    uint32_t send_control(uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence, int host = 0);
+    uint32_t new_sequence(int host = 0) { return host ? (uint32_t(host) << 28) + other_sequences_[host]++ : next_sequence_++; }
     void send_arp_request();
     void send_echo_request(uint16_t identifier, uint16_t sequence, const Bytes &data);
     void repeat_last_control();
@@ -211,6 +223,7 @@ private:
     RgmiiReceive &receive_;
     const int64_t &now_;
     uint32_t next_sequence_ = 1;
+    uint32_t other_sequences_[HOSTS] = {};
     uint16_t ip_identification_ = 1;
     int64_t loss_allowed_until_ = -1;
     int64_t drop_allowed_until_ = -1;
@@ -224,6 +237,7 @@ private:
     int64_t frame_start_time_ = 0;
 
     struct Request {
+        int host;
         uint8_t opcode;
         std::vector<ControlEntry> entries;
         Bytes frame;
@@ -258,12 +272,12 @@ private:
     int mismatch_reports_ = 0;
 
     Bytes ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t source_port,
-                   uint16_t destination_port, const Bytes &payload);
+                   uint16_t destination_port, const Bytes &payload, int host = 0);
     void end_frame();
     void check_frame(const Bytes &frame);
     void check_arp(const Bytes &frame);
     void check_ipv4(const Bytes &frame);
-    void check_control_reply(const Bytes &payload);
+    void check_control_reply(const Bytes &payload, int host);
     void check_beam_packet(const Bytes &payload);
     void check_resent_packet(const Bytes &payload);
     void check_end_answer(const Bytes &payload);

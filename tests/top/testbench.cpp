@@ -179,6 +179,15 @@ private:
     void event_overflow(const CaseEvent &event);
     void event_resend(const CaseEvent &event);
     void event_resend_repeat();
+    void event_resend_late_repeat(const CaseEvent &event);
+    void event_two_hosts();
+    void event_host_table_eviction();
+    void event_window_limit(const CaseEvent &event);
+    const ControlReply *send_once(int host, uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence,
+                                  const std::string &what);
+    bool expect_repeat_notice(const ControlReply *reply, const std::string &what);
+    bool expect_executed(const ControlReply *reply, const std::string &what);
+    const ResendDatagram *last_resend_unfollowed(const std::string &what);
     bool resends_settled() const;
     void check_resends();
     bool check_commit_state(uint32_t wanted, const std::string &when);
@@ -869,6 +878,14 @@ void Bench::service_events() {
             event_resend(event);
         } else if (event.kind == "resend_repeat") {
             event_resend_repeat();
+        } else if (event.kind == "resend_late_repeat") {
+            event_resend_late_repeat(event);
+        } else if (event.kind == "two_hosts") {
+            event_two_hosts();
+        } else if (event.kind == "host_table_eviction") {
+            event_host_table_eviction();
+        } else if (event.kind == "window_limit") {
+            event_window_limit(event);
         } else if (event.kind.compare(0, 4, "pps_") == 0) {
             event_pps(event);
         } else if (event.kind == "flash_program") {
@@ -1250,6 +1267,199 @@ void Bench::event_resend_repeat() {
         fault("repeated resend datagram " + std::to_string(datagram.index) + " answered differently from the first time");
     else
         note("repeated resend datagram " + std::to_string(datagram.index) + " answered with the stored reply");
+}
+
+// REPEATED SEQUENCE NUMBERS
+// Each datagram below is sent once and must be answered within 300 us. The periodic status poll
+// does not run inside an event, so no datagram of host 0 comes between them.
+
+const ControlReply *Bench::send_once(int host, uint8_t opcode, const std::vector<ControlEntry> &entries, uint32_t sequence,
+                                     const std::string &what) {
+    host_->forget_reply(sequence);
+    host_->send_control(opcode, entries, sequence, host);
+    if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the reply to " + what, 16))
+        return nullptr;
+    return &host_->reply(sequence);
+}
+
+bool Bench::expect_repeat_notice(const ControlReply *reply, const std::string &what) {
+    if (!reply)
+        return false;
+    if (reply->status == 0) {
+        fault(what + " was executed again");
+        return false;
+    }
+    if (reply->status != 6 || reply->payload.size() != 9) {
+        fault(what + ": datagram status " + std::to_string(reply->status) + " in " + std::to_string(reply->payload.size()) +
+              " bytes, expected the 9-byte repeat notice (status 6)");
+        return false;
+    }
+    note(what + " not executed, datagram status 6");
+    return true;
+}
+
+bool Bench::expect_executed(const ControlReply *reply, const std::string &what) {
+    if (!reply)
+        return false;
+    if (reply->status != 0) {
+        fault(what + ": datagram status " + std::to_string(reply->status) + ", expected it executed");
+        return false;
+    }
+    for (size_t i = 0; i < reply->entry_status.size(); ++i)
+        if (reply->entry_status[i] != 0) {
+            fault(what + ": entry " + std::to_string(i) + " has status " + std::to_string(reply->entry_status[i]));
+            return false;
+        }
+    return true;
+}
+
+// The last resend datagram, which must be the last datagram sent, so that its host's next
+// sequence number is exactly N + 1
+const Bench::ResendDatagram *Bench::last_resend_unfollowed(const std::string &what) {
+    if (resend_datagrams_.empty()) {
+        fault(what + ": no earlier resend datagram");
+        return nullptr;
+    }
+    const ResendDatagram &datagram = resend_datagrams_.back();
+    if (host_->control_sent != datagram.datagrams_before || datagram.epoch != host_->epoch) {
+        fault(what + ": another datagram came after resend datagram " + std::to_string(datagram.index));
+        return nullptr;
+    }
+    return &datagram;
+}
+
+// Resend N, then N + 1 (a read of ID, or a status poll), then N again, which is a repeat whose reply
+// is no longer stored. After a read, N + 1 again must get the stored reply.
+void Bench::event_resend_late_repeat(const CaseEvent &event) {
+    const ResendDatagram *datagram = last_resend_unfollowed("late resend repeat");
+    if (!datagram)
+        return;
+    uint32_t resend_sequence = datagram->sequence;
+    std::vector<ControlEntry> request = datagram->request;
+    bool poll = event.words[0] == "poll";
+    std::vector<ControlEntry> entries = poll ? std::vector<ControlEntry>{{REG_STATUS, 0}, {REG_PING_NUMBER, 0}}
+                                             : std::vector<ControlEntry>{{REG_ID, 0}};
+    uint32_t next = host_->new_sequence();
+    if (next != resend_sequence + 1) {
+        fault("late resend repeat: the next sequence number is " + std::to_string(next) + ", not N + 1");
+        return;
+    }
+    std::string what = poll ? "status poll N + 1" : "read of ID N + 1";
+    const ControlReply *reply = send_once(0, 2, entries, next, what);
+    if (!expect_executed(reply, what))
+        return;
+    Bytes stored = reply->payload;
+
+    if (!expect_repeat_notice(send_once(0, 3, request, resend_sequence, "resend N again"), "resend datagram N sent after N + 1"))
+        return;
+
+    if (!poll) {
+        reply = send_once(0, 2, entries, next, what + " again");
+        if (reply && reply->payload != stored)
+            fault(what + " again is not its stored reply byte for byte");
+        else if (reply)
+            note(what + " again answered with the stored reply");
+    }
+}
+
+// Host 0's resend N, host 1's status poll M, host 0's N again (status 6, because the stored reply
+// is host 1's), host 1's M again (its stored reply), host 0's N + 1 (executed)
+void Bench::event_two_hosts() {
+    const ResendDatagram *datagram = last_resend_unfollowed("two hosts");
+    if (!datagram)
+        return;
+    uint32_t resend_sequence = datagram->sequence;
+    std::vector<ControlEntry> request = datagram->request;
+    std::vector<ControlEntry> poll = {{REG_STATUS, 0}, {REG_PING_NUMBER, 0}};
+
+    uint32_t other = host_->new_sequence(1);
+    const ControlReply *reply = send_once(1, 2, poll, other, "host 1's status poll M");
+    if (!expect_executed(reply, "host 1's status poll M"))
+        return;
+    Bytes stored = reply->payload;
+
+    if (!expect_repeat_notice(send_once(0, 3, request, resend_sequence, "host 0's resend N again"),
+                              "host 0's resend N after host 1's M"))
+        return;
+
+    reply = send_once(1, 2, poll, other, "host 1's status poll M again");
+    if (!reply)
+        return;
+    if (reply->payload != stored)
+        fault("host 1's status poll M again is not its stored reply byte for byte");
+    else
+        note("host 1's status poll M again answered with the stored reply");
+
+    uint32_t next = host_->new_sequence();
+    if (next != resend_sequence + 1)
+        fault("two hosts: host 0's next sequence number is " + std::to_string(next) + ", not N + 1");
+    if (expect_executed(send_once(0, 2, {{REG_ID, 0}}, next, "host 0's read of ID N + 1"), "host 0's read of ID N + 1"))
+        note("host 0's read of ID N + 1 executed");
+}
+
+// Host 0's read N, then one datagram from each of hosts 1 to 4, which fill the table and push host 0
+// out of it. N again is then executed. Afterwards N - 1,023 is a repeat and N - 1,024 is executed.
+void Bench::event_host_table_eviction() {
+    std::vector<ControlEntry> read = {{REG_ID, 0}};
+    uint32_t first = host_->new_sequence();
+    if (!expect_executed(send_once(0, 2, read, first, "host 0's read N"), "host 0's read N"))
+        return;
+    for (int host = 1; host < Host::HOSTS; ++host) {
+        std::string what = "host " + std::to_string(host) + "'s read";
+        if (!expect_executed(send_once(host, 2, read, host_->new_sequence(host), what), what))
+            return;
+    }
+    const ControlReply *reply = send_once(0, 2, read, first, "host 0's read N again");
+    if (!expect_executed(reply, "host 0's read N after four other hosts"))
+        return;
+    note("host 0's read N executed again after four other hosts");
+
+    uint32_t near = first - 1023, far = first - 1024;
+    if (!expect_repeat_notice(send_once(0, 2, read, near, "host 0's read N - 1023"), "host 0's read N - 1023"))
+        return;
+    reply = send_once(0, 2, read, far, "host 0's read N - 1024");
+    if (!expect_executed(reply, "host 0's read N - 1024"))
+        return;
+    Bytes stored = reply->payload;
+    note("host 0's read N - 1024 executed");
+    reply = send_once(0, 2, read, far, "host 0's read N - 1024 again");
+    if (reply && reply->payload != stored)
+        fault("host 0's read N - 1024 again is not its stored reply byte for byte");
+}
+
+// WINDOW takes 1 to 16,384. The case's own window is written last among the accepted values and
+// committed, so a refused value that took effect would change the pings that follow.
+void Bench::event_window_limit(const CaseEvent &event) {
+    struct Step {
+        uint32_t value;
+        int status;
+        uint32_t read_back;
+    };
+    uint32_t window = uint32_t(config_.window);
+    const Step steps[] = {{16384, 0, 16384}, {16385, 4, 16384}, {window, 0, window}, {65535, 4, window}};
+    for (const Step &step : steps) {
+        std::string what = "WINDOW = " + std::to_string(step.value);
+        const ControlReply *reply = transact(1, {{REG_WINDOW, step.value}}, what);
+        if (!reply)
+            return;
+        if (reply->status != 0 || reply->entry_status[0] != step.status) {
+            fault(what + ": datagram status " + std::to_string(reply->status) + ", entry status " +
+                  std::to_string(reply->status ? -1 : reply->entry_status[0]) + ", expected " + std::to_string(step.status));
+            continue;
+        }
+        std::vector<uint32_t> values;
+        if (!read_registers({REG_WINDOW}, values, "WINDOW read-back"))
+            return;
+        if (values[0] != step.read_back)
+            fault(what + ": WINDOW reads " + std::to_string(values[0]) + ", expected " + std::to_string(step.read_back));
+    }
+    uint32_t ping = uint32_t(event.ping + 2);
+    if (!write_registers({{REG_COMMIT, ping}}, "commit after the WINDOW writes"))
+        return;
+    if (boards_[0]->run_ping() != event.ping)
+        fault("window limit: sync " + std::to_string(event.ping + 1) + " came before the commit");
+    else
+        note("WINDOW writes checked in ping " + std::to_string(event.ping) + " and committed for ping " + std::to_string(ping));
 }
 
 bool Bench::resends_settled() const {

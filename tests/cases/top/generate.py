@@ -312,6 +312,25 @@ def dr29_rejoin_after_stop():
     return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x00, 0xEF), 3: 0x00}
 
 
+def link_stop_after_sync():
+    config = base_case(47)
+    config.events = [event(2, 4, "link_stop", 1, 2000)]
+    notes = ["Board B stops four samples after sync 2, while the bus still carries the last L samples",
+             "of ping 1 from frames received whole before the stop. Those samples are used, ping 1 is",
+             "valid and intact, ping 2 is invalid with board B zero from the frame cut off, and board B",
+             "rejoins at sync 3."]
+    return config, TONES, notes, {1: 0x00, 2: (0x01, 0xEF), 3: (0x00, 0xEF)}
+
+
+def link_restart_before_sync():
+    config = base_case(48)
+    config.events = [event(1, 7000, "link_stop", 2, 4984)]
+    notes = ["Board C stops inside the filter history of ping 1 and its clock returns exactly 16 sample",
+             "periods before sync 2, the least time after which a board rejoins at that sync. Ping 1",
+             "is invalid with board C zero from the frame cut off, and pings 2 and 3 are intact."]
+    return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x00, 0xEF), 3: 0x00}
+
+
 # RESEND CASES
 # Ping 2's window runs from front-end index 3,120 (output period 78) to 11,120, and the slot of
 # ping 1 is claimed at sync 3. A resend entry's outcome is fixed where the line rate or the
@@ -417,6 +436,68 @@ def pingstore_ping_not_held():
     return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
 
 
+def resend_past_stored_range():
+    config = base_case(49)
+    config.events = [resend(2, 6000, (1, 0, 200, 5), (1, 1, 195, 10), (2, 0, 100, 5), (2, 2, 0, 16385),
+                            (1, 3, 16380, 5), (0, 0, 16380, 5), (0, 0, 0, 5), (1, 0, 7, 5), (1, 0, 10, 0),
+                            (3, 0, 16381, 5), (1, 0, 0, 16384), (1, 2, 195, 5))]
+    notes = ["During ping 2, at output period 150, one datagram with an entry for each refusal. Spans",
+             "past the window of complete ping 1 get status 8, a span past the mark of ping 2, which",
+             "is being written, gets status 6, and spans ending past range sample 16,384 get status 8",
+             "with the slot word of ping 1 or 2, or 0 for ping 0, which is not held. An entry for",
+             "ping 0 inside the range gets status 5. A first range sample that is not a multiple of 5",
+             "and a count of 0 get status 4, the former also with a span past 16,384. A span that",
+             "ends at exactly 16,384 is past ping 1's window (status 8). The last entry, the last",
+             "packet of ping 1 sector 2, is served."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr28_late_retransmission():
+    config = base_case(50)
+    config.events = [resend(2, 2000, (1, 2, 0, 20)), event(2, 2000, "resend_late_repeat", "read")]
+    notes = ["Resend datagram N for ping 1, then a read of ID with N + 1, then N again. N is a",
+             "repeat whose reply is no longer stored, so it gets status 6 and sends no second set of",
+             "packets or end answer. N + 1 again gets its stored reply byte for byte."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr28_poll_between():
+    config = base_case(51)
+    config.events = [resend(2, 2000, (1, 1, 50, 25)), event(2, 2000, "resend_late_repeat", "poll")]
+    notes = ["Resend datagram N for ping 1, a status poll N + 1, then N again, which gets status 6.",
+             "The packets and the end answer of N come once only."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr28_two_hosts():
+    config = base_case(52)
+    config.events = [resend(2, 2000, (1, 3, 100, 20)), event(2, 2000, "two_hosts")]
+    notes = ["Host A's resend N, host B's status poll M, then A's N again, which gets status 6",
+             "because the stored reply is B's. B's M again gets its stored reply byte for byte, and",
+             "A's N + 1 is executed. Host B differs from host A only in its UDP port."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+def dr28_host_table_eviction():
+    config = base_case(53)
+    config.events = [event(2, 2000, "host_table_eviction")]
+    notes = ["Host A's read N, then a read from each of four other hosts (another port, IP address,",
+             "MAC address, and all three), so the table of four pushes A out and A's N again is",
+             "executed. A's N - 1,023 is then a repeat (status 6) and N - 1,024 is executed, as",
+             "for a host that restarted its numbering."]
+    return config, TONES, notes, {p: 0x00 for p in (1, 2, 3)}
+
+
+def window_limit():
+    config = base_case(54)
+    config.events = [event(1, 6000, "window_limit")]
+    notes = ["In mid-ping 1, WINDOW = 16,384 is accepted and read back, 16,385 is refused with status 4",
+             "and leaves 16,384, the case's window of 200 is written, and 65,535 is refused and leaves",
+             "200. The set is committed for ping 3, so ping 2 is flagged steering kept and ping 3 runs",
+             "with the window of 200."]
+    return config, TONES, notes, {1: 0x00, 2: 0x08, 3: 0x00}
+
+
 def resend_against_live_full_rate():
     config = base_case(41)
     config.events = [resend(2, 3000, *[whole_sector(1, s) for s in range(4)])]
@@ -458,11 +539,13 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          dr16_repeated_commit, dr17_settings_mid_ping, dr2_reset_links, overflow_tx,
          pps_time_stamps, flash_program_readback, flash_golden_erase_refused, flash_reset_mid_program,
          health_readback, dr22_late_front_end, dr23_missed_sync_marker, dr29_stop_in_history,
-         dr29_rejoin_after_stop,
+         dr29_rejoin_after_stop, link_stop_after_sync, link_restart_before_sync,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,
          pingstore_span_past_window, pingstore_stop_with_reads_in_flight,
          pingstore_writer_never_waits, pingstore_queue_full, pingstore_ping_not_held,
+         resend_past_stored_range, dr28_late_retransmission, dr28_poll_between, dr28_two_hosts,
+         dr28_host_table_eviction, window_limit,
          resend_against_live_full_rate, resend_reset("dsp"), resend_reset("eth_rx"),
          resend_reset("eth_tx")]
 

@@ -56,6 +56,8 @@ Every frame sent by the image must have the preamble and SFD, a good FCS, at lea
 - Live beam packets (resent ones are described under Resends): magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds and ticks equal to the PPS timer model below, transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)` of the ping's own committed set, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector (a gap in either is allowed only during a reset or an `overflow` event, and only as whole packets), and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
 - Every beam word of every compared ping against `expected.bin`, and the flags of the last packet of each ping and sector against the case's `expect_flags` and `expect_links_out` lines.
 
+The host can also send control datagrams from four further source addresses, which differ from its own in the UDP port, the IP address, the MAC address, and all three. They number their datagrams from 2^28 times their index, so no sequence number is shared, and each reply must reach the address that sent its request. Beam packets, end answers and echo replies must go to the configured host only.
+
 A control datagram that gets no reply within 300 µs is sent again with the same sequence number, up to five times. Outside a reset this is a failure. On request the PHY loses one reply frame of a given sequence number, which the host never sees but which counts as answered. Every 500 µs of the run the host reads `STATUS` and `PING_NUMBER`, so the register port is checked throughout link loss and restarts, and `PING_NUMBER` must be within one of the front ends' ping.
 
 ## Resends
@@ -73,6 +75,17 @@ Each resent header is checked against the live packets of its ping in the same e
 - For a ping that was complete when its entry was checked, flag bits 0 and 3 to 6 and the links-out mask equal those of the ping's last live packet. For a ping being written, they hold at least the live group's bits and at most the last packet's.
 
 The transmit loss rule counts resends as well. The live and resend sequence numbers missing at the host, plus end answers lost to a transmit reset, must equal the growth of `TX_DROPPED` plus `TX_LOST`. `TX_PACKETS` counts live packets only, so its growth lies between the live packets received and those plus the growth of `TX_LOST`.
+
+Three events probe the repeat rule, each sending its datagrams once and in one go, so no status poll comes between them. `resend_late_repeat` and `two_hosts` follow a `resend` with no datagram between and take its sequence number as N. The datagrams, in order:
+
+| Event | Datagrams | Checked |
+|---|---|---|
+| `resend_late_repeat read` | read of `ID` N + 1, resend N, read N + 1 | N + 1 executed, N answered with the 9-byte status 6 reply, N + 1 again equal to its first reply byte for byte |
+| `resend_late_repeat poll` | poll N + 1, resend N | N + 1 executed, N answered with status 6 |
+| `two_hosts` | host 1's poll M, resend N, M, read N + 1 | M executed, N status 6, M again equal to its first reply, N + 1 executed |
+| `host_table_eviction` | read N, a read from each of hosts 1 to 4, read N, N - 1,023, N - 1,024, N - 1,024 | every read executed except N - 1,023 (status 6) and the last, which equals the one before byte for byte |
+
+The end-of-run resend check then shows that a resend answered with status 6 sent no second set of packets or end answers.
 
 A run ends only once every accepted entry that expects an end answer has one and every event has run. A `clk_dsp` reset starts a new epoch. Resent packets and end answers that arrive between the reset and the next ping enable are counted apart and are allowed only while the reset excuses losses.
 
@@ -121,6 +134,7 @@ The health and flash unit is in `clk_dsp`. While `rst_dsp` is high the flash mod
 | `table_load_during_sync` | the mirrored table in eight datagrams across sync P+1, then `COMMIT` = P+1 and `COMMIT` = P+2 | the commit for the running ping is refused, the other accepted |
 | `repeated_commit` | the mirrored table, then `COMMIT` = P+1 sent 180 samples before sync P+1. The PHY loses the reply, and the host sends the same datagram 300 µs later, after the sync | the repeat's reply equals the lost one byte for byte and accepts the commit, so the repeat was not executed again. Afterwards `COMMIT` bits 31:30 read 00 |
 | `table_half_load` | datagrams 0 to 3 of the table not in use (the plain one after a mirrored commit), all before sync P+1, and no commit | `COMMIT` bits 31:30 read 01 |
+| `window_limit` | `WINDOW` = 16,384, 16,385, the case's window and 65,535 in four datagrams, each read back, then `COMMIT` = P+2 | the two values above 16,384 refused with entry status 4 and the value before them kept, the others accepted |
 | `stale_commit` | the datagram of the last `repeated_commit` once more, with its sequence number, after other datagrams of the same host | it is a repeat whose reply is no longer stored, so it is not executed and gets the 9-byte reply with datagram status 6. `COMMIT` bits 31:30 read 01 |
 | `settings S TICKS M SHIFT` | `TX_OFFSET[S]`, `BASE_LAG` and `SHIFT[S]` in one datagram, read back, then `COMMIT` = P+2, all before sync P+1 | every write accepted and read back as written |
 

@@ -58,6 +58,10 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `settings S TICKS M SHIFT` | write TX_OFFSET[S], BASE_LAG and SHIFT[S] in mid-ping and commit them for ping P+2 | pings from P+2 on use the new values, and ping P+1 is flagged steering kept |
 | `resend PING/SECTOR/FIRST/COUNT ...` | send one resend datagram (opcode 3) with these entries in order, and check its reply against the `expect_entry` lines | no effect on the live beams. Resent packets carry the named ping's expected beams |
 | `resend_repeat` | send the last resend datagram again with its sequence number once its reply has arrived. It must follow that `resend` with no datagram between, so it is given the same ping and index, and the status polls wait for it | the stored reply, byte for byte, and no second execution |
+| `resend_late_repeat read` or `poll` | right after the last `resend`, a read of `ID` (or of `STATUS` and `PING_NUMBER`) with the next sequence number N + 1, then the resend datagram N again. After a read, N + 1 again | N gets the 9-byte reply with datagram status 6 and no second set of packets or end answer. N + 1 again gets its stored reply |
+| `two_hosts` | right after the last `resend` (N), a status poll M from a second host, N again, M again, then a read N + 1 | N again gets status 6, M again its stored reply, N + 1 is executed |
+| `host_table_eviction` | a read N, one read from each of four other hosts, N again, then N - 1,023 and N - 1,024 and the latter again | N is executed again, N - 1,023 gets status 6, N - 1,024 is executed and then answered from the stored reply |
+| `window_limit` | `WINDOW` writes of 16,384, 16,385, the case's window and 65,535, each read back, then `COMMIT` = P+2 | 16,385 and 65,535 get entry status 4 and leave the value written before them. Ping P+1 is flagged steering kept |
 | `pps_at_sync` | move the next PPS rise so that the PPS timer counts it in the clock of sync P+1 (needs `pps`) | ping P+1 is stamped with tick 0 of the new second |
 | `pps_stop` | stop the PPS after the pulse under way | no effect on the beams. Stamps keep the last second and their ticks run on |
 | `pps_resume` | start the PPS again 100 us later with its period | the next edge adds one second |
@@ -125,6 +129,8 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `dr23_missed_sync_marker` | board C misses the marker of sync 2 | 1 to 3 | ping 2 invalid and samples missing, links out 0x4, pings 0, 1 and 3 clear |
 | `dr29_stop_in_history` | board D stops in mid-ping 1 and board C in mid-ping 2, inside every sector's filter history, with board C's frame 3 samples before its stop failed on both lanes | 1 to 3 | pings 1 and 2 invalid, ping 3 valid |
 | `dr29_rejoin_after_stop` | L = 16. Board B stops for one sample period in ping 1, and board A stops inside the history of ping 1's last range samples, with a failed lane 1 frame 10 samples earlier, and its clock returns 20 sample periods before sync 2 | 1 to 3 | ping 1 invalid, pings 2 and 3 valid |
+| `link_stop_after_sync` | board B stops 4 samples after sync 2, while the bus still carries ping 1's last L samples | 1 to 3 | ping 2 invalid, pings 1 and 3 valid |
+| `link_restart_before_sync` | board C stops inside ping 1's filter history and its clock returns exactly 16 sample periods before sync 2 | 1 to 3 | ping 1 invalid, pings 2 and 3 valid |
 | `dr3_resend_overtaken` | four whole sectors of ping 1 asked for 0.75 ms before sync 3. Their own packets keep the line busy, and sync 3 stops entries 1 to 3 | 1 to 3 | all clear |
 | `dr3_resend_after_claim` | entries for pings 1 and 2 in the output period after sync 3. Ping 1 is not held, ping 2 is resent | 1 to 3 | all clear |
 | `dr18_resend_header_from_slot` | board C stops early in ping 2, and ping 1 sector 0 is resent during ping 2 with ping 1's own header | 1 to 3 | ping 2 invalid |
@@ -136,6 +142,12 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `pingstore_writer_never_waits` | three entries of ping 1 stopped by sync 3, then ping 3 sector 3 resent after its window | 1 to 3 | all clear |
 | `pingstore_queue_full` | five entries in one datagram, the fifth refused | 1 to 3 | all clear |
 | `pingstore_ping_not_held` | entries for pings 0, 1 and 4 during ping 3, two malformed entries, one past range sample 16,384 (status 8), then a valid one | 1 to 3 | all clear |
+| `resend_past_stored_range` | one datagram of twelve entries during ping 2: spans past ping 1's window and past range sample 16,384 (status 8), past ping 2's mark (status 6), ping 0 (status 5 inside the range, 8 past it), malformed entries (status 4), and the last packet of ping 1 sector 2, which is served | 1 to 3 | all clear |
+| `dr28_late_retransmission` | resend N, a read N + 1, resend N again (status 6), then N + 1 again (stored reply) | 1 to 3 | all clear |
+| `dr28_poll_between` | resend N, a status poll N + 1, resend N again (status 6) | 1 to 3 | all clear |
+| `dr28_two_hosts` | host A's resend N, host B's poll M, A's N again (status 6), B's M again (stored reply), A's N + 1 executed | 1 to 3 | all clear |
+| `dr28_host_table_eviction` | five hosts in turn push the first out of the table, so its repeat is executed, then a restart of its numbering 1,023 behind (status 6) and 1,024 behind (executed) | 1 to 3 | all clear |
+| `window_limit` | `WINDOW` of 16,384 accepted, 16,385 and 65,535 refused, the case's window written between them and committed for ping 3 | 1 to 3 | ping 2 steering kept |
 | `resend_against_live_full_rate` | the whole of ping 1 (160 packets) resent while ping 2's live beams run | 1 to 3 | all clear |
 | `resend_reset_dsp`, `resend_reset_eth_rx`, `resend_reset_eth_tx` | that domain's reset 0.25 ms into a resend of two sectors of ping 1. After the `clk_dsp` reset the restarted run resends ping 1 sector 2 | 1 to 3 (1 and 3 with the transmit reset) | all clear |
 | `pps_time_stamps` | 5 pings, PPS every 3 ms, one PPS edge in the clock of sync 2, the PPS stopped in ping 2 and back in ping 3 | 1 to 3 | all clear |
@@ -153,6 +165,10 @@ In `dr16_repeated_commit` the commit for ping 2 is sent 180 samples before sync 
 The beams do not depend on the base lag unless a lag clamps, so `dr17_settings_mid_ping` sets a base lag of 46, which clamps some lags of sector 3 (t_int 45) from ping 3 on. A base lag that went live at the write would clamp sector 3 in ping 1 and shift the ring reads of the rest of ping 1.
 
 A stopped board is used up to the frame before the one that the stop cuts off (specification, Link loss and ping validity), and the model zeroes it from index Q - 1. The two `dr29_*` cases put stops inside compared filter histories. In `dr29_stop_in_history` board C's frame at Q - 3 fails on both lanes and is read after board C has left use, so a drain that ended on the first period with no usable sample would lose Q - 2. In `dr29_rejoin_after_stop` board B's clock returns after one period, so its receiver writes frames again while its last samples are still being read, and board A's clock returns 20 sample periods before sync 2, 4 more than the parser's limit. On the RTL before the drain (commit `8759c0a`), with this testbench, `dr29_stop_in_history` gave 7,457 differing words and `dr29_rejoin_after_stop` 5,325. A copy of the RTL whose drain ends at the first period with no usable sample fails `dr29_stop_in_history` with 2,852 differing words and passes `dr29_rejoin_after_stop`. In `dr15_relock_after_sync` the history of one beam word (ping 1, sector 3, range sample 199) reaches sample 10,799, the frame that the stop cuts off, so that word changed with this rule.
+
+`link_stop_after_sync` and `link_restart_before_sync` put a stop at two places that the `dr29_*` cases leave out. In the first the stop falls in the L periods after a sync, when the bus still carries the old ping from frames received whole, so ping 1 must stay valid and intact. In the second the clock returns at the parser's limit of 16 sample periods before a sync, the least return time for which the interface document says the board rejoins at that sync.
+
+The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs.
 
 The resend cases follow the ping store cases of the test plan, with two departures. `dr3_resend_overtaken` and `dr18_resend_header_latched` keep the transmit path busy with their own resends, four whole sectors asked for at once, instead of stopping the transmit clocks. The plan's `pingstore_claim_with_write_in_flight` cannot be provoked at the top level, because a ping period must be at least `T_lead + M + W + 3` output periods, so the last row write of a ping ends a whole ping before its slot is claimed again. It stays a unit case of the ping store. A window longer than the 16,384 rows of a slot is also left to the unit test, because one such ping lasts over 0.55 s, about eight minutes of simulation at the top level.
 
