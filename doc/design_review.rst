@@ -152,12 +152,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The repeat rule keeps one datagram, so a resend datagram sent again after any other datagram (a status poll, say) is executed again and its packets and end answers come twice.
      - minor
      - A host table of four entries keeps each host's last executed sequence number L. A datagram from a host in the table with s equal to L or up to 1,023 behind it is not executed. It gets the stored reply if that reply is its own and datagram status 6 otherwise. A host pushed out of the full table is a stated limit.
-     - message model at two hosts, where the rule before the table and a one-entry table are each caught in 9 steps; host unit tests ``repeated sequence numbers``, ``host table of four, window edges and wrap`` and ``repeat rule counterexamples of the message model``; top-level cases of the field cases planned
+     - message model at two hosts, where the rule before the table and a one-entry table are each caught in 9 steps; host unit tests ``repeated sequence numbers``, ``host table of four, window edges and wrap`` and ``repeat rule counterexamples of the message model``; top-level cases ``dr28_late_retransmission``, ``dr28_poll_between``, ``dr28_two_hosts`` and ``dr28_host_table_eviction``
    * - DR-29
      - Around a ``link_stop`` the RTL's beams differ from the model, which zeroes the stopped board from the stop on. A trial with the stop inside a compared filter history gave 3,176 differing words in 31 range samples.
      - minor
      - Traced at the aligner output: the stop is seen 15 to 22 clocks after the clock stops, while the reads lag by ``L`` periods, so the last ``L - 3`` or so frames received whole (1,994 to 1,998 in the trial) were still in the buffer and were read as zero. The frame cut off by the stop (1,999) never has its CRC checked. The aligner now goes on using a stopped board's present words until the first period with no frame of the read index, and the model zeroes a stopped board from the frame that the stop cuts off. The rule is in the specification (Link loss and ping validity). Other exits from use still cut at the state change, which the model cannot place to the sample.
-     - top-level cases ``dr29_stop_in_history`` and ``dr29_rejoin_after_stop``, which fail on the RTL without the drain; model tests of the stop's samples and of the parser's 16-period return limit
+     - top-level cases ``dr29_stop_in_history`` and ``dr29_rejoin_after_stop``, which fail on the RTL without the drain, ``link_stop_after_sync`` (a stop in the first ``L`` periods of a ping) and ``link_restart_before_sync`` (the clock back exactly 16 periods before a sync); model tests of the stop's samples and of the parser's 16-period return limit
    * - DR-30
      - With the PHY's receive clock delay on, RXD and RX_CTL are valid 1.2 ns either side of each RXC edge at the PHY, but RXC reaches the IDDRX1F cells through the global network while the data go straight in. For a clock insertion of 1.0 to 3.0 ns (assumed, not in the Trellis database) the receive hold margin is -0.198 to -2.198 ns. The design as built holds only for an insertion of 0.801 ns or less.
      - serious
@@ -172,7 +172,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``WINDOW`` accepts up to 65,535 while a ping store slot holds 16,384 range samples. Range samples from 16,384 on are never stored, a resend of them is refused as malformed although it is well formed, and a complete ping asked for past its window gets status 6, which tells the host to ask again for rows that will never come.
      - minor
      - ``WINDOW`` accepts 1 to 16,384. A new resend entry status 8 (past the stored range) is given for a span ending past 16,384 and for one past the mark of a complete slot. Status 6 is left for a slot still being written, and the check order is fixed in the entry result table.
-     - host unit test ``value ranges`` (16,384 accepted, 16,385 and 65,535 refused); ping store unit cases ``entry_statuses``, ``window_past_slot`` and ``claim_with_write_in_flight``; model test ``test_pingstore``; top-level case ``pingstore_span_past_window`` (status 8 after the window); top-level cases of the refusal and status 8 planned
+     - host unit test ``value ranges`` (16,384 accepted, 16,385 and 65,535 refused); ping store unit cases ``entry_statuses``, ``window_past_slot`` and ``claim_with_write_in_flight``; model test ``test_pingstore``; top-level cases ``pingstore_span_past_window`` (status 8 after the window), ``window_limit`` (16,385 and 65,535 refused, and the pings after the commit run with the window written before them) and ``resend_past_stored_range`` (every refusal of the entry result table in one datagram)
    * - DR-33
      - The register file, the health and flash unit and the resend engine load identical port registers from the access port, and synthesis merged them into one set placed beside one of the units. Out of context, seed 2 then missed 128 MHz (122.1 MHz) on a path from the resend engine's ``port_wdata`` across 1.6 ns of route into the register file's range check.
      - minor

@@ -126,6 +126,12 @@ echo "event 1 1000 resend 0/0/0/5" >> "$WORK/resend_without_expectation/config.t
 make_case lone_resend_repeat
 echo "event 1 1000 resend_repeat" >> "$WORK/lone_resend_repeat/config.txt"
 
+make_case lone_two_hosts
+echo "event 1 1000 two_hosts" >> "$WORK/lone_two_hosts/config.txt"
+
+make_case bad_late_repeat
+echo "event 1 1000 resend_late_repeat twice" >> "$WORK/bad_late_repeat/config.txt"
+
 # ping 0 is complete at this point, so its first packet is held and accepted, not refused
 make_case wrong_entry_status
 echo "event 1 3000 resend 0/0/0/5" >> "$WORK/wrong_entry_status/config.txt"
@@ -153,6 +159,8 @@ CHECKS=(
     "resend_bad_entry|is not PING/SECTOR/FIRST/COUNT|"
     "resend_without_expectation|has no expect_entry line|"
     "lone_resend_repeat|no earlier resend datagram|"
+    "lone_two_hosts|two hosts: no earlier resend datagram|"
+    "bad_late_repeat|resend_late_repeat needs read or poll|"
     "wrong_entry_status|expected status 6, state 2, mark 100 to 100|"
 )
 for check in "${CHECKS[@]}"; do

@@ -64,7 +64,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
 | Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
-| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-29 | `tests/top/`, `doc/design_review.rst` |
+| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32 | `tests/top/`, `doc/design_review.rst` |
 | Line coverage of the RTL by the top-level cases | 96.9 % (5,015 of 5,173 lines; Verilator line coverage, which counts blocks), 39 cases, at commit `b68e780` | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Resend protocol and repeat rule model check | message model with one host 7.3 M states and with two hosts and the host table 5.0 M states, pipeline model 5.2 M states, all pass; 14 planted faults caught, among them the repeat rule before the host table | `make model MODEL_THREADS=4`, `make model-bugs`, at the host table change (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
@@ -94,7 +94,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The multiplier's and the EBR's register settings are checked in the netlist; the DP16KD's clock-enable hold behaviour, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
 7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seven routed results, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
-8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device, and the field cases have no top-level case yet.
+8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device. The field cases run at the top level in the `dr28_*` cases.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
