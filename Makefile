@@ -53,8 +53,10 @@ ooc:
 	flow/ooc.sh $(BUILD)/ooc
 
 # EVERY RESULT FROM COMMITTED FILES
+# Synthesis first, so that the runs that share its netlist start together
 runs:
-	$(MAKE) -k pnr-seeds ooc model model-report
+	$(MAKE) synth
+	$(MAKE) -k -j8 pnr-seeds ooc model model-report netlist-smoke fourstate
 
 model-report:
 	PYTHONPATH=model $(PYTHON) -m mbes_model report

@@ -15,4 +15,3 @@ netlist-smoke:
 fourstate:
 	$(PYTHON) tests/fourstate/run.py --build $(BUILD)/fourstate
 
-runs: netlist-smoke fourstate
