@@ -289,6 +289,6 @@ What was run
 
 Some things are not covered:
 
-- nextpnr does not time the input and output cells, so the receive windows of the links and of RGMII have no timing check. The RGMII receive clock reaches the IDDRX1F cells through the global network, and its insertion delay eats into the hold margin that the PHY's delay provides. The interface timing budget must cover both.
+- nextpnr does not time the input and output cells, so the receive windows of the links and of RGMII are checked only by the hand budgets of the I/O timing notes, which rest on assumed insertion delays.
 - The IDDRX2F and ODDRX1F latencies in simulation are those of our own models. The bit order matches the primitive. The cycle count may not.
 - Nothing here ran on a board.
