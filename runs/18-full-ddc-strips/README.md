@@ -16,4 +16,6 @@ seed 4  ERROR: Unable to find legal placement for cell 'links.link[1].receiver.p
 
 No clock figure, bitstream or placement picture exists. Sector 3's DDC placed this time, but board B's link did not, although its box holds only 31 % of its flip-flop sites: the DDC of sector 0 shares the box's columns 6 to 15 and filled them first. A placement-only trial before run 16 had failed in the same way on board A's link when the boxes overlapped.
 
-Runs 16 to 18 together show that HeAP's legaliser, as used here (10,000 attempts per cell), fails both in a box of about 60 % held flip-flops and where a box shares its tiles with a denser one. The layout that passed the host band and the middle sectors (run 17) differs from one that passes everywhere in the outer DDC and link boxes only. Placement-only trials of seed 1 were started with more attempts per cell (`--placer-heap-cell-placement-timeout`) on the layouts of runs 17 and 18, and with the host box kept off the outer strips; their outcome is in the README's known issue 2.
+Runs 16 to 18 together show that HeAP's legaliser, as used here (10,000 attempts per cell), fails both in a box of about 60 % held flip-flops and where a box shares its tiles with a denser one. Two placement-only trials of seed 1 followed (`nextpnr-ecp5 ... --placer heap --pre-place <floorplan> --no-route` on the same netlist). With this run's layout and `--placer-heap-cell-placement-timeout 100000` the log still reported 10,000 attempts per cell and the same cell of board B failed, so the option did not take effect. With run 17's layout and the host box kept off the outer strips (X 36 to 91), HeAP was still in its first main iteration after about 15 minutes, past the point where the runs had failed, when this record was written. Its outcome is not known.
+
+The flow went back to run 13's placement (static placer, hard-block floorplan) in `f329908`, so that `make pnr` routes again, and the layout stays in `doc/floorplan.rst`.
