@@ -18,4 +18,4 @@ No clock figure, bitstream or placement picture exists. Sector 3's DDC placed th
 
 Runs 16 to 18 together show that HeAP's legaliser, as used here (10,000 attempts per cell), fails both in a box of about 60 % held flip-flops and where a box shares its tiles with a denser one. Two placement-only trials of seed 1 followed (`nextpnr-ecp5 ... --placer heap --pre-place <floorplan> --no-route` on the same netlist). With this run's layout and `--placer-heap-cell-placement-timeout 100000` the log still reported 10,000 attempts per cell and the same cell of board B failed, so the option did not take effect. With run 17's layout and the host box kept off the outer strips (X 36 to 91), HeAP was still in its first main iteration after about 15 minutes, past the point where the runs had failed, when this record was written. Its outcome is not known.
 
-The flow went back to run 13's placement (static placer, hard-block floorplan) in `f329908`, so that `make pnr` routes again, and the layout stays in `doc/floorplan.rst`.
+The flow went back to run 13's placement (static placer, hard-block floorplan) in `f329908`, so that `make pnr` is again the flow that routed in run 13 (not run again at that commit), and the layout stays in `doc/floorplan.rst`.
