@@ -62,7 +62,7 @@ The link and DDC regions are fixed. The near-field upgrade grows the steering an
 How cells are held
 ==================
 
-nextpnr places some cells as clusters: a carry chain, a LUT with the flip-flop on its output, and a LUT RAM with its write port. A cluster whose members sit in different regions, or only partly in any, cannot be legalised, and both the static placer's strict legaliser and the HeAP placer then search without end. The earlier attempts to hold whole sectors stalled for this reason. The script therefore joins cells along carry, LUT-to-flip-flop and LUT RAM links and gives every cell of a group the region that most of its named cells have.
+nextpnr places some cells as clusters: a carry chain, a LUT with the flip-flop on its output, and a LUT RAM with its write port. A cluster whose members sit in different regions, or only partly in any, cannot be legalised, and both the static placer's strict legaliser and the HeAP placer then search without end. This is the likely reason why the earlier attempts to hold whole sectors stalled. The script therefore joins cells along carry, LUT-to-flip-flop and LUT RAM links and gives every cell of a group the region that most of its named cells have.
 
 Only flip-flops, LUT RAM, block RAM and multipliers are counted when a group's region is chosen. Yosys names a LUT after a net near it, and at a unit boundary that is often the other unit's net. With LUTs held by their names, one path crossed the die several times and ``clk_dsp`` reached only 39.2 MHz after placement on seed 1. A LUT that is not in a cluster with a held flip-flop is left free.
 
@@ -70,7 +70,7 @@ The script stops with an error when a region holds no cell, so a renamed unit ca
 
 The layout is placed with HeAP (``--placer heap``). The static placer ignores regions while it spreads cells and meets them only in its strict legaliser, which then rips cells up across the die. In trials of seed 1 it legalised the name-held floorplan of run 15 but not the register-held one (still legalising after 13 minutes, then stopped), whereas HeAP keeps held cells inside their boxes from the start.
 
-Most boxes are strict in the sense that dense units do not share them. The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches.
+The ``host`` box is loose on purpose and overlaps the MAC and store boxes, so that the register file can spread toward the units it reaches. The outer DDC boxes overlap the link boxes. Both overlaps are where HeAP failed (below).
 
 Fill
 ====
