@@ -360,6 +360,12 @@ module ping_store (
     wire        can_issue   = init_done && !cmd_valid && flight_room;
     wire        read_turn   = can_issue && !write_request && check_valid;
 
+    // Both slots are compared and the result selected after, so that read_slot
+    // does not sit in front of the 32-bit and 15-bit compares
+    wire [1:0]  slot_pass;
+    assign slot_pass[0] = (slot_state[0] != SLOT_EMPTY) && (slot_ping[0] == read_ping) && ({1'b0, read_range} < slot_mark[0]);
+    assign slot_pass[1] = (slot_state[1] != SLOT_EMPTY) && (slot_ping[1] == read_ping) && ({1'b0, read_range} < slot_mark[1]);
+
     assign grant_write = can_issue && write_request;
     assign grant_read  = read_turn && check_pass;
     assign stop_read   = read_turn && !check_pass;
@@ -370,8 +376,7 @@ module ping_store (
             check_pass  <= 1'b0;
         end else begin
             check_valid <= read_request && !grant_read && !stop_read && !slot_claim;
-            check_pass  <= !read_void && (slot_state[read_slot] != SLOT_EMPTY) && (slot_ping[read_slot] == read_ping)
-                           && ({1'b0, read_range} < slot_mark[read_slot]);
+            check_pass  <= !read_void && slot_pass[read_slot];
         end
 
     always @(posedge clk or posedge rst)
