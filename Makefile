@@ -40,13 +40,20 @@ $(BUILD)/pack/packed.ok: $(BUILD)/synth/mbes_top.json constraints/mbes.lpf
 pack: $(BUILD)/pack/packed.ok
 
 # PLACE AND ROUTE, full device
-$(BUILD)/pnr/seed%/summary.txt: $(BUILD)/synth/mbes_top.json constraints/mbes.lpf flow/pnr.sh
-	flow/pnr.sh $< $(BUILD)/pnr/seed$* $*
+# A seed counts as done only when it passed, so a failed or stopped seed is
+# run again rather than taken as up to date from its summary
+PNR_INPUTS := constraints/mbes.lpf flow/pnr.sh flow/floorplan.py tools/pnr_summary.py tools/check_crossings.py \
+              doc/parts/clocks.csv doc/parts/crossings.csv
 
-pnr: $(BUILD)/pnr/seed$(SEED)/summary.txt
+$(BUILD)/pnr/seed%/passed: $(BUILD)/synth/mbes_top.json $(PNR_INPUTS)
+	rm -f $@
+	flow/pnr.sh $< $(BUILD)/pnr/seed$* $*
+	touch $@
+
+pnr: $(BUILD)/pnr/seed$(SEED)/passed
 
 pnr-seeds:
-	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/summary.txt)
+	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/passed)
 
 # OUT OF CONTEXT
 ooc:
