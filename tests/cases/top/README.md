@@ -168,7 +168,7 @@ A stopped board is used up to the frame before the one that the stop cuts off (s
 
 `link_stop_after_sync` and `link_restart_before_sync` put a stop at two places that the `dr29_*` cases leave out. In the first the stop falls in the L periods after a sync, when the bus still carries the old ping from frames received whole, so ping 1 must stay valid and intact. In the second the clock returns at the parser's limit of 16 sample periods before a sync, the least return time for which the interface document says the board rejoins at that sync.
 
-The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs.
+The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
 The resend cases follow the ping store cases of the test plan, with two departures. `dr3_resend_overtaken` and `dr18_resend_header_latched` keep the transmit path busy with their own resends, four whole sectors asked for at once, instead of stopping the transmit clocks. The plan's `pingstore_claim_with_write_in_flight` cannot be provoked at the top level, because a ping period must be at least `T_lead + M + W + 3` output periods, so the last row write of a ping ends a whole ping before its slot is claimed again. It stays a unit case of the ping store. A window longer than the 16,384 rows of a slot is also left to the unit test, because one such ping lasts over 0.55 s, about eight minutes of simulation at the top level.
 
