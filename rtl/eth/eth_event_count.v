@@ -14,7 +14,10 @@ module eth_event_count (
     // SOURCE
 
     reg [3:0] source_count;
-    reg [3:0] source_gray;
+
+    // The top Gray bit equals the top count bit, and synthesis would merge the two flops, so the
+    // crossing would start from the binary count; keep holds the Gray register whole
+    (* keep *) reg [3:0] source_gray;
 
     wire [3:0] source_next = source_count + 4'd1;
 
