@@ -3,7 +3,8 @@ set -eu
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
-tmp="$stamp.new"
+# A file of its own per call, because two makes can check one stamp at once
+tmp="$stamp.new.$$"
 {
     printf 'tools: %s\n' "${STAMP_EXTRA:-}"
     for file in "$@"; do
