@@ -417,6 +417,16 @@ endmodule
 // EDGE CLOCK, DIVIDER AND DELAY
 
 // STOP is taken on a falling edge, so the edge clock stops and starts without a runt pulse.
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule
+
 module ECLKSYNCB (
     input  wire ECLKI,
     input  wire STOP,

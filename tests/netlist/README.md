@@ -15,6 +15,7 @@ runs `tests/netlist/run.sh`: synthesis if its inputs changed, the Verilog netlis
 | DP16KD, MULT18X18D | ours (`cells.v`), because Yosys gives them as black boxes |
 | EHXPLLL | ours, a stand-in that passes the harness's `sim_` clocks and lock levels of `tb_top` through by name, picked by the divider settings. The phase settings are not simulated |
 | ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, IDDRX1F, ODDRX1F | ours, with the timing of the RTL models in `link_io`, `rgmii_io` and `ddr_clock_out`. DELAYF adds no delay |
+| DCCA | ours, the clock gated by CE with no delay |
 | DTR, USRMCLK | the project's `rtl/io/dtr_model.v` and `rtl/io/usrmclk_model.v` |
 
 The DP16KD model keeps the 18-bit rows of the INITVAL words. A 9, 4, 2 or 1-bit port addresses a field of a 9-bit byte, the 36-bit mode pairs rows `2a` and `2a + 1` with port A writing and port B reading, and the 18-bit and 36-bit write ports take their byte enables on the low address pins, which is how Yosys maps its memories. It models NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, synchronous and asynchronous read reset and the chip select decode. It stops on mixed port widths, which the image does not use. The MULT18X18D model registers on `CLK0` only and stops on any other setting. A read that meets a write on the other port returns the old word. None of these models has been compared with the silicon.
