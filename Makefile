@@ -1,6 +1,6 @@
 BUILD      ?= build
 SEED       := $(shell cat flow/seed)
-SEEDS      := $(SEED) 2 3 4
+SEEDS      := $(SEED) $(filter-out $(SEED),1 2 3 4)
 SOURCES    := $(shell cat flow/sources.f)
 SIM_MODELS := rtl/io/dtr_model.v rtl/io/usrmclk_model.v
 JOBS       ?= $(shell nproc)
