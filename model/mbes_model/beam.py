@@ -30,12 +30,12 @@ def transmit_offset(ticks):
 
 # STEERING
 
-def steering_steps(slopes, rates, ranges):
-    """step[r, b] in units of 2^-24 output samples per element."""
+def steering_steps(slopes, rates, ranges, first_range=0):
+    """step[r, b] in units of 2^-24 output samples per element, from range first_range."""
     slopes = np.asarray(slopes, dtype=np.int64)
     rates = np.asarray(rates, dtype=np.int64)
     accumulator = np.empty((ranges, len(slopes)), dtype=np.int64)
-    value = wrap(slopes << np.int64(12), 48)
+    value = wrap((slopes << np.int64(12)) + np.int64(first_range) * rates, 48)
     for r in range(ranges):
         accumulator[r] = value
         value = wrap(value + rates, 48)
@@ -65,21 +65,21 @@ class BeamResult:
     clamps: int
 
 
-def beamform(y_i, y_q, m0, sector, slopes, rates, base_lag, t_int, t_lead, m_s, window):
-    """Forms range samples 0 .. window-1 of one sector and ping.
+def beamform(y_i, y_q, m0, sector, slopes, rates, base_lag, t_int, t_lead, m_s, window, first_range=0):
+    """Forms range samples first_range .. first_range + window - 1 of one sector and ping.
 
     y_i and y_q are DDC outputs y[e, m - m0]. Range sample r is formed in
     output period k = m_s + t_lead + base_lag + r + 2 and reads
     y[k - 2 - lag] for every element.
     """
-    steps = steering_steps(slopes, rates, window)
+    steps = steering_steps(slopes, rates, window, first_range)
     tau = element_delays(steps)
     whole, phase = delay_and_phase(tau, sector)
     lag = base_lag - t_int + whole
     clamped = np.clip(lag, 0, MAX_LAG)
     clamps = int(np.count_nonzero(clamped != lag))
 
-    period = m_s + t_lead + base_lag + np.arange(window) + 2
+    period = m_s + t_lead + base_lag + first_range + np.arange(window) + 2
     index = period[:, None, None] - 2 - clamped - m0
     if index.min() < 0 or index.max() >= y_i.shape[1]:
         raise ValueError("beam reads DDC outputs %d to %d, but only %d to %d exist"

@@ -18,6 +18,8 @@ EVENT_KINDS = {
     "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1,
 }
 LATE_LIMIT = 1000                  # sample periods
+ELEMENT_BLOCK = 8                  # elements per DDC call
+RANGE_BLOCK = 1000                 # range samples per beamformer call
 OUTCOMES = ("done", "stopped", "any", "none", "maybe")
 RESET_DOMAINS = ("dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx")
 
@@ -296,29 +298,45 @@ def run_case(config, table, pings=None):
                                   for _ in range(4)], [], [], [], [])
                for ping in pings}
     for sector in range(SECTORS):
-        out = ddc.ddc(processed, sector, 0)
+        out = ddc_in_blocks(processed, sector)
         for ping in pings:
             slopes, rates = steering_table(config, ping)
             tx_offset, base_lag, shifts = ping_settings(config, ping)
             t_int, _ = beam.transmit_offset(tx_offset[sector])
             shift = shifts[sector]
             m_s = ping * config.ping_period
-            formed = beam.beamform(out.y_i, out.y_q, out.m0, sector, slopes[sector], rates[sector],
-                                   base_lag, t_int, config.tx_lead, m_s, config.window)
-            beam16_i, count_i = beam.requantize(formed.beam_i, shift)
-            beam16_q, count_q = beam.requantize(formed.beam_q, shift)
             result = results[ping]
-            result.beam_i[sector], result.beam_q[sector] = formed.beam_i, formed.beam_q
+            clamps = 0
+            for first in range(0, config.window, RANGE_BLOCK):
+                ranges = min(RANGE_BLOCK, config.window - first)
+                formed = beam.beamform(out.y_i, out.y_q, out.m0, sector, slopes[sector], rates[sector],
+                                       base_lag, t_int, config.tx_lead, m_s, ranges, first)
+                result.beam_i[sector, first:first + ranges] = formed.beam_i
+                result.beam_q[sector, first:first + ranges] = formed.beam_q
+                clamps += formed.clamps
+            beam16_i, count_i = beam.requantize(result.beam_i[sector], shift)
+            beam16_q, count_q = beam.requantize(result.beam_q[sector], shift)
             result.beam16_i[sector], result.beam16_q[sector] = beam16_i, beam16_q
             span = slice(m_s - out.m0, m_s + config.ping_period - out.m0)
             result.ddc_saturations.append(int(np.count_nonzero(out.saturated[:, span])))
-            result.lag_clamps.append(formed.clamps)
+            result.lag_clamps.append(clamps)
             result.requant_saturations.append(count_i + count_q)
             last = ((config.window - 1) // RANGES_PER_PACKET) * RANGES_PER_PACKET
-            clipped = ((rhe(formed.beam_i[last:], shift) != beam16_i[last:])
-                       | (rhe(formed.beam_q[last:], shift) != beam16_q[last:]))
+            clipped = ((rhe(result.beam_i[sector, last:], shift) != beam16_i[last:])
+                       | (rhe(result.beam_q[sector, last:], shift) != beam16_q[last:]))
             result.last_packet_saturated.append(bool(np.any(clipped)))
     return results
+
+
+# Every element is filtered on its own, so a long run is taken a few elements at a time
+# to keep the working arrays small. The result is the same as one call on all elements.
+def ddc_in_blocks(processed, sector):
+    parts = [ddc.ddc(processed[first:first + ELEMENT_BLOCK], sector, 0)
+             for first in range(0, processed.shape[0], ELEMENT_BLOCK)]
+    return ddc.DdcResult(np.concatenate([part.y_i for part in parts]),
+                         np.concatenate([part.y_q for part in parts]),
+                         parts[0].m0, sum(part.saturations for part in parts),
+                         np.concatenate([part.saturated for part in parts]))
 
 
 def write_expected(path, config, results):
