@@ -7,6 +7,11 @@ COVERAGE=()
 if [ -n "${TOP_COVERAGE:-}" ]; then
     COVERAGE=(--coverage-line)
 fi
+# TOP_THREADS=N builds a multithreaded model
+THREADS=()
+if [ -n "${TOP_THREADS:-}" ]; then
+    THREADS=(--threads "$TOP_THREADS")
+fi
 BUILD_DIR=${TOP_BUILD_DIR:-build/top${TOP_COVERAGE:+-coverage}}
 OBJ_DIR=$BUILD_DIR/obj
 mkdir -p "$BUILD_DIR"
@@ -16,7 +21,7 @@ SOURCES=(rtl/common/*.v rtl/io/link_io.v rtl/io/rgmii_io.v rtl/io/ddr_clock_out.
          rtl/top/*.v)
 EXTRA_SOURCES=${TOP_EXTRA_SOURCES:-}
 BENCH=(tests/top/testbench.cpp tests/top/front_end.cpp tests/top/ethernet.cpp
-       tests/top/case_config.cpp tests/top/line_code.cpp tests/top/resend_check.cpp)
+       tests/top/case_config.cpp tests/top/line_code.cpp tests/top/resend_check.cpp tests/top/rates.cpp)
 
 # the board around the image
 SOURCES+=(tests/common/sdram_model.v tests/common/spi_flash_model.v tests/top/tb_top.v)
@@ -25,7 +30,7 @@ SOURCES+=(tests/common/sdram_model.v tests/common/spi_flash_model.v tests/top/tb
 exec 9> "$BUILD_DIR/build.lock"
 flock 9
 
-STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES ${COVERAGE[*]}";
+STAMP=$( (verilator --version; g++ --version | head -1; echo "$EXTRA_SOURCES ${COVERAGE[*]} ${THREADS[*]}";
           cat "${SOURCES[@]}" $EXTRA_SOURCES rtl/*/*.vh tests/top/*.h tests/top/*.cpp tests/top/hooks.vlt tests/top/build.sh) \
         2>/dev/null | sha256sum | cut -d' ' -f1)
 if [ -x "$OBJ_DIR/Vtb_top" ] && [ "$(cat "$BUILD_DIR/stamp" 2>/dev/null)" = "$STAMP" ]; then
@@ -37,7 +42,7 @@ verilator --cc --exe --build -j "$(nproc)" \
     -Wno-fatal -Wno-lint -Wno-style \
     -DSIMULATION -DSIM_DIRECT_CLOCKS \
     -Irtl/ddc -Irtl/link -Irtl/beam \
-    --top-module tb_top --x-assign fast --x-initial fast "${COVERAGE[@]}" \
+    --top-module tb_top --x-assign fast --x-initial fast "${COVERAGE[@]}" "${THREADS[@]}" \
     -O3 -CFLAGS "-O2 -std=c++17 -DTB_HOOKS" \
     --Mdir "$OBJ_DIR" -o Vtb_top \
     tests/top/hooks.vlt "${SOURCES[@]}" $EXTRA_SOURCES "${BENCH[@]/#/$PWD/}" \

@@ -131,6 +131,12 @@ make_case wrong_entry_status
 echo "event 1 3000 resend 0/0/0/5" >> "$WORK/wrong_entry_status/config.txt"
 echo "expect_entry 0 0 6 2 100 100 none" >> "$WORK/wrong_entry_status/config.txt"
 
+# rate report of long runs: smoke is too short to see a row refreshed twice, and a held
+# transmit path drops packets out of the measured span
+make_case rates_short
+make_case rates_drop
+echo "event 1 3500 overflow 30000" >> "$WORK/rates_drop/config.txt"
+
 # case | expected reason | extra options
 CHECKS=(
     "flipped_beam|beam mismatch ping 1|"
@@ -154,6 +160,8 @@ CHECKS=(
     "resend_without_expectation|has no expect_entry line|"
     "lone_resend_repeat|no earlier resend datagram|"
     "wrong_entry_status|expected status 6, state 2, mark 100 to 100|"
+    "rates_short|no SDRAM row was refreshed twice|--rates $WORK/rates_short.rates"
+    "rates_drop|ping1 live payload rate is|--rates $WORK/rates_drop.rates"
 )
 for check in "${CHECKS[@]}"; do
     IFS='|' read -r name reason options <<< "$check"

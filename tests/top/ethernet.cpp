@@ -332,6 +332,12 @@ void Host::txc_edge(bool level, uint8_t ctl, uint8_t data) {
             frame_error_ = false;
             gap_before_ = idle_cycles_;
             frame_start_time_ = now_;
+            line_frame_ = LineFrame();
+            line_frame_.start = now_;
+            line_frame_.gap = uint32_t(idle_cycles_);
+            line_frame_.epoch = epoch;
+            if (sdram_words)
+                sdram_words(line_frame_.sdram_written, line_frame_.sdram_read);
             if (watch_time_ >= 0 && watched_start_ < 0 && now_ > watch_time_)
                 watched_start_ = now_;
         }
@@ -349,6 +355,12 @@ void Host::txc_edge(bool level, uint8_t ctl, uint8_t data) {
 
 void Host::end_frame() {
     ++frames_received;
+    line_frame_.bytes = uint32_t(frame_.size());
+    check_transmitted();
+    line.push_back(line_frame_);
+}
+
+void Host::check_transmitted() {
     bool watched = watched_start_ == frame_start_time_ && !watched_done_;
     std::string problem;
     if (frame_error_)
@@ -667,6 +679,11 @@ void Host::check_beam_packet(const Bytes &payload) {
     stream.next_first = first + 5;
     stream.flags.push_back({first, flags});
     packets.push_back({epoch, ping, sector, sequence, first, flags, links_out, now_});
+    line_frame_.kind = LineFrame::live;
+    line_frame_.ping = ping;
+    line_frame_.sector = sector;
+    line_frame_.first_range = first;
+    line_frame_.beam_bytes = uint32_t(256 * count);
 
     // BEAMS
     compare_beams(header + 32, ping, sector, first, count, false);
@@ -781,6 +798,11 @@ void Host::check_resent_packet(const Bytes &payload) {
     }
     expected_resend_ = record.sequence + 1;
     ++resent_packets;
+    line_frame_.kind = LineFrame::resent;
+    line_frame_.ping = record.ping;
+    line_frame_.sector = record.sector;
+    line_frame_.first_range = record.first;
+    line_frame_.beam_bytes = uint32_t(256 * record.count);
 
     if (!compare_beams(header + 32, record.ping, record.sector, record.first, record.count, true))
         fault(std::string("resent ping is not compared by the case, so its beams are unchecked") + where);
@@ -821,5 +843,6 @@ void Host::check_end_answer(const Bytes &payload) {
               " gives resend counter " + std::to_string(record.next_resend) + " next, the packets received give " +
               std::to_string(next));
     ++end_answers;
+    line_frame_.kind = LineFrame::end_answer;
     resends.push_back(record);
 }

@@ -110,6 +110,22 @@ struct ResendRecord {
     uint32_t next_resend = 0;
 };
 
+// A frame seen on the transmit pins, kept for the rate report
+struct LineFrame {
+    enum Kind : uint8_t { other, live, resent, end_answer };
+    int64_t start = 0;              // TXC edge of the first preamble byte
+    uint32_t bytes = 0;             // preamble to FCS
+    uint32_t gap = 0;               // idle cycles before it
+    uint32_t beam_bytes = 0;        // beam samples carried
+    Kind kind = other;
+    int epoch = 0;
+    uint32_t ping = 0;
+    int sector = 0;
+    int first_range = 0;
+    uint64_t sdram_written = 0;     // SDRAM words at the frame's start
+    uint64_t sdram_read = 0;
+};
+
 struct LiveHeader {
     uint8_t flags;
     uint8_t links_out;
@@ -180,6 +196,10 @@ public:
     std::map<std::pair<int, uint32_t>, std::pair<uint32_t, uint32_t>> ping_stamp;
     std::map<std::tuple<int, uint32_t, int, int>, LiveHeader> live_headers;   // epoch, ping, sector, first range
 
+    // LINE RATES
+    std::vector<LineFrame> line;
+    std::function<void(uint64_t &, uint64_t &)> sdram_words;    // words written and read so far, if known
+
     // RESENDS
     std::vector<ResendRecord> resends;      // every epoch
     uint64_t resent_packets = 0;            // received in the current epoch
@@ -222,6 +242,7 @@ private:
     bool watched_done_ = false;
     bool watched_good_ = false;
     int64_t frame_start_time_ = 0;
+    LineFrame line_frame_;
 
     struct Request {
         uint8_t opcode;
@@ -260,6 +281,7 @@ private:
     Bytes ipv4_udp(uint64_t destination_mac, uint32_t destination_ip, uint16_t source_port,
                    uint16_t destination_port, const Bytes &payload);
     void end_frame();
+    void check_transmitted();
     void check_frame(const Bytes &frame);
     void check_arp(const Bytes &frame);
     void check_ipv4(const Bytes &frame);

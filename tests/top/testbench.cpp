@@ -20,6 +20,7 @@
 #include "ethernet.h"
 #include "front_end.h"
 #include "pps.h"
+#include "rates.h"
 #include "resend_check.h"
 
 namespace {
@@ -38,6 +39,8 @@ enum : uint32_t {
     REG_REQUANT_SATURATIONS = 0x58, REG_DEST_MAC_HIGH = 0x60, REG_DEST_MAC_LOW = 0x61,
     REG_DEST_IP = 0x62, REG_DEST_PORT = 0x63, REG_TX_PACKETS = 0x70, REG_TX_DROPPED = 0x71,
     REG_RX_DATAGRAMS = 0x72, REG_RX_FCS_ERRORS = 0x73, REG_RX_DROPPED = 0x74, REG_TX_LOST = 0x75,
+    REG_STORE_ROWS_WRITTEN = 0x97, REG_STORE_ROWS_BEYOND = 0x98, REG_SDRAM_REFRESHES = 0x99, REG_SDRAM_TIMING = 0x9a,
+    REG_STORE_STATUS = 0x9b, REG_SLOT0 = 0x9c, REG_SLOT0_PING = 0x9d, REG_SLOT1 = 0x9e, REG_SLOT1_PING = 0x9f,
     REG_TEMPERATURE = 0x80, REG_TEMPERATURE_MAX = 0x81, REG_PLL_B_LOSSES = 0x82, REG_FLASH_COMMAND = 0xa0,
     REG_FLASH_STATUS = 0xa1, REG_FLASH_ID = 0xa2, REG_FLASH_REFUSALS = 0xa3, REG_REBOOT = 0xa8,
     REG_FLASH_PAGE = 0x200, REG_TABLE = 0x1000,
@@ -85,6 +88,7 @@ struct Options {
     std::string folder;
     std::string coverage;
     std::string dump;               // received beams of the compared pings, in the layout of expected.bin
+    std::string rates;              // rate report, with the rate checks of a full-length run
     double timeout_seconds = 0;
     int seed = 0;
     bool quiet = false;
@@ -184,6 +188,7 @@ private:
     bool check_commit_state(uint32_t wanted, const std::string &when);
     bool run_complete() const;
     void final_checks();
+    void check_rates();
 
     // PPS TIMER MODEL
     PpsStamps stamps_;
@@ -286,6 +291,10 @@ Bench::Bench(const CaseConfig &config, const Options &options) : config_(config)
 #ifdef TB_HOOKS
     sync_hooks_ = true;
     host_->stamps = &stamps_;
+    host_->sdram_words = [this](uint64_t &written, uint64_t &read) {
+        written = top_->rootp->tb_top__DOT__memory__DOT__words_written;
+        read = top_->rootp->tb_top__DOT__memory__DOT__words_read;
+    };
 #endif
 
     sources_ = {dsp_clock_.get(), tx_clock_.get(), receive_.get(), pps_.get()};
@@ -1521,6 +1530,38 @@ void Bench::final_checks() {
     check_health("at the end");
 }
 
+// RATES
+// The ping store's own account is read through the register port, and the SDRAM model's
+// counters through read-only hooks.
+
+void Bench::check_rates() {
+    StoreState store;
+    std::vector<uint32_t> values;
+    if (!read_registers({REG_STORE_ROWS_WRITTEN, REG_STORE_ROWS_BEYOND, REG_SDRAM_REFRESHES, REG_SDRAM_TIMING, REG_STORE_STATUS,
+                         REG_SLOT0, REG_SLOT0_PING, REG_SLOT1, REG_SLOT1_PING}, values, "ping store registers"))
+        return;
+    store.rows_written = values[0];
+    store.rows_beyond = values[1];
+    store.refreshes = values[2];
+    store.timing = values[3];
+    store.status = values[4];
+    store.slot[0] = values[5];
+    store.slot_ping[0] = values[6];
+    store.slot[1] = values[7];
+    store.slot_ping[1] = values[8];
+#ifdef TB_HOOKS
+    auto *root = top_->rootp;
+    store.model_known = true;
+    store.words_written = root->tb_top__DOT__memory__DOT__words_written;
+    store.words_read = root->tb_top__DOT__memory__DOT__words_read;
+    store.refresh_interval_max = root->tb_top__DOT__memory__DOT__refresh_interval_max;
+    store.refresh_gap_max = root->tb_top__DOT__memory__DOT__refresh_gap_max;
+    store.rows_refreshed_twice = root->tb_top__DOT__memory__DOT__rows_refreshed_twice;
+#endif
+    report_rates(*host_, config_, store, options_.rates, [&](const std::string &text) { fault(text); },
+                 [&](const std::string &text) { note(text); });
+}
+
 // FLASH AND HEALTH
 
 int Bench::flash_hook(const char *name) const {
@@ -1841,6 +1882,8 @@ int Bench::run() {
         if (!timed_out_) {
             run_for(20 * US);
             final_checks();
+            if (!options_.rates.empty())
+                check_rates();
         }
     }
 
@@ -1901,6 +1944,8 @@ int main(int argc, char **argv) {
             options.coverage = argv[++i];
         else if (word == "--dump" && i + 1 < argc)
             options.dump = argv[++i];
+        else if (word == "--rates" && i + 1 < argc)
+            options.rates = argv[++i];
         else if (word == "--quiet")
             options.quiet = true;
         else if (word.compare(0, 1, "+") == 0)
@@ -1908,12 +1953,12 @@ int main(int argc, char **argv) {
         else if (options.folder.empty())
             options.folder = word;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--quiet]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--rates FILE] [--quiet]\n", argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--quiet]\n", argv[0]);
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--timeout SECONDS] [--seed N] [--dump FILE] [--rates FILE] [--quiet]\n", argv[0]);
         return 2;
     }
 

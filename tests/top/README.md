@@ -8,15 +8,39 @@ The testbench runs the real top level, `mbes_top`, in Verilator with a C++ harne
 |---|---|
 | `tests/top/run_case.sh CASE` | builds if needed, runs one case and ends with `PASS CASE` or `FAIL CASE` |
 | `tests/top/run_all.sh` | runs every case in parallel and ends with `N passed, N failed, N listed misses` |
-| `tests/top/check_harness.sh` | feeds the testbench bad inputs that must fail, compares its line encoder with the model's, runs the resend checks on made-up lines (`resend_check_test.cpp`), where good sequences must pass and each bad one must be caught, and builds faulty copies of the RTL: sectors 1 and 2 reading each other's steering table, which must fail `smoke` with a beam mismatch (that copy passed the earlier `smoke`, whose sectors shared one table), a sync in the clock of a PPS edge stamped with the old tick count, which must fail `pps_time_stamps`, the flash unit without its golden region check, which must fail `flash_golden_erase_refused` on the flash model's `GOLDEN` error, the aligner ignoring the slot record, which must fail `dr22_late_front_end` on its restart count, a missing run of 8 periods, which must fail `dr23_missed_sync_marker` on LINK_MISSING, a ping store that reads rows without checking the slot's ping number and mark, which must fail `dr3_resend_overtaken`, and one that builds resent headers from the live ping's flags, which must fail `dr18_resend_header_from_slot` |
+| `tests/top/check_harness.sh` | feeds the testbench bad inputs that must fail, compares its line encoder with the model's, runs the resend checks on made-up lines (`resend_check_test.cpp`), where good sequences must pass and each bad one must be caught, checks that the rate report fails a run too short to see a row refreshed twice and one whose transmit path drops packets, and builds faulty copies of the RTL: sectors 1 and 2 reading each other's steering table, which must fail `smoke` with a beam mismatch (that copy passed the earlier `smoke`, whose sectors shared one table), a sync in the clock of a PPS edge stamped with the old tick count, which must fail `pps_time_stamps`, the flash unit without its golden region check, which must fail `flash_golden_erase_refused` on the flash model's `GOLDEN` error, the aligner ignoring the slot record, which must fail `dr22_late_front_end` on its restart count, a missing run of 8 periods, which must fail `dr23_missed_sync_marker` on LINK_MISSING, a ping store that reads rows without checking the slot's ping number and mark, which must fail `dr3_resend_overtaken`, and one that builds resent headers from the live ping's flags, which must fail `dr18_resend_header_from_slot` |
 
-`CASE` is a folder name under `tests/cases/top` or a path to a case folder. `run_case.sh` passes `--seed N` (other clock offsets and board timing), `--timeout SECONDS` and `--dump FILE` (received beams of the compared pings, in the layout of `expected.bin`) to the testbench. `TOP_CASE_TIME_LIMIT` sets the wall-clock limit of a case (900 s by default), `JOBS` the parallel cases of `run_all.sh` (the number of cores by default) and `TOP_BUILD_DIR` the build folder (`build/top`).
+`CASE` is a folder name under `tests/cases/top` or a path to a case folder. `run_case.sh` passes `--seed N` (other clock offsets and board timing), `--timeout SECONDS`, `--dump FILE` (received beams of the compared pings, in the layout of `expected.bin`) and `--rates FILE` (the rate report of a long run, below) to the testbench. `TOP_CASE_TIME_LIMIT` sets the wall-clock limit of a case (900 s by default), `JOBS` the parallel cases of `run_all.sh` (the number of cores by default), `TOP_BUILD_DIR` the build folder (`build/top`) and `TOP_THREADS` the threads of a multithreaded build. Note that threads made these cases slower, not faster (run 30).
 
 A case named in `misses.txt` fails for the reason given there. It still runs, `run_all.sh` reports it as `MISS` with that reason and its first faults, and does not count it as failed. A listed case that passes, or a listed name that is not a case, fails the run, so the list has to be kept up to date.
 
 `build.sh` builds once into `build/top/obj` under a lock and rebuilds only when a source file, the testbench or the tools change, so parallel cases share one build. A failed build, a missing or short data file, a config line that does not parse, an event that never ran, a crash, a time-out and a board model's `$fatal` all end in `FAIL`.
 
 Note that the build takes the RTL from the working tree, so in a shared checkout it includes other engineers' uncommitted edits.
+
+## Rates of long runs
+
+`make full-rate` runs the cases of `tests/cases/full_rate/` with `--rates`. Their expected beams are made by the model into `build/full_rate/cases/` first, because they are too large to commit, and the config and stimulus made there must equal the committed ones. After the final checks the testbench measures, from every frame seen on the RGMII transmit pins and the SDRAM model's word counters at each frame's start:
+
+- for each compared ping, from the start of its first live packet to the start of the first packet of its last range group, the live beam payload, the live frames with a 12-byte gap each, and all frames;
+- for the longest burst of resent packets (ending where none is sent for 1 ms), the resent payload, the live payload beside it and the SDRAM reads and writes;
+- the ping store's rows written and beyond the slot, `STORE_STATUS`, both slot entries and `SDRAM_TIMING` through the register port, and the SDRAM model's longest row refresh interval.
+
+It writes one `name value unit` line per figure and fails the case unless:
+
+| Figure | Limit |
+|---|---|
+| Live beam payload per compared ping | 4 x 64 x 30,000 x 32 = 245.760 Mb/s within 0.1 % |
+| Live frames with the minimum gap | 245.760 x 1,378 / 1,280 = 264.576 Mb/s within 0.1 % |
+| Live packets in the span | 4 per range group |
+| SDRAM writes over the same span | 245.760 Mb/s within 0.1 % (one 1,024-byte row per output period) |
+| `STORE_ROWS_WRITTEN`, `STORE_ROWS_BEYOND` | pings x min(window, 16,384), pings x the rest |
+| `STORE_STATUS` | power-up done, no word fetched late, no row lost |
+| Slots of the last two pings | complete, mark min(window, 16,384) |
+| Longest row refresh interval | at most 64 ms, with at least one row refreshed twice |
+| SDRAM words written | 512 per row written |
+
+A resent packet on the line can delay the first or last packet of a span by up to one packet time (about 20 us), which is under 0.005 % of a full-length span but 0.3 % of a short case's, so the rate limits only suit long runs.
 
 ## Time wheel
 
