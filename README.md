@@ -32,6 +32,7 @@ Other targets:
 | `make ooc` | out-of-context timing of every unit (128 MHz for 96 MHz domains, 166 MHz for 125 MHz domains) |
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
 | `make model-report` | the bit-exact model's report, rewriting `doc/model_results.rst` |
+| `make full-rate` | the full-length cases of `tests/cases/full_rate/` in Verilator with their rate reports, about an hour per case on an idle core (`FULL_RATE_JOBS` cases side by side, 2 by default) |
 | `make runs` | every result above from the committed files |
 
 Results go to `build/`, which is best made a link to a folder outside the checkout. Stages rerun when the content of their inputs changes, not their dates.
