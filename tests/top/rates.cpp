@@ -205,16 +205,23 @@ void report_rates(const Host &host, const CaseConfig &config, const StoreState &
                         std::to_string(config.pings * beyond));
     figures.require((store.status >> 31) == 1 && (store.status & 0x1ffff) == 0,
                     "STORE_STATUS " + std::to_string(store.status) + ": power-up not done, a word fetched late or rows lost");
-    for (int ping = std::max(0, config.pings - 2); ping < config.pings; ++ping) {
-        int slot = ping % 2;
+    // In the shortest legal period the next sync can come before this read, and its ping then
+    // holds the slot of the run's last ping but one, being written.
+    bool last_held = false;
+    for (int slot = 0; slot < 2; ++slot) {
+        int ping = int(store.slot_ping[slot]);
         int state = int(store.slot[slot] >> 30), mark = int(store.slot[slot] & 0x7fff);
-        figures.put("slot" + std::to_string(slot) + "_ping", store.slot_ping[slot], "", 0);
+        figures.put("slot" + std::to_string(slot) + "_ping", ping, "", 0);
         figures.put("slot" + std::to_string(slot) + "_mark", mark, "rows", 0);
-        figures.require(store.slot_ping[slot] == uint32_t(ping) && state == 2 && mark == stored,
-                        "slot " + std::to_string(slot) + " holds ping " + std::to_string(store.slot_ping[slot]) +
-                            " in state " + std::to_string(state) + " with mark " + std::to_string(mark) +
-                            ", expected ping " + std::to_string(ping) + " complete with mark " + std::to_string(stored));
+        bool complete = state == 2 && mark == stored;
+        bool good = ping % 2 == slot && ((ping >= config.pings - 2 && ping < config.pings && complete) ||
+                                         (ping == config.pings && state == 1));
+        last_held |= good && ping == config.pings - 1;
+        figures.require(good, "slot " + std::to_string(slot) + " holds ping " + std::to_string(ping) + " in state " +
+                                  std::to_string(state) + " with mark " + std::to_string(mark) + ", expected one of the last " +
+                                  "two pings complete with mark " + std::to_string(stored) + " or the next ping being written");
     }
+    figures.require(last_held, "the run's last ping is not held complete in the ping store");
 
     // SDRAM
     uint32_t refresh_gap = store.timing >> 16, write_wait = store.timing & 0xffff;

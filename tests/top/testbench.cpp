@@ -50,6 +50,7 @@ enum : uint32_t {
 enum : uint8_t { FLASH_READ = 1, FLASH_PROGRAM = 2, FLASH_ERASE = 3, FLASH_STATUS_READ = 4, FLASH_IDENTIFY = 5 };
 constexpr uint32_t FLASH_JEDEC_ID = 0xef4018;       // the flash model's default
 constexpr uint32_t DTR_CODE = 36;                   // the DTR model's code at its default 25 degrees
+constexpr uint64_t DTR_FIRST_READING = 1000;        // clocks after the reset, with margin
 
 // Page word w of the test data for the page at a flash address
 uint32_t flash_word(uint32_t address, int word) {
@@ -1809,8 +1810,15 @@ void Bench::check_health(const std::string &when) {
                   values[3], values[4], values[5], values[6]);
     note(text);
     std::string wrong;
-    if (values[0] != (0x80000000u | 1u << 16 | DTR_CODE))
-        wrong += " TEMPERATURE (valid, one reading, code " + std::to_string(DTR_CODE) + ")";
+    // A reading follows the clk_dsp reset by about 350 clocks and comes again every 2^27 clocks,
+    // so a run longer than 1.40 s sees more than one.
+    uint64_t since_reset = dsp_clock_->cycles - uint64_t(host_release_cycle_);
+    uint32_t readings = (values[0] >> 16) & 0xff;
+    uint32_t fewest = 1 + uint32_t((since_reset > DTR_FIRST_READING ? since_reset - DTR_FIRST_READING : 0) >> 27);
+    uint32_t most = 1 + uint32_t(since_reset >> 27);
+    if ((values[0] & 0xff00ffffu) != (0x80000000u | DTR_CODE) || readings < fewest || readings > most)
+        wrong += " TEMPERATURE (valid, " + std::to_string(fewest) + " to " + std::to_string(most) + " readings, code " +
+                 std::to_string(DTR_CODE) + ")";
     if (values[1] != (0x80000000u | DTR_CODE))
         wrong += " TEMPERATURE_MAX";
     if (values[2] != uint32_t(pll_b_drops_))

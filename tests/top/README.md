@@ -36,7 +36,7 @@ It writes one `name value unit` line per figure and fails the case unless:
 | SDRAM writes over the same span | 245.760 Mb/s within 0.1 % (one 1,024-byte row per output period) |
 | `STORE_ROWS_WRITTEN`, `STORE_ROWS_BEYOND` | pings x min(window, 16,384), pings x the rest |
 | `STORE_STATUS` | power-up done, no word fetched late, no row lost |
-| Slots of the last two pings | complete, mark min(window, 16,384) |
+| Slots at the end | the last ping complete with mark min(window, 16,384), and the other slot either the ping before it, also complete, or the next ping being written, whose sync can come before the final read in the shortest legal period |
 | Longest row refresh interval | at most 64 ms, with at least one row refreshed twice |
 | SDRAM words written | 512 per row written |
 
@@ -162,7 +162,7 @@ The flash model in `tb_top` starts erased, except that the golden region 0x00000
 | `flash_recover SECTOR` | after a reset has cut the program, `STATUS` commands until WIP reads clear, then the program again without writing the page buffer, and a read of the page | the page complete, which also shows that the page buffer kept its contents through the reset |
 | `health` | a read of the health registers | below |
 
-The health registers are also read at the end of every run. `TEMPERATURE` must be valid with one reading, no time-out and code 36, the DTR model's code at its default 25 degrees, and `TEMPERATURE_MAX` must be valid with the same code. `PLL_B_LOSSES` must equal the transmit resets since the last `clk_dsp` reset, because a transmit reset is a PLL B lock loss. `STATUS` bits 10:9 must be set, `FLASH_STATUS` must not be busy, `FLASH_PROTECT_REFUSALS` must equal the refusals of `flash_golden` events since the last `clk_dsp` reset, and `REBOOT` must read 0.
+The health registers are also read at the end of every run. `TEMPERATURE` must be valid with one reading after the `clk_dsp` reset and one more for every 2^27 clocks since (one in every case of this folder), no time-out and code 36, the DTR model's code at its default 25 degrees, and `TEMPERATURE_MAX` must be valid with the same code. `PLL_B_LOSSES` must equal the transmit resets since the last `clk_dsp` reset, because a transmit reset is a PLL B lock loss. `STATUS` bits 10:9 must be set, `FLASH_STATUS` must not be busy, `FLASH_PROTECT_REFUSALS` must equal the refusals of `flash_golden` events since the last `clk_dsp` reset, and `REBOOT` must read 0.
 
 ## Checks at the end of a run
 
