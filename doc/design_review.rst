@@ -198,3 +198,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The specification gives the reset synchronizer as released on its third edge, with one more per unit behind it. The harness states the latencies once and compares them with that text.
      - ``top_harness`` (``check_latencies.py``, with a header one edge short that must fail); every top-level case checks the stamps
+   * - DR-38
+     - The testbench's end-of-run health check expected exactly one temperature reading, while the health unit reads the DTR again every 2^27 clocks (1.40 s). Every run longer than that failed although the image did as specified, as both full-length runs of run 30 did with two readings of the same code.
+     - minor
+     - The check allows one more reading for every 2^27 clocks since the ``clk_dsp`` reset.
+     - run 30 (both runs failed on it); the changed check has run on ``smoke``, and on the full-length runs only if run 30 says so
