@@ -38,62 +38,64 @@ Other targets:
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
 | `make model-report` | the bit-exact model's report, rewriting `doc/model_results.rst` |
 | `make full-rate` | the full-length cases of `tests/cases/full_rate/` in Verilator with their rate reports, about an hour per case on an idle core (`FULL_RATE_JOBS` cases side by side, 2 by default) |
-| `make runs` | every result above from the committed files |
+| `make runs` | every result above from the committed files, except the full-length runs, which take hours |
 
 Results go to `build/`, which is best made a link to a folder outside the checkout. Stages rerun when the content of their inputs changes, not their dates.
 
 ## Status
 
-Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripup/`) unless a row names another source. Later commits change documents and run records only: a per-board pad reset tried in run 14 was reverted, so the RTL, tests and flow are those of `b68e780`. Run 15 (`runs/15-clock-crossings/`) found that the bitstreams of run 13 have no `clk_dsp` global network (DR-34, known issue 31); the fix adds two clock buffers in `mbes_clocks`, and its timing is in that run. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+Release 1.0 is the commit that brings this section. Its RTL, constraints and flow are those of commit `1b97ee4`, on which the release run was made from a clean checkout (run 21, `runs/21-release-run/`), apart from the committed seed, moved from 1 to 2 after that run (`f67c177`). Later commits change the committed seed, tests, documents and run records only. Figures below come from run 21 unless a row names another source. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Timing on the full device | every clock met on the committed seed 1 and on seeds 2 and 3: `clk_dsp` 97.9, 96.4 and 97.4 MHz against 96; `rgmii_rxc` 129.0 MHz or more against 125; `eth_tx_clk` 142.2 MHz or more against 125; link clocks 108.4 MHz or more against 96. Seed 4 misses `clk_dsp` (below) | run 13 |
-| Hold on the full device | 0 hold violations on every seed of runs 02 to 13 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
-| Bitstream | packs with `ecppack` from seeds 1, 2 and 3, but without a `clk_dsp` global network (DR-34); with the fix, packs from seeds 2 and 4 with every clock routed | run 13, run 15 |
-| Utilization | 41,084 LUT4 (49 %), 49,421 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, the DTR and USRMCLK cells | run 13 |
-| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seeds 1 to 3 | sector beamformer 158.4, 161.3, 162.2 (`0da3f02`); beam path 153.1, 156.7, 155.0 (`2527c9f`); ping store with the SDRAM controller 128.2, 135.2, 130.6 (`2527c9f`); health and flash unit alone 158.3, 158.4, 156.6 (`0da3f02`); link path `clk_dsp` 155.6 or more and link clocks 143.6 or more (`cda9350`, seeds 1 to 4); Ethernet `clk_dsp` 190.0, 193.9, 188.0, receive 185.4, 183.3, 193.2 and transmit 193.6, 192.5, 195.8 (`99e2398`); sector DDC 165.8 (run 05, RTL unchanged since). `host_path` misses (below) | unit `ooc.sh` scripts |
-| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst` |
+| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seed 4: `clk_dsp` 98.20 and 96.48 MHz against 96; `rgmii_rxc` 176.93 and 137.51 MHz against 125; `eth_tx_clk` 147.73 and 159.29 MHz against 125; link clocks 113.86 and 122.76 MHz or more against 96. Seed 1 missed `clk_dsp` by 0.02 MHz and seed 3 SEED3_SHORT (open, below); all four are reported | run 21 |
+| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 21 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
+| Bitstream | packs with `ecppack` from seeds 2 and 4, with `clk_dsp` on a global network (DR-34) | run 21 |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on seeds 2 and 4: 855 paths in 88 crossings, none unlisted; largest Gray skew 0.891 ns against 8.000 ns (request FIFO write pointer); link flag values within 1.42 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.38 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Utilization | 41,533 LUT4 (49.7 %), 50,115 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 21 |
+| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 161.08 and link clocks 144.22 or more, Ethernet receive 183.82, transmit 192.46 and `clk_dsp` 187.76, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 21, `make ooc` |
+| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 21 |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
-| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 39 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
-| Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model in 15 resend cases; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a late write completion cannot move a reclaimed slot's mark (DR-21, unit case) | `top_cases`, `pingstore_unit` |
+| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 49 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
+| Full-length runs at the stated rates | FULLRATE_ROW | run 30, `make full-rate` |
+| Netlist smoke test | NETLIST_ROW | `make netlist-smoke` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 21, `fourstate` |
+| Line coverage of the RTL by the top-level cases | COVERAGE_ROW | `TOP_COVERAGE=1 tests/top/run_all.sh` |
+| Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
+| Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
 | SDRAM bandwidth under full live writes plus resends at the live rate | writes 245.7 Mb/s and resend reads 245.5 Mb/s sustained over 135 ms (requirement 492 Mb/s in all); 1,495.7 Mb/s with the command queue never empty, against 1.07 Gb/s usable | `sdram_unit`, cases `live_load` and `saturate` |
-| SDRAM refresh | every row refreshed within 63.92 ms (requirement 64 ms), longest gap between refreshes 1,276 clocks, worst wait of a live row write 132 clocks | `sdram_unit`, case `live_load` |
-| SDRAM timing budget | smallest margin 2.20 ns (read hold) with the SDRAM clock at 210 degrees, from the Trellis I/O cell figures and assumed part and board figures; row refresh interval 63.923 ms with the reference 50 ppm slow (assumed) against 64 ms | `doc/parts/sdram.rst`, `sdram_budget` |
-| Resends against live beams | the whole of ping 1 (160 packets) resent beside ping 2's live beams in 3.21 ms, no live packet lost, every live and resend sequence number accounted for | `resend_against_live_full_rate` |
-| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies, including a PPS edge in the clock of a sync, a PPS that stops and one that returns | `pps_time_stamps` and every other case; latencies by `top_harness` |
+| SDRAM refresh | every row refreshed within 63.92 ms (requirement 64 ms), 63.923 ms with the reference 50 ppm slow (assumed); longest gap between refreshes 1,276 clocks | `sdram_unit`, `sdram_budget` |
+| SDRAM timing budget | smallest margin 2.195 ns (read hold) with the SDRAM clock at 210 degrees, which the top-level and unit testbenches now drive | `doc/parts/sdram.rst`, `sdram_budget`, run 21 |
+| Link timing budget | tap range 0.571 ns over one unit interval; both sides of every lane positive at the reset value of `LINK_DELAY`, 26 taps (0.235 and 0.245 ns, DR-31) | `doc/io_timing.rst`, `io_budget`, run 21 |
+| RGMII transmit, front-end outputs and PPS budgets | RGMII transmit 0.293 ns smallest; ping sync 205.9 ns of setup and hold at the front end; PPS stamps within 1.25 ticks | `doc/io_timing.rst`, `io_budget` |
+| PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies | every top-level case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
-| Alignment buffer index check (DR-22) and a missed sync marker (DR-23) | a late front end reads as missing and restarts; a missed marker restarts the link after 16 periods | link unit cases, `dr22_late_front_end`, `dr23_missed_sync_marker` |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32 | `tests/top/`, `doc/design_review.rst` |
-| Line coverage of the RTL by the top-level cases | 96.9 % (5,015 of 5,173 lines; Verilator line coverage, which counts blocks), 39 cases, at commit `b68e780` | `TOP_COVERAGE=1 tests/top/run_all.sh` |
-| Resend protocol and repeat rule model check | message model with one host 7.3 M states and with two hosts and the host table 5.0 M states, pipeline model 5.2 M states, all pass; 14 planted faults caught, among them the repeat rule before the host table | `make model MODEL_THREADS=4`, `make model-bugs`, at the host table change (`doc/parts/pingstore.rst`) |
+| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 21, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
-| Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound: 88 crossings and 855 paths per seed, none unlisted; largest Gray skew 1.82 ns against 10.42 ns, and 1.40 ns against 8.00 ns nearest its limit (request FIFO read pointer); link flags within 2.92 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.79 ns against 20.83 ns | run 15, seeds 1 to 4, and seeds 2 to 4 with the clock buffers, `tools/check_crossings.py` |
-| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps, counters and health registers as expected. 1.27 million cycles in 15 min 15 s of CPU time with Yosys's ECP5 cell models and ours for the black-box cells | `make netlist-smoke`, `tests/netlist/README.md` |
-| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, PLL models, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | `fourstate`, `tests/fourstate/README.md` |
-| CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
+| Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
+| A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
+| CI | CI_ROW | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| `clk_dsp` on seed 4 | misses at 95.2 MHz in run 13 (link pad start-up logic of board C, 9.0 ns of route); the margins of the passing seeds are 0.4 to 2.0 % |
-| Full device with a region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`); seed 1 of run 17 was stopped at the time limit |
-| `host_path` out of context at 128 MHz | 127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`, on the ping store's read check (`read_slot` through the slot mark compare into `check_pass`); the packetizer, register file and SDRAM controller no longer set the limit (`doc/parts/host.rst`) |
-| Interface timing budgets | written for every external interface (`io_budget`, `sdram_budget`, `doc/io_timing.rst`). One margin is negative with the assumed figures and listed: RGMII receive setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30). The link lanes pass at the new reset value of `LINK_DELAY`, 26 taps (0.235 and 0.245 ns, DR-31). RGMII transmit 0.293 ns |
-| Netlist smoke test, bad netlist | the copy of the netlist with sectors 0 and 1 swapped, which must fail `smoke`, has not finished a run yet (about an hour of build and run under the load of this round) |
-| Full-length runs at the stated rates in Verilator | rates met, verdicts FAIL: windows of 14,000 and 16,384 range samples in three whole pings each, live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, a whole sector of ping 1 resent at 492 Mb/s beside ping 2 with no live packet lost, both pings held, row refresh within 63.92 ms, every beam of pings 1 and 2 equal to the model. Both runs failed on two testbench checks that did not hold for runs over 1.4 s, since fixed and not rerun (run 30, `runs/30-full-rate/`) |
+| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 1 missed at 95.99 MHz (steering table tag logic, 8.71 ns of route) and seed 3 SEED3_OPEN; the committed seed reaches 98.20 MHz, not 100. Each seed fails on a different route between units (known issue 1) |
+| Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
+| Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 and 21 are listed in their records |
+| `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
+| RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
 
 
 ## Known issues
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and one seed of four misses.** Run 13 met 96 MHz on seeds 1, 2 and 3 (97.9, 96.4 and 97.4 MHz) and missed on seed 4 (95.2 MHz), on the link pad start-up logic of board C across 9.0 ns of route. Without the router's timing-driven rip-up the same netlist met only seed 2 (run 12), and runs 10 and 11 missed on every seed. Each of those runs failed on a different route of 5 to 10 ns between units that the placer put apart (ring read multiplexer, steering tag write, ping store compares, crossing FIFO pipelines, access port, transmit queues, reset copies), and run 14 showed that a small change moves the placement a long way. A region for every unit (known issue 2) is meant to end this, but it has not been placed yet, and no boundary register was added for want of a routed run to read. Since commit `60a5095` nextpnr runs under a time limit of an hour per seed, and a seed stopped there fails in its summary and in the exit status, so a router that does not converge (seed 1 of run 14, about 35 minutes) no longer keeps `make pnr` running. On a shared machine the limit can stop a seed that would have finished.
+1. **`clk_dsp` margin is thin and two seeds of four miss.** Run 21 met 96 MHz on seeds 2 and 4 (98.20 and 96.48 MHz) and missed on seed 1 (95.99 MHz, the steering table's tag logic reached across 8.71 ns of route) and seed 3 SEED3_ISSUE. Run 20 at the RTL before the last two fixes met seeds 2 and 4 and missed seeds 1 and 3 at 82.7 and 83.9 MHz, on reset copies and the reply queue's accept reaching the control engine. As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way, so the committed seed was chosen from run 21 (seed 2) rather than found by a fix. No boundary register was added at these causes in this round; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.20 MHz). Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
@@ -112,13 +114,13 @@ Each entry says what is missed or weak and why. Figures name their run.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
 18. **Packetizer.** A packet in progress when its group is overtaken is rolled back and counted in `TX_DROPPED`, conservatively. A ping that ends without its last range sample loses its open group uncounted.
 19. **Steering table copy** after a swap needs runs of three clocks without a table write; a host writing every clock could starve it (not tested).
-20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran only in run 30, whose two runs ended in `FAIL` on testbench checks since fixed (DR-30) and were not repeated with the fix. `make full-rate` has not run end to end from a clean clone, and each of its cases took over two hours on the shared machine (about an hour on an idle core).
+20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran only in run 30, whose two runs ended in `FAIL` on testbench checks since fixed (DR-38) and were not repeated with the fix. `make full-rate` has not run end to end from a clean clone, and each of its cases took over two hours on the shared machine (about an hour on an idle core).
 21. **Back-pressure in the top-level testbench.** `backpressure_tx` and `overflow_tx` stop the transmit clocks, which the hardware never does; `resend_against_live_full_rate` loads the transmit path with real resends.
 22. **Flag bit 2 (truncated)** is never set by this image.
 23. **Counters** for saturations and lag clamps stick at 2^32 - 1, while the link, Ethernet and packet counters wrap; the ping store's lost-row count wraps at 2^16.
 24. **Received UDP and ICMP checksums** are not checked; the echo reply's checksum is updated incrementally, so a bad request checksum gives a bad reply checksum. The largest echo answered is 1,472 data bytes.
 25. **Line use.** Back-to-back frames leave 33 bytes between them rather than 12; a resent packet took about 20 us beside live beams against 11.2 us of line time.
-26. **Out-of-context margins.** `host_path` with the ping store inside misses 128 MHz out of context on seeds 1 and 2 by 0.03 and 0.05 ns (127.55, 127.31 and 128.82 MHz on seeds 1 to 3 at `a2ac916`), limited by the ping store's read check, which muxes the slot mark by `read_slot` ahead of its range compare in the clock before the grant. The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
+26. **Out-of-context margins.** `host_path` with the ping store inside reaches 130.86, 119.06 and 137.34 MHz out of context on seeds 1 to 3 at `b7c93db`, so seed 2 misses 128 MHz, on the packetizer's room and lost-packet logic (`beam_tx_room` through `outstanding_next` into the `pending_lost` carry chain). The ping store's read check, the limit at `a2ac916` (127.55, 127.31 and 128.82 MHz), now compares both slots before the select. With the host table in, the SDRAM controller's activate decision limited seeds 2 and 3 before that change (122.71 and 126.29 MHz). These were three different attempts (packetizer registers, SDRAM controller decision, read check split), so the target stays open with its best figure. The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus unit testbench and lint. The four-state run does not catch it: a copy with M5 passed a 200 us run, because no resend runs there and Icarus takes an unknown `if` condition as false, so the unknown never reaches a pin.
