@@ -2024,7 +2024,7 @@ void Bench::check_health(const std::string &when) {
     std::string wrong;
     // A reading follows the clk_dsp reset by about 350 clocks and comes again every 2^27 clocks,
     // so a run longer than 1.40 s sees more than one.
-    uint64_t since_reset = dsp_clock_->cycles - uint64_t(host_release_cycle_);
+    uint64_t since_reset = dsp_clock_->cycles - uint64_t(timer_start_);
     uint32_t readings = (values[0] >> 16) & 0xff;
     uint32_t fewest = 1 + uint32_t((since_reset > DTR_FIRST_READING ? since_reset - DTR_FIRST_READING : 0) >> 27);
     uint32_t most = 1 + uint32_t(since_reset >> 27);
