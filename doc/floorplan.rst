@@ -142,4 +142,11 @@ Each run stopped in the first iteration of HeAP's main placer with ``Unable to f
 
 HeAP's legaliser therefore fails both where a box holds about 60 % of its flip-flop sites and where a box shares tiles with a denser one. A tile takes flip-flops of one clock and one reset net only, so the usable share is below the nominal one. The open choices are boxes that neither overlap nor exceed about 40 %, which the die allows only if the host band grows into the sector strips, or more legaliser attempts per cell. ``--placer-heap-cell-placement-timeout 100000`` did not change the 10,000 attempts reported in the log of nextpnr 0.11.1, so that option was not usable.
 
-No routed run with the layout exists, so there is no placement picture of it yet. ``tools/placement_png.py --floorplan flow/floorplan.py`` draws the regions of whatever floorplan the flow holds over the placed cells of a run.
+Placement of the release
+========================
+
+No routed run with the layout above exists. The release run (run 21) placed the image with the hard-block floorplan, and its committed seed 2 looks as below. The black lines are the sector strips, and the strip under the die gives the unit colours in the order of the key in the run record. The links keep to the left and right edges and each sector's DDC and beamformer to its strip, as the layout intends, while the host path, the ping store and the MAC spread along the top and into the middle strips.
+
+.. image:: ../runs/21-release-run/placement.png
+
+``tools/placement_png.py --floorplan flow/floorplan.py`` draws the regions of whatever floorplan the flow holds over the placed cells of a run.
