@@ -440,7 +440,8 @@ Crossings are made only through these structures:
 - ``clk_dsp`` to link k: the restart request and delay settings, held static while the link is in reset
 - ``eth_rx_clk`` to ``clk_dsp``, ``eth_rx_clk`` to ``eth_tx_clk`` (ARP and echo requests) and ``clk_dsp`` to ``eth_tx_clk``: asynchronous FIFOs with Gray-coded pointers. Receive and transmit event counts cross into ``clk_dsp`` as 4-bit Gray counts, and RXC activity as a toggle
 - ``clk_dsp`` to both Ethernet clocks: the device MAC and IP addresses, quasi-static, through two-flop synchronizers
-- PPS and PLL lock into ``clk_dsp``: two-flop synchronizers
+- PPS into ``clk_dsp``: a two-flop synchronizer
+- PLL lock into ``clk_dsp``: two-flop synchronizers
 - external reset into ``clk_dsp``: a reset synchronizer, asserted at once and released on its third edge, and one more such synchronizer per unit behind it, all released on the same clock
 - DTR outputs into ``clk_dsp``: two-flop synchronizers, and a reading only after all eight bits have held for 16 clocks
 

@@ -229,7 +229,7 @@ COPIES=(
     "golden_open|rtl/host/health_flash.v|s/golden          = write_address\[23:22\] == 2'b00;/golden          = 1'b0;/|flash_golden_erase_refused|spi_flash_model: ERROR GOLDEN"
     "record_ignored|rtl/link/link_aligner.v|s/good\([01]\) \&\& record[01] \&\& /good\1 \&\& /|dr22_late_front_end|LINK_RESTARTS of board B"
     "missing_run_8|rtl/link/link_monitor.v|s/MISSING_PERIODS = 5'd16;/MISSING_PERIODS = 5'd8;/|dr23_missed_sync_marker|LINK_MISSING of board C is 192, expected 384"
-    "no_row_recheck|rtl/pingstore/ping_store.v|s/(slot_ping\[read_slot\] == read_ping)/1'b1/;s/({1'b0, read_range} < slot_mark\[read_slot\])/1'b1/|dr3_resend_overtaken|the case expects stopped"
+    "no_row_recheck|rtl/pingstore/ping_store.v|s/(slot_ping\[\([01]\)\] == read_ping)/1'b1/;s/({1'b0, read_range} < slot_mark\[\([01]\)\])/1'b1/|dr3_resend_overtaken|the case expects stopped"
     "live_header|rtl/pingstore/ping_store.v|s/({slot_flags\[read_slot\]\[6:3\], slot_flags\[read_slot\]\[0\]})/({beam_ping_flags[6:3], beam_ping_flags[0]})/;s/(slot_links\[read_slot\])/(beam_links_out)/|dr18_resend_header_from_slot|the ping's last packet"
 )
 for copy in "${COPIES[@]}"; do

@@ -29,10 +29,16 @@ struct Line {
     int64_t now = 0;
     RgmiiReceive receive{RgmiiPins{&rxc, &rx_ctl, &rxd}, 0.0};
     Host host{config, receive, now};
+    PpsStamps stamps;
     std::vector<AcceptedEntry> accepted;
     std::vector<std::string> faults;
 
-    Line() {}
+    // every ping of these sequences was stamped 0 s and TICKS ticks
+    Line() {
+        for (uint32_t ping = 0; ping < 4; ++ping)
+            stamps[{0, ping}] = PpsStamp{0, TICKS, 0};
+        host.stamps = &stamps;
+    }
 
     void cycle(bool enable, uint8_t byte) {
         now += 8000;

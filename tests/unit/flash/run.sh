@@ -109,9 +109,10 @@ build_unit() {
         { cat "$BUILD/$name.build.log"; return 1; }
 }
 
-# The 175 ms time-out of the temperature group runs beside the others
+# The 175 ms time-out of the temperature group runs beside the others. It takes about four
+# minutes of one core, so on a loaded machine it gets most of the check's ten minutes.
 if build_unit unit "$RTL"; then
-    timeout 300 vvp -n "$BUILD/unit" +group=temperature_timeout > "$BUILD/unit-temperature_timeout.log" 2>&1 &
+    timeout 540 vvp -n "$BUILD/unit" +group=temperature_timeout > "$BUILD/unit-temperature_timeout.log" 2>&1 &
     timeout_run=$!
     timeout 300 vvp -n "$BUILD/unit" > "$BUILD/unit-all.log" 2>&1
     grep '^FAIL\|^  ' "$BUILD/unit-all.log" | sed 's/^/    /'
