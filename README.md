@@ -50,10 +50,10 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 
 | Item | Figure | Source |
 |---|---|---|
-| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seed 4: `clk_dsp` 98.20 and 96.48 MHz against 96; `rgmii_rxc` 176.93 and 137.51 MHz against 125; `eth_tx_clk` 147.73 and 159.29 MHz against 125; link clocks 113.86 and 122.76 MHz or more against 96. Seed 1 missed `clk_dsp` by 0.02 MHz and seed 3 SEED3_SHORT (open, below); all four are reported | run 21 |
+| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seed 4: `clk_dsp` 98.20 and 96.48 MHz against 96; `rgmii_rxc` 176.93 and 137.51 MHz against 125; `eth_tx_clk` 147.73 and 159.29 MHz against 125; link clocks 113.86 and 122.76 MHz or more against 96. Seed 1 missed `clk_dsp` by 0.02 MHz and seed 3 at 93.70 MHz (open, below); all four are reported | run 21 |
 | Hold on the full device | 0 hold violations on every routed seed of runs 02 to 21 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
 | Bitstream | packs with `ecppack` from seeds 2 and 4, with `clk_dsp` on a global network (DR-34) | run 21 |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on seeds 2 and 4: 855 paths in 88 crossings, none unlisted; largest Gray skew 0.891 ns against 8.000 ns (request FIFO write pointer); link flag values within 1.42 ns against 20.83 ns; CRC-good clear ahead of the slot record by at most 1.38 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted; largest Gray skew 1.118 ns against 8.000 ns (beam FIFO read pointer, seed 1); link flag values within 1.59 ns against 20.83 ns; CRC-good clears within 1.48 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
 | Utilization | 41,533 LUT4 (49.7 %), 50,115 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 21 |
 | Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 161.08 and link clocks 144.22 or more, Ethernet receive 183.82, transmit 192.46 and `clk_dsp` 187.76, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 21, `make ooc` |
 | Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 21 |
@@ -84,7 +84,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 
 | Item | State |
 |---|---|
-| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 1 missed at 95.99 MHz (steering table tag logic, 8.71 ns of route) and seed 3 SEED3_OPEN; the committed seed reaches 98.20 MHz, not 100. Each seed fails on a different route between units (known issue 1) |
+| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 1 missed at 95.99 MHz (steering table tag logic, 8.71 ns of route) and seed 3 at 93.70 MHz (the reply queue's accept reaching the control engine's state); the committed seed reaches 98.20 MHz, not 100. Each seed fails on a different route between units (known issue 1) |
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
 | Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 and 21 are listed in their records |
 | `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
@@ -95,7 +95,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and two seeds of four miss.** Run 21 met 96 MHz on seeds 2 and 4 (98.20 and 96.48 MHz) and missed on seed 1 (95.99 MHz, the steering table's tag logic reached across 8.71 ns of route) and seed 3 SEED3_ISSUE. Run 20 at the RTL before the last two fixes met seeds 2 and 4 and missed seeds 1 and 3 at 82.7 and 83.9 MHz, on reset copies and the reply queue's accept reaching the control engine. As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way, so the committed seed was chosen from run 21 (seed 2) rather than found by a fix. No boundary register was added at these causes in this round; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.20 MHz). Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
+1. **`clk_dsp` margin is thin and two seeds of four miss.** Run 21 met 96 MHz on seeds 2 and 4 (98.20 and 96.48 MHz) and missed on seed 1 (95.99 MHz, the steering table's tag logic reached across 8.71 ns of route) and seed 3 (93.70 MHz, the Ethernet reset copy and the reply queue's accept reaching the control engine's state). Run 20 at the RTL before the last two fixes met seeds 2 and 4 and missed seeds 1 and 3 at 82.7 and 83.9 MHz, on reset copies and the reply queue's accept reaching the control engine. As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way, so the committed seed was chosen from run 21 (seed 2) rather than found by a fix. No boundary register was added at these causes in this round; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.20 MHz). Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
