@@ -53,7 +53,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 | Timing on the full device | every clock met, hold too, on the committed seed 2 and on seed 4: `clk_dsp` 98.20 and 96.48 MHz against 96; `rgmii_rxc` 176.93 and 137.51 MHz against 125; `eth_tx_clk` 147.73 and 159.29 MHz against 125; link clocks 113.86 and 122.76 MHz or more against 96. Seed 1 missed `clk_dsp` by 0.02 MHz and seed 3 at 93.70 MHz (open, below); all four are reported | run 21 |
 | Hold on the full device | 0 hold violations on every routed seed of runs 02 to 21 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
 | Bitstream | packs with `ecppack` from seeds 2 and 4, with `clk_dsp` on a global network (DR-34) | run 21 |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted; largest Gray skew 1.118 ns against 8.000 ns (beam FIFO read pointer, seed 1); link flag values within 1.59 ns against 20.83 ns; CRC-good clears within 1.48 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted; largest Gray skew 1.118 ns against 8.000 ns (beam FIFO read pointer, seed 1); link flag values within 2.36 ns against 20.83 ns; CRC-good clears within 1.82 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
 | Utilization | 41,533 LUT4 (49.7 %), 50,115 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 21 |
 | Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 161.08 and link clocks 144.22 or more, Ethernet receive 183.82, transmit 192.46 and `clk_dsp` 187.76, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 21, `make ooc` |
 | Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 21 |
