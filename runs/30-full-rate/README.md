@@ -1,6 +1,6 @@
 # Run 30: full-length runs at the stated rates
 
-Commit `aa5bc81`. The expected beams were made with `tests/cases/full_rate/generate.py --out build/full_rate/cases --beams NAME`, and each case was then run with the command that `make full-rate` gives it:
+Commit `aa5bc81`. `full_window` was started a minute before it, at `ca314a0`, which differs only by the files of the other case. The expected beams were made with `tests/cases/full_rate/generate.py --out build/full_rate/cases --beams NAME`, and each case was then run with the command that `make full-rate` gives it:
 
     TOP_SKIP_BUILD=1 TOP_BUILD_DIR=build/full_rate/top TOP_CASE_TIME_LIMIT=14400 \
         tests/top/run_case.sh build/full_rate/cases/NAME --rates build/full_rate/NAME.rates
@@ -101,7 +101,18 @@ full_slot_range  fault: [1646985.418 us] slot 1 holds ping 3 in state 1 with mar
 - The end-of-run health check expected exactly one temperature reading. The health unit reads the DTR after the `clk_dsp` reset and again every 2^27 clocks (1.40 s), so both runs took two readings with the same code (`TEMPERATURE 0x80020024`), as specified. The check now allows one reading more for every 2^27 clocks since the reset.
 - The rate report expected the last two pings in the slots. In `full_slot_range` sync 3 came before the read, as above. The check now takes the next ping being written in place of the ping before the last.
 
-By the new rules both runs' recorded values pass (two readings for 137.7 M and 158.1 M cycles, and slot 0 holding ping 2 complete). The changed checks were built and run on `smoke`, and both cases were started again at commit `70a0180`, which has the changes.
+By the new rules both runs' recorded values pass (two readings for 137.7 M and 158.1 M cycles, and slot 0 holding ping 2 complete). The changed checks were built and run on `smoke`, and both cases were run again at commit `70a0180` (below).
+
+## Rerun with the changed checks
+
+Both cases were started again at commit `70a0180` with the same commands and the build folder `build/full_rate/top2`, once the load average had fallen to between 18 and 50.
+
+| Case | Verdict | Wall clock | clk_dsp cycles per second |
+|---|---|---|---|
+| `full_window` | PASS | 3,127 s | 44,022 |
+| `full_slot_range` | not finished when this record was written | | |
+
+The rate report of the `full_window` rerun (`full_window.rerun.rates`) equals that of the first run figure for figure, because the clock offsets and board timing are drawn from the case name. Its health read gave `TEMPERATURE 0x80020024` again, now accepted.
 
 ## Not done
 

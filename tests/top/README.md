@@ -162,7 +162,7 @@ The flash model in `tb_top` starts erased, except that the golden region 0x00000
 | `flash_recover SECTOR` | after a reset has cut the program, `STATUS` commands until WIP reads clear, then the program again without writing the page buffer, and a read of the page | the page complete, which also shows that the page buffer kept its contents through the reset |
 | `health` | a read of the health registers | below |
 
-The health registers are also read at the end of every run. `TEMPERATURE` must be valid with one reading after the `clk_dsp` reset and one more for every 2^27 clocks since (one in every case of this folder), no time-out and code 36, the DTR model's code at its default 25 degrees, and `TEMPERATURE_MAX` must be valid with the same code. `PLL_B_LOSSES` must equal the transmit resets since the last `clk_dsp` reset, because a transmit reset is a PLL B lock loss. `STATUS` bits 10:9 must be set, `FLASH_STATUS` must not be busy, `FLASH_PROTECT_REFUSALS` must equal the refusals of `flash_golden` events since the last `clk_dsp` reset, and `REBOOT` must read 0.
+The health registers are also read at the end of every run. `TEMPERATURE` must be valid with one reading after the `clk_dsp` reset and one more for every 2^27 clocks since (one in every case of `tests/cases/top/`), no time-out and code 36, the DTR model's code at its default 25 degrees, and `TEMPERATURE_MAX` must be valid with the same code. `PLL_B_LOSSES` must equal the transmit resets since the last `clk_dsp` reset, because a transmit reset is a PLL B lock loss. `STATUS` bits 10:9 must be set, `FLASH_STATUS` must not be busy, `FLASH_PROTECT_REFUSALS` must equal the refusals of `flash_golden` events since the last `clk_dsp` reset, and `REBOOT` must read 0.
 
 ## Checks at the end of a run
 
