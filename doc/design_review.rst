@@ -162,4 +162,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The testbench's end-of-run health check expected exactly one temperature reading, while the health unit reads the DTR again every 2^27 clocks (1.40 s). Every run longer than that failed although the image did as specified, as both full-length runs of run 30 did with two readings of the same code.
      - minor
      - The check allows one more reading for every 2^27 clocks since the ``clk_dsp`` reset.
-     - run 30: both full-length runs failed on it, and ``full_window`` passed with the changed check
+     - run 30: both full-length runs failed on it, and both passed with the changed check

@@ -67,6 +67,7 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | Resend protocol model check | message model 4.8 M states, pipeline model 5.2 M states, both pass; 11 planted faults caught | `make model`, `make model-bugs` (not run again this round; the models are unchanged) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail | `pinout_cases` |
 | Planted faults | 10 rows; 6 caught by their checks (M1 to M3, M5, M6, M8), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10) | `mutants` |
+| Full-length runs at the stated rates in Verilator | windows of 14,000 and 16,384 range samples in three whole pings each, live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, a whole sector of ping 1 resent at 492 Mb/s beside ping 2 with no live packet lost, both pings held, row refresh within 63.92 ms, every beam of pings 1 and 2 equal to the model. The first runs failed on two testbench checks that did not hold for runs over 1.4 s (DR-30). With them changed, both pass at `70a0180` | run 30, `make full-rate` cases |
 | CI | 24 checks, 24 passed, in 5.0 minutes on 15 cores from a clean clone with an empty HOME, at commit `7ac1675` | `.ci/run` |
 
 ### Open
@@ -77,7 +78,6 @@ Figures below come from commit `b68e780` and run 13 (`runs/13-timing-driven-ripu
 | `host_path` out of context at 128 MHz | 124.7, 118.6 and 119.2 MHz on seeds 1 to 3 at `95a4d38`, on the packetizer's group tracking (beam stream entry registers, 4 to 6 LUT levels and a carry chain) |
 | Interface timing budgets of the links and RGMII, and a routed-delay check of every clock crossing | not written; nextpnr does not time the I/O cells and does not judge cross-domain paths. The SDRAM budget is written (above) |
 | Netlist smoke test and a four-state run of the whole image | not done (release items) |
-| Full-length runs at the stated rates in Verilator | rates met in both cases: windows of 14,000 and 16,384 range samples in three whole pings each, live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, a whole sector of ping 1 resent at 492 Mb/s beside ping 2 with no live packet lost, both pings held, row refresh within 63.92 ms, every beam of pings 1 and 2 equal to the model. The first runs failed on two testbench checks that did not hold for runs over 1.4 s (DR-30). With them changed, `full_window` passes at `70a0180` and `full_slot_range` was not rerun to the end (run 30, `runs/30-full-rate/`) |
 
 
 ## Known issues
@@ -103,7 +103,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
 18. **Packetizer.** A packet in progress when its group is overtaken is rolled back and counted in `TX_DROPPED`, conservatively. A ping that ends without its last range sample loses its open group uncounted.
 19. **Steering table copy** after a swap needs runs of three clocks without a table write; a host writing every clock could starve it (not tested).
-20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran only in run 30, where `full_slot_range` ended in `FAIL` on two testbench checks since changed (DR-30) and was not rerun to the end with them. `make full-rate` has not run end to end from a clean clone, and each of its cases took over two hours on the shared machine (about an hour on an idle core).
+20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran in run 30 only. `make full-rate` has not run end to end from a clean clone. Each of its cases takes about an hour of one core, and took over two hours with the machine fully loaded.
 21. **Back-pressure in the top-level testbench.** `backpressure_tx` and `overflow_tx` stop the transmit clocks, which the hardware never does; `resend_against_live_full_rate` loads the transmit path with real resends.
 22. **Flag bit 2 (truncated)** is never set by this image.
 23. **Counters** for saturations and lag clamps stick at 2^32 - 1, while the link, Ethernet and packet counters wrap; the ping store's lost-row count wraps at 2^16.

@@ -110,9 +110,9 @@ Both cases were started again at commit `70a0180` with the same commands and the
 | Case | Verdict | Wall clock | clk_dsp cycles per second |
 |---|---|---|---|
 | `full_window` | PASS | 3,127 s | 44,022 |
-| `full_slot_range` | not finished when this record was written | | |
+| `full_slot_range` | PASS | 3,560 s | 44,417 |
 
-The rate report of the `full_window` rerun (`full_window.rerun.rates`) equals that of the first run figure for figure, because the clock offsets and board timing are drawn from the case name. Its health read gave `TEMPERATURE 0x80020024` again, now accepted.
+The rate reports of the reruns (`*.rerun.rates`) equal those of the first runs figure for figure, because the clock offsets and board timing are drawn from the case name. Both health reads gave `TEMPERATURE 0x80020024` again, and `full_slot_range` found slot 1 passed to ping 3 again, both now accepted. At this load a full-length case took about an hour, as planned.
 
 ## Not done
 
