@@ -90,7 +90,7 @@ Every PPS stamp (36,402 and 39,329 packet headers), every live and resend sequen
 
 ## What failed
 
-Both runs ended in `FAIL`, on checks of the harness that did not hold for runs this long. Every check of the image passed.
+The first two runs ended in `FAIL`, on checks of the harness that did not hold for runs this long. Every check of the image passed.
 
 ```
 full_window      fault: [1433974.311 us] health registers at the end wrong: TEMPERATURE (valid, one reading, code 36)
