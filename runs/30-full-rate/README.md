@@ -1,6 +1,6 @@
 # Run 30: full-length runs at the stated rates
 
-Commit `aa5bc81`. The expected beams were made with `tests/cases/full_rate/generate.py --out build/full_rate/cases --beams NAME`, and each case was then run with the command that `make full-rate` gives it:
+Commit `aa5bc81`. `full_window` was started a minute before it, at `ca314a0`, which differs only by the files of the other case. The expected beams were made with `tests/cases/full_rate/generate.py --out build/full_rate/cases --beams NAME`, and each case was then run with the command that `make full-rate` gives it:
 
     TOP_SKIP_BUILD=1 TOP_BUILD_DIR=build/full_rate/top TOP_CASE_TIME_LIMIT=14400 \
         tests/top/run_case.sh build/full_rate/cases/NAME --rates build/full_rate/NAME.rates
@@ -90,7 +90,7 @@ Every PPS stamp (36,402 and 39,329 packet headers), every live and resend sequen
 
 ## What failed
 
-Both runs ended in `FAIL`, on checks of the harness that did not hold for runs this long. Every check of the image passed.
+The first two runs ended in `FAIL`, on checks of the harness that did not hold for runs this long. Every check of the image passed.
 
 ```
 full_window      fault: [1433974.311 us] health registers at the end wrong: TEMPERATURE (valid, one reading, code 36)
@@ -101,7 +101,18 @@ full_slot_range  fault: [1646985.418 us] slot 1 holds ping 3 in state 1 with mar
 - The end-of-run health check expected exactly one temperature reading. The health unit reads the DTR after the `clk_dsp` reset and again every 2^27 clocks (1.40 s), so both runs took two readings with the same code (`TEMPERATURE 0x80020024`), as specified. The check now allows one reading more for every 2^27 clocks since the reset.
 - The rate report expected the last two pings in the slots. In `full_slot_range` sync 3 came before the read, as above. The check now takes the next ping being written in place of the ping before the last.
 
-By the new rules both runs' recorded values pass (two readings for 137.7 M and 158.1 M cycles, and slot 0 holding ping 2 complete). The changed checks were built and run on `smoke`, and both cases were started again at commit `70a0180`, which has the changes.
+By the new rules both runs' recorded values pass (two readings for 137.7 M and 158.1 M cycles, and slot 0 holding ping 2 complete). The changed checks were built and run on `smoke`, and both cases were run again at commit `70a0180` (below).
+
+## Rerun with the changed checks
+
+Both cases were started again at commit `70a0180` with the same commands and the build folder `build/full_rate/top2`, once the load average had fallen to between 18 and 50.
+
+| Case | Verdict | Wall clock | clk_dsp cycles per second |
+|---|---|---|---|
+| `full_window` | PASS | 3,127 s | 44,022 |
+| `full_slot_range` | PASS | 3,560 s | 44,417 |
+
+The rate reports of the reruns (`*.rerun.rates`) equal those of the first runs figure for figure, because the clock offsets and board timing are drawn from the case name. Both health reads gave `TEMPERATURE 0x80020024` again, and `full_slot_range` found slot 1 passed to ping 3 again, both now accepted. At this load a full-length case took about an hour, as planned.
 
 ## Not done
 
