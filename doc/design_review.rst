@@ -192,7 +192,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A floorplan that holds cells by unit name splits nextpnr's clusters: a carry chain named by nextpnr, or a LUT and the flip-flop on its output with names from two units, lands partly outside its region. Neither placer can legalise such a cluster (the static legaliser ran 19 minutes, HeAP stopped on a carry cell). Held LUTs also follow names that Yosys takes from a neighbouring unit's net, which placed seed 1 at an estimated 39.2 MHz.
      - minor
      - Cells are joined along carry, LUT-to-flip-flop and LUT RAM links, and only flip-flops, LUT RAM and hard blocks choose a group's region. The layout then still failed in HeAP's legaliser on crowded or shared boxes (runs 17 to 19), so it is not in the flow.
-     - run records 15 to 18; ``doc/floorplan.rst``; open, in the known issues
+     - run records 16 to 19; ``doc/floorplan.rst``; open, in the known issues
    * - DR-37
      - The specification gave ``reset_n`` a two-flop synchronizer, but the reset synchronizer releases on its third edge. A PPS stamp predicted from the pins with the document's figure starts the tick count one edge early, so every stamp without a PPS edge comes out one tick high.
      - minor
@@ -203,3 +203,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The check allows one more reading for every 2^27 clocks since the ``clk_dsp`` reset.
      - run 30: both full-length runs failed on it, and both passed with the changed check
+   * - DR-39
+     - The top bit of a Gray count equals the top bit of the binary count it is made from, and Yosys merged the two flops of ``eth_event_count``. The sent count then crossed into ``clk_dsp`` from the binary count register, which the crossing table does not list, so the crossing check failed every seed of run 20 although the synchronizer saw the same bit.
+     - minor
+     - The Gray register is marked ``keep``, so it stays whole and is the listed source of the crossing.
+     - run 21, crossing check on all four seeds
+   * - DR-40
+     - A seed that failed or was stopped left its ``summary.txt``, which was the make target, so a second ``make pnr`` took the failed seed as up to date and returned 0.
+     - minor
+     - A seed is done only when a stamp written after ``flow/pnr.sh`` succeeds exists, and the floorplan, the summary script and the crossing check and its tables are inputs of the stage.
+     - not tested by a case; seen in the make rules of run 21, where the failed seeds 1 and 3 have no stamp
