@@ -63,7 +63,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 | Full-length runs at the stated rates | windows of 14,000 and 16,384 range samples in three whole pings each, live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, a whole sector of ping 1 resent at 492 Mb/s beside ping 2 with no live packet lost, both pings held, row refresh within 63.92 ms, every beam of pings 1 and 2 equal to the model. The first runs failed on two testbench checks that did not hold for runs over 1.4 s (DR-38). With them changed, both pass at `70a0180` | run 30 (`runs/30-full-rate/`), `make full-rate` |
 | Netlist smoke test | NETLIST_ROW | `make netlist-smoke` |
 | Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 21, `fourstate` |
-| Line coverage of the RTL by the top-level cases | COVERAGE_ROW | `TOP_COVERAGE=1 tests/top/run_all.sh` |
+| Line coverage of the RTL by the top-level cases | 97.3 % (5,123 of 5,265 lines; Verilator line coverage, which counts blocks), 49 cases passing, at commit `f67c177` (the RTL of run 21); lowest folder `rtl/host` at 94.3 % | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
 | Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
 | SDRAM bandwidth under full live writes plus resends at the live rate | writes 245.7 Mb/s and resend reads 245.5 Mb/s sustained over 135 ms (requirement 492 Mb/s in all); 1,495.7 Mb/s with the command queue never empty, against 1.07 Gb/s usable | `sdram_unit`, cases `live_load` and `saturate` |
