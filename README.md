@@ -78,7 +78,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
-| CI | CI_ROW | `.ci/run` |
+| CI | 28 checks, 28 passed, in 11.1 minutes on 15 cores shared with the release runs, from a clean clone with an empty HOME, at commit `ef19649` (later commits change the README, run records and review table only) | `.ci/run` |
 
 ### Open
 
