@@ -101,7 +101,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The netlist smoke test runs DP16KD, MULT18X18D, the I/O cells and a PLL stand-in through models written here as well (`tests/netlist/cells.v`), since Yosys gives only LUT, carry, flip-flop, LUT RAM and pad models, and its pad model had to be replaced for Verilator. None of these models has been compared with silicon: the DP16KD's clock-enable hold behaviour and read-during-write on the other port, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed, the PLL stand-in passes the harness's clocks through without its phase settings, and DELAYF adds no delay.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
-7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 15: 88 crossings and 855 paths on each of seven routed results, none unlisted, largest Gray skew 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
+7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 21: 88 crossings and 855 paths on each of four seeds, none unlisted, largest Gray skew 1.118 ns against 8.000 ns; run 15 gave 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device. The field cases run at the top level in the `dr28_*` cases.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
