@@ -61,7 +61,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
 | RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 49 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
 | Full-length runs at the stated rates | windows of 14,000 and 16,384 range samples in three whole pings each, live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, a whole sector of ping 1 resent at 492 Mb/s beside ping 2 with no live packet lost, both pings held, row refresh within 63.92 ms, every beam of pings 1 and 2 equal to the model. The first runs failed on two testbench checks that did not hold for runs over 1.4 s (DR-38). With them changed, both pass at `70a0180` | run 30 (`runs/30-full-rate/`), `make full-rate` |
-| Netlist smoke test | NETLIST_ROW | `make netlist-smoke` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist of the release RTL with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails with 25,575 words differing. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`). Run 21's own attempt failed to build for want of a DCCA model | `make netlist-smoke` from a clean clone of `31ae533`, whose RTL is run 21's |
 | Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 21, `fourstate` |
 | Line coverage of the RTL by the top-level cases | 97.3 % (5,123 of 5,265 lines; Verilator line coverage, which counts blocks), 49 cases passing, at commit `f67c177` (the RTL of run 21); lowest folder `rtl/host` at 94.3 % | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
