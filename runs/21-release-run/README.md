@@ -32,7 +32,7 @@ Out of context at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit
 
 The Murphi models passed (`make model`): message model with one host 7,258,196 states, with two hosts 4,972,515 states, pipeline model 5,225,320 states. The four-state run passed (327,269 checks, no unknown control output, and its planted fault is caught). `make model-report` rewrote `doc/model_results.rst` in the clone.
 
-The netlist smoke test failed to build in this run, because its cell models had no DCCA and the netlist now holds two (the clock buffers of DR-34). The model was added in `31ae533` and the test was run again from a clean clone of that commit, whose RTL is that of this run; its result is recorded in the README's status table.
+The netlist smoke test failed to build in this run, because its cell models had no DCCA and the netlist now holds two (the clock buffers of DR-34). The model was added in `31ae533` and `make netlist-smoke` was run again from a clean clone of that commit, whose RTL is that of this run. It passed: `smoke` on the netlist gave 0 of 51,200 beam words differing and 160 headers with the model's PPS stamps (1,272,742 cycles in 1,076 s), and the netlist with sectors 0 and 1 swapped failed with 25,575 words differing.
 
 The I/O budgets of this commit are in `io-budget.txt` and `sdram-budget.txt` (`python3 tools/io_budget.py`, `python3 tools/sdram_budget.py`): every margin positive but the listed RGMII receive setup at the short end of the assumed RXC insertion (-0.036 ns, DR-30), the smallest SDRAM margin 2.195 ns (read hold), and the row refresh interval 63.923 ms with the reference 50 ppm slow. `crossings-seed2.txt` is the crossing report of the committed seed.
 
