@@ -88,7 +88,7 @@ Receiver
 
 Each lane goes through one IDDRX2F on the board's 192 MHz edge clock. CLKDIVF makes the geared 96 MHz ``link_clk``, so each lane delivers 4 bits per ``link_clk`` with the earliest bit in bit 0. A gearbox builds 10-bit words, a comma search picks the bit alignment, and the 8b/10b decode table for both lanes sits in one dual-port EBR.
 
-The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). Lock is declared after 8 consecutive good frames on both lanes. Lock is lost on a comma out of place, or on more than 4 code, CRC or index errors in any 64 frames.
+The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). A comma is a whole K28.5 code of either disparity at any bit position. Lock is declared after 8 consecutive good frames on both lanes. Lock is lost on a comma out of place, or on more than 4 code, CRC or index errors in any 64 frames.
 
 Alignment buffer
 ----------------

@@ -16,9 +16,12 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
    * - Fault in a lane frame
      - Receiver
      - Seen by the host
-   * - code or disparity error in characters 1 to 29, or a control character outside character 0
+   * - code or disparity error, or a control character other than a comma, in characters 1 to 29
      - the frame's samples on that lane read as missing (zero)
      - ``LINK_CODE_ERRORS``, ``LINK_MISSING`` and flag bit 4 while the board is in use
+   * - code or disparity error, or a control character other than a comma, in character 30 or 31
+     - the frame's samples are used
+     - ``LINK_CODE_ERRORS``
    * - CRC mismatch
      - the frame's samples on that lane read as missing
      - ``LINK_CRC_ERRORS``, ``LINK_MISSING``, flag bit 4
@@ -30,7 +33,7 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
      - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
    * - comma out of place
      - the lane hunts again, lock lost, link restarted
-     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
+     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit. Whether it also counts in ``LINK_CODE_ERRORS`` is free
    * - forwarded clock stopped
      - seen from ``clk_dsp`` after about 16 to 22 clocks. Samples received whole before the stop are still used
      - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
@@ -183,7 +186,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
    * - Counter
      - Counts
    * - ``crc_errors``
-     - lane frames whose CRC did not match, while the link domain was locked
+     - lane frames whose CRC did not match, while the link domain was locked. A character with a code error enters the CRC as the byte that the decode gives it: 0x00 for a code that is no character, its own byte for a disparity error or a control character
    * - ``code_errors``
      - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
    * - ``index_errors``
