@@ -442,7 +442,7 @@ Crossings are made only through these structures:
 - ``clk_dsp`` to both Ethernet clocks: the device MAC and IP addresses, quasi-static, through two-flop synchronizers
 - PPS into ``clk_dsp``: a two-flop synchronizer
 - PLL lock into ``clk_dsp``: two-flop synchronizers
-- external reset into ``clk_dsp``: a reset synchronizer, asserted at once and released on its third edge, and one more such synchronizer per unit behind it, all released on the same clock
+- external reset into ``clk_dsp``: a reset synchronizer, asserted at once and released on its third edge, and one more such synchronizer per unit behind it, all released on the same clock. Each sector's ring and beamformer, and each part of the host path (datagram entry register, control engine, register file, health and flash unit, packetizer with the beam stream multiplexer, PPS timer with the beam stream entry and LEDs, ping store), sits behind a third synchronizer of its own and leaves reset three clocks later. The SDRAM controller sits behind a fourth, after the ping store's, and leaves reset three clocks after the ping store
 - DTR outputs into ``clk_dsp``: two-flop synchronizers, and a reading only after all eight bits have held for 16 clocks
 
 Every domain has its own reset, asserted asynchronously and released synchronously to its own clock. What each reset does alone:

@@ -427,7 +427,7 @@ A ping is stamped at the ``clk_dsp`` edge that takes ``sync_strobe``. That is th
    * - PPS seconds
      - ``PPS_SECONDS`` after the stamping edge
    * - ticks
-     - ``clk_dsp`` edges from the edge at which the latest PPS rise counted to the stamping edge, 0 when they are the same edge. Before the first counted rise after a reset, the count runs from the release of the host path's reset
+     - ``clk_dsp`` edges from the edge at which the latest PPS rise counted to the stamping edge, 0 when they are the same edge. Before the first counted rise after a reset, the count runs as if a rise had counted at the tenth ``clk_dsp`` edge after ``reset_n`` rises, or after PLL A locks if that comes later
 
 Every live packet of a ping carries the stamp of its own sync, and so does every resent packet of it. Ticks count the 96 MHz made from the sample reference, are not corrected by PPS and wrap after 2^32 (44.7 s).
 
