@@ -281,7 +281,7 @@ Settings marked *committed* are written into the spare set and take effect at th
      - ``SLOT0``
      - RO
      - 0
-     - slot 0: bits 31:30 state (0 empty, 1 being written, 2 complete), bits 14:0 written-row mark
+     - slot 0: bits 31:30 state (0 empty, 1 being written, 2 complete), bits 14:0 written-row mark, 0 while the slot is empty
    * - 0x009D
      - ``SLOT0_PING``
      - RO

@@ -181,6 +181,8 @@ A record becomes one UDP frame. The source addresses are ``device_mac`` and ``de
    * - UDP length, checksum
      - record length - 6, 0
 
+An echo reply has the same IPv4 header with protocol 1 and the request's total length.
+
 Frames shorter than 60 bytes are padded with zeros before the FCS. The preamble is seven 0x55 bytes and the SFD. At least 12 idle bytes separate two frames, and back-to-back frames are 33 bytes apart because of the record load and the header arithmetic.
 
 A beam frame is 8 + 1,358 bytes with FCS and takes 1,399 byte times with its share of the gap, 11.2 us. The beam rate of 24,000 packets per second uses 27 % of the line, and live plus resent packets at the same rate use 54 %.

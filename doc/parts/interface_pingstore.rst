@@ -1,7 +1,7 @@
 Ping store interface
 ====================
 
-The host asks for lost beam packets with resend entries in control datagrams (opcode 3). Every entry is answered at once in the datagram's reply, and every accepted entry later gets its resent packets and one end answer. The ping store's design is in the ping store part of the specification, and its unit ports are at the end of this part.
+The host asks for lost beam packets with resend entries in control datagrams (opcode 3). Every entry is answered at once in the datagram's reply, and every accepted entry gets its resent packets and one end answer. These start when the entry is accepted, or once the entry accepted before it has queued its end answer, and can leave before the datagram's reply. The ping store's design is in the ping store part of the specification, and its unit ports are at the end of this part.
 
 Resend request
 --------------
@@ -63,7 +63,7 @@ Each entry's result has the reply layout of the host path, a status byte at offs
    * - 7
      - 0
      - accepted
-     - none of the above. Resent packets and an end answer follow
+     - none of the above. The entry's resent packets and one end answer start when it is accepted, or once the entry accepted before it has queued its end answer, and can leave before the datagram's reply
 
 The data word describes the named ping's slot as the check saw it, and is 0 for status 4. For status 8 from the first check it is the slot word if the ping is held and 0 if not:
 
@@ -198,6 +198,8 @@ SDRAM use
 The SDRAM holds nothing but the two ping store slots, and nothing in it survives a ``clk_dsp`` reset, which empties the slots. Range sample ``r`` of slot ``s`` is one row, in bank ``r mod 4`` and row ``4,096 s + floor(r / 4)``, and range samples from 16,384 on are not stored (``STORE_ROWS_BEYOND``). The live writer writes each row whole in one 512-word burst, and a resend reads one sector of a row, 128 consecutive words, per range sample. The column order and the controller's schedule are in the ping store and SDRAM controller parts of the specification.
 
 At the pins, a reset starts the power-up sequence: CKE low for 16 clocks, NOP for 100 us, PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE REGISTER with 0x027 (full-page bursts, sequential, CAS latency 2). ``STORE_STATUS`` bit 31 then rises. From then on the image issues only ACTIVE, WRITE, READ, BURST TERMINATE, PRECHARGE, AUTO REFRESH and NOP, with CKE high and DQM low. Auto precharge is never used. ``SDRAM_REFRESHES`` and ``SDRAM_TIMING`` give the host the refresh count and the longest refresh gap.
+
+In simulation, a READ on the pins at ``clk_dsp`` edge E takes word j from DQ as it stands at edge E + 2 + j, so a part model must drive each word right after the SDRAM clock edge before the one for which it is valid. In the device the I/O cell register takes the word at edge E + 3 + j, as the interface timing budget in the SDRAM controller part of the specification derives.
 
 Unit ports
 ----------
