@@ -81,6 +81,8 @@ One frame per lane per sample period:
 
 The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over characters 1 to 27, most significant bit of each byte first. Board element ``j`` of board ``k`` (A = 0 to D = 3) is global element ``24k + j``.
 
+A front end may keep its lock and its index count through a stop of the sample clock, as in a short ``reset_n`` of this image, or relock with flag bit 0 clear and restart its count at the next sync. The receiver takes either.
+
 The payload share is 24/32 × 8/10 = 60 %.
 
 Receiver
@@ -88,7 +90,11 @@ Receiver
 
 Each lane goes through one IDDRX2F on the board's 192 MHz edge clock. CLKDIVF makes the geared 96 MHz ``link_clk``, so each lane delivers 4 bits per ``link_clk`` with the earliest bit in bit 0. A gearbox builds 10-bit words, a comma search picks the bit alignment, and the 8b/10b decode table for both lanes sits in one dual-port EBR.
 
-The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). A comma is a whole K28.5 code of either disparity at any bit position. Lock is declared after 8 consecutive good frames on both lanes. Lock is lost on a comma out of place, or on more than 4 code, CRC or index errors in any 64 frames.
+The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). A comma is a whole K28.5 code of either disparity at any bit position. Lock is declared after 8 consecutive frames on both lanes that have no code error, a good CRC and the index that follows the frame before. Before lock every frame's index sets the reference for the next, so a wrong index in the first frame after a start-up costs one frame.
+
+After lock a frame is accepted when its index is the expected one (the last accepted plus 1), or 0 with no code error in the index characters, whatever the count before it. A 0 that is not followed by 1 but by the old numbering was no sync: the old numbering resumes and the 0 counts as one index error. A frame with any other index is refused, is not written and counts as an index error, and the expected index moves on by one, while the frame after it is also accepted with index 1 in case the refused frame was a corrupted 0 at a sync. One corrupted index therefore costs one frame, at a ping's first frame, at a multiple of 32 or anywhere else.
+
+Lock is lost on a comma out of place, or when more than 4 of a lane's last 64 frames were bad. A frame is bad when it had a code error, a CRC mismatch or a refused index, and it counts once however many of these it had. A refuted 0 counts once more, with the frame that refutes it.
 
 Alignment buffer
 ----------------
@@ -281,7 +287,7 @@ Link loss and ping validity
 
 A link is lost on a stopped forwarded clock (detected from ``clk_dsp`` by a clock activity counter), on lost lock, or on errors above the threshold. The processing side takes the link out of use at once, resets that link domain alone and lets it hunt again. A relocked link rejoins at the first sync after it has locked, from period ``n_s + L``.
 
-A link whose forwarded clock stops keeps the samples that it had received whole. The aligner goes on reading the board after it has left use, uses every sample that it finds present, and stops at the end of the first sample period in which neither lane had taken in a frame of the read index. From then on the board reads as zero until it rejoins. The beams of a stopped board therefore depend only on the stop as seen at the pins, and not on the clock in which it was detected. A clock that stops after the last bit of frame ``q`` takes frame ``q`` with it, because a frame's CRC is checked a few link clocks after its end, so the board reads as zero from sample ``q``. A link that leaves use for any other reason reads as zero from the clock of the state change. A relocked link is used again from sample 0 of the ping at which it rejoins. It locks about 9 sample periods after its clock returns, so a clock that returns at least 16 sample periods before a sync rejoins at that sync.
+A link whose forwarded clock stops keeps the samples that it had received whole. The aligner goes on reading the board after it has left use, uses every sample that it finds present, and stops at the end of the first sample period in which neither lane had taken in a frame of the read index. From then on the board reads as zero until it rejoins. The beams of a stopped board therefore depend only on the stop as seen at the pins, and not on the clock in which it was detected. A clock that stops after the last bit of frame ``q`` takes frame ``q`` with it, because a frame's CRC is checked a few link clocks after its end, so the board reads as zero from sample ``q``. A link that leaves use for any other reason reads as zero from the clock of the state change. A relocked link is used again from sample 0 of the ping at which it rejoins. It locks about 9 sample periods after its clock returns, so a clock that returns at least 16 sample periods before a sync rejoins at that sync. A clock that stops again while its link waits for lock restarts the link domain, once the clock has been seen running after the restart, so a link that receives clean frames always locks about 9 sample periods after its clock's last return and rejoins without the host.
 
 A link in use is also lost when at least one of its samples reads as missing in each of 16 sample periods in a row. A front end that has missed a sync marker, or whose frames arrive after they are read, delivers no usable sample, and this rule takes it out of use early in the ping instead of leaving it in use with every sample zero. A front end that misses the marker of ping ``p`` therefore makes ping ``p`` invalid, and the link rejoins at the next sync, where the front end restarts its index. A burst of CRC, code or index errors below the error threshold reads as missing in at most 8 periods in a row (4 frames per lane), so it cannot trigger the rule.
 
@@ -464,7 +470,7 @@ Every domain has its own reset, asserted asynchronously and released synchronous
      - Drops the frame being received. The receive FIFO is cleared as a whole and both its ports stay not ready until both sides are out of reset. A datagram that had already crossed whole into the ``clk_dsp`` side's datagram buffer is still handed to the register unit, because it can no longer be torn
    * - ``eth_tx_clk``
      - ``clk_dsp`` reset, PLL B unlocked
-     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``
+     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``. ``phy_reset_n`` stays high, so the PHY keeps its link
 
 A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
 

@@ -283,7 +283,7 @@ Reset
 
 The ``clk_dsp`` reset clears the unit as the specification's reset table asks. Every register returns to its reset value, ``TX_PACKETS``, ``TX_DROPPED``, ``RX_DATAGRAMS`` and ``PPS_SECONDS`` to zero and the ping enable to 0. ``TX_LOST`` and the other MAC counters are cleared by the same reset in the MAC. The host table and the stored reply are cleared, so a repeat of a datagram executed before the reset is executed again. A beam packet or reply on its way is cut off, which is safe because the same reset clears the MAC's transmit FIFO. ``rx_ready``, ``reply_valid`` and ``beam_tx_valid`` are low throughout the reset, and a datagram byte offered in the first clock after it is taken. Inside the unit every ready follows its own part's reset in the same way: the control engine's, the beam stream multiplexer's ``live_ready`` and ``store_ready`` (DR-27) and the SDRAM controller's ``cmd_ready``, which stays low until its power-up sequence is done. The access port and the beam stream have no ready, and every part that takes them keeps its start or valid flop low in reset. After the reset the packetizer waits for range sample 0 of a ping before it collects a group. The link restarts that the reset implies come from the reset itself at the top level, not from ``restart_request``.
 
-Each part takes ``rst`` through a synchronizer of its own: the control engine, the register file, the packetizer, and the PPS timer with the beam stream entry, the resend stand-in and the LEDs. In run 07 the one reset net of the unit routed at 10 ns to the spare set registers, which the placer keeps near the beam path. The parts leave reset together, three clocks after ``rst`` is released, and a datagram byte offered from the release on is taken in the first clock after that. The unit test expects exactly that clock.
+Each part takes ``rst`` through a synchronizer of its own: the datagram entry register, the control engine, the register file, the health and flash unit, the packetizer, the PPS timer with the beam stream entry and the LEDs, and the ping store. In run 07 the one reset net of the unit routed at 10 ns to the spare set registers, which the placer keeps near the beam path. The parts leave reset together, three clocks after ``rst`` is released, and a datagram byte offered from the release on is taken in the first clock after that. The unit test expects exactly that clock.
 
 Out-of-context results
 ----------------------

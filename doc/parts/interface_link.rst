@@ -6,7 +6,7 @@ Front-end cable
 
 Each board's cable carries two lanes and a forwarded 192 MHz clock from the front end, and the sample clock and ping sync from this image. The line code, the lane frame and its CRC are the specification's (Front-end link), and so are the sample clock and ping sync waveforms (Ping sync and sample clock). Both outputs are registered in the output cells of their pins on ``clk_dsp``, so their edges leave together and the ping sync pair changes only with a sample clock edge. The front end gives index 0 to the sample that it takes at the sample clock rise of period ``n_s``, and that sample is on the element bus in period ``n_s + L``.
 
-A board is used only after its link has locked and a sync has passed. The start-up sequence after every restart loads ``LINK_DELAY[k]`` into the two DELAYF cells (about 560 ``clk_dsp`` clocks at the largest setting). The taps are never searched or tracked, and their choice is in the I/O timing notes. A board then locks after 8 consecutive good frames on both lanes, about 9 sample periods after its clock runs, and rejoins at the first sync after it has locked.
+A board is used only after its link has locked and a sync has passed. The start-up sequence after every restart loads ``LINK_DELAY[k]`` into the two DELAYF cells (about 560 ``clk_dsp`` clocks at the largest setting). The taps are never searched or tracked, and their choice is in the I/O timing notes. A board then locks after 8 consecutive good frames on both lanes, each with the index that follows the frame before, about 9 sample periods after its clock runs, and rejoins at the first sync after it has locked. Before lock each frame's index sets the reference for the next, whatever count the front end kept through a stop, and a board that receives clean frames always locks without the host.
 
 The receiver handles each fault at the pins as follows. Errors are counted only while the board is locked, and a board that leaves use is restarted and rejoins as above.
 
@@ -25,18 +25,21 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
    * - CRC mismatch
      - the frame's samples on that lane read as missing
      - ``LINK_CRC_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - index other than the expected one (the last accepted plus 1, or a legal 0 after a sync)
-     - the frame is not written and the expected index moves on by one, so one bad index costs one frame
+   * - index other than the expected one (the last accepted plus 1) and other than 0
+     - the frame is not written and the expected index moves on by one. The next frame is also taken with index 1, in case the refused frame was the ping's first, so one bad index costs one frame wherever it falls
      - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - more than 4 of the errors above in a lane's last 64 frames
+   * - index 0 where another is expected, with no code error in characters 1 and 2
+     - taken as a sync whatever the count before it, and written in slot 0. If the next frame carries the old numbering instead of 1, the old numbering resumes and the 0 costs one frame
+     - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next frame), ``LINK_MISSING``, flag bit 4
+   * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once, and a 0 that proved no sync counts once more
      - lock lost, link restarted
      - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
    * - comma out of place
      - the lane hunts again, lock lost, link restarted
      - ``LINK_RESTARTS``, flag bit 0 and the links-out bit. Whether it also counts in ``LINK_CODE_ERRORS`` is free
    * - forwarded clock stopped
-     - seen from ``clk_dsp`` after about 16 to 22 clocks. Samples received whole before the stop are still used
-     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
+     - seen from ``clk_dsp`` after about 16 to 22 clocks. Samples received whole before the stop are still used. A stop while the board waits for lock, after its clock has run again for about 8 link clocks, restarts the link domain as well
+     - ``LINK_RESTARTS``, flag bit 0 and the links-out bit (``LINK_RESTARTS`` only when the board was in use)
    * - frames that arrive after their read, or a missed ping marker
      - every read is missing, and after 16 such periods the link is restarted
      - ``LINK_MISSING`` (384), ``LINK_RESTARTS``, flag bits 0 and 4 (see Missed sync marker and late front end)
@@ -190,7 +193,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
    * - ``code_errors``
      - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
    * - ``index_errors``
-     - lane frames whose index was refused, while locked. The expected index then moves on by one
+     - lane frames whose index was refused, and 0 indices taken as a sync that the next frames showed to be none, while locked. The second kind is counted when the frame that shows it is decoded
    * - ``missing_samples``
      - bus words of an in-use board that were missing (full index other than the read index, or CRC-good bit clear). It increments 2 clocks after the ``missing_event`` clock
    * - ``restarts``
@@ -248,3 +251,5 @@ When events meet
      - the wait restarts from the new sync
    * - ``rst_dsp`` ends, sample strobe or restart request in the first clock after it
      - both are taken
+   * - ``link_clk[k]`` stops again while board k waits for lock, in the start-up sequence after a restart request or a stop
+     - the link domain is restarted once the clock has been seen running since the hold, and the board locks after the clock's last return. A clock that never ran since the hold is not a new stop
