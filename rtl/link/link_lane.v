@@ -6,6 +6,7 @@ module link_lane #(
     input  wire        clk,
     input  wire        rst,
     input  wire [3:0]  bits,                // earliest bit in bit 0
+    input  wire        tracking,            // the link is locked, indices are checked
 
     // decode table, entry two clocks after the address
     output reg  [9:0]  table_address,
@@ -14,8 +15,9 @@ module link_lane #(
     // lock state machine
     output reg         comma_error,
     output reg         frame_done,
-    output reg         frame_good,
-    output reg  [2:0]  frame_errors,
+    output reg         frame_clean,         // no code error and a good CRC
+    output reg         frame_good,          // clean, with the index after the frame before
+    output reg  [1:0]  frame_weight,        // bad frames for the lock rule
 
     // error events
     output reg         code_error_event,
@@ -224,39 +226,46 @@ module link_lane #(
     reg [7:0]  index_high;
     reg [15:0] expected_index;
     reg        expected_known;
-    reg        sync_seen;       // flags bit 0 of the last good frame
+    reg [15:0] other_index;     // the other numbering still possible
+    reg        other_known;
+    reg        zero_pending;    // a 0 was taken as a sync and is not yet confirmed
     reg [15:0] frame_index;
     reg        frame_accepted;
+    reg        frame_follows;   // the index followed the frame before
+    reg        frame_refutes;   // this frame showed an earlier 0 to be no sync
     reg        crc_good;
     reg [7:0]  held_byte;
     reg [7:0]  frame_flags;
 
-    wire [15:0] index         = {index_high, decoded_byte};
-    wire        index_matches = index == expected_index;
-
-    // Index 0 follows a sync, and syncs fall where the slot count wraps, so 0 is taken only where the
-    // expected index is in slot 0, or while the front end has not yet seen a sync.
-    wire        index_restart = index == 16'd0 && (expected_index[4:0] == 5'd0 || !sync_seen);
-    wire        index_accept  = !expected_known || index_matches || index_restart;
-
     wire [2:0]  errors_with_this = code_errors + {2'd0, decoded_error && code_errors != 3'd7};
+    wire [15:0] index            = {index_high, decoded_byte};
+    wire        index_clean      = errors_with_this == 3'd0;
+    wire        follows          = expected_known && index == expected_index;
+    wire        follows_other    = other_known && index == other_index;
+    wire        possible_sync    = index_clean && index == 16'd0;
+
     wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
     wire [4:0]  sample_number    = decoded_number - 5'd5;
     wire [4:0]  element          = (sample_number >> 1) + (LANE ? 5'd12 : 5'd0);
     wire        crc_matches      = crc == {held_byte, decoded_byte};
-    wire [3:0]  error_total      = {1'b0, errors_with_this} + {3'd0, !crc_good} + {3'd0, !frame_accepted};
+    wire        frame_bad        = errors_with_this != 3'd0 || !crc_good || !frame_accepted;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             code_errors       <= 3'd0;
             expected_index    <= 16'd0;
             expected_known    <= 1'b0;
-            sync_seen         <= 1'b0;
+            other_index       <= 16'd0;
+            other_known       <= 1'b0;
+            zero_pending      <= 1'b0;
             frame_accepted    <= 1'b0;
+            frame_follows     <= 1'b0;
+            frame_refutes     <= 1'b0;
             crc_good          <= 1'b0;
             frame_done        <= 1'b0;
+            frame_clean       <= 1'b0;
             frame_good        <= 1'b0;
-            frame_errors      <= 3'd0;
+            frame_weight      <= 2'd0;
             code_error_event  <= 1'b0;
             crc_error_event   <= 1'b0;
             index_error_event <= 1'b0;
@@ -285,15 +294,46 @@ module link_lane #(
                     // index check, and the slot is marked bad before its first sample arrives
                     5'd2: begin
                         expected_known <= 1'b1;
-                        frame_accepted <= index_accept;
+                        frame_follows  <= follows;
+                        frame_refutes  <= 1'b0;
                         good_valid     <= 1'b1;
                         good_value     <= 1'b0;
-                        if (index_accept) begin
+
+                        // Before lock every frame sets the reference, and only a run of frames that
+                        // follow each other locks.
+                        if (!tracking || follows || follows_other) begin
+                            frame_accepted <= 1'b1;
                             expected_index <= index + 16'd1;
                             good_slot      <= index[4:0];
+                            other_known    <= 1'b0;
+                            zero_pending   <= 1'b0;
+                            if (tracking && !follows && zero_pending) begin
+                                index_error_event <= 1'b1;
+                                frame_refutes     <= 1'b1;
+                            end
+
+                        // A 0 may be a sync whatever the count before it, so it is taken and the old
+                        // numbering stays possible until a later frame decides.
+                        end else if (possible_sync) begin
+                            frame_accepted <= 1'b1;
+                            expected_index <= 16'd1;
+                            good_slot      <= 5'd0;
+                            other_index    <= zero_pending ? other_index + 16'd1 : expected_index + 16'd1;
+                            other_known    <= 1'b1;
+                            zero_pending   <= 1'b1;
+                            if (zero_pending) begin
+                                index_error_event <= 1'b1;
+                                frame_refutes     <= 1'b1;
+                            end
+
+                        // A refused frame may have been a corrupted 0, so the numbering from a sync
+                        // there stays possible.
                         end else begin
+                            frame_accepted    <= 1'b0;
                             expected_index    <= expected_index + 16'd1;
                             good_slot         <= expected_index[4:0];
+                            other_index       <= other_known ? other_index + 16'd1 : 16'd1;
+                            other_known       <= 1'b1;
                             index_error_event <= 1'b1;
                         end
                     end
@@ -314,14 +354,15 @@ module link_lane #(
                         if (crc_matches && errors_with_this == 3'd0) begin
                             flags_valid <= 1'b1;
                             flags       <= frame_flags;
-                            sync_seen   <= frame_flags[0];
                         end
                     end
 
+                    // Each frame weighs at most one for its own faults.
                     5'd31: begin
                         frame_done   <= 1'b1;
-                        frame_good   <= errors_with_this == 3'd0 && crc_good && frame_accepted;
-                        frame_errors <= error_total > 4'd7 ? 3'd7 : error_total[2:0];
+                        frame_clean  <= errors_with_this == 3'd0 && crc_good;
+                        frame_good   <= errors_with_this == 3'd0 && crc_good && frame_follows;
+                        frame_weight <= {1'b0, frame_bad} + {1'b0, frame_refutes};
                     end
 
                     default: ;

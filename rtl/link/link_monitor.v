@@ -101,9 +101,13 @@ module link_monitor (
     reg [2:0] state;
     reg [4:0] hold_count;
     reg       taken_out;
+    reg [1:0] wait_toggles;     // activity toggles seen while waiting for lock
 
-    wire restart = restart_request || restart_all;
-    wire lost    = !locked || !clock_active;
+    // The start-up sequence stops the link clock itself, so a stop while waiting for lock counts
+    // only after the clock has been seen running since the hold.
+    wire restart      = restart_request || restart_all;
+    wire lost         = !locked || !clock_active;
+    wire wait_stopped = state == STATE_WAIT && wait_toggles == 2'd2 && !clock_active;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -113,11 +117,18 @@ module link_monitor (
             in_use       <= 1'b0;
             stop_exit    <= 1'b0;
             taken_out    <= 1'b0;
+            wait_toggles <= 2'd0;
         end else begin
             taken_out <= 1'b0;
             stop_exit <= 1'b0;
 
-            if (restart || (state >= STATE_READY && lost) || (state == STATE_IN_USE && run_complete)) begin
+            if (state != STATE_WAIT)
+                wait_toggles <= 2'd0;
+            else if (activity_synced != activity_seen && wait_toggles != 2'd2)
+                wait_toggles <= wait_toggles + 2'd1;
+
+            if (restart || wait_stopped || (state >= STATE_READY && lost) ||
+                    (state == STATE_IN_USE && run_complete)) begin
                 state        <= STATE_HOLD;
                 hold_count   <= 5'd0;
                 link_restart <= 1'b1;

@@ -43,8 +43,9 @@ module link_receiver (
 
     wire        comma_error0, comma_error1;
     wire        frame_done0, frame_done1;
+    wire        frame_clean0, frame_clean1;
     wire        frame_good0, frame_good1;
-    wire [2:0]  frame_errors0, frame_errors1;
+    wire [1:0]  frame_weight0, frame_weight1;
     wire        code_error0, code_error1;
     wire        crc_error0, crc_error1;
     wire        index_error0, index_error1;
@@ -56,12 +57,14 @@ module link_receiver (
         .clk               (clk),
         .rst               (rst),
         .bits              (lane_bits[3:0]),
+        .tracking          (locked),
         .table_address     (table_address0),
         .table_entry       (table_entry0),
         .comma_error       (comma_error0),
         .frame_done        (frame_done0),
+        .frame_clean       (frame_clean0),
         .frame_good        (frame_good0),
-        .frame_errors      (frame_errors0),
+        .frame_weight      (frame_weight0),
         .code_error_event  (code_error0),
         .crc_error_event   (crc_error0),
         .index_error_event (index_error0),
@@ -82,12 +85,14 @@ module link_receiver (
         .clk               (clk),
         .rst               (rst),
         .bits              (lane_bits[7:4]),
+        .tracking          (locked),
         .table_address     (table_address1),
         .table_entry       (table_entry1),
         .comma_error       (comma_error1),
         .frame_done        (frame_done1),
+        .frame_clean       (frame_clean1),
         .frame_good        (frame_good1),
-        .frame_errors      (frame_errors1),
+        .frame_weight      (frame_weight1),
         .code_error_event  (code_error1),
         .crc_error_event   (crc_error1),
         .index_error_event (index_error1),
@@ -133,14 +138,19 @@ module link_receiver (
             good_run1 <= 4'd0;
         end else
             case (state)
+                // A clean frame whose index does not follow the one before starts a new run.
                 STATE_ACQUIRE: begin
-                    if (comma_error0 || (frame_done0 && !frame_good0))
+                    if (comma_error0 || (frame_done0 && !frame_clean0))
                         good_run0 <= 4'd0;
+                    else if (frame_done0 && !frame_good0)
+                        good_run0 <= 4'd1;
                     else if (frame_done0 && good_run0 != LOCK_FRAMES)
                         good_run0 <= good_run0 + 4'd1;
 
-                    if (comma_error1 || (frame_done1 && !frame_good1))
+                    if (comma_error1 || (frame_done1 && !frame_clean1))
                         good_run1 <= 4'd0;
+                    else if (frame_done1 && !frame_good1)
+                        good_run1 <= 4'd1;
                     else if (frame_done1 && good_run1 != LOCK_FRAMES)
                         good_run1 <= good_run1 + 4'd1;
 
@@ -163,7 +173,7 @@ module link_receiver (
         .rst          (rst),
         .enable       (locked),
         .frame_done   (frame_done0),
-        .frame_errors (frame_errors0),
+        .frame_weight (frame_weight0),
         .exceeded     (exceeded0)
     );
 
@@ -172,7 +182,7 @@ module link_receiver (
         .rst          (rst),
         .enable       (locked),
         .frame_done   (frame_done1),
-        .frame_errors (frame_errors1),
+        .frame_weight (frame_weight1),
         .exceeded     (exceeded1)
     );
 

@@ -680,7 +680,24 @@ module mbes_top (
         .tx_lost      (tx_lost)
     );
 
-    assign phy_reset_n = pll_b_locked;
+    // PHY RESET
+    // Low from configuration until 2^20 clocks (10.92 ms) after the clk_dsp reset is first
+    // released, and never again, so that neither a later reset nor a PLL B loss drops the PHY's link.
+    reg [20:0] phy_reset_count;
+    reg        phy_reset_release;
+
+    initial begin
+        phy_reset_count   = 21'd0;
+        phy_reset_release = 1'b0;
+    end
+
+    always @(posedge clk_dsp) begin
+        if (!rst_dsp && !phy_reset_count[20])
+            phy_reset_count <= phy_reset_count + 21'd1;
+        phy_reset_release <= phy_reset_count[20];
+    end
+
+    assign phy_reset_n = phy_reset_release;
     assign mdc         = 1'b0;
     assign mdio        = 1'bz;
 
