@@ -206,7 +206,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-39
      - The top bit of a Gray count equals the top bit of the binary count it is made from, and Yosys merged the two flops of ``eth_event_count``. The sent count then crossed into ``clk_dsp`` from the binary count register, which the crossing table does not list, so the crossing check failed every seed of run 20 although the synchronizer saw the same bit.
      - minor
-     - The Gray register is marked ``keep``, so it stays whole and is the listed source of the crossing.
+     - Only the Gray register is kept, stepped through its binary value, so no flop of the same value exists to merge with. Marking the Gray register ``keep`` did not hold: in run 22 Yosys kept the binary count's top flop instead on two of the three counters.
      - run 21, crossing check on all four seeds
    * - DR-40
      - A seed that failed or was stopped left its ``summary.txt``, which was the make target, so a second ``make pnr`` took the failed seed as up to date and returned 0.

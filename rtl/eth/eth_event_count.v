@@ -13,22 +13,18 @@ module eth_event_count (
 
     // SOURCE
 
-    reg [3:0] source_count;
+    // Only the Gray register is kept, stepped through its binary value, because a binary count
+    // beside it shares the top bit and synthesis merges the two flops, which moves the crossing.
+    reg [3:0] source_gray;
 
-    // The top Gray bit equals the top count bit, and synthesis would merge the two flops, so the
-    // crossing would start from the binary count; keep holds the Gray register whole
-    (* keep *) reg [3:0] source_gray;
-
-    wire [3:0] source_next = source_count + 4'd1;
+    wire [3:0] source_binary = {source_gray[3], ^source_gray[3:2], ^source_gray[3:1], ^source_gray[3:0]};
+    wire [3:0] source_next   = source_binary + 4'd1;
 
     always @(posedge source_clk or posedge source_rst)
-        if (source_rst) begin
-            source_count <= 4'd0;
-            source_gray  <= 4'd0;
-        end else if (event_pulse) begin
-            source_count <= source_next;
-            source_gray  <= source_next ^ (source_next >> 1);
-        end
+        if (source_rst)
+            source_gray <= 4'd0;
+        else if (event_pulse)
+            source_gray <= source_next ^ (source_next >> 1);
 
     // DESTINATION
 
