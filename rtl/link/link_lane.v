@@ -237,12 +237,17 @@ module link_lane #(
     reg [7:0]  held_byte;
     reg [7:0]  frame_flags;
 
+    // The high index byte is compared at character 1, so character 2 compares only its own byte
+    reg        high_follows;
+    reg        high_other;
+    reg        high_zero;
+
     wire [2:0]  errors_with_this = code_errors + {2'd0, decoded_error && code_errors != 3'd7};
     wire [15:0] index            = {index_high, decoded_byte};
     wire        index_clean      = errors_with_this == 3'd0;
-    wire        follows          = expected_known && index == expected_index;
-    wire        follows_other    = other_known && index == other_index;
-    wire        possible_sync    = index_clean && index == 16'd0;
+    wire        follows          = high_follows && decoded_byte == expected_index[7:0];
+    wire        follows_other    = high_other && decoded_byte == other_index[7:0];
+    wire        possible_sync    = index_clean && high_zero && decoded_byte == 8'd0;
 
     wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
     wire [4:0]  sample_number    = decoded_number - 5'd5;
@@ -376,7 +381,12 @@ module link_lane #(
     always @(posedge clk)
         if (decoded_valid) begin
             case (decoded_number)
-                5'd1:  index_high <= decoded_byte;
+                5'd1: begin
+                    index_high   <= decoded_byte;
+                    high_follows <= expected_known && decoded_byte == expected_index[15:8];
+                    high_other   <= other_known && decoded_byte == other_index[15:8];
+                    high_zero    <= decoded_byte == 8'd0;
+                end
                 5'd2:  frame_index <= index;
                 5'd3:  frame_flags <= decoded_byte;
                 5'd28: held_byte <= decoded_byte;
