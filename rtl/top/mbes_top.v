@@ -178,7 +178,9 @@ module mbes_top (
 
     reg       rxc_toggle_seen;
     reg [6:0] rxc_quiet;
-    reg       rxc_stopped_reg;
+
+    // keep holds the name of this source of the receive reset, which the crossing table lists
+    (* keep *) reg rxc_stopped_reg;
     always @(posedge clk_dsp or posedge rst_dsp)
         if (rst_dsp) begin
             rxc_toggle_seen <= 1'b0;
