@@ -17,9 +17,25 @@ EVENT_KINDS = {
     "host_table_eviction": 0, "window_limit": 0,
     "flash_program": 2, "flash_golden": 1, "flash_program_start": 1, "flash_recover": 1, "health": 0,
     "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1,
+    "wrong_index": 3, "bit_flip": 4, "code_error": 4, "count_jump": 2, "clock_stop": None, "restart_stop": 3,
 }
 LATE_LIMIT = 1000                  # sample periods
 RELOCK_PERIODS = 16                # least time from a link clock's return to the next sync
+CLOCKS_PER_SAMPLE = 80
+CLOCK_STOP_OFFSET = 16             # least clocks into a frame at which a stop leaves the frame before it whole
+FRAME_FAULTS = ("crc_error", "wrong_index", "bit_flip", "code_error")
+LINK_FAULTS = ("wrong_index", "bit_flip", "code_error", "count_jump", "clock_stop", "restart_stop")
+LINK_EVENTS = FRAME_FAULTS + LINK_FAULTS[3:] + ("link_stop",)
+LOCK_LIMIT = 4                     # bad frames in a lane's last 64 that keep lock
+LOCK_WINDOW = 64
+REFUSED_BEFORE_LOSS = 5            # frames of a lane refused in a row before lock is lost
+START_UP_FRAMES = 2                # frames after a clock's return that reach a link still acquiring
+RESTART_REACH = 8                  # sample periods, more than a restart datagram takes to act
+LOSS_EARLIEST = 1                  # a read this many periods after the sample of the frame that loses lock precedes the loss
+LOSS_LATEST = 3                    # and one later than this many periods follows it
+DECODED_INVALID = 0x00             # an invalid code decodes as 0x00
+DECODED_K28_0 = 0x1C
+COUNTERS = ("crc", "code", "index", "missing", "restarts")
 ELEMENT_BLOCK = 8                  # elements per DDC call
 RANGE_BLOCK = 1000                 # range samples per beamformer call
 OUTCOMES = ("done", "stopped", "any", "none", "maybe")
@@ -49,6 +65,7 @@ class CaseConfig:
     compare: list = field(default_factory=list)
     expect_flags: list = field(default_factory=list)  # (ping, sector, flags, mask)
     expect_links_out: list = field(default_factory=list)  # (ping, links)
+    expect_counters: list = field(default_factory=list)  # (board, counter, low, high)
     table_period: int = 240
     noise_amp: int = 0
     noise_seed: int = 1
@@ -108,6 +125,10 @@ def parse_config(text):
             if len(values) != 2:
                 raise ValueError("line %d: expect_links_out takes 2 values" % number)
             config.expect_links_out.append((int(values[0]), int(values[1], 16)))
+        elif word == "expect_counter":
+            if len(values) != 4 or values[1] not in COUNTERS:
+                raise ValueError("line %d: expect_counter takes a board, a counter and two bounds" % number)
+            config.expect_counters.append((int(values[0]), values[1], int(values[2]), int(values[3])))
         elif word == "expect_entry":
             if len(values) != 7 or values[6] not in OUTCOMES:
                 raise ValueError("line %d: expect_entry takes 6 numbers and an outcome" % number)
@@ -121,6 +142,19 @@ def parse_config(text):
                 if not 1 <= len(args) <= 127:
                     raise ValueError("line %d: resend takes 1 to 127 entries" % number)
                 args = [parse_entry(v) for v in args]
+            elif kind == "clock_stop":
+                if len(args) < 3 or len(args) % 2 == 0:
+                    raise ValueError("line %d: clock_stop takes a board, an offset and stop, run, ..., stop clocks"
+                                     % number)
+                args = [int(v) for v in args]
+            elif kind == "reset" and len(args) == 2:
+                if args[0] != "dsp":
+                    raise ValueError("line %d: only reset dsp takes a length in clocks" % number)
+                args = [args[0], int(args[1])]
+            elif kind == "code_error":
+                if len(args) != 4 or args[3] not in ("invalid", "K28.0"):
+                    raise ValueError("line %d: code_error takes board, lane, character and invalid or K28.0" % number)
+                args = [int(v) for v in args[:3]] + [args[3]]
             elif len(args) != EVENT_KINDS[kind]:
                 raise ValueError("line %d: %s takes %d arguments" % (number, kind, EVENT_KINDS[kind]))
             elif kind == "reset":
@@ -168,6 +202,13 @@ def check_config(config):
                 raise ValueError("link_stop needs a board 0 to 3 and at least one sample period")
             if rejoin_index(config, back) - back < RELOCK_PERIODS:
                 raise ValueError("link_stop returns less than %d sample periods before a sync" % RELOCK_PERIODS)
+        if event.kind == "reset" and len(event.args) == 2 and not 1 <= event.args[1] <= 480:
+            raise ValueError("reset dsp takes 1 to 480 clocks")
+        if event.kind in LINK_FAULTS:
+            check_link_event(config, event)
+    for board, counter, low, high in config.expect_counters:
+        if not 0 <= board < BOARDS or not 0 <= low <= high:
+            raise ValueError("expect_counter needs a board 0 to 3 and bounds low <= high")
     for ping, links in config.expect_links_out:
         if not 0 <= ping < config.pings or not 0 <= links <= 15:
             raise ValueError("expect_links_out needs a ping of the run and a mask 0 to f")
@@ -188,6 +229,58 @@ def check_config(config):
             raise ValueError("compare ping %d is not one of the pings 1 to %d" % (ping, config.pings - 1))
 
 
+def check_link_event(config, event):
+    board = event.args[0]
+    if not 0 <= board < BOARDS:
+        raise ValueError("%s needs a board 0 to 3" % event.kind)
+    g = sample_index(config, event.ping, event.index)
+    if event.kind in FRAME_FAULTS:
+        lane = event.args[1]
+        if lane not in (0, 1):
+            raise ValueError("%s needs lane 0 or 1" % event.kind)
+        if event.kind == "wrong_index" and not 0 <= event.args[2] <= 0xFFFF:
+            raise ValueError("wrong_index needs an index 0 to 65535")
+        if event.kind in ("bit_flip", "code_error") and not 1 <= event.args[2] <= 27:
+            raise ValueError("%s needs a character 1 to 27" % event.kind)
+        if event.kind == "bit_flip" and not 0 <= event.args[3] <= 7:
+            raise ValueError("bit_flip needs a bit 0 to 7")
+        # A 0 taken as a possible sync goes into slot 0, so it would also cost an unread frame
+        # there unless its own index is a multiple of 32.
+        if sent_index(event) == 0 and event.index % 32:
+            raise ValueError("%s sends index 0 at index %d, which is not a multiple of 32" % (event.kind, event.index))
+        if sent_index(event) == event.index:
+            raise ValueError("wrong_index sends the frame's own index")
+        return
+    if event.kind == "count_jump":
+        if not 1 <= event.args[1] <= 0xFFFF:
+            raise ValueError("count_jump needs a step of 1 to 65535")
+        back = g + REFUSED_BEFORE_LOSS
+    elif event.kind == "clock_stop":
+        # A stop in the first clocks of a frame may or may not take the frame before it.
+        if not (event.args[1] == 0 or CLOCK_STOP_OFFSET <= event.args[1] < CLOCKS_PER_SAMPLE):
+            raise ValueError("clock_stop needs an offset of 0 or %d to %d clocks" % (
+                CLOCK_STOP_OFFSET, CLOCKS_PER_SAMPLE - 1))
+        if any(v < 1 for v in event.args[2:]):
+            raise ValueError("clock_stop needs lengths of at least one clock")
+        back = g + sum(event.args[1:]) / CLOCKS_PER_SAMPLE
+    else:
+        if not 0 <= event.args[1] <= 8000 or event.args[2] < 1:
+            raise ValueError("restart_stop needs a delay of 0 to 8000 clocks and a stop of at least one")
+        back = g + RESTART_REACH + (event.args[1] + event.args[2]) / CLOCKS_PER_SAMPLE
+    if rejoin_index(config, int(back)) - back < RELOCK_PERIODS:
+        raise ValueError("%s returns less than %d sample periods before a sync" % (event.kind, RELOCK_PERIODS))
+
+
+def sent_index(event):
+    """The index that a frame fault puts on the line, or None where it is the frame's own."""
+    q = event.index & 0xFFFF
+    if event.kind == "wrong_index":
+        return event.args[2]
+    if event.kind == "bit_flip" and event.args[2] in (1, 2):
+        return q ^ (1 << (event.args[3] + (8 if event.args[2] == 1 else 0)))
+    return None
+
+
 def format_config(config, comments=()):
     lines = ["# %s" % line for line in comments]
     lines += ["ping_period %d" % config.ping_period, "window %d" % config.window,
@@ -203,6 +296,7 @@ def format_config(config, comments=()):
     lines += ["compare %d" % p for p in config.compare]
     lines += ["expect_flags %d %d %02x %02x" % item for item in config.expect_flags]
     lines += ["expect_links_out %d %x" % item for item in config.expect_links_out]
+    lines += ["expect_counter %d %s %d %d" % item for item in config.expect_counters]
     lines += ["expect_entry %d %d %d %d %d %d %s" % item for item in config.expect_entries]
     for event in config.events:
         words = [format_entry(a) if event.kind == "resend" else str(a) for a in event.args]
@@ -241,6 +335,7 @@ def element_samples(config, table):
     """x[e, g] as the aligner delivers it, with missing samples zero."""
     total = config.pings * config.ping_samples
     samples = link.front_end_samples(table, config.noise_amp, config.noise_seed, total)
+    raw = samples.copy()
     for event in config.events:
         g = sample_index(config, event.ping, event.index)
         if event.kind == "crc_error":
@@ -261,7 +356,154 @@ def element_samples(config, table):
     for board, periods in enumerate(config.late):
         if periods:
             samples[24 * board:24 * board + 24] = 0
+    for first, last, start, end in link_effects(config, raw)[0]:
+        samples[first:last, start:end] = 0
     return samples
+
+
+# LINK RULES
+# One bad lane frame costs that frame. Each bad frame counts once in the lock rule, and a 0 that
+# a later frame shows was no sync counts once more. More than four bad frames in a lane's last 64
+# lose lock. Errors count only while the link is locked, and a lost link rejoins at the next sync.
+
+def link_effects(config, raw):
+    """Zeroed spans and expected counters of the boards with link fault events.
+
+    Returns (zeros, counters): zeros as (first element, end element, first g, end g), counters
+    as {board: {counter: (low, high)}}. Counters that the rules leave open (LINK_MISSING after a
+    loss) are left out. Only the events after the last clk_dsp reset count, as in the image.
+    """
+    start = 0
+    for number, event in enumerate(config.events):
+        if event.kind == "reset" and event.args[0] == "dsp":
+            start = number + 1
+    run = config.events[start:]
+    zeros, counters = [], {}
+    for board in sorted({e.args[0] for e in run if e.kind in LINK_FAULTS}):
+        if config.late[board] or any(e.kind == "missed_marker" and e.args[0] == board or
+                                     e.kind == "reset" and e.args[0] == "link%d" % board for e in run):
+            raise ValueError("board %d: link faults do not mix with late, missed_marker or a link reset" % board)
+        mine = sorted((e for e in run if e.kind in LINK_EVENTS and e.args[0] == board),
+                      key=lambda e: sample_index(config, e.ping, e.index))
+        counts = dict.fromkeys(("crc", "code", "index", "restarts"), 0)
+        missing = [0, 0]
+        missing_known = True
+        out_until = -1                  # out of use, with the lock not placed, up to this g
+        acquiring = (-1, -1)            # frames that reach a link still acquiring after a start-up
+        bad = {0: [], 1: []}            # (g, weight) of the bad frames of each lane since the link locked
+        elements = slice(24 * board, 24 * board + 24)
+        for event in mine:
+            g = sample_index(config, event.ping, event.index)
+            if event.kind in FRAME_FAULTS:
+                lane = event.args[1]
+                zeros.append((24 * board + 12 * lane, 24 * board + 12 * lane + 12, g, g + 1))
+                if g < out_until:
+                    if not acquiring[0] <= g < acquiring[1]:
+                        raise ValueError("board %d: %s at %d falls where the model does not place the lock"
+                                         % (board, event.kind, g))
+                    continue
+                effect, weight = frame_effect(raw, event, g)
+                for name, value in effect.items():
+                    counts[name] += value
+                missing[0] += 12
+                missing[1] += 12
+                bad[lane].append((g, weight))
+                if sum(w for h, w in bad[lane] if h > g - LOCK_WINDOW) <= LOCK_LIMIT:
+                    continue
+                # The lost link reads as zero from the clock of the loss, which the model places
+                # only to the frame, so the ping must not be compared.
+                if g // config.ping_samples in config.compare:
+                    raise ValueError("board %d loses lock at %d, in a compared ping" % (board, g))
+                out_until = rejoin_index(config, g)
+                if out_until - g < RELOCK_PERIODS + 1:
+                    raise ValueError("board %d loses lock too close to a sync" % board)
+                counts["restarts"] += 1
+                zeros.append((elements.start, elements.stop, g, out_until))
+                # Lock is lost a few link clocks after the end of frame g. A bad frame read before
+                # that is missing, and one read after it is not counted.
+                for h, _ in bad[0] + bad[1]:
+                    missing[0] -= 12 * (h + config.align_latency > g + LOSS_EARLIEST)
+                    missing[1] -= 12 * (h + config.align_latency > g + LOSS_LATEST)
+                bad = {0: [], 1: []}
+                continue
+            if g < out_until:
+                raise ValueError("board %d: %s at %d while the board is out of use" % (board, event.kind, g))
+            counts["restarts"] += 1
+            bad = {0: [], 1: []}
+            if event.kind == "count_jump":
+                # Both lanes refuse every frame from the jump on until lock is lost. The reads
+                # of those frames before the board leaves use are missing.
+                counts["index"] += 2 * REFUSED_BEFORE_LOSS
+                missing[1] += 24 * REFUSED_BEFORE_LOSS
+                out_until = rejoin_index(config, g)
+                zeros.append((elements.start, elements.stop, g, out_until))
+                continue
+            missing_known = False
+            if event.kind == "restart_stop":
+                out_until = rejoin_index(config, g)
+                zeros.append((elements.start, elements.stop, g, out_until))
+                continue
+            if event.kind == "link_stop":
+                length, first = event.args[1], max(g - 1, 0)
+            else:
+                length = sum(event.args[1:]) / CLOCKS_PER_SAMPLE
+                first = g if event.args[1] else max(g - 1, 0)
+            back = g + int(np.ceil(length))
+            out_until = rejoin_index(config, back)
+            acquiring = (back, back + START_UP_FRAMES)
+            zeros.append((elements.start, elements.stop, first, out_until))
+        counters[board] = {name: (value, value) for name, value in counts.items()}
+        if missing_known:
+            counters[board]["missing"] = tuple(missing)
+    return zeros, counters
+
+
+def frame_effect(raw, event, g):
+    """Counter steps and lock-rule weight of one frame fault on a locked link."""
+    kind, board, lane = event.kind, event.args[0], event.args[1]
+    effect = {"crc": 0, "code": 0, "index": 0}
+    weight = 1
+    if kind == "crc_error":
+        effect["crc"] = 1
+    elif kind == "wrong_index":
+        # refused, or taken as a possible sync and shown to be none by the next frame
+        effect["index"] = 1
+    elif kind == "bit_flip":
+        effect["crc"] = 1
+        if event.args[2] in (1, 2):
+            effect["index"] = 1
+            if sent_index(event) == 0:
+                weight = 2
+    else:
+        character = event.args[2]
+        decoded = DECODED_K28_0 if event.args[3] == "K28.0" else DECODED_INVALID
+        effect["code"] = 1
+        if decoded != frame_byte(raw, board, lane, character, event.index, g):
+            effect["crc"] = 1
+            effect["index"] = int(character in (1, 2))
+    return effect, weight
+
+
+def frame_byte(raw, board, lane, character, index, g):
+    """Byte sent in a character of a lane frame. The flags byte has bit 0 set once a sync has
+    been seen, which neither an invalid code nor K28.0 decodes to, so it is returned as None."""
+    if character in (1, 2):
+        return (index >> (8 if character == 1 else 0)) & 0xFF
+    if character == 3:
+        return None
+    word = int(raw[24 * board + 12 * lane + (character - 4) // 2, g]) & 0xFFFF
+    return word >> 8 if character % 2 == 0 else word & 0xFF
+
+
+def link_expectations(config, table):
+    """expect_counter lines of the boards with link fault events."""
+    raw = link.front_end_samples(table, config.noise_amp, config.noise_seed, config.pings * config.ping_samples)
+    lines = []
+    for board, counts in link_effects(config, raw)[1].items():
+        for name in COUNTERS:
+            if name in counts:
+                lines.append((board, name) + counts[name])
+    return lines
 
 
 def steering_table(config, ping):

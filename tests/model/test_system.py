@@ -115,3 +115,92 @@ def test_stimulus_formula():
     x = link.front_end_samples(table, 7, 99, 8)
     noise = link.xorshift_noise(99, 7, 8)
     assert np.array_equal(x[5], np.clip(table[5][np.arange(8) % 4] + noise[5], -32768, 32767))
+
+
+def link_counters(config, table):
+    return {(board, name): (low, high) for board, name, low, high in system.link_expectations(config, table)}
+
+
+def test_frame_fault_costs_one_frame():
+    """A wrong index at a sync, a 0 where 32 is due and an invalid index code each zero their
+    lane's 12 samples and count one index error and 12 missing samples."""
+    config, table = small_case()
+    full = system.element_samples(config, table)
+    period = config.ping_samples
+    config.events = [system.Event(1, 0, "wrong_index", [0, 0, 0x2345]), system.Event(1, 32, "wrong_index", [1, 1, 0]),
+                     system.Event(1, 64, "code_error", [2, 0, 2, "invalid"])]
+    samples = system.element_samples(config, table)
+    zero = np.zeros(samples.shape, dtype=bool)
+    zero[0:12, period] = zero[36:48, period + 32] = zero[48:60, period + 64] = True
+    assert not samples[zero].any()
+    assert np.array_equal(samples[~zero], full[~zero])
+    counters = link_counters(config, table)
+    for board in range(3):
+        assert counters[(board, "index")] == (1, 1)
+        assert counters[(board, "missing")] == (12, 12)
+        assert counters[(board, "restarts")] == (0, 0)
+    assert counters[(2, "code")] == counters[(2, "crc")] == (1, 1)
+    assert counters[(0, "crc")] == counters[(1, "crc")] == (0, 0)
+
+
+def test_code_error_on_a_matching_byte():
+    """An invalid code decodes as 0x00, so in a high index byte of 0 it leaves the CRC and the
+    index good."""
+    config, table = small_case()
+    config.events = [system.Event(1, 100, "code_error", [3, 1, 1, "invalid"])]
+    counters = link_counters(config, table)
+    assert counters[(3, "code")] == (1, 1)
+    assert counters[(3, "crc")] == counters[(3, "index")] == (0, 0)
+
+
+@pytest.mark.parametrize("frames, restarts", [(4, 0), (5, 1)])
+def test_lock_rule_counts_each_bad_frame_once(frames, restarts):
+    """Frames with a code and a CRC error count once each, so four in a lane's last 64 keep lock
+    and a fifth loses it, and the board is zero from there to the end of the ping."""
+    config, table = small_case()
+    config.compare = [2]
+    config.align_latency = 8
+    full = system.element_samples(config, table)
+    config.events = [system.Event(1, 1000 + 10 * i, "code_error", [1, 0, 5 + 2 * i, "invalid"]) for i in range(frames)]
+    samples = system.element_samples(config, table)
+    counters = link_counters(config, table)
+    assert counters[(1, "restarts")] == (restarts, restarts)
+    assert counters[(1, "code")] == (frames, frames)
+    lost = np.zeros(samples.shape, dtype=bool)
+    lost[24:48, config.ping_samples + 1040:2 * config.ping_samples] = True
+    assert (not samples[lost].any()) == bool(restarts)
+    if restarts:
+        # at L = 8 the four bad frames before the loss are read before it, the fifth after it
+        assert counters[(1, "missing")] == (48, 48)
+    else:
+        assert np.array_equal(samples[:, 2 * config.ping_samples:], full[:, 2 * config.ping_samples:])
+
+
+def test_count_jump_and_clock_stop():
+    """A count jump loses lock after five refused frames per lane, and a stop pattern zeroes its
+    board from the frame before it to the end of the ping of its last return."""
+    config, table = small_case()
+    period = config.ping_samples
+    config.events = [system.Event(1, 1000, "count_jump", [2, 7]), system.Event(1, 1000, "clock_stop", [0, 0, 2400, 300, 2400])]
+    samples = system.element_samples(config, table)
+    assert not samples[48:72, period + 1000:2 * period].any()
+    assert not samples[0:24, period + 999:2 * period].any()
+    assert samples[0:24, period + 998].any()
+    counters = link_counters(config, table)
+    assert counters[(2, "index")] == (10, 10)
+    assert counters[(2, "missing")] == (0, 120)
+    assert counters[(0, "restarts")] == counters[(2, "restarts")] == (1, 1)
+    assert (0, "missing") not in counters
+
+
+@pytest.mark.parametrize("line", ["event 1 40 wrong_index 0 0 0", "event 1 16 bit_flip 0 0 2 4",
+                                  "event 1 100 wrong_index 0 0 100", "event 1 100 code_error 0 0 28 invalid",
+                                  "event 1 100 code_error 0 0 3 bad", "event 1 100 clock_stop 0 8 800",
+                                  "event 1 100 clock_stop 0 0 800 25", "event 1 11900 clock_stop 0 0 7000",
+                                  "event 1 11990 count_jump 0 7", "event 1 100 restart_stop 1 9000 100",
+                                  "event 1 100 reset dsp 481", "event 1 100 reset link1 60",
+                                  "expect_counter 0 lost 0 0", "expect_counter 0 crc 2 1"])
+def test_link_event_errors(line):
+    text = "ping_period 300\nwindow 200\npings 4\n" + line + "\n"
+    with pytest.raises(ValueError):
+        system.parse_config(text)

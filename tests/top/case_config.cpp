@@ -71,6 +71,13 @@ const EntryExpectation *CaseConfig::entry_expectation(int datagram, int entry) c
     return nullptr;
 }
 
+const CounterExpectation *CaseConfig::counter_expectation(int board, const std::string &name) const {
+    for (const CounterExpectation &expectation : counters)
+        if (expectation.board == board && expectation.name == name)
+            return &expectation;
+    return nullptr;
+}
+
 bool load_case(const std::string &folder, CaseConfig &config, std::string &error) {
     config.folder = folder;
     size_t slash = folder.find_last_not_of('/');
@@ -176,6 +183,19 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
                 links < 0 || links > 15)
                 return fail("expect_links_out needs a ping and a hex mask 0 to f");
             config.links_out.push_back({int(ping), int(links)});
+        } else if (key == "expect_counter") {
+            static const char *const names[] = {"crc", "code", "index", "missing", "restarts"};
+            bool known = false;
+            for (const char *name : names)
+                known |= words.size() == 5 && words[2] == name;
+            int64_t board, low, high;
+            if (!known || !parse_integer(words[1], board) || !parse_integer(words[3], low) ||
+                !parse_integer(words[4], high) || board < 0 || board > 3 || low < 0 || high < low ||
+                high > 0xffffffffLL)
+                return fail("expect_counter needs BOARD, one of crc code index missing restarts, LOW and HIGH");
+            if (config.counter_expectation(int(board), words[2]))
+                return fail("expect_counter given twice for one counter");
+            config.counters.push_back({int(board), words[2], low, high});
         } else if (key == "expect_flags") {
             if (words.size() != 5)
                 return fail("expected ping, sector, flags and mask");
@@ -211,11 +231,41 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
             } else if (event.kind == "missed_marker") {
                 if (!arguments(1) || !small_number(0, 0, 3))
                     return fail("missed_marker needs BOARD");
+            } else if (event.kind == "wrong_index") {
+                if (!arguments(3) || !small_number(0, 0, 3) || !small_number(1, 0, 1) || !small_number(2, 0, 65535))
+                    return fail("wrong_index needs BOARD LANE INDEX (0 to 65535)");
+            } else if (event.kind == "bit_flip") {
+                if (!arguments(4) || !small_number(0, 0, 3) || !small_number(1, 0, 1) || !small_number(2, 1, 27) ||
+                    !small_number(3, 0, 7))
+                    return fail("bit_flip needs BOARD LANE CHARACTER (1 to 27) BIT (0 to 7)");
+            } else if (event.kind == "code_error") {
+                if (!arguments(4) || !small_number(0, 0, 3) || !small_number(1, 0, 1) || !small_number(2, 1, 27) ||
+                    (event.words[3] != "invalid" && event.words[3] != "K28.0"))
+                    return fail("code_error needs BOARD LANE CHARACTER (1 to 27) and invalid or K28.0");
+            } else if (event.kind == "count_jump") {
+                if (!arguments(2) || !small_number(0, 0, 3) || !small_number(1, 1, 65535))
+                    return fail("count_jump needs BOARD STEP (1 to 65535)");
+            } else if (event.kind == "clock_stop") {
+                bool good = event.words.size() >= 3 && event.words.size() % 2 == 1 && small_number(0, 0, 3) &&
+                            (event.words[1] == "0" || small_number(1, 16, 79));
+                for (size_t i = 2; good && i < event.words.size(); ++i)
+                    good = small_number(i, 1, 1000000);
+                if (!good)
+                    return fail("clock_stop needs BOARD, OFFSET (0 or 16 to 79) and clk_dsp clocks STOP [RUN STOP ...], "
+                                "each 1 to 1000000");
+            } else if (event.kind == "restart_stop") {
+                if (!arguments(3) || !small_number(0, 0, 3) || !small_number(1, 0, 8000) || !small_number(2, 1, 1000000))
+                    return fail("restart_stop needs BOARD DELAY (0 to 8000 clocks) CLOCKS (1 to 1000000)");
             } else if (event.kind == "reset") {
                 static const char *const domains[] = {"dsp", "link0", "link1", "link2", "link3", "eth_rx", "eth_tx"};
                 bool known = false;
                 for (const char *domain : domains)
                     known |= arguments(1) && event.words[0] == domain;
+                if (arguments(2) && event.words[0] == "dsp") {
+                    if (!small_number(1, 1, 480))
+                        return fail("reset dsp CLOCKS needs 1 to 480 clocks");
+                    known = true;
+                }
                 if (!known)
                     return fail("reset needs one of dsp, link0 to link3, eth_rx, eth_tx");
             } else if (event.kind == "resend") {

@@ -18,7 +18,8 @@ struct CaseEvent {
                                     // repeated_commit, table_half_load, stale_commit, settings, resend, resend_repeat,
                                     // pps_stop, pps_resume, pps_at_sync, flash_program, flash_golden,
                                     // flash_program_start, flash_recover, health, missed_marker, resend_late_repeat,
-                                    // two_hosts, host_table_eviction, window_limit
+                                    // two_hosts, host_table_eviction, window_limit, wrong_index, bit_flip,
+                                    // code_error, count_jump, clock_stop, restart_stop
     std::vector<std::string> words; // arguments after the kind
     std::vector<ResendEntry> entries;   // of a resend datagram
     int line = 0;
@@ -51,6 +52,15 @@ struct LinksOutExpectation {
     int links = 0;
 };
 
+// A link counter of one board at the end of the run (LINK_RESTARTS: its growth since the
+// ping enable), from LOW to HIGH
+struct CounterExpectation {
+    int board = 0;
+    std::string name;               // crc, code, index, missing, restarts
+    int64_t low = 0;
+    int64_t high = 0;
+};
+
 struct CaseConfig {
     std::string name;
     std::string folder;
@@ -69,6 +79,7 @@ struct CaseConfig {
     std::vector<int> compare;
     std::vector<FlagExpectation> flags;
     std::vector<LinksOutExpectation> links_out;
+    std::vector<CounterExpectation> counters;
     int table_period = -1;
     int noise_amp = -1;
     int64_t noise_seed = -1;
@@ -85,6 +96,7 @@ struct CaseConfig {
     int64_t tx_offset_of(int ping, int sector) const;   // after settings events, committed two pings on
     int resend_datagrams() const;
     const EntryExpectation *entry_expectation(int datagram, int entry) const;
+    const CounterExpectation *counter_expectation(int board, const std::string &name) const;
 };
 
 // Reads config.txt, stimulus.bin and expected.bin. Returns false with a message on any fault.

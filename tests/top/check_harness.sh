@@ -151,6 +151,34 @@ make_case wrong_entry_status
 echo "event 1 3000 resend 0/0/0/5" >> "$WORK/wrong_entry_status/config.txt"
 echo "expect_entry 0 0 6 2 100 100 none" >> "$WORK/wrong_entry_status/config.txt"
 
+make_case bad_wrong_index
+echo "event 1 100 wrong_index 0 2 5" >> "$WORK/bad_wrong_index/config.txt"
+
+make_case bad_bit_flip
+echo "event 1 100 bit_flip 0 0 2 8" >> "$WORK/bad_bit_flip/config.txt"
+
+make_case bad_code_error
+echo "event 1 100 code_error 0 0 28 invalid" >> "$WORK/bad_code_error/config.txt"
+
+make_case bad_count_jump
+echo "event 1 100 count_jump 0 0" >> "$WORK/bad_count_jump/config.txt"
+
+# a stop that starts in the first clocks of a frame may or may not take the frame before it
+make_case bad_clock_stop
+echo "event 1 100 clock_stop 0 5 800" >> "$WORK/bad_clock_stop/config.txt"
+
+make_case bad_restart_stop
+echo "event 1 100 restart_stop 1 9000 2400" >> "$WORK/bad_restart_stop/config.txt"
+
+make_case long_short_reset
+echo "event 1 100 reset dsp 481" >> "$WORK/long_short_reset/config.txt"
+
+make_case bad_counter
+echo "expect_counter 0 lost 0 0" >> "$WORK/bad_counter/config.txt"
+
+make_case wrong_counter
+echo "expect_counter 2 index 1 1" >> "$WORK/wrong_counter/config.txt"
+
 # rate report of long runs: smoke is too short to see a row refreshed twice, and a held
 # transmit path drops packets out of the measured span
 make_case rates_short
@@ -182,6 +210,15 @@ CHECKS=(
     "lone_two_hosts|two hosts: no earlier resend datagram|"
     "bad_late_repeat|resend_late_repeat needs read or poll|"
     "wrong_entry_status|expected status 6, state 2, mark 100 to 100|"
+    "bad_wrong_index|wrong_index needs BOARD LANE INDEX|"
+    "bad_bit_flip|bit_flip needs BOARD LANE CHARACTER|"
+    "bad_code_error|code_error needs BOARD LANE CHARACTER|"
+    "bad_count_jump|count_jump needs BOARD STEP|"
+    "bad_clock_stop|clock_stop needs BOARD, OFFSET|"
+    "bad_restart_stop|restart_stop needs BOARD DELAY|"
+    "long_short_reset|reset dsp CLOCKS needs 1 to 480 clocks|"
+    "bad_counter|expect_counter needs BOARD|"
+    "wrong_counter|LINK_INDEX_ERRORS of board C is 0, expected 1|"
     "rates_short|no SDRAM row was refreshed twice|--rates $WORK/rates_short.rates"
     "rates_drop|ping1 live payload rate is|--rates $WORK/rates_drop.rates"
 )

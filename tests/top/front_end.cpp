@@ -9,6 +9,30 @@ namespace {
 constexpr double SAMPLE_PERIOD_PS = 80.0 * 1e6 / 96.0;   // 833,333.3 ps
 constexpr int64_t SYNC_SAMPLE_DELAY_PS = 208333;         // a quarter sample period after each edge
 constexpr int LOCK_PERIODS = 16;
+constexpr double DSP_CLOCK_PS = 31250.0 / 3;             // 96 MHz
+
+// Invalid in either running disparity, bit a in bit 0. Their sub-blocks set the running
+// disparity after them whatever it was before, and the encoder carries on from that value, so
+// the receiver sees no further disparity error.
+constexpr uint16_t INVALID_CODES[2] = {0x38a, 0x075};   // 0101000111, 1010111000
+constexpr int INVALID_DISPARITY[2] = {1, -1};
+
+constexpr uint16_t COMMA_NEGATIVE = 0x17c;
+constexpr uint16_t COMMA_POSITIVE = 0x283;
+
+void check_invalid_codes() {
+    for (int start = -1; start <= 1; start += 2)
+        for (int value = 0; value < 256 + 8; ++value) {
+            LineEncoder encoder;
+            encoder.set_disparity(start);
+            uint16_t code = value < 256 ? encoder.encode(uint8_t(value), false)
+                                        : encoder.encode(uint8_t(0x1c | (value - 256) << 5), true);
+            if (code == INVALID_CODES[0] || code == INVALID_CODES[1]) {
+                std::fprintf(stderr, "front end: invalid code 0x%03x is a character\n", code);
+                std::abort();
+            }
+        }
+}
 
 int16_t saturate16(int64_t value) {
     if (value > 32767)
@@ -23,17 +47,22 @@ int16_t saturate16(int64_t value) {
 FrontEnd::FrontEnd(int board, const CaseConfig &config, FrontEndPins pins, FrontEndTiming timing)
     : board_(board), config_(config), pins_(pins), timing_(timing) {
     timing_.latency_ps += config.late[board] * SAMPLE_PERIOD_PS;
+    check_invalid_codes();
     *pins_.clk = 0;
     *pins_.lane0 = 0;
     *pins_.lane1 = 0;
     restart_run();
 }
 
-void FrontEnd::restart_run() {
+// A front end that keeps its lock through the stop keeps its count and flag bit 0 too, and
+// sends zeros until the next sync starts the run again.
+void FrontEnd::restart_run(bool keep_count) {
     run_ping_ = -1;
-    sync_seen_ = false;
     skip_marker_ = -1;
-    index_offset_ = 0;
+    if (!keep_count) {
+        sync_seen_ = false;
+        index_offset_ = 0;
+    }
     for (int j = 0; j < 24; ++j)
         noise_[j].start(config_.noise_seed, 24 * board_ + j, config_.noise_amp);
 }
@@ -50,15 +79,38 @@ void FrontEnd::add_missed_marker(int ping, int index) {
     triggers_.push_back({TriggerKind::MISSED_MARKER, ping, index, -1, 0, false});
 }
 
+void FrontEnd::add_frame_fault(int ping, int index, int lane, FaultKind kind, int character, int value) {
+    Trigger trigger{TriggerKind::FRAME_FAULT, ping, index, lane, 0, false};
+    trigger.fault = {lane, kind, character, value};
+    triggers_.push_back(trigger);
+}
+
+void FrontEnd::add_count_jump(int ping, int index, int step) {
+    triggers_.push_back({TriggerKind::COUNT_JUMP, ping, index, -1, step, false});
+}
+
+void FrontEnd::add_clock_stops(int ping, int index, const std::vector<int> &clocks) {
+    Trigger trigger{TriggerKind::CLOCK_STOPS, ping, index, -1, 0, false};
+    trigger.clocks = clocks;
+    triggers_.push_back(trigger);
+}
+
+void FrontEnd::add_clock_gap(int64_t start, int64_t end) {
+    gaps_.push_back({start, end});
+}
+
 std::vector<int> FrontEnd::pending_triggers(const std::vector<CaseEvent> &events) const {
-    static const char *const names[] = {"crc_error", "link_stop", "missed_marker"};
+    static const char *const names[] = {"crc_error", "link_stop", "missed_marker", "", "count_jump", "clock_stop"};
+    static const char *const fault_names[] = {"wrong_index", "bit_flip", "code_error", "code_error"};
     std::vector<int> lines;
     for (const Trigger &trigger : triggers_) {
         if (trigger.done)
             continue;
+        const char *name = trigger.kind == TriggerKind::FRAME_FAULT ? fault_names[int(trigger.fault.kind)]
+                                                                    : names[int(trigger.kind)];
         for (const CaseEvent &event : events)
             if (event.ping == trigger.ping && event.index == trigger.index && !event.words.empty() &&
-                event.words[0] == std::to_string(board_) && event.kind == names[int(trigger.kind)])
+                event.words[0] == std::to_string(board_) && event.kind == name)
                 lines.push_back(event.line);
     }
     return lines;
@@ -79,7 +131,7 @@ void FrontEnd::sample_clock_edge(int64_t now, bool level) {
 
     if (have_rise_) {
         double period = double(now - last_rise_);
-        if (std::fabs(period - SAMPLE_PERIOD_PS) > SAMPLE_PERIOD_PS / 100) {
+        if (std::fabs(period - SAMPLE_PERIOD_PS) > SAMPLE_PERIOD_PS / 100 && now > hold_until_) {
             lose_lock();
         } else {
             ++good_periods_;
@@ -147,6 +199,9 @@ void FrontEnd::take_sample(int64_t now) {
         last_sync_time_ = now;
     } else if (marker_ && locked_) {
         marker_ = false;
+        if (run_ping_ < 0 && sync_seen_)
+            notes.push_back("board " + std::string(1, char('A' + board_)) + ": index " +
+                            std::to_string(index_ + index_offset_) + " kept through the clk_dsp reset, then 0 at the first sync");
         index_offset_ = 0;
         if (run_ping_ >= 0 && sync_seen_ && index_ + 1 != period) {
             char text[160];
@@ -169,6 +224,8 @@ void FrontEnd::take_sample(int64_t now) {
     flags_ = uint8_t((sync_seen_ ? 1 : 0) | (timing_.status << 1));
     sample.flags = flags_;
     sample.corrupt[0] = sample.corrupt[1] = false;
+    sample.lane_faults.clear();
+    sample.clock_stops.clear();
 
     // ADC
     bool valid = run_ping_ >= 0 && sync_seen_;
@@ -193,10 +250,18 @@ void FrontEnd::take_sample(int64_t now) {
             continue;
         }
         trigger.done = true;
-        if (trigger.kind == TriggerKind::CRC_ERROR)
+        if (trigger.kind == TriggerKind::CRC_ERROR) {
             sample.corrupt[trigger.lane] = true;
-        else
+        } else if (trigger.kind == TriggerKind::FRAME_FAULT) {
+            sample.lane_faults.push_back(trigger.fault);
+        } else if (trigger.kind == TriggerKind::COUNT_JUMP) {
+            index_offset_ += trigger.samples;
+            sample.index += trigger.samples;
+        } else if (trigger.kind == TriggerKind::CLOCK_STOPS) {
+            sample.clock_stops = trigger.clocks;
+        } else {
             stop_remaining_ = trigger.samples;
+        }
     }
     sample.send = stop_remaining_ == 0;
     if (stop_remaining_ > 0)
@@ -228,29 +293,103 @@ void FrontEnd::queue_frame(const PendingSample &sample, int64_t start, int64_t e
         encoder_[1].reset();
         encoder_fresh_ = false;
     }
-    for (int lane = 0; lane < 2; ++lane) {
-        uint8_t body[27];
-        body[0] = uint8_t(sample.index >> 8);
-        body[1] = uint8_t(sample.index);
-        body[2] = sample.flags;
-        for (int i = 0; i < 12; ++i) {
-            uint16_t word = uint16_t(sample.samples[12 * lane + i]);
-            body[3 + 2 * i] = uint8_t(word >> 8);
-            body[4 + 2 * i] = uint8_t(word);
+    for (int lane = 0; lane < 2; ++lane)
+        encode_lane(sample, lane, frame.codes[lane]);
+
+    // The serializer keeps time through a stop, so the bits that fall in it are lost.
+    int64_t edge = start;
+    for (size_t i = 0; i < sample.clock_stops.size(); ++i) {
+        int64_t next = edge + int64_t(std::llround(sample.clock_stops[i] * DSP_CLOCK_PS));
+        if (i % 2 == 1)
+            gaps_.push_back({edge, next});
+        edge = next;
+    }
+    frames_.push_back(frame);
+}
+
+void FrontEnd::encode_lane(const PendingSample &sample, int lane, uint16_t *codes) {
+    uint8_t body[27];
+    int64_t index = sample.index;
+    for (const LaneFault &fault : sample.lane_faults)
+        if (fault.lane == lane && fault.kind == FaultKind::WRONG_INDEX)
+            index = fault.value;
+    body[0] = uint8_t(index >> 8);
+    body[1] = uint8_t(index);
+    body[2] = sample.flags;
+    for (int i = 0; i < 12; ++i) {
+        uint16_t word = uint16_t(sample.samples[12 * lane + i]);
+        body[3 + 2 * i] = uint8_t(word >> 8);
+        body[4 + 2 * i] = uint8_t(word);
+    }
+    uint16_t crc = crc16_ccitt_false(body, sizeof body);
+    if (sample.corrupt[lane])
+        crc ^= 0x0100;
+
+    // FAULTS AFTER THE CRC
+    int replaced = 0;               // character taken by an invalid code or K28.0
+    bool control = false;
+    for (const LaneFault &fault : sample.lane_faults) {
+        if (fault.lane != lane)
+            continue;
+        if (fault.kind == FaultKind::BIT_FLIP)
+            body[fault.character - 1] ^= uint8_t(1u << fault.value);
+        else if (fault.kind != FaultKind::WRONG_INDEX) {
+            replaced = fault.character;
+            control = fault.kind == FaultKind::K28_0;
         }
-        uint16_t crc = crc16_ccitt_false(body, sizeof body);
-        if (sample.corrupt[lane])
-            crc ^= 0x0100;
-        uint16_t *codes = frame.codes[lane];
+    }
+
+    // An invalid code is tried in both forms, and the first that leaves no comma out of place
+    // is sent, so that the frame keeps its alignment.
+    LineEncoder start = encoder_[lane];
+    for (int attempt = 0; attempt < (replaced && !control ? 2 : 1); ++attempt) {
+        encoder_[lane] = start;
         codes[0] = encoder_[lane].encode(0xbc, true);
-        for (int i = 0; i < 27; ++i)
-            codes[1 + i] = encoder_[lane].encode(body[i], false);
+        for (int i = 0; i < 27; ++i) {
+            if (i + 1 != replaced)
+                codes[1 + i] = encoder_[lane].encode(body[i], false);
+            else if (control)
+                codes[1 + i] = encoder_[lane].encode(0x1c, true);
+            else {
+                codes[1 + i] = INVALID_CODES[attempt];
+                encoder_[lane].set_disparity(INVALID_DISPARITY[attempt]);
+            }
+        }
         codes[28] = encoder_[lane].encode(uint8_t(crc >> 8), false);
         codes[29] = encoder_[lane].encode(uint8_t(crc), false);
         codes[30] = encoder_[lane].encode(0x00, false);
         codes[31] = encoder_[lane].encode(0x00, false);
+        if (!replaced)
+            return;
+
+        // comma search over every bit offset of the frame but the first
+        bool stray = false;
+        for (int offset = 1; offset <= 310 && !stray; ++offset) {
+            uint16_t window = 0;
+            for (int bit = 0; bit < 10; ++bit) {
+                int position = offset + bit;
+                window |= uint16_t((codes[position / 10] >> (position % 10)) & 1) << bit;
+            }
+            stray = window == COMMA_NEGATIVE || window == COMMA_POSITIVE;
+        }
+        if (!stray)
+            return;
     }
-    frames_.push_back(frame);
+    faults.push_back("board " + std::to_string(board_) + ": the code put in character " + std::to_string(replaced) +
+                     " makes a comma out of place");
+}
+
+bool FrontEnd::in_gap(int64_t time) {
+    bool inside = false;
+    for (size_t i = 0; i < gaps_.size();) {
+        if (gaps_[i].second <= time) {
+            gaps_.erase(gaps_.begin() + long(i));
+            continue;
+        }
+        inside |= gaps_[i].first <= time;
+        ++i;
+    }
+    return inside;
 }
 
 int64_t FrontEnd::next() const {
@@ -292,15 +431,17 @@ bool FrontEnd::fire(int64_t now) {
             frames_.pop_front();
             continue;
         }
+        bool held = !gaps_.empty() && in_gap(now);
         if (!clock_phase_) {
             int character = bit_ / 10;
             int position = bit_ % 10;
-            *pins_.lane0 = (frame.codes[0][character] >> position) & 1;
-            *pins_.lane1 = (frame.codes[1][character] >> position) & 1;
+            *pins_.lane0 = held ? 0 : (frame.codes[0][character] >> position) & 1;
+            *pins_.lane1 = held ? 0 : (frame.codes[1][character] >> position) & 1;
             clock_phase_ = true;
         } else {
-            *pins_.clk = (bit_ & 1) ? 0 : 1;
-            edge = true;
+            uint8_t level = held || (bit_ & 1) ? 0 : 1;
+            edge |= *pins_.clk != level;
+            *pins_.clk = level;
             clock_phase_ = false;
             if (++bit_ == 320) {
                 bit_ = 0;

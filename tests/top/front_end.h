@@ -16,6 +16,10 @@ struct FrontEndPins {
     const uint8_t *sync;
 };
 
+// Faults put into one lane frame: another index with a matching CRC, a bit flipped after the
+// CRC is computed, or an invalid code or K28.0 in place of a character
+enum class FaultKind { WRONG_INDEX, BIT_FLIP, INVALID_CODE, K28_0 };
+
 struct FrontEndTiming {
     double latency_ps;              // sample clock edge to the start of its frame
     double wander_ps;               // amplitude of the sinusoidal phase wander
@@ -34,10 +38,15 @@ public:
     int64_t next() const override;
     bool fire(int64_t now) override;
 
-    void restart_run();
+    void restart_run(bool keep_count = false);
+    void hold_lock_until(int64_t time) { hold_until_ = time; }
     void add_crc_error(int ping, int index, int lane);
     void add_link_stop(int ping, int index, int samples);
     void add_missed_marker(int ping, int index);
+    void add_frame_fault(int ping, int index, int lane, FaultKind kind, int character, int value);
+    void add_count_jump(int ping, int index, int step);
+    void add_clock_stops(int ping, int index, const std::vector<int> &clocks);
+    void add_clock_gap(int64_t start, int64_t end);
 
     std::vector<int> pending_triggers(const std::vector<CaseEvent> &events) const;
     int run_ping() const { return run_ping_; }
@@ -52,8 +61,15 @@ public:
     bool stopped() const { return stop_remaining_ > 0; }
 
     std::vector<std::string> faults;
+    std::vector<std::string> notes;
 
 private:
+    struct LaneFault {
+        int lane;
+        FaultKind kind;
+        int character;
+        int value;
+    };
     struct PendingSample {
         int64_t time;
         int64_t index;
@@ -61,6 +77,8 @@ private:
         int16_t samples[24];
         bool corrupt[2];
         bool send;
+        std::vector<LaneFault> lane_faults;
+        std::vector<int> clock_stops;   // clk_dsp clocks from the frame's start: run, stop, run, ..., stop
     };
     struct Frame {
         int64_t start;
@@ -68,7 +86,7 @@ private:
         uint16_t codes[2][32];
         bool send;
     };
-    enum class TriggerKind { CRC_ERROR, LINK_STOP, MISSED_MARKER };
+    enum class TriggerKind { CRC_ERROR, LINK_STOP, MISSED_MARKER, FRAME_FAULT, COUNT_JUMP, CLOCK_STOPS };
     struct Trigger {
         TriggerKind kind;
         int ping;
@@ -76,6 +94,8 @@ private:
         int lane;
         int samples;
         bool done;
+        LaneFault fault;
+        std::vector<int> clocks;
     };
 
     int board_;
@@ -108,7 +128,9 @@ private:
     std::vector<Trigger> triggers_;
     int stop_remaining_ = 0;
     int skip_marker_ = -1;          // trigger whose marker is to be missed
-    int64_t index_offset_ = 0;      // sent index minus index_ after a missed marker
+    int64_t index_offset_ = 0;      // sent index minus index_ after a missed marker or a count jump
+    int64_t hold_until_ = -1;       // sample clock gaps before this time keep the lock
+    std::deque<std::pair<int64_t, int64_t>> gaps_;  // forwarded clock and lanes held low
 
     // serializer
     LineEncoder encoder_[2];
@@ -121,6 +143,8 @@ private:
     double frame_start(int64_t sample_time) const;
     void take_sample(int64_t now);
     void queue_frame(const PendingSample &sample, int64_t start, int64_t end);
+    void encode_lane(const PendingSample &sample, int lane, uint16_t *codes);
+    bool in_gap(int64_t time);
     void lose_lock();
     void decode_sync_bit(int first, int second);
 };

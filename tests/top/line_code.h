@@ -8,6 +8,7 @@ class LineEncoder {
 public:
     uint16_t encode(uint8_t value, bool control);
     void reset() { disparity_ = -1; }
+    void set_disparity(int disparity) { disparity_ = disparity; }
     int disparity() const { return disparity_; }
 
 private:

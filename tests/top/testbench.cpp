@@ -172,8 +172,9 @@ private:
     void service_events();
     void poll_status();
     std::vector<ControlEntry> destination_rewrite() const;
-    void event_reset_dsp();
+    void event_reset_dsp(int clocks);
     void event_reset_link(int board);
+    void event_restart_stop(const CaseEvent &event);
     void event_reset_eth_rx();
     void event_reset_eth_tx();
     void event_table_load(const CaseEvent &event);
@@ -317,11 +318,32 @@ Bench::Bench(const CaseConfig &config, const Options &options) : config_(config)
             boards_[argument0]->add_link_stop(event.ping, event.index, std::atoi(event.words[1].c_str()));
         else if (event.kind == "missed_marker")
             boards_[argument0]->add_missed_marker(event.ping, event.index);
+        else if (event.kind == "wrong_index")
+            boards_[argument0]->add_frame_fault(event.ping, event.index, std::atoi(event.words[1].c_str()),
+                                                FaultKind::WRONG_INDEX, 0, std::atoi(event.words[2].c_str()));
+        else if (event.kind == "bit_flip")
+            boards_[argument0]->add_frame_fault(event.ping, event.index, std::atoi(event.words[1].c_str()),
+                                                FaultKind::BIT_FLIP, std::atoi(event.words[2].c_str()),
+                                                std::atoi(event.words[3].c_str()));
+        else if (event.kind == "code_error")
+            boards_[argument0]->add_frame_fault(event.ping, event.index, std::atoi(event.words[1].c_str()),
+                                                event.words[3] == "K28.0" ? FaultKind::K28_0 : FaultKind::INVALID_CODE,
+                                                std::atoi(event.words[2].c_str()), 0);
+        else if (event.kind == "count_jump")
+            boards_[argument0]->add_count_jump(event.ping, event.index, std::atoi(event.words[1].c_str()));
+        else if (event.kind == "clock_stop") {
+            std::vector<int> clocks;
+            for (size_t i = 1; i < event.words.size(); ++i)
+                clocks.push_back(std::atoi(event.words[i].c_str()));
+            boards_[argument0]->add_clock_stops(event.ping, event.index, clocks);
+        }
     }
+    static const char *const front_end_kinds[] = {"crc_error", "link_stop", "missed_marker", "wrong_index", "bit_flip",
+                                                  "code_error", "count_jump", "clock_stop"};
     event_done_.assign(config_.events.size(), false);
     for (size_t i = 0; i < config_.events.size(); ++i)
-        event_done_[i] = config_.events[i].kind == "crc_error" || config_.events[i].kind == "link_stop" ||
-                         config_.events[i].kind == "missed_marker";
+        for (const char *kind : front_end_kinds)
+            event_done_[i] = event_done_[i] || config_.events[i].kind == kind;
 
     top_->eval();
 }
@@ -862,13 +884,15 @@ void Bench::service_events() {
         if (event.kind == "reset") {
             const std::string &domain = event.words[0];
             if (domain == "dsp")
-                event_reset_dsp();
+                event_reset_dsp(event.words.size() > 1 ? std::atoi(event.words[1].c_str()) : 0);
             else if (domain == "eth_rx")
                 event_reset_eth_rx();
             else if (domain == "eth_tx")
                 event_reset_eth_tx();
             else
                 event_reset_link(domain[4] - '0');
+        } else if (event.kind == "restart_stop") {
+            event_restart_stop(event);
         } else if (event.kind == "table_load_during_sync") {
             event_table_load(event);
         } else if (event.kind == "repeated_commit") {
@@ -928,21 +952,26 @@ std::vector<ControlEntry> Bench::destination_rewrite() const {
     return entries;
 }
 
-void Bench::event_reset_dsp() {
+// A reset of CLOCKS clk_dsp clocks is short enough for the front ends to keep their lock and
+// count through the stop of the sample clock. The default 5 us reset makes them relock.
+void Bench::event_reset_dsp(int clocks) {
     host_->allow_losses_until(NEVER);
     host_->send_control(1, destination_rewrite(), host_->new_sequence());
     run_for(2 * US);
     set_flash_cut(true);
     top_->reset_n = 0;
-    for (auto &board : boards_)
-        board->restart_run();
+    for (auto &board : boards_) {
+        board->restart_run(clocks > 0);
+        if (clocks > 0)
+            board->hold_lock_until(now_ + int64_t(clocks + 240) * 31250 / 3);
+    }
     host_->new_epoch();
     restarts_known_ = false;
     tx_counters_known_ = false;
     tx_lost_known_ = false;
     pll_b_drops_ = 0;
     golden_refusals_ = 0;
-    run_for(5 * US);
+    run_for(clocks > 0 ? int64_t(clocks) * 31250 / 3 : 5 * US);
     top_->reset_n = 1;
     pps_model_release();
     if (!run_until([&] { return hook_reset("dsp") == 0 && hook_reset("eth_rx") == 0; }, 10 * US, "the clk_dsp reset to end", 1))
@@ -970,6 +999,49 @@ void Bench::event_reset_link(int board) {
     }
     if (!locked)
         fault("link " + std::to_string(board) + " did not relock within 1 ms of its restart");
+}
+
+// The host restarts one board, and its forwarded clock stops DELAY clocks after the link reset
+// asserts, so the stop falls while the link waits for lock. The link must relock within 1 ms
+// of the clock's return.
+void Bench::event_restart_stop(const CaseEvent &event) {
+    int board = std::atoi(event.words[0].c_str());
+    int64_t delay = std::atoll(event.words[1].c_str()), length = std::atoll(event.words[2].c_str());
+    std::string domain = "link" + std::to_string(board);
+    if (hook_reset(domain) < 0) {
+        fault("no reset hook in this build, so the stop cannot be placed after the restart");
+        return;
+    }
+    uint32_t sequence = host_->new_sequence();
+    host_->send_control(1, {{REG_CONTROL, 1u | (1u << (4 + board))}}, sequence);
+    if (!run_until([&] { return hook_reset(domain) == 1; }, 300 * US, "the link restart to assert", 1))
+        return;
+    int64_t start = now_ + delay * 31250 / 3;
+    int64_t end = start + length * 31250 / 3;
+    boards_[board]->add_clock_gap(start, end);
+    char text[160];
+    std::snprintf(text, sizeof text, "link %d restarted, its forwarded clock stopped from %.3f us to %.3f us", board,
+                  double(start) / US, double(end) / US);
+    note(text);
+    if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the reply to the link restart", 16))
+        return;
+    const ControlReply &reply = host_->reply(sequence);
+    if (reply.status != 0 || reply.entry_status.empty() || reply.entry_status[0] != 0)
+        fault("link restart write refused");
+
+    run_until([&] { return now_ >= end; }, end - now_ + US, "the forwarded clock's return");
+    std::vector<uint32_t> values;
+    bool locked = false;
+    for (int poll = 0; poll < 40 && !locked && !timed_out_; ++poll) {
+        run_for(25 * US);
+        if (!read_registers({REG_STATUS}, values, "STATUS after the clock's return"))
+            return;
+        locked = (values[0] >> board) & 1;
+    }
+    if (!locked)
+        fault("link " + std::to_string(board) + " did not relock within 1 ms of its clock's return");
+    else
+        note("link " + std::to_string(board) + " locked again after its clock's return");
 }
 
 void Bench::event_reset_eth_rx() {
@@ -1505,6 +1577,12 @@ bool Bench::run_complete() const {
 
 // FINAL CHECKS
 
+static std::string range_text(const CounterExpectation *expectation) {
+    if (expectation->low == expectation->high)
+        return std::to_string(expectation->low);
+    return std::to_string(expectation->low) + " to " + std::to_string(expectation->high);
+}
+
 void Bench::final_checks() {
     // PPS stamps: every beam packet's stamp was compared with the model as it arrived
     if (host_->stamps) {
@@ -1559,7 +1637,7 @@ void Bench::final_checks() {
         }
         if (event.kind == "missed_marker")
             ++missing_runs[std::atoi(event.words[0].c_str())];
-        if (event.kind == "link_stop")
+        if (event.kind == "link_stop" || event.kind == "clock_stop" || event.kind == "restart_stop")
             ++link_losses[std::atoi(event.words[0].c_str())];
         if (event.kind == "reset" && event.words[0].compare(0, 4, "link") == 0)
             ++link_losses[event.words[0][4] - '0'];
@@ -1606,19 +1684,36 @@ void Bench::final_checks() {
         }
         // every stop or reset takes the link out of use exactly once
         uint32_t restarted = restarts - link_restarts_before_[board];
-        if (restarts_known_ && restarted != uint32_t(link_losses[board] + missing_runs[board]))
+        const CounterExpectation *given = config_.counter_expectation(board, "restarts");
+        if (given && restarts_known_ && (restarted < given->low || restarted > given->high))
+            fault("LINK_RESTARTS of board " + std::string(1, char('A' + board)) + " grew by " + std::to_string(restarted) +
+                  ", expected " + range_text(given));
+        if (!given && restarts_known_ && restarted != uint32_t(link_losses[board] + missing_runs[board]))
             fault("LINK_RESTARTS of board " + std::string(1, char('A' + board)) + " grew by " + std::to_string(restarted) +
                   ", expected " + std::to_string(link_losses[board] + missing_runs[board]));
+
+        // The case's own figures replace the rules below, counter by counter.
+        static const char *const names[] = {"crc", "code", "index", "missing"};
+        static const char *const registers[] = {"LINK_CRC_ERRORS", "LINK_CODE_ERRORS", "LINK_INDEX_ERRORS", "LINK_MISSING"};
+        const uint32_t counts[] = {crc, code, index, missing};
+        bool own[4] = {};
+        for (int i = 0; i < 4; ++i) {
+            given = config_.counter_expectation(board, names[i]);
+            own[i] = given != nullptr;
+            if (given && (counts[i] < given->low || counts[i] > given->high))
+                fault(std::string(registers[i]) + " of board " + std::string(1, char('A' + board)) + " is " +
+                      std::to_string(counts[i]) + ", expected " + range_text(given));
+        }
         if (link_losses[board])
             continue;
-        if (crc != uint32_t(crc_events[board]))
+        if (!own[0] && crc != uint32_t(crc_events[board]))
             fault("LINK_CRC_ERRORS of board " + std::string(1, char('A' + board)) + " is " + std::to_string(crc) +
                   ", the front end corrupted " + std::to_string(crc_events[board]));
         uint32_t wanted_missing = uint32_t(12 * crc_events[board] + 384 * missing_runs[board]);
-        if (missing != wanted_missing)
+        if (!own[3] && missing != wanted_missing)
             fault("LINK_MISSING of board " + std::string(1, char('A' + board)) + " is " + std::to_string(missing) +
                   ", expected " + std::to_string(wanted_missing) + " (12 per failed frame, 384 per missing run, no stale reads)");
-        if (code != 0 || index != 0)
+        if ((!own[1] && code != 0) || (!own[2] && index != 0))
             fault("code or index errors on board " + std::string(1, char('A' + board)) + ", whose link was not disturbed");
     }
 
@@ -2071,7 +2166,7 @@ int Bench::run() {
                 break;
             service_events();
             host_->front_end_ping = board.sync_seen() ? board.run_ping() : -1;
-            if (board.sync_seen() && board.run_ping() != reported) {
+            if (board.sync_seen() && board.run_ping() >= 0 && board.run_ping() != reported) {
                 reported = board.run_ping();
                 auto wall = std::chrono::steady_clock::now();
                 double seconds = std::chrono::duration<double>(wall - last_wall).count();
@@ -2107,9 +2202,12 @@ int Bench::run() {
         }
     }
 
-    for (auto &board : boards_)
+    for (auto &board : boards_) {
+        for (const std::string &text : board->notes)
+            note(text);
         for (const std::string &text : board->faults)
             fault(text);
+    }
     for (const std::string &text : host_->faults)
         faults_.push_back(text);
     for (auto &board : boards_)

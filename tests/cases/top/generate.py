@@ -331,6 +331,112 @@ def link_restart_before_sync():
     return config, TONES, notes, {1: (0x01, 0xEF), 2: (0x00, 0xEF), 3: 0x00}
 
 
+# LINK INDEX AND LOCK CASES
+# Two pings of 200 output periods with a window of 100. Faults that take a board out of use fall
+# in ping 0, whose flags are checked but whose beams are not compared, and the board must be back
+# in use for ping 1. The link counters of every faulted board are the model's (expect_counter).
+
+def link_index_after_start():
+    config = base_case(55, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 2000, "link_stop", 0, 30), event(0, 2030, "wrong_index", 0, 0, 2030 + 0x105),
+                     event(0, 3000, "link_stop", 1, 30), event(0, 3030, "bit_flip", 1, 0, 2, 2),
+                     event(0, 4000, "link_stop", 2, 30), event(0, 4030, "code_error", 2, 0, 2, "invalid")]
+    notes = ["Boards A, B and C stop for 30 sample periods in ping 0 while their front ends count on.",
+             "In the first lane 0 frame after the clock returns, the index is off by 0x105 with a good",
+             "CRC (A), has bit 2 of its low byte flipped (B) or has an invalid code in its low byte (C).",
+             "None of these is a multiple of 32 away from the true index. Each link locks one frame",
+             "later than a clean one and rejoins at sync 1, so ping 1 is valid."]
+    flags = [(0, s, 0x01, 0x01) for s in range(4)]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: (0x00, 0xEF)}, flags
+
+
+def link_stop_during_start():
+    config = base_case(56, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 2000, "clock_stop", 2, 0, 2400, 300, 2400),
+                     event(0, 3000, "clock_stop", 0, 70, 800, 25, 800),
+                     event(0, 4000, "clock_stop", 3, 70, 800, 575, 800),
+                     event(0, 5000, "restart_stop", 1, 220, 2400)]
+    notes = ["Board C's forwarded clock stops for 2,400 clk_dsp clocks, runs for 300 and stops for",
+             "2,400 more. Boards A and D stop for 800 clocks from 70 clocks into a frame, run for 25",
+             "and 575 clocks, the ends of the run times that left a link unlocked, and stop for 800",
+             "more. The host restarts board B, whose clock stops for 2,400 clocks from 220 clocks",
+             "after its link reset asserts. Every second stop comes while the link waits for lock.",
+             "Each board locks after its clock's last return and rejoins at sync 1."]
+    flags = [(0, s, 0x01, 0x01) for s in range(4)]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: (0x00, 0xEF)}, flags
+
+
+def link_index_at_sync():
+    config = base_case(57, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(1, 0, "wrong_index", 0, 0, 0x2345), event(1, 0, "bit_flip", 1, 0, 2, 4)]
+    notes = ["At sync 1, board A's lane 0 frame of index 0 carries index 0x2345 with a good CRC, and",
+             "board B's has bit 4 of its low index byte flipped, so its CRC fails too. Each costs",
+             "that frame only, and the next frame, index 1, is taken. Ping 1 is valid with samples",
+             "missing."]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: 0x10}
+
+
+def link_zero_mid_ping():
+    config = base_case(58, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(1, 224, "code_error", 3, 0, 2, "invalid"), event(1, 2048, "bit_flip", 2, 0, 1, 3),
+                     event(1, 3200, "wrong_index", 1, 0, 0)]
+    notes = ["In ping 1, board D's lane 0 frame 224 has an invalid code in its low index byte, which",
+             "decodes as 0x00, board C's frame 2,048 has bit 3 of its high index byte flipped, so it",
+             "reads 0 with a failing CRC, and board B's frame 3,200 carries index 0 with a good CRC.",
+             "Each costs that frame only, and ping 1 is valid with samples missing."]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: 0x10}
+
+
+def link_count_kept_through_reset():
+    config = base_case(59, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 1500, "reset", "dsp", 60)]
+    notes = ["reset_n is held low for 60 clocks in ping 0. The front ends keep their lock and count",
+             "through the stop of the sample clock, with flag bit 0 set, so at the first sync of the",
+             "restarted run each index goes to 0 from a count that is not a multiple of 32. Every",
+             "board is in use from that sync plus L, and ping 0 of the restarted run is valid."]
+    flags = [(0, s, 0x00, 0x7F) for s in range(4)]
+    config.expect_links_out = [(0, 0), (1, 0)]
+    return config, TONES, notes, {1: 0x00}, flags
+
+
+def link_count_jump():
+    config = base_case(60, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 3000, "count_jump", 2, 7)]
+    notes = ["In ping 0 board C's index jumps by 7 and counts on from there. The link refuses five",
+             "frames on each lane, loses lock and relocks in ping 0. At sync 1 its index goes to 0",
+             "from 7,006, and board C rejoins there, so ping 1 is valid."]
+    flags = [(0, s, 0x01, 0x01) for s in range(4)]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: (0x00, 0xEF)}, flags
+
+
+def link_lock_weight():
+    config = base_case(61, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 2000, "code_error", 3, 0, 5, "invalid"), event(0, 2010, "code_error", 3, 0, 8, "invalid"),
+                     event(0, 2020, "code_error", 3, 0, 11, "invalid"), event(0, 2030, "code_error", 3, 0, 14, "invalid"),
+                     event(0, 2040, "code_error", 3, 0, 17, "invalid"),
+                     event(1, 41, "bit_flip", 1, 1, 2, 0), event(1, 61, "bit_flip", 1, 1, 2, 0),
+                     event(1, 81, "bit_flip", 1, 1, 2, 0),
+                     event(1, 4000, "code_error", 0, 0, 9, "invalid"), event(1, 4020, "code_error", 0, 0, 14, "K28.0"),
+                     event(1, 4040, "code_error", 0, 0, 21, "invalid"),
+                     event(1, 4500, "code_error", 3, 0, 6, "invalid"), event(1, 4510, "code_error", 3, 0, 27, "K28.0"),
+                     event(1, 4520, "bit_flip", 3, 0, 12, 3), event(1, 4530, "crc_error", 3, 0),
+                     event(1, 5001, "code_error", 2, 0, 2, "invalid"), event(1, 5030, "code_error", 2, 0, 1, "invalid")]
+    notes = ["In ping 1, three lane 0 frames of board A within 64 carry an invalid code or K28.0 in a",
+             "sample character, board B's lane 1 frames 41, 61 and 81 have bit 0 of the low index byte",
+             "flipped, board C has two frames with an invalid code in an index character, and board D",
+             "has four bad frames of four kinds. Each bad frame counts once in the lock rule, so every",
+             "board stays in use with those frames missing. In ping 0 board D's fifth bad frame within",
+             "64 loses lock, and board D rejoins at sync 1."]
+    flags = [(0, s, 0x01, 0x01) for s in range(4)]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: 0x10}, flags
+
+
 # RESEND CASES
 # Ping 2's window runs from front-end index 3,120 (output period 78) to 11,120, and the slot of
 # ping 1 is claimed at sync 3. A resend entry's outcome is fixed where the line rate or the
@@ -540,6 +646,8 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          pps_time_stamps, flash_program_readback, flash_golden_erase_refused, flash_reset_mid_program,
          health_readback, dr22_late_front_end, dr23_missed_sync_marker, dr29_stop_in_history,
          dr29_rejoin_after_stop, link_stop_after_sync, link_restart_before_sync,
+         link_index_after_start, link_stop_during_start, link_index_at_sync, link_zero_mid_ping,
+         link_count_kept_through_reset, link_count_jump, link_lock_weight,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,
          pingstore_span_past_window, pingstore_stop_with_reads_in_flight,
@@ -580,6 +688,7 @@ def build(case, out_root):
     extra = made[4] if len(made) > 4 else []
     config.expect_entries = resend_expectations(case, config, made[5] if len(made) > 5 else {})
     table = tone_table(tones, config.table_period)
+    config.expect_counters = system.link_expectations(config, table)
     results = system.run_case(config, table)
 
     flags = []

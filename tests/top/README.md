@@ -68,6 +68,10 @@ One model per board watches `fe_x_sclk` and `fe_x_sync` and drives `fe_x_clk`, `
 - `late` adds whole sample periods to a board's latency from power-up. The frames stay clean and in order, and the forwarded clock starts with the first of them.
 - `missed_marker` makes the board ignore one marker. The harness still counts the ping, so events and samples follow the true ping, but the frames carry the old ping's index plus the samples since the missed marker until the next marker restarts it at 0.
 - `crc_error` flips one bit of the CRC of that lane's frame. `link_stop` holds the forwarded clock and both lanes low for the frames from index Q on, keeps sampling meanwhile, and resumes with the next frame and the running disparity reset to negative.
+- `wrong_index` sends another index with a CRC that matches it, `bit_flip` flips a bit of a character after the CRC is computed, and `code_error` puts K28.0 or an invalid code in place of a character. The invalid code is 0101000111 or 1010111000 (abcdei fghj), which leave the running disparity positive and negative by the sub-block rule whatever it was before. The first that makes no comma out of place in the frame is sent, and the encoder carries on from its disparity, so it is the frame's only code error. If neither fits, the case fails.
+- `count_jump` adds its step to the index sent, until the next marker.
+- `clock_stop` and `restart_stop` hold the forwarded clock and both lanes low for a number of `clk_dsp` clocks. The serializer keeps time and running disparity meanwhile, so the bits in a stop are lost, and after a stop of whole sample periods the lanes carry on at the same bit of a frame.
+- After `reset dsp CLOCKS` the front ends keep their lock through the gap in the sample clock, and a frame under way is spread over the longer period. They keep their count and flag bit 0, and send zeros until the next marker.
 
 ## PHY and host model
 
@@ -146,11 +150,12 @@ Every reset is caused the way the hardware causes it. The end of a reset is take
 
 | Domain | Cause | Mid-traffic | First access |
 |---|---|---|---|
-| `clk_dsp` | `reset_n` low for 5 µs | beam packets and a 64-entry datagram on the line | a read of `ID`, `FLASH_STATUS`, `PLL_B_LOSSES` and `TEMPERATURE` whose first byte is on RXD at the first RXC edge after `rst_dsp` and `rst_eth_rx` have both ended. The first frame sent afterwards must be whole |
+| `clk_dsp` | `reset_n` low for 5 µs, or for the clocks that `reset dsp CLOCKS` gives | beam packets and a 64-entry datagram on the line | a read of `ID`, `FLASH_STATUS`, `PLL_B_LOSSES` and `TEMPERATURE` whose first byte is on RXD at the first RXC edge after `rst_dsp` and `rst_eth_rx` have both ended. The first frame sent afterwards must be whole |
 | link k | `CONTROL` bits 7:4 (restart) | the front end keeps sending | the front end sends in the first link clock. The link must relock within 1 ms. `LINK_RESTARTS` of that board grows by one per reset, and of no other board |
 | `eth_rx_clk` | RXC stopped for 4 µs after a falling edge | a 64-entry datagram cut on the line | the same read at the first RXC edge after `rst_eth_rx` ends, then the cut datagram again with its own sequence number |
 | `eth_tx_clk` | `sim_pll_b_locked` low for 2 µs while a frame is on TXD | beam packets | the same read at once. The first frame after the reset must be whole |
-| (link k) | `link_stop` events stop the forwarded clock | | |
+| (link k) | `link_stop` and `clock_stop` events stop the forwarded clock | | |
+| (link k) | `restart_stop`: `CONTROL` bits 7:4, then the forwarded clock stopped from a number of clocks after `link_rst` asserts | the front end keeps sending until the stop | the link must relock within 1 ms of the clock's return |
 
 The datagram on the line during a reset rewrites the beam destination with its own values, so it cannot change the spare set or flag a ping. A first-cycle access must be answered, or refused cleanly and answered when sent again, with status 0 for every entry. After a `clk_dsp` reset `FLASH_STATUS` and `PLL_B_LOSSES` must read 0. The run prints which it was and how many nanoseconds after the reset the first byte was taken.
 
@@ -193,9 +198,10 @@ The health registers are also read at the end of every run. `TEMPERATURE` must b
 |---|---|
 | `STATUS` | bits 10:0 all set, apart from the in-use bit of a `late` board, which is out of use again by the end of every ping |
 | `LINK_FE_STATUS[k]` | the flags character sent on both lanes |
-| `LINK_RESTARTS[k]` | grown since the ping enable by exactly the `link_stop`, `reset link<k>` and `missed_marker` events of board k, plus one per ping for a `late` board |
+| `LINK_RESTARTS[k]` | grown since the ping enable by exactly the `link_stop`, `clock_stop`, `restart_stop`, `reset link<k>` and `missed_marker` events of board k, plus one per ping for a `late` board |
 | `LINK_CRC_ERRORS[k]`, `LINK_MISSING[k]` | the case's CRC errors on board k, and 12 missing samples for each plus 384 for each missed marker or ping of a `late` board, when board k is not stopped or reset. Zero missing samples in every other ping is the DR-1 check |
 | `LINK_CODE_ERRORS[k]`, `LINK_INDEX_ERRORS[k]` | zero when board k is not stopped or reset |
+| any of these | the case's `expect_counter` line for that board and counter, in place of the rule above |
 | `REQUANT_SATURATIONS[s]` | non-zero exactly when a packet of sector s had flag bit 7 |
 | `DDC_SATURATIONS`, `LAG_CLAMPS` | total non-zero exactly when a packet had flag bit 5 or 6 |
 | `TX_DROPPED`, `TX_LOST` | the live sequence numbers missing at the host equal the growth of `TX_DROPPED` plus `TX_LOST` since the ping enable exactly. `TX_LOST` grows only with a transmit reset, and `TX_DROPPED` grows exactly when the case has `overflow` events |

@@ -27,6 +27,7 @@ from the bit-exact model in `model/`, so do not edit them. The generator checks 
 | `table_period T` | length of each element's table in `stimulus.bin` |
 | `noise_amp A`, `noise_seed X` | front-end noise, below |
 | `late BOARD PERIODS` | the board's frames leave PERIODS sample periods later than its own cable latency, from power-up, with nothing else changed. PERIODS is at least `align_latency` and at most 1,000, once per board |
+| `expect_counter BOARD COUNTER LOW HIGH` | a link counter of the board at the end of the run, from LOW to HIGH: `crc`, `code`, `index` and `missing` (LINK_CRC_ERRORS, LINK_CODE_ERRORS, LINK_INDEX_ERRORS and LINK_MISSING since the last `clk_dsp` reset) or `restarts` (the growth of LINK_RESTARTS since the ping enable). It replaces the testbench's own rule for that counter |
 | `expect_entry D I STATUS STATE LOW HIGH OUTCOME` | the result of entry I of resend datagram D (the `resend` events counted from 0 in file order): entry status, slot state, written-row mark from LOW to HIGH, and the end answer expected (below) |
 | `pps PERIOD_US` | drive the PPS pin with a 20 us pulse every PERIOD_US microseconds from 1 ms into the run (100 us to 2 s, so a case can scale the second down). Without it the pin stays low |
 | `event P Q KIND ARGS...` | an event at ping P, front-end sample index Q, below |
@@ -48,6 +49,12 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `crc_error BOARD LANE` | corrupt the CRC of that board and lane's frame with index Q of ping P | the frame's 12 samples are zero |
 | `link_stop BOARD SAMPLES` | stop the board's forwarded clock and both lanes from the frame with index Q for SAMPLES sample periods, then restart them. The front end resumes with the index it would have had | the board's samples are zero from index Q - 1, whose frame the stop cuts off before its CRC is checked, to the end of the ping in which the clock returns, because the link rejoins at the next sync. The clock must return at least 16 sample periods before a sync |
 | `missed_marker BOARD` | the board ignores the first sync marker after its own index Q of ping P. Its frames carry on from the old ping's index (P_s + q in the following ping, where P_s = 40 * ping_period) until the next marker, where the index restarts at 0 | the board's samples are zero for the whole ping whose marker was missed, because the link is restarted after 16 periods of missing reads and rejoins at the next sync |
+| `wrong_index BOARD LANE INDEX` | the lane frame with index Q carries INDEX (0 to 65,535) instead, with a CRC that matches it | the frame's 12 samples are zero. A locked link counts one index error |
+| `bit_flip BOARD LANE CHARACTER BIT` | flip bit BIT (0 to 7) of character CHARACTER (1 to 27) of the lane frame with index Q after its CRC is computed | the frame's 12 samples are zero. A locked link counts one CRC error, and one index error when the character is 1 or 2 |
+| `code_error BOARD LANE CHARACTER CODE` | send an invalid 8b/10b code or K28.0 (CODE `invalid` or `K28.0`) in character CHARACTER (1 to 27) of the lane frame with index Q | the frame's 12 samples are zero. A locked link counts one code error. An invalid code decodes as 0x00 and K28.0 as 0x1C, so unless the byte sent was that value the CRC fails, and in character 1 or 2 the index is refused too |
+| `count_jump BOARD STEP` | from the frame with index Q until the next marker, the board sends its index plus STEP | the board's samples are zero from Q to the end of the ping. Both lanes refuse five frames (10 index errors), lock is lost and the link rejoins at the next sync |
+| `clock_stop BOARD OFFSET STOP [RUN STOP ...]` | from OFFSET `clk_dsp` clocks after the start of the frame with index Q, hold the board's forwarded clock and both lanes low for STOP clocks, let them run for RUN clocks, and so on, ending with a stop. OFFSET is 0 or 16 to 79 | as `link_stop`, from Q - 1 with an OFFSET of 0 and from Q otherwise, to the end of the ping of the last return |
+| `restart_stop BOARD DELAY CLOCKS` | restart the board with its `CONTROL` restart bit, and stop its forwarded clock and lanes for CLOCKS `clk_dsp` clocks from DELAY clocks (0 to 8,000) after its link reset asserts, so that the stop falls while the link waits for lock. The link must lock again within 1 ms of the clock's return | as `reset link<k>` |
 | `reset DOMAIN` | assert that domain's reset (`dsp`, `link0` to `link3`, `eth_rx`, `eth_tx`) at that point in mid-traffic, and make a register access in the first cycle after it ends | see below |
 | `table_load_during_sync` | start writing a replacement steering table in which beam b of every sector takes the slope and rate of beam 63 - b, spread over several datagrams so that sync P+1 falls between two of them. After sync P+1 write COMMIT = P+1, which is refused, then COMMIT = P+2 | ping P+1 keeps the old table and is flagged steering kept. Pings from P+2 on use the new table |
 | `backpressure CYCLES` | hold the RGMII transmit path busy for CYCLES `eth_tx_clk` cycles, in a way that the testbench defines | no effect. No beam may be lost |
@@ -70,6 +77,10 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `flash_program_start SECTOR` | start a page program at the start of sector SECTOR and return once the flash is taking its data. A `reset dsp` at the same point must follow | no effect |
 | `flash_recover SECTOR` | after the reset, wait for the flash to finish, program the page again from the page buffer and read it back | no effect |
 | `health` | read the temperature, PLL and flash status registers | no effect |
+
+`reset dsp CLOCKS` holds `reset_n` low for CLOCKS `clk_dsp` clocks (1 to 480) instead of 5 us. The front ends keep their lock and their count through the stop of the sample clock, with flag bit 0 set, and send zeros until the first sync of the restarted run. The model is that of `reset dsp`.
+
+The frame faults, `count_jump`, `clock_stop` and `restart_stop` follow the index and lock rules of the link part of the interface document. One bad lane frame costs that frame wherever its index falls. Each bad frame counts once in the lock rule, and a 0 that the next frame shows was no sync counts once more, so a fifth bad frame in a lane's last 64 loses lock. Errors count only while the link is locked, so a fault in the first two frames after a clock's return counts nowhere. For every board with one of these events the generator writes `expect_counter` lines from `mbes_model.system.link_effects`. LINK_MISSING is left out after a stop, and after a lock loss it counts the bad frames read before the loss, which comes 2 to 4 periods after the sample of the frame that loses lock. The model refuses a fault while its board is out of use other than just after a clock's return, a 0 sent where Q is not a multiple of 32 (a possible sync goes into slot 0 and would cost the unread frame there too), and a lock loss in a compared ping, whose zeros it can place only to the frame.
 
 A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping. The image takes the board off the bus in the clock in which the host's restart arrives, which the model cannot place to the sample, so no compared filter history holds a link reset.
 
@@ -131,6 +142,13 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `dr29_rejoin_after_stop` | L = 16. Board B stops for one sample period in ping 1, and board A stops inside the history of ping 1's last range samples, with a failed lane 1 frame 10 samples earlier, and its clock returns 20 sample periods before sync 2 | 1 to 3 | ping 1 invalid, pings 2 and 3 valid |
 | `link_stop_after_sync` | board B stops 4 samples after sync 2, while the bus still carries ping 1's last L samples | 1 to 3 | ping 2 invalid, pings 1 and 3 valid |
 | `link_restart_before_sync` | board C stops inside ping 1's filter history and its clock returns exactly 16 sample periods before sync 2 | 1 to 3 | ping 1 invalid, pings 2 and 3 valid |
+| `link_index_after_start` | 2 pings of 200 periods, window 100. Boards A, B and C stop for 30 sample periods in ping 0, and the first lane 0 frame after each return has an index 0x105 too high with a good CRC, bit 2 of its low index byte flipped, or an invalid code in that byte | 1 | ping 0 invalid, ping 1 valid with links out 0 |
+| `link_stop_during_start` | 2 pings of 200 periods, window 100. In ping 0 board C's forwarded clock stops for 2,400 clocks, runs for 300 and stops for 2,400, boards A and D stop for 800 clocks, run for 25 and 575 and stop for 800, and board B is restarted and stops for 2,400 clocks from 220 clocks after its link reset asserts | 1 | ping 0 invalid, ping 1 valid with links out 0 |
+| `link_index_at_sync` | 2 pings of 200 periods, window 100. At sync 1 board A's lane 0 frame of index 0 carries index 0x2345 with a good CRC, and board B's has bit 4 of its low index byte flipped | 1 | samples missing |
+| `link_zero_mid_ping` | 2 pings of 200 periods, window 100. In ping 1 an invalid code in the low index byte of board D's frame 224, board C's frame 2,048 reading 0 with a failed CRC, and board B's frame 3,200 sent as 0 with a good CRC | 1 | samples missing |
+| `link_count_kept_through_reset` | 2 pings of 200 periods, window 100. `reset_n` low for 60 clocks in ping 0, with the front ends keeping their lock and count | 1 of the restarted run | pings 0 and 1 clear |
+| `link_count_jump` | 2 pings of 200 periods, window 100. Board C's index jumps by 7 in ping 0 | 1 | ping 0 invalid, ping 1 valid |
+| `link_lock_weight` | 2 pings of 200 periods, window 100. In ping 1 three bad lane frames within 64 on boards A and B, two on board C and four on board D, each with a code error, a flipped index bit or a failed CRC, and in ping 0 five on board D | 1 | ping 0 invalid, ping 1 samples missing |
 | `dr3_resend_overtaken` | four whole sectors of ping 1 asked for 0.75 ms before sync 3. Their own packets keep the line busy, and sync 3 stops entries 1 to 3 | 1 to 3 | all clear |
 | `dr3_resend_after_claim` | entries for pings 1 and 2 in the output period after sync 3. Ping 1 is not held, ping 2 is resent | 1 to 3 | all clear |
 | `dr18_resend_header_from_slot` | board C stops early in ping 2, and ping 1 sector 0 is resent during ping 2 with ping 1's own header | 1 to 3 | ping 2 invalid |
@@ -167,6 +185,15 @@ The beams do not depend on the base lag unless a lag clamps, so `dr17_settings_m
 A stopped board is used up to the frame before the one that the stop cuts off (specification, Link loss and ping validity), and the model zeroes it from index Q - 1. The two `dr29_*` cases put stops inside compared filter histories. In `dr29_stop_in_history` board C's frame at Q - 3 fails on both lanes and is read after board C has left use, so a drain that ended on the first period with no usable sample would lose Q - 2. In `dr29_rejoin_after_stop` board B's clock returns after one period, so its receiver writes frames again while its last samples are still being read, and board A's clock returns 20 sample periods before sync 2, 4 more than the parser's limit. On the RTL before the drain (commit `8759c0a`), with this testbench, `dr29_stop_in_history` gave 7,457 differing words and `dr29_rejoin_after_stop` 5,325. A copy of the RTL whose drain ends at the first period with no usable sample fails `dr29_stop_in_history` with 2,852 differing words and passes `dr29_rejoin_after_stop`. In `dr15_relock_after_sync` the history of one beam word (ping 1, sector 3, range sample 199) reaches sample 10,799, the frame that the stop cuts off, so that word changed with this rule.
 
 `link_stop_after_sync` and `link_restart_before_sync` put a stop at two places that the `dr29_*` cases leave out. In the first the stop falls in the L periods after a sync, when the bus still carries the old ping from frames received whole, so ping 1 must stay valid and intact. In the second the clock returns at the parser's limit of 16 sample periods before a sync, the least return time for which the interface document says the board rejoins at that sync.
+
+The `link_*` cases of the index and lock rules put every fault that takes a board out of use in ping 0, whose flags are checked but whose beams are not compared, and ping 1 shows that the board is back in use. The filter history of ping 1's window starts between samples 480 and 800, so the faulted frames at sync 1 and at 224 change only the counters and flags, while those at 2,048, 3,200 and later change the beams too.
+
+- In `link_index_after_start` the faulted frame is the first that the board sends after its clock returns, and the receiver aligns to it. With the fault one frame later instead, the link RTL before these rules (commit `df123b7`) recovers, because it takes its reference from the first frame.
+- In `link_stop_during_start` every second stop lasts whole sample periods, so the lane's character and frame alignment survive it. Boards A and D start their stops 70 clocks into a frame, so the next comma comes 10 clocks after the first return and the link takes an index within a run of 25 clocks. Board B's stop starts 220 clocks after its link reset asserts, while the link acquires.
+- In `link_count_kept_through_reset` the testbench prints each board's index before the first sync of the restarted run. It depends on how long the configuration takes, and the fault shows only where it is not a multiple of 32. In the runs of this case it was 2,142.
+- In `link_lock_weight` board D loses lock at its fifth bad frame in ping 0 and rejoins at sync 1, and its four bad frames in ping 1 (an invalid code, K28.0, a flipped sample bit and a failed CRC) keep lock.
+
+Every `link_*` case fails on the RTL of commit `df123b7`. There the first frame after a start-up fixes the lane's reference, a 0 is taken only where the expected index is in slot 0 and before its CRC is known, a stop while the monitor waits for lock is ignored, and a bad frame weighs its code errors plus one for a CRC error and one for an index error.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
