@@ -186,14 +186,14 @@ A stopped board is used up to the frame before the one that the stop cuts off (s
 
 `link_stop_after_sync` and `link_restart_before_sync` put a stop at two places that the `dr29_*` cases leave out. In the first the stop falls in the L periods after a sync, when the bus still carries the old ping from frames received whole, so ping 1 must stay valid and intact. In the second the clock returns at the parser's limit of 16 sample periods before a sync, the least return time for which the interface document says the board rejoins at that sync.
 
-The `link_*` cases of the index and lock rules put every fault that takes a board out of use in ping 0, whose flags are checked but whose beams are not compared, and ping 1 shows that the board is back in use. The filter history of ping 1's window starts between samples 480 and 800, so the faulted frames at sync 1 and at 224 change only the counters and flags, while those at 2,048, 3,200 and later change the beams too.
+The seven index and lock cases, `link_index_after_start` to `link_lock_weight` in the table, put every fault that takes a board out of use in ping 0, whose flags are checked but whose beams are not compared, and ping 1 shows that the board is back in use. The filter history of ping 1's window starts between samples 480 and 800, so the faulted frames at sync 1 and at 224 change only the counters and flags, while those at 2,048, 3,200 and later change the beams too.
 
 - In `link_index_after_start` the faulted frame is the first that the board sends after its clock returns, and the receiver aligns to it. With the fault one frame later instead, the link RTL before these rules (commit `df123b7`) recovers, because it takes its reference from the first frame.
 - In `link_stop_during_start` every second stop lasts whole sample periods, so the lane's character and frame alignment survive it. Boards A and D start their stops 70 clocks into a frame, so the next comma comes 10 clocks after the first return and the link takes an index within a run of 25 clocks. Board B's stop starts 220 clocks after its link reset asserts, while the link acquires.
 - In `link_count_kept_through_reset` the testbench prints each board's index before the first sync of the restarted run. It depends on how long the configuration takes, and the fault shows only where it is not a multiple of 32. In the runs of this case it was 2,142.
 - In `link_lock_weight` board D loses lock at its fifth bad frame in ping 0 and rejoins at sync 1, and its four bad frames in ping 1 (an invalid code, K28.0, a flipped sample bit and a failed CRC) keep lock.
 
-Every `link_*` case fails on the RTL of commit `df123b7`. There the first frame after a start-up fixes the lane's reference, a 0 is taken only where the expected index is in slot 0 and before its CRC is known, a stop while the monitor waits for lock is ignored, and a bad frame weighs its code errors plus one for a CRC error and one for an index error.
+Each of the seven fails on the link RTL of commit `df123b7`, which these rules replace.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
