@@ -190,7 +190,7 @@ The seven index and lock cases, `link_index_after_start` to `link_lock_weight` i
 
 - In `link_index_after_start` the faulted frame is the first that the board sends after its clock returns, and the receiver aligns to it. With the fault one frame later instead, the link RTL before these rules (commit `df123b7`) recovers, because it takes its reference from the first frame.
 - In `link_stop_during_start` every second stop lasts whole sample periods, so the lane's character and frame alignment survive it. Boards A and D start their stops 70 clocks into a frame, so the next comma comes 10 clocks after the first return and the link takes an index within a run of 25 clocks. Board B's stop starts 220 clocks after its link reset asserts, while the link acquires.
-- In `link_count_kept_through_reset` the testbench prints each board's index before the first sync of the restarted run. It depends on how long the configuration takes, and the fault shows only where it is not a multiple of 32. In the runs of this case it was 2,142.
+- In `link_count_kept_through_reset` the testbench prints each board's index before the first sync of the restarted run. It depends on how long the configuration takes, and the fault shows only where it is not a multiple of 32. It was 2,142 in runs with seeds 0, 1 and 2.
 - In `link_lock_weight` board D loses lock at its fifth bad frame in ping 0 and rejoins at sync 1, and its four bad frames in ping 1 (an invalid code, K28.0, a flipped sample bit and a failed CRC) keep lock.
 
 Each of the seven fails on the link RTL of commit `df123b7`, which these rules replace.
