@@ -10,7 +10,8 @@ cases_dir = os.path.join(root, "tests", "cases", "crossings")
 check = os.path.join(root, "tools", "check_crossings.py")
 build = os.path.join(root, os.environ.get("CROSSINGS_BUILD", "build/crossing_cases"))
 
-DEFINES = {"clean": [], "unlisted": ["-DPLANT_UNLISTED"], "logic": ["-DPLANT_LOGIC"]}
+DEFINES = {"clean": [], "unlisted": ["-DPLANT_UNLISTED"], "logic": ["-DPLANT_LOGIC"],
+           "reset_source": ["-DPLANT_RESET_SOURCE"]}
 SOURCES = ["rtl/common/sync_bit.v", "rtl/common/pulse_sync.v", "rtl/common/reset_sync.v",
            "tests/cases/crossings/pair.v"]
 

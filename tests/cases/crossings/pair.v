@@ -52,6 +52,29 @@ module crossing_pair (
         block[block_address] <= {count, held, gray, spare, spare, 2'b01};
     end
 
+    // FLAGGED RESET
+    // A clk_b reset asserted by the clk_a reset or a clk_a flag, the shape of the receive reset
+
+    reg quiet;                          // stands for the stopped-RXC flag
+    always @(posedge clk_a or posedge rst_a)
+        if (rst_a)
+            quiet <= 1'b0;
+        else
+            quiet <= spare[2];
+
+`ifdef PLANT_RESET_SOURCE
+    // a further clk_a register into the same synchronizer
+    reg extra_reset;
+    always @(posedge clk_a)
+        extra_reset <= spare[3];
+    wire quiet_reset_in = rst_a | quiet | extra_reset;
+`else
+    wire quiet_reset_in = rst_a | quiet;
+`endif
+
+    wire rst_quiet;
+    reset_sync reset_quiet (.clk(clk_b), .rst_in(quiet_reset_in), .rst_out(rst_quiet));
+
     // DESTINATION SIDE
 
     wire [3:0] gray_synced;
@@ -94,6 +117,13 @@ module crossing_pair (
         block_out    <= block_word;
     end
 
+    reg [3:0] quiet_count;
+    always @(posedge clk_b or posedge rst_quiet)
+        if (rst_quiet)
+            quiet_count <= 4'd0;
+        else
+            quiet_count <= quiet_count + 4'd1;
+
 `ifdef PLANT_UNLISTED
     // a source register read straight into destination logic
     wire [3:0] direct = count;
@@ -105,7 +135,8 @@ module crossing_pair (
         if (rst_b)
             led <= 4'd0;
         else
-            led <= gray_synced ^ captured ^ note ^ direct ^ {3'd0, pps_synced} ^ block_out[17:14] ^ block_out[3:0];
+            led <= gray_synced ^ captured ^ note ^ direct ^ {3'd0, pps_synced} ^ block_out[17:14] ^ block_out[3:0] ^
+                   quiet_count;
 
 endmodule
 `default_nettype wire
