@@ -16,7 +16,7 @@ EVENT_KINDS = {
     "resend": None, "resend_repeat": 0, "resend_late_repeat": 1, "two_hosts": 0,
     "host_table_eviction": 0, "window_limit": 0,
     "flash_program": 2, "flash_golden": 1, "flash_program_start": 1, "flash_recover": 1, "health": 0,
-    "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1,
+    "pps_stop": 0, "pps_resume": 0, "pps_at_sync": 0, "missed_marker": 1, "pll_b_loss": 1,
 }
 LATE_LIMIT = 1000                  # sample periods
 RELOCK_PERIODS = 16                # least time from a link clock's return to the next sync
@@ -56,6 +56,7 @@ class CaseConfig:
     expect_entries: list = field(default_factory=list)  # (datagram, entry, status, state, mark low, mark high, outcome)
     pps_period_us: int = 0
     late: list = field(default_factory=lambda: [0] * BOARDS)  # sample periods per board
+    phy_reset: tuple = ()  # clk_dsp clocks after the first clk_dsp reset release, least width in us
 
     @property
     def ping_samples(self):
@@ -82,6 +83,8 @@ def parse_config(text):
             setattr(config, word, integers(1)[0])
         elif word == "pps":
             config.pps_period_us = integers(1)[0]
+        elif word == "phy_reset":
+            config.phy_reset = tuple(integers(2))
         elif word == "late":
             board, periods = integers(2)
             if not 0 <= board < BOARDS or config.late[board] or periods < 1:
@@ -159,6 +162,8 @@ def check_config(config):
                 raise ValueError("settings %s out of range" % event.args)
         if event.kind == "missed_marker" and not 0 <= event.args[0] < BOARDS:
             raise ValueError("missed_marker needs a board 0 to 3")
+        if event.kind == "pll_b_loss" and not 1 <= event.args[0] <= 10000000:
+            raise ValueError("pll_b_loss needs 1 to 10,000,000 ns")
         if event.kind == "link_stop":
             # A link whose clock returns shortly before a sync may or may not have relocked by
             # then, so the ping in which it rejoins would depend on the testbench's timing.
@@ -199,6 +204,8 @@ def format_config(config, comments=()):
               "noise_seed %d" % config.noise_seed, "pings %d" % config.pings]
     if config.pps_period_us:
         lines.append("pps %d" % config.pps_period_us)
+    if config.phy_reset:
+        lines.append("phy_reset %d %d" % config.phy_reset)
     lines += ["late %d %d" % (b, n) for b, n in enumerate(config.late) if n]
     lines += ["compare %d" % p for p in config.compare]
     lines += ["expect_flags %d %d %02x %02x" % item for item in config.expect_flags]

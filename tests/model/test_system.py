@@ -47,7 +47,8 @@ def test_minimum_transmit_lead(lead, clean):
 def test_config_round_trip(tmp_path):
     config, table = small_case()
     config.events = [system.Event(1, 100, "reset", ["link2"]), system.Event(1, 5, "crc_error", [3, 1]),
-                     system.Event(0, 7, "missed_marker", [0])]
+                     system.Event(0, 7, "missed_marker", [0]), system.Event(1, 9, "pll_b_loss", [24])]
+    config.phy_reset = (1 << 20, 10000)
     config.expect_flags = [(1, 2, 0x10, 0x11)]
     config.expect_links_out = [(1, 0xc)]
     config.late[3] = 30
@@ -63,7 +64,8 @@ def test_config_round_trip(tmp_path):
                                   "late 1 20\nlate 1 30", "late 1", "event 1 2 missed_marker 4",
                                   "event 1 2 missed_marker", "expect_links_out 1 10", "expect_links_out 4 1",
                                   "expect_links_out 1", "event 1 100 link_stop 4 50", "event 1 100 link_stop 0 0",
-                                  "event 1 11900 link_stop 0 85", "event 0 11000 link_stop 2 12990"])
+                                  "event 1 11900 link_stop 0 85", "event 0 11000 link_stop 2 12990",
+                                  "event 1 2 pll_b_loss 0", "event 1 2 pll_b_loss", "phy_reset 1048576"])
 def test_config_errors(line):
     text = "ping_period 300\nwindow 200\npings 4\n" + line + "\n"
     with pytest.raises(ValueError):

@@ -164,6 +164,11 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
             config.slope[numbers[0]][numbers[1]] = int32_t(numbers[2]);
             config.rate[numbers[0]][numbers[1]] = int32_t(numbers[3]);
             config.steer_given[numbers[0]][numbers[1]] = true;
+        } else if (key == "phy_reset") {
+            if (!numeric(1, 2) || numbers[0] < 1 || numbers[0] > (int64_t(1) << 30) || numbers[1] < 1 || numbers[1] > 1000000)
+                return fail("phy_reset needs CLOCKS (1 to 2^30) and WIDTH_US (1 to 1,000,000)");
+            config.phy_reset_clocks = numbers[0];
+            config.phy_reset_width_us = numbers[1];
         } else if (key == "late") {
             if (!numeric(1, 2) || numbers[0] < 0 || numbers[0] > 3 || numbers[1] < 1 || numbers[1] > 1000)
                 return fail("late needs a board and 1 to 1000 sample periods");
@@ -244,6 +249,9 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
             } else if (event.kind == "resend_late_repeat") {
                 if (!arguments(1) || (event.words[0] != "read" && event.words[0] != "poll"))
                     return fail("resend_late_repeat needs read or poll");
+            } else if (event.kind == "pll_b_loss") {
+                if (!arguments(1) || !small_number(0, 1, 10000000))
+                    return fail("pll_b_loss needs NANOSECONDS (1 to 10,000,000)");
             } else if (event.kind == "backpressure" || event.kind == "overflow") {
                 if (!arguments(1) || !small_number(0, 1, 10000000))
                     return fail(event.kind + " needs CYCLES");

@@ -18,7 +18,7 @@ struct CaseEvent {
                                     // repeated_commit, table_half_load, stale_commit, settings, resend, resend_repeat,
                                     // pps_stop, pps_resume, pps_at_sync, flash_program, flash_golden,
                                     // flash_program_start, flash_recover, health, missed_marker, resend_late_repeat,
-                                    // two_hosts, host_table_eviction, window_limit
+                                    // two_hosts, host_table_eviction, window_limit, pll_b_loss
     std::vector<std::string> words; // arguments after the kind
     std::vector<ResendEntry> entries;   // of a resend datagram
     int line = 0;
@@ -76,6 +76,8 @@ struct CaseConfig {
     std::vector<EntryExpectation> entry_expectations;
     int pps_period_us = 0;          // 0: no PPS edges
     int late[4] = {};               // sample periods that each board's frames go out late
+    int64_t phy_reset_clocks = 0;   // 0: phy_reset_n is not checked
+    int64_t phy_reset_width_us = 0; // the PHY's least reset width
 
     std::vector<int16_t> stimulus;  // 96 x table_period, element-major
     std::vector<int16_t> expected;  // compared pings x 4 x window x 64 x (I, Q)

@@ -151,6 +151,13 @@ make_case wrong_entry_status
 echo "event 1 3000 resend 0/0/0/5" >> "$WORK/wrong_entry_status/config.txt"
 echo "expect_entry 0 0 6 2 100 100 none" >> "$WORK/wrong_entry_status/config.txt"
 
+# the image releases the PHY 2^20 clocks after the clk_dsp reset, not 1,048,000
+make_case phy_reset_early
+echo "phy_reset 1048000 10000" >> "$WORK/phy_reset_early/config.txt"
+
+make_case bad_pll_b_loss
+echo "event 1 1000 pll_b_loss 0" >> "$WORK/bad_pll_b_loss/config.txt"
+
 # rate report of long runs: smoke is too short to see a row refreshed twice, and a held
 # transmit path drops packets out of the measured span
 make_case rates_short
@@ -182,6 +189,8 @@ CHECKS=(
     "lone_two_hosts|two hosts: no earlier resend datagram|"
     "bad_late_repeat|resend_late_repeat needs read or poll|"
     "wrong_entry_status|expected status 6, state 2, mark 100 to 100|"
+    "phy_reset_early|expected 1048000 within 2|"
+    "bad_pll_b_loss|pll_b_loss needs NANOSECONDS|"
     "rates_short|no SDRAM row was refreshed twice|--rates $WORK/rates_short.rates"
     "rates_drop|ping1 live payload rate is|--rates $WORK/rates_drop.rates"
 )

@@ -176,6 +176,7 @@ private:
     void event_reset_link(int board);
     void event_reset_eth_rx();
     void event_reset_eth_tx();
+    void event_pll_b_loss(const CaseEvent &event);
     void event_table_load(const CaseEvent &event);
     void event_repeated_commit(const CaseEvent &event);
     void event_table_half_load(const CaseEvent &event);
@@ -239,6 +240,16 @@ private:
     void event_flash_program_start(const CaseEvent &event);
     void event_flash_recover(const CaseEvent &event);
     void check_health(const std::string &when);
+
+    // PHY RESET PIN
+    bool dsp_reset_seen_ = false;
+    int64_t dsp_reset_released_ = -1;       // clk_dsp edge of the first release of rst_dsp
+    int64_t phy_released_ = -1;             // clk_dsp edge on which phy_reset_n first reads high
+    uint8_t phy_reset_level_ = 0;
+    int64_t phy_low_since_ = 0;
+    int phy_reset_pulses_ = 0;              // times driven low after its release
+    void phy_reset_watch();
+    void wait_phy_release();
 };
 
 Bench::Bench(const CaseConfig &config, const Options &options) : config_(config), options_(options) {
@@ -324,6 +335,9 @@ Bench::Bench(const CaseConfig &config, const Options &options) : config_(config)
                          config_.events[i].kind == "missed_marker";
 
     top_->eval();
+    phy_reset_level_ = top_->phy_reset_n;
+    if (config_.phy_reset_clocks && phy_reset_level_)
+        fault("phy_reset_n high at power-up");
 }
 
 void Bench::fault(const std::string &text) {
@@ -377,6 +391,8 @@ void Bench::after_eval() {
         host_->txc_edge(txc_seen_, top_->rgmii_tx_ctl, top_->rgmii_txd);
     }
     flash_watch();
+    if (config_.phy_reset_clocks)
+        phy_reset_watch();
 }
 
 bool Bench::wall_clock_exceeded() {
@@ -869,6 +885,8 @@ void Bench::service_events() {
                 event_reset_eth_tx();
             else
                 event_reset_link(domain[4] - '0');
+        } else if (event.kind == "pll_b_loss") {
+            event_pll_b_loss(event);
         } else if (event.kind == "table_load_during_sync") {
             event_table_load(event);
         } else if (event.kind == "repeated_commit") {
@@ -1009,6 +1027,59 @@ void Bench::event_reset_eth_tx() {
     if (run_until([&] { return hook_reset("eth_tx") == 0; }, 20 * US, "the transmit reset to end", 1))
         first_cycle_access("eth_tx");
     host_->end_losses_at(now_ + 50 * US);
+}
+
+// PLL B unlocks for the event's time while a beam packet is on TXD and a register datagram on
+// RXD. Only the transmit domain may go into reset, and the datagram must be answered, from its
+// stored reply when the first reply was lost.
+void Bench::event_pll_b_loss(const CaseEvent &event) {
+    int64_t length = std::atoll(event.words[0].c_str()) * NS;
+    std::vector<ControlEntry> entries = destination_rewrite();
+    host_->allow_losses_until(NEVER);
+    run_until([&] { return host_->transmit_active(); }, 200 * US, "a frame on the transmit line", 1);
+    uint32_t sequence = host_->new_sequence();
+    host_->send_control(1, entries, sequence);
+
+    // LOCK LOST
+    int64_t end = now_ + length;
+    bool transmit_reset = false, other_reset = false;
+    top_->sim_pll_b_locked = 0;
+    ++pll_b_drops_;
+    run_until([&] {
+        transmit_reset |= hook_reset("eth_tx") == 1;
+        other_reset |= hook_reset("dsp") == 1 || hook_reset("eth_rx") == 1;
+        return now_ >= end;
+    }, length + US, "the end of the PLL B loss", 1);
+    top_->sim_pll_b_locked = 1;
+    if (!transmit_reset)
+        fault("PLL B unlocked but the transmit domain is not in reset");
+    if (other_reset)
+        fault("a PLL B loss reset the clk_dsp or receive domain");
+    if (run_until([&] { return hook_reset("eth_tx") == 0; }, 20 * US, "the transmit reset to end", 1))
+        first_cycle_access("eth_tx");
+
+    // DATAGRAM ON THE LINE
+    if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "", 16, false) && !timed_out_) {
+        note("datagram on the line at the PLL B loss got no reply, sent again with its sequence number");
+        host_->send_control(1, entries, sequence);
+        run_until([&] { return host_->has_reply(sequence); }, 300 * US, "the reply to the repeated datagram", 16);
+    }
+    if (host_->has_reply(sequence)) {
+        const ControlReply &reply = host_->reply(sequence);
+        bool good = reply.status == 0 && reply.entry_status.size() == entries.size();
+        for (size_t i = 0; good && i < entries.size(); ++i)
+            good = reply.entry_status[i] == 0;
+        if (!good)
+            fault("datagram on the line at the PLL B loss answered with status " + std::to_string(reply.status));
+    }
+    char text[160];
+    std::snprintf(text, sizeof text, "PLL B unlocked for %.3f us with a frame on TXD, transmit reset ended %.3f us later",
+                  double(length) / US, double(now_ - end) / US);
+    note(text);
+
+    // A gap is seen only when the next packet arrives, up to a range group after the reset
+    host_->end_losses_at(now_ + 50 * US);
+    host_->allow_drops_until(now_ + 400 * US);
 }
 
 void Bench::event_table_load(const CaseEvent &event) {
@@ -1483,7 +1554,7 @@ bool Bench::resends_settled() const {
 void Bench::check_resends() {
     bool tx_reset = false;
     for (const CaseEvent &event : config_.events)
-        tx_reset |= event.kind == "reset" && event.words[0] == "eth_tx";
+        tx_reset |= (event.kind == "reset" && event.words[0] == "eth_tx") || event.kind == "pll_b_loss";
     ResendCheck check{*host_, config_.window, tx_reset, [&](const std::string &text) { fault(text); },
                       [&](const std::string &text) { note(text); }};
     check.run(accepted_);
@@ -1548,7 +1619,7 @@ void Bench::final_checks() {
     };
 
     // Events after the last clk_dsp reset count, because that reset clears the counters
-    bool tx_reset = false, rx_reset = false;
+    bool tx_reset = false, rx_reset = false, pll_b_loss = false;
     int crc_events[4] = {}, link_losses[4] = {}, missing_runs[4] = {};
     for (const CaseEvent &event : config_.events) {
         if (event.kind == "reset" && event.words[0] == "dsp") {
@@ -1556,6 +1627,7 @@ void Bench::final_checks() {
             std::fill(link_losses, link_losses + 4, 0);
             std::fill(missing_runs, missing_runs + 4, 0);
             tx_reset = false;
+            pll_b_loss = false;
         }
         if (event.kind == "missed_marker")
             ++missing_runs[std::atoi(event.words[0].c_str())];
@@ -1563,8 +1635,9 @@ void Bench::final_checks() {
             ++link_losses[std::atoi(event.words[0].c_str())];
         if (event.kind == "reset" && event.words[0].compare(0, 4, "link") == 0)
             ++link_losses[event.words[0][4] - '0'];
-        if (event.kind == "reset" && event.words[0] == "eth_tx")
+        if ((event.kind == "reset" && event.words[0] == "eth_tx") || event.kind == "pll_b_loss")
             tx_reset = true;
+        pll_b_loss |= event.kind == "pll_b_loss";
         if (event.kind == "reset" && (event.words[0] == "eth_rx" || event.words[0] == "dsp"))
             rx_reset = true;
         if (event.kind == "crc_error")
@@ -1675,7 +1748,8 @@ void Bench::final_checks() {
             note(text);
         if (!tx_reset && lost != 0)
             fault("TX_LOST grew by " + std::to_string(lost) + " with no transmit reset");
-        if (overflow_events_ == 0 && dropped != 0)
+        // the beam FIFO takes nothing while the transmit side is in reset, so a long PLL B loss drops packets whole
+        if (overflow_events_ == 0 && !pll_b_loss && dropped != 0)
             fault("TX_DROPPED grew by " + std::to_string(dropped) + " with no overflow event");
         if (overflow_events_ > 0 && dropped == 0)
             fault("the overflow events dropped no beam packet, so the FIFO never overflowed");
@@ -1741,6 +1815,14 @@ void Bench::final_checks() {
         fault("compared " + std::to_string(host_->samples_compared) + " beam words, expected " + std::to_string(wanted_words));
 
     check_health("at the end");
+
+    // PHY RESET PIN
+    if (config_.phy_reset_clocks) {
+        if (phy_released_ < 0)
+            fault("phy_reset_n never released");
+        else
+            note("phy_reset_n driven low " + std::to_string(phy_reset_pulses_) + " times after its release");
+    }
 }
 
 // RATES
@@ -2047,12 +2129,72 @@ void Bench::check_health(const std::string &when) {
         fault("health registers " + when + " wrong:" + wrong);
 }
 
+// PHY RESET PIN
+// The pin is low from power-up until a set number of clk_dsp clocks after the clk_dsp reset is
+// first released, and high from then on, through PLL B losses and later clk_dsp resets. The
+// release is timed from the reset hook.
+
+void Bench::phy_reset_watch() {
+    if (dsp_reset_released_ < 0) {
+        int reset = hook_reset("dsp");
+        if (reset == 1)
+            dsp_reset_seen_ = true;
+        else if (reset == 0 && dsp_reset_seen_)
+            dsp_reset_released_ = int64_t(dsp_clock_->cycles);
+    }
+    if (top_->phy_reset_n == phy_reset_level_)
+        return;
+    phy_reset_level_ = top_->phy_reset_n;
+    char text[240];
+    if (!phy_reset_level_) {
+        ++phy_reset_pulses_;
+        phy_low_since_ = now_;
+        std::snprintf(text, sizeof text, "phy_reset_n driven low at %.3f us, after its release", double(now_) / US);
+        fault(text);
+        return;
+    }
+    if (phy_released_ >= 0) {
+        std::snprintf(text, sizeof text, "phy_reset_n high again after %.3f us low", double(now_ - phy_low_since_) / US);
+        note(text);
+        return;
+    }
+
+    // FIRST RELEASE
+    phy_released_ = int64_t(dsp_clock_->cycles);
+    if (dsp_reset_released_ < 0) {
+        std::snprintf(text, sizeof text, "phy_reset_n released at %.3f us, before the clk_dsp reset was first released%s",
+                      double(now_) / US, hook_reset("dsp") < 0 ? " (no reset hook in this build)" : "");
+        fault(text);
+    } else {
+        int64_t after = phy_released_ - dsp_reset_released_;
+        std::snprintf(text, sizeof text, "phy_reset_n released at %.3f ms, %lld clk_dsp clocks after the first release of "
+                      "the clk_dsp reset", double(now_) / MS, (long long)after);
+        if (std::llabs(after - config_.phy_reset_clocks) > 2)
+            fault(std::string(text) + ", expected " + std::to_string(config_.phy_reset_clocks) + " within 2");
+        else
+            note(text);
+    }
+    if (now_ < config_.phy_reset_width_us * US) {
+        std::snprintf(text, sizeof text, "phy_reset_n low for %.3f ms from power-up, under the PHY's least reset width of %lld us",
+                      double(now_) / MS, (long long)config_.phy_reset_width_us);
+        fault(text);
+    }
+}
+
+// The host waits for the PHY before it sends anything, as it would on the board
+void Bench::wait_phy_release() {
+    int64_t limit = (config_.phy_reset_clocks + 1000) * 10417 + 100 * US;
+    run_until([&] { return phy_released_ >= 0; }, limit, "the release of phy_reset_n");
+}
+
 int Bench::run() {
     wall_start_ = std::chrono::steady_clock::now();
     std::printf("case %s: %d pings of %d output periods, window %d\n", config_.name.c_str(), config_.pings,
                 config_.ping_period, config_.window);
 
     power_up();
+    if (config_.phy_reset_clocks)
+        wait_phy_release();
     if (configure() && enable_pings()) {
         int reported = -1;
         int64_t limit = NEVER;

@@ -19,6 +19,12 @@ TONES = [(5e3, -40.0, 80), (-5e3, -12.0, 300), (0.0, 25.0, 1200), (5e3, 52.0, 40
 SHIFTS = [20, 22, 24, 26]
 TX_OFFSETS = [0, 38000, 97000, 144000]
 
+# PHY RESET
+# phy_reset_n rises 2^20 clk_dsp clocks after the clk_dsp reset is first released (interface
+# document, Pins, banks and clocks). The PHY's least reset width of 10 ms is an assumed figure.
+PHY_RESET_CLOCKS = 2 ** 20
+PHY_RESET_WIDTH_US = 10000
+
 
 def tone_table(tones, period):
     g = np.arange(period)
@@ -262,6 +268,19 @@ def health_readback():
     notes = ["Temperature, PLL lock and the health counters are read before and after a loss of",
              "PLL B lock (a transmit reset) in ping 0, which is not compared."]
     return config, TONES, notes, {1: 0x00}
+def phy_reset_pin():
+    config = base_case(55, ping_period=200, window=100, pings=3, compare=[1, 2])
+    config.phy_reset = (PHY_RESET_CLOCKS, PHY_RESET_WIDTH_US)
+    config.events = [event(0, 2000, "reset", "dsp"), event(1, 4000, "pll_b_loss", 24),
+                     event(1, 5000, "pll_b_loss", 200000)]
+    notes = ["phy_reset_n is held low from power-up until 2^20 clk_dsp clocks after the first release",
+             "of the clk_dsp reset, and the host waits for it before configuring. A clk_dsp reset in",
+             "ping 0 and, in ping 1 of the restarted run, PLL B losses of 24 ns and 200 us with a beam",
+             "packet on TXD and a register datagram on RXD must leave the pin high. The losses cost",
+             "only the transmit domain's packets, so pings 1 and 2 are compared."]
+    return config, TONES, notes, {1: 0x00, 2: 0x00}
+
+
 def dr22_late_front_end():
     config = base_case(28, ping_period=304)
     config.late[1] = config.align_latency + 100
@@ -538,7 +557,7 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          dr10_sync_during_load, dr7_tone_above_clip, backpressure_tx, dr15_relock_after_sync,
          dr16_repeated_commit, dr17_settings_mid_ping, dr2_reset_links, overflow_tx,
          pps_time_stamps, flash_program_readback, flash_golden_erase_refused, flash_reset_mid_program,
-         health_readback, dr22_late_front_end, dr23_missed_sync_marker, dr29_stop_in_history,
+         health_readback, phy_reset_pin, dr22_late_front_end, dr23_missed_sync_marker, dr29_stop_in_history,
          dr29_rejoin_after_stop, link_stop_after_sync, link_restart_before_sync,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,

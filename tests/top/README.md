@@ -77,7 +77,7 @@ Every frame sent by the image must have the preamble and SFD, a good FCS, at lea
 
 - ARP and ICMP echo replies, field by field.
 - Control replies against the host part of the interface document: the request's 8 header bytes, datagram status, and a status and 4 data bytes per entry. A reply to a sequence number never sent, or more replies than transmissions, fail.
-- Live beam packets (resent ones are described under Resends): magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds and ticks equal to the PPS timer model below, transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)` of the ping's own committed set, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector (a gap in either is allowed only during a reset or an `overflow` event, and only as whole packets), and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
+- Live beam packets (resent ones are described under Resends): magic, version, sector, range count (5, or fewer in the last packet of a window that is not a multiple of 5), beam count, reserved word, PPS seconds and ticks equal to the PPS timer model below, transmit offset remainder `t_tx − 3200 × floor((t_tx + 1600) / 3200)` of the ping's own committed set, links out only with the invalid flag, ping number equal to the front ends' ping or the one before and never going back, sequence numbers from 0 after the ping enable and without gaps, first range samples 0, 5, 10 and so on per ping and sector (a gap in either is allowed only during a reset, an `overflow` event or up to 400 µs after a `pll_b_loss`, and only as whole packets), and ping-level flags (bits 0, 3, 4, 5 and 6) never cleared within a ping.
 - Every beam word of every compared ping against `expected.bin`, and the flags of the last packet of each ping and sector against the case's `expect_flags` and `expect_links_out` lines.
 
 The host can also send control datagrams from four further source addresses, which differ from its own in the UDP port, the IP address, the MAC address, and all three. They number their datagrams from 2^28 times their index, so no sequence number is shared, and each reply must reach the address that sent its request. Beam packets, end answers and echo replies must go to the configured host only.
@@ -115,7 +115,7 @@ A run ends only once every accepted entry that expects an end answer has one and
 
 ## Scenario
 
-1. `reset_n` low, both PLL locks set after 2 µs, `reset_n` released 1 µs later.
+1. `reset_n` low, both PLL locks set after 2 µs, `reset_n` released 1 µs later. In a case with `phy_reset` the host then waits for `phy_reset_n` to rise.
 2. ARP and echo, `ID` and `VERSION`, an unmapped read (0xDEADBEEF, status 2) and a write to `ID` (status 2).
 3. Beam destination (a unicast host MAC and port 50,000), then the same datagram again, which must be answered from the stored reply.
 4. `ALIGN_LATENCY`, the spare set and the steering table in eight datagrams of 64 writes, with read-back of the spare set and of every 37th table word.
@@ -124,6 +124,18 @@ A run ends only once every accepted entry that expects an end answer has one and
 7. All counters are read in one datagram and checked (below).
 
 Events run once each, in file order. A `reset dsp` restarts the scenario from step 2, and the pings and events after it count in the restarted run.
+
+## PHY reset pin
+
+Without a `phy_reset` line the harness ignores `phy_reset_n`, and the PHY model sends and receives whatever the pin does, so no case has to wait for the PHY. `phy_reset CLOCKS WIDTH_US` checks the pin from the first evaluation:
+
+| Check | Rule |
+|---|---|
+| power-up | low at the first evaluation |
+| release | the first rise comes `CLOCKS` `clk_dsp` edges after the edge on which the `rst_dsp` hook first falls, within 2 edges, and at least `WIDTH_US` after time 0. A rise before that release fails, as does a run in which the pin never rises |
+| afterwards | never low again to the end of the run, through `pll_b_loss` events and `reset dsp` |
+
+Each fall is a fault with its time, and the run prints how long the pin stayed low. The release is taken from the hook, so the check needs `TB_HOOKS`.
 
 ## PPS time stamps
 
@@ -159,6 +171,8 @@ The health and flash unit is in `clk_dsp`. While `rst_dsp` is high the flash mod
 `backpressure CYCLES` stops both transmit clocks for that many cycles, starting between frames, so the transmit FIFO fills while the PHY sees an idle line. No beam packet may be lost.
 
 `overflow CYCLES` stops them in the same way for longer than the 4 KB beam FIFO can cover (three packets of 1,326 bytes). No status poll runs while the clocks are stopped, because its reply could not leave. Sequence gaps and skipped range samples are allowed from the stop until 400 µs after it ends, torn frames are not, and at least one packet must be dropped in the run.
+
+`pll_b_loss NANOSECONDS` is a transmit reset of a given length. The harness waits for a frame on TXD, puts a 64-entry datagram that rewrites the beam destination on RXD and pulls `sim_pll_b_locked` low for that time, stepping the model edge by edge so that even a loss of a few clocks has its exact length. `rst_eth_tx` must assert during the loss and `rst_dsp` and `rst_eth_rx` must not. The first-cycle read follows the end of the reset, and the datagram must be answered with status 0, from its stored reply if it is sent again after 300 µs without one. The beam FIFO takes nothing while the transmit side is in reset, so a long loss also drops whole packets, which count in `TX_DROPPED`. A gap is seen only when the next packet arrives, up to a range group after the reset, so sequence gaps are allowed until 400 µs after it ends.
 
 ## Committed set events
 
@@ -198,7 +212,7 @@ The health registers are also read at the end of every run. `TEMPERATURE` must b
 | `LINK_CODE_ERRORS[k]`, `LINK_INDEX_ERRORS[k]` | zero when board k is not stopped or reset |
 | `REQUANT_SATURATIONS[s]` | non-zero exactly when a packet of sector s had flag bit 7 |
 | `DDC_SATURATIONS`, `LAG_CLAMPS` | total non-zero exactly when a packet had flag bit 5 or 6 |
-| `TX_DROPPED`, `TX_LOST` | the live sequence numbers missing at the host equal the growth of `TX_DROPPED` plus `TX_LOST` since the ping enable exactly. `TX_LOST` grows only with a transmit reset, and `TX_DROPPED` grows exactly when the case has `overflow` events |
+| `TX_DROPPED`, `TX_LOST` | the live sequence numbers missing at the host equal the growth of `TX_DROPPED` plus `TX_LOST` since the ping enable exactly. `TX_LOST` grows only with a transmit reset, and `TX_DROPPED` must grow in a case with `overflow` events, may grow in one with a `pll_b_loss` and must not grow otherwise |
 | `TX_PACKETS` | packets handed to the MAC, so its growth is at least the beam packets received and at most those plus the growth of `TX_LOST` |
 | `RX_DATAGRAMS` | the replies received since the last `clk_dsp` reset plus the final read itself, so no datagram was replayed or torn into an extra one. With a transmit reset, at least that and at most the datagrams sent |
 | `RX_FCS_ERRORS`, `RX_DROPPED` | zero with no receive or `clk_dsp` reset |
@@ -213,6 +227,7 @@ The health registers are also read at the end of every run. `TEMPERATURE` must b
 - The lane data eye and RGMII setup and hold times are not modelled, because the model is evaluated only at clock edges. The DELAYF taps add no delay in simulation, so `LINK_DELAY` is only written.
 - The front end sends no lock pattern of its own after a stop. It resumes with ordinary frames and a fresh running disparity, since the specification defines no other lock sequence.
 - The PHY runs at 1 Gb/s only, with no in-band status, and sends no frame with a bad FCS or an error.
+- The PHY model does not reset with `phy_reset_n`. It keeps its link and RXC while the pin is low, so a fall of the pin is only reported.
 - Back-pressure stops the transmit PLL outputs, which the hardware never does. It stands in for a transmit path that is busy.
 
 ## Speed

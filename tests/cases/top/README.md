@@ -28,6 +28,7 @@ from the bit-exact model in `model/`, so do not edit them. The generator checks 
 | `noise_amp A`, `noise_seed X` | front-end noise, below |
 | `late BOARD PERIODS` | the board's frames leave PERIODS sample periods later than its own cable latency, from power-up, with nothing else changed. PERIODS is at least `align_latency` and at most 1,000, once per board |
 | `expect_entry D I STATUS STATE LOW HIGH OUTCOME` | the result of entry I of resend datagram D (the `resend` events counted from 0 in file order): entry status, slot state, written-row mark from LOW to HIGH, and the end answer expected (below) |
+| `phy_reset CLOCKS WIDTH_US` | check the `phy_reset_n` pin: low from power-up until `CLOCKS` `clk_dsp` clocks after the first release of the `clk_dsp` reset and for at least `WIDTH_US` microseconds, then high to the end of the run. The host waits for the release before it configures the image |
 | `pps PERIOD_US` | drive the PPS pin with a 20 us pulse every PERIOD_US microseconds from 1 ms into the run (100 us to 2 s, so a case can scale the second down). Without it the pin stays low |
 | `event P Q KIND ARGS...` | an event at ping P, front-end sample index Q, below |
 
@@ -50,6 +51,7 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 | `missed_marker BOARD` | the board ignores the first sync marker after its own index Q of ping P. Its frames carry on from the old ping's index (P_s + q in the following ping, where P_s = 40 * ping_period) until the next marker, where the index restarts at 0 | the board's samples are zero for the whole ping whose marker was missed, because the link is restarted after 16 periods of missing reads and rejoins at the next sync |
 | `reset DOMAIN` | assert that domain's reset (`dsp`, `link0` to `link3`, `eth_rx`, `eth_tx`) at that point in mid-traffic, and make a register access in the first cycle after it ends | see below |
 | `table_load_during_sync` | start writing a replacement steering table in which beam b of every sector takes the slope and rate of beam 63 - b, spread over several datagrams so that sync P+1 falls between two of them. After sync P+1 write COMMIT = P+1, which is refused, then COMMIT = P+2 | ping P+1 keeps the old table and is flagged steering kept. Pings from P+2 on use the new table |
+| `pll_b_loss NANOSECONDS` | unlock PLL B for that time with a beam packet on TXD and a register datagram on RXD, a transmit reset of a given length | no effect on the beams. Packets queued, on the line or offered during the loss are lost or dropped whole and counted |
 | `backpressure CYCLES` | hold the RGMII transmit path busy for CYCLES `eth_tx_clk` cycles, in a way that the testbench defines | no effect. No beam may be lost |
 | `overflow CYCLES` | as `backpressure`, for long enough that the 4 KB beam FIFO overflows | no effect on the beams. Whole packets are dropped, and at least one must be |
 | `repeated_commit` | load the replacement steering table, commit it for ping P+1 shortly before sync P+1 with the reply lost on the line, and send the same datagram again after sync P+1 | pings from P+1 on use the new table |
@@ -154,6 +156,7 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `flash_program_readback` | 2 pings of 200 periods, window 100. In ping 1 the update image sector at 0x470000 is erased, three pages are programmed and read back, and the next page reads erased | 1 | all clear |
 | `flash_golden_erase_refused` | 2 pings of 200 periods, window 100, with an erase of golden sector 0x3F0000 and a program of its last page refused and counted in ping 1, and the page read back unchanged | 1 | all clear |
 | `flash_reset_mid_program` | 2 pings of 200 periods, window 100, with a `clk_dsp` reset in ping 0 that cuts a page program to 0x480000 in its data. In the restarted run the page is programmed again from the kept page buffer and read back | 1 of the restarted run | all clear |
+| `phy_reset_pin` | 3 pings of 200 periods, window 100, with `phy_reset_n` checked from power-up, a `clk_dsp` reset in ping 0, and PLL B losses of 24 ns and 200 us in ping 1 of the restarted run | 1 and 2 of the restarted run | all clear |
 | `health_readback` | 2 pings of 200 periods, window 100, with the health registers read in ping 0, a transmit reset (a PLL B lock loss) later in ping 0, and the registers read again in ping 1 | 1 | all clear |
 
 `dr4_loss_before_sync` uses a window of 220, which puts ping 1's last range sample 3 output periods before sync 2. A ping's validity covers it only until its last range sample is formed, so with a window of 200 a loss 0.2 ms before the sync would fall after ping 1 had ended and ping 1 would stay valid.
@@ -179,3 +182,5 @@ The intact pings after a reset follow the specification's effects of each reset:
 `dr23_missed_sync_marker` keeps pings of 300 output periods, so P_s + q and q differ in their tag and the case shows the missing-run restart rather than the record. The checks are those of the interface document's table for a missed marker: LINK_MISSING of board C 384, LINK_RESTARTS 1, no CRC, code or index error, ping 2 flagged 0x11 with links out 0x4, and pings 0, 1 and 3 clear with links out 0 under the full mask. Board C is zero for the samples of ping 2 only, so pings 1 and 3 are intact.
 
 Both cases fail on the link path RTL before the slot index records and the missing-run restart (commit `3cd60ff`, built from a copy of that RTL with this testbench). In `dr22_late_front_end` board B is read as current in every ping, 305,952 of 307,200 beam words differ, and LINK_MISSING and LINK_RESTARTS of board B stay at 0. In `dr23_missed_sync_marker` the beams match, but board C stays in use with 288,000 missing samples (the whole of ping 2) and no restart, and ping 2 carries flags 0x10 with links out 0.
+
+`phy_reset_pin` takes its figures from the pin table of the interface document: `phy_reset_n` rises 2^20 `clk_dsp` clocks (10.92 ms) after the `clk_dsp` reset is first released, and the PHY needs at least 10 ms, an assumed figure. Its `clk_dsp` reset comes first, in ping 0, so that both PLL B losses fall in compared pings of the restarted run. The 24 ns loss is three `eth_tx_clk` cycles and spans at least two `clk_dsp` edges, so `PLL_B_LOSSES` must count it. The 200 us loss lasts six output periods and loses packets of ping 1 inside its window, which the host sees as skipped ranges. Ping 1's last packets and all of ping 2 arrive whole. On the RTL that drives the pin with PLL B's lock (commit `df123b7`) the case fails: the pin rises 2 us into the run, before the `clk_dsp` reset is released, and falls for 23 ns and for 200 us at the two losses.
