@@ -1055,8 +1055,11 @@ void Bench::event_pll_b_loss(const CaseEvent &event) {
         fault("PLL B unlocked but the transmit domain is not in reset");
     if (other_reset)
         fault("a PLL B loss reset the clk_dsp or receive domain");
-    if (run_until([&] { return hook_reset("eth_tx") == 0; }, 20 * US, "the transmit reset to end", 1))
+    int64_t released = -1;
+    if (run_until([&] { return hook_reset("eth_tx") == 0; }, 20 * US, "the transmit reset to end", 1)) {
+        released = now_;
         first_cycle_access("eth_tx");
+    }
 
     // DATAGRAM ON THE LINE
     if (!run_until([&] { return host_->has_reply(sequence); }, 300 * US, "", 16, false) && !timed_out_) {
@@ -1072,9 +1075,9 @@ void Bench::event_pll_b_loss(const CaseEvent &event) {
         if (!good)
             fault("datagram on the line at the PLL B loss answered with status " + std::to_string(reply.status));
     }
-    char text[160];
-    std::snprintf(text, sizeof text, "PLL B unlocked for %.3f us with a frame on TXD, transmit reset ended %.3f us later",
-                  double(length) / US, double(now_ - end) / US);
+    char text[200];
+    std::snprintf(text, sizeof text, "PLL B unlocked for %.3f us with a frame on TXD, transmit reset ended %.3f us after the lock returned",
+                  double(length) / US, double(released - end) / US);
     note(text);
 
     // A gap is seen only when the next packet arrives, up to a range group after the reset

@@ -183,4 +183,4 @@ The intact pings after a reset follow the specification's effects of each reset:
 
 Both cases fail on the link path RTL before the slot index records and the missing-run restart (commit `3cd60ff`, built from a copy of that RTL with this testbench). In `dr22_late_front_end` board B is read as current in every ping, 305,952 of 307,200 beam words differ, and LINK_MISSING and LINK_RESTARTS of board B stay at 0. In `dr23_missed_sync_marker` the beams match, but board C stays in use with 288,000 missing samples (the whole of ping 2) and no restart, and ping 2 carries flags 0x10 with links out 0.
 
-`phy_reset_pin` takes its figures from the pin table of the interface document: `phy_reset_n` rises 2^20 `clk_dsp` clocks (10.92 ms) after the `clk_dsp` reset is first released, and the PHY needs at least 10 ms, an assumed figure. Its `clk_dsp` reset comes first, in ping 0, so that both PLL B losses fall in compared pings of the restarted run. The 24 ns loss is three `eth_tx_clk` cycles and spans at least two `clk_dsp` edges, so `PLL_B_LOSSES` must count it. The 200 us loss lasts six output periods and loses packets of ping 1 inside its window, which the host sees as skipped ranges. Ping 1's last packets and all of ping 2 arrive whole. On the RTL that drives the pin with PLL B's lock (commit `df123b7`) the case fails: the pin rises 2 us into the run, before the `clk_dsp` reset is released, and falls for 23 ns and for 200 us at the two losses.
+`phy_reset_pin` checks the rule that `phy_reset_n` rises 2^20 `clk_dsp` clocks (10.92 ms) after the `clk_dsp` reset is first released and stays high until the device is configured again. The PHY is assumed to need a reset of at least 10 ms. Its `clk_dsp` reset comes first, in ping 0, so that both PLL B losses fall in compared pings of the restarted run. The 24 ns loss is three `eth_tx_clk` cycles and spans at least two `clk_dsp` edges, so `PLL_B_LOSSES` must count it. The 200 us loss lasts six output periods and loses packets of ping 1 inside its window, which the host sees as skipped ranges. Ping 1's last packets and all of ping 2 arrive whole. On the RTL that drives the pin with PLL B's lock (commit `df123b7`) the case fails: the pin rises 2 us into the run, before the `clk_dsp` reset is released, and falls for 23 ns and for 200 us at the two losses.
