@@ -249,6 +249,6 @@ With the flash and health cases, `make test JOBS=3` ran the 22 cases three at a 
 
 The four `dr28_*` cases, `window_limit`, `resend_past_stored_range`, `link_stop_after_sync` and `link_restart_before_sync` took 302 s to 453 s each at commit `e5b89e2`, run four at a time with `run_case.sh` on a machine at full load, at 6,600 to 8,600 cycles per second per case. `run_all.sh` was not run as a whole with them.
 
-`phy_reset_pin` simulates 33.1 ms (3.17 million cycles), of which the first 10.93 ms wait for the PHY's release. It took 249 s beside two other cases and a place and route, with a load average of about 13 on the machine.
+`phy_reset_pin` simulates 33.1 ms (3.17 million cycles), of which the first 10.93 ms wait for the PHY's release. It took 249 s beside another case and a place and route, on a machine shared with other work (load average 9 to 15).
 
 The resend cases also give the ping store's resend rate (commit `8c84e1f`). In `resend_against_live_full_rate` the 160 packets of ping 1 took 3.21 ms beside ping 2's live beams, about 20 us a packet. In `dr3_resend_overtaken`, after ping 2's window, 40 packets took 0.60 ms, about 15 us a packet against 11.2 us of line time, and sync 3 stopped the second entry after 55 range samples.
