@@ -179,6 +179,13 @@ echo "expect_counter 0 lost 0 0" >> "$WORK/bad_counter/config.txt"
 make_case wrong_counter
 echo "expect_counter 2 index 1 1" >> "$WORK/wrong_counter/config.txt"
 
+# the image releases the PHY 2^20 clocks after the clk_dsp reset, not 1,048,000
+make_case phy_reset_early
+echo "phy_reset 1048000 10000" >> "$WORK/phy_reset_early/config.txt"
+
+make_case bad_pll_b_loss
+echo "event 1 1000 pll_b_loss 0" >> "$WORK/bad_pll_b_loss/config.txt"
+
 # rate report of long runs: smoke is too short to see a row refreshed twice, and a held
 # transmit path drops packets out of the measured span
 make_case rates_short
@@ -219,6 +226,8 @@ CHECKS=(
     "long_short_reset|reset dsp CLOCKS needs 1 to 480 clocks|"
     "bad_counter|expect_counter needs BOARD|"
     "wrong_counter|LINK_INDEX_ERRORS of board C is 0, expected 1|"
+    "phy_reset_early|expected 1048000 within 2|"
+    "bad_pll_b_loss|pll_b_loss needs NANOSECONDS|"
     "rates_short|no SDRAM row was refreshed twice|--rates $WORK/rates_short.rates"
     "rates_drop|ping1 live payload rate is|--rates $WORK/rates_drop.rates"
 )
