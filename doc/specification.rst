@@ -92,7 +92,7 @@ Each lane goes through one IDDRX2F on the board's 192 MHz edge clock. CLKDIVF ma
 
 The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). A comma is a whole K28.5 code of either disparity at any bit position. Lock is declared after 8 consecutive frames on both lanes that have no code error, a good CRC and the index that follows the frame before. Before lock every frame's index sets the reference for the next, so a wrong index in the first frame after a start-up costs one frame.
 
-After lock a frame is accepted when its index is the expected one (the last accepted plus 1), or 0 with no code error in the index characters, whatever the count before it. A 0 that is not followed by 1 but by the old numbering was no sync: the old numbering resumes and the 0 counts as one index error. A frame with any other index is refused, is not written and counts as an index error, and the expected index moves on by one, while the frame after it is also accepted with index 1 in case the refused frame was a corrupted 0 at a sync. One corrupted index therefore costs one frame, at a ping's first frame, at a multiple of 32 or anywhere else.
+After lock a frame is accepted when its index is the expected one (the last accepted plus 1), or 0 with no code error in characters 0 to 2, whatever the count before it. A 0 that is not followed by 1 but by the old numbering was no sync: the old numbering resumes and the 0 counts as one index error. A frame with any other index is refused, is not written and counts as an index error, and the expected index moves on by one, while the frame after it is also accepted with index 1 in case the refused frame was a corrupted 0 at a sync. One corrupted index therefore costs one frame, at a ping's first frame, at a multiple of 32 or anywhere else.
 
 Lock is lost on a comma out of place, or when more than 4 of a lane's last 64 frames were bad. A frame is bad when it had a code error, a CRC mismatch or a refused index, and it counts once however many of these it had. A refuted 0 counts once more, with the frame that refutes it.
 
@@ -470,7 +470,7 @@ Every domain has its own reset, asserted asynchronously and released synchronous
      - Drops the frame being received. The receive FIFO is cleared as a whole and both its ports stay not ready until both sides are out of reset. A datagram that had already crossed whole into the ``clk_dsp`` side's datagram buffer is still handed to the register unit, because it can no longer be torn
    * - ``eth_tx_clk``
      - ``clk_dsp`` reset, PLL B unlocked
-     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``. ``phy_reset_n`` stays high, so the PHY keeps its link
+     - Ends the frame being sent (the PHY sees it cut short). The transmit FIFO is cleared as a whole, both ports not ready until both sides are out of reset. Beam packets lost this way are counted in ``TX_LOST``, and packets offered while the transmit side is held find no room and are counted in ``TX_DROPPED``. ``phy_reset_n`` stays high, so the PHY keeps its link
 
 A received datagram enters the receive FIFO only after its FCS has checked good, so a reset never passes on a torn datagram.
 

@@ -28,7 +28,7 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
    * - index other than the expected one (the last accepted plus 1) and other than 0
      - the frame is not written and the expected index moves on by one. The next frame is also taken with index 1, in case the refused frame was the ping's first, so one bad index costs one frame wherever it falls
      - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - index 0 where another is expected, with no code error in characters 1 and 2
+   * - index 0 where another is expected, with no code error in characters 0 to 2
      - taken as a sync whatever the count before it, and written in slot 0. If the next frame carries the old numbering instead of 1, the old numbering resumes and the 0 costs one frame
      - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next frame), ``LINK_MISSING``, flag bit 4
    * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once, and a 0 that proved no sync counts once more
