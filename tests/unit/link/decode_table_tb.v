@@ -24,10 +24,10 @@ module decode_table_tb;
     initial begin
         failures = 0;
 
-        // every data byte and K28.5 from both disparities
+        // every data byte, K28.5 and K28.0 from both disparities
         for (control = 0; control < 2; control = control + 1)
             for (byte_value = 0; byte_value < 256; byte_value = byte_value + 1)
-                if (!control || byte_value == 8'hbc)
+                if (!control || byte_value == 8'hbc || byte_value == 8'h1c)
                     for (positive = 0; positive < 2; positive = positive + 1) begin
                         encoded = encode_char(byte_value[7:0], control[0], positive[0]);
                         entry   = decode_table[encoded[9:0]];
@@ -50,6 +50,18 @@ module decode_table_tb;
         if (valid_pairs != 536) begin
             failures = failures + 1;
             $display("FAIL %0d valid code and disparity pairs, 536 expected", valid_pairs);
+        end
+
+        // the invalid codes that the link testbench sends
+        entry = decode_table[INVALID_TO_NEGATIVE];
+        if (entry[12:4] != 9'd0 || !entry[3] || !entry[2] || entry[1] || entry[0]) begin
+            failures = failures + 1;
+            $display("FAIL invalid code %h has entry %h", INVALID_TO_NEGATIVE, entry);
+        end
+        entry = decode_table[INVALID_TO_POSITIVE];
+        if (entry[12:4] != 9'd0 || !entry[3] || !entry[2] || !entry[1] || !entry[0]) begin
+            failures = failures + 1;
+            $display("FAIL invalid code %h has entry %h", INVALID_TO_POSITIVE, entry);
         end
 
         // check value of CRC-16/CCITT-FALSE

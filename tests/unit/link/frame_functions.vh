@@ -1,6 +1,11 @@
 // FRONT-END CODING FUNCTIONS
 
-// 8b/10b encode of a data byte or K28.5, result {disparity after, code with bit a in bit 0}
+// Invalid from either disparity, so decoded as 0x00. Each leaves the running disparity named
+// here, and the front end picks the one it goes on with, so only that character is in error.
+localparam [9:0] INVALID_TO_NEGATIVE = 10'h08f;
+localparam [9:0] INVALID_TO_POSITIVE = 10'h1c3;
+
+// 8b/10b encode of a data byte, K28.5 or K28.0, result {disparity after, code with bit a in bit 0}
 function [10:0] encode_char;
     input [7:0] data;
     input       control;
@@ -56,7 +61,8 @@ function [10:0] encode_char;
         ones   = six[0] + six[1] + six[2] + six[3] + six[4] + six[5];
         middle = ones == 3 ? positive : ones > 3;
 
-        if (control)
+        // K28.0 takes the data code of x.0, K28.5 a code of its own
+        if (control && data[7:5] == 3'd5)
             four = middle ? 4'b1010 : 4'b0101;
         else begin
             alternate = (!middle && (data[4:0] == 5'd17 || data[4:0] == 5'd18 || data[4:0] == 5'd20)) ||

@@ -20,21 +20,29 @@ module link_tb;
     reg clk_dsp = 1'b0;
     always #(HALF_PERIOD) clk_dsp = ~clk_dsp;
 
-    reg  [3:0]  clock_stop;
-    reg  [31:0] clock_start [0:3];
-    reg  [31:0] drift_step  [0:3];
-    reg  [31:0] drift_limit [0:3];
-    wire [3:0]  link_clk;
+    reg  [3:0]   clock_stop;
+    reg  [3:0]   clock_hold;
+    reg  [31:0]  clock_start [0:3];
+    reg  [31:0]  drift_step  [0:3];
+    reg  [31:0]  drift_limit [0:3];
+    wire [3:0]   fe_clk;            // front-end serializer clock, runs through a hold
+    wire [3:0]   link_clk;
+    wire [127:0] edges_sent;
+    wire [127:0] edges_held;
 
     genvar board_index;
     generate
         for (board_index = 0; board_index < 4; board_index = board_index + 1) begin : clock
             drift_clock generator (
                 .stop        (clock_stop[board_index]),
+                .hold        (clock_hold[board_index]),
                 .start_delay (clock_start[board_index]),
                 .drift_step  (drift_step[board_index]),
                 .drift_limit (drift_limit[board_index]),
-                .clk         (link_clk[board_index])
+                .clk         (fe_clk[board_index]),
+                .forwarded   (link_clk[board_index]),
+                .edges_sent  (edges_sent[32 * board_index +: 32]),
+                .edges_held  (edges_held[32 * board_index +: 32])
             );
         end
     endgenerate
@@ -174,7 +182,24 @@ module link_tb;
     integer      index_error_lane [0:3];
     integer      code_error_at [0:3];
     integer      code_error_lane [0:3];
+    integer      fe_jump_at [0:3];          // period from which the count runs ahead until the next sync
+    integer      fe_jump [0:3];
     integer      random_state;
+
+    // Faults of one lane frame. An index fault sends the given index under a matching CRC,
+    // a flip changes a character after the CRC, and the code faults replace one character.
+    localparam integer FAULT_INDEX   = 0;
+    localparam integer FAULT_FLIP    = 1;
+    localparam integer FAULT_INVALID = 2;
+    localparam integer FAULT_K28_0   = 3;
+
+    integer      fault_board [0:31];
+    integer      fault_lane [0:31];
+    integer      fault_period [0:31];
+    integer      fault_kind [0:31];
+    integer      fault_character [0:31];
+    integer      fault_value [0:31];
+    integer      fault_total;
 
     reg [7:0]  frame_bytes [0:31];
     reg [10:0] encoded;
@@ -208,24 +233,61 @@ module link_tb;
         end
     endfunction
 
+    function integer front_end_sync;
+        input integer board;
+        input integer period;
+        begin
+            front_end_sync = last_sync(period);
+            // a board that missed a marker keeps counting from the sync before it
+            if (front_end_sync >= 0 && front_end_sync == fe_missed_sync[board])
+                front_end_sync = last_sync(front_end_sync - 1);
+        end
+    endfunction
+
+    function integer frame_index;
+        input integer board;
+        input integer period;
+        integer sync;
+        begin
+            sync = front_end_sync(board, period);
+            // before the first sync the index runs from an arbitrary origin and soon wraps
+            frame_index = sync >= 0 ? (period - sync) % 65536 : (period + 65336 + 13 * board) % 65536;
+            if (fe_jump_at[board] > sync && fe_jump_at[board] <= period)
+                frame_index = (frame_index + fe_jump[board]) % 65536;
+        end
+    endfunction
+
+    function integer fault_of;      // -1 when the frame has no fault of this kind
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer kind;
+        integer entry;
+        begin
+            fault_of = -1;
+            for (entry = 0; entry < fault_total; entry = entry + 1)
+                if (fault_board[entry] == board && fault_lane[entry] == lane &&
+                    fault_period[entry] == period && fault_kind[entry] == kind)
+                    fault_of = entry;
+        end
+    endfunction
+
     task build_frame;
         input integer lane_id;
         input integer period;
         input integer frame;
-        integer board, lane, index, sync, character, position, element;
+        integer board, lane, index, sync, character, position, element, invalid, control;
         reg [15:0] crc;
         reg [15:0] value;
         begin
             board = lane_id / 2;
             lane  = lane_id % 2;
-            sync  = last_sync(period);
-            // a board that missed a marker keeps counting from the sync before it
-            if (sync >= 0 && sync == fe_missed_sync[board])
-                sync = last_sync(sync - 1);
-            // before the first sync the index runs from an arbitrary origin and soon wraps
-            index = sync >= 0 ? (period - sync) % 65536 : (period + 65336 + 13 * board) % 65536;
+            sync  = front_end_sync(board, period);
+            index = frame_index(board, period);
             if (index_error_at[board] == period && index_error_lane[board] == lane)
                 index = (index + 3) % 65536;
+            if (fault_of(board, lane, period, FAULT_INDEX) >= 0)
+                index = fault_value[fault_of(board, lane, period, FAULT_INDEX)];
 
             frame_bytes[0] = 8'hbc;
             frame_bytes[1] = index[15:8];
@@ -248,9 +310,20 @@ module link_tb;
                 if (crc_error_board[character] == board && crc_error_lane[character] == lane &&
                     crc_error_period[character] == period)
                     frame_bytes[10] = frame_bytes[10] ^ 8'h24;
+            if (fault_of(board, lane, period, FAULT_FLIP) >= 0)
+                frame_bytes[fault_character[fault_of(board, lane, period, FAULT_FLIP)]] =
+                    frame_bytes[fault_character[fault_of(board, lane, period, FAULT_FLIP)]] ^
+                    fault_value[fault_of(board, lane, period, FAULT_FLIP)];
 
+            invalid = fault_of(board, lane, period, FAULT_INVALID);
+            control = fault_of(board, lane, period, FAULT_K28_0);
             for (character = 0; character < 32; character = character + 1) begin
-                encoded = encode_char(frame_bytes[character], character == 0, fe_disparity[lane_id]);
+                if (control >= 0 && fault_character[control] == character)
+                    encoded = encode_char(8'h1c, 1'b1, fe_disparity[lane_id]);
+                else
+                    encoded = encode_char(frame_bytes[character], character == 0, fe_disparity[lane_id]);
+                if (invalid >= 0 && fault_character[invalid] == character)
+                    encoded[9:0] = encoded[10] ? INVALID_TO_POSITIVE : INVALID_TO_NEGATIVE;
                 fe_disparity[lane_id] = encoded[10];
                 if (code_error_at[board] == period && code_error_lane[board] == lane && character == 12)
                     encoded[3] = !encoded[3];
@@ -288,10 +361,10 @@ module link_tb;
 
     reg [7:0] word0, word1, word2, word3;
 
-    always @(posedge link_clk[0]) begin front_end_step(0, word0); lane_bits0 <= word0; end
-    always @(posedge link_clk[1]) begin front_end_step(1, word1); lane_bits1 <= word1; end
-    always @(posedge link_clk[2]) begin front_end_step(2, word2); lane_bits2 <= word2; end
-    always @(posedge link_clk[3]) begin front_end_step(3, word3); lane_bits3 <= word3; end
+    always @(posedge fe_clk[0]) begin front_end_step(0, word0); lane_bits0 <= word0; end
+    always @(posedge fe_clk[1]) begin front_end_step(1, word1); lane_bits1 <= word1; end
+    always @(posedge fe_clk[2]) begin front_end_step(2, word2); lane_bits2 <= word2; end
+    always @(posedge fe_clk[3]) begin front_end_step(3, word3); lane_bits3 <= word3; end
 
 
     // BUS CHECKER
@@ -472,6 +545,24 @@ module link_tb;
         end
     endtask
 
+    task add_fault;
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer kind;
+        input integer character;
+        input integer value;
+        begin
+            fault_board[fault_total]     = board;
+            fault_lane[fault_total]      = lane;
+            fault_period[fault_total]    = period;
+            fault_kind[fault_total]      = kind;
+            fault_character[fault_total] = character;
+            fault_value[fault_total]     = value;
+            fault_total = fault_total + 1;
+        end
+    endtask
+
     task add_pings;
         input integer first;
         input integer length;
@@ -511,6 +602,49 @@ module link_tb;
         end
     endtask
 
+    // CLOCK HOLDS
+
+    integer return_clock [0:3];         // clock count at the end of the last hold
+
+    // The front end runs on through a hold, so a hold of whole periods keeps every alignment.
+    task hold_clock;
+        input integer board;
+        input integer edges;
+        integer target;
+        begin
+            target = edges_held[32 * board +: 32] + edges;
+            clock_hold[board] = 1'b1;
+            wait (edges_held[32 * board +: 32] == target);
+            clock_hold[board] = 1'b0;
+            return_clock[board] = clock_count;
+        end
+    endtask
+
+    task run_clock;
+        input integer board;
+        input integer edges;
+        integer target;
+        begin
+            target = edges_sent[32 * board +: 32] + edges;
+            wait (edges_sent[32 * board +: 32] == target);
+        end
+    endtask
+
+    // The hold ends about 24 link clocks before the comma of lane 0's frame of this period,
+    // so that frame is the first one that the receiver sees after its reset.
+    task stop_before_frame;
+        input integer board;
+        input integer period;
+        input integer edges;
+        integer comma_word;
+        begin
+            comma_word = ((period - fe_first_period[board]) * 320 + lane_delay[2 * board]) / 4;
+            while (fe_count[board] < comma_word - 24 - edges)
+                @(posedge clk_dsp);
+            hold_clock(board, edges);
+        end
+    endtask
+
     task expect_clean_run;
         integer board;
         begin
@@ -539,6 +673,7 @@ module link_tb;
         check_x      = 1'b0;
         sync_total   = 0;
         crc_error_total = 0;
+        fault_total  = 0;
         release_next = 1'b0;
 
         rst_dsp         = 1'b1;
@@ -549,6 +684,7 @@ module link_tb;
         phase           = 7'd0;
         sample_mod      = 12'd0;
         clock_stop      = 4'd0;
+        clock_hold      = 4'd0;
         fe_resync       = 4'b1111;
         fe_garbage      = 4'd0;
         locked_before   = 4'd0;
@@ -567,6 +703,9 @@ module link_tb;
             index_error_lane[board] = 0;
             code_error_at[board]    = -1000000;
             code_error_lane[board]  = 0;
+            fe_jump_at[board]       = -1000000;
+            fe_jump[board]          = 0;
+            return_clock[board]     = 0;
             beats_correct[board]    = 0;
             zeros_in_use[board]     = 0;
             zeros_idle[board]       = 0;
