@@ -257,6 +257,28 @@ module link_tb;
         end
     endfunction
 
+    // byte sent in character 1 to 27 of a clean frame
+    function [7:0] sent_byte;
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer character;
+        reg [15:0] value;
+        begin
+            value = frame_index(board, period);
+            if (character == 1)
+                sent_byte = value[15:8];
+            else if (character == 2)
+                sent_byte = value[7:0];
+            else if (character == 3)
+                sent_byte = status_flags(board, lane) | (front_end_sync(board, period) >= 0 ? 8'd1 : 8'd0);
+            else begin
+                value     = sample_value(24 * board + 12 * lane + (character - 4) / 2, period);
+                sent_byte = character % 2 == 0 ? value[15:8] : value[7:0];
+            end
+        end
+    endfunction
+
     function integer fault_of;      // -1 when the frame has no fault of this kind
         input integer board;
         input integer lane;
@@ -602,6 +624,20 @@ module link_tb;
         end
     endtask
 
+    function integer zero_reads;     // zero reads in use of one lane frame
+        input integer board;
+        input integer lane;
+        input integer period;
+        integer entry;
+        begin
+            zero_reads = 0;
+            for (entry = 0; entry < zero_log_total && entry < 1024; entry = entry + 1)
+                if (zero_log_board[entry] == board && zero_log_period[entry] == period &&
+                    zero_log_element[entry] / 12 == 2 * board + lane)
+                    zero_reads = zero_reads + 1;
+        end
+    endfunction
+
     // CLOCK HOLDS
 
     integer return_clock [0:3];         // clock count at the end of the last hold
@@ -645,6 +681,30 @@ module link_tb;
         end
     endtask
 
+    // locked within 12 periods of the last return, not before the given number, and in use
+    // from the given period
+    task expect_rejoin;
+        input integer board;
+        input integer join_period;
+        input integer earliest;
+        input integer run;              // clocks between the two holds, for the message
+        begin
+            if (lock_rise[board] < return_clock[board] + 80 * earliest ||
+                lock_rise[board] > return_clock[board] + 80 * 12 ||
+                use_rise_period[board] != join_period) begin
+                failures = failures + 1;
+                if (run >= 0)
+                    $display("check failed: board %0d, run of %0d clocks: last lock %0d clocks from its return, last join in period %0d, expected %0d to %0d clocks and period %0d",
+                             board, run, lock_rise[board] - return_clock[board], use_rise_period[board],
+                             80 * earliest, 80 * 12, join_period);
+                else
+                    $display("check failed: board %0d: last lock %0d clocks from its return, last join in period %0d, expected %0d to %0d clocks and period %0d",
+                             board, lock_rise[board] - return_clock[board], use_rise_period[board],
+                             80 * earliest, 80 * 12, join_period);
+            end
+        end
+    endtask
+
     task expect_clean_run;
         integer board;
         begin
@@ -660,6 +720,8 @@ module link_tb;
     // SCENARIOS
 
     integer board, lane, expected_zeros, entry, fault_clock;
+    integer ping, expected_crc;
+    integer run_length [0:3];
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -706,6 +768,7 @@ module link_tb;
             fe_jump_at[board]       = -1000000;
             fe_jump[board]          = 0;
             return_clock[board]     = 0;
+            run_length[board]       = 0;
             beats_correct[board]    = 0;
             zeros_in_use[board]     = 0;
             zeros_idle[board]       = 0;
@@ -1103,6 +1166,256 @@ module link_tb;
             expect_counters(1, 0, 0, 0, 0);
             expect_counters(2, 0, 0, 0, 0);
             expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // A BAD INDEX IN THE FIRST FRAME AFTER A START-UP COSTS ONE FRAME OF LOCK TIME
+        else if (scenario == "index_after_start") begin
+            add_pings(160, 480, 4);
+            // Each clock is held for 30 periods while the front end counts on with flag bit 0 set.
+            // The first lane 0 frame after the return carries another index under a good CRC on
+            // board A, bit 4 of its low index byte flipped on board B and an invalid code there
+            // on board C. Board D returns clean.
+            add_fault(0, 0, 731, FAULT_INDEX, 2, frame_index(0, 731) + 'h105);
+            add_fault(1, 0, 791, FAULT_FLIP, 2, 'h10);
+            add_fault(2, 0, 851, FAULT_INVALID, 2, 0);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            stop_before_frame(0, 731, 2400);
+            stop_before_frame(1, 791, 2400);
+            stop_before_frame(2, 851, 2400);
+            stop_before_frame(3, 911, 2400);
+            wait_until(1700, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_rejoin(board, 1120 + latency, board == 3 ? 8 : 9, -1);
+                expect_equal("in_use falls", board, use_fall_count[board], 1);
+                expect_counters(board, 0, 0, 0, 1);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // A CLOCK THAT STOPS AGAIN WHILE ITS LINK STARTS UP
+        else if (scenario == "stop_in_start_up") begin
+            add_pings(160, 160, 10);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+
+            // holds of 800 clocks around runs of 25 to 600 clocks, the four boards in turn
+            for (entry = 0; entry < 24; entry = entry + 1) begin
+                ping  = 320 + 160 * (entry / 4);
+                board = entry % 4;
+                run_length[board] = 25 * (entry + 1);
+                wait_until(ping + 12 + 28 * board, 0);
+                hold_clock(board, 800);
+                run_clock(board, run_length[board]);
+                hold_clock(board, 800);
+                if (board == 3) begin
+                    wait_until(ping + 160 + latency, 10);
+                    for (board = 0; board < 4; board = board + 1)
+                        expect_rejoin(board, ping + 160 + latency, 8, run_length[board]);
+                end
+            end
+
+            // board C: 2,400 held, 300 run, 2,400 held
+            wait_until(1292, 0);
+            hold_clock(2, 2400);
+            run_clock(2, 300);
+            hold_clock(2, 2400);
+            wait_until(1440 + latency, 10);
+            expect_rejoin(2, 1440 + latency, 8, 300);
+
+            // board B: a restart request, and 220 clocks later a hold of 30 periods
+            wait_until(1452, 0);
+            restart_request = 4'b0010;
+            pulse_end;
+            repeat (219) @(posedge clk_dsp);
+            hold_clock(1, 2400);
+            wait_until(1600 + latency, 10);
+            expect_rejoin(1, 1600 + latency, 8, -1);
+
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_counters(board, 0, 0, 0, board == 1 || board == 2 ? 7 : 6);
+                expect_equal("in_use falls", board, use_fall_count[board], board == 1 || board == 2 ? 7 : 6);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // A CORRUPTED INDEX AT OR BESIDE A PING'S FIRST FRAME COSTS ONE FRAME
+        else if (scenario == "index_at_sync") begin
+            add_pings(160, 480, 3);
+            // Lane 0 frame of index 0 of ping 1 with another index under a good CRC on board A and
+            // with bit 4 of its low index byte flipped on board B. Board C has the first fault one
+            // frame earlier and board D the second one frame later.
+            add_fault(0, 0, 640, FAULT_INDEX, 2, frame_index(0, 640) + 'h105);
+            add_fault(1, 0, 640, FAULT_FLIP, 2, 'h10);
+            add_fault(2, 0, 639, FAULT_INDEX, 2, frame_index(2, 639) + 'h105);
+            add_fault(3, 0, 641, FAULT_FLIP, 2, 'h10);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(1200, 0);
+            expect_counters(0, 0, 0, 1, 0);
+            expect_counters(1, 1, 0, 1, 0);
+            expect_counters(2, 0, 0, 1, 0);
+            expect_counters(3, 1, 0, 1, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("zero reads of the faulted frame", board,
+                             zero_reads(board, 0, board == 2 ? 639 : board == 3 ? 641 : 640), 12);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 12);
+                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // AN INDEX THAT READS 0 WHERE A MULTIPLE OF 32 IS DUE COSTS ONE FRAME
+        else if (scenario == "index_zero_mid_ping") begin
+            add_pings(160, 480, 3);
+            // ping 1, lane 0: index 32 sent as 0 under a good CRC on board B, bit 6 of index 64
+            // flipped on board C, an invalid code in the low byte of index 96 on board D, and on
+            // board A bit 7 of index 128 flipped and an invalid code in the low byte of index 224
+            add_fault(1, 0, 672, FAULT_INDEX, 2, 0);
+            add_fault(2, 0, 704, FAULT_FLIP, 2, 'h40);
+            add_fault(3, 0, 736, FAULT_INVALID, 2, 0);
+            add_fault(0, 0, 768, FAULT_FLIP, 2, 'h80);
+            add_fault(0, 0, 864, FAULT_INVALID, 2, 0);
+            // Ping 2 on board B: index 37 sent as 0 under a good CRC. It is written in slot 0
+            // before index 32 is read from there, so index 32 is lost too.
+            add_fault(1, 0, 1157, FAULT_INDEX, 2, 0);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(1250, 0);
+            expect_counters(0, 2, 1, 2, 0);
+            expect_counters(1, 0, 0, 2, 0);
+            expect_counters(2, 1, 0, 1, 0);
+            expect_counters(3, 1, 1, 1, 0);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 768), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 864), 12);
+            expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 672), 12);
+            expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 1157), 12);
+            expect_equal("zero reads of the overwritten frame", 1, zero_reads(1, 0, 1152), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 704), 12);
+            expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
+            expect_equal("zero reads in use", 0, zeros_in_use[0], 24);
+            expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 12);
+            expect_equal("zero reads in use", 3, zeros_in_use[3], 12);
+            for (board = 0; board < 4; board = board + 1)
+                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // A LEGAL 0 AFTER A SYNC IS TAKEN WHATEVER THE COUNT BEFORE IT
+        else if (scenario == "count_jump") begin
+            add_pings(160, 480, 3);
+            // Board C's count runs 7 ahead from period 300, so its frames are refused until the
+            // link is lost and relocks on the new count. Both lanes get one skew, so that each
+            // counts its five refused frames before the loss.
+            lane_delay[5] = lane_delay[4];
+            fe_jump_at[2] = 300;
+            fe_jump[2]    = 7;
+            // board D's count jumps while its clock is held
+            fe_jump_at[3] = 405;
+            fe_jump[3]    = 7;
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(400, 0);
+            hold_clock(3, 800);
+            wait_until(1200, 0);
+            expect_counters(0, 0, 0, 0, 0);
+            expect_counters(1, 0, 0, 0, 0);
+            expect_counters(2, 0, 0, 10, 1);
+            expect_counters(3, 0, 0, 0, 1);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("in_use falls", board, use_fall_count[board], board < 2 ? 0 : 1);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("rejoined in period", 2, use_rise_period[2], 640 + latency);
+            expect_equal("rejoined in period", 3, use_rise_period[3], 640 + latency);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // FRONT ENDS THAT KEEP THEIR COUNT THROUGH A CLK_DSP RESET
+        else if (scenario == "count_through_reset") begin
+            add_pings(160, 480, 2);
+            // The timing restarts in period 710, and its first sync at 1190 comes 550 periods
+            // after the front ends' last marker, so every index goes from 549 to 0 there.
+            add_pings(1190, 480, 2);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(708, 20);
+            expect_true("all links in use before the reset", link_in_use == 4'b1111);
+            rst_dsp = 1'b1;
+            wait_until(709, 40);
+            rst_dsp = 1'b0;
+            wait_until(1750, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("in_use rises", board, use_rise_count[board], 2);
+                expect_equal("in_use falls", board, use_fall_count[board], 1);
+                expect_equal("rejoined in period", board, use_rise_period[board], 1190 + latency);
+                expect_counters(board, 0, 0, 0, 0);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // EACH BAD FRAME COUNTS ONCE IN THE LOCK RULE
+        else if (scenario == "lock_weight") begin
+            add_pings(160, 480, 3);
+            // Three bad frames within 64: an invalid code in a sample character on board A lane 1,
+            // a K28.0 there on board B lane 0, and bit 0 of the low index byte flipped in the
+            // frames of index 41, 61 and 81 on board C lane 0. Board C lane 1 also gets an
+            // invalid code in the low index byte of index 100 and 130.
+            for (entry = 0; entry < 3; entry = entry + 1) begin
+                add_fault(0, 1, 700 + 20 * entry, FAULT_INVALID, 10, 0);
+                add_fault(1, 0, 700 + 20 * entry, FAULT_K28_0, 15, 0);
+                add_fault(2, 0, 681 + 20 * entry, FAULT_FLIP, 2, 1);
+            end
+            add_fault(2, 1, 740, FAULT_INVALID, 2, 0);
+            add_fault(2, 1, 770, FAULT_INVALID, 2, 0);
+            // board D lane 0: four bad frames of four kinds keep lock, and a CRC error in a fifth
+            // loses it
+            add_fault(3, 0, 700, FAULT_INVALID, 8, 0);
+            add_fault(3, 0, 712, FAULT_K28_0, 20, 0);
+            add_fault(3, 0, 724, FAULT_FLIP, 2, 1);
+            add_fault(3, 0, 736, FAULT_INDEX, 2, frame_index(3, 736) + 'h105);
+            add_crc_error(3, 0, 748);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(747, 0);
+            expect_true("board D locked and in use after four bad frames", link_locked[3] && link_in_use[3]);
+            wait_until(1250, 0);
+
+            // the CRC fails wherever the received byte differs from the one sent
+            expected_crc = 0;
+            for (entry = 0; entry < 3; entry = entry + 1)
+                expected_crc = expected_crc + (sent_byte(0, 1, 700 + 20 * entry, 10) != 8'h00);
+            expect_counters(0, expected_crc, 3, 0, 0);
+            expected_crc = 0;
+            for (entry = 0; entry < 3; entry = entry + 1)
+                expected_crc = expected_crc + (sent_byte(1, 0, 700 + 20 * entry, 15) != 8'h1c);
+            expect_counters(1, expected_crc, 3, 0, 0);
+            expect_counters(2, 5, 2, 5, 0);
+            expected_crc = (sent_byte(3, 0, 700, 8) != 8'h00) + (sent_byte(3, 0, 712, 20) != 8'h1c) + 2;
+            expect_counters(3, expected_crc, 2, 2, 1);
+
+            for (entry = 0; entry < 3; entry = entry + 1) begin
+                expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 1, 700 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 700 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 681 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 700 + 12 * entry), 12);
+            end
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 740), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 770), 12);
+            expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
+            expect_equal("zero reads in use", 0, zeros_in_use[0], 36);
+            expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 60);
+            expect_equal("zero reads in use", 3, zeros_in_use[3], 48);
+            for (board = 0; board < 3; board = board + 1)
+                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            expect_equal("in_use falls", 3, use_fall_count[3], 1);
+            expect_true("board D lost after its fifth bad frame",
+                        use_fall_clock[3] > 80 * 748 && use_fall_clock[3] < 80 * 752);
+            expect_equal("rejoined in period", 3, use_rise_period[3], 1120 + latency);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
         end
 
         else begin

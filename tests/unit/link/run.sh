@@ -106,6 +106,16 @@ run_scenario verilator +scenario=drifting_front_end
 run_scenario verilator +scenario=missed_marker
 run_scenario verilator +scenario=missed_marker +latency=4 +seed=8
 run_scenario verilator +scenario=missing_burst
+run_scenario verilator +scenario=index_after_start
+run_scenario verilator +scenario=index_after_start +seed=2
+run_scenario verilator +scenario=stop_in_start_up
+run_scenario verilator +scenario=stop_in_start_up +seed=3
+run_scenario verilator +scenario=index_at_sync
+run_scenario verilator +scenario=index_zero_mid_ping
+run_scenario verilator +scenario=count_jump
+run_scenario verilator +scenario=count_through_reset
+run_scenario verilator +scenario=lock_weight
+run_scenario verilator +scenario=lock_weight +seed=2
 run_scenario icarus +scenario=reset_x
 run_scenario icarus +scenario=dsp_reset
 run_scenario icarus +scenario=crc_error
