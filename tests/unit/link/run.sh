@@ -64,18 +64,31 @@ iverilog -g2005 -Irtl/link -Itests/unit/link -o "$BUILD/link_tb_icarus" $TESTBEN
 icarus_built=$?
 
 # SCENARIOS
-run_scenario() {
+log_name() {
     simulator=$1
     shift
-    name=$(echo "$*" | tr -d '+' | tr ' =' '_-')
-    log="$BUILD/$simulator-$name.log"
+    echo "$BUILD/$simulator-$(echo "$*" | tr -d '+' | tr ' =' '_-').log"
+}
+
+start_scenario() {
+    simulator=$1
+    shift
+    log=$(log_name $simulator "$@")
+    rm -f "$log"
     if [ "$simulator" = verilator ]; then
-        [ $verilator_built -eq 0 ] || { record fail "$simulator $* (build failed)"; return; }
-        timeout 900 "$BUILD/verilator/link_tb" "$@" > "$log" 2>&1
+        [ $verilator_built -eq 0 ] && timeout 900 "$BUILD/verilator/link_tb" "$@" > "$log" 2>&1 &
     else
-        [ $icarus_built -eq 0 ] || { record fail "$simulator $* (build failed)"; return; }
-        timeout 900 vvp -n "$BUILD/link_tb_icarus" "$@" > "$log" 2>&1
+        [ $icarus_built -eq 0 ] && timeout 900 vvp -n "$BUILD/link_tb_icarus" "$@" > "$log" 2>&1 &
     fi
+}
+
+finish_scenario() {
+    simulator=$1
+    shift
+    built=$verilator_built
+    [ "$simulator" = verilator ] || built=$icarus_built
+    [ $built -eq 0 ] || { record fail "$simulator $* (build failed)"; return; }
+    log=$(log_name $simulator "$@")
     grep -v '^- ' "$log" | grep -v '^PASS\|^FAIL' | sed 's/^/    /'
     # a run that ends without its own PASS line, by a crash or a time-out, fails
     if grep -q '^PASS ' "$log" && ! grep -q '^FAIL ' "$log"; then
@@ -84,6 +97,17 @@ run_scenario() {
         record fail "$simulator $*"
     fi
 }
+
+run_scenario() {
+    start_scenario "$@"
+    wait $!
+    finish_scenario "$@"
+}
+
+# An Icarus run takes minutes, so these go on in the background beside the Verilator runs.
+start_scenario icarus +scenario=reset_x
+start_scenario icarus +scenario=dsp_reset
+start_scenario icarus +scenario=crc_error
 
 run_scenario verilator +scenario=lock
 run_scenario verilator +scenario=lock +seed=2
@@ -116,9 +140,11 @@ run_scenario verilator +scenario=count_jump
 run_scenario verilator +scenario=count_through_reset
 run_scenario verilator +scenario=lock_weight
 run_scenario verilator +scenario=lock_weight +seed=2
-run_scenario icarus +scenario=reset_x
-run_scenario icarus +scenario=dsp_reset
-run_scenario icarus +scenario=crc_error
+
+wait
+finish_scenario icarus +scenario=reset_x
+finish_scenario icarus +scenario=dsp_reset
+finish_scenario icarus +scenario=crc_error
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
