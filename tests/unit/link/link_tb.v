@@ -479,7 +479,8 @@ module link_tb;
     integer use_fall_clock [0:3];       // clock count of the last fall of link_in_use
     integer use_fall_count [0:3];
     integer join_wrong = 0;
-    reg [3:0] locked_before, use_before;
+    integer domain_restarts [0:3];      // rises of link_restart after rst_dsp
+    reg [3:0] locked_before, use_before, restart_before;
     integer board_number, candidate;
 
     // A link rejoins at period n_s + L of the first sync whose strobe follows its lock.
@@ -504,9 +505,12 @@ module link_tb;
                 use_fall_clock[board_number] = clock_count;
                 use_fall_count[board_number] = use_fall_count[board_number] + 1;
             end
+            if (link_restart[board_number] && !restart_before[board_number])
+                domain_restarts[board_number] = domain_restarts[board_number] + 1;
         end
-        locked_before = link_locked;
-        use_before    = link_in_use;
+        locked_before  = link_locked;
+        use_before     = link_in_use;
+        restart_before = link_restart;
     end
 
     // HELPERS
@@ -751,6 +755,7 @@ module link_tb;
         fe_garbage      = 4'd0;
         locked_before   = 4'd0;
         use_before      = 4'd0;
+        restart_before  = 4'b1111;
         in_use_before   = 4'd0;
 
         for (board = 0; board < 4; board = board + 1) begin
@@ -777,6 +782,7 @@ module link_tb;
             use_rise_count[board]   = 0;
             use_fall_clock[board]   = -1;
             use_fall_count[board]   = 0;
+            domain_restarts[board]  = 0;
             for (lane = 0; lane < 2; lane = lane + 1) begin
                 lane_delay[2 * board + lane]   = (seed * 104729 + (2 * board + lane) * 7727) % 200;
                 fe_disparity[2 * board + lane] = 1'b0;
@@ -1173,11 +1179,12 @@ module link_tb;
             add_pings(160, 480, 4);
             // Each clock is held for 30 periods while the front end counts on with flag bit 0 set.
             // The first lane 0 frame after the return carries another index under a good CRC on
-            // board A, bit 4 of its low index byte flipped on board B and an invalid code there
-            // on board C. Board D returns clean.
+            // board A, bit 4 of its low index byte flipped on board B, an invalid code there on
+            // board C and a CRC error in a sample on board D.
             add_fault(0, 0, 731, FAULT_INDEX, 2, frame_index(0, 731) + 'h105);
             add_fault(1, 0, 791, FAULT_FLIP, 2, 'h10);
             add_fault(2, 0, 851, FAULT_INVALID, 2, 0);
+            add_crc_error(3, 0, 911);
             #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
             stop_before_frame(0, 731, 2400);
             stop_before_frame(1, 791, 2400);
@@ -1185,8 +1192,9 @@ module link_tb;
             stop_before_frame(3, 911, 2400);
             wait_until(1700, 0);
             for (board = 0; board < 4; board = board + 1) begin
-                expect_rejoin(board, 1120 + latency, board == 3 ? 8 : 9, -1);
+                expect_rejoin(board, 1120 + latency, 9, -1);
                 expect_equal("in_use falls", board, use_fall_count[board], 1);
+                expect_equal("link domain restarts", board, domain_restarts[board], 1);
                 expect_counters(board, 0, 0, 0, 1);
                 expect_equal("zero reads in use", board, zeros_in_use[board], 0);
             end
@@ -1232,9 +1240,11 @@ module link_tb;
             wait_until(1600 + latency, 10);
             expect_rejoin(1, 1600 + latency, 8, -1);
 
+            // the second stop of every pattern restarts the link domain again
             for (board = 0; board < 4; board = board + 1) begin
                 expect_counters(board, 0, 0, 0, board == 1 || board == 2 ? 7 : 6);
                 expect_equal("in_use falls", board, use_fall_count[board], board == 1 || board == 2 ? 7 : 6);
+                expect_equal("link domain restarts", board, domain_restarts[board], board == 1 || board == 2 ? 14 : 12);
                 expect_equal("zero reads in use", board, zeros_in_use[board], 0);
             end
             expect_equal("wrong samples", 0, beats_wrong, 0);
@@ -1278,13 +1288,15 @@ module link_tb;
             add_fault(0, 0, 768, FAULT_FLIP, 2, 'h80);
             add_fault(0, 0, 864, FAULT_INVALID, 2, 0);
             // Ping 2 on board B: index 37 sent as 0 under a good CRC. It is written in slot 0
-            // before index 32 is read from there, so index 32 is lost too.
+            // before index 32 is read from there, so index 32 is lost too. On board C an invalid
+            // code in the low byte of index 37 also reads 0, but it is no sync and costs one frame.
             add_fault(1, 0, 1157, FAULT_INDEX, 2, 0);
+            add_fault(2, 0, 1157, FAULT_INVALID, 2, 0);
             #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
             wait_until(1250, 0);
             expect_counters(0, 2, 1, 2, 0);
             expect_counters(1, 0, 0, 2, 0);
-            expect_counters(2, 1, 0, 1, 0);
+            expect_counters(2, 2, 1, 2, 0);
             expect_counters(3, 1, 1, 1, 0);
             expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 768), 12);
             expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 864), 12);
@@ -1292,10 +1304,11 @@ module link_tb;
             expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 1157), 12);
             expect_equal("zero reads of the overwritten frame", 1, zero_reads(1, 0, 1152), 12);
             expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 704), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 1157), 12);
             expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
             expect_equal("zero reads in use", 0, zeros_in_use[0], 24);
             expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
-            expect_equal("zero reads in use", 2, zeros_in_use[2], 12);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 24);
             expect_equal("zero reads in use", 3, zeros_in_use[3], 12);
             for (board = 0; board < 4; board = board + 1)
                 expect_equal("in_use falls", board, use_fall_count[board], 0);
@@ -1358,11 +1371,11 @@ module link_tb;
 
         // EACH BAD FRAME COUNTS ONCE IN THE LOCK RULE
         else if (scenario == "lock_weight") begin
-            add_pings(160, 480, 3);
+            add_pings(160, 480, 4);
             // Three bad frames within 64: an invalid code in a sample character on board A lane 1,
             // a K28.0 there on board B lane 0, and bit 0 of the low index byte flipped in the
             // frames of index 41, 61 and 81 on board C lane 0. Board C lane 1 also gets an
-            // invalid code in the low index byte of index 100 and 130.
+            // invalid code in the low index byte of index 100, 130 and 160.
             for (entry = 0; entry < 3; entry = entry + 1) begin
                 add_fault(0, 1, 700 + 20 * entry, FAULT_INVALID, 10, 0);
                 add_fault(1, 0, 700 + 20 * entry, FAULT_K28_0, 15, 0);
@@ -1370,6 +1383,7 @@ module link_tb;
             end
             add_fault(2, 1, 740, FAULT_INVALID, 2, 0);
             add_fault(2, 1, 770, FAULT_INVALID, 2, 0);
+            add_fault(2, 1, 800, FAULT_INVALID, 2, 0);
             // board D lane 0: four bad frames of four kinds keep lock, and a CRC error in a fifth
             // loses it
             add_fault(3, 0, 700, FAULT_INVALID, 8, 0);
@@ -1377,21 +1391,31 @@ module link_tb;
             add_fault(3, 0, 724, FAULT_FLIP, 2, 1);
             add_fault(3, 0, 736, FAULT_INDEX, 2, frame_index(3, 736) + 'h105);
             add_crc_error(3, 0, 748);
+            // Ping 2 on board A lane 0: indices 12, 24, 44, 56 and 74 sent as 0 under a good CRC,
+            // each refuted by the next frame, so the fifth loses lock. Slot 0 has been read
+            // before each of them.
+            add_fault(0, 0, 1132, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1144, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1164, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1176, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1194, FAULT_INDEX, 2, 0);
             #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
             wait_until(747, 0);
             expect_true("board D locked and in use after four bad frames", link_locked[3] && link_in_use[3]);
-            wait_until(1250, 0);
+            wait_until(1193, 0);
+            expect_true("board A in use after four refuted syncs", link_in_use[0]);
+            wait_until(1700, 0);
 
             // the CRC fails wherever the received byte differs from the one sent
             expected_crc = 0;
             for (entry = 0; entry < 3; entry = entry + 1)
                 expected_crc = expected_crc + (sent_byte(0, 1, 700 + 20 * entry, 10) != 8'h00);
-            expect_counters(0, expected_crc, 3, 0, 0);
+            expect_counters(0, expected_crc, 3, 5, 1);
             expected_crc = 0;
             for (entry = 0; entry < 3; entry = entry + 1)
                 expected_crc = expected_crc + (sent_byte(1, 0, 700 + 20 * entry, 15) != 8'h1c);
             expect_counters(1, expected_crc, 3, 0, 0);
-            expect_counters(2, 5, 2, 5, 0);
+            expect_counters(2, 6, 3, 6, 0);
             expected_crc = (sent_byte(3, 0, 700, 8) != 8'h00) + (sent_byte(3, 0, 712, 20) != 8'h1c) + 2;
             expect_counters(3, expected_crc, 2, 2, 1);
 
@@ -1403,17 +1427,26 @@ module link_tb;
             end
             expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 740), 12);
             expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 770), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 800), 12);
             expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
-            expect_equal("zero reads in use", 0, zeros_in_use[0], 36);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1132), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1144), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1164), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1176), 12);
+            expect_equal("zero reads in use", 0, zeros_in_use[0], 84);
             expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
-            expect_equal("zero reads in use", 2, zeros_in_use[2], 60);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 72);
             expect_equal("zero reads in use", 3, zeros_in_use[3], 48);
-            for (board = 0; board < 3; board = board + 1)
-                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            expect_equal("in_use falls", 0, use_fall_count[0], 1);
+            expect_equal("in_use falls", 1, use_fall_count[1], 0);
+            expect_equal("in_use falls", 2, use_fall_count[2], 0);
             expect_equal("in_use falls", 3, use_fall_count[3], 1);
             expect_true("board D lost after its fifth bad frame",
                         use_fall_clock[3] > 80 * 748 && use_fall_clock[3] < 80 * 752);
+            expect_true("board A lost at its fifth refuted sync",
+                        use_fall_clock[0] > 80 * 1195 && use_fall_clock[0] < 80 * 1199);
             expect_equal("rejoined in period", 3, use_rise_period[3], 1120 + latency);
+            expect_equal("rejoined in period", 0, use_rise_period[0], 1600 + latency);
             expect_equal("wrong samples", 0, beats_wrong, 0);
             expect_equal("joins at the wrong period", 0, join_wrong, 0);
         end
