@@ -20,21 +20,29 @@ module link_tb;
     reg clk_dsp = 1'b0;
     always #(HALF_PERIOD) clk_dsp = ~clk_dsp;
 
-    reg  [3:0]  clock_stop;
-    reg  [31:0] clock_start [0:3];
-    reg  [31:0] drift_step  [0:3];
-    reg  [31:0] drift_limit [0:3];
-    wire [3:0]  link_clk;
+    reg  [3:0]   clock_stop;
+    reg  [3:0]   clock_hold;
+    reg  [31:0]  clock_start [0:3];
+    reg  [31:0]  drift_step  [0:3];
+    reg  [31:0]  drift_limit [0:3];
+    wire [3:0]   fe_clk;            // front-end serializer clock, runs through a hold
+    wire [3:0]   link_clk;
+    wire [127:0] edges_sent;
+    wire [127:0] edges_held;
 
     genvar board_index;
     generate
         for (board_index = 0; board_index < 4; board_index = board_index + 1) begin : clock
             drift_clock generator (
                 .stop        (clock_stop[board_index]),
+                .hold        (clock_hold[board_index]),
                 .start_delay (clock_start[board_index]),
                 .drift_step  (drift_step[board_index]),
                 .drift_limit (drift_limit[board_index]),
-                .clk         (link_clk[board_index])
+                .clk         (fe_clk[board_index]),
+                .forwarded   (link_clk[board_index]),
+                .edges_sent  (edges_sent[32 * board_index +: 32]),
+                .edges_held  (edges_held[32 * board_index +: 32])
             );
         end
     endgenerate
@@ -174,7 +182,24 @@ module link_tb;
     integer      index_error_lane [0:3];
     integer      code_error_at [0:3];
     integer      code_error_lane [0:3];
+    integer      fe_jump_at [0:3];          // period from which the count runs ahead until the next sync
+    integer      fe_jump [0:3];
     integer      random_state;
+
+    // Faults of one lane frame. An index fault sends the given index under a matching CRC,
+    // a flip changes a character after the CRC, and the code faults replace one character.
+    localparam integer FAULT_INDEX   = 0;
+    localparam integer FAULT_FLIP    = 1;
+    localparam integer FAULT_INVALID = 2;
+    localparam integer FAULT_K28_0   = 3;
+
+    integer      fault_board [0:31];
+    integer      fault_lane [0:31];
+    integer      fault_period [0:31];
+    integer      fault_kind [0:31];
+    integer      fault_character [0:31];
+    integer      fault_value [0:31];
+    integer      fault_total;
 
     reg [7:0]  frame_bytes [0:31];
     reg [10:0] encoded;
@@ -208,24 +233,83 @@ module link_tb;
         end
     endfunction
 
+    function integer front_end_sync;
+        input integer board;
+        input integer period;
+        begin
+            front_end_sync = last_sync(period);
+            // a board that missed a marker keeps counting from the sync before it
+            if (front_end_sync >= 0 && front_end_sync == fe_missed_sync[board])
+                front_end_sync = last_sync(front_end_sync - 1);
+        end
+    endfunction
+
+    function integer frame_index;
+        input integer board;
+        input integer period;
+        integer sync;
+        begin
+            sync = front_end_sync(board, period);
+            // before the first sync the index runs from an arbitrary origin and soon wraps
+            frame_index = sync >= 0 ? (period - sync) % 65536 : (period + 65336 + 13 * board) % 65536;
+            if (fe_jump_at[board] > sync && fe_jump_at[board] <= period)
+                frame_index = (frame_index + fe_jump[board]) % 65536;
+        end
+    endfunction
+
+    // byte sent in character 1 to 27 of a clean frame
+    function [7:0] sent_byte;
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer character;
+        reg [15:0] value;
+        begin
+            value = frame_index(board, period);
+            if (character == 1)
+                sent_byte = value[15:8];
+            else if (character == 2)
+                sent_byte = value[7:0];
+            else if (character == 3)
+                sent_byte = status_flags(board, lane) | (front_end_sync(board, period) >= 0 ? 8'd1 : 8'd0);
+            else begin
+                value     = sample_value(24 * board + 12 * lane + (character - 4) / 2, period);
+                sent_byte = character % 2 == 0 ? value[15:8] : value[7:0];
+            end
+        end
+    endfunction
+
+    function integer fault_of;      // -1 when the frame has no fault of this kind
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer kind;
+        integer entry;
+        begin
+            fault_of = -1;
+            for (entry = 0; entry < fault_total; entry = entry + 1)
+                if (fault_board[entry] == board && fault_lane[entry] == lane &&
+                    fault_period[entry] == period && fault_kind[entry] == kind)
+                    fault_of = entry;
+        end
+    endfunction
+
     task build_frame;
         input integer lane_id;
         input integer period;
         input integer frame;
-        integer board, lane, index, sync, character, position, element;
+        integer board, lane, index, sync, character, position, element, invalid, control;
         reg [15:0] crc;
         reg [15:0] value;
         begin
             board = lane_id / 2;
             lane  = lane_id % 2;
-            sync  = last_sync(period);
-            // a board that missed a marker keeps counting from the sync before it
-            if (sync >= 0 && sync == fe_missed_sync[board])
-                sync = last_sync(sync - 1);
-            // before the first sync the index runs from an arbitrary origin and soon wraps
-            index = sync >= 0 ? (period - sync) % 65536 : (period + 65336 + 13 * board) % 65536;
+            sync  = front_end_sync(board, period);
+            index = frame_index(board, period);
             if (index_error_at[board] == period && index_error_lane[board] == lane)
                 index = (index + 3) % 65536;
+            if (fault_of(board, lane, period, FAULT_INDEX) >= 0)
+                index = fault_value[fault_of(board, lane, period, FAULT_INDEX)];
 
             frame_bytes[0] = 8'hbc;
             frame_bytes[1] = index[15:8];
@@ -248,9 +332,20 @@ module link_tb;
                 if (crc_error_board[character] == board && crc_error_lane[character] == lane &&
                     crc_error_period[character] == period)
                     frame_bytes[10] = frame_bytes[10] ^ 8'h24;
+            if (fault_of(board, lane, period, FAULT_FLIP) >= 0)
+                frame_bytes[fault_character[fault_of(board, lane, period, FAULT_FLIP)]] =
+                    frame_bytes[fault_character[fault_of(board, lane, period, FAULT_FLIP)]] ^
+                    fault_value[fault_of(board, lane, period, FAULT_FLIP)];
 
+            invalid = fault_of(board, lane, period, FAULT_INVALID);
+            control = fault_of(board, lane, period, FAULT_K28_0);
             for (character = 0; character < 32; character = character + 1) begin
-                encoded = encode_char(frame_bytes[character], character == 0, fe_disparity[lane_id]);
+                if (control >= 0 && fault_character[control] == character)
+                    encoded = encode_char(8'h1c, 1'b1, fe_disparity[lane_id]);
+                else
+                    encoded = encode_char(frame_bytes[character], character == 0, fe_disparity[lane_id]);
+                if (invalid >= 0 && fault_character[invalid] == character)
+                    encoded[9:0] = encoded[10] ? INVALID_TO_POSITIVE : INVALID_TO_NEGATIVE;
                 fe_disparity[lane_id] = encoded[10];
                 if (code_error_at[board] == period && code_error_lane[board] == lane && character == 12)
                     encoded[3] = !encoded[3];
@@ -288,10 +383,10 @@ module link_tb;
 
     reg [7:0] word0, word1, word2, word3;
 
-    always @(posedge link_clk[0]) begin front_end_step(0, word0); lane_bits0 <= word0; end
-    always @(posedge link_clk[1]) begin front_end_step(1, word1); lane_bits1 <= word1; end
-    always @(posedge link_clk[2]) begin front_end_step(2, word2); lane_bits2 <= word2; end
-    always @(posedge link_clk[3]) begin front_end_step(3, word3); lane_bits3 <= word3; end
+    always @(posedge fe_clk[0]) begin front_end_step(0, word0); lane_bits0 <= word0; end
+    always @(posedge fe_clk[1]) begin front_end_step(1, word1); lane_bits1 <= word1; end
+    always @(posedge fe_clk[2]) begin front_end_step(2, word2); lane_bits2 <= word2; end
+    always @(posedge fe_clk[3]) begin front_end_step(3, word3); lane_bits3 <= word3; end
 
 
     // BUS CHECKER
@@ -384,7 +479,8 @@ module link_tb;
     integer use_fall_clock [0:3];       // clock count of the last fall of link_in_use
     integer use_fall_count [0:3];
     integer join_wrong = 0;
-    reg [3:0] locked_before, use_before;
+    integer domain_restarts [0:3];      // rises of link_restart after rst_dsp
+    reg [3:0] locked_before, use_before, restart_before;
     integer board_number, candidate;
 
     // A link rejoins at period n_s + L of the first sync whose strobe follows its lock.
@@ -409,9 +505,12 @@ module link_tb;
                 use_fall_clock[board_number] = clock_count;
                 use_fall_count[board_number] = use_fall_count[board_number] + 1;
             end
+            if (link_restart[board_number] && !restart_before[board_number])
+                domain_restarts[board_number] = domain_restarts[board_number] + 1;
         end
-        locked_before = link_locked;
-        use_before    = link_in_use;
+        locked_before  = link_locked;
+        use_before     = link_in_use;
+        restart_before = link_restart;
     end
 
     // HELPERS
@@ -472,6 +571,24 @@ module link_tb;
         end
     endtask
 
+    task add_fault;
+        input integer board;
+        input integer lane;
+        input integer period;
+        input integer kind;
+        input integer character;
+        input integer value;
+        begin
+            fault_board[fault_total]     = board;
+            fault_lane[fault_total]      = lane;
+            fault_period[fault_total]    = period;
+            fault_kind[fault_total]      = kind;
+            fault_character[fault_total] = character;
+            fault_value[fault_total]     = value;
+            fault_total = fault_total + 1;
+        end
+    endtask
+
     task add_pings;
         input integer first;
         input integer length;
@@ -511,6 +628,87 @@ module link_tb;
         end
     endtask
 
+    function integer zero_reads;     // zero reads in use of one lane frame
+        input integer board;
+        input integer lane;
+        input integer period;
+        integer entry;
+        begin
+            zero_reads = 0;
+            for (entry = 0; entry < zero_log_total && entry < 1024; entry = entry + 1)
+                if (zero_log_board[entry] == board && zero_log_period[entry] == period &&
+                    zero_log_element[entry] / 12 == 2 * board + lane)
+                    zero_reads = zero_reads + 1;
+        end
+    endfunction
+
+    // CLOCK HOLDS
+
+    integer return_clock [0:3];         // clock count at the end of the last hold
+
+    // The front end runs on through a hold, so a hold of whole periods keeps every alignment.
+    task hold_clock;
+        input integer board;
+        input integer edges;
+        integer target;
+        begin
+            target = edges_held[32 * board +: 32] + edges;
+            clock_hold[board] = 1'b1;
+            wait (edges_held[32 * board +: 32] == target);
+            clock_hold[board] = 1'b0;
+            return_clock[board] = clock_count;
+        end
+    endtask
+
+    task run_clock;
+        input integer board;
+        input integer edges;
+        integer target;
+        begin
+            target = edges_sent[32 * board +: 32] + edges;
+            wait (edges_sent[32 * board +: 32] == target);
+        end
+    endtask
+
+    // The hold ends about 24 link clocks before the comma of lane 0's frame of this period,
+    // so that frame is the first one that the receiver sees after its reset.
+    task stop_before_frame;
+        input integer board;
+        input integer period;
+        input integer edges;
+        integer comma_word;
+        begin
+            comma_word = ((period - fe_first_period[board]) * 320 + lane_delay[2 * board]) / 4;
+            while (fe_count[board] < comma_word - 24 - edges)
+                @(posedge clk_dsp);
+            hold_clock(board, edges);
+        end
+    endtask
+
+    // locked within 12 periods of the last return, not before the given number, and in use
+    // from the given period
+    task expect_rejoin;
+        input integer board;
+        input integer join_period;
+        input integer earliest;
+        input integer run;              // clocks between the two holds, for the message
+        begin
+            if (lock_rise[board] < return_clock[board] + 80 * earliest ||
+                lock_rise[board] > return_clock[board] + 80 * 12 ||
+                use_rise_period[board] != join_period) begin
+                failures = failures + 1;
+                if (run >= 0)
+                    $display("check failed: board %0d, run of %0d clocks: last lock %0d clocks from its return, last join in period %0d, expected %0d to %0d clocks and period %0d",
+                             board, run, lock_rise[board] - return_clock[board], use_rise_period[board],
+                             80 * earliest, 80 * 12, join_period);
+                else
+                    $display("check failed: board %0d: last lock %0d clocks from its return, last join in period %0d, expected %0d to %0d clocks and period %0d",
+                             board, lock_rise[board] - return_clock[board], use_rise_period[board],
+                             80 * earliest, 80 * 12, join_period);
+            end
+        end
+    endtask
+
     task expect_clean_run;
         integer board;
         begin
@@ -526,6 +724,8 @@ module link_tb;
     // SCENARIOS
 
     integer board, lane, expected_zeros, entry, fault_clock;
+    integer ping, expected_crc;
+    integer run_length [0:3];
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -539,6 +739,7 @@ module link_tb;
         check_x      = 1'b0;
         sync_total   = 0;
         crc_error_total = 0;
+        fault_total  = 0;
         release_next = 1'b0;
 
         rst_dsp         = 1'b1;
@@ -549,10 +750,12 @@ module link_tb;
         phase           = 7'd0;
         sample_mod      = 12'd0;
         clock_stop      = 4'd0;
+        clock_hold      = 4'd0;
         fe_resync       = 4'b1111;
         fe_garbage      = 4'd0;
         locked_before   = 4'd0;
         use_before      = 4'd0;
+        restart_before  = 4'b1111;
         in_use_before   = 4'd0;
 
         for (board = 0; board < 4; board = board + 1) begin
@@ -567,6 +770,10 @@ module link_tb;
             index_error_lane[board] = 0;
             code_error_at[board]    = -1000000;
             code_error_lane[board]  = 0;
+            fe_jump_at[board]       = -1000000;
+            fe_jump[board]          = 0;
+            return_clock[board]     = 0;
+            run_length[board]       = 0;
             beats_correct[board]    = 0;
             zeros_in_use[board]     = 0;
             zeros_idle[board]       = 0;
@@ -575,6 +782,7 @@ module link_tb;
             use_rise_count[board]   = 0;
             use_fall_clock[board]   = -1;
             use_fall_count[board]   = 0;
+            domain_restarts[board]  = 0;
             for (lane = 0; lane < 2; lane = lane + 1) begin
                 lane_delay[2 * board + lane]   = (seed * 104729 + (2 * board + lane) * 7727) % 200;
                 fe_disparity[2 * board + lane] = 1'b0;
@@ -964,6 +1172,283 @@ module link_tb;
             expect_counters(1, 0, 0, 0, 0);
             expect_counters(2, 0, 0, 0, 0);
             expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // A BAD INDEX IN THE FIRST FRAME AFTER A START-UP COSTS ONE FRAME OF LOCK TIME
+        else if (scenario == "index_after_start") begin
+            add_pings(160, 480, 4);
+            // Each clock is held for 30 periods while the front end counts on with flag bit 0 set.
+            // The first lane 0 frame after the return carries another index under a good CRC on
+            // board A, bit 4 of its low index byte flipped on board B, an invalid code there on
+            // board C and a CRC error in a sample on board D.
+            add_fault(0, 0, 731, FAULT_INDEX, 2, frame_index(0, 731) + 'h105);
+            add_fault(1, 0, 791, FAULT_FLIP, 2, 'h10);
+            add_fault(2, 0, 851, FAULT_INVALID, 2, 0);
+            add_crc_error(3, 0, 911);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            stop_before_frame(0, 731, 2400);
+            stop_before_frame(1, 791, 2400);
+            stop_before_frame(2, 851, 2400);
+            stop_before_frame(3, 911, 2400);
+            wait_until(1700, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_rejoin(board, 1120 + latency, 9, -1);
+                expect_equal("in_use falls", board, use_fall_count[board], 1);
+                expect_equal("link domain restarts", board, domain_restarts[board], 1);
+                expect_counters(board, 0, 0, 0, 1);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // A CLOCK THAT STOPS AGAIN WHILE ITS LINK STARTS UP
+        else if (scenario == "stop_in_start_up") begin
+            add_pings(160, 160, 10);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+
+            // holds of 800 clocks around runs of 25 to 600 clocks, the four boards in turn
+            for (entry = 0; entry < 24; entry = entry + 1) begin
+                ping  = 320 + 160 * (entry / 4);
+                board = entry % 4;
+                run_length[board] = 25 * (entry + 1);
+                wait_until(ping + 12 + 28 * board, 0);
+                hold_clock(board, 800);
+                run_clock(board, run_length[board]);
+                hold_clock(board, 800);
+                if (board == 3) begin
+                    wait_until(ping + 160 + latency, 10);
+                    for (board = 0; board < 4; board = board + 1)
+                        expect_rejoin(board, ping + 160 + latency, 8, run_length[board]);
+                end
+            end
+
+            // board C: 2,400 held, 300 run, 2,400 held
+            wait_until(1292, 0);
+            hold_clock(2, 2400);
+            run_clock(2, 300);
+            hold_clock(2, 2400);
+            wait_until(1440 + latency, 10);
+            expect_rejoin(2, 1440 + latency, 8, 300);
+
+            // board B: a restart request, and 220 clocks later a hold of 30 periods
+            wait_until(1452, 0);
+            restart_request = 4'b0010;
+            pulse_end;
+            repeat (219) @(posedge clk_dsp);
+            hold_clock(1, 2400);
+            wait_until(1600 + latency, 10);
+            expect_rejoin(1, 1600 + latency, 8, -1);
+
+            // the second stop of every pattern restarts the link domain again
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_counters(board, 0, 0, 0, board == 1 || board == 2 ? 7 : 6);
+                expect_equal("in_use falls", board, use_fall_count[board], board == 1 || board == 2 ? 7 : 6);
+                expect_equal("link domain restarts", board, domain_restarts[board], board == 1 || board == 2 ? 14 : 12);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // A CORRUPTED INDEX AT OR BESIDE A PING'S FIRST FRAME COSTS ONE FRAME
+        else if (scenario == "index_at_sync") begin
+            add_pings(160, 480, 3);
+            // Lane 0 frame of index 0 of ping 1 with another index under a good CRC on board A and
+            // with bit 4 of its low index byte flipped on board B. Board C has the first fault one
+            // frame earlier and board D the second one frame later.
+            add_fault(0, 0, 640, FAULT_INDEX, 2, frame_index(0, 640) + 'h105);
+            add_fault(1, 0, 640, FAULT_FLIP, 2, 'h10);
+            add_fault(2, 0, 639, FAULT_INDEX, 2, frame_index(2, 639) + 'h105);
+            add_fault(3, 0, 641, FAULT_FLIP, 2, 'h10);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(1200, 0);
+            expect_counters(0, 0, 0, 1, 0);
+            expect_counters(1, 1, 0, 1, 0);
+            expect_counters(2, 0, 0, 1, 0);
+            expect_counters(3, 1, 0, 1, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("zero reads of the faulted frame", board,
+                             zero_reads(board, 0, board == 2 ? 639 : board == 3 ? 641 : 640), 12);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 12);
+                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // AN INDEX THAT READS 0 WHERE A MULTIPLE OF 32 IS DUE COSTS ONE FRAME
+        else if (scenario == "index_zero_mid_ping") begin
+            add_pings(160, 480, 3);
+            // ping 1, lane 0: index 32 sent as 0 under a good CRC on board B, bit 6 of index 64
+            // flipped on board C, an invalid code in the low byte of index 96 on board D, and on
+            // board A bit 7 of index 128 flipped and an invalid code in the low byte of index 224
+            add_fault(1, 0, 672, FAULT_INDEX, 2, 0);
+            add_fault(2, 0, 704, FAULT_FLIP, 2, 'h40);
+            add_fault(3, 0, 736, FAULT_INVALID, 2, 0);
+            add_fault(0, 0, 768, FAULT_FLIP, 2, 'h80);
+            add_fault(0, 0, 864, FAULT_INVALID, 2, 0);
+            // Ping 2 on board B: index 37 sent as 0 under a good CRC. It is written in slot 0
+            // before index 32 is read from there, so index 32 is lost too. On board C an invalid
+            // code in the low byte of index 37 also reads 0, but it is no sync and costs one frame.
+            add_fault(1, 0, 1157, FAULT_INDEX, 2, 0);
+            add_fault(2, 0, 1157, FAULT_INVALID, 2, 0);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(1250, 0);
+            expect_counters(0, 2, 1, 2, 0);
+            expect_counters(1, 0, 0, 2, 0);
+            expect_counters(2, 2, 1, 2, 0);
+            expect_counters(3, 1, 1, 1, 0);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 768), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 864), 12);
+            expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 672), 12);
+            expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 1157), 12);
+            expect_equal("zero reads of the overwritten frame", 1, zero_reads(1, 0, 1152), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 704), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 1157), 12);
+            expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
+            expect_equal("zero reads in use", 0, zeros_in_use[0], 24);
+            expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 24);
+            expect_equal("zero reads in use", 3, zeros_in_use[3], 12);
+            for (board = 0; board < 4; board = board + 1)
+                expect_equal("in_use falls", board, use_fall_count[board], 0);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+        end
+
+        // A LEGAL 0 AFTER A SYNC IS TAKEN WHATEVER THE COUNT BEFORE IT
+        else if (scenario == "count_jump") begin
+            add_pings(160, 480, 3);
+            // Board C's count runs 7 ahead from period 300, so its frames are refused until the
+            // link is lost and relocks on the new count. Both lanes get one skew, so that each
+            // counts its five refused frames before the loss.
+            lane_delay[5] = lane_delay[4];
+            fe_jump_at[2] = 300;
+            fe_jump[2]    = 7;
+            // board D's count jumps while its clock is held
+            fe_jump_at[3] = 405;
+            fe_jump[3]    = 7;
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(400, 0);
+            hold_clock(3, 800);
+            wait_until(1200, 0);
+            expect_counters(0, 0, 0, 0, 0);
+            expect_counters(1, 0, 0, 0, 0);
+            expect_counters(2, 0, 0, 10, 1);
+            expect_counters(3, 0, 0, 0, 1);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("in_use falls", board, use_fall_count[board], board < 2 ? 0 : 1);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("rejoined in period", 2, use_rise_period[2], 640 + latency);
+            expect_equal("rejoined in period", 3, use_rise_period[3], 640 + latency);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // FRONT ENDS THAT KEEP THEIR COUNT THROUGH A CLK_DSP RESET
+        else if (scenario == "count_through_reset") begin
+            add_pings(160, 480, 2);
+            // The timing restarts in period 710, and its first sync at 1190 comes 550 periods
+            // after the front ends' last marker, so every index goes from 549 to 0 there.
+            add_pings(1190, 480, 2);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(708, 20);
+            expect_true("all links in use before the reset", link_in_use == 4'b1111);
+            rst_dsp = 1'b1;
+            wait_until(709, 40);
+            rst_dsp = 1'b0;
+            wait_until(1750, 0);
+            for (board = 0; board < 4; board = board + 1) begin
+                expect_equal("in_use rises", board, use_rise_count[board], 2);
+                expect_equal("in_use falls", board, use_fall_count[board], 1);
+                expect_equal("rejoined in period", board, use_rise_period[board], 1190 + latency);
+                expect_counters(board, 0, 0, 0, 0);
+                expect_equal("zero reads in use", board, zeros_in_use[board], 0);
+            end
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
+        end
+
+        // EACH BAD FRAME COUNTS ONCE IN THE LOCK RULE
+        else if (scenario == "lock_weight") begin
+            add_pings(160, 480, 4);
+            // Three bad frames within 64: an invalid code in a sample character on board A lane 1,
+            // a K28.0 there on board B lane 0, and bit 0 of the low index byte flipped in the
+            // frames of index 41, 61 and 81 on board C lane 0. Board C lane 1 also gets an
+            // invalid code in the low index byte of index 100, 130 and 160.
+            for (entry = 0; entry < 3; entry = entry + 1) begin
+                add_fault(0, 1, 700 + 20 * entry, FAULT_INVALID, 10, 0);
+                add_fault(1, 0, 700 + 20 * entry, FAULT_K28_0, 15, 0);
+                add_fault(2, 0, 681 + 20 * entry, FAULT_FLIP, 2, 1);
+            end
+            add_fault(2, 1, 740, FAULT_INVALID, 2, 0);
+            add_fault(2, 1, 770, FAULT_INVALID, 2, 0);
+            add_fault(2, 1, 800, FAULT_INVALID, 2, 0);
+            // board D lane 0: four bad frames of four kinds keep lock, and a CRC error in a fifth
+            // loses it
+            add_fault(3, 0, 700, FAULT_INVALID, 8, 0);
+            add_fault(3, 0, 712, FAULT_K28_0, 20, 0);
+            add_fault(3, 0, 724, FAULT_FLIP, 2, 1);
+            add_fault(3, 0, 736, FAULT_INDEX, 2, frame_index(3, 736) + 'h105);
+            add_crc_error(3, 0, 748);
+            // Ping 2 on board A lane 0: indices 12, 24, 44, 56 and 74 sent as 0 under a good CRC,
+            // each refuted by the next frame, so the fifth loses lock. Slot 0 has been read
+            // before each of them.
+            add_fault(0, 0, 1132, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1144, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1164, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1176, FAULT_INDEX, 2, 0);
+            add_fault(0, 0, 1194, FAULT_INDEX, 2, 0);
+            #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
+            wait_until(747, 0);
+            expect_true("board D locked and in use after four bad frames", link_locked[3] && link_in_use[3]);
+            wait_until(1193, 0);
+            expect_true("board A in use after four refuted syncs", link_in_use[0]);
+            wait_until(1700, 0);
+
+            // the CRC fails wherever the received byte differs from the one sent
+            expected_crc = 0;
+            for (entry = 0; entry < 3; entry = entry + 1)
+                expected_crc = expected_crc + (sent_byte(0, 1, 700 + 20 * entry, 10) != 8'h00);
+            expect_counters(0, expected_crc, 3, 5, 1);
+            expected_crc = 0;
+            for (entry = 0; entry < 3; entry = entry + 1)
+                expected_crc = expected_crc + (sent_byte(1, 0, 700 + 20 * entry, 15) != 8'h1c);
+            expect_counters(1, expected_crc, 3, 0, 0);
+            expect_counters(2, 6, 3, 6, 0);
+            expected_crc = (sent_byte(3, 0, 700, 8) != 8'h00) + (sent_byte(3, 0, 712, 20) != 8'h1c) + 2;
+            expect_counters(3, expected_crc, 2, 2, 1);
+
+            for (entry = 0; entry < 3; entry = entry + 1) begin
+                expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 1, 700 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 700 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 681 + 20 * entry), 12);
+                expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 700 + 12 * entry), 12);
+            end
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 740), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 770), 12);
+            expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 1, 800), 12);
+            expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1132), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1144), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1164), 12);
+            expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 1176), 12);
+            expect_equal("zero reads in use", 0, zeros_in_use[0], 84);
+            expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
+            expect_equal("zero reads in use", 2, zeros_in_use[2], 72);
+            expect_equal("zero reads in use", 3, zeros_in_use[3], 48);
+            expect_equal("in_use falls", 0, use_fall_count[0], 1);
+            expect_equal("in_use falls", 1, use_fall_count[1], 0);
+            expect_equal("in_use falls", 2, use_fall_count[2], 0);
+            expect_equal("in_use falls", 3, use_fall_count[3], 1);
+            expect_true("board D lost after its fifth bad frame",
+                        use_fall_clock[3] > 80 * 748 && use_fall_clock[3] < 80 * 752);
+            expect_true("board A lost at its fifth refuted sync",
+                        use_fall_clock[0] > 80 * 1195 && use_fall_clock[0] < 80 * 1199);
+            expect_equal("rejoined in period", 3, use_rise_period[3], 1120 + latency);
+            expect_equal("rejoined in period", 0, use_rise_period[0], 1600 + latency);
+            expect_equal("wrong samples", 0, beats_wrong, 0);
+            expect_equal("joins at the wrong period", 0, join_wrong, 0);
         end
 
         else begin
