@@ -66,6 +66,8 @@ runs:
 	$(MAKE) -k -j8 pnr-seeds ooc model model-report netlist-smoke fourstate
 
 model-report:
+	$(PYTHON) -c 'import numpy, scipy' 2> /dev/null || \
+	    $(PYTHON) -m pip install --quiet --disable-pip-version-check -r model/requirements.txt
 	PYTHONPATH=model $(PYTHON) -m mbes_model report
 
 clean:
