@@ -44,25 +44,25 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-Release 1.0 is the commit that brings this section. Its RTL, constraints and flow are those of commit `1b97ee4`, on which the release run was made from a clean checkout (run 21, `runs/21-release-run/`), apart from the committed seed, moved from 1 to 2 after that run (`f67c177`). Later commits change the committed seed, tests, documents and run records only. Figures below come from run 21 unless a row names another source. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-off run was made from a clean checkout (run 23, `runs/23-link-rules-run/`) with the committed seed 2. Later commits change documents, the link unit testbench, the `model-report` target and run records only. Figures below come from run 23 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules, restarts a link whose clock stops while it waits for lock, holds the PHY in reset at power-up only (DR-41 to DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seed 4: `clk_dsp` 98.20 and 96.48 MHz against 96; `rgmii_rxc` 176.93 and 137.51 MHz against 125; `eth_tx_clk` 147.73 and 159.29 MHz against 125; link clocks 113.86 and 122.76 MHz or more against 96. Seed 1 missed `clk_dsp` by 0.02 MHz and seed 3 at 93.70 MHz (open, below); all four are reported | run 21 |
-| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 21 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
-| Bitstream | packs with `ecppack` from seeds 2 and 4, with `clk_dsp` on a global network (DR-34) | run 21 |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted; largest Gray skew 1.118 ns against 8.000 ns (beam FIFO read pointer, seed 1); link flag values within 2.36 ns against 20.83 ns; CRC-good clears within 1.82 ns of skew against 20.83 ns | run 21, `tools/check_crossings.py` on every seed, `crossing_cases` |
-| Utilization | 41,533 LUT4 (49.7 %), 50,115 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 21 |
-| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 161.08 and link clocks 144.22 or more, Ethernet receive 183.82, transmit 192.46 and `clk_dsp` 187.76, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 21, `make ooc` |
+| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seeds 1 and 4: `clk_dsp` 98.04, 97.90 and 102.64 MHz against 96; `rgmii_rxc` 169.20, 149.90 and 160.59 MHz against 125; `eth_tx_clk` 161.52, 149.63 and 147.75 MHz against 125; link clocks 103.35, 107.12 and 101.24 MHz or more against 96. Seed 3 missed `clk_dsp` at 95.64 MHz (open, below); all four are reported | run 23 |
+| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 23 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
+| Bitstream | packs with `ecppack` from seeds 1, 2 and 4, with `clk_dsp` on a global network (DR-34) | run 23 |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.208 ns against 8.000 ns (beam FIFO read pointer, seed 2); link flag values within 2.15 ns against 20.83 ns; CRC-good clears within 1.78 ns of skew against 20.83 ns. Run 22 failed this check on every seed (DR-39) | run 23, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Utilization | 42,041 LUT4 (50.3 %), 50,320 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 23 |
+| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 159.34 and link clocks 143.16 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 23, `make ooc` |
 | Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 21 |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
-| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 49 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
+| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 57 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
 | Full-length runs at the stated rates | on the release RTL, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ) | run 31 (`runs/31-full-rate-release/`), `make full-rate` from a clean clone of `ef19649`; run 30 for the method |
-| Netlist smoke test | `smoke` passes on the synthesized netlist of the release RTL with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails with 25,575 words differing. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`). Run 21's own attempt failed to build for want of a DCCA model | `make netlist-smoke` from a clean clone of `31ae533`, whose RTL is run 21's |
-| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 21, `fourstate` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 23, `make netlist-smoke` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 23, `fourstate` |
 | Line coverage of the RTL by the top-level cases | 97.3 % (5,123 of 5,265 lines; Verilator line coverage, which counts blocks), 49 cases passing, at commit `f67c177` (the RTL of run 21); lowest folder `rtl/host` at 94.3 % | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
 | Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
@@ -73,7 +73,7 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 | RGMII transmit, front-end outputs and PPS budgets | RGMII transmit 0.293 ns smallest; ping sync 205.9 ns of setup and hold at the front end; PPS stamps within 1.25 ticks | `doc/io_timing.rst`, `io_budget` |
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies | every top-level case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
-| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32 | `tests/top/`, `doc/design_review.rst` |
+| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
 | Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 21, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
@@ -84,9 +84,9 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 
 | Item | State |
 |---|---|
-| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 1 missed at 95.99 MHz (steering table tag logic, 8.71 ns of route) and seed 3 at 93.70 MHz (the reply queue's accept reaching the control engine's state); the committed seed reaches 98.20 MHz, not 100. Each seed fails on a different route between units (known issue 1) |
+| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 3 missed at 95.64 MHz (board D's pad start-up flop at the right edge reaching the register file's read tree over 5.09 ns of route); the committed seed reaches 98.04 MHz, not 100, and seed 4 reaches 102.64 MHz. Each miss is a different route between units (known issue 1) |
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
-| Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 and 21 are listed in their records |
+| Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 23 are listed in their records |
 | `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
 | RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
 
@@ -95,13 +95,13 @@ Release 1.0 is the commit that brings this section. Its RTL, constraints and flo
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and two seeds of four miss.** Run 21 met 96 MHz on seeds 2 and 4 (98.20 and 96.48 MHz) and missed on seed 1 (95.99 MHz, the steering table's tag logic reached across 8.71 ns of route) and seed 3 (93.70 MHz, the Ethernet reset copy and the reply queue's accept reaching the control engine's state). Run 20 at the RTL before the last two fixes met seeds 2 and 4 and missed seeds 1 and 3 at 82.7 and 83.9 MHz, on reset copies and the reply queue's accept reaching the control engine. As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way, so the committed seed was chosen from run 21 (seed 2) rather than found by a fix. No boundary register was added at these causes in this round; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.20 MHz). Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
+1. **`clk_dsp` margin is thin and one seed of four misses.** Run 23 met 96 MHz on seeds 1, 2 and 4 (97.90, 98.04 and 102.64 MHz) and missed on seed 3 (95.64 MHz, board D's pad start-up flop reaching the register file's read tree over 5.09 ns of route). Run 22, one netlist earlier, missed on seed 3 at 94.98 MHz on board C's start-up sequence, and run 21 missed on seeds 1 and 3 (95.99 and 93.70 MHz, the steering table's tag logic and the reply queue's accept into the control engine). As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way. No boundary register was added at these causes; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.04 MHz); the committed seed stays 2 although seed 4 reached 102.64 MHz, because a seed chosen after the run is not a fix. Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The netlist smoke test runs DP16KD, MULT18X18D, the I/O cells and a PLL stand-in through models written here as well (`tests/netlist/cells.v`), since Yosys gives only LUT, carry, flip-flop, LUT RAM and pad models, and its pad model had to be replaced for Verilator. None of these models has been compared with silicon: the DP16KD's clock-enable hold behaviour and read-during-write on the other port, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed, the PLL stand-in passes the harness's clocks through without its phase settings, and DELAYF adds no delay.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
-7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 21: 88 crossings and 855 paths on each of four seeds, none unlisted, largest Gray skew 1.118 ns against 8.000 ns; run 15 gave 1.82 ns against 10.42 ns). nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
+7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 23: 88 crossings and 855 paths on each of four seeds, none unlisted, largest Gray skew 1.208 ns against 8.000 ns; run 15 gave 1.82 ns against 10.42 ns). The check depends on the names that Yosys gives: in run 22 it kept a binary count flop in place of its Gray twin despite `keep` (DR-39), and it had named the stopped-RXC flag after a LUT input (DR-45). Both registers are now made so that their names hold, but another Yosys version can rename a source, which the check then reports as unlisted. nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device. The field cases run at the top level in the `dr28_*` cases.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
@@ -127,3 +127,6 @@ Each entry says what is missed or weak and why. Figures name their run.
 30. **Top-level harness hooks.** The reset cases time their first-cycle accesses from read-only hooks on the synchronized reset nets, which a netlist does not have, so only cases without reset events can run on the netlist. The PPS stamps are predicted from the pins with the specification's latencies and need no hook.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
 32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 15 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
+33. **Link index rule limits (DR-41).** A lane keeps one other numbering besides the expected one. A 0 with clean index characters that arrives where the expected index is not a multiple of 32 is written in slot 0, and if the frame of the last multiple of 32 there has not been read yet (it arrived fewer than `L - D` periods before), that frame is lost too: one such 0 then costs two frames, as the link unit scenario `index_zero_mid_ping` shows with 24 missing samples. A run of refused frames that starts before a sync and takes in its 0 leaves the lane on the old numbering, so the lock is lost after the fifth bad frame and the link rejoins at the next sync. A second 0 while one is pending counts the first as an index error. The top-level model refuses a 0 away from a multiple of 32 and a lock loss inside a compared ping, so those two are covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
+34. **PHY reset (DR-44).** The PHY's least reset width of 10 ms is assumed. The pin is driven low only once the image runs, so the PHY is held through configuration only by a pull-down on the board. The count starts at the first release of the `clk_dsp` reset, so a reference or PLL A that does not start keeps the PHY in reset. No testbench drops PLL A after the release, and the testbench's PHY model ignores the pin in every case but `phy_reset_pin`, so no case shows a PHY that stays in reset.
+35. **Packets offered during a transmit reset.** While `eth_tx_clk` is held in reset by a PLL B loss, the beam FIFO takes nothing, so the packets that the packetizer offers then count in `TX_DROPPED` (4 in the 200 us loss of `phy_reset_pin`), besides those lost in the FIFO, which count in `TX_LOST`.
