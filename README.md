@@ -108,7 +108,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).
-14. **Resource figures against the requirements' estimates.** The link path uses about 1,342 LUT4 per board against 1,100; the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
+14. **Resource figures against the requirements' estimates.** The link path uses about 1,476 LUT4 per board against 1,100 (5,903 for four boards out of context, run 23); the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
 15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). In the image this cannot happen, because the reset clears the ping enable and the first range sample of a ping armed again comes about 1 ms or more after the reset. The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
 16. **SDRAM controller margins.** The longest row refresh interval is 63.92 ms against 64 ms. A `clk_dsp` reset restarts the power-up sequence, so no refresh is issued for about 107 us and a row open at the reset stays open about 100 us, near tRAS max if the reset is held long; the data is given up at that reset anyway. `write_wait_max` counts the power-up after a reset. DQM never masks and CKE never drops after power-up. Timers hold 63 clocks, so a part figure above 656 ns would be cut short.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
