@@ -56,7 +56,7 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.208 ns against 8.000 ns (beam FIFO read pointer, seed 2); link flag values within 2.15 ns against 20.83 ns; CRC-good clears within 1.78 ns of skew against 20.83 ns. Run 22 failed this check on every seed (DR-39) | run 23, `tools/check_crossings.py` on every seed, `crossing_cases` |
 | Utilization | 42,041 LUT4 (50.3 %), 50,320 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 23 |
 | Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 159.34 and link clocks 143.16 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 23, `make ooc` |
-| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 21 |
+| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 23 with no change of figure |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
 | RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 57 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
@@ -74,7 +74,7 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies | every top-level case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
 | Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
-| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 21, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
+| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 23, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |

@@ -30,7 +30,7 @@ The crossing check passed on all four seeds: 855 paths in 88 crossings, none unl
 
 Out of context at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit: DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 159.34 and link clocks 143.16 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64, I/O control 286.29. All pass.
 
-The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The netlist smoke test passed: `smoke` on the synthesized netlist gave 0 of 51,200 beam words differing (1,272,742 cycles in 970 s), and the netlist with sectors 0 and 1 swapped failed. MODEL_LINE
+The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The netlist smoke test passed: `smoke` on the synthesized netlist gave 0 of 51,200 beam words differing (1,272,742 cycles in 970 s), and the netlist with sectors 0 and 1 swapped failed. `make model` ran past its 300 s limit on the first model while the machine carried the four seeds, the coverage run and the netlist build (`resend_messages: FAIL, ran past 300 s`), and `make model-report` stopped at the missing scipy. Both were run again from the same clone once the seeds had finished: the message model with one host passed with 7,258,196 states in 127 s, with two hosts 4,972,515 states, and the pipeline model 5,225,320 states, as in run 21, and the model report came out with the same figures as run 21's, only the commit in its first line changed.
 
 Not checked here: the bitstreams on a board, the I/O cell paths in any timer (only the hand budgets, unchanged by this run), and the clock insertion and RAM write times that nextpnr does not model.
 
