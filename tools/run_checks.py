@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -29,11 +30,15 @@ def run(check, log_dir):
     log_path = os.path.join(log_dir, name + ".log")
     start = time.monotonic()
     with open(log_path, "w") as log:
+        process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout, start_new_session=True)
-            verdict = "PASS" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
+            returncode = process.wait(timeout=timeout)
+            verdict = "PASS" if returncode == 0 else f"FAIL (exit {returncode})"
         except subprocess.TimeoutExpired:
+            # the whole session goes, so no simulation of a stopped check runs on into the others
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             verdict = f"FAIL (timed out after {timeout} s)"
     return name, verdict, time.monotonic() - start, log_path
 
