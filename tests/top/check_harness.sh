@@ -231,8 +231,14 @@ CHECKS=(
     "rates_short|no SDRAM row was refreshed twice|--rates $WORK/rates_short.rates"
     "rates_drop|ping1 live payload rate is|--rates $WORK/rates_drop.rates"
 )
+# Most bad inputs stop at the parser, but some run a whole case, so only a few run at once
+# beside the other checks of make test
+HARNESS_JOBS=${HARNESS_JOBS:-6}
 for check in "${CHECKS[@]}"; do
     IFS='|' read -r name reason options <<< "$check"
+    while [ "$(jobs -rp | wc -l)" -ge "$HARNESS_JOBS" ]; do
+        wait -n
+    done
     ( TOP_SKIP_BUILD=1 tests/top/run_case.sh "$WORK/$name" --quiet $options > "$WORK/$name.log" 2>&1
       echo $? > "$WORK/$name.status" ) &
 done
