@@ -185,7 +185,8 @@ def run(arguments):
         sys.exit(f"{TABLE}: no mutants to run")
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     os.makedirs(arguments.work, exist_ok=True)
-    with concurrent.futures.ThreadPoolExecutor(len(rows)) as pool:
+    # Each row runs a whole unit check, so a few at a time beside the rest of make test
+    with concurrent.futures.ThreadPoolExecutor(min(len(rows), arguments.jobs)) as pool:
         results = list(pool.map(lambda row: run_one(row, checks, files, arguments.work), rows))
     for ident, _, message in results:
         print(f"{ident}: {message}")
@@ -206,6 +207,7 @@ def main():
     draw_parser.add_argument("--match", help="draw only lines that match this regular expression")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--work", default="build/mutants")
+    run_parser.add_argument("--jobs", type=int, default=6, help="rows run at once")
     run_parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     draw(arguments) if arguments.command == "draw" else run(arguments)

@@ -287,7 +287,11 @@ COPIES=(
 for copy in "${COPIES[@]}"; do
     IFS='|' read -r name file expression case reason <<< "$copy"
     if rtl_copy "$name" "$file" "$expression"; then
-        ( cd "$WORK/$name" && TOP_BUILD_DIR="$PWD/build" tests/top/run_case.sh "$case" --quiet ) > "$WORK/$name.log" 2>&1 &
+        while [ "$(jobs -rp | wc -l)" -ge "$HARNESS_JOBS" ]; do
+            wait -n
+        done
+        ( cd "$WORK/$name" && TOP_BUILD_DIR="$PWD/build" TOP_BUILD_JOBS=2 tests/top/run_case.sh "$case" --quiet ) \
+            > "$WORK/$name.log" 2>&1 &
     else
         echo "not applied" > "$WORK/$name.log"
     fi

@@ -8,10 +8,14 @@ JOBS=${JOBS:-$(nproc)}
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
+# Longest cases first (pings times ping period), so that no long case starts last
 CASES=()
-for folder in tests/cases/top/*/; do
-    CASES+=("$(basename "$folder")")
-done
+while read -r _ name; do
+    CASES+=("$name")
+done < <(for folder in tests/cases/top/*/; do
+             awk -v name="$(basename "$folder")" '$1 == "pings" {p = $2} $1 == "ping_period" {t = $2}
+                 END {print p * t, name}' "$folder/config.txt"
+         done | sort -k1,1nr -k2,2)
 if [ ${#CASES[@]} -eq 0 ]; then
     echo "no cases in tests/cases/top"
     echo "0 passed, 1 failed"
