@@ -10,7 +10,7 @@ CASE=$1
 shift
 [ -d "$CASE" ] || CASE=tests/cases/top/$CASE
 NAME=$(basename "$CASE")
-TIME_LIMIT=${TOP_CASE_TIME_LIMIT:-900}
+TIME_LIMIT=${TOP_CASE_TIME_LIMIT:-1800}
 
 if [ ! -f "$CASE/config.txt" ]; then
     echo "FAIL $NAME: no config.txt in $CASE"

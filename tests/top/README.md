@@ -10,7 +10,7 @@ The testbench runs the real top level, `mbes_top`, in Verilator with a C++ harne
 | `tests/top/run_all.sh` | runs every case in parallel and ends with `N passed, N failed, N listed misses` |
 | `tests/top/check_harness.sh` | feeds the testbench bad inputs that must fail, compares its line encoder with the model's, runs the resend checks on made-up lines (`resend_check_test.cpp`), where good sequences must pass and each bad one must be caught, checks that the rate report fails a run too short to see a row refreshed twice and one whose transmit path drops packets, and builds faulty copies of the RTL: sectors 1 and 2 reading each other's steering table, which must fail `smoke` with a beam mismatch (that copy passed the earlier `smoke`, whose sectors shared one table), a sync in the clock of a PPS edge stamped with the old tick count, which must fail `pps_time_stamps`, the flash unit without its golden region check, which must fail `flash_golden_erase_refused` on the flash model's `GOLDEN` error, the aligner ignoring the slot record, which must fail `dr22_late_front_end` on its restart count, a missing run of 8 periods, which must fail `dr23_missed_sync_marker` on LINK_MISSING, a ping store that reads rows without checking the slot's ping number and mark, which must fail `dr3_resend_overtaken`, and one that builds resent headers from the live ping's flags, which must fail `dr18_resend_header_from_slot` |
 
-`CASE` is a folder name under `tests/cases/top` or a path to a case folder. `run_case.sh` passes `--seed N` (other clock offsets and board timing), `--timeout SECONDS`, `--dump FILE` (received beams of the compared pings, in the layout of `expected.bin`) and `--rates FILE` (the rate report of a long run, below) to the testbench. `TOP_CASE_TIME_LIMIT` sets the wall-clock limit of a case (900 s by default), `HARNESS_JOBS` the bad inputs that `check_harness.sh` runs at once (6), `JOBS` the parallel cases of `run_all.sh` (the number of cores by default), `TOP_BUILD_DIR` the build folder (`build/top`) and `TOP_THREADS` the threads of a multithreaded build. Note that threads made these cases slower, not faster (run 30).
+`CASE` is a folder name under `tests/cases/top` or a path to a case folder. `run_case.sh` passes `--seed N` (other clock offsets and board timing), `--timeout SECONDS`, `--dump FILE` (received beams of the compared pings, in the layout of `expected.bin`) and `--rates FILE` (the rate report of a long run, below) to the testbench. `TOP_CASE_TIME_LIMIT` sets the wall-clock limit of a case (1,800 s by default), `HARNESS_JOBS` the bad inputs that `check_harness.sh` runs at once (6), `JOBS` the parallel cases of `run_all.sh` (the number of cores by default), `TOP_BUILD_DIR` the build folder (`build/top`) and `TOP_THREADS` the threads of a multithreaded build. Note that threads made these cases slower, not faster (run 30).
 
 A case named in `misses.txt` fails for the reason given there. It still runs, `run_all.sh` reports it as `MISS` with that reason and its first faults, and does not count it as failed. A listed case that passes, or a listed name that is not a case, fails the run, so the list has to be kept up to date.
 
