@@ -44,7 +44,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-off run was made from a clean checkout (run 23, `runs/23-link-rules-run/`) with the committed seed 2. Later commits change documents, the link unit testbench, the `model-report` target and run records only. Figures below come from run 23 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules, restarts a link whose clock stops while it waits for lock, holds the PHY in reset at power-up only (DR-41 to DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-off run was made from a clean checkout (run 23, `runs/23-link-rules-run/`) with the committed seed 2. Later commits change no RTL, constraint or flow file: documents, the link unit testbench, the check scripts and their time limits, the `model-report` target and run records. Figures below come from run 23 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules, restarts a link whose clock stops while it waits for lock, holds the PHY in reset at power-up only (DR-41 to DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
@@ -78,7 +78,7 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
-| CI | 28 checks, 28 passed, in 11.1 minutes on 15 cores shared with the release runs, from a clean clone with an empty HOME, at commit `ef19649` (later commits change the README, run records and review table only) | `.ci/run` |
+| CI | 28 checks, 28 passed, from a clean clone with an empty HOME, at commit `f1cbd38` (later commits change the README only), in 31.7 minutes on this 15-core machine with nothing else running; the aim of 20 minutes is not met here (open, below) | `.ci/run` |
 
 ### Open
 
@@ -88,6 +88,7 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
 | Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 23 are listed in their records |
 | `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
+| CI time | 31.7 minutes on this machine against the aim of 20 (known issue 36) |
 | RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
 
 
@@ -130,3 +131,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 33. **Link index rule limits (DR-41).** A lane keeps one other numbering besides the expected one. A 0 with clean index characters that arrives where the expected index is not a multiple of 32 is written in slot 0, and if the frame of the last multiple of 32 there has not been read yet (it arrived fewer than `L - D` periods before), that frame is lost too: one such 0 then costs two frames, as the link unit scenario `index_zero_mid_ping` shows with 24 missing samples. A run of refused frames that starts before a sync and takes in its 0 leaves the lane on the old numbering, so the lock is lost after the fifth bad frame and the link rejoins at the next sync. A second 0 while one is pending counts the first as an index error. The top-level model refuses a 0 away from a multiple of 32 and a lock loss inside a compared ping, so those two are covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
 34. **PHY reset (DR-44).** The PHY's least reset width of 10 ms is assumed. The pin is driven low only once the image runs, so the PHY is held through configuration only by a pull-down on the board. The count starts at the first release of the `clk_dsp` reset, so a reference or PLL A that does not start keeps the PHY in reset. No testbench drops PLL A after the release, and the testbench's PHY model ignores the pin in every case but `phy_reset_pin`, so no case shows a PHY that stays in reset.
 35. **Packets offered during a transmit reset.** While `eth_tx_clk` is held in reset by a PLL B loss, the beam FIFO takes nothing, so the packets that the packetizer offers then count in `TX_DROPPED` (4 in the 200 us loss of `phy_reset_pin`), besides those lost in the FIFO, which count in `TX_LOST`.
+36. **CI takes 31.7 minutes on this machine.** The run at `f1cbd38` used 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. The 57 top-level cases take about 180 of them (a four-ping case takes about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
