@@ -221,33 +221,46 @@ module link_lane #(
 
     // FRAME CHECKS
 
+    localparam [1:0] TAKEN_EXPECTED = 2'd0;
+    localparam [1:0] TAKEN_OTHER    = 2'd1;
+    localparam [1:0] TAKEN_SYNC     = 2'd2;
+
     reg [2:0]  code_errors;     // saturating count within the frame
     reg [15:0] crc;
     reg [7:0]  index_high;
-    reg [15:0] expected_index;
+    reg [15:0] expected_index;  // next index of the numbering in use
     reg        expected_known;
-    reg [15:0] other_index;     // the other numbering still possible
+    reg        expected_synced; // that numbering began at a sync taken since lock
+    reg [15:0] other_index;     // next index of the numbering held in reserve
     reg        other_known;
-    reg        zero_pending;    // a 0 was taken as a sync and is not yet confirmed
+    reg        other_synced;
+    reg        tentative;       // the numbering in use rests on one clean frame
+    reg [2:0]  run;             // frames since the last clean frame taken, saturating
+    reg        zero_unresolved; // a bad frame was taken with the index of a possible sync
     reg [15:0] frame_index;
     reg        frame_accepted;
+    reg [1:0]  frame_taken;
     reg        frame_follows;   // the index followed the frame before
-    reg        frame_refutes;   // this frame showed an earlier 0 to be no sync
+    reg        frame_refutes;   // this frame showed an earlier clean frame to have a wrong index
     reg        crc_good;
     reg [7:0]  held_byte;
     reg [7:0]  frame_flags;
 
-    // The high index byte is compared at character 1, so character 2 compares only its own byte
+    // The high index byte and the possible sync indices are settled at character 1, so
+    // character 2 compares only its own byte.
     reg        high_follows;
     reg        high_other;
     reg        high_zero;
+    reg [7:0]  sync_allowed;    // low index bytes 0 to 7 that a sync may give now
 
     wire [2:0]  errors_with_this = code_errors + {2'd0, decoded_error && code_errors != 3'd7};
     wire [15:0] index            = {index_high, decoded_byte};
     wire        index_clean      = errors_with_this == 3'd0;
     wire        follows          = high_follows && decoded_byte == expected_index[7:0];
     wire        follows_other    = high_other && decoded_byte == other_index[7:0];
-    wire        possible_sync    = index_clean && high_zero && decoded_byte == 8'd0;
+    wire        possible_sync    = index_clean && high_zero && decoded_byte[7:3] == 5'd0 &&
+                                   sync_allowed[decoded_byte[2:0]];
+    wire        frame_trusted    = crc_good && code_errors == 3'd0;
 
     wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
     wire [4:0]  sample_number    = decoded_number - 5'd5;
@@ -260,10 +273,15 @@ module link_lane #(
             code_errors       <= 3'd0;
             expected_index    <= 16'd0;
             expected_known    <= 1'b0;
+            expected_synced   <= 1'b0;
             other_index       <= 16'd0;
             other_known       <= 1'b0;
-            zero_pending      <= 1'b0;
+            other_synced      <= 1'b0;
+            tentative         <= 1'b0;
+            run               <= 3'd0;
+            zero_unresolved   <= 1'b0;
             frame_accepted    <= 1'b0;
+            frame_taken       <= TAKEN_EXPECTED;
             frame_follows     <= 1'b0;
             frame_refutes     <= 1'b0;
             crc_good          <= 1'b0;
@@ -303,42 +321,27 @@ module link_lane #(
                         frame_refutes  <= 1'b0;
                         good_valid     <= 1'b1;
                         good_value     <= 1'b0;
+                        expected_index <= expected_index + 16'd1;
+                        other_index    <= other_index + 16'd1;
 
-                        // Before lock every frame sets the reference, and only a run of frames that
-                        // follow each other locks.
-                        if (!tracking || follows || follows_other) begin
+                        // Before lock every frame sets the reference.
+                        if (!tracking) begin
+                            frame_accepted  <= 1'b1;
+                            frame_taken     <= TAKEN_EXPECTED;
+                            good_slot       <= index[4:0];
+                            expected_index  <= index + 16'd1;
+                            expected_synced <= 1'b0;
+                            other_known     <= 1'b0;
+                            tentative       <= 1'b0;
+                            run             <= 3'd0;
+                            zero_unresolved <= 1'b0;
+                        end else if (follows || follows_other || possible_sync) begin
                             frame_accepted <= 1'b1;
-                            expected_index <= index + 16'd1;
+                            frame_taken    <= follows ? TAKEN_EXPECTED : follows_other ? TAKEN_OTHER : TAKEN_SYNC;
                             good_slot      <= index[4:0];
-                            other_known    <= 1'b0;
-                            zero_pending   <= 1'b0;
-                            if (tracking && !follows && zero_pending) begin
-                                index_error_event <= 1'b1;
-                                frame_refutes     <= 1'b1;
-                            end
-
-                        // A 0 may be a sync whatever the count before it, so it is taken and the old
-                        // numbering stays possible until a later frame decides.
-                        end else if (possible_sync) begin
-                            frame_accepted <= 1'b1;
-                            expected_index <= 16'd1;
-                            good_slot      <= 5'd0;
-                            other_index    <= zero_pending ? other_index + 16'd1 : expected_index + 16'd1;
-                            other_known    <= 1'b1;
-                            zero_pending   <= 1'b1;
-                            if (zero_pending) begin
-                                index_error_event <= 1'b1;
-                                frame_refutes     <= 1'b1;
-                            end
-
-                        // A refused frame may have been a corrupted 0, so the numbering from a sync
-                        // there stays possible.
                         end else begin
                             frame_accepted    <= 1'b0;
-                            expected_index    <= expected_index + 16'd1;
                             good_slot         <= expected_index[4:0];
-                            other_index       <= other_known ? other_index + 16'd1 : 16'd1;
-                            other_known       <= 1'b1;
                             index_error_event <= 1'b1;
                         end
                     end
@@ -362,6 +365,44 @@ module link_lane #(
                         end
                     end
 
+                    // Only a clean frame moves the numbering. The other one is kept until a clean
+                    // frame follows the one in use, and a bad frame leaves both running.
+                    5'd30:
+                        if (tracking) begin
+                            if (frame_trusted && frame_accepted) begin
+                                run             <= 3'd0;
+                                zero_unresolved <= 1'b0;
+                                case (frame_taken)
+                                    TAKEN_EXPECTED: begin
+                                        tentative         <= 1'b0;
+                                        other_known       <= 1'b0;
+                                        index_error_event <= zero_unresolved;
+                                    end
+                                    TAKEN_OTHER: begin
+                                        expected_index    <= other_index;
+                                        expected_synced   <= other_synced;
+                                        other_index       <= expected_index;
+                                        other_synced      <= expected_synced;
+                                        tentative         <= !tentative;
+                                        index_error_event <= tentative;
+                                        frame_refutes     <= tentative;
+                                    end
+                                    default: begin
+                                        expected_index  <= frame_index + 16'd1;
+                                        expected_synced <= 1'b1;
+                                        other_index     <= expected_index;
+                                        other_synced    <= expected_synced;
+                                        other_known     <= 1'b1;
+                                        tentative       <= 1'b1;
+                                    end
+                                endcase
+                            end else begin
+                                run <= run + {2'd0, run != 3'd7};
+                                if (frame_accepted && frame_taken == TAKEN_SYNC)
+                                    zero_unresolved <= 1'b1;
+                            end
+                        end
+
                     // Each frame weighs at most one for its own faults.
                     5'd31: begin
                         frame_done   <= 1'b1;
@@ -378,6 +419,10 @@ module link_lane #(
             end
         end
 
+    // Once the numbering in use began at a sync, a sync falls only where that numbering reaches a
+    // multiple of 32, because the ping period is one. Until then a sync may have come at any frame
+    // since the last clean one.
+    integer low;
     always @(posedge clk)
         if (decoded_valid) begin
             case (decoded_number)
@@ -386,6 +431,9 @@ module link_lane #(
                     high_follows <= expected_known && decoded_byte == expected_index[15:8];
                     high_other   <= other_known && decoded_byte == other_index[15:8];
                     high_zero    <= decoded_byte == 8'd0;
+                    for (low = 0; low < 8; low = low + 1)
+                        sync_allowed[low] <= low[2:0] <= run &&
+                                             (!expected_synced || expected_index[4:0] == {2'b00, low[2:0]});
                 end
                 5'd2:  frame_index <= index;
                 5'd3:  frame_flags <= decoded_byte;

@@ -1287,9 +1287,9 @@ module link_tb;
             add_fault(3, 0, 736, FAULT_INVALID, 2, 0);
             add_fault(0, 0, 768, FAULT_FLIP, 2, 'h80);
             add_fault(0, 0, 864, FAULT_INVALID, 2, 0);
-            // Ping 2 on board B: index 37 sent as 0 under a good CRC. It is written in slot 0
-            // before index 32 is read from there, so index 32 is lost too. On board C an invalid
-            // code in the low byte of index 37 also reads 0, but it is no sync and costs one frame.
+            // Ping 2 on board B: index 37 sent as 0 under a good CRC, where no sync can fall. It is
+            // refused, so index 32 in slot 0 is still read. On board C an invalid code in the low
+            // byte of index 37 also reads 0 and costs one frame.
             add_fault(1, 0, 1157, FAULT_INDEX, 2, 0);
             add_fault(2, 0, 1157, FAULT_INVALID, 2, 0);
             #(40 * 2 * HALF_PERIOD) rst_dsp = 1'b0;
@@ -1302,12 +1302,12 @@ module link_tb;
             expect_equal("zero reads of the faulted frame", 0, zero_reads(0, 0, 864), 12);
             expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 672), 12);
             expect_equal("zero reads of the faulted frame", 1, zero_reads(1, 0, 1157), 12);
-            expect_equal("zero reads of the overwritten frame", 1, zero_reads(1, 0, 1152), 12);
+            expect_equal("zero reads of the frame in slot 0", 1, zero_reads(1, 0, 1152), 0);
             expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 704), 12);
             expect_equal("zero reads of the faulted frame", 2, zero_reads(2, 0, 1157), 12);
             expect_equal("zero reads of the faulted frame", 3, zero_reads(3, 0, 736), 12);
             expect_equal("zero reads in use", 0, zeros_in_use[0], 24);
-            expect_equal("zero reads in use", 1, zeros_in_use[1], 36);
+            expect_equal("zero reads in use", 1, zeros_in_use[1], 24);
             expect_equal("zero reads in use", 2, zeros_in_use[2], 24);
             expect_equal("zero reads in use", 3, zeros_in_use[3], 12);
             for (board = 0; board < 4; board = board + 1)
@@ -1392,8 +1392,7 @@ module link_tb;
             add_fault(3, 0, 736, FAULT_INDEX, 2, frame_index(3, 736) + 'h105);
             add_crc_error(3, 0, 748);
             // Ping 2 on board A lane 0: indices 12, 24, 44, 56 and 74 sent as 0 under a good CRC,
-            // each refuted by the next frame, so the fifth loses lock. Slot 0 has been read
-            // before each of them.
+            // where no sync can fall. Each is refused, so the fifth loses lock.
             add_fault(0, 0, 1132, FAULT_INDEX, 2, 0);
             add_fault(0, 0, 1144, FAULT_INDEX, 2, 0);
             add_fault(0, 0, 1164, FAULT_INDEX, 2, 0);
