@@ -69,7 +69,7 @@ nextpnr-ecp5 0.11.1 inserts its own DCCA for every clock it promotes and routes 
 Resets
 ======
 
-Every reset is asserted asynchronously and released by a ``reset_sync`` of three flip-flops on its own clock. The root of each domain is below. The ``clk_dsp`` root feeds one copy per unit, so each unit's reset net stays local, and the copies below a unit's copy are further local copies. Each copy leaves reset three clocks after the one that feeds it. The parts of the host path and each sector's ring and beamformer sit behind a second copy below their unit's, and the SDRAM controller behind a third, below the ping store's. The ``phy_reset_n`` pin is no domain reset. It holds the PHY from configuration until 10.92 ms after the first release of the ``clk_dsp`` root and is never asserted again (interface document, pins).
+Every reset is asserted asynchronously and released by a ``reset_sync`` of three flip-flops on its own clock. The root of each domain is below. The ``clk_dsp`` root feeds one copy per unit, so each unit's reset net stays local, and the copies below a unit's copy are further local copies. Each copy leaves reset three clocks after the one that feeds it. The parts of the host path and each sector's ring and beamformer sit behind a second copy below their unit's, and the SDRAM controller behind a third, below the ping store's. The ``phy_reset_n`` pin is no domain reset. It holds the PHY from configuration until the ``clk_dsp`` root has been released for 2^20 clocks in all (10.92 ms when no later reset comes first) and is never asserted again (interface document, pins).
 
 .. list-table::
    :header-rows: 1

@@ -216,7 +216,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-41
      - Each lane took its index reference from the first frame after alignment and, once locked, took a 0 only where the expected index was in slot 0 or the last good frame had flag bit 0 clear, deciding at character 2 before the CRC. A wrong index in the first frame after a start-up left the link hunting until the host restarted it. A corrupted 0 at a ping's first frame, or a 0 read where a multiple of 32 was due, cost five frames and the lock, so the ping went invalid. A legal 0 after a sync was refused when the front end's count before it was not a multiple of 32, as after a short ``reset_n`` through which the front ends kept their count, so no board joined ping 0.
      - serious
-     - Before lock every frame sets the reference and only a run of clean frames that follow each other locks. After lock a clean 0 is taken as a possible sync with the old numbering kept, and a refused frame keeps the numbering of a sync at it, so the next frame decides. One corrupted index costs one frame wherever it falls.
+     - Before lock every frame sets the reference and only a run of clean frames that follow each other locks. After lock a 0 is taken as a possible sync with the old numbering kept, so a later frame decides. The rule after lock was replaced by that of DR-46.
      - top-level cases ``link_index_after_start``, ``link_index_at_sync``, ``link_zero_mid_ping``, ``link_count_kept_through_reset`` and ``link_count_jump``, each failing on the RTL before the fix; link unit scenarios ``index_after_start``, ``index_at_sync``, ``index_zero_mid_ping``, ``count_jump`` and ``count_through_reset``
    * - DR-42
      - The link monitor ignored a stopped clock while it waited for lock. A forwarded clock that stopped again during a link's start-up, or after a host restart, left the link domain unreset with its old index reference, so every later frame was refused and the board stayed out until the host restarted it.
@@ -226,15 +226,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-43
      - The error window gave each frame its code errors plus one for a CRC error plus one for an index error. A single bit error usually makes a code or index error and a CRC error together, so three bit errors in 64 frames lost the lock and the ping, against the rule of more than 4 bad frames.
      - serious
-     - Each frame weighs one when it had any code error, a CRC mismatch or a refused index, and a refuted 0 adds one to the frame that refutes it. The counters count as before.
+     - Each frame weighs one when it had any code error, a CRC mismatch or a refused index (and see DR-46). The counters count as before.
      - top-level case ``link_lock_weight``, failing on the RTL before the fix; link unit scenario ``lock_weight``
    * - DR-44
      - ``phy_reset_n`` followed PLL B's lock with no minimum width. A PLL B loss of any length reset the PHY, which drops the 1000BASE-T link and renegotiates for seconds, far more than the reset table's cost of a PLL B loss and more than the ping store can resend, and a short pulse could leave the PHY in an undefined state.
      - serious
-     - The pin is low from configuration until 2^20 ``clk_dsp`` clocks (10.92 ms) after the first release of the ``clk_dsp`` reset, against an assumed 10 ms PHY minimum, and never again.
+     - The pin is low from configuration until the ``clk_dsp`` reset has been released for 2^20 ``clk_dsp`` clocks in all (10.92 ms when no later reset comes first), against an assumed 10 ms PHY minimum, and never again.
      - top-level case ``phy_reset_pin`` (power-up, a 24 ns and a 200 us PLL B loss and a ``clk_dsp`` reset), failing on the RTL before the fix
    * - DR-45
      - The crossing table row of the receive reset had the source pattern ``.``, which matches every ``clk_dsp`` cell, so a later change that drove that synchronizer from another register or from decoded logic would pass without a row of its own.
      - minor
      - The row names its two source cells exactly, the ``clk_dsp`` reset and the RXC-stopped flag, whose register is kept under its own name, because Yosys had named it after whichever LUT input it fed.
      - ``crossing_cases``: ``reset_any_source`` passes a planted extra source with the old pattern and ``reset_extra_source`` fails it with the named row; the crossing check of every seed of run 23
+   * - DR-46
+     - The index rule of DR-41 decided at character 2, before the CRC, and wrote a possible sync in slot 0 at once. A bad frame that read 0 right after a sync's 0 made every later frame refused, so the lock and the ping were lost. Two refused frames in a row ending at the sync's 0 left no numbering with index 1, with the same result. A 0 away from a multiple of 32 overwrote the unread frame in slot 0, and a bit error that made an index read 0 weighed two in the lock rule.
+     - serious
+     - Only a clean frame moves the numbering, at character 30, and the other numbering is kept until a clean frame confirms the one in use. Once a lane has taken a sync, a sync is possible only where its count reaches a multiple of 32, at the sync's own frame or after as many bad frames, so every frame goes into the slot that its period is read from. A clean frame shown later to have had a wrong index weighs one, and every bad frame weighs one.
+     - top-level cases ``link_zero_after_sync``, ``link_refused_pair_at_sync``, ``link_zero_off_multiple`` and ``link_bad_zeros_weight``, each failing on the RTL before the fix; link unit scenario ``index_zero_mid_ping``

@@ -25,13 +25,13 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
    * - CRC mismatch
      - the frame's samples on that lane read as missing
      - ``LINK_CRC_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - index other than the expected one (the last accepted plus 1) and other than 0
-     - the frame is not written and the expected index moves on by one. The next frame is also taken with index 1, in case the refused frame was the ping's first, so one bad index costs one frame wherever it falls
+   * - index other than the expected one (the last accepted plus 1), the other numbering's and a possible sync index (link part, Index check)
+     - the frame is not written. Both numberings move on by one, and a sync at the refused frame stays possible, so one bad index costs one frame wherever it falls
      - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - index 0 where another is expected, with no code error in characters 0 to 2
-     - taken as a sync whatever the count before it, and written in slot 0. If the next frame carries the old numbering instead of 1, the old numbering resumes and the 0 costs one frame
-     - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next frame), ``LINK_MISSING``, flag bit 4
-   * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once, and a 0 that proved no sync counts once more
+   * - a possible sync index, with no code error in characters 0 to 2. With ``n`` frames since the last clean frame taken, this is ``k`` up to ``n`` where the expected index is a multiple of 32 plus ``k`` once the lane has taken a sync since lock, and any ``k`` up to ``n`` before that
+     - written at its own index. A clean one starts a new numbering and the old one is kept. If the next clean frame carries the old numbering, the old numbering resumes and the frame costs itself
+     - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next clean frame), ``LINK_MISSING``, flag bit 4
+   * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once
      - lock lost, link restarted
      - ``LINK_RESTARTS``, flag bit 0 and the links-out bit
    * - comma out of place
@@ -193,7 +193,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
    * - ``code_errors``
      - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
    * - ``index_errors``
-     - lane frames whose index was refused, and 0 indices taken as a sync that the next frames showed to be none, while locked. The second kind is counted when the frame that shows it is decoded
+     - lane frames whose index was refused, and frames taken with the index of a possible sync that the next clean frame showed to be none, while locked. The second kind is counted at character 30 of the frame that shows it
    * - ``missing_samples``
      - bus words of an in-use board that were missing (full index other than the read index, or CRC-good bit clear). It increments 2 clocks after the ``missing_event`` clock
    * - ``restarts``

@@ -272,7 +272,7 @@ Pin table
 
 .. include:: interface_pins_table.rst
 
-``phy_reset_n`` is low from configuration until 2^20 ``clk_dsp`` clocks (10.92 ms) after the ``clk_dsp`` reset is first released, and high from then until the device is configured again. The PHY's minimum reset width is taken as 10 ms (assumed), so a reference and PLL A that run at configuration give the PHY at least 10.92 ms. Neither a later ``clk_dsp`` reset nor a PLL B lock loss drives the pin, so the PHY keeps its link and its straps, and a PLL B loss costs only what the reset table gives for ``eth_tx_clk``. Before the image runs the pin is not driven, so the board needs a pull-down on it to hold the PHY in reset through configuration.
+``phy_reset_n`` is low from configuration until the ``clk_dsp`` reset has been released for 2^20 ``clk_dsp`` clocks in all since configuration (10.92 ms when no later reset comes first), and high from then until the device is configured again. The PHY's minimum reset width is taken as 10 ms (assumed), so a reference and PLL A that run at configuration give the PHY at least 10.92 ms. Neither a later ``clk_dsp`` reset nor a PLL B lock loss drives the pin, so the PHY keeps its link and its straps, and a PLL B loss costs only what the reset table gives for ``eth_tx_clk``. Before the image runs the pin is not driven, so the board needs a pull-down on it to hold the PHY in reset through configuration.
 
 What was run
 ------------
