@@ -20,8 +20,8 @@ SHIFTS = [20, 22, 24, 26]
 TX_OFFSETS = [0, 38000, 97000, 144000]
 
 # PHY RESET
-# phy_reset_n rises 2^20 clk_dsp clocks after the clk_dsp reset is first released. The PHY's
-# least reset width of 10 ms is an assumed figure.
+# phy_reset_n rises once the clk_dsp reset has been released for 2^20 clk_dsp clocks in all.
+# The PHY's least reset width of 10 ms is an assumed figure.
 PHY_RESET_CLOCKS = 2 ** 20
 PHY_RESET_WIDTH_US = 10000
 
