@@ -249,10 +249,6 @@ def check_link_event(config, event):
             raise ValueError("%s needs a character 1 to 27" % event.kind)
         if event.kind == "bit_flip" and not 0 <= event.args[3] <= 7:
             raise ValueError("bit_flip needs a bit 0 to 7")
-        # A 0 taken as a possible sync goes into slot 0, so it would also cost an unread frame
-        # there unless its own index is a multiple of 32.
-        if sent_index(event) == 0 and event.index % 32:
-            raise ValueError("%s sends index 0 at index %d, which is not a multiple of 32" % (event.kind, event.index))
         if sent_index(event) == event.index:
             raise ValueError("wrong_index sends the frame's own index")
         return
@@ -369,9 +365,9 @@ def element_samples(config, table):
 
 
 # LINK RULES
-# One bad lane frame costs that frame. Each bad frame counts once in the lock rule, and a 0 that
-# a later frame shows was no sync counts once more. More than four bad frames in a lane's last 64
-# lose lock. Errors count only while the link is locked, and a lost link rejoins at the next sync.
+# One bad lane frame costs that frame, whatever index it reads, and counts once in the lock rule.
+# More than four bad frames in a lane's last 64 lose lock. Errors count only while the link is
+# locked, and a lost link rejoins at the next sync.
 
 def link_effects(config, raw):
     """Zeroed spans and expected counters of the boards with link fault events.
@@ -397,7 +393,7 @@ def link_effects(config, raw):
         missing_known = True
         out_until = -1                  # out of use, with the lock not placed, up to this g
         acquiring = (-1, -1)            # frames that reach a link still acquiring after a start-up
-        bad = {0: [], 1: []}            # (g, weight) of the bad frames of each lane since the link locked
+        bad = {0: [], 1: []}            # g of the bad frames of each lane since the link locked
         elements = slice(24 * board, 24 * board + 24)
         for event in mine:
             g = sample_index(config, event.ping, event.index)
@@ -409,13 +405,12 @@ def link_effects(config, raw):
                         raise ValueError("board %d: %s at %d falls where the model does not place the lock"
                                          % (board, event.kind, g))
                     continue
-                effect, weight = frame_effect(raw, event, g)
-                for name, value in effect.items():
+                for name, value in frame_effect(raw, event, g).items():
                     counts[name] += value
                 missing[0] += 12
                 missing[1] += 12
-                bad[lane].append((g, weight))
-                if sum(w for h, w in bad[lane] if h > g - LOCK_WINDOW) <= LOCK_LIMIT:
+                bad[lane].append(g)
+                if sum(h > g - LOCK_WINDOW for h in bad[lane]) <= LOCK_LIMIT:
                     continue
                 # The lost link reads as zero from the clock of the loss, which the model places
                 # only to the frame, so the ping must not be compared.
@@ -428,7 +423,7 @@ def link_effects(config, raw):
                 zeros.append((elements.start, elements.stop, g, out_until))
                 # Lock is lost a few link clocks after the end of frame g. A bad frame read before
                 # that is missing, and one read after it is not counted.
-                for h, _ in bad[0] + bad[1]:
+                for h in bad[0] + bad[1]:
                     missing[0] -= 12 * (h + config.align_latency > g + LOSS_EARLIEST)
                     missing[1] -= 12 * (h + config.align_latency > g + LOSS_LATEST)
                 bad = {0: [], 1: []}
@@ -466,10 +461,9 @@ def link_effects(config, raw):
 
 
 def frame_effect(raw, event, g):
-    """Counter steps and lock-rule weight of one frame fault on a locked link."""
+    """Counter steps of one frame fault on a locked link."""
     kind, board, lane = event.kind, event.args[0], event.args[1]
     effect = {"crc": 0, "code": 0, "index": 0}
-    weight = 1
     if kind == "crc_error":
         effect["crc"] = 1
     elif kind == "wrong_index":
@@ -479,8 +473,6 @@ def frame_effect(raw, event, g):
         effect["crc"] = 1
         if event.args[2] in (1, 2):
             effect["index"] = 1
-            if sent_index(event) == 0:
-                weight = 2
     else:
         character = event.args[2]
         decoded = DECODED_K28_0 if event.args[3] == "K28.0" else DECODED_INVALID
@@ -488,7 +480,7 @@ def frame_effect(raw, event, g):
         if decoded != frame_byte(raw, board, lane, character, event.index, g):
             effect["crc"] = 1
             effect["index"] = int(character in (1, 2))
-    return effect, weight
+    return effect
 
 
 def frame_byte(raw, board, lane, character, index, g):

@@ -178,6 +178,41 @@ def test_lock_rule_counts_each_bad_frame_once(frames, restarts):
         assert np.array_equal(samples[:, 2 * config.ping_samples:], full[:, 2 * config.ping_samples:])
 
 
+def test_zero_off_a_multiple_of_32_costs_its_own_frame():
+    """A 0 read where the index is not a multiple of 32, from a flipped bit or sent with a good
+    CRC, zeroes only its own frame and counts one index error and 12 missing samples."""
+    config, table = small_case()
+    full = system.element_samples(config, table)
+    period = config.ping_samples
+    config.events = [system.Event(1, 2, "bit_flip", [1, 0, 2, 1]), system.Event(1, 37, "wrong_index", [2, 1, 0])]
+    system.check_config(config)
+    samples = system.element_samples(config, table)
+    zero = np.zeros(samples.shape, dtype=bool)
+    zero[24:36, period + 2] = zero[60:72, period + 37] = True
+    assert not samples[zero].any()
+    assert np.array_equal(samples[~zero], full[~zero])
+    counters = link_counters(config, table)
+    for board in (1, 2):
+        assert counters[(board, "index")] == (1, 1)
+        assert counters[(board, "missing")] == (12, 12)
+        assert counters[(board, "restarts")] == (0, 0)
+    assert counters[(1, "crc")] == (1, 1)
+    assert counters[(2, "crc")] == (0, 0)
+
+
+@pytest.mark.parametrize("frames, restarts", [(4, 0), (5, 1)])
+def test_flipped_zeros_weigh_once(frames, restarts):
+    """Index bits flipped so that each frame reads 0 with a failed CRC weigh once each in the
+    lock rule, so four within 64 keep lock and a fifth loses it."""
+    config, table = small_case()
+    config.compare = [2]
+    config.align_latency = 8
+    config.events = [system.Event(1, 1 << bit, "bit_flip", [1, 0, 2, bit]) for bit in range(frames)]
+    counters = link_counters(config, table)
+    assert counters[(1, "restarts")] == (restarts, restarts)
+    assert counters[(1, "crc")] == counters[(1, "index")] == (frames, frames)
+
+
 def test_count_jump_and_clock_stop():
     """A count jump loses lock after five refused frames per lane, and a stop pattern zeroes its
     board from the frame before it to the end of the ping of its last return."""
@@ -195,7 +230,7 @@ def test_count_jump_and_clock_stop():
     assert (0, "missing") not in counters
 
 
-@pytest.mark.parametrize("line", ["event 1 40 wrong_index 0 0 0", "event 1 16 bit_flip 0 0 2 4",
+@pytest.mark.parametrize("line", ["event 1 40 wrong_index 0 2 0", "event 1 16 bit_flip 0 0 2 8",
                                   "event 1 100 wrong_index 0 0 100", "event 1 100 code_error 0 0 28 invalid",
                                   "event 1 100 code_error 0 0 3 bad", "event 1 100 clock_stop 0 8 800",
                                   "event 1 100 clock_stop 0 0 800 25", "event 1 11900 clock_stop 0 0 7000",

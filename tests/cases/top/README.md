@@ -82,7 +82,7 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 
 `reset dsp CLOCKS` holds `reset_n` low for CLOCKS `clk_dsp` clocks (1 to 480) instead of 5 us. The front ends keep their lock and their count through the stop of the sample clock, with flag bit 0 set, and send zeros until the first sync of the restarted run. The model is that of `reset dsp`.
 
-The frame faults, `count_jump`, `clock_stop` and `restart_stop` follow the index and lock rules of the link part of the interface document. One bad lane frame costs that frame wherever its index falls. Each bad frame counts once in the lock rule, and a 0 that the next frame shows was no sync counts once more, so a fifth bad frame in a lane's last 64 loses lock. Errors count only while the link is locked, so a fault in the first two frames after a clock's return counts nowhere. For every board with one of these events the generator writes `expect_counter` lines from `mbes_model.system.link_effects`. LINK_MISSING is left out after a stop, and after a lock loss it counts the bad frames read before the loss, which comes 2 to 4 periods after the sample of the frame that loses lock. The model refuses a fault while its board is out of use other than just after a clock's return, a 0 sent where Q is not a multiple of 32 (a possible sync goes into slot 0 and would cost the unread frame there too), and a lock loss in a compared ping, whose zeros it can place only to the frame.
+The frame faults, `count_jump`, `clock_stop` and `restart_stop` follow the index and lock rules of the link part of the interface document. One bad lane frame costs that frame wherever its index falls and whatever index it reads, 0 included. Each bad frame counts once in the lock rule, so a fifth bad frame in a lane's last 64 loses lock. Errors count only while the link is locked, so a fault in the first two frames after a clock's return counts nowhere. For every board with one of these events the generator writes `expect_counter` lines from `mbes_model.system.link_effects`. LINK_MISSING is left out after a stop, and after a lock loss it counts the bad frames read before the loss, which comes 2 to 4 periods after the sample of the frame that loses lock. The model refuses a fault while its board is out of use other than just after a clock's return, and a lock loss in a compared ping, whose zeros it can place only to the frame.
 
 A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping. The image takes the board off the bus in the clock in which the host's restart arrives, which the model cannot place to the sample, so no compared filter history holds a link reset.
 
