@@ -456,6 +456,59 @@ def link_lock_weight():
     return config, TONES, notes, {1: 0x10}, flags
 
 
+def link_zero_after_sync():
+    config = base_case(62, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(0, 1, "bit_flip", 0, 0, 2, 0), event(0, 1, "wrong_index", 3, 1, 0),
+                     event(1, 1, "bit_flip", 1, 0, 2, 0), event(1, 1, "wrong_index", 2, 1, 0)]
+    notes = ["The frame of index 1 reads 0, one frame after a sync. In ping 1 board B's lane 0 frame has",
+             "bit 0 of its low index byte flipped, so its CRC fails too, and board C's lane 1 frame is",
+             "sent with index 0 and a good CRC. Boards A (flipped, lane 0) and D (index 0, lane 1) do",
+             "the same in ping 0, which they join at sync 0. Each costs its own frame only, the unread",
+             "frame of index 0 in slot 0 is still used, and both pings are valid with samples missing."]
+    flags = [(0, s, 0x10, 0x7F) for s in range(4)]
+    config.expect_links_out = [(0, 0), (1, 0)]
+    return config, TONES, notes, {1: 0x10}, flags
+
+
+def link_refused_pair_at_sync():
+    config = base_case(63, ping_period=200, window=100, pings=2, compare=[1])
+    last = config.ping_samples - 1
+    config.events = [event(0, last, "bit_flip", 1, 0, 2, 4), event(1, 0, "bit_flip", 1, 0, 2, 4),
+                     event(0, last, "wrong_index", 2, 1, last + 0x105), event(1, 0, "wrong_index", 2, 1, 0x105)]
+    notes = ["Two refused frames in a row across sync 1. Board B's lane 0 frames 7,999 of ping 0 and 0 of",
+             "ping 1 have bit 4 of the low index byte flipped (0 reads 16) and fail their CRC, and board",
+             "C's lane 1 frames at the same points carry their index plus 0x105 with a good CRC. Frame 1",
+             "of ping 1 must still be taken as the new ping's, so each board loses only the two frames,",
+             "stays in use and both pings are valid. Frame 7,999 is read after ping 0's last beam, so",
+             "it flags neither ping."]
+    flags = [(0, s, 0x00, 0x7F) for s in range(4)]
+    config.expect_links_out = [(0, 0), (1, 0)]
+    return config, TONES, notes, {1: 0x10}, flags
+
+
+def link_zero_off_multiple():
+    config = base_case(64, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(1, 2, "bit_flip", 1, 0, 2, 1), event(1, 37, "wrong_index", 2, 1, 0)]
+    notes = ["In ping 1 board B's lane 0 frame 2 has bit 1 of its low index byte flipped, so it reads 0",
+             "with a failing CRC, and board C's lane 1 frame 37 carries index 0 with a good CRC. Each 0",
+             "arrives while slot 0 still holds an unread frame (index 0 and 32), which is still used.",
+             "Each board loses exactly one frame, and ping 1 is valid with samples missing."]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: 0x10}
+
+
+def link_bad_zeros_weight():
+    config = base_case(65, ping_period=200, window=100, pings=2, compare=[1])
+    config.events = [event(1, 16, "bit_flip", 1, 0, 2, 4), event(1, 32, "bit_flip", 1, 0, 2, 5),
+                     event(1, 64, "bit_flip", 1, 0, 2, 6)]
+    notes = ["In ping 1 board B's lane 0 frames 16, 32 and 64 have bit 4, 5 and 6 of the low index byte",
+             "flipped, so each reads 0 and fails its CRC. Each bad frame weighs once in the lock rule,",
+             "so the three keep lock, each costs its own frame, and ping 1 is valid with samples",
+             "missing."]
+    config.expect_links_out = [(1, 0)]
+    return config, TONES, notes, {1: 0x10}
+
+
 # RESEND CASES
 # Ping 2's window runs from front-end index 3,120 (output period 78) to 11,120, and the slot of
 # ping 1 is claimed at sync 3. A resend entry's outcome is fixed where the line rate or the
@@ -667,6 +720,7 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          dr29_rejoin_after_stop, link_stop_after_sync, link_restart_before_sync,
          link_index_after_start, link_stop_during_start, link_index_at_sync, link_zero_mid_ping,
          link_count_kept_through_reset, link_count_jump, link_lock_weight,
+         link_zero_after_sync, link_refused_pair_at_sync, link_zero_off_multiple, link_bad_zeros_weight,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,
          pingstore_span_past_window, pingstore_stop_with_reads_in_flight,

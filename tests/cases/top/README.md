@@ -151,6 +151,10 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `link_count_kept_through_reset` | 2 pings of 200 periods, window 100. `reset_n` low for 60 clocks in ping 0, with the front ends keeping their lock and count | 1 of the restarted run | pings 0 and 1 clear |
 | `link_count_jump` | 2 pings of 200 periods, window 100. Board C's index jumps by 7 in ping 0 | 1 | ping 0 invalid, ping 1 valid |
 | `link_lock_weight` | 2 pings of 200 periods, window 100. In ping 1 three bad lane frames within 64 on boards A and B, two on board C and four on board D, each with a code error, a flipped index bit or a failed CRC, and in ping 0 five on board D | 1 | ping 0 invalid, ping 1 samples missing |
+| `link_zero_after_sync` | 2 pings of 200 periods, window 100. The frame of index 1 reads 0, from a flipped low index bit with a failed CRC or sent as 0 with a good CRC, on boards A and D in ping 0 and on boards B and C in ping 1 | 1 | pings 0 and 1 samples missing |
+| `link_refused_pair_at_sync` | 2 pings of 200 periods, window 100. Boards B and C have the last frame of ping 0 and the first of ping 1 refused, from a flipped bit 4 of the low index byte or an index 0x105 too high with a good CRC | 1 | ping 0 clear, ping 1 samples missing |
+| `link_zero_off_multiple` | 2 pings of 200 periods, window 100. In ping 1 board B's frame 2 reads 0 with a failed CRC and board C's frame 37 is sent as 0 with a good CRC | 1 | samples missing |
+| `link_bad_zeros_weight` | 2 pings of 200 periods, window 100. In ping 1 board B's frames 16, 32 and 64 each read 0 with a failed CRC | 1 | samples missing |
 | `dr3_resend_overtaken` | four whole sectors of ping 1 asked for 0.75 ms before sync 3. Their own packets keep the line busy, and sync 3 stops entries 1 to 3 | 1 to 3 | all clear |
 | `dr3_resend_after_claim` | entries for pings 1 and 2 in the output period after sync 3. Ping 1 is not held, ping 2 is resent | 1 to 3 | all clear |
 | `dr18_resend_header_from_slot` | board C stops early in ping 2, and ping 1 sector 0 is resent during ping 2 with ping 1's own header | 1 to 3 | ping 2 invalid |
@@ -197,6 +201,8 @@ The seven index and lock cases, `link_index_after_start` to `link_lock_weight` i
 - In `link_lock_weight` board D loses lock at its fifth bad frame in ping 0 and rejoins at sync 1, and its four bad frames in ping 1 (an invalid code, K28.0, a flipped sample bit and a failed CRC) keep lock.
 
 Each of the seven fails on the link RTL of commit `df123b7`, which these rules replace.
+
+The four cases `link_zero_after_sync` to `link_bad_zeros_weight` hold only faults that must leave every board in use. A 0 read one frame after a sync or away from a multiple of 32 goes into slot 0 while an earlier frame there is still unread (index 0 at the sync, 32 before frame 37), and that frame must still be used. Two refused frames in a row across a sync must not leave the lane on the old numbering. Three frames that read 0 with a failed CRC weigh once each in the lock rule and keep lock. Every faulted frame costs exactly its own 12 samples, so LINK_MISSING grows by 12 per frame. All four fail on the link RTL of commit `d20831d`. In `link_zero_off_multiple` the beams match, but LINK_MISSING of boards B and C is 24, because each 0 also costs the unread frame in slot 0. In the other three the faulted boards lose lock, ping 1 is flagged invalid with their links-out bits, and 50,974 to 51,016 of its 51,200 beam words differ.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
