@@ -193,7 +193,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
    * - ``code_errors``
      - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
    * - ``index_errors``
-     - lane frames whose index was refused, and frames taken with the index of a possible sync that the next clean frame showed to be none, while locked. The second kind is counted at character 30 of the frame that shows it
+     - lane frames whose index was refused, and frames taken with a possible sync index that a later clean frame showed to be none, while locked. The second kind is counted at character 30 of the clean frame that shows it
    * - ``missing_samples``
      - bus words of an in-use board that were missing (full index other than the read index, or CRC-good bit clear). It increments 2 clocks after the ``missing_event`` clock
    * - ``restarts``

@@ -50,19 +50,19 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 
 | Item | Figure | Source |
 |---|---|---|
-| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seeds 1 and 4: `clk_dsp` 98.04, 97.90 and 102.64 MHz against 96; `rgmii_rxc` 169.20, 149.90 and 160.59 MHz against 125; `eth_tx_clk` 161.52, 149.63 and 147.75 MHz against 125; link clocks 103.35, 107.12 and 101.24 MHz or more against 96. Seed 3 missed `clk_dsp` at 95.64 MHz (open, below); all four are reported | run 23 |
-| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 23 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
-| Bitstream | packs with `ecppack` from seeds 1, 2 and 4, with `clk_dsp` on a global network (DR-34) | run 23 |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.208 ns against 8.000 ns (beam FIFO read pointer, seed 2); link flag values within 2.15 ns against 20.83 ns; CRC-good clears within 1.78 ns of skew against 20.83 ns. Run 22 failed this check on every seed (DR-39) | run 23, `tools/check_crossings.py` on every seed, `crossing_cases` |
-| Utilization | 42,041 LUT4 (50.3 %), 50,320 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 23 |
-| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 159.34 and link clocks 143.16 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 23, `make ooc` |
-| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 23 with no change of figure |
+| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seeds 1 and 3: `clk_dsp` 98.18, 96.26 and 101.76 MHz against 96; `rgmii_rxc` 162.95, 132.64 and 137.16 MHz against 125; `eth_tx_clk` 150.78, 159.82 and 137.80 MHz against 125; link clocks 113.56, 113.93 and 121.58 MHz or more against 96. Seed 4 missed `clk_dsp` at 95.72 MHz (open, below); all four are reported | run 24 |
+| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 24 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
+| Bitstream | packs with `ecppack` from seeds 1, 2 and 3, with `clk_dsp` on a global network (DR-34) | run 24 |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.245 ns against 8.000 ns (control FIFO read pointer, seed 3); link flag values within 2.02 ns against 20.83 ns; CRC-good clears within 1.71 ns of skew against 20.83 ns. Run 22 failed this check on every seed (DR-39) | run 24, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Utilization | 42,818 LUT4 (51.2 %), 50,456 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 24 |
+| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 152.25 and link clocks 139.24 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 24, `make ooc` |
+| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 24 with no change of figure |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
 | RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 57 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
 | Full-length runs at the stated rates | on the release RTL, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ) | run 31 (`runs/31-full-rate-release/`), `make full-rate` from a clean clone of `ef19649`, on the release RTL before the link rule changes; not run again on the RTL of run 23 (a start was stopped for time); run 30 for the method |
-| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 23, `make netlist-smoke` |
-| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 23, `fourstate` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 24, `make netlist-smoke` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 24, `fourstate` |
 | Line coverage of the RTL by the top-level cases | 97.5 % (5,177 of 5,309 lines; Verilator line coverage, which counts blocks), 57 cases passing, on the RTL of run 23 (`cca0a5b`); lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.1 % | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
 | Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
@@ -73,8 +73,8 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | RGMII transmit, front-end outputs and PPS budgets | RGMII transmit 0.293 ns smallest; ping sync 205.9 ns of setup and hold at the front end; PPS stamps within 1.25 ticks | `doc/io_timing.rst`, `io_budget` |
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies | every top-level case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
-| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
-| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 23, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
+| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, DR-46, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
+| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 24, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
@@ -84,9 +84,9 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 
 | Item | State |
 |---|---|
-| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 3 missed at 95.64 MHz (board D's pad start-up flop at the right edge reaching the register file's read tree over 5.09 ns of route); the committed seed reaches 98.04 MHz, not 100, and seed 4 reaches 102.64 MHz. Each miss is a different route between units (known issue 1) |
+| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 4 missed at 95.72 MHz (the ping store's output stream spread across the die, 9.01 ns of route); the committed seed reaches 98.18 MHz, not 100, and seed 3 reaches 101.76 MHz. Each miss is a different route between units (known issue 1) |
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
-| Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 23 are listed in their records |
+| Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 24 are listed in their records |
 | `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
 | CI time | 31.7 minutes on this machine against the aim of 20 (known issue 36) |
 | RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
@@ -96,20 +96,20 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and one seed of four misses.** Run 23 met 96 MHz on seeds 1, 2 and 4 (97.90, 98.04 and 102.64 MHz) and missed on seed 3 (95.64 MHz, board D's pad start-up flop reaching the register file's read tree over 5.09 ns of route). Run 22, one netlist earlier, missed on seed 3 at 94.98 MHz on board C's start-up sequence, and run 21 missed on seeds 1 and 3 (95.99 and 93.70 MHz, the steering table's tag logic and the reply queue's accept into the control engine). As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way. No boundary register was added at these causes; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.04 MHz); the committed seed stays 2 although seed 4 reached 102.64 MHz, because a seed chosen after the run is not a fix. Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
+1. **`clk_dsp` margin is thin and one seed of four misses.** Run 24 met 96 MHz on seeds 1, 2 and 3 (96.26, 98.18 and 101.76 MHz) and missed on seed 4 (95.72 MHz, a route inside the ping store's output stream that the placer spread across the die, 9.01 ns of route in 10.45 ns). Run 23, one netlist earlier, missed on seed 3 at 95.64 MHz (board D's pad start-up flop reaching the register file's read tree over 5.09 ns of route), run 22 missed on seed 3 at 94.98 MHz on board C's start-up sequence, and run 21 missed on seeds 1 and 3 (95.99 and 93.70 MHz, the steering table's tag logic and the reply queue's accept into the control engine). As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way. No boundary register was added at these causes; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.18 MHz); the committed seed stays 2 although seed 3 reached 101.76 MHz, because a seed chosen after the run is not a fix. Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
 5. **Simulation models of hard cells.** `mult18_pipe`, `ebr_dual_port`, DTR and USRMCLK are simulated only through behavioural models written here, because the installed tools have none. The netlist smoke test runs DP16KD, MULT18X18D, the I/O cells and a PLL stand-in through models written here as well (`tests/netlist/cells.v`), since Yosys gives only LUT, carry, flip-flop, LUT RAM and pad models, and its pad model had to be replaced for Verilator. None of these models has been compared with silicon: the DP16KD's clock-enable hold behaviour and read-during-write on the other port, the DTR conversion (a 64-clock start pulse, DTROUT7 as done) and USRMCLK at the first clock after configuration are assumed, the PLL stand-in passes the harness's clocks through without its phase settings, and DELAYF adds no delay.
 6. **I/O timing.** nextpnr does not time IDDRX2F, IDDRX1F, ODDRX1F or USRMCLK, and the Trellis database has no figure for DELAYF, ECLKSYNCB or the clock networks, so every budget in `doc/io_timing.rst` rests on assumed part, board and insertion figures. One is negative. With the PHY's receive clock delay strapped off (the image never drives MDIO), RGMII receive setup is short by 0.036 ns at the assumed 1.0 ns end of the RXC insertion through the global network, and a data delay cannot close that corner (DR-30). The links have no eye training. `LINK_DELAY` resets to 26 taps, the best fixed setting with the assumed figures (0.235 ns on the smaller side), and a board whose insertion lies outside the assumed range needs the host sweep described in the I/O timing notes, which no procedure does yet (DR-31). PPS ticks count the 96 MHz from the sample reference, so at 50 ppm a tick count read as time is off by up to 50 us by the end of a second. The SDRAM model is cycle-based, so simulation cannot tell a wrong pairing of SDRAM clock phase and capture edge, and only CAS latency 2 is simulated.
-7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 23: 88 crossings and 855 paths on each of four seeds, none unlisted, largest Gray skew 1.208 ns against 8.000 ns; run 15 gave 1.82 ns against 10.42 ns). The check depends on the names that Yosys gives: in run 22 it kept a binary count flop in place of its Gray twin despite `keep` (DR-39), and it had named the stopped-RXC flag after a LUT input (DR-45). Both registers are now made so that their names hold, but another Yosys version can rename a source, which the check then reports as unlisted. nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
+7. **Clock crossing bounds leave out clock insertion and RAM write times.** The crossing check bounds every listed crossing in the routed delays of each seed (run 24: 88 crossings and 855 paths on each of four seeds, none unlisted, largest Gray skew 1.245 ns against 8.000 ns; run 15 gave 1.82 ns against 10.42 ns). The check depends on the names that Yosys gives: in run 22 it kept a binary count flop in place of its Gray twin despite `keep` (DR-39), and it had named the stopped-RXC flag after a LUT input (DR-45). Both registers are now made so that their names hold, but another Yosys version can rename a source, which the check then reports as unlisted. nextpnr gives the clock networks no delay and has no write-to-output time for LUT RAM or block RAM, so neither is in the figures. The slot index record's write order against the CRC-good bit is now bounded in the routed delays, but the alignment buffer word against that bit is argued (2 link clocks, no routed path). Each link's lock level reaches its synchronizer from a flip-flop only because Yosys recodes the receiver's state machine; the RTL decodes it from the state, and the check fails if that changes. The device address reaches both Ethernet clocks quasi-static, so a frame handled during a change may see a mix.
 8. **The repeat rule covers four hosts and 1,024 sequence numbers (DR-28).** A host pushed out of the host table by four other hosts executed after it, a retransmission that arrives after more than 1,023 later datagrams of its host, and any repeat after a `clk_dsp` reset are executed again, and a repeated resend then sends its packets and end answers twice. A host that restarts its numbering at 0 while its last number is below 1,024 gets status 6 and no execution until its numbers pass the last one. A repeat whose reply is no longer stored gets datagram status 6 without its entry results. The host table was not timed out of context or in the full device. The field cases run at the top level in the `dr28_*` cases.
 9. **Link loss rules cost whole pings.** A front end whose latency sits at or just above `L`, so that part of every frame is late, is restarted once per ping and every ping is invalid. A missed marker is not detected when the ping length is a multiple of 65,536 samples (the samples are then right), each detection zeroes 16 periods of that board, and a front end that misses every marker loses every ping.
 10. **Link loss other than a stopped clock is not modelled to the sample (DR-29).** A stopped board keeps the samples that it had received whole and matches the model. A restart request, a lost lock or a missing run takes the board off the bus in the clock of the state change, which depends on when the host's datagram or the error arrived, so the compared cases keep link resets outside compared filter histories. Index errors on both lanes of one frame in the `L` periods before a stop can end a stopped board's samples early, depending on when the stop was seen, and no test covers it.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).
-14. **Resource figures against the requirements' estimates.** The link path uses about 1,476 LUT4 per board against 1,100 (5,903 for four boards out of context, run 23); the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
+14. **Resource figures against the requirements' estimates.** The link path uses about 1,681 LUT4 per board against 1,100 (6,722 for four boards out of context, run 24); the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
 15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). In the image this cannot happen, because the reset clears the ping enable and the first range sample of a ping armed again comes about 1 ms or more after the reset. The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
 16. **SDRAM controller margins.** The longest row refresh interval is 63.92 ms against 64 ms. A `clk_dsp` reset restarts the power-up sequence, so no refresh is issued for about 107 us and a row open at the reset stays open about 100 us, near tRAS max if the reset is held long; the data is given up at that reset anyway. `write_wait_max` counts the power-up after a reset. DQM never masks and CKE never drops after power-up. Timers hold 63 clocks, so a part figure above 656 ns would be cut short.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
