@@ -202,7 +202,7 @@ The seven index and lock cases, `link_index_after_start` to `link_lock_weight` i
 
 Each of the seven fails on the link RTL of commit `df123b7`, which these rules replace.
 
-The four cases `link_zero_after_sync` to `link_bad_zeros_weight` hold only faults that must leave every board in use. A 0 read one frame after a sync or away from a multiple of 32 goes into slot 0 while an earlier frame there is still unread (index 0 at the sync, 32 before frame 37), and that frame must still be used. Two refused frames in a row across a sync must not leave the lane on the old numbering. Three frames that read 0 with a failed CRC weigh once each in the lock rule and keep lock. Every faulted frame costs exactly its own 12 samples, so LINK_MISSING grows by 12 per frame. All four fail on the link RTL of commit `d20831d` and pass with the link lane of commit `8da0bc9`. In `link_zero_off_multiple` the beams match, but LINK_MISSING of boards B and C is 24, because each 0 also costs the unread frame in slot 0. In the other three the faulted boards lose lock, ping 1 is flagged invalid with their links-out bits, and 50,974 to 51,016 of its 51,200 beam words differ.
+The four cases `link_zero_after_sync` to `link_bad_zeros_weight` hold only faults that must leave every board in use. A 0 read one frame after a sync or away from a multiple of 32 must not cost the unread frame of index 0 or 32 in slot 0, two refused frames in a row across a sync must leave frame 1 of the new ping taken, and three frames that read 0 with a failed CRC weigh once each in the lock rule and keep lock. Every faulted frame costs exactly its own 12 samples. All four fail on the link RTL of commit `d20831d`: the faulted boards lose lock in three of them, and in `link_zero_off_multiple` LINK_MISSING of boards B and C is 24.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
