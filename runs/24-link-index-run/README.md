@@ -15,7 +15,7 @@ Commit `0658e4a`, cloned into an empty folder with an empty build folder, then `
 
 Figures in MHz. Utilization on every seed: 42,818 LUT4 (51.2 %), 50,456 FF, 262 LUT RAM cells, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 I/O, 2 PLLs, 9 DCCA. Against run 23 the eight lanes cost 777 LUT4 and 136 flip-flops more, for the second numbering's swap, the run count and the possible sync indices.
 
-The committed seed and seeds 1 and 3 meet every clock with no hold violation, so the requirements' bar is met with all four reported. The aim of 100 MHz on the committed seed is not (98.18 MHz). Synthesis took 7 minutes, and the four seeds finished 20 to 25 minutes after place and route began.
+The committed seed and seeds 1 and 3 meet every clock with no hold violation, so the requirements' bar is met with all four reported. The aim of 100 MHz on the committed seed is not (98.18 MHz). Synthesis took 7 minutes, and the four seeds finished 20 to 25 minutes after place and route began. `make runs` ended with status 2, from seed 4's miss alone.
 
 ```
 seed 1  clk_dsp 96.26 MHz PASS; crossing check: result: PASS
@@ -30,7 +30,7 @@ The crossing check passed on all four seeds: 855 paths in 88 crossings, none unl
 
 Out of context at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit: link path `clk_dsp` 152.25 and link clocks 139.24 or more (run 23: 159.34 and 143.16). Every other unit gave run 23's figure, its RTL being unchanged: DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64, I/O control 286.29. All pass.
 
-The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The netlist smoke test passed: `smoke` on the synthesized netlist gave 0 of 51,200 beam words differing (1,272,742 cycles in 807 s), SWAPPED. The message model with one host passed with 7,258,196 states, with two hosts 4,972,515 states, and the pipeline model 5,225,320 states, as in run 23, within their 300 s limits. The model report came out with run 23's figures, only the commit in its first line changed.
+The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The netlist smoke test passed: `smoke` on the synthesized netlist gave 0 of 51,200 beam words differing (1,272,742 cycles in 807 s), and the netlist with sectors 0 and 1 swapped failed (25,575 of 51,200 words differ). The message model with one host passed with 7,258,196 states, with two hosts 4,972,515 states, and the pipeline model 5,225,320 states, as in run 23, within their 300 s limits. The model report came out with run 23's figures, only the commit in its first line changed.
 
 Not checked here: the bitstreams on a board, the I/O cell paths in any timer (only the hand budgets, unchanged by this run), and the clock insertion and RAM write times that nextpnr does not model.
 
