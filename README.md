@@ -59,11 +59,11 @@ The RTL, constraints and flow are those of commit `cca0a5b`, on which the sign-o
 | Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 24 with no change of figure |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
-| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 57 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
+| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 61 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
 | Full-length runs at the stated rates | on the release RTL, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ) | run 31 (`runs/31-full-rate-release/`), `make full-rate` from a clean clone of `ef19649`, on the release RTL before the link rule changes; not run again on the RTL of run 23 (a start was stopped for time); run 30 for the method |
 | Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 24, `make netlist-smoke` |
 | Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 24, `fourstate` |
-| Line coverage of the RTL by the top-level cases | 97.5 % (5,177 of 5,309 lines; Verilator line coverage, which counts blocks), 57 cases passing, on the RTL of run 23 (`cca0a5b`); lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.1 % | `TOP_COVERAGE=1 tests/top/run_all.sh` |
+| Line coverage of the RTL by the top-level cases | 97.6 % (5,209 of 5,339 lines; Verilator line coverage, which counts blocks), 61 cases passing, on the RTL of run 24 (`0658e4a`); lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.6 %, every line of the lane's index rule covered | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
 | Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
 | SDRAM bandwidth under full live writes plus resends at the live rate | writes 245.7 Mb/s and resend reads 245.5 Mb/s sustained over 135 ms (requirement 492 Mb/s in all); 1,495.7 Mb/s with the command queue never empty, against 1.07 Gb/s usable | `sdram_unit`, cases `live_load` and `saturate` |
