@@ -35,7 +35,7 @@ PORT_REASON = [
     (r"rgmii_(rxd\[\d\]|rx_ctl)$", "IDDRX1F on RXC, beside the PHY"),
     (r"rgmii_(txc|txd\[\d\]|tx_ctl)$", "ODDRX1F, fast slew, beside the PHY"),
     (r"(mdc|mdio)$", "PHY management, in the PHY's bank"),
-    (r"phy_reset_n$", "PHY hardware reset, in the PHY's bank: low from configuration until 2^20 clk_dsp clocks (10.92 ms) after the clk_dsp reset is first released, then high until the next configuration"),
+    (r"phy_reset_n$", "PHY hardware reset, in the PHY's bank: low from configuration until the clk_dsp reset has been released for 2^20 clk_dsp clocks in all (10.92 ms when no later reset comes first), then high until the next configuration"),
     (r"sdram_clk$", "ODDRX1F on sdram_clk_shifted, in the SDRAM bank"),
     (r"sdram_", "I/O cell register on clk_dsp, 8 mA fast slew, all SDRAM pins in one bank"),
     (r"pps_in$", "synchronized in the fabric, pull-down so an open input reads low"),
