@@ -78,7 +78,7 @@ The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-o
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
-| CI | 28 checks, 28 passed, from a clean clone with an empty HOME, at commit `f1cbd38` (later commits change the README only), in 31.7 minutes on this 15-core machine with nothing else running; the aim of 20 minutes is not met here (open, below) | `.ci/run` |
+| CI | 28 checks, 28 passed, from a clean clone with an empty HOME, at commit `8b2e1d8` (later commits change the README and run records only), in 30.8 minutes on this 15-core machine beside the two full-length runs of run 32; the aim of 20 minutes is not met here (open, below) | `.ci/run` |
 
 ### Open
 
@@ -88,7 +88,7 @@ The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-o
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
 | Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 24 are listed in their records |
 | `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
-| CI time | 31.7 minutes on this machine against the aim of 20 (known issue 36) |
+| CI time | 30.8 minutes on this machine against the aim of 20 (known issue 36) |
 | RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
 
 
@@ -131,4 +131,4 @@ Each entry says what is missed or weak and why. Figures name their run.
 33. **Link index rule before a lane's first sync (DR-46).** Until a lane has taken a sync since lock, its count need not keep step with the sample periods, so any index from 0 up to the number of frames since the last clean one is taken as a possible sync. A clean frame that wrongly reads 0 in the frame just before the sync's 0 then starts a numbering that refuses the true one, and the board loses lock and joins a ping later. Such a board is not yet in use, and no testbench case sends this input. The top-level model refuses a lock loss inside a compared ping, so that is covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
 34. **PHY reset (DR-44).** The PHY's least reset width of 10 ms is assumed. The pin is driven low only once the image runs, so the PHY is held through configuration only by a pull-down on the board. The count starts at the first release of the `clk_dsp` reset, so a reference or PLL A that does not start keeps the PHY in reset. No testbench drops PLL A after the release, and the testbench's PHY model ignores the pin in every case but `phy_reset_pin`, so no case shows a PHY that stays in reset.
 35. **Packets offered during a transmit reset.** While `eth_tx_clk` is held in reset by a PLL B loss, the beam FIFO takes nothing, so the packets that the packetizer offers then count in `TX_DROPPED` (4 in the 200 us loss of `phy_reset_pin`), besides those lost in the FIFO, which count in `TX_LOST`.
-36. **CI takes 31.7 minutes on this machine.** The run at `f1cbd38` used 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. The 57 top-level cases take about 180 of them (a four-ping case takes about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
+36. **CI takes about 31 minutes on this machine.** The run at `8b2e1d8` took 30.8 minutes beside two full-length simulations, and the run at `f1cbd38`, with nothing else running, 31.7 minutes and 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. There the 57 top-level cases took about 180 of them (a four-ping case took about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
