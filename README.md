@@ -37,7 +37,7 @@ Other targets:
 | `make fourstate` | the four-state run of the whole image in Icarus (also a CI check) |
 | `make model` | the Murphi models of the ping store's resend protocol (installs `rumur` if missing) |
 | `make model-report` | the bit-exact model's report, rewriting `doc/model_results.rst` |
-| `make full-rate` | the full-length cases of `tests/cases/full_rate/` in Verilator with their rate reports, about an hour per case on an idle core (`FULL_RATE_JOBS` cases side by side, 2 by default) |
+| `make full-rate` | the full-length cases of `tests/cases/full_rate/` in Verilator with their rate reports, 2.6 and 2.9 hours per case on this machine in run 32 (`FULL_RATE_JOBS` cases side by side, 2 by default) |
 | `make runs` | every result above from the committed files, except the full-length runs, which take hours |
 
 Results go to `build/`, which is best made a link to a folder outside the checkout. Stages rerun when the content of their inputs changes, not their dates.
@@ -60,7 +60,7 @@ The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-o
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
 | RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 61 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
-| Full-length runs at the stated rates | on the release RTL, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ) | run 31 (`runs/31-full-rate-release/`), `make full-rate` from a clean clone of `ef19649`, on the release RTL before the link rule changes; not run again on the RTL of run 23 (a start was stopped for time); run 30 for the method |
+| Full-length runs at the stated rates | on the RTL of run 24, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ). Both rate reports equal run 31's, which was made on the release RTL | run 32 (`runs/32-full-rate-index/`), `make full-rate` from a clean clone of `0658e4a`; run 30 for the method |
 | Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 24, `make netlist-smoke` |
 | Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 24, `fourstate` |
 | Line coverage of the RTL by the top-level cases | 97.6 % (5,209 of 5,339 lines; Verilator line coverage, which counts blocks), 61 cases passing, on the RTL of run 24 (`0658e4a`); lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.6 %, every line of the lane's index rule covered | `TOP_COVERAGE=1 tests/top/run_all.sh` |
@@ -115,7 +115,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
 18. **Packetizer.** A packet in progress when its group is overtaken is rolled back and counted in `TX_DROPPED`, conservatively. A ping that ends without its last range sample loses its open group uncounted.
 19. **Steering table copy** after a swap needs runs of three clocks without a table write; a host writing every clock could starve it (not tested).
-20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran in runs 30 and 31 only. `make full-rate` ran end to end from a clean clone in run 31. Each of its cases takes about an hour of one core, and took over two hours with the machine fully loaded.
+20. **Not simulated:** a nonzero near-field second difference; the lane data eye and RGMII setup and hold; DELAYF taps; bus gaps into the DDC; real flash program and erase times; the reboot at the top level (unit test only); a ping enable rise in the middle of a resend; a reset of `eth_tx_clk` alone inside a resent record; a window longer than a slot at the top level. The full-length windows, a 14,000-sample resend and a second temperature reading ran in runs 30, 31 and 32 only. `make full-rate` ran end to end from a clean clone in runs 31 and 32. Each of its cases took about an hour of one core in run 31 and close to three hours in run 32, on this machine.
 21. **Back-pressure in the top-level testbench.** `backpressure_tx` and `overflow_tx` stop the transmit clocks, which the hardware never does; `resend_against_live_full_rate` loads the transmit path with real resends.
 22. **Flag bit 2 (truncated)** is never set by this image.
 23. **Counters** for saturations and lag clamps stick at 2^32 - 1, while the link, Ethernet and packet counters wrap; the ping store's lost-row count wraps at 2^16.
