@@ -44,7 +44,7 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-off run was made from a clean checkout (run 24, `runs/24-link-index-run/`) with the committed seed 2, and the full-length runs from another clean checkout (run 32, `runs/32-full-rate-index/`). Later commits change no RTL, constraint or flow file: the model's link rules and the top-level cases that use them, documents and run records. Figures below come from run 24 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules (DR-41, DR-43 and DR-46), restarts a link whose clock stops while it waits for lock (DR-42), holds the PHY in reset at power-up only (DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-off run was made from a clean checkout (run 24, `runs/24-link-index-run/`) with the committed seed 2, and the full-length runs from another clean checkout (run 32, `runs/32-full-rate-index/`). Later commits change no RTL, constraint or flow file: the model's link rules and the top-level cases that use them, the text of the pin and bank plan generator, documents and run records. Figures below come from run 24 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules (DR-41, DR-43 and DR-46), restarts a link whose clock stops while it waits for lock (DR-42), holds the PHY in reset at power-up only (DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
