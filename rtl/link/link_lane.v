@@ -235,6 +235,8 @@ module link_lane #(
     reg        other_known;
     reg        other_synced;
     reg        tentative;       // the numbering in use rests on one clean frame
+    reg        other_tentative; // so does the other one, begun before the sync that replaced it
+    reg        second_error;    // a second index error found at character 30, counted at 31
     reg [2:0]  run;             // frames since the last clean frame taken, saturating
     reg        zero_unresolved; // a bad frame was taken with the index of a possible sync
     reg [15:0] frame_index;
@@ -278,6 +280,8 @@ module link_lane #(
             other_known       <= 1'b0;
             other_synced      <= 1'b0;
             tentative         <= 1'b0;
+            other_tentative   <= 1'b0;
+            second_error      <= 1'b0;
             run               <= 3'd0;
             zero_unresolved   <= 1'b0;
             frame_accepted    <= 1'b0;
@@ -333,6 +337,7 @@ module link_lane #(
                             expected_synced <= 1'b0;
                             other_known     <= 1'b0;
                             tentative       <= 1'b0;
+                            other_tentative <= 1'b0;
                             run             <= 3'd0;
                             zero_unresolved <= 1'b0;
                         end else if (follows || follows_other || possible_sync) begin
@@ -366,17 +371,21 @@ module link_lane #(
                     end
 
                     // Only a clean frame moves the numbering. The other one is kept until a clean
-                    // frame follows the one in use, and a bad frame leaves both running.
+                    // frame follows the one in use, and a bad frame leaves both running. A numbering
+                    // that rested on one clean frame and is dropped or left had a wrong index.
                     5'd30:
                         if (tracking) begin
                             if (frame_trusted && frame_accepted) begin
                                 run             <= 3'd0;
                                 zero_unresolved <= 1'b0;
+                                other_tentative <= 1'b0;
                                 case (frame_taken)
                                     TAKEN_EXPECTED: begin
                                         tentative         <= 1'b0;
                                         other_known       <= 1'b0;
-                                        index_error_event <= zero_unresolved;
+                                        index_error_event <= zero_unresolved || other_tentative;
+                                        second_error      <= zero_unresolved && other_tentative;
+                                        frame_refutes     <= other_tentative;
                                     end
                                     TAKEN_OTHER: begin
                                         expected_index    <= other_index;
@@ -388,12 +397,15 @@ module link_lane #(
                                         frame_refutes     <= tentative;
                                     end
                                     default: begin
-                                        expected_index  <= frame_index + 16'd1;
-                                        expected_synced <= 1'b1;
-                                        other_index     <= expected_index;
-                                        other_synced    <= expected_synced;
-                                        other_known     <= 1'b1;
-                                        tentative       <= 1'b1;
+                                        expected_index    <= frame_index + 16'd1;
+                                        expected_synced   <= 1'b1;
+                                        other_index       <= expected_index;
+                                        other_synced      <= expected_synced;
+                                        other_known       <= 1'b1;
+                                        tentative         <= 1'b1;
+                                        other_tentative   <= tentative;
+                                        index_error_event <= other_tentative;
+                                        frame_refutes     <= other_tentative;
                                     end
                                 endcase
                             end else begin
@@ -405,6 +417,8 @@ module link_lane #(
 
                     // Each frame weighs at most one for its own faults.
                     5'd31: begin
+                        index_error_event <= second_error;
+                        second_error      <= 1'b0;
                         frame_done   <= 1'b1;
                         frame_clean  <= errors_with_this == 3'd0 && crc_good;
                         frame_good   <= errors_with_this == 3'd0 && crc_good && frame_follows;
@@ -421,7 +435,8 @@ module link_lane #(
 
     // Once the numbering in use began at a sync, a sync falls only where that numbering reaches a
     // multiple of 32, because the ping period is one. Until then a sync may have come at any frame
-    // since the last clean one.
+    // since the last clean one. While the numbering in use rests on one clean frame, a sync that the
+    // other numbering allows stays possible too, because that frame may be the wrong one.
     integer low;
     always @(posedge clk)
         if (decoded_valid) begin
@@ -433,7 +448,9 @@ module link_lane #(
                     high_zero    <= decoded_byte == 8'd0;
                     for (low = 0; low < 8; low = low + 1)
                         sync_allowed[low] <= low[2:0] <= run &&
-                                             (!expected_synced || expected_index[4:0] == {2'b00, low[2:0]});
+                                             (!expected_synced || expected_index[4:0] == {2'b00, low[2:0]} ||
+                                              tentative && other_known &&
+                                              (!other_synced || other_index[4:0] == {2'b00, low[2:0]}));
                 end
                 5'd2:  frame_index <= index;
                 5'd3:  frame_flags <= decoded_byte;
