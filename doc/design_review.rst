@@ -243,3 +243,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Only a clean frame moves the numbering, at character 30, and the other numbering is kept until a clean frame confirms the one in use. Once a lane has taken a sync, a sync is possible only where its count reaches a multiple of 32, at the sync's own frame or after as many bad frames, so every frame goes into the slot that its period is read from. A clean frame shown later to have had a wrong index weighs one, and every bad frame weighs one.
      - top-level cases ``link_zero_after_sync``, ``link_refused_pair_at_sync``, ``link_zero_off_multiple`` and ``link_bad_zeros_weight``, each failing on the RTL before the fix; link unit scenario ``index_zero_mid_ping``
+   * - DR-47
+     - Under the rule of DR-46 a clean frame taken as a possible sync put its numbering under the multiple-of-32 rule at once, while it still rested on that frame. On a board waiting for its first sync since lock (at power-up, or relocked after a loss), a clean frame that wrongly read 0 just before the sync's 0 made the true 0 and every later frame refused, so the board lost lock and joined a ping late. The wrong 0 counted no index error once the refusals were lifted.
+     - serious
+     - While the numbering in use rests on a single clean frame, a sync that the other numbering allows stays possible. A numbering that rested on a single clean frame and is left behind counts one index error and one bad frame, also when the new numbering is confirmed or a later sync drops it.
+     - top-level case ``link_zero_before_first_sync``, failing on the RTL before the fix

@@ -28,8 +28,8 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
    * - index other than the expected one (the last accepted plus 1), the other numbering's and a possible sync index (link part, Index check)
      - the frame is not written. Both numberings move on by one, and a sync at the refused frame stays possible, so one bad index costs one frame wherever it falls
      - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
-   * - a possible sync index, with no code error in characters 0 to 2. With ``n`` frames since the last clean frame taken, this is ``k`` up to ``n`` where the expected index is a multiple of 32 plus ``k`` once the lane has taken a sync since lock, and any ``k`` up to ``n`` before that
-     - written at its own index. A clean one starts a new numbering and the old one is kept. If the next clean frame carries the old numbering, the old numbering resumes and the frame costs itself
+   * - a possible sync index, with no code error in characters 0 to 2. With ``n`` frames since the last clean frame taken, this is ``k`` up to ``n`` where the expected index is a multiple of 32 plus ``k`` once the lane has taken a sync since lock, and any ``k`` up to ``n`` before that. While the numbering in use rests on a single clean frame, a ``k`` that the other numbering allows by the same rule is possible too
+     - written at its own index. A clean one starts a new numbering and the old one is kept. If the next clean frame carries the old numbering, the old numbering resumes and the frame costs itself. If the next clean frame confirms the new numbering and the old one rested on a single clean frame taken as a possible sync, that frame had the wrong index and costs itself
      - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next clean frame), ``LINK_MISSING``, flag bit 4
    * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once
      - lock lost, link restarted
@@ -193,7 +193,7 @@ Every counter is 32 bits, is cleared only by ``rst_dsp`` and wraps. A link resta
    * - ``code_errors``
      - characters that are not valid 8b/10b for the running disparity, and control characters outside character 0, while locked
    * - ``index_errors``
-     - lane frames whose index was refused, and frames taken with a possible sync index that a later clean frame showed to be none, while locked. The second kind is counted at character 30 of the clean frame that shows it
+     - lane frames whose index was refused, and frames taken with a possible sync index that a later clean frame showed to be none, while locked. The second kind is counted at character 30 of the clean frame that shows it, or at character 31 when that frame shows two
    * - ``missing_samples``
      - bus words of an in-use board that were missing (full index other than the read index, or CRC-good bit clear). It increments 2 clocks after the ``missing_event`` clock
    * - ``restarts``

@@ -128,7 +128,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 30. **Top-level harness hooks.** The reset cases time their first-cycle accesses from read-only hooks on the synchronized reset nets, which a netlist does not have, so only cases without reset events can run on the netlist. The PPS stamps are predicted from the pins with the specification's latencies and need no hook.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
 32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 15 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
-33. **Link index rule before a lane's first sync (DR-46).** Until a lane has taken a sync since lock, its count need not keep step with the sample periods, so any index from 0 up to the number of frames since the last clean one is taken as a possible sync. A clean frame that wrongly reads 0 in the frame just before the sync's 0 then starts a numbering that refuses the true one, and the board loses lock and joins a ping later. Such a board is not yet in use, and no testbench case sends this input. The top-level model refuses a lock loss inside a compared ping, so that is covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
+33. **Link index faults that the rules leave open.** The index rule promises that one corrupted index costs its own frames. Two clean frames with wrong indices within a few frames of each other on one lane can cost more: when both are taken as possible syncs, the numbering in use before them is dropped, and the lane then refuses the right frames until it loses lock. The top-level model refuses a lock loss inside a compared ping, so that is covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
 34. **PHY reset (DR-44).** The PHY's least reset width of 10 ms is assumed. The pin is driven low only once the image runs, so the PHY is held through configuration only by a pull-down on the board. The count starts at the first release of the `clk_dsp` reset, so a reference or PLL A that does not start keeps the PHY in reset. No testbench drops PLL A after the release, and the testbench's PHY model ignores the pin in every case but `phy_reset_pin`, so no case shows a PHY that stays in reset.
 35. **Packets offered during a transmit reset.** While `eth_tx_clk` is held in reset by a PLL B loss, the beam FIFO takes nothing, so the packets that the packetizer offers then count in `TX_DROPPED` (4 in the 200 us loss of `phy_reset_pin`), besides those lost in the FIFO, which count in `TX_LOST`.
 36. **CI takes about 31 minutes on this machine.** The run at `8b2e1d8` took 30.8 minutes beside two full-length simulations, and the run at `f1cbd38`, with nothing else running, 31.7 minutes and 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. There the 57 top-level cases took about 180 of them (a four-ping case took about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
