@@ -246,5 +246,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-47
      - Under the rule of DR-46 a clean frame taken as a possible sync put its numbering under the multiple-of-32 rule at once, while it still rested on that frame. On a board waiting for its first sync since lock (at power-up, or relocked after a loss), a clean frame that wrongly read 0 just before the sync's 0 made the true 0 and every later frame refused, so the board lost lock and joined a ping late. The wrong 0 counted no index error once the refusals were lifted.
      - serious
-     - While the numbering in use rests on a single clean frame, a sync that the other numbering allows stays possible. A numbering that rested on a single clean frame and is left behind counts one index error and one bad frame, also when the new numbering is confirmed or a later sync drops it.
-     - top-level case ``link_zero_before_first_sync``, failing on the RTL before the fix
+     - While the numbering in use rests on a single clean frame, a sync that the other numbering allows stays possible. Such a frame is held in a 12-word store of the lane, and both it and the frame that the numbering in use rests on read as missing until the next clean frame decides, which then copies the held frame into its slot or marks the other frame good again. So neither a wrong 0 before the sync's 0 nor one after it overwrites the frame that is read. A numbering that rested on a single clean frame and is left behind counts one index error and one bad frame, also when the new numbering is confirmed or a later sync drops it.
+     - top-level case ``link_zero_before_first_sync``, failing on the RTL before the fix; ``link_zero_after_sync`` (its ping 0 boards), which failed with the sync made possible but written at once

@@ -92,7 +92,7 @@ Each lane goes through one IDDRX2F on the board's 192 MHz edge clock. CLKDIVF ma
 
 The receiver checks, per lane: comma position (one per 32 characters), code and disparity errors, CRC, and the index sequence (each frame's index is the previous one plus 1 modulo 65,536, or 0 after a sync). A comma is a whole K28.5 code of either disparity at any bit position. Lock is declared after 8 consecutive frames on both lanes that have no code error, a good CRC and the index that follows the frame before. Before lock every frame's index sets the reference for the next, so a wrong index in the first frame after a start-up costs one frame.
 
-After lock each lane keeps the numbering in use and at most one other that is still possible. A frame is accepted when its index is the expected one (the last accepted plus 1), the other numbering's, or one that a sync among the frames since the last clean one would give. Once a lane has taken a sync since lock, a sync can only fall where its count reaches a multiple of 32, because the ping period is a multiple of 160, and before that it can fall anywhere, so a front end that kept its count through a stop rejoins at the next sync. While the numbering in use rests on a single clean frame, a sync that the other numbering allows is possible too. A frame with any other index is refused, is not written and counts as an index error. Only a clean frame moves the numbering: it confirms the one in use, swaps to the other, or starts a new one at a sync. A numbering that rested on a single clean frame and is left behind shows that frame to have had a wrong index, which then counts as an index error. One corrupted index, or a burst of bad frames below the lock threshold, therefore costs exactly its own frames, wherever it falls against a sync and whatever index it reads, on a board in use and on one that waits to join.
+After lock each lane keeps the numbering in use and at most one other that is still possible. A frame is accepted when its index is the expected one (the last accepted plus 1), the other numbering's, or one that a sync among the frames since the last clean one would give. Once a lane has taken a sync since lock, a sync can only fall where its count reaches a multiple of 32, because the ping period is a multiple of 160, and before that it can fall anywhere, so a front end that kept its count through a stop rejoins at the next sync. While the numbering in use rests on a single clean frame, a sync that the other numbering allows is possible too, and such a frame is held in the lane until the next clean frame shows which of the two is right. A frame with any other index is refused, is not written and counts as an index error. Only a clean frame moves the numbering: it confirms the one in use, swaps to the other, or starts a new one at a sync. A numbering that rested on a single clean frame and is left behind shows that frame to have had a wrong index, which then counts as an index error. One corrupted index, or a burst of bad frames below the lock threshold, therefore costs exactly its own frames, wherever it falls against a sync and whatever index it reads, on a board in use and on one that waits to join.
 
 Lock is lost on a comma out of place, or when more than 4 of a lane's last 64 frames were bad. A frame is bad when it had a code error, a CRC mismatch or a refused index, or was a clean frame that a later one showed to have had a wrong index, and it counts once however many of these it had.
 

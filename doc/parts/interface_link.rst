@@ -29,7 +29,7 @@ The receiver handles each fault at the pins as follows. Errors are counted only 
      - the frame is not written. Both numberings move on by one, and a sync at the refused frame stays possible, so one bad index costs one frame wherever it falls
      - ``LINK_INDEX_ERRORS``, ``LINK_MISSING``, flag bit 4
    * - a possible sync index, with no code error in characters 0 to 2. With ``n`` frames since the last clean frame taken, this is ``k`` up to ``n`` where the expected index is a multiple of 32 plus ``k`` once the lane has taken a sync since lock, and any ``k`` up to ``n`` before that. While the numbering in use rests on a single clean frame, a ``k`` that the other numbering allows by the same rule is possible too
-     - written at its own index. A clean one starts a new numbering and the old one is kept. If the next clean frame carries the old numbering, the old numbering resumes and the frame costs itself. If the next clean frame confirms the new numbering and the old one rested on a single clean frame taken as a possible sync, that frame had the wrong index and costs itself
+     - written at its own index. A clean one starts a new numbering and the old one is kept. If the next clean frame carries the old numbering, the old numbering resumes and the frame costs itself. If the next clean frame confirms the new numbering and the old one rested on a single clean frame taken as a possible sync, that frame had the wrong index and costs itself. A frame that only the other numbering allows is held until the next clean frame decides, and neither it nor the frame that the numbering in use rests on is read in that time. A held frame that is kept reaches the buffer at character 18 of the frame after the deciding one, so it reads as missing unless ``ALIGN_LATENCY`` exceeds the board's frame latency by about 2.6 sample periods
      - nothing for a sync. Otherwise ``LINK_INDEX_ERRORS`` (counted with the next clean frame), ``LINK_MISSING``, flag bit 4
    * - more than 4 bad frames in a lane's last 64 frames, where a frame with any of the faults above counts once
      - lock lost, link restarted

@@ -244,6 +244,15 @@ module link_lane #(
     reg [1:0]  frame_taken;
     reg        frame_follows;   // the index followed the frame before
     reg        frame_refutes;   // this frame showed an earlier clean frame to have a wrong index
+    reg        frame_held;      // taken as a sync that only the other numbering allows
+    reg        hold_pending;    // a clean held frame waits for the next clean frame
+    reg [2:0]  hold_low;        // index of the held frame
+    reg [4:0]  rest_slot;       // slot of the frame that a tentative numbering rests on
+    reg [4:0]  other_rest_slot;
+    reg        copy_active;
+    reg        copy_done;
+    reg [3:0]  copy_count;
+    reg [15:0] hold_words [0:11];
     reg        crc_good;
     reg [7:0]  held_byte;
     reg [7:0]  frame_flags;
@@ -253,15 +262,20 @@ module link_lane #(
     reg        high_follows;
     reg        high_other;
     reg        high_zero;
-    reg [7:0]  sync_allowed;    // low index bytes 0 to 7 that a sync may give now
+    reg [7:0]  sync_own;        // low index bytes 0 to 7 that a sync may give under the numbering in use
+    reg [7:0]  sync_other;      // those that only the other numbering allows
 
     wire [2:0]  errors_with_this = code_errors + {2'd0, decoded_error && code_errors != 3'd7};
     wire [15:0] index            = {index_high, decoded_byte};
     wire        index_clean      = errors_with_this == 3'd0;
     wire        follows          = high_follows && decoded_byte == expected_index[7:0];
     wire        follows_other    = high_other && decoded_byte == other_index[7:0];
-    wire        possible_sync    = index_clean && high_zero && decoded_byte[7:3] == 5'd0 &&
-                                   sync_allowed[decoded_byte[2:0]];
+    wire        sync_index       = index_clean && high_zero && decoded_byte[7:3] == 5'd0;
+    wire        sync_own_here    = sync_index && sync_own[decoded_byte[2:0]];
+    wire        sync_other_here  = sync_index && sync_other[decoded_byte[2:0]] && !hold_pending && !copy_active;
+    wire        sample_here      = decoded_number >= 5'd5 && decoded_number <= 5'd27 && decoded_number[0];
+    wire        copy_emit        = copy_active && !sample_here;
+    wire [4:0]  copy_element     = {1'b0, copy_count} + (LANE ? 5'd12 : 5'd0);
     wire        frame_trusted    = crc_good && code_errors == 3'd0;
 
     wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
@@ -282,6 +296,11 @@ module link_lane #(
             tentative         <= 1'b0;
             other_tentative   <= 1'b0;
             second_error      <= 1'b0;
+            frame_held        <= 1'b0;
+            hold_pending      <= 1'b0;
+            copy_active       <= 1'b0;
+            copy_done         <= 1'b0;
+            copy_count        <= 4'd0;
             run               <= 3'd0;
             zero_unresolved   <= 1'b0;
             frame_accepted    <= 1'b0;
@@ -338,14 +357,28 @@ module link_lane #(
                             other_known     <= 1'b0;
                             tentative       <= 1'b0;
                             other_tentative <= 1'b0;
+                            frame_held      <= 1'b0;
+                            hold_pending    <= 1'b0;
+                            copy_active     <= 1'b0;
+                            copy_done       <= 1'b0;
                             run             <= 3'd0;
                             zero_unresolved <= 1'b0;
-                        end else if (follows || follows_other || possible_sync) begin
+                        end else if (follows || follows_other || sync_own_here) begin
                             frame_accepted <= 1'b1;
                             frame_taken    <= follows ? TAKEN_EXPECTED : follows_other ? TAKEN_OTHER : TAKEN_SYNC;
+                            frame_held     <= 1'b0;
                             good_slot      <= index[4:0];
+                        end else if (sync_other_here) begin
+                            // Held until a clean frame decides, because the frame that the numbering
+                            // in use rests on may be the right one and still unread.
+                            frame_accepted <= 1'b1;
+                            frame_taken    <= TAKEN_SYNC;
+                            frame_held     <= 1'b1;
+                            hold_low       <= decoded_byte[2:0];
+                            good_slot      <= expected_index[4:0];
                         end else begin
                             frame_accepted    <= 1'b0;
+                            frame_held        <= 1'b0;
                             good_slot         <= expected_index[4:0];
                             index_error_event <= 1'b1;
                         end
@@ -354,12 +387,12 @@ module link_lane #(
                     // The record changes only while the slot's CRC-good bit is clear, at least two
                     // clocks after the clear, so clk_dsp never sees a set bit with a changing record.
                     5'd3:
-                        record_valid <= frame_accepted;
+                        record_valid <= frame_accepted && !frame_held;
 
                     5'd29: begin
                         crc_good        <= crc_matches;
                         crc_error_event <= !crc_matches;
-                        if (frame_accepted) begin
+                        if (frame_accepted && !frame_held) begin
                             good_valid <= 1'b1;
                             good_slot  <= frame_index[4:0];
                             good_value <= crc_matches && errors_with_this == 3'd0;
@@ -386,7 +419,12 @@ module link_lane #(
                                         index_error_event <= zero_unresolved || other_tentative;
                                         second_error      <= zero_unresolved && other_tentative;
                                         frame_refutes     <= other_tentative;
+                                        hold_pending      <= 1'b0;
+                                        copy_active       <= hold_pending;
+                                        copy_count        <= 4'd0;
                                     end
+
+                                    // The frame that the other numbering rests on is good again.
                                     TAKEN_OTHER: begin
                                         expected_index    <= other_index;
                                         expected_synced   <= other_synced;
@@ -395,7 +433,18 @@ module link_lane #(
                                         tentative         <= !tentative;
                                         index_error_event <= tentative;
                                         frame_refutes     <= tentative;
+                                        rest_slot         <= frame_index[4:0];
+                                        other_rest_slot   <= rest_slot;
+                                        hold_pending      <= 1'b0;
+                                        if (hold_pending) begin
+                                            good_valid <= 1'b1;
+                                            good_slot  <= other_rest_slot;
+                                            good_value <= 1'b1;
+                                        end
                                     end
+
+                                    // A clean held frame puts the frame of the numbering it leaves in
+                                    // doubt too, so that frame reads as missing until one is chosen.
                                     default: begin
                                         expected_index    <= frame_index + 16'd1;
                                         expected_synced   <= 1'b1;
@@ -406,6 +455,14 @@ module link_lane #(
                                         other_tentative   <= tentative;
                                         index_error_event <= other_tentative;
                                         frame_refutes     <= other_tentative;
+                                        rest_slot         <= frame_index[4:0];
+                                        other_rest_slot   <= rest_slot;
+                                        hold_pending      <= frame_held;
+                                        if (frame_held) begin
+                                            good_valid <= 1'b1;
+                                            good_slot  <= rest_slot;
+                                            good_value <= 1'b0;
+                                        end
                                     end
                                 endcase
                             end else begin
@@ -419,6 +476,11 @@ module link_lane #(
                     5'd31: begin
                         index_error_event <= second_error;
                         second_error      <= 1'b0;
+                        if (frame_held && hold_pending) begin
+                            good_valid <= 1'b1;
+                            good_slot  <= {2'd0, hold_low};
+                            good_value <= 1'b0;
+                        end
                         frame_done   <= 1'b1;
                         frame_clean  <= errors_with_this == 3'd0 && crc_good;
                         frame_good   <= errors_with_this == 3'd0 && crc_good && frame_follows;
@@ -428,8 +490,31 @@ module link_lane #(
                     default: ;
                 endcase
 
-                if (decoded_number >= 5'd5 && decoded_number <= 5'd27 && decoded_number[0] && frame_accepted)
+                if (sample_here && frame_accepted && !frame_held)
                     sample_valid <= 1'b1;
+
+                // HELD FRAME COPY
+                // One word in every character that carries no sample of the lane's own, so the
+                // lane still writes at most once per character. The copy starts at character 31
+                // and ends at character 16, and the CRC-good bit is set two characters later.
+                if (decoded_first) begin
+                    copy_active <= 1'b0;
+                    copy_done   <= 1'b0;
+                end else if (copy_emit) begin
+                    sample_valid <= 1'b1;
+                    copy_count   <= copy_count + 4'd1;
+                    if (copy_count == 4'd0)
+                        record_valid <= 1'b1;
+                    if (copy_count == 4'd11) begin
+                        copy_active <= 1'b0;
+                        copy_done   <= 1'b1;
+                    end
+                end else if (copy_done && decoded_number == 5'd18) begin
+                    copy_done  <= 1'b0;
+                    good_valid <= 1'b1;
+                    good_slot  <= {2'd0, hold_low};
+                    good_value <= 1'b1;
+                end
             end
         end
 
@@ -446,11 +531,12 @@ module link_lane #(
                     high_follows <= expected_known && decoded_byte == expected_index[15:8];
                     high_other   <= other_known && decoded_byte == other_index[15:8];
                     high_zero    <= decoded_byte == 8'd0;
-                    for (low = 0; low < 8; low = low + 1)
-                        sync_allowed[low] <= low[2:0] <= run &&
-                                             (!expected_synced || expected_index[4:0] == {2'b00, low[2:0]} ||
-                                              tentative && other_known &&
-                                              (!other_synced || other_index[4:0] == {2'b00, low[2:0]}));
+                    for (low = 0; low < 8; low = low + 1) begin
+                        sync_own[low]   <= low[2:0] <= run &&
+                                           (!expected_synced || expected_index[4:0] == {2'b00, low[2:0]});
+                        sync_other[low] <= low[2:0] <= run && tentative && other_known &&
+                                           (!other_synced || other_index[4:0] == {2'b00, low[2:0]});
+                    end
                 end
                 5'd2:  frame_index <= index;
                 5'd3:  frame_flags <= decoded_byte;
@@ -465,10 +551,24 @@ module link_lane #(
             else if (decoded_number <= 5'd27)
                 crc <= crc_updated;
 
-            record_slot    <= frame_index[4:0];
-            record_index   <= frame_index[15:7];
-            sample_address <= {frame_index[4:0], element};
-            sample_word    <= {frame_index[6:5], held_byte, decoded_byte};
+            if (frame_held && sample_here)
+                hold_words[sample_number[4:1]] <= {held_byte, decoded_byte};
+
+            if (copy_emit && copy_count == 4'd0) begin
+                record_slot  <= {2'd0, hold_low};
+                record_index <= 9'd0;
+            end else begin
+                record_slot  <= frame_index[4:0];
+                record_index <= frame_index[15:7];
+            end
+
+            if (copy_emit) begin
+                sample_address <= {2'd0, hold_low, copy_element};
+                sample_word    <= {2'd0, hold_words[copy_count]};
+            end else begin
+                sample_address <= {frame_index[4:0], element};
+                sample_word    <= {frame_index[6:5], held_byte, decoded_byte};
+            end
         end
 
     function is_comma;
