@@ -20,6 +20,7 @@ EVENT_KINDS = {
     "wrong_index": 3, "bit_flip": 4, "code_error": 4, "count_jump": 2, "clock_stop": None, "restart_stop": 3,
 }
 LATE_LIMIT = 1000                  # sample periods
+SYNC_FRAME = -1                    # event index of the frame just before its ping's sync
 RELOCK_PERIODS = 16                # least time from a link clock's return to the next sync
 CLOCKS_PER_SAMPLE = 80
 CLOCK_STOP_OFFSET = 16             # least clocks into a frame at which a stop leaves the frame before it whole
@@ -190,6 +191,9 @@ def check_config(config):
     if config.ping_period % 4:
         raise ValueError("ping_period must be a multiple of 4")
     for event in config.events:
+        if event.index < 0 and not (event.index == SYNC_FRAME and event.kind in FRAME_FAULTS):
+            raise ValueError("%s at index %d: only a frame fault takes index %d, the frame before the sync"
+                             % (event.kind, event.index, SYNC_FRAME))
         if event.kind == "settings":
             sector, ticks, base_lag, shift = event.args
             if not (0 <= sector < SECTORS and 0 <= ticks <= 144000 and 0 <= base_lag <= 62 and 0 <= shift <= 31):
@@ -249,7 +253,13 @@ def check_link_event(config, event):
             raise ValueError("%s needs a character 1 to 27" % event.kind)
         if event.kind == "bit_flip" and not 0 <= event.args[3] <= 7:
             raise ValueError("bit_flip needs a bit 0 to 7")
-        if sent_index(event) == event.index:
+        own = frame_index(config, event)
+        # Before the first sync the front end sends its free count and flag bit 0 clear, and the
+        # model knows neither the count nor the status bits beside it.
+        if own is None and (event.kind == "bit_flip" and event.args[2] in (1, 2) or
+                            event.kind == "code_error" and event.args[2] in (1, 2, 3)):
+            raise ValueError("%s in character %d before the first sync" % (event.kind, event.args[2]))
+        if own is not None and sent_index(config, event) == own:
             raise ValueError("wrong_index sends the frame's own index")
         return
     if event.kind == "count_jump":
@@ -272,12 +282,22 @@ def check_link_event(config, event):
         raise ValueError("%s returns less than %d sample periods before a sync" % (event.kind, RELOCK_PERIODS))
 
 
-def sent_index(event):
+def frame_index(config, event):
+    """The index of the faulted frame, or None before the first sync, where it is the front
+    end's free count."""
+    if sample_index(config, event.ping, event.index) < 0:
+        return None
+    if event.index == SYNC_FRAME:
+        return (config.ping_samples - 1) & 0xFFFF
+    return event.index & 0xFFFF
+
+
+def sent_index(config, event):
     """The index that a frame fault puts on the line, or None where it is the frame's own."""
-    q = event.index & 0xFFFF
     if event.kind == "wrong_index":
         return event.args[2]
     if event.kind == "bit_flip" and event.args[2] in (1, 2):
+        q = frame_index(config, event)
         return q ^ (1 << (event.args[3] + (8 if event.args[2] == 1 else 0)))
     return None
 
@@ -341,7 +361,7 @@ def element_samples(config, table):
     raw = samples.copy()
     for event in config.events:
         g = sample_index(config, event.ping, event.index)
-        if event.kind == "crc_error":
+        if event.kind == "crc_error" and g >= 0:
             board, lane = event.args
             samples[link.board_lane_elements(board, lane), g] = 0
         elif event.kind == "link_stop":
@@ -367,7 +387,8 @@ def element_samples(config, table):
 # LINK RULES
 # One bad lane frame costs that frame, whatever index it reads, and counts once in the lock rule.
 # More than four bad frames in a lane's last 64 lose lock. Errors count only while the link is
-# locked, and a lost link rejoins at the next sync.
+# locked, and a lost link rejoins at the next sync. A locked board that is not in use, before the
+# first sync or after a stop, reads nothing of a bad frame, which still counts and weighs.
 
 def link_effects(config, raw):
     """Zeroed spans and expected counters of the boards with link fault events.
@@ -375,6 +396,8 @@ def link_effects(config, raw):
     Returns (zeros, counters): zeros as (first element, end element, first g, end g), counters
     as {board: {counter: (low, high)}}. Counters that the rules leave open (LINK_MISSING after a
     loss) are left out. Only the events after the last clk_dsp reset count, as in the image.
+    The host enables the pings only once every link is locked, so a board is locked and waits
+    for its first sync at g = -1.
     """
     start = 0
     for number, event in enumerate(config.events):
@@ -382,7 +405,8 @@ def link_effects(config, raw):
             start = number + 1
     run = config.events[start:]
     zeros, counters = [], {}
-    for board in sorted({e.args[0] for e in run if e.kind in LINK_FAULTS}):
+    for board in sorted({e.args[0] for e in run if e.kind in LINK_FAULTS or
+                         e.kind in FRAME_FAULTS and sample_index(config, e.ping, e.index) < 0}):
         if config.late[board] or any(e.kind == "missed_marker" and e.args[0] == board or
                                      e.kind == "reset" and e.args[0] == "link%d" % board for e in run):
             raise ValueError("board %d: link faults do not mix with late, missed_marker or a link reset" % board)
@@ -391,41 +415,47 @@ def link_effects(config, raw):
         counts = dict.fromkeys(("crc", "code", "index", "restarts"), 0)
         missing = [0, 0]
         missing_known = True
-        out_until = -1                  # out of use, with the lock not placed, up to this g
+        out_until = 0                   # out of use up to this g
+        locked_from = SYNC_FRAME        # the lock is placed from this g while out of use
         acquiring = (-1, -1)            # frames that reach a link still acquiring after a start-up
-        bad = {0: [], 1: []}            # g of the bad frames of each lane since the link locked
+        bad = {0: [], 1: []}            # (g, read in use) of the bad frames of each lane since the link locked
         elements = slice(24 * board, 24 * board + 24)
         for event in mine:
             g = sample_index(config, event.ping, event.index)
             if event.kind in FRAME_FAULTS:
                 lane = event.args[1]
-                zeros.append((24 * board + 12 * lane, 24 * board + 12 * lane + 12, g, g + 1))
-                if g < out_until:
-                    if not acquiring[0] <= g < acquiring[1]:
-                        raise ValueError("board %d: %s at %d falls where the model does not place the lock"
-                                         % (board, event.kind, g))
+                if g >= 0:
+                    zeros.append((24 * board + 12 * lane, 24 * board + 12 * lane + 12, g, g + 1))
+                waiting = g < out_until
+                if waiting and acquiring[0] <= g < acquiring[1]:
                     continue
-                for name, value in frame_effect(raw, event, g).items():
+                if waiting and g < locked_from:
+                    raise ValueError("board %d: %s at %d falls where the model does not place the lock"
+                                     % (board, event.kind, g))
+                for name, value in frame_effect(config, raw, event, g).items():
                     counts[name] += value
-                missing[0] += 12
-                missing[1] += 12
-                bad[lane].append(g)
-                if sum(h > g - LOCK_WINDOW for h in bad[lane]) <= LOCK_LIMIT:
+                if not waiting:
+                    missing[0] += 12
+                    missing[1] += 12
+                bad[lane].append((g, not waiting))
+                if sum(h > g - LOCK_WINDOW for h, _ in bad[lane]) <= LOCK_LIMIT:
                     continue
+                if waiting:
+                    raise ValueError("board %d loses lock at %d while out of use" % (board, g))
                 # The lost link reads as zero from the clock of the loss, which the model places
                 # only to the frame, so the ping must not be compared.
                 if g // config.ping_samples in config.compare:
                     raise ValueError("board %d loses lock at %d, in a compared ping" % (board, g))
-                out_until = rejoin_index(config, g)
+                out_until = locked_from = rejoin_index(config, g)
                 if out_until - g < RELOCK_PERIODS + 1:
                     raise ValueError("board %d loses lock too close to a sync" % board)
                 counts["restarts"] += 1
                 zeros.append((elements.start, elements.stop, g, out_until))
                 # Lock is lost a few link clocks after the end of frame g. A bad frame read before
                 # that is missing, and one read after it is not counted.
-                for h in bad[0] + bad[1]:
-                    missing[0] -= 12 * (h + config.align_latency > g + LOSS_EARLIEST)
-                    missing[1] -= 12 * (h + config.align_latency > g + LOSS_LATEST)
+                for h, read in bad[0] + bad[1]:
+                    missing[0] -= 12 * (read and h + config.align_latency > g + LOSS_EARLIEST)
+                    missing[1] -= 12 * (read and h + config.align_latency > g + LOSS_LATEST)
                 bad = {0: [], 1: []}
                 continue
             if g < out_until:
@@ -437,12 +467,12 @@ def link_effects(config, raw):
                 # of those frames before the board leaves use are missing.
                 counts["index"] += 2 * REFUSED_BEFORE_LOSS
                 missing[1] += 24 * REFUSED_BEFORE_LOSS
-                out_until = rejoin_index(config, g)
+                out_until = locked_from = rejoin_index(config, g)
                 zeros.append((elements.start, elements.stop, g, out_until))
                 continue
             missing_known = False
             if event.kind == "restart_stop":
-                out_until = rejoin_index(config, g)
+                out_until = locked_from = rejoin_index(config, g)
                 zeros.append((elements.start, elements.stop, g, out_until))
                 continue
             if event.kind == "link_stop":
@@ -453,6 +483,9 @@ def link_effects(config, raw):
             back = g + int(np.ceil(length))
             out_until = rejoin_index(config, back)
             acquiring = (back, back + START_UP_FRAMES)
+            # The model already takes a link as locked RELOCK_PERIODS after its clock returns,
+            # because that is when it must be to rejoin at the next sync.
+            locked_from = back + RELOCK_PERIODS
             zeros.append((elements.start, elements.stop, first, out_until))
         counters[board] = {name: (value, value) for name, value in counts.items()}
         if missing_known:
@@ -460,7 +493,7 @@ def link_effects(config, raw):
     return zeros, counters
 
 
-def frame_effect(raw, event, g):
+def frame_effect(config, raw, event, g):
     """Counter steps of one frame fault on a locked link."""
     kind, board, lane = event.kind, event.args[0], event.args[1]
     effect = {"crc": 0, "code": 0, "index": 0}
@@ -477,7 +510,7 @@ def frame_effect(raw, event, g):
         character = event.args[2]
         decoded = DECODED_K28_0 if event.args[3] == "K28.0" else DECODED_INVALID
         effect["code"] = 1
-        if decoded != frame_byte(raw, board, lane, character, event.index, g):
+        if decoded != frame_byte(raw, board, lane, character, frame_index(config, event), g):
             effect["crc"] = 1
             effect["index"] = int(character in (1, 2))
     return effect
@@ -485,11 +518,14 @@ def frame_effect(raw, event, g):
 
 def frame_byte(raw, board, lane, character, index, g):
     """Byte sent in a character of a lane frame. The flags byte has bit 0 set once a sync has
-    been seen, which neither an invalid code nor K28.0 decodes to, so it is returned as None."""
+    been seen, which neither an invalid code nor K28.0 decodes to, so it is returned as None.
+    Samples are 0 before the first sync."""
     if character in (1, 2):
         return (index >> (8 if character == 1 else 0)) & 0xFF
     if character == 3:
         return None
+    if g < 0:
+        return 0
     word = int(raw[24 * board + 12 * lane + (character - 4) // 2, g]) & 0xFFFF
     return word >> 8 if character % 2 == 0 else word & 0xFF
 

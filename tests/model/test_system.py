@@ -230,13 +230,68 @@ def test_count_jump_and_clock_stop():
     assert (0, "missing") not in counters
 
 
+def test_wrong_zero_before_the_first_sync():
+    """A wrong 0 or a failed CRC in the frame just before sync 0 counts on a board that is
+    locked and not yet in use, and zeroes nothing."""
+    config, table = small_case()
+    full = system.element_samples(config, table)
+    config.events = [system.Event(0, -1, "wrong_index", [1, 0, 0]), system.Event(0, -1, "wrong_index", [2, 1, 0]),
+                     system.Event(0, -1, "crc_error", [3, 1]), system.Event(0, -1, "code_error", [0, 0, 9, "invalid"])]
+    system.check_config(config)
+    assert np.array_equal(system.element_samples(config, table), full)
+    counters = link_counters(config, table)
+    for board in (1, 2):
+        assert counters[(board, "index")] == (1, 1)
+        assert counters[(board, "crc")] == counters[(board, "missing")] == counters[(board, "restarts")] == (0, 0)
+    assert counters[(3, "crc")] == (1, 1)
+    assert counters[(3, "index")] == counters[(3, "missing")] == (0, 0)
+    # an invalid code decodes as 0x00, which is what a sample character carries before the first sync
+    assert counters[(0, "code")] == (1, 1)
+    assert counters[(0, "crc")] == counters[(0, "missing")] == (0, 0)
+
+
+def test_frame_before_a_later_sync_is_the_last_of_the_ping():
+    """Index -1 of ping 1 is the frame of index P - 1 in ping 0."""
+    config, table = small_case()
+    config.events = [system.Event(1, -1, "wrong_index", [1, 0, 0])]
+    before_sync = system.element_samples(config, table)
+    counters = link_counters(config, table)
+    config.events = [system.Event(0, config.ping_samples - 1, "wrong_index", [1, 0, 0])]
+    assert np.array_equal(before_sync, system.element_samples(config, table))
+    assert counters == link_counters(config, table)
+    assert counters[(1, "missing")] == (12, 12)
+
+
+@pytest.mark.parametrize("index, counted", [(1000 + 31 + 15, None), (1000 + 31 + 16, True), (-1, True)])
+def test_wrong_zero_on_a_relocked_board(index, counted):
+    """After a 31-period clock stop a board is out of use until the next sync. A frame fault
+    there counts once the lock is placed, RELOCK_PERIODS after the clock's return, and is
+    refused before that."""
+    config, table = small_case()
+    ping = 1 if index < 0 else 0
+    config.events = [system.Event(0, 1000, "clock_stop", [3, 0, 2480]), system.Event(ping, index, "wrong_index", [3, 0, 0])]
+    if counted is None:
+        with pytest.raises(ValueError):
+            link_counters(config, table)
+        return
+    stopped = system.element_samples(config, table)
+    counters = link_counters(config, table)
+    assert counters[(3, "index")] == counters[(3, "restarts")] == (1, 1)
+    assert (3, "missing") not in counters
+    config.events = config.events[:1]
+    assert np.array_equal(stopped, system.element_samples(config, table))
+
+
 @pytest.mark.parametrize("line", ["event 1 40 wrong_index 0 2 0", "event 1 16 bit_flip 0 0 2 8",
                                   "event 1 100 wrong_index 0 0 100", "event 1 100 code_error 0 0 28 invalid",
                                   "event 1 100 code_error 0 0 3 bad", "event 1 100 clock_stop 0 8 800",
                                   "event 1 100 clock_stop 0 0 800 25", "event 1 11900 clock_stop 0 0 7000",
                                   "event 1 11990 count_jump 0 7", "event 1 100 restart_stop 1 9000 100",
                                   "event 1 100 reset dsp 481", "event 1 100 reset link1 60",
-                                  "expect_counter 0 lost 0 0", "expect_counter 0 crc 2 1"])
+                                  "expect_counter 0 lost 0 0", "expect_counter 0 crc 2 1",
+                                  "event 0 -2 crc_error 0 0", "event 1 -1 link_stop 1 30", "event 1 -1 reset link1",
+                                  "event 0 -1 code_error 0 0 2 invalid", "event 0 -1 code_error 0 0 3 K28.0",
+                                  "event 0 -1 bit_flip 0 0 1 3", "event 1 -1 wrong_index 0 0 11999"])
 def test_link_event_errors(line):
     text = "ping_period 300\nwindow 200\npings 4\n" + line + "\n"
     with pytest.raises(ValueError):
