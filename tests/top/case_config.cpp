@@ -215,7 +215,7 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
                 return fail("expected ping, index and kind");
             CaseEvent event;
             int64_t ping, index;
-            if (!parse_integer(words[1], ping) || !parse_integer(words[2], index) || ping < 0 || index < 0)
+            if (!parse_integer(words[1], ping) || !parse_integer(words[2], index) || ping < 0 || index < SYNC_FRAME)
                 return fail("bad event position");
             event.ping = int(ping);
             event.index = int(index);
@@ -324,6 +324,10 @@ bool load_case(const std::string &folder, CaseConfig &config, std::string &error
             } else {
                 return fail("unknown event kind");
             }
+            bool frame_fault = event.kind == "crc_error" || event.kind == "wrong_index" || event.kind == "bit_flip" ||
+                               event.kind == "code_error";
+            if (event.index == SYNC_FRAME && !frame_fault)
+                return fail("only a frame fault takes index -1, the frame before the sync");
             config.events.push_back(event);
         } else if (key == "expect_entry") {
             static const char *const outcomes[] = {"done", "stopped", "any", "none", "maybe"};

@@ -11,6 +11,9 @@ struct ResendEntry {
     int count = 0;
 };
 
+// Event index of a frame fault in the frame just before the sync of its ping
+constexpr int SYNC_FRAME = -1;
+
 struct CaseEvent {
     int ping = 0;
     int index = 0;

@@ -160,6 +160,16 @@ echo "event 1 100 bit_flip 0 0 2 8" >> "$WORK/bad_bit_flip/config.txt"
 make_case bad_code_error
 echo "event 1 100 code_error 0 0 28 invalid" >> "$WORK/bad_code_error/config.txt"
 
+make_case sync_fault_position
+echo "event 1 -2 crc_error 0 0" >> "$WORK/sync_fault_position/config.txt"
+
+make_case sync_fault_kind
+echo "event 1 -1 link_stop 1 30" >> "$WORK/sync_fault_kind/config.txt"
+
+# smoke has no sync 2, so the frame just before it is never sent
+make_case unreached_sync_fault
+echo "event 2 -1 wrong_index 1 0 0" >> "$WORK/unreached_sync_fault/config.txt"
+
 make_case bad_count_jump
 echo "event 1 100 count_jump 0 0" >> "$WORK/bad_count_jump/config.txt"
 
@@ -220,6 +230,9 @@ CHECKS=(
     "bad_wrong_index|wrong_index needs BOARD LANE INDEX|"
     "bad_bit_flip|bit_flip needs BOARD LANE CHARACTER|"
     "bad_code_error|code_error needs BOARD LANE CHARACTER|"
+    "sync_fault_position|bad event position|"
+    "sync_fault_kind|only a frame fault takes index -1|"
+    "unreached_sync_fault|never reached its frame|"
     "bad_count_jump|count_jump needs BOARD STEP|"
     "bad_clock_stop|clock_stop needs BOARD, OFFSET|"
     "bad_restart_stop|restart_stop needs BOARD DELAY|"

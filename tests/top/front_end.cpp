@@ -135,9 +135,12 @@ void FrontEnd::sample_clock_edge(int64_t now, bool level) {
             lose_lock();
         } else {
             ++good_periods_;
-            if (have_pending_ && locked_)
+            if (have_pending_ && locked_) {
+                if (marker_ && skip_marker_ < 0)
+                    fault_sync_frame(pending_);
                 queue_frame(pending_, int64_t(std::llround(frame_start(last_rise_))),
                             int64_t(std::llround(frame_start(now))));
+            }
             if (!locked_ && good_periods_ >= LOCK_PERIODS) {
                 locked_ = true;
                 encoder_fresh_ = true;
@@ -266,6 +269,24 @@ void FrontEnd::take_sample(int64_t now) {
     sample.send = stop_remaining_ == 0;
     if (stop_remaining_ > 0)
         --stop_remaining_;
+}
+
+// A marker decoded since the last rise gives the sample of this rise index 0, so the frame
+// queued before it is the one just before the sync. Its faults are placed here, because that
+// frame was built before the marker was known.
+void FrontEnd::fault_sync_frame(PendingSample &sample) {
+    for (Trigger &trigger : triggers_) {
+        if (trigger.done || trigger.index != SYNC_FRAME || trigger.ping != run_ping_ + 1)
+            continue;
+        trigger.done = true;
+        if (trigger.kind == TriggerKind::CRC_ERROR)
+            sample.corrupt[trigger.lane] = true;
+        else if (trigger.kind == TriggerKind::FRAME_FAULT)
+            sample.lane_faults.push_back(trigger.fault);
+        notes.push_back("board " + std::string(1, char('A' + board_)) + ": lane " + std::to_string(trigger.lane) +
+                        " frame of index " + std::to_string(sample.index & 0xffff) + " faulted just before sync " +
+                        std::to_string(trigger.ping));
+    }
 }
 
 // SERIALIZER

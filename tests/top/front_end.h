@@ -142,6 +142,7 @@ private:
 
     double frame_start(int64_t sample_time) const;
     void take_sample(int64_t now);
+    void fault_sync_frame(PendingSample &sample);
     void queue_frame(const PendingSample &sample, int64_t start, int64_t end);
     void encode_lane(const PendingSample &sample, int lane, uint16_t *codes);
     bool in_gap(int64_t time);

@@ -70,6 +70,7 @@ One model per board watches `fe_x_sclk` and `fe_x_sync` and drives `fe_x_clk`, `
 - `crc_error` flips one bit of the CRC of that lane's frame. `link_stop` holds the forwarded clock and both lanes low for the frames from index Q on, keeps sampling meanwhile, and resumes with the next frame and the running disparity reset to negative.
 - `wrong_index` sends another index with a CRC that matches it, `bit_flip` flips a bit of a character after the CRC is computed, and `code_error` puts K28.0 or an invalid code in place of a character. The invalid code is 0101000111 or 1010111000 (abcdei fghj), which leave the running disparity positive and negative by the sub-block rule whatever it was before. The first that makes no comma out of place in the frame is sent, and the encoder carries on from its disparity, so it is the frame's only code error. If neither fits, the case fails.
 - `count_jump` adds its step to the index sent, until the next marker.
+- A frame fault at index -1 of ping P goes into the frame just before that sync. The frame of sample n is built at rise n and queued at rise n + 1, and a marker decoded between the two gives sample n + 1 index 0, so the fault is put in at rise n + 1, before the frame is queued. Before the first sync that frame carries the front end's free count, and the board notes the index that it faulted.
 - `clock_stop` and `restart_stop` hold the forwarded clock and both lanes low for a number of `clk_dsp` clocks. The serializer keeps time and running disparity meanwhile, so the bits in a stop are lost, and after a stop of whole sample periods the lanes carry on at the same bit of a frame.
 - After `reset dsp CLOCKS` the front ends keep their lock through the gap in the sample clock, and a frame under way is spread over the longer period. They keep their count and flag bit 0, and send zeros until the next marker.
 
