@@ -509,6 +509,26 @@ def link_bad_zeros_weight():
     return config, TONES, notes, {1: 0x10}
 
 
+def link_zero_before_first_sync():
+    config = base_case(66, ping_period=36, window=5, pings=2, compare=[1])
+    config.base_lag = 4
+    config.tx_offset = [0, 1000, 2000, 3000]
+    config.events = [event(0, -1, "wrong_index", 1, 0, 0), event(0, -1, "wrong_index", 2, 1, 0),
+                     event(0, 600, "clock_stop", 3, 0, 2480), event(1, -1, "wrong_index", 3, 0, 0)]
+    notes = ["Pings of 36 output periods (1,440 samples), which a base lag of 4 and a window of 5 fill",
+             "exactly with the transmit lead of 24. Transmit offsets of 0 to 3,000 ticks keep every",
+             "ring lag unclamped at that base lag.",
+             "Every board is locked and waits for sync 0. In the frame just before it, board B's lane 0",
+             "and board C's lane 1 carry index 0 with a good CRC while the front ends still send their",
+             "free count. Board D's forwarded clock stops for 31 sample periods in ping 0, and once D",
+             "has locked again its lane 0 frame just before sync 1 carries index 0 with a good CRC.",
+             "Each wrong 0 counts one index error and costs nothing else, so B and C join at sync 0,",
+             "D rejoins at sync 1 and ping 1 is valid with all four boards."]
+    flags = [(0, s, 0x01, 0x01) for s in range(4)]
+    config.expect_links_out = [(0, 0x8), (1, 0)]
+    return config, TONES, notes, {1: (0x00, 0xEF)}, flags
+
+
 # RESEND CASES
 # Ping 2's window runs from front-end index 3,120 (output period 78) to 11,120, and the slot of
 # ping 1 is claimed at sync 3. A resend entry's outcome is fixed where the line rate or the
@@ -721,6 +741,7 @@ CASES = [smoke, dr1_period_300, dr1_period_292, dr6_crc_errors, dr4_loss_before_
          link_index_after_start, link_stop_during_start, link_index_at_sync, link_zero_mid_ping,
          link_count_kept_through_reset, link_count_jump, link_lock_weight,
          link_zero_after_sync, link_refused_pair_at_sync, link_zero_off_multiple, link_bad_zeros_weight,
+         link_zero_before_first_sync,
          dr3_resend_overtaken, dr3_resend_after_claim, dr18_resend_header_from_slot,
          dr18_resend_header_latched, pingstore_end_after_packets, pingstore_repeated_resend,
          pingstore_span_past_window, pingstore_stop_with_reads_in_flight,

@@ -31,7 +31,7 @@ from the bit-exact model in `model/`, so do not edit them. The generator checks 
 | `expect_entry D I STATUS STATE LOW HIGH OUTCOME` | the result of entry I of resend datagram D (the `resend` events counted from 0 in file order): entry status, slot state, written-row mark from LOW to HIGH, and the end answer expected (below) |
 | `phy_reset CLOCKS WIDTH_US` | check the `phy_reset_n` pin: low from power-up until `CLOCKS` `clk_dsp` clocks after the first release of the `clk_dsp` reset and for at least `WIDTH_US` microseconds, then high to the end of the run. The host waits for the release before it configures the image |
 | `pps PERIOD_US` | drive the PPS pin with a 20 us pulse every PERIOD_US microseconds from 1 ms into the run (100 us to 2 s, so a case can scale the second down). Without it the pin stays low |
-| `event P Q KIND ARGS...` | an event at ping P, front-end sample index Q, below |
+| `event P Q KIND ARGS...` | an event at ping P, front-end sample index Q (-1 only for a frame fault), below |
 
 `stimulus.bin` holds 96 x T int16 values, little-endian and element-major (element e's table starts at value e*T). The front end sends for element e at global index g
 
@@ -82,7 +82,9 @@ Sample g is processed in period n = n_s0 + L + g, where n_s0 is the first sync p
 
 `reset dsp CLOCKS` holds `reset_n` low for CLOCKS `clk_dsp` clocks (1 to 480) instead of 5 us. The front ends keep their lock and their count through the stop of the sample clock, with flag bit 0 set, and send zeros until the first sync of the restarted run. The model is that of `reset dsp`.
 
-The frame faults, `count_jump`, `clock_stop` and `restart_stop` follow the index and lock rules of the link part of the interface document. One bad lane frame costs that frame wherever its index falls and whatever index it reads, 0 included. Each bad frame counts once in the lock rule, so a fifth bad frame in a lane's last 64 loses lock. Errors count only while the link is locked, so a fault in the first two frames after a clock's return counts nowhere. For every board with one of these events the generator writes `expect_counter` lines from `mbes_model.system.link_effects`. LINK_MISSING is left out after a stop, and after a lock loss it counts the bad frames read before the loss, which comes 2 to 4 periods after the sample of the frame that loses lock. The model refuses a fault while its board is out of use other than just after a clock's return, and a lock loss in a compared ping, whose zeros it can place only to the frame.
+The frame faults, `count_jump`, `clock_stop` and `restart_stop` follow the index and lock rules of the link part of the interface document. One bad lane frame costs that frame wherever its index falls and whatever index it reads, 0 included. Each bad frame counts once in the lock rule, so a fifth bad frame in a lane's last 64 loses lock. Errors count only while the link is locked, so a fault in the first two frames after a clock's return counts nowhere. For every board with one of these events, or with a frame fault before its first sync, the generator writes `expect_counter` lines from `mbes_model.system.link_effects`. LINK_MISSING is left out after a stop, and after a lock loss it counts the bad frames read before the loss, which comes 2 to 4 periods after the sample of the frame that loses lock. The model refuses a fault while its board is out of use, except in the first two frames after a clock's return and where the link is surely locked and waits for a sync. That is before the first sync, because the host enables the pings only once every link is locked, and from 16 sample periods after a clock's return, the least time after which a board rejoins at the next sync. A waiting board reads nothing of a bad frame, so the frame counts its errors and weighs in the lock rule but adds nothing to LINK_MISSING. The model also refuses a lock loss while a board waits, and one in a compared ping, whose zeros it can place only to the frame.
+
+A frame fault (`crc_error`, `wrong_index`, `bit_flip` or `code_error`) can also take Q = -1, the frame just before the sync of ping P. For P > 0 that is the frame of index P_s - 1 in ping P - 1. Before the first sync the front end still sends its free count, with zero samples and flag bit 0 clear, so the model refuses a `bit_flip` in characters 1 and 2 and a `code_error` in characters 1 to 3 there. The testbench puts the fault into the frame that it queues at the sample clock rise whose sample the marker makes index 0, and notes that frame's index. A frame fault at Q = -1 that never reaches its frame fails the case like any other.
 
 A `reset link<k>` takes board k out of use until it relocks and the next sync passes, so the model zeroes its samples to the end of that ping. The image takes the board off the bus in the clock in which the host's restart arrives, which the model cannot place to the sample, so no compared filter history holds a link reset.
 
@@ -155,6 +157,7 @@ All cases use four pings of 300 output periods (12,000 samples) with a window of
 | `link_refused_pair_at_sync` | 2 pings of 200 periods, window 100. Boards B and C have the last frame of ping 0 and the first of ping 1 refused, from a flipped bit 4 of the low index byte or an index 0x105 too high with a good CRC | 1 | ping 0 clear, ping 1 samples missing |
 | `link_zero_off_multiple` | 2 pings of 200 periods, window 100. In ping 1 board B's frame 2 reads 0 with a failed CRC and board C's frame 37 is sent as 0 with a good CRC | 1 | samples missing |
 | `link_bad_zeros_weight` | 2 pings of 200 periods, window 100. In ping 1 board B's frames 16, 32 and 64 each read 0 with a failed CRC | 1 | samples missing |
+| `link_zero_before_first_sync` | 2 pings of 36 periods, window 5, base lag 4, transmit offsets 0 to 3,000 ticks. Boards B and C send index 0 with a good CRC in the frame just before sync 0, and board D, locked again after a clock stop in ping 0, in the frame just before sync 1 | 1 | ping 0 invalid with board D out, ping 1 clear |
 | `dr3_resend_overtaken` | four whole sectors of ping 1 asked for 0.75 ms before sync 3. Their own packets keep the line busy, and sync 3 stops entries 1 to 3 | 1 to 3 | all clear |
 | `dr3_resend_after_claim` | entries for pings 1 and 2 in the output period after sync 3. Ping 1 is not held, ping 2 is resent | 1 to 3 | all clear |
 | `dr18_resend_header_from_slot` | board C stops early in ping 2, and ping 1 sector 0 is resent during ping 2 with ping 1's own header | 1 to 3 | ping 2 invalid |
@@ -203,6 +206,8 @@ The seven index and lock cases, `link_index_after_start` to `link_lock_weight` i
 Each of the seven fails on the link RTL of commit `df123b7`, which these rules replace.
 
 The four cases `link_zero_after_sync` to `link_bad_zeros_weight` hold only faults that must leave every board in use. A 0 read one frame after a sync or away from a multiple of 32 must not cost the unread frame of index 0 or 32 in slot 0, two refused frames in a row across a sync must leave frame 1 of the new ping taken, and three frames that read 0 with a failed CRC weigh once each in the lock rule and keep lock. Every faulted frame costs exactly its own 12 samples. All four fail on the link RTL of commit `d20831d`: the faulted boards lose lock in three of them, and in `link_zero_off_multiple` LINK_MISSING of boards B and C is 24.
+
+`link_zero_before_first_sync` puts a wrong 0 with a good CRC in the frame just before a sync on boards that are locked and wait to join. Such a lane has taken no sync since lock, so any small index is a possible sync. Boards B and C wait for sync 0, while the front ends still send their free count (640 in runs with seed 0), and board D waits for sync 1 after its clock stopped for 31 sample periods at index 600 of ping 0. Each wrong 0 must count one index error and cost nothing else, so B and C join at sync 0, D rejoins at sync 1, and ping 1 is valid with every board in use. The pings are short to keep the run short: 36 output periods are exactly the transmit lead of 24, a base lag of 4, a window of 5 and 3, and transmit offsets of at most 3,000 ticks keep every ring lag unclamped at that base lag. On the link RTL of commit `cc0053f` the lane takes each wrong 0 as the start of a numbering and refuses the true 0 and the four frames after it. Boards B, C and D each count 5 index errors and lose lock, B and C join only at sync 1 (links out 0xe in ping 0), and D joins only at sync 2, so ping 1 is invalid with links out 0x8 and 2,549 of its 2,560 beam words differ.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
