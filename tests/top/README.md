@@ -260,6 +260,8 @@ The seven link index and lock cases (`link_index_after_start` to `link_lock_weig
 
 The four cases from `link_zero_after_sync` to `link_bad_zeros_weight` (1.27 million cycles each) took 83 s to 95 s each at commit `035fdfb`, run four at a time with `run_case.sh` together with the other link cases, `smoke`, `dr6_crc_errors`, `dr22_late_front_end`, `dr23_missed_sync_marker` and the two `dr29_*` cases. All 19 passed, in 78 s to 260 s each.
 
+`link_zero_before_first_sync` (2 pings of 36 output periods, 290,000 cycles) took 13.6 s alone at commit `a4f469d` and passed, and so did seeds 1 to 3, run three at a time in 12 s each. On the link RTL of commit `cc0053f` it failed in 17.5 s.
+
 `phy_reset_pin` simulates 33.1 ms (3.17 million cycles), of which the first 10.93 ms wait for the PHY's release. It took 249 s beside another case and a place and route, on a machine shared with other work (load average 9 to 15).
 
 The resend cases also give the ping store's resend rate (commit `8c84e1f`). In `resend_against_live_full_rate` the 160 packets of ping 1 took 3.21 ms beside ping 2's live beams, about 20 us a packet. In `dr3_resend_overtaken`, after ping 2's window, 40 packets took 0.60 ms, about 15 us a packet against 11.2 us of line time, and sync 3 stopped the second entry after 55 range samples.

@@ -207,7 +207,7 @@ Each of the seven fails on the link RTL of commit `df123b7`, which these rules r
 
 The four cases `link_zero_after_sync` to `link_bad_zeros_weight` hold only faults that must leave every board in use. A 0 read one frame after a sync or away from a multiple of 32 must not cost the unread frame of index 0 or 32 in slot 0, two refused frames in a row across a sync must leave frame 1 of the new ping taken, and three frames that read 0 with a failed CRC weigh once each in the lock rule and keep lock. Every faulted frame costs exactly its own 12 samples. All four fail on the link RTL of commit `d20831d`: the faulted boards lose lock in three of them, and in `link_zero_off_multiple` LINK_MISSING of boards B and C is 24.
 
-`link_zero_before_first_sync` puts a wrong 0 with a good CRC in the frame just before a sync on boards that are locked and wait to join. Such a lane has taken no sync since lock, so any small index is a possible sync. Boards B and C wait for sync 0, while the front ends still send their free count (640 in runs with seed 0), and board D waits for sync 1 after its clock stopped for 31 sample periods at index 600 of ping 0. Each wrong 0 must count one index error and cost nothing else, so B and C join at sync 0, D rejoins at sync 1, and ping 1 is valid with every board in use. The pings are short to keep the run short: 36 output periods are exactly the transmit lead of 24, a base lag of 4, a window of 5 and 3, and transmit offsets of at most 3,000 ticks keep every ring lag unclamped at that base lag. On the link RTL of commit `cc0053f` the lane takes each wrong 0 as the start of a numbering and refuses the true 0 and the four frames after it. Boards B, C and D each count 5 index errors and lose lock, B and C join only at sync 1 (links out 0xe in ping 0), and D joins only at sync 2, so ping 1 is invalid with links out 0x8 and 2,549 of its 2,560 beam words differ.
+`link_zero_before_first_sync` puts a wrong 0 with a good CRC in the frame just before a sync on boards that are locked and wait to join. Such a lane has taken no sync since lock, so any small index is a possible sync. Boards B and C wait for sync 0, while the front ends still send their free count (640 in runs with seed 0), and board D waits for sync 1 after its clock stopped for 31 sample periods at index 600 of ping 0. Each wrong 0 must count one index error and cost nothing else, so B and C join at sync 0, D rejoins at sync 1, and ping 1 is valid with every board in use. The pings are short to keep the run short: 36 output periods are exactly the transmit lead of 24, a base lag of 4, a window of 5 and 3, and transmit offsets of at most 3,000 ticks keep every ring lag unclamped at that base lag. On the link RTL of commit `cc0053f` the lane takes each wrong 0 as the start of a numbering and refuses the true 0 and the four frames after it. Boards B, C and D each count 5 index errors and lose lock, B and C join only at sync 1 (links out 0xe in ping 0), and D joins only at sync 2, so ping 1 is invalid with links out 0x8 and 2,549 of its 2,560 beam words differ. The case passes with the link lane of commit `23d4bea`.
 
 The `dr28_*` cases send from up to five hosts. The testbench's host 0 is the configured host, and hosts 1 to 4 differ from it in the UDP port, the IP address, the MAC address, and all three, so the host table must compare every field. A repeat after a poll or after another host's datagram cannot be told apart from an execution by a register read alone, so those cases use resend datagrams, whose second execution would send a second set of packets and end answers. `dr28_host_table_eviction` tells them apart by the datagram status, because after four other hosts the stored reply is theirs. On a copy of the RTL in which only s = L is a repeat (built once by hand, not kept in the harness check), `dr28_late_retransmission` fails: N sent after N + 1 is executed again, and its second set of resent packets finds no accepted entry.
 
