@@ -196,6 +196,7 @@ module packetizer (
     reg  [1:0]  packet_sector;          // stays put until the packet has drained
     reg  [31:0] sequence_number;
     reg  [367:0] header_shift;          // the 46 header bytes, first byte on top
+    reg         header_advance;         // a header byte was issued in the clock before
     reg  [5:0]  header_index;
     reg  [10:0] payload_index;
     reg         in_header;
@@ -273,7 +274,7 @@ module packetizer (
 
     always @(posedge clk) begin
         if (issue) begin
-            stage1_header_byte  <= header_shift[367:360];
+            stage1_header_byte  <= header_advance ? header_shift[359:352] : header_shift[367:360];
             stage1_byte         <= payload_index[1:0];
             buffer_read_address <= {work_first[2:0] + payload_index[10:8], payload_index[7:2]};
         end
@@ -332,15 +333,23 @@ module packetizer (
     // The header is loaded whole in every clock of SEND_START and shifted out
     // a byte per issue, so the last load is the one in the clock of the
     // decision. A 46-way byte mux here spread over the die and missed 96 MHz
-    // in the full device, and an enable from the decision itself routed at
-    // 4 ns to these 368 registers, so the enable is a decode of the state.
+    // in the full device, and enables from the decision or from the issue
+    // routed at 4 to 5 ns to these 368 registers. So the enable is a decode of
+    // the state and of the issue registered, and the shift comes a clock after
+    // its issue, which then takes the byte below the top.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            header_advance <= 1'b0;
+        else
+            header_advance <= issue && in_header;
+
     always @(posedge clk)
         if (send_state == SEND_START)
             header_shift <= {dest_mac, dest_ip, dest_port, BEAM_PORT, BEAM_MAGIC, VERSION, 6'd0, sector,
                              work_ping, sequence_number, work_first, 5'd0, work_count,
                              work_saturated[sector], work_flags, work_stamp,
                              {4{selected_remainder[11]}}, selected_remainder, 4'd0, work_links, BEAMS, 32'd0};
-        else if (issue && in_header)
+        else if (header_advance)
             header_shift <= {header_shift[359:0], 8'd0};
 
     always @(posedge clk or posedge rst)
