@@ -199,6 +199,8 @@ module link_lane #(
     reg [4:0] decoded_number;
     reg [7:0] decoded_byte;
     reg       decoded_error;
+    reg       decoded_sample;   // the character completes a sample
+    reg [3:0] decoded_word;     // that sample's place in the lane frame
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -217,6 +219,8 @@ module link_lane #(
         decoded_number <= number2;
         decoded_byte   <= entry_byte;
         decoded_error  <= code_invalid || (entry_control != (number2 == 5'd0));
+        decoded_sample <= number2 >= 5'd5 && number2 <= 5'd27 && number2[0];
+        decoded_word   <= number2[4:1] - 4'd2;
     end
 
     // FRAME CHECKS
@@ -273,14 +277,13 @@ module link_lane #(
     wire        sync_index       = index_clean && high_zero && decoded_byte[7:3] == 5'd0;
     wire        sync_own_here    = sync_index && sync_own[decoded_byte[2:0]];
     wire        sync_other_here  = sync_index && sync_other[decoded_byte[2:0]] && !hold_pending && !copy_active;
-    wire        sample_here      = decoded_number >= 5'd5 && decoded_number <= 5'd27 && decoded_number[0];
+    wire        sample_here      = decoded_sample;
     wire        copy_emit        = copy_active && !sample_here;
     wire [4:0]  copy_element     = {1'b0, copy_count} + (LANE ? 5'd12 : 5'd0);
     wire        frame_trusted    = crc_good && code_errors == 3'd0;
 
     wire [15:0] crc_updated      = crc_next(crc, decoded_byte);
-    wire [4:0]  sample_number    = decoded_number - 5'd5;
-    wire [4:0]  element          = (sample_number >> 1) + (LANE ? 5'd12 : 5'd0);
+    wire [4:0]  element          = {1'b0, decoded_word} + (LANE ? 5'd12 : 5'd0);
     wire        crc_matches      = crc == {held_byte, decoded_byte};
     wire        frame_bad        = errors_with_this != 3'd0 || !crc_good || !frame_accepted;
 
@@ -552,7 +555,7 @@ module link_lane #(
                 crc <= crc_updated;
 
             if (frame_held && sample_here)
-                hold_words[sample_number[4:1]] <= {held_byte, decoded_byte};
+                hold_words[decoded_word] <= {held_byte, decoded_byte};
 
             if (copy_emit && copy_count == 4'd0) begin
                 record_slot  <= {2'd0, hold_low};
