@@ -243,7 +243,7 @@ Beam packets
 
 The beam stream carries beam ``b`` of one range sample for all four sectors in one ``beam_valid`` clock, with no back-pressure. It comes from the requantizer across the die, and the packetizer compares its range and index in several levels, so ``host_path`` registers the whole stream (247 bits) once on entry. The packetizer writes each beam into its buffer from these registers and takes the range and index compares, with the header fields of the beam, into a second register stage, from which every group decision starts. A group therefore falls due two clocks after its last beam enters the unit. Neither delay changes anything else. In particular a group's first beam is taken more than one output period before the next ``sync_strobe``, so it takes the stamp of its own ping. The packetizer writes the stream into a ring of eight range slots, slot ``r mod 8`` holding range sample ``r`` of the four sectors as one 128-bit word per beam. Range samples are collected in groups of five, fewer at the end of a ping. When beam 63 of a group's last range sample arrives, the group falls due and its header fields are taken: the ping number, ping-level flags (bits 6 to 0 of ``beam_ping_flags``), links-out mask and transmit offset remainders of that last beam, the OR of ``beam_saturated`` over the group for flag bit 7, and the PPS stamp of the latest sync, taken at the group's first beam.
 
-The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the beam stream multiplexer and then samples ``beam_tx_room``. The multiplexer can still hold up to 16 of those bytes, so a packet given room can wait for them at the MAC's queue, but it is never dropped for them. With room it streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. The prefix and header are loaded at every decision, sent or dropped, into a 46-byte shift register that moves out one byte per issue. The 46-way byte mux it replaces became the unit's worst path in the full device once the read tree was in (10.8 ns, listed as below), and loading on every decision keeps ``beam_tx_room`` off the enable of these 368 registers. Without room the packet is dropped whole and counted, a clock later, so that ``beam_tx_room`` does not reach the counter's carry chain in the clock it is sampled. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are loaded with the header at the start of each packet, so a host write never tears one.
+The sender takes a due group and makes four packets, sector 0 to 3. Before each packet it waits until every byte of the previous one has been taken by the beam stream multiplexer and then samples ``beam_tx_room``. The multiplexer can still hold up to 16 of those bytes, so a packet given room can wait for them at the MAC's queue, but it is never dropped for them. With room it streams the 14-byte MAC prefix, the 32-byte header and the payload, range-major, then beam, then I and Q. The prefix and header are loaded at every decision, sent or dropped, into a 46-byte shift register that moves out one byte per issue. The 46-way byte mux it replaces became the unit's worst path in the full device once the read tree was in (10.8 ns, listed as below), and loading on every decision keeps ``beam_tx_room`` off the enable of these 368 registers. The shift also comes a clock after its issue, from the issue registered, so the enable is a decode of the state and of one flop. An issue in the clock after another therefore takes the byte below the top. An enable decoded from the issue itself routed at up to 4.6 ns across the die to these registers (run 25). Without room the packet is dropped whole and counted, a clock later, so that ``beam_tx_room`` does not reach the counter's carry chain in the clock it is sampled. A dropped packet still uses up a sequence number, so the host sees the gap. A packet whose last byte the MAC has taken counts as sent here even if the MAC loses it later to a reset of its transmit clock. The MAC counts such packets itself and ``TX_LOST`` reads that count, so the host can tell a lost packet from a dropped one. The destination registers are loaded with the header at the start of each packet, so a host write never tears one.
 
 Each packet takes 14 + 32 + 256 x count bytes at one byte per clock, 1,326 clocks for a full packet, and a group of four takes about 5,340 clocks. A slot is rewritten eight range samples after it was written. At the beam path's pace of one range sample per output period, range sample ``first + 8`` starts about 9,700 clocks after its group fell due, which leaves about 4,400 clocks for the MAC to stall within a group. A group whose unsent packets would be overwritten (range sample ``first + 8``, or a new ping's range sample 0) is overtaken: its packets that have not started are dropped and counted. A packet on its way at that moment is ended at once with ``beam_tx_abort`` on its last byte, the MAC's queue rolls it back, and it is counted as dropped, so no packet ever leaves with bytes of a newer range sample. This needs ``beam_tx_ready`` low for thousands of clocks after ``beam_tx_room`` was given, which the MAC's room rule excludes, and the host unit test forces it with a MAC that takes bytes far too slowly.
 
