@@ -44,26 +44,26 @@ Results go to `build/`, which is best made a link to a folder outside the checko
 
 ## Status
 
-The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-off run was made from a clean checkout (run 24, `runs/24-link-index-run/`) with the committed seed 2, and the full-length runs from another clean checkout (run 32, `runs/32-full-rate-index/`). Later commits change no RTL, constraint or flow file: the model's link rules and the top-level cases that use them, the text of the pin and bank plan generator, documents and run records. Figures below come from run 24 unless a row names another source. Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules (DR-41, DR-43 and DR-46), restarts a link whose clock stops while it waits for lock (DR-42), holds the PHY in reset at power-up only (DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
+The RTL, constraints and flow are those of commit `ad7ec21`, on which the sign-off run was made from a clean checkout (run 27, `runs/27-held-index-signoff/`) with the committed seed 2. The full-length runs (`make full-rate`) on this RTL were started from another clean checkout and had not finished when this state landed, so the full-length row below still comes from run 32, on the RTL of `0658e4a` (open, below). Later commits change no RTL, constraint or flow file: documents and run records only. Figures below come from run 27 unless a row names another source. Against run 24 (`0658e4a`) the link lane keeps a sync that the other numbering allows possible while the numbering in use rests on one clean frame, and holds such a frame until the next clean frame decides (DR-47), and the packetizer's header shift is enabled by the issue registered (runs 25 and 26). Against release 1.0 (tag `release-1.0`, RTL of `1b97ee4`, run 21) this state changes the link index and lock rules (DR-41, DR-43, DR-46 and DR-47), restarts a link whose clock stops while it waits for lock (DR-42), holds the PHY in reset at power-up only (DR-44), keeps the Ethernet event counts' Gray registers whole (DR-39) and names both sources of the receive reset in the crossing table (DR-45). No script or patch of an ECO exists; every layout is a full place and route. The pinout is frozen at commit `35e9555` (`constraints/mbes.lpf`, checked by `tools/check_pinout.py`) and has not changed since.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Timing on the full device | every clock met, hold too, on the committed seed 2 and on seeds 1 and 3: `clk_dsp` 98.18, 96.26 and 101.76 MHz against 96; `rgmii_rxc` 162.95, 132.64 and 137.16 MHz against 125; `eth_tx_clk` 150.78, 159.82 and 137.80 MHz against 125; link clocks 113.56, 113.93 and 121.58 MHz or more against 96. Seed 4 missed `clk_dsp` at 95.72 MHz (open, below); all four are reported | run 24 |
-| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 24 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
-| Bitstream | packs with `ecppack` from seeds 1, 2 and 3, with `clk_dsp` on a global network (DR-34) | run 24 |
-| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.245 ns against 8.000 ns (control FIFO read pointer, seed 3); link flag values within 2.02 ns against 20.83 ns; CRC-good clears within 1.71 ns of skew against 20.83 ns. Run 22 failed this check on every seed (DR-39) | run 24, `tools/check_crossings.py` on every seed, `crossing_cases` |
-| Utilization | 42,818 LUT4 (51.2 %), 50,456 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 24 |
-| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, host path with the ping store 130.86, link path `clk_dsp` 152.25 and link clocks 139.24 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` misses on seed 2 (below) | run 24, `make ooc` |
-| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 24 with no change of figure |
+| Timing on the full device | every clock met, hold too, on all four seeds, the committed seed 2 among them: `clk_dsp` 99.15 (seed 2), 97.13, 99.34 and 99.36 MHz against 96; `rgmii_rxc` 135.37, 167.67, 152.81 and 125.53 MHz against 125; `eth_tx_clk` 151.22, 153.14, 145.07 and 138.52 MHz against 125; link clocks 98.90, 111.84, 104.37 and 100.47 MHz or more against 96 | run 27 |
+| Hold on the full device | 0 hold violations on every routed seed of runs 02 to 27 (run 01's log is gone) | `tools/pnr_summary.py`, run records |
+| Bitstream | packs with `ecppack` from all four seeds, with `clk_dsp` on a global network (DR-34) | run 27 |
+| Clock crossings in the routed delays | every path between clocks listed, in its synchronizer and within its bound on all four seeds: 855 paths in 88 crossings, none unlisted, the receive reset from its two named sources only; largest Gray skew 1.541 ns against 8.000 ns (reply FIFO read pointer, seed 2). Run 22 failed this check on every seed (DR-39) | run 27, `tools/check_crossings.py` on every seed, `crossing_cases` |
+| Utilization | 44,032 LUT4 (52.6 %), 50,776 FF, 129 EBR (62 %), 80 MULT18X18D (51 %), 92 ports on 112 pins, 2 PLLs, 9 clock buffers, the DTR and USRMCLK cells | run 27 |
+| Out-of-context timing at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit | DDC 165.76, sector beamformer 158.43, beam path 148.52, link path `clk_dsp` 147.25 and link clocks 135.89 or more, Ethernet receive 186.60, transmit 200.68 and `clk_dsp` 183.82, health and flash 133.28, ping store 133.64. `host_path` with the ping store misses at 124.08 (below) | run 27, `make ooc` |
+| Cross-sector rejection, every sector against every other | 72.79 dB worst (requirement 70 dB): the 311.4 kHz tone of the 315 kHz sector in the 285 kHz sector | `doc/model_results.rst`, regenerated in run 24 with no change of figure (the model is unchanged since) |
 | Passband ripple at the DDC output | +0.065 / -0.065 dB over ±10 kHz (requirement ±0.1 dB) | `doc/model_results.rst` |
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
-| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 61 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
-| Full-length runs at the stated rates | on the RTL of run 24, windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ). Both rate reports equal run 31's, which was made on the release RTL | run 32 (`runs/32-full-rate-index/`), `make full-rate` from a clean clone of `0658e4a`; run 30 for the method |
-| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps; the copy with sectors 0 and 1 swapped fails. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 24, `make netlist-smoke` |
-| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 24, `fourstate` |
-| Line coverage of the RTL by the top-level cases | 97.6 % (5,209 of 5,339 lines; Verilator line coverage, which counts blocks), 61 cases passing, on the RTL of run 24 (`0658e4a`); lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.6 %, every line of the lane's index rule covered | `TOP_COVERAGE=1 tests/top/run_all.sh` |
+| RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 62 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
+| Full-length runs at the stated rates | on the RTL of run 24 (`0658e4a`, not the current RTL: open, below), windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ). Both rate reports equal run 31's, which was made on the release RTL | run 32 (`runs/32-full-rate-index/`), `make full-rate` from a clean clone of `0658e4a`; run 30 for the method |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps (run 27); the copy with sectors 0 and 1 swapped failed in run 26 (25,575 words differ), and its run 27 result was not in when this state landed. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | runs 26 and 27, `make netlist-smoke` |
+| Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 27, `fourstate` |
+| Line coverage of the RTL by the top-level cases | 97.6 % (5,291 of 5,421 lines; Verilator line coverage, which counts blocks), 62 cases passing, on the RTL of `ad7ec21`; lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.8 %, every line of the lane's index rule and held frame covered | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |
 | Repeat rule (DR-28) | a late retransmission, a poll between a resend and its repeat, two hosts taking turns and a fifth host evicting the first, each at the top level; the Murphi message model with two hosts | `dr28_*` cases, `make model` |
 | SDRAM bandwidth under full live writes plus resends at the live rate | writes 245.7 Mb/s and resend reads 245.5 Mb/s sustained over 135 ms (requirement 492 Mb/s in all); 1,495.7 Mb/s with the command queue never empty, against 1.07 Gb/s usable | `sdram_unit`, cases `live_load` and `saturate` |
@@ -73,22 +73,23 @@ The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-o
 | RGMII transmit, front-end outputs and PPS budgets | RGMII transmit 0.293 ns smallest; ping sync 205.9 ns of setup and hold at the front end; PPS stamps within 1.25 ticks | `doc/io_timing.rst`, `io_budget` |
 | PPS time stamps | every beam packet's seconds and ticks checked in every case against a model of the PPS timer that sees only the pins, with the specification's latencies | every top-level case; latencies by `top_harness` |
 | Health and flash update | temperature through DTR, PLL B lock losses, flash read, page program, sector erase and status polling through USRMCLK, golden region refused and counted, PROGRAMN behind a two-write key | `health_unit`, `flash_unit`, four top-level cases |
-| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, DR-46, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
-| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 24, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
+| Review findings in the top-level testbench | DR-1, DR-2 (every domain, also in mid-resend), DR-3, DR-4, DR-6, DR-7, DR-10, DR-15, DR-16, DR-17, DR-18, DR-22, DR-23, DR-24, DR-26, DR-28, DR-29, DR-32, DR-41 to DR-44, DR-46, DR-47, each new case failing on the RTL before its fix | `tests/top/`, `doc/design_review.rst` |
+| Resend protocol and repeat rule model check | message model with one host 7,258,196 states, with two hosts and the host table 4,972,515 states, pipeline model 5,225,320 states, all pass; 14 planted faults caught at the host table change | run 27, `make model`; `make model-bugs` (`doc/parts/pingstore.rst`) |
 | Every port on its pin with its I/O standard; bank voltages; LVDS sides; clock-capable pins | checked; 15 bad pinouts fail; pin and bank plan generated and checked against the LPF | `pinout_cases`, `pin_bank_plan` |
 | Planted faults | 13 rows; 9 caught by their checks (M1 to M3, M5, M6, M8, M11 to M13), 4 shown equivalent and listed with their reasons (M4, M7, M9, M10). M11 and M12 are in the host table, M13 in the I/O budget script | `mutants` |
 | A run that does not end fails | nextpnr runs under a one-hour limit per seed, and a seed stopped there fails in its summary and exit status; a seed counts as done only when it passed | `flow_settings`, `pnr_summary` |
-| CI | 28 checks, 28 passed, from a clean clone with an empty HOME, at commit `8b2e1d8` (later commits change the README and run records only), in 30.8 minutes on this 15-core machine beside the two full-length runs of run 32; the aim of 20 minutes is not met here (open, below) | `.ci/run` |
+| CI | 28 checks, 28 passed, from a clean clone with an empty HOME, at commit `9bd4e2e` (RTL of `ad7ec21`; later commits change the README and run records only), in 33.9 minutes on this 15-core machine at the lowest priority beside sign-off run 27 and the full-length runs; the aim of 20 minutes is not met here (open, below) | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| `clk_dsp` on every seed, and 100 MHz on the committed seed | seed 4 missed at 95.72 MHz (the ping store's output stream spread across the die, 9.01 ns of route); the committed seed reaches 98.18 MHz, not 100, and seed 3 reaches 101.76 MHz. Each miss is a different route between units (known issue 1) |
+| 100 MHz `clk_dsp` on the committed seed | 99.15 MHz in run 27 (all four seeds met 96 MHz, 97.13 to 99.36). Run 26, one packetizer change earlier, reached 103.90 MHz on seed 2, while two other seeds missed a link clock (known issue 1) |
 | Region for every unit | not placed: HeAP found no legal site in one box on every seed of runs 17 to 19 (`2599913`, `24e5e83`, `aa27fa4`), so the flow keeps the hard-block floorplan; the layout, with the link and DDC boxes meant to stay fixed for the near-field upgrade, is written in `doc/floorplan.rst` (known issue 2) |
 | Boundary registers at the causes of the `clk_dsp` misses | not added; the worst paths of runs 20 to 24 are listed in their records |
-| `host_path` out of context at 128 MHz on seeds 1 to 3 | 130.86, 119.06 and 137.34 MHz at `b7c93db`; seed 2 is limited by the packetizer's room and lost-packet logic (known issue 26) |
-| CI time | 30.8 minutes on this machine against the aim of 20 (known issue 36) |
+| `host_path` out of context at 128 MHz on seeds 1 to 3 | 124.08, 134.37 and 126.44 MHz with the host RTL of `ad7ec21` (seed 1 on the control engine's host table), so `make ooc` and `make runs` end with an error (known issue 26) |
+| CI time | 33.9 minutes on this machine at the lowest priority beside other runs, against the aim of 20 (known issue 36) |
+| Full-length runs on the RTL of `ad7ec21` | `make full-rate` was started from a clean clone of `ad7ec21` but had not finished when this state landed (about 2.5 hours per case on this machine under load); the figures in the Met table are run 32's, on the RTL of `0658e4a`, which differs in the link lane's held index frame and the packetizer's header enable |
 | RGMII receive budget | setup -0.036 ns at the short end (1.0 ns) of the assumed RXC insertion, with the PHY's receive clock delay strapped off (DR-30, known issue 6) |
 
 
@@ -96,7 +97,7 @@ The RTL, constraints and flow are those of commit `0658e4a`, on which the sign-o
 
 Each entry says what is missed or weak and why. Figures name their run.
 
-1. **`clk_dsp` margin is thin and one seed of four misses.** Run 24 met 96 MHz on seeds 1, 2 and 3 (96.26, 98.18 and 101.76 MHz) and missed on seed 4 (95.72 MHz, a route inside the ping store's output stream that the placer spread across the die, 9.01 ns of route in 10.45 ns). Run 23, one netlist earlier, missed on seed 3 at 95.64 MHz (board D's pad start-up flop reaching the register file's read tree over 5.09 ns of route), run 22 missed on seed 3 at 94.98 MHz on board C's start-up sequence, and run 21 missed on seeds 1 and 3 (95.99 and 93.70 MHz, the steering table's tag logic and the reply queue's accept into the control engine). As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way. No boundary register was added at these causes; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (98.18 MHz); the committed seed stays 2 although seed 3 reached 101.76 MHz, because a seed chosen after the run is not a fix. Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
+1. **`clk_dsp` margin is thin and moves from seed to seed.** Run 27 met 96 MHz on all four seeds (97.13 to 99.36 MHz, committed seed 2 at 99.15). Run 26, one netlist earlier, met it on seeds 2 to 4 (103.90 on the committed seed) and lost seeds 3 and 4 to link clocks at 95.20 and 95.27 MHz in the new held-frame logic, which run 27 fixed; run 25 missed the committed seed at 95.51 MHz on the packetizer's header enable (4.62 ns across the die), which run 26 fixed, and seeds at the one-hour limit failed in runs 25 and 26. Run 24 missed on seed 4 (95.72 MHz, a route inside the ping store's output stream that the placer spread across the die, 9.01 ns of route in 10.45 ns). Run 23, one netlist earlier, missed on seed 3 at 95.64 MHz (board D's pad start-up flop reaching the register file's read tree over 5.09 ns of route), run 22 missed on seed 3 at 94.98 MHz on board C's start-up sequence, and run 21 missed on seeds 1 and 3 (95.99 and 93.70 MHz, the steering table's tag logic and the reply queue's accept into the control engine). As in runs 10 to 14, every miss is a route of 5 to 10 ns between units that the placer put apart, and a small change moves the placement a long way. No boundary register was added at these causes; the paths are listed in the run records. The aim of 100 MHz on the committed seed is not met (99.15 MHz in run 27); the committed seed stays 2, because a seed chosen after the run is not a fix. Router2 with `--tmg-ripup` keeps ripping up timing failures until it meets them or gives up, which took up to 35 minutes on a loaded machine; the one-hour limit per seed (`60a5095`) fails a seed that reaches it.
 2. **Floorplan covers hard blocks only.** The flow holds each sector's multipliers and block RAMs in its strip, and the host, MAC, ping store, health and flash are placed freely, so every `clk_dsp` failure of runs 10 and 11 was a route between units that the placer put apart. A layout with a region for every unit, the link and DDC boxes fixed for the near-field upgrade, is written up in `doc/floorplan.rst` (last at `aa27fa4`). Whole-unit regions had stalled before because a nextpnr cluster (a carry chain, or a LUT and its output flip-flop) split across regions cannot be legalised, and because LUTs held by names that Yosys takes from a neighbouring unit pulled paths across the die (39.2 MHz after placement, run 16). With both fixed, HeAP still found no legal site on any seed of runs 17 to 19: first in the crowded host band, then in a narrowed DDC box holding 62 % of its flip-flop sites, then in a link box shared with a DDC box. In a trial the static placer's strict legaliser was still running on the layout after 13 minutes and was stopped.
 3. **Pinout departs from the plan's bank table.** nextpnr gives the first edge clock of every bank index 0, so one board per bank puts both dividers of a side on one CLKDIVF. Boards A and B receive in bank 7, C and D in bank 2; B's and D's sample clock and sync outputs stay in banks 6 and 3 (DR-11 in the review table).
 4. **EBR output registers (DR-12) only partly met.** The crossing FIFOs read through instantiated DP16KD cells with their output register on, which took the Ethernet transmit clock out of context from 157.6 to 170 MHz and more. The other inferred EBRs still have a fabric register after the read, with the 5.05 ns clock-to-out on that path; it limits `beam_path` out of context on some seeds (7.0 ns). The flash page buffer has a LUT between its EBR and the register.
@@ -109,7 +110,7 @@ Each entry says what is missed or weak and why. Figures name their run.
 11. **Cross-sector rejection margin** is 0.79 dB above the project's 72 dB design target (2.79 dB above the requirement), an equiripple limit of the 40-tap FIR.
 12. **DDC clip level** is -15.6 dBFS for an in-band tone (DR-7), 0.9 dB below the plan's estimate, because the noise rule was met at 10 LSB rather than exactly 9.13.
 13. **Band-edge loss of steered beams** is up to 2.16 dB near 19 degrees, more than the 1.65 dB the plan expected (DR-8).
-14. **Resource figures against the requirements' estimates.** The link path uses about 1,681 LUT4 per board against 1,100 (6,722 for four boards out of context, run 24); the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
+14. **Resource figures against the requirements' estimates.** The link path uses about 1,986 LUT4 per board against 1,100 (7,944 for four boards out of context at `ad7ec21`, of which the held index frame takes 160 per lane); the MAC about 4,285 LUT4 against 4,000 for MAC, UDP and register access together; the ping store and SDRAM controller about 2,014 LUT4 and 8 EBRs against 1,800 and 4 (the row buffer takes 4 EBRs, because a second read port on the packetizer's ring would need a second copy of it); the health and flash unit about 650 LUT4 and 1 EBR, on top of a register file of about 2,610, against 2,500 for the whole register line. The DDC needs 10 EBRs and 12 multipliers per sector against 14 and 13. These are estimates; nothing was padded or cut.
 15. **Ping store limits.** Resend entries refused with status 8 are counted with status 4 in `RESEND_MALFORMED`, because the status words have no free word. A ping whose range samples arrive during the controller's power-up, about 100 us after a `clk_dsp` reset, is not stored (counted). In the image this cannot happen, because the reset clears the ping enable and the first range sample of a ping armed again comes about 1 ms or more after the reset. The live writer's row buffer would mix pings if a ping's first beams came before the previous ping's last row was written, which the transmit lead and base lag rule out. The read check is made a clock before the grant, argued equal in the specification and checked by an assertion in the unit testbench only. A slot claimed again with the same ping number as a write in flight voids that write's completion.
 16. **SDRAM controller margins.** The longest row refresh interval is 63.92 ms against 64 ms. A `clk_dsp` reset restarts the power-up sequence, so no refresh is issued for about 107 us and a row open at the reset stays open about 100 us, near tRAS max if the reset is held long; the data is given up at that reset anyway. `write_wait_max` counts the power-up after a reset. DQM never masks and CKE never drops after power-up. Timers hold 63 clocks, so a part figure above 656 ns would be cut short.
 17. **Resend timing.** A live group that falls due in the clock a resent record starts waits for one resent packet (1,326 clocks of its 4,400-clock slack), and the multiplexer holds up to 16 bytes. Each resend entry is answered 17 clocks after its start. Only one end answer waits for the output at a time. The live packet delay behind a resend is not measured at the top level. `TX_PACKETS` counts live packets only, so lost resent packets show only as gaps in the resend counter against `TX_LOST`.
@@ -121,14 +122,14 @@ Each entry says what is missed or weak and why. Figures name their run.
 23. **Counters** for saturations and lag clamps stick at 2^32 - 1, while the link, Ethernet and packet counters wrap; the ping store's lost-row count wraps at 2^16.
 24. **Received UDP and ICMP checksums** are not checked; the echo reply's checksum is updated incrementally, so a bad request checksum gives a bad reply checksum. The largest echo answered is 1,472 data bytes.
 25. **Line use.** Back-to-back frames leave 33 bytes between them rather than 12; a resent packet took about 20 us beside live beams against 11.2 us of line time.
-26. **Out-of-context margins.** `host_path` with the ping store inside reaches 130.86, 119.06 and 137.34 MHz out of context on seeds 1 to 3 at `b7c93db`, so seed 2 misses 128 MHz, on the packetizer's room and lost-packet logic (`beam_tx_room` through `outstanding_next` into the `pending_lost` carry chain). The ping store's read check, the limit at `a2ac916` (127.55, 127.31 and 128.82 MHz), now compares both slots before the select. With the host table in, the SDRAM controller's activate decision limited seeds 2 and 3 before that change (122.71 and 126.29 MHz). These were three different attempts (packetizer registers, SDRAM controller decision, read check split), so the target stays open with its best figure. The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
+26. **Out-of-context margins.** `host_path` with the ping store inside reaches 130.86, 119.06 and 137.34 MHz out of context on seeds 1 to 3 at `b7c93db`, so seed 2 misses 128 MHz, on the packetizer's room and lost-packet logic (`beam_tx_room` through `outstanding_next` into the `pending_lost` carry chain). The ping store's read check, the limit at `a2ac916` (127.55, 127.31 and 128.82 MHz), now compares both slots before the select. With the host table in, the SDRAM controller's activate decision limited seeds 2 and 3 before that change (122.71 and 126.29 MHz). These were three different attempts (packetizer registers, SDRAM controller decision, read check split), so the target stays open with its best figure. At `0ec4d9f`, whose host RTL `ad7ec21` keeps, seeds 1 to 3 gave 124.08, 134.37 and 126.44 MHz, seed 1 on the control engine's host table (a carry chain into the repeat decision), so `make ooc` and `make runs` end with an error there (runs 26 and 27). The SDRAM controller's address is no longer zero outside ACTIVE, READ and WRITE; that step is covered by tests, not by a proof. The health address ranges are decoded in two places (register file and health unit), which must change together.
 27. **Netlist checks depend on yosys.** The structure checks hold the number of LUT levels between registers; an unrelated edit can let the optimiser chain a level deeper and trip them, without a real timing problem.
 28. **Health, flash and PPS.** The DTR code is given raw with no calibration. The flash command set and times are assumed; a flash left in deep power-down reads as busy for ever, because the logic never sends the release command. A `clk_dsp` reset in a page program can leave the page partly programmed (the host must poll and program again). The golden region is protected in the logic only (WP# held high, the flash's own protection bits never set). Only PLL B losses are counted, and a drop shorter than two clocks can be missed. A pending reboot is cancelled only by a `clk_dsp` reset. There is no PPS-lost flag, the tick count wraps after 44.7 s, a returning PPS adds one second however many were missed, and a glitch adds a second.
 29. **Verilator reads a bit select beyond a vector as a real bit.** Planted fault M5 passed every Verilator test and is caught only by an Icarus unit testbench and lint. The four-state run does not catch it: a copy with M5 passed a 200 us run, because no resend runs there and Icarus takes an unknown `if` condition as false, so the unknown never reaches a pin.
 30. **Top-level harness hooks.** The reset cases time their first-cycle accesses from read-only hooks on the synchronized reset nets, which a netlist does not have, so only cases without reset events can run on the netlist. The PPS stamps are predicted from the pins with the specification's latencies and need no hook.
 31. **`clk_dsp` global network depends on nextpnr's buffer order (DR-34).** nextpnr-ecp5 0.11.1 skipped `clk_dsp` when it ran out of the globals that reach block RAM and multiplier clocks, left its 45,509 clock pins unconnected in the bitstream, and reported its timing as met. Every run up to run 15's first netlist is affected (checked on run 15 seeds 1 to 4, which repeat run 13). Clock buffers instantiated for the two PLL phase outputs put `clk_dsp` on global 6, because nextpnr routes user buffers after its own; another nextpnr version may order them differently, which the crossing check would catch. With the buffers, seeds 2 and 4 met every clock (`clk_dsp` 96.41 and 96.83 MHz), seed 3 missed `clk_dsp` at 95.27 MHz, and seed 1 did not finish routing (stopped at router iteration 499 with one wire overused). The placement moved with the netlist, so the committed seed is not shown met.
 32. **Requests that meet are partly untested.** The interface document lists 59 cases in which requests reach one address or resource. 15 are not tested and 6 only in part, among them a counter read in the clock in which it steps, a `PPS_SECONDS` write in the clock of a PPS edge (the host unit test's PPS description names this case, but its write comes 2,000 clocks before the edge), a ping enable that rises again in mid-ping (the live sequence numbers restart inside that ping and its slot stays empty), a resend entry in the clock of a claim or of the mark's last step, and `DEST_*` or `DEVICE_*` writes while frames are on their way.
-33. **Link index faults that the rules leave open.** The index rule promises that one corrupted index costs its own frames. Two clean frames with wrong indices within a few frames of each other on one lane can cost more: when both are taken as possible syncs, the numbering in use before them is dropped, and the lane then refuses the right frames until it loses lock. The top-level model refuses a lock loss inside a compared ping, so that is covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
+33. **Link index faults that the rules leave open.** The index rule promises that one corrupted index costs its own frames. A held frame that is kept reaches the buffer about 1.7 sample periods later than one written as it arrives, so it is used only where `ALIGN_LATENCY` exceeds the board's frame latency by about 2.6 sample periods, and reads as missing otherwise. That figure comes from the lane's schedule; every top-level case runs with `ALIGN_LATENCY` 8 and frame latencies of 1.05 to 2.50 periods, so the shorter case is not run. Two clean frames with wrong indices within a few frames of each other on one lane can cost more: when both are taken as possible syncs, the numbering in use before them is dropped, and the lane then refuses the right frames until it loses lock. The top-level model refuses a lock loss inside a compared ping, so that is covered by the unit scenarios only, and of the run times of 25 to 575 clocks between two stops the top-level case `link_stop_during_start` covers the two ends (the unit scenario `stop_in_start_up` covers all of them in steps of 25).
 34. **PHY reset (DR-44).** The PHY's least reset width of 10 ms is assumed. The pin is driven low only once the image runs, so the PHY is held through configuration only by a pull-down on the board. The count starts at the first release of the `clk_dsp` reset, so a reference or PLL A that does not start keeps the PHY in reset. No testbench drops PLL A after the release, and the testbench's PHY model ignores the pin in every case but `phy_reset_pin`, so no case shows a PHY that stays in reset.
 35. **Packets offered during a transmit reset.** While `eth_tx_clk` is held in reset by a PLL B loss, the beam FIFO takes nothing, so the packets that the packetizer offers then count in `TX_DROPPED` (4 in the 200 us loss of `phy_reset_pin`), besides those lost in the FIFO, which count in `TX_LOST`.
-36. **CI takes about 31 minutes on this machine.** The run at `8b2e1d8` took 30.8 minutes beside two full-length simulations, and the run at `f1cbd38`, with nothing else running, 31.7 minutes and 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. There the 57 top-level cases took about 180 of them (a four-ping case took about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
+36. **CI takes about 31 to 34 minutes on this machine.** The run at `9bd4e2e` took 33.9 minutes at the lowest priority beside sign-off run 27 and two full-length simulations. The run at `8b2e1d8` took 30.8 minutes beside two full-length simulations, and the run at `f1cbd38`, with nothing else running, 31.7 minutes and 426 CPU-minutes on 15 cores, so no order of the checks brings it under the 20-minute aim here. There the 57 top-level cases took about 180 of them (a four-ping case took about 250 s with fifteen cases side by side and 760 s inside `make test`), the thirteen mutant rows each rerun a whole unit check, and the harness builds seven faulty copies of the image. The same checks at `ef19649`, with 49 cases, took 11.1 minutes on a machine of the same kind in the last round. The limits of the top-level, harness and mutant checks were raised so that a slow machine fails only a run that hangs, and a check that runs out of time now loses all of its processes.
