@@ -61,7 +61,7 @@ The RTL, constraints and flow are those of commit `ad7ec21`, on which the sign-o
 | Added noise at each requantization point, 2.0 LSB rms input | mixer 11.3 LSB, FIR input 10.4 LSB, DDC output 10.0 LSB, requantizer (shift 20) 12.2 LSB; each under 0.1 % (9.13 LSB) | `doc/model_results.rst` |
 | RTL against the bit-exact model | every beam word of every compared ping, and every resent packet's beams, in 62 top-level cases at full size (4 boards, 96 elements, 4 sectors, 64 beams) | `make test`, `top_cases` |
 | Full-length runs at the stated rates | on the RTL of run 24 (`0658e4a`, not the current RTL: open, below), windows of 14,000 and 16,384 range samples in three whole pings each, four boards and 96 elements at 1.2 MS/s, sectors staggered by up to 1.5 ms: live beams 245.760 and 245.776 Mb/s at the RGMII pins (264.58 Mb/s of frames), SDRAM writes 245.76 Mb/s, the whole of ping 1 sector 3 resent at 492.3 Mb/s beside ping 2 with no live packet lost, both pings held in the store, every row refreshed within 63.92 ms, and every beam of pings 1 and 2 and every resent beam equal to the model (0 of 14,336,000 and 0 of 16,777,216 words differ). Both rate reports equal run 31's, which was made on the release RTL | run 32 (`runs/32-full-rate-index/`), `make full-rate` from a clean clone of `0658e4a`; run 30 for the method |
-| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps (run 27); the copy with sectors 0 and 1 swapped failed in run 26 (25,575 words differ), and its run 27 result was not in when this state landed. Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | runs 26 and 27, `make netlist-smoke` |
+| Netlist smoke test | `smoke` passes on the synthesized netlist with every check of the RTL run: 0 of 51,200 beam words differ, 160 headers with the model's PPS stamps ; the copy with sectors 0 and 1 swapped fails (25,575 words differ). Yosys's ECP5 models for LUT, carry, flip-flop and LUT RAM cells, ours for the rest (`tests/netlist/README.md`) | run 27, `make netlist-smoke` |
 | Four-state run of the whole image | no unknown value on any listed control output in 200 us after reset (327,269 checks, Icarus, a register read answered at the RGMII pins); a copy without reset on the ping timing phase counter fails on unknown pins | run 27, `fourstate` |
 | Line coverage of the RTL by the top-level cases | 97.6 % (5,291 of 5,421 lines; Verilator line coverage, which counts blocks), 62 cases passing, on the RTL of `ad7ec21`; lowest folder `rtl/host` at 94.6 %, `rtl/link` 98.8 %, every line of the lane's index rule and held frame covered | `TOP_COVERAGE=1 tests/top/run_all.sh` |
 | Ping store and resends | SDRAM controller, ping store and resend engine built; entry results, resent packets, end answers and headers checked against the model; an overtaken resend stops and is reported (DR-3); resent headers are the slot's own (DR-18); a span past the stored range gets its own status 8 (DR-32) | `top_cases`, `pingstore_unit` |

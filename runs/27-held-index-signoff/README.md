@@ -18,7 +18,7 @@ Every seed met every clock with no hold violation, so the requirements' bar is m
 
 The crossing check passed on all four seeds: 855 paths in 88 crossings, none unlisted. The largest Gray skew is 1.541 ns against 8.000 ns (reply FIFO read pointer, seed 2). `crossings-seed2.txt` is the committed seed's report.
 
-Out of context at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit: link path 7,944 LUT4, `clk_dsp` 147.25 and link clocks 135.89 MHz or more; `host_path` 124.08 MHz, which misses 128 MHz on a control engine path whose RTL is unchanged (known issue 26), so `make ooc` and with it `make runs` end with an error. Every other unit gave run 24's figure. The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The message models passed with 7,258,196 and 4,972,515 states and the pipeline model with 5,225,320, as in run 24. The netlist smoke test passed `smoke` on the synthesized netlist (0 of 51,200 beam words differ, 1,272,742 cycles in 1,792 s); the copy with swapped sectors, which must fail, was still running when this record was written, so that half of the check is not reported here.
+Out of context at 128 MHz (166 MHz for the 125 MHz domains), seed 1 of each unit: link path 7,944 LUT4, `clk_dsp` 147.25 and link clocks 135.89 MHz or more; `host_path` 124.08 MHz, which misses 128 MHz on a control engine path whose RTL is unchanged (known issue 26), so `make ooc` and with it `make runs` end with an error. Every other unit gave run 24's figure. The four-state run passed (327,269 checks, no unknown control output, the planted fault caught). The message models passed with 7,258,196 and 4,972,515 states and the pipeline model with 5,225,320, as in run 24. The netlist smoke test passed `smoke` on the synthesized netlist (0 of 51,200 beam words differ, 1,272,742 cycles in 1,792 s), and the netlist with sectors 0 and 1 swapped failed (25,575 of 51,200 words differ). `make runs` ended with status 2, from `make ooc` alone.
 
 Not checked here: the bitstreams on a board, the I/O cell paths in any timer, and the clock insertion and RAM write times that nextpnr does not model.
 
